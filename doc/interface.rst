@@ -1,0 +1,351 @@
+Tullow-MC interface
+===================
+
+Tullow-MC takes block commands and configuration packets on one 64-bit stream, fetches reference samples over an
+AXI4 read port, and returns interpolated predictions and configuration answers on one 64-bit stream. This document
+gives everything you can see at the ports of ``tullow_mc`` and of its partition ``mc_interp``, fully enough to verify
+the block from. The arithmetic is in the specification, section Arithmetic.
+
+Top-level ports
+---------------
+
+Every port is synchronous to the clock given in the table. Valid/ready ports follow the usual rule: a transfer takes
+place on a rising clock edge where both valid and ready are 1, and the sender keeps valid and its data stable until
+then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - Core clock, 900 MHz, southwest corner
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     -
+     - AXI clock, 800 MHz, asynchronous to ``core_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1
+     - core
+     - Command stream handshake
+   * - ``cmd_data``
+     - in
+     - 64
+     - core
+     - Command beat
+   * - ``cmd_last``
+     - in
+     - 1
+     - core
+     - Last beat of a packet
+   * - ``pred_valid``, ``pred_ready``
+     - out, in
+     - 1
+     - core
+     - Prediction stream handshake
+   * - ``pred_data``
+     - out
+     - 64
+     - core
+     - Four samples, or an answer
+   * - ``pred_last``
+     - out
+     - 1
+     - core
+     - Last beat of a block or answer
+   * - ``pred_resp``
+     - out
+     - 1
+     - core
+     - Beat is an answer
+   * - ``axi_ar*``
+     - out
+     -
+     - fabric
+     - ``axi_araddr[39:0]``, ``axi_arid[3:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
+       ``axi_arcache[3:0]``, ``axi_arprot[2:0]``, ``axi_arvalid``; ``axi_arready`` in
+   * - ``axi_r*``
+     - in
+     -
+     - fabric
+     - ``axi_rdata[127:0]``, ``axi_rid[3:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``; ``axi_rready`` out
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     -
+     - Scan chains (bits 3:0 the top's own, bits 4p+7:4p+4 partition p)
+
+Command packets
+---------------
+
+A packet is one or more beats on ``cmd_data``, and ``cmd_last`` marks its final beat. The opcode is in bits 63:60 of
+the first beat. Fields not listed must be 0 and are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Packet
+     - Beats
+     - Fields
+   * - 1
+     - Block
+     - 2
+     - Beat 0: [59] bi, [58:56] filter set, [55:54] ref0, [53:52] ref1, [51:42] ``bx``, [41:32] ``by``,
+       [31:24] ``w0``, [23:16] ``w1``, [15:6] ``offset``. Beat 1: [63:48] ``mv0x``, [47:32] ``mv0y``,
+       [31:16] ``mv1x``, [15:0] ``mv1y``
+   * - 2
+     - Coefficient write
+     - 17
+     - Beat 0: [58:56] filter set. Beat 1+p: the eight taps of phase p, tap k in bits 8k+7:8k
+   * - 3
+     - Mode write
+     - 1
+     - Beat 0: [2:0] weight denominator ``D``, [3] rounding mode ``R``
+   * - 4
+     - Reference write
+     - 2
+     - Beat 0: [55:54] reference, [53:41] width - 1, [40:28] height - 1, [27:17] stride in tiles.
+       Beat 1: [39:6] base address
+   * - 5
+     - Status read
+     - 1
+     - None
+
+``bx`` and ``by`` give the block's position in units of 8 samples. ``w0``, ``w1`` and the taps are signed 8-bit
+values, ``offset`` is a signed 10-bit value, and each motion vector component is a signed 16-bit value in units of
+1/16 sample. ``mv1x``, ``mv1y``, ``ref1`` and ``w1`` are ignored when ``bi`` is 0. The mode register resets to
+``D`` = 0 and ``R`` = 0. A reference picture is stored as 8x4-sample tiles of 64 bytes (tile rows in raster order,
+16-bit containers), and tile (tx, ty) lies at base + 64 * (ty * stride + tx).
+
+Output stream
+-------------
+
+A block gives 16 beats with ``pred_resp`` = 0 and ``pred_last`` on the sixteenth. Beat b carries row b >> 1 and
+columns 4 (b & 1) to 4 (b & 1) + 3 of the 8x8 block, sample j in bits 16j+15:16j, each a 10-bit value
+zero-extended to 16 bits.
+
+An answer is one beat with ``pred_resp`` = 1 and ``pred_last`` = 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - Opcode of the packet answered, as received
+   * - 59:56
+     - Status
+   * - 55:0
+     - Information (status word, or ``bx`` in 51:42 and ``by`` in 41:32 for a block)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+     - Given for
+   * - 0
+     - OK
+     - Every coefficient, mode, reference write and status read that was accepted
+   * - 1
+     - Unknown opcode
+     - Opcodes 0 and 6 to 15
+   * - 2
+     - Wrong length
+     - A packet whose ``cmd_last`` does not fall on its last beat
+   * - 3
+     - Filter set not loaded
+     - A block whose set had no coefficient write since reset
+   * - 4
+     - Reference not loaded
+     - A block that names a reference with no reference write since reset
+   * - 5
+     - Read error
+     - A block that read a line whose burst had SLVERR or DECERR
+
+A packet with a wrong length is answered once, at its ``cmd_last``, and nothing of it takes effect. When a block
+has both faults 3 and 4, status 3 is given. The status word has the read error bit in bit 0 and the bad packet bit
+in bit 1 (both sticky until core reset), the loaded filter sets in bits 11:4 and the loaded references in
+bits 15:12.
+
+AXI read port
+-------------
+
+Each L2 miss is one burst: ``axi_araddr`` = line address (64-byte aligned), ``axi_arlen`` = 3, ``axi_arsize`` = 4,
+``axi_arburst`` = INCR, ``axi_arcache`` = 0011, ``axi_arprot`` = 0 and ``axi_arid`` = 0, so data return in order.
+Beat i of a burst holds tile row i. ``axi_rid`` is not read. Up to 32 bursts are outstanding. ``axi_rready`` stays 1
+until the fill FIFO is nearly full. A burst with SLVERR or DECERR on any beat marks its line as an error line, which is
+never fetched again until a reference write or a core reset.
+
+``fabric_rst_n`` must be asserted together with a reset of the attached interconnect port that drops all bursts
+outstanding on this port. This is an integration rule, because every burst uses ID 0 and old beats could not be told
+from new ones.
+
+Ordering and outcomes
+---------------------
+
+Every packet takes effect in command order, and every answer and block leaves in command order. The cases where two
+requests meet on one address or resource are resolved as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two partitions miss on one L2 line
+     - One burst. The second request waits on the first one's miss entry and is answered from the filled line.
+       Both partitions get identical data.
+   * - An L2 hit on a line being filled
+     - Waits until the fill completes, then is answered from the line. A request that finds its line pending on the
+       miss entry that retires in that cycle is looked up again at once.
+   * - A fill and a row read on one L1 bank
+     - The fill writes, and the row read is issued again in the next cycle. Output is unchanged.
+   * - A coefficient or mode write behind blocks in flight
+     - Blocks ahead of it use the old values and blocks behind it the new ones, because the table and mode are read
+       at dispatch in command order.
+   * - A reference write behind blocks in flight
+     - Waits until every earlier block has been answered, then loads the reference, invalidates every L2 and L1
+       line and answers. Blocks behind it read the new reference.
+   * - A status read
+     - Answers with the status after every earlier packet has taken effect. Errors of blocks behind it are not
+       included.
+   * - Bursts complete out of order with their requests
+     - Cannot occur: every burst uses ID 0.
+
+Resets
+------
+
+Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
+pin falls.
+Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification,
+section Resets, derives that length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome at the ports
+   * - ``core_rst_n`` alone
+     - Every packet, block and answer in flight is lost. ``cmd_ready`` and ``pred_valid`` fall by the fourth
+       ``core_clk`` edge after the pin falls and stay low until 128 cycles after release, while the L2 tags are cleared.
+       The coefficient table, modes and references must be loaded again. The fabric side finishes every burst
+       already presented on AR, with ``axi_rready`` high and its beats discarded, before it presents a new AR.
+   * - ``fabric_rst_n`` alone
+     - ``axi_arvalid`` and ``axi_rready`` fall by the fourth ``fabric_clk`` edge after the pin falls. Every miss whose fill
+       was incomplete is issued again after the reset. The output is unchanged, only later.
+   * - Both together
+     - As ``core_rst_n``, with nothing outstanding on AXI afterwards.
+
+No port completes a transfer while the logic behind it is in reset. After release, ``cmd_ready`` may accept a packet
+in the first cycle that it is 1.
+
+Partition ports
+---------------
+
+``mc_interp`` is placed four times. Its ports are on one edge. Every functional port is registered on both sides of
+the boundary, and ``core_clk``, ``scan_en`` and the scan chains are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the top's reset tree
+   * - ``blk_valid``, ``blk_ready``
+     - in, out
+     - 1
+     - Block command handshake
+   * - ``blk_data``
+     - in
+     - 189
+     - Block descriptor (below)
+   * - ``l2req_valid``, ``l2req_ready``
+     - out, in
+     - 1
+     - L2 request handshake
+   * - ``l2req_tile``
+     - out
+     - 23
+     - [22:21] reference, [20:10] tile y, [9:0] tile x
+   * - ``l2req_id``
+     - out
+     - 7
+     - L1 line to fill
+   * - ``l2rsp_valid``
+     - in
+     - 1
+     - Response beat, no back-pressure
+   * - ``l2rsp_id``
+     - in
+     - 7
+     - L1 line
+   * - ``l2rsp_beat``
+     - in
+     - 1
+     - 0: tile rows 0 and 1, 1: rows 2 and 3
+   * - ``l2rsp_data``
+     - in
+     - 256
+     - Two tile rows, the lower row in bits 127:0
+   * - ``l2rsp_err``
+     - in
+     - 1
+     - Line has its error bit
+   * - ``ipred_valid``, ``ipred_ready``
+     - out, in
+     - 1
+     - Prediction handshake
+   * - ``ipred_data``
+     - out
+     - 64
+     - Four 16-bit intermediate samples, in output order
+   * - ``ipred_last``
+     - out
+     - 1
+     - Last beat of a prediction
+   * - ``ipred_err``
+     - out
+     - 1
+     - The prediction read an error line (single beat)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - Scan
+
+The block descriptor holds, from bit 0 upward: list (1), reference (2), window origin x0 (signed 15), window
+origin y0 (signed 15), width - 1 (13), height - 1 (13), H taps (64), V taps (64), rounding mode (1) and invalidate
+(1). An invalidate command clears every L1 line and gives no output. The L2 sends the two beats of a line in
+consecutive cycles and at most one line every four cycles to one partition.
