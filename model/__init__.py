@@ -1,0 +1,1 @@
+# Tullow-MC reference model

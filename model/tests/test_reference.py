@@ -1,0 +1,224 @@
+# Reference model unit tests
+
+import pytest
+
+from model import reference as ref
+from model.reference import Engine, block_packet, coef_packet, mode_packet, ref_packet, status_packet
+
+IDENTITY = [[0, 0, 0, 64, 0, 0, 0, 0]] * 16
+HALF = [-1, 4, -11, 40, 40, -11, 4, -1]
+
+
+class Ramp(ref.Reference):
+    def __init__(self, width, height, function):
+        super().__init__(width, height, stride=(width + 7) // 8, base=0)
+        self.function = function
+
+    def sample(self, x, y):
+        return self.function(ref.clamp(x, 0, self.width - 1), ref.clamp(y, 0, self.height - 1))
+
+
+def configured(width=64, height=32, stride=8, base=0x1000, phases=IDENTITY, errors=None):
+    engine = Engine(errors)
+    engine.run(coef_packet(0, phases))
+    engine.run(ref_packet(0, width, height, stride, base))
+    engine.run(ref_packet(1, width, height, stride, base + 0x10000))
+    return engine
+
+
+def samples_of(beats):
+    assert len(beats) == 16
+    rows = [[0] * 8 for _ in range(8)]
+    for b, (resp, last, data) in enumerate(beats):
+        assert resp == 0
+        assert last == (1 if b == 15 else 0)
+        for j in range(4):
+            rows[b >> 1][4 * (b & 1) + j] = (data >> (16 * j)) & 0xFFFF
+    return rows
+
+
+def decode_answer(beat):
+    resp, last, data = beat
+    assert (resp, last) == (1, 1)
+    return ref.field(data, 63, 60), ref.field(data, 59, 56), ref.field(data, 55, 0)
+
+
+# Picture data
+def test_picture_sample_is_ten_bits_and_varies():
+    values = {ref.picture_sample(2 * a) for a in range(4096)}
+    assert min(values) >= 0 and max(values) <= 1023
+    assert len(values) > 900
+
+
+def test_burst_beats_match_reference_layout():
+    picture = ref.Reference(width=100, height=40, stride=13, base=0x2345)
+    for x, y in [(0, 0), (7, 3), (8, 4), (99, 39), (45, 22)]:
+        line = picture.line(x, y)
+        assert line == 0x2345 + (y >> 2) * 13 + (x >> 3)
+        beat = ref.burst_beats(line)[y & 3]
+        assert (beat >> (16 * (x & 7))) & 0x3FF == picture.sample(x, y)
+
+
+# Filters
+def test_identity_filter_copies_integer_position():
+    engine = configured()
+    picture = engine.references[0]
+    rows = samples_of(engine.run(block_packet(2, 1, mv0=(5 * 16, -2 * 16))))
+    for r in range(8):
+        for j in range(8):
+            assert rows[r][j] == picture.sample(16 + 5 + j, 8 - 2 + r)
+
+
+def test_half_sample_on_ramp():
+    picture = Ramp(64, 64, lambda x, y: 4 * x)
+    v = ref.interpolate(picture, 10, 10, HALF, IDENTITY[0], 0)
+    # Taps of the half-sample filter weigh the ramp at x0 + j + 3.5
+    for j in range(8):
+        h = (64 * 4 * (10 + j) + 4 * 224) >> 2
+        assert v[0][j] == (64 * h) >> 6
+
+
+def test_edge_extension_is_per_sample():
+    picture = Ramp(32, 32, lambda x, y: x + 32 * y)
+    v = ref.interpolate(picture, -3, -3, IDENTITY[0], IDENTITY[0], 0)
+    # Columns -3..-1 read column 0, so the window is not shifted into the picture
+    assert [value >> 4 for value in v[0]] == list(range(8))
+    outside = ref.interpolate(picture, -200, 500, HALF, HALF, 1)
+    assert all(value == outside[0][0] for row in outside for value in row)
+
+
+def test_odd_width_clamps_last_column():
+    picture = Ramp(13, 5, lambda x, y: 10 * x + y)
+    v = ref.interpolate(picture, 6, 0, IDENTITY[0], IDENTITY[0], 0)
+    assert [value >> 4 for value in v[0]] == [93, 103, 113, 123, 123, 123, 123, 123]
+    assert [value >> 4 for value in v[1]] == [94, 104, 114, 124, 124, 124, 124, 124]
+    assert v[7] == v[1]
+
+
+def test_sat16_and_rounding_mode():
+    bright = Ramp(16, 16, lambda x, y: 1023)
+    v = ref.interpolate(bright, 0, 0, [127] * 8, [127] * 8, 0)
+    assert v[0][0] == 32767
+    v = ref.interpolate(bright, 0, 0, [-128] * 8, [127] * 8, 0)
+    assert v[0][0] == -32768
+    odd = Ramp(16, 16, lambda x, y: 1)
+    taps = [0, 0, 0, 3, 0, 0, 0, 0]
+    # H gives (3 + 2R) >> 2, V gives (64 h + 32R) >> 6
+    assert ref.interpolate(odd, 0, 0, taps, IDENTITY[0], 0)[0][0] == 0
+    assert ref.interpolate(odd, 0, 0, taps, IDENTITY[0], 1)[0][0] == 1
+    assert ref.interpolate(odd, 0, 0, [0, 0, 0, -3, 0, 0, 0, 0], [0, 0, 0, 1, 0, 0, 0, 0], 0)[0][0] == -1
+    assert ref.interpolate(odd, 0, 0, [0, 0, 0, -3, 0, 0, 0, 0], [0, 0, 0, 1, 0, 0, 0, 0], 1)[0][0] == 0
+
+
+# Weighted prediction
+def test_merge_uni_and_bi():
+    v0 = [[16 * 100] * 8 for _ in range(8)]
+    v1 = [[16 * 301] * 8 for _ in range(8)]
+    assert ref.merge(v0, None, 1, 0, 0, 0)[0][0] == 100
+    assert ref.merge(v0, None, 4, 0, -7, 2)[0][0] == 93
+    assert ref.merge(v0, v1, 1, 1, 0, 0)[0][0] == 201
+    assert ref.merge(v0, v1, 3, -1, 0, 1)[0][0] == (3 * 1600 - 4816 + 32) >> 6
+    assert ref.merge(v0, v1, -128, -128, 0, 0)[0][0] == 0
+    assert ref.merge(v0, v1, 127, 127, 511, 0)[0][0] == 1023
+
+
+def test_block_beat_layout():
+    rows = [[r * 8 + j for j in range(8)] for r in range(8)]
+    beats = ref.block_beats(rows)
+    assert beats[0] == (0, 0, (3 << 48) | (2 << 32) | (1 << 16))
+    assert beats[15] == (0, 1, (63 << 48) | (62 << 32) | (61 << 16) | 60)
+
+
+def test_bi_identity_averages():
+    engine = configured()
+    first = engine.references[0]
+    second = engine.references[1]
+    beats = engine.run(block_packet(1, 2, mv0=(0, 0), mv1=(16, 16), ref0=0, ref1=1))
+    rows = samples_of(beats)
+    for r in range(8):
+        for j in range(8):
+            expected = (first.sample(8 + j, 16 + r) + second.sample(9 + j, 17 + r) + 1) >> 1
+            assert rows[r][j] == expected
+
+
+def test_mode_and_coefficients_taken_in_command_order():
+    engine = configured()
+    plain = engine.run(block_packet(0, 0, mv0=(0, 0)))
+    engine.run(mode_packet(3, 1))
+    engine.run(coef_packet(0, [HALF] * 16))
+    changed = engine.run(block_packet(0, 0, mv0=(0, 0), w0=8))
+    engine.run(coef_packet(0, IDENTITY))
+    engine.run(mode_packet(0, 0))
+    assert engine.run(block_packet(0, 0, mv0=(0, 0))) == plain
+    assert changed != plain
+
+
+# Packets and answers
+@pytest.mark.parametrize("opcode", [0, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15])
+def test_bad_opcode(opcode):
+    engine = Engine()
+    out = engine.run([(opcode << 60 | 0x123, 0), (0, 1)])
+    assert [decode_answer(beat) for beat in out] == [(opcode, ref.ST_BAD_OPCODE, 0)]
+    assert engine.status_word() == 2
+
+
+@pytest.mark.parametrize("opcode,length", [(1, 1), (1, 3), (2, 16), (2, 18), (3, 2), (4, 1), (4, 3), (5, 2)])
+def test_bad_length_takes_no_effect(opcode, length):
+    engine = Engine()
+    beats = [((opcode << 60) | (1 << 56) | 7, 0)] + [(0x0101010101010101, 0)] * (length - 1)
+    beats[-1] = (beats[-1][0], 1)
+    out = engine.run(beats)
+    assert [decode_answer(beat) for beat in out] == [(opcode, ref.ST_BAD_LENGTH, 0)]
+    assert engine.status_word() == 2
+    assert engine.denominator == 0
+
+
+def test_unloaded_set_and_reference():
+    engine = Engine()
+    info = (5 << 42) | (9 << 32)
+    assert decode_answer(engine.run(block_packet(5, 9, (0, 0)))[0]) == (1, ref.ST_NO_SET, info)
+    engine.run(coef_packet(0, IDENTITY))
+    assert decode_answer(engine.run(block_packet(5, 9, (0, 0)))[0]) == (1, ref.ST_NO_REF, info)
+    assert decode_answer(engine.run(block_packet(5, 9, (0, 0), filter_set=1))[0]) == (1, ref.ST_NO_SET, info)
+    engine.run(ref_packet(0, 64, 64, 8, 0))
+    assert len(engine.run(block_packet(5, 9, (0, 0), ref1=3))) == 16
+    assert decode_answer(engine.run(block_packet(5, 9, (0, 0), (0, 0), ref1=3))[0]) == (1, ref.ST_NO_REF, info)
+
+
+def test_status_read_fields():
+    engine = Engine()
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, 0)
+    engine.run(coef_packet(6, IDENTITY))
+    engine.run(ref_packet(2, 8, 8, 1, 0))
+    engine.run([(0xF << 60, 1)])
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, (1 << 14) | (1 << 10) | 2)
+    engine.reset()
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, 0)
+
+
+def test_config_answers():
+    engine = Engine()
+    assert [decode_answer(b) for b in engine.run(coef_packet(3, IDENTITY))] == [(2, 0, 0)]
+    assert [decode_answer(b) for b in engine.run(mode_packet(7, 1))] == [(3, 0, 0)]
+    assert [decode_answer(b) for b in engine.run(ref_packet(3, 8192, 8192, 1024, (1 << 34) - 1))] == [(4, 0, 0)]
+    assert engine.references[3].width == 8192
+    assert engine.references[3].base == (1 << 34) - 1
+
+
+def test_read_error_answer_and_sticky_bit():
+    base = 0x1000
+    tile = base + 1 * 8 + 2
+    engine = configured(base=base, errors={tile: ref.RESP_SLVERR})
+    # Block (2, 1) with a zero vector reads tiles x 1..3 and y 1..3 (samples 13..27, 5..19)
+    out = engine.run(block_packet(2, 1, (0, 0)))
+    assert decode_answer(out[0]) == (1, ref.ST_READ_ERROR, (2 << 42) | (1 << 32))
+    assert len(engine.run(block_packet(2, 1, (0, 0)))) == 1
+    assert len(engine.run(block_packet(6, 1, (0, 0)))) == 16
+    assert decode_answer(engine.run(status_packet())[0])[2] & 1 == 1
+
+
+def test_read_error_in_second_prediction():
+    engine = configured(errors={0x11000: ref.RESP_DECERR})
+    out = engine.run(block_packet(0, 0, (0, 0), (0, 0), ref0=0, ref1=1))
+    assert decode_answer(out[0])[1] == ref.ST_READ_ERROR
+    assert len(engine.run(block_packet(0, 0, (0, 0), ref0=0))) == 16
