@@ -222,3 +222,12 @@ def test_read_error_in_second_prediction():
     out = engine.run(block_packet(0, 0, (0, 0), (0, 0), ref0=0, ref1=1))
     assert decode_answer(out[0])[1] == ref.ST_READ_ERROR
     assert len(engine.run(block_packet(0, 0, (0, 0), ref0=0))) == 16
+
+
+# Committed case files
+def test_case_files_are_current(tmp_path):
+    from model import cases
+    assert cases.main(["--out", str(tmp_path)]) == 0
+    for name in cases.GENERATORS:
+        committed = cases.CASE_DIR / f"{name}.hex"
+        assert committed.read_text() == (tmp_path / f"{name}.hex").read_text(), f"regenerate {name}"
