@@ -1,0 +1,134 @@
+// Miss request FIFO, core_clk to fabric_clk
+
+module mc_axi_req_fifo #(
+  parameter int POINTER_DELAY = 3
+) (
+  // Core side
+  input  logic        core_clk,
+  input  logic        core_bridge_rst_n,
+  input  logic        scan_en,
+  input  logic        push_valid,
+  output logic        push_ready,
+  input  logic [33:0] push_addr,
+
+  // Fabric side
+  input  logic        fabric_clk,
+  input  logic        fabric_bridge_rst_n,
+  output logic        pop_valid,
+  input  logic        pop,
+  output logic [33:0] pop_addr
+);
+
+  localparam int DEPTH = 8;
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int POINTER_W = INDEX_W + 1;
+
+  logic [POINTER_W-1:0] write_bin;
+  logic [POINTER_W-1:0] write_gray;
+  logic [POINTER_W-1:0] write_bin_next;
+  logic [POINTER_W-1:0] write_gray_sync;
+  logic [POINTER_W-1:0] read_bin;
+  logic [POINTER_W-1:0] read_gray;
+  logic [POINTER_W-1:0] read_bin_next;
+  logic [POINTER_W-1:0] read_gray_sync;
+  logic                 write_pointer_rst_n;
+  logic                 full;
+  logic                 push;
+  logic [33:0]          entries [DEPTH];
+
+  // Hold the write pointer until the fabric side has stopped reading
+  // The pointer of a FIFO that is being reset can jump by many Gray steps,
+  // so its reset waits longer than the reader's synchronizer latency.
+  mc_axi_reset_delay #(
+    .CYCLES(POINTER_DELAY)
+  ) u_write_pointer_rst (
+    .clk(core_clk),
+    .rst_n(core_bridge_rst_n),
+    .delayed_rst_n(write_pointer_rst_n)
+  );
+
+  // Bring the read pointer over
+  mc_sync #(
+    .WIDTH(POINTER_W)
+  ) u_read_gray_sync (
+    .clk(core_clk),
+    .rst_n(core_bridge_rst_n),
+    .async_in(read_gray),
+    .sync_out(read_gray_sync)
+  );
+
+  // Full when the pointers differ in the wrap bit only
+  assign full = (write_gray == {~read_gray_sync[POINTER_W-1:POINTER_W-2], read_gray_sync[POINTER_W-3:0]});
+  assign push_ready = core_bridge_rst_n & ~full;
+  assign push = push_valid & push_ready;
+
+  // Advance the write pointer
+  assign write_bin_next = write_bin + 1'b1;
+
+  always_ff @(posedge core_clk) begin
+    if (!write_pointer_rst_n) begin
+      write_bin <= '0;
+      write_gray <= '0;
+    end else if (push) begin
+      write_bin <= write_bin_next;
+      write_gray <= write_bin_next ^ (write_bin_next >> 1);
+    end
+  end
+
+  // Store entries behind their own clock gates
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_write;
+    logic        entry_clk;
+    logic [33:0] entry_addr;
+
+    assign entry_write = push & (write_bin[INDEX_W-1:0] == INDEX_W'(entry));
+
+    mc_clock_gate u_entry_gate (
+      .clk(core_clk),
+      .enable(entry_write | ~core_bridge_rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= push_addr;
+    end
+
+    assign entries[entry] = entry_addr;
+  end
+
+  // Bring the write pointer over
+  mc_sync #(
+    .WIDTH(POINTER_W)
+  ) u_write_gray_sync (
+    .clk(fabric_clk),
+    .rst_n(fabric_bridge_rst_n),
+    .async_in(write_gray),
+    .sync_out(write_gray_sync)
+  );
+
+  // Offer the oldest entry
+  assign pop_valid = fabric_bridge_rst_n & (write_gray_sync != read_gray);
+  assign pop_addr = entries[read_bin[INDEX_W-1:0]];
+
+  // Advance the read pointer
+  assign read_bin_next = read_bin + 1'b1;
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_bridge_rst_n) begin
+      read_bin <= '0;
+      read_gray <= '0;
+    end else if (pop) begin
+      read_bin <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+  // Check the handshakes
+  always_ff @(posedge fabric_clk) begin
+    if (fabric_bridge_rst_n && pop) begin
+      assert (pop_valid) else $error("request FIFO popped while empty");
+    end
+  end
+
+endmodule
