@@ -1,0 +1,422 @@
+// L1 fetch and tags
+
+module mc_l1_ctrl
+  import mc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // Block queue
+  input  blk_desc_t [3:0]       entries,
+  input  logic [2:0]            head,
+  input  logic [2:0]            tail,
+  output logic                  pop,
+
+  // L2 request
+  output logic                  l2req_valid,
+  output logic [L2_TILE_W-1:0]  l2req_tile,
+  output logic [L1_LINE_W-1:0]  l2req_id,
+  input  logic                  l2req_ready,
+
+  // Registered fill beat
+  input  logic                  fill_valid,
+  input  logic [L1_LINE_W-1:0]  fill_id,
+  input  logic                  fill_beat,
+  input  logic                  fill_err,
+
+  // Block start and finish
+  output logic                  start_valid,
+  output logic [1:0]            start_index,
+  output logic                  start_err,
+  input  logic                  start_take,
+  input  logic                  finish,
+
+  // Status
+  output logic                  invalidating
+);
+
+  localparam int LINES = 128;
+  localparam int TAG_W = 17;
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_RANGE,
+    WALK_MASK,
+    WALK_LOOKUP,
+    WALK_DECIDE
+  } walk_state_t;
+
+  walk_state_t walk_state;
+
+  logic [2:0]  walk_ptr;
+  logic [2:0]  read_ptr;
+  logic        walk_invalidate;
+  logic [3:0]  fetched;
+  logic [15:0] x_mask [4];
+  logic [7:0]  y_mask [4];
+
+  logic        walk_list;
+  logic [1:0]  walk_ref;
+  logic signed [COORD_W-1:0] walk_x0;
+  logic signed [COORD_W-1:0] walk_y0;
+  logic [DIM_W-1:0] walk_last_x;
+  logic [DIM_W-1:0] walk_last_y;
+
+  logic [TILE_X_W-1:0] tile_x_low;
+  logic [TILE_X_W-1:0] tile_x_high;
+  logic [TILE_Y_W-1:0] tile_y_low;
+  logic [TILE_Y_W-1:0] tile_y_high;
+  logic [TILE_X_W-1:0] tile_x;
+  logic [TILE_Y_W-1:0] tile_y;
+
+  logic [TAG_W-1:0] tag_array [LINES];
+  logic [LINES-1:0] line_valid;
+  logic [LINES-1:0] line_pending;
+  logic [LINES-1:0] line_error;
+  logic [2:0]       use_count [LINES];
+
+  logic [TAG_W-1:0]     snap_tag;
+  logic                 snap_valid;
+  logic [2:0]           snap_count;
+  logic [L1_LINE_W-1:0] walk_line;
+  logic [TAG_W-1:0]     walk_tag;
+
+  logic walk_hit;
+  logic walk_alloc;
+  logic walk_advance;
+  logic walk_last_tile;
+  logic walk_done;
+  logic invalidate_now;
+
+  // Clamp a coordinate into the picture
+  function automatic logic [DIM_W-1:0] clamp_coord(input logic signed [COORD_W:0] value,
+                                                   input logic [DIM_W-1:0] last);
+    logic signed [COORD_W:0] limit;
+    limit = $signed({{(COORD_W-DIM_W+1){1'b0}}, last});
+    if (value < 0) begin
+      return '0;
+    end else if (value > limit) begin
+      return last;
+    end else begin
+      return value[DIM_W-1:0];
+    end
+  endfunction
+
+  // Select the walked entry
+  assign walk_invalidate = entries[walk_ptr[1:0]].invalidate;
+  assign invalidate_now = (walk_state == WALK_IDLE) && (walk_ptr != tail) && walk_invalidate &&
+                          (walk_ptr == head);
+  assign invalidating = invalidate_now;
+
+  // Current tile line and tag
+  assign walk_line = {tile_y[2:0], tile_x[3] ^ walk_list, tile_x[2:0]};
+  assign walk_tag = {walk_list, walk_ref, tile_y[10:3], tile_x[9:4]};
+
+  // Decide a looked-up tile
+  // A miss may take the line only when no queued block uses it and the request
+  // register is free; otherwise the tile is looked up again.
+  assign walk_hit = snap_valid && (snap_tag == walk_tag);
+  assign walk_alloc = !walk_hit && (snap_count == 3'd0) && !l2req_valid;
+  assign walk_advance = (walk_state == WALK_DECIDE) && (walk_hit || walk_alloc);
+  assign walk_last_tile = (tile_x == tile_x_high) && (tile_y == tile_y_high);
+  assign walk_done = walk_advance && walk_last_tile;
+
+  // Walk the queued windows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_state <= WALK_IDLE;
+      walk_ptr <= '0;
+    end else begin
+      case (walk_state)
+        WALK_IDLE: begin
+          if (invalidate_now) begin
+            walk_ptr <= walk_ptr + 3'd1;
+          end else if (walk_ptr != tail && !walk_invalidate) begin
+            walk_state <= WALK_RANGE;
+          end
+        end
+        WALK_RANGE: begin
+          walk_state <= WALK_MASK;
+        end
+        WALK_MASK: begin
+          walk_state <= WALK_LOOKUP;
+        end
+        WALK_LOOKUP: begin
+          walk_state <= WALK_DECIDE;
+        end
+        WALK_DECIDE: begin
+          if (walk_done) begin
+            walk_state <= WALK_IDLE;
+            walk_ptr <= walk_ptr + 3'd1;
+          end else begin
+            walk_state <= WALK_LOOKUP;
+          end
+        end
+        default: begin
+          walk_state <= WALK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Capture the walked descriptor
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_IDLE) begin
+      walk_list <= entries[walk_ptr[1:0]].list;
+      walk_ref <= entries[walk_ptr[1:0]].ref_index;
+      walk_x0 <= entries[walk_ptr[1:0]].x0;
+      walk_y0 <= entries[walk_ptr[1:0]].y0;
+      walk_last_x <= entries[walk_ptr[1:0]].last_x;
+      walk_last_y <= entries[walk_ptr[1:0]].last_y;
+    end
+  end
+
+  // Find the window tile range
+  always_ff @(posedge clk) begin
+    logic signed [COORD_W:0] x_start;
+    logic signed [COORD_W:0] y_start;
+    logic [DIM_W-1:0] x_low;
+    logic [DIM_W-1:0] x_high;
+    logic [DIM_W-1:0] y_low;
+    logic [DIM_W-1:0] y_high;
+    if (walk_state == WALK_RANGE) begin
+      x_start = (COORD_W+1)'(walk_x0);
+      y_start = (COORD_W+1)'(walk_y0);
+      x_low = clamp_coord(x_start, walk_last_x);
+      x_high = clamp_coord(x_start + 16'sd14, walk_last_x);
+      y_low = clamp_coord(y_start, walk_last_y);
+      y_high = clamp_coord(y_start + 16'sd14, walk_last_y);
+      tile_x_low <= TILE_X_W'(x_low >> 3);
+      tile_x_high <= TILE_X_W'(x_high >> 3);
+      tile_y_low <= TILE_Y_W'(y_low >> 2);
+      tile_y_high <= TILE_Y_W'(y_high >> 2);
+    end
+  end
+
+  // Step through the tiles, x inner
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_MASK) begin
+      tile_x <= tile_x_low;
+      tile_y <= tile_y_low;
+    end else if (walk_advance) begin
+      if (tile_x == tile_x_high) begin
+        tile_x <= tile_x_low;
+        tile_y <= tile_y + 1'b1;
+      end else begin
+        tile_x <= tile_x + 1'b1;
+      end
+    end
+  end
+
+  // Record the window's lines per entry
+  // Window tiles span at most three tile columns and five tile rows, so their
+  // lines are distinct and a block raises each line's use count once.
+  always_ff @(posedge clk) begin
+    logic [15:0] x_bits;
+    logic [7:0]  y_bits;
+    logic [3:0]  x_position;
+    logic [2:0]  y_position;
+    logic [TILE_X_W-1:0] x_span;
+    logic [TILE_Y_W-1:0] y_span;
+    if (walk_state == WALK_MASK) begin
+      x_bits = '0;
+      y_bits = '0;
+      x_span = tile_x_high - tile_x_low;
+      y_span = tile_y_high - tile_y_low;
+      for (int k = 0; k < 3; k++) begin
+        x_position = tile_x_low[3:0] + 4'(k);
+        if (x_span >= TILE_X_W'(k)) begin
+          x_bits[{x_position[3] ^ walk_list, x_position[2:0]}] = 1'b1;
+        end
+      end
+      for (int k = 0; k < 5; k++) begin
+        y_position = tile_y_low[2:0] + 3'(k);
+        if (y_span >= TILE_Y_W'(k)) begin
+          y_bits[y_position] = 1'b1;
+        end
+      end
+      x_mask[walk_ptr[1:0]] <= x_bits;
+      y_mask[walk_ptr[1:0]] <= y_bits;
+    end
+  end
+
+  // Mark entries whose tiles are all looked up
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetched <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (walk_done && walk_ptr[1:0] == i[1:0]) begin
+          fetched[i] <= 1'b1;
+        end else if (pop && head[1:0] == i[1:0]) begin
+          fetched[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Read the tile's line state
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_LOOKUP) begin
+      snap_tag <= tag_array[walk_line];
+      snap_valid <= line_valid[walk_line];
+      snap_count <= use_count[walk_line];
+    end
+  end
+
+  // Send a miss to the L2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2req_valid <= 1'b0;
+    end else if (walk_advance && walk_alloc) begin
+      l2req_valid <= 1'b1;
+    end else if (l2req_ready) begin
+      l2req_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_advance && walk_alloc) begin
+      l2req_tile <= {walk_ref, tile_y, tile_x};
+      l2req_id <= walk_line;
+    end
+  end
+
+  // Check the window of the next block to read
+  logic [LINES-1:0] read_window;
+  logic [LINES-1:0] head_window;
+  logic [15:0]      read_x_mask;
+  logic [7:0]       read_y_mask;
+  logic [15:0]      head_x_mask;
+  logic [7:0]       head_y_mask;
+
+  assign read_x_mask = x_mask[read_ptr[1:0]];
+  assign read_y_mask = y_mask[read_ptr[1:0]];
+  assign head_x_mask = x_mask[head[1:0]];
+  assign head_y_mask = y_mask[head[1:0]];
+
+  for (genvar l = 0; l < LINES; l++) begin : g_window
+    assign read_window[l] = read_y_mask[l / 16] & read_x_mask[l % 16];
+    assign head_window[l] = head_y_mask[l / 16] & head_x_mask[l % 16];
+  end
+
+  // Offer the block when every window line is present
+  // The check reads the state of the previous cycle, so it is dropped for the
+  // cycle after a take or pop, when the pointers have moved.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= (read_ptr != tail) && fetched[read_ptr[1:0]] && !start_take && !pop &&
+                     &(~read_window | (line_valid & ~line_pending));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_err <= |(read_window & line_error);
+  end
+
+  assign start_index = read_ptr[1:0];
+
+  // Advance the read pointer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ptr <= '0;
+    end else if (start_take || invalidate_now) begin
+      read_ptr <= read_ptr + 3'd1;
+    end
+  end
+
+  assign pop = finish | invalidate_now;
+
+  // Update line state
+  for (genvar l = 0; l < LINES; l++) begin : g_line
+    logic             walk_this;
+    logic             allocate;
+    logic             increment;
+    logic             decrement;
+    logic             fill_done;
+    logic             tag_clk;
+    logic [TAG_W-1:0] tag;
+    logic             valid;
+    logic             pending;
+    logic             error;
+    logic [2:0]       count;
+
+    assign walk_this = walk_line == l[L1_LINE_W-1:0];
+    assign allocate = walk_advance && walk_alloc && walk_this;
+    assign increment = walk_advance && walk_this;
+    assign decrement = finish && head_window[l];
+    assign fill_done = fill_valid && fill_beat && (fill_id == l[L1_LINE_W-1:0]);
+
+    mc_clock_gate u_tag_gate (
+      .clk(clk),
+      .enable(allocate | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag <= walk_tag;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+        pending <= 1'b0;
+      end else if (invalidate_now) begin
+        valid <= 1'b0;
+        pending <= 1'b0;
+      end else if (allocate) begin
+        valid <= 1'b1;
+        pending <= 1'b1;
+      end else if (fill_done) begin
+        pending <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        error <= 1'b0;
+      end else if (fill_done) begin
+        error <= fill_err;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (increment && !decrement) begin
+        count <= count + 3'd1;
+      end else if (decrement && !increment) begin
+        count <= count - 3'd1;
+      end
+    end
+
+    assign tag_array[l] = tag;
+    assign use_count[l] = count;
+    assign line_valid[l] = valid;
+    assign line_pending[l] = pending;
+    assign line_error[l] = error;
+
+    // Check line state changes
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (!(decrement && count == 3'd0)) else $error("L1 use count underflow");
+        assert (!(increment && count == 3'd7)) else $error("L1 use count overflow");
+        assert (!(fill_done && !pending)) else $error("L1 fill for a line not pending");
+        assert (!(invalidate_now && count != 3'd0)) else $error("L1 invalidate with a line in use");
+      end
+    end
+  end
+
+  // Check pointer order
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(finish && invalidate_now)) else $error("L1 finish during invalidate");
+      assert (!(finish && read_ptr == head)) else $error("L1 finish with no block read");
+    end
+  end
+
+endmodule
