@@ -1,0 +1,381 @@
+// Block dispatcher and configuration registers
+
+module mc_dispatch
+  import mc_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+
+  // Checked packet from the parser
+  input  logic                                 packet_valid,
+  input  logic [3:0]                           packet_status,
+  input  logic [63:0]                          packet_header,
+  input  logic [15:0][63:0]                    packet_payload,
+  output logic                                 packet_taken,
+
+  // Partition block ports
+  output logic [NUM_PARTITIONS-1:0]            blk_valid,
+  output logic [NUM_PARTITIONS-1:0][BLK_W-1:0] blk_data,
+  input  logic [NUM_PARTITIONS-1:0]            blk_ready,
+
+  // Reference registers and L2 control
+  output logic [NUM_REFS-1:0][LINE_ADDR_W-1:0] ref_base,
+  output logic [NUM_REFS-1:0][STRIDE_W-1:0]    ref_stride,
+  output logic                                 l2_inv_req,
+  input  logic                                 l2_busy,
+  input  logic                                 read_error_seen,
+
+  // Completion queue
+  output logic                                 queue_push,
+  output logic [64:0]                          queue_data,
+  input  logic [4:0]                           queue_count,
+  input  logic                                 merge_idle
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    COEF_WRITE,
+    PRED_H,
+    PRED_V,
+    PRED_LOAD,
+    REF_DRAIN,
+    REF_SWEEP
+  } state_t;
+
+  state_t state;
+
+  // Header fields
+  logic [3:0]          opcode;
+  logic                bi;
+  logic [2:0]          set;
+  logic [1:0]          ref0;
+  logic [1:0]          ref1;
+  logic [9:0]          bx;
+  logic [9:0]          by;
+  logic [63:0]         motion;
+
+  assign opcode = packet_header[63:60];
+  assign bi = packet_header[59];
+  assign set = packet_header[58:56];
+  assign ref0 = packet_header[55:54];
+  assign ref1 = packet_header[53:52];
+  assign bx = packet_header[51:42];
+  assign by = packet_header[41:32];
+  assign motion = packet_payload[0];
+
+  // Configuration state
+  logic [2:0]          mode_shift;
+  logic                mode_round;
+  logic [NUM_SETS-1:0] set_loaded;
+  logic [NUM_REFS-1:0] ref_loaded;
+  logic                bad_seen;
+  logic [NUM_REFS-1:0][DIM_W-1:0] ref_last_x;
+  logic [NUM_REFS-1:0][DIM_W-1:0] ref_last_y;
+
+  // Coefficient table
+  logic        table_ce;
+  logic        table_we;
+  logic [6:0]  table_addr;
+  logic [63:0] table_wdata;
+  logic [63:0] table_rdata;
+  logic [3:0]  phase;
+
+  mc_sram_128x64 u_coef_table (
+    .clk(clk),
+    .ce(table_ce),
+    .we(table_we),
+    .addr(table_addr),
+    .wdata(table_wdata),
+    .rdata(table_rdata)
+  );
+
+  // Prediction under dispatch
+  logic        list;
+  logic [15:0] mv_x;
+  logic [15:0] mv_y;
+  logic [1:0]  home_partition;
+  logic [1:0]  partition;
+  logic [NUM_PARTITIONS-1:0] partition_onehot;
+  logic        partition_free;
+
+  assign mv_x = list ? motion[31:16] : motion[63:48];
+  assign mv_y = list ? motion[15:0] : motion[47:32];
+  assign home_partition = {by[0], bx[0]};
+  assign partition = list ? home_partition ^ 2'b10 : home_partition;
+  assign partition_onehot = NUM_PARTITIONS'(1) << partition;
+  assign partition_free = !(|(blk_valid & partition_onehot));
+
+  // Window origin and picture limits
+  logic signed [COORD_W-1:0] origin_x;
+  logic signed [COORD_W-1:0] origin_y;
+  logic [1:0]                pred_ref;
+  blk_desc_t                 pending_desc;
+  logic [63:0]               htaps_q;
+
+  assign origin_x = $signed({2'b00, bx, 3'b000}) + COORD_W'($signed(mv_x[15:4])) - COORD_W'(3);
+  assign origin_y = $signed({2'b00, by, 3'b000}) + COORD_W'($signed(mv_y[15:4])) - COORD_W'(3);
+  assign pred_ref = list ? ref1 : ref0;
+
+  // Block checks
+  logic       set_missing;
+  logic       ref_missing;
+  logic [3:0] block_status;
+
+  assign set_missing = !set_loaded[set];
+  assign ref_missing = !ref_loaded[ref0] | (bi & !ref_loaded[ref1]);
+  assign block_status = set_missing ? ST_NO_SET : ST_NO_REF;
+
+  // Answer words
+  logic [55:0] status_info;
+  logic [55:0] block_info;
+
+  assign status_info = {40'd0, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_seen};
+  assign block_info = {4'd0, bx, by, 32'd0};
+
+  // Sequencer
+  logic queue_full;
+  logic sweep_seen;
+
+  assign queue_full = (queue_count == 5'd16);
+
+  always_comb begin
+    packet_taken = 1'b0;
+    queue_push = 1'b0;
+    queue_data = {1'b1, opcode, ST_OK, 56'd0};
+    table_ce = 1'b0;
+    table_we = 1'b0;
+    table_addr = {set, mv_x[3:0]};
+    table_wdata = packet_payload[phase];
+
+    case (state)
+      IDLE: begin
+        if (packet_valid && !queue_full) begin
+          if (packet_status != ST_OK) begin
+            queue_push = 1'b1;
+            queue_data = {1'b1, opcode, packet_status, 56'd0};
+            packet_taken = 1'b1;
+          end else if (opcode == OP_MODE) begin
+            queue_push = 1'b1;
+            packet_taken = 1'b1;
+          end else if (opcode == OP_STATUS) begin
+            queue_push = 1'b1;
+            queue_data = {1'b1, opcode, ST_OK, status_info};
+            packet_taken = 1'b1;
+          end else if (opcode == OP_BLOCK) begin
+            queue_push = 1'b1;
+            if (set_missing || ref_missing) begin
+              queue_data = {1'b1, opcode, block_status, block_info};
+              packet_taken = 1'b1;
+            end else begin
+              queue_data = {1'b0, packet_header[63:3], mode_shift};
+            end
+          end
+        end
+      end
+
+      COEF_WRITE: begin
+        table_ce = 1'b1;
+        table_we = 1'b1;
+        table_addr = {set, phase};
+        if (phase == 4'd15) begin
+          queue_push = 1'b1;
+          packet_taken = 1'b1;
+        end
+      end
+
+      PRED_H: begin
+        table_ce = partition_free;
+        table_addr = {set, mv_x[3:0]};
+      end
+
+      PRED_V: begin
+        table_ce = 1'b1;
+        table_addr = {set, mv_y[3:0]};
+      end
+
+      PRED_LOAD: begin
+        packet_taken = !(bi && !list);
+      end
+
+      REF_SWEEP: begin
+        if (sweep_seen && !l2_busy && !(|blk_valid)) begin
+          queue_push = 1'b1;
+          packet_taken = 1'b1;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // Descriptor of an invalidate command
+  blk_desc_t invalidate_desc;
+
+  always_comb begin
+    invalidate_desc = '0;
+    invalidate_desc.invalidate = 1'b1;
+  end
+
+  // State and configuration registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      phase <= '0;
+      list <= 1'b0;
+      mode_shift <= '0;
+      mode_round <= 1'b0;
+      set_loaded <= '0;
+      ref_loaded <= '0;
+      bad_seen <= 1'b0;
+      l2_inv_req <= 1'b0;
+      sweep_seen <= 1'b0;
+    end else begin
+      l2_inv_req <= 1'b0;
+      case (state)
+        IDLE: begin
+          phase <= '0;
+          list <= 1'b0;
+          if (packet_valid && !queue_full) begin
+            if (packet_status != ST_OK) begin
+              bad_seen <= 1'b1;
+            end else if (opcode == OP_MODE) begin
+              mode_shift <= packet_header[2:0];
+              mode_round <= packet_header[3];
+            end else if (opcode == OP_COEF) begin
+              state <= COEF_WRITE;
+            end else if (opcode == OP_REF) begin
+              state <= REF_DRAIN;
+            end else if (opcode == OP_BLOCK && !set_missing && !ref_missing) begin
+              state <= PRED_H;
+            end
+          end
+        end
+
+        COEF_WRITE: begin
+          phase <= phase + 1'b1;
+          if (phase == 4'd15) begin
+            set_loaded[set] <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        PRED_H: begin
+          if (partition_free) begin
+            state <= PRED_V;
+          end
+        end
+
+        PRED_V: begin
+          state <= PRED_LOAD;
+        end
+
+        PRED_LOAD: begin
+          if (bi && !list) begin
+            list <= 1'b1;
+            state <= PRED_H;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        // Reference write waits for every earlier block to leave the merge
+        REF_DRAIN: begin
+          sweep_seen <= 1'b0;
+          if (queue_count == 5'd0 && merge_idle && !(|blk_valid)) begin
+            ref_loaded[packet_header[55:54]] <= 1'b1;
+            l2_inv_req <= 1'b1;
+            state <= REF_SWEEP;
+          end
+        end
+
+        // The L2 may raise busy a few cycles after the request, so the
+        // answer waits for busy to be seen high and then low
+        REF_SWEEP: begin
+          if (l2_busy) begin
+            sweep_seen <= 1'b1;
+          end
+          if (sweep_seen && !l2_busy && !(|blk_valid)) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Reference registers
+  always_ff @(posedge clk) begin
+    if (state == REF_DRAIN && queue_count == 5'd0 && merge_idle && !(|blk_valid)) begin
+      ref_last_x[packet_header[55:54]] <= packet_header[53:41];
+      ref_last_y[packet_header[55:54]] <= packet_header[40:28];
+      ref_stride[packet_header[55:54]] <= packet_header[27:17];
+      ref_base[packet_header[55:54]] <= packet_payload[0][39:6];
+    end
+  end
+
+  // Prepare the descriptor while the V phase is read
+  always_ff @(posedge clk) begin
+    if (state == PRED_V) begin
+      htaps_q <= table_rdata;
+      pending_desc.invalidate <= 1'b0;
+      pending_desc.round_mode <= mode_round;
+      pending_desc.vtaps <= '0;
+      pending_desc.htaps <= '0;
+      pending_desc.last_y <= ref_last_y[pred_ref];
+      pending_desc.last_x <= ref_last_x[pred_ref];
+      pending_desc.y0 <= origin_y;
+      pending_desc.x0 <= origin_x;
+      pending_desc.ref_index <= pred_ref;
+      pending_desc.list <= list;
+    end
+  end
+
+  // Partition block registers
+  // blk_ready only selects between two locally computed next values, to
+  // keep the boundary path to one mux.
+  blk_desc_t loaded_desc;
+
+  always_comb begin
+    loaded_desc = pending_desc;
+    loaded_desc.htaps = htaps_q;
+    loaded_desc.vtaps = table_rdata;
+  end
+
+  for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_blk
+    logic issue;
+    logic issue_invalidate;
+
+    assign issue = (state == PRED_LOAD) && (partition == 2'(p));
+    assign issue_invalidate = (state == REF_DRAIN) && queue_count == 5'd0 && merge_idle && !(|blk_valid);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        blk_valid[p] <= 1'b0;
+      end else if (blk_ready[p]) begin
+        blk_valid[p] <= issue | issue_invalidate;
+      end else begin
+        blk_valid[p] <= blk_valid[p] | issue | issue_invalidate;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (issue) begin
+        blk_data[p] <= loaded_desc;
+      end else if (issue_invalidate) begin
+        blk_data[p] <= invalidate_desc;
+      end
+    end
+  end
+
+  // Check sequencing assumptions
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(state == PRED_LOAD && !partition_free)) else $error("block register of a partition overwritten");
+    end
+  end
+
+endmodule

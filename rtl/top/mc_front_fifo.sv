@@ -1,0 +1,78 @@
+// Front-end register FIFO
+
+module mc_front_fifo #(
+  parameter int WIDTH = 64,
+  parameter int DEPTH = 2
+)
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     push,
+  input  logic [WIDTH-1:0]         push_data,
+  input  logic                     pop,
+
+  output logic                     head_valid,
+  output logic [WIDTH-1:0]         head_data,
+  output logic [$clog2(DEPTH+1)-1:0] count,
+  output logic [$clog2(DEPTH+1)-1:0] count_next
+);
+
+  localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_W = $clog2(DEPTH+1);
+  localparam logic [PTR_W-1:0] LAST_SLOT = PTR_W'(DEPTH - 1);
+
+  logic [WIDTH-1:0] slot [DEPTH];
+  logic [PTR_W-1:0] write_ptr;
+  logic [PTR_W-1:0] read_ptr;
+  logic [COUNT_W-1:0] count_q;
+
+  // Count by mux select, so push and pop stay one level from a flop
+  always_comb begin
+    if (push && !pop) begin
+      count_next = count_q + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count_q - 1'b1;
+    end else begin
+      count_next = count_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      count_q <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == LAST_SLOT) ? '0 : write_ptr + 1'b1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == LAST_SLOT) ? '0 : read_ptr + 1'b1;
+      end
+      count_q <= count_next;
+    end
+  end
+
+  // Storage without reset
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && write_ptr == PTR_W'(i)) begin
+        slot[i] <= push_data;
+      end
+    end
+  end
+
+  assign head_valid = (count_q != '0);
+  assign head_data = slot[read_ptr];
+  assign count = count_q;
+
+  // Catch protocol errors of the user
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(pop && count_q == '0)) else $error("front FIFO popped while empty");
+      assert (!(push && !pop && count_q == COUNT_W'(DEPTH))) else $error("front FIFO pushed while full");
+    end
+  end
+
+endmodule
