@@ -1,0 +1,217 @@
+// L2 request boundary, wait entries and arbiter
+
+module mc_l2_arb
+  import mc_pkg::*;
+#(
+  parameter int ENTRIES = 8
+) (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic [3:0]                           cycle_count,
+
+  // Partition requests
+  input  logic [NUM_PARTITIONS-1:0]                l2req_valid,
+  input  logic [NUM_PARTITIONS-1:0][L2_TILE_W-1:0] l2req_tile,
+  input  logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] l2req_id,
+  output logic [NUM_PARTITIONS-1:0]                l2req_ready,
+
+  // Grant into the tag pipeline
+  input  logic                                 grant_enable,
+  output logic                                 grant_valid,
+  output logic [1:0]                           grant_port,
+  output logic [$clog2(ENTRIES)-1:0]           grant_entry,
+  output l2_tile_t                             grant_tile,
+  output logic [L1_LINE_W-1:0]                 grant_id,
+  output logic                                 grant_direct,
+  output logic [3:0]                           grant_launch,
+
+  // Lookup outcome at the end of T2
+  input  logic                                 outcome_valid,
+  input  logic [1:0]                           outcome_port,
+  input  logic [$clog2(ENTRIES)-1:0]           outcome_entry,
+  input  logic                                 outcome_done,
+  input  logic                                 outcome_replay,
+  input  logic [4:0]                           outcome_mshr,
+
+  // Miss entry retiring
+  input  logic                                 wake_valid,
+  input  logic [4:0]                           wake_mshr
+);
+
+  localparam int INDEX_W = $clog2(ENTRIES);
+
+  // Boundary registers
+  logic [NUM_PARTITIONS-1:0]            boundary_valid;
+  logic [NUM_PARTITIONS-1:0]            boundary_fresh;
+  l2_tile_t [NUM_PARTITIONS-1:0]        boundary_tile;
+  logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] boundary_id;
+  logic [NUM_PARTITIONS-1:0][3:0]       boundary_launch;
+  logic [NUM_PARTITIONS-1:0]            boundary_load;
+  logic [NUM_PARTITIONS-1:0]            boundary_take;
+  logic [NUM_PARTITIONS-1:0]            boundary_valid_next;
+
+  // Wait entries
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_valid;
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_waiting;
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_ready;
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][4:0]   entry_mshr;
+  l2_tile_t [NUM_PARTITIONS-1:0][ENTRIES-1:0]    entry_tile;
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][L1_LINE_W-1:0] entry_id;
+
+  // Arbitration state
+  logic [NUM_PARTITIONS-1:0][1:0]       cooldown;
+  logic [1:0]                           round_robin;
+
+  // Pick a replay or a new request per partition
+  logic [NUM_PARTITIONS-1:0]                 replay_avail;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    replay_index;
+  logic [NUM_PARTITIONS-1:0]                 free_avail;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    free_index;
+  logic [NUM_PARTITIONS-1:0]                 candidate;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      replay_avail[p] = 1'b0;
+      replay_index[p] = '0;
+      free_avail[p] = 1'b0;
+      free_index[p] = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        if (entry_ready[p][e]) begin
+          replay_avail[p] = 1'b1;
+          replay_index[p] = INDEX_W'(e);
+        end
+        if (!entry_valid[p][e]) begin
+          free_avail[p] = 1'b1;
+          free_index[p] = INDEX_W'(e);
+        end
+      end
+      candidate[p] = (replay_avail[p] || (boundary_valid[p] && free_avail[p])) && (cooldown[p] == 2'd0);
+    end
+  end
+
+  // Grant round-robin across partitions
+  logic [1:0] winner;
+  logic       winner_found;
+  logic       winner_replay;
+
+  always_comb begin
+    winner = round_robin;
+    winner_found = 1'b0;
+    for (int k = 0; k < NUM_PARTITIONS; k++) begin
+      if (!winner_found && candidate[2'(round_robin + 2'(k))]) begin
+        winner = 2'(round_robin + 2'(k));
+        winner_found = 1'b1;
+      end
+    end
+  end
+
+  assign grant_valid = grant_enable && winner_found;
+  assign grant_port = winner;
+  assign winner_replay = replay_avail[winner];
+
+  always_comb begin
+    if (winner_replay) begin
+      grant_entry = replay_index[winner];
+      grant_tile = entry_tile[winner][replay_index[winner]];
+      grant_id = entry_id[winner][replay_index[winner]];
+    end else begin
+      grant_entry = free_index[winner];
+      grant_tile = boundary_tile[winner];
+      grant_id = boundary_id[winner];
+    end
+  end
+
+  assign grant_direct = !winner_replay && boundary_fresh[winner];
+  assign grant_launch = boundary_launch[winner];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      round_robin <= 2'd0;
+    end else if (grant_valid) begin
+      round_robin <= winner + 2'd1;
+    end
+  end
+
+  // Space the grants of one partition four cycles apart
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (!rst_n) begin
+        cooldown[p] <= 2'd0;
+      end else if (grant_valid && (winner == 2'(p))) begin
+        cooldown[p] <= 2'd3;
+      end else if (cooldown[p] != 2'd0) begin
+        cooldown[p] <= cooldown[p] - 2'd1;
+      end
+    end
+  end
+
+  // Load the boundary registers when empty
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      boundary_load[p] = l2req_valid[p] && l2req_ready[p];
+      boundary_take[p] = grant_valid && (winner == 2'(p)) && !winner_replay;
+      boundary_valid_next[p] = boundary_load[p] || (boundary_valid[p] && !boundary_take[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_valid <= '0;
+      boundary_fresh <= '0;
+      l2req_ready <= '0;
+    end else begin
+      boundary_valid <= boundary_valid_next;
+      boundary_fresh <= boundary_load;
+      l2req_ready <= ~boundary_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (boundary_load[p]) begin
+        boundary_tile[p] <= l2req_tile[p];
+        boundary_id[p] <= l2req_id[p];
+        boundary_launch[p] <= cycle_count;
+      end
+    end
+  end
+
+  // Update the wait entries
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (!rst_n) begin
+          entry_valid[p][e] <= 1'b0;
+          entry_waiting[p][e] <= 1'b0;
+          entry_ready[p][e] <= 1'b0;
+        end else if (grant_valid && (winner == 2'(p)) && (grant_entry == INDEX_W'(e))) begin
+          entry_valid[p][e] <= 1'b1;
+          entry_waiting[p][e] <= 1'b0;
+          entry_ready[p][e] <= 1'b0;
+        end else if (outcome_valid && (outcome_port == 2'(p)) && (outcome_entry == INDEX_W'(e))) begin
+          entry_valid[p][e] <= !outcome_done;
+          entry_waiting[p][e] <= !outcome_done && !outcome_replay;
+          entry_ready[p][e] <= !outcome_done && outcome_replay;
+        end else if (wake_valid && entry_waiting[p][e] && (entry_mshr[p][e] == wake_mshr)) begin
+          entry_waiting[p][e] <= 1'b0;
+          entry_ready[p][e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (boundary_take[p] && (free_index[p] == INDEX_W'(e))) begin
+          entry_tile[p][e] <= boundary_tile[p];
+          entry_id[p][e] <= boundary_id[p];
+        end
+        if (outcome_valid && (outcome_port == 2'(p)) && (outcome_entry == INDEX_W'(e))) begin
+          entry_mshr[p][e] <= outcome_mshr;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,318 @@
+// L2 miss entries, miss issue and fill writer
+
+module mc_l2_miss
+  import mc_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 bridge_rst_n,
+  input  logic                                 scan_en,
+
+  // Reference registers
+  input  logic [NUM_REFS-1:0][LINE_ADDR_W-1:0] ref_base,
+  input  logic [NUM_REFS-1:0][STRIDE_W-1:0]    ref_stride,
+
+  // Allocation from T2
+  input  logic                                 alloc_valid,
+  input  logic [6:0]                           alloc_set,
+  input  logic [1:0]                           alloc_way,
+  input  logic [15:0]                          alloc_tag,
+  output logic [4:0]                           alloc_mshr,
+  output logic                                 mshr_full,
+  output logic                                 mshr_empty,
+  output logic [4:0]                           oldest_mshr,
+
+  // Misses to the AXI read master
+  output logic                                 miss_valid,
+  input  logic                                 miss_ready,
+  output logic [LINE_ADDR_W-1:0]               miss_addr,
+
+  // Fill beats from the AXI read master
+  input  logic                                 fill_valid,
+  input  logic [127:0]                         fill_data,
+  input  logic                                 fill_err,
+  output logic                                 read_error_seen,
+
+  // Row writes to the data banks
+  output logic                                 write_now,
+  output logic [2:0]                           write_now_bank,
+  output logic                                 write_next,
+  output logic [1:0]                           write_next_pair,
+  output logic [7:0]                           write_addr,
+  output logic [127:0]                         write_data,
+
+  // Retirement and tag completion
+  output logic                                 retire_valid,
+  output logic [4:0]                           retire_mshr,
+  output logic                                 complete_valid,
+  output logic [6:0]                           complete_set,
+  output logic [1:0]                           complete_way,
+  output logic [15:0]                          complete_tag,
+  output logic                                 complete_err
+);
+
+  // Miss entries in allocation order
+  // Bursts return in issue order and issue follows allocation, so entries
+  // retire in allocation order and a circular queue serves as the free list.
+  logic [31:0][6:0]  entry_set;
+  logic [31:0][1:0]  entry_way;
+  logic [31:0][15:0] entry_tag;
+  logic [5:0]        tail;
+  logic [5:0]        head;
+  logic [5:0]        issue_ptr;
+  logic [5:0]        fill_ptr;
+
+  assign alloc_mshr = tail[4:0];
+  assign oldest_mshr = head[4:0];
+  assign mshr_full = (tail[4:0] == head[4:0]) && (tail[5] != head[5]);
+  assign mshr_empty = (tail == head);
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      entry_set[tail[4:0]] <= alloc_set;
+      entry_way[tail[4:0]] <= alloc_way;
+      entry_tag[tail[4:0]] <= alloc_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= '0;
+    end else if (alloc_valid) begin
+      tail <= tail + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(alloc_valid && mshr_full)) else $error("L2 miss entry allocated while all are busy");
+    end
+  end
+
+  // Issue pipeline: entry, multiply, add
+  logic                   issue_valid;
+  logic [1:0]             issue_ref;
+  logic [TILE_Y_W-1:0]    issue_tile_y;
+  logic [TILE_X_W-1:0]    issue_tile_x;
+  logic                   product_valid;
+  logic [21:0]            product;
+  logic [LINE_ADDR_W-1:0] product_base;
+  logic [TILE_X_W-1:0]    product_tile_x;
+  logic                   miss_take;
+  logic                   product_take;
+  logic                   issue_take;
+  logic                   issue_start;
+
+  assign miss_take = !miss_valid || miss_ready;
+  assign product_take = !product_valid || miss_take;
+  assign issue_take = !issue_valid || product_take;
+  assign issue_start = bridge_rst_n && issue_take && (issue_ptr != tail);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_ptr <= '0;
+      issue_valid <= 1'b0;
+      product_valid <= 1'b0;
+      miss_valid <= 1'b0;
+    end else if (!bridge_rst_n) begin
+      issue_ptr <= fill_ptr;
+      issue_valid <= 1'b0;
+      product_valid <= 1'b0;
+      miss_valid <= 1'b0;
+    end else begin
+      if (issue_start) begin
+        issue_ptr <= issue_ptr + 6'd1;
+      end
+      if (issue_take) begin
+        issue_valid <= issue_start;
+      end
+      if (product_take) begin
+        product_valid <= issue_valid;
+      end
+      if (miss_take) begin
+        miss_valid <= product_valid;
+      end
+    end
+  end
+
+  // Split the entry back into reference and tile
+  always_ff @(posedge clk) begin
+    if (issue_start) begin
+      issue_ref <= entry_tag[issue_ptr[4:0]][15:14];
+      issue_tile_y <= {entry_tag[issue_ptr[4:0]][13:6], entry_set[issue_ptr[4:0]][6:4]};
+      issue_tile_x <= {entry_tag[issue_ptr[4:0]][5:0], entry_set[issue_ptr[4:0]][3:0]};
+    end
+  end
+
+  // Multiply row by stride
+  always_ff @(posedge clk) begin
+    if (issue_valid && product_take) begin
+      product <= issue_tile_y * ref_stride[issue_ref];
+      product_base <= ref_base[issue_ref];
+      product_tile_x <= issue_tile_x;
+    end
+  end
+
+  // Add base and column
+  always_ff @(posedge clk) begin
+    if (product_valid && miss_take) begin
+      miss_addr <= product_base + LINE_ADDR_W'(product) + LINE_ADDR_W'(product_tile_x);
+    end
+  end
+
+  // Count fill beats
+  // A fabric reset drops every burst in flight, so the count restarts at the
+  // entry that was filling and the rows already written are written again.
+  logic       beat_take;
+  logic [1:0] beat_count;
+
+  assign beat_take = fill_valid && bridge_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ptr <= '0;
+      beat_count <= 2'd0;
+    end else if (!bridge_rst_n) begin
+      beat_count <= 2'd0;
+    end else if (beat_take) begin
+      beat_count <= beat_count + 2'd1;
+      if (beat_count == 2'd3) begin
+        fill_ptr <= fill_ptr + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(beat_take && (fill_ptr == issue_ptr))) else $error("L2 fill beat without an issued miss");
+    end
+  end
+
+  // Register each beat twice before the bank write
+  // The second register lets the read scheduler see every bank write one
+  // cycle ahead, so a hit never starts a read that a fill would overwrite.
+  logic         stage1_valid;
+  logic [1:0]   stage1_row;
+  logic [4:0]   stage1_mshr;
+  logic [6:0]   stage1_set;
+  logic [1:0]   stage1_way;
+  logic         stage1_err;
+  logic [127:0] stage1_data;
+  logic         stage2_valid;
+  logic [1:0]   stage2_row;
+  logic [4:0]   stage2_mshr;
+  logic [6:0]   stage2_set;
+  logic [1:0]   stage2_way;
+  logic         stage2_err;
+  logic [127:0] stage2_data;
+  logic         stage1_clk;
+  logic         stage2_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= beat_take;
+      stage2_valid <= stage1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_row <= beat_count;
+    stage1_mshr <= fill_ptr[4:0];
+    stage1_set <= entry_set[fill_ptr[4:0]];
+    stage1_way <= entry_way[fill_ptr[4:0]];
+    stage1_err <= fill_err;
+    stage2_row <= stage1_row;
+    stage2_mshr <= stage1_mshr;
+    stage2_set <= stage1_set;
+    stage2_way <= stage1_way;
+    stage2_err <= stage1_err;
+  end
+
+  mc_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(beat_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  mc_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(stage1_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    stage1_data <= fill_data;
+  end
+
+  always_ff @(posedge stage2_clk) begin
+    stage2_data <= stage1_data;
+  end
+
+  // Write one row a cycle
+  assign write_now = stage2_valid;
+  assign write_now_bank = {stage2_way[0], stage2_row};
+  assign write_next = stage1_valid;
+  assign write_next_pair = {stage1_way[0], stage1_row[1]};
+  assign write_addr = {stage2_way[1], stage2_set};
+  assign write_data = stage2_data;
+
+  // Collect the burst's error
+  logic line_err;
+
+  always_ff @(posedge clk) begin
+    if (stage2_valid) begin
+      line_err <= stage2_err || ((stage2_row != 2'd0) && line_err);
+    end
+  end
+
+  // Retire with the last row
+  assign retire_valid = stage2_valid && (stage2_row == 2'd3);
+  assign retire_mshr = stage2_mshr;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else if (retire_valid) begin
+      head <= head + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && retire_valid) begin
+      assert (stage2_mshr == head[4:0]) else $error("L2 miss entry retired out of order");
+    end
+  end
+
+  // Hold the tag completion for the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      complete_valid <= 1'b0;
+    end else begin
+      complete_valid <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_valid) begin
+      complete_set <= stage2_set;
+      complete_way <= stage2_way;
+      complete_tag <= entry_tag[stage2_mshr];
+      complete_err <= line_err || stage2_err;
+    end
+  end
+
+  // Keep the read error sticky
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_error_seen <= 1'b0;
+    end else if (beat_take && fill_err) begin
+      read_error_seen <= 1'b1;
+    end
+  end
+
+endmodule
