@@ -38,4 +38,301 @@ module mc_hfilter
   output logic                  idle
 );
 
+  localparam int STEPS = 8 / WIDTH;
+  localparam int SPAN = WIDTH + 7;
+  localparam int HELD = 15 - WIDTH;
+  localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
+
+  // Row acceptance
+  logic accept;
+  logic busy;
+  logic [2:0] step;
+  logic issue;
+
+  assign accept = row_valid & row_ready;
+  assign issue = accept | busy;
+
+  // Beats a row will place in the output FIFO
+  logic [CREDIT_W-1:0] credit;
+  logic [CREDIT_W-1:0] credit_next;
+  logic [CREDIT_W-1:0] row_beats;
+  logic busy_next;
+
+  always_comb begin
+    row_beats = '0;
+    if (row_err) begin
+      row_beats = CREDIT_W'(1);
+    end else if (row_index >= 4'd7) begin
+      row_beats = CREDIT_W'(2);
+    end
+  end
+
+  always_comb begin
+    credit_next = credit;
+    if (accept) begin
+      credit_next = credit_next - row_beats;
+    end
+    if (credit_return) begin
+      credit_next = credit_next + CREDIT_W'(1);
+    end
+  end
+
+  always_comb begin
+    busy_next = busy;
+    if (accept) begin
+      busy_next = (STEPS > 1) && !row_err;
+    end else if (busy) begin
+      busy_next = (step != 3'(STEPS - 1));
+    end
+  end
+
+  // Ready only with room for the largest row, so the choice does not depend on the row
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= CREDIT_W'(FIFO_DEPTH);
+      busy <= 1'b0;
+      step <= '0;
+      row_ready <= 1'b0;
+    end else begin
+      credit <= credit_next;
+      busy <= busy_next;
+      row_ready <= !busy_next && (credit_next >= CREDIT_W'(2));
+      if (accept) begin
+        step <= 3'd1;
+      end else if (busy) begin
+        step <= step + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (credit <= CREDIT_W'(FIFO_DEPTH)) else $error("hfilter credit above FIFO depth");
+      assert (!(credit_return && credit == CREDIT_W'(FIFO_DEPTH))) else $error("hfilter credit returned with none out");
+    end
+  end
+
+  // Hold the rest of the row and shift it one group a cycle
+  logic held_gclk;
+  logic [HELD-1:0][9:0] held;
+
+  mc_clock_gate u_held_gate (
+    .clk(clk),
+    .enable(issue | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    for (int lane = 0; lane < HELD; lane++) begin
+      if (busy) begin
+        held[lane] <= (lane + WIDTH < HELD) ? held[(lane + WIDTH) % HELD] : 10'd0;
+      end else begin
+        held[lane] <= row_samples[10 * (lane + WIDTH) +: 10];
+      end
+    end
+  end
+
+  // Hold the row attributes
+  logic attr_gclk;
+  logic [63:0] htaps;
+  logic round_mode;
+  logic [3:0] held_row;
+
+  mc_clock_gate u_attr_gate (
+    .clk(clk),
+    .enable(accept | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(attr_gclk)
+  );
+
+  always_ff @(posedge attr_gclk) begin
+    htaps <= row_htaps;
+    round_mode <= row_round;
+    held_row <= row_index;
+  end
+
+  // Keep the vertical taps from row 7, which outlive the block's last row in the vertical filter
+  logic block_gclk;
+  logic block_load;
+
+  assign block_load = accept & !row_err & (row_index == 4'd7);
+
+  mc_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(block_load | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(block_gclk)
+  );
+
+  always_ff @(posedge block_gclk) begin
+    hout_vtaps <= row_vtaps;
+    hout_round <= row_round;
+  end
+
+  // Select the operands of this cycle's group
+  logic [SPAN-1:0][9:0] lanes;
+  logic [63:0] taps;
+
+  always_comb begin
+    for (int lane = 0; lane < SPAN; lane++) begin
+      lanes[lane] = busy ? held[lane] : row_samples[10 * lane +: 10];
+    end
+    taps = busy ? htaps : row_htaps;
+  end
+
+  // Stage 1: products
+  logic s1_valid;
+  logic s1_err;
+  logic s1_round;
+  logic [3:0] s1_row;
+  logic [2:0] s1_column;
+  logic s1_gclk;
+  logic signed [17:0] product [WIDTH][8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= issue;
+    end
+  end
+
+  mc_clock_gate u_s1_gate (
+    .clk(clk),
+    .enable(issue | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(s1_gclk)
+  );
+
+  always_ff @(posedge s1_gclk) begin
+    s1_err <= busy ? 1'b0 : row_err;
+    s1_round <= busy ? round_mode : row_round;
+    s1_row <= busy ? held_row : row_index;
+    s1_column <= busy ? 3'(step * WIDTH) : 3'd0;
+    for (int w = 0; w < WIDTH; w++) begin
+      for (int k = 0; k < 8; k++) begin
+        product[w][k] <= $signed({1'b0, lanes[w + k]}) * $signed(taps[8 * k +: 8]);
+      end
+    end
+  end
+
+  // Stage 2: sums of four
+  logic s2_valid;
+  logic s2_err;
+  logic s2_round;
+  logic [3:0] s2_row;
+  logic [2:0] s2_column;
+  logic s2_gclk;
+  logic signed [19:0] partial [WIDTH][2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  mc_clock_gate u_s2_gate (
+    .clk(clk),
+    .enable(s1_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(s2_gclk)
+  );
+
+  always_ff @(posedge s2_gclk) begin
+    s2_err <= s1_err;
+    s2_round <= s1_round;
+    s2_row <= s1_row;
+    s2_column <= s1_column;
+    for (int w = 0; w < WIDTH; w++) begin
+      for (int half = 0; half < 2; half++) begin
+        partial[w][half] <= 20'(product[w][4 * half])
+                          + 20'(product[w][4 * half + 1])
+                          + 20'(product[w][4 * half + 2])
+                          + 20'(product[w][4 * half + 3]);
+      end
+    end
+  end
+
+  // Stage 3: sum of eight
+  logic s3_valid;
+  logic s3_err;
+  logic s3_round;
+  logic [3:0] s3_row;
+  logic [2:0] s3_column;
+  logic s3_gclk;
+  logic signed [20:0] sum [WIDTH];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  mc_clock_gate u_s3_gate (
+    .clk(clk),
+    .enable(s2_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(s3_gclk)
+  );
+
+  always_ff @(posedge s3_gclk) begin
+    s3_err <= s2_err;
+    s3_round <= s2_round;
+    s3_row <= s2_row;
+    s3_column <= s2_column;
+    for (int w = 0; w < WIDTH; w++) begin
+      sum[w] <= 21'(partial[w][0]) + 21'(partial[w][1]);
+    end
+  end
+
+  // Stage 4: round and saturate
+  logic hout_gclk;
+  logic [WIDTH*16-1:0] saturated;
+
+  always_comb begin
+    for (int w = 0; w < WIDTH; w++) begin
+      logic signed [18:0] scaled;
+      scaled = 19'((sum[w] + 21'({s3_round, 1'b0})) >>> 2);
+      if (scaled > 19'sd32767) begin
+        saturated[16 * w +: 16] = 16'h7fff;
+      end else if (scaled < -19'sd32768) begin
+        saturated[16 * w +: 16] = 16'h8000;
+      end else begin
+        saturated[16 * w +: 16] = scaled[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hout_valid <= 1'b0;
+      hout_first <= 1'b0;
+    end else begin
+      hout_valid <= s3_valid;
+      hout_first <= s3_valid && !s3_err && (s3_column == 3'd0);
+    end
+  end
+
+  mc_clock_gate u_hout_gate (
+    .clk(clk),
+    .enable(s3_valid | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(hout_gclk)
+  );
+
+  always_ff @(posedge hout_gclk) begin
+    hout_err <= s3_err;
+    hout_row <= s3_row;
+    hout_column <= s3_column;
+    hout_data <= saturated;
+  end
+
+  // Status
+  assign idle = !busy && !s1_valid && !s2_valid && !s3_valid && !hout_valid;
+
 endmodule
