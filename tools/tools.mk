@@ -1,0 +1,22 @@
+# Tools of the flow
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# Synthesis
+# $(call synthesize,TOP,SOURCES,SDC,NETLIST,REPORT_DIR,BLACKBOXES)
+synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIST='$(4)' \
+	SYNTH_REPORTS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_LIBERTY='$(SYNTH_LIBERTY)' \
+	SYNTH_LEF='$(SYNTH_LEF)' SYNTH_SDC_DIRS='$(SYNTH_SDC_DIRS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_THREADS='$(THREADS)' $(GATESYN) tools/synth.tcl > $(5)/synth.log 2>&1 \
+	|| { tail -30 $(5)/synth.log; exit 1; }
+
+# Layout
+# The ORFS make flow runs its OpenROAD scripts in laypnr.
+PNR_EXE = $(LAYPNR)
+
+# Pictures
+# laypnr draws nothing, so the picture comes from OpenROAD's GUI on a DEF.
+PICTURE_EXE = $(OPENROAD)
