@@ -1,0 +1,125 @@
+# Tullow-MC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := $(CURDIR)/build
+THREADS ?= 8
+PLATFORM_DIR := $(BUILD)/platform/asap7
+LIB := $(PLATFORM_DIR)/lib/NLDM
+LEF := $(PLATFORM_DIR)/lef
+
+# Technology set-up
+PLATFORM_STAMP := $(PLATFORM_DIR)/config.mk
+
+# Cells at the slow corner, LVT first, macros last
+VT_FLAVOURS := LVT RVT
+CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+SLOW_CELLS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+CELL_LEF := $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef
+INTERP_MACROS := fakeram_256x64
+TOP_MACROS := fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Sources
+COMMON_RTL := rtl/common/mc_pkg.sv $(filter-out rtl/common/mc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+INTERP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/interp/*.sv))
+TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/interp/mc_interp.sv
+
+# Synthesis results
+INTERP_SYNTH := $(BUILD)/mc_interp/synth
+TOP_SYNTH := $(BUILD)/tullow_mc/synth
+INTERP_NETLIST := $(INTERP_SYNTH)/mc_interp.v
+TOP_NETLIST := $(TOP_SYNTH)/tullow_mc.v
+
+.PHONY: help platform synth-interp synth-top check-vt
+
+help:
+	@echo "Tullow-MC targets:"
+	@echo "  platform        ASAP7 copy without SLVT in build/platform/asap7"
+	@echo "  synth-interp    synthesis of mc_interp      -> $(INTERP_NETLIST)"
+	@echo "  synth-top       synthesis of tullow_mc, mc_interp as a black box -> $(TOP_NETLIST)"
+	@echo "  check-vt        no SLVT cell in any netlist built so far"
+	@echo "THREADS=$(THREADS) pins the thread count of every step."
+
+# Technology set-up
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): scripts/make_platform.py
+	python3 scripts/make_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
+
+# Synthesis
+synth-interp: $(INTERP_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(INTERP_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(INTERP_MACROS),$(LIB)/$(macro).lib)
+$(INTERP_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(INTERP_MACROS),$(LEF)/$(macro).lef)
+$(INTERP_NETLIST): $(INTERP_RTL) constraints/mc_interp.flow.sdc constraints/mc_interp.func.sdc tools/synth.tcl | $(PLATFORM_STAMP)
+	@mkdir -p $(INTERP_SYNTH)
+	@echo "synthesis: mc_interp"
+	@$(call synthesize,mc_interp,$(INTERP_RTL),constraints/mc_interp.flow.sdc,$@,$(INTERP_SYNTH),)
+	@grep -E "^(Cells|Registers|Area|WNS|TNS)" $(INTERP_SYNTH)/results.txt || cat $(INTERP_SYNTH)/results.txt
+	python3 scripts/check_vt.py $@
+
+$(TOP_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
+$(TOP_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
+$(TOP_NETLIST): $(TOP_RTL) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl | $(PLATFORM_STAMP)
+	@mkdir -p $(TOP_SYNTH)
+	@echo "synthesis: tullow_mc"
+	@$(call synthesize,tullow_mc,$(TOP_RTL),constraints/tullow_mc.flow.sdc,$@,$(TOP_SYNTH),mc_interp)
+	@grep -E "^(Cells|Registers|Area|WNS|TNS)" $(TOP_SYNTH)/results.txt || cat $(TOP_SYNTH)/results.txt
+	python3 scripts/check_vt.py $@
+
+SYNTH_SDC_DIRS = /opt/signoff $(CURDIR)/constraints
+SYNTH_DONT_USE = $(DONT_USE)
+
+check-vt:
+	python3 scripts/check_vt.py $(wildcard $(INTERP_NETLIST) $(TOP_NETLIST))
+
+# Layout flow
+# Each level runs the ORFS stages in build/LEVEL/flow with the router and
+# placer of tools/tools.mk. A stage reruns only when its inputs change, and
+# a new netlist clears every stage after synthesis.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/flow \
+	PROJECT_ROOT=$(CURDIR) PROJECT_BUILD=$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.v \
+	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.sdc
+RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
+INTERP_RESULTS := $(call RESULTS,mc_interp)
+TOP_RESULTS := $(call RESULTS,tullow_mc)
+INTERP_LEF_FILES := $(CELL_LEF) $(LEF)/fakeram_256x64.lef
+TOP_LEF_FILES := $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
+
+.PHONY: place-interp place-top floorplan-interp timing-interp
+
+# Partition outline from its netlist
+$(BUILD)/mc_interp/floorplan.mk: $(INTERP_NETLIST) flow/size_floorplan.py
+	python3 flow/size_floorplan.py --netlist $(INTERP_NETLIST) --lef $(INTERP_LEF_FILES) \
+		--utilization 0.54 --aspect 1.5 --out $@
+
+# Hand the netlist to the flow
+$(INTERP_RESULTS)/1_2_yosys.v: $(INTERP_NETLIST) constraints/mc_interp.flow.sdc constraints/mc_interp.func.sdc
+	@mkdir -p $(INTERP_RESULTS) $(BUILD)/mc_interp/flow/logs/asap7/mc_interp/base $(BUILD)/mc_interp/flow/reports/asap7/mc_interp/base
+	rm -f $(INTERP_RESULTS)/1_synth.* $(INTERP_RESULTS)/[2-9]_*
+	cp constraints/mc_interp.flow.sdc $(INTERP_RESULTS)/1_2_yosys.sdc
+	cp $(INTERP_NETLIST) $@
+
+floorplan-interp: $(INTERP_RESULTS)/1_2_yosys.v $(BUILD)/mc_interp/floorplan.mk
+	$(call ORFS,mc_interp) floorplan
+
+place-interp: $(INTERP_RESULTS)/1_2_yosys.v $(BUILD)/mc_interp/floorplan.mk
+	$(call ORFS,mc_interp) place
+	$(MAKE) --no-print-directory timing-interp
+
+timing-interp:
+	@mkdir -p $(BUILD)/mc_interp/timing
+	LEVEL=mc_interp DATABASE=$(INTERP_RESULTS)/3_place.odb SDC=constraints/mc_interp.flow.sdc \
+		REPORTS=$(BUILD)/mc_interp/timing PLATFORM_DIR=$(PLATFORM_DIR) CORNER_LIBS='$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib' \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/report_placed.tcl 2>&1 | tee $(BUILD)/mc_interp/timing/report.log

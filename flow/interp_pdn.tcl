@@ -1,0 +1,24 @@
+# Partition power grid, M1 to M6
+
+# Connect supplies
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps
+# M6 straps are the partition's supply pins, which the top reaches from M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Reach the L1 banks' M4 pins from M5
+# The banks sit only in orientations that keep M4 horizontal.
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid banks -layers {M4 M5}

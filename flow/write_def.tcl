@@ -1,0 +1,4 @@
+# Layout as DEF
+
+read_db $::env(DATABASE)
+write_def $::env(DEF)
