@@ -41,12 +41,13 @@ module mc_hfilter
   localparam int STEPS = 8 / WIDTH;
   localparam int SPAN = WIDTH + 7;
   localparam int HELD = 15 - WIDTH;
+  localparam int GROUP_W = (STEPS > 1) ? $clog2(STEPS) : 1;
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
 
   // Row acceptance
   logic accept;
   logic busy;
-  logic [2:0] step;
+  logic [GROUP_W-1:0] step;
   logic issue;
 
   assign accept = row_valid & row_ready;
@@ -82,7 +83,7 @@ module mc_hfilter
     if (accept) begin
       busy_next = (STEPS > 1) && !row_err;
     end else if (busy) begin
-      busy_next = (step != 3'(STEPS - 1));
+      busy_next = (step != GROUP_W'(STEPS - 1));
     end
   end
 
@@ -98,9 +99,9 @@ module mc_hfilter
       busy <= busy_next;
       row_ready <= !busy_next && (credit_next >= CREDIT_W'(2));
       if (accept) begin
-        step <= 3'd1;
+        step <= GROUP_W'(1);
       end else if (busy) begin
-        step <= step + 3'd1;
+        step <= step + GROUP_W'(1);
       end
     end
   end
@@ -186,7 +187,7 @@ module mc_hfilter
   logic s1_err;
   logic s1_round;
   logic [3:0] s1_row;
-  logic [2:0] s1_column;
+  logic [GROUP_W-1:0] s1_group;
   logic s1_gclk;
   logic signed [17:0] product [WIDTH][8];
 
@@ -209,7 +210,7 @@ module mc_hfilter
     s1_err <= busy ? 1'b0 : row_err;
     s1_round <= busy ? round_mode : row_round;
     s1_row <= busy ? held_row : row_index;
-    s1_column <= busy ? 3'(step * WIDTH) : 3'd0;
+    s1_group <= busy ? step : '0;
     for (int w = 0; w < WIDTH; w++) begin
       for (int k = 0; k < 8; k++) begin
         product[w][k] <= $signed({1'b0, lanes[w + k]}) * $signed(taps[8 * k +: 8]);
@@ -222,7 +223,7 @@ module mc_hfilter
   logic s2_err;
   logic s2_round;
   logic [3:0] s2_row;
-  logic [2:0] s2_column;
+  logic [GROUP_W-1:0] s2_group;
   logic s2_gclk;
   logic signed [19:0] partial [WIDTH][2];
 
@@ -245,7 +246,7 @@ module mc_hfilter
     s2_err <= s1_err;
     s2_round <= s1_round;
     s2_row <= s1_row;
-    s2_column <= s1_column;
+    s2_group <= s1_group;
     for (int w = 0; w < WIDTH; w++) begin
       for (int half = 0; half < 2; half++) begin
         partial[w][half] <= 20'(product[w][4 * half])
@@ -261,7 +262,7 @@ module mc_hfilter
   logic s3_err;
   logic s3_round;
   logic [3:0] s3_row;
-  logic [2:0] s3_column;
+  logic [GROUP_W-1:0] s3_group;
   logic s3_gclk;
   logic signed [20:0] sum [WIDTH];
 
@@ -284,7 +285,7 @@ module mc_hfilter
     s3_err <= s2_err;
     s3_round <= s2_round;
     s3_row <= s2_row;
-    s3_column <= s2_column;
+    s3_group <= s2_group;
     for (int w = 0; w < WIDTH; w++) begin
       sum[w] <= 21'(partial[w][0]) + 21'(partial[w][1]);
     end
@@ -292,6 +293,7 @@ module mc_hfilter
 
   // Stage 4: round and saturate
   logic hout_gclk;
+  logic [GROUP_W-1:0] hout_group;
   logic [WIDTH*16-1:0] saturated;
 
   always_comb begin
@@ -314,7 +316,7 @@ module mc_hfilter
       hout_first <= 1'b0;
     end else begin
       hout_valid <= s3_valid;
-      hout_first <= s3_valid && !s3_err && (s3_column == 3'd0);
+      hout_first <= s3_valid && !s3_err && (s3_group == '0);
     end
   end
 
@@ -328,9 +330,11 @@ module mc_hfilter
   always_ff @(posedge hout_gclk) begin
     hout_err <= s3_err;
     hout_row <= s3_row;
-    hout_column <= s3_column;
+    hout_group <= s3_group;
     hout_data <= saturated;
   end
+
+  assign hout_column = 3'(hout_group * WIDTH);
 
   // Status
   assign idle = !busy && !s1_valid && !s2_valid && !s3_valid && !hout_valid;
