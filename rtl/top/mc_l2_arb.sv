@@ -31,6 +31,7 @@ module mc_l2_arb
   input  logic [$clog2(ENTRIES)-1:0]           outcome_entry,
   input  logic                                 outcome_done,
   input  logic                                 outcome_replay,
+  input  logic                                 outcome_line,
   input  logic [4:0]                           outcome_mshr,
 
   // Miss entry retiring
@@ -54,6 +55,7 @@ module mc_l2_arb
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_valid;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_waiting;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_ready;
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_line;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][4:0]   entry_mshr;
   l2_tile_t [NUM_PARTITIONS-1:0][ENTRIES-1:0]    entry_tile;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][L1_LINE_W-1:0] entry_id;
@@ -63,29 +65,54 @@ module mc_l2_arb
   logic [1:0]                           round_robin;
 
   // Pick a replay or a new request per partition
-  logic [NUM_PARTITIONS-1:0]                 replay_avail;
-  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    replay_index;
+  // Replays of requests that wait for their own line go before every other
+  // request, so a line just filled is read by its waiters before a miss from
+  // a full set can evict it. Without this the set can thrash with no request
+  // answered.
+  logic [NUM_PARTITIONS-1:0]                 line_avail;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    line_index;
+  logic [NUM_PARTITIONS-1:0]                 blocked_avail;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    blocked_index;
   logic [NUM_PARTITIONS-1:0]                 free_avail;
   logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    free_index;
+  logic [NUM_PARTITIONS-1:0]                 replay_avail;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]    replay_index;
+  logic                                      line_pending;
   logic [NUM_PARTITIONS-1:0]                 candidate;
 
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      replay_avail[p] = 1'b0;
-      replay_index[p] = '0;
+      line_avail[p] = 1'b0;
+      line_index[p] = '0;
+      blocked_avail[p] = 1'b0;
+      blocked_index[p] = '0;
       free_avail[p] = 1'b0;
       free_index[p] = '0;
       for (int e = ENTRIES - 1; e >= 0; e--) begin
-        if (entry_ready[p][e]) begin
-          replay_avail[p] = 1'b1;
-          replay_index[p] = INDEX_W'(e);
+        if (entry_ready[p][e] && entry_line[p][e]) begin
+          line_avail[p] = 1'b1;
+          line_index[p] = INDEX_W'(e);
+        end
+        if (entry_ready[p][e] && !entry_line[p][e]) begin
+          blocked_avail[p] = 1'b1;
+          blocked_index[p] = INDEX_W'(e);
         end
         if (!entry_valid[p][e]) begin
           free_avail[p] = 1'b1;
           free_index[p] = INDEX_W'(e);
         end
       end
-      candidate[p] = (replay_avail[p] || (boundary_valid[p] && free_avail[p])) && (cooldown[p] == 2'd0);
+    end
+  end
+
+  assign line_pending = |line_avail;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      replay_avail[p] = line_avail[p] || (!line_pending && blocked_avail[p]);
+      replay_index[p] = line_avail[p] ? line_index[p] : blocked_index[p];
+      candidate[p] = (cooldown[p] == 2'd0)
+                     && (line_avail[p] || (!line_pending && (blocked_avail[p] || (boundary_valid[p] && free_avail[p]))));
     end
   end
 
@@ -184,6 +211,7 @@ module mc_l2_arb
           entry_valid[p][e] <= 1'b0;
           entry_waiting[p][e] <= 1'b0;
           entry_ready[p][e] <= 1'b0;
+          entry_line[p][e] <= 1'b0;
         end else if (grant_valid && (winner == 2'(p)) && (grant_entry == INDEX_W'(e))) begin
           entry_valid[p][e] <= 1'b1;
           entry_waiting[p][e] <= 1'b0;
@@ -192,6 +220,7 @@ module mc_l2_arb
           entry_valid[p][e] <= !outcome_done;
           entry_waiting[p][e] <= !outcome_done && !outcome_replay;
           entry_ready[p][e] <= !outcome_done && outcome_replay;
+          entry_line[p][e] <= outcome_line;
         end else if (wake_valid && entry_waiting[p][e] && (entry_mshr[p][e] == wake_mshr)) begin
           entry_waiting[p][e] <= 1'b0;
           entry_ready[p][e] <= 1'b1;

@@ -65,6 +65,16 @@ module mc_l2_ctrl
     logic [15:0] tag;
   } tag_word_t;
 
+  // Lookup in T2
+  logic                    t2_valid;
+  logic [1:0]              t2_port;
+  logic [WAIT_INDEX_W-1:0] t2_entry;
+  logic [6:0]              t2_set;
+  logic [15:0]             t2_tag;
+  logic [L1_LINE_W-1:0]    t2_id;
+  logic                    t2_direct;
+  logic [3:0]              t2_launch;
+
   // Count cycles for the latency check
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,6 +117,7 @@ module mc_l2_ctrl
   logic                    outcome_valid;
   logic                    outcome_done;
   logic                    outcome_replay;
+  logic                    outcome_line;
   logic [4:0]              outcome_mshr;
   logic                    retire_valid;
   logic [4:0]              retire_mshr;
@@ -134,6 +145,7 @@ module mc_l2_ctrl
     .outcome_entry(t2_entry),
     .outcome_done(outcome_done),
     .outcome_replay(outcome_replay),
+    .outcome_line(outcome_line),
     .outcome_mshr(outcome_mshr),
     .wake_valid(retire_valid),
     .wake_mshr(retire_mshr)
@@ -196,7 +208,6 @@ module mc_l2_ctrl
   // retirement, so no lookup is granted in the retirement cycle and T2 is
   // empty when the completion writes.
   logic [2:0] queue_count;
-  logic       t2_valid;
 
   assign grant_enable = !sweep_active && !retire_valid
                         && ({1'b0, queue_count} + 4'(t2_valid) < 4'(QUEUE_DEPTH));
@@ -233,13 +244,6 @@ module mc_l2_ctrl
   );
 
   // T1 to T2 register
-  logic [1:0]              t2_port;
-  logic [WAIT_INDEX_W-1:0] t2_entry;
-  logic [6:0]              t2_set;
-  logic [15:0]             t2_tag;
-  logic [L1_LINE_W-1:0]    t2_id;
-  logic                    t2_direct;
-  logic [3:0]              t2_launch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -359,6 +363,7 @@ module mc_l2_ctrl
   assign alloc_valid = t2_miss && victim_found && !mshr_full;
   assign outcome_valid = t2_valid;
   assign outcome_done = any_hit;
+  assign outcome_line = any_pending || alloc_valid;
 
   always_comb begin
     if (any_pending) begin
