@@ -1,0 +1,86 @@
+{
+ "top": "mc_interp",
+ "files": [
+  "rtl/common/mc_pkg.sv",
+  "rtl/common/mc_clock_gate.sv",
+  "rtl/common/mc_reset_sync.sv",
+  "rtl/common/mc_rf2c_64x64.sv",
+  "rtl/common/mc_rf2p_128x64.sv",
+  "rtl/common/mc_sram_128x64.sv",
+  "rtl/common/mc_sram_256x128.sv",
+  "rtl/common/mc_sram_256x64.sv",
+  "rtl/common/mc_sync.sv",
+  "rtl/interp/mc_blk_queue.sv",
+  "rtl/interp/mc_hfilter.sv",
+  "rtl/interp/mc_interp.sv",
+  "rtl/interp/mc_l1_banks.sv",
+  "rtl/interp/mc_l1_ctrl.sv",
+  "rtl/interp/mc_out_fifo.sv",
+  "rtl/interp/mc_rotator.sv",
+  "rtl/interp/mc_vfilter.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "tb_tullow_mc",
+  "files": [
+   "rtl/top/mc_axi_fabric_ctrl.sv",
+   "rtl/top/mc_axi_fill_fifo.sv",
+   "rtl/top/mc_axi_rd.sv",
+   "rtl/top/mc_axi_req_fifo.sv",
+   "rtl/top/mc_axi_reset_delay.sv",
+   "rtl/top/mc_dispatch.sv",
+   "rtl/top/mc_front.sv",
+   "rtl/top/mc_front_fifo.sv",
+   "rtl/top/mc_l2.sv",
+   "rtl/top/mc_l2_arb.sv",
+   "rtl/top/mc_l2_ctrl.sv",
+   "rtl/top/mc_l2_miss.sv",
+   "rtl/top/mc_l2_xbar.sv",
+   "rtl/top/mc_merge.sv",
+   "rtl/top/mc_parser.sv",
+   "rtl/top/tullow_mc.sv",
+   "tb/tb_pkg.sv",
+   "tb/tb_axi_slave.sv",
+   "tb/tb_protocol.sv",
+   "tb/tb_tullow_mc.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_interp0",
+  "plusargs": [
+   "+test=directed"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/reference.py",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/mc_interp/config.mk",
+  "sdc": [
+   "constraints/mc_interp.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

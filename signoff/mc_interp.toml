@@ -1,0 +1,28 @@
+include = "signoff/mc_interp.limits.toml"
+design = "designs/mc_interp.json"
+
+[files]
+synth = "build/mc_interp/synth/mc_interp.v"
+def = "build/mc_interp/final/mc_interp.def"
+gds = "build/mc_interp/final/mc_interp.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mc_interp.func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/mc_interp.scan_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow"
