@@ -40,6 +40,7 @@ module mc_axi_fill_fifo #(
   logic [POINTER_W-1:0] read_bin_sync;
   logic [POINTER_W-1:0] used;
   logic                 write_pointer_rst_n;
+  logic                 read_pointer_rst_n;
   logic                 write;
   logic                 read;
   logic                 read_issued;
@@ -48,13 +49,21 @@ module mc_axi_fill_fifo #(
   logic [DEPTH-1:0]     err_flags;
   logic [127:0]         read_data;
 
-  // Hold the write pointer until the core side has stopped reading
+  // Hold the pointers until the other side has stopped
   mc_axi_reset_delay #(
     .CYCLES(POINTER_DELAY)
   ) u_write_pointer_rst (
     .clk(fabric_clk),
     .rst_n(fabric_bridge_rst_n),
     .delayed_rst_n(write_pointer_rst_n)
+  );
+
+  mc_axi_reset_delay #(
+    .CYCLES(POINTER_DELAY)
+  ) u_read_pointer_rst (
+    .clk(core_clk),
+    .rst_n(core_bridge_rst_n),
+    .delayed_rst_n(read_pointer_rst_n)
   );
 
   // Bring the read pointer over
@@ -144,16 +153,20 @@ module mc_axi_fill_fifo #(
   assign read_bin_next = read_bin + 1'b1;
 
   always_ff @(posedge core_clk) begin
-    if (!core_bridge_rst_n) begin
+    if (!read_pointer_rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
+    end else if (read) begin
+      read_bin <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_bridge_rst_n) begin
       read_issued <= 1'b0;
     end else begin
       read_issued <= read;
-      if (read) begin
-        read_bin <= read_bin_next;
-        read_gray <= read_bin_next ^ (read_bin_next >> 1);
-      end
     end
   end
 

@@ -31,20 +31,33 @@ module mc_axi_req_fifo #(
   logic [POINTER_W-1:0] read_gray;
   logic [POINTER_W-1:0] read_bin_next;
   logic [POINTER_W-1:0] read_gray_sync;
+  logic [POINTER_W-1:0] read_bin_sync;
+  logic [POINTER_W-1:0] write_bin_after;
+  logic [POINTER_W-1:0] used_after;
   logic                 write_pointer_rst_n;
-  logic                 full;
+  logic                 read_pointer_rst_n;
+  logic                 ready;
   logic                 push;
   logic [33:0]          entries [DEPTH];
 
-  // Hold the write pointer until the fabric side has stopped reading
-  // The pointer of a FIFO that is being reset can jump by many Gray steps,
-  // so its reset waits longer than the reader's synchronizer latency.
+  // Hold the pointers until the other side has stopped
+  // A pointer that is reset can jump by many Gray steps, so each side stops
+  // at once but resets its pointer only after the other side's reset
+  // synchronizer has surely stopped it too.
   mc_axi_reset_delay #(
     .CYCLES(POINTER_DELAY)
   ) u_write_pointer_rst (
     .clk(core_clk),
     .rst_n(core_bridge_rst_n),
     .delayed_rst_n(write_pointer_rst_n)
+  );
+
+  mc_axi_reset_delay #(
+    .CYCLES(POINTER_DELAY)
+  ) u_read_pointer_rst (
+    .clk(fabric_clk),
+    .rst_n(fabric_bridge_rst_n),
+    .delayed_rst_n(read_pointer_rst_n)
   );
 
   // Bring the read pointer over
@@ -57,13 +70,33 @@ module mc_axi_req_fifo #(
     .sync_out(read_gray_sync)
   );
 
-  // Full when the pointers differ in the wrap bit only
-  assign full = (write_gray == {~read_gray_sync[POINTER_W-1:POINTER_W-2], read_gray_sync[POINTER_W-3:0]});
-  assign push_ready = core_bridge_rst_n & ~full;
+  // Count the entries held after this cycle
+  always_comb begin
+    read_bin_sync[POINTER_W-1] = read_gray_sync[POINTER_W-1];
+    for (int bit_index = POINTER_W - 2; bit_index >= 0; bit_index--) begin
+      read_bin_sync[bit_index] = read_bin_sync[bit_index+1] ^ read_gray_sync[bit_index];
+    end
+  end
+
   assign push = push_valid & push_ready;
+  assign write_bin_next = write_bin + 1'b1;
+  assign write_bin_after = push ? write_bin_next : write_bin;
+  assign used_after = write_bin_after - read_bin_sync;
+
+  // Register the ready
+  // The synchronized read pointer only moves toward more room, so a ready
+  // decided from it one cycle early never overfills the FIFO.
+  always_ff @(posedge core_clk) begin
+    if (!core_bridge_rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (used_after < POINTER_W'(DEPTH));
+    end
+  end
+
+  assign push_ready = ready & core_bridge_rst_n;
 
   // Advance the write pointer
-  assign write_bin_next = write_bin + 1'b1;
 
   always_ff @(posedge core_clk) begin
     if (!write_pointer_rst_n) begin
@@ -115,7 +148,7 @@ module mc_axi_req_fifo #(
   assign read_bin_next = read_bin + 1'b1;
 
   always_ff @(posedge fabric_clk) begin
-    if (!fabric_bridge_rst_n) begin
+    if (!read_pointer_rst_n) begin
       read_bin <= '0;
       read_gray <= '0;
     end else if (pop) begin
@@ -125,8 +158,14 @@ module mc_axi_req_fifo #(
   end
 
   // Check the handshakes
+  always_ff @(posedge core_clk) begin
+    if (write_pointer_rst_n && push) begin
+      assert (write_bin - read_bin_sync < POINTER_W'(DEPTH)) else $error("request FIFO written while full");
+    end
+  end
+
   always_ff @(posedge fabric_clk) begin
-    if (fabric_bridge_rst_n && pop) begin
+    if (read_pointer_rst_n && pop) begin
       assert (pop_valid) else $error("request FIFO popped while empty");
     end
   end
