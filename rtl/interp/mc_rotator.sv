@@ -44,6 +44,7 @@ module mc_rotator
   typedef enum logic [2:0] {
     READ_IDLE,
     READ_SETUP,
+    READ_WORDS,
     READ_LANES,
     READ_ROWS,
     READ_TOKEN
@@ -160,7 +161,10 @@ module mc_rotator
           end
         end
         READ_SETUP: begin
-          read_state <= block_err ? READ_TOKEN : READ_LANES;
+          read_state <= block_err ? READ_TOKEN : READ_WORDS;
+        end
+        READ_WORDS: begin
+          read_state <= READ_LANES;
         end
         READ_LANES: begin
           read_state <= READ_ROWS;
@@ -182,23 +186,30 @@ module mc_rotator
     end
   end
 
-  // Find the window's words
+  // Clamp the window's first and last columns
+  logic [DIM_W-1:0] column_low;
+  logic [DIM_W-1:0] column_high;
+
   always_ff @(posedge clk) begin
     logic signed [COORD_W:0] x_start;
-    logic signed [COORD_W:0] x_shift;
-    logic [DIM_W-1:0] x_low;
-    logic [DIM_W-1:0] x_high;
-    logic [DIM_W-1:0] x_base;
     if (read_state == READ_SETUP) begin
       x_start = (COORD_W+1)'(block_x0);
-      x_low = clamp_coord(x_start, block_last_x);
-      x_high = clamp_coord(x_start + 16'sd14, block_last_x);
-      x_base = {x_low[DIM_W-1:2], 2'b00};
-      x_shift = x_start - $signed({3'b000, x_base});
-      word_low <= x_low[DIM_W-1:2];
-      word_span <= 3'(x_high[DIM_W-1:2] - x_low[DIM_W-1:2]);
-      offset_low <= x_low[1:0];
-      offset_high <= 5'(x_high - x_base);
+      column_low <= clamp_coord(x_start, block_last_x);
+      column_high <= clamp_coord(x_start + 16'sd14, block_last_x);
+    end
+  end
+
+  // Find the window's words
+  always_ff @(posedge clk) begin
+    logic signed [COORD_W:0] x_shift;
+    logic [DIM_W-1:0] x_base;
+    if (read_state == READ_WORDS) begin
+      x_base = {column_low[DIM_W-1:2], 2'b00};
+      x_shift = (COORD_W+1)'(block_x0) - $signed({3'b000, x_base});
+      word_low <= column_low[DIM_W-1:2];
+      word_span <= 3'(column_high[DIM_W-1:2] - column_low[DIM_W-1:2]);
+      offset_low <= column_low[1:0];
+      offset_high <= 5'(column_high - x_base);
       if (x_shift < -16'sd16) begin
         lane_start <= -6'sd16;
       end else if (x_shift > 16'sd20) begin
