@@ -1,0 +1,700 @@
+// Tullow-MC top-level testbench
+
+`timescale 1ns/1ps
+
+module tb_tullow_mc;
+  import tb_pkg::*;
+
+  // Clocks
+  real core_period = 1.111;
+  real fabric_period = 1.25;
+  real fabric_phase = 0.37;
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+
+  // Ports
+  logic         cmd_valid = 1'b0;
+  logic [63:0]  cmd_data = '0;
+  logic         cmd_last = 1'b0;
+  logic         cmd_ready;
+  logic         pred_valid;
+  logic [63:0]  pred_data;
+  logic         pred_last;
+  logic         pred_resp;
+  logic         pred_ready = 1'b0;
+  logic [39:0]  axi_araddr;
+  logic [3:0]   axi_arid;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arcache;
+  logic [2:0]   axi_arprot;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [127:0] axi_rdata;
+  logic [3:0]   axi_rid;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [19:0]  scan_out;
+
+  tullow_mc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_data(cmd_data),
+    .cmd_last(cmd_last),
+    .cmd_ready(cmd_ready),
+    .pred_valid(pred_valid),
+    .pred_data(pred_data),
+    .pred_last(pred_last),
+    .pred_resp(pred_resp),
+    .pred_ready(pred_ready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .scan_en(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out)
+  );
+
+  tb_axi_slave u_slave (
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .core_rst_n(core_rst_n),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rid(axi_rid),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  tb_protocol u_protocol (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_clk(fabric_clk),
+    .fabric_rst_n(fabric_rst_n),
+    .cmd_ready(cmd_ready),
+    .pred_valid(pred_valid),
+    .pred_data(pred_data),
+    .pred_last(pred_last),
+    .pred_resp(pred_resp),
+    .pred_ready(pred_ready),
+    .axi_araddr(axi_araddr),
+    .axi_arid(axi_arid),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arcache(axi_arcache),
+    .axi_arprot(axi_arprot),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready)
+  );
+
+  // Run settings
+  string test_name = "directed";
+  int seed = 1;
+  int cmd_gap_pct = 10;
+  int pred_stall_pct = 10;
+  real limit_us = 400.0;
+
+  // Scoreboard
+  tb_model model = new();
+  cmd_beat_t cmd_queue [$];
+  out_beat_t expected [$];
+  out_beat_t file_expected [$];
+  bit case_run = 0;
+  longint core_cycle = 0;
+  longint last_output_cycle = 0;
+  int core_low_edges = 0;
+  int beats_out = 0;
+  int answers_out = 0;
+  int blocks_out = 0;
+  int status_seen [16][16];
+
+  // Workload measurement
+  int measured_blocks = 0;
+  int warmup_blocks = 0;
+  longint window_samples = 0;
+  longint window_start_cycle = 0;
+  realtime window_start_time = 0;
+  longint window_start_beats = 0;
+  longint window_end_cycle = 0;
+  realtime window_end_time = 0;
+  longint window_end_beats = 0;
+  bit block_is_bi [$];
+
+  // Clock generators
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if (test_name == "fifo_full")
+      core_period = 2.5;
+    forever begin
+      #(core_period / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(fabric_phase);
+    forever begin
+      #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Command driver and scoreboard input
+  always @(posedge core_clk) begin
+    bit taken;
+    core_cycle++;
+    if (!core_rst_n)
+      core_low_edges++;
+    else
+      core_low_edges = 0;
+
+    taken = cmd_valid && cmd_ready;
+    if (taken) begin
+      model.push(cmd_data, cmd_last, expected);
+      void'(cmd_queue.pop_front());
+    end
+
+    // Lose every packet in flight once the core reset has closed the ports
+    if (core_low_edges == 4) begin
+      model.reset();
+      expected.delete();
+      file_expected.delete();
+      cmd_queue.delete();
+      cmd_queue.push_back('{last: 1'b1, data: {4'(OP_STATUS), 60'd0}});
+      u_slave.clear_fetched();
+      cmd_valid <= 1'b0;
+    end else if (cmd_valid && !taken) begin
+      cmd_valid <= 1'b1;
+    end else if (cmd_queue.size() > 0 && (!core_rst_n || int'($urandom_range(99)) >= cmd_gap_pct)) begin
+      cmd_valid <= 1'b1;
+      cmd_data <= cmd_queue[0].data;
+      cmd_last <= cmd_queue[0].last;
+    end else begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  // Output monitor
+  always @(posedge core_clk) begin
+    out_beat_t beat;
+    out_beat_t want;
+    out_beat_t model_want;
+    if (pred_valid === 1'b1 && pred_ready && core_low_edges < 4) begin
+      beat = '{resp: pred_resp, last: pred_last, data: pred_data};
+      last_output_cycle = core_cycle;
+      beats_out++;
+      if (expected.size() == 0) begin
+        tb_fail($sformatf("unexpected output beat resp %b last %b data %h", pred_resp, pred_last, pred_data));
+      end else begin
+        want = expected.pop_front();
+        if (case_run) begin
+          if (file_expected.size() == 0) begin
+            tb_fail("testbench scoreboard gives more beats than the case file");
+          end else begin
+            model_want = file_expected.pop_front();
+            if (model_want != want)
+              tb_fail($sformatf("testbench scoreboard %h and reference model %h disagree", want, model_want));
+          end
+        end
+        if (beat != want)
+          tb_fail($sformatf("output beat %0d: got resp %b last %b data %h, expected resp %b last %b data %h",
+                            beats_out, beat.resp, beat.last, beat.data, want.resp, want.last, want.data));
+      end
+      if (pred_resp) begin
+        answers_out++;
+        status_seen[pred_data[63:60]][pred_data[59:56]]++;
+        if (pred_data[63:60] == 4'(OP_REF))
+          u_slave.clear_fetched();
+      end
+      if (pred_last && !pred_resp || pred_resp && pred_data[63:60] == 4'(OP_BLOCK))
+        end_of_block();
+    end
+    pred_ready <= int'($urandom_range(99)) >= pred_stall_pct;
+  end
+
+  // Count blocks for the workload window
+  function automatic void end_of_block();
+    bit bi;
+    blocks_out++;
+    if (block_is_bi.size() == 0)
+      return;
+    bi = block_is_bi.pop_front();
+    if (blocks_out == warmup_blocks) begin
+      window_start_cycle = core_cycle;
+      window_start_time = $realtime;
+      window_start_beats = u_slave.r_beats;
+    end else if (blocks_out > warmup_blocks) begin
+      window_samples += bi ? 128 : 64;
+      window_end_cycle = core_cycle;
+      window_end_time = $realtime;
+      window_end_beats = u_slave.r_beats;
+    end
+  endfunction
+
+  // Progress watchdog
+  always @(posedge core_clk) begin
+    if (expected.size() > 0 && core_rst_n && core_cycle - last_output_cycle > 40000) begin
+      tb_fail($sformatf("no output for 40000 cycles with %0d beats expected", expected.size()));
+      finish_run();
+    end
+    if (expected.size() == 0)
+      last_output_cycle = core_cycle;
+  end
+
+  initial begin
+    #(limit_us * 1000.0);
+    tb_fail($sformatf("watchdog: run longer than %0.0f us", limit_us));
+    finish_run();
+  end
+
+  // Helpers
+  task automatic send(packet_t packet);
+    foreach (packet[i])
+      cmd_queue.push_back(packet[i]);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic wait_queue(int depth);
+    while (cmd_queue.size() > depth)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle();
+    while (cmd_queue.size() > 0 || cmd_valid || expected.size() > 0)
+      @(posedge core_clk);
+  endtask
+
+  task automatic send_block(int bx, int by, int mv0x, int mv0y, bit bi, int mv1x, int mv1y, int filter_set,
+                            int ref0, int ref1, int w0, int w1, int offset);
+    send(block_packet(bx, by, mv0x, mv0y, bi, mv1x, mv1y, filter_set, ref0, ref1, w0, w1, offset));
+    block_is_bi.push_back(bi);
+  endtask
+
+  function automatic int random_between(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  // Loaded sets, references and mode for random traffic
+  task automatic configure();
+    int taps [16][8];
+    luma_taps(taps);
+    send(coef_packet(0, taps));
+    random_taps(taps);
+    send(coef_packet(1, taps));
+    luma_taps(taps);
+    for (int phase = 0; phase < 16; phase++)
+      taps[phase][7] = taps[phase][7] + 1;
+    send(coef_packet(2, taps));
+    send(ref_packet(0, 320, 192, 40, 34'h0010000));
+    send(ref_packet(1, 203, 117, 26, 34'h0020000));
+    send(ref_packet(2, 512, 64, 64, 34'h3FFFFF000));
+    send(ref_packet(3, 97, 250, 13, 34'h0030000));
+    send(mode_packet(1, 1));
+  endtask
+
+  task automatic random_block(int max_vector);
+    bit bi;
+    int denominator;
+    int weight;
+    bi = $urandom_range(1);
+    denominator = model.denominator;
+    weight = (1 << denominator) > 127 ? 127 : (1 << denominator);
+    if ($urandom_range(9) == 0)
+      weight = random_between(-128, 127);
+    send_block(random_between(0, 40), random_between(0, 31), random_between(-max_vector, max_vector),
+               random_between(-max_vector, max_vector), bi, random_between(-max_vector, max_vector),
+               random_between(-max_vector, max_vector), random_between(0, 2), random_between(0, 3),
+               random_between(0, 3), weight, weight, random_between(-20, 20));
+  endtask
+
+  task automatic random_traffic(int packets, int max_vector, bit with_config);
+    int choice;
+    int taps [16][8];
+    packet_t packet;
+    for (int n = 0; n < packets; n++) begin
+      wait_queue(48);
+      choice = int'($urandom_range(99));
+      if (!with_config || choice >= 10) begin
+        random_block(max_vector);
+      end else if (choice < 3) begin
+        send(mode_packet(random_between(0, 4), $urandom_range(1)));
+      end else if (choice < 5) begin
+        random_taps(taps);
+        send(coef_packet(random_between(1, 2), taps));
+      end else if (choice < 7) begin
+        send(status_packet());
+      end else if (choice < 8) begin
+        packet = block_packet(1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+        packet[0].data[63:60] = 4'(random_between(6, 15));
+        if ($urandom_range(1))
+          void'(packet.pop_back());
+        packet[packet.size() - 1].last = 1'b1;
+        send(packet);
+      end else if (choice < 9) begin
+        send(ref_packet(3, random_between(1, 300), random_between(1, 300), 40, 34'h0030000));
+      end else begin
+        send_block(random_between(0, 40), random_between(0, 31), 5, 5, 0, 0, 0, random_between(3, 7), 0, 0, 1, 1,
+                   0);
+      end
+    end
+  endtask
+
+  // Case file from the reference model
+  task automatic run_case(string name);
+    logic [71:0] words [0:8191];
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < 8192; i++)
+      words[i] = '0;
+    $readmemh(path, words);
+    if (words[0][71:68] == 4'd0)
+      tb_fail({"case file ", path, " is empty or missing"});
+    case_run = 1;
+    for (int i = 0; i < 8192; i++) begin
+      case (words[i][71:68])
+        4'd0: break;
+        4'd1: begin
+          wait_queue(64);
+          cmd_queue.push_back('{last: words[i][64], data: words[i][63:0]});
+        end
+        4'd2: file_expected.push_back('{resp: words[i][65], last: words[i][64], data: words[i][63:0]});
+        4'd3: error_lines[words[i][33:0]] = words[i][65:64];
+        4'd4: wait_idle();
+        default: tb_fail($sformatf("case file %s word %0d has kind %0d", path, i, words[i][71:68]));
+      endcase
+    end
+    $display("case %s loaded, %0d beats expected from the model", name, file_expected.size());
+  endtask
+
+  // Resets
+  task automatic core_reset_pulse(real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic fabric_reset_pulse(real length_ns);
+    fabric_rst_n = 1'b0;
+    #(length_ns);
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_r_beats(longint count);
+    longint target;
+    target = u_slave.r_beats + count;
+    while (u_slave.r_beats < target && expected.size() > 0)
+      @(posedge fabric_clk);
+  endtask
+
+  // Stream of L2 hits, set collisions and fills met by hits
+  task automatic l2_hits();
+    int taps [16][8];
+    luma_taps(taps);
+    send(coef_packet(0, taps));
+    send(ref_packet(0, 2048, 256, 256, 34'h0040000));
+    send(ref_packet(1, 2048, 256, 256, 34'h0080000));
+    send(mode_packet(0, 0));
+
+    // Regions 128 samples apart share their L1 and L2 sets, so partition 0 misses in L1 and hits in L2
+    $display("l2_hits: L1 conflicts served from the L2");
+    for (int pass = 0; pass < 6; pass++)
+      for (int region = 0; region < 3; region++)
+        send_block(2 + 16 * region, 2, 4, 20, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+    wait_idle();
+
+    // Five regions on two references overflow one L2 set of four ways
+    $display("l2_hits: same-set collisions and evictions");
+    for (int pass = 0; pass < 3; pass++)
+      for (int region = 0; region < 5; region++)
+        send_block(4 + 16 * region, 4, -3, 9, 1, 5, -7, 0, 0, 1, 1, 1, 0);
+    wait_idle();
+
+    // Back-to-back misses and hits to one set and its neighbours, on every partition
+    $display("l2_hits: back-to-back misses and hits, neighbouring sets");
+    cmd_gap_pct = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int block = 0; block < 12; block++)
+        send_block(64 + block, 8 + (block & 1), 16 * (block % 3) + 3, 5, block & 1, -40, 11, 0, pass, 1 - pass, 1,
+                   1, 0);
+    wait_idle();
+
+    // A second partition asks for a line while its fill completes, at delays around the AXI latency
+    $display("l2_hits: hit requests arriving during a fill");
+    axi_jitter = 0;
+    ar_stall_pct = 0;
+    r_stall_pct = 0;
+    for (int delay = 96; delay <= 150; delay += 3) begin
+      send_block(8 * (delay - 90) / 3, 30, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      wait_queue(0);
+      wait_core(delay);
+      send_block(8 * (delay - 90) / 3 + 1, 30, -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+    end
+    wait_idle();
+  endtask
+
+  // Sustained workload in decoder order
+  task automatic workload();
+    int taps [16][8];
+    int ctus;
+    int mv [2][2];
+    int global [2][2];
+    int refs [2];
+    bit bi;
+    int ux;
+    int uy;
+    int bx;
+    int by;
+    ctus = 5;
+    if ($value$plusargs("ctus=%d", ctus)) begin
+    end
+    luma_taps(taps);
+    send(coef_packet(0, taps));
+    for (int index = 0; index < 4; index++)
+      send(ref_packet(index, 1920, 1080, 240, 34'h0100000 + 34'(index) * 34'h0100000));
+    send(mode_packet(0, 0));
+    wait_idle();
+    block_is_bi.delete();
+    blocks_out = 0;
+    for (int list = 0; list < 2; list++)
+      for (int axis = 0; axis < 2; axis++)
+        global[list][axis] = 16 * random_between(-24, 24);
+
+    // CTU row 2 of the picture, 16x16 units in z-order, 8x8 blocks in z-order
+    for (int ctu = 0; ctu < ctus; ctu++) begin
+      for (int unit = 0; unit < 16; unit++) begin
+        ux = 8 * ctu + 2 * ((unit & 1) | ((unit >> 1) & 2));
+        uy = 16 + 2 * (((unit >> 1) & 1) | ((unit >> 2) & 2));
+        bi = $urandom_range(1);
+        for (int list = 0; list < 2; list++) begin
+          for (int axis = 0; axis < 2; axis++)
+            mv[list][axis] = global[list][axis] + 16 * random_between(-4, 3) + random_between(1, 15);
+          refs[list] = 2 * list + int'($urandom_range(1));
+        end
+        for (int block = 0; block < 4; block++) begin
+          bx = ux + (block & 1);
+          by = uy + (block >> 1);
+          wait_queue(32);
+          send_block(bx, by, mv[0][0], mv[0][1], bi, mv[1][0], mv[1][1], 0, refs[0], refs[1], 1, 1, 0);
+        end
+      end
+      if (ctu == 0)
+        warmup_blocks = block_is_bi.size();
+    end
+    wait_idle();
+  endtask
+
+  // Fill FIFO held full with pred_ready low, core clock slowed to half the fabric rate
+  task automatic fifo_full();
+    configure();
+    wait_idle();
+    pred_stall_pct = 100;
+    rvalid_hold_low = 1;
+    r_stall_pct = 0;
+    for (int block = 0; block < 40; block++)
+      send_block(2 * block, 2 * (block % 8), 3, 5, 1, -4, 9, 0, 0, 2, 1, 1, 0);
+    wait_queue(0);
+    wait_core(3000);
+    $display("fifo_full: %0d bursts outstanding before the R channel opens", u_slave.bursts.size());
+    if (u_slave.bursts.size() <= 16)
+      $display("note: fewer bursts outstanding than the fill FIFO holds");
+    rvalid_hold_low = 0;
+    wait_core(3000);
+    pred_stall_pct = 30;
+    wait_idle();
+    if (u_slave.rready_low_edges == 0)
+      tb_fail("axi_rready never fell, so the fill FIFO was never full");
+    $display("fifo_full: axi_rready low for %0d fabric cycles", u_slave.rready_low_edges);
+  endtask
+
+  // Resets in mid-traffic at the minimum length
+  task automatic core_resets();
+    for (int repetition = 0; repetition < 6; repetition++) begin
+      configure();
+      random_traffic(24, 96, 0);
+      wait_r_beats(4 + 3 * repetition);
+      if (repetition % 2 == 1) begin
+        arready_hold_low = 1;
+        #(5.0 + 0.61 * repetition);
+      end
+      #(0.173 * repetition);
+      $display("core_reset %0d at %0t ps, %0d bursts outstanding, arvalid %b", repetition, $time,
+               u_slave.bursts.size(), axi_arvalid);
+      core_reset_pulse(20.0);
+      wait_core(40);
+      arready_hold_low = 0;
+      wait_idle();
+    end
+    configure();
+    random_traffic(30, 96, 1);
+    wait_idle();
+  endtask
+
+  task automatic fabric_resets();
+    configure();
+    for (int repetition = 0; repetition < 8; repetition++) begin
+      random_traffic(16, 128, 0);
+      wait_r_beats(2 + 5 * repetition);
+      #(0.157 * repetition);
+      $display("fabric_reset %0d at %0t ps, %0d bursts outstanding", repetition, $time, u_slave.bursts.size());
+      fabric_reset_pulse(20.0);
+      send_block(repetition, 3, 8, 8, 1, 24, -8, 0, 1, 2, 1, 1, 0);
+    end
+    random_traffic(20, 128, 1);
+    wait_idle();
+  endtask
+
+  task automatic both_resets();
+    real skew;
+    for (int repetition = 0; repetition < 3; repetition++) begin
+      configure();
+      random_traffic(20 + 10 * repetition, 96, 1);
+      wait_core(random_between(50, 800));
+      skew = real'($urandom_range(4000)) / 1000.0;
+      $display("both_resets %0d at %0t ps, skew %0.3f ns", repetition, $time, skew);
+      fork
+        core_reset_pulse(20.0 + skew);
+        begin
+          #(skew);
+          fabric_reset_pulse(20.0);
+        end
+      join
+      wait_core(10);
+      wait_idle();
+    end
+    configure();
+    random_traffic(20, 96, 1);
+    wait_idle();
+  endtask
+
+  // End of run
+  task automatic finish_run();
+    for (int opcode = 0; opcode < 16; opcode++)
+      for (int status = 0; status < 16; status++)
+        if (status_seen[opcode][status] > 0)
+          $display("answers with opcode %0d status %0d: %0d", opcode, status, status_seen[opcode][status]);
+    $display("outputs: %0d beats, %0d answers, %0d blocks; AXI: %0d bursts, %0d beats, %0d outstanding at most",
+             beats_out, answers_out, blocks_out, u_slave.ar_count, u_slave.r_beats, u_slave.max_outstanding);
+    $display("reset checks: %0d core and %0d fabric edges with closed ports", u_protocol.core_closed_edges,
+             u_protocol.fabric_closed_edges);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    $finish;
+  endtask
+
+  // Test sequence
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, core period %0.3f ns, fabric period %0.3f ns", test_name, seed, core_period,
+             fabric_period);
+    case (test_name)
+      "workload": begin
+        pred_stall_pct = 0;
+        cmd_gap_pct = 0;
+        ar_stall_pct = 0;
+        r_stall_pct = 0;
+        axi_jitter = 8;
+      end
+      "l2_hits": begin
+        pred_stall_pct = 0;
+        cmd_gap_pct = 5;
+      end
+      "random": begin
+        pred_stall_pct = 30;
+        cmd_gap_pct = 20;
+      end
+      "axi_errors", "directed": check_error_refetch = 1;
+      default: begin
+      end
+    endcase
+
+    // Power-up reset of both domains
+    #(25.3);
+    fabric_rst_n = 1'b1;
+    #(0.8);
+    core_rst_n = 1'b1;
+    wait_idle();
+    $display("reset released, first status read answered at cycle %0d", core_cycle);
+
+    case (test_name)
+      "directed", "edges", "axi_errors": run_case(test_name);
+      "random": begin
+        configure();
+        random_traffic(300, 160, 1);
+      end
+      "l2_hits": l2_hits();
+      "fifo_full": fifo_full();
+      "core_reset": core_resets();
+      "fabric_reset": fabric_resets();
+      "both_resets": both_resets();
+      "workload": workload();
+      default: tb_fail({"unknown test ", test_name});
+    endcase
+    wait_idle();
+    wait_core(300);
+
+    // Check nothing left on AXI
+    if (u_slave.bursts.size() != 0)
+      tb_fail($sformatf("%0d AXI bursts still outstanding at the end", u_slave.bursts.size()));
+    if (case_run && file_expected.size() != 0)
+      tb_fail($sformatf("%0d beats of the case file never came", file_expected.size()));
+
+    if (test_name == "workload") begin
+      longint cycles;
+      longint fabric_cycles;
+      cycles = window_end_cycle - window_start_cycle;
+      fabric_cycles = longint'((window_end_time - window_start_time) / fabric_period);
+      if (cycles <= 0)
+        tb_fail("workload window is empty");
+      else begin
+        $display("workload: %0d samples in %0d core cycles after the first CTU", window_samples, cycles);
+        $display("FIGURE interp_samples_per_kcycle %0d", window_samples * 1000 / cycles);
+        $display("FIGURE axi_read_utilization_pct %0d", (window_end_beats - window_start_beats) * 100 / fabric_cycles);
+        $display("FIGURE cycles %0d", cycles);
+      end
+    end
+    finish_run();
+  end
+
+endmodule
