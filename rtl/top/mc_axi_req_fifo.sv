@@ -41,9 +41,9 @@ module mc_axi_req_fifo #(
   logic [33:0]          entries [DEPTH];
 
   // Hold the pointers until the other side has stopped
-  // A pointer that is reset can jump by many Gray steps, so each side stops
-  // at once but resets its pointer only after the other side's reset
-  // synchronizer has surely stopped it too.
+  // A pointer that is reset can jump by many Gray steps at once. Each side
+  // stops at once and resets its pointers a few cycles later, when the other
+  // side has stopped too.
   mc_axi_reset_delay #(
     .CYCLES(POINTER_DELAY)
   ) u_write_pointer_rst (
@@ -97,7 +97,6 @@ module mc_axi_req_fifo #(
   assign push_ready = ready & core_bridge_rst_n;
 
   // Advance the write pointer
-
   always_ff @(posedge core_clk) begin
     if (!write_pointer_rst_n) begin
       write_bin <= '0;
