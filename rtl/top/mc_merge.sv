@@ -224,7 +224,8 @@ module mc_merge
 
   // Stage 1, operands
   // A uni block doubles w0 and uses the bi shift, which gives the same
-  // rounding as the uni formula with one datapath.
+  // rounding as the uni formula with one datapath. Its second sample is
+  // forced to zero because the other partition's head may be empty.
   logic signed [15:0] stage1_sample0 [4];
   logic signed [15:0] stage1_sample1 [4];
   logic signed [8:0]  stage1_weight0;
@@ -245,7 +246,7 @@ module mc_merge
     if (issue_beat) begin
       for (int j = 0; j < 4; j++) begin
         stage1_sample0[j] <= first_data[16*j +: 16];
-        stage1_sample1[j] <= second_data[16*j +: 16];
+        stage1_sample1[j] <= entry_bi ? second_data[16*j +: 16] : 16'sd0;
       end
       stage1_weight0 <= entry_bi ? {weight0[7], weight0} : {weight0, 1'b0};
       stage1_weight1 <= entry_bi ? weight1 : 8'sd0;
