@@ -123,3 +123,61 @@ timing-interp:
 	LEVEL=mc_interp DATABASE=$(INTERP_RESULTS)/3_place.odb SDC=constraints/mc_interp.flow.sdc \
 		REPORTS=$(BUILD)/mc_interp/timing PLATFORM_DIR=$(PLATFORM_DIR) CORNER_LIBS='$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib' \
 		$(PNR_EXE) -exit -threads $(THREADS) flow/report_placed.tcl 2>&1 | tee $(BUILD)/mc_interp/timing/report.log
+
+# Partition abstract from the placed database
+# Timing and pins of the placed partition, an estimate until it is routed.
+INTERP_ABSTRACT := $(BUILD)/mc_interp/abstract
+.PHONY: abstract-interp
+abstract-interp: $(INTERP_ABSTRACT)/mc_interp.lef
+
+$(INTERP_ABSTRACT)/mc_interp.lef: $(INTERP_RESULTS)/3_place.odb
+	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place
+	@mkdir -p $(INTERP_ABSTRACT)
+	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_slow.lib
+	cp $(INTERP_RESULTS)/mc_interp.lef $@
+
+$(INTERP_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory place-interp
+
+# Top outline from every level's contents
+$(BUILD)/tullow_mc/floorplan.mk: $(TOP_NETLIST) $(BUILD)/mc_interp/floorplan.mk flow/size_floorplan.py
+	python3 flow/size_floorplan.py --netlist $(TOP_NETLIST) --lef $(TOP_LEF_FILES) \
+		--block mc_interp $(BUILD)/mc_interp/floorplan.json 4 --utilization 0.52 --aspect 2 --out $@
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc $(INTERP_ABSTRACT)/mc_interp.lef
+	@mkdir -p $(TOP_RESULTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/base $(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/base
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-9]_*
+	cp constraints/tullow_mc.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_NETLIST) $@
+
+.PHONY: floorplan-top timing-top
+floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/tullow_mc/floorplan.mk
+	$(call ORFS,tullow_mc) floorplan
+
+place-top: $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/tullow_mc/floorplan.mk
+	$(call ORFS,tullow_mc) place
+	$(MAKE) --no-print-directory timing-top
+
+timing-top:
+	@mkdir -p $(BUILD)/tullow_mc/timing
+	LEVEL=tullow_mc DATABASE=$(TOP_RESULTS)/3_place.odb SDC=constraints/tullow_mc.flow.sdc \
+		REPORTS=$(BUILD)/tullow_mc/timing PLATFORM_DIR=$(PLATFORM_DIR) \
+		CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/report_placed.tcl 2>&1 | tee $(BUILD)/tullow_mc/timing/report.log
+
+# Floorplan and scan check of each placed level
+CHECK_LEVELS ?= mc_interp tullow_mc
+.PHONY: check-floorplan
+check-floorplan:
+	@status=0; for level in $(CHECK_LEVELS); do \
+		echo "check-floorplan: $$level"; \
+		figures=$(BUILD)/$$level/floorplan.json; \
+		test -f $$figures || { echo "FAIL $$level: no $$figures"; status=1; continue; }; \
+		sized=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['utilization_pct'])" $$figures); \
+		content=$$(python3 -c "import json,sys; f=json.load(open(sys.argv[1])); print(f['cell_area'] + f['macro_area'])" $(BUILD)/mc_interp/floorplan.json); \
+		layer=$$( [ $$level = mc_interp ] && echo M6 || echo M7 ); \
+		DATABASE=$(BUILD)/$$level/flow/results/asap7/$$level/base/3_place.odb \
+		SIZED_UTILIZATION=$$sized PARTITION_CONTENT="mc_interp $$content" \
+		MAX_ROUTING_LAYER=$$layer SCAN_PLAIN='*rst_sync*' \
+		$(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check:|  |[0-9]+ passed|Error|ERROR)" || status=1; \
+	done; exit $$status

@@ -57,10 +57,13 @@ foreach place $places {
   puts "L1 bank [$inst getName] at $x $y $orientation"
 }
 
-# Keep cells out of a narrow channel
+# Keep cells out of a narrow channel and the strips beside it
+source $::env(PROJECT_ROOT)/flow/keep_out.tcl
 if {$free > 0.0 && $free <= 12.0 + 1e-6} {
-  set low [expr {round(($south_y + $bank_height) * $dbu)}]
-  set high [expr {round($north_y * $dbu)}]
-  odb::dbBlockage_create $block [expr {round($pair_left * $dbu)}] $low [expr {round(($east_x + $bank_width) * $dbu)}] $high
-  puts [format "channel between the bank pairs: %.2f um, no cells" [expr {$free}]]
+  keep_out $pair_left [expr {$south_y + $bank_height}] [expr {$east_x + $bank_width}] $north_y
+  puts [format "channel between the bank pairs: %.2f um, no cells" $free]
+}
+if {$edge_gap > 0.0} {
+  keep_out $pair_left $core_bottom [expr {$east_x + $bank_width}] $south_y
+  keep_out $pair_left [expr {$north_y + $bank_height}] [expr {$east_x + $bank_width}] $core_top
 }

@@ -128,7 +128,7 @@ dict for {clock chains} $::env(SCAN_CHAINS) {
     set first [expr {$index * $total / $count}]
     set last [expr {($index + 1) * $total / $count - 1}]
     set chain [lrange $ordered $first $last]
-    if {[llength $chain] > 1 && [string match *stage1* [[lindex $chain end] getName]]} {
+    if {[llength $chain] > 1 && [string match *sync.stage1* [[lindex $chain end] getName]]} {
       set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
     }
     set number [lindex $chains $index]

@@ -111,8 +111,12 @@ def main():
     # Write the flow's settings and the figures
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    out.write_text(f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
-                   f"export CORE_AREA = {margin} {margin} {round(margin + core_width, 3)} {round(margin + core_height, 3)}\n")
+    settings = (f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
+                f"export CORE_AREA = {margin} {margin} {round(margin + core_width, 3)} {round(margin + core_height, 3)}\n")
+    for master, figures_path, _ in args.block:
+        block = json.loads(Path(figures_path).read_text())
+        settings += f"export PARTITION_WIDTH = {block['die_width']}\nexport PARTITION_HEIGHT = {block['die_height']}\n"
+    out.write_text(settings)
     figures = dict(own, content_area=content, all_cells=cells, core_width=core_width, core_height=core_height,
                    die_width=die_width, die_height=die_height, utilization_pct=round(utilization, 2),
                    target_pct=100 * args.utilization)

@@ -1,0 +1,117 @@
+# Top partition and macro placement
+
+# Measure the core
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# Find instances by master, in name order
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc size_of {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [$inst getMaster]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts [format "placed %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
+}
+
+# Partitions at the corners
+# Port edges face the centre strip, so the east ones are mirrored. The
+# stacked pairs stand 11.88 um apart (44 rows), just inside the widest
+# channel allowed, and whatever height is left goes to strips along the core
+# edge that hold no cells.
+set partitions [instances_of mc_interp]
+if {[llength $partitions] != 4} {
+  utl::error FLW 921 "expected four partitions, found [llength $partitions]"
+}
+lassign [size_of [lindex $partitions 0]] partition_width partition_height
+set stack_gap [expr {min(11.88, $core_top - $core_bottom - 2 * $partition_height)}]
+if {$stack_gap < 0} {
+  utl::error FLW 922 "two partitions do not fit the core height"
+}
+set inset [expr {($core_top - $core_bottom - 2 * $partition_height - $stack_gap) / 2}]
+set south_y [expr {$core_bottom + $inset}]
+set north_y [expr {$core_top - $inset - $partition_height}]
+set west_x $core_left
+set east_x [expr {$core_right - $partition_width}]
+place [lindex $partitions 0] $west_x $south_y R0
+place [lindex $partitions 1] $west_x $north_y R0
+place [lindex $partitions 2] $east_x $north_y MY
+place [lindex $partitions 3] $east_x $south_y MY
+
+# Keep cells out of the edge strips and the channel between the stacks
+source $::env(PROJECT_ROOT)/flow/keep_out.tcl
+foreach {x1 x2} [list $west_x [expr {$west_x + $partition_width}] $east_x $core_right] {
+  keep_out $x1 $core_bottom $x2 $south_y
+  keep_out $x1 [expr {$north_y + $partition_height}] $x2 $core_top
+  keep_out $x1 [expr {$south_y + $partition_height}] $x2 $north_y
+}
+
+# L2 banks in two rows of four in the centre strip
+# Each row reads west to east: a bank facing east, a shared logic region, a
+# bank facing west back to back with one facing east, a shared logic region,
+# and a bank facing west. The logic regions hold the banks' drivers and hold
+# buffers. The north row mirrors the south one.
+set strip_left [expr {$west_x + $partition_width}]
+set strip_right $east_x
+set banks [instances_of fakeram_256x128]
+if {[llength $banks] != 8} {
+  utl::error FLW 923 "expected eight L2 banks, found [llength $banks]"
+}
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set pin_region 16.2
+set row_width [expr {4 * $bank_width + 2 * $pin_region}]
+set row_left [expr {($strip_left + $strip_right - $row_width) / 2}]
+set columns [list \
+  [list $row_left MY R180] \
+  [list [expr {$row_left + $bank_width + $pin_region}] R0 MX] \
+  [list [expr {$row_left + 2 * $bank_width + $pin_region}] MY R180] \
+  [list [expr {$row_left + 3 * $bank_width + 2 * $pin_region}] R0 MX]]
+set south_row_y $core_bottom
+set north_row_y [expr {$core_top - $bank_height}]
+for {set column 0} {$column < 4} {incr column} {
+  lassign [lindex $columns $column] x south_orientation north_orientation
+  place [lindex $banks $column] $x $south_row_y $south_orientation
+  place [lindex $banks [expr {$column + 4}]] $x $north_row_y $north_orientation
+}
+
+# Tag arrays back to back on the south row, at the strip centre
+set middle_x [expr {($strip_left + $strip_right) / 2}]
+set middle_y [expr {$south_row_y + $bank_height}]
+set tags [instances_of fakeregfile_128x64]
+lassign [size_of [lindex $tags 0]] tag_width tag_height
+place [lindex $tags 0] [expr {$middle_x - $tag_width}] $middle_y R0
+place [lindex $tags 1] $middle_x $middle_y MY
+
+# Fill FIFO halves in the west half of the band between the rows
+# The band's height is centred on them, so it stays a logic region above and
+# below.
+set band_middle [expr {($middle_y + $north_row_y) / 2}]
+set fifos [instances_of fakeregfile_64x64]
+lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
+set fifo_x [expr {($strip_left + $middle_x - $tag_width) / 2}]
+set fifo_y [expr {$band_middle - $fifo_height / 2}]
+place [lindex $fifos 0] [expr {$fifo_x - $fifo_width}] $fifo_y R0
+place [lindex $fifos 1] $fifo_x $fifo_y MY
+
+# Coefficient table in the east half, facing the dispatcher
+set coefficients [lindex [instances_of fakeram7_128x64] 0]
+lassign [size_of $coefficients] coefficient_width coefficient_height
+set coefficient_x [expr {($middle_x + $tag_width + $strip_right) / 2 - $coefficient_width / 2}]
+place $coefficients $coefficient_x [expr {$band_middle - $coefficient_height / 2}] MY

@@ -1,0 +1,45 @@
+# Tullow-MC top
+
+export DESIGN_NAME = tullow_mc
+export DESIGN_NICKNAME = tullow_mc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(PROJECT_BUILD)/platform/asap7
+
+# Technology
+# LVT first, so flops, clock buffers, taps and ties are LVT.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+
+# Synthesized netlist, constraints and the partition's abstract
+export SYNTH_NETLIST_FILES = $(PROJECT_BUILD)/tullow_mc/synth/tullow_mc.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/tullow_mc.flow.sdc
+TOP_MEMORIES = fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
+	$(PROJECT_BUILD)/mc_interp/abstract/mc_interp.lef
+export ADDITIONAL_LIBS = $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib) \
+	$(PROJECT_BUILD)/mc_interp/abstract/mc_interp_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The outline comes from every level's cells and macros at 52% and 2:1.
+include $(PROJECT_BUILD)/tullow_mc/floorplan.mk
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/top_pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+export SCAN_PLAIN = *rst_sync*
+export SCAN_CHAINS = core_clk {0 1 2} fabric_clk {3}
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1
