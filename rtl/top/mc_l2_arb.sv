@@ -7,6 +7,7 @@ module mc_l2_arb
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic [3:0]                           cycle_count,
 
   // Partition requests
@@ -232,14 +233,34 @@ module mc_l2_arb
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (boundary_take[p] && (free_index[p] == INDEX_W'(e))) begin
-          entry_tile[p][e] <= boundary_tile[p];
-          entry_id[p][e] <= boundary_id[p];
-        end
         if (outcome_valid && (outcome_port == 2'(p)) && (outcome_entry == INDEX_W'(e))) begin
           entry_mshr[p][e] <= outcome_mshr;
         end
       end
+    end
+  end
+
+  // Copy a granted request into its entry
+  for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_port
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic                 entry_clk;
+      l2_tile_t             tile_q;
+      logic [L1_LINE_W-1:0] id_q;
+
+      mc_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable((boundary_take[p] && (free_index[p] == INDEX_W'(e))) | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        tile_q <= boundary_tile[p];
+        id_q <= boundary_id[p];
+      end
+
+      assign entry_tile[p][e] = tile_q;
+      assign entry_id[p][e] = id_q;
     end
   end
 

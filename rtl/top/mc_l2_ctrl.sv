@@ -55,9 +55,8 @@ module mc_l2_ctrl
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
   localparam int QUEUE_DEPTH = 4;
 
-  // Tag word of one way
+  // Tag word of one way, in the low 24 of its 32 bits
   typedef struct packed {
-    logic [7:0]  spare;
     logic [4:0]  mshr;
     logic        err;
     logic        pending;
@@ -127,6 +126,7 @@ module mc_l2_ctrl
   ) u_arb (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cycle_count(cycle_count),
     .l2req_valid(l2req_valid),
     .l2req_tile(l2req_tile),
@@ -301,10 +301,10 @@ module mc_l2_ctrl
   logic [1:0]      match_way;
 
   always_comb begin
-    way_word[0] = tag_rdata_low[31:0];
-    way_word[1] = tag_rdata_low[63:32];
-    way_word[2] = tag_rdata_high[31:0];
-    way_word[3] = tag_rdata_high[63:32];
+    way_word[0] = tag_rdata_low[23:0];
+    way_word[1] = tag_rdata_low[55:32];
+    way_word[2] = tag_rdata_high[23:0];
+    way_word[3] = tag_rdata_high[55:32];
     for (int w = 0; w < 4; w++) begin
       if (last_write_valid && (last_write_set == t2_set) && (last_write_way == 2'(w))) begin
         way_word[w] = last_write_word;
@@ -408,12 +408,12 @@ module mc_l2_ctrl
   always_comb begin
     if (complete_valid) begin
       tag_write_way = complete_way;
-      tag_write_word = '{spare: 8'd0, mshr: 5'd0, err: complete_err, pending: 1'b0, valid: 1'b1,
+      tag_write_word = '{mshr: 5'd0, err: complete_err, pending: 1'b0, valid: 1'b1,
                          tag: complete_tag};
       tag_waddr = complete_set;
     end else begin
       tag_write_way = alloc_way;
-      tag_write_word = '{spare: 8'd0, mshr: alloc_mshr, err: 1'b0, pending: 1'b1, valid: 1'b0,
+      tag_write_word = '{mshr: alloc_mshr, err: 1'b0, pending: 1'b1, valid: 1'b0,
                          tag: t2_tag};
       tag_waddr = t2_set;
     end
@@ -424,7 +424,7 @@ module mc_l2_ctrl
 
   assign tag_wen_low = sweep_active || (tag_write && !tag_write_way[1]);
   assign tag_wen_high = sweep_active || (tag_write && tag_write_way[1]);
-  assign tag_wdata = sweep_active ? 64'd0 : {tag_write_word, tag_write_word};
+  assign tag_wdata = sweep_active ? 64'd0 : {8'd0, tag_write_word, 8'd0, tag_write_word};
   assign tag_wmask = sweep_active ? {64{1'b1}} : (tag_write_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
   always_ff @(posedge clk) begin

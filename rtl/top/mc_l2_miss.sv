@@ -67,12 +67,28 @@ module mc_l2_miss
   assign mshr_full = (tail[4:0] == head[4:0]) && (tail[5] != head[5]);
   assign mshr_empty = (tail == head);
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      entry_set[tail[4:0]] <= alloc_set;
-      entry_way[tail[4:0]] <= alloc_way;
-      entry_tag[tail[4:0]] <= alloc_tag;
+  for (genvar m = 0; m < 32; m++) begin : g_entry
+    logic entry_clk;
+    logic [6:0]  set_q;
+    logic [1:0]  way_q;
+    logic [15:0] tag_q;
+
+    mc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable((alloc_valid && (tail[4:0] == 5'(m))) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      set_q <= alloc_set;
+      way_q <= alloc_way;
+      tag_q <= alloc_tag;
     end
+
+    assign entry_set[m] = set_q;
+    assign entry_way[m] = way_q;
+    assign entry_tag[m] = tag_q;
   end
 
   always_ff @(posedge clk) begin
@@ -188,91 +204,66 @@ module mc_l2_miss
     end
   end
 
-  // Register each beat twice before the bank write
-  // The second register lets the read scheduler see every bank write one
-  // cycle ahead, so a hit never starts a read that a fill would overwrite.
-  logic         stage1_valid;
-  logic [1:0]   stage1_row;
-  logic [4:0]   stage1_mshr;
-  logic [6:0]   stage1_set;
-  logic [1:0]   stage1_way;
-  logic         stage1_err;
-  logic [127:0] stage1_data;
-  logic         stage2_valid;
-  logic [1:0]   stage2_row;
-  logic [4:0]   stage2_mshr;
-  logic [6:0]   stage2_set;
-  logic [1:0]   stage2_way;
-  logic         stage2_err;
-  logic [127:0] stage2_data;
-  logic         stage1_clk;
-  logic         stage2_clk;
+  // Register each beat before the bank write
+  // The beat arriving now is written in the next cycle, so the read
+  // scheduler sees every bank write one cycle ahead and never starts a read
+  // that a fill would meet.
+  logic         row_valid;
+  logic [1:0]   row_index;
+  logic [4:0]   row_mshr;
+  logic [6:0]   row_set;
+  logic [1:0]   row_way;
+  logic         row_err;
+  logic [127:0] row_data;
+  logic         row_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
+      row_valid <= 1'b0;
     end else begin
-      stage1_valid <= beat_take;
-      stage2_valid <= stage1_valid;
+      row_valid <= beat_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_row <= beat_count;
-    stage1_mshr <= fill_ptr[4:0];
-    stage1_set <= entry_set[fill_ptr[4:0]];
-    stage1_way <= entry_way[fill_ptr[4:0]];
-    stage1_err <= fill_err;
-    stage2_row <= stage1_row;
-    stage2_mshr <= stage1_mshr;
-    stage2_set <= stage1_set;
-    stage2_way <= stage1_way;
-    stage2_err <= stage1_err;
+    row_index <= beat_count;
+    row_mshr <= fill_ptr[4:0];
+    row_set <= entry_set[fill_ptr[4:0]];
+    row_way <= entry_way[fill_ptr[4:0]];
+    row_err <= fill_err;
   end
 
-  mc_clock_gate u_stage1_gate (
+  mc_clock_gate u_row_gate (
     .clk(clk),
     .enable(beat_take | ~rst_n),
     .test_enable(scan_en),
-    .gated_clk(stage1_clk)
+    .gated_clk(row_clk)
   );
 
-  mc_clock_gate u_stage2_gate (
-    .clk(clk),
-    .enable(stage1_valid | ~rst_n),
-    .test_enable(scan_en),
-    .gated_clk(stage2_clk)
-  );
-
-  always_ff @(posedge stage1_clk) begin
-    stage1_data <= fill_data;
-  end
-
-  always_ff @(posedge stage2_clk) begin
-    stage2_data <= stage1_data;
+  always_ff @(posedge row_clk) begin
+    row_data <= fill_data;
   end
 
   // Write one row a cycle
-  assign write_now = stage2_valid;
-  assign write_now_bank = {stage2_way[0], stage2_row};
-  assign write_next = stage1_valid;
-  assign write_next_pair = {stage1_way[0], stage1_row[1]};
-  assign write_addr = {stage2_way[1], stage2_set};
-  assign write_data = stage2_data;
+  assign write_now = row_valid;
+  assign write_now_bank = {row_way[0], row_index};
+  assign write_next = beat_take;
+  assign write_next_pair = {entry_way[fill_ptr[4:0]][0], beat_count[1]};
+  assign write_addr = {row_way[1], row_set};
+  assign write_data = row_data;
 
   // Collect the burst's error
   logic line_err;
 
   always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      line_err <= stage2_err || ((stage2_row != 2'd0) && line_err);
+    if (row_valid) begin
+      line_err <= row_err || ((row_index != 2'd0) && line_err);
     end
   end
 
   // Retire with the last row
-  assign retire_valid = stage2_valid && (stage2_row == 2'd3);
-  assign retire_mshr = stage2_mshr;
+  assign retire_valid = row_valid && (row_index == 2'd3);
+  assign retire_mshr = row_mshr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,7 +275,7 @@ module mc_l2_miss
 
   always_ff @(posedge clk) begin
     if (rst_n && retire_valid) begin
-      assert (stage2_mshr == head[4:0]) else $error("L2 miss entry retired out of order");
+      assert (row_mshr == head[4:0]) else $error("L2 miss entry retired out of order");
     end
   end
 
@@ -299,10 +290,10 @@ module mc_l2_miss
 
   always_ff @(posedge clk) begin
     if (retire_valid) begin
-      complete_set <= stage2_set;
-      complete_way <= stage2_way;
-      complete_tag <= entry_tag[stage2_mshr];
-      complete_err <= line_err || stage2_err;
+      complete_set <= row_set;
+      complete_way <= row_way;
+      complete_tag <= entry_tag[row_mshr];
+      complete_err <= line_err || row_err;
     end
   end
 
