@@ -20,3 +20,7 @@ PNR_EXE = $(LAYPNR)
 # Pictures
 # laypnr draws nothing, so the picture comes from OpenROAD's GUI on a DEF.
 PICTURE_EXE = $(OPENROAD)
+
+# Equivalence of a placed netlist with the RTL
+# $(call prove,LEVEL,DATABASE,STAGES,SOURCES,LIBRARIES,CLOCKS,WORK)
+prove = tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)'
