@@ -123,6 +123,8 @@ timing-interp:
 	LEVEL=mc_interp DATABASE=$(INTERP_RESULTS)/3_place.odb SDC=constraints/mc_interp.flow.sdc \
 		REPORTS=$(BUILD)/mc_interp/timing PLATFORM_DIR=$(PLATFORM_DIR) CORNER_LIBS='$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib' \
 		$(PNR_EXE) -exit -threads $(THREADS) flow/report_placed.tcl 2>&1 | tee $(BUILD)/mc_interp/timing/report.log
+	@! grep -E "not found" $(BUILD)/mc_interp/timing/report.log \
+		|| { echo "FAIL a constraint matches nothing"; exit 1; }
 
 # Partition abstract from the placed database
 # Timing and pins of the placed partition, an estimate until it is routed.
@@ -164,6 +166,7 @@ timing-top:
 		REPORTS=$(BUILD)/tullow_mc/timing PLATFORM_DIR=$(PLATFORM_DIR) \
 		CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
 		$(PNR_EXE) -exit -threads $(THREADS) flow/report_placed.tcl 2>&1 | tee $(BUILD)/tullow_mc/timing/report.log
+	@! grep -E "not found" $(BUILD)/tullow_mc/timing/report.log || { echo "FAIL a constraint matches nothing"; exit 1; }
 
 # Floorplan and scan check of each placed level
 CHECK_LEVELS ?= mc_interp tullow_mc
@@ -181,3 +184,8 @@ check-floorplan:
 		MAX_ROUTING_LAYER=$$layer SCAN_PLAIN='*rst_sync*' \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check:|  |[0-9]+ passed|Error|ERROR)" || status=1; \
 	done; exit $$status
+
+# Equivalence of the placed partition with its RTL
+.PHONY: eqcheck-interp
+eqcheck-interp: $(INTERP_RESULTS)/3_place.odb
+	$(call prove,mc_interp,$(INTERP_RESULTS)/3_place.odb,$(INTERP_SYNTH)/stages,$(INTERP_RTL),$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib,core_clk,$(BUILD)/mc_interp/eqcheck)

@@ -2,6 +2,7 @@
 
 # Load the placed database
 set reports $::env(REPORTS)
+set failed 0
 foreach liberty $::env(CORNER_LIBS) {
   read_liberty $liberty
 }
@@ -18,6 +19,7 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
 
 # Count what the flow placed
 set block [ord::get_db_block]
@@ -33,6 +35,46 @@ foreach inst [$block getInsts] {
 }
 puts "placed: $cells cells, $macros macros"
 
-# Check constraints
-check_setup -verbose > $reports/check_setup.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+# Fail on an unconstrained endpoint
+check_setup -unconstrained_endpoints > $reports/unconstrained.txt
+set unconstrained [llength [lsearch -all -inline -regexp [split [read [open $reports/unconstrained.txt]] "\n"] {\S}]]
+if {$unconstrained > 0} {
+  puts "FAIL unconstrained endpoints: see $reports/unconstrained.txt"
+  incr failed
+} else {
+  puts "PASS no unconstrained endpoint"
+}
+
+# Fail on an illegal macro or cell
+if {[catch {check_placement -verbose} message]} {
+  puts "FAIL placement is not legal: $message"
+  incr failed
+} else {
+  puts "PASS placement and macros are legal"
+}
+
+# Fail on an unconnected supply pin
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+      if {$open_supplies <= 5} {
+        puts "  [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "  $net: $message"
+    incr open_supplies
+  }
+}
+if {$open_supplies > 0} {
+  puts "FAIL $open_supplies unconnected supply pins or grids"
+  incr failed
+} else {
+  puts "PASS every supply pin reaches the grid"
+}
+exit [expr {$failed > 0}]
