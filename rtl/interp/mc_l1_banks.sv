@@ -30,6 +30,9 @@ module mc_l1_banks
   logic         fill_clk;
 
   // Register the response beat
+  // A beat is written in the cycle after it is registered and is never held,
+  // so the partition spends two cycles of the L2 hit latency after the last
+  // beat reaches its port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;

@@ -109,7 +109,7 @@ module mc_l1_ctrl
                           (walk_ptr == head);
   assign invalidating = invalidate_now;
 
-  // Current tile line and tag
+  // Form the tile's line and tag
   assign walk_line = {tile_y[2:0], tile_x[3] ^ walk_list, tile_x[2:0]};
   assign walk_tag = {walk_list, walk_ref, tile_y[10:3], tile_x[9:4]};
 
