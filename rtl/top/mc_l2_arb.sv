@@ -48,9 +48,7 @@ module mc_l2_arb
   l2_tile_t [NUM_PARTITIONS-1:0]        boundary_tile;
   logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] boundary_id;
   logic [NUM_PARTITIONS-1:0][3:0]       boundary_launch;
-  logic [NUM_PARTITIONS-1:0]            boundary_load;
   logic [NUM_PARTITIONS-1:0]            boundary_take;
-  logic [NUM_PARTITIONS-1:0]            boundary_valid_next;
 
   // Wait entries
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_valid;
@@ -174,33 +172,45 @@ module mc_l2_arb
   end
 
   // Load the boundary registers when empty
+  // The ready flop is high exactly while the register is empty, so the
+  // partition's signals reach these flops through a select alone.
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      boundary_load[p] = l2req_valid[p] && l2req_ready[p];
       boundary_take[p] = grant_valid && (winner == 2'(p)) && !winner_replay;
-      boundary_valid_next[p] = boundary_load[p] || (boundary_valid[p] && !boundary_take[p]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      boundary_valid <= '0;
-      boundary_fresh <= '0;
-      l2req_ready <= '0;
-    end else begin
-      boundary_valid <= boundary_valid_next;
-      boundary_fresh <= boundary_load;
-      l2req_ready <= ~boundary_valid_next;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      if (boundary_load[p]) begin
+      if (!rst_n) begin
+        boundary_valid[p] <= 1'b0;
+        l2req_ready[p] <= 1'b0;
+      end else if (l2req_ready[p]) begin
+        boundary_valid[p] <= l2req_valid[p];
+        l2req_ready[p] <= !l2req_valid[p];
+      end else if (boundary_take[p] || !boundary_valid[p]) begin
+        boundary_valid[p] <= 1'b0;
+        l2req_ready[p] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (l2req_ready[p]) begin
         boundary_tile[p] <= l2req_tile[p];
         boundary_id[p] <= l2req_id[p];
         boundary_launch[p] <= cycle_count;
       end
+    end
+  end
+
+  // Mark a request granted in its first cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      boundary_fresh <= '0;
+    end else begin
+      boundary_fresh <= l2req_valid & l2req_ready;
     end
   end
 
