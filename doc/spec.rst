@@ -78,30 +78,32 @@ flip-flops use a synchronous reset, so every one of them can become a scan flop.
 its domain is in reset, so gated registers take their reset too.
 
 The request and fill FIFOs have a reset of their own (the bridge reset), asserted by either pin through a reset
-synchronizer in each domain. Both halves of each FIFO are then cleared. The producer of each FIFO holds its pointer
-for four of its own cycles after its bridge reset asserts, which is longer than the consumer's synchronizer latency,
-so the consumer stops before either pointer moves.
+synchronizer in each domain. Both halves of each FIFO are then cleared. Each side stops reading and writing on the
+first edge of its bridge reset, and resets its pointers three of its own cycles later, so the consumer stops before
+either pointer moves.
 
-The minimum length of each reset pulse follows from what it must clear:
+The minimum length of each reset pulse follows from what it must clear. With T the period of a domain's clock, its
+reset synchronizer asserts 3T to 5T after the pin falls and releases 2T to 4T after it rises, the upper bound
+allowing for a late-resolving first stage. Three conditions bind:
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - Time
-   * - Pin sampled and synchronized in the slower domain (3 ``fabric_clk`` edges)
-     - 3.75 ns
-   * - Tree asserted (2 more edges)
-     - 2.5 ns
-   * - Producer pointer hold after the bridge reset (4 edges)
-     - 5.0 ns
-   * - Pointers and synchronizer copies cleared in both domains, with one cycle of margin (2 edges)
-     - 2.5 ns
-   * - Sum
-     - 13.75 ns
+   * - Condition
+     - Bound
+     - Value
+   * - Each side stops before the other side's pointer moves and is used
+     - 6 T(own) before (4 + 3) T(other) + 2 T(own)
+     - 5.0 ns against 7.78 ns, 4.44 ns against 8.75 ns
+   * - The pointer reset takes place (bridge reset low for four cycles)
+     - (3 + 3) T + T
+     - 7.5 ns (fabric), 6.7 ns (core)
+   * - Both sides' pointers are zero before either samples the other after release
+     - (6 + 3) T(fabric) - 3 T(core)
+     - 7.92 ns
 
-The minimum is therefore set at 16 ``fabric_clk`` cycles (20 ns) for each pin, alone or together. After the core
-reset ends, the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
+The handshake therefore needs at least 7.92 ns, and the minimum is set at 16 ``fabric_clk`` cycles (20 ns) for
+each pin, alone or together, more than twice that. After the core reset ends, the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
 
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
 ``axi_rready`` high, discards the beats of every burst already presented on AR (including an AR that is presented
