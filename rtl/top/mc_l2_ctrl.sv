@@ -268,7 +268,6 @@ module mc_l2_ctrl
   // Capture every tag write for the lookup behind
   // The tag arrays return old data on a same-cycle write, so the lookup that
   // read in the cycle of a write takes that write's word in T2.
-  logic        write_alloc;
   logic        last_write_valid;
   logic [6:0]  last_write_set;
   logic [1:0]  last_write_way;
@@ -310,8 +309,6 @@ module mc_l2_ctrl
         way_word[w] = last_write_word;
       end
     end
-    any_hit = 1'b0;
-    any_pending = 1'b0;
     match_way = 2'd0;
     for (int w = 0; w < 4; w++) begin
       way_hit[w] = way_word[w].valid && (way_word[w].tag == t2_tag);
@@ -402,8 +399,7 @@ module mc_l2_ctrl
   // Share the tag write port
   // Sweep, completion and allocation never meet: lookups stop while the sweep
   // runs, and T2 is empty in the cycle of a completion write.
-  assign write_alloc = alloc_valid;
-  assign tag_write = complete_valid || write_alloc;
+  assign tag_write = complete_valid || alloc_valid;
 
   always_comb begin
     if (complete_valid) begin
@@ -429,7 +425,7 @@ module mc_l2_ctrl
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(complete_valid && write_alloc)) else $error("L2 completion and allocation share a cycle");
+      assert (!(complete_valid && alloc_valid)) else $error("L2 completion and allocation share a cycle");
       assert (!(sweep_active && tag_write)) else $error("L2 tag write during the sweep");
       assert (!(inv_req && !mshr_empty)) else $error("L2 invalidate with misses outstanding");
     end
