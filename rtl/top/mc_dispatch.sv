@@ -2,9 +2,13 @@
 
 module mc_dispatch
   import mc_pkg::*;
+#(
+  parameter int QUEUE_W = 55
+)
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
   // Checked packet from the parser
   input  logic                                 packet_valid,
@@ -27,7 +31,7 @@ module mc_dispatch
 
   // Completion queue
   output logic                                 queue_push,
-  output logic [64:0]                          queue_data,
+  output logic [QUEUE_W-1:0]                   queue_data,
   input  logic [4:0]                           queue_count,
   input  logic                                 merge_idle
 );
@@ -109,8 +113,6 @@ module mc_dispatch
   logic signed [COORD_W-1:0] origin_x;
   logic signed [COORD_W-1:0] origin_y;
   logic [1:0]                pred_ref;
-  blk_desc_t                 pending_desc;
-  logic [63:0]               htaps_q;
 
   assign origin_x = $signed({2'b00, bx, 3'b000}) + COORD_W'($signed(mv_x[15:4])) - COORD_W'(3);
   assign origin_y = $signed({2'b00, by, 3'b000}) + COORD_W'($signed(mv_y[15:4])) - COORD_W'(3);
@@ -125,23 +127,44 @@ module mc_dispatch
   assign ref_missing = !ref_loaded[ref0] | (bi & !ref_loaded[ref1]);
   assign block_status = set_missing ? ST_NO_SET : ST_NO_REF;
 
-  // Answer words
-  logic [55:0] status_info;
-  logic [55:0] block_info;
+  // L2 status, registered at this end of the long wires from the L2
+  logic busy_q;
+  logic read_error_q;
 
-  assign status_info = {40'd0, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_seen};
-  assign block_info = {4'd0, bx, by, 32'd0};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b1;
+      read_error_q <= 1'b0;
+    end else begin
+      busy_q <= l2_busy;
+      read_error_q <= read_error_seen;
+    end
+  end
+
+  // Queue entries
+  // An entry is {answer, tag, position, low}. An answer keeps {opcode, status}
+  // in tag and the nonzero info bits in position ([51:32]) and low ([25:0]).
+  // A block keeps {bi, D} in tag, {bx, by} in position and {w0, w1, offset} in low.
+  logic [25:0]         status_info;
+  logic [QUEUE_W-1:0]  answer_entry;
+  logic [QUEUE_W-1:0]  block_entry;
+
+  assign status_info = {10'd0, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_q};
+  assign answer_entry = {1'b1, opcode, ST_OK, 20'd0, 26'd0};
+  assign block_entry = {1'b0, bi, mode_shift, 4'd0, bx, by, packet_header[31:6]};
 
   // Sequencer
   logic queue_full;
   logic sweep_seen;
+  logic reference_write;
 
   assign queue_full = (queue_count == 5'd16);
+  assign reference_write = (state == REF_DRAIN) && queue_count == 5'd0 && merge_idle && !(|blk_valid);
 
   always_comb begin
     packet_taken = 1'b0;
     queue_push = 1'b0;
-    queue_data = {1'b1, opcode, ST_OK, 56'd0};
+    queue_data = answer_entry;
     table_ce = 1'b0;
     table_we = 1'b0;
     table_addr = {set, mv_x[3:0]};
@@ -152,22 +175,22 @@ module mc_dispatch
         if (packet_valid && !queue_full) begin
           if (packet_status != ST_OK) begin
             queue_push = 1'b1;
-            queue_data = {1'b1, opcode, packet_status, 56'd0};
+            queue_data = {1'b1, opcode, packet_status, 20'd0, 26'd0};
             packet_taken = 1'b1;
           end else if (opcode == OP_MODE) begin
             queue_push = 1'b1;
             packet_taken = 1'b1;
           end else if (opcode == OP_STATUS) begin
             queue_push = 1'b1;
-            queue_data = {1'b1, opcode, ST_OK, status_info};
+            queue_data = {1'b1, opcode, ST_OK, 20'd0, status_info};
             packet_taken = 1'b1;
           end else if (opcode == OP_BLOCK) begin
             queue_push = 1'b1;
             if (set_missing || ref_missing) begin
-              queue_data = {1'b1, opcode, block_status, block_info};
+              queue_data = {1'b1, opcode, block_status, bx, by, 26'd0};
               packet_taken = 1'b1;
             end else begin
-              queue_data = {1'b0, packet_header[63:3], mode_shift};
+              queue_data = block_entry;
             end
           end
         end
@@ -198,7 +221,7 @@ module mc_dispatch
       end
 
       REF_SWEEP: begin
-        if (sweep_seen && !l2_busy && !(|blk_valid)) begin
+        if (sweep_seen && !busy_q && !(|blk_valid)) begin
           queue_push = 1'b1;
           packet_taken = 1'b1;
         end
@@ -207,14 +230,6 @@ module mc_dispatch
       default: begin
       end
     endcase
-  end
-
-  // Descriptor of an invalidate command
-  blk_desc_t invalidate_desc;
-
-  always_comb begin
-    invalidate_desc = '0;
-    invalidate_desc.invalidate = 1'b1;
   end
 
   // State and configuration registers
@@ -282,7 +297,7 @@ module mc_dispatch
         // Reference write waits for every earlier block to leave the merge
         REF_DRAIN: begin
           sweep_seen <= 1'b0;
-          if (queue_count == 5'd0 && merge_idle && !(|blk_valid)) begin
+          if (reference_write) begin
             ref_loaded[packet_header[55:54]] <= 1'b1;
             l2_inv_req <= 1'b1;
             state <= REF_SWEEP;
@@ -292,10 +307,10 @@ module mc_dispatch
         // The L2 may raise busy a few cycles after the request, so the
         // answer waits for busy to be seen high and then low
         REF_SWEEP: begin
-          if (l2_busy) begin
+          if (busy_q) begin
             sweep_seen <= 1'b1;
           end
-          if (sweep_seen && !l2_busy && !(|blk_valid)) begin
+          if (sweep_seen && !busy_q && !(|blk_valid)) begin
             state <= IDLE;
           end
         end
@@ -307,68 +322,121 @@ module mc_dispatch
     end
   end
 
-  // Reference registers
-  always_ff @(posedge clk) begin
-    if (state == REF_DRAIN && queue_count == 5'd0 && merge_idle && !(|blk_valid)) begin
-      ref_last_x[packet_header[55:54]] <= packet_header[53:41];
-      ref_last_y[packet_header[55:54]] <= packet_header[40:28];
-      ref_stride[packet_header[55:54]] <= packet_header[27:17];
-      ref_base[packet_header[55:54]] <= packet_payload[0][39:6];
-    end
-  end
+  // Reference registers, one clock gate each
+  for (genvar r = 0; r < NUM_REFS; r++) begin : g_ref
+    logic                   ref_clk;
+    logic [DIM_W-1:0]       last_x;
+    logic [DIM_W-1:0]       last_y;
+    logic [STRIDE_W-1:0]    stride;
+    logic [LINE_ADDR_W-1:0] base;
 
-  // Prepare the descriptor while the V phase is read
-  always_ff @(posedge clk) begin
-    if (state == PRED_V) begin
-      htaps_q <= table_rdata;
-      pending_desc.invalidate <= 1'b0;
-      pending_desc.round_mode <= mode_round;
-      pending_desc.vtaps <= '0;
-      pending_desc.htaps <= '0;
-      pending_desc.last_y <= ref_last_y[pred_ref];
-      pending_desc.last_x <= ref_last_x[pred_ref];
-      pending_desc.y0 <= origin_y;
-      pending_desc.x0 <= origin_x;
-      pending_desc.ref_index <= pred_ref;
-      pending_desc.list <= list;
+    mc_clock_gate u_gate (
+      .clk(clk),
+      .enable((reference_write & (packet_header[55:54] == 2'(r))) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(ref_clk)
+    );
+
+    always_ff @(posedge ref_clk) begin
+      last_x <= packet_header[53:41];
+      last_y <= packet_header[40:28];
+      stride <= packet_header[27:17];
+      base <= packet_payload[0][39:6];
     end
+
+    assign ref_last_x[r] = last_x;
+    assign ref_last_y[r] = last_y;
+    assign ref_stride[r] = stride;
+    assign ref_base[r] = base;
   end
 
   // Partition block registers
-  // blk_ready only selects between two locally computed next values, to
-  // keep the boundary path to one mux.
-  blk_desc_t loaded_desc;
-
-  always_comb begin
-    loaded_desc = pending_desc;
-    loaded_desc.htaps = htaps_q;
-    loaded_desc.vtaps = table_rdata;
-  end
-
+  // A register is written in two steps while its valid is low: the H taps
+  // and window with the V read, then the V taps. An invalidate sets only its
+  // own bit, since the partition reads no other field of it.
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_blk
-    logic issue;
-    logic issue_invalidate;
+    logic      selected;
+    logic      issue;
+    logic        window_clk;
+    logic        vtaps_clk;
+    logic        invalidate;
+    logic [63:0] vtaps;
+    logic [63:0] htaps;
+    logic        round_mode;
+    logic [DIM_W-1:0] last_x;
+    logic [DIM_W-1:0] last_y;
+    logic signed [COORD_W-1:0] x0;
+    logic signed [COORD_W-1:0] y0;
+    logic [1:0]  ref_index;
+    logic        list_bit;
+    blk_desc_t   desc;
 
-    assign issue = (state == PRED_LOAD) && (partition == 2'(p));
-    assign issue_invalidate = (state == REF_DRAIN) && queue_count == 5'd0 && merge_idle && !(|blk_valid);
+    assign selected = (partition == 2'(p));
+    assign issue = (state == PRED_LOAD) && selected;
 
+    // blk_ready only selects between two locally computed next values, to
+    // keep the boundary path to one mux
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         blk_valid[p] <= 1'b0;
       end else if (blk_ready[p]) begin
-        blk_valid[p] <= issue | issue_invalidate;
+        blk_valid[p] <= issue | reference_write;
       end else begin
-        blk_valid[p] <= blk_valid[p] | issue | issue_invalidate;
+        blk_valid[p] <= blk_valid[p] | issue | reference_write;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (issue) begin
-        blk_data[p] <= loaded_desc;
-      end else if (issue_invalidate) begin
-        blk_data[p] <= invalidate_desc;
+      if (reference_write) begin
+        invalidate <= 1'b1;
+      end else if (state == PRED_V && selected) begin
+        invalidate <= 1'b0;
       end
     end
+
+    mc_clock_gate u_window_gate (
+      .clk(clk),
+      .enable((state == PRED_V && selected) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      round_mode <= mode_round;
+      htaps <= table_rdata;
+      last_y <= ref_last_y[pred_ref];
+      last_x <= ref_last_x[pred_ref];
+      y0 <= origin_y;
+      x0 <= origin_x;
+      ref_index <= pred_ref;
+      list_bit <= list;
+    end
+
+    mc_clock_gate u_vtaps_gate (
+      .clk(clk),
+      .enable(issue | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(vtaps_clk)
+    );
+
+    always_ff @(posedge vtaps_clk) begin
+      vtaps <= table_rdata;
+    end
+
+    always_comb begin
+      desc.invalidate = invalidate;
+      desc.round_mode = round_mode;
+      desc.vtaps = vtaps;
+      desc.htaps = htaps;
+      desc.last_y = last_y;
+      desc.last_x = last_x;
+      desc.y0 = y0;
+      desc.x0 = x0;
+      desc.ref_index = ref_index;
+      desc.list = list_bit;
+    end
+
+    assign blk_data[p] = desc;
   end
 
   // Check sequencing assumptions

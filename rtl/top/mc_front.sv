@@ -66,20 +66,23 @@ module mc_front
   );
 
   // Completion queue
+  localparam int QUEUE_W = 55;
+
   logic        queue_push;
-  logic [64:0] queue_push_data;
+  logic [QUEUE_W-1:0] queue_push_data;
   logic        queue_pop;
   logic        queue_valid;
-  logic [64:0] queue_head;
+  logic [QUEUE_W-1:0] queue_head;
   logic [4:0]  queue_count;
   logic        merge_idle;
 
   mc_front_fifo #(
-    .WIDTH(65),
+    .WIDTH(QUEUE_W),
     .DEPTH(16)
   ) u_completion_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(queue_push),
     .push_data(queue_push_data),
     .pop(queue_pop),
@@ -90,9 +93,12 @@ module mc_front
   );
 
   // Dispatcher
-  mc_dispatch u_dispatch (
+  mc_dispatch #(
+    .QUEUE_W(QUEUE_W)
+  ) u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .packet_valid(packet_valid),
     .packet_status(packet_status),
     .packet_header(packet_header),
@@ -113,10 +119,13 @@ module mc_front
   );
 
   // Merge
-  mc_merge u_merge (
+  mc_merge #(
+    .QUEUE_W(QUEUE_W)
+  ) u_merge (
     .clk(clk),
     .rst_n(rst_n),
     .port_en(port_en),
+    .scan_en(scan_en),
     .queue_valid(queue_valid),
     .queue_data(queue_head),
     .queue_pop(queue_pop),

@@ -7,6 +7,7 @@ module mc_front_fifo #(
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     push,
   input  logic [WIDTH-1:0]         push_data,
@@ -54,13 +55,23 @@ module mc_front_fifo #(
     end
   end
 
-  // Storage without reset
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (push && write_ptr == PTR_W'(i)) begin
-        slot[i] <= push_data;
-      end
+  // Storage, one clock gate a slot
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic             slot_clk;
+    logic [WIDTH-1:0] slot_word;
+
+    mc_clock_gate u_gate (
+      .clk(clk),
+      .enable((push & (write_ptr == PTR_W'(i))) | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_word <= push_data;
     end
+
+    assign slot[i] = slot_word;
   end
 
   assign head_valid = (count_q != '0);

@@ -2,14 +2,18 @@
 
 module mc_merge
   import mc_pkg::*;
+#(
+  parameter int QUEUE_W = 55
+)
 (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            port_en,
+  input  logic                            scan_en,
 
   // Completion queue head
   input  logic                            queue_valid,
-  input  logic [64:0]                     queue_data,
+  input  logic [QUEUE_W-1:0]              queue_data,
   output logic                            queue_pop,
   output logic                            merge_idle,
 
@@ -48,6 +52,7 @@ module mc_merge
     ) u_fifo (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .push(push),
       .push_data({ipred_err[p], ipred_last[p], ipred_data[p]}),
       .pop(input_pop[p]),
@@ -71,13 +76,14 @@ module mc_merge
   end
 
   // Current queue entry
-  logic        entry_valid;
-  logic        entry_answer;
-  logic [63:0] entry_word;
-  logic        entry_done;
-  logic        entry_bi;
-  logic [1:0]  entry_first;
-  logic [1:0]  entry_second;
+  logic               entry_valid;
+  logic               entry_done;
+  logic [QUEUE_W-1:0] entry;
+  logic               entry_clk;
+  logic               entry_answer;
+  logic               entry_bi;
+  logic [1:0]         entry_first;
+  logic [1:0]         entry_second;
   logic [NUM_PARTITIONS-1:0] first_onehot;
   logic [NUM_PARTITIONS-1:0] second_onehot;
 
@@ -94,29 +100,41 @@ module mc_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      entry_answer <= queue_data[64];
-      entry_word <= queue_data[63:0];
-      entry_bi <= queue_data[59];
-      entry_first <= {queue_data[32], queue_data[42]};
-      entry_second <= {~queue_data[32], queue_data[42]};
-    end
+  mc_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(queue_pop | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= queue_data;
   end
 
-  assign first_onehot = NUM_PARTITIONS'(1) << entry_first;
-  assign second_onehot = NUM_PARTITIONS'(1) << entry_second;
-
-  // Block fields
+  // Entry fields, {answer, tag, position, low}
+  logic [7:0]        entry_tag;
+  logic [19:0]       entry_position;
+  logic [25:0]       entry_low;
   logic signed [7:0] weight0;
   logic signed [7:0] weight1;
   logic        [9:0] offset;
   logic        [2:0] shift;
 
-  assign weight0 = entry_word[31:24];
-  assign weight1 = entry_word[23:16];
-  assign offset = entry_word[15:6];
-  assign shift = entry_word[2:0];
+  assign entry_answer = entry[54];
+  assign entry_tag = entry[53:46];
+  assign entry_position = entry[45:26];
+  assign entry_low = entry[25:0];
+  assign entry_bi = entry_tag[7];
+  assign shift = entry_tag[6:4];
+  assign weight0 = entry_low[25:18];
+  assign weight1 = entry_low[17:10];
+  assign offset = entry_low[9:0];
+
+  // List 0 at {by[0], bx[0]}, list 1 two partitions further on
+  assign entry_first = {entry_position[0], entry_position[10]};
+  assign entry_second = {~entry_position[0], entry_position[10]};
+  assign first_onehot = NUM_PARTITIONS'(1) << entry_first;
+  assign second_onehot = NUM_PARTITIONS'(1) << entry_second;
 
   // Heads of the two predictions
   logic        first_valid;
@@ -138,30 +156,29 @@ module mc_merge
   // Output credit
   // Every beat in the pipeline or the output queue holds a credit, so the
   // issue decision never waits on pred_ready in the same cycle.
-  localparam int OUT_DEPTH = 5;
+  localparam int OUT_DEPTH = 4;
 
   logic       stage1_valid;
   logic       stage2_valid;
-  logic       stage3_valid;
   logic [2:0] out_count;
-  logic [3:0] credit_used;
+  logic [2:0] credit_used;
   logic       credit;
   logic       pipe_empty;
 
-  assign credit_used = 4'(out_count) + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid);
-  assign credit = (credit_used < 4'(OUT_DEPTH));
-  assign pipe_empty = !stage1_valid & !stage2_valid & !stage3_valid;
+  assign credit_used = out_count + 3'(stage1_valid) + 3'(stage2_valid);
+  assign credit = (credit_used < 3'(OUT_DEPTH));
+  assign pipe_empty = !stage1_valid & !stage2_valid;
 
   // Issue control
-  logic [3:0] beat;
-  logic       draining;
-  logic       error_pending;
-  logic [NUM_PARTITIONS-1:0] drain_mask;
-  logic       heads_ready;
-  logic       head_error;
-  logic       issue_beat;
-  logic       issue_answer;
-  logic [63:0] answer_word;
+  logic        [3:0]                beat;
+  logic                             draining;
+  logic                             error_pending;
+  logic        [NUM_PARTITIONS-1:0] drain_mask;
+  logic                             heads_ready;
+  logic                             head_error;
+  logic                             issue_beat;
+  logic                             issue_answer;
+  logic        [63:0]               answer_word;
 
   assign heads_ready = first_valid & (second_valid | !entry_bi);
   assign head_error = first_err | (entry_bi & second_err);
@@ -171,14 +188,14 @@ module mc_merge
     issue_answer = 1'b0;
     entry_done = 1'b0;
     input_pop = '0;
-    answer_word = entry_word;
+    answer_word = {entry_tag, 4'd0, entry_position, 6'd0, entry_low};
 
     if (entry_valid) begin
       if (entry_answer) begin
         issue_answer = pipe_empty & credit;
         entry_done = issue_answer;
       end else if (error_pending) begin
-        answer_word = {entry_word[63:60], ST_READ_ERROR, 4'd0, entry_word[51:32], 32'd0};
+        answer_word = {OP_BLOCK, ST_READ_ERROR, 4'd0, entry_position, 32'd0};
         if (draining) begin
           input_pop = drain_mask & input_valid;
         end else begin
@@ -223,16 +240,21 @@ module mc_merge
   end
 
   // Stage 1, operands
-  // A uni block doubles w0 and uses the bi shift, which gives the same
-  // rounding as the uni formula with one datapath. Its second sample is
-  // forced to zero because the other partition's head may be empty.
+  // The offset joins the rounding term as (2 * off + 1) << (s - 1), which
+  // gives (sum >>> s) + off exactly and leaves no adder after the shift.
+  // A uni block forces its second samples to zero, because the other
+  // partition's head may be empty. Stage registers load every cycle and
+  // are qualified by their valid bit.
+  logic        [3:0]  amount;
   logic signed [15:0] stage1_sample0 [4];
   logic signed [15:0] stage1_sample1 [4];
-  logic signed [8:0]  stage1_weight0;
+  logic signed [7:0]  stage1_weight0;
   logic signed [7:0]  stage1_weight1;
-  logic        [2:0]  stage1_shift;
-  logic        [9:0]  stage1_offset;
+  logic signed [25:0] stage1_addend;
+  logic        [8:0]  stage1_select;
   logic               stage1_last;
+
+  assign amount = (entry_bi ? 4'd5 : 4'd4) + 4'(shift);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -243,24 +265,22 @@ module mc_merge
   end
 
   always_ff @(posedge clk) begin
-    if (issue_beat) begin
-      for (int j = 0; j < 4; j++) begin
-        stage1_sample0[j] <= first_data[16*j +: 16];
-        stage1_sample1[j] <= entry_bi ? second_data[16*j +: 16] : 16'sd0;
-      end
-      stage1_weight0 <= entry_bi ? {weight0[7], weight0} : {weight0, 1'b0};
-      stage1_weight1 <= entry_bi ? weight1 : 8'sd0;
-      stage1_shift <= shift;
-      stage1_offset <= offset;
-      stage1_last <= (beat == 4'd15);
+    for (int j = 0; j < 4; j++) begin
+      stage1_sample0[j] <= first_data[16*j +: 16];
+      stage1_sample1[j] <= entry_bi ? second_data[16*j +: 16] : 16'sd0;
     end
+    stage1_weight0 <= weight0;
+    stage1_weight1 <= entry_bi ? weight1 : 8'sd0;
+    stage1_addend <= 26'($signed({offset, 1'b1})) <<< (amount - 4'd1);
+    stage1_select <= 9'd1 << (amount - 4'd4);
+    stage1_last <= (beat == 4'd15);
   end
 
   // Stage 2, products
-  logic signed [24:0] stage2_product0 [4];
+  logic signed [23:0] stage2_product0 [4];
   logic signed [23:0] stage2_product1 [4];
-  logic        [2:0]  stage2_shift;
-  logic        [9:0]  stage2_offset;
+  logic signed [25:0] stage2_addend;
+  logic        [8:0]  stage2_select;
   logic               stage2_last;
 
   always_ff @(posedge clk) begin
@@ -272,63 +292,40 @@ module mc_merge
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        stage2_product0[j] <= stage1_weight0 * stage1_sample0[j];
-        stage2_product1[j] <= stage1_weight1 * stage1_sample1[j];
-      end
-      stage2_shift <= stage1_shift;
-      stage2_offset <= stage1_offset;
-      stage2_last <= stage1_last;
+    for (int j = 0; j < 4; j++) begin
+      stage2_product0[j] <= stage1_weight0 * stage1_sample0[j];
+      stage2_product1[j] <= stage1_weight1 * stage1_sample1[j];
     end
+    stage2_addend <= stage1_addend;
+    stage2_select <= stage1_select;
+    stage2_last <= stage1_last;
   end
 
-  // Stage 3, sum, round and shift
-  logic signed [19:0] stage3_value [4];
-  logic signed [9:0]  stage3_offset;
-  logic               stage3_last;
+  // Sum both products and the addend
   logic signed [25:0] sum [4];
-  logic signed [25:0] rounding;
-
-  assign rounding = 26'sd16 <<< stage2_shift;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      sum[j] = 26'(stage2_product0[j]) + 26'(stage2_product1[j]) + rounding;
+      sum[j] = 26'(stage2_product0[j]) + 26'(stage2_product1[j]) + stage2_addend;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid;
-    end
-  end
+  // Shift by a one-hot select, then clip
+  logic [21:0] scaled [4];
+  logic [63:0] merged;
 
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        stage3_value[j] <= 20'(sum[j] >>> (5 + stage2_shift));
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      scaled[j] = '0;
+      for (int k = 0; k < 9; k++) begin
+        scaled[j] = scaled[j] | ({22{stage2_select[k]}} & 22'(sum[j] >>> (4 + k)));
       end
-      stage3_offset <= stage2_offset;
-      stage3_last <= stage2_last;
-    end
-  end
-
-  // Offset and clip
-  logic signed [20:0] offset_value [4];
-  logic        [63:0] merged;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      offset_value[j] = 21'(stage3_value[j]) + 21'(stage3_offset);
-      if (offset_value[j] < 0) begin
+      if (sum[j][25]) begin
         merged[16*j +: 16] = 16'd0;
-      end else if (offset_value[j] > 21'sd1023) begin
+      end else if (|scaled[j][21:10]) begin
         merged[16*j +: 16] = 16'd1023;
       end else begin
-        merged[16*j +: 16] = {6'd0, offset_value[j][9:0]};
+        merged[16*j +: 16] = {6'd0, scaled[j][9:0]};
       end
     end
   end
@@ -341,8 +338,8 @@ module mc_merge
   logic        out_pop;
   logic        load_output;
 
-  assign out_push = stage3_valid | issue_answer;
-  assign out_entry = stage3_valid ? {1'b0, stage3_last, merged} : {1'b1, 1'b1, answer_word};
+  assign out_push = stage2_valid | issue_answer;
+  assign out_entry = stage2_valid ? {1'b0, stage2_last, merged} : {1'b1, 1'b1, answer_word};
 
   mc_front_fifo #(
     .WIDTH(66),
@@ -350,6 +347,7 @@ module mc_merge
   ) u_out_fifo (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(out_push),
     .push_data(out_entry),
     .pop(out_pop),
@@ -393,7 +391,7 @@ module mc_merge
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(issue_beat && first_last != (beat == 4'd15))) else $error("prediction beat count differs from ipred_last");
-      assert (!(issue_answer && stage3_valid)) else $error("answer and block beat collide at the output queue");
+      assert (!(issue_answer && stage2_valid)) else $error("answer and block beat collide at the output queue");
     end
   end
 

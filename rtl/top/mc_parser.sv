@@ -44,6 +44,7 @@ module mc_parser
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .push(beat_push),
     .push_data({cmd_last, cmd_data}),
     .pop(beat_pop),
@@ -69,20 +70,20 @@ module mc_parser
   // Packet assembly
   logic       packet_valid_q;
   logic [4:0] beat_index;
-  logic [3:0] opcode;
   logic       opcode_known;
   logic [4:0] expected_last;
+  logic       header_known;
+  logic [4:0] header_last;
+  logic [3:0] end_status;
   logic       first_beat;
 
   assign beat_pop = beat_valid & (!packet_valid_q | packet_taken);
   assign first_beat = (beat_index == 5'd0);
 
-  // Decode opcode and length
-  assign opcode = first_beat ? beat_data[63:60] : packet_header[63:60];
-
+  // Decode opcode and length of the header beat
   always_comb begin
     opcode_known = 1'b1;
-    case (opcode)
+    case (beat_data[63:60])
       OP_BLOCK:  expected_last = 5'(LEN_BLOCK - 1);
       OP_COEF:   expected_last = 5'(LEN_COEF - 1);
       OP_MODE:   expected_last = 5'(LEN_MODE - 1);
@@ -93,6 +94,34 @@ module mc_parser
         expected_last = 5'd0;
       end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_pop && first_beat) begin
+      header_known <= opcode_known;
+      header_last <= expected_last;
+    end
+  end
+
+  // Status if this beat ends the packet
+  always_comb begin
+    if (first_beat) begin
+      if (!opcode_known) begin
+        end_status = ST_BAD_OPCODE;
+      end else if (expected_last != 5'd0) begin
+        end_status = ST_BAD_LENGTH;
+      end else begin
+        end_status = ST_OK;
+      end
+    end else begin
+      if (!header_known) begin
+        end_status = ST_BAD_OPCODE;
+      end else if (beat_index != header_last) begin
+        end_status = ST_BAD_LENGTH;
+      end else begin
+        end_status = ST_OK;
+      end
+    end
   end
 
   // Beat index saturates past the longest packet, so a long late packet
@@ -110,13 +139,7 @@ module mc_parser
         if (beat_last) begin
           beat_index <= '0;
           packet_valid_q <= 1'b1;
-          if (!opcode_known) begin
-            packet_status <= ST_BAD_OPCODE;
-          end else if (beat_index != expected_last) begin
-            packet_status <= ST_BAD_LENGTH;
-          end else begin
-            packet_status <= ST_OK;
-          end
+          packet_status <= end_status;
         end else if (beat_index != 5'(LEN_COEF)) begin
           beat_index <= beat_index + 1'b1;
         end
