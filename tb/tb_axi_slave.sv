@@ -115,6 +115,9 @@ module tb_axi_slave
             || axi_arcache != 4'b0011 || axi_arprot != 3'd0 || axi_arid != 4'd0)
           tb_fail($sformatf("AR attributes addr %h len %0d size %0d burst %0d cache %b prot %0d id %0d", axi_araddr,
                             axi_arlen, axi_arsize, axi_arburst, axi_arcache, axi_arprot, axi_arid));
+        foreach (bursts[i])
+          if (bursts[i].line == line && !bursts[i].old)
+            tb_fail($sformatf("second burst for line %h while its first is outstanding", line));
         if (!known_lines.exists(line))
           tb_fail($sformatf("AR to line %h that no accepted block reads", line));
         if (check_error_refetch && error_lines.exists(line) && fetched.exists(line))

@@ -60,7 +60,7 @@ package tb_pkg;
   function automatic void tb_fail(string message);
     error_count++;
     if (error_count <= error_limit)
-      $display("BENCH FAIL: %0t ps: %s", $time, message);
+      $display("BENCH FAIL: %t: %s", $realtime, message);
   endfunction
 
   // Sample in the 16-bit container at a byte address

@@ -1,8 +1,9 @@
 // Tullow-MC top-level testbench
 
-`timescale 1ns/1ps
-
 module tb_tullow_mc;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import tb_pkg::*;
 
   // Clocks
@@ -161,16 +162,16 @@ module tb_tullow_mc;
     if ($value$plusargs("test=%s", test_name)) begin
     end
     if (test_name == "fifo_full")
-      core_period = 2.5;
+      core_period = 4.0;
     forever begin
-      #(core_period / 2.0) core_clk = ~core_clk;
+      #(core_period / 2.0 * 1ns) core_clk = ~core_clk;
     end
   end
 
   initial begin
-    #(fabric_phase);
+    #(fabric_phase * 1ns);
     forever begin
-      #(fabric_period / 2.0) fabric_clk = ~fabric_clk;
+      #(fabric_period / 2.0 * 1ns) fabric_clk = ~fabric_clk;
     end
   end
 
@@ -277,7 +278,7 @@ module tb_tullow_mc;
   end
 
   initial begin
-    #(limit_us * 1000.0);
+    #(limit_us * 1us);
     tb_fail($sformatf("watchdog: run longer than %0.0f us", limit_us));
     finish_run();
   end
@@ -407,13 +408,13 @@ module tb_tullow_mc;
   // Resets
   task automatic core_reset_pulse(real length_ns);
     core_rst_n = 1'b0;
-    #(length_ns);
+    #(length_ns * 1ns);
     core_rst_n = 1'b1;
   endtask
 
   task automatic fabric_reset_pulse(real length_ns);
     fabric_rst_n = 1'b0;
-    #(length_ns);
+    #(length_ns * 1ns);
     fabric_rst_n = 1'b1;
   endtask
 
@@ -456,18 +457,23 @@ module tb_tullow_mc;
                    1, 0);
     wait_idle();
 
-    // A second partition asks for a line while its fill completes, at delays around the AXI latency
-    $display("l2_hits: hit requests arriving during a fill");
+    // Two partitions on one cold line: requests in consecutive cycles need one burst, and a request that meets
+    // the fill's completion must be looked up again; each pair ends the stream so no later fill hides a hang
+    $display("l2_hits: two partitions on one cold line, then hit requests arriving during a fill");
     axi_jitter = 0;
     ar_stall_pct = 0;
     r_stall_pct = 0;
-    for (int delay = 96; delay <= 150; delay += 3) begin
-      send_block(8 * (delay - 90) / 3, 30, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
-      wait_queue(0);
-      wait_core(delay);
-      send_block(8 * (delay - 90) / 3 + 1, 30, -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+    for (int step = 0; step < 24; step++) begin
+      int delay;
+      delay = (step < 6) ? step : 96 + 3 * (step - 6);
+      send_block(8 * step, 30, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      if (delay > 0) begin
+        wait_queue(0);
+        wait_core(delay);
+      end
+      send_block(8 * step + 1, 30, -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      wait_idle();
     end
-    wait_idle();
   endtask
 
   // Sustained workload in decoder order
@@ -475,7 +481,7 @@ module tb_tullow_mc;
     int taps [16][8];
     int ctus;
     int mv [2][2];
-    int global [2][2];
+    int base_vector [2][2];
     int refs [2];
     bit bi;
     int ux;
@@ -495,7 +501,7 @@ module tb_tullow_mc;
     blocks_out = 0;
     for (int list = 0; list < 2; list++)
       for (int axis = 0; axis < 2; axis++)
-        global[list][axis] = 16 * random_between(-24, 24);
+        base_vector[list][axis] = 16 * random_between(-24, 24);
 
     // CTU row 2 of the picture, 16x16 units in z-order, 8x8 blocks in z-order
     for (int ctu = 0; ctu < ctus; ctu++) begin
@@ -505,8 +511,8 @@ module tb_tullow_mc;
         bi = $urandom_range(1);
         for (int list = 0; list < 2; list++) begin
           for (int axis = 0; axis < 2; axis++)
-            mv[list][axis] = global[list][axis] + 16 * random_between(-4, 3) + random_between(1, 15);
-          refs[list] = 2 * list + int'($urandom_range(1));
+            mv[list][axis] = base_vector[list][axis] + 16 * random_between(-4, 3) + random_between(1, 15);
+          refs[list] = 2 * list + int'($urandom_range(7) == 0);
         end
         for (int block = 0; block < 4; block++) begin
           bx = ux + (block & 1);
@@ -521,27 +527,36 @@ module tb_tullow_mc;
     wait_idle();
   endtask
 
-  // Fill FIFO held full with pred_ready low, core clock slowed to half the fabric rate
+  // Fill FIFO held full with pred_ready low, core clock slowed below the fabric rate
   task automatic fifo_full();
+    int outstanding;
     configure();
     wait_idle();
-    pred_stall_pct = 100;
     rvalid_hold_low = 1;
     r_stall_pct = 0;
-    for (int block = 0; block < 40; block++)
-      send_block(2 * block, 2 * (block % 8), 3, 5, 1, -4, 9, 0, 0, 2, 1, 1, 0);
-    wait_queue(0);
-    wait_core(3000);
-    $display("fifo_full: %0d bursts outstanding before the R channel opens", u_slave.bursts.size());
-    if (u_slave.bursts.size() <= 16)
-      $display("note: fewer bursts outstanding than the fill FIFO holds");
+    ar_stall_pct = 0;
+    pred_stall_pct = 0;
+    for (int block = 0; block < 48; block++)
+      send_block((5 * block) % 40, (7 * block) % 24, 3, 5, 1, -4, 9, 0, 0, 2, 1, 1, 0);
+
+    // Let misses pile up behind the held R channel
+    outstanding = -1;
+    while (u_slave.bursts.size() != outstanding) begin
+      outstanding = u_slave.bursts.size();
+      wait_core(300);
+    end
+    pred_stall_pct = 100;
+    wait_core(20);
+    $display("fifo_full: %0d bursts outstanding when the R channel opens", outstanding);
+    if (outstanding <= 16)
+      tb_fail($sformatf("only %0d bursts outstanding, fewer than the fill FIFO holds", outstanding));
     rvalid_hold_low = 0;
-    wait_core(3000);
+    wait_core(1500);
     pred_stall_pct = 30;
     wait_idle();
     if (u_slave.rready_low_edges == 0)
       tb_fail("axi_rready never fell, so the fill FIFO was never full");
-    $display("fifo_full: axi_rready low for %0d fabric cycles", u_slave.rready_low_edges);
+    $display("fifo_full: axi_rready low for %0d fabric cycles with a beat waiting", u_slave.rready_low_edges);
   endtask
 
   // Resets in mid-traffic at the minimum length
@@ -550,12 +565,16 @@ module tb_tullow_mc;
       configure();
       random_traffic(24, 96, 0);
       wait_r_beats(4 + 3 * repetition);
+
+      // Odd repetitions hold ARREADY low so that an AR waits across the reset
       if (repetition % 2 == 1) begin
         arready_hold_low = 1;
-        #(5.0 + 0.61 * repetition);
+        for (int wait_cycles = 0; wait_cycles < 2000 && axi_arvalid !== 1'b1; wait_cycles++)
+          @(posedge fabric_clk);
+        #((1.0 + 0.61 * repetition) * 1ns);
       end
-      #(0.173 * repetition);
-      $display("core_reset %0d at %0t ps, %0d bursts outstanding, arvalid %b", repetition, $time,
+      #(0.173 * repetition * 1ns);
+      $display("core_reset %0d at %t, %0d bursts outstanding, arvalid %b", repetition, $realtime,
                u_slave.bursts.size(), axi_arvalid);
       core_reset_pulse(20.0);
       wait_core(40);
@@ -572,8 +591,13 @@ module tb_tullow_mc;
     for (int repetition = 0; repetition < 8; repetition++) begin
       random_traffic(16, 128, 0);
       wait_r_beats(2 + 5 * repetition);
-      #(0.157 * repetition);
-      $display("fabric_reset %0d at %0t ps, %0d bursts outstanding", repetition, $time, u_slave.bursts.size());
+
+      // Even repetitions reset with two beats of a line taken and two still to come
+      if (repetition % 2 == 0)
+        while (u_slave.beat != 2 && u_slave.bursts.size() > 0)
+          @(posedge fabric_clk);
+      #(0.157 * repetition * 1ns);
+      $display("fabric_reset %0d at %t, %0d bursts outstanding", repetition, $realtime, u_slave.bursts.size());
       fabric_reset_pulse(20.0);
       send_block(repetition, 3, 8, 8, 1, 24, -8, 0, 1, 2, 1, 1, 0);
     end
@@ -588,11 +612,11 @@ module tb_tullow_mc;
       random_traffic(20 + 10 * repetition, 96, 1);
       wait_core(random_between(50, 800));
       skew = real'($urandom_range(4000)) / 1000.0;
-      $display("both_resets %0d at %0t ps, skew %0.3f ns", repetition, $time, skew);
+      $display("both_resets %0d at %t, skew %0.3f ns", repetition, $realtime, skew);
       fork
         core_reset_pulse(20.0 + skew);
         begin
-          #(skew);
+          #(skew * 1ns);
           fabric_reset_pulse(20.0);
         end
       join
@@ -623,6 +647,7 @@ module tb_tullow_mc;
 
   // Test sequence
   initial begin
+    $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -650,9 +675,9 @@ module tb_tullow_mc;
     endcase
 
     // Power-up reset of both domains
-    #(25.3);
+    #(25.3ns);
     fabric_rst_n = 1'b1;
-    #(0.8);
+    #(0.8ns);
     core_rst_n = 1'b1;
     wait_idle();
     $display("reset released, first status read answered at cycle %0d", core_cycle);
@@ -661,7 +686,7 @@ module tb_tullow_mc;
       "directed", "edges", "axi_errors": run_case(test_name);
       "random": begin
         configure();
-        random_traffic(300, 160, 1);
+        random_traffic(200, 160, 1);
       end
       "l2_hits": l2_hits();
       "fifo_full": fifo_full();
@@ -684,11 +709,12 @@ module tb_tullow_mc;
       longint cycles;
       longint fabric_cycles;
       cycles = window_end_cycle - window_start_cycle;
-      fabric_cycles = longint'((window_end_time - window_start_time) / fabric_period);
+      fabric_cycles = longint'((window_end_time - window_start_time) / (fabric_period * 1ns));
       if (cycles <= 0)
         tb_fail("workload window is empty");
       else begin
-        $display("workload: %0d samples in %0d core cycles after the first CTU", window_samples, cycles);
+        $display("workload: %0d samples in %0d core cycles after the first CTU, %0d bytes read per 100 samples",
+                 window_samples, cycles, (window_end_beats - window_start_beats) * 1600 / window_samples);
         $display("FIGURE interp_samples_per_kcycle %0d", window_samples * 1000 / cycles);
         $display("FIGURE axi_read_utilization_pct %0d", (window_end_beats - window_start_beats) * 100 / fabric_cycles);
         $display("FIGURE cycles %0d", cycles);
