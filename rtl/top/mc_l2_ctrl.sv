@@ -165,6 +165,7 @@ module mc_l2_ctrl
   logic [1:0]  complete_way;
   logic [15:0] complete_tag;
   logic        complete_err;
+  tag_word_t   complete_word;
 
   mc_l2_miss u_miss (
     .clk(clk),
@@ -203,14 +204,12 @@ module mc_l2_ctrl
     .complete_err(complete_err)
   );
 
+  assign complete_word = '{mshr: 5'd0, err: complete_err, pending: 1'b0, valid: 1'b1, tag: complete_tag};
+
   // Admit a lookup only with room for its hit
-  // The completion write holds the tag write port in the cycle after a
-  // retirement, so no lookup is granted in the retirement cycle and T2 is
-  // empty when the completion writes.
   logic [2:0] queue_count;
 
-  assign grant_enable = !sweep_active && !retire_valid
-                        && ({1'b0, queue_count} + 4'(t2_valid) < 4'(QUEUE_DEPTH));
+  assign grant_enable = !sweep_active && ({1'b0, queue_count} + 4'(t2_valid) < 4'(QUEUE_DEPTH));
 
   // T1: read both tag arrays
   logic [63:0] tag_rdata_low;
@@ -308,6 +307,9 @@ module mc_l2_ctrl
       if (last_write_valid && (last_write_set == t2_set) && (last_write_way == 2'(w))) begin
         way_word[w] = last_write_word;
       end
+      if (complete_valid && (complete_set == t2_set) && (complete_way == 2'(w))) begin
+        way_word[w] = complete_word;
+      end
     end
     match_way = 2'd0;
     for (int w = 0; w < 4; w++) begin
@@ -353,11 +355,15 @@ module mc_l2_ctrl
   assign alloc_way = {victim_half, victim_low};
 
   // Decide hit, wait or allocate
+  // A completion write holds the tag write port, so a miss that would
+  // allocate in that cycle is replayed instead.
   logic       t2_miss;
+  logic       alloc_possible;
   logic [4:0] wait_mshr;
 
   assign t2_miss = t2_valid && !any_hit && !any_pending;
-  assign alloc_valid = t2_miss && victim_found && !mshr_full;
+  assign alloc_possible = t2_miss && victim_found && !mshr_full;
+  assign alloc_valid = alloc_possible && !complete_valid;
   assign outcome_valid = t2_valid;
   assign outcome_done = any_hit;
   assign outcome_line = any_pending || alloc_valid;
@@ -365,7 +371,7 @@ module mc_l2_ctrl
   always_comb begin
     if (any_pending) begin
       wait_mshr = way_word[match_way].mshr;
-    end else if (alloc_valid) begin
+    end else if (alloc_possible) begin
       wait_mshr = alloc_mshr;
     end else begin
       wait_mshr = oldest_mshr;
@@ -374,7 +380,8 @@ module mc_l2_ctrl
 
   // Replay a lookup whose miss entry retires in this cycle
   assign outcome_mshr = wait_mshr;
-  assign outcome_replay = !any_hit && retire_valid && (retire_mshr == wait_mshr);
+  assign outcome_replay = (alloc_possible && complete_valid)
+                          || (!any_hit && retire_valid && (retire_mshr == wait_mshr));
 
   // Update pseudo-LRU on a hit or allocation
   logic       lru_touch;
@@ -397,15 +404,12 @@ module mc_l2_ctrl
   end
 
   // Share the tag write port
-  // Sweep, completion and allocation never meet: lookups stop while the sweep
-  // runs, and T2 is empty in the cycle of a completion write.
   assign tag_write = complete_valid || alloc_valid;
 
   always_comb begin
     if (complete_valid) begin
       tag_write_way = complete_way;
-      tag_write_word = '{mshr: 5'd0, err: complete_err, pending: 1'b0, valid: 1'b1,
-                         tag: complete_tag};
+      tag_write_word = complete_word;
       tag_waddr = complete_set;
     end else begin
       tag_write_way = alloc_way;
@@ -427,6 +431,7 @@ module mc_l2_ctrl
     if (rst_n) begin
       assert (!(complete_valid && alloc_valid)) else $error("L2 completion and allocation share a cycle");
       assert (!(sweep_active && tag_write)) else $error("L2 tag write during the sweep");
+      assert (!(complete_valid && retire_valid)) else $error("L2 completion queue overflow");
       assert (!(inv_req && !mshr_empty)) else $error("L2 invalidate with misses outstanding");
     end
   end
