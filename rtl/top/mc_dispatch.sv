@@ -355,21 +355,21 @@ module mc_dispatch
   // and window with the V read, then the V taps. An invalidate sets only its
   // own bit, since the partition reads no other field of it.
   for (genvar p = 0; p < NUM_PARTITIONS; p++) begin : g_blk
-    logic      selected;
-    logic      issue;
-    logic        window_clk;
-    logic        vtaps_clk;
-    logic        invalidate;
-    logic [63:0] vtaps;
-    logic [63:0] htaps;
-    logic        round_mode;
-    logic [DIM_W-1:0] last_x;
-    logic [DIM_W-1:0] last_y;
+    logic                      selected;
+    logic                      issue;
+    logic                      window_clk;
+    logic                      vtaps_clk;
+    logic                      invalidate;
+    logic                      round_mode;
+    logic [63:0]               vtaps;
+    logic [63:0]               htaps;
+    logic [DIM_W-1:0]          last_x;
+    logic [DIM_W-1:0]          last_y;
     logic signed [COORD_W-1:0] x0;
     logic signed [COORD_W-1:0] y0;
-    logic [1:0]  ref_index;
-    logic        list_bit;
-    blk_desc_t   desc;
+    logic [1:0]                ref_index;
+    logic                      list_bit;
+    blk_desc_t                 desc;
 
     assign selected = (partition == 2'(p));
     assign issue = (state == PRED_LOAD) && selected;
