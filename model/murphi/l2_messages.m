@@ -87,7 +87,7 @@ var
   requests: array [Requester] of RequestEntry;
   fabric_resets: 0..FABRIC_RESETS;
 
--- Lookup helpers
+-- Set lookup
 
 function find_way(line: Line): WayState;
 begin

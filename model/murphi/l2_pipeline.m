@@ -210,7 +210,7 @@ begin
   return view[v].state != Pending;
 end;
 
--- Queue helpers
+-- Queue pops
 
 procedure pop_issue_order();
 begin
