@@ -1,8 +1,6 @@
 #!/bin/bash
 # Simulator hook for the project's own checks
 # Usage: tools/simulate.sh [--gates] [--threads N] FILELIST TOP SEED [+PLUSARG...]
-# Runs in four states from an all-X start and exits non-zero on an error,
-# a failed assertion or a fatal end of the bench.
 set -euo pipefail
 
 gates=0
