@@ -172,6 +172,28 @@ up again after the fill, and a request that finds its line pending on the entry 
 once. The crossbar (``mc_l2_xbar``) returns a hit as two 256-bit beats to the requesting partition, and its second
 register stage is the top's boundary register.
 
+The L2's miss, fill and replay rules were model-checked in Murphi before the L2 RTL was written
+(``model/murphi``, run by ``make model``). The models settled these rules:
+
+* A tag write presented while a lookup sits in T1 (the allocation of the lookup ahead, or a fill completion) is
+  merged into that lookup's T1 register, so two requests for one cold line never take two miss entries.
+* A completion write presented while a lookup sits in T2 is merged into its compare.
+* The fill writer frees the miss entry and wakes its waiters in the cycle of the last beat. The tag write goes into
+  the one-entry completion queue and is written in the next cycle, so the queue never holds two entries.
+* A T2 lookup that would wait on the miss entry retiring in that cycle is replayed, for a pending line and for a
+  set whose ways are all pending alike. In the cycle the completion queue writes, a T2 miss does not allocate and
+  is replayed instead.
+* A miss that finds every way pending, or no free miss entry, waits on the oldest busy entry. Pseudo-LRU marks a
+  completed line as most recently used, so a woken request's line is not evicted before it is looked up again.
+* A line whose burst had an error response is valid with its error bit, answers with the error, and is not
+  fetched again.
+* A fabric reset drops every beat in flight and in the fill FIFO, clears the beat count and error bit of every
+  incomplete miss entry, and issues those entries again in their original order.
+
+The models have two requesters, one set of two ways and two miss entries. They leave out the grant spacing, the
+crossbar, core reset and the invalidation sweep, and check deadlock as reachability of the answer, not under
+fairness. Their counterexamples are cases of the ``l2_hits`` and ``fabric_reset`` runs.
+
 The AXI read master (``mc_axi_rd``) takes misses through the request FIFO into the fabric domain and issues one
 4-beat burst per line. R beats enter the fill FIFO, and ``axi_rready`` falls only when it is nearly full. The fill
 writer in the core domain has priority at the L2 banks, so it drains a beat every 1.11 ns against one arriving every
