@@ -1,17 +1,17 @@
 # Deliberate test bug: a placed partition netlist with one scan input rewired, and one scan enable tied low.
-# Usage: bash tests/faults/scan_broken_chain.sh [NETLIST.v|LAYOUT.def]
+# Usage: bash tests/faults/scan_broken_chain.sh [NETLIST.v|LAYOUT.odb|LAYOUT.def]
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-source=${1:-build/mc_interp/placed/mc_interp.def}
+source=${1:-build/mc_interp/flow/results/asap7/mc_interp/base/3_place.odb}
 work=build/checks/faults/scan
 rm -rf "$work"
 mkdir -p "$work"
 
 # Take the good netlist as Verilog
-if [[ $source == *.def ]]; then
+if [[ $source == *.odb || $source == *.def ]]; then
   tests/scan/run.sh "$source" mc_interp > "$work/good.log" 2>&1
-  netlist=build/checks/scan/mc_interp-$(basename "${source%.def}")/$(basename "${source%.def}").v
+  netlist=build/checks/scan/mc_interp-$(basename "${source%.*}")/$(basename "${source%.*}").v
 else
   netlist=$source
 fi

@@ -32,16 +32,16 @@ verilog=()
 for netlist in "${netlists[@]}"; do
   [[ -f $netlist ]] || fail "no file $netlist"
   case $netlist in
-    *.def)
+    *.odb|*.def)
       lefs=("$lef_dir/asap7_tech_1x_201209.lef" "$lef_dir"/asap7sc7p5t_28_[LR]_1x_220121a.lef "$lef_dir"/fakeram*.lef "$lef_dir"/fakeregfile*.lef)
       [[ -f build/mc_interp/abstract/mc_interp.lef ]] && lefs+=(build/mc_interp/abstract/mc_interp.lef)
       for lef in "${lefs[@]}"; do
         [[ -f $lef ]] || fail "no $lef, run make platform"
       done
-      converted=$work/$(basename "${netlist%.def}").v
+      converted=$work/$(basename "${netlist%.*}").v
       echo "scan: writing $netlist as $converted"
-      LEFS="${lefs[*]}" DEF=$netlist NETLIST=$converted openroad -exit -no_init tests/scan/def_to_verilog.tcl > "$work/def_to_verilog.log" 2>&1 \
-        || { tail -5 "$work/def_to_verilog.log"; fail "cannot read $netlist"; }
+      tools/write_netlist.sh "$netlist" "$converted" "${lefs[@]}" > "$work/write_netlist.log" 2>&1 \
+        || { tail -5 "$work/write_netlist.log"; fail "cannot read $netlist"; }
       verilog+=("$converted")
       ;;
     *)
