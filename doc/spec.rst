@@ -172,6 +172,15 @@ up again after the fill, and a request that finds its line pending on the entry 
 once. The crossbar (``mc_l2_xbar``) returns a hit as two 256-bit beats to the requesting partition, and its second
 register stage is the top's boundary register.
 
+Each partition has eight wait entries at the L2's input, where requests that wait on a miss entry are held until
+the fill wakes them. Woken requests for their own line go ahead of every other request, because otherwise a set with
+more active lines than ways can evict a freshly filled line before its requester looks again. Row r of the line in
+way w lies in data bank 4 w[0] + r at address {w[1], set}, so the two beats of one line, and the second beat of one
+line with the first of the next, never use the same banks. Each fill beat is registered and written one cycle after
+it arrives, so the read scheduler knows both cycles' writes ahead and starts a line only when neither of its beats
+meets a fill. The L2 spends 6 of the 9 cycles of the hit latency, from its request boundary register to the second
+beat in the crossbar's boundary register, and the partition spends the other 3.
+
 The L2's miss, fill and replay rules were model-checked in Murphi before the L2 RTL was written
 (``model/murphi``, run by ``make model``). The models settled these rules:
 
