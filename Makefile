@@ -40,12 +40,22 @@ TOP_NETLIST := $(TOP_SYNTH)/tullow_mc.v
 .PHONY: help platform synth-interp synth-top check-vt
 
 help:
-	@echo "Tullow-MC targets:"
-	@echo "  platform        ASAP7 copy without SLVT in build/platform/asap7"
-	@echo "  synth-interp    synthesis of mc_interp      -> $(INTERP_NETLIST)"
-	@echo "  synth-top       synthesis of tullow_mc, mc_interp as a black box -> $(TOP_NETLIST)"
-	@echo "  check-vt        no SLVT cell in any netlist built so far"
-	@echo "THREADS=$(THREADS) pins the thread count of every step."
+	@echo "Tullow-MC targets (THREADS=$(THREADS) pins the thread count of every step):"
+	@echo "  platform         ASAP7 copy without SLVT views in build/platform/asap7"
+	@echo "  synth-interp     synthesis of mc_interp"
+	@echo "  synth-top        synthesis of tullow_mc with mc_interp as a black box"
+	@echo "  check-vt         no SLVT cell in the synthesized netlists"
+	@echo "  floorplan-interp floorplan, pins, L1 banks, power grid and scan flops of mc_interp"
+	@echo "  place-interp     mc_interp through global placement, then its placed timing"
+	@echo "  eqcheck-interp   placed mc_interp against its RTL"
+	@echo "  abstract-interp  LEF and slow-corner Liberty of the placed mc_interp"
+	@echo "  floorplan-top    floorplan of tullow_mc, partitions at the corners"
+	@echo "  place-top        tullow_mc through global placement, then its placed timing"
+	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
+	@echo "                   (CHECK_LEVELS=\"$(CHECK_LEVELS)\")"
+	@echo "  placed-def       placed layouts as DEF in build/LEVEL/placed"
+	@echo "  pictures         layout pictures in doc/images"
+	@echo "  ci-flow          the flow checks of continuous integration"
 
 # Technology set-up
 platform: $(PLATFORM_STAMP)
@@ -111,11 +121,27 @@ $(INTERP_RESULTS)/1_2_yosys.v: $(INTERP_NETLIST) constraints/mc_interp.flow.sdc 
 	cp constraints/mc_interp.flow.sdc $(INTERP_RESULTS)/1_2_yosys.sdc
 	cp $(INTERP_NETLIST) $@
 
-floorplan-interp: $(INTERP_RESULTS)/1_2_yosys.v $(BUILD)/mc_interp/floorplan.mk
+# Restart from the stage whose scripts changed
+INTERP_FLOORPLAN_SCRIPTS := flow/mc_interp/config.mk flow/interp_pins.tcl flow/interp_macros.tcl \
+	flow/keep_out.tcl flow/interp_pdn.tcl flow/scan_swap.tcl $(BUILD)/mc_interp/floorplan.mk
+$(BUILD)/mc_interp/floorplan.stamp: $(INTERP_FLOORPLAN_SCRIPTS)
+	rm -f $(INTERP_RESULTS)/[2-9]_*
+	touch $@
+
+$(BUILD)/mc_interp/place.stamp: flow/scan_stitch.tcl
+	@mkdir -p $(dir $@)
+	rm -f $(INTERP_RESULTS)/[3-9]_*
+	touch $@
+
+INTERP_STAGES := $(INTERP_RESULTS)/1_2_yosys.v $(BUILD)/mc_interp/floorplan.stamp $(BUILD)/mc_interp/place.stamp
+
+floorplan-interp: $(INTERP_STAGES)
 	$(call ORFS,mc_interp) floorplan
 
-place-interp: $(INTERP_RESULTS)/1_2_yosys.v $(BUILD)/mc_interp/floorplan.mk
+$(INTERP_RESULTS)/3_place.odb: $(INTERP_STAGES)
 	$(call ORFS,mc_interp) place
+
+place-interp: $(INTERP_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory timing-interp
 
 timing-interp:
@@ -138,9 +164,6 @@ $(INTERP_ABSTRACT)/mc_interp.lef: $(INTERP_RESULTS)/3_place.odb
 	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_slow.lib
 	cp $(INTERP_RESULTS)/mc_interp.lef $@
 
-$(INTERP_RESULTS)/3_place.odb:
-	$(MAKE) --no-print-directory place-interp
-
 # Top outline from every level's contents
 $(BUILD)/tullow_mc/floorplan.mk: $(TOP_NETLIST) $(BUILD)/mc_interp/floorplan.mk flow/size_floorplan.py
 	python3 flow/size_floorplan.py --netlist $(TOP_NETLIST) --lef $(TOP_LEF_FILES) \
@@ -152,12 +175,27 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/tullow_mc.flow.sdc constr
 	cp constraints/tullow_mc.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_NETLIST) $@
 
+TOP_FLOORPLAN_SCRIPTS := flow/tullow_mc/config.mk flow/top_pins.tcl flow/top_macros.tcl \
+	flow/keep_out.tcl flow/top_pdn.tcl flow/scan_swap.tcl $(BUILD)/tullow_mc/floorplan.mk
+$(BUILD)/tullow_mc/floorplan.stamp: $(TOP_FLOORPLAN_SCRIPTS)
+	rm -f $(TOP_RESULTS)/[2-9]_*
+	touch $@
+
+$(BUILD)/tullow_mc/place.stamp: flow/scan_stitch.tcl
+	@mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/[3-9]_*
+	touch $@
+
+TOP_STAGES := $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/tullow_mc/floorplan.stamp $(BUILD)/tullow_mc/place.stamp
+
 .PHONY: floorplan-top timing-top
-floorplan-top: $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/tullow_mc/floorplan.mk
+floorplan-top: $(TOP_STAGES)
 	$(call ORFS,tullow_mc) floorplan
 
-place-top: $(TOP_RESULTS)/1_2_yosys.v $(BUILD)/tullow_mc/floorplan.mk
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAGES)
 	$(call ORFS,tullow_mc) place
+
+place-top: $(TOP_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory timing-top
 
 timing-top:
@@ -189,3 +227,43 @@ check-floorplan:
 .PHONY: eqcheck-interp
 eqcheck-interp: $(INTERP_RESULTS)/3_place.odb
 	$(call prove,mc_interp,$(INTERP_RESULTS)/3_place.odb,$(INTERP_SYNTH)/stages,$(INTERP_RTL),$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib,core_clk,$(BUILD)/mc_interp/eqcheck)
+
+# Placed layouts as DEF, for early sign-off and pictures
+.PHONY: placed-def
+placed-def: $(BUILD)/mc_interp/placed/mc_interp.def $(BUILD)/tullow_mc/placed/tullow_mc.def
+
+$(BUILD)/mc_interp/placed/mc_interp.def: $(INTERP_RESULTS)/3_place.odb
+	@mkdir -p $(dir $@)
+	DATABASE=$< DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+$(BUILD)/tullow_mc/placed/tullow_mc.def: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(dir $@)
+	DATABASE=$< DEF=$@ $(PNR_EXE) -exit flow/write_def.tcl
+
+# Layout pictures
+.PHONY: pictures
+pictures: doc/images/mc_interp.png doc/images/tullow_mc.png
+
+doc/images/mc_interp.png: $(BUILD)/mc_interp/placed/mc_interp.def flow/save_picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(INTERP_LEF_FILES)' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=900 \
+		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(BUILD)/mc_interp/placed/picture.log 2>&1
+	@test -s $@ || { tail -5 $(BUILD)/mc_interp/placed/picture.log; exit 1; }
+
+doc/images/tullow_mc.png: $(BUILD)/tullow_mc/placed/tullow_mc.def flow/save_picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=2400 \
+		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(BUILD)/tullow_mc/placed/picture.log 2>&1
+	@test -s $@ || { tail -5 $(BUILD)/tullow_mc/placed/picture.log; exit 1; }
+
+# Flow checks of continuous integration
+# The partition goes through global placement, where its timing report fails
+# on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an open supply, and its placed netlist is proved equal to the RTL.
+.PHONY: ci-flow
+ci-flow: platform
+	$(MAKE) --no-print-directory synth-interp synth-top
+	$(MAKE) --no-print-directory place-interp
+	$(MAKE) --no-print-directory eqcheck-interp
+	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp
+	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def abstract-interp

@@ -15,7 +15,8 @@ gui::set_display_controls "Layers/M6" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
 # Save the whole die
-# save_image needs an explicit area when no window is open.
+# save_image needs an explicit area when no window is open, and draws no
+# cell that is less than a pixel high.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [[ord::get_db_block] getDieArea]
 set area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \

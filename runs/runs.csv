@@ -1,0 +1,10 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+interp_synth_1,mc_interp,synthesis,1,,,,,4950,30039,HFILTER_WIDTH 2; slack is the synthesis estimate of the layout
+interp_synth_1_width1,mc_interp,synthesis,4,,,,,4282,25594,trial copy with HFILTER_WIDTH 1; slack is the synthesis estimate
+interp_place_1,mc_interp,global placement,48.9,0,23.4,,,,33053,first placement; chains found broken by the check (checker fault)
+interp_place_width1,mc_interp,global placement,,,,,,,28639,trial copy with HFILTER_WIDTH 1; cell count only
+interp_place_2,mc_interp,global placement,30.7,0,24.7,0,,5984,33020,scan_en at nine cycles; overflow after global routing
+top_place_1,tullow_mc,detailed placement,,,,,,,,failed: taps under the edge-strip blockages (DPL-0033)
+top_place_2,tullow_mc,global placement,-62.0,-460.8,12.4,312,,,59571,stacked partitions 12.01 um apart; scan_en timed at 1111 ps
+top_place_3,tullow_mc,global placement,-178.7,-1878.6,16.3,,,,55317,stack gap 11.88 um; scan_en timed at 1111 ps
+top_place_4,tullow_mc,global placement,-182.4,-182.4,20.3,330,,7269,47042,scan_en at nine cycles; one path left in the dispatcher
