@@ -623,7 +623,7 @@ endmodule
 
 
 # Drive every input: clocks shift, scan enabled, resets inactive, the rest low
-def connections(module, in_width, out_width):
+def connections(module):
     lines = []
     for port in module.port_order:
         direction = module.directions.get(port)
@@ -708,7 +708,7 @@ def main():
         inverts=", ".join(str(chain["invert"]) for chain in chains),
         in_msb=len(top.bits("scan_in")) - 1,
         out_msb=len(top.bits("scan_out")) - 1,
-        connections=connections(top, len(top.bits("scan_in")), len(top.bits("scan_out"))),
+        connections=connections(top),
         compared_bits=COMPARED_BITS,
     )
     (out / "tb_scan.sv").write_text(bench)
