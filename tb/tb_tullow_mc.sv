@@ -126,7 +126,7 @@ module tb_tullow_mc;
   int seed = 1;
   int cmd_gap_pct = 10;
   int pred_stall_pct = 10;
-  real limit_us = 400.0;
+  real limit_us = 150.0;
 
   // Scoreboard
   tb_model model = new();
@@ -269,8 +269,8 @@ module tb_tullow_mc;
 
   // Progress watchdog
   always @(posedge core_clk) begin
-    if (expected.size() > 0 && core_rst_n && core_cycle - last_output_cycle > 40000) begin
-      tb_fail($sformatf("no output for 40000 cycles with %0d beats expected", expected.size()));
+    if (expected.size() > 0 && core_rst_n && core_cycle - last_output_cycle > 10000) begin
+      tb_fail($sformatf("no output for 10000 cycles with %0d beats expected", expected.size()));
       finish_run();
     end
     if (expected.size() == 0)
@@ -457,21 +457,54 @@ module tb_tullow_mc;
                    1, 0);
     wait_idle();
 
-    // Two partitions on one cold line: requests in consecutive cycles need one burst, and a request that meets
-    // the fill's completion must be looked up again; each pair ends the stream so no later fill hides a hang
-    $display("l2_hits: two partitions on one cold line, then hit requests arriving during a fill");
+    // Two partitions on one cold line in consecutive cycles need one burst between them
+    $display("l2_hits: two partitions on one cold line");
     axi_jitter = 0;
     ar_stall_pct = 0;
     r_stall_pct = 0;
-    for (int step = 0; step < 24; step++) begin
-      int delay;
-      delay = (step < 6) ? step : 96 + 3 * (step - 6);
+    for (int step = 0; step < 4; step++) begin
       send_block(8 * step, 30, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
-      if (delay > 0) begin
+      if (step > 0) begin
         wait_queue(0);
-        wait_core(delay);
+        wait_core(step);
       end
       send_block(8 * step + 1, 30, -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      wait_idle();
+    end
+
+    // Sweep a second partition's request across the fill of the first one's line, one cycle a step. Each pair
+    // ends the stream, so no later fill of the same miss entry can hide a request that was never woken.
+    $display("l2_hits: requests arriving while the line completes");
+    begin
+      longint sent_cycle;
+      send_block(8 * 40, 28, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      wait_queue(0);
+      sent_cycle = core_cycle;
+      while (u_slave.bursts.size() == 0)
+        @(posedge core_clk);
+      while (u_slave.bursts.size() > 0)
+        @(posedge core_clk);
+      $display("l2_hits: last R beat of a cold block %0d cycles after its command, second blocks sent at 104 to 151",
+               core_cycle - sent_cycle);
+      wait_idle();
+    end
+    for (int step = 0; step < 48; step++) begin
+      send_block(8 * step + 32, 28, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      wait_queue(0);
+      wait_core(104 + step);
+      send_block(8 * step + 33, 28, -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      wait_idle();
+    end
+
+    // Four misses fill every way of a set, and a fifth line of that set meets the oldest one's completion
+    $display("l2_hits: fifth line of a set with every way pending");
+    for (int step = 0; step < 12; step++) begin
+      for (int way = 0; way < 4; way++)
+        send_block(144 + 16 * way + (way & 1), 2 + 2 * step + ((way >> 1) & 1), -128 * (way & 1),
+                   -128 * ((way >> 1) & 1), 0, 0, 0, 0, 0, 0, 1, 1, 0);
+      wait_queue(0);
+      wait_core(100 + 3 * step);
+      send_block(208, 2 + 2 * step, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0);
       wait_idle();
     end
   endtask
