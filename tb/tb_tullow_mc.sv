@@ -477,7 +477,7 @@ module tb_tullow_mc;
     $display("l2_hits: requests arriving while the line completes");
     begin
       longint sent_cycle;
-      send_block(8 * 40, 28, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      send_block(240, 30, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
       wait_queue(0);
       sent_cycle = core_cycle;
       while (u_slave.bursts.size() == 0)
@@ -489,10 +489,10 @@ module tb_tullow_mc;
       wait_idle();
     end
     for (int step = 0; step < 48; step++) begin
-      send_block(8 * step + 32, 28, 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      send_block(32 + 8 * (step % 24), 28 - 4 * (step / 24), 0, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
       wait_queue(0);
       wait_core(104 + step);
-      send_block(8 * step + 33, 28, -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
+      send_block(33 + 8 * (step % 24), 28 - 4 * (step / 24), -128, 0, 0, 0, 0, 0, 1, 0, 1, 1, 0);
       wait_idle();
     end
 
