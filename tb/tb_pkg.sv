@@ -230,7 +230,7 @@ package tb_pkg;
       return '{resp: 1'b1, last: 1'b1, data: {4'(opcode), 4'(status), info}};
     endfunction
 
-    // Take one accepted beat; a last beat appends its answer or block
+    // Take one accepted beat, and answer the packet at its last beat
     function void push(bit [63:0] data, bit last, ref out_beat_t expected [$]);
       pending.push_back(data);
       if (last) begin

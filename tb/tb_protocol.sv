@@ -129,7 +129,7 @@ module tb_protocol
         tb_fail("AR fields unknown while axi_arvalid");
     end
 
-    // Check ARVALID and its address held until ARREADY; only the fabric reset may withdraw it
+    // Check ARVALID and its address held until ARREADY, which only the fabric reset may cut short
     if (ar_waiting && fabric_rst_n) begin
       if (axi_arvalid !== 1'b1)
         tb_fail("axi_arvalid withdrawn before axi_arready");

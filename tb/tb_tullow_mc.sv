@@ -154,7 +154,7 @@ module tb_tullow_mc;
   longint window_end_beats = 0;
   bit block_is_bi [$];
 
-  // Clock generators
+  // Generate the clocks
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period))
@@ -175,7 +175,7 @@ module tb_tullow_mc;
     end
   end
 
-  // Command driver and scoreboard input
+  // Drive commands and feed the scoreboard
   always @(posedge core_clk) begin
     bit taken;
     core_cycle++;
@@ -210,7 +210,7 @@ module tb_tullow_mc;
     end
   end
 
-  // Output monitor
+  // Check every output beat
   always @(posedge core_clk) begin
     out_beat_t beat;
     out_beat_t want;
@@ -267,7 +267,7 @@ module tb_tullow_mc;
     end
   endfunction
 
-  // Progress watchdog
+  // Stop a run that makes no progress
   always @(posedge core_clk) begin
     if (expected.size() > 0 && core_rst_n && core_cycle - last_output_cycle > 10000) begin
       tb_fail($sformatf("no output for 10000 cycles with %0d beats expected", expected.size()));
@@ -707,7 +707,7 @@ module tb_tullow_mc;
       end
     endcase
 
-    // Power-up reset of both domains
+    // Reset both domains at power-up
     #(25.3ns);
     fabric_rst_n = 1'b1;
     #(0.8ns);
