@@ -44,7 +44,7 @@ module mc_hfilter
   localparam int GROUP_W = (STEPS > 1) ? $clog2(STEPS) : 1;
   localparam int CREDIT_W = $clog2(FIFO_DEPTH + 1);
 
-  // Row acceptance
+  // Accept rows
   logic accept;
   logic busy;
   logic [GROUP_W-1:0] step;
@@ -53,7 +53,7 @@ module mc_hfilter
   assign accept = row_valid & row_ready;
   assign issue = accept | busy;
 
-  // Beats a row will place in the output FIFO
+  // Count the beats a row places in the output FIFO
   logic [CREDIT_W-1:0] credit;
   logic [CREDIT_W-1:0] credit_next;
   logic [CREDIT_W-1:0] row_beats;
@@ -87,7 +87,7 @@ module mc_hfilter
     end
   end
 
-  // Ready only with room for the largest row, so the choice does not depend on the row
+  // Offer ready only with room for the largest row, so the choice does not depend on the row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= CREDIT_W'(FIFO_DEPTH);
@@ -182,7 +182,7 @@ module mc_hfilter
     taps = busy ? htaps : row_htaps;
   end
 
-  // Stage 1: products
+  // Multiply
   logic s1_valid;
   logic s1_err;
   logic s1_round;
@@ -218,7 +218,7 @@ module mc_hfilter
     end
   end
 
-  // Stage 2: sums of four
+  // Add the products in fours
   logic s2_valid;
   logic s2_err;
   logic s2_round;
@@ -257,7 +257,7 @@ module mc_hfilter
     end
   end
 
-  // Stage 3: sum of eight
+  // Add the two halves
   logic s3_valid;
   logic s3_err;
   logic s3_round;
@@ -291,7 +291,7 @@ module mc_hfilter
     end
   end
 
-  // Stage 4: round and saturate
+  // Round and saturate
   logic hout_gclk;
   logic [GROUP_W-1:0] hout_group;
   logic [WIDTH*16-1:0] saturated;
@@ -336,7 +336,7 @@ module mc_hfilter
 
   assign hout_column = 3'(hout_group * WIDTH);
 
-  // Status
+  // Report an empty pipeline
   assign idle = !busy && !s1_valid && !s2_valid && !s3_valid && !hout_valid;
 
 endmodule

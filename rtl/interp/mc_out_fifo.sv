@@ -30,7 +30,7 @@ module mc_out_fifo #(
 
   localparam int PTR_W = $clog2(DEPTH);
 
-  // Pointers with a wrap bit
+  // Track pointers with a wrap bit
   logic [PTR_W:0] write_ptr;
   logic [PTR_W:0] read_ptr;
   logic empty;
@@ -65,7 +65,7 @@ module mc_out_fifo #(
     end
   end
 
-  // Storage, one clock gate an entry
+  // Store beats, one clock gate an entry
   logic [DEPTH-1:0][65:0] entry;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -86,7 +86,7 @@ module mc_out_fifo #(
     assign entry[e] = stored;
   end
 
-  // Output register
+  // Load the output register
   logic out_gclk;
 
   always_ff @(posedge clk) begin
@@ -120,7 +120,7 @@ module mc_out_fifo #(
     ipred_data <= entry[read_ptr[PTR_W-1:0]][63:0];
   end
 
-  // Status
+  // Report an empty FIFO
   assign idle = empty && !ipred_valid;
 
 endmodule

@@ -33,7 +33,7 @@ module mc_vfilter
   localparam int GROUP_W = (STEPS > 1) ? $clog2(STEPS) : 1;
   localparam int PACK = 4 / WIDTH;
 
-  // Slot and column group of the incoming samples
+  // Decode slot and column group
   logic [2:0] slot;
   logic [GROUP_W-1:0] group;
   logic write;
@@ -44,7 +44,7 @@ module mc_vfilter
   assign write = hout_valid & !hout_err;
   assign compute = hout_valid & (hout_err | (hout_row >= 4'd7));
 
-  // Row buffer, one slot for each row modulo 8, gated by slot and column group
+  // Store row i in slot i mod 8, gated by slot and column group
   logic [7:0][STEPS-1:0][WIDTH*16-1:0] buffer;
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
@@ -67,7 +67,7 @@ module mc_vfilter
     end
   end
 
-  // Stage 0: operands and taps in slot order
+  // Capture operands and taps in slot order
   logic v0_valid;
   logic v0_err;
   logic v0_last;
@@ -120,7 +120,7 @@ module mc_vfilter
     end
   end
 
-  // Stage 1: products
+  // Multiply
   logic v1_valid;
   logic v1_err;
   logic v1_last;
@@ -156,7 +156,7 @@ module mc_vfilter
     end
   end
 
-  // Stage 2: sums of four
+  // Add the products in fours
   logic v2_valid;
   logic v2_err;
   logic v2_last;
@@ -195,7 +195,7 @@ module mc_vfilter
     end
   end
 
-  // Stage 3: sum of eight
+  // Add the two halves
   logic v3_valid;
   logic v3_err;
   logic v3_last;
@@ -229,7 +229,7 @@ module mc_vfilter
     end
   end
 
-  // Stage 4: round and saturate
+  // Round and saturate
   logic v4_valid;
   logic v4_err;
   logic v4_last;
@@ -310,7 +310,7 @@ module mc_vfilter
   assign beat_last = v4_last;
   assign beat_err = v4_err;
 
-  // Status
+  // Report an empty pipeline
   assign idle = !v0_valid && !v1_valid && !v2_valid && !v3_valid && !v4_valid;
 
 endmodule
