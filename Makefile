@@ -154,13 +154,19 @@ timing-interp:
 
 # Partition abstract from the placed database
 # Timing and pins of the placed partition, an estimate until it is routed.
+# Each corner's view is written in a session of its own, since a session
+# with several corners gives every view the slow clock-to-output delay.
 INTERP_ABSTRACT := $(BUILD)/mc_interp/abstract
 .PHONY: abstract-interp
 abstract-interp: $(INTERP_ABSTRACT)/mc_interp.lef
 
 $(INTERP_ABSTRACT)/mc_interp.lef: $(INTERP_RESULTS)/3_place.odb
-	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place
 	@mkdir -p $(INTERP_ABSTRACT)
+	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place CORNER=BC
+	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_fast.lib
+	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place CORNER=TC
+	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_typical.lib
+	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place CORNER=WC
 	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_slow.lib
 	cp $(INTERP_RESULTS)/mc_interp.lef $@
 

@@ -76,7 +76,13 @@ if {[llength $banks] != 8} {
 }
 lassign [size_of [lindex $banks 0]] bank_width bank_height
 set pin_region 16.2
+if {($strip_right - $strip_left - 4 * $bank_width - 2 * $pin_region) / 2 < 15.12} {
+  set pin_region 15.12
+}
 set row_width [expr {4 * $bank_width + 2 * $pin_region}]
+if {($strip_right - $strip_left - $row_width) / 2 < 15.12} {
+  utl::error FLW 924 "the centre strip is too narrow for logic beside the bank rows"
+}
 set row_left [expr {($strip_left + $strip_right - $row_width) / 2}]
 set columns [list \
   [list $row_left MY R180] \
@@ -91,22 +97,42 @@ for {set column 0} {$column < 4} {incr column} {
   place [lindex $banks [expr {$column + 4}]] $x $north_row_y $north_orientation
 }
 
-# Tag arrays back to back on the south row, at the strip centre
+# Place a pair of memories in the band between the bank rows
+# Each gap to a bank row must be a logic region of 15 um or more, or a
+# channel of 12 um at most, which is then kept free of cells. A pair sits
+# centred, else on the south row, else under a 11.88 um channel.
+set band_low [expr {$south_row_y + $bank_height}]
+set band_high $north_row_y
+proc band_place {low high height x1 x2} {
+  set free [expr {$high - $low - $height}]
+  if {$free >= 30.24} {
+    return [expr {$low + $free / 2}]
+  }
+  if {$free >= 15.12 || $free <= 12.0} {
+    if {$free > 0 && $free <= 12.0} {
+      keep_out $x1 [expr {$low + $height}] $x2 $high
+    }
+    return $low
+  }
+  set y [expr {$high - 11.88 - $height}]
+  keep_out $x1 [expr {$y + $height}] $x2 $high
+  keep_out $x1 $low $x2 $y
+  return $y
+}
+
+# Tag arrays back to back at the strip centre
 set middle_x [expr {($strip_left + $strip_right) / 2}]
-set middle_y [expr {$south_row_y + $bank_height}]
 set tags [instances_of fakeregfile_128x64]
 lassign [size_of [lindex $tags 0]] tag_width tag_height
-place [lindex $tags 0] [expr {$middle_x - $tag_width}] $middle_y R0
-place [lindex $tags 1] $middle_x $middle_y MY
+set tag_y [band_place $band_low $band_high $tag_height [expr {$middle_x - $tag_width}] [expr {$middle_x + $tag_width}]]
+place [lindex $tags 0] [expr {$middle_x - $tag_width}] $tag_y R0
+place [lindex $tags 1] $middle_x $tag_y MY
 
-# Fill FIFO halves in the west half of the band between the rows
-# The band's height is centred on them, so it stays a logic region above and
-# below.
-set band_middle [expr {($middle_y + $north_row_y) / 2}]
+# Fill FIFO halves back to back in the west half of the band
 set fifos [instances_of fakeregfile_64x64]
 lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
 set fifo_x [expr {($strip_left + $middle_x - $tag_width) / 2}]
-set fifo_y [expr {$band_middle - $fifo_height / 2}]
+set fifo_y [band_place $band_low $band_high $fifo_height [expr {$fifo_x - $fifo_width}] [expr {$fifo_x + $fifo_width}]]
 place [lindex $fifos 0] [expr {$fifo_x - $fifo_width}] $fifo_y R0
 place [lindex $fifos 1] $fifo_x $fifo_y MY
 
@@ -114,4 +140,5 @@ place [lindex $fifos 1] $fifo_x $fifo_y MY
 set coefficients [lindex [instances_of fakeram7_128x64] 0]
 lassign [size_of $coefficients] coefficient_width coefficient_height
 set coefficient_x [expr {($middle_x + $tag_width + $strip_right) / 2 - $coefficient_width / 2}]
-place $coefficients $coefficient_x [expr {$band_middle - $coefficient_height / 2}] MY
+set coefficient_y [band_place $band_low $band_high $coefficient_height $coefficient_x [expr {$coefficient_x + $coefficient_width}]]
+place $coefficients $coefficient_x $coefficient_y MY

@@ -8,3 +8,5 @@ top_place_1,tullow_mc,detailed placement,,,,,,,,failed: taps under the edge-stri
 top_place_2,tullow_mc,global placement,-62.0,-460.8,12.4,312,,,59571,stacked partitions 12.01 um apart; scan_en timed at 1111 ps
 top_place_3,tullow_mc,global placement,-178.7,-1878.6,16.3,,,,55317,stack gap 11.88 um; scan_en timed at 1111 ps
 top_place_4,tullow_mc,global placement,-182.4,-182.4,20.3,330,,7269,47042,scan_en at nine cycles; one path left in the dispatcher
+top_place_5,tullow_mc,global placement,38.9,0,19.6,,,,47488,new RTL and per-corner partition views; floorplan check failed a 14.6 um gap
+top_place_6,tullow_mc,global placement,4.5,0,21.9,,,,47256,memories in the band placed by the gap rule; floorplan check passes
