@@ -56,6 +56,7 @@ help:
 	@echo "  placed-def       placed layouts as DEF in build/LEVEL/placed"
 	@echo "  pictures         layout pictures in doc/images"
 	@echo "  ci-flow          the flow checks of continuous integration"
+	@echo "  ci               ci-flow, then the sign-off checks of continuous integration"
 
 # Technology set-up
 platform: $(PLATFORM_STAMP)
@@ -273,3 +274,15 @@ ci-flow: platform
 	$(MAKE) --no-print-directory eqcheck-interp
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp
 	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def abstract-interp
+
+# Continuous integration
+# The early sign-off runs read the placed partition and the top's netlist,
+# with the partition's abstract from the flow above.
+.PHONY: ci ci-signoff
+ci: ci-flow ci-signoff
+
+ci-signoff:
+	signoff run signoff/mc_interp.toml --only lock,design,bench
+	signoff run signoff/tullow_mc.toml --only lock,design,bench
+	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def
+	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v
