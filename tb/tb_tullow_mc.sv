@@ -707,6 +707,9 @@ module tb_tullow_mc;
       end
     endcase
 
+    // Let a run take another AXI latency for diagnosis
+    void'($value$plusargs("axi_latency=%d", axi_latency));
+
     // Reset both domains at power-up
     #(25.3ns);
     fabric_rst_n = 1'b1;
