@@ -1,6 +1,6 @@
 # Interpolation partition, functional mode
 
-# Clock
+# Define the clock
 create_clock -name core_clk -period 1111 [get_ports core_clk]
 set_clock_uncertainty -setup 33 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -12,11 +12,11 @@ if {![info exists ::scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Drivers and loads
+# Set drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Derates
+# Derate cells and nets by 5%
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -28,7 +28,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Partition boundary
+# Budget the partition boundary
 # Every functional port is registered in the top too. The top's side of each
 # crossing gets 500 ps of the period (clock to output and its own wire), the
 # partition keeps the rest.
@@ -39,7 +39,7 @@ set_input_delay {*}$outside -min 0 $boundary_inputs
 set_output_delay {*}$outside -max 500 $boundary_outputs
 set_output_delay {*}$outside -min 0 $boundary_outputs
 
-# Scan ports
+# Budget the scan ports
 set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports scan_out[*]]

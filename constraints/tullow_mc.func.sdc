@@ -1,6 +1,6 @@
 # Tullow-MC top, functional mode
 
-# Clocks
+# Define the clocks
 create_clock -name core_clk -period 1111 [get_ports core_clk]
 create_clock -name fabric_clk -period 1250 [get_ports fabric_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -13,11 +13,11 @@ if {![info exists ::scan_enable_free]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Drivers and loads
+# Set drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Derates
+# Derate cells and nets by 5%
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -31,25 +31,25 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
-# Commands
+# Budget the command port
 set_input_delay {*}$core_outside -max 450 [get_ports {cmd_valid cmd_data[*] cmd_last}]
 set_input_delay {*}$core_outside -min 0 [get_ports {cmd_valid cmd_data[*] cmd_last}]
 set_output_delay {*}$core_outside -max 450 [get_ports cmd_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports cmd_ready]
 
-# Prediction
+# Budget the prediction port
 set_input_delay {*}$core_outside -max 500 [get_ports pred_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports pred_ready]
 set_output_delay {*}$core_outside -max 500 [get_ports {pred_valid pred_data[*] pred_last pred_resp}]
 set_output_delay {*}$core_outside -min 0 [get_ports {pred_valid pred_data[*] pred_last pred_resp}]
 
-# AXI read address and data
+# Budget the AXI ports
 set_input_delay {*}$fabric_outside -max 650 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast axi_rvalid}]
 set_input_delay {*}$fabric_outside -min 0 [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast axi_rvalid}]
 set_output_delay {*}$fabric_outside -max 650 [get_ports {axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arcache[*] axi_arprot[*] axi_arvalid axi_rready}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {axi_araddr[*] axi_arid[*] axi_arlen[*] axi_arsize[*] axi_arburst[*] axi_arcache[*] axi_arprot[*] axi_arvalid axi_rready}]
 
-# Scan ports
+# Budget the scan ports
 # Chain 3 is the top's fabric_clk chain, every other chain runs on core_clk.
 set_input_delay {*}$core_outside -max 450 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
@@ -60,7 +60,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[0] scan_out[1] sca
 set_output_delay {*}$fabric_outside -max 500 [get_ports scan_out[3]]
 set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[3]]
 
-# Reset pins
+# Bound the reset pins
 # Both pins are asynchronous and enter two-stage synchronizers, in their own
 # domain and in the other one for the bridge FIFOs. The bound keeps the pin's
 # arrival within one core_clk period, so the synchronizers settle; hold is
@@ -72,7 +72,7 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
-# Clock domain crossings
+# Bound the clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every crossing passes a two-stage
 # synchronizer or a Gray-coded FIFO pointer, so each path is bounded to one
 # core_clk period for the pointer skew, and hold does not apply across.

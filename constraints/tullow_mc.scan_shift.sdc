@@ -1,6 +1,6 @@
 # Tullow-MC top, scan shift mode
 
-# Clocks
+# Define the clocks
 # Both clocks shift at 100 MHz under their functional names.
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
@@ -13,11 +13,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 
-# Drivers and loads
+# Set drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Derates
+# Derate cells and nets by 5%
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -31,7 +31,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
-# Scan ports
+# Budget the scan ports
 # Chain 3 is the top's fabric_clk chain, every other chain runs on core_clk.
 set core_scan_in [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
@@ -44,7 +44,7 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_output_delay {*}$fabric_outside -max 4000 [get_ports scan_out[3]]
 set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[3]]
 
-# Functional ports at the shift budget
+# Budget functional ports for shift
 set core_inputs [get_ports {cmd_valid cmd_data[*] cmd_last pred_ready}]
 set core_outputs [get_ports {cmd_ready pred_valid pred_data[*] pred_last pred_resp}]
 set fabric_inputs [get_ports {axi_arready axi_rdata[*] axi_rid[*] axi_rresp[*] axi_rlast axi_rvalid}]
@@ -58,7 +58,7 @@ set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 4000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
-# Clock domain crossings
+# Bound the clock domain crossings
 # The clocks stay asynchronous in shift. No chain mixes them, so only
 # functional crossings remain, bounded as in the functional mode.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]

@@ -37,20 +37,20 @@ proc split_span {low high first second} {
   return [expr {$low + $share * ($high - $low)}]
 }
 
-# North half, l2rsp above l2req
+# Put the L2 ports in the north half
 set north_low [expr {$middle + $control_half}]
 set split [split_span $north_low $top [llength [dict get $groups l2req]] [llength [dict get $groups l2rsp]]]
 set_io_pin_constraint -pin_names [dict get $groups l2req] -region [edge_region $north_low $split]
 set_io_pin_constraint -pin_names [dict get $groups l2rsp] -region [edge_region $split $top]
 
-# Middle, clock, reset and scan
+# Put clock, reset and scan in the middle
 set_io_pin_constraint -pin_names [dict get $groups control] -region [edge_region [expr {$middle - $control_half}] $north_low]
 
-# South half, predictions below block commands
+# Put block and prediction ports in the south half
 set south_high [expr {$middle - $control_half}]
 set split [split_span $bottom $south_high [llength [dict get $groups ipred]] [llength [dict get $groups blk]]]
 set_io_pin_constraint -pin_names [dict get $groups ipred] -region [edge_region $bottom $split]
 set_io_pin_constraint -pin_names [dict get $groups blk] -region [edge_region $split $south_high]
 
-# Place on M4, M6 beside
+# Place the pins on M4 and M6
 place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks

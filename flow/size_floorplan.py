@@ -97,7 +97,7 @@ def main():
         cells += int(count) * block["cells"]
         print(f"size: {count} x {master} add {share:.0f} um2")
 
-    # Core at the target utilization and aspect, snapped to rows and sites
+    # Size the core, snapped to rows and sites
     core_area = content / args.utilization
     core_height = snap(math.sqrt(core_area / args.aspect), 2 * ROW_HEIGHT)
     core_width = snap(core_height * args.aspect, 2 * SITE_WIDTH)

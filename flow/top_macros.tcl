@@ -31,7 +31,7 @@ proc place {inst x y orientation} {
   puts [format "placed %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
-# Partitions at the corners
+# Place partitions at the corners
 # Port edges face the centre strip, so the east ones are mirrored. The
 # stacked pairs stand 11.88 um apart (44 rows), just inside the widest
 # channel allowed, and whatever height is left goes to strips along the core
@@ -63,7 +63,7 @@ foreach {x1 x2} [list $west_x [expr {$west_x + $partition_width}] $east_x $core_
   keep_out $x1 [expr {$south_y + $partition_height}] $x2 $north_y
 }
 
-# L2 banks in two rows of four in the centre strip
+# Place L2 banks in two rows of four
 # Each row reads west to east: a bank facing east, a shared logic region, a
 # bank facing west back to back with one facing east, a shared logic region,
 # and a bank facing west. The logic regions hold the banks' drivers and hold
@@ -120,7 +120,7 @@ proc band_place {low high height x1 x2} {
   return $y
 }
 
-# Tag arrays back to back at the strip centre
+# Place tag arrays at the strip centre
 set middle_x [expr {($strip_left + $strip_right) / 2}]
 set tags [instances_of fakeregfile_128x64]
 lassign [size_of [lindex $tags 0]] tag_width tag_height
@@ -128,7 +128,7 @@ set tag_y [band_place $band_low $band_high $tag_height [expr {$middle_x - $tag_w
 place [lindex $tags 0] [expr {$middle_x - $tag_width}] $tag_y R0
 place [lindex $tags 1] $middle_x $tag_y MY
 
-# Fill FIFO halves back to back in the west half of the band
+# Place fill FIFO halves west of the tags
 set fifos [instances_of fakeregfile_64x64]
 lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
 set fifo_x [expr {($strip_left + $middle_x - $tag_width) / 2}]
@@ -136,7 +136,7 @@ set fifo_y [band_place $band_low $band_high $fifo_height [expr {$fifo_x - $fifo_
 place [lindex $fifos 0] [expr {$fifo_x - $fifo_width}] $fifo_y R0
 place [lindex $fifos 1] $fifo_x $fifo_y MY
 
-# Coefficient table in the east half, facing the dispatcher
+# Place the coefficient table east of the tags
 set coefficients [lindex [instances_of fakeram7_128x64] 0]
 lassign [size_of $coefficients] coefficient_width coefficient_height
 set coefficient_x [expr {($middle_x + $tag_width + $strip_right) / 2 - $coefficient_width / 2}]

@@ -6,7 +6,7 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails and straps of the logic regions, and the M8 and M9 mesh
+# Draw rails, straps and the M8 and M9 mesh
 # M7 carries no supply, so it stays free for signals over the partitions.
 # The cut pitches keep the stacked vias within the deck's spacing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
