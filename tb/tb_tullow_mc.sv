@@ -126,7 +126,7 @@ module tb_tullow_mc;
   int seed = 1;
   int cmd_gap_pct = 10;
   int pred_stall_pct = 10;
-  real limit_us = 150.0;
+  real limit_us = 100.0;
 
   // Scoreboard
   tb_model model = new();
@@ -269,12 +269,15 @@ module tb_tullow_mc;
 
   // Stop a run that makes no progress
   always @(posedge core_clk) begin
-    if (expected.size() > 0 && core_rst_n && core_cycle - last_output_cycle > 10000) begin
-      tb_fail($sformatf("no output for 10000 cycles with %0d beats expected", expected.size()));
+    if ((expected.size() > 0 || cmd_queue.size() > 0) && core_rst_n && core_cycle - last_output_cycle > 10000) begin
+      tb_fail($sformatf("no command taken and no output for 10000 cycles, %0d beats expected, %0d beats to send",
+                        expected.size(), cmd_queue.size()));
       finish_run();
     end
-    if (expected.size() == 0)
+    if (expected.size() == 0 && cmd_queue.size() == 0 || cmd_valid && cmd_ready)
       last_output_cycle = core_cycle;
+    if (error_count > 200)
+      finish_run();
   end
 
   initial begin
