@@ -10,3 +10,5 @@ top_place_3,tullow_mc,global placement,-178.7,-1878.6,16.3,,,,55317,stack gap 11
 top_place_4,tullow_mc,global placement,-182.4,-182.4,20.3,330,,7269,47042,scan_en at nine cycles; one path left in the dispatcher
 top_place_5,tullow_mc,global placement,38.9,0,19.6,,,,47488,new RTL and per-corner partition views; floorplan check failed a 14.6 um gap
 top_place_6,tullow_mc,global placement,4.5,0,21.9,,,,47256,memories in the band placed by the gap rule; floorplan check passes
+interp_place_3,mc_interp,global placement,24.1,0,23.3,,,,32761,latest RTL; floorplan check 23 of 23
+top_place_6_buffers,tullow_mc,global placement,4.5,0,21.9,,,,47256,of these about 19000 are buffers from timing-driven placement (+25.8% cell area)
