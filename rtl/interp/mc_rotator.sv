@@ -65,7 +65,7 @@ module mc_rotator
   logic                      block_clk;
 
   // Window columns
-  logic [DIM_W-3:0]   word_low;
+  logic [4:0]         word_low;
   logic [2:0]         word_span;
   logic signed [5:0]  lane_start;
   logic [1:0]         offset_low;
@@ -98,8 +98,8 @@ module mc_rotator
   logic              meta_err;
   logic [3:0]        meta_index;
   logic [1:0]        meta_rotation;
-  logic [3:0][63:0]  raw_word;
-  logic [63:0]       raw_extra;
+  logic [3:0][3:0][9:0] raw_word;
+  logic [3:0][9:0]      raw_extra;
   logic              raw_valid;
   logic [3:0]        raw_index;
   logic              raw_err;
@@ -188,14 +188,14 @@ module mc_rotator
 
   // Clamp the window's first and last columns
   logic [DIM_W-1:0] column_low;
-  logic [DIM_W-1:0] column_high;
+  logic [4:0]       column_high;
 
   always_ff @(posedge clk) begin
     logic signed [COORD_W:0] x_start;
     if (read_state == READ_SETUP) begin
       x_start = (COORD_W+1)'(block_x0);
       column_low <= clamp_coord(x_start, block_last_x);
-      column_high <= clamp_coord(x_start + 16'sd14, block_last_x);
+      column_high <= 5'(clamp_coord(x_start + 16'sd14, block_last_x));
     end
   end
 
@@ -206,10 +206,10 @@ module mc_rotator
     if (read_state == READ_WORDS) begin
       x_base = {column_low[DIM_W-1:2], 2'b00};
       x_shift = (COORD_W+1)'(block_x0) - $signed({3'b000, x_base});
-      word_low <= column_low[DIM_W-1:2];
-      word_span <= 3'(column_high[DIM_W-1:2] - column_low[DIM_W-1:2]);
+      word_low <= column_low[6:2];
+      word_span <= column_high[4:2] - column_low[4:2];
       offset_low <= column_low[1:0];
-      offset_high <= 5'(column_high - x_base);
+      offset_high <= column_high - x_base[4:0];
       if (x_shift < -16'sd16) begin
         lane_start <= -6'sd16;
       end else if (x_shift > 16'sd20) begin
@@ -227,7 +227,7 @@ module mc_rotator
     logic signed [6:0]  lane_value;
     logic [1:0]         bank_base;
     logic [1:0]         word_step;
-    logic [DIM_W-3:0]   word;
+    logic [4:0]         word;
     logic [3:0]         tile_bits;
     if (read_state == READ_LANES) begin
       for (int j = 0; j < 15; j++) begin
@@ -244,13 +244,13 @@ module mc_rotator
         bank_base = word_low[1:0] + {p[0], 1'b0};
         for (int b = 0; b < 4; b++) begin
           word_step = 2'(b) - bank_base;
-          word = word_low + {{(DIM_W-4){1'b0}}, word_step};
+          word = word_low + {3'b000, word_step};
           bank_first[p][b] <= {1'b0, word_step} <= word_span;
           tile_bits = 4'(word >> 1);
           bank_part[p][b] <= {tile_bits[3] ^ block_list, tile_bits[2:0]};
         end
       end
-      word = word_low + 11'd4;
+      word = word_low + 5'd4;
       tile_bits = 4'(word >> 1);
       extra_part <= {tile_bits[3] ^ block_list, tile_bits[2:0]};
       two_cycle <= word_span == 3'd4;
@@ -356,7 +356,11 @@ module mc_rotator
   );
 
   always_ff @(posedge raw_word_clk) begin
-    raw_word <= read_data;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        raw_word[b][k] <= read_data[b][16 * k +: 10];
+      end
+    end
   end
 
   mc_clock_gate u_raw_extra_gate (
@@ -367,7 +371,9 @@ module mc_rotator
   );
 
   always_ff @(posedge raw_extra_clk) begin
-    raw_extra <= read_data[meta_rotation];
+    for (int k = 0; k < 4; k++) begin
+      raw_extra[k] <= read_data[meta_rotation][16 * k +: 10];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -391,13 +397,13 @@ module mc_rotator
     logic [2:0]  word_index;
     logic [1:0]  sample_index;
     logic [1:0]  bank;
-    logic [63:0] word;
+    logic [3:0][9:0] word;
     for (int j = 0; j < 15; j++) begin
       word_index = lane_offset[j][4:2];
       sample_index = lane_offset[j][1:0];
       bank = word_index[1:0] + raw_rotation;
       word = word_index[2] ? raw_extra : raw_word[bank];
-      rotated[10 * j +: 10] = word[16 * sample_index +: 10];
+      rotated[10 * j +: 10] = word[sample_index];
     end
   end
 
