@@ -161,6 +161,13 @@ module mc_dispatch
   assign queue_full = (queue_count == 5'd16);
   assign reference_write = (state == REF_DRAIN) && queue_count == 5'd0 && merge_idle && !(|blk_valid);
 
+  // Status read waits for every earlier block to be answered
+  // A read error is recorded when its fill arrives, so the status word is
+  // complete only once the blocks ahead of the read have left the merge.
+  logic status_settled;
+
+  assign status_settled = queue_count == 5'd0 && merge_idle;
+
   always_comb begin
     packet_taken = 1'b0;
     queue_push = 1'b0;
@@ -181,9 +188,9 @@ module mc_dispatch
             queue_push = 1'b1;
             packet_taken = 1'b1;
           end else if (opcode == OP_STATUS) begin
-            queue_push = 1'b1;
+            queue_push = status_settled;
             queue_data = {1'b1, opcode, ST_OK, 20'd0, status_info};
-            packet_taken = 1'b1;
+            packet_taken = status_settled;
           end else if (opcode == OP_BLOCK) begin
             queue_push = 1'b1;
             if (set_missing || ref_missing) begin
