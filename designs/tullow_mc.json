@@ -74,7 +74,17 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=directed"
+   "+test=directed",
+   "+test=edges",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=l2_hits",
+   "+test=axi_errors",
+   "+test=fifo_full",
+   "+test=core_reset",
+   "+test=fabric_reset",
+   "+test=both_resets",
+   "+test=workload"
   ]
  },
  "spec": "doc/spec.rst",
