@@ -56,7 +56,10 @@ help:
 	@echo "  placed-def       placed layouts as DEF in build/LEVEL/placed"
 	@echo "  pictures         layout pictures in doc/images"
 	@echo "  ci-flow          the flow checks of continuous integration"
-	@echo "  ci               ci-flow, then the sign-off checks of continuous integration"
+	@echo "  test-model       unit tests of the reference model"
+	@echo "  fourstate        four-state reset check of both levels"
+	@echo "  model            Murphi models of the L2 (outside CI, needs rumur)"
+	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
 # Technology set-up
 platform: $(PLATFORM_STAMP)
@@ -275,14 +278,29 @@ ci-flow: platform
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp
 	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def abstract-interp
 
+# Project checks
+# The model's tests run under the system Python, which has pytest from the
+# distribution's packages.
+.PHONY: test-model fourstate model
+test-model:
+	/usr/bin/python3 -m pytest -q model/tests
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+model:
+	$(MAKE) --no-print-directory -C model/murphi model
+
 # Continuous integration
 # The early sign-off runs read the placed partition and the top's netlist,
 # with the partition's abstract from the flow above.
-.PHONY: ci ci-signoff
-ci: ci-flow ci-signoff
+.PHONY: ci ci-checks ci-signoff
+ci: ci-checks ci-flow ci-signoff
+
+ci-checks: test-model fourstate
 
 ci-signoff:
-	signoff run signoff/mc_interp.toml --only lock,design,bench
-	signoff run signoff/tullow_mc.toml --only lock,design,bench
-	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def
-	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v
+	signoff run signoff/mc_interp.toml --only lock,design,bench --out $(BUILD)/signoff/ci_interp
+	signoff run signoff/tullow_mc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top
+	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
+	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early

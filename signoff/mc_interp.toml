@@ -15,6 +15,23 @@ sdc = ["constraints/mc_interp.func.sdc"]
 name = "scan_shift"
 sdc = ["constraints/mc_interp.scan_shift.sdc"]
 
+# Port budgets, derived from the top's in the constraints notes
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # Memories
 [[macro]]
 name = "fakeram_256x64"

@@ -37,6 +37,13 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# Partition, placed four times
+[[macro]]
+name = "mc_interp"
+lef = "build/mc_interp/abstract/mc_interp.lef"
+gds = "build/mc_interp/final/mc_interp.gds"
+lib = { slow = "build/mc_interp/abstract/mc_interp_slow.lib", typical = "build/mc_interp/abstract/mc_interp_typical.lib", fast = "build/mc_interp/abstract/mc_interp_fast.lib" }
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
