@@ -25,3 +25,12 @@ settle the choice.
 The width 1 run used a copy of the RTL with the package constant changed,
 outside the repository. Its placed timing was read without the SRAM view, so
 only its cell count is recorded.
+
+Decision
+--------
+
+``HFILTER_WIDTH`` stays at 2. Width 1 lands nearer the planned cell count,
+but it halves the partition's rate and cannot reach the specification's
+four samples a cycle, which is a target, whereas the cell count is an
+estimate. The partition is therefore about 6,000 cells over the plan's
+figure, and the top's utilization and outline follow from the larger count.
