@@ -160,7 +160,7 @@ An answer is one beat with ``pred_resp`` = 1 and ``pred_last`` = 1:
    * - 59:56
      - Status
    * - 55:0
-     - Information (status word, or ``bx`` in 51:42 and ``by`` in 41:32 for a block)
+     - Information (status word, or ``bx`` in 51:42 and ``by`` in 41:32 for a block, otherwise 0)
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,9 @@ run-ahead. The list bit is then part of the L1 tag.
 
 The four rows of an L2 line lie in four different data banks, so two rows can be read in one cycle. A 64-bit L1 word
 holds four samples, and word (wx, y) lies in L1 bank (wx + 2y) mod 4, so a row fetch of four consecutive words and a
-fill beat of two tile rows each touch four distinct banks.
+fill beat of two tile rows each touch four distinct banks. The bank address is {L1 line, y[1]}, and y[1] is also the
+number of the fill beat that writes the word, so beat b writes row 2b + (k[1] xor tile x[0]), word k[0], into
+bank k.
 
 Top pipeline
 ------------
