@@ -37,6 +37,23 @@ load_ff = 10
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.sv"]
 
+# Memories of the rest of the RTL, which the bench runs around the partition
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
