@@ -79,7 +79,11 @@
  "spec": "doc/spec.rst",
  "model": "model/reference.py",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "fakeram_256x128",
+  "fakeregfile_128x64",
+  "fakeram7_128x64",
+  "fakeregfile_64x64"
  ],
  "platform": "asap7",
  "flow": {
