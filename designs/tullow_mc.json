@@ -94,7 +94,8 @@
   "fakeram_256x128",
   "fakeregfile_128x64",
   "fakeram7_128x64",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "mc_interp"
  ],
  "platform": "asap7",
  "flow": {
