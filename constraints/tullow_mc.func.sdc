@@ -64,11 +64,13 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[3]]
 # Both pins are asynchronous and enter two-stage synchronizers, in their own
 # domain and in the other one for the bridge FIFOs. The bound keeps the pin's
 # arrival within one core_clk period, so the synchronizers settle; hold is
-# meaningless on an asynchronous input.
-set_input_delay {*}$core_outside -max 450 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric_outside -max 450 [get_ports fabric_rst_n]
-set_input_delay {*}$fabric_outside -min 0 [get_ports fabric_rst_n]
+# meaningless on an asynchronous input. The input delay counts from the clock
+# edge at the pin, not from the mean arrival, because the bound ignores clock
+# latency and a reference pin would add the tree's insertion delay to it.
+set_input_delay -clock core_clk -max 450 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock fabric_clk -max 450 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
