@@ -18,9 +18,12 @@ PLATFORM_STAMP := $(PLATFORM_DIR)/config.mk
 
 # Cells at the slow corner, LVT first, macros last
 VT_FLAVOURS := LVT RVT
-CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
-	SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
-SLOW_CELLS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+CELL_GROUPS := AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz \
+	SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz
+cells_at = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),$(LIB)/asap7sc7p5t_$(subst @,$(1),$(subst %,$(vt),$(group)))))
+SLOW_CELLS := $(call cells_at,SS)
+TYPICAL_CELLS := $(call cells_at,TT)
+FAST_CELLS := $(call cells_at,FF)
 CELL_LEF := $(LEF)/asap7_tech_1x_201209.lef $(LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF)/asap7sc7p5t_28_R_1x_220121a.lef
 INTERP_MACROS := fakeram_256x64
 TOP_MACROS := fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
@@ -48,13 +51,22 @@ help:
 	@echo "  floorplan-interp floorplan, pins, L1 banks, power grid and scan flops of mc_interp"
 	@echo "  place-interp     mc_interp through global placement, then its placed timing"
 	@echo "  eqcheck-interp   placed mc_interp against its RTL"
-	@echo "  abstract-interp  LEF and slow-corner Liberty of the placed mc_interp"
+	@echo "  cts-interp       mc_interp through the clock tree"
+	@echo "  grt-interp       mc_interp through global routing"
+	@echo "  route-interp     mc_interp routed, filled and streamed, with its hand-off views"
+	@echo "  views-interp     LEF and Liberty of the routed mc_interp at each corner"
+	@echo "                   (INTERP_VIEW_STAGE=placed: from the placed layout, an estimate)"
 	@echo "  floorplan-top    floorplan of tullow_mc, partitions at the corners"
 	@echo "  place-top        tullow_mc through global placement, then its placed timing"
+	@echo "  cts-top          tullow_mc through the clock tree"
+	@echo "  grt-top          tullow_mc through global routing"
+	@echo "  route-top        tullow_mc routed, filled and streamed, with its hand-off views"
+	@echo "  bumps            power bump feed points of the routed top into signoff/tullow_mc.bumps.toml"
+	@echo "  flat-timing      both levels flat, each mode at slow and fast: boundary paths, insertion, skew, pred_* delay"
 	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
 	@echo "                   (CHECK_LEVELS=\"$(CHECK_LEVELS)\")"
 	@echo "  placed-def       placed layouts as DEF in build/LEVEL/placed"
-	@echo "  pictures         layout pictures in doc/images"
+	@echo "  pictures         pictures of the routed levels in doc/images"
 	@echo "  ci-flow          the flow checks of continuous integration"
 	@echo "  test-model       unit tests of the reference model"
 	@echo "  fourstate        four-state reset check of both levels"
@@ -102,7 +114,7 @@ check-vt:
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/flow \
 	PROJECT_ROOT=$(CURDIR) PROJECT_BUILD=$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(PNR_HOOKS) \
 	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.v \
 	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.sdc
 RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
@@ -156,23 +168,71 @@ timing-interp:
 	@! grep -E "not found" $(BUILD)/mc_interp/timing/report.log \
 		|| { echo "FAIL a constraint matches nothing"; exit 1; }
 
-# Partition abstract from the placed database
-# Timing and pins of the placed partition, an estimate until it is routed.
-# Each corner's view is written in a session of its own, since a session
-# with several corners gives every view the slow clock-to-output delay.
-INTERP_ABSTRACT := $(BUILD)/mc_interp/abstract
-.PHONY: abstract-interp
-abstract-interp: $(INTERP_ABSTRACT)/mc_interp.lef
+# Clock tree, routing and finishing of the partition
+# A stage's own scripts clear it and every stage after it, so the next run
+# starts from the last database that is still valid.
+INTERP_FINAL := $(BUILD)/mc_interp/final
+$(BUILD)/mc_interp/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl tools/pnr_cts.tcl
+	@mkdir -p $(dir $@)
+	rm -f $(INTERP_RESULTS)/[4-6]_*
+	touch $@
 
-$(INTERP_ABSTRACT)/mc_interp.lef: $(INTERP_RESULTS)/3_place.odb
+$(INTERP_RESULTS)/6_final.gds: $(INTERP_RESULTS)/3_place.odb $(BUILD)/mc_interp/cts.stamp
+	$(call ORFS,mc_interp) finish
+
+.PHONY: cts-interp grt-interp route-interp
+cts-interp: $(INTERP_STAGES) $(BUILD)/mc_interp/cts.stamp
+	$(call ORFS,mc_interp) cts
+
+grt-interp: $(INTERP_STAGES) $(BUILD)/mc_interp/cts.stamp
+	$(call ORFS,mc_interp) grt
+
+route-interp: $(INTERP_FINAL)/mc_interp.def
+
+# Hand-off views of the routed partition
+$(INTERP_FINAL)/mc_interp.def: $(INTERP_RESULTS)/6_final.gds
+	@mkdir -p $(INTERP_FINAL)
+	cp $(INTERP_RESULTS)/6_final.def $@
+	cp $(INTERP_RESULTS)/6_final.gds $(INTERP_FINAL)/mc_interp.gds
+	cp $(INTERP_RESULTS)/6_final.v $(INTERP_FINAL)/mc_interp.v
+	cp $(INTERP_RESULTS)/6_final.spef $(INTERP_FINAL)/mc_interp.spef
+	cp constraints/mc_interp.func.sdc constraints/mc_interp.scan_shift.sdc $(INTERP_FINAL)/
+	python3 scripts/check_vt.py $@
+
+# Partition views for the top
+# Each corner's Liberty is written in a session of its own, since a session
+# with several corners gives every view the slow clock-to-output delay. The
+# views come from the routed partition with its extracted parasitics, or from
+# the placed one for continuous integration (INTERP_VIEW_STAGE=placed), where
+# they are an estimate.
+INTERP_ABSTRACT := $(BUILD)/mc_interp/abstract
+INTERP_VIEW_STAGE ?= routed
+ifeq ($(INTERP_VIEW_STAGE),placed)
+INTERP_VIEW_DATABASE := $(INTERP_RESULTS)/3_place.odb
+INTERP_VIEW_SPEF :=
+INTERP_TREE_BUILT := 0
+else
+INTERP_VIEW_DATABASE := $(INTERP_RESULTS)/6_final.odb
+INTERP_VIEW_SPEF := $(INTERP_FINAL)/mc_interp.spef
+INTERP_TREE_BUILT := 1
+endif
+write_view = LEVEL=mc_interp DATABASE=$(INTERP_VIEW_DATABASE) SPEF='$(INTERP_VIEW_SPEF)' \
+	TREE_BUILT=$(INTERP_TREE_BUILT) SDC=constraints/mc_interp.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CORNER_LIBS='$(2) $(LIB)/fakeram_256x64.lib' LIBRARY_NAME=mc_interp_$(1) \
+	VIEW=$(INTERP_ABSTRACT)/mc_interp_$(1).lib LEF='$(3)' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(INTERP_ABSTRACT)/$(1).log 2>&1 \
+	|| { tail -20 $(INTERP_ABSTRACT)/$(1).log; exit 1; }
+
+.PHONY: abstract-interp views-interp
+abstract-interp views-interp: $(INTERP_ABSTRACT)/mc_interp.lef
+
+$(INTERP_ABSTRACT)/mc_interp.lef: $(if $(INTERP_VIEW_SPEF),$(INTERP_FINAL)/mc_interp.def,$(INTERP_VIEW_DATABASE)) flow/write_views.tcl
 	@mkdir -p $(INTERP_ABSTRACT)
-	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place CORNER=BC
-	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_fast.lib
-	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place CORNER=TC
-	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_typical.lib
-	$(call ORFS,mc_interp) do-generate_abstract ABSTRACT_SOURCE=3_place CORNER=WC
-	cp $(INTERP_RESULTS)/mc_interp_typ.lib $(INTERP_ABSTRACT)/mc_interp_slow.lib
-	cp $(INTERP_RESULTS)/mc_interp.lef $@
+	@echo "views: mc_interp from the $(INTERP_VIEW_STAGE) layout"
+	$(call write_view,slow,$(SLOW_CELLS),$@.new)
+	$(call write_view,typical,$(TYPICAL_CELLS),)
+	$(call write_view,fast,$(FAST_CELLS),)
+	mv $@.new $@
 
 # Top outline from every level's contents
 $(BUILD)/tullow_mc/floorplan.mk: $(TOP_NETLIST) $(BUILD)/mc_interp/floorplan.mk flow/size_floorplan.py
@@ -216,6 +276,72 @@ timing-top:
 		$(PNR_EXE) -exit -threads $(THREADS) flow/report_placed.tcl 2>&1 | tee $(BUILD)/tullow_mc/timing/report.log
 	@! grep -E "not found" $(BUILD)/tullow_mc/timing/report.log || { echo "FAIL a constraint matches nothing"; exit 1; }
 
+# Clock tree, routing and finishing of the top
+TOP_FINAL := $(BUILD)/tullow_mc/final
+$(BUILD)/tullow_mc/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl tools/pnr_cts.tcl
+	@mkdir -p $(dir $@)
+	rm -f $(TOP_RESULTS)/[4-6]_*
+	touch $@
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(BUILD)/tullow_mc/cts.stamp
+	$(call ORFS,tullow_mc) finish
+
+.PHONY: cts-top grt-top route-top
+cts-top: $(TOP_STAGES) $(BUILD)/tullow_mc/cts.stamp
+	$(call ORFS,tullow_mc) cts
+
+grt-top: $(TOP_STAGES) $(BUILD)/tullow_mc/cts.stamp
+	$(call ORFS,tullow_mc) grt
+
+route-top: $(TOP_FINAL)/tullow_mc.def
+
+# Hand-off views of the routed top
+$(TOP_FINAL)/tullow_mc.def: $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tullow_mc.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tullow_mc.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/tullow_mc.spef
+	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
+	python3 scripts/check_vt.py $@
+
+# Power bump feed points of the top
+# Sign-off feeds the top from bumps on a 40 um grid for each rail, with a
+# 16 um pad over one M9 strap of its rail.
+.PHONY: bumps check-bumps
+bumps: $(TOP_FINAL)/power.toml
+	cp $< signoff/tullow_mc.bumps.toml
+
+check-bumps: $(TOP_FINAL)/power.toml
+	@cmp -s $< signoff/tullow_mc.bumps.toml && echo "check-bumps: PASS" \
+		|| { echo "check-bumps: FAIL signoff/tullow_mc.bumps.toml differs from the routed grid, run make bumps"; exit 1; }
+
+$(TOP_FINAL)/power.toml: $(TOP_FINAL)/tullow_mc.def scripts/power_bumps.py
+	python3 scripts/power_bumps.py --def $< --layer M9 --pitch 40 --pad 16 --out $@
+
+# Flat timing across the hierarchy
+# Both levels' final netlists and parasitics, each mode at the slow and the
+# fast corner, one corner a session. The prediction port must leave its
+# 500 ps outside and the 33 ps of uncertainty from the clock pin's edge.
+FLAT_MODES := func scan_shift
+FLAT_CORNERS := slow fast
+MEMORY_LIBS := $(foreach macro,$(INTERP_MACROS) $(TOP_MACROS),$(LIB)/$(macro).lib)
+flat_libs = $(if $(filter slow,$(1)),$(SLOW_CELLS),$(FAST_CELLS)) $(MEMORY_LIBS)
+.PHONY: flat-timing
+flat-timing:
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+		reports=$(BUILD)/checks/flat/$$mode-$$corner; mkdir -p $$reports; \
+		libs="$(call flat_libs,slow)"; [ $$corner = fast ] && libs="$(call flat_libs,fast)"; \
+		MODE=$$mode CORNER=$$corner REPORTS=$$reports CORNER_LIBS="$$libs" \
+		TOP_NETLIST=$(TOP_FINAL)/tullow_mc.v TOP_SPEF=$(TOP_FINAL)/tullow_mc.spef \
+		PARTITION_NETLIST=$(INTERP_FINAL)/mc_interp.v PARTITION_SPEF=$(INTERP_FINAL)/mc_interp.spef \
+		SDC=constraints/tullow_mc.$$mode.sdc LATENCY_LIMIT=590 SKEW_LIMIT=100 PRED_BUDGET=578 \
+		$(PNR_EXE) -exit -threads $(THREADS) scripts/flat_timing.tcl > $$reports/flat.log 2>&1; \
+		result=$$?; grep -E "^(flat:|FAIL)" $$reports/flat.log || tail -5 $$reports/flat.log; \
+		grep -q "^flat: PASS" $$reports/flat.log && [ $$result -eq 0 ] || status=1; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
+
 # Floorplan and scan check of each placed level
 CHECK_LEVELS ?= mc_interp tullow_mc
 .PHONY: check-floorplan
@@ -254,17 +380,17 @@ $(BUILD)/tullow_mc/placed/tullow_mc.def: $(TOP_RESULTS)/3_place.odb
 .PHONY: pictures
 pictures: doc/images/mc_interp.png doc/images/tullow_mc.png
 
-doc/images/mc_interp.png: $(BUILD)/mc_interp/placed/mc_interp.def flow/save_picture.tcl
+doc/images/mc_interp.png: $(INTERP_FINAL)/mc_interp.def flow/save_picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(INTERP_LEF_FILES)' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=900 \
-		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(BUILD)/mc_interp/placed/picture.log 2>&1
-	@test -s $@ || { tail -5 $(BUILD)/mc_interp/placed/picture.log; exit 1; }
+		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(INTERP_FINAL)/picture.log 2>&1
+	@test -s $@ || { tail -5 $(INTERP_FINAL)/picture.log; exit 1; }
 
-doc/images/tullow_mc.png: $(BUILD)/tullow_mc/placed/tullow_mc.def flow/save_picture.tcl
+doc/images/tullow_mc.png: $(TOP_FINAL)/tullow_mc.def flow/save_picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=2400 \
-		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(BUILD)/tullow_mc/placed/picture.log 2>&1
-	@test -s $@ || { tail -5 $(BUILD)/tullow_mc/placed/picture.log; exit 1; }
+		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+	@test -s $@ || { tail -5 $(TOP_FINAL)/picture.log; exit 1; }
 
 # Flow checks of continuous integration
 # The partition goes through global placement, where its timing report fails
@@ -276,7 +402,8 @@ ci-flow: platform
 	$(MAKE) --no-print-directory place-interp
 	$(MAKE) --no-print-directory eqcheck-interp
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp
-	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def abstract-interp
+	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def
+	$(MAKE) --no-print-directory abstract-interp INTERP_VIEW_STAGE=placed
 
 # Project checks
 # The model's tests run under the system Python, which has pytest from the

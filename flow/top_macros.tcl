@@ -100,7 +100,9 @@ for {set column 0} {$column < 4} {incr column} {
 # Place a pair of memories in the band between the bank rows
 # Each gap to a bank row must be a logic region of 15 um or more, or a
 # channel of 12 um at most, which is then kept free of cells. A pair sits
-# centred, else on the south row, else under a 11.88 um channel.
+# centred, else 0.54 um above the south row, else under a 11.88 um channel.
+# The register files' lowest M4 pins lie 48 nm above their edge, so abutting
+# the bank row left their wires closer to the bank than M4 spacing allows.
 set band_low [expr {$south_row_y + $bank_height}]
 set band_high $north_row_y
 proc band_place {low high height x1 x2} {
@@ -109,10 +111,12 @@ proc band_place {low high height x1 x2} {
     return [expr {$low + $free / 2}]
   }
   if {$free >= 15.12 || $free <= 12.0} {
+    set gap [expr {$free >= 0.54 ? 0.54 : 0.0}]
+    keep_out $x1 $low $x2 [expr {$low + $gap}]
     if {$free > 0 && $free <= 12.0} {
-      keep_out $x1 [expr {$low + $height}] $x2 $high
+      keep_out $x1 [expr {$low + $gap + $height}] $x2 $high
     }
-    return $low
+    return [expr {$low + $gap}]
   }
   set y [expr {$high - 11.88 - $height}]
   keep_out $x1 [expr {$y + $height}] $x2 $high

@@ -39,3 +39,39 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Corners
+# Repair sees the slow and the fast corner, each with the L1 banks' view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# LVT buffers only. Skew inside the partition is held to 40 ps so that the
+# top's trunk keeps most of the hierarchy's 100 ps. Typical slew at clock pins
+# must stay under 60 ps, about 75 ps at the slow corner where the tree is built.
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/mc_interp.flow.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_SKEW_LIMIT = 40
+export CTS_SLEW_LIMIT = 70
+export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
+
+# Timing repair
+# Hold gets 10 ps of margin, since flat timing across the hierarchy read hold
+# inside a partition 4 to 6 ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Routing
+# Signals and clocks stay on M2 to M6, the partition's own layers.
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Finishing
+# Sign-off analyses the static drop with the real feed points, so the flow's
+# own analysis, which needs a single corner, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

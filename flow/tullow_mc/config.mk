@@ -18,6 +18,7 @@ export ADDITIONAL_LEFS = $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(
 	$(PROJECT_BUILD)/mc_interp/abstract/mc_interp.lef
 export ADDITIONAL_LIBS = $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib) \
 	$(PROJECT_BUILD)/mc_interp/abstract/mc_interp_slow.lib
+export ADDITIONAL_GDS = $(PROJECT_BUILD)/mc_interp/final/mc_interp.gds
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
@@ -43,3 +44,39 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# Corners
+# Repair sees the slow and the fast corner, each with the memories' views and
+# the partition's view of that corner.
+export CORNERS = slow fast
+TOP_MEMORY_LIBS = $(foreach memory,$(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_MEMORY_LIBS) $(PROJECT_BUILD)/mc_interp/abstract/mc_interp_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_MEMORY_LIBS) $(PROJECT_BUILD)/mc_interp/abstract/mc_interp_fast.lib
+
+# Clock tree
+# The builder balances the partitions' clock pins by the insertion delay that
+# their views give, so the trunk reaches them early by their own tree. The
+# memories are hung on the register tree after it is built.
+export LEVEL_SDC = $(PROJECT_ROOT)/constraints/tullow_mc.flow.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_SKEW_LIMIT = 40
+export CTS_SLEW_LIMIT = 70
+export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Routing
+# Signals and clocks route on M2 to M7, over the partitions on M7 only.
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Finishing
+# Sign-off analyses the static drop from the power bumps, so the flow's own
+# analysis, which knows no bumps and no M8 and M9 resistance, is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

@@ -1,0 +1,108 @@
+# Clock tree completion
+
+# Follow a clock net down to the nets that clock registers
+# Each leaf comes with the count of inverters above it.
+proc leaf_clock_nets {net} {
+  set leaves {}
+  set pending [list [list $net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] current inversions
+    set pending [lrange $pending 1 end]
+    set clocks_registers 0
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[string match {BUF*} $name] || [string match {INV*} $name] || [string match {CKINV*} $name]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] [expr {$inversions + [string match {*INV*} $name]}]]
+        }
+      } elseif {[string match {SDF*} $name] || [string match {DFF*} $name]} {
+        set clocks_registers 1
+      }
+    }
+    if {$clocks_registers} {
+      lappend leaves [list $current $inversions]
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Hang each memory clock pin on the register tree
+# A buffer beside the pin is driven from the net above the nearest register
+# leaf, so the memory is clocked with the registers. Hung on the leaf itself,
+# its long wire made the memory about 120 ps late and cost 2,500 hold buffers.
+# Leaves behind an odd number of inverters, or driven by an inverter, would
+# clock the memory on the other edge and are passed by.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)]
+set count 0
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set box [[$inst findITerm $pin_name] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best NULL
+  set best_distance 0
+  foreach item [leaf_clock_nets [$block findNet $net_name]] {
+    lassign $item leaf inversions
+    set driver [net_driver $leaf]
+    if {$inversions % 2 || $driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 941 "no register leaf under $net_name for $inst_name/$pin_name"
+  }
+  set parent [[[$best getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "memory_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "memory_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm $pin_name] connect $net
+  $buffer setLocation [expr {$pin_x - ($pin_x % round(0.054 * $dbu))}] [expr {$pin_y - ($pin_y % round(0.270 * $dbu))}]
+  $buffer setPlacementStatus PLACED
+  puts [format "clock tree: %s/%s behind %s from %s, %.1f um from that leaf" $inst_name $pin_name \
+    [$buffer getName] [$parent getName] [expr {$best_distance / double($dbu)}]]
+  incr count
+}
+global_connect
+detailed_placement
+
+# Count port budgets from the built tree
+# The SDC's port delays follow the mean clock arrival at the registers, which
+# only exists now, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+# Repair setup and hold against the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
