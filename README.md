@@ -37,7 +37,7 @@ You need the installed tools: the `signoff` command (the project's sign-off), th
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 20 minutes)
+    make ci          # what continuous integration runs (about 10 minutes)
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
