@@ -18,6 +18,7 @@ module mc_l2_arb
 
   // Grant into the tag pipeline
   input  logic                                 grant_enable,
+  input  logic [NUM_PARTITIONS-1:0]                port_room,
   output logic                                 grant_valid,
   output logic [1:0]                           grant_port,
   output logic [$clog2(ENTRIES)-1:0]           grant_entry,
@@ -60,7 +61,6 @@ module mc_l2_arb
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][L1_LINE_W-1:0] entry_id;
 
   // Arbitration state
-  logic [NUM_PARTITIONS-1:0][1:0]       cooldown;
   logic [1:0]                           round_robin;
 
   // Pick a replay or a new request per partition
@@ -110,7 +110,7 @@ module mc_l2_arb
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       replay_avail[p] = line_avail[p] || (!line_pending && blocked_avail[p]);
       replay_index[p] = line_avail[p] ? line_index[p] : blocked_index[p];
-      candidate[p] = (cooldown[p] == 2'd0)
+      candidate[p] = port_room[p]
                      && (line_avail[p] || (!line_pending && (blocked_avail[p] || (boundary_valid[p] && free_avail[p]))));
     end
   end
@@ -155,19 +155,6 @@ module mc_l2_arb
       round_robin <= 2'd0;
     end else if (grant_valid) begin
       round_robin <= winner + 2'd1;
-    end
-  end
-
-  // Space the grants of one partition four cycles apart
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      if (!rst_n) begin
-        cooldown[p] <= 2'd0;
-      end else if (grant_valid && (winner == 2'(p))) begin
-        cooldown[p] <= 2'd3;
-      end else if (cooldown[p] != 2'd0) begin
-        cooldown[p] <= cooldown[p] - 2'd1;
-      end
     end
   end
 

@@ -53,7 +53,7 @@ module mc_l2_ctrl
 
   localparam int WAIT_ENTRIES = 8;
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
-  localparam int QUEUE_DEPTH = 4;
+  localparam int PORT_QUEUE_DEPTH = 2;
 
   // Tag word of one way, in the low 24 of its 32 bits
   typedef struct packed {
@@ -106,6 +106,7 @@ module mc_l2_ctrl
 
   // Arbiter and wait entries
   logic                    grant_enable;
+  logic [NUM_PARTITIONS-1:0] port_room;
   logic                    grant_valid;
   logic [1:0]              grant_port;
   logic [WAIT_INDEX_W-1:0] grant_entry;
@@ -133,6 +134,7 @@ module mc_l2_ctrl
     .l2req_id(l2req_id),
     .l2req_ready(l2req_ready),
     .grant_enable(grant_enable),
+    .port_room(port_room),
     .grant_valid(grant_valid),
     .grant_port(grant_port),
     .grant_entry(grant_entry),
@@ -206,10 +208,7 @@ module mc_l2_ctrl
 
   assign complete_word = '{mshr: 5'd0, err: complete_err, pending: 1'b0, valid: 1'b1, tag: complete_tag};
 
-  // Admit a lookup only with room for its hit
-  logic [2:0] queue_count;
-
-  assign grant_enable = !sweep_active && ({1'b0, queue_count} + 4'(t2_valid) < 4'(QUEUE_DEPTH));
+  assign grant_enable = !sweep_active;
 
   // T1: read both tag arrays
   logic [63:0] tag_rdata_low;
@@ -436,78 +435,127 @@ module mc_l2_ctrl
     end
   end
 
-  // T2 hits enter the read queue
+  // T2 hits enter the read queue of their partition
   typedef struct packed {
     logic [6:0]           set;
     logic [1:0]           way;
-    logic [1:0]           port;
     logic [L1_LINE_W-1:0] id;
     logic                 err;
     logic [3:0]           launch;
   } read_entry_t;
 
-  read_entry_t [QUEUE_DEPTH-1:0] queue;
-  logic [QUEUE_DEPTH-1:0]        queue_direct;
-  logic [1:0]                    queue_head;
-  logic [1:0]                    queue_tail;
-  logic                          queue_push;
-  logic                          queue_pop;
-  read_entry_t                   head_entry;
-  read_entry_t                   push_entry;
+  read_entry_t [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0] queue;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0]        queue_direct;
+  logic [NUM_PARTITIONS-1:0]                              queue_head;
+  logic [NUM_PARTITIONS-1:0]                              queue_tail;
+  logic [NUM_PARTITIONS-1:0][1:0]                         queue_count;
+  logic [NUM_PARTITIONS-1:0]                              queue_push;
+  logic [NUM_PARTITIONS-1:0]                              queue_pop;
+  read_entry_t                                            push_entry;
+  read_entry_t                                            head_entry;
+  logic                                                   read_start;
+  logic [1:0]                                             read_port;
 
-  assign queue_push = t2_valid && any_hit;
-  assign push_entry = '{set: t2_set, way: match_way, port: t2_port, id: t2_id,
-                        err: way_word[match_way].err, launch: t2_launch};
-  assign head_entry = queue[queue_head];
+  assign push_entry = '{set: t2_set, way: match_way, id: t2_id, err: way_word[match_way].err, launch: t2_launch};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_head <= 2'd0;
-      queue_tail <= 2'd0;
-      queue_count <= 3'd0;
-    end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
-      end
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
+  // Admit a lookup only with room for its hit
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      queue_push[p] = t2_valid && any_hit && (t2_port == 2'(p));
+      port_room[p] = (queue_count[p] == 2'd0)
+                     || ((queue_count[p] == 2'd1) && !(t2_valid && (t2_port == 2'(p))));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue[queue_tail] <= push_entry;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (!rst_n) begin
+        queue_head[p] <= 1'b0;
+        queue_tail[p] <= 1'b0;
+        queue_count[p] <= 2'd0;
+      end else begin
+        if (queue_push[p]) begin
+          queue_tail[p] <= !queue_tail[p];
+        end
+        if (queue_pop[p]) begin
+          queue_head[p] <= !queue_head[p];
+        end
+        queue_count[p] <= queue_count[p] + 2'(queue_push[p]) - 2'(queue_pop[p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (queue_push[p]) begin
+        queue[p][queue_tail[p]] <= push_entry;
+      end
     end
   end
 
   // Keep the direct mark for one cycle only
   always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      if (!rst_n) begin
-        queue_direct[q] <= 1'b0;
-      end else begin
-        queue_direct[q] <= queue_push && (queue_tail == 2'(q)) && t2_direct;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      for (int q = 0; q < PORT_QUEUE_DEPTH; q++) begin
+        if (!rst_n) begin
+          queue_direct[p][q] <= 1'b0;
+        end else begin
+          queue_direct[p][q] <= queue_push[p] && (queue_tail[p] == 1'(q)) && t2_direct;
+        end
       end
     end
   end
 
   // T3: start a line read when the fill leaves both beats free
   // Rows 0 and 1 are read now and rows 2 and 3 in the next cycle, so the
-  // bank written now and the bank written next cycle are both checked.
+  // bank written now and the bank written next cycle are both checked. The
+  // response spacing of a partition is kept here, at the read start, so its
+  // lookups that miss or wait are not held back by it.
   logic [NUM_PARTITIONS-1:0][1:0] response_cooldown;
-  logic                           head_clash;
+  logic [1:0]                     group_clash;
+  logic [NUM_PARTITIONS-1:0]      port_startable;
+  logic [1:0]                     read_round_robin;
 
-  assign head_clash = (fill_write && (fill_bank[2] == head_entry.way[0]) && !fill_bank[1])
-                      || (write_next && (write_next_pair == {head_entry.way[0], 1'b1}));
-  assign queue_pop = (queue_count != 3'd0) && !head_clash && (response_cooldown[head_entry.port] == 2'd0);
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_clash[g] = (fill_write && (fill_bank[2] == 1'(g)) && !fill_bank[1])
+                       || (write_next && (write_next_pair == {1'(g), 1'b1}));
+    end
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      port_startable[p] = (queue_count[p] != 2'd0) && (response_cooldown[p] == 2'd0)
+                          && !group_clash[queue[p][queue_head[p]].way[0]];
+    end
+  end
+
+  always_comb begin
+    read_start = 1'b0;
+    read_port = read_round_robin;
+    for (int k = 0; k < NUM_PARTITIONS; k++) begin
+      if (!read_start && port_startable[2'(read_round_robin + 2'(k))]) begin
+        read_start = 1'b1;
+        read_port = 2'(read_round_robin + 2'(k));
+      end
+    end
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      queue_pop[p] = read_start && (read_port == 2'(p));
+    end
+  end
+
+  assign head_entry = queue[read_port][queue_head[read_port]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_round_robin <= 2'd0;
+    end else if (read_start) begin
+      read_round_robin <= read_port + 2'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       if (!rst_n) begin
         response_cooldown[p] <= 2'd0;
-      end else if (queue_pop && (head_entry.port == 2'(p))) begin
+      end else if (queue_pop[p]) begin
         response_cooldown[p] <= 2'd3;
       end else if (response_cooldown[p] != 2'd0) begin
         response_cooldown[p] <= response_cooldown[p] - 2'd1;
@@ -515,10 +563,10 @@ module mc_l2_ctrl
     end
   end
 
-  assign read0_valid = queue_pop;
+  assign read0_valid = read_start;
   assign read0_group = head_entry.way[0];
   assign read0_addr = {head_entry.way[1], head_entry.set};
-  assign read0_port = head_entry.port;
+  assign read0_port = read_port;
   assign read0_id = head_entry.id;
   assign read0_err = head_entry.err;
 
@@ -527,18 +575,18 @@ module mc_l2_ctrl
     if (!rst_n) begin
       read1_valid <= 1'b0;
     end else begin
-      read1_valid <= queue_pop;
+      read1_valid <= read_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
+    if (read_start) begin
       read1_group <= head_entry.way[0];
       read1_addr <= {head_entry.way[1], head_entry.set};
-      read1_port <= head_entry.port;
+      read1_port <= read_port;
       read1_id <= head_entry.id;
       read1_err <= head_entry.err;
-      read1_direct <= queue_direct[queue_head];
+      read1_direct <= queue_direct[read_port][queue_head[read_port]];
       read1_launch <= head_entry.launch;
     end
   end
@@ -546,10 +594,12 @@ module mc_l2_ctrl
   // Check that a fill never overwrites a line still queued for reading
   always_ff @(posedge clk) begin
     if (rst_n && fill_write) begin
-      for (int q = 0; q < QUEUE_DEPTH; q++) begin
-        if ({1'b0, 2'(2'(q) - queue_head)} < queue_count) begin
-          assert (!({queue[q].way[1], queue[q].set} == fill_addr && queue[q].way[0] == fill_bank[2]))
-            else $error("L2 fill overwrites a line queued for reading");
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        for (int q = 0; q < PORT_QUEUE_DEPTH; q++) begin
+          if (2'(1'(1'(q) - queue_head[p])) < queue_count[p]) begin
+            assert (!({queue[p][q].way[1], queue[p][q].set} == fill_addr && queue[p][q].way[0] == fill_bank[2]))
+              else $error("L2 fill overwrites a line queued for reading");
+          end
         end
       end
     end
