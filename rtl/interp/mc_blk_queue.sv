@@ -2,7 +2,10 @@
 
 module mc_blk_queue
   import mc_pkg::*;
-(
+#(
+  parameter int BLOCKS = 8,
+  localparam int SLOT_W = $clog2(BLOCKS)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -13,15 +16,15 @@ module mc_blk_queue
   output logic                  blk_ready,
 
   // Entries in order from head
-  output blk_desc_t [3:0]       entries,
-  output logic [2:0]            head,
-  output logic [2:0]            tail,
+  output blk_desc_t [BLOCKS-1:0] entries,
+  output logic [SLOT_W:0]       head,
+  output logic [SLOT_W:0]       tail,
   input  logic                  pop
 );
 
   logic       push;
-  logic [2:0] count;
-  logic [3:0] count_worst;
+  logic [SLOT_W:0]   count;
+  logic [SLOT_W+1:0] count_worst;
 
   assign push = blk_valid & blk_ready;
   assign count = tail - head;
@@ -33,34 +36,35 @@ module mc_blk_queue
       tail <= '0;
     end else begin
       if (push) begin
-        tail <= tail + 3'd1;
+        tail <= tail + 1'b1;
       end
       if (pop) begin
-        head <= head + 3'd1;
+        head <= head + 1'b1;
       end
     end
   end
 
   // Compute ready without blk_valid
   // A push is assumed whenever ready is high, so blk_valid never reaches the
-  // ready flop. With three entries held and no push, ready drops for a cycle.
-  assign count_worst = {1'b0, count} + {3'b000, blk_ready} - {3'b000, pop};
+  // ready flop. With all but one entry held and no push, ready drops for a
+  // cycle.
+  assign count_worst = (SLOT_W+2)'(count) + (SLOT_W+2)'(blk_ready) - (SLOT_W+2)'(pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       blk_ready <= 1'b0;
     end else begin
-      blk_ready <= count_worst < 4'd4;
+      blk_ready <= count_worst < (SLOT_W+2)'(BLOCKS);
     end
   end
 
   // Store entries behind clock gates
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < BLOCKS; i++) begin : g_entry
     logic       write;
     logic       entry_clk;
     blk_desc_t  entry;
 
-    assign write = push & (tail[1:0] == i[1:0]);
+    assign write = push & (tail[SLOT_W-1:0] == SLOT_W'(i));
 
     mc_clock_gate u_gate (
       .clk(clk),
@@ -79,8 +83,8 @@ module mc_blk_queue
   // Check queue bounds
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count == 3'd4)) else $error("block queue overflow");
-      assert (!(pop && count == 3'd0)) else $error("block queue underflow");
+      assert (!(push && count == (SLOT_W+1)'(BLOCKS))) else $error("block queue overflow");
+      assert (!(pop && count == '0)) else $error("block queue underflow");
     end
   end
 

@@ -48,12 +48,17 @@ module mc_interp
   assign scan_out = 4'b0000;
 
   // Block queue
-  blk_desc_t [3:0] entries;
-  logic [2:0]      queue_head;
-  logic [2:0]      queue_tail;
-  logic            queue_pop;
+  localparam int BLOCKS = 8;
+  localparam int SLOT_W = $clog2(BLOCKS);
 
-  mc_blk_queue u_blk_queue (
+  blk_desc_t [BLOCKS-1:0] entries;
+  logic [SLOT_W:0]        queue_head;
+  logic [SLOT_W:0]        queue_tail;
+  logic                   queue_pop;
+
+  mc_blk_queue #(
+    .BLOCKS(BLOCKS)
+  ) u_blk_queue (
     .clk(core_clk),
     .rst_n(rst_n_local),
     .scan_en(scan_en),
@@ -72,13 +77,15 @@ module mc_interp
   logic                 fill_beat;
   logic                 fill_err;
   logic                 start_valid;
-  logic [1:0]           start_index;
+  logic [SLOT_W-1:0]    start_index;
   logic                 start_err;
   logic                 start_take;
   logic                 finish;
   logic                 invalidating;
 
-  mc_l1_ctrl u_l1_ctrl (
+  mc_l1_ctrl #(
+    .BLOCKS(BLOCKS)
+  ) u_l1_ctrl (
     .clk(core_clk),
     .rst_n(rst_n_local),
     .scan_en(scan_en),

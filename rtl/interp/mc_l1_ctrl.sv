@@ -2,15 +2,18 @@
 
 module mc_l1_ctrl
   import mc_pkg::*;
-(
+#(
+  parameter int BLOCKS = 8,
+  localparam int SLOT_W = $clog2(BLOCKS)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
   // Block queue
-  input  blk_desc_t [3:0]       entries,
-  input  logic [2:0]            head,
-  input  logic [2:0]            tail,
+  input  blk_desc_t [BLOCKS-1:0] entries,
+  input  logic [SLOT_W:0]       head,
+  input  logic [SLOT_W:0]       tail,
   output logic                  pop,
 
   // L2 request
@@ -27,7 +30,7 @@ module mc_l1_ctrl
 
   // Block start and finish
   output logic                  start_valid,
-  output logic [1:0]            start_index,
+  output logic [SLOT_W-1:0]     start_index,
   output logic                  start_err,
   input  logic                  start_take,
   input  logic                  finish,
@@ -38,6 +41,8 @@ module mc_l1_ctrl
 
   localparam int LINES = 128;
   localparam int TAG_W = 17;
+  localparam int REQUEST_DEPTH = 4;
+  localparam int REQUEST_INDEX_W = $clog2(REQUEST_DEPTH);
 
   typedef enum logic [2:0] {
     WALK_IDLE,
@@ -49,12 +54,12 @@ module mc_l1_ctrl
 
   walk_state_t walk_state;
 
-  logic [2:0]  walk_ptr;
-  logic [2:0]  read_ptr;
+  logic [SLOT_W:0] walk_ptr;
+  logic [SLOT_W:0] read_ptr;
   logic        walk_invalidate;
-  logic [3:0]  fetched;
-  logic [15:0] x_mask [4];
-  logic [7:0]  y_mask [4];
+  logic [BLOCKS-1:0] fetched;
+  logic [15:0] x_mask [BLOCKS];
+  logic [7:0]  y_mask [BLOCKS];
 
   logic        walk_list;
   logic [1:0]  walk_ref;
@@ -74,11 +79,11 @@ module mc_l1_ctrl
   logic [LINES-1:0] line_valid;
   logic [LINES-1:0] line_pending;
   logic [LINES-1:0] line_error;
-  logic [2:0]       use_count [LINES];
+  logic [3:0]       use_count [LINES];
 
   logic [TAG_W-1:0]     snap_tag;
   logic                 snap_valid;
-  logic [2:0]           snap_count;
+  logic [3:0]           snap_count;
   logic [L1_LINE_W-1:0] walk_line;
   logic [TAG_W-1:0]     walk_tag;
 
@@ -104,7 +109,7 @@ module mc_l1_ctrl
   endfunction
 
   // Select the walked entry
-  assign walk_invalidate = entries[walk_ptr[1:0]].invalidate;
+  assign walk_invalidate = entries[walk_ptr[SLOT_W-1:0]].invalidate;
   assign invalidate_now = (walk_state == WALK_IDLE) && (walk_ptr != tail) && walk_invalidate &&
                           (walk_ptr == head);
   assign invalidating = invalidate_now;
@@ -113,11 +118,20 @@ module mc_l1_ctrl
   assign walk_line = {tile_y[2:0], tile_x[3] ^ walk_list, tile_x[2:0]};
   assign walk_tag = {walk_list, walk_ref, tile_y[10:3], tile_x[9:4]};
 
+  // Count the misses not yet sent
+  logic [REQUEST_INDEX_W:0] request_head;
+  logic [REQUEST_INDEX_W:0] request_tail;
+  logic                     request_queued;
+  logic                     request_room;
+
+  assign request_queued = request_head != request_tail;
+  assign request_room = (request_tail - request_head) < (REQUEST_INDEX_W+1)'(REQUEST_DEPTH);
+
   // Decide a looked-up tile
   // A miss may take the line only when no queued block uses it and the request
-  // register is free; otherwise the tile is looked up again.
+  // queue has room; otherwise the tile is looked up again.
   assign walk_hit = snap_valid && (snap_tag == walk_tag);
-  assign walk_alloc = !walk_hit && (snap_count == 3'd0) && !l2req_valid;
+  assign walk_alloc = !walk_hit && (snap_count == 4'd0) && request_room;
   assign walk_advance = (walk_state == WALK_DECIDE) && (walk_hit || walk_alloc);
   assign walk_last_tile = (tile_x == tile_x_high) && (tile_y == tile_y_high);
   assign walk_done = walk_advance && walk_last_tile;
@@ -131,7 +145,7 @@ module mc_l1_ctrl
       case (walk_state)
         WALK_IDLE: begin
           if (invalidate_now) begin
-            walk_ptr <= walk_ptr + 3'd1;
+            walk_ptr <= walk_ptr + 1'b1;
           end else if (walk_ptr != tail && !walk_invalidate) begin
             walk_state <= WALK_RANGE;
           end
@@ -148,7 +162,7 @@ module mc_l1_ctrl
         WALK_DECIDE: begin
           if (walk_done) begin
             walk_state <= WALK_IDLE;
-            walk_ptr <= walk_ptr + 3'd1;
+            walk_ptr <= walk_ptr + 1'b1;
           end else begin
             walk_state <= WALK_LOOKUP;
           end
@@ -163,12 +177,12 @@ module mc_l1_ctrl
   // Capture the walked descriptor
   always_ff @(posedge clk) begin
     if (walk_state == WALK_IDLE) begin
-      walk_list <= entries[walk_ptr[1:0]].list;
-      walk_ref <= entries[walk_ptr[1:0]].ref_index;
-      walk_x0 <= entries[walk_ptr[1:0]].x0;
-      walk_y0 <= entries[walk_ptr[1:0]].y0;
-      walk_last_x <= entries[walk_ptr[1:0]].last_x;
-      walk_last_y <= entries[walk_ptr[1:0]].last_y;
+      walk_list <= entries[walk_ptr[SLOT_W-1:0]].list;
+      walk_ref <= entries[walk_ptr[SLOT_W-1:0]].ref_index;
+      walk_x0 <= entries[walk_ptr[SLOT_W-1:0]].x0;
+      walk_y0 <= entries[walk_ptr[SLOT_W-1:0]].y0;
+      walk_last_x <= entries[walk_ptr[SLOT_W-1:0]].last_x;
+      walk_last_y <= entries[walk_ptr[SLOT_W-1:0]].last_y;
     end
   end
 
@@ -236,8 +250,8 @@ module mc_l1_ctrl
           y_bits[y_position] = 1'b1;
         end
       end
-      x_mask[walk_ptr[1:0]] <= x_bits;
-      y_mask[walk_ptr[1:0]] <= y_bits;
+      x_mask[walk_ptr[SLOT_W-1:0]] <= x_bits;
+      y_mask[walk_ptr[SLOT_W-1:0]] <= y_bits;
     end
   end
 
@@ -246,10 +260,10 @@ module mc_l1_ctrl
     if (!rst_n) begin
       fetched <= '0;
     end else begin
-      for (int i = 0; i < 4; i++) begin
-        if (walk_done && walk_ptr[1:0] == i[1:0]) begin
+      for (int i = 0; i < BLOCKS; i++) begin
+        if (walk_done && walk_ptr[SLOT_W-1:0] == SLOT_W'(i)) begin
           fetched[i] <= 1'b1;
-        end else if (pop && head[1:0] == i[1:0]) begin
+        end else if (pop && head[SLOT_W-1:0] == SLOT_W'(i)) begin
           fetched[i] <= 1'b0;
         end
       end
@@ -265,21 +279,60 @@ module mc_l1_ctrl
     end
   end
 
-  // Send a miss to the L2
+  // Queue misses behind the request register
+  // The queue fills only while the register is held, so the register is
+  // loaded from the queue when it has entries and from the walk otherwise.
+  // The L2's ready acts only as the load enable of the register and of the
+  // head pointer.
+  logic                   request_issue;
+  logic                   request_load;
+  logic [L2_TILE_W-1:0]   request_tile [REQUEST_DEPTH];
+  logic [L1_LINE_W-1:0]   request_id [REQUEST_DEPTH];
+
+  assign request_issue = walk_advance && walk_alloc;
+  assign request_load = l2req_ready || !l2req_valid;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      l2req_valid <= 1'b0;
-    end else if (walk_advance && walk_alloc) begin
-      l2req_valid <= 1'b1;
-    end else if (l2req_ready) begin
-      l2req_valid <= 1'b0;
+      request_tail <= '0;
+    end else if (request_issue && (request_queued || (l2req_valid && !l2req_ready))) begin
+      request_tail <= request_tail + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_advance && walk_alloc) begin
-      l2req_tile <= {walk_ref, tile_y, tile_x};
-      l2req_id <= walk_line;
+    if (!rst_n) begin
+      request_head <= '0;
+    end else if (request_load && request_queued) begin
+      request_head <= request_head + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_issue) begin
+      request_tile[request_tail[REQUEST_INDEX_W-1:0]] <= {walk_ref, tile_y, tile_x};
+      request_id[request_tail[REQUEST_INDEX_W-1:0]] <= walk_line;
+    end
+  end
+
+  // Send a miss to the L2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l2req_valid <= 1'b0;
+    end else if (request_load) begin
+      l2req_valid <= request_queued || request_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      if (request_queued) begin
+        l2req_tile <= request_tile[request_head[REQUEST_INDEX_W-1:0]];
+        l2req_id <= request_id[request_head[REQUEST_INDEX_W-1:0]];
+      end else begin
+        l2req_tile <= {walk_ref, tile_y, tile_x};
+        l2req_id <= walk_line;
+      end
     end
   end
 
@@ -291,10 +344,10 @@ module mc_l1_ctrl
   logic [15:0]      head_x_mask;
   logic [7:0]       head_y_mask;
 
-  assign read_x_mask = x_mask[read_ptr[1:0]];
-  assign read_y_mask = y_mask[read_ptr[1:0]];
-  assign head_x_mask = x_mask[head[1:0]];
-  assign head_y_mask = y_mask[head[1:0]];
+  assign read_x_mask = x_mask[read_ptr[SLOT_W-1:0]];
+  assign read_y_mask = y_mask[read_ptr[SLOT_W-1:0]];
+  assign head_x_mask = x_mask[head[SLOT_W-1:0]];
+  assign head_y_mask = y_mask[head[SLOT_W-1:0]];
 
   for (genvar l = 0; l < LINES; l++) begin : g_window
     assign read_window[l] = read_y_mask[l / 16] & read_x_mask[l % 16];
@@ -308,7 +361,7 @@ module mc_l1_ctrl
     if (!rst_n) begin
       start_valid <= 1'b0;
     end else begin
-      start_valid <= (read_ptr != tail) && fetched[read_ptr[1:0]] && !start_take && !pop &&
+      start_valid <= (read_ptr != tail) && fetched[read_ptr[SLOT_W-1:0]] && !start_take && !pop &&
                      &(~read_window | (line_valid & ~line_pending));
     end
   end
@@ -317,14 +370,14 @@ module mc_l1_ctrl
     start_err <= |(read_window & line_error);
   end
 
-  assign start_index = read_ptr[1:0];
+  assign start_index = read_ptr[SLOT_W-1:0];
 
   // Advance the read pointer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= '0;
     end else if (start_take || invalidate_now) begin
-      read_ptr <= read_ptr + 3'd1;
+      read_ptr <= read_ptr + 1'b1;
     end
   end
 
@@ -342,7 +395,7 @@ module mc_l1_ctrl
     logic             valid;
     logic             pending;
     logic             error;
-    logic [2:0]       count;
+    logic [3:0]       count;
 
     assign walk_this = walk_line == l[L1_LINE_W-1:0];
     assign allocate = walk_advance && walk_alloc && walk_this;
@@ -388,9 +441,9 @@ module mc_l1_ctrl
       if (!rst_n) begin
         count <= '0;
       end else if (increment && !decrement) begin
-        count <= count + 3'd1;
+        count <= count + 4'd1;
       end else if (decrement && !increment) begin
-        count <= count - 3'd1;
+        count <= count - 4'd1;
       end
     end
 
@@ -403,10 +456,10 @@ module mc_l1_ctrl
     // Check line state changes
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(decrement && count == 3'd0)) else $error("L1 use count underflow");
-        assert (!(increment && count == 3'd7)) else $error("L1 use count overflow");
+        assert (!(decrement && count == 4'd0)) else $error("L1 use count underflow");
+        assert (!(increment && count == 4'd15)) else $error("L1 use count overflow");
         assert (!(fill_done && !pending)) else $error("L1 fill for a line not pending");
-        assert (!(invalidate_now && count != 3'd0)) else $error("L1 invalidate with a line in use");
+        assert (!(invalidate_now && count != 4'd0)) else $error("L1 invalidate with a line in use");
       end
     end
   end
