@@ -51,7 +51,7 @@ module mc_l2_ctrl
   output logic [3:0]                           cycle_count
 );
 
-  localparam int WAIT_ENTRIES = 8;
+  localparam int WAIT_ENTRIES = 16;
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
   localparam int PORT_QUEUE_DEPTH = 2;
 
