@@ -68,6 +68,7 @@ def directed(rng):
     # Wrong lengths, nothing takes effect
     case.send(coef_packet(0, ref.LUMA_PHASES)[:-2] + [(0x0102030405060708, 1)])
     case.send(coef_packet(0, ref.LUMA_PHASES)[:-1] + [(0, 0), (0, 1)])
+    case.send(coef_packet(0, ref.LUMA_PHASES)[:-1] + [(0, 0)] * 23 + [(0, 1)])
     case.send([(ref.OP_BLOCK << 60, 1)])
     case.send(block_packet(0, 0, (0, 0))[:1] + [(0, 0), (0, 1)])
     case.send([(ref.OP_MODE << 60 | 5, 0), (0, 1)])
@@ -194,6 +195,10 @@ def axi_errors(rng):
     case.send(block_packet(3, 1, (0, 0), ref0=1))
     case.send(block_packet(0, 0, (0, 0), (0, 0), ref0=0, ref1=1))
     case.send(status_packet())
+
+    # An error block behind a block still being filtered in the same partition
+    case.send(block_packet(8, 2, (0, 0)))
+    case.send(block_packet(6, 2, (0, 0)))
 
     # Two partitions on one error tile at once
     case.send(block_packet(6, 2, (8, 0)))

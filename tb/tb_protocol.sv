@@ -30,10 +30,12 @@ module tb_protocol
 
   // Ports close by the fourth edge after a pin falls. The fabric port enable rises five edges after the pin
   // rises (two synchronizer stages, the tree register and two port enable stages), and the core ports stay closed
-  // while the L2 tags are cleared.
+  // while the L2 tags are cleared. The fabric reset tree acts on the fifth edge with the pin low, so the AR
+  // address register holds its reset value from the seventh on, whichever side of the edge it is sampled.
   localparam int CLOSED_BY_EDGE = 4;
   localparam int FABRIC_OPEN_EDGE = 6;
   localparam int CORE_OPEN_EDGE = 129;
+  localparam int FABRIC_TREE_RESET_EDGE = 7;
 
   int core_low_edges = 0;
   int core_high_edges = 0;
@@ -119,6 +121,10 @@ module tb_protocol
       if (axi_rready !== 1'b0)
         tb_fail($sformatf("axi_rready is %b while the fabric domain is in reset", axi_rready));
     end
+
+    // Check that the gated AR address register takes its reset
+    if (fabric_low_edges >= FABRIC_TREE_RESET_EDGE && axi_araddr !== '0)
+      tb_fail($sformatf("axi_araddr is %h in the fabric reset", axi_araddr));
 
     // Check known control outputs
     if (fabric_started) begin

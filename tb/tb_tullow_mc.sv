@@ -312,6 +312,16 @@ module tb_tullow_mc;
     block_is_bi.push_back(bi);
   endtask
 
+  // Block with its list-0 window at (x, y) in a chosen partition, and its list-1 window at (x1, y1)
+  task automatic send_window_block(int partition, int x, int y, bit bi, int x1, int y1, int ref0, int ref1);
+    int bx;
+    int by;
+    bx = ((clamp(x, 0, 8191) >> 3) & ~1) | (partition & 1);
+    by = ((clamp(y, 0, 8191) >> 3) & ~1) | (partition >> 1);
+    send_block(bx, by, 16 * (x + 3 - 8 * bx), 16 * (y + 3 - 8 * by), bi, 16 * (x1 + 3 - 8 * bx),
+               16 * (y1 + 3 - 8 * by), 0, ref0, ref1, 1, 1, 0);
+  endtask
+
   function automatic int random_between(int low, int high);
     return low + int'($urandom_range(high - low));
   endfunction
@@ -428,6 +438,19 @@ module tb_tullow_mc;
       @(posedge fabric_clk);
   endtask
 
+  task automatic wait_bursts(longint count);
+    longint target;
+    target = u_slave.ar_count + count;
+    for (int cycles = 0; u_slave.ar_count < target; cycles++) begin
+      if (cycles == 2000) begin
+        tb_fail($sformatf("%0d of %0d bursts presented within 2000 cycles", count - target + u_slave.ar_count,
+                          count));
+        break;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
   // Stream of L2 hits, set collisions and fills met by hits
   task automatic l2_hits();
     int taps [16][8];
@@ -510,6 +533,26 @@ module tb_tullow_mc;
       send_block(208, 2 + 2 * step, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0);
       wait_idle();
     end
+
+    // Four references of one tile row put their edge tiles in one L2 set, and a window beyond the left or right
+    // edge reads exactly one line. After a reference write has cleared the set, its four ways fill in a known
+    // order, a fifth line is asked for, and other partitions ask for the first three lines again while every fill
+    // is still pending. A victim chosen among pending ways shows as a second burst for one of those lines.
+    $display("l2_hits: pending lines asked for again after their set has filled up");
+    for (int index = 0; index < 4; index++)
+      send(ref_packet(index, 129, 4, 17, 34'h0050000 + 34'(index) * 34'h100));
+    wait_idle();
+    axi_latency = 600;
+    for (int line = 0; line < 4; line++) begin
+      send_window_block(line, -16, 0, 0, 0, 0, line, 0);
+      wait_bursts(1);
+    end
+    send_window_block(2, -16, 0, 1, 128, 0, 2, 0);
+    wait_core(50);
+    for (int line = 0; line < 3; line++)
+      send_window_block((line + 3) % 4, -16, 0, 1, -16, 0, (line + 3) % 4, line);
+    wait_idle();
+    axi_latency = 100;
   endtask
 
   // Sustained workload in decoder order
