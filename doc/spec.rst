@@ -5,8 +5,8 @@ Tullow-MC is the motion-compensation engine of a multi-format video decoder. It 
 motion-vector stage, fetches the reference samples through a shared L2 cache and four private L1 caches, filters them
 with a separable 8-tap polyphase filter, merges the two predictions of a bi-predicted block, and sends the result to
 reconstruction at four samples per cycle. It is built on ASAP7 with RVT and LVT cells only (no SLVT) and runs at
-900 MHz. The ports, packet formats and ordering rules are in the interface specification. This document gives the
-design behind them.
+900 MHz. The ports, packet formats and ordering rules are in the interface specification, and what the chip team
+needs to place the block is in the integration notes. This document gives the design behind them.
 
 The block has two levels. The top, ``tullow_mc``, holds the command parser and dispatcher, the coefficient table,
 the shared L2 with its crossbar, the AXI read master and the merge. The partition, ``mc_interp``, is one interpolation
@@ -31,23 +31,19 @@ Clocks
      - 1.25 ns
      - AXI read master, write side of the fill FIFO, read side of the request FIFO
 
-The clocks are asynchronous. Only two structures cross between them, the request FIFO (core to fabric, flip-flops)
-and the fill FIFO (fabric to core, two 64x64 two-clock register files). Their pointers cross in Gray code through
-two-stage synchronizers, and every crossing path is bounded by a maximum delay of one ``core_clk`` period.
+The clocks are asynchronous. Only two structures cross between them, the request FIFO (core to fabric, eight entries
+in flip-flops) and the fill FIFO (fabric to core, 64 beats in two 64x64 two-clock register files). Their pointers
+cross in Gray code through two-stage synchronizers (``mc_sync``). In scan shift mode both clocks run at 100 MHz,
+``scan_en`` is 1 and both reset pins are held inactive.
 
-In scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
-
-The ``core_clk`` pin is the chip spine's drop at the southwest corner. A trunk runs from it to the die centre and
-then in an H to the four partition clock pins, which sit at the middle of each partition's port edge at equal
-distance from the centre. The top's own registers hang on a tree from the centre tap, padded to the partitions'
-internal insertion delay. Insertion delay must stay within 590 ps and skew within 100 ps over the registers of every
-level.
-
-Port budgets count from the mean clock arrival at the registers on the port's path, because the chip balances the
-trees of neighbouring blocks at the spine. The output registers of ``pred_*`` and ``cmd_ready`` are nevertheless
-placed beside the east pins, so that the pin-referenced delay (insertion delay, clock-to-output and wire) stays
-within the 578 ps that a pin-referenced budget would leave (1111 - 500 - 33 ps). The flat timing script reports that
-figure.
+The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition
+lie a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a
+skew bound, and the clock pins of the memories are hung on the register tree afterwards, so that the memories are
+clocked with the registers around them. Each partition's clock pin sits at the middle of its port edge, and the top's
+tree reaches it earlier than the top's own registers by the partition's internal insertion delay, which the
+partition's timing views give. Insertion
+delay must stay within 590 ps and skew within 100 ps over the registers of every level, which the flat timing script
+measures across the hierarchy (``make flat-timing``).
 
 Resets
 ------
@@ -72,19 +68,22 @@ inside its setup window. From the synchronized signal the synchronizer derives t
      - 1 cycle after the synchronized rise
      - Root of the reset tree
 
-A unit may register ``rst_n`` once more. The port therefore closes before any logic behind it takes reset, and opens
-after all of it is released, so no port completes a transfer while the logic behind it is in reset. All other
-flip-flops use a synchronous reset, so every one of them can become a scan flop. Every clock gate is held open while
-its domain is in reset, so gated registers take their reset too.
+The top's units take the tree root directly. Each partition gets it through one register at the top and registers it
+once more inside, so the partition's logic enters and leaves reset two cycles after the top's. The port therefore
+closes before any logic behind it takes reset, and opens after the logic behind it is released, so no port completes
+a transfer while the logic behind it is in reset. All other flip-flops use a synchronous reset, so every one of them
+can become a scan flop. Every clock gate is held open while its domain is in reset (section Clock gating), so gated
+registers take their reset too.
 
 The request and fill FIFOs have a reset of their own (the bridge reset), asserted by either pin through a reset
 synchronizer in each domain. Both halves of each FIFO are then cleared. Each side stops reading and writing on the
 first edge of its bridge reset, and resets its pointers three of its own cycles later, so the consumer stops before
-either pointer moves.
+either pointer moves. The pointer synchronizers are held at zero during the bridge reset.
 
 The minimum length of each reset pulse follows from what it must clear. With T the period of a domain's clock, its
 reset synchronizer asserts 3T to 5T after the pin falls and releases 2T to 4T after it rises, the upper bound
-allowing for a late-resolving first stage. Three conditions bind:
+allowing for a late-resolving first stage. A side stops on the first edge after its bridge reset asserts, and resets
+its pointers on the fourth. Three conditions bind:
 
 .. list-table::
    :header-rows: 1
@@ -92,18 +91,19 @@ allowing for a late-resolving first stage. Three conditions bind:
    * - Condition
      - Bound
      - Value
-   * - Each side stops before the other side's pointer moves and is used
-     - 6 T(own) before (4 + 3) T(other) + 2 T(own)
-     - 5.0 ns against 7.78 ns, 4.44 ns against 8.75 ns
+   * - Each side stops before the other side's reset pointer reaches it through two synchronizer stages
+     - 6 T(own) before 7 T(other) + 2 T(own)
+     - Fabric stops by 7.5 ns, against 10.28 ns. Core stops by 6.67 ns, against 10.97 ns. Holds for any length
    * - The pointer reset takes place (bridge reset low for four cycles)
-     - (3 + 3) T + T
-     - 7.5 ns (fabric), 6.7 ns (core)
-   * - Both sides' pointers are zero before either samples the other after release
-     - (6 + 3) T(fabric) - 3 T(core)
-     - 7.92 ns
+     - (5 - 2) T + 4 T = 7 T
+     - 8.75 ns (fabric), 7.78 ns (core)
+   * - Both sides' pointers are zero before either side samples the other after release
+     - 9 T(one) - 3 T(other)
+     - 7.92 ns (fabric pointer, core released first), 6.25 ns (the other way)
 
-The handshake therefore needs at least 7.92 ns, and the minimum is set at 16 ``fabric_clk`` cycles (20 ns) for
-each pin, alone or together, more than twice that. After the core reset ends, the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
+The handshake therefore needs at least 8.75 ns. The minimum is set at 16 ``fabric_clk`` cycles (20 ns) for each pin,
+alone or together, more than twice that. After the core reset ends, the L2 clears its tag arrays for 128 cycles,
+during which ``cmd_ready`` and ``pred_valid`` stay low.
 
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
 ``axi_rready`` high, discards the beats of every burst already presented on AR (including an AR that is presented
@@ -111,7 +111,7 @@ but not yet accepted, which it holds with its address, because AXI forbids withd
 until its count of outstanding bursts is zero.
 
 A fabric reset alone clears the AXI side and both FIFOs. The interconnect port is reset with it. Every L2 miss entry
-whose fill was incomplete then issues its request again, and beats already written into the L2 are written again, so
+whose fill was incomplete then issues its request again, and rows already written into the L2 are written again, so
 the output is unchanged and only late.
 
 Data layout
@@ -119,7 +119,7 @@ Data layout
 
 A reference picture is stored as 8x4-sample tiles of 64 bytes (16-bit containers, tile rows in raster order), so one
 tile is one AXI burst of four 128-bit beats and one cache line at both levels. A reference is configured by base
-address, stride in tiles, and width and height in samples.
+address, stride in tiles, and width and height in samples. Only bits 9:0 of each container are used.
 
 Edge extension is done per sample. Window row i reads picture row clamp(y0 + i, 0, H - 1), and lane j of a row reads
 column clamp(x0 + j, 0, W - 1). The fetch looks up only the tiles that hold clamped coordinates, so a window wholly
@@ -137,7 +137,7 @@ outside the picture reads one edge sample for every lane.
      - 32 KB, 512 lines
      - 128 sets of four ways, pseudo-LRU among ways with no fill pending
      - {tile y[2:0], tile x[3:0]}
-     - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error (32 bits a way)
+     - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error and miss entry number (24 of the 32 bits a way)
    * - L1
      - 8 KB, 128 lines
      - Direct mapped, tags in flip-flops
@@ -148,40 +148,60 @@ The list bit inverts tile x[3] in the L1 index, so the two predictions of a bi-p
 partitions two apart and may follow each other in one partition, use different lines and do not stop the fetch's
 run-ahead. The list bit is then part of the L1 tag.
 
-The four rows of an L2 line lie in four different data banks, so two rows can be read in one cycle. A 64-bit L1 word
-holds four samples, and word (wx, y) lies in L1 bank (wx + 2y) mod 4, so a row fetch of four consecutive words and a
-fill beat of two tile rows each touch four distinct banks. The bank address is {L1 line, y[1]}, and y[1] is also the
-number of the fill beat that writes the word, so beat b writes row 2b + (k[1] xor tile x[0]), word k[0], into
-bank k.
+Row r of an L2 line in way w lies in data bank 4 w[0] + r at address {w[1], set}, so the two beats of one line, and
+the second beat of one line with the first of the next, never use the same banks. A 64-bit L1 word holds four samples,
+and word (wx, y) lies in L1 bank (wx + 2y) mod 4, so a row fetch of four consecutive words and a fill beat of two tile
+rows each touch four distinct banks. The L1 bank address is {L1 line, y[1]}, and y[1] is also the number of the fill
+beat that writes the word, so beat b writes row 2b + (k[1] xor tile x[0]), word k[0], into bank k.
 
 Top pipeline
 ------------
 
-The parser (``mc_parser``) registers ``cmd_*``, checks each packet's opcode and length against ``cmd_last``, and
-splits block commands from configuration packets. The dispatcher (``mc_dispatch``) reads the coefficient table twice
-per prediction (H phase and V phase), builds the partition's block descriptor, and records each block and answer in a
-16-entry completion queue in command order. A block at (bx, by) goes to partition 2 by[0] + bx[0], and the list-1
-prediction of a bi-predicted block to the partition two further on, so the two never share a partition and the
-merge visits the partitions in rotation. A prediction waits while its partition's block queue is full.
+The parser (``mc_parser``) takes ``cmd_*`` into a two-entry register FIFO, whose registered ready is ``cmd_ready``.
+It holds ``cmd_ready`` low while the L2 is busy clearing its tags. It checks each packet at its ``cmd_last``. An
+unknown opcode is answered with status 1 whatever the length, and a known opcode with the wrong length with status 2.
+The 16 payload beats of a coefficient write are held in the parser until the last one is checked, so a packet of the
+wrong length leaves the table untouched.
 
-The L2 controller (``mc_l2_ctrl``) arbitrates the four partitions' requests round-robin into a tag pipeline that does
-one lookup a cycle. A partition is granted at most once every four cycles, replays included, so line responses to one
-partition are at least four cycles apart and fills cannot starve its filter. T1 reads both tag arrays, T2 compares
-and allocates with a masked write, and T3 reads two data banks a beat. Every tag write (allocation in T2, and fill
-completion from a one-entry queue that holds the write port for a cycle) is forwarded to the lookups in T1 and T2.
-A miss takes one of 32 miss entries. A request for a line that is already pending waits on that entry and is looked
-up again after the fill, and a request that finds its line pending on the entry retiring in that cycle is replayed at
-once. The crossbar (``mc_l2_xbar``) returns a hit as two 256-bit beats to the requesting partition, and its second
-register stage is the top's boundary register.
+The dispatcher (``mc_dispatch``) takes one packet at a time in command order. A block spends one cycle in the idle
+state, then three cycles per prediction: the table read of the H phase, the table read of the V phase, and the load of
+the partition's block register. A uni-predicted block therefore takes 4 cycles and a bi-predicted one 7. A block at
+(bx, by) goes to partition 2 by[0] + bx[0], and the list-1 prediction of a bi-predicted block to the partition two
+further on, so the two never share a partition and the merge visits the partitions in rotation. A prediction waits
+while the block register of its partition is still full. Each block and each answer is pushed into the 16-entry
+completion queue when the dispatcher takes it, a block with its weights, offset and the mode's D. A block that names
+a set or reference not loaded since reset is answered at once and sends nothing to any partition.
 
-Each partition has eight wait entries at the L2's input, where requests that wait on a miss entry are held until
-the fill wakes them. Woken requests for their own line go ahead of every other request, because otherwise a set with
-more active lines than ways can evict a freshly filled line before its requester looks again. Row r of the line in
-way w lies in data bank 4 w[0] + r at address {w[1], set}, so the two beats of one line, and the second beat of one
-line with the first of the next, never use the same banks. Each fill beat is registered and written one cycle after
-it arrives, so the read scheduler knows both cycles' writes ahead and starts a line only when neither of its beats
-meets a fill. The L2 spends 6 of the 9 cycles of the hit latency, from its request boundary register to the second
-beat in the crossbar's boundary register, and the partition spends the other 3.
+A reference write waits until the completion queue is empty, the merge is idle and every block register is empty, so
+every earlier block has been answered. It then loads the reference registers, starts the L2's tag sweep (128 cycles),
+sends an invalidate command to every partition, and answers when the sweep has ended and every partition has taken
+its invalidate. A status read waits in the same way for every earlier block to leave the merge, because a read error
+is recorded only when its fill arrives.
+
+The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundary register, and ``l2req_ready`` is 1
+exactly while that register is empty. Each partition has sixteen wait entries (``WAIT_ENTRIES``), and a granted
+request keeps its entry until it is answered. The arbiter grants one lookup a cycle, round-robin across the
+partitions, and grants a partition only while its two-entry read queue has room for a hit. Requests woken for
+their own line go ahead of every other request, because otherwise a set with more active lines than ways can evict a
+freshly filled line before its requester looks again. T1 reads both tag arrays, T2 compares and allocates with a
+masked write, and T3 starts the read of two data banks a beat. Every tag write (allocation in T2, and fill completion
+from a one-entry queue that holds the write port for a cycle) is forwarded to the lookups in T1 and T2.
+
+A miss takes one of 32 miss entries, which are allocated and retired in order, because bursts return in issue order.
+The entry's line address, in 64-byte lines, is ref_base + tile_y * stride + tile_x of its reference, formed in a
+three-stage issue pipeline. A request for a line that is already pending waits on that entry and is looked up again
+after the fill.
+
+The fill writer registers each beat and writes it one cycle later, one row a cycle, so the read scheduler knows both
+cycles' writes ahead and starts the read of a queued hit only when neither of its beats meets a fill. The fill writer
+counts the beats, then frees the miss entry and wakes its waiters with the last row, and writes the tag (valid, with
+the error bit of the burst) in the next cycle. Line responses to one partition start at least four cycles apart, so
+fills to one L1 cannot starve its filter.
+
+The crossbar (``mc_l2_xbar``) registers the bank outputs beside the banks and returns a hit as two 256-bit beats in
+consecutive cycles. Its second register stage is the top's boundary register. The L2 spends 6 of the 9 cycles of the
+hit latency, from its request boundary register to the second beat in the crossbar's boundary register, and the
+partition spends the other 3 (its request register, and the register and bank write of the last beat).
 
 The L2's miss, fill and replay rules were model-checked in Murphi before the L2 RTL was written
 (``model/murphi``, run by ``make model``). The models settled these rules:
@@ -201,37 +221,49 @@ The L2's miss, fill and replay rules were model-checked in Murphi before the L2 
 * A fabric reset drops every beat in flight and in the fill FIFO, clears the beat count and error bit of every
   incomplete miss entry, and issues those entries again in their original order.
 
-The models have two requesters, one set of two ways and two miss entries. They leave out the grant spacing, the
-crossbar, core reset and the invalidation sweep, and check deadlock as reachability of the answer, not under
-fairness. Their counterexamples are cases of the ``l2_hits`` and ``fabric_reset`` runs.
+The models have two requesters, one set of two ways and two miss entries. They leave out the grant and response
+spacing, the crossbar, core reset and the invalidation sweep, and check deadlock as reachability of the answer, not
+under fairness. Their counterexamples are cases of the ``l2_hits`` and ``fabric_reset`` runs.
 
 The AXI read master (``mc_axi_rd``) takes misses through the request FIFO into the fabric domain and issues one
-4-beat burst per line. R beats enter the fill FIFO, and ``axi_rready`` falls only when it is nearly full. The fill
-writer in the core domain has priority at the L2 banks, so it drains a beat every 1.11 ns against one arriving every
-1.25 ns. It writes the rows, counts the beats, then sets the tag valid and wakes the waiting requests. A burst with an
-error response sets the line's error bit and the sticky read error bit, and is not fetched again.
+4-beat burst per line. It counts a burst as outstanding from the cycle its address is presented and presents no
+address while 32 are outstanding. R beats are registered and written into the fill FIFO, and ``axi_rready`` falls
+only when the fabric side sees 62 or more of its 64 beats held, which leaves room for the beats already on their way.
+The core side reads a beat every cycle while one is held, so it drains a beat every 1.11 ns against one arriving every
+1.25 ns, and the fill writer has priority at the L2 banks. A burst with an error response sets the line's error bit
+and the sticky read error bit, and is not fetched again.
 
-The merge (``mc_merge``) pops predictions in completion-queue order, applies weighted prediction (two multipliers a
-sample, four samples a cycle), rounds and clips to 10 bits, and interleaves configuration answers in order.
-
-A reference write waits until the completion queue is empty, loads the reference registers, clears every L2 tag
-(128 cycles) and sends an invalidate command to every partition, then answers.
+The merge (``mc_merge``) holds two beats of each partition's ``ipred_*`` in a register FIFO, pops the completion
+queue in order, and takes the 16 beats of each prediction, or its single error beat. It applies weighted prediction
+in two stages (operands, then two multipliers a sample, four samples a cycle), rounds, shifts and clips to 10 bits,
+and writes the result into a 4-entry output queue, in which each beat in flight holds a credit. When either
+prediction of a block starts with its error beat, the merge drains the other prediction to its last beat and sends
+one answer with status 5. Configuration answers take their turn in the same order. The ``pred_*`` port registers load
+from the output queue.
 
 Partition pipeline
 ------------------
 
-1. A four-entry block queue.
-2. The fetch (``mc_l1_ctrl``) runs up to three blocks ahead of the filter. It looks up each tile of the window,
-   sends misses as L2 requests with the L1 line as the request ID, and raises the line's use count. A miss whose line
-   is still used by a queued block waits.
-3. The L1 (``mc_l1_banks``) has four 256x64 banks. Fills win any bank conflict, and the row read stalls that cycle.
-4. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at most two cycles and selects each
-   lane's sample, which aligns the row and extends the picture edge. A block starts only when every line of its
-   window is present, and its error flag is then known. An errored block sends one error token instead of rows.
-5. The H filter (``mc_hfilter``) gives two outputs a cycle, 8 taps each, with a 16-bit intermediate.
-6. The V filter (``mc_vfilter``) keeps an 8-row sliding buffer and gives the same number of outputs a cycle.
-7. A 16-beat output FIFO drives ``ipred_*``. The H filter accepts a row only when the FIFO has room for every output
-   already in flight, so the filter pipeline never stalls mid-flight.
+1. The block queue holds the blocks that the partition has taken and not finished, eight of them (``BLOCKS`` of
+   ``mc_interp``). ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
+   full.
+2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs up
+   to seven blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a valid or a
+   pending line) or allocates the line. A miss takes the line only when no queued block uses it, and is otherwise
+   looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a queue of four behind
+   the ``l2req_*`` register.
+3. The L1 (``mc_l1_banks``) has four 256x64 banks. Each response beat is registered and written in the next cycle,
+   and a row read waits while a beat is written, because every beat writes all four banks.
+4. A block starts only when every line of its window is present (valid, not pending), and its error flag is then the
+   OR of those lines' error bits. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at
+   most two cycles and selects each lane's sample, which aligns the row and extends the picture edge. It holds one row
+   ahead of the H filter. An errored block sends one error token instead of rows.
+5. The H filter (``mc_hfilter``) gives ``HFILTER_WIDTH`` outputs a cycle (2), 8 taps each, with a 16-bit intermediate.
+   It accepts a row only when the output FIFO has room for every beat already in flight, so the filter pipeline never
+   stalls mid-flight.
+6. The V filter (``mc_vfilter``) keeps an 8-row buffer and gives the same number of outputs a cycle, packed four to a
+   beat.
+7. A 16-beat output FIFO drives ``ipred_*`` through an output register.
 
 Two latencies are fixed and checked by assertions in the RTL. An L2 hit has written its whole line into the
 requesting L1 within 9 cycles of ``l2req_valid``, and an L1 read yields its first horizontally filtered samples within
@@ -262,6 +294,9 @@ bi-predicted block, the list-1 value v1, with the block's weights w0 and w1 and 
    uni:  s = 4 + D,  t = (w0 v0 + 2^(s-1)) >> s
    bi:   s = 5 + D,  t = (w0 v0 + w1 v1 + 2^(s-1)) >> s
    out = clamp(t + offset, 0, 1023)
+
+The merge folds the offset into the rounding term as (2 offset + 1) 2^(s-1), which gives exactly the same result
+without an adder after the shift.
 
 .. list-table::
    :header-rows: 1
@@ -302,7 +337,8 @@ Memories
 --------
 
 Every macro has a typical timing view only, so sign-off derates it by 10%, and its read access is then about 240 ps.
-The project has its own behavioural model of each macro in ``tb/macros``.
+Every read is registered before its data is used much. The project has its own behavioural model of each macro in
+``tb/macros``.
 
 .. list-table::
    :header-rows: 1
@@ -335,31 +371,233 @@ The project has its own behavioural model of each macro in ``tb/macros``.
 Clock gates (``mc_clock_gate``), synchronizers (``mc_sync``) and reset synchronizers (``mc_reset_sync``) also sit
 behind wrappers.
 
+Clock gating
+------------
+
+Every clock gate is the kit's ``ICGx1`` cell behind ``mc_clock_gate``, and gates registers that are loaded now and
+then. Its enable is the register's load condition ORed with the inverted local reset, and its test enable is
+``scan_en``. A gate is therefore open while its domain is in reset, so the registers behind it take their reset value
+(or simply load), and it is open throughout scan shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+   * - ``mc_parser``
+     - Each of the 16 payload rows
+   * - ``mc_front_fifo`` (skid FIFO, completion queue, merge input FIFOs and output queue)
+     - Each slot
+   * - ``mc_dispatch``
+     - Each reference's registers, each partition's block register in two parts (window and H taps, V taps)
+   * - ``mc_merge``
+     - The current completion-queue entry
+   * - ``mc_l2_arb``
+     - Each wait entry (16 a partition)
+   * - ``mc_l2_miss``
+     - Each miss entry (32), the fill row register
+   * - ``mc_l2_xbar``
+     - Both bank output stages, each partition's response register
+   * - ``mc_axi_req_fifo``, ``mc_axi_fabric_ctrl``, ``mc_axi_fill_fifo``
+     - Each request entry, the AR address register, the R beat register, the fill output register
+   * - ``mc_blk_queue``, ``mc_out_fifo``
+     - Each entry, and the ``ipred_*`` register
+   * - ``mc_l1_ctrl``
+     - Each L1 line's tag (128)
+   * - ``mc_l1_banks``, ``mc_rotator``
+     - The response beat, the block's parameters, the bank words, the row held for the filter
+   * - ``mc_hfilter``, ``mc_vfilter``
+     - The stage registers of the data path
+
 Scan
 ----
 
-Every flip-flop except the reset synchronizers' first two stages is a scan flop, and ``scan_en`` also holds every
-clock gate open. Each partition has four chains. The top has three ``core_clk`` chains and one ``fabric_clk`` chain of
-its own and wires the sixteen partition chains to its ports, so ``scan_in`` and ``scan_out`` are 20 bits wide. No
-chain mixes clocks or ends on a synchronizer's first stage. ``scan_en`` reaches every partition as a buffered net from
-its pin, unregistered, because a registered enable would follow the shifted data.
+Every flip-flop is a scan flop except those of the four reset synchronizers, which stay plain because a scan
+multiplexer ahead of them would put logic on an asynchronous input. The flops are swapped for scan flops after the
+floorplan and stitched by location after a first global placement, in a serpentine over bands of rows, each clock's
+flops cut into chains of equal length. No chain mixes clocks or ends on a synchronizer's first stage. Each scan flop
+passes its inverted output (QN) on, so a chain inverts its data when its flops and inverters add up to an odd number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops
+   * - Top, 3
+     - ``core_clk``
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - The top's own ``core_clk`` flops, a third each
+   * - Top, 1
+     - ``fabric_clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - The top's ``fabric_clk`` flops
+   * - Partition p, 4
+     - ``core_clk``
+     - ``scan_in[4p+7:4p+4]``, ``scan_out[4p+7:4p+4]``
+     - The partition's flops, a quarter each
+
+The first placement of the partition stitched 8,991 scan flops onto its four chains, about 2,250 a chain (run
+``interp_place_1``). The lengths follow every change of the RTL, and the floorplan check (``make check-floorplan``)
+prints each chain's length and fails on a broken chain or a scan flop left off the chains. ``scan_en`` reaches every
+partition as a buffered net from its pin, unregistered, because a registered enable would follow the shifted data.
+The layout flow times ``scan_en`` at nine ``core_clk`` cycles, about the shift period, and sign-off at 10 ns in
+``scan_shift``.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers on the port's path, because the chip balances the
+trees of neighbouring blocks at the spine. Every minimum delay is 0, inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs carry 10 fF. The setup uncertainty is 33 ps and the hold uncertainty 8 ps, and cells and nets are derated by
+5% (the macros by 10%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - ``func`` (max)
+     - ``scan_shift``
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_last`` in, ``cmd_ready`` out
+     - ``core_clk``
+     - 450 ps in and out
+     - 4000 ps
+   * - ``pred_ready`` in, ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp`` out
+     - ``core_clk``
+     - 500 ps in and out
+     - 4000 ps
+   * - ``axi_ar*``, ``axi_r*``
+     - ``fabric_clk``
+     - 650 ps in and out
+     - 4000 ps
+   * - ``scan_en``, ``scan_in`` in, ``scan_out`` out (chain 3 on ``fabric_clk``)
+     - ``core_clk``
+     - 450 ps in, 500 ps out
+     - 4000 ps
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own clock
+     - 450 ps from the clock edge, within 1111 ps to the synchronizers
+     - held at 1
+
+Every functional partition port is registered on both sides of the boundary, so a crossing runs from a register in
+the top, through the top's wiring, into the partition and to its first register. Both registers sit near the port
+edge, so the period is split about evenly. The top's side gets 500 ps for its clock-to-output delay and wire, and the
+partition keeps 1111 - 500 - 33 = 578 ps for its side. The partition is therefore constrained with 500 ps of input
+and output delay on every port, ``scan_en`` and the scan ports included, and with 5000 ps in ``scan_shift``, where the
+top's pins take 4000 ps and its own wiring up to 1000 ps. The flat timing across both levels checks the split.
+
+The same 578 ps bounds the prediction port when it is referenced to the clock pin instead of the mean arrival. The
+output registers of ``pred_*`` and ``cmd_ready`` are placed beside the east pins, so that the pin-referenced delay
+(insertion delay, clock-to-output and wire) stays within 1111 - 500 - 33 = 578 ps. The flat timing script reports that
+figure for every ``pred_*`` output.
+
+Every path between ``core_clk`` and ``fabric_clk`` passes a two-stage synchronizer or a Gray-coded FIFO pointer, and
+is bounded by a maximum delay of one ``core_clk`` period (1111 ps) without clock latency, with no hold check. The
+reset pins take the same bound to their synchronizers, counted from the clock edge at the pin. Every crossing
+pointer moves by one Gray step at a time, and the bound is no longer than the source clock's period, so a
+synchronizer never sees two bits of one pointer change on different edges.
 
 Floorplan
 ---------
 
 The partitions sit at the four corners of the top with their port edges facing the centre strip, the west ones in R0
-and the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays and
-the L2 pipeline between them. The AXI master and fill FIFO macros lie at the north end of the strip by the AXI pins,
-and the parser, dispatcher, coefficient table and merge on the east side of the strip at mid height, by the command
-and prediction pins. Inside a partition the data flows from west to east: the four L1 banks sit at the west end in
-two back-to-back pairs along the north and south edges, then the rotator, the H filter, the V filter and the output
-FIFO toward the port edge on the east.
+and the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the
+fill FIFO halves and the coefficient table between them. The AXI master lies at the north end of the strip by the AXI
+pins, and the parser, dispatcher and merge on the east side of the strip at mid height, by the command and
+prediction pins, reached through the channel between the two east partitions. Inside a partition the data flows from
+west to east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then
+the rotator, the H filter, the V filter and the output FIFO toward the port edge on the east.
+
+Each level is sized from its synthesized netlist. Its content is the area of its cells, with every flop counted as
+its scan flop, plus its macros, and the top's content also counts the cells and macros of the four partitions. The
+core is the content over the target utilization (54% for the partition, 52% for the top) at the target aspect (3:2,
+2:1), rounded up to whole pairs of rows (0.54 um) and sites (0.108 um), and the die adds 1.08 um on each side. The
+sign-off figure ``utilisation_pct`` counts each partition's whole outline, so it reads far higher at the top, and the
+floorplan check measures utilization as above instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization
+     - Run
+   * - ``mc_interp``
+     - 156.9 x 105.3
+     - 154.7 x 103.1
+     - 53.7%
+     - ``make check-floorplan`` at commit ``ea7faad``
+   * - ``tullow_mc``
+     - 452.5 x 227.3
+     - 450.3 x 225.1
+     - 51.8%
+     - ``make check-floorplan`` at commit ``ea7faad``
 
 A channel is the space between two facing edges of hard objects (partitions and macros) that holds no standard-cell
-region of its own. Every channel is at most 12 um wide. The top's utilization counts the cells and macros of every
-level over the top's core, so the partitions count by their contents. The sizes follow from the first synthesis and
-are recorded with it in the runs.
+region of its own. Every channel is at most 12 um wide, and a gap that is not a channel is a logic region of at least
+15 um. The stacked partitions stand 11.88 um apart (44 rows), and the height left over goes to strips along the core
+edge that have no rows. The floorplan check lists every gap between facing hard-object edges with its width and kind,
+and fails on a channel wider than 12 um.
 
 Partitions route on M1-M6 and bring their supply pins out on M6. The top routes signals on M1-M7, over the
 partitions on M7 only, and uses M8-M9 for power alone. The static drop of 2.5% is shared out as 0.75% inside a
-partition and 1.75% at the top.
+partition and 1.75% at the top, because the drops of the two levels add.
+
+Verification
+------------
+
+The specification and the bit-exact Python reference model (``model/reference.py``, tested by ``make test-model``)
+came before the RTL. The self-checking top-level testbench (``tb/``) drives ``tullow_mc`` from its ports only and
+compares every output beat with a scoreboard built from this specification. In the case runs each beat is also
+compared with the reference model's output in ``tests/cases``, so a disagreement between the two models is told
+apart from a fault of the design. Port checkers run in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``+test=``)
+     - What it checks
+   * - ``directed``
+     - Every opcode, unknown opcodes, early and late ``cmd_last``, unloaded set or reference, read error, status reads,
+       configuration writes behind blocks in flight
+   * - ``edges``
+     - Windows at every edge and corner and wholly outside, odd sizes, 1x1 and 8192x8192 pictures
+   * - ``random`` (seeds 1 and 2)
+     - Random blocks and configuration packets with ``pred_ready``, command and AXI stalls
+   * - ``l2_hits``
+     - Hit streams to one partition, one L2 set from several lines, two partitions on one cold line, a request swept
+       across a fill, a fifth line on a set of pending ways (the Murphi counterexamples)
+   * - ``axi_errors``
+     - SLVERR and DECERR, second blocks on error tiles, error lines in one prediction only, refetch after a reference
+       write
+   * - ``fifo_full``
+     - Misses piled up behind a held R channel and drained slowly, so ``axi_rready`` must fall
+   * - ``core_reset``, ``fabric_reset``, ``both_resets``
+     - Resets of 20 ns in mid-traffic at shifted phases, an AR held across a core reset, an access in the first cycle
+       after release, both pins with random skew
+   * - ``workload``
+     - The sustained workload, which prints ``FIGURE interp_samples_per_kcycle`` (at least 4000) and the AXI read
+       utilization, and gives the activity for power
+
+The Murphi models (``make model``) check ownership, data, order and deadlock of the L2's miss, fill and replay rules,
+and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
+levels at X and shows that no control output is unknown once reset has taken effect. The scan shift check
+(``tests/scan/run.sh``) shifts a pattern through every chain of a placed or routed netlist, and the floorplan check
+holds each placed level to its floorplan and scan targets. Each check has a fault script in ``tests/faults`` that it
+must fail on. The sign-off command runs the testbench on RTL and netlists, mutants of the top's RTL (in CI) and
+coverage (from RTL freeze), and equivalence. CI proves the placed partition equal to its RTL.
+
+The following are not verified:
+
+* The sustained throughput, which reads below its target of 4000 samples per kilocycle. The miss stands in the
+  pending list with its latest figure.
+* The 9-cycle and 7-cycle latencies are checked by RTL assertions only, and the 7-cycle one only for a read that finds
+  the H filter idle.
+* An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
+* The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
+* Scan capture is not constrained or simulated. Only shift is.
+* Every timing figure so far rests on typical-only SRAM views derated by 10%, and the top's also on the partition's
+  abstract and timing views, so all of them are estimates until the routed layouts pass sign-off.
