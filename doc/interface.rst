@@ -96,7 +96,7 @@ then.
      - in, out
      - 20
      -
-     - Scan chains (bits 3:0 the top's own, bits 4p+7:4p+4 partition p)
+     - Scan chains (bits 3:0 the top's own with bit 3 on ``fabric_clk``, bits 4p+7:4p+4 partition p)
 
 Command packets
 ---------------
@@ -139,7 +139,8 @@ the first beat. Fields not listed must be 0 and are ignored.
 values, ``offset`` is a signed 10-bit value, and each motion vector component is a signed 16-bit value in units of
 1/16 sample. ``mv1x``, ``mv1y``, ``ref1`` and ``w1`` are ignored when ``bi`` is 0. The mode register resets to
 ``D`` = 0 and ``R`` = 0. A reference picture is stored as 8x4-sample tiles of 64 bytes (tile rows in raster order,
-16-bit containers), and tile (tx, ty) lies at base + 64 * (ty * stride + tx).
+16-bit containers), and tile (tx, ty) lies at base + 64 * (ty * stride + tx), modulo 2^40. Only bits 9:0 of each
+container are read, and bits 15:10 are ignored. Width and height range from 1 to 8192 samples.
 
 Output stream
 -------------
@@ -173,7 +174,7 @@ An answer is one beat with ``pred_resp`` = 1 and ``pred_last`` = 1:
      - Every coefficient, mode, reference write and status read that was accepted
    * - 1
      - Unknown opcode
-     - Opcodes 0 and 6 to 15
+     - Opcodes 0 and 6 to 15, whatever the packet's length
    * - 2
      - Wrong length
      - A packet whose ``cmd_last`` does not fall on its last beat
@@ -185,21 +186,40 @@ An answer is one beat with ``pred_resp`` = 1 and ``pred_last`` = 1:
      - A block that names a reference with no reference write since reset
    * - 5
      - Read error
-     - A block that read a line whose burst had SLVERR or DECERR
+     - A block one of whose predictions read a line whose burst had an error response
 
-A packet with a wrong length is answered once, at its ``cmd_last``, and nothing of it takes effect. When a block
-has both faults 3 and 4, status 3 is given. The status word has the read error bit in bit 0 and the bad packet bit
-in bit 1 (both sticky until core reset), the loaded filter sets in bits 11:4 and the loaded references in
-bits 15:12.
+A packet with an unknown opcode or a wrong length is answered once, at its ``cmd_last``, and nothing of it takes
+effect. When a block has both faults 3 and 4, status 3 is given. A block answered with status 3, 4 or 5 sends no
+samples. The status word of a status read has these bits, and all others are 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - Read error seen: a fill beat had an error response since core reset
+   * - 1
+     - Bad packet seen: a packet was answered with status 1 or 2 since core reset
+   * - 11:4
+     - Filter set s loaded in bit 4 + s
+   * - 15:12
+     - Reference r loaded in bit 12 + r
 
 AXI read port
 -------------
 
-Each L2 miss is one burst: ``axi_araddr`` = line address (64-byte aligned), ``axi_arlen`` = 3, ``axi_arsize`` = 4,
-``axi_arburst`` = INCR, ``axi_arcache`` = 0011, ``axi_arprot`` = 0 and ``axi_arid`` = 0, so data return in order.
-Beat i of a burst holds tile row i. ``axi_rid`` is not read. Up to 32 bursts are outstanding. ``axi_rready`` stays 1
-until the fill FIFO is nearly full. A burst with SLVERR or DECERR on any beat marks its line as an error line, which is
-never fetched again until a reference write or a core reset.
+The port is a read-only AXI4 master with no write channels. Each L2 miss is one burst: ``axi_araddr`` = line
+address (64-byte aligned), ``axi_arlen`` = 3, ``axi_arsize`` = 4, ``axi_arburst`` = INCR, ``axi_arcache`` = 0011,
+``axi_arprot`` = 0 and ``axi_arid`` = 0, so data return in order. Beat i of a burst holds tile row i, and the
+interconnect must return exactly four beats with ``axi_rlast`` on the fourth, because the master counts bursts by
+``axi_rlast`` and lines by beats. ``axi_rid`` must be 0 and is not read otherwise.
+
+``axi_arvalid`` stays 1 with its address until ``axi_arready`` takes it. A burst counts as outstanding from the
+cycle its address is presented, and no address is presented while 32 are outstanding. ``axi_rready`` stays 1 until
+the fill FIFO holds 62 of its 64 beats, as seen from the fabric side. A burst with any response other than OKAY on any
+beat (SLVERR, DECERR, and EXOKAY, which a normal read never gets) marks its line as an error line, which is never
+fetched again until a reference write or a core reset.
 
 ``fabric_rst_n`` must be asserted together with a reset of the attached interconnect port that drops all bursts
 outstanding on this port. This is an integration rule, because every burst uses ID 0 and old beats could not be told
@@ -223,7 +243,7 @@ requests meet on one address or resource are resolved as follows.
      - Waits until the fill completes, then is answered from the line. A request that finds its line pending on the
        miss entry that retires in that cycle is looked up again at once.
    * - A fill and a row read on one L1 bank
-     - The fill writes, and the row read is issued again in the next cycle. Output is unchanged.
+     - The fill writes, and the row read waits for the next cycle without a fill. Output is unchanged.
    * - A coefficient or mode write behind blocks in flight
      - Blocks ahead of it use the old values and blocks behind it the new ones, because the table and mode are read
        at dispatch in command order.
@@ -251,12 +271,14 @@ section Resets, derives that length.
      - Outcome at the ports
    * - ``core_rst_n`` alone
      - Every packet, block and answer in flight is lost. ``cmd_ready`` and ``pred_valid`` fall by the fourth
-       ``core_clk`` edge after the pin falls and stay low until 128 cycles after release, while the L2 tags are cleared.
+       ``core_clk`` edge after the pin falls. ``cmd_ready`` rises again about 132 cycles after the pin rises, once the
+       L2 has cleared its tags for 128 cycles.
        The coefficient table, modes and references must be loaded again. The fabric side finishes every burst
        already presented on AR, with ``axi_rready`` high and its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
-     - ``axi_arvalid`` and ``axi_rready`` fall by the fourth ``fabric_clk`` edge after the pin falls. Every miss whose fill
-       was incomplete is issued again after the reset. The output is unchanged, only later.
+     - ``axi_arvalid`` and ``axi_rready`` fall by the fourth ``fabric_clk`` edge after the pin falls, and may rise from
+       the fifth edge after it rises. Every miss whose fill was incomplete is issued again after the reset. The
+       output is unchanged, only later.
    * - Both together
      - As ``core_rst_n``, with nothing outstanding on AXI afterwards.
 
@@ -346,6 +368,17 @@ the boundary, and ``core_clk``, ``scan_en`` and the scan chains are not.
      - Scan
 
 The block descriptor holds, from bit 0 upward: list (1), reference (2), window origin x0 (signed 15), window
-origin y0 (signed 15), width - 1 (13), height - 1 (13), H taps (64), V taps (64), rounding mode (1) and invalidate
-(1). An invalidate command clears every L1 line and gives no output. The L2 sends the two beats of a line in
-consecutive cycles and at most one line every four cycles to one partition.
+origin y0 (signed 15), width - 1 (13), height - 1 (13), H taps (64, tap k in bits 8k+7:8k), V taps (64), rounding
+mode (1) and invalidate (1). The top sends an invalidate command only while every partition is idle. It clears every
+L1 line when it reaches the head of the block queue and gives no output.
+
+A request's tile is the tile of clamped coordinates, and ``l2req_id`` is echoed in ``l2rsp_id``. ``l2req_ready`` is 1
+exactly while the L2's boundary register for the partition is empty, so a partition can send at most one request
+every two cycles. The L2 answers each request once, in any order across requests, with the two beats of its line in
+consecutive cycles, and starts line responses to one partition at least four cycles apart. ``l2rsp_err`` is set on
+both beats of a line that has its error bit. ``blk_ready`` and ``ipred_ready`` are registers, and ``blk_ready`` may fall
+for a cycle before the block queue is full.
+
+A prediction leaves as 16 beats in the output order of the top (four 16-bit signed values of the vertical filter a
+beat), with ``ipred_last`` on the sixteenth, or as one beat with ``ipred_err`` and ``ipred_last`` set and data 0 when
+its window read an error line. A partition answers predictions in the order of its block commands.
