@@ -49,8 +49,8 @@ First review
    * - 6
      - Four rows per hit over a 128-bit link without back-pressure overwrite each other, and row 3 lands at cycle 12
      - High
-     - 256-bit response link, two rows a beat, a partition granted at most once every four cycles, L1 bank
-       (x + 2y) mod 4
+     - 256-bit response link, two rows a beat, line responses to one partition started at least four cycles apart,
+       L1 bank (x + 2y) mod 4
      - RTL assertion of the 9-cycle hit latency, ``l2_hits``
    * - 7
      - Preferring the partition of the previous block serializes behind the in-order merge, about 2,560 samples per
