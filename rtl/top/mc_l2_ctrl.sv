@@ -53,7 +53,8 @@ module mc_l2_ctrl
 
   localparam int WAIT_ENTRIES = 16;
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
-  localparam int PORT_QUEUE_DEPTH = 2;
+  localparam int PORT_QUEUE_DEPTH = 4;
+  localparam int PORT_QUEUE_W = $clog2(PORT_QUEUE_DEPTH);
 
   // Tag word of one way, in the low 24 of its 32 bits
   typedef struct packed {
@@ -446,9 +447,9 @@ module mc_l2_ctrl
 
   read_entry_t [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0] queue;
   logic [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0]        queue_direct;
-  logic [NUM_PARTITIONS-1:0]                              queue_head;
-  logic [NUM_PARTITIONS-1:0]                              queue_tail;
-  logic [NUM_PARTITIONS-1:0][1:0]                         queue_count;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W-1:0]            queue_head;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W-1:0]            queue_tail;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_count;
   logic [NUM_PARTITIONS-1:0]                              queue_push;
   logic [NUM_PARTITIONS-1:0]                              queue_pop;
   read_entry_t                                            push_entry;
@@ -462,25 +463,25 @@ module mc_l2_ctrl
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       queue_push[p] = t2_valid && any_hit && (t2_port == 2'(p));
-      port_room[p] = (queue_count[p] == 2'd0)
-                     || ((queue_count[p] == 2'd1) && !(t2_valid && (t2_port == 2'(p))));
+      port_room[p] = (queue_count[p] + (PORT_QUEUE_W+1)'(t2_valid && (t2_port == 2'(p))))
+                     < (PORT_QUEUE_W+1)'(PORT_QUEUE_DEPTH);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       if (!rst_n) begin
-        queue_head[p] <= 1'b0;
-        queue_tail[p] <= 1'b0;
-        queue_count[p] <= 2'd0;
+        queue_head[p] <= '0;
+        queue_tail[p] <= '0;
+        queue_count[p] <= '0;
       end else begin
         if (queue_push[p]) begin
-          queue_tail[p] <= !queue_tail[p];
+          queue_tail[p] <= queue_tail[p] + 1'b1;
         end
         if (queue_pop[p]) begin
-          queue_head[p] <= !queue_head[p];
+          queue_head[p] <= queue_head[p] + 1'b1;
         end
-        queue_count[p] <= queue_count[p] + 2'(queue_push[p]) - 2'(queue_pop[p]);
+        queue_count[p] <= queue_count[p] + (PORT_QUEUE_W+1)'(queue_push[p]) - (PORT_QUEUE_W+1)'(queue_pop[p]);
       end
     end
   end
@@ -500,7 +501,7 @@ module mc_l2_ctrl
         if (!rst_n) begin
           queue_direct[p][q] <= 1'b0;
         end else begin
-          queue_direct[p][q] <= queue_push[p] && (queue_tail[p] == 1'(q)) && t2_direct;
+          queue_direct[p][q] <= queue_push[p] && (queue_tail[p] == PORT_QUEUE_W'(q)) && t2_direct;
         end
       end
     end
@@ -522,7 +523,7 @@ module mc_l2_ctrl
                        || (write_next && (write_next_pair == {1'(g), 1'b1}));
     end
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      port_startable[p] = (queue_count[p] != 2'd0) && (response_cooldown[p] == 2'd0)
+      port_startable[p] = (queue_count[p] != '0) && (response_cooldown[p] == 2'd0)
                           && !group_clash[queue[p][queue_head[p]].way[0]];
     end
   end
@@ -596,7 +597,7 @@ module mc_l2_ctrl
     if (rst_n && fill_write) begin
       for (int p = 0; p < NUM_PARTITIONS; p++) begin
         for (int q = 0; q < PORT_QUEUE_DEPTH; q++) begin
-          if (2'(1'(1'(q) - queue_head[p])) < queue_count[p]) begin
+          if ((PORT_QUEUE_W+1)'(PORT_QUEUE_W'(PORT_QUEUE_W'(q) - queue_head[p])) < queue_count[p]) begin
             assert (!({queue[p][q].way[1], queue[p][q].set} == fill_addr && queue[p][q].way[0] == fill_bank[2]))
               else $error("L2 fill overwrites a line queued for reading");
           end
