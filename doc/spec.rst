@@ -179,9 +179,10 @@ its invalidate. A status read waits in the same way for every earlier block to l
 is recorded only when its fill arrives.
 
 The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundary register, and ``l2req_ready`` is 1
-exactly while that register is empty. Each partition has sixteen wait entries (``WAIT_ENTRIES``), and a granted
-request keeps its entry until it is answered. The arbiter grants one lookup a cycle, round-robin across the
-partitions, and grants a partition only while its two-entry read queue has room for a hit. Requests woken for
+exactly while that register is empty. Each partition has its own wait entries (``WAIT_ENTRIES`` of
+``mc_l2_ctrl``), and a granted request keeps its entry until it is answered. The arbiter grants one lookup a cycle,
+round-robin across the partitions, and grants a partition only while its own read queue of hits
+(``PORT_QUEUE_DEPTH``) has room for one more. Requests woken for
 their own line go ahead of every other request, because otherwise a set with more active lines than ways can evict a
 freshly filled line before its requester looks again. T1 reads both tag arrays, T2 compares and allocates with a
 masked write, and T3 starts the read of two data banks a beat. Every tag write (allocation in T2, and fill completion
@@ -244,14 +245,14 @@ from the output queue.
 Partition pipeline
 ------------------
 
-1. The block queue holds the blocks that the partition has taken and not finished, eight of them (``BLOCKS`` of
-   ``mc_interp``). ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
+1. The block queue holds the blocks that the partition has taken and not finished (``BLOCKS`` of ``mc_interp``).
+   ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
    full.
-2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs up
-   to seven blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a valid or a
-   pending line) or allocates the line. A miss takes the line only when no queued block uses it, and is otherwise
-   looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a queue of four behind
-   the ``l2req_*`` register.
+2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs
+   up to ``BLOCKS`` - 1 blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a
+   valid or a pending line) or allocates the line. A miss takes the line only when no queued block uses it, and is otherwise
+   looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a short queue
+   (``REQUEST_DEPTH`` of ``mc_l1_ctrl``) behind the ``l2req_*`` register.
 3. The L1 (``mc_l1_banks``) has four 256x64 banks. Each response beat is registered and written in the next cycle,
    and a row read waits while a beat is written, because every beat writes all four banks.
 4. A block starts only when every line of its window is present (valid, not pending), and its error flag is then the
@@ -393,7 +394,7 @@ then. Its enable is the register's load condition ORed with the inverted local r
    * - ``mc_merge``
      - The current completion-queue entry
    * - ``mc_l2_arb``
-     - Each wait entry (16 a partition)
+     - Each wait entry
    * - ``mc_l2_miss``
      - Each miss entry (32), the fill row register
    * - ``mc_l2_xbar``
