@@ -22,6 +22,21 @@ module mc_blk_queue
   input  logic                  pop
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   logic       push;
   logic [SLOT_W:0]   count;
   logic [SLOT_W+1:0] count_worst;
@@ -82,7 +97,7 @@ module mc_blk_queue
 
   // Check queue bounds
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(push && count == (SLOT_W+1)'(BLOCKS))) else $error("block queue overflow");
       assert (!(pop && count == '0)) else $error("block queue underflow");
     end

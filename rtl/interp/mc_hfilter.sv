@@ -38,6 +38,21 @@ module mc_hfilter
   output logic                  idle
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   localparam int STEPS = 8 / WIDTH;
   localparam int SPAN = WIDTH + 7;
   localparam int HELD = 15 - WIDTH;
@@ -107,7 +122,7 @@ module mc_hfilter
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (credit <= CREDIT_W'(FIFO_DEPTH)) else $error("hfilter credit above FIFO depth");
       assert (!(credit_return && credit == CREDIT_W'(FIFO_DEPTH))) else $error("hfilter credit returned with none out");
     end

@@ -44,6 +44,21 @@ module mc_interp
     rst_n_local <= rst_n;
   end
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n_local) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n_local && (reset_history == '0);
+
   // Tie off scan outputs until the chains are stitched after placement
   assign scan_out = 4'b0000;
 
@@ -278,14 +293,14 @@ module mc_interp
 
   // Check that invalidates find the partition drained
   always_ff @(posedge core_clk) begin
-    if (rst_n_local) begin
+    if (checks_on) begin
       assert (!(invalidating && !(hfilter_idle && vfilter_idle && fifo_idle && !row_valid)))
         else $error("invalidate reached a partition that was not idle");
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (rst_n_local) begin
+    if (checks_on) begin
       assert (!(latency_armed && latency_cycles > 4'd7))
         else $error("L1 read gave no filtered samples within seven cycles");
     end

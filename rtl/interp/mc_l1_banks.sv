@@ -26,6 +26,21 @@ module mc_l1_banks
   output logic [3:0][63:0]      read_data
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   logic [255:0] fill_data;
   logic         fill_clk;
 
@@ -106,7 +121,7 @@ module mc_l1_banks
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(fill_valid && read_enable != 4'b0000)) else $error("L1 read during a fill");
       assert (!(fill_valid && fill_beat && !(fill_valid_last && !fill_beat_last && fill_id_last == fill_id)))
         else $error("L1 fill beat 1 without beat 0 in the cycle before");

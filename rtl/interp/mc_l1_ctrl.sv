@@ -39,6 +39,21 @@ module mc_l1_ctrl
   output logic                  invalidating
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   localparam int LINES = 128;
   localparam int TAG_W = 17;
   localparam int REQUEST_DEPTH = 4;
@@ -455,7 +470,7 @@ module mc_l1_ctrl
 
     // Check line state changes
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_on) begin
         assert (!(decrement && count == 4'd0)) else $error("L1 use count underflow");
         assert (!(increment && count == 4'd15)) else $error("L1 use count overflow");
         assert (!(fill_done && !pending)) else $error("L1 fill for a line not pending");
@@ -466,7 +481,7 @@ module mc_l1_ctrl
 
   // Check pointer order
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(finish && invalidate_now)) else $error("L1 finish during invalidate");
       assert (!(finish && read_ptr == head)) else $error("L1 finish with no block read");
     end

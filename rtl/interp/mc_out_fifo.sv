@@ -28,6 +28,21 @@ module mc_out_fifo #(
   output logic        idle
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   localparam int PTR_W = $clog2(DEPTH);
 
   // Track pointers with a wrap bit
@@ -60,7 +75,7 @@ module mc_out_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(beat_valid && full)) else $error("output FIFO written when full");
     end
   end

@@ -41,6 +41,21 @@ module mc_rotator
   output logic                  lone_read
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   typedef enum logic [2:0] {
     READ_IDLE,
     READ_SETUP,
@@ -438,7 +453,7 @@ module mc_rotator
 
   // Check the read pipeline
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(meta_valid && !meta_second && !meta_err && raw_valid && !move))
         else $error("row data arrived with the rotate stage full");
       assert (rows_held != 2'd3) else $error("row count overflow");

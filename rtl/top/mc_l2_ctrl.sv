@@ -51,6 +51,21 @@ module mc_l2_ctrl
   output logic [3:0]                           cycle_count
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   localparam int WAIT_ENTRIES = 16;
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
   localparam int PORT_QUEUE_DEPTH = 4;
@@ -428,7 +443,7 @@ module mc_l2_ctrl
   assign tag_wmask = sweep_active ? {64{1'b1}} : (tag_write_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(complete_valid && alloc_valid)) else $error("L2 completion and allocation share a cycle");
       assert (!(sweep_active && tag_write)) else $error("L2 tag write during the sweep");
       assert (!(complete_valid && retire_valid)) else $error("L2 completion queue overflow");
@@ -594,7 +609,7 @@ module mc_l2_ctrl
 
   // Check that a fill never overwrites a line still queued for reading
   always_ff @(posedge clk) begin
-    if (rst_n && fill_write) begin
+    if (checks_on && fill_write) begin
       for (int p = 0; p < NUM_PARTITIONS; p++) begin
         for (int q = 0; q < PORT_QUEUE_DEPTH; q++) begin
           if ((PORT_QUEUE_W+1)'(PORT_QUEUE_W'(PORT_QUEUE_W'(q) - queue_head[p])) < queue_count[p]) begin

@@ -51,6 +51,21 @@ module mc_l2_miss
   output logic                                 complete_err
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   // Miss entries in allocation order
   // Bursts return in issue order and issue follows allocation, so entries
   // retire in allocation order and a circular queue serves as the free list.
@@ -100,7 +115,7 @@ module mc_l2_miss
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(alloc_valid && mshr_full)) else $error("L2 miss entry allocated while all are busy");
     end
   end
@@ -199,7 +214,7 @@ module mc_l2_miss
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_on) begin
       assert (!(beat_take && (fill_ptr == issue_ptr))) else $error("L2 fill beat without an issued miss");
     end
   end
@@ -274,7 +289,7 @@ module mc_l2_miss
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && retire_valid) begin
+    if (checks_on && retire_valid) begin
       assert (row_mshr == head[4:0]) else $error("L2 miss entry retired out of order");
     end
   end

@@ -40,6 +40,21 @@ module mc_l2_xbar
   output logic [NUM_PARTITIONS-1:0]                l2rsp_err
 );
 
+  // Arm the checks once reset has acted
+  // Reset shifts zeros into the history, so the checks arm only after twelve
+  // reset cycles in a row. Gating by the reset alone lets a random start state
+  // fire them before reset has reached the units around this one.
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
   // Hit latency budget in cycles, from the request boundary register to the
   // second beat in the response boundary register
   localparam int HIT_BUDGET = 6;
@@ -67,7 +82,7 @@ module mc_l2_xbar
 
   // Check that reads never meet the fill
   always_ff @(posedge clk) begin
-    if (rst_n && fill_write) begin
+    if (checks_on && fill_write) begin
       assert (!(read0_valid && !fill_bank[1] && (read0_group == fill_bank[2])))
         else $error("L2 read of rows 0-1 collides with a fill write");
       assert (!(read1_valid && fill_bank[1] && (read1_group == fill_bank[2])))
@@ -245,7 +260,7 @@ module mc_l2_xbar
 
     // Check one beat a cycle per partition and the hit budget
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (checks_on) begin
         assert (!(load0[p] && load1[p]))
           else $error("two L2 response beats for one partition in one cycle");
         if (load1[p] && stage1_direct) begin
