@@ -372,12 +372,11 @@ origin y0 (signed 15), width - 1 (13), height - 1 (13), H taps (64, tap k in bit
 mode (1) and invalidate (1). The top sends an invalidate command only while every partition is idle. It clears every
 L1 line when it reaches the head of the block queue and gives no output.
 
-A request's tile is the tile of clamped coordinates, and ``l2req_id`` is echoed in ``l2rsp_id``. ``l2req_ready`` is 1
-exactly while the L2's boundary register for the partition is empty, so a partition can send at most one request
-every two cycles. The L2 answers each request once, in any order across requests, with the two beats of its line in
-consecutive cycles, and starts line responses to one partition at least four cycles apart. ``l2rsp_err`` is set on
-both beats of a line that has its error bit. ``blk_ready`` and ``ipred_ready`` are registers, and ``blk_ready`` may fall
-for a cycle before the block queue is full.
+A request's tile is the tile of clamped coordinates, and ``l2req_id`` is echoed in ``l2rsp_id``. ``l2req_ready`` is a
+register of the L2 and may be 0 in any cycle. The L2 answers each request once, in any order across requests, with
+the two beats of its line in consecutive cycles, and starts line responses to one partition at least four cycles
+apart. ``l2rsp_err`` is set on both beats of a line that has its error bit. ``blk_ready`` and ``ipred_ready`` are
+registers, and ``blk_ready`` may fall for a cycle before the block queue is full.
 
 A prediction leaves as 16 beats in the output order of the top (four 16-bit signed values of the vertical filter a
 beat), with ``ipred_last`` on the sixteenth, or as one beat with ``ipred_err`` and ``ipred_last`` set and data 0 when
