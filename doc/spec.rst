@@ -250,8 +250,8 @@ Partition pipeline
    full.
 2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs
    up to ``BLOCKS`` - 1 blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a
-   valid or a pending line) or allocates the line. A miss takes the line only when no queued block uses it, and is otherwise
-   looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a short queue
+   valid or a pending line) or allocates the line. A miss takes the line only when no queued block uses it, and is
+   otherwise looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a short queue
    (``REQUEST_DEPTH`` of ``mc_l1_ctrl``) behind the ``l2req_*`` register.
 3. The L1 (``mc_l1_banks``) has four 256x64 banks. Each response beat is registered and written in the next cycle,
    and a row read waits while a beat is written, because every beat writes all four banks.
