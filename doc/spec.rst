@@ -587,8 +587,8 @@ The Murphi models (``make model``) check ownership, data, order and deadlock of 
 and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
 levels at X and shows that no control output is unknown once reset has taken effect. The scan shift check
 (``tests/scan/run.sh``) shifts a pattern through every chain of a placed or routed netlist, and the floorplan check
-holds each placed level to its floorplan and scan targets. Each check has a fault script in ``tests/faults`` that it
-must fail on. The sign-off command runs the testbench on RTL and netlists, mutants of the top's RTL (in CI) and
+holds each placed level to its floorplan and scan targets. The four-state and scan checks each have fault scripts
+in ``tests/faults`` that they must fail on. The sign-off command runs the testbench on RTL and netlists, mutants of the top's RTL (in CI) and
 coverage (from RTL freeze), and equivalence. CI proves the placed partition equal to its RTL.
 
 The following are not verified:
