@@ -505,9 +505,9 @@ Floorplan
 
 The partitions sit at the four corners of the top with their port edges facing the centre strip, the west ones in R0
 and the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the
-fill FIFO halves and the coefficient table between them. The AXI master lies at the north end of the strip by the AXI
-pins, and the parser, dispatcher and merge on the east side of the strip at mid height, by the command and
-prediction pins, reached through the channel between the two east partitions. Inside a partition the data flows from
+fill FIFO halves and the coefficient table between them. The AXI pins lie at the north end of the strip, and the
+command and prediction pins on the east edge at mid height, reached through the channel between the two east
+partitions. The top's own logic is placed in the logic regions of the strip by the placer. Inside a partition the data flows from
 west to east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then
 the rotator, the H filter, the V filter and the output FIFO toward the port edge on the east.
 
