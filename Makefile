@@ -71,6 +71,8 @@ help:
 	@echo "  test-model       unit tests of the reference model"
 	@echo "  fourstate        four-state reset check of both levels"
 	@echo "  model            Murphi models of the L2 (outside CI, needs rumur)"
+	@echo "  handoff          GDS, netlist, SPEF, SDC of both levels, LEF and Liberty of mc_interp"
+	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
 # Technology set-up
@@ -341,6 +343,44 @@ flat-timing:
 		grep -q "^flat: PASS" $$reports/flat.log && [ $$result -eq 0 ] || status=1; \
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
+
+# Hand-off views
+# GDS, netlist, parasitics and mode constraints of both levels, and the
+# partition's abstract and timing views, in build/handoff.
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(TOP_FINAL)/tullow_mc.def
+	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc
+	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_FINAL)/mc_interp.spef $(HANDOFF)/mc_interp/
+	cp $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_ABSTRACT)/mc_interp_*.lib $(HANDOFF)/mc_interp/
+	cp constraints/mc_interp.func.sdc constraints/mc_interp.scan_shift.sdc $(HANDOFF)/mc_interp/
+	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_FINAL)/tullow_mc.spef $(HANDOFF)/tullow_mc/
+	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(HANDOFF)/tullow_mc/
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Whole sign-off
+# Every level is built to GDS from its RTL, then both levels go through the
+# sign-off command, partition first, and the project's own checks run on
+# the final netlists. Every step runs even after a failure, and the summary
+# names each one that failed.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory platform
+	$(MAKE) --no-print-directory route-interp views-interp
+	$(MAKE) --no-print-directory route-top
+	@failed=""; \
+	run() { name=$$1; shift; echo "signoff: $$name"; "$$@" || failed="$$failed $$name"; }; \
+	run bumps $(MAKE) --no-print-directory check-bumps; \
+	run sign-off-partition signoff run signoff/mc_interp.toml --out $(SIGNOFF_OUT)/mc_interp; \
+	run sign-off-top signoff run signoff/tullow_mc.toml --out $(SIGNOFF_OUT)/tullow_mc; \
+	run fourstate bash tests/fourstate/run.sh; \
+	run scan-partition bash tests/scan/run.sh $(INTERP_FINAL)/mc_interp.v mc_interp; \
+	run scan-top bash tests/scan/run.sh $(TOP_FINAL)/tullow_mc.v tullow_mc $(INTERP_FINAL)/mc_interp.v; \
+	run flat-timing $(MAKE) --no-print-directory flat-timing; \
+	run floorplan $(MAKE) --no-print-directory check-floorplan; \
+	run vt python3 scripts/check_vt.py $(INTERP_FINAL)/mc_interp.v $(TOP_FINAL)/tullow_mc.v $(INTERP_FINAL)/mc_interp.def $(TOP_FINAL)/tullow_mc.def; \
+	if [ -z "$$failed" ]; then echo "signoff: every step passed"; else echo "signoff: FAIL$$failed"; exit 1; fi
 
 # Floorplan and scan check of each placed level
 CHECK_LEVELS ?= mc_interp tullow_mc

@@ -12,3 +12,7 @@ top_place_5,tullow_mc,global placement,38.9,0,19.6,,,,47488,new RTL and per-corn
 top_place_6,tullow_mc,global placement,4.5,0,21.9,,,,47256,memories in the band placed by the gap rule; floorplan check passes
 interp_place_3,mc_interp,global placement,24.1,0,23.3,,,,32761,latest RTL; floorplan check 23 of 23
 top_place_6_buffers,tullow_mc,global placement,4.5,0,21.9,,,,47256,of these about 19000 are buffers from timing-driven placement (+25.8% cell area)
+interp_route_1,mc_interp,detailed route,20.5,0,10.0,3,0,,,memories hung on a register leaf: bank clocks 120 ps late and 2519 hold buffers at the tree; slack after the tree
+interp_route_2,mc_interp,GDS,47.0,0,6.0,3,0,6224,35647,memories behind their own clock buffers; 1420 hold buffers at the tree; slack from sign-off at commit 87be501
+top_route_1,tullow_mc,detailed route,-211.1,-49444.9,,49,2,,,reset pins counted from the mean arrival and scan_en cut to one cycle into fabric_clk; two M4 markers at the abutting tag arrays
+top_route_2,tullow_mc,GDS,22.8,0,,0,0,,58233,constraints mended and register files 0.54 um off the bank row; flat setup slow corner at commit 87be501; pred_* 874.5 ps from the clock pin

@@ -1,4 +1,6 @@
-include = "signoff/tullow_mc.limits.toml"
+# The power bumps' feed points follow the routed grid's M9 straps: make
+# bumps writes them from the final DEF, and make signoff fails if they differ.
+include = ["signoff/tullow_mc.limits.toml", "signoff/tullow_mc.bumps.toml"]
 design = "designs/tullow_mc.json"
 patience = 3
 
@@ -50,3 +52,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# Clock-domain crossings of the AXI bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi_rd.u_fill_fifo.read_gray", "u_axi_rd.u_fill_fifo.write_gray", "u_axi_rd.u_req_fifo.read_gray", "u_axi_rd.u_req_fifo.write_gray"]
+reason = "Gray-coded pointers of the request and fill FIFOs, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_rd.u_req_fifo.g_entry[*].entry_addr"]
+to = ["u_axi_rd.u_fabric_ctrl.address"]
+reason = "request FIFO words, held until the synchronized write pointer shows them and read under that pointer's compare"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi_rd.u_fill_fifo.err_flags"]
+to = ["u_axi_rd.u_fill_fifo.read_err"]
+reason = "fill FIFO error flags, held with their beat and read under the synchronized write pointer's compare"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.stage1", "u_bridge_core_rst_sync.stage1", "u_bridge_fabric_rst_sync.stage1"]
+reason = "asynchronous reset pin, into its own domain's reset synchronizer and both bridge reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_rst_sync.stage1", "u_bridge_core_rst_sync.stage1", "u_bridge_fabric_rst_sync.stage1"]
+reason = "asynchronous reset pin, into its own domain's reset synchronizer and both bridge reset synchronizers"
