@@ -56,7 +56,7 @@ module mc_l1_ctrl
 
   localparam int LINES = 128;
   localparam int TAG_W = 17;
-  localparam int REQUEST_DEPTH = 4;
+  localparam int REQUEST_DEPTH = 8;
   localparam int REQUEST_INDEX_W = $clog2(REQUEST_DEPTH);
 
   typedef enum logic [2:0] {
