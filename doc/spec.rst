@@ -489,10 +489,11 @@ partition keeps 1111 - 500 - 33 = 578 ps for its side. The partition is therefor
 and output delay on every port, ``scan_en`` and the scan ports included, and with 5000 ps in ``scan_shift``, where the
 top's pins take 4000 ps and its own wiring up to 1000 ps. The flat timing across both levels checks the split.
 
-The same 578 ps bounds the prediction port when it is referenced to the clock pin instead of the mean arrival. The
-output registers of ``pred_*`` and ``cmd_ready`` are placed beside the east pins, so that the pin-referenced delay
-(insertion delay, clock-to-output and wire) stays within 1111 - 500 - 33 = 578 ps. The flat timing script reports that
-figure for every ``pred_*`` output.
+The prediction port has a second bound, for a chip that references it to the clock pin instead of the mean arrival.
+The delay from the clock edge at the pin to ``pred_*`` (insertion delay, clock-to-output and wire) must then stay
+within the same 578 ps, so the output registers of ``pred_*`` and ``cmd_ready`` must be placed near the east pins. The
+flat timing script reports that figure for every ``pred_*`` output. No placement rule holds these registers near the
+pins yet.
 
 Every path between ``core_clk`` and ``fabric_clk`` passes a two-stage synchronizer or a Gray-coded FIFO pointer, and
 is bounded by a maximum delay of one ``core_clk`` period (1111 ps) without clock latency, with no hold check. The
@@ -503,13 +504,13 @@ synchronizer never sees two bits of one pointer change on different edges.
 Floorplan
 ---------
 
-The partitions sit at the four corners of the top with their port edges facing the centre strip, the west ones in R0
-and the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the
-fill FIFO halves and the coefficient table between them. The AXI pins lie at the north end of the strip, and the
-command and prediction pins on the east edge at mid height, reached through the channel between the two east
-partitions. The top's own logic is placed in the logic regions of the strip by the placer. Inside a partition the data flows from
-west to east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then
-the rotator, the H filter, the V filter and the output FIFO toward the port edge on the east.
+The partitions sit at the four corners of the top with their port edges facing the centre strip, the west ones in R0 and
+the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the fill
+FIFO halves and the coefficient table between them. The AXI pins lie at the north end of the strip, and the command and
+prediction pins on the east edge at mid height, reached through the channel between the two east partitions. The top's
+own logic is placed in the logic regions of the strip by the placer. Inside a partition the data flows from west to
+east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then the rotator,
+the H filter, the V filter and the output FIFO toward the port edge on the east.
 
 Each level is sized from its synthesized netlist. Its content is the area of its cells, with every flop counted as
 its scan flop, plus its macros, and the top's content also counts the cells and macros of the four partitions. The
@@ -587,9 +588,9 @@ The Murphi models (``make model``) check ownership, data, order and deadlock of 
 and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
 levels at X and shows that no control output is unknown once reset has taken effect. The scan shift check
 (``tests/scan/run.sh``) shifts a pattern through every chain of a placed or routed netlist, and the floorplan check
-holds each placed level to its floorplan and scan targets. The four-state and scan checks each have fault scripts
-in ``tests/faults`` that they must fail on. The sign-off command runs the testbench on RTL and netlists, mutants of the top's RTL (in CI) and
-coverage (from RTL freeze), and equivalence. CI proves the placed partition equal to its RTL.
+holds each placed level to its floorplan and scan targets. The four-state and scan checks each have fault scripts in
+``tests/faults`` that they must fail on. The sign-off command runs the testbench on RTL and netlists, mutants of the
+top's RTL (in CI) and coverage (from RTL freeze), and equivalence. CI proves the placed partition equal to its RTL.
 
 The following are not verified:
 
