@@ -126,7 +126,7 @@ Second review
        delay alone may use it
      - Low
      - Port budgets count from the mean clock arrival at the port registers, as the chip balances neighbouring
-       trees. The output registers sit beside the east pins, and the pin-referenced delay is reported
+       trees. The output registers are to sit beside the east pins, and the pin-referenced delay is reported
      - Flat timing script
    * - 4
      - Bursts of L1 fills starve the H filter, so a block takes about 80 cycles
