@@ -493,7 +493,7 @@ The prediction port has a second bound, for a chip that references it to the clo
 The delay from the clock edge at the pin to ``pred_*`` (insertion delay, clock-to-output and wire) must then stay
 within the same 578 ps, so the output registers of ``pred_*`` and ``cmd_ready`` must be placed near the east pins. The
 flat timing script reports that figure for every ``pred_*`` output. No placement rule holds these registers near the
-pins yet.
+pins yet, and the first routed top reads 874.5 ps at the slow corner (run ``top_route_2``).
 
 Every path between ``core_clk`` and ``fabric_clk`` passes a two-stage synchronizer or a Gray-coded FIFO pointer, and
 is bounded by a maximum delay of one ``core_clk`` period (1111 ps) without clock latency, with no hold check. The
@@ -601,5 +601,7 @@ The following are not verified:
 * An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
 * The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
 * Scan capture is not constrained or simulated. Only shift is.
-* Every timing figure so far rests on typical-only SRAM views derated by 10%, and the top's also on the partition's
-  abstract and timing views, so all of them are estimates until the routed layouts pass sign-off.
+* Neither routed level has passed sign-off. The first routed layouts (runs ``interp_route_2`` and ``top_route_2``)
+  meet setup, hold, insertion delay (538.1 ps) and skew (71.3 ps) in flat timing, but not the pin-referenced figure
+  of the prediction port. Their timing rests on typical-only SRAM views derated by 10%, and the top's also on the
+  partition's abstract and timing views, so these figures are estimates.
