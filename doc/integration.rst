@@ -185,9 +185,9 @@ Hand-off views
 ``make handoff`` builds all of them and collects them in ``build/handoff``. The partition's LEF and Liberty views are
 written from its routed layout with extracted parasitics, one corner a session. The top has no LEF or Liberty view
 and no target that writes one, so you cannot yet time the block as a cell at the chip level, only flat from its
-netlist and SPEF. No routed layout of either level is recorded in the runs yet, and no view is released, since
-neither level has passed sign-off. Every timing figure rests on typical-only memory views derated by 10%, so it is an
-estimate.
+netlist and SPEF. Both levels were first routed to GDS on the RTL of commit ``87be501`` (runs ``interp_route_2`` and
+``top_route_2``), so every view above exists for that RTL, but none is released, since neither level has passed
+sign-off. Every timing figure rests on typical-only memory views derated by 10%, so it is an estimate.
 
 Not signed off
 --------------
@@ -199,5 +199,6 @@ The block is not signed off. These items are open:
 * The sign-off runs of the routed layouts, with static IR drop, DRC, LVS and antennas, have not passed at either
   level.
 * The top has no LEF or Liberty view.
-* No placement rule holds the ``pred_*`` output registers near the east pins, so the pin-referenced figure of the
-  prediction port is not held to its 578 ps.
+* No placement rule holds the ``pred_*`` output registers near the east pins. The first routed top reads 874.5 ps
+  from the clock pin to ``pred_*`` at the slow corner, against 578 ps (run ``top_route_2``), so a chip that
+  references the prediction port to the clock pin cannot use the block as it stands.
