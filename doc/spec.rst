@@ -36,14 +36,13 @@ in flip-flops) and the fill FIFO (fabric to core, 64 beats in two 64x64 two-cloc
 cross in Gray code through two-stage synchronizers (``mc_sync``). In scan shift mode both clocks run at 100 MHz,
 ``scan_en`` is 1 and both reset pins are held inactive.
 
-The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition
-lie a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a
-skew bound, and the clock pins of the memories are hung on the register tree afterwards, so that the memories are
-clocked with the registers around them. Each partition's clock pin sits at the middle of its port edge, and the top's
-tree reaches it earlier than the top's own registers by the partition's internal insertion delay, which the
-partition's timing views give. Insertion
-delay must stay within 590 ps and skew within 100 ps over the registers of every level, which the flat timing script
-measures across the hierarchy (``make flat-timing``).
+The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition lie
+a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a skew
+bound, and the clock pins of the memories are hung on the register tree afterwards, so that the memories are clocked
+with the registers around them. Each partition's clock pin sits at the middle of its port edge, and the top's tree
+reaches it earlier than the top's own registers by the partition's internal insertion delay, which the partition's
+timing views give. Insertion delay must stay within 590 ps and skew within 100 ps over the registers of every level,
+which the flat timing script measures across the hierarchy (``make flat-timing``).
 
 Resets
 ------
@@ -68,10 +67,10 @@ inside its setup window. From the synchronized signal the synchronizer derives t
      - 1 cycle after the synchronized rise
      - Root of the reset tree
 
-The top's units take the tree root directly. Each partition gets it through one register at the top and registers it
-once more inside, so the partition's logic enters and leaves reset two cycles after the top's. The port therefore
-closes before any logic behind it takes reset, and opens after the logic behind it is released, so no port completes
-a transfer while the logic behind it is in reset. All other flip-flops use a synchronous reset, so every one of them
+The port therefore closes before any logic behind it takes reset, and opens after the logic behind it is released,
+so no port completes a transfer while the logic behind it is in reset. The top's units take the tree root directly.
+Each partition gets it through one register at the top and registers it once more inside, so the partition's logic
+enters and leaves reset two cycles after the top's. All other flip-flops use a synchronous reset, so every one of them
 can become a scan flop. Every clock gate is held open while its domain is in reset (section Clock gating), so gated
 registers take their reset too.
 
@@ -83,7 +82,7 @@ either pointer moves. The pointer synchronizers are held at zero during the brid
 The minimum length of each reset pulse follows from what it must clear. With T the period of a domain's clock, its
 reset synchronizer asserts 3T to 5T after the pin falls and releases 2T to 4T after it rises, the upper bound
 allowing for a late-resolving first stage. A side stops on the first edge after its bridge reset asserts, and resets
-its pointers on the fourth. Three conditions bind:
+its pointers on the fourth. The handshake sets three conditions:
 
 .. list-table::
    :header-rows: 1
@@ -97,9 +96,9 @@ its pointers on the fourth. Three conditions bind:
    * - The pointer reset takes place (bridge reset low for four cycles)
      - (5 - 2) T + 4 T = 7 T
      - 8.75 ns (fabric), 7.78 ns (core)
-   * - Both sides' pointers are zero before either side samples the other after release
-     - 9 T(one) - 3 T(other)
-     - 7.92 ns (fabric pointer, core released first), 6.25 ns (the other way)
+   * - A side released early samples the other side's pointer only once it is zero
+     - 9 T(late side) - 3 T(early side)
+     - 7.92 ns (core released first), 6.25 ns (fabric released first)
 
 The handshake therefore needs at least 8.75 ns. The minimum is set at 16 ``fabric_clk`` cycles (20 ns) for each pin,
 alone or together, more than twice that. After the core reset ends, the L2 clears its tag arrays for 128 cycles,
