@@ -81,12 +81,12 @@ then.
      -
      - fabric
      - ``axi_araddr[39:0]``, ``axi_arid[3:0]``, ``axi_arlen[7:0]``, ``axi_arsize[2:0]``, ``axi_arburst[1:0]``,
-       ``axi_arcache[3:0]``, ``axi_arprot[2:0]``, ``axi_arvalid``; ``axi_arready`` in
+       ``axi_arcache[3:0]``, ``axi_arprot[2:0]``, ``axi_arvalid`` out, and ``axi_arready`` in
    * - ``axi_r*``
      - in
      -
      - fabric
-     - ``axi_rdata[127:0]``, ``axi_rid[3:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid``; ``axi_rready`` out
+     - ``axi_rdata[127:0]``, ``axi_rid[3:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rvalid`` in, and ``axi_rready`` out
    * - ``scan_en``
      - in
      - 1
