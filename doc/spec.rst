@@ -439,7 +439,7 @@ passes its inverted output (QN) on, so a chain inverts its data when its flops a
      - The partition's flops, a quarter each
 
 The first placement of the partition stitched 8,991 scan flops onto its four chains, about 2,250 a chain (run
-``interp_place_1``). The lengths follow every change of the RTL, and the floorplan check (``make check-floorplan``)
+record First placement of the partition). The lengths follow every change of the RTL, and the floorplan check (``make check-floorplan``)
 prints each chain's length and fails on a broken chain or a scan flop left off the chains. ``scan_en`` reaches every
 partition as a buffered net from its pin, unregistered, because a registered enable would follow the shifted data.
 The layout flow times ``scan_en`` at nine ``core_clk`` cycles, about the shift period, and sign-off at 10 ns in
