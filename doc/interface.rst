@@ -249,7 +249,8 @@ requests meet on one address or resource are resolved as follows.
        at dispatch in command order.
    * - A reference write behind blocks in flight
      - Waits until every earlier block has been answered, then loads the reference, invalidates every L2 and L1
-       line and answers. Blocks behind it read the new reference.
+       line and answers. Blocks behind it read the new reference. ``cmd_ready`` is 0 for the 128 cycles in which
+       the L2 clears its tags.
    * - A status read
      - Answers with the status after every earlier packet has taken effect. Errors of blocks behind it are not
        included.
