@@ -106,9 +106,9 @@ The block has 20 scan chains, and the chain table is in the specification, secti
 ``scan_out[i]`` are the ends of chain i. Chain 3 is clocked by ``fabric_clk`` and every other chain by ``core_clk``,
 so you shift them with both clock pins driven. Chains 4 to 19 run through the partitions.
 
-``scan_en`` goes to every scan flop and clock gate as a buffered net, without a register, so it must be driven
-directly by your test controller. Hold it at 0 in functional mode and at 1 for the whole shift. It is timed at the
-10 ns shift clock, with 4000 ps of input delay, and the scan ports with 4000 ps in and out. Both reset pins must be
+``scan_en`` reaches every scan flop and clock gate through buffers only, with no register on the way, so it is timed
+at the 10 ns shift clock with 4000 ps of input delay, and the scan ports with 4000 ps in and out. Hold it at 0 in
+functional mode and at 1 for the whole shift. Both reset pins must be
 held at 1 while you shift. A chain inverts its data when its flops and inverters add up to an odd number, so take each
 chain's polarity from the stitched netlist. The flops of the reset synchronizers are not on any chain. Only shift is
 constrained and checked, and no capture mode is delivered.
