@@ -53,9 +53,10 @@ Read queue of four per partition           2400                2510             
 Request queue of eight in the partition    2511                2538                 54%
 ========================================== =================== ==================== ===========
 
-Two changes to the L1 index were tried and dropped. An index of {tile y[3:0], tile x[2] xor list, tile x[1:0]} gave
+Three changes to the L1 index were tried and dropped. An index of {tile y[3:0], tile x[2] xor list, tile x[1:0]} gave
 1737, because the list-1 windows and the units 48 samples apart then share lines. XORing the reference's low bit into
 tile x[2] gave 2476 on the bench run and moved the conflicts between references into conflicts between lists.
+XORing tile y[3] into tile x[2] gave 2726 on the bench run but 2326 as the mean of six seeds.
 
 What limits the figure
 ----------------------
