@@ -82,3 +82,14 @@ scheme = "reset"
 from = ["fabric_rst_n"]
 to = ["u_fabric_rst_sync.stage1", "u_bridge_core_rst_sync.stage1", "u_bridge_fabric_rst_sync.stage1"]
 reason = "asynchronous reset pin, into its own domain's reset synchronizer and both bridge reset synchronizers"
+
+# Fixed AXI fields
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arid", "axi_arlen", "axi_arsize", "axi_arburst", "axi_arcache", "axi_arprot"]
+reason = "the AXI read fields that the specification fixes: line-aligned addresses (bits 5:0 zero), ARID 0, one 4-beat INCR burst of 16-byte beats, ARCACHE 0011 and ARPROT 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid"]
+reason = "every burst is issued with ARID 0, so data returns in order and RID carries nothing"
