@@ -96,6 +96,8 @@ module mc_interp
   logic                 start_err;
   logic                 start_take;
   logic                 finish;
+  logic                 release_valid;
+  logic [2:0]           release_slot;
   logic                 invalidating;
 
   mc_l1_ctrl #(
@@ -121,6 +123,8 @@ module mc_interp
     .start_err(start_err),
     .start_take(start_take),
     .finish(finish),
+    .release_valid(release_valid),
+    .release_slot(release_slot),
     .invalidating(invalidating)
   );
 
@@ -174,6 +178,8 @@ module mc_interp
     .start_err(start_err),
     .start_take(start_take),
     .finish(finish),
+    .release_valid(release_valid),
+    .release_slot(release_slot),
     .fill_active(fill_valid),
     .read_enable(read_enable),
     .read_address(read_address),

@@ -34,6 +34,8 @@ module mc_l1_ctrl
   output logic                  start_err,
   input  logic                  start_take,
   input  logic                  finish,
+  input  logic                  release_valid,
+  input  logic [2:0]            release_slot,
 
   // Status
   output logic                  invalidating
@@ -398,6 +400,19 @@ module mc_l1_ctrl
 
   assign pop = finish | invalidate_now;
 
+  // Mark the head block's tile rows already released
+  logic [7:0] released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= '0;
+    end else if (pop) begin
+      released <= '0;
+    end else if (release_valid) begin
+      released[release_slot] <= 1'b1;
+    end
+  end
+
   // Update line state
   for (genvar l = 0; l < LINES; l++) begin : g_line
     logic             walk_this;
@@ -415,7 +430,8 @@ module mc_l1_ctrl
     assign walk_this = walk_line == l[L1_LINE_W-1:0];
     assign allocate = walk_advance && walk_alloc && walk_this;
     assign increment = walk_advance && walk_this;
-    assign decrement = finish && head_window[l];
+    assign decrement = head_window[l]
+                       && ((finish && !released[l / 16]) || (release_valid && release_slot == 3'(l / 16)));
     assign fill_done = fill_valid && fill_beat && (fill_id == l[L1_LINE_W-1:0]);
 
     mc_clock_gate u_tag_gate (

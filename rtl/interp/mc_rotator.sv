@@ -20,6 +20,8 @@ module mc_rotator
   input  logic                  start_err,
   output logic                  start_take,
   output logic                  finish,
+  output logic                  release_valid,
+  output logic [2:0]            release_slot,
 
   // L1 banks
   input  logic                  fill_active,
@@ -95,6 +97,7 @@ module mc_rotator
   logic [3:0]              row_number;
   logic signed [COORD_W:0] row_unclamped;
   logic [4:0]              row_y;
+  logic [4:0]              next_row_y;
   logic                    second_phase;
   logic                    first_empty;
   logic [1:0]              rows_held;
@@ -293,6 +296,8 @@ module mc_rotator
   end
 
   // Step to the next row
+  assign next_row_y = 5'(clamp_coord(row_unclamped + 16'sd1, block_last_y));
+
   always_ff @(posedge clk) begin
     if (read_state == READ_LANES) begin
       row_number <= '0;
@@ -301,8 +306,23 @@ module mc_rotator
     end else if (last_part) begin
       row_number <= row_number + 4'd1;
       row_unclamped <= row_unclamped + 16'sd1;
-      row_y <= 5'(clamp_coord(row_unclamped + 16'sd1, block_last_y));
+      row_y <= next_row_y;
     end
+  end
+
+  // Release a tile row once its last window row is read
+  // Rows only move down, so the fetch can reuse the tile row's lines. A fill
+  // into them comes at least an L2 hit latency after the last read.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= last_part && (row_number != 4'd14) && (next_row_y[4:2] != row_y[4:2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_slot <= row_y[4:2];
   end
 
   always_ff @(posedge clk) begin
