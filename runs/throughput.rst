@@ -2,7 +2,7 @@ Sustained workload throughput
 =============================
 
 The workload run of the top testbench (``+test=workload``) gave 1998 interpolated samples per kilocycle against the
-required 4000, with every other bench run passing. After the changes below it gives 2511. The target is not met.
+required 4000, with every other bench run passing. After the changes below it gives 2541. The target is not met.
 
 The figures come from the bench's own lines and from counters in a simulation-only monitor that sits beside the
 testbench and reads the design's internal signals. The monitor is not part of the repository. Because the figure of a
@@ -36,7 +36,9 @@ read queue of four entries at T3, a line read for a partition starts at least fo
 the arbiter grants a partition in consecutive cycles while its read queue has room for a hit. Lookups that miss or
 wait send nothing and are no longer spaced. Each partition has sixteen wait entries. The fetch keeps up to eight
 misses in a queue behind the request register, and the block queue holds eight blocks, so the fetch runs up to seven
-blocks ahead. The L1 use count is four bits wide to count eight blocks.
+blocks ahead. The L1 use count is four bits wide to count eight blocks. The block being read releases its L1 lines
+one tile row at a time, when the rotator moves past the tile row, instead of all at its last row. A fill into a
+released line arrives at least an L2 hit latency later, after the row's last read.
 
 The 9-cycle hit latency, the four-cycle response spacing, one lookup a cycle and the checked miss, fill and replay
 rules are unchanged, and the ``l2_hits`` run still checks the first two.
@@ -51,6 +53,7 @@ Block queue of eight                       2238                2019             
 Sixteen wait entries                       2442                2437                 51%
 Read queue of four per partition           2400                2510                 52%
 Request queue of eight in the partition    2511                2538                 54%
+L1 lines released per tile row             2541                2629                 56%
 ========================================== =================== ==================== ===========
 
 Three changes to the L1 index were tried and dropped. An index of {tile y[3:0], tile x[2] xor list, tile x[1:0]} gave
@@ -61,18 +64,19 @@ XORing tile y[3] into tile x[2] gave 2726 on the bench run but 2326 as the mean 
 What limits the figure
 ----------------------
 
-The fetch is now the bottleneck. It takes about 110 cycles a block, against 60 cycles of filtering. Most of that
-time it waits on an L1 line that an earlier queued block still uses (direct-mapped conflicts), about 65 cycles a
-block. With eight blocks in flight a partition's windows cover most of its 128 lines, and windows of units 16 rows
+The fetch is now the bottleneck. It takes about 108 cycles a block, against 60 cycles of filtering. Most of that
+time it waits on an L1 line that an earlier queued block still uses (direct-mapped conflicts), about 64 cycles a
+block. About 57% of those waits are on the block at the head of the queue, a third of them before it has started. With eight blocks in flight a partition's windows cover most of its 128 lines, and windows of units 16 rows
 apart share lines, as do windows of the two references of one list. Monitor lines of the final design (partition 0)::
 
-    block times: push->walk 278.7 walk 108.9 walkdone->start 221.4 start->finish 64.9
-    inuse conflicts: list 511 ref 1977 y 1483
-    rows 1845 starve 7211 nostart 6967 reqs 1216 reqwait 5435
+    block times: push->walk 273.7 walk 107.9 walkdone->start 219.6 start->finish 65.7
+    inuse with head block 2222, head started 1230
+    inuse conflicts: list 598 ref 2130 y 1161
+    rows 1815 starve 6897 nostart 6615 reqs 1219 reqwait 5400
 
-The AXI port is the next limit. The workload reads 3.07 bytes per interpolated sample (the specification's
-estimate is 2.25), so 4000 samples per kilocycle need 12.3 bytes a core cycle, 87% of the port. With the AXI latency
-cut to 4 fabric cycles (``+axi_latency=4``) the figure is 3427 at 73% AXI use.
+The AXI port is the next limit. The workload reads 3.16 bytes per interpolated sample (the specification's
+estimate is 2.25), so 4000 samples per kilocycle need 12.6 bytes a core cycle, 89% of the port. With the AXI latency
+cut to 4 fabric cycles (``+axi_latency=4``) the figure is 3482 at 78% AXI use.
 
 The tag pipeline does about 1.8 lookups per request, because a request that misses or waits is looked up again after
 its fill. At 4000 samples per kilocycle it would be busy in about 95% of the cycles.
