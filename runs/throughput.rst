@@ -64,10 +64,11 @@ XORing tile y[3] into tile x[2] gave 2726 on the bench run but 2326 as the mean 
 What limits the figure
 ----------------------
 
-The fetch is now the bottleneck. It takes about 108 cycles a block, against 60 cycles of filtering. Most of that
-time it waits on an L1 line that an earlier queued block still uses (direct-mapped conflicts), about 64 cycles a
-block. About 57% of those waits are on the block at the head of the queue, almost half of them before it has started. With eight blocks in flight a partition's windows cover most of its 128 lines, and windows of units 16 rows
-apart share lines, as do windows of the two references of one list. Monitor lines of the final design (partition 0)::
+The fetch is now the bottleneck. It takes about 108 cycles a block, against 60 cycles of filtering. Most of that time
+it waits on an L1 line that an earlier queued block still uses (direct-mapped conflicts), about 64 cycles a block.
+About 57% of those waits are on the block at the head of the queue, almost half of them before it has started. With
+eight blocks in flight a partition's windows cover most of its 128 lines, and windows of units 16 rows apart share
+lines, as do windows of the two references of one list. Monitor lines of the final design (partition 0)::
 
     block times: push->walk 273.7 walk 107.9 walkdone->start 219.6 start->finish 65.7
     inuse with head block 2222, head started 1230
