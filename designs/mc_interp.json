@@ -2,6 +2,7 @@
  "top": "mc_interp",
  "files": [
   "rtl/common/mc_pkg.sv",
+  "rtl/common/mc_check_arm.sv",
   "rtl/common/mc_clock_gate.sv",
   "rtl/common/mc_reset_sync.sv",
   "rtl/common/mc_rf2c_64x64.sv",

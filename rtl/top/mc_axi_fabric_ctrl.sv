@@ -158,9 +158,18 @@ module mc_axi_fabric_ctrl (
     end
   end
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  mc_check_arm u_checks_arm (
+    .clk(fabric_clk),
+    .rst_n(fabric_rst_n),
+    .armed(checks_armed)
+  );
+
   // Check the returned beats
   always_ff @(posedge fabric_clk) begin
-    if (fabric_rst_n && beat_accepted) begin
+    if (checks_armed && beat_accepted) begin
       assert (outstanding != '0) else $error("read data without an outstanding burst");
       assert (axi_rid == 4'd0) else $error("read data with a foreign ID");
     end

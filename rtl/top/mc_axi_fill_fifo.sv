@@ -108,9 +108,18 @@ module mc_axi_fill_fifo #(
     end
   end
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  mc_check_arm u_checks_arm (
+    .clk(fabric_clk),
+    .rst_n(write_pointer_rst_n),
+    .armed(checks_armed)
+  );
+
   // Check for overflow
   always_ff @(posedge fabric_clk) begin
-    if (write_pointer_rst_n && write) begin
+    if (checks_armed && write) begin
       assert (used < POINTER_W'(DEPTH)) else $error("fill FIFO written while full");
     end
   end

@@ -156,15 +156,34 @@ module mc_axi_req_fifo #(
     end
   end
 
+  // Arm the checks once reset has acted
+  logic write_checks_armed;
+
+  mc_check_arm u_write_checks_arm (
+    .clk(core_clk),
+    .rst_n(write_pointer_rst_n),
+    .armed(write_checks_armed)
+  );
+
   // Check the handshakes
   always_ff @(posedge core_clk) begin
-    if (write_pointer_rst_n && push) begin
+    if (write_checks_armed && push) begin
       assert (write_bin - read_bin_sync < POINTER_W'(DEPTH)) else $error("request FIFO written while full");
     end
   end
 
+  // Arm the read-side checks
+  logic read_checks_armed;
+
+  mc_check_arm u_read_checks_arm (
+    .clk(fabric_clk),
+    .rst_n(read_pointer_rst_n),
+    .armed(read_checks_armed)
+  );
+
+  // Check the read side
   always_ff @(posedge fabric_clk) begin
-    if (read_pointer_rst_n && pop) begin
+    if (read_checks_armed && pop) begin
       assert (pop_valid) else $error("request FIFO popped while empty");
     end
   end

@@ -446,9 +446,18 @@ module mc_dispatch
     assign blk_data[p] = desc;
   end
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  mc_check_arm u_checks_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check sequencing assumptions
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(state == PRED_LOAD && !partition_free)) else $error("block register of a partition overwritten");
     end
   end

@@ -78,9 +78,18 @@ module mc_front_fifo #(
   assign head_data = slot[read_ptr];
   assign count = count_q;
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  mc_check_arm u_checks_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Catch protocol errors of the user
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(pop && count_q == '0)) else $error("front FIFO popped while empty");
       assert (!(push && !pop && count_q == COUNT_W'(DEPTH))) else $error("front FIFO pushed while full");
     end

@@ -387,9 +387,18 @@ module mc_merge
 
   assign pred_valid = pred_valid_q & port_en;
 
+  // Arm the checks once reset has acted
+  logic checks_armed;
+
+  mc_check_arm u_checks_arm (
+    .clk(clk),
+    .rst_n(rst_n),
+    .armed(checks_armed)
+  );
+
   // Check beat framing against the partitions
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed) begin
       assert (!(issue_beat && first_last != (beat == 4'd15))) else $error("prediction beat count differs from ipred_last");
       assert (!(issue_answer && stage2_valid)) else $error("answer and block beat collide at the output queue");
     end
