@@ -454,6 +454,7 @@ module tb_tullow_mc;
   // Stream of L2 hits, set collisions and fills met by hits
   task automatic l2_hits();
     int taps [16][8];
+    longint bursts;
     luma_taps(taps);
     send(coef_packet(0, taps));
     send(ref_packet(0, 2048, 256, 256, 34'h0040000));
@@ -553,6 +554,22 @@ module tb_tullow_mc;
       send_window_block((line + 3) % 4, -16, 0, 1, -16, 0, (line + 3) % 4, line);
     wait_idle();
     axi_latency = 100;
+
+    // Four lines of a cleared set, each filled before the next is asked for, must all stay in its four ways
+    $display("l2_hits: four lines of one set asked for again after their fills");
+    send(ref_packet(0, 129, 4, 17, 34'h0050000));
+    wait_idle();
+    for (int line = 0; line < 4; line++) begin
+      send_window_block(line, -16, 0, 0, 0, 0, line, 0);
+      wait_idle();
+    end
+    bursts = u_slave.ar_count;
+    for (int line = 0; line < 4; line++)
+      send_window_block((line + 1) % 4, -16, 0, 0, 0, 0, line, 0);
+    wait_idle();
+    if (u_slave.ar_count != bursts)
+      tb_fail($sformatf("%0d of four lines of one set fetched again, so a line was evicted while a way was free",
+                        u_slave.ar_count - bursts));
   endtask
 
   // Sustained workload in decoder order
