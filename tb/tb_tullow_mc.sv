@@ -570,6 +570,20 @@ module tb_tullow_mc;
     if (u_slave.ar_count != bursts)
       tb_fail($sformatf("%0d of four lines of one set fetched again, so a line was evicted while a way was free",
                         u_slave.ar_count - bursts));
+
+    // Runs of eight blocks on one window drive the use counts of its L1 lines up and down in partition 1, and
+    // blocks on two windows 64 and 128 samples to the right want the same L1 sets meanwhile. A line must not be
+    // replaced while a queued block still reads it.
+    $display("l2_hits: L1 lines in use by runs of blocks, other lines of their sets wanted meanwhile");
+    send(ref_packet(0, 2048, 256, 256, 34'h0040000));
+    wait_idle();
+    for (int run = 0; run < 4; run++) begin
+      for (int block = 0; block < 8; block++)
+        send_window_block(1, 144, 36, 0, 0, 0, 0, 0);
+      for (int block = 0; block < 6; block++)
+        send_window_block(1, 208 + 64 * (block & 1), 36, 0, 0, 0, 0, 0);
+    end
+    wait_idle();
   endtask
 
   // Sustained workload in decoder order
