@@ -23,10 +23,11 @@ proc um {value} {
 }
 
 # Targets by level
-# Utilization counts cells and macros of every level over the core.
+# Utilization counts cells and macros of every level over the core. The
+# top's M7 straps join its horizontal M6 straps to the horizontal M8 mesh.
 set targets {
   mc_interp {utilization 54.0 aspect 1.5 top_layer M6 supply_layers {M1 M2 M5 M6} chains 4}
-  tullow_mc {utilization 52.0 aspect 2.0 top_layer M7 supply_layers {M1 M2 M5 M6 M8 M9} chains 4}
+  tullow_mc {utilization 52.0 aspect 2.0 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} chains 4}
 }
 if {![dict exists $targets $level]} {
   verdict 0 "level $level has no targets"

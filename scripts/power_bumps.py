@@ -39,7 +39,7 @@ def main():
 
     die, stripes = read_stripes(args.def_path, args.layer)
     die_left, die_bottom, die_right, die_top = die
-    lines = ["# Power bump feed points, one column of points on the strap under each pad", "[power]"]
+    lines = ["# Power bump feed points, a column of points on each strap under a pad", "[power]"]
     for index, net in enumerate(args.nets):
         # Put each rail's bumps on its own straps
         # The rails' bump grids are offset by half a pitch in both axes, so
@@ -53,15 +53,20 @@ def main():
             if not columns or x - columns[-1] >= args.pitch - 1e-6:
                 if x >= die_left + offset - 1e-6 or columns:
                     columns.append(x)
+        # Feed every strap of the rail under a pad
+        straps = sorted({stripe[0] for stripe in upright})
         points = []
+        bumps = 0
         for x in columns:
+            under = [strap for strap in straps if abs(strap - x) <= args.pad / 2]
             y = die_bottom + offset
             while y <= die_top - args.pad / 2:
                 step = args.pad / 8
-                for part in range(8):
-                    points.append((x, round(y - args.pad / 2 + step * (part + 0.5), 3)))
+                for strap in under:
+                    for part in range(8):
+                        points.append((strap, round(y - args.pad / 2 + step * (part + 0.5), 3)))
+                bumps += 1
                 y += args.pitch
-        bumps = len(points) // 8
         print(f"power_bumps: {net}, {bumps} bumps on {len(columns)} {args.layer} straps, {len(points)} feed points")
         items = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{items}]")
