@@ -2,7 +2,8 @@ Sustained workload throughput
 =============================
 
 The workload run of the top testbench (``+test=workload``) gave 1998 interpolated samples per kilocycle against the
-required 4000, with every other bench run passing. After the changes below it gives 2541. The target is not met.
+required 4000, with every other bench run passing. After the first round of changes below it gave 2541, and with the
+two-way L1 of the second round it gives 3286. The target is not met.
 
 The figures come from the bench's own lines and from counters in a simulation-only monitor that sits beside the
 testbench and reads the design's internal signals. The monitor is not part of the repository. Because the figure of a
@@ -94,3 +95,74 @@ The assertions of the partition and the L2 now arm only after twelve reset cycle
 state fired them on the first clock edges. This was run on the ``directed`` run only, from random initial states
 (three seeds, no assertion fired, the run passes) and from all ones (no assertion fired, but the bench reports an
 output beat at 1.668 ns, before reset has acted).
+
+Two-way L1
+----------
+
+The fetch waited on a line that an earlier queued block still used for about 64 cycles a block, because the L1 was
+direct mapped. The L1 is now two-way set associative, with 64 sets indexed by {tile y[2:0], tile x[2:0]} and tile
+x[3] moved into the tag. The lines keep their numbers, way w of set {y, x} being line {y, w, x}, so the banks, the
+fill path and ``l2req_id`` are unchanged. A miss takes an invalid way, else a way that no queued block uses, the
+least recently used one when both are free, and waits only when both ways are in use. A window's tiles fall in
+distinct sets, so a block holds one way of each of its sets. The fetch keeps each window tile's way with the block,
+and the rotator forms the bank address from it. The check that a block's lines are present now reads a registered
+copy of its window, so a block is offered one cycle later than before.
+
+Monitor lines of the workload run, counted over the four partitions per prediction. A decision that cannot advance
+costs two cycles, because the tile is looked up again::
+
+    before: per block: decide 53.5 inuse-waits 31.9 reqfull-waits 9.4 requests 10.15
+            window: tag use 65.9% lookups/request 1.81
+    after:  per block: decide 40.2 inuse-waits 9.1 reqfull-waits 18.9 requests 9.81
+            window: tag use 86.9% lookups/request 1.93
+
+========================================== =================== ==================== ===========
+Step                                       Bench run (seed 1)  Mean of six seeds    AXI use
+========================================== =================== ==================== ===========
+Direct-mapped L1 (first round)             2541                2629                 56%
+Two-way L1                                 3286                3162                 69%
+========================================== =================== ==================== ===========
+
+Four changes on top of the two-way L1 were tried and dropped, each giving less on the mean of six seeds:
+
+==================================================================== =================== ====================
+Trial                                                                Bench run (seed 1)  Mean of six seeds
+==================================================================== =================== ====================
+Request queue of sixteen in the partition                            3032                3050
+Request queue of four in the partition                               3270                3109
+Block queue of four                                                  3079                3025
+Next tile looked up during a decision (one cycle a tile that hits)   3321                3097
+==================================================================== =================== ====================
+
+A deeper request queue or a faster walk lets the fetch hold more lines ahead of the filter, so more misses find both
+ways in use, and the L2 does not take requests any faster. A block queue of four leaves less time to cover the fills.
+
+What limits the two-way L1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The L1 now gives nearly all that an L1 of one partition can. In a trace of the walked tiles 19.4% hit, and an L1 of
+unlimited size would have hit 22.4%, because a partition's windows lie 16 samples apart and share few tiles. The four
+blocks of a unit share most of their tiles, but they go to four partitions and meet only in the L2.
+
+The L2 tag pipeline is the next limit. In the measured window of the bench run it does a lookup in 86.9% of the cycles,
+1.93 lookups per request, at 9.8 requests per prediction. At 4000 samples per kilocycle the partitions would send 0.61
+requests a cycle, which need 1.18 lookups a cycle against the pipeline's one. Of the lookups in the window, 18% miss and
+take a way and 22% find the line pending, and each of these is looked up again after the fill. The pending ones come
+from the four partitions asking for the tiles of one unit within a short time, so a line that one partition missed is
+often still pending when another asks for it. Reaching 4000 with the tag pipeline at 90% needs at most 1.47 lookups per
+request. That takes either a fill that answers its waiting requests without a second lookup, which changes the replay
+rule that the L2's models check, or two lookups a cycle, from a second copy of the tag arrays (two more 128x64 register
+files) or from two pipelines that each take the sets of one set bit. The L2 was not changed.
+
+The AXI port comes next. With the AXI latency cut to 4 fabric cycles (``+axi_latency=4``) the figure is 3846, with the
+tag pipeline busy in 93.6% of the cycles at 1.75 lookups per request and the AXI port at 86%. The workload reads 3.02
+bytes per interpolated sample, so 4000 samples per kilocycle need 12.1 bytes a core cycle, 85% of the port.
+
+Checks of the two-way L1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole top passes lint with every warning enabled (no new warning), and all eleven bench runs pass. Synthesis of
+the partition gives 36306 cells and 10843 registers, against 34537 and 10240 before. Its layout estimate puts the
+worst path in the H filter with 3.1 ps of slack (0.03 ps before) and no path of the fetch among the worst. Before
+repair the fetch's decision is still the worst path, at -606 ps against -746 ps before, set by unbuffered fan-out.
+The layout flow was not run on this change.
