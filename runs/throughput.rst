@@ -123,6 +123,10 @@ Direct-mapped L1 (first round)             2541                2629             
 Two-way L1                                 3286                3162                 69%
 ========================================== =================== ==================== ===========
 
+The figures above come from Verilator, as in the first round. The simulator of the project's flow draws other random
+streams for the same seeds, so its figures differ. With it the bench run goes from 2632 to 3041 and the mean of six
+seeds from 2649 to 3097.
+
 Four changes on top of the two-way L1 were tried and dropped, each giving less on the mean of six seeds:
 
 ==================================================================== =================== ====================
@@ -161,8 +165,8 @@ bytes per interpolated sample, so 4000 samples per kilocycle need 12.1 bytes a c
 Checks of the two-way L1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The whole top passes lint with every warning enabled (no new warning), and all eleven bench runs pass. Synthesis of
-the partition gives 36306 cells and 10843 registers, against 34537 and 10240 before. Its layout estimate puts the
-worst path in the H filter with 3.1 ps of slack (0.03 ps before) and no path of the fetch among the worst. Before
-repair the fetch's decision is still the worst path, at -606 ps against -746 ps before, set by unbuffered fan-out.
-The layout flow was not run on this change.
+The whole top passes lint with every warning enabled (no new warning), all eleven bench runs pass on both simulators,
+and the four-state reset check passes at both levels. Synthesis of the partition gives 36306 cells and 10843 registers,
+against 34537 and 10240 before. Its layout estimate puts the worst path in the H filter with 3.1 ps of slack (0.03 ps
+before) and no path of the fetch among the worst. Before repair the fetch's decision is still the worst path, at -606 ps
+against -746 ps before, set by unbuffered fan-out. The layout flow was not run on this change.
