@@ -16,3 +16,6 @@ interp_route_1,mc_interp,detailed route,20.5,0,10.0,3,0,,,memories hung on a reg
 interp_route_2,mc_interp,GDS,47.0,0,6.0,3,0,6224,35647,memories behind their own clock buffers; 1420 hold buffers at the tree; slack from sign-off at commit 87be501
 top_route_1,tullow_mc,detailed route,-211.1,-49444.9,,49,2,,,reset pins counted from the mean arrival and scan_en cut to one cycle into fabric_clk; two M4 markers at the abutting tag arrays
 top_route_2,tullow_mc,GDS,22.8,0,,0,0,,58233,constraints mended and register files 0.54 um off the bank row; flat setup slow corner at commit 87be501; pred_* 874.5 ps from the clock pin
+interp_signoff_1,mc_interp,sign-off,47.0,0,6.0,,0,6224,35647,commit 87be501; SIGNOFF OPEN on gatesim (top RTL assertion before reset)
+top_signoff_1,tullow_mc,sign-off,50.2,0,1.9,,4893,8266,58233,commit 87be501; FAIL on gatesim structure ir (14.1%) drc (V6 spacing and M7 width at the M6 to M8 via stacks)
+top_signoff_2,tullow_mc,sign-off,,,,,,,,M7 straps and 10 um mesh; ir 4.15%; gatesim and ir fail; drc not finished at the time of this row
