@@ -18,4 +18,4 @@ top_route_1,tullow_mc,detailed route,-211.1,-49444.9,,49,2,,,reset pins counted 
 top_route_2,tullow_mc,GDS,22.8,0,,0,0,,58233,constraints mended and register files 0.54 um off the bank row; flat setup slow corner at commit 87be501; pred_* 874.5 ps from the clock pin
 interp_signoff_1,mc_interp,sign-off,47.0,0,6.0,,0,6224,35647,commit 87be501; SIGNOFF OPEN on gatesim (top RTL assertion before reset)
 top_signoff_1,tullow_mc,sign-off,50.2,0,1.9,,4893,8266,58233,commit 87be501; FAIL on gatesim structure ir (14.1%) drc (V6 spacing and M7 width at the M6 to M8 via stacks)
-top_signoff_2,tullow_mc,sign-off,,,,,,,,M7 straps and 10 um mesh; ir 4.15%; gatesim and ir fail; drc not finished at the time of this row
+top_signoff_2,tullow_mc,sign-off,49.2,0,2.8,,0,8342,,M7 straps and 10 um mesh; FAIL on gatesim and ir (4.15%); drc and structure pass

@@ -1,0 +1,32 @@
+name,figure,value
+mc_interp,bench_axi_read_utilization_pct,40
+mc_interp,bench_cycles,15114
+mc_interp,bench_interp_samples_per_kcycle,1998
+mc_interp,cell_area_um2,6223.94
+mc_interp,core_area_um2,15962.4
+mc_interp,die_area_um2,16524.1
+mc_interp,excepted_endpoints,0
+mc_interp,exceptions,3
+mc_interp,hold_slack_ns,0.006012
+mc_interp,period_ns,1.111
+mc_interp,power_mw,31.2896
+mc_interp,setup_slack_ns,0.046993
+mc_interp,synth_cells,30542
+mc_interp,timed_endpoints,37157
+mc_interp,wire_length_um,255163
+tullow_mc,bench_axi_read_utilization_pct,40
+tullow_mc,bench_cycles,15114
+tullow_mc,bench_interp_samples_per_kcycle,1998
+tullow_mc,cell_area_um2,8341.71
+tullow_mc,core_area_um2,30423.4
+tullow_mc,die_area_um2,102387
+tullow_mc,excepted_endpoints,240
+tullow_mc,exceptions,13
+tullow_mc,hold_slack_ns,0.002756
+tullow_mc,max_delays_ns,1.111
+tullow_mc,period_ns,1.111
+tullow_mc,power_mw,240.106
+tullow_mc,setup_slack_ns,0.049198
+tullow_mc,synth_cells,27632
+tullow_mc,timed_endpoints,47470
+tullow_mc,wire_length_um,709010
