@@ -170,3 +170,27 @@ and the four-state reset check passes at both levels. Synthesis of the partition
 against 34537 and 10240 before. Its layout estimate puts the worst path in the H filter with 3.1 ps of slack (0.03 ps
 before) and no path of the fetch among the worst. Before repair the fetch's decision is still the worst path, at -606 ps
 against -746 ps before, set by unbuffered fan-out. The layout flow was not run on this change.
+
+Withdrawal of the two-way L1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-way L1 was withdrawn in commit f26a6b4, before the RTL freeze. The continuous integration's equivalence proof
+of the placed partition against its RTL, which concluded in 11 s on the direct-mapped L1, came back inconclusive
+(exit 2) at the end of its 1500 s budget on the two-way L1. It was also inconclusive on the synthesized netlist before
+layout, with and without the reset held for four cycles, and with registers that the reset leaves unset chosen after
+it. No run found a difference between the designs. The eqcheck report listed the L1 banks' enable and address pins
+among the points it could not relate, and the two-way row fetch drives the bank address from ways kept per block that
+no reset sets, so the address is unknown in cycles without a read. Gating the address with the read enable did not
+conclude within three minutes either, and the trial was stopped there for lack of time.
+
+============================================ =================== ===================== =============
+RTL                                          Bench run (seed 1)  Equivalence of the    CI
+                                                                 placed partition
+============================================ =================== ===================== =============
+Direct-mapped L1, commit 58f7fbc              2541                equivalent, 11 s       passes
+Two-way L1, commit 500948b                    3286                inconclusive, 1500 s   fails
+Direct-mapped L1 again, commit f26a6b4        2541                equivalent             passes
+============================================ =================== ===================== =============
+
+The two-way L1 stays the first change to bring back once its proof concludes, for example by giving the way records a
+reset or by proving the partition unit by unit.
