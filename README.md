@@ -7,29 +7,45 @@ predictions of bi-predicted blocks with weights, and returns four 10-bit samples
 RVT and LVT cells only (no SLVT) for 900 MHz. The top `tullow_mc` holds the parser, dispatcher, coefficient table,
 L2, AXI read master and merge, and four copies of the interpolation partition `mc_interp`.
 
-![Top level after global placement: the four partitions at the corners, the L2 banks and the top's logic in the centre strip](doc/images/tullow_mc.png)
+![Top level after routing: the four partitions at the corners, the L2 banks and the top's logic in the centre strip](doc/images/tullow_mc.png)
 
-**Status: not signed off.** Both levels are synthesized and placed on their designed floorplans. Clock trees,
-routing, GDS and the sign-off runs of the layouts are the next work.
+**Status: not signed off.** Both levels have reached GDS with no router or DRC marker. The partition's whole
+sign-off run is open only on gate-level runs, and the top's fails on gate-level runs and static IR drop. The
+sustained throughput is below its target. Every open item stands in `signoff/pending` with its figure and cause.
+
+## RTL freeze
+
+The RTL is frozen at commit `f26a6b4`. An RTL change after it needs a reason from a report, a review or a failing
+test, recorded in its commit. The outlines that 54% and 52% give for the frozen RTL (`make floorplan-top` at that
+commit, utilization over every level's cells and macros) are:
+
+| Level | Core (um) | Core area (um2) | Die (um) | Die area (um2) | Utilization |
+|---|---|---|---|---|---|
+| `mc_interp` (3:2) | 161.244 x 107.460 | 17,327 | 163.404 x 109.620 | 17,912 | 53.6% |
+| `tullow_mc` (2:1) | 465.480 x 232.740 | 108,336 | 467.640 x 234.900 | 109,849 | 51.8% |
 
 ## Targets and results
 
-Figures come from commit `ea7faad` unless the row names another run. Placed timing is read after global placement with
-estimated wires and ideal clocks, so it is an estimate.
+Sign-off figures come from the whole runs of commit `87be501` (runs `interp_signoff_1` and `top_signoff_2` in
+`runs/runs.csv`), which precede the freeze; the frozen RTL has not been through layout yet. SRAM timing rests on
+typical-only views derated by 10%, and the top's on the partition's views, so these figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 1.111 ns, setup slack >= 0 | partition +24.1 ps, top +4.5 ps (placed) | `interp_place_3`, `top_place_6` |
-| Hold, fast corner | >= 0 | partition +23.3 ps, top +21.9 ps (placed) | `interp_place_3`, `top_place_6` |
-| Sustained throughput | >= 4000 samples per kilocycle | 1998 (open) | bench `+test=workload` |
-| Testbench | every run passes | 11 of 11 | `signoff run --only bench` |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | partition +47.0 ps, top +49.2 ps | sign-off, `87be501` |
+| Fabric clock | 1.25 ns | met in the same runs | sign-off, `87be501` |
+| Hold, fast corner | >= 0 | partition +6.0 ps, top +2.8 ps | sign-off, `87be501` |
+| Insertion delay, all levels | <= 590 ps | 501.5 ps | flat timing, `87be501` |
+| Skew, all levels | <= 100 ps | 47.4 ps | flat timing, `87be501` |
+| Prediction port from the clock pin | <= 578 ps | 874.5 ps (open) | flat timing, `87be501` |
+| Sustained throughput | >= 4000 samples per kilocycle | 2541 (open) | bench `+test=workload`, `f26a6b4` |
+| Testbench | every run passes | 11 of 11 | `signoff run --only bench`, `f26a6b4` |
+| Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | SLVT cells | 0 at every level | 0 | `make check-vt` |
-| Partition outline | 3:2 at 54% | 156.9 x 105.3 um die, 53.7% | `make check-floorplan` |
-| Top outline | 2:1 at 52% over every level's cells and macros | 452.5 x 227.3 um die, 51.8% | `make check-floorplan` |
+| Static IR drop | partition 0.75%, top 1.75% | partition 0.40%, top 4.15% (open) | sign-off, `87be501` |
+| DRC, LVS, antennas | clean | clean at both levels | sign-off, `87be501` |
 | Channels between hard edges | <= 12 um | every gap passes | `make check-floorplan` |
-| Insertion delay, skew | <= 590 ps, <= 100 ps | not built yet | |
-| Static IR drop | 0.75% partition, 1.75% top | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
 
 ## Running
 
@@ -37,12 +53,13 @@ You need the installed tools: the `signoff` command (the project's sign-off), th
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 10 minutes)
+    make ci          # what continuous integration runs (about 20 minutes)
+    make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
-through global placement with its timing report and equivalence check, the floorplan and Vt checks, and the sign-off
-command's lock, design, bench and mutant checks and its early checks at both levels.
+through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
+command's lock, design, bench, coverage and mutant checks, and its early checks at both levels.
 
 ## Layout of the repository
 
@@ -53,9 +70,9 @@ command's lock, design, bench and mutant checks and its early checks at both lev
 | `model/` | Bit-exact Python reference model and its tests, Murphi models of the L2 in `model/murphi/` |
 | `tests/` | Case files, the four-state and scan shift checks, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Flow settings, floorplan, pins, power grid, scan and report scripts |
-| `scripts/` | Technology set-up, floorplan and Vt checks |
+| `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
+| `scripts/` | Technology set-up, floorplan, Vt and flat timing checks |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
 | `runs/` | Table of runs and a record of each decisive run |
