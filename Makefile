@@ -467,7 +467,7 @@ ci: ci-checks ci-flow ci-signoff
 ci-checks: test-model fourstate
 
 ci-signoff:
-	signoff run signoff/mc_interp.toml --only lock,design,bench --out $(BUILD)/signoff/ci_interp
+	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_interp
 	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early
