@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements
-and the plan. They worked concrete cases through it and reported only faults they could show. A second reading of
-the plan and the requirements found six more cases. Every fault below is fixed in the specification, and the last
-column names the test or run that covers it. Runs are those of the top-level testbench (``+test=NAME``) unless
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and
+the plan. They worked concrete cases through it and reported only faults they could show. A second reading of the plan
+and the requirements found six more cases. Every fault of these two reviews is fixed in the specification, and the
+last column names the test or run that covers it. Runs are those of the top-level testbench (``+test=NAME``) unless
 stated otherwise.
 
 First review
@@ -146,3 +146,90 @@ Second review
      - Interface rule that the interconnect port is reset with ``fabric_rst_n``, modelled by the testbench's AXI
        slave
      - ``fabric_reset``
+
+Third review
+------------
+
+The changes made for throughput were reviewed in the same way: line responses spaced at the read start behind a read
+queue of four per partition, sixteen wait entries per partition, a request queue of eight behind the partition's
+request register, a block queue of eight with four-bit L1 use counts, and the release of the head block's L1 lines one
+tile row at a time. The faults below are open. Figures marked as counted come from a simulation-only monitor of the
+arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - At 4000 samples per kilocycle the partitions start 62.5 predictions per kilocycle at 10.15 L2 requests each,
+       or 0.63 requests a cycle, and the workload needs 1.81 lookups per request, because a request that misses or
+       waits is looked up again after its fill (figures of the direct-mapped L1 in the run record of the workload
+       throughput). The tag pipeline would need 1.15 lookups a cycle against the one it
+       grants, so the target cannot be reached whatever the fetch does. The section Throughput budgets the filters
+       and the AXI port only
+     - High
+     - Open. A fill that answers its waiting requests without a second lookup, or two lookups a cycle (a second copy
+       of the tag arrays, or two pipelines that each take the sets of one set bit), and a tag pipeline budget in the
+       section Throughput
+     - ``workload`` (2541 against 4000, in the pending list)
+   * - 2
+     - The AXI budget assumes 2.25 bytes of new reference data per sample. The workload reads 3.16, so 4000 samples
+       per kilocycle need 12.6 bytes a core cycle (89% of the port's 14.2, not 63%) and 0.20 lines a cycle, about 25
+       lines in flight at 125 cycles of round trip against 32 miss entries and 32 outstanding bursts. With the AXI
+       latency cut to 4 fabric cycles the figure is still 3482 at 78% of the port
+     - Medium
+     - Open. Restate the budget from the measured bytes per sample, which leaves 11% of the port and 7 of the 32 miss
+       entries as margin
+     - ``workload`` (AXI utilization printed)
+   * - 3
+     - A request woken for its own line goes ahead of every other request, and its partition is granted only with
+       room in its read queue. When that partition's queue holds four hits, every other partition's new request and
+       replay is held off until the next read start makes room, and the tag pipeline idles meanwhile. Counted
+       on the ``workload`` run: 377 of 14,119 arbiter cycles (2.7%) idle while another partition held a request that
+       could have been granted, against 8,930 grants
+     - Medium
+     - Open. Give the woken-line priority only among partitions with room in their read queue. The filled line is
+       most recently used, so a woken request that waits a few cycles is evicted only if the set sees four misses
+       meanwhile, which the ``l2_hits`` cases of a set with every way pending must then cover
+     - None yet. The count needs a monitor of the arbiter
+   * - 4
+     - The specification says when a line's use count rises but never when it falls. Block n + 1 wants line L with
+       another tag while block n still reads its later tile rows. From the specification you cannot tell whether L
+       may be taken, and the RTL releases it one cycle after block n's last read of that tile row. The rule that keeps
+       this safe (the new line's fill arrives at least an L2 hit latency after the row's last read) and the four-bit
+       count for eight blocks are stated only in the run record of the workload throughput
+     - Medium
+     - Open. State in the partition pipeline that the head block's lines of a tile row are released one cycle after
+       the last read of that row, the rest at its last read, and that a count reaches at most eight of its 15
+     - RTL assertions of use count underflow and overflow, ``l2_hits`` (L1 lines in use by runs of blocks),
+       ``workload``
+   * - 5
+     - The specification names ``BLOCKS``, ``REQUEST_DEPTH``, ``WAIT_ENTRIES`` and ``PORT_QUEUE_DEPTH`` without their
+       values, and the interface specification says that ``blk_ready`` may fall before the block queue is full without
+       its size. A testbench written from the documents cannot check that a partition takes eight blocks, keeps
+       eight misses or gets sixteen wait entries
+     - Low
+     - Open. Give the values (8, 8, 16 and 4) once in the specification
+     - None
+
+The following cases were worked through and held. A partition flooded with hits never holds more than four in its
+read queue, because admission counts the lookup in T2, and the tag read in T1 is the grant cycle itself. With all
+sixteen wait entries of a partition busy, its request stays in the boundary register and the fetch queues its misses
+behind it and looks the tile up again when the queue is full. Fills free the entries whatever the partition does, and
+the oldest unfinished block never waits on a later one, so the request queue, the block queue and the wait entries do
+not deadlock. A later queued block keeps a released line through its own use count, and a line is taken again at
+least three cycles after the last read of its tile row, so its fill arrives after that read. A window raises each of
+its lines once, so eight blocks bring a count to at most 8. An L2 hit that finds its read queue empty starts its read
+in the cycle after T2 and keeps the 9-cycle latency. The four-cycle spacing is kept at the read start for
+every hit, replayed or not, and the crossbar adds the same delay to every read. An invalidate is sent only while every
+partition is idle, and a reset clears every queue. A later miss can also take the way of a hit still waiting in the
+read queue, because the victim choice excludes only ways with a fill pending. In a standalone run of the L2 with its
+fills answered 20 cycles after the miss, the way was taken three cycles after the hit, and the hit was read seven
+cycles later, 53 cycles before the new line's fill. This holds only because a hit waits in the read queue for less
+than a miss round trip, a bound that the specification does not state and that no run has measured under a fill
+backlog.
