@@ -178,9 +178,9 @@ its invalidate. A status read waits in the same way for every earlier block to l
 is recorded only when its fill arrives.
 
 The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundary register, and ``l2req_ready`` is 1
-exactly while that register is empty. Each partition has its own wait entries (``WAIT_ENTRIES`` of
+exactly while that register is empty. Each partition has its own 16 wait entries (``WAIT_ENTRIES`` of
 ``mc_l2_ctrl``), and a granted request keeps its entry until it is answered. The arbiter grants one lookup a cycle,
-round-robin across the partitions, and grants a partition only while its own read queue of hits
+round-robin across the partitions, and grants a partition only while its own read queue of four hits
 (``PORT_QUEUE_DEPTH``) has room for one more. Requests woken for
 their own line go ahead of every other request, because otherwise a set with more active lines than ways can evict a
 freshly filled line before its requester looks again. T1 reads both tag arrays, T2 compares and allocates with a
@@ -244,14 +244,18 @@ from the output queue.
 Partition pipeline
 ------------------
 
-1. The block queue holds the blocks that the partition has taken and not finished (``BLOCKS`` of ``mc_interp``).
+1. The block queue holds up to eight blocks that the partition has taken and not finished (``BLOCKS`` of
+   ``mc_interp``).
    ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
    full.
 2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs
-   up to ``BLOCKS`` - 1 blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a
-   valid or a pending line) or allocates the line. A miss takes the line only when no queued block uses it, and is
+   up to seven blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a
+   valid or a pending line) or allocates the line. A window raises each of its lines once, so the four-bit count
+   reaches at most eight. The count falls for the block being read one cycle after the rotator's last read of each
+   tile row, and the lines of a row the window leaves early are then free for a later miss. A new line's fill arrives
+   at least one L2 hit latency after that release, so it never overwrites a row that is still to be read. A miss takes the line only when no queued block uses it, and is
    otherwise looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a short queue
-   (``REQUEST_DEPTH`` of ``mc_l1_ctrl``) behind the ``l2req_*`` register.
+   of eight (``REQUEST_DEPTH`` of ``mc_l1_ctrl``) behind the ``l2req_*`` register.
 3. The L1 (``mc_l1_banks``) has four 256x64 banks. Each response beat is registered and written in the next cycle,
    and a row read waits while a beat is written, because every beat writes all four banks.
 4. A block starts only when every line of its window is present (valid, not pending), and its error flag is then the
@@ -328,10 +332,20 @@ At two H outputs a cycle, a row of eight outputs takes 4 cycles and a block of 1
 each partition gives 64/60 samples a cycle and four partitions 4.27, against the required 4.0. Interpolated samples
 count once per prediction, so a bi-predicted block counts 128.
 
-On the sustained workload each interpolated sample brings about 2.25 bytes of new reference data, so 4 samples a cycle
-need 9 bytes per core cycle, 63% of the AXI port's 14.2 (16 bytes at 800 MHz over 900 MHz). That is 0.14 lines a
-cycle. At about 125 core cycles of round trip, about 18 lines are in flight, which the 32 miss entries cover. The fill
-FIFO takes per-beat flow control, so it never reserves whole bursts.
+The plan estimated 2.25 bytes of new reference data per interpolated sample. The sustained workload of the testbench
+reads 3.16 (run record of the workload throughput), because half of its units are bi-predicted and a list-1 unit, or a
+unit on the second reference of its list, brings a window of its own. Four samples a cycle then need 12.6 bytes per core
+cycle, 89% of the AXI port's 14.2 (16 bytes at 800 MHz over 900 MHz), and 0.20 lines a cycle. At about 125 core cycles
+of round trip about 25 lines are in flight, which the 32 miss entries and 32 outstanding bursts cover with 7 to spare.
+The fill FIFO takes per-beat flow control, so it never reserves whole bursts.
+
+The L2 tag pipeline does one lookup a cycle. A prediction makes about 10.2 L2 requests, because a partition's windows
+lie 16 samples apart and its L1 hits only about a fifth of their tiles, and a request that misses or finds its line
+pending is looked up again after the fill, 1.81 lookups per request on the workload. At four samples a cycle the
+partitions start 62.5 predictions per kilocycle, or 0.63 requests and 1.15 lookups a cycle. The tag pipeline therefore
+cannot carry the target with this design, whatever the fetch does. A fill that answers its waiting requests without a
+second lookup, or a second lookup a cycle, is needed, and both change rules that the L2's models check. The measured
+figure and this limit stand in the pending list.
 
 Memories
 --------
