@@ -153,7 +153,7 @@ Third review
 The changes made for throughput were reviewed in the same way: line responses spaced at the read start behind a read
 queue of four per partition, sixteen wait entries per partition, a request queue of eight behind the partition's
 request register, a block queue of eight with four-bit L1 use counts, and the release of the head block's L1 lines one
-tile row at a time. The faults below are open. Figures marked as counted come from a simulation-only monitor of the
+tile row at a time. Faults 1 and 3 are open, and 2, 4 and 5 were fixed in the specification. Figures marked as counted come from a simulation-only monitor of the
 arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is not part of the repository.
 
 .. list-table::
@@ -174,8 +174,8 @@ arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is 
        and the AXI port only
      - High
      - Open. A fill that answers its waiting requests without a second lookup, or two lookups a cycle (a second copy
-       of the tag arrays, or two pipelines that each take the sets of one set bit), and a tag pipeline budget in the
-       section Throughput
+       of the tag arrays, or two pipelines that each take the sets of one set bit). The tag pipeline budget is now in
+       the section Throughput
      - ``workload`` (2541 against 4000, in the pending list)
    * - 2
      - The AXI budget assumes 2.25 bytes of new reference data per sample. The workload reads 3.16, so 4000 samples
@@ -183,8 +183,8 @@ arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is 
        lines in flight at 125 cycles of round trip against 32 miss entries and 32 outstanding bursts. With the AXI
        latency cut to 4 fabric cycles the figure is still 3482 at 78% of the port
      - Medium
-     - Open. Restate the budget from the measured bytes per sample, which leaves 11% of the port and 7 of the 32 miss
-       entries as margin
+     - Fixed in the specification, section Throughput: the budget restated from the measured bytes per sample, which
+       leaves 11% of the port and 7 of the 32 miss entries as margin
      - ``workload`` (AXI utilization printed)
    * - 3
      - A request woken for its own line goes ahead of every other request, and its partition is granted only with
@@ -204,8 +204,8 @@ arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is 
        this safe (the new line's fill arrives at least an L2 hit latency after the row's last read) and the four-bit
        count for eight blocks are stated only in the run record of the workload throughput
      - Medium
-     - Open. State in the partition pipeline that the head block's lines of a tile row are released one cycle after
-       the last read of that row, the rest at its last read, and that a count reaches at most eight of its 15
+     - Fixed in the specification, section Partition pipeline: the release one cycle after the last read of each tile
+       row, and a count of at most eight of its 15
      - RTL assertions of use count underflow and overflow, ``l2_hits`` (L1 lines in use by runs of blocks),
        ``workload``
    * - 5
@@ -214,7 +214,7 @@ arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is 
        its size. A testbench written from the documents cannot check that a partition takes eight blocks, keeps
        eight misses or gets sixteen wait entries
      - Low
-     - Open. Give the values (8, 8, 16 and 4) once in the specification
+     - Fixed in the specification: the values (8, 8, 16 and 4) given once
      - None
 
 The following cases were worked through and held. A partition flooded with hits never holds more than four in its
