@@ -377,7 +377,7 @@ A request's tile is the tile of clamped coordinates, and ``l2req_id`` is echoed 
 register of the L2 and may be 0 in any cycle. The L2 answers each request once, in any order across requests, with
 the two beats of its line in consecutive cycles, and starts line responses to one partition at least four cycles
 apart. ``l2rsp_err`` is set on both beats of a line that has its error bit. ``blk_ready`` and ``ipred_ready`` are
-registers, and ``blk_ready`` may fall for a cycle before the block queue is full.
+registers, and ``blk_ready`` may fall for a cycle before the block queue of eight blocks is full.
 
 A prediction leaves as 16 beats in the output order of the top (four 16-bit signed values of the vertical filter a
 beat), with ``ipred_last`` on the sixteenth, or as one beat with ``ipred_err`` and ``ipred_last`` set and data 0 when
