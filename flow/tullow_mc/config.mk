@@ -73,7 +73,12 @@ export TNS_END_PERCENT = 100
 
 # Routing
 # Signals and clocks route on M2 to M7, over the partitions on M7 only.
+# Repair after global routing is left out: with the L2's read and wait queues
+# it buffered 12,800 nets (15,600 buffers) for slew margin and wire length
+# and overflowed the strips beside the partitions. Placement and the clock
+# tree step have repaired design rules and timing by then.
 export MIN_CLK_ROUTING_LAYER = M4
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Finishing
 # Sign-off analyses the static drop from the power bumps, so the flow's own
