@@ -128,9 +128,18 @@ proc band_place {low high height x1 x2} {
 set middle_x [expr {($strip_left + $strip_right) / 2}]
 set tags [instances_of fakeregfile_128x64]
 lassign [size_of [lindex $tags 0]] tag_width tag_height
-set tag_y [band_place $band_low $band_high $tag_height [expr {$middle_x - $tag_width}] [expr {$middle_x + $tag_width}]]
-place [lindex $tags 0] [expr {$middle_x - $tag_width}] $tag_y R0
-place [lindex $tags 1] $middle_x $tag_y MY
+# Their pins are 24 nm squares on the outer edges, and the router reaches
+# them clean only with an M5 track 4 nm outside each pin column. Abutted at
+# the strip centre, their pins left about 700 M4 markers. So the west array
+# snaps to the M5 track grid and the east one stands 24 nm off it.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+set m5_origin [expr {$m5_origin / double($dbu)}]
+set m5_step [expr {$m5_step / double($dbu)}]
+set tag_left [expr {round(($middle_x - $tag_width - $m5_origin - 0.004) / $m5_step) * $m5_step + $m5_origin + 0.004}]
+set tag_y [band_place $band_low $band_high $tag_height $tag_left [expr {$tag_left + 2 * $tag_width + 0.024}]]
+place [lindex $tags 0] $tag_left $tag_y R0
+place [lindex $tags 1] [expr {$tag_left + $tag_width + 0.024}] $tag_y MY
 
 # Place fill FIFO halves west of the tags
 set fifos [instances_of fakeregfile_64x64]

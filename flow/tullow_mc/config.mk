@@ -67,7 +67,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 
 # Timing repair
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps 20 ps in hand after the tree, because nothing repairs it after
+# global routing: with 10 ps the tree step left 4.8 ps, and two scan paths
+# of the L2 missed hold by 2.7 ps after routing.
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
