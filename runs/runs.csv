@@ -19,3 +19,9 @@ top_route_2,tullow_mc,GDS,22.8,0,,0,0,,58233,constraints mended and register fil
 interp_signoff_1,mc_interp,sign-off,47.0,0,6.0,,0,6224,35647,commit 87be501; SIGNOFF OPEN on gatesim (top RTL assertion before reset)
 top_signoff_1,tullow_mc,sign-off,50.2,0,1.9,,4893,8266,58233,commit 87be501; FAIL on gatesim structure ir (14.1%) drc (V6 spacing and M7 width at the M6 to M8 via stacks)
 top_signoff_2,tullow_mc,sign-off,49.2,0,2.8,,0,8342,,M7 straps and 10 um mesh; FAIL on gatesim and ir (4.15%); drc and structure pass
+interp_route_3,mc_interp,GDS,31.7,0,4.1,0,0,7014,40023,commit f26a6b4 from its own checkout; slack from sign-off
+interp_signoff_2,mc_interp,sign-off,31.7,0,4.1,,0,7014,40023,commit f26a6b4; SIGNOFF OPEN on gatesim (an output beat before reset from the all-ones start)
+top_place_7,tullow_mc,global placement,-30.1,-172.4,20.7,,,,51830,commit f26a6b4; L2 arbiter entry_line to the tag arrays' raddr_in
+top_grt_3,tullow_mc,global route,,,,2719,,,,failed (GRT-0232): repair after global routing added 15582 buffers in 12781 nets
+top_route_3,tullow_mc,detailed route,,,,4293,1347,,,north partitions flipped and no repair after global routing; unrouted nets beside the west partitions; dropped
+top_route_4,tullow_mc,detailed route,,,,2403,687,,,no repair after global routing; M4 markers at the tag arrays' pin edges (712 with the grid of 87be501)

@@ -1,19 +1,19 @@
 name,figure,value
-mc_interp,bench_axi_read_utilization_pct,40
-mc_interp,bench_cycles,15114
-mc_interp,bench_interp_samples_per_kcycle,1998
-mc_interp,cell_area_um2,6223.94
-mc_interp,core_area_um2,15962.4
-mc_interp,die_area_um2,16524.1
+mc_interp,bench_axi_read_utilization_pct,56
+mc_interp,bench_cycles,11787
+mc_interp,bench_interp_samples_per_kcycle,2541
+mc_interp,cell_area_um2,7014.09
+mc_interp,core_area_um2,17327.3
+mc_interp,die_area_um2,17912.3
 mc_interp,excepted_endpoints,0
 mc_interp,exceptions,3
-mc_interp,hold_slack_ns,0.006012
+mc_interp,hold_slack_ns,0.004143
 mc_interp,period_ns,1.111
-mc_interp,power_mw,31.2896
-mc_interp,setup_slack_ns,0.046993
-mc_interp,synth_cells,30542
-mc_interp,timed_endpoints,37157
-mc_interp,wire_length_um,255163
+mc_interp,power_mw,32.7146
+mc_interp,setup_slack_ns,0.031682
+mc_interp,synth_cells,34533
+mc_interp,timed_endpoints,42161
+mc_interp,wire_length_um,280597
 tullow_mc,bench_axi_read_utilization_pct,40
 tullow_mc,bench_cycles,15114
 tullow_mc,bench_interp_samples_per_kcycle,1998
