@@ -3,7 +3,7 @@ Tullow-MC integration notes
 
 ``tullow_mc`` is a hard block, placed once beside each decode core. It has two asynchronous clocks, two asynchronous
 resets, a 64-bit command stream and a 64-bit prediction stream on its east edge, a read-only AXI4 port on its north
-edge and 20 scan chains on its south edge. Its die was 452.5 x 227.3 um at commit ``ea7faad`` (the specification,
+edge and 20 scan chains on its south edge. Its die is 467.6 x 234.9 um at commit ``f26a6b4`` (the specification,
 section Floorplan, gives how it is sized), and it holds four copies of the partition ``mc_interp``. These notes say what
 you need to place and connect it. The ports and their behaviour are in the interface specification.
 
@@ -117,9 +117,10 @@ Power
 -----
 
 The block has one voltage domain with two supplies, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. It has no
-power switches, retention or isolation. Its supply pins are the M9 straps of its power mesh (M8 and M9 on a 20 um
-pitch), and M8-M9 carry power only. Sign-off feeds the block from bumps on a 40 um grid for each rail, with a 16 um
-pad over one M9 strap (``make bumps`` writes their feed points from the routed grid).
+power switches, retention or isolation. Its supply pins are the M9 straps of its power mesh (2 um straps of M8 and M9
+on a 6 um pitch), and M8-M9 carry power only. Sign-off feeds the block from bumps on a 40 um grid for each rail, with
+a 16 um pad over the two or three M9 straps of its rail beneath it (``make bumps`` writes their feed points from the
+routed grid).
 
 The static drop may be at most 2.5% of the supply per rail (15.75 mV). Because the drops of the two levels add, the
 share is 0.75% (4.7 mV) inside each partition and 1.75% (11.0 mV) across the top. The drop is computed with these
@@ -185,8 +186,8 @@ Hand-off views
 ``make handoff`` builds all of them and collects them in ``build/handoff``. The partition's LEF and Liberty views are
 written from its routed layout with extracted parasitics, one corner a session. The top has no LEF or Liberty view
 and no target that writes one, so you cannot yet time the block as a cell at the chip level, only flat from its
-netlist and SPEF. Both levels were first routed to GDS on the RTL of commit ``87be501`` (runs ``interp_route_2`` and
-``top_route_2``), so every view above exists for that RTL, but none is released, since neither level has passed
+netlist and SPEF. Both levels were routed to GDS on the frozen RTL of commit ``f26a6b4`` (runs ``interp_route_3`` and
+``top_route_5``), so every view above exists for that RTL, but none is released, since neither level has passed
 sign-off. Every timing figure rests on typical-only memory views derated by 10%, so it is an estimate.
 
 Not signed off
@@ -199,6 +200,6 @@ The block is not signed off. These items are open:
 * The sign-off runs of the routed layouts, with static IR drop, DRC, LVS and antennas, have not passed at either
   level.
 * The top has no LEF or Liberty view.
-* No placement rule holds the ``pred_*`` output registers near the east pins. The first routed top reads 874.5 ps
-  from the clock pin to ``pred_*`` at the slow corner, against 578 ps (run ``top_route_2``), so a chip that
+* No placement rule holds the ``pred_*`` output registers near the east pins. The routed top reads 804.3 ps
+  from the clock pin to ``pred_*`` at the slow corner, against 578 ps (run ``top_route_5``), so a chip that
   references the prediction port to the clock pin cannot use the block as it stands.

@@ -506,7 +506,7 @@ The prediction port has a second bound, for a chip that references it to the clo
 The delay from the clock edge at the pin to ``pred_*`` (insertion delay, clock-to-output and wire) must then stay
 within the same 578 ps, so the output registers of ``pred_*`` and ``cmd_ready`` must be placed near the east pins. The
 flat timing script reports that figure for every ``pred_*`` output. No placement rule holds these registers near the
-pins yet, and the first routed top reads 874.5 ps at the slow corner (run ``top_route_2``).
+pins yet, and the routed top of the frozen RTL reads 804.3 ps at the slow corner (run ``top_route_5``).
 
 Every path between ``core_clk`` and ``fabric_clk`` passes a two-stage synchronizer or a Gray-coded FIFO pointer, and
 is bounded by a maximum delay of one ``core_clk`` period (1111 ps) without clock latency, with no hold check. The
@@ -541,15 +541,15 @@ floorplan check measures utilization as above instead.
      - Utilization
      - Run
    * - ``mc_interp``
-     - 156.9 x 105.3
-     - 154.7 x 103.1
-     - 53.7%
-     - ``make check-floorplan`` at commit ``ea7faad``
+     - 163.4 x 109.6
+     - 161.2 x 107.5
+     - 53.6%
+     - ``make check-floorplan`` at commit ``f26a6b4``
    * - ``tullow_mc``
-     - 452.5 x 227.3
-     - 450.3 x 225.1
+     - 467.6 x 234.9
+     - 465.5 x 232.7
      - 51.8%
-     - ``make check-floorplan`` at commit ``ea7faad``
+     - ``make check-floorplan`` at commit ``f26a6b4``
 
 A channel is the space between two facing edges of hard objects (partitions and macros) that holds no standard-cell
 region of its own. Every channel is at most 12 um wide, and a gap that is not a channel is a logic region of at least
