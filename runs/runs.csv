@@ -26,4 +26,4 @@ top_grt_3,tullow_mc,global route,,,,2719,,,,failed (GRT-0232): repair after glob
 top_route_3,tullow_mc,detailed route,,,,4293,1347,,,north partitions flipped and no repair after global routing; unrouted nets beside the west partitions; dropped
 top_route_4,tullow_mc,detailed route,,,,2403,687,,,no repair after global routing; M4 markers at the tag arrays' pin edges (712 with the grid of 87be501)
 top_route_5,tullow_mc,GDS,18.4,0,2.2,1524,0,,,tag arrays on the M5 track grid and a 20 ps hold margin; slack from sign-off; flat setup 6.6 ps; pred_* 804.3 ps from the clock pin
-top_signoff_3,tullow_mc,sign-off,18.4,0,2.2,,,,,commit f26a6b4; static drop 0.92% VDD and 0.98% VSS; gatesim open (output beat before reset); drc not finished at the time of the record
+top_signoff_3,tullow_mc,sign-off,18.4,0,2.2,,0,,,commit f26a6b4; FAIL on ir (stale pending row) and levels (partition run in another checkout); static drop 0.92% VDD and 0.98% VSS; gatesim open

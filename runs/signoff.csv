@@ -14,19 +14,19 @@ mc_interp,setup_slack_ns,0.031682
 mc_interp,synth_cells,34533
 mc_interp,timed_endpoints,42161
 mc_interp,wire_length_um,280597
-tullow_mc,bench_axi_read_utilization_pct,40
-tullow_mc,bench_cycles,15114
-tullow_mc,bench_interp_samples_per_kcycle,1998
-tullow_mc,cell_area_um2,8341.71
-tullow_mc,core_area_um2,30423.4
-tullow_mc,die_area_um2,102387
+tullow_mc,bench_axi_read_utilization_pct,56
+tullow_mc,bench_cycles,11787
+tullow_mc,bench_interp_samples_per_kcycle,2541
+tullow_mc,cell_area_um2,8825.26
+tullow_mc,core_area_um2,32274.5
+tullow_mc,die_area_um2,109849
 tullow_mc,excepted_endpoints,240
 tullow_mc,exceptions,13
-tullow_mc,hold_slack_ns,0.002756
+tullow_mc,hold_slack_ns,0.002183
 tullow_mc,max_delays_ns,1.111
 tullow_mc,period_ns,1.111
-tullow_mc,power_mw,240.106
-tullow_mc,setup_slack_ns,0.049198
-tullow_mc,synth_cells,27632
-tullow_mc,timed_endpoints,47470
-tullow_mc,wire_length_um,709010
+tullow_mc,power_mw,117.083
+tullow_mc,setup_slack_ns,0.018409
+tullow_mc,synth_cells,31566
+tullow_mc,timed_endpoints,53374
+tullow_mc,wire_length_um,784341

@@ -8,11 +8,12 @@ margin of 20 ps after the tree, the tag arrays set on the M5 track grid, and
 the new power grid. The whole sign-off run of that layout, with ``--record``,
 gives the verdict below.
 
-At the time of this record every check of that run had ended except drc:
-placement, routing (no marker), electrical, slack, corners, clocks, power, lvs,
-equiv, crossings, bench, coverage and mutants pass. The check ir failed only on
-its pending row, which the new grid has made stale and which is now removed.
-gatesim is open (see below), and drc was still running.
+The verdict is SIGNOFF FAIL: 24 checks pass, drc, routing, slack, electrical,
+lvs and power among them. ir failed only on its pending row, which the new
+grid made stale and which is now removed. levels failed because the
+partition's run was made in the first checkout and the top's in a second one
+with a copy of the partition's build, so the top's folder holds no run of the
+partition. gatesim and goals are open on the pending list.
 
 Timing by stage
 ---------------
@@ -119,12 +120,11 @@ early clock in this round.
 Not run
 -------
 
-The drc check had not ended when this record was written, so the deck's
-verdict on the new mesh, the 2 um M8 and M9 straps and the straps over the
-small memories is not yet known. The whole run before it, on the layout with
-the M4 markers at the tag arrays, was stopped after its slack and electrical
-checks (hold -2.7 ps on two scan paths, slew over 320 ps at three pins), which
-led to the 20 ps hold margin; the layout signed off here has no such miss.
+The whole run before this one, on the layout with the M4 markers at the tag
+arrays, was stopped after its slack and electrical checks (hold -2.7 ps on two
+scan paths, slew over 320 ps at three pins), which led to the 20 ps hold
+margin; the layout signed off here has no such miss. Neither level's whole run
+was repeated after the pending list changed.
 
 The top's whole run used the bench of f26a6b4. Gate-level runs from all ones
 and from some random start states see a beat on the prediction port before the
