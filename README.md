@@ -9,15 +9,17 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![Top level after routing: the four partitions at the corners, the L2 banks and the top's logic in the centre strip](doc/images/tullow_mc.png)
 
-**Status: not signed off.** Both levels have reached GDS with no router or DRC marker. The partition's whole
-sign-off run is open only on gate-level runs, and the top's fails on gate-level runs and static IR drop. The
-sustained throughput is below its target. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels of the frozen RTL reach GDS with no router or DRC marker. The partition's
+whole sign-off run is open only on gate-level runs, which a testbench fix made after that run passes (23 of 23 items).
+The top's run fails on a pending row that had gone stale and on the check of its levels (the two runs came from two
+checkouts), with gate-level runs and the throughput goal open. The sustained throughput and the prediction port's
+pin-referenced delay miss their targets. Every open item stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
 The RTL is frozen at commit `f26a6b4`. An RTL change after it needs a reason from a report, a review or a failing
-test, recorded in its commit. The outlines that 54% and 52% give for the frozen RTL (`make floorplan-top` at that
-commit, utilization over every level's cells and macros) are:
+test, recorded in its commit. The outlines that 54% and 52% give for the frozen RTL (utilization over every level's
+cells and macros) are:
 
 | Level | Core (um) | Core area (um2) | Die (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|---|
@@ -26,25 +28,25 @@ commit, utilization over every level's cells and macros) are:
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of commit `87be501` (runs `interp_signoff_1` and `top_signoff_2` in
-`runs/runs.csv`), which precede the freeze; the frozen RTL has not been through layout yet. SRAM timing rests on
-typical-only views derated by 10%, and the top's on the partition's views, so these figures are estimates.
+Sign-off figures come from the whole runs of the frozen RTL `f26a6b4` (runs `interp_signoff_2` and the top's run in
+`runs/top_final_signoff.rst`; table in `runs/runs.csv`). SRAM timing rests on typical-only views derated by 10%, the
+top's on the partition's views, and the drop on assumed memory powers, so these figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | partition +47.0 ps, top +49.2 ps | sign-off, `87be501` |
-| Fabric clock | 1.25 ns | met in the same runs | sign-off, `87be501` |
-| Hold, fast corner | >= 0 | partition +6.0 ps, top +2.8 ps | sign-off, `87be501` |
-| Insertion delay, all levels | <= 590 ps | 501.5 ps | flat timing, `87be501` |
-| Skew, all levels | <= 100 ps | 47.4 ps | flat timing, `87be501` |
-| Prediction port from the clock pin | <= 578 ps | 874.5 ps (open) | flat timing, `87be501` |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | partition +31.7 ps, top +18.4 ps, flat +6.6 ps | sign-off and flat timing, `f26a6b4` |
+| Hold, fast corner | >= 0 | partition +4.1 ps, top +2.2 ps | sign-off, `f26a6b4` |
+| Insertion delay, all levels | <= 590 ps | 534.3 ps | flat timing, `f26a6b4` |
+| Skew, all levels | <= 100 ps | 89.2 ps | flat timing, `f26a6b4` |
+| Prediction port from the clock pin | <= 578 ps | 804.3 ps (open) | flat timing, `f26a6b4` |
 | Sustained throughput | >= 4000 samples per kilocycle | 2541 (open) | bench `+test=workload`, `f26a6b4` |
-| Testbench | every run passes | 11 of 11 | `signoff run --only bench`, `f26a6b4` |
-| Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | `signoff run --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run --only mutants` |
+| Testbench on RTL | every run passes | 11 of 11 | CI at `30760a5` |
+| Testbench on netlists | every run passes | partition 23 of 23 items; top not rerun with the fixed bench | `--only gatesim`, bench of `aee481d` |
+| Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | CI at `30760a5` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | CI at `30760a5` |
 | SLVT cells | 0 at every level | 0 | `make check-vt` |
-| Static IR drop | partition 0.75%, top 1.75% | partition 0.40%, top 4.15% (open) | sign-off, `87be501` |
-| DRC, LVS, antennas | clean | clean at both levels | sign-off, `87be501` |
+| Static IR drop | partition 0.75%, top 1.75% | partition 0.38%, top 0.92% VDD and 0.98% VSS | sign-off, `f26a6b4` |
+| DRC, LVS, router | clean | clean at both levels | sign-off, `f26a6b4` |
 | Channels between hard edges | <= 12 um | every gap passes | `make check-floorplan` |
 
 ## Running
@@ -53,7 +55,7 @@ You need the installed tools: the `signoff` command (the project's sign-off), th
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 20 minutes)
+    make ci          # what continuous integration runs (about 10 minutes)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make help        # every target
 
