@@ -139,13 +139,15 @@ outside the picture reads one edge sample for every lane.
      - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error and miss entry number (24 of the 32 bits a way)
    * - L1
      - 8 KB, 128 lines
-     - Direct mapped, tags in flip-flops
-     - {tile y[2:0], tile x[3] xor list, tile x[2:0]}
-     - {list, reference, tile y[10:3], tile x[9:4]}, valid, pending, error, use count
+     - 64 sets of two ways, tags in flip-flops, least recently used among ways that no queued block uses
+     - {tile y[2:0], tile x[2:0]}
+     - {list, reference, tile y[10:3], tile x[9:3]}, valid, pending, error, use count
 
-The list bit inverts tile x[3] in the L1 index, so the two predictions of a bi-predicted block, which go to
-partitions two apart and may follow each other in one partition, use different lines and do not stop the fetch's
-run-ahead. The list bit is then part of the L1 tag.
+Way w of L1 set {y, x} is line {y, w, x}, so line bit 0 is tile x[0] in either way and the bank mapping below holds.
+The at most three tile columns and five tile rows of a window fall in distinct sets, so a window uses one way of each
+of its sets. The other way is free for a window of another block, for example the other prediction of a
+bi-predicted block, which goes to the partition two further on and may follow in the same partition. The list bit is
+part of the L1 tag.
 
 Row r of an L2 line in way w lies in data bank 4 w[0] + r at address {w[1], set}, so the two beats of one line, and
 the second beat of one line with the first of the next, never use the same banks. A 64-bit L1 word holds four samples,
@@ -249,19 +251,23 @@ Partition pipeline
    ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
    full.
 2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs
-   up to seven blocks ahead of the filter. Every tile raises its line's use count, whether it hits (on a
-   valid or a pending line) or allocates the line. A window raises each of its lines once, so the four-bit count
+   up to seven blocks ahead of the filter. In the first cycle it reads the state of both ways of the tile's set and
+   chooses a victim, and in the second it compares the tags. Every tile raises its line's use count, whether it hits
+   (on a valid or a pending line) or allocates a line. A window raises each of its lines once, so the four-bit count
    reaches at most eight. The count falls for the block being read one cycle after the rotator's last read of each
    tile row, and the lines of a row the window leaves early are then free for a later miss. A new line's fill arrives
-   at least one L2 hit latency after that release, so it never overwrites a row that is still to be read. A miss takes the line only when no queued block uses it, and is
-   otherwise looked up again. Misses go out as L2 requests with the L1 line as the request ID, through a short queue
-   of eight (``REQUEST_DEPTH`` of ``mc_l1_ctrl``) behind the ``l2req_*`` register.
+   at least one L2 hit latency after that release, so it never overwrites a row that is still to be read. A miss takes
+   an invalid way, else a way that no queued block uses, the least recently used one if both are free. When both ways
+   are in use the tile is looked up again. The fetch keeps the way of every window tile with the block. Misses go out
+   as L2 requests with the L1 line as the request ID, through a short queue of eight (``REQUEST_DEPTH`` of
+   ``mc_l1_ctrl``) behind the ``l2req_*`` register.
 3. The L1 (``mc_l1_banks``) has four 256x64 banks. Each response beat is registered and written in the next cycle,
    and a row read waits while a beat is written, because every beat writes all four banks.
 4. A block starts only when every line of its window is present (valid, not pending), and its error flag is then the
    OR of those lines' error bits. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at
-   most two cycles and selects each lane's sample, which aligns the row and extends the picture edge. It holds one row
-   ahead of the H filter. An errored block sends one error token instead of rows.
+   most two cycles, taking each word's line from the way kept for its tile, and selects each lane's sample, which
+   aligns the row and extends the picture edge. It holds one row ahead of the H filter. An errored block sends one
+   error token instead of rows.
 5. The H filter (``mc_hfilter``) gives ``HFILTER_WIDTH`` outputs a cycle (2), 8 taps each, with a 16-bit intermediate.
    It accepts a row only when the output FIFO has room for every beat already in flight, so the filter pipeline never
    stalls mid-flight.

@@ -94,6 +94,7 @@ module mc_interp
   logic                 start_valid;
   logic [SLOT_W-1:0]    start_index;
   logic                 start_err;
+  logic [4:0][2:0]      start_ways;
   logic                 start_take;
   logic                 finish;
   logic                 release_valid;
@@ -121,6 +122,7 @@ module mc_interp
     .start_valid(start_valid),
     .start_index(start_index),
     .start_err(start_err),
+    .start_ways(start_ways),
     .start_take(start_take),
     .finish(finish),
     .release_valid(release_valid),
@@ -167,7 +169,7 @@ module mc_interp
     .rst_n(rst_n_local),
     .scan_en(scan_en),
     .start_valid(start_valid),
-    .start_list(entries[start_index].list),
+    .start_ways(start_ways),
     .start_x0(entries[start_index].x0),
     .start_y0(entries[start_index].y0),
     .start_last_x(entries[start_index].last_x),

@@ -32,6 +32,7 @@ module mc_l1_ctrl
   output logic                  start_valid,
   output logic [SLOT_W-1:0]     start_index,
   output logic                  start_err,
+  output logic [4:0][2:0]       start_ways,
   input  logic                  start_take,
   input  logic                  finish,
   input  logic                  release_valid,
@@ -57,7 +58,8 @@ module mc_l1_ctrl
   assign checks_on = rst_n && (reset_history == '0);
 
   localparam int LINES = 128;
-  localparam int TAG_W = 17;
+  localparam int SETS = 64;
+  localparam int TAG_W = 18;
   localparam int REQUEST_DEPTH = 8;
   localparam int REQUEST_INDEX_W = $clog2(REQUEST_DEPTH);
 
@@ -75,8 +77,11 @@ module mc_l1_ctrl
   logic [SLOT_W:0] read_ptr;
   logic        walk_invalidate;
   logic [BLOCKS-1:0] fetched;
-  logic [15:0] x_mask [BLOCKS];
+  logic [7:0]  x_mask [BLOCKS];
   logic [7:0]  y_mask [BLOCKS];
+  logic [2:0]  window_x_low [BLOCKS];
+  logic [2:0]  window_y_low [BLOCKS];
+  logic [4:0][2:0] block_ways [BLOCKS];
 
   logic        walk_list;
   logic [1:0]  walk_ref;
@@ -91,18 +96,25 @@ module mc_l1_ctrl
   logic [TILE_Y_W-1:0] tile_y_high;
   logic [TILE_X_W-1:0] tile_x;
   logic [TILE_Y_W-1:0] tile_y;
+  logic [1:0]          tile_column;
+  logic [2:0]          tile_row;
 
   logic [TAG_W-1:0] tag_array [LINES];
   logic [LINES-1:0] line_valid;
   logic [LINES-1:0] line_pending;
   logic [LINES-1:0] line_error;
   logic [3:0]       use_count [LINES];
+  logic [SETS-1:0]  least_recent;
 
-  logic [TAG_W-1:0]     snap_tag;
-  logic                 snap_valid;
-  logic [3:0]           snap_count;
-  logic [L1_LINE_W-1:0] walk_line;
-  logic [TAG_W-1:0]     walk_tag;
+  logic [1:0][TAG_W-1:0] snap_tag;
+  logic [1:0]            snap_valid;
+  logic                  snap_victim;
+  logic                  snap_victim_ok;
+  logic [5:0]            walk_set;
+  logic [1:0]            way_hit;
+  logic                  walk_way;
+  logic [L1_LINE_W-1:0]  walk_line;
+  logic [TAG_W-1:0]      walk_tag;
 
   logic walk_hit;
   logic walk_alloc;
@@ -131,9 +143,11 @@ module mc_l1_ctrl
                           (walk_ptr == head);
   assign invalidating = invalidate_now;
 
-  // Form the tile's line and tag
-  assign walk_line = {tile_y[2:0], tile_x[3] ^ walk_list, tile_x[2:0]};
-  assign walk_tag = {walk_list, walk_ref, tile_y[10:3], tile_x[9:4]};
+  // Form the tile's set and tag
+  // A line is numbered {set y bits, way, set x bits}, so line bit 0 is still
+  // tile x bit 0, which the bank mapping of fills and reads relies on.
+  assign walk_set = {tile_y[2:0], tile_x[2:0]};
+  assign walk_tag = {walk_list, walk_ref, tile_y[10:3], tile_x[9:3]};
 
   // Count the misses not yet sent
   logic [REQUEST_INDEX_W:0] request_head;
@@ -145,10 +159,16 @@ module mc_l1_ctrl
   assign request_room = (request_tail - request_head) < (REQUEST_INDEX_W+1)'(REQUEST_DEPTH);
 
   // Decide a looked-up tile
-  // A miss may take the line only when no queued block uses it and the request
-  // queue has room; otherwise the tile is looked up again.
-  assign walk_hit = snap_valid && (snap_tag == walk_tag);
-  assign walk_alloc = !walk_hit && (snap_count == 4'd0) && request_room;
+  // A miss may take the victim way only when no queued block uses it and the
+  // request queue has room; otherwise the tile is looked up again.
+  for (genvar w = 0; w < 2; w++) begin : g_way_hit
+    assign way_hit[w] = snap_valid[w] && (snap_tag[w] == walk_tag);
+  end
+
+  assign walk_hit = |way_hit;
+  assign walk_way = walk_hit ? way_hit[1] : snap_victim;
+  assign walk_line = {walk_set[5:3], walk_way, walk_set[2:0]};
+  assign walk_alloc = !walk_hit && snap_victim_ok && request_room;
   assign walk_advance = (walk_state == WALK_DECIDE) && (walk_hit || walk_alloc);
   assign walk_last_tile = (tile_x == tile_x_high) && (tile_y == tile_y_high);
   assign walk_done = walk_advance && walk_last_tile;
@@ -230,23 +250,28 @@ module mc_l1_ctrl
     if (walk_state == WALK_MASK) begin
       tile_x <= tile_x_low;
       tile_y <= tile_y_low;
+      tile_column <= '0;
+      tile_row <= '0;
     end else if (walk_advance) begin
       if (tile_x == tile_x_high) begin
         tile_x <= tile_x_low;
         tile_y <= tile_y + 1'b1;
+        tile_column <= '0;
+        tile_row <= tile_row + 3'd1;
       end else begin
         tile_x <= tile_x + 1'b1;
+        tile_column <= tile_column + 2'd1;
       end
     end
   end
 
-  // Record the window's lines per entry
+  // Record the window's sets per entry
   // Window tiles span at most three tile columns and five tile rows, so their
-  // lines are distinct and a block raises each line's use count once.
+  // sets are distinct and a block raises each line's use count once.
   always_ff @(posedge clk) begin
-    logic [15:0] x_bits;
+    logic [7:0]  x_bits;
     logic [7:0]  y_bits;
-    logic [3:0]  x_position;
+    logic [2:0]  x_position;
     logic [2:0]  y_position;
     logic [TILE_X_W-1:0] x_span;
     logic [TILE_Y_W-1:0] y_span;
@@ -256,9 +281,9 @@ module mc_l1_ctrl
       x_span = tile_x_high - tile_x_low;
       y_span = tile_y_high - tile_y_low;
       for (int k = 0; k < 3; k++) begin
-        x_position = tile_x_low[3:0] + 4'(k);
+        x_position = tile_x_low[2:0] + 3'(k);
         if (x_span >= TILE_X_W'(k)) begin
-          x_bits[{x_position[3] ^ walk_list, x_position[2:0]}] = 1'b1;
+          x_bits[x_position] = 1'b1;
         end
       end
       for (int k = 0; k < 5; k++) begin
@@ -269,6 +294,15 @@ module mc_l1_ctrl
       end
       x_mask[walk_ptr[SLOT_W-1:0]] <= x_bits;
       y_mask[walk_ptr[SLOT_W-1:0]] <= y_bits;
+      window_x_low[walk_ptr[SLOT_W-1:0]] <= tile_x_low[2:0];
+      window_y_low[walk_ptr[SLOT_W-1:0]] <= tile_y_low[2:0];
+    end
+  end
+
+  // Record the way of each window tile
+  always_ff @(posedge clk) begin
+    if (walk_advance) begin
+      block_ways[walk_ptr[SLOT_W-1:0]][tile_row][tile_column] <= walk_way;
     end
   end
 
@@ -287,12 +321,38 @@ module mc_l1_ctrl
     end
   end
 
-  // Read the tile's line state
+  // Read the set's state and choose a victim
+  // Counts only fall between the lookup and the decision, so a victim chosen
+  // here is still free when it is taken.
   always_ff @(posedge clk) begin
+    logic [1:0] free;
+    logic [L1_LINE_W-1:0] line;
     if (walk_state == WALK_LOOKUP) begin
-      snap_tag <= tag_array[walk_line];
-      snap_valid <= line_valid[walk_line];
-      snap_count <= use_count[walk_line];
+      for (int w = 0; w < 2; w++) begin
+        line = {walk_set[5:3], w[0], walk_set[2:0]};
+        snap_tag[w] <= tag_array[line];
+        snap_valid[w] <= line_valid[line];
+        free[w] = use_count[line] == 4'd0;
+      end
+      snap_victim_ok <= |free;
+      if (!line_valid[{walk_set[5:3], 1'b0, walk_set[2:0]}]) begin
+        snap_victim <= 1'b0;
+      end else if (!line_valid[{walk_set[5:3], 1'b1, walk_set[2:0]}]) begin
+        snap_victim <= 1'b1;
+      end else if (&free) begin
+        snap_victim <= least_recent[walk_set];
+      end else begin
+        snap_victim <= !free[0];
+      end
+    end
+  end
+
+  // Mark the other way least recently used
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      least_recent <= '0;
+    end else if (walk_advance) begin
+      least_recent[walk_set] <= !walk_way;
     end
   end
 
@@ -353,32 +413,51 @@ module mc_l1_ctrl
     end
   end
 
-  // Check the window of the next block to read
+  // Find the lines of the next block to read
+  // The window is registered, so it and the fetched flag lag the read pointer
+  // by a cycle.
   logic [LINES-1:0] read_window;
-  logic [LINES-1:0] head_window;
-  logic [15:0]      read_x_mask;
-  logic [7:0]       read_y_mask;
-  logic [15:0]      head_x_mask;
-  logic [7:0]       head_y_mask;
+  logic             read_fetched;
+  logic             read_moved;
+  logic [LINES-1:0] block_window;
 
-  assign read_x_mask = x_mask[read_ptr[SLOT_W-1:0]];
-  assign read_y_mask = y_mask[read_ptr[SLOT_W-1:0]];
-  assign head_x_mask = x_mask[head[SLOT_W-1:0]];
-  assign head_y_mask = y_mask[head[SLOT_W-1:0]];
+  always_ff @(posedge clk) begin
+    logic [SLOT_W-1:0] slot;
+    logic [2:0]        row;
+    logic [2:0]        column;
+    logic [2:0]        row_ways;
+    slot = read_ptr[SLOT_W-1:0];
+    for (int y = 0; y < 8; y++) begin
+      row = 3'(y) - window_y_low[slot];
+      row_ways = row <= 3'd4 ? block_ways[slot][row] : 3'b000;
+      for (int x = 0; x < 8; x++) begin
+        column = 3'(x) - window_x_low[slot];
+        for (int w = 0; w < 2; w++) begin
+          read_window[16 * y + 8 * w + x] <= y_mask[slot][y] && x_mask[slot][x] &&
+                                             column <= 3'd2 && row_ways[column[1:0]] == w[0];
+        end
+      end
+    end
+    read_fetched <= fetched[slot];
+  end
 
-  for (genvar l = 0; l < LINES; l++) begin : g_window
-    assign read_window[l] = read_y_mask[l / 16] & read_x_mask[l % 16];
-    assign head_window[l] = head_y_mask[l / 16] & head_x_mask[l % 16];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_moved <= 1'b0;
+    end else begin
+      read_moved <= start_take || invalidate_now;
+    end
   end
 
   // Offer the block when every window line is present
   // The check reads the state of the previous cycle, so it is dropped for the
-  // cycle after a take or pop, when the pointers have moved.
+  // cycle after a take or pop, and for one more after a take, when the
+  // registered window still belongs to the previous block.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_valid <= 1'b0;
     end else begin
-      start_valid <= (read_ptr != tail) && fetched[read_ptr[SLOT_W-1:0]] && !start_take && !pop &&
+      start_valid <= (read_ptr != tail) && read_fetched && !start_take && !pop && !read_moved &&
                      &(~read_window | (line_valid & ~line_pending));
     end
   end
@@ -388,6 +467,14 @@ module mc_l1_ctrl
   end
 
   assign start_index = read_ptr[SLOT_W-1:0];
+  assign start_ways = block_ways[read_ptr[SLOT_W-1:0]];
+
+  // Keep the lines of the block being read
+  always_ff @(posedge clk) begin
+    if (start_take) begin
+      block_window <= read_window;
+    end
+  end
 
   // Advance the read pointer
   always_ff @(posedge clk) begin
@@ -430,7 +517,7 @@ module mc_l1_ctrl
     assign walk_this = walk_line == l[L1_LINE_W-1:0];
     assign allocate = walk_advance && walk_alloc && walk_this;
     assign increment = walk_advance && walk_this;
-    assign decrement = head_window[l]
+    assign decrement = block_window[l]
                        && ((finish && !released[l / 16]) || (release_valid && release_slot == 3'(l / 16)));
     assign fill_done = fill_valid && fill_beat && (fill_id == l[L1_LINE_W-1:0]);
 
@@ -500,6 +587,7 @@ module mc_l1_ctrl
     if (checks_on) begin
       assert (!(finish && invalidate_now)) else $error("L1 finish during invalidate");
       assert (!(finish && read_ptr == head)) else $error("L1 finish with no block read");
+      assert (!(walk_state == WALK_DECIDE && &way_hit)) else $error("L1 tile present in both ways");
     end
   end
 

@@ -9,7 +9,7 @@ module mc_rotator
 
   // Block start and finish
   input  logic                  start_valid,
-  input  logic                  start_list,
+  input  logic [4:0][2:0]       start_ways,
   input  logic [COORD_W-1:0]    start_x0,
   input  logic [COORD_W-1:0]    start_y0,
   input  logic [DIM_W-1:0]      start_last_x,
@@ -70,7 +70,7 @@ module mc_rotator
   read_state_t read_state;
 
   // Block parameters
-  logic                      block_list;
+  logic [4:0][2:0]           block_ways;
   logic signed [COORD_W-1:0] block_x0;
   logic signed [COORD_W-1:0] block_y0;
   logic [DIM_W-1:0]          block_last_x;
@@ -89,8 +89,9 @@ module mc_rotator
   logic [4:0]         offset_high;
   logic [4:0]         lane_offset [15];
   logic [1:0][3:0]    bank_first;
-  logic [1:0][3:0][3:0] bank_part;
-  logic [3:0]         extra_part;
+  logic [1:0][3:0][2:0] bank_tile;
+  logic [1:0][3:0][1:0] bank_column;
+  logic [2:0]         extra_tile;
   logic               two_cycle;
 
   // Row walk
@@ -98,6 +99,8 @@ module mc_rotator
   logic signed [COORD_W:0] row_unclamped;
   logic [4:0]              row_y;
   logic [4:0]              next_row_y;
+  logic [2:0]              tile_row;
+  logic [2:0]              row_ways;
   logic                    second_phase;
   logic                    first_empty;
   logic [1:0]              rows_held;
@@ -156,7 +159,7 @@ module mc_rotator
   );
 
   always_ff @(posedge block_clk) begin
-    block_list <= start_list;
+    block_ways <= start_ways;
     block_x0 <= start_x0;
     block_y0 <= start_y0;
     block_last_x <= start_last_x;
@@ -265,12 +268,13 @@ module mc_rotator
           word = word_low + {3'b000, word_step};
           bank_first[p][b] <= {1'b0, word_step} <= word_span;
           tile_bits = 4'(word >> 1);
-          bank_part[p][b] <= {tile_bits[3] ^ block_list, tile_bits[2:0]};
+          bank_tile[p][b] <= tile_bits[2:0];
+          bank_column[p][b] <= 2'(tile_bits - 4'(word_low >> 1));
         end
       end
       word = word_low + 5'd4;
       tile_bits = 4'(word >> 1);
-      extra_part <= {tile_bits[3] ^ block_list, tile_bits[2:0]};
+      extra_tile <= tile_bits[2:0];
       two_cycle <= word_span == 3'd4;
     end
   end
@@ -278,7 +282,9 @@ module mc_rotator
   // Issue row reads
   // Reads wait while a fill beat is written, because every beat uses all four
   // banks. A new row starts only while at most one row is held, which keeps
-  // the rotate stage free when its data arrives.
+  // the rotate stage free when its data arrives. The line of a word is
+  // {tile y bits, way, tile x bits}, with the way the fetch recorded for the
+  // word's tile; the extra word lies in the window's third tile column.
   assign row_parity = row_y[0];
   assign fire_first = (read_state == READ_ROWS) && !second_phase && !fill_active && rows_held <= 2'd1;
   assign fire_second = (read_state == READ_ROWS) && second_phase && !fill_active;
@@ -291,7 +297,11 @@ module mc_rotator
     for (int b = 0; b < 4; b++) begin
       read_enable[b] = (fire_first && bank_first[row_parity][b]) ||
                        (fire_second && extra_bank == 2'(b));
-      read_address[b] = {row_y[4:2], second_phase ? extra_part : bank_part[row_parity][b], row_y[1]};
+      if (second_phase) begin
+        read_address[b] = {row_y[4:2], row_ways[2], extra_tile, row_y[1]};
+      end else begin
+        read_address[b] = {row_y[4:2], row_ways[bank_column[row_parity][b]], bank_tile[row_parity][b], row_y[1]};
+      end
     end
   end
 
@@ -307,6 +317,17 @@ module mc_rotator
       row_number <= row_number + 4'd1;
       row_unclamped <= row_unclamped + 16'sd1;
       row_y <= next_row_y;
+    end
+  end
+
+  // Follow the tile row's ways
+  always_ff @(posedge clk) begin
+    if (read_state == READ_LANES) begin
+      tile_row <= '0;
+      row_ways <= block_ways[0];
+    end else if (last_part && next_row_y[4:2] != row_y[4:2]) begin
+      tile_row <= tile_row + 3'd1;
+      row_ways <= tile_row < 3'd4 ? block_ways[tile_row + 3'd1] : 3'b000;
     end
   end
 
