@@ -293,14 +293,25 @@ module mc_rotator
 
   always_comb begin
     logic [1:0] extra_bank;
+    logic       way;
     extra_bank = word_low[1:0] + {row_parity, 1'b0};
     for (int b = 0; b < 4; b++) begin
       read_enable[b] = (fire_first && bank_first[row_parity][b]) ||
                        (fire_second && extra_bank == 2'(b));
+
+      // Pick the way of the word's tile column
+      // Column 3 never occurs, but the default arm keeps the bank address a
+      // defined function of the registers in every state, as after power-up.
+      case (bank_column[row_parity][b])
+        2'd0: way = row_ways[0];
+        2'd1: way = row_ways[1];
+        default: way = row_ways[2];
+      endcase
+
       if (second_phase) begin
         read_address[b] = {row_y[4:2], row_ways[2], extra_tile, row_y[1]};
       end else begin
-        read_address[b] = {row_y[4:2], row_ways[bank_column[row_parity][b]], bank_tile[row_parity][b], row_y[1]};
+        read_address[b] = {row_y[4:2], way, bank_tile[row_parity][b], row_y[1]};
       end
     end
   end
