@@ -54,7 +54,7 @@ constants: {scan_en: 0}
 $([ $(echo $clocks | wc -w) -gt 1 ] && echo 'control_rule: off')
 hints: ['$stages']
 budget_wall_s: 1500
-threads: 8
+threads: ${THREADS:-8}
 report_json: report.json
 log_file: eqcheck.log
 YAML

@@ -25,4 +25,4 @@ PICTURE_EXE = $(OPENROAD)
 
 # Equivalence of a placed netlist with the RTL
 # $(call prove,LEVEL,DATABASE,STAGES,SOURCES,LIBRARIES,CLOCKS,WORK)
-prove = tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)'
+prove = THREADS='$(THREADS)' tools/eqcheck.sh '$(1)' '$(2)' '$(3)' '$(4)' '$(5)' '$(6)' '$(7)'
