@@ -267,7 +267,9 @@ Partition pipeline
    OR of those lines' error bits. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at
    most two cycles, taking each word's line from the way kept for its tile, and selects each lane's sample, which
    aligns the row and extends the picture edge. It holds one row ahead of the H filter. An errored block sends one
-   error token instead of rows.
+   error token instead of rows. The way of a word is selected by its tile column (0 to 2), and the unused code 3
+   selects column 2, so the bank address is a defined function of the registers in every state, also before the first
+   block after power-up. The ways are kept without a reset.
 5. The H filter (``mc_hfilter``) gives ``HFILTER_WIDTH`` outputs a cycle (2), 8 taps each, with a 16-bit intermediate.
    It accepts a row only when the output FIFO has room for every beat already in flight, so the filter pipeline never
    stalls mid-flight.
@@ -339,16 +341,16 @@ each partition gives 64/60 samples a cycle and four partitions 4.27, against the
 count once per prediction, so a bi-predicted block counts 128.
 
 The plan estimated 2.25 bytes of new reference data per interpolated sample. The sustained workload of the testbench
-reads 3.16 (run record of the workload throughput), because half of its units are bi-predicted and a list-1 unit, or a
-unit on the second reference of its list, brings a window of its own. Four samples a cycle then need 12.6 bytes per core
-cycle, 89% of the AXI port's 14.2 (16 bytes at 800 MHz over 900 MHz), and 0.20 lines a cycle. At about 125 core cycles
-of round trip about 25 lines are in flight, which the 32 miss entries and 32 outstanding bursts cover with 7 to spare.
+reads 3.02 (run record of the workload throughput), because half of its units are bi-predicted and a list-1 unit, or a
+unit on the second reference of its list, brings a window of its own. Four samples a cycle then need 12.1 bytes per core
+cycle, 85% of the AXI port's 14.2 (16 bytes at 800 MHz over 900 MHz), and 0.19 lines a cycle. At about 125 core cycles
+of round trip about 24 lines are in flight, which the 32 miss entries and 32 outstanding bursts cover with 8 to spare.
 The fill FIFO takes per-beat flow control, so it never reserves whole bursts.
 
-The L2 tag pipeline does one lookup a cycle. A prediction makes about 10.2 L2 requests, because a partition's windows
+The L2 tag pipeline does one lookup a cycle. A prediction makes about 9.8 L2 requests, because a partition's windows
 lie 16 samples apart and its L1 hits only about a fifth of their tiles, and a request that misses or finds its line
-pending is looked up again after the fill, 1.81 lookups per request on the workload. At four samples a cycle the
-partitions start 62.5 predictions per kilocycle, or 0.63 requests and 1.15 lookups a cycle. The tag pipeline therefore
+pending is looked up again after the fill, 1.93 lookups per request on the workload. At four samples a cycle the
+partitions start 62.5 predictions per kilocycle, or 0.61 requests and 1.18 lookups a cycle. The tag pipeline therefore
 cannot carry the target with this design, whatever the fetch does. A fill that answers its waiting requests without a
 second lookup, or a second lookup a cycle, is needed, and both change rules that the L2's models check. The measured
 figure and this limit stand in the pending list.
