@@ -194,3 +194,58 @@ Direct-mapped L1 again, commit f26a6b4        2541                equivalent    
 
 The two-way L1 stays the first change to bring back once its proof concludes, for example by giving the way records a
 reset or by proving the partition unit by unit.
+
+Two-way L1 with a concluding proof
+----------------------------------
+
+The two-way L1 of commit 500948b is back, merged with the later text of the specification. Its equivalence proof was
+run again on the synthesized partition with the continuous integration's settings at four threads. It stopped by
+itself after 350 s, inconclusive, and its diagnosis named only the way bit (bit 4) of the four L1 bank addresses::
+
+    diagnosis: points that differ, with registers paired by name or behaviour (4):
+      u_l1_banks.g_bank[0].u_sram.u_macro.addr_in[4], ... g_bank[3] ...
+    leaves: u_rotator.bank_column = 3, u_rotator.second_phase = 0, u_l1_banks.fill_valid = 0, open net
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The row fetch picked a bank word's way as ``row_ways[bank_column]``, a two-bit index into the three ways of a tile
+row. Code 3 never occurs in operation, but ``bank_column`` has no reset, and the proof lets every register start in
+any state. In that state the RTL's address bit was unknown (the open net of the report), while the netlist gave a
+defined value, so no relation between the registers could hold on the bank address pins. Gating the address with the
+read enable, the trial of the withdrawal, leaves the same state with the enable high, because ``read_state``,
+``bank_first`` and ``bank_column`` can all start at any value.
+
+The select now has a defined arm for every code (code 3 takes column 2), so the bank address is a function of the
+registers in every state. No reset was added, and the way records and the other block registers stay without one. The
+proof then concludes in about 11 s on the synthesized netlist, and ``make eqcheck-interp THREADS=4`` proves the placed
+partition equivalent (exit 0) in 10.2 s of the prover's own time, against 9.9 s for the direct-mapped L1 of main
+placed the same way.
+
+============================================ =================== ============== ================ ============
+RTL                                          Bench run (seed 1)  Flow's         Mean of six      AXI use
+                                             on Verilator        simulator      seeds, 8 CTUs
+============================================ =================== ============== ================ ============
+Direct-mapped L1 (main, commit 6dda042)      2541                2632           2629             56%
+Two-way L1 with the defined way select       3286                3041           3162             69%
+============================================ =================== ============== ================ ============
+
+============================================ ============== ============== =========== ============ ============
+RTL                                          Synthesized    Placed cells   Setup slack Hold slack   Placed proof
+                                             cells                         (placed)    (placed)
+============================================ ============== ============== =========== ============ ============
+Direct-mapped L1 (main)                      34,537         37,345         25.6 ps     26.6 ps      equivalent, 9.9 s
+Two-way L1 as in commit 500948b              36,306         not placed     not placed  not placed   inconclusive
+Two-way L1 with the defined way select       36,166         38,643         32.1 ps     27.3 ps      equivalent, 10.2 s
+============================================ ============== ============== =========== ============ ============
+
+The placed figures are the layout estimates that ``make place-interp`` prints at 1.111 ns. The partition has 10,843
+registers against 10,240, and its outline grows from 161.2 x 107.5 um to 163.6 x 109.1 um at the same utilization,
+which the top's floorplan has to take in.
+
+Checks run on this RTL: lint of the whole top with every warning enabled (the same 13 warnings as main, none new), all
+eleven bench runs on Verilator (``BENCH PASS``), the sign-off command's bench, coverage and mutants on the top and its
+lock, design, bench and coverage on the partition (all pass, lines and branches at 100% on both), and the four-state
+reset check of both levels (pass). The mutant check passes its bars but does not catch every mutant. In the control
+draw two L1 use-count mutants survive, a count that resets to 2 and a decrement whose bit 1 is stuck at 1. They are the
+two survivors that the testbench guide already lists for the two-way L1. The main draw leaves one survivor in the
+L2's tag array write address, away from this change. Routing, the top's layout and gate-level runs were not run on
+this RTL.
