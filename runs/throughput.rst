@@ -200,24 +200,22 @@ Two-way L1 with a concluding proof
 
 The two-way L1 of commit 500948b is back, merged with the later text of the specification. Its equivalence proof was
 run again on the synthesized partition with the continuous integration's settings at four threads. It stopped by
-itself after 350 s, inconclusive, and its diagnosis named only the way bit (bit 4) of the four L1 bank addresses::
-
-    diagnosis: points that differ, with registers paired by name or behaviour (4):
-      u_l1_banks.g_bank[0].u_sram.u_macro.addr_in[4], ... g_bank[3] ...
-    leaves: u_rotator.bank_column = 3, u_rotator.second_phase = 0, u_l1_banks.fill_valid = 0, open net
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+itself after 350 s, inconclusive, because it found no relation between the registers of the two designs. Its
+diagnosis named only four points that differ, the way bit (bit 4) of the four L1 bank addresses, in a state with
+``u_rotator.bank_column`` at 3, ``second_phase`` and ``fill_valid`` low, and an unknown value of the RTL as a free
+input. The report's lines are kept in the tools guide, section Equivalence.
 
 The row fetch picked a bank word's way as ``row_ways[bank_column]``, a two-bit index into the three ways of a tile
 row. Code 3 never occurs in operation, but ``bank_column`` has no reset, and the proof lets every register start in
-any state. In that state the RTL's address bit was unknown (the open net of the report), while the netlist gave a
-defined value, so no relation between the registers could hold on the bank address pins. Gating the address with the
-read enable, the trial of the withdrawal, leaves the same state with the enable high, because ``read_state``,
-``bank_first`` and ``bank_column`` can all start at any value.
+any state. In that state the RTL's address bit was unknown, while the netlist gave a defined value, so no relation
+between the registers could hold on the bank address pins. Gating the address with the read enable, the trial of the
+withdrawal, leaves the same state with the enable high, because ``read_state``, ``bank_first`` and ``bank_column`` can
+all start at any value.
 
 The select now has a defined arm for every code (code 3 takes column 2), so the bank address is a function of the
 registers in every state. No reset was added, and the way records and the other block registers stay without one. The
-proof then concludes in about 11 s on the synthesized netlist, and ``make eqcheck-interp THREADS=4`` proves the placed
-partition equivalent (exit 0) in 10.2 s of the prover's own time, against 9.9 s for the direct-mapped L1 of main
+proof then concludes in about 11 s on the synthesized netlist, and the continuous integration's proof of the placed
+partition, run at four threads, ends equivalent (exit 0) after 10.2 s, against 9.9 s for the direct-mapped L1 of main
 placed the same way.
 
 ============================================ =================== ============== ================ ============
@@ -233,7 +231,7 @@ RTL                                          Synthesized    Placed cells   Setup
                                              cells                         (placed)    (placed)
 ============================================ ============== ============== =========== ============ ============
 Direct-mapped L1 (main)                      34,537         37,345         25.6 ps     26.6 ps      equivalent, 9.9 s
-Two-way L1 as in commit 500948b              36,306         not placed     not placed  not placed   inconclusive
+Two-way L1 as in commit 500948b              36,306         not recorded   \-           \-            inconclusive, 1500 s
 Two-way L1 with the defined way select       36,166         38,643         32.1 ps     27.3 ps      equivalent, 10.2 s
 ============================================ ============== ============== =========== ============ ============
 
