@@ -253,7 +253,7 @@ $(BUILD)/tullow_mc/floorplan.stamp: $(TOP_FLOORPLAN_SCRIPTS)
 	rm -f $(TOP_RESULTS)/[2-9]_*
 	touch $@
 
-$(BUILD)/tullow_mc/place.stamp: flow/scan_stitch.tcl
+$(BUILD)/tullow_mc/place.stamp: flow/scan_stitch.tcl flow/port_cells.tcl flow/pocket_place.tcl flow/pocket_release.tcl
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[3-9]_*
 	touch $@
@@ -280,7 +280,7 @@ timing-top:
 
 # Clock tree, routing and finishing of the top
 TOP_FINAL := $(BUILD)/tullow_mc/final
-$(BUILD)/tullow_mc/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl tools/pnr_cts.tcl
+$(BUILD)/tullow_mc/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl tools/pnr_cts.tcl
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
@@ -324,7 +324,8 @@ $(TOP_FINAL)/power.toml: $(TOP_FINAL)/tullow_mc.def scripts/power_bumps.py
 # Flat timing across the hierarchy
 # Both levels' final netlists and parasitics, each mode at the slow and the
 # fast corner, one corner a session. The prediction port must leave its
-# 500 ps outside and the 33 ps of uncertainty from the clock pin's edge.
+# 500 ps outside and the 33 ps of uncertainty from the clock pin's edge, and
+# cmd_ready its 450 ps.
 FLAT_MODES := func scan_shift
 FLAT_CORNERS := slow fast
 MEMORY_LIBS := $(foreach macro,$(INTERP_MACROS) $(TOP_MACROS),$(LIB)/$(macro).lib)
@@ -337,7 +338,7 @@ flat-timing:
 		MODE=$$mode CORNER=$$corner REPORTS=$$reports CORNER_LIBS="$$libs" \
 		TOP_NETLIST=$(TOP_FINAL)/tullow_mc.v TOP_SPEF=$(TOP_FINAL)/tullow_mc.spef \
 		PARTITION_NETLIST=$(INTERP_FINAL)/mc_interp.v PARTITION_SPEF=$(INTERP_FINAL)/mc_interp.spef \
-		SDC=constraints/tullow_mc.$$mode.sdc LATENCY_LIMIT=590 SKEW_LIMIT=100 PRED_BUDGET=578 \
+		SDC=constraints/tullow_mc.$$mode.sdc LATENCY_LIMIT=590 SKEW_LIMIT=100 PRED_BUDGET=578 CMD_BUDGET=628 \
 		$(PNR_EXE) -exit -threads $(THREADS) scripts/flat_timing.tcl > $$reports/flat.log 2>&1; \
 		result=$$?; grep -E "^(flat:|FAIL)" $$reports/flat.log || tail -5 $$reports/flat.log; \
 		grep -q "^flat: PASS" $$reports/flat.log && [ $$result -eq 0 ] || status=1; \

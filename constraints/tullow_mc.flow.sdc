@@ -17,3 +17,13 @@ set_multicycle_path -hold 8 -from [get_ports scan_en]
 # The bound on crossings from core_clk is more specific than the multicycle
 # path and would hold scan_en to one core_clk period there.
 set_max_delay 9999 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fabric_clk]
+
+# Bound the east outputs from the clock pin
+# A chip may time the prediction port and cmd_ready from the clock pin instead
+# of the mean arrival. Once the tree is built, a second output delay without a
+# reference pin holds insertion, clock to output and wire to that budget in
+# the flow's repair. Sign-off reads only the mode files.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_output_delay -clock core_clk -max 500 -add_delay [get_ports {pred_valid pred_data[*] pred_last pred_resp}]
+  set_output_delay -clock core_clk -max 450 -add_delay [get_ports cmd_ready]
+}

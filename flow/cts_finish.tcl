@@ -96,6 +96,11 @@ set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Give the port pocket's registers an early tap
+if {[llength $::pocket_clock_pins] > 0} {
+  source $::env(PROJECT_ROOT)/flow/pocket_clock.tcl
+}
 report_clock_skew
 report_clock_latency -include_internal_latency
 

@@ -55,13 +55,16 @@ place [lindex $partitions 1] $west_x $north_y R0
 place [lindex $partitions 2] $east_x $north_y MY
 place [lindex $partitions 3] $east_x $south_y MY
 
-# Keep cells out of the edge strips and the channel between the stacks
+# Keep cells out of the edge strips and the west channel between the stacks
+# The east channel keeps its rows. It carries the command and prediction
+# ports from the east pins to the centre strip, and holds their repeaters and
+# the output registers at its east end.
 source $::env(PROJECT_ROOT)/flow/keep_out.tcl
 foreach {x1 x2} [list $west_x [expr {$west_x + $partition_width}] $east_x $core_right] {
   keep_out $x1 $core_bottom $x2 $south_y
   keep_out $x1 [expr {$north_y + $partition_height}] $x2 $core_top
-  keep_out $x1 [expr {$south_y + $partition_height}] $x2 $north_y
 }
+keep_out $west_x [expr {$south_y + $partition_height}] [expr {$west_x + $partition_width}] $north_y
 
 # Place L2 banks in two rows of four
 # Each row reads west to east: a bank facing east, a shared logic region, a

@@ -39,6 +39,20 @@ export SCAN_CHAINS = core_clk {0 1 2} fabric_clk {3}
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
+# Port pocket
+# The registers of the prediction and command-ready outputs stand in rows at
+# the east end of the channel between the east partitions, beside their
+# pins, and are clocked as early as the skew limit allows, since their
+# outputs also count from the clock pin (the specification, section Timing
+# budgets). The skew room keeps 15 ps of the 100 ps limit in hand.
+export POCKET_PORTS = pred_* cmd_ready
+export POCKET_WIDTH = 16.2
+export POCKET_SKEW_ROOM = 85
+export POCKET_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export POCKET_LEAF_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/pocket_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pocket_release.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
