@@ -25,9 +25,11 @@ proc um {value} {
 # Targets by level
 # Utilization counts cells and macros of every level over the core. The
 # top's M7 straps join its horizontal M6 straps to the horizontal M8 mesh.
+# The top's channel that opens on the east edge carries the command and
+# prediction ports and may hold their cells.
 set targets {
-  mc_interp {utilization 54.0 aspect 1.5 top_layer M6 supply_layers {M1 M2 M5 M6} chains 4}
-  tullow_mc {utilization 52.0 aspect 2.0 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} chains 4}
+  mc_interp {utilization 54.0 aspect 1.5 top_layer M6 supply_layers {M1 M2 M5 M6} chains 4 port_channel none}
+  tullow_mc {utilization 52.0 aspect 2.0 top_layer M7 supply_layers {M1 M2 M5 M6 M7 M8 M9} chains 4 port_channel east}
 }
 if {![dict exists $targets $level]} {
   verdict 0 "level $level has no targets"
@@ -125,7 +127,9 @@ proc overlaps {box x1 y1 x2 y2} {
 # List every gap between facing hard edges with its kind
 # A gap is an abutment, a channel of at most 12 um that holds no cells, or
 # a logic region of at least 15 um. Anything between is too wide for a
-# channel and too narrow for logic with taps.
+# channel and too narrow for logic with taps. A port channel is a channel
+# that opens on the level's port edge and may hold the ports' cells.
+set core_east [um [$core xMax]]
 set channels {}
 set count [llength $boxes]
 for {set i 0} {$i < $count} {incr i} {
@@ -149,8 +153,12 @@ for {set i 0} {$i < $count} {incr i} {
     if {$width < 0.01} {
       set kind abutted
     } elseif {$width <= 12.0 + 1e-6} {
-      set kind channel
-      lappend channels [list $gx1 $gy1 $gx2 $gy2]
+      if {$axis eq "y" && [dict get $target port_channel] eq "east" && abs($gx2 - $core_east) < 0.01} {
+        set kind "port channel"
+      } else {
+        set kind channel
+        lappend channels [list $gx1 $gy1 $gx2 $gy2]
+      }
     } elseif {$width >= 15.0 - 1e-6} {
       set kind logic
     } else {

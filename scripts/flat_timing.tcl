@@ -157,34 +157,37 @@ foreach clock [get_clocks *] {
   }
 }
 
-# Break down the prediction port's delay from the clock pin
-# The output budget counts from the core_clk pin, so insertion, clock to
-# output and wire must leave the outside its share of the period.
+# Break down the east outputs' delay from the clock pin
+# A chip may count the prediction port's and cmd_ready's budgets from the
+# core_clk pin, so insertion, clock to output and wire must leave the outside
+# its share of the period.
 if {$mode eq "func"} {
-  set budget $::env(PRED_BUDGET)
-  set worst_total 0
-  foreach port [get_ports {pred_valid pred_last pred_resp pred_data[*]}] {
-    set ends [find_timing_paths -to $port -path_delay max]
-    if {[llength $ends] == 0} {
-      fail "no path to [get_full_name $port]"
-      continue
+  foreach {group budget} [list {pred_valid pred_last pred_resp pred_data[*]} $::env(PRED_BUDGET) cmd_ready $::env(CMD_BUDGET)] {
+    set worst_total 0
+    set worst_line ""
+    foreach port [get_ports $group] {
+      set ends [find_timing_paths -to $port -path_delay max]
+      if {[llength $ends] == 0} {
+        fail "no path to [get_full_name $port]"
+        continue
+      }
+      set points [get_property [lindex $ends 0] points]
+      set launch [get_full_name [get_property [get_property [lindex $ends 0] startpoint] instance]]
+      set insertion [get_property [get_pins $launch/CLK] arrival_max_rise]
+      set output_arrival [get_property [lindex $points 0] arrival]
+      set total [get_property [lindex $points end] arrival]
+      set clock_to_output [expr {$output_arrival - $insertion}]
+      set wire [expr {$total - $output_arrival}]
+      if {$total > $worst_total} {
+        set worst_total $total
+        set worst_line [format "flat: %s from the clock pin %.1f ps: insertion %.1f, clock to output %.1f, wire %.1f (budget %s)" \
+          [get_full_name $port] $total $insertion $clock_to_output $wire $budget]
+      }
     }
-    set points [get_property [lindex $ends 0] points]
-    set launch [get_full_name [get_property [get_property [lindex $ends 0] startpoint] instance]]
-    set insertion [get_property [get_pins $launch/CLK] arrival_max_rise]
-    set output_arrival [get_property [lindex $points 0] arrival]
-    set total [get_property [lindex $points end] arrival]
-    set clock_to_output [expr {$output_arrival - $insertion}]
-    set wire [expr {$total - $output_arrival}]
-    if {$total > $worst_total} {
-      set worst_total $total
-      set worst_line [format "flat: %s from the clock pin %.1f ps: insertion %.1f, clock to output %.1f, wire %.1f (budget %s)" \
-        [get_full_name $port] $total $insertion $clock_to_output $wire $budget]
+    puts $worst_line
+    if {$worst_total > $budget} {
+      fail [format "%s at %.1f ps from the clock pin, over %s" [lindex $group 0] $worst_total $budget]
     }
-  }
-  puts $worst_line
-  if {$worst_total > $budget} {
-    fail "prediction output at $worst_total ps from the clock pin, over $budget"
   }
 }
 
