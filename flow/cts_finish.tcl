@@ -106,6 +106,26 @@ report_clock_latency -include_internal_latency
 
 # Repair setup and hold against the tree
 repair_timing_helper
+
+# Put back input port buffers that repair removed
+# Sign-off wants a buffer between every switching port and its logic, and
+# repair may take out a port buffer that it finds slow.
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match {BUF*} [lindex $cells 0]])} {
+    continue
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -buffer_name port_rebuffer
+    incr rebuffered
+  }
+}
+puts "port buffers: $rebuffered put back on inputs"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
