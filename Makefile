@@ -394,11 +394,27 @@ check-floorplan:
 		sized=$$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['utilization_pct'])" $$figures); \
 		content=$$(python3 -c "import json,sys; f=json.load(open(sys.argv[1])); print(f['cell_area'] + f['macro_area'])" $(BUILD)/mc_interp/floorplan.json); \
 		layer=$$( [ $$level = mc_interp ] && echo M6 || echo M7 ); \
-		DATABASE=$(BUILD)/$$level/flow/results/asap7/$$level/base/3_place.odb \
+		DATABASE=$(or $(CHECK_DATABASE),$(BUILD)/$$level/flow/results/asap7/$$level/base/3_place.odb) \
 		SIZED_UTILIZATION=$$sized PARTITION_CONTENT="mc_interp $$content" \
 		MAX_ROUTING_LAYER=$$layer SCAN_PLAIN='*rst_sync*' \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check:|  |[0-9]+ passed|Error|ERROR)" || status=1; \
 	done; exit $$status
+
+# Floorplan check on a broken top
+# One cell moved into the west channel between the partitions must fail the
+# keep-out verdict, while the east port channel may hold the port cells.
+FAULT_FLOORPLAN := $(BUILD)/checks/faults/floorplan
+.PHONY: fault-floorplan
+fault-floorplan: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(FAULT_FLOORPLAN)
+	DATABASE=$< BROKEN=$(FAULT_FLOORPLAN)/3_place.odb $(PNR_EXE) -exit tests/faults/floorplan_channel_cell.tcl \
+		> $(FAULT_FLOORPLAN)/move.log 2>&1 || { tail -5 $(FAULT_FLOORPLAN)/move.log; exit 1; }
+	@grep "^fault:" $(FAULT_FLOORPLAN)/move.log
+	@$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=tullow_mc CHECK_DATABASE=$(FAULT_FLOORPLAN)/3_place.odb \
+		> $(FAULT_FLOORPLAN)/check.log 2>&1; \
+	grep -E "^FAIL [1-9][0-9]* cells in channels" $(FAULT_FLOORPLAN)/check.log \
+		&& echo "fault: PASS (the floorplan check failed on a cell in the west channel)" \
+		|| { echo "fault: FAIL (the floorplan check passed a cell in the west channel)"; exit 1; }
 
 # Equivalence of the placed partition with its RTL
 .PHONY: eqcheck-interp
