@@ -71,7 +71,8 @@ help:
 	@echo "  test-model       unit tests of the reference model"
 	@echo "  fourstate        four-state reset check of both levels"
 	@echo "  model            Murphi models of the L2 (outside CI, needs rumur)"
-	@echo "  handoff          GDS, netlist, SPEF, SDC of both levels, LEF and Liberty of mc_interp"
+	@echo "  views-top        LEF and Liberty of the routed tullow_mc at each corner"
+	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF and Liberty of both levels"
 	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
@@ -219,7 +220,7 @@ INTERP_VIEW_SPEF := $(INTERP_FINAL)/mc_interp.spef
 INTERP_TREE_BUILT := 1
 endif
 write_view = LEVEL=mc_interp DATABASE=$(INTERP_VIEW_DATABASE) SPEF='$(INTERP_VIEW_SPEF)' \
-	TREE_BUILT=$(INTERP_TREE_BUILT) SDC=constraints/mc_interp.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	TREE_BUILT=$(INTERP_TREE_BUILT) SCAN_FREE=1 SDC=constraints/mc_interp.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	CORNER_LIBS='$(2) $(LIB)/fakeram_256x64.lib' LIBRARY_NAME=mc_interp_$(1) \
 	VIEW=$(INTERP_ABSTRACT)/mc_interp_$(1).lib LEF='$(3)' \
 	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(INTERP_ABSTRACT)/$(1).log 2>&1 \
@@ -307,6 +308,29 @@ $(TOP_FINAL)/tullow_mc.def: $(TOP_RESULTS)/6_final.gds
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
 	python3 scripts/check_vt.py $@
 
+# Top views for the chip
+# Each corner's Liberty comes from a session of its own, with the
+# partition's view of the same corner, the routed top and its parasitics.
+# scan_en is held at 0, so the views time the functional mode only.
+TOP_ABSTRACT := $(BUILD)/tullow_mc/abstract
+write_top_view = LEVEL=tullow_mc DATABASE=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/tullow_mc.spef \
+	TREE_BUILT=1 SCAN_FREE=0 SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CORNER_LIBS='$(2) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib' \
+	LIBRARY_NAME=tullow_mc_$(1) VIEW=$(TOP_ABSTRACT)/tullow_mc_$(1).lib LEF='$(3)' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(TOP_ABSTRACT)/$(1).log 2>&1 \
+	|| { tail -20 $(TOP_ABSTRACT)/$(1).log; exit 1; }
+
+.PHONY: views-top
+views-top: $(TOP_ABSTRACT)/tullow_mc.lef
+
+$(TOP_ABSTRACT)/tullow_mc.lef: $(TOP_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef flow/write_views.tcl
+	@mkdir -p $(TOP_ABSTRACT)
+	@echo "views: tullow_mc from the routed layout"
+	$(call write_top_view,slow,$(SLOW_CELLS),$@.new)
+	$(call write_top_view,typical,$(TYPICAL_CELLS),)
+	$(call write_top_view,fast,$(FAST_CELLS),)
+	mv $@.new $@
+
 # Power bump feed points of the top
 # Sign-off feeds the top from bumps on a 40 um grid for each rail, with a
 # 16 um pad over one M9 strap of its rail.
@@ -346,16 +370,17 @@ flat-timing:
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
 
 # Hand-off views
-# GDS, netlist, parasitics and mode constraints of both levels, and the
-# partition's abstract and timing views, in build/handoff.
+# GDS, netlist, parasitics, mode constraints, abstract and timing views of
+# both levels, in build/handoff.
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(TOP_FINAL)/tullow_mc.def
+handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef
 	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc
 	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_FINAL)/mc_interp.spef $(HANDOFF)/mc_interp/
 	cp $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_ABSTRACT)/mc_interp_*.lib $(HANDOFF)/mc_interp/
 	cp constraints/mc_interp.func.sdc constraints/mc_interp.scan_shift.sdc $(HANDOFF)/mc_interp/
 	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_FINAL)/tullow_mc.spef $(HANDOFF)/tullow_mc/
+	cp $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_ABSTRACT)/tullow_mc_*.lib $(HANDOFF)/tullow_mc/
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(HANDOFF)/tullow_mc/
 	@echo "handoff: views of both levels in $(HANDOFF)"
 

@@ -11,10 +11,13 @@ read_db $::env(DATABASE)
 # top would read hold from the partition about 25 ps better than it is.
 proc set_driving_cell {args} {}
 
-# Read the functional constraints with scan_en free
-# The top times scan shift through the same view, so the scan arcs stay.
+# Read the functional constraints
+# A partition's view keeps scan_en free, because the top times scan shift
+# through the same view. The top's view holds scan_en at 0 as its mode does.
 set ::clock_tree_built $::env(TREE_BUILT)
-set ::scan_enable_free 1
+if {$::env(SCAN_FREE)} {
+  set ::scan_enable_free 1
+}
 source $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(SPEF) ne ""} {
