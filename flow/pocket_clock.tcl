@@ -95,7 +95,7 @@ proc pocket_branch {source registers tap_x tap_y step} {
       set x [expr {$x0 + ($tap_x > $x0 ? 1 : -1) * ($along - $rise)}]
     }
     set buffer [odb::dbInst_create $block $master pocket_clock_buffer_$index]
-    set net [odb::dbNet_create $block pocket_clock_$index]
+    set net [odb::dbNet_create $block pocket_clock_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm Y] connect $net
@@ -123,7 +123,7 @@ proc pocket_branch {source registers tap_x tap_y step} {
     set x [expr {$sum_x / [llength $members]}]
     set y [expr {$sum_y / [llength $members]}]
     set buffer [odb::dbInst_create $block $leaf_master pocket_clock_leaf_$group]
-    set net [odb::dbNet_create $block pocket_clock_leaf_$group]
+    set net [odb::dbNet_create $block pocket_clock_leaf_net_$group]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $upstream
     [$buffer findITerm Y] connect $net
