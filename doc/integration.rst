@@ -62,8 +62,10 @@ source it again once the clock tree is built. An input driver of ``BUFx4_ASAP7_7
 assumed.
 
 If your side references the prediction port to the block's clock pin instead, the block must deliver ``pred_*``
-within 1111 - 500 - 33 = 578 ps of the clock edge at the pin (insertion delay, clock-to-output and wire). The flat
-timing script reports that figure for every ``pred_*`` output (``make flat-timing``).
+within 1111 - 500 - 33 = 578 ps of the clock edge at the pin (insertion delay, clock-to-output and wire), and
+``cmd_ready`` within 628 ps. The registers of these outputs stand beside the east pins on an early branch of the
+clock tree for that reason. The flat timing script reports both figures (``make flat-timing``). On the routed top of
+commit ``24d4c38`` they read 551.0 ps and 583.6 ps at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -200,6 +202,3 @@ The block is not signed off. These items are open:
 * The sign-off runs of the routed layouts, with static IR drop, DRC, LVS and antennas, have not passed at either
   level.
 * The top has no LEF or Liberty view.
-* No placement rule holds the ``pred_*`` output registers near the east pins. The routed top reads 804.3 ps
-  from the clock pin to ``pred_*`` at the slow corner, against 578 ps (run ``top_route_5``), so a chip that
-  references the prediction port to the clock pin cannot use the block as it stands.

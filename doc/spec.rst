@@ -512,9 +512,12 @@ top's pins take 4000 ps and its own wiring up to 1000 ps. The flat timing across
 
 The prediction port has a second bound, for a chip that references it to the clock pin instead of the mean arrival.
 The delay from the clock edge at the pin to ``pred_*`` (insertion delay, clock-to-output and wire) must then stay
-within the same 578 ps, so the output registers of ``pred_*`` and ``cmd_ready`` must be placed near the east pins. The
-flat timing script reports that figure for every ``pred_*`` output. No placement rule holds these registers near the
-pins yet, and the routed top of the frozen RTL reads 804.3 ps at the slow corner (run ``top_route_5``).
+within the same 578 ps, and the delay to ``cmd_ready`` within 1111 - 450 - 33 = 628 ps. The output registers of
+``pred_*`` and ``cmd_ready`` (69 flops) are therefore placed as LVT flops in a pocket of rows at the east end of the
+east channel, beside their pins, and their clock comes from a branch of its own that leaves the tree early. That
+branch is set to arrive 85 ps before the latest register of the core tree, so the skew over every register stays
+within 100 ps. The flow's timing repair sees both pin-referenced bounds once the tree is built, and the flat timing
+script reports them for every ``pred_*`` output and for ``cmd_ready``.
 
 Every path between ``core_clk`` and ``fabric_clk`` passes a two-stage synchronizer or a Gray-coded FIFO pointer, and
 is bounded by a maximum delay of one ``core_clk`` period (1111 ps) without clock latency, with no hold check. The
@@ -529,7 +532,7 @@ The partitions sit at the four corners of the top with their port edges facing t
 the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the fill
 FIFO halves and the coefficient table between them. The AXI pins lie at the north end of the strip, and the command and
 prediction pins on the east edge at mid height, reached through the channel between the two east partitions. The top's
-own logic is placed in the logic regions of the strip by the placer. Inside a partition the data flows from west to
+own logic is placed in the logic regions of the strip by the placer. The channel between the two east partitions keeps its rows, so that the port cells, their repeaters and the pocket of port registers can stand there. The channel between the two west partitions holds no cells. Inside a partition the data flows from west to
 east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then the rotator,
 the H filter, the V filter and the output FIFO toward the port edge on the east.
 
@@ -549,15 +552,15 @@ floorplan check measures utilization as above instead.
      - Utilization
      - Run
    * - ``mc_interp``
-     - 163.4 x 109.6
-     - 161.2 x 107.5
-     - 53.6%
-     - ``make check-floorplan`` at commit ``f26a6b4``
+     - 165.8 x 111.2
+     - 163.6 x 109.1
+     - 53.8%
+     - ``make check-floorplan`` at commit ``24d4c38``
    * - ``tullow_mc``
-     - 467.6 x 234.9
-     - 465.5 x 232.7
-     - 51.8%
-     - ``make check-floorplan`` at commit ``f26a6b4``
+     - 472.0 x 237.1
+     - 469.8 x 234.9
+     - 52.0%
+     - ``make check-floorplan`` at commit ``24d4c38``
 
 A channel is the space between two facing edges of hard objects (partitions and macros) that holds no standard-cell
 region of its own. Every channel is at most 12 um wide, and a gap that is not a channel is a logic region of at least
@@ -609,7 +612,7 @@ The Murphi models (``make model``) check ownership, data, order and deadlock of 
 and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
 levels at X and shows that no control output is unknown once reset has taken effect. The scan shift check
 (``tests/scan/run.sh``) shifts a pattern through every chain of a placed or routed netlist, and the floorplan check
-holds each placed level to its floorplan and scan targets. The four-state and scan checks each have fault scripts in
+holds each placed level to its floorplan and scan targets. The four-state, scan and floorplan checks each have faults in
 ``tests/faults`` that they must fail on. The sign-off command runs the testbench on RTL and netlists, mutants of the
 top's RTL (in CI) and coverage (from RTL freeze), and equivalence. CI proves the placed partition equal to its RTL.
 
@@ -622,7 +625,7 @@ The following are not verified:
 * An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
 * The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
 * Scan capture is not constrained or simulated. Only shift is.
-* Neither routed level has passed sign-off. The first routed layouts (runs ``interp_route_2`` and ``top_route_2``)
-  meet setup, hold, insertion delay (538.1 ps) and skew (71.3 ps) in flat timing, but not the pin-referenced figure
-  of the prediction port. Their timing rests on typical-only SRAM views derated by 10%, and the top's also on the
-  partition's abstract and timing views, so these figures are estimates.
+* The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
+  flat timing the routed layouts of that commit meet setup, hold, insertion delay (512.5 ps), skew (90.9 ps) and
+  both pin-referenced figures. Their timing rests on typical-only SRAM views derated by 10%, and the top's also on
+  the partition's timing views, so these figures are estimates.
