@@ -559,21 +559,26 @@ module tb_tullow_mc;
     wait_idle();
     axi_latency = 100;
 
-    // Four lines of a cleared set, each filled before the next is asked for, must all stay in its four ways
+    // Four lines of a cleared set, each filled before the next is asked for, must all stay in its four ways.
+    // Pictures of 16x8 tiles put their top-left corner tiles in set 0 and their bottom-right ones in set 127, so
+    // an address bit of either tag array that is stuck either way shows as an evicted line.
     $display("l2_hits: four lines of one set asked for again after their fills");
-    send(ref_packet(0, 129, 4, 17, 34'h0050000));
+    for (int index = 0; index < 4; index++)
+      send(ref_packet(index, 128, 32, 16, 34'h0050000 + 34'(index) * 34'h100));
     wait_idle();
-    for (int line = 0; line < 4; line++) begin
-      send_window_block(line, -16, 0, 0, 0, 0, line, 0);
+    for (int corner = 0; corner < 2; corner++) begin
+      for (int line = 0; line < 4; line++) begin
+        send_window_block(line, 216 * corner - 16, 116 * corner - 16, 0, 0, 0, line, 0);
+        wait_idle();
+      end
+      bursts = u_slave.ar_count;
+      for (int line = 0; line < 4; line++)
+        send_window_block((line + 1) % 4, 216 * corner - 16, 116 * corner - 16, 0, 0, 0, line, 0);
       wait_idle();
+      if (u_slave.ar_count != bursts)
+        tb_fail($sformatf("%0d of four lines of set %0d fetched again, so a line was evicted while a way was free",
+                          u_slave.ar_count - bursts, 127 * corner));
     end
-    bursts = u_slave.ar_count;
-    for (int line = 0; line < 4; line++)
-      send_window_block((line + 1) % 4, -16, 0, 0, 0, 0, line, 0);
-    wait_idle();
-    if (u_slave.ar_count != bursts)
-      tb_fail($sformatf("%0d of four lines of one set fetched again, so a line was evicted while a way was free",
-                        u_slave.ar_count - bursts));
 
     // Runs of eight blocks on one window drive the use counts of its L1 lines up and down in partition 1, and
     // blocks on two windows 64 and 128 samples to the right want the same L1 sets meanwhile. A line must not be
