@@ -80,6 +80,7 @@
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=l2_hits",
+   "+test=l1_lru",
    "+test=axi_errors",
    "+test=fifo_full",
    "+test=core_reset",

@@ -207,7 +207,7 @@ arbiter that was bound beside the ``workload`` run (seed 1, figure 2541) and is 
      - Fixed in the specification, section Partition pipeline: the release one cycle after the last read of each tile
        row, and a count of at most eight of its 15
      - RTL assertions of use count underflow and overflow, ``l2_hits`` (L1 lines in use by runs of blocks),
-       ``workload``
+       ``l1_lru``, ``workload``
    * - 5
      - The specification names ``BLOCKS``, ``REQUEST_DEPTH``, ``WAIT_ENTRIES`` and ``PORT_QUEUE_DEPTH`` without their
        values, and the interface specification says that ``blk_ready`` may fall before the block queue is full without

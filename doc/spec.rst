@@ -593,6 +593,9 @@ apart from a fault of the design. Port checkers run in every run.
    * - ``l2_hits``
      - Hit streams to one partition, one L2 set from several lines, two partitions on one cold line, a request swept
        across a fill, a fifth line on a set of pending ways (the Murphi counterexamples)
+   * - ``l1_lru``
+     - Four regions on every L1 set of two partitions at a time, and the third read again after the L2 has lost it,
+       which must cost no burst
    * - ``axi_errors``
      - SLVERR and DECERR, second blocks on error tiles, error lines in one prediction only, refetch after a reference
        write

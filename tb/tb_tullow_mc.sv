@@ -595,6 +595,63 @@ module tb_tullow_mc;
     wait_idle();
   endtask
 
+  // One of the eight aligned windows of a 64x32 region, which together read every L1 set once
+  task automatic send_region_window(int partition, int x, int y, int window);
+    send_window_block(partition, x + 16 * (window & 3), y + 16 * (window >> 2), 0, 0, 0, 0, 0);
+  endtask
+
+  // Two partitions each read four regions that share every L1 set, the L2 loses the third region, and the third
+  // region is read again from the L1s, which must still hold it
+  task automatic l1_lru();
+    int taps [16][8];
+    int tested [2];
+    int helpers [2];
+    longint bursts;
+    luma_taps(taps);
+    send(coef_packet(0, taps));
+    send(mode_packet(0, 0));
+    for (int phase = 0; phase < 2; phase++) begin
+      tested = '{phase, phase + 2};
+      helpers = '{1 - phase, 3 - phase};
+      send(ref_packet(0, 2048, 256, 256, 34'h0040000));
+      wait_idle();
+
+      // Read regions 0 to 3, so that each L1 set ends with regions 2 and 3 in its two ways
+      $display("l1_lru: partitions %0d and %0d read four regions on every L1 set", tested[0], tested[1]);
+      for (int region = 0; region < 4; region++)
+        for (int window = 0; window < 8; window++)
+          for (int k = 0; k < 2; k++)
+            send_region_window(tested[k], 128 * region, 64 * k, window);
+      wait_idle();
+
+      // Push region 2 out of the L2 with four newer lines in each of its sets, one region at a time
+      for (int region = 4; region < 8; region++) begin
+        for (int window = 0; window < 8; window++)
+          send_region_window(helpers[window & 1], 128 * region, 128, window);
+        wait_idle();
+      end
+
+      // Read region 2 again in the partitions that hold it
+      bursts = u_slave.ar_count;
+      for (int window = 0; window < 8; window++)
+        for (int k = 0; k < 2; k++)
+          send_region_window(tested[k], 256, 64 * k, window);
+      wait_idle();
+      if (u_slave.ar_count != bursts)
+        tb_fail($sformatf("partitions %0d and %0d fetched %0d lines of region 2 again, so an L1 evicted its newer line",
+                          tested[0], tested[1], u_slave.ar_count - bursts));
+
+      // Show that the L2 had lost region 2, so that a lost L1 line would have cost a burst
+      bursts = u_slave.ar_count;
+      for (int window = 0; window < 8; window++)
+        for (int k = 0; k < 2; k++)
+          send_region_window(helpers[k], 256, 64 * k, window);
+      wait_idle();
+      $display("l1_lru: %0d of 128 lines of region 2 fetched again by partitions %0d and %0d",
+               u_slave.ar_count - bursts, helpers[0], helpers[1]);
+    end
+  endtask
+
   // Sustained workload in decoder order
   task automatic workload();
     int taps [16][8];
@@ -780,7 +837,7 @@ module tb_tullow_mc;
         r_stall_pct = 0;
         axi_jitter = 8;
       end
-      "l2_hits": begin
+      "l2_hits", "l1_lru": begin
         pred_stall_pct = 0;
         cmd_gap_pct = 5;
       end
@@ -811,6 +868,7 @@ module tb_tullow_mc;
         random_traffic(200, 160, 1);
       end
       "l2_hits": l2_hits();
+      "l1_lru": l1_lru();
       "fifo_full": fifo_full();
       "core_reset": core_resets();
       "fabric_reset": fabric_resets();
