@@ -233,3 +233,50 @@ fills answered 20 cycles after the miss, the way was taken three cycles after th
 cycles later, 53 cycles before the new line's fill. This holds only because a hit waits in the read queue for less
 than a miss round trip, a bound that the specification does not state and that no run has measured under a fill
 backlog.
+
+Fourth review
+-------------
+
+The two changes made after the RTL freeze were reviewed in the same way: the two-way L1 of the partition (tags,
+victim choice and use counts in ``mc_l1_ctrl``, and the way select of the row fetch in ``mc_rotator``), and the
+output port pocket of the top, where the registers of ``pred_*`` and ``cmd_ready`` stand as LVT flops at the east end
+of the east channel on a repeated clock branch of their own. Timing figures come from the top routed at commit
+``24d4c38`` with ``make route-top``, from ``make flat-timing`` on that layout, and from ``signoff run --only
+slack,clocks`` on it. Fault 1 is open and fault 2 is a fault of the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The pocket branch is aimed 85 ps (``POCKET_SKEW_ROOM``) before the latest register, taken late at placement,
+       but sign-off holds every register on a port path within 5% of the period (55.6 ps) of the mean arrival,
+       taken midway between early and late. The routed top fails the sign-off clocks check at the slow corner:
+       ``port_skew/func/SS/core_clk: 0.058878 ns (at most 0.05555), u_front.u_merge.pred_data[52]$_DFFE_PP_/CLK at
+       0.4006, mean 0.4595; 69 of 213 port registers over``. Taken midway, the pocket registers sit 81.9 ps below
+       the latest register (482.5 ps), and the mean lies 23.0 ps below it, which leaves them 58.9 ps from the mean.
+       The fast corner passes at 22.6 ps, and the 100 ps skew limit also holds (90.9 ps in flat timing)
+     - High
+     - Open. Aim the branch at the mean arrival less about 50 ps at the slow corner instead of the latest arrival
+       less 85 ps. The pocket registers then move about 9 ps later, which takes ``pred_valid`` from 551.0 to about
+       560 ps from the clock pin against 578, and ``cmd_ready`` from 583.6 to about 593 against 628. Listing the 69
+       registers as clocked apart for pin timing in the sign-off configuration, with that reason, is the other way
+     - ``signoff run signoff/tullow_mc.toml --only clocks`` (fails now)
+   * - 2
+     - The documents still describe the top without the pocket. The specification, section Timing budgets, and the
+       open items of the integration notes say that no placement rule holds the ``pred_*`` registers near the pins
+       and that the routed top reads 804.3 ps from the clock pin, and section Clocks builds each level's tree under
+       one skew bound. Flat timing of the routed top reads ``pred_valid from the clock pin 551.0 ps: insertion
+       422.4, clock to output 75.0, wire 53.6 (budget 578)``, the pocket holds 69 registers (the 67 ``pred_*``
+       registers, the parser's ready register and the port enable register of the core reset synchronizer), and
+       their branch reaches them 90.1 ps before the top's latest register. A chip team reading the integration
+       notes would reject the block for a clock-pin referenced port that it now meets
+     - Low
+     - Open. Describe the pocket, its registers and its branch target in sections Clocks and Timing budgets, give
+       the measured figure, and drop the open item from the integration notes
+     - ``make flat-timing``
