@@ -237,12 +237,12 @@ backlog.
 Fourth review
 -------------
 
-The two changes made after the RTL freeze were reviewed in the same way: the two-way L1 of the partition (tags,
-victim choice and use counts in ``mc_l1_ctrl``, and the way select of the row fetch in ``mc_rotator``), and the
-output port pocket of the top, where the registers of ``pred_*`` and ``cmd_ready`` stand as LVT flops at the east end
-of the east channel on a repeated clock branch of their own. Timing figures come from the top routed at commit
-``24d4c38`` with ``make route-top``, from ``make flat-timing`` on that layout, and from ``signoff run --only
-slack,clocks`` on it. Fault 1 is open and fault 2 is a fault of the documents.
+The two changes made after the RTL freeze were reviewed in the same way: the two-way L1 of the partition (tags, victim
+choice and use counts in ``mc_l1_ctrl``, and the way select of the row fetch in ``mc_rotator``), and the output port
+pocket of the top, where the registers of ``pred_*`` and ``cmd_ready`` stand as LVT flops at the east end of the east
+channel on a repeated clock branch of their own. Timing figures come from the top routed at commit ``24d4c38`` with
+``make route-top``, from ``make flat-timing`` on that layout, and from ``signoff run --only slack,clocks`` on it. Both
+faults are open, and the second lies in the documents.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +280,31 @@ slack,clocks`` on it. Fault 1 is open and fault 2 is a fault of the documents.
      - Open. Describe the pocket, its registers and its branch target in sections Clocks and Timing budgets, give
        the measured figure, and drop the open item from the integration notes
      - ``make flat-timing``
+
+The two-way L1 held in every case worked. With four blocks queued in one partition on one set, for tags A, B, A and C,
+the first two take both ways, the third hits A and raises its count to 2, and the fourth finds both ways counted and
+is looked up again until the second block releases B's tile row. A set therefore never has more than two fills in
+flight, every outstanding request names its own L1 line, and the oldest block never waits on a later one. A block
+starts only when its lines are present, so no started block reads a line that is being filled, and every fill beat
+writes all four banks while row reads wait. A released line's count falls one cycle after the last read of its tile
+row, so a later miss takes it at the earliest three cycles after that read, and its fill comes at least an L2 hit
+later. The partition enters reset two cycles after the top, whose response register is then already clear, so a core
+reset can cut a line after its first beat, but no beat reaches the partition while it is in reset. The reset clears
+the line's valid and pending bits and every count, and the ways, which have no reset, are read only for a block that
+the fetch has walked since the reset. These cases were also run outside the repository, in a copy of the testbench
+with counters on partition 0: windows of four tags on the same sets with 20-cycle AXI latency, and forty core resets
+each placed a few cycles after a response reached the partition. All runs passed, with use counts up to 8, 11,000 to
+14,000 lookups that found both ways in use, 900 to 1,600 released lines taken again while their block was still being
+read, and 6 to 9 resets between the two beats of a line in each run of the resets. The bench gains no run, because no
+case failed.
+
+For the pocket these cases held. The early clock eases hold at the pocket registers' own inputs, where sign-off's
+worst is 18.8 ps at the fast corner (the scan input of ``pred_data[14]``, from ``pred_data[0]``), and it tightens
+hold at the ``pred_*`` outputs and on paths out of the pocket, which keep 23.9 ps and 24.3 ps at the fast corner. The
+branch leaves the tree at ``clknet_2_0__f_core_clk``, 223.7 ps into a 464.8 ps arrival at placement, and with 5%
+derates early and late sign-off still finds 17.6 ps of setup and 11.6 ps of hold over the top. The scan chains run
+through the pocket as stitched, and the scan shift check passes on all 20 chains of the routed netlists. The flow
+times more than sign-off, since it adds the clock-pin output budgets, which sign-off does not read, and it repairs
+only up to the clock tree, on placement parasitics. There it left ``pred_valid`` 16.4 ps over the clock-pin budget and
+``pred_data[37]`` 4.3 ps short of hold, and both were met only once routed (551.0 ps, and 23.9 ps of hold), so they
+pass on the routed wires and not by repair.
