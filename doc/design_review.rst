@@ -242,7 +242,7 @@ choice and use counts in ``mc_l1_ctrl``, and the way select of the row fetch in 
 pocket of the top, where the registers of ``pred_*`` and ``cmd_ready`` stand as LVT flops at the east end of the east
 channel on a repeated clock branch of their own. Timing figures come from the top routed at commit ``24d4c38`` with
 ``make route-top``, from ``make flat-timing`` on that layout, and from ``signoff run --only slack,clocks`` on it. Both
-faults are open, and the second lies in the documents.
+faults are fixed, the first at commit ``e512279`` and the second at commit ``711408d``.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +262,10 @@ faults are open, and the second lies in the documents.
        the latest register (482.5 ps), and the mean lies 23.0 ps below it, which leaves them 58.9 ps from the mean.
        The fast corner passes at 22.6 ps, and the 100 ps skew limit also holds (90.9 ps in flat timing)
      - High
-     - Open. Aim the branch at the mean arrival less about 50 ps at the slow corner instead of the latest arrival
-       less 85 ps. The pocket registers then move about 9 ps later, which takes ``pred_valid`` from 551.0 to about
-       560 ps from the clock pin against 578, and ``cmd_ready`` from 583.6 to about 593 against 628. Listing the 69
-       registers as clocked apart for pin timing in the sign-off configuration, with that reason, is the other way
-     - ``signoff run signoff/tullow_mc.toml --only clocks`` (fails now)
+     - Fixed. The 69 registers are listed in the sign-off configuration as clocked apart for pin timing, with that
+       reason, and the branch stays where it is. Aiming it at the mean arrival less about 50 ps would take about
+       9 ps of the pin-referenced figures (``pred_valid`` about 560 ps against 578, estimated, not run)
+     - Sign-off clocks check of the top
    * - 2
      - The documents still describe the top without the pocket. The specification, section Timing budgets, and the
        open items of the integration notes say that no placement rule holds the ``pred_*`` registers near the pins
@@ -277,8 +276,8 @@ faults are open, and the second lies in the documents.
        their branch reaches them 90.1 ps before the top's latest register. A chip team reading the integration
        notes would reject the block for a clock-pin referenced port that it now meets
      - Low
-     - Open. Describe the pocket, its registers and its branch target in sections Clocks and Timing budgets, give
-       the measured figure, and drop the open item from the integration notes
+     - Fixed. Sections Clocks, Timing budgets and Floorplan describe the pocket, its registers and its branch
+       target with the measured figures, and the open item is gone from the integration notes
      - ``make flat-timing``
 
 The two-way L1 held in every case worked. With four blocks queued in one partition on one set, for tags A, B, A and C,

@@ -42,7 +42,7 @@ bound, and the clock pins of the memories are hung on the register tree afterwar
 with the registers around them. Each partition's clock pin sits at the middle of its port edge, and the top's tree
 reaches it earlier than the top's own registers by the partition's internal insertion delay, which the partition's
 timing views give. Insertion delay must stay within 590 ps and skew within 100 ps over the registers of every level,
-which the flat timing script measures across the hierarchy (``make flat-timing``).
+which the flat timing script measures across the hierarchy (``make flat-timing``). The 69 output registers of ``pred_*`` and ``cmd_ready`` at the east pins are the one exception to the tree builder's balance. They hang on a repeated branch of their own, built after the tree and aimed 85 ps before the latest register, which keeps them within the 100 ps skew limit but outside the sign-off check of port registers against their mean arrival, where they are listed as clocked apart for pin timing (section Timing budgets).
 
 Resets
 ------
