@@ -27,3 +27,9 @@ top_route_3,tullow_mc,detailed route,,,,4293,1347,,,north partitions flipped and
 top_route_4,tullow_mc,detailed route,,,,2403,687,,,no repair after global routing; M4 markers at the tag arrays' pin edges (712 with the grid of 87be501)
 top_route_5,tullow_mc,GDS,18.4,0,2.2,1524,0,,,tag arrays on the M5 track grid and a 20 ps hold margin; slack from sign-off; flat setup 6.6 ps; pred_* 804.3 ps from the clock pin
 top_signoff_3,tullow_mc,sign-off,18.4,0,2.2,,0,,,commit f26a6b4; FAIL on ir (stale pending row) and levels (partition run in another checkout); static drop 0.92% VDD and 0.98% VSS; gatesim open
+interp_route_4,mc_interp,GDS,53.5,0,6.4,0,0,7328,42035,commit 24d4c38 (two-way L1) from its own checkout; slack from sign-off
+interp_signoff_3,mc_interp,sign-off,53.5,0,6.4,,0,7328,42035,commit 24d4c38; SIGNOFF PASS (27 checks); static drop 0.37%
+top_route_6,tullow_mc,GDS,,,,0,0,9152,61534,commit 24d4c38 with the port pocket; flat setup 6.7 ps; pred_valid 551.0 ps and cmd_ready 583.6 ps from the clock pin
+top_signoff_4,tullow_mc,sign-off,,,,,0,9152,61534,commit 24d4c38; FAIL: leaf nets named like their buffers (netlist checks in error and parasitics) and port skew 58.9 ps at the pocket
+top_route_7,tullow_mc,GDS,17.6,0,11.6,0,0,9152,61534,commit e512279 (pocket nets renamed); slack from sign-off; flat setup 6.7 ps and hold 5.6 ps
+top_signoff_5,tullow_mc,sign-off,17.6,0,11.6,,0,9152,61534,commit e512279; SIGNOFF OPEN on the throughput goal alone (3286 against 4000); static drop 1.46% VDD and 1.54% VSS

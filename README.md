@@ -9,45 +9,62 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![Top level after routing: the four partitions at the corners, the L2 banks and the top's logic in the centre strip](doc/images/tullow_mc.png)
 
-**Status: not signed off.** Both levels of the frozen RTL reach GDS with no router or DRC marker. The partition's
-whole sign-off run is open only on gate-level runs, which a testbench fix made after that run passes (23 of 23 items).
-The top's run fails on a pending row that had gone stale and on the check of its levels (the two runs came from two
-checkouts), with gate-level runs and the throughput goal open. The sustained throughput and the prediction port's
-pin-referenced delay miss their targets. Every open item stands in `signoff/pending` with its figure and cause.
+**Status: not signed off.** Both levels reach GDS with no router or DRC marker. The partition passes its whole
+sign-off run (SIGNOFF PASS, 27 checks). The top's whole run passes every check but the sustained throughput goal,
+which reads 3286 interpolated samples per kilocycle against 4000 (SIGNOFF OPEN, 28 checks pass). Four attempts at the
+throughput are recorded in `runs/throughput.rst`, and the miss stands in `signoff/pending` with its figure and cause.
 
 ## RTL freeze
 
-The RTL is frozen at commit `f26a6b4`. An RTL change after it needs a reason from a report, a review or a failing
-test, recorded in its commit. The outlines that 54% and 52% give for the frozen RTL (utilization over every level's
-cells and macros) are:
+The RTL was frozen at commit `f26a6b4`. An RTL change after it needs a reason from a report, a review or a failing
+test, recorded in its commit. The two-way L1 came back after the freeze (commits `4dcb879` to `5b15b15`), because the
+throughput goal fails, and it raised the workload figure from 2541 to 3286. The outlines that 54% and 52% give for the
+RTL as it stands (utilization over every level's cells and macros) are:
 
 | Level | Core (um) | Core area (um2) | Die (um) | Die area (um2) | Utilization |
 |---|---|---|---|---|---|
-| `mc_interp` (3:2) | 161.244 x 107.460 | 17,327 | 163.404 x 109.620 | 17,912 | 53.6% |
-| `tullow_mc` (2:1) | 465.480 x 232.740 | 108,336 | 467.640 x 234.900 | 109,849 | 51.8% |
+| `mc_interp` (3:2) | 163.620 x 109.080 | 17,848 | 165.780 x 111.240 | 18,441 | 53.8% |
+| `tullow_mc` (2:1) | 469.800 x 234.900 | 110,356 | 471.960 x 237.060 | 111,883 | 52.0% |
+
+The frozen RTL's outlines were 161.244 x 107.460 um (core) for the partition and 465.480 x 232.740 um for the top.
 
 ## Targets and results
 
-Sign-off figures come from the whole runs of the frozen RTL `f26a6b4` (runs `interp_signoff_2` and the top's run in
-`runs/top_final_signoff.rst`; table in `runs/runs.csv`). SRAM timing rests on typical-only views derated by 10%, the
-top's on the partition's views, and the drop on assumed memory powers, so these figures are estimates.
+Sign-off figures come from the whole runs `interp_signoff_3` (commit `24d4c38`) and `top_signoff_5` (commit
+`e512279`, the same partition layout), recorded in `runs/pocket_signoff.rst` and `runs/runs.csv`. The testbench gained
+a run after them (see below). SRAM timing rests on typical-only views derated by 10%, the top's on the partition's
+views, and the drop on assumed memory powers, so these figures are estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | partition +31.7 ps, top +18.4 ps, flat +6.6 ps | sign-off and flat timing, `f26a6b4` |
-| Hold, fast corner | >= 0 | partition +4.1 ps, top +2.2 ps | sign-off, `f26a6b4` |
-| Insertion delay, all levels | <= 590 ps | 534.3 ps | flat timing, `f26a6b4` |
-| Skew, all levels | <= 100 ps | 89.2 ps | flat timing, `f26a6b4` |
-| Prediction port from the clock pin | <= 578 ps | 804.3 ps (open) | flat timing, `f26a6b4` |
-| Sustained throughput | >= 4000 samples per kilocycle | 2541 (open) | bench `+test=workload`, `f26a6b4` |
-| Testbench on RTL | every run passes | 11 of 11 | CI at `30760a5` |
-| Testbench on netlists | every run passes | partition 23 of 23 items; top not rerun with the fixed bench | `--only gatesim`, bench of `aee481d` |
-| Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | CI at `30760a5` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | CI at `30760a5` |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | partition +53.5 ps, top +17.6 ps, flat +6.7 ps | sign-off and flat timing, `e512279` |
+| Hold, fast corner | >= 0 | partition +6.4 ps, top +11.6 ps, flat +5.6 ps | sign-off and flat timing, `e512279` |
+| Insertion delay, all levels | <= 590 ps | 512.5 ps | flat timing, `e512279` |
+| Skew, all levels | <= 100 ps | 90.9 ps | flat timing, `e512279` |
+| Prediction port from the clock pin | <= 578 ps | 551.0 ps | flat timing, `e512279` |
+| `cmd_ready` from the clock pin | <= 628 ps | 583.6 ps | flat timing, `e512279` |
+| Sustained throughput | >= 4000 samples per kilocycle | 3286 (open) | bench `+test=workload`, `e512279` |
+| Testbench on RTL | every run passes | 12 of 12 | CI at `3cf02b9` |
+| Testbench on netlists | every run passes | 22 of 22 items at each level | `top_signoff_5`, `interp_signoff_3` |
+| Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | `top_signoff_5` |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the `l1_lru` run (29 and 18 in `top_signoff_5`) | CI at `3cf02b9` |
 | SLVT cells | 0 at every level | 0 | `make check-vt` |
-| Static IR drop | partition 0.75%, top 1.75% | partition 0.38%, top 0.92% VDD and 0.98% VSS | sign-off, `f26a6b4` |
-| DRC, LVS, router | clean | clean at both levels | sign-off, `f26a6b4` |
-| Channels between hard edges | <= 12 um | every gap passes | `make check-floorplan` |
+| Static IR drop | partition 0.75%, top 1.75% | partition 0.37%, top 1.46% VDD and 1.54% VSS | sign-off, `e512279` |
+| DRC, LVS, router | clean | clean at both levels | sign-off, `e512279` |
+| Channels between hard edges | <= 12 um | every gap passes | `make check-floorplan`, `e512279` |
+
+## Open items
+
+- The sustained throughput is 3286 interpolated samples per kilocycle against 4000. The L2 tag pipeline looks up
+  each request 1.93 times and is busy in 87% of the cycles, and 4000 would need 85% of the AXI port
+  (`runs/throughput.rst`).
+- The `l1_lru` run and the second set of `l2_hits` came after the whole sign-off runs, which used the bench of eleven
+  runs. `l1_lru` prints how many lines the L2 lost rather than failing when it lost none, so a change of the L2's
+  replacement policy could leave it checking nothing.
+- The flow's repair stops at the clock tree, where `pred_valid` was 16.4 ps over its clock-pin budget and one
+  `pred_data` output 4.3 ps short of hold. Both are met on the routed wires, not by repair
+  (`doc/design_review.rst`, fourth review).
+- The top's LEF and Liberty views (`make views-top`) time the functional mode only, with `scan_en` held at 0.
 
 ## Running
 
@@ -55,8 +72,9 @@ You need the installed tools: the `signoff` command (the project's sign-off), th
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
 OpenROAD-flow-scripts in `$FLOW_HOME`, and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 10 minutes)
+    make ci          # what continuous integration runs (about 17 minutes)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
+    make handoff     # GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
