@@ -3,7 +3,7 @@ Tullow-MC integration notes
 
 ``tullow_mc`` is a hard block, placed once beside each decode core. It has two asynchronous clocks, two asynchronous
 resets, a 64-bit command stream and a 64-bit prediction stream on its east edge, a read-only AXI4 port on its north
-edge and 20 scan chains on its south edge. Its die is 467.6 x 234.9 um at commit ``f26a6b4`` (the specification,
+edge and 20 scan chains on its south edge. Its die is 472.0 x 237.1 um at commit ``24d4c38`` (the specification,
 section Floorplan, gives how it is sized), and it holds four copies of the partition ``mc_interp``. These notes say what
 you need to place and connect it. The ports and their behaviour are in the interface specification.
 
@@ -167,11 +167,11 @@ Hand-off views
      - ``tullow_mc`` (partition merged), ``mc_interp``
      - ``route-top``, ``route-interp``
    * - LEF
-     - ``mc_interp``
-     - ``views-interp``
+     - ``tullow_mc``, ``mc_interp``
+     - ``views-top``, ``views-interp``
    * - Liberty (slow, typical, fast)
-     - ``mc_interp``
-     - ``views-interp``
+     - ``tullow_mc``, ``mc_interp``
+     - ``views-top``, ``views-interp``
    * - Netlist
      - ``tullow_mc``, ``mc_interp``
      - ``route-top``, ``route-interp``
@@ -186,11 +186,10 @@ Hand-off views
      - ``platform``
 
 ``make handoff`` builds all of them and collects them in ``build/handoff``. The partition's LEF and Liberty views are
-written from its routed layout with extracted parasitics, one corner a session. The top has no LEF or Liberty view
-and no target that writes one, so you cannot yet time the block as a cell at the chip level, only flat from its
-netlist and SPEF. Both levels were routed to GDS on the frozen RTL of commit ``f26a6b4`` (runs ``interp_route_3`` and
-``top_route_5``), so every view above exists for that RTL, but none is released, since neither level has passed
-sign-off. Every timing figure rests on typical-only memory views derated by 10%, so it is an estimate.
+written from its routed layout with extracted parasitics, one corner a session. The top's views are written the same
+way, with the partition's view of the same corner, and time the functional mode only (``scan_en`` held at 0). Both
+levels were routed to GDS at commit ``e512279`` (runs ``interp_route_4`` and ``top_route_7``), so every view above
+exists for that RTL, but none is released, since the top has not passed sign-off. Every timing figure rests on typical-only memory views derated by 10%, so it is an estimate.
 
 Not signed off
 --------------
@@ -199,6 +198,5 @@ The block is not signed off. These items are open:
 
 * The sustained throughput is below its target of 4000 interpolated samples per kilocycle, which the pending list
   records with its figure.
-* The sign-off runs of the routed layouts, with static IR drop, DRC, LVS and antennas, have not passed at either
-  level.
-* The top has no LEF or Liberty view.
+* The top's whole sign-off run is open on that goal alone (run ``top_signoff_5``). Every other check passes at both
+  levels, static IR drop, DRC and LVS included.
