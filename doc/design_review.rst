@@ -126,8 +126,10 @@ Second review
        delay alone may use it
      - Low
      - Port budgets count from the mean clock arrival at the port registers, as the chip balances neighbouring
-       trees. The output registers are to sit beside the east pins, and the pin-referenced delay is reported
-     - Flat timing script
+       trees. For a chip that times from the pin, the output registers of ``pred_*`` and ``cmd_ready`` stand beside
+       the east pins on an early clock branch, and the routed top of commit ``e512279`` reads 551.0 ps to
+       ``pred_valid`` and 583.6 ps to ``cmd_ready`` from the clock pin, against 578 and 628
+     - Flat timing script, which fails on either pin-referenced figure over its budget
    * - 4
      - Bursts of L1 fills starve the H filter, so a block takes about 80 cycles
      - High
