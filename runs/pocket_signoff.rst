@@ -111,4 +111,7 @@ Not run
 The testbench gained the ``l1_lru`` run and a second set in ``l2_hits`` after
 these runs (commits b11765e and bd44a00). The whole runs used the earlier bench
 of eleven runs. The new bench passes the bench, coverage and mutant checks
-(30 of 30 and 20 of 20), but neither level's whole run was repeated with it.
+(30 of 30 and 20 of 20) in CI at 3cf02b9, and ``signoff run --only
+bench,gatesim`` at ab73b69 passes on both routed layouts of this record (24 of
+24 gate-level items at each level), but neither level's whole run was repeated
+with it.

@@ -45,7 +45,7 @@ views, and the drop on assumed memory powers, so these figures are estimates.
 | `cmd_ready` from the clock pin | <= 628 ps | 583.6 ps | flat timing, `e512279` |
 | Sustained throughput | >= 4000 samples per kilocycle | 3286 (open) | bench `+test=workload`, `e512279` |
 | Testbench on RTL | every run passes | 12 of 12 | CI at `3cf02b9` |
-| Testbench on netlists | every run passes | 22 of 22 items at each level | `top_signoff_5`, `interp_signoff_3` |
+| Testbench on netlists | every run passes | 24 of 24 items at each level with the 12-run bench (22 of 22 in the whole runs) | `--only bench,gatesim` at `ab73b69` |
 | Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | `top_signoff_5` |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the `l1_lru` run (29 and 18 in `top_signoff_5`) | CI at `3cf02b9` |
 | SLVT cells | 0 at every level | 0 | `make check-vt` |
