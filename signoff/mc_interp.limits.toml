@@ -27,3 +27,10 @@ uncertainty_ns = [0.008, 0.033]
 
 [power]
 macro_mw.fakeram_256x64 = 4.0
+
+# Outline at RTL freeze: 3:2 core at 54% of the partition's cells (flops as
+# scan flops) and L1 banks, 1.08 um margin each side; 53.5% to 54.5% admitted
+[[goal]]
+figure = "die_area_um2"
+min = 18200
+max = 18550

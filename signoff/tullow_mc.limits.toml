@@ -78,6 +78,14 @@ load_ff = 10
 figure = "bench_interp_samples_per_kcycle"
 min = 4000
 
+# Outline at RTL freeze: 2:1 core at 52% of every level's cells and macros
+# (flops as scan flops), 1.08 um margin each side; from 52.5% of the content
+# frozen with the two-way L1 to 52% of that content grown by 2%
+[[goal]]
+figure = "die_area_um2"
+min = 110800
+max = 114200
+
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram7_128x64 = 3.0
