@@ -50,7 +50,7 @@ help:
 	@echo "  check-vt         no SLVT cell in the synthesized netlists"
 	@echo "  floorplan-interp floorplan, pins, L1 banks, power grid and scan flops of mc_interp"
 	@echo "  place-interp     mc_interp through global placement, then its placed timing"
-	@echo "  eqcheck-interp   placed mc_interp against its RTL"
+	@echo "  equivalence-interp placed mc_interp against its RTL"
 	@echo "  cts-interp       mc_interp through the clock tree"
 	@echo "  grt-interp       mc_interp through global routing"
 	@echo "  route-interp     mc_interp routed, filled and streamed, with its hand-off views"
@@ -442,9 +442,9 @@ fault-floorplan: $(TOP_RESULTS)/3_place.odb
 		|| { echo "fault: FAIL (the floorplan check passed a cell in the west channel)"; exit 1; }
 
 # Equivalence of the placed partition with its RTL
-.PHONY: eqcheck-interp
-eqcheck-interp: $(INTERP_RESULTS)/3_place.odb
-	$(call prove,mc_interp,$(INTERP_RESULTS)/3_place.odb,$(INTERP_SYNTH)/stages,$(INTERP_RTL),$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib,core_clk,$(BUILD)/mc_interp/eqcheck)
+.PHONY: equivalence-interp
+equivalence-interp: $(INTERP_RESULTS)/3_place.odb
+	$(call prove,mc_interp,$(INTERP_RESULTS)/3_place.odb,$(INTERP_SYNTH)/stages,$(INTERP_RTL),$(SLOW_CELLS) $(LIB)/fakeram_256x64.lib,core_clk,$(BUILD)/mc_interp/equivalence)
 
 # Placed layouts as DEF, for early sign-off and pictures
 .PHONY: placed-def
@@ -482,7 +482,7 @@ doc/images/tullow_mc.png: $(TOP_FINAL)/tullow_mc.def flow/save_picture.tcl
 ci-flow: platform
 	$(MAKE) --no-print-directory synth-interp synth-top
 	$(MAKE) --no-print-directory place-interp
-	$(MAKE) --no-print-directory eqcheck-interp
+	$(MAKE) --no-print-directory equivalence-interp
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp
 	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def
 	$(MAKE) --no-print-directory abstract-interp INTERP_VIEW_STAGE=placed

@@ -178,7 +178,7 @@ The two-way L1 was withdrawn in commit f26a6b4, before the RTL freeze. The conti
 of the placed partition against its RTL, which concluded in 11 s on the direct-mapped L1, came back inconclusive
 (exit 2) at the end of its 1500 s budget on the two-way L1. It was also inconclusive on the synthesized netlist before
 layout, with and without the reset held for four cycles, and with registers that the reset leaves unset chosen after
-it. No run found a difference between the designs. The eqcheck report listed the L1 banks' enable and address pins
+it. No run found a difference between the designs. The equivalence report listed the L1 banks' enable and address pins
 among the points it could not relate, and the two-way row fetch drives the bank address from ways kept per block that
 no reset sets, so the address is unknown in cycles without a read. Gating the address with the read enable did not
 conclude within three minutes either, and the trial was stopped there for lack of time.
