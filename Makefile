@@ -441,6 +441,13 @@ fault-floorplan: $(TOP_RESULTS)/3_place.odb
 		&& echo "fault: PASS (the floorplan check failed on a cell in the west channel)" \
 		|| { echo "fault: FAIL (the floorplan check passed a cell in the west channel)"; exit 1; }
 
+# l1_lru with the L2 holding region 2
+# Without the newer regions the L2 loses no line of region 2, and the run
+# must fail rather than pass on an L1 check that could see nothing.
+.PHONY: fault-l1-lru
+fault-l1-lru:
+	bash tests/faults/l1_lru_region_kept.sh
+
 # Equivalence of the placed partition with its RTL
 .PHONY: equivalence-interp
 equivalence-interp: $(INTERP_RESULTS)/3_place.odb

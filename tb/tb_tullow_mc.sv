@@ -606,7 +606,13 @@ module tb_tullow_mc;
     int taps [16][8];
     int tested [2];
     int helpers [2];
+    int newer_regions;
     longint bursts;
+    longint lost;
+
+    // Let a run read fewer newer regions, so that the L2 keeps region 2
+    newer_regions = 4;
+    void'($value$plusargs("newer_regions=%d", newer_regions));
     luma_taps(taps);
     send(coef_packet(0, taps));
     send(mode_packet(0, 0));
@@ -625,7 +631,7 @@ module tb_tullow_mc;
       wait_idle();
 
       // Push region 2 out of the L2 with four newer lines in each of its sets, one region at a time
-      for (int region = 4; region < 8; region++) begin
+      for (int region = 4; region < 4 + newer_regions; region++) begin
         for (int window = 0; window < 8; window++)
           send_region_window(helpers[window & 1], 128 * region, 128, window);
         wait_idle();
@@ -647,8 +653,13 @@ module tb_tullow_mc;
         for (int k = 0; k < 2; k++)
           send_region_window(helpers[k], 256, 64 * k, window);
       wait_idle();
+      lost = u_slave.ar_count - bursts;
       $display("l1_lru: %0d of 128 lines of region 2 fetched again by partitions %0d and %0d",
-               u_slave.ar_count - bursts, helpers[0], helpers[1]);
+               lost, helpers[0], helpers[1]);
+
+      // Fail when the L2 still held all of region 2, because the L1 check above then proves nothing
+      if (lost == 0)
+        tb_fail("the L2 lost no line of region 2, so an L1 that evicted it would have cost no burst");
     end
   endtask
 
