@@ -2,7 +2,7 @@
 
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 4
+THREADS ?= 2
 TIME_LIMIT ?= 300
 BUILD ?= $(abspath ../../build/murphi)
 

@@ -2,6 +2,7 @@
 
 const
   REQUESTERS: 2;
+  PARTITIONS: 2;
   WAYS: 2;
   MSHRS: 2;
   LINES: 3;
@@ -14,9 +15,12 @@ const
   OMIT_REPLAY: false;
   OMIT_FORWARD: false;
   KEEP_BEATS_ON_RESET: false;
+  OMIT_WAKE_DEMOTE: false;
+  WAKE_EVERY_WAITER: false;
 
 type
   Requester: 0..REQUESTERS-1;
+  Partition: 0..PARTITIONS-1;
   Way: 0..WAYS-1;
   Mshr: 0..MSHRS-1;
   Line: 0..LINES-1;
@@ -61,7 +65,14 @@ type
     error_bit: boolean;
   end;
 
-  RequestState: enum { Idle, Requested, Looked, Waiting, Answered };
+  WakeRegister: record
+    valid: boolean;
+    requester: Requester;
+    way: Way;
+    error_bit: boolean;
+  end;
+
+  RequestState: enum { Idle, Requested, Looked, Waiting, Woken, Answered };
   Seen: enum { SeeHit, SeePending, SeeMiss };
   RequestEntry: record
     state: RequestState;
@@ -85,6 +96,7 @@ var
   fill_count: FifoCount;
   completion: Completion;
   requests: array [Requester] of RequestEntry;
+  wake: array [Partition] of WakeRegister;
   fabric_resets: 0..FABRIC_RESETS;
 
 -- Set lookup
@@ -107,6 +119,11 @@ begin
     end;
   end;
   error "way_of called for an absent line";
+end;
+
+function partition_of(r: Requester): Partition;
+begin
+  return r % PARTITIONS;
 end;
 
 function all_pending(): boolean;
@@ -167,6 +184,36 @@ begin
   undefine requests[r].mshr;
 end;
 
+procedure clear_wake(p: Partition);
+begin
+  wake[p].valid := false;
+  undefine wake[p].requester;
+  undefine wake[p].way;
+  undefine wake[p].error_bit;
+end;
+
+procedure wake_up(p: Partition; r: Requester; w: Way; error_bit: boolean);
+begin
+  requests[r].state := Woken;
+  undefine requests[r].mshr;
+  wake[p].valid := true;
+  wake[p].requester := r;
+  wake[p].way := w;
+  wake[p].error_bit := error_bit;
+end;
+
+function data_is(w: Way; line: Line): boolean;
+begin
+  for b: Beat do
+    if isundefined(tags[w].data[b]) then
+      return false;
+    elsif tags[w].data[b] != line then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
 -- Tag write forwarding
 
 procedure forward_allocation(w: Way; line: Line; m: Mshr);
@@ -223,6 +270,16 @@ begin
 
   if !OMIT_FORWARD then
     forward_allocation(v, requests[r].line, m);
+  end;
+
+  -- A woken read whose way is taken is looked up again
+  if !OMIT_WAKE_DEMOTE then
+    for p: Partition do
+      if wake[p].valid & wake[p].way = v then
+        retry(wake[p].requester);
+        clear_wake(p);
+      end;
+    end;
   end;
   wait_on(r, m);
 end;
@@ -311,14 +368,7 @@ ruleset r: Requester do
     end;
     requests[r].state := Answered;
     requests[r].answer_error := tags[w].error_bit;
-    requests[r].answer_good := true;
-    for b: Beat do
-      if isundefined(tags[w].data[b]) then
-        requests[r].answer_good := false;
-      elsif tags[w].data[b] != requests[r].line then
-        requests[r].answer_good := false;
-      end;
-    end;
+    requests[r].answer_good := data_is(w, requests[r].line);
     undefine requests[r].seen;
     undefine requests[r].way;
   end;
@@ -384,6 +434,7 @@ rule "fill beat"
 ==>
 var m: Mshr;
 var w: Way;
+var error_bit: boolean;
 begin
   if issue_count = 0 then
     error "fill beat with no burst outstanding";
@@ -407,15 +458,30 @@ begin
 
   -- Retire, queue the tag write and wake the waiters
   if mshrs[m].beats = BEATS then
+    error_bit := mshrs[m].error_bit;
     completion.full := true;
     completion.way := w;
-    completion.error_bit := mshrs[m].error_bit;
+    completion.error_bit := error_bit;
     mshrs[m].busy := false;
     undefine mshrs[m].line;
     undefine mshrs[m].way;
     undefine mshrs[m].beats;
     undefine mshrs[m].error_bit;
     pop_issue_order();
+
+    -- Move the lowest waiter of each partition into its empty wake register
+    for p: Partition do
+      if !wake[p].valid then
+        for r: Requester do
+          if requests[r].state = Waiting & requests[r].mshr = m & partition_of(r) = p
+             & (!wake[p].valid | WAKE_EVERY_WAITER) then
+            wake_up(p, r, w, error_bit);
+          end;
+        end;
+      end;
+    end;
+
+    -- Replay the other waiters
     for r: Requester do
       if requests[r].state = Waiting & requests[r].mshr = m then
         retry(r);
@@ -442,6 +508,25 @@ begin
   completion.full := false;
   undefine completion.way;
   undefine completion.error_bit;
+end;
+
+-- Woken read, from the recorded way without a lookup
+
+ruleset p: Partition do
+  rule "woken read"
+    wake[p].valid
+  ==>
+  var r: Requester;
+  begin
+    r := wake[p].requester;
+    if requests[r].state != Woken then
+      error "woken read for a request that is not woken";
+    end;
+    requests[r].state := Answered;
+    requests[r].answer_error := wake[p].error_bit;
+    requests[r].answer_good := data_is(wake[p].way, requests[r].line);
+    clear_wake(p);
+  end;
 end;
 
 -- Requester takes the answer
@@ -516,6 +601,9 @@ begin
     requests[r].left := REQUESTS_EACH;
     clear_request(r);
   end;
+  for p: Partition do
+    clear_wake(p);
+  end;
   fabric_resets := 0;
 end;
 
@@ -538,12 +626,29 @@ invariant "a pending way has its MSHR or a queued completion"
        | (completion.full & completion.way = w))
   end;
 
+invariant "a woken request holds its partition's wake register"
+  forall r: Requester do
+    requests[r].state = Woken ->
+      (wake[partition_of(r)].valid & wake[partition_of(r)].requester = r)
+  end;
+
+invariant "a wake register holds a woken request of its partition"
+  forall p: Partition do
+    wake[p].valid ->
+      (requests[wake[p].requester].state = Woken & partition_of(wake[p].requester) = p)
+  end;
+
 -- Data
 
 invariant "a valid line holds its own data or its error bit"
   forall w: Way do
     (tags[w].state = Valid & !tags[w].error_bit) ->
       forall b: Beat do !isundefined(tags[w].data[b]) & tags[w].data[b] = tags[w].tag end
+  end;
+
+invariant "a woken request's way holds its line's data"
+  forall p: Partition do
+    (wake[p].valid & !wake[p].error_bit) -> data_is(wake[p].way, requests[wake[p].requester].line)
   end;
 
 -- Deadlock
