@@ -10,23 +10,29 @@ RUMUR_FLAGS = --quiet --deadlock-detection off --threads $(THREADS) --colour off
 MODEL_CFLAGS = -std=c11 -O2 -mcx16
 
 # Checks that must pass
-CHECKS = messages messages_three pipeline pipeline_one_way
+CHECKS = messages messages_three messages_shared pipeline pipeline_one_way pipeline_shared
 
 SOURCE_messages = l2_messages.m
 SOURCE_messages_three = l2_messages.m
 SET_messages_three = REQUESTERS=3 REQUESTS_EACH=1 BEATS=2 FILL_FIFO_DEPTH=2
+SOURCE_messages_shared = l2_messages.m
+SET_messages_shared = PARTITIONS=1
 SOURCE_pipeline = l2_pipeline.m
 SOURCE_pipeline_one_way = l2_pipeline.m
 SET_pipeline_one_way = WAYS=1
+SOURCE_pipeline_shared = l2_pipeline.m
+SET_pipeline_shared = PARTITIONS=1
 
 # Faulty variants that must fail with the given message
 MUTANTS = messages_no_replay messages_no_forward messages_keep_beats \
+          messages_no_demote messages_wake_any messages_wake_every \
           pipeline_no_replay pipeline_no_t1_forward pipeline_no_t2_forward \
-          pipeline_one_way_no_replay
+          pipeline_one_way_no_replay \
+          pipeline_no_demote pipeline_wake_any pipeline_wake_every
 
 SOURCE_messages_no_replay = l2_messages.m
 SET_messages_no_replay = OMIT_REPLAY=true
-EXPECT_messages_no_replay = every request is answered
+EXPECT_messages_no_replay = a waiting request for its own line waits on that line's MSHR
 
 SOURCE_messages_no_forward = l2_messages.m
 SET_messages_no_forward = OMIT_FORWARD=true
@@ -35,6 +41,18 @@ EXPECT_messages_no_forward = one MSHR per line
 SOURCE_messages_keep_beats = l2_messages.m
 SET_messages_keep_beats = KEEP_BEATS_ON_RESET=true
 EXPECT_messages_keep_beats = fill beat with no burst outstanding
+
+SOURCE_messages_no_demote = l2_messages.m
+SET_messages_no_demote = OMIT_WAKE_DEMOTE=true
+EXPECT_messages_no_demote = a woken request's way holds its line's data
+
+SOURCE_messages_wake_any = l2_messages.m
+SET_messages_wake_any = WAKE_ANY_WAITER=true
+EXPECT_messages_wake_any = a woken request's way holds its line's data
+
+SOURCE_messages_wake_every = l2_messages.m
+SET_messages_wake_every = PARTITIONS=1 WAKE_EVERY_WAITER=true
+EXPECT_messages_wake_every = a woken request holds its partition's wake register
 
 SOURCE_pipeline_no_replay = l2_pipeline.m
 SET_pipeline_no_replay = OMIT_REPLAY=true
@@ -51,6 +69,18 @@ EXPECT_pipeline_no_t2_forward = a waiting request waits on a busy MSHR
 SOURCE_pipeline_one_way_no_replay = l2_pipeline.m
 SET_pipeline_one_way_no_replay = WAYS=1 OMIT_REPLAY=true
 EXPECT_pipeline_one_way_no_replay = a waiting request waits on a busy MSHR
+
+SOURCE_pipeline_no_demote = l2_pipeline.m
+SET_pipeline_no_demote = OMIT_WAKE_DEMOTE=true
+EXPECT_pipeline_no_demote = a woken request's way holds its line's data
+
+SOURCE_pipeline_wake_any = l2_pipeline.m
+SET_pipeline_wake_any = WAYS=1 WAKE_ANY_WAITER=true
+EXPECT_pipeline_wake_any = a woken request's way holds its line's data
+
+SOURCE_pipeline_wake_every = l2_pipeline.m
+SET_pipeline_wake_every = PARTITIONS=1 WAKE_EVERY_WAITER=true
+EXPECT_pipeline_wake_every = a woken request holds its partition's wake register
 
 .PHONY: model checks mutants clean
 

@@ -17,6 +17,7 @@ const
   KEEP_BEATS_ON_RESET: false;
   OMIT_WAKE_DEMOTE: false;
   WAKE_EVERY_WAITER: false;
+  WAKE_ANY_WAITER: false;
 
 type
   Requester: 0..REQUESTERS-1;
@@ -81,6 +82,7 @@ type
     seen: Seen;
     way: Way;
     mshr: Mshr;
+    own_line: boolean;
     answer_good: boolean;
     answer_error: boolean;
   end;
@@ -164,14 +166,16 @@ begin
   undefine requests[r].seen;
   undefine requests[r].way;
   undefine requests[r].mshr;
+  undefine requests[r].own_line;
   undefine requests[r].answer_good;
   undefine requests[r].answer_error;
 end;
 
-procedure wait_on(r: Requester; m: Mshr);
+procedure wait_on(r: Requester; m: Mshr; own_line: boolean);
 begin
   requests[r].state := Waiting;
   requests[r].mshr := m;
+  requests[r].own_line := own_line;
   undefine requests[r].seen;
   undefine requests[r].way;
 end;
@@ -182,6 +186,7 @@ begin
   undefine requests[r].seen;
   undefine requests[r].way;
   undefine requests[r].mshr;
+  undefine requests[r].own_line;
 end;
 
 procedure clear_wake(p: Partition);
@@ -196,6 +201,7 @@ procedure wake_up(p: Partition; r: Requester; w: Way; error_bit: boolean);
 begin
   requests[r].state := Woken;
   undefine requests[r].mshr;
+  undefine requests[r].own_line;
   wake[p].valid := true;
   wake[p].requester := r;
   wake[p].way := w;
@@ -281,7 +287,7 @@ begin
       end;
     end;
   end;
-  wait_on(r, m);
+  wait_on(r, m, true);
 end;
 
 procedure pop_issue_order();
@@ -381,7 +387,7 @@ ruleset r: Requester do
     if !OMIT_REPLAY & completion.full & completion.way = requests[r].way then
       retry(r);
     else
-      wait_on(r, requests[r].mshr);
+      wait_on(r, requests[r].mshr, true);
     end;
   end;
 
@@ -391,7 +397,7 @@ ruleset r: Requester do
   ==>
   begin
     if issue_count > 0 then
-      wait_on(r, issue_order[0]);
+      wait_on(r, issue_order[0], false);
     else
       retry(r);
     end;
@@ -469,11 +475,12 @@ begin
     undefine mshrs[m].error_bit;
     pop_issue_order();
 
-    -- Move the lowest waiter of each partition into its empty wake register
+    -- Move the lowest waiter for this line of each partition into its empty wake register
     for p: Partition do
       if !wake[p].valid then
         for r: Requester do
           if requests[r].state = Waiting & requests[r].mshr = m & partition_of(r) = p
+             & (requests[r].own_line | WAKE_ANY_WAITER)
              & (!wake[p].valid | WAKE_EVERY_WAITER) then
             wake_up(p, r, w, error_bit);
           end;
@@ -636,6 +643,12 @@ invariant "a wake register holds a woken request of its partition"
   forall p: Partition do
     wake[p].valid ->
       (requests[wake[p].requester].state = Woken & partition_of(wake[p].requester) = p)
+  end;
+
+invariant "a waiting request for its own line waits on that line's MSHR"
+  forall r: Requester do
+    (requests[r].state = Waiting & requests[r].own_line & mshrs[requests[r].mshr].busy) ->
+      mshrs[requests[r].mshr].line = requests[r].line
   end;
 
 -- Data

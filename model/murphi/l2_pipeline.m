@@ -2,6 +2,7 @@
 
 const
   REQUESTERS: 2;
+  PARTITIONS: 2;
   WAYS: 2;
   MSHRS: 2;
   LINES: 3;
@@ -13,9 +14,14 @@ const
   OMIT_REPLAY: false;
   OMIT_T1_FORWARD: false;
   OMIT_T2_FORWARD: false;
+  OMIT_WAKE_DEMOTE: false;
+  WAKE_EVERY_WAITER: false;
+  WAKE_ANY_WAITER: false;
 
 type
   Requester: 0..REQUESTERS-1;
+  Partition: 0..PARTITIONS-1;
+  PartitionChoice: 0..PARTITIONS;
   Way: 0..WAYS-1;
   Mshr: 0..MSHRS-1;
   Line: 0..LINES-1;
@@ -68,12 +74,20 @@ type
     error_bit: boolean;
   end;
 
-  RequestState: enum { Idle, Ready, Busy, Waiting };
+  WakeRegister: record
+    valid: boolean;
+    requester: Requester;
+    way: Way;
+    error_bit: boolean;
+  end;
+
+  RequestState: enum { Idle, Ready, Busy, Waiting, Woken };
   RequestEntry: record
     state: RequestState;
     line: Line;
     left: 0..REQUESTS_EACH;
     mshr: Mshr;
+    own_line: boolean;
   end;
 
   FillInput: enum { NoBeat, GoodBeat, BadBeat };
@@ -91,6 +105,7 @@ var
   t2: CompareStage;
   t3: DataStage;
   requests: array [Requester] of RequestEntry;
+  wake: array [Partition] of WakeRegister;
   fabric_resets: 0..FABRIC_RESETS;
 
 -- Cycle inputs
@@ -103,6 +118,11 @@ end;
 function retiring_mshr(fill: FillInput; m: Mshr): boolean;
 begin
   return retiring(fill) & issue_order[0] = m;
+end;
+
+function partition_of(r: Requester): Partition;
+begin
+  return r % PARTITIONS;
 end;
 
 function any_ready(): boolean;
@@ -190,6 +210,11 @@ begin
   return issue_order[0];
 end;
 
+function t2_waits_own_line(view: TagSet): boolean;
+begin
+  return exists w: Way do view[w].state = Pending & view[w].tag = t2.line end;
+end;
+
 function t2_hit_way(view: TagSet): Way;
 begin
   for w: Way do
@@ -208,6 +233,24 @@ begin
   end;
   view := t2_view();
   return view[v].state != Pending;
+end;
+
+function data_is(w: Way; line: Line): boolean;
+begin
+  for b: Beat do
+    if isundefined(data[w][b]) then
+      return false;
+    elsif data[w][b] != line then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+procedure clear_wake(p: Partition);
+begin
+  undefine wake[p];
+  wake[p].valid := false;
 end;
 
 -- Queue pops
@@ -236,9 +279,11 @@ end;
 
 -- One clock cycle
 
-ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; victim: Way; reset: boolean do
+ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; victim: Way; reset: boolean;
+        woken: PartitionChoice do
   rule "clock"
     (requests[grant].state = Ready | (grant = 0 & !any_ready()))
+    & (woken = PARTITIONS | wake[woken].valid)
     & (new0 = LINES | (requests[0].state = Idle & requests[0].left > 0))
     & (new1 = LINES | (requests[1].state = Idle & requests[1].left > 0))
     & (fill = NoBeat | (fabric_count > 0 & !reset))
@@ -253,15 +298,19 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
   var m: Mshr;
   var allocated: Mshr;
   var waited: Mshr;
+  var waited_own: boolean;
+  var wake_empty: array [Partition] of boolean;
   var hit: Way;
   var w: Way;
   var granted: boolean;
   var line: Line;
   var old_completion: Completion;
+  var r: Requester;
   begin
     outcome := t2_outcome(fill);
     if outcome = Wait then
       waited := t2_wait_mshr(t2_view());
+      waited_own := t2_waits_own_line(t2_view());
     end;
     if outcome = Hit then
       view := t2_view();
@@ -270,6 +319,9 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
     retire := retiring(fill);
     old_completion := completion;
     granted := requests[grant].state = Ready;
+    for p: Partition do
+      wake_empty[p] := !wake[p].valid;
+    end;
 
     -- T3 reads the data and answers
     if t3.valid then
@@ -286,6 +338,20 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
       undefine requests[t3.requester].line;
       undefine t3;
       t3.valid := false;
+    end;
+
+    -- Woken read answers from the recorded way, queued ahead of this cycle's allocation
+    if woken != PARTITIONS then
+      r := wake[woken].requester;
+      if requests[r].state != Woken then
+        error "woken read for a request that is not woken";
+      end;
+      if !wake[woken].error_bit & !data_is(wake[woken].way, requests[r].line) then
+        error "woken read carries data of another line";
+      end;
+      requests[r].state := Idle;
+      undefine requests[r].line;
+      clear_wake(woken);
     end;
 
     -- T1 reads the tag array, old data on a same-cycle write
@@ -331,6 +397,7 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
     case Wait:
       requests[t2.requester].state := Waiting;
       requests[t2.requester].mshr := waited;
+      requests[t2.requester].own_line := waited_own;
     case Replay:
       requests[t2.requester].state := Ready;
     case Allocate:
@@ -348,6 +415,17 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
       mshrs[allocated].error_bit := false;
       requests[t2.requester].state := Waiting;
       requests[t2.requester].mshr := allocated;
+      requests[t2.requester].own_line := true;
+
+      -- A wake register whose way is taken replays its request
+      if !OMIT_WAKE_DEMOTE then
+        for p: Partition do
+          if wake[p].valid & wake[p].way = victim then
+            requests[wake[p].requester].state := Ready;
+            clear_wake(p);
+          end;
+        end;
+      end;
     case Empty:
     end;
 
@@ -386,13 +464,36 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
       undefine mshrs[retired];
       mshrs[retired].busy := false;
       pop_issue_order();
-      for r: Requester do
-        if requests[r].state = Waiting & requests[r].mshr = retired then
-          if outcome = Wait & r = t2.requester then
+
+      -- Move the lowest waiter for this line of each partition into its empty wake register
+      for p: Partition do
+        if wake_empty[p] then
+          for q: Requester do
+            if requests[q].state = Waiting & requests[q].mshr = retired & partition_of(q) = p
+               & (requests[q].own_line | WAKE_ANY_WAITER)
+               & !(outcome = Wait & q = t2.requester)
+               & (!wake[p].valid | WAKE_EVERY_WAITER) then
+              requests[q].state := Woken;
+              undefine requests[q].mshr;
+              undefine requests[q].own_line;
+              wake[p].valid := true;
+              wake[p].requester := q;
+              wake[p].way := completion.way;
+              wake[p].error_bit := completion.error_bit;
+            end;
+          end;
+        end;
+      end;
+
+      -- Replay the other waiters
+      for q: Requester do
+        if requests[q].state = Waiting & requests[q].mshr = retired then
+          if outcome = Wait & q = t2.requester then
             -- Registered at this edge, so the wake list taken this cycle does not hold it
           else
-            requests[r].state := Ready;
-            undefine requests[r].mshr;
+            requests[q].state := Ready;
+            undefine requests[q].mshr;
+            undefine requests[q].own_line;
           end;
         end;
       end;
@@ -479,6 +580,10 @@ begin
     undefine requests[r].line;
     requests[r].left := REQUESTS_EACH;
     undefine requests[r].mshr;
+    undefine requests[r].own_line;
+  end;
+  for p: Partition do
+    clear_wake(p);
   end;
   fabric_resets := 0;
 end;
@@ -507,12 +612,35 @@ invariant "a waiting request waits on a busy MSHR"
     requests[r].state = Waiting -> mshrs[requests[r].mshr].busy
   end;
 
+invariant "a waiting request for its own line waits on that line's MSHR"
+  forall r: Requester do
+    (requests[r].state = Waiting & requests[r].own_line & mshrs[requests[r].mshr].busy) ->
+      mshrs[requests[r].mshr].line = requests[r].line
+  end;
+
+invariant "a woken request holds its partition's wake register"
+  forall r: Requester do
+    requests[r].state = Woken ->
+      (wake[partition_of(r)].valid & wake[partition_of(r)].requester = r)
+  end;
+
+invariant "a wake register holds a woken request of its partition"
+  forall p: Partition do
+    wake[p].valid ->
+      (requests[wake[p].requester].state = Woken & partition_of(wake[p].requester) = p)
+  end;
+
 -- Data
 
 invariant "a valid line holds its own data or its error bit"
   forall w: Way do
     (tags[w].state = Valid & !tags[w].error_bit) ->
       forall b: Beat do !isundefined(data[w][b]) & data[w][b] = tags[w].tag end
+  end;
+
+invariant "a woken request's way holds its line's data"
+  forall p: Partition do
+    (wake[p].valid & !wake[p].error_bit) -> data_is(wake[p].way, requests[wake[p].requester].line)
   end;
 
 -- Deadlock
