@@ -183,16 +183,20 @@ The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundar
 exactly while that register is empty. Each partition has its own 16 wait entries (``WAIT_ENTRIES`` of
 ``mc_l2_ctrl``), and a granted request keeps its entry until it is answered. The arbiter grants one lookup a cycle,
 round-robin across the partitions, and grants a partition only while its own read queue of four hits
-(``PORT_QUEUE_DEPTH``) has room for one more. Requests woken for
-their own line go ahead of every other request, because otherwise a set with more active lines than ways can evict a
-freshly filled line before its requester looks again. T1 reads both tag arrays, T2 compares and allocates with a
-masked write, and T3 starts the read of two data banks a beat. Every tag write (allocation in T2, and fill completion
-from a one-entry queue that holds the write port for a cycle) is forwarded to the lookups in T1 and T2.
+(``PORT_QUEUE_DEPTH``) has room for one more. Replayed requests go ahead of every other request, because otherwise a
+set with more active lines than ways can evict a freshly filled line before its requester looks again. T1 reads both
+tag arrays, T2 compares and allocates with a masked write, and T3 starts the read of two data banks a beat. Every tag
+write (allocation in T2, and fill completion from a one-entry queue that holds the write port for a cycle) is
+forwarded to the lookups in T1 and T2.
 
 A miss takes one of 32 miss entries, which are allocated and retired in order, because bursts return in issue order.
 The entry's line address, in 64-byte lines, is ref_base + tile_y * stride + tile_x of its reference, formed in a
-three-stage issue pipeline. A request for a line that is already pending waits on that entry and is looked up again
-after the fill.
+three-stage issue pipeline. A request that allocates a line, or finds it already pending, waits on that line's entry.
+When the entry retires, the lowest such wait entry of each partition moves into the partition's wake register (if
+it is empty) with the set, the way and the burst's error bit, and its read is queued from the next cycle on without
+a second lookup. Every other request waiting on that entry is replayed, including one that waits on the oldest entry
+because its set or the miss entries were full. An allocation that takes the way held in a wake register before its
+read is queued clears the register and replays the request.
 
 The fill writer registers each beat and writes it one cycle later, one row a cycle, so the read scheduler knows both
 cycles' writes ahead and starts the read of a queued hit only when neither of its beats meets a fill. The fill writer
@@ -205,8 +209,8 @@ consecutive cycles. Its second register stage is the top's boundary register. Th
 hit latency, from its request boundary register to the second beat in the crossbar's boundary register, and the
 partition spends the other 3 (its request register, and the register and bank write of the last beat).
 
-The L2's miss, fill and replay rules were model-checked in Murphi before the L2 RTL was written
-(``model/murphi``, run by ``make model``). The models settled these rules:
+The L2's miss, fill, wake and replay rules were model-checked in Murphi (``model/murphi``, run by ``make model``).
+The models settled these rules:
 
 * A tag write presented while a lookup sits in T1 (the allocation of the lookup ahead, or a fill completion) is
   merged into that lookup's T1 register, so two requests for one cold line never take two miss entries.
@@ -216,16 +220,23 @@ The L2's miss, fill and replay rules were model-checked in Murphi before the L2 
 * A T2 lookup that would wait on the miss entry retiring in that cycle is replayed, for a pending line and for a
   set whose ways are all pending alike. In the cycle the completion queue writes, a T2 miss does not allocate and
   is replayed instead.
-* A miss that finds every way pending, or no free miss entry, waits on the oldest busy entry. Pseudo-LRU marks a
-  completed line as most recently used, so a woken request's line is not evicted before it is looked up again.
+* A miss that finds every way pending, or no free miss entry, waits on the oldest busy entry and is replayed when
+  it retires, never woken, because it does not want that entry's line.
+* Each partition has one wake register. At the retire, it takes the lowest wait entry of the partition that waits
+  for the retiring entry's own line, and only if it is empty in that cycle. Every other waiter is replayed.
+* The woken read is queued no earlier than the completion write cycle and reads the recorded way.
+* An allocation that takes the way of a valid wake register clears it and replays its request. A woken read
+  queued in the cycle of that allocation is made, because it is ordered ahead of the new line's fill.
+* Pseudo-LRU marks a completed line as most recently used in its completion write cycle, so neither a woken nor a
+  replayed request's line is the next victim of its set.
 * A line whose burst had an error response is valid with its error bit, answers with the error, and is not
   fetched again.
 * A fabric reset drops every beat in flight and in the fill FIFO, clears the beat count and error bit of every
   incomplete miss entry, and issues those entries again in their original order.
 
-The models have two requesters, one set of two ways and two miss entries. They leave out the grant and response
-spacing, the crossbar, core reset and the invalidation sweep, and check deadlock as reachability of the answer, not
-under fairness. Their counterexamples are cases of the ``l2_hits`` and ``fabric_reset`` runs.
+The models have two requesters, one set of two ways and two miss entries, with a partition each or both in one
+partition. They leave out the grant and response spacing, the read queues, the crossbar, core reset and the
+invalidation sweep, and check deadlock as reachability of the answer, not under fairness. Their counterexamples are cases of the ``l2_hits`` and ``fabric_reset`` runs.
 
 The AXI read master (``mc_axi_rd``) takes misses through the request FIFO into the fabric domain and issues one
 4-beat burst per line. It counts a burst as outstanding from the cycle its address is presented and presents no
