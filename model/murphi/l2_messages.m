@@ -2,6 +2,7 @@
 
 const
   REQUESTERS: 2;
+  PARTITIONS: 2;
   WAYS: 2;
   MSHRS: 2;
   LINES: 3;
@@ -14,9 +15,13 @@ const
   OMIT_REPLAY: false;
   OMIT_FORWARD: false;
   KEEP_BEATS_ON_RESET: false;
+  OMIT_WAKE_DEMOTE: false;
+  WAKE_EVERY_WAITER: false;
+  WAKE_ANY_WAITER: false;
 
 type
   Requester: 0..REQUESTERS-1;
+  Partition: 0..PARTITIONS-1;
   Way: 0..WAYS-1;
   Mshr: 0..MSHRS-1;
   Line: 0..LINES-1;
@@ -61,7 +66,14 @@ type
     error_bit: boolean;
   end;
 
-  RequestState: enum { Idle, Requested, Looked, Waiting, Answered };
+  WakeRegister: record
+    valid: boolean;
+    requester: Requester;
+    way: Way;
+    error_bit: boolean;
+  end;
+
+  RequestState: enum { Idle, Requested, Looked, Waiting, Woken, Answered };
   Seen: enum { SeeHit, SeePending, SeeMiss };
   RequestEntry: record
     state: RequestState;
@@ -70,6 +82,7 @@ type
     seen: Seen;
     way: Way;
     mshr: Mshr;
+    own_line: boolean;
     answer_good: boolean;
     answer_error: boolean;
   end;
@@ -85,6 +98,7 @@ var
   fill_count: FifoCount;
   completion: Completion;
   requests: array [Requester] of RequestEntry;
+  wake: array [Partition] of WakeRegister;
   fabric_resets: 0..FABRIC_RESETS;
 
 -- Set lookup
@@ -107,6 +121,11 @@ begin
     end;
   end;
   error "way_of called for an absent line";
+end;
+
+function partition_of(r: Requester): Partition;
+begin
+  return r % PARTITIONS;
 end;
 
 function all_pending(): boolean;
@@ -147,14 +166,16 @@ begin
   undefine requests[r].seen;
   undefine requests[r].way;
   undefine requests[r].mshr;
+  undefine requests[r].own_line;
   undefine requests[r].answer_good;
   undefine requests[r].answer_error;
 end;
 
-procedure wait_on(r: Requester; m: Mshr);
+procedure wait_on(r: Requester; m: Mshr; own_line: boolean);
 begin
   requests[r].state := Waiting;
   requests[r].mshr := m;
+  requests[r].own_line := own_line;
   undefine requests[r].seen;
   undefine requests[r].way;
 end;
@@ -165,6 +186,38 @@ begin
   undefine requests[r].seen;
   undefine requests[r].way;
   undefine requests[r].mshr;
+  undefine requests[r].own_line;
+end;
+
+procedure clear_wake(p: Partition);
+begin
+  wake[p].valid := false;
+  undefine wake[p].requester;
+  undefine wake[p].way;
+  undefine wake[p].error_bit;
+end;
+
+procedure wake_up(p: Partition; r: Requester; w: Way; error_bit: boolean);
+begin
+  requests[r].state := Woken;
+  undefine requests[r].mshr;
+  undefine requests[r].own_line;
+  wake[p].valid := true;
+  wake[p].requester := r;
+  wake[p].way := w;
+  wake[p].error_bit := error_bit;
+end;
+
+function data_is(w: Way; line: Line): boolean;
+begin
+  for b: Beat do
+    if isundefined(tags[w].data[b]) then
+      return false;
+    elsif tags[w].data[b] != line then
+      return false;
+    end;
+  end;
+  return true;
 end;
 
 -- Tag write forwarding
@@ -224,7 +277,17 @@ begin
   if !OMIT_FORWARD then
     forward_allocation(v, requests[r].line, m);
   end;
-  wait_on(r, m);
+
+  -- A woken read whose way is taken is looked up again
+  if !OMIT_WAKE_DEMOTE then
+    for p: Partition do
+      if wake[p].valid & wake[p].way = v then
+        retry(wake[p].requester);
+        clear_wake(p);
+      end;
+    end;
+  end;
+  wait_on(r, m, true);
 end;
 
 procedure pop_issue_order();
@@ -311,14 +374,7 @@ ruleset r: Requester do
     end;
     requests[r].state := Answered;
     requests[r].answer_error := tags[w].error_bit;
-    requests[r].answer_good := true;
-    for b: Beat do
-      if isundefined(tags[w].data[b]) then
-        requests[r].answer_good := false;
-      elsif tags[w].data[b] != requests[r].line then
-        requests[r].answer_good := false;
-      end;
-    end;
+    requests[r].answer_good := data_is(w, requests[r].line);
     undefine requests[r].seen;
     undefine requests[r].way;
   end;
@@ -331,7 +387,7 @@ ruleset r: Requester do
     if !OMIT_REPLAY & completion.full & completion.way = requests[r].way then
       retry(r);
     else
-      wait_on(r, requests[r].mshr);
+      wait_on(r, requests[r].mshr, true);
     end;
   end;
 
@@ -341,7 +397,7 @@ ruleset r: Requester do
   ==>
   begin
     if issue_count > 0 then
-      wait_on(r, issue_order[0]);
+      wait_on(r, issue_order[0], false);
     else
       retry(r);
     end;
@@ -384,6 +440,7 @@ rule "fill beat"
 ==>
 var m: Mshr;
 var w: Way;
+var error_bit: boolean;
 begin
   if issue_count = 0 then
     error "fill beat with no burst outstanding";
@@ -407,15 +464,31 @@ begin
 
   -- Retire, queue the tag write and wake the waiters
   if mshrs[m].beats = BEATS then
+    error_bit := mshrs[m].error_bit;
     completion.full := true;
     completion.way := w;
-    completion.error_bit := mshrs[m].error_bit;
+    completion.error_bit := error_bit;
     mshrs[m].busy := false;
     undefine mshrs[m].line;
     undefine mshrs[m].way;
     undefine mshrs[m].beats;
     undefine mshrs[m].error_bit;
     pop_issue_order();
+
+    -- Move the lowest waiter for this line of each partition into its empty wake register
+    for p: Partition do
+      if !wake[p].valid then
+        for r: Requester do
+          if requests[r].state = Waiting & requests[r].mshr = m & partition_of(r) = p
+             & (requests[r].own_line | WAKE_ANY_WAITER)
+             & (!wake[p].valid | WAKE_EVERY_WAITER) then
+            wake_up(p, r, w, error_bit);
+          end;
+        end;
+      end;
+    end;
+
+    -- Replay the other waiters
     for r: Requester do
       if requests[r].state = Waiting & requests[r].mshr = m then
         retry(r);
@@ -442,6 +515,25 @@ begin
   completion.full := false;
   undefine completion.way;
   undefine completion.error_bit;
+end;
+
+-- Woken read, from the recorded way without a lookup
+
+ruleset p: Partition do
+  rule "woken read"
+    wake[p].valid
+  ==>
+  var r: Requester;
+  begin
+    r := wake[p].requester;
+    if requests[r].state != Woken then
+      error "woken read for a request that is not woken";
+    end;
+    requests[r].state := Answered;
+    requests[r].answer_error := wake[p].error_bit;
+    requests[r].answer_good := data_is(wake[p].way, requests[r].line);
+    clear_wake(p);
+  end;
 end;
 
 -- Requester takes the answer
@@ -516,6 +608,9 @@ begin
     requests[r].left := REQUESTS_EACH;
     clear_request(r);
   end;
+  for p: Partition do
+    clear_wake(p);
+  end;
   fabric_resets := 0;
 end;
 
@@ -538,12 +633,35 @@ invariant "a pending way has its MSHR or a queued completion"
        | (completion.full & completion.way = w))
   end;
 
+invariant "a woken request holds its partition's wake register"
+  forall r: Requester do
+    requests[r].state = Woken ->
+      (wake[partition_of(r)].valid & wake[partition_of(r)].requester = r)
+  end;
+
+invariant "a wake register holds a woken request of its partition"
+  forall p: Partition do
+    wake[p].valid ->
+      (requests[wake[p].requester].state = Woken & partition_of(wake[p].requester) = p)
+  end;
+
+invariant "a waiting request for its own line waits on that line's MSHR"
+  forall r: Requester do
+    (requests[r].state = Waiting & requests[r].own_line & mshrs[requests[r].mshr].busy) ->
+      mshrs[requests[r].mshr].line = requests[r].line
+  end;
+
 -- Data
 
 invariant "a valid line holds its own data or its error bit"
   forall w: Way do
     (tags[w].state = Valid & !tags[w].error_bit) ->
       forall b: Beat do !isundefined(tags[w].data[b]) & tags[w].data[b] = tags[w].tag end
+  end;
+
+invariant "a woken request's way holds its line's data"
+  forall p: Partition do
+    (wake[p].valid & !wake[p].error_bit) -> data_is(wake[p].way, requests[wake[p].requester].line)
   end;
 
 -- Deadlock
