@@ -309,3 +309,130 @@ times more than sign-off, since it adds the clock-pin output budgets, which sign
 only up to the clock tree, on placement parasitics. There it left ``pred_valid`` 16.4 ps over the clock-pin budget and
 ``pred_data[37]`` 4.3 ps short of hold, and both were met only once routed (551.0 ps, and 23.9 ps of hold), so they
 pass on the routed wires and not by repair.
+
+Fifth review
+------------
+
+The proposed change that answers waiting requests at the fill was reviewed in the same way, from the requirements and
+this specification. Each partition gets one wake register in the L2 controller. When a miss entry retires, the
+lowest-numbered wait entry of each partition that waits on it moves into that partition's wake register, which pushes
+the read into the partition's read queue once there is room, so the request is answered without a second lookup. The
+arbiter keeps room for the woken read, and an allocation that takes the woken line's way before the push sends the
+request back to a replay. The L2 RTL at commit ``8d40fd4`` was read to check facts. Every sequence below was worked by
+hand on that RTL with the change added as proposed, and nothing was simulated or model-checked for this review. The
+change is not yet in the specification or the RTL, so every case is open, and the fix column gives the change to the
+proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A request that finds every way of its set pending, or no free miss entry, waits on the oldest busy miss entry,
+       whose line is another tile, and it is the only waiter of its partition there. Set 5 has its four ways pending
+       on miss entries 8 to 11, and entry 7, the oldest, fills tile F in set 12, way 2. Request R of partition 0 for
+       tile T in set 5 reaches T2 in cycle c and waits on entry 7 (``entry_line`` 0). Entry 7 retires in cycle r, and
+       R moves into the wake register with set 5 (from its tile), way 2 and the error bit of F's burst. In r + 1 the
+       read of set 5, way 2 is queued, and partition 0 gets the old contents of a way that is pending for entry 10.
+       R's wait entry is freed, T is never fetched, and the block is answered with wrong samples and no error
+     - High
+     - Only a wait entry that waits for its own line (``entry_line`` set, from a pending match or its own allocation)
+       moves into a wake register. A waiter for a full set or for a free miss entry becomes ready as today
+     - Murphi pipeline model with a wake register (the data property), ``l2_hits`` (a fifth line on a set of
+       pending ways) and ``fifo_full`` (all 32 miss entries busy), an RTL assertion that a woken read's set and tag
+       are those of the retiring miss entry
+   * - 2
+     - A woken read that waits for room leaves its line unprotected, while a replay of today holds every other
+       request back until it is granted. Line A of set S fills way 0 on entry m, and ways 1 to 3 are pending.
+       Partition 1 holds three queued hits, its last read started in r - 1, and its lookup in T2 hits in r. Entry m
+       retires in r and its one waiter R1 goes into partition 1's wake register. In r + 1 the queue count is 4, so the
+       wake register waits until the read start of r + 3, and no entry is ready with priority, so partition 2's miss
+       on tile E of set S is granted in r + 1. In r + 2 it finds way 0 the only way without a fill pending and takes
+       it. R1 is sent back to a replay, misses, and A is fetched a second time, about 125 cycles later, while the
+       in-order merge waits on R1's block. If A's burst had an error, the line is fetched again against the error rule.
+       A fill to the same bank group as the queued head stretches the window by up to three cycles a line
+     - Medium
+     - Leave a way that a valid wake register holds out of the victim choice, as a pending way is, and drop the
+       return to a replay on such an allocation. A miss that then finds no victim waits on the oldest busy miss
+       entry as today, and is replayed when no miss entry is busy, because no retirement would wake it
+     - An ``l2_hits`` case of a partition with a full read queue woken on a set whose other ways are pending, while
+       another partition misses on that set, an RTL assertion that no allocation takes a way held by a wake register,
+       the Murphi pipeline model with a read start that may wait
+   * - 3
+     - The specification says that pseudo-LRU marks a completed line as most recently used, but the RTL updates it
+       only on a T2 hit or allocation. Today the waiter's replay hit makes the line most recently used, and with the
+       wake register no lookup touches a line that has one waiter. Set S holds four valid lines. A miss on A takes
+       way 0, and during its round trip hits touch ways 1, 2 and 3 in that order, which leaves the tree pointing at
+       way 0. A completes and is answered from the wake register, and the next miss in S evicts A although it was
+       read last. A neighbouring block of the same unit, which the workload sends to another partition a few tens of
+       cycles later, then misses on A, and the extra bursts load an AXI port that the workload already needs at 85%
+     - Medium
+     - Mark the completed way as most recently used in the completion write cycle, which the specification already
+       states. No allocation falls in that cycle, and when a T2 hit touches the same set in it, the hit's update is
+       applied after the completion's
+     - An ``l2_hits`` case of the sequence above, in which the later request for A must hit, ``workload`` with its
+       burst count
+   * - 4
+     - The proposal reserves the room for a woken read against "a new lookup", and the arbiter calls a request from
+       the boundary register a new request. If replays are left out of the reserve, the read queue overflows. In cycle
+       c partition p has three queued reads, no lookup in T2, a valid wake register and a second waiter ready with
+       priority. The replay is granted because 3 + 0 < 4, and the wake register pushes for the same reason. In c + 1
+       the count is 4 and the replay hits in T2, so a fifth read is pushed onto the slot of the oldest, whose
+       request is never answered, and the merge stops
+     - Medium
+     - Apply the reserve to every grant of the partition, replays included
+     - RTL assertion that no read is pushed into a full queue, an ``l2_hits`` case of two waiters of one partition
+       on one line with a full read queue
+   * - 5
+     - The change rewrites the wake and replay rules that the L2's Murphi models check, and those models have no read
+       queue and no wait between the hit and the data read, so they pass with faults 1 and 2 in place. The
+       requirements have the protocol model-checked before its RTL is written
+     - Medium
+     - Add a wake register per requester and a read start that may wait any number of cycles to the pipeline model,
+       with the victim rule of fault 2, and run it before the RTL lands. Each counterexample becomes an ``l2_hits``
+       case
+     - ``make model``
+   * - 6
+     - The proposal leaves open the order of a T2 hit and a woken read pushed into one queue in the same cycle. With
+       the woken read first, a direct hit to an empty queue starts four cycles later and lands in 13 cycles. That is
+       contention and allowed, but the direct mark is set on the tail slot, so a two-push queue that marks the tail
+       marks the woken read, and the latency assertion checks it against the hit's launch cycle
+     - Low
+     - Push the T2 hit ahead of the woken read, and keep the direct mark and launch cycle with the hit's slot
+     - The 9-cycle latency assertion, an ``l2_hits`` case of a direct hit in the cycle a woken read is pushed
+
+The following cases were worked through and held. The last row of a line is written in the retire cycle r, the
+woken read is pushed in r + 1 at the earliest and starts in r + 2, so it reads the whole line, and the error bit it
+carries is the one that the completion word writes. No allocation falls in the completion write cycle, and a lookup in
+T2 in r + 2 sees the completed word through the forwarding of the last tag write, so the way can be taken from r + 2
+on, which fault 2 covers. A push in the same cycle as an allocation of its way is ordered like a hit queued a cycle
+earlier, and once queued the woken read rests on the bound noted in the third review, that a queued read starts within
+a miss round trip. With the reserve applied to every grant, the read queue never holds more than four reads. A wake
+register loaded while its partition has three queued reads and a hit in T2 waits one read start and does not
+overflow, because the push condition counts the T2 lookup. The four-cycle spacing stays at the read start, and a
+direct hit with an empty queue and no woken read keeps its 9 cycles. Every push frees its wait entry, and an entry held
+in a wake register is neither waiting nor ready, so it cannot be granted or answered twice. A wake register holds
+only a retired entry, and a retirement in the cycle a fabric reset begins follows a whole burst, so fabric resets are
+unchanged. A core reset clears the wake registers with the read queues, and the
+partition enters reset two cycles later, as the fourth review found. A reference write starts the tag sweep only once
+every block is answered, so no wake register is valid during a sweep, which an assertion at the invalidate should
+check. For timing, the reserve adds a registered valid to a three-bit comparison of registers, which settles before
+``line_pending`` on the path from ``entry_line`` through the grant select to the tag arrays' read address, so that
+path gains no logic as long as the room is formed from registers only and never from this cycle's push or allocation.
+The retire-time choice of a waiter runs from registers into the wake register, and the exclusion of fault 2 compares
+registers beside the tag read, so the path from T2 into the wait entries that the return to a replay would add goes
+away.
+
+The change reaches its aim on the figures of the run record of the workload throughput. There 1.93 lookups per
+request are made, one hit for each request, 0.77 lookups per request that allocate or find the line pending, and the
+remaining 0.16, taken here to be lookups that find no way or no miss entry or meet a retiring entry. If the wake
+registers answer all but the rare second waiter of a partition on one line, about 1.16 lookups per request remain,
+and 4000 samples per kilocycle would keep the tag pipeline busy in about 71% of the cycles, within the 1.47 lookups
+per request that the run record sets. This is an estimate from counts, not a run. The ``workload`` run must print the
+lookups per request and the replays by cause, and the AXI port, at 85% of its bandwidth for the target, is then the
+next limit.
