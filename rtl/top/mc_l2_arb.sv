@@ -38,7 +38,19 @@ module mc_l2_arb
 
   // Miss entry retiring
   input  logic                                 wake_valid,
-  input  logic [4:0]                           wake_mshr
+  input  logic [4:0]                           wake_mshr,
+  input  logic [6:0]                           wake_set,
+  input  logic [1:0]                           wake_way,
+  input  logic                                 wake_err,
+
+  // Woken reads, one register a partition
+  output logic [NUM_PARTITIONS-1:0]                woken_valid,
+  output logic [NUM_PARTITIONS-1:0][6:0]           woken_set,
+  output logic [NUM_PARTITIONS-1:0][1:0]           woken_way,
+  output logic [NUM_PARTITIONS-1:0]                woken_err,
+  output logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] woken_id,
+  input  logic [NUM_PARTITIONS-1:0]                woken_push,
+  input  logic [NUM_PARTITIONS-1:0]                woken_evict
 );
 
   localparam int INDEX_W = $clog2(ENTRIES);
@@ -201,6 +213,78 @@ module mc_l2_arb
     end
   end
 
+  // Pick one waiter a partition to read at the fill
+  // The lowest entry of each partition that waits for this very line takes
+  // the partition's empty wake register and is answered from the filled way
+  // without a second lookup. A request that waits on the oldest entry for a
+  // full set or for a free miss entry wants another line, so it is replayed,
+  // as is every other waiter.
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0] wake_match;
+  logic [NUM_PARTITIONS-1:0]              wake_take;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0] wake_index;
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0] woken_entry;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      wake_take[p] = 1'b0;
+      wake_index[p] = '0;
+      for (int e = ENTRIES - 1; e >= 0; e--) begin
+        wake_match[p][e] = wake_valid && entry_waiting[p][e] && (entry_mshr[p][e] == wake_mshr);
+        if (wake_match[p][e] && entry_line[p][e] && !woken_valid[p]) begin
+          wake_take[p] = 1'b1;
+          wake_index[p] = INDEX_W'(e);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (!rst_n) begin
+        woken_valid[p] <= 1'b0;
+      end else if (wake_take[p]) begin
+        woken_valid[p] <= 1'b1;
+      end else if (woken_push[p] || woken_evict[p]) begin
+        woken_valid[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (wake_take[p]) begin
+        woken_entry[p] <= wake_index[p];
+        woken_set[p] <= wake_set;
+        woken_way[p] <= wake_way;
+        woken_err[p] <= wake_err;
+        woken_id[p] <= entry_id[p][wake_index[p]];
+      end
+    end
+  end
+
+  // Arm the check once reset has acted
+  logic [11:0] reset_history;
+  logic        checks_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_history <= {reset_history[10:0], 1'b0};
+    end
+  end
+
+  assign checks_on = rst_n && (reset_history == '0);
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        if (wake_take[p]) begin
+          assert ({entry_tile[p][wake_index[p]].tile_y[2:0], entry_tile[p][wake_index[p]].tile_x[3:0]} == wake_set)
+            else $error("L2 wake register loaded with another set's line");
+        end
+      end
+    end
+  end
+
   // Update the wait entries
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
@@ -219,9 +303,14 @@ module mc_l2_arb
           entry_waiting[p][e] <= !outcome_done && !outcome_replay;
           entry_ready[p][e] <= !outcome_done && outcome_replay;
           entry_line[p][e] <= outcome_line;
-        end else if (wake_valid && entry_waiting[p][e] && (entry_mshr[p][e] == wake_mshr)) begin
+        end else if (wake_match[p][e]) begin
           entry_waiting[p][e] <= 1'b0;
+          entry_ready[p][e] <= !(wake_take[p] && (wake_index[p] == INDEX_W'(e)));
+        end else if (woken_valid[p] && (woken_entry[p] == INDEX_W'(e)) && woken_push[p]) begin
+          entry_valid[p][e] <= 1'b0;
+        end else if (woken_valid[p] && (woken_entry[p] == INDEX_W'(e)) && woken_evict[p]) begin
           entry_ready[p][e] <= 1'b1;
+          entry_line[p][e] <= 1'b1;
         end
       end
     end

@@ -137,6 +137,16 @@ module mc_l2_ctrl
   logic [4:0]              outcome_mshr;
   logic                    retire_valid;
   logic [4:0]              retire_mshr;
+  logic [6:0]              retire_set;
+  logic [1:0]              retire_way;
+  logic                    retire_err;
+  logic [NUM_PARTITIONS-1:0]                woken_valid;
+  logic [NUM_PARTITIONS-1:0][6:0]           woken_set;
+  logic [NUM_PARTITIONS-1:0][1:0]           woken_way;
+  logic [NUM_PARTITIONS-1:0]                woken_err;
+  logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] woken_id;
+  logic [NUM_PARTITIONS-1:0]                woken_push;
+  logic [NUM_PARTITIONS-1:0]                woken_evict;
 
   mc_l2_arb #(
     .ENTRIES(WAIT_ENTRIES)
@@ -166,7 +176,17 @@ module mc_l2_ctrl
     .outcome_line(outcome_line),
     .outcome_mshr(outcome_mshr),
     .wake_valid(retire_valid),
-    .wake_mshr(retire_mshr)
+    .wake_mshr(retire_mshr),
+    .wake_set(retire_set),
+    .wake_way(retire_way),
+    .wake_err(retire_err),
+    .woken_valid(woken_valid),
+    .woken_set(woken_set),
+    .woken_way(woken_way),
+    .woken_err(woken_err),
+    .woken_id(woken_id),
+    .woken_push(woken_push),
+    .woken_evict(woken_evict)
   );
 
   // Miss entries and fill writer
@@ -215,6 +235,9 @@ module mc_l2_ctrl
     .write_data(fill_row),
     .retire_valid(retire_valid),
     .retire_mshr(retire_mshr),
+    .retire_set(retire_set),
+    .retire_way(retire_way),
+    .retire_err(retire_err),
     .complete_valid(complete_valid),
     .complete_set(complete_set),
     .complete_way(complete_way),
@@ -398,7 +421,10 @@ module mc_l2_ctrl
   assign outcome_replay = (alloc_possible && complete_valid)
                           || (!any_hit && retire_valid && (retire_mshr == wait_mshr));
 
-  // Update pseudo-LRU on a hit or allocation
+  // Update pseudo-LRU on a completion, a hit or an allocation
+  // A line answered from its wake register is never looked up again, so its
+  // completion marks it most recently used. A hit in the same cycle comes
+  // after it.
   logic       lru_touch;
   logic [1:0] lru_way;
 
@@ -408,12 +434,22 @@ module mc_l2_ctrl
   always_ff @(posedge clk) begin
     if (sweep_active) begin
       lru[sweep_set] <= 3'd0;
-    end else if (lru_touch) begin
-      lru[t2_set][0] <= !lru_way[1];
-      if (lru_way[1]) begin
-        lru[t2_set][2] <= !lru_way[0];
-      end else begin
-        lru[t2_set][1] <= !lru_way[0];
+    end else begin
+      if (complete_valid) begin
+        lru[complete_set][0] <= !complete_way[1];
+        if (complete_way[1]) begin
+          lru[complete_set][2] <= !complete_way[0];
+        end else begin
+          lru[complete_set][1] <= !complete_way[0];
+        end
+      end
+      if (lru_touch) begin
+        lru[t2_set][0] <= !lru_way[1];
+        if (lru_way[1]) begin
+          lru[t2_set][2] <= !lru_way[0];
+        end else begin
+          lru[t2_set][1] <= !lru_way[0];
+        end
       end
     end
   end
@@ -448,6 +484,10 @@ module mc_l2_ctrl
       assert (!(sweep_active && tag_write)) else $error("L2 tag write during the sweep");
       assert (!(complete_valid && retire_valid)) else $error("L2 completion queue overflow");
       assert (!(inv_req && !mshr_empty)) else $error("L2 invalidate with misses outstanding");
+      for (int p = 0; p < NUM_PARTITIONS; p++) begin
+        assert (queue_count[p] <= (PORT_QUEUE_W+1)'(PORT_QUEUE_DEPTH)) else $error("L2 read queue overflow");
+        assert (!(inv_req && woken_valid[p])) else $error("L2 invalidate with a woken read waiting");
+      end
     end
   end
 
@@ -467,6 +507,7 @@ module mc_l2_ctrl
   logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_count;
   logic [NUM_PARTITIONS-1:0]                              queue_push;
   logic [NUM_PARTITIONS-1:0]                              queue_pop;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_lookups;
   read_entry_t                                            push_entry;
   read_entry_t                                            head_entry;
   logic                                                   read_start;
@@ -475,11 +516,26 @@ module mc_l2_ctrl
   assign push_entry = '{set: t2_set, way: match_way, id: t2_id, err: way_word[match_way].err, launch: t2_launch};
 
   // Admit a lookup only with room for its hit
+  // A woken read holds a place in its queue, so it waits for at most one
+  // read start before it is pushed.
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       queue_push[p] = t2_valid && any_hit && (t2_port == 2'(p));
-      port_room[p] = (queue_count[p] + (PORT_QUEUE_W+1)'(t2_valid && (t2_port == 2'(p))))
-                     < (PORT_QUEUE_W+1)'(PORT_QUEUE_DEPTH);
+      queue_lookups[p] = queue_count[p] + (PORT_QUEUE_W+1)'(t2_valid && (t2_port == 2'(p)));
+      port_room[p] = (queue_lookups[p] + (PORT_QUEUE_W+1)'(woken_valid[p])) < (PORT_QUEUE_W+1)'(PORT_QUEUE_DEPTH);
+    end
+  end
+
+  // Push a woken read behind any hit of the same cycle
+  // An allocation that takes the woken line's way before its read is queued
+  // sends the request back to a replay. A push in the cycle of such an
+  // allocation stands, since its read still comes a whole miss round trip
+  // before the new line's fill.
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      woken_push[p] = woken_valid[p] && (queue_lookups[p] < (PORT_QUEUE_W+1)'(PORT_QUEUE_DEPTH));
+      woken_evict[p] = woken_valid[p] && !woken_push[p] && alloc_valid
+                       && (t2_set == woken_set[p]) && (alloc_way == woken_way[p]);
     end
   end
 
@@ -490,13 +546,12 @@ module mc_l2_ctrl
         queue_tail[p] <= '0;
         queue_count[p] <= '0;
       end else begin
-        if (queue_push[p]) begin
-          queue_tail[p] <= queue_tail[p] + 1'b1;
-        end
+        queue_tail[p] <= queue_tail[p] + PORT_QUEUE_W'(queue_push[p]) + PORT_QUEUE_W'(woken_push[p]);
         if (queue_pop[p]) begin
           queue_head[p] <= queue_head[p] + 1'b1;
         end
-        queue_count[p] <= queue_count[p] + (PORT_QUEUE_W+1)'(queue_push[p]) - (PORT_QUEUE_W+1)'(queue_pop[p]);
+        queue_count[p] <= queue_count[p] + (PORT_QUEUE_W+1)'(queue_push[p]) + (PORT_QUEUE_W+1)'(woken_push[p])
+                          - (PORT_QUEUE_W+1)'(queue_pop[p]);
       end
     end
   end
@@ -505,6 +560,11 @@ module mc_l2_ctrl
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       if (queue_push[p]) begin
         queue[p][queue_tail[p]] <= push_entry;
+      end
+      if (woken_push[p]) begin
+        queue[p][queue_tail[p] + PORT_QUEUE_W'(queue_push[p])] <= '{set: woken_set[p], way: woken_way[p],
+                                                                   id: woken_id[p], err: woken_err[p],
+                                                                   launch: 4'd0};
       end
     end
   end

@@ -44,6 +44,9 @@ module mc_l2_miss
   // Retirement and tag completion
   output logic                                 retire_valid,
   output logic [4:0]                           retire_mshr,
+  output logic [6:0]                           retire_set,
+  output logic [1:0]                           retire_way,
+  output logic                                 retire_err,
   output logic                                 complete_valid,
   output logic [6:0]                           complete_set,
   output logic [1:0]                           complete_way,
@@ -279,6 +282,9 @@ module mc_l2_miss
   // Retire with the last row
   assign retire_valid = row_valid && (row_index == 2'd3);
   assign retire_mshr = row_mshr;
+  assign retire_set = row_set;
+  assign retire_way = row_way;
+  assign retire_err = line_err || row_err;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -308,7 +314,7 @@ module mc_l2_miss
       complete_set <= row_set;
       complete_way <= row_way;
       complete_tag <= entry_tag[row_mshr];
-      complete_err <= line_err || row_err;
+      complete_err <= retire_err;
     end
   end
 
