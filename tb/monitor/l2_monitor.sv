@@ -22,6 +22,8 @@ module l2_monitor;
   longint woken_pushed;
   longint woken_evicted;
   longint completions;
+  longint miss_entry_sum;
+  longint miss_full_cycles;
   longint first_lookup = -1;
   longint last_lookup;
 
@@ -62,6 +64,11 @@ module l2_monitor;
       woken_pushed <= woken_pushed + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.woken_push);
       woken_evicted <= woken_evicted + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.woken_evict);
 `endif
+      miss_entry_sum <= miss_entry_sum + longint'(6'(tb_tullow_mc.dut.u_l2.u_ctrl.u_miss.tail
+                                                      - tb_tullow_mc.dut.u_l2.u_ctrl.u_miss.head));
+      if (tb_tullow_mc.dut.u_l2.u_ctrl.mshr_full) begin
+        miss_full_cycles <= miss_full_cycles + 1;
+      end
       if (tb_tullow_mc.dut.u_l2.u_ctrl.grant_valid) begin
         if (first_lookup < 0) begin
           first_lookup <= cycles;
@@ -84,11 +91,15 @@ module l2_monitor;
       woken_evicted <= 0;
       completions <= 0;
       first_lookup <= -1;
+      miss_entry_sum <= 0;
+      miss_full_cycles <= 0;
     end
   end
 
   // Print the counts at the end of the run
   final begin
+    $display("L2MON miss entries busy %0.1f on average, all 32 in %0d cycles", real'(miss_entry_sum) / real'(cycles),
+             miss_full_cycles);
     $display("L2MON cycles %0d lookups %0d fresh %0d replays %0d", cycles, lookups, fresh, replays);
     $display("L2MON hits %0d waits_line %0d waits_oldest %0d replay_retire %0d replay_complete %0d",
              hits, waits_line, waits_oldest, replay_retire, replay_complete);
