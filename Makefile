@@ -71,8 +71,14 @@ help:
 	@echo "  test-model       unit tests of the reference model"
 	@echo "  fourstate        four-state reset check of both levels"
 	@echo "  model            Murphi models of the L2 (outside CI, needs rumur)"
-	@echo "  views-top        LEF and Liberty of the routed tullow_mc at each corner"
-	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF and Liberty of both levels"
+	@echo "  views-top        LEF and Liberty of the routed tullow_mc at each corner, func and scan_shift"
+	@echo "  spef-interp      parasitics of the routed mc_interp at each extraction corner"
+	@echo "  spef-top         parasitics of the routed tullow_mc at each extraction corner"
+	@echo "  setup-interp     SLVT-free set-up and view list of mc_interp in build/setup"
+	@echo "  setup-top        SLVT-free set-up and view list of tullow_mc in build/setup"
+	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF, Liberty, set-up and manifest of both levels"
+	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged"
+	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
@@ -202,6 +208,30 @@ $(INTERP_FINAL)/mc_interp.def: $(INTERP_RESULTS)/6_final.gds
 	cp constraints/mc_interp.func.sdc constraints/mc_interp.scan_shift.sdc $(INTERP_FINAL)/
 	python3 scripts/check_vt.py $@
 
+# Parasitics at each extraction corner
+# One extraction a corner from the routed database, with the flow's rules.
+# The ASAP7 platform holds one RC model, so every corner takes model 0 and
+# the three files carry the same values.
+VIEW_MODES := func scan_shift
+VIEW_CORNERS := slow typical fast
+RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+cells_of = $(if $(filter slow,$(1)),$(SLOW_CELLS),$(if $(filter fast,$(1)),$(FAST_CELLS),$(TYPICAL_CELLS)))
+RC_MODEL_slow := 0
+RC_MODEL_typical := 0
+RC_MODEL_fast := 0
+extract_corner = DATABASE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) RC_RULES=$(RC_RULES) RC_MODEL=$(RC_MODEL_$(2)) \
+	CORNER=$(2) CORNER_LIBS='$(call cells_of,$(2))' SPEF=$(3) $(PNR_EXE) -exit -threads $(THREADS) scripts/extract_corner.tcl > $(3:.spef=.log) 2>&1 \
+	|| { tail -20 $(3:.spef=.log); exit 1; }
+INTERP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(INTERP_FINAL)/corners/mc_interp_$(corner).spef)
+
+.PHONY: spef-interp
+spef-interp: $(INTERP_CORNER_SPEF)
+
+$(INTERP_FINAL)/corners/mc_interp_%.spef: $(INTERP_FINAL)/mc_interp.def scripts/extract_corner.tcl
+	@mkdir -p $(dir $@)
+	$(call extract_corner,$(INTERP_RESULTS)/6_final.odb,$*,$@)
+	@tail -1 $(@:.spef=.log)
+
 # Partition views for the top
 # Each corner's Liberty is written in a session of its own, since a session
 # with several corners gives every view the slow clock-to-output delay. The
@@ -216,10 +246,10 @@ INTERP_VIEW_SPEF :=
 INTERP_TREE_BUILT := 0
 else
 INTERP_VIEW_DATABASE := $(INTERP_RESULTS)/6_final.odb
-INTERP_VIEW_SPEF := $(INTERP_FINAL)/mc_interp.spef
+INTERP_VIEW_SPEF := $(INTERP_CORNER_SPEF)
 INTERP_TREE_BUILT := 1
 endif
-write_view = LEVEL=mc_interp DATABASE=$(INTERP_VIEW_DATABASE) SPEF='$(INTERP_VIEW_SPEF)' \
+write_view = LEVEL=mc_interp DATABASE=$(INTERP_VIEW_DATABASE) SPEF='$(if $(INTERP_VIEW_SPEF),$(INTERP_FINAL)/corners/mc_interp_$(1).spef)' \
 	TREE_BUILT=$(INTERP_TREE_BUILT) SCAN_FREE=1 SDC=constraints/mc_interp.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	CORNER_LIBS='$(2) $(LIB)/fakeram_256x64.lib' LIBRARY_NAME=mc_interp_$(1) \
 	VIEW=$(INTERP_ABSTRACT)/mc_interp_$(1).lib LEF='$(3)' \
@@ -229,7 +259,8 @@ write_view = LEVEL=mc_interp DATABASE=$(INTERP_VIEW_DATABASE) SPEF='$(INTERP_VIE
 .PHONY: abstract-interp views-interp
 abstract-interp views-interp: $(INTERP_ABSTRACT)/mc_interp.lef
 
-$(INTERP_ABSTRACT)/mc_interp.lef: $(if $(INTERP_VIEW_SPEF),$(INTERP_FINAL)/mc_interp.def,$(INTERP_VIEW_DATABASE)) flow/write_views.tcl
+$(INTERP_ABSTRACT)/mc_interp.lef: $(if $(INTERP_VIEW_SPEF),$(INTERP_FINAL)/mc_interp.def $(INTERP_VIEW_SPEF),$(INTERP_VIEW_DATABASE)) \
+		flow/write_views.tcl constraints/mc_interp.func.sdc
 	@mkdir -p $(INTERP_ABSTRACT)
 	@echo "views: mc_interp from the $(INTERP_VIEW_STAGE) layout"
 	$(call write_view,slow,$(SLOW_CELLS),$@.new)
@@ -308,27 +339,44 @@ $(TOP_FINAL)/tullow_mc.def: $(TOP_RESULTS)/6_final.gds
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
 	python3 scripts/check_vt.py $@
 
+# Parasitics of the top at each extraction corner
+TOP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/corners/tullow_mc_$(corner).spef)
+
+.PHONY: spef-top
+spef-top: $(TOP_CORNER_SPEF)
+
+$(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def scripts/extract_corner.tcl
+	@mkdir -p $(dir $@)
+	$(call extract_corner,$(TOP_RESULTS)/6_final.odb,$*,$@)
+	@tail -1 $(@:.spef=.log)
+
 # Top views for the chip
 # Each corner's Liberty comes from a session of its own, with the
 # partition's view of the same corner, the routed top and its parasitics.
-# scan_en is held at 0, so the views time the functional mode only.
+# The functional views hold scan_en at 0. The shift views leave it free and
+# hold both resets at 1, so that they carry the scan ports' arcs.
 TOP_ABSTRACT := $(BUILD)/tullow_mc/abstract
-write_top_view = LEVEL=tullow_mc DATABASE=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/tullow_mc.spef \
-	TREE_BUILT=1 SCAN_FREE=0 SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	CORNER_LIBS='$(2) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib' \
-	LIBRARY_NAME=tullow_mc_$(1) VIEW=$(TOP_ABSTRACT)/tullow_mc_$(1).lib LEF='$(3)' \
-	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(TOP_ABSTRACT)/$(1).log 2>&1 \
-	|| { tail -20 $(TOP_ABSTRACT)/$(1).log; exit 1; }
+top_view_name = tullow_mc_$(if $(filter scan_shift,$(1)),scan_shift_)$(2)
+write_top_view = LEVEL=tullow_mc DATABASE=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/corners/tullow_mc_$(2).spef \
+	TREE_BUILT=1 SCAN_FREE=$(if $(filter scan_shift,$(1)),1,0) SDC=constraints/tullow_mc.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CORNER_LIBS='$(call cells_of,$(2)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(2).lib' \
+	LIBRARY_NAME=$(call top_view_name,$(1),$(2)) VIEW=$(TOP_ABSTRACT)/$(call top_view_name,$(1),$(2)).lib LEF='$(3)' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(TOP_ABSTRACT)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(TOP_ABSTRACT)/$(1)_$(2).log; exit 1; }
 
 .PHONY: views-top
 views-top: $(TOP_ABSTRACT)/tullow_mc.lef
 
-$(TOP_ABSTRACT)/tullow_mc.lef: $(TOP_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef flow/write_views.tcl
+$(TOP_ABSTRACT)/tullow_mc.lef: $(TOP_FINAL)/tullow_mc.def $(TOP_CORNER_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef \
+		flow/write_views.tcl constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc
 	@mkdir -p $(TOP_ABSTRACT)
 	@echo "views: tullow_mc from the routed layout"
-	$(call write_top_view,slow,$(SLOW_CELLS),$@.new)
-	$(call write_top_view,typical,$(TYPICAL_CELLS),)
-	$(call write_top_view,fast,$(FAST_CELLS),)
+	$(call write_top_view,func,slow,$@.new)
+	$(call write_top_view,func,typical,)
+	$(call write_top_view,func,fast,)
+	$(call write_top_view,scan_shift,slow,)
+	$(call write_top_view,scan_shift,typical,)
+	$(call write_top_view,scan_shift,fast,)
 	mv $@.new $@
 
 # Power bump feed points of the top
@@ -370,19 +418,79 @@ flat-timing:
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
 
 # Hand-off views
-# GDS, netlist, parasitics, mode constraints, abstract and timing views of
-# both levels, in build/handoff.
+# GDS, netlist, parasitics, mode constraints, abstract, timing views and the
+# set-up of both levels, in build/handoff, with a manifest that names each
+# file, the stage that made it and its checksum.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef
-	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc
-	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_FINAL)/mc_interp.spef $(HANDOFF)/mc_interp/
-	cp $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_ABSTRACT)/mc_interp_*.lib $(HANDOFF)/mc_interp/
+SETUP := $(BUILD)/setup
+INTERP_HANDOFF := mc_interp/mc_interp.gds mc_interp/mc_interp.v
+INTERP_HANDOFF_VIEWS := mc_interp/mc_interp.lef $(foreach corner,$(VIEW_CORNERS),mc_interp/mc_interp_$(corner).lib)
+INTERP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),mc_interp/mc_interp_$(corner).spef)
+TOP_HANDOFF := tullow_mc/tullow_mc.gds tullow_mc/tullow_mc.v
+TOP_HANDOFF_VIEWS := tullow_mc/tullow_mc.lef \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,$(mode),$(corner)).lib))
+TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corner).spef)
+
+.PHONY: handoff check-handoff fault-handoff setup-interp setup-top
+handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) \
+		$(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF)
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
+	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_CORNER_SPEF) $(HANDOFF)/mc_interp/
+	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
 	cp constraints/mc_interp.func.sdc constraints/mc_interp.scan_shift.sdc $(HANDOFF)/mc_interp/
-	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_FINAL)/tullow_mc.spef $(HANDOFF)/tullow_mc/
-	cp $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_ABSTRACT)/tullow_mc_*.lib $(HANDOFF)/tullow_mc/
+	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_CORNER_SPEF) $(HANDOFF)/tullow_mc/
+	cp $(addprefix $(TOP_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(HANDOFF)/tullow_mc/
+	cp scripts/setup_level.py scripts/make_platform.py $(HANDOFF)/setup/
+	$(MAKE) --no-print-directory setup-interp setup-top
+	cp $(SETUP)/mc_interp/mc_interp.views.csv $(HANDOFF)/mc_interp/
+	cp $(SETUP)/tullow_mc/tullow_mc.views.csv $(HANDOFF)/tullow_mc/
+	python3 scripts/handoff_manifest.py write --root $(HANDOFF) \
+		--stage route-interp $(INTERP_HANDOFF) \
+		--stage views-interp mc_interp/mc_interp.lef \
+		--stage views-interp --mode "func scan_shift" $(filter %.lib,$(INTERP_HANDOFF_VIEWS)) \
+		--stage spef-interp $(INTERP_HANDOFF_SPEF) \
+		--stage constraints mc_interp/mc_interp.func.sdc mc_interp/mc_interp.scan_shift.sdc \
+		--stage setup-interp mc_interp/mc_interp.views.csv \
+		--stage route-top $(TOP_HANDOFF) \
+		--stage views-top tullow_mc/tullow_mc.lef \
+		--stage views-top --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
+		--stage views-top --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
+		--stage spef-top $(TOP_HANDOFF_SPEF) \
+		--stage constraints tullow_mc/tullow_mc.func.sdc tullow_mc/tullow_mc.scan_shift.sdc \
+		--stage setup-top tullow_mc/tullow_mc.views.csv \
+		--stage scripts setup/setup_level.py setup/make_platform.py
+	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
+	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
 	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Set-up of each level
+# The SLVT-free platform copy and the list of views that the level loads.
+# The top's list names the partition's hand-off views.
+setup-interp:
+	python3 scripts/setup_level.py mc_interp --out $(SETUP)/mc_interp --handoff $(HANDOFF)
+
+setup-top:
+	python3 scripts/setup_level.py tullow_mc --out $(SETUP)/tullow_mc --handoff $(HANDOFF)
+
+check-handoff:
+	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
+
+# Manifest check on a broken hand-off
+# A linked copy of the hand-off with one Liberty view emptied must fail.
+FAULT_HANDOFF := $(BUILD)/checks/faults/handoff
+fault-handoff:
+	rm -rf $(FAULT_HANDOFF)
+	@mkdir -p $(dir $(FAULT_HANDOFF))
+	cp -al $(HANDOFF) $(FAULT_HANDOFF)
+	rm $(FAULT_HANDOFF)/tullow_mc/tullow_mc_fast.lib
+	touch $(FAULT_HANDOFF)/tullow_mc/tullow_mc_fast.lib
+	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF) > $(FAULT_HANDOFF).log 2>&1; \
+	status=$$?; cat $(FAULT_HANDOFF).log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc_fast.lib .*: empty" $(FAULT_HANDOFF).log; \
+	then echo "fault: PASS (the manifest check failed on an empty Liberty view)"; \
+	else echo "fault: FAIL (the manifest check passed an empty Liberty view)"; exit 1; fi
 
 # Whole sign-off
 # Every level is built to GDS from its RTL, then both levels go through the
