@@ -52,6 +52,11 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Report the mean clock arrivals that the port budgets count from
+foreach clock [all_clocks] {
+  puts "views: mean arrival of [get_name $clock] [format %.1f [mean_clock_arrival [get_name $clock]]] ps"
+}
+
 # Write the timing model without source latency
 set_clock_latency -source 0 [all_clocks]
 report_worst_slack -max
