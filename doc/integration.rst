@@ -1,11 +1,69 @@
 Tullow-MC integration notes
 ===========================
 
-``tullow_mc`` is a hard block, placed once beside each decode core. It has two asynchronous clocks, two asynchronous
-resets, a 64-bit command stream and a 64-bit prediction stream on its east edge, a read-only AXI4 port on its north
-edge and 20 scan chains on its south edge. Its die is 472.0 x 237.1 um at commit ``24d4c38`` (the specification,
-section Floorplan, gives how it is sized), and it holds four copies of the partition ``mc_interp``. These notes say what
-you need to place and connect it. The ports and their behaviour are in the interface specification.
+``tullow_mc`` is a hard block, and the chip places two instances of it, one beside each decode core. Each instance has
+two asynchronous clocks, two asynchronous resets, a 64-bit command stream and a 64-bit prediction stream on its east
+edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 471.96 x 237.06 um,
+and it holds four copies of the partition ``mc_interp``. The ports and their behaviour are in the interface
+specification, and the design behind them is in the specification.
+
+The block is not signed off. Its sustained throughput reads 3286 interpolated samples per kilocycle against a target
+of 4000, and every other check of sign-off passes at both levels (section Estimates and open items).
+
+Figures in these notes come from one build unless a table says otherwise: the routed layouts of commit ``8d40fd4``,
+whose netlists are byte for byte those of the sign-off runs at commit ``e512279``. Each table names the make target that
+gives its figures, so you can refresh it from a new build.
+
+Pins
+----
+
+Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
+centres in um from the block's lower left corner, unmirrored.
+
+.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``8d40fd4``)
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge, layer
+     - Position
+   * - Core clock and reset
+     - ``core_clk``, ``core_rst_n``
+     - South, M5
+     - x = 3.948 and 3.852, the southwest corner
+   * - Commands
+     - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_last``, ``cmd_ready``
+     - East, M4
+     - y = 114.8 to 137.5
+   * - Prediction
+     - ``pred_valid``, ``pred_data[63:0]``, ``pred_last``, ``pred_resp``, ``pred_ready``
+     - East, M4
+     - y = 113.4 to 124.8
+   * - AXI read channel
+     - ``axi_rvalid``, ``axi_rdata[127:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rready``
+     - North, M5
+     - x = 181.2 to 208.7
+   * - AXI address channel
+     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
+       ``axi_arcache``, ``axi_arprot``, ``axi_arid``
+     - North, M5
+     - x = 209.7 and 209.8 (handshake), 291.0 to 301.3 (fields)
+   * - AXI read ID
+     - ``axi_rid[3:0]``, unread
+     - North, M5
+     - x = 167.8 to 304.0
+   * - Fabric clock and reset
+     - ``fabric_clk``, ``fabric_rst_n``
+     - North, M5
+     - x = 208.8 and 211.4
+   * - Scan
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - South, M5
+     - x = 167.8 to 304.1
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - M9 straps over the whole block
+     - Section Power
 
 Clocks
 ------
@@ -16,22 +74,58 @@ Clocks
    * - Clock
      - Frequency
      - Source
-     - Pin
    * - ``core_clk``
-     - 900 MHz (1.111 ns)
-     - Chip spine, the drop at the block's corner
-     - Southwest corner, with ``core_rst_n``
+     - 900 MHz (1.111 ns), 100 MHz in scan shift
+     - The drop of the decode core's clock spine at the block's southwest corner
    * - ``fabric_clk``
-     - 800 MHz (1.25 ns)
-     - The interconnect's clock, the one that times the AXI port
-     - North edge, with the AXI pins and ``fabric_rst_n``
+     - 800 MHz (1.25 ns), 100 MHz in scan shift
+     - The clock of the interconnect port that the AXI master uses
 
-The two clocks are asynchronous to each other, and the block needs no phase relation between them. Neither is
-divided or gated outside the block. In scan shift you drive both pins at 100 MHz (10 ns) from the test clock.
+The two clocks are asynchronous to each other, and the block needs no phase relation between them. Neither may be
+divided or gated outside the block.
 
-Inside the block the core clock must reach every register within 590 ps of the pin, with at most 100 ps of skew
-across the top and its four partitions (the specification's limits, measured by ``make flat-timing``). The chip
-balances its own trees against the block's mean insertion delay, to which the port budgets below refer.
+The ``core_clk`` tree starts at the pin in the southwest corner and reaches the farthest partition and the L2 banks a
+diagonal away. Inside the block every ``core_clk`` register must be reached within 590 ps of the pin, with at most
+100 ps of skew over the top and its four partitions (the specification's limits). The port budgets of the SDC count from
+the mean clock arrival at the top's registers, not from the pin. Balance your tree so that the ``core_clk`` pin is
+reached earlier than your own registers by that mean arrival, and use it as the latency of the block at chip level.
+The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
+latency of its own for the block.
+
+.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``8d40fd4``)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
+     - 417.4 ps
+     - 312.3 ps
+     - 252.2 ps
+   * - ``core_clk`` insertion, top's registers
+     - 421.6 to 512.5 ps
+     - not run
+     - 256.0 to 295.3 ps
+   * - ``core_clk`` insertion, partitions' registers
+     - 438.8 to 484.9 ps
+     - not run
+     - 256.8 to 299.6 ps
+   * - ``core_clk`` skew over every level
+     - 90.9 ps
+     - not run
+     - 43.6 ps
+   * - ``fabric_clk`` mean arrival, latency to assume at chip level
+     - 134.3 ps
+     - 99.4 ps
+     - 79.6 ps
+   * - ``fabric_clk`` insertion
+     - 146.2 to 162.1 ps
+     - not run
+     - 83.2 to 95.6 ps
+
+The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
+insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
 
 Resets
 ------
@@ -41,45 +135,112 @@ in any order and with any overlap, because the block synchronizes both edges of 
 must stay low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification, section Resets,
 derives that length.
 
-``fabric_rst_n`` must be asserted together with a reset of the attached interconnect port that drops every burst
-outstanding on it. Every burst uses ID 0, so the block cannot tell old read data from new after a reset of its AXI
-side alone. A core reset alone needs nothing from the interconnect, because the block finishes and discards its
-outstanding bursts itself.
+The interconnect port of an instance must be reset together with that instance's ``fabric_rst_n``, and the reset
+must drop every burst outstanding on the port. Every burst uses ID 0, so the block cannot tell old read data from new
+after a reset of its AXI side alone. A core reset alone needs nothing from the interconnect, because the block
+finishes and discards its outstanding bursts itself. After a core reset the coefficient sets, the mode and the
+references must be written again, and ``cmd_ready`` rises about 132 ``core_clk`` cycles after the pin rises.
 
-After a core reset the coefficient sets, the mode and the references must be written again. ``cmd_ready`` rises about
-132 ``core_clk`` cycles after the pin rises, once the L2 has cleared its tags. In scan shift both pins are held at 1.
-
-The reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
-the path from the pin to the synchronizers is bounded to 1111 ps in all, with no hold check.
+Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
+the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. In scan shift both pins are held
+at 1.
 
 Port timing
 -----------
 
-The port budgets are given in the specification, section Timing budgets. Each budget counts from the mean clock arrival
-at the block's registers on that port's path, not from the clock pin, because the chip balances the trees of
-neighbouring blocks at the spine. The block's SDC therefore refers its port delays to that mean arrival, and you must
-source it again once the clock tree is built. An input driver of ``BUFx4_ASAP7_75t_R`` and an output load of 10 fF are
-assumed.
-
-If your side references the prediction port to the block's clock pin instead, the block must deliver ``pred_*``
-within 1111 - 500 - 33 = 578 ps of the clock edge at the pin (insertion delay, clock-to-output and wire), and
-``cmd_ready`` within 628 ps. The registers of these outputs stand beside the east pins on an early branch of the
-clock tree for that reason. The flat timing script reports both figures (``make flat-timing``). On the routed top of
-commit ``24d4c38`` they read 551.0 ps and 583.6 ps at the slow corner.
+The specification, section Timing budgets, gives the budgets, which count from the mean clock arrival above. Inputs
+are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to carry 10 fF. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pins
-     - Edge
-   * - ``axi_*``, ``fabric_clk``, ``fabric_rst_n``
-     - North, over the centre strip
-   * - ``cmd_*``, ``pred_*``
-     - East, within 20 um of mid height
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - South, over the centre strip
-   * - ``core_clk``, ``core_rst_n``
-     - Southwest corner
+   * - Ports
+     - Clock
+     - Delay outside the block, ``func``
+     - ``scan_shift``
+   * - ``cmd_valid``, ``cmd_data``, ``cmd_last`` in, ``cmd_ready`` out
+     - ``core_clk``
+     - 450 ps
+     - 4000 ps
+   * - ``pred_ready`` in, ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp`` out
+     - ``core_clk``
+     - 500 ps
+     - 4000 ps
+   * - ``axi_ar*``, ``axi_r*``
+     - ``fabric_clk``
+     - 650 ps
+     - 4000 ps
+   * - ``scan_in``, ``scan_en`` in, ``scan_out`` out (chain 3 on ``fabric_clk``)
+     - ``core_clk``
+     - 450 ps in, 500 ps out
+     - 4000 ps
+
+Seen from the pins, the Liberty views give the figures below, referred to the clock edge at the pin. A negative setup
+time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
+were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
+
+.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``8d40fd4``)
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Slow
+     - Fast
+   * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
+     - Setup, hold
+     - -232.7 to 92.0 ps, 167.5 to 332.8 ps
+     - -154.7 to 23.3 ps, 135.5 to 210.6 ps
+   * - ``pred_ready``
+     - Setup, hold
+     - 50.1 to 64.3 ps, 246.6 to 268.3 ps
+     - -2.0 to 8.2 ps, 165.6 to 180.3 ps
+   * - ``cmd_ready``
+     - Clock to output
+     - 476.3 to 521.2 ps
+     - 291.0 to 313.8 ps
+   * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
+     - Clock to output
+     - 459.1 to 489.9 ps
+     - 283.2 to 298.1 ps
+   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
+     - Setup, hold
+     - -28.2 to 265.9 ps, 19.4 to 82.9 ps
+     - -26.4 to 134.2 ps, 22.6 to 55.3 ps
+   * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
+     - Clock to output
+     - 271.3 to 367.9 ps
+     - 148.6 to 198.2 ps
+
+The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
+beside their pins, on a branch of ``core_clk`` that arrives 85 ps before the latest register of the tree. They are
+clocked early so that the block also meets a budget referred to the clock pin, for a chip that times the prediction
+port from the pin rather than from the mean arrival. From the edge at the pin, ``pred_*`` must then leave within
+1111 - 500 - 33 = 578 ps and ``cmd_ready`` within 1111 - 450 - 33 = 628 ps.
+
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``8d40fd4``)
+   :header-rows: 1
+
+   * - Output
+     - Insertion
+     - Clock to output
+     - Wire
+     - Total
+     - Budget
+   * - ``pred_valid``
+     - 422.4 ps
+     - 75.0 ps
+     - 53.6 ps
+     - 551.0 ps
+     - 578 ps
+   * - ``cmd_ready``
+     - 422.4 ps
+     - 69.9 ps
+     - 91.4 ps
+     - 583.6 ps
+     - 628 ps
+
+The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read about
+60 ps above the views' clock-to-output delays at a 20 ps clock slew.
 
 AXI port
 --------
@@ -97,36 +258,120 @@ burst must return exactly four beats with ``axi_rlast`` on the fourth. Any respo
 unreadable, and the blocks that read it are answered with an error. The line is not fetched again until a reference
 write or a core reset.
 
-The specification, section Throughput, estimates that four samples a cycle need about 63% of the port's 14.2 bytes
-per core cycle, or 0.14 lines a cycle. At that rate 32 outstanding bursts cover a round trip of up to about 228 core
-cycles (about 200 ``fabric_clk`` cycles), and a longer one lowers the throughput.
+The sustained workload of the testbench reads 3.02 bytes of reference data per interpolated sample, so four samples a
+cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (specification, section
+Throughput). At that rate 32 outstanding bursts cover a round trip of up to about 168 core cycles, and a longer one
+lowers the throughput.
 
 Scan
 ----
 
-The block has 20 scan chains, and the chain table is in the specification, section Scan. ``scan_in[i]`` and
-``scan_out[i]`` are the ends of chain i. Chain 3 is clocked by ``fabric_clk`` and every other chain by ``core_clk``,
-so you shift them with both clock pins driven. Chains 4 to 19 run through the partitions.
-
-``scan_en`` reaches every scan flop and clock gate through buffers only, with no register on the way, so it is timed
-at the 10 ns shift clock with 4000 ps of input delay, and the scan ports with 4000 ps in and out. Hold it at 0 in
-functional mode and at 1 for the whole shift. Both reset pins must be
-held at 1 while you shift. A chain inverts its data when its flops and inverters add up to an odd number, so take each
-chain's polarity from the stitched netlist. The flops of the reset synchronizers are not on any chain. Only shift is
+The block has 20 scan chains. ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain i. Hold ``scan_en`` at 0 in
+functional mode and at 1 for the whole shift, and hold both reset pins at 1 while you shift. Drive both clock pins at
+the shift clock, because chain 3 runs on ``fabric_clk``. ``scan_en`` reaches every scan flop and clock gate through
+buffers only, and opens every clock gate. The flops of the reset synchronizers are not on any chain. Only shift is
 constrained and checked, and no capture mode is delivered.
+
+Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
+
+.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``8d40fd4``, SCAN PASS, 54,851 flops)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Inverting
+   * - 0, 1, 2 (top)
+     - ``core_clk``
+     - 3730, 3731, 3731
+     - 1 and 2
+   * - 3 (top)
+     - ``fabric_clk``
+     - 287
+     - Yes
+   * - 4 to 19 (partition p holds chains 4p + 4 to 4p + 7)
+     - ``core_clk``
+     - 2710 for the first chain of each partition, 2711 for the other three
+     - All but the first of each partition (4, 8, 12, 16)
+
+A full load therefore takes 3731 shift cycles. The chip's shift timing uses the scan-shift views
+(``tullow_mc_scan_shift_*.lib``). They are written from the routed top with ``scan_en`` left free and both resets held
+at 1, because the timer passes no clock through a clock gate whose test enable is held at 1. They carry the same
+``scan_in`` and ``scan_out`` arcs as the functional views, and add the arcs of ``scan_en``.
+
+.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``8d40fd4``)
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Slow
+     - Fast
+   * - ``scan_en`` to ``core_clk``
+     - Setup, hold
+     - 1285.0 to 1369.3 ps, 284.3 to 300.7 ps
+     - 622.1 to 623.1 ps, 187.9 to 198.5 ps
+   * - ``scan_in`` of chains on ``core_clk``
+     - Setup, hold
+     - -221.6 to 35.0 ps, 80.2 to 327.3 ps
+     - -144.2 to -27.0 ps, 89.7 to 205.0 ps
+   * - ``scan_out`` of chains on ``core_clk``
+     - Clock to output
+     - 644.6 to 869.3 ps
+     - 358.9 to 490.1 ps
+   * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
+     - Setup and hold, clock to output
+     - 99.0 ps and -18.2 ps, 543.0 to 557.4 ps
+     - 35.7 ps and 5.1 ps, 279.7 to 287.2 ps
 
 Power
 -----
 
 The block has one voltage domain with two supplies, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. It has no
-power switches, retention or isolation. Its supply pins are the M9 straps of its power mesh (2 um straps of M8 and M9
-on a 6 um pitch), and M8-M9 carry power only. Sign-off feeds the block from bumps on a 40 um grid for each rail, with
-a 16 um pad over the two or three M9 straps of its rail beneath it (``make bumps`` writes their feed points from the
-routed grid).
+power switches, retention or isolation. Its supply pins are its top-level power mesh: 78 vertical M9 straps of each
+net, 2 um wide on a 6 um pitch, with the two nets interleaved (``VSS`` from x = 2.08 um, ``VDD`` from x = 5.08 um). M8
+carries the same mesh horizontally, and M8 and M9 carry power only.
 
-The static drop may be at most 2.5% of the supply per rail (15.75 mV). Because the drops of the two levels add, the
-share is 0.75% (4.7 mV) inside each partition and 1.75% (11.0 mV) across the top. The drop is computed with these
-memory powers, which are assumptions, not measured figures:
+Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every M9 strap under a pad fed along its
+length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
+points from the routed grid.
+
+.. list-table:: Bump feed points (``make bumps``, ``signoff/tullow_mc.bumps.toml``, commit ``8d40fd4``)
+   :header-rows: 1
+
+   * - Net
+     - Pads
+     - First pad centre
+     - Feed points
+   * - ``VDD``
+     - 66 (11 x 6)
+     - x = 24.1 um, y = 20.0 um
+     - 1584
+   * - ``VSS``
+     - 55 (11 x 5)
+     - x = 45.1 um, y = 40.0 um
+     - 1280
+
+The static drop may be at most 2.5% of the supply on each rail (15.75 mV), counted from the bumps. The drops of the two
+levels add, so the limit is shared out between them.
+
+.. list-table:: Static drop (sign-off runs ``interp_signoff_3`` at commit ``24d4c38`` and ``top_signoff_5`` at ``e512279``)
+   :header-rows: 1
+
+   * - Level
+     - Share of 2.5%
+     - Used
+   * - ``mc_interp``, from its M6 pins
+     - 0.75% (4.7 mV)
+     - 0.37% (2.6 mV)
+   * - ``tullow_mc``, from the bumps to the partitions' pins and the top's cells
+     - 1.75% (11.0 mV)
+     - 1.46% on ``VDD``, 1.54% on ``VSS`` (10.8 mV)
+   * - Both levels
+     - 2.5% (15.75 mV)
+     - 1.91% on the worse rail
+
+The drop from the chip's supply to the bumps is not part of these figures. The memories' powers below are assumed, not
+measured, and the drop rests on them.
 
 .. list-table::
    :header-rows: 1
@@ -152,51 +397,118 @@ memory powers, which are assumptions, not measured figures:
      - 3 mW
      - 6 mW
 
-The memories therefore add 127 mW. The cells' power comes from the activity of the sustained workload run.
+Routing over the block
+----------------------
+
+The block routes signals on M1 to M7, and its abstract blocks M1 to M9 over the whole outline. M8 and M9 hold the
+block's power mesh and nothing else. No chip signal may cross the block on any layer, so route every signal around
+it. Your power grid joins the block only at its M9 straps, through the bumps above them or through M9 wires of the
+same net.
+
+Two instances
+-------------
+
+Both instances are identical and use the same views. Each is clocked, reset and tested on its own, so the chip
+connects each one to its own decode core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Shared between the instances
+     - Reason
+   * - ``core_clk``
+     - No. Each takes the spine drop of its own decode core at its southwest corner
+     - The tree and port budgets of each instance are balanced to its own pin
+   * - ``fabric_clk``
+     - It may be, if both AXI ports sit on one interconnect clock
+     - The block needs no phase relation between the clocks
+   * - ``core_rst_n``
+     - It may be
+     - A core reset needs nothing from the interconnect
+   * - ``fabric_rst_n`` and the interconnect port's reset
+     - Only together. Never reset an interconnect port without the ``fabric_rst_n`` of the instance on it
+     - Every burst uses ID 0, so an instance cannot tell old read data from new
+   * - AXI port
+     - No. Each instance needs its own port, or IDs that the interconnect keeps apart
+     - Both issue ID 0 and rely on in-order return
+   * - Command and prediction streams
+     - No
+     - Each stream carries one decode core's blocks and answers
+   * - ``scan_en`` and the shift clock
+     - They may be
+     - Both instances shift alike
+   * - ``scan_in``, ``scan_out``
+     - No. Each chain end is the instance's own
+     - Chains may be joined outside the blocks only by the chip's own test logic
+   * - ``VDD``, ``VSS``
+     - Yes, one domain
+     - Each instance draws its own bumps, and the 2.5% counts from them
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff``, one folder a level,
+and writes ``build/handoff/MANIFEST.csv``. The manifest names each file with its level, kind, corner, mode, the make
+target that made it, its size and its SHA-256 checksum. ``make check-handoff`` fails when a listed file is missing,
+empty or changed, and ``make fault-handoff`` shows it failing on a copy with one emptied view. To rerun one view,
+run its target and then ``make handoff``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
+     - Files of each level
      - Make target
-   * - GDS
-     - ``tullow_mc`` (partition merged), ``mc_interp``
-     - ``route-top``, ``route-interp``
-   * - LEF
-     - ``tullow_mc``, ``mc_interp``
-     - ``views-top``, ``views-interp``
-   * - Liberty (slow, typical, fast)
-     - ``tullow_mc``, ``mc_interp``
-     - ``views-top``, ``views-interp``
-   * - Netlist
-     - ``tullow_mc``, ``mc_interp``
-     - ``route-top``, ``route-interp``
-   * - SPEF
-     - ``tullow_mc``, ``mc_interp``
-     - ``route-top``, ``route-interp``
-   * - SDC (``func``, ``scan_shift``)
-     - ``tullow_mc``, ``mc_interp``
-     - ``route-top``, ``route-interp``
-   * - ASAP7 set-up without SLVT
-     - both
-     - ``platform``
+   * - GDS, the partition merged into the top
+     - ``LEVEL.gds``
+     - ``route-interp``, ``route-top``
+   * - Netlist with scan chains and the clock tree
+     - ``LEVEL.v``
+     - ``route-interp``, ``route-top``
+   * - SDC of each mode
+     - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+     - copied from ``constraints/``
+   * - SPEF at each extraction corner
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - ``spef-interp``, ``spef-top``
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``views-interp``, ``views-top``
+   * - Liberty, slow, typical and fast
+     - ``mc_interp_CORNER.lib`` (both modes), ``tullow_mc_CORNER.lib`` (``func``),
+       ``tullow_mc_scan_shift_CORNER.lib``
+     - ``views-interp``, ``views-top``
+   * - Set-up and view list
+     - ``LEVEL.views.csv``, and ``setup/setup_level.py`` with ``setup/make_platform.py``
+     - ``setup-interp``, ``setup-top``
 
-``make handoff`` builds all of them and collects them in ``build/handoff``. The partition's LEF and Liberty views are
-written from its routed layout with extracted parasitics, one corner a session. The top's views are written the same
-way, with the partition's view of the same corner, and time the functional mode only (``scan_en`` held at 0). Both
-levels were routed to GDS at commit ``e512279`` (runs ``interp_route_4`` and ``top_route_7``), so every view above
-exists for that RTL, but none is released, since the top has not passed sign-off. Every timing figure rests on typical-only memory views derated by 10%, so it is an estimate.
+Each SPEF is extracted from the routed database in a session of its own, with the ASAP7 platform's extraction rules.
+The platform holds one RC model, so the three corners carry the same wire values. Each Liberty view is written in a
+session of its own with one corner's libraries and parasitics, from a copy of the mode's SDC without its
+``set_driving_cell`` line, so that no arc counts the driver of a port. The partition's views keep ``scan_en`` free and
+serve both modes, and the top's views are written with the partition's view of the same corner.
 
-Not signed off
---------------
+The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
-The block is not signed off. These items are open:
+.. code-block:: text
 
-* The sustained throughput is below its target of 4000 interpolated samples per kilocycle, which the pending list
-  records with its figure.
-* The top's whole sign-off run is open on that goal alone (run ``top_signoff_5``). Every other check passes at both
-  levels, static IR drop, DRC and LVS included.
+   python3 scripts/setup_level.py tullow_mc --out build/setup/tullow_mc --handoff build/handoff
+
+It copies the kit from ``$FLOW_HOME/platforms/asap7`` (``--kit`` names another) without any SLVT file, sets the Vt
+list to LVT and RVT, and writes ``LEVEL.views.csv`` with the technology and cell LEFs, the Liberty of each corner,
+the cell GDS, the extraction rules and, for the top, the partition's hand-off views. Paths start with ``$PLATFORM``
+(the copy) or ``$HANDOFF`` (the hand-off folder). The script fails when a listed file is missing or empty.
+
+Estimates and open items
+------------------------
+
+Every memory has a typical timing view only, which every corner uses with a 10% derate. Every timing figure above
+that a path through a memory or its clock reaches is therefore an estimate, and so are the Liberty views. The top's
+views, its sign-off timing and its pin-referenced arcs rest on the partition's abstract and Liberty. The flat figures
+(clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
+static drop and the power rest on the assumed memory powers above.
+
+Typical-corner flat timing was not run. Only scan shift is timed and simulated, and scan capture is not delivered.
+The block is not signed off, because the sustained throughput reads 3286 samples per kilocycle against 4000. That
+miss stands in the pending list with its figure and cause.
