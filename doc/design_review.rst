@@ -436,3 +436,15 @@ and 4000 samples per kilocycle would keep the tag pipeline busy in about 71% of 
 per request that the run record sets. This is an estimate from counts, not a run. The ``workload`` run must print the
 lookups per request and the replays by cause, and the AXI port, at 85% of its bandwidth for the target, is then the
 next limit.
+
+The proposal was changed on these findings before its RTL was written. Case 1 is fixed as proposed: only a request
+that waits for its own line takes a wake register, and the message model, run on the proposal as first written, found
+the same case. Case 3 is fixed as proposed, and case 4 and case 6 are fixed, since the room is reserved against every
+grant of the partition and the hit is pushed first with its direct mark. Case 5 is done: both models have the wake
+register, a woken read that may come any number of cycles after the completion, and faulty variants that drop the
+return to a replay or wake the wrong waiter, and ``make model`` passes. For case 2 the return to a replay was kept
+rather than leaving the woken way out of the victim choice. The exclusion adds a comparison of every wake register
+with the T2 set to the victim choice, which feeds the allocation and the tag write in the same cycle, and a miss left
+with no victim while no miss entry is busy would need a new replay rule. The case costs one more burst and never wrong
+data, and the workload runs count how often it happens (the lookup monitor's ``evicted`` count). The ``l2_hits``
+cases that cover each row are listed in the bench guide.

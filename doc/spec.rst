@@ -183,7 +183,9 @@ The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundar
 exactly while that register is empty. Each partition has its own 16 wait entries (``WAIT_ENTRIES`` of
 ``mc_l2_ctrl``), and a granted request keeps its entry until it is answered. The arbiter grants one lookup a cycle,
 round-robin across the partitions, and grants a partition only while its own read queue of four hits
-(``PORT_QUEUE_DEPTH``) has room for one more. Replayed requests go ahead of every other request, because otherwise a
+(``PORT_QUEUE_DEPTH``) has room for one more, counting the read held in its wake register (see below), so that
+read waits for one read start at most. A T2 hit and a woken read can enter one queue in the same cycle, the hit
+first. Replayed requests go ahead of every other request, because otherwise a
 set with more active lines than ways can evict a freshly filled line before its requester looks again. T1 reads both
 tag arrays, T2 compares and allocates with a masked write, and T3 starts the read of two data banks a beat. Every tag
 write (allocation in T2, and fill completion from a one-entry queue that holds the write port for a cycle) is
