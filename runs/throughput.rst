@@ -2,11 +2,13 @@ Sustained workload throughput
 =============================
 
 The workload run of the top testbench (``+test=workload``) gave 1998 interpolated samples per kilocycle against the
-required 4000, with every other bench run passing. After the first round of changes below it gave 2541, and with the
-two-way L1 of the second round it gives 3286. The target is not met.
+required 4000, with every other bench run passing. After the first round of changes below it gave 2541, with the
+two-way L1 of the second round 3286, and with the L2's wake registers of the fifth attempt 3379. The target is not
+met.
 
 The figures come from the bench's own lines and from counters in a simulation-only monitor that sits beside the
-testbench and reads the design's internal signals. The monitor is not part of the repository. Because the figure of a
+testbench and reads the design's internal signals. The monitor of the first four attempts is not part of the repository. The fifth attempt's monitor is
+``tb/monitor/l2_monitor.sv``. Because the figure of a
 single run moves by about 10% with the seed, each step was also run with six seeds of eight CTUs
 (``+seed=1`` to ``+seed=6``, ``+ctus=8``) and the mean is given.
 
@@ -247,3 +249,79 @@ draw two L1 use-count mutants survive, a count that resets to 2 and a decrement 
 two survivors that the testbench guide already lists for the two-way L1. The main draw leaves one survivor in the
 L2's tag array write address, away from this change. Routing, the top's layout and gate-level runs were not run on
 this RTL.
+
+Wake registers in the L2
+------------------------
+
+The fifth attempt changes the L2, where the record above places the cause. A request that allocates a line, or finds
+it pending, now waits for that line's miss entry as before, but when the entry retires the lowest such request of each
+partition moves into the partition's wake register and its read is queued from the next cycle on without a second
+lookup. Other waiters are replayed as before, and so is a request that waits on the oldest entry for a full set or for
+a free miss entry, because it wants another line. The room for the woken read is reserved in its read queue against
+every grant of the partition, and the completed way is marked most recently used. The models were changed first and
+the change went through the fifth design review before the RTL (commit 73a83d9).
+
+The figures come from Verilator with the L2 lookup monitor (``tb/monitor/l2_monitor.sv``) added to the bench build.
+The monitor counts lookups from the first to the last grant of the run, requests as grants from the boundary
+registers, and miss entries in use in every cycle after reset.
+
+============================================ ============ ============ ======= ================ ============
+RTL                                          Bench run    Mean of six  AXI use Lookups per      Tag pipeline
+                                             (seed 1)     seeds                request (six)    use (six)
+============================================ ============ ============ ======= ================ ============
+Two-way L1 (fourth attempt, commit 8d40fd4)  3286         3162         69%     1.92 (1.89)      85% (84%)
+Wake registers (commit 73a83d9)              3379         3260         72%     1.21 (1.20)      57% (57%)
+============================================ ============ ============ ======= ================ ============
+
+Monitor lines of the bench run with the wake registers::
+
+    L2MON cycles 11313 lookups 5633 fresh 4670 replays 963
+    L2MON hits 1184 waits_line 3648 waits_oldest 342 replay_retire 148 replay_complete 311
+    L2MON allocations 1621 completions 1621 woken 3486 pushed 3486 evicted 0
+    L2MON miss entries busy 21.4 on average, all 32 in 1234 cycles
+
+The lookups per request fall from 1.92 to 1.21 and the tag pipeline is busy in 57% of its cycles, inside the aim of
+1.4 and 90%. Every woken read was pushed, and no allocation took a woken way in any workload run (``evicted 0``). The
+remaining replays are the 342 waits on the oldest entry, the 311 misses that met a completion write and the 148 lookups
+that met their entry's retirement. The figure rose by only 93 on the bench run and by 98 on the mean of six seeds, so
+the tag pipeline was not the limit that held the figure down.
+
+The AXI latency was swept on the bench run (``+axi_latency=N``, in fabric cycles, the slave adding up to eight cycles
+of jitter as in the workload):
+
+========= ============================ ============================================
+Latency   Two-way L1 (8d40fd4)         Wake registers (73a83d9)
+========= ============================ ============================================
+4         3846, AXI 86%, tags 94%      3943, AXI 79%, tags 62%, entries 10.0
+25        3592, AXI 79%, tags 91%      3731, AXI 83%, tags 60%, entries 15.1
+50        3349, AXI 72%, tags 86%      3776, AXI 77%, tags 58%, entries 17.0
+75        3297, AXI 72%, tags 85%      3347, AXI 78%, tags 57%, entries 20.1
+100       3286, AXI 69%, tags 85%      3379, AXI 72%, tags 57%, entries 21.4, all 32 busy in 11% of cycles
+150       3019, AXI 59%, tags 77%      2771, AXI 60%, tags 52%, entries 24.9, all 32 busy in 21% of cycles
+========= ============================ ============================================
+
+("entries" is the mean number of miss entries in use.)
+
+What limits the figure now
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two limits remain, and neither is the L2's tag pipeline.
+
+With the AXI latency at 4 fabric cycles the figure is 3943 with the AXI port at 79%, the tag pipeline at 62% and 10 of
+the 32 miss entries in use on average. No shared resource is near its end there, so the partitions themselves, with
+the fetch's decisions and the in-order merge behind them, hold the figure just under 4000 even with almost no memory
+latency.
+
+At the workload's latency of 100 to 108 fabric cycles the figure falls to 3379, so the latency is not hidden. The
+bandwidth-delay product shows why. A line takes about 130 core cycles from its allocation to its retirement: three
+cycles of issue, the request FIFO's crossing, 100 to 108 fabric cycles (113 to 122 core cycles) and the fill FIFO's
+crossing and row writes. At 4000 samples per kilocycle and 3.02 bytes a sample the port carries 12.1 bytes a core
+cycle, 0.19 lines a cycle, so about 25 miss entries must be in use on average. The L2 has 32, and in the bench run 21.4
+were in use on average with all 32 busy in 11% of the cycles, when every further miss of every partition waits on the
+oldest entry. The misses come in bursts, as the four partitions start the windows of one unit together, so 32 entries
+carry the mean but not the peaks. The AXI master's limit of 32 outstanding bursts and the fill FIFO's 64 beats (16
+lines) are not reached before the miss entries, since every outstanding burst holds a miss entry and the fill FIFO
+drains faster than it fills.
+
+This is the fifth attempt, and the target is not met. The pending row keeps the best figure, 3379, with the remaining
+limits above.
