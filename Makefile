@@ -575,13 +575,17 @@ $(BUILD)/tullow_mc/placed/tullow_mc.def: $(TOP_RESULTS)/3_place.odb
 
 # Layout pictures
 .PHONY: pictures
-pictures: doc/images/mc_interp.png doc/images/tullow_mc.png
+pictures: doc/images/mc_interp.png doc/images/tullow_mc.png doc/images/tullow_mc_small.png
 
 doc/images/mc_interp.png: $(INTERP_FINAL)/mc_interp.def flow/save_picture.tcl
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(INTERP_LEF_FILES)' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=900 \
 		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(INTERP_FINAL)/picture.log 2>&1
 	@test -s $@ || { tail -5 $(INTERP_FINAL)/picture.log; exit 1; }
+
+# Shrink the top's picture for the README's opening
+doc/images/tullow_mc_small.png: doc/images/tullow_mc.png
+	magick $< -resize 800x $@
 
 doc/images/tullow_mc.png: $(TOP_FINAL)/tullow_mc.def flow/save_picture.tcl
 	@mkdir -p doc/images
