@@ -284,6 +284,51 @@ module tb_tullow_mc;
       finish_run();
   end
 
+  // Port events for the reset sweep
+  // Each edge time is kept for a while, so that the sweep can count the edges of both clocks between two events.
+  realtime core_edges [$];
+  realtime fabric_edges [$];
+  longint last_taken_count = 0;
+  realtime last_taken_time = 0;
+  realtime ar_shown_times [$];
+  realtime ar_taken_times [$];
+  realtime r_taken_times [$];
+  longint cmd_open_count = 0;
+  realtime cmd_open_time = 0;
+  bit cmd_was_ready = 0;
+  bit cmd_open_taken = 0;
+  bit ar_was_valid = 0;
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 256)
+      void'(core_edges.pop_front());
+    if (cmd_valid === 1'b1 && cmd_ready === 1'b1 && cmd_last === 1'b1) begin
+      last_taken_count++;
+      last_taken_time = $realtime;
+    end
+    if (cmd_ready === 1'b1 && !cmd_was_ready) begin
+      cmd_open_count++;
+      cmd_open_time = $realtime;
+      cmd_open_taken = cmd_valid === 1'b1;
+    end
+    cmd_was_ready = cmd_ready === 1'b1;
+  end
+
+  // An AR shown after fabric edge n is first sampled at edge n + 1
+  always @(posedge fabric_clk) begin
+    if (axi_arvalid === 1'b1 && !ar_was_valid && fabric_edges.size() > 0)
+      ar_shown_times.push_back(fabric_edges[$]);
+    ar_was_valid = axi_arvalid === 1'b1;
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1)
+      ar_taken_times.push_back($realtime);
+    if (axi_rvalid === 1'b1 && axi_rready === 1'b1)
+      r_taken_times.push_back($realtime);
+    fabric_edges.push_back($realtime);
+    if (fabric_edges.size() > 256)
+      void'(fabric_edges.pop_front());
+  end
+
   initial begin
     #(limit_us * 1us);
     tb_fail($sformatf("watchdog: run longer than %0.0f us", limit_us));
@@ -804,6 +849,274 @@ module tb_tullow_mc;
     wait_idle();
   endtask
 
+  // Reset sweep across one transfer of each bridge FIFO
+  // The cycles are found at the ports, so that the run needs no internal name and runs on netlists alike. A probe
+  // block on cold lines is sent into an idle design. Its first request is written into the request FIFO a fixed
+  // number of core cycles after its last command beat, and the fabric side takes it on the third fabric edge after
+  // the write (two synchronizer stages, then the pop), which is the edge after which axi_arvalid rises. Calibration
+  // probes at several clock phases keep the one write cycle that fits every probe. The first beat of the first
+  // burst is taken at the port a fixed number of fabric cycles after its AR, written into the fill FIFO on the next
+  // fabric edge, and read by the core side on the third core edge after the write. Each reset pin falls in the
+  // middle of a core cycle, one core cycle later than the last, from four cycles before the write to the take, so
+  // that the bridge reset, which asserts three to five cycles after the pin, also lands on the write. A step of one
+  // core period is shorter than the fabric period, so every fabric cycle of the window gets a start too.
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_FABRIC = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int SWEEP_FIRST_OFFSET = -4;
+  localparam int SWEEP_MAX_WRITE_CYCLES = 120;
+
+  // The AXI port opens after the fifth fabric edge with the pin high (two synchronizer stages, the tree register
+  // and two port enable stages)
+  localparam int FABRIC_OPEN_AFTER = 5;
+
+  int sweep_write_cycles = 0;
+  int sweep_beat_cycles = 0;
+  int sweep_probe = 0;
+  int sweep_core_open_cycles = -1;
+  int sweep_steps = 0;
+
+  function automatic real edge_period(realtime edges [$]);
+    return (edges[edges.size() - 1] - edges[0]) / real'(edges.size() - 1);
+  endfunction
+
+  // Count the edges after one time and up to another, to within a picosecond
+  function automatic int edges_between(realtime edges [$], realtime first, realtime last);
+    int count;
+    count = 0;
+    foreach (edges[i])
+      if (edges[i] > first + 0.0005 && edges[i] < last + 0.0005)
+        count++;
+    return count;
+  endfunction
+
+  function automatic bit same_time(realtime first, realtime second);
+    return first > second - 0.0005 && first < second + 0.0005;
+  endfunction
+
+  function automatic int edge_index(realtime edges [$], realtime at);
+    foreach (edges[i])
+      if (edges[i] > at - 0.0005 && edges[i] < at + 0.0005)
+        return i;
+    return -1;
+  endfunction
+
+  // Edge n of a periodic clock after a time, counted from 1
+  function automatic realtime edge_after(realtime edges [$], realtime at, int n);
+    real period;
+    realtime last;
+    int steps;
+    period = edge_period(edges);
+    last = edges[edges.size() - 1];
+    steps = int'($floor((at - last) / period + 0.0005 / period)) + 1;
+    return last + period * real'(steps + n - 1);
+  endfunction
+
+  task automatic wait_quiet();
+    wait_idle();
+    while (u_slave.bursts.size() > 0 || axi_rvalid === 1'b1)
+      @(posedge fabric_clk);
+    wait_core(20);
+  endtask
+
+  task automatic sweep_configure();
+    int taps [16][8];
+    luma_taps(taps);
+    send(coef_packet(0, taps));
+    send(ref_packet(0, 2048, 256, 256, 34'h0040000));
+    send(mode_packet(0, 0));
+  endtask
+
+  // One uni-predicted block in partition 0 on eight lines that no earlier probe read
+  task automatic sweep_probe_block(int probe);
+    send_window_block(0, 16 * (probe % 128), 16 * ((probe / 128) % 15), 0, 0, 0, 0, 0);
+  endtask
+
+  task automatic sweep_calibrate();
+    bit fits [SWEEP_MAX_WRITE_CYCLES];
+    longint last_mark;
+    int shown_mark;
+    int ar_mark;
+    int r_mark;
+    realtime last_time;
+    int first_edge;
+    int beat_cycles;
+    int found;
+    foreach (fits[d])
+      fits[d] = d > 0;
+    sweep_beat_cycles = -1;
+    for (int probe = 0; probe < 8; probe++) begin
+      wait_quiet();
+      wait_core(1 + 3 * probe);
+      last_mark = last_taken_count;
+      shown_mark = ar_shown_times.size();
+      ar_mark = ar_taken_times.size();
+      r_mark = r_taken_times.size();
+      sweep_probe_block(sweep_probe++);
+      while (last_taken_count <= last_mark)
+        @(posedge core_clk);
+      last_time = last_taken_time;
+      while (ar_shown_times.size() <= shown_mark)
+        @(posedge fabric_clk);
+
+      // Keep the write cycles after which the AR shows on the third fabric edge
+      first_edge = edge_index(core_edges, last_time);
+      foreach (fits[d])
+        if (fits[d] && (first_edge < 0 || first_edge + d >= core_edges.size()
+                        || edges_between(fabric_edges, core_edges[first_edge + d], ar_shown_times[shown_mark]) != 3))
+          fits[d] = 0;
+
+      // Count the fabric cycles from the AR to its first beat
+      while (r_taken_times.size() <= r_mark)
+        @(posedge fabric_clk);
+      beat_cycles = edges_between(fabric_edges, ar_taken_times[ar_mark], r_taken_times[r_mark]);
+      if (sweep_beat_cycles >= 0 && beat_cycles != sweep_beat_cycles)
+        tb_fail($sformatf("reset_sweep: first beat %0d fabric cycles after its AR, against %0d before", beat_cycles,
+                          sweep_beat_cycles));
+      sweep_beat_cycles = beat_cycles;
+    end
+    wait_quiet();
+
+    found = 0;
+    foreach (fits[d])
+      if (fits[d]) begin
+        if (found == 0)
+          sweep_write_cycles = d;
+        found++;
+      end
+    if (found != 1)
+      tb_fail($sformatf("reset_sweep: %0d write cycles fit every calibration probe, not one", found));
+    $display("reset_sweep: request written %0d core cycles after the last command beat, first beat taken %0d fabric cycles after its AR",
+             sweep_write_cycles, sweep_beat_cycles);
+  endtask
+
+  // Start one reset in a chosen cycle of the crossing, and report done once that cycle lies past the take
+  task automatic sweep_step(bit fill, int kind, int offset, output bit done);
+    string names [3] = '{"core", "fabric", "both"};
+    string crossing;
+    string outcome;
+    longint last_mark;
+    longint open_mark;
+    int shown_mark;
+    int ar_mark;
+    int r_mark;
+    realtime write_time;
+    realtime take_time;
+    realtime anchor;
+    realtime start;
+    realtime release_time;
+    real period;
+    real fabric_period_measured;
+    int probe;
+    int open_edges;
+
+    wait_quiet();
+    wait_core(1 + kind + 3 * (offset - SWEEP_FIRST_OFFSET));
+    period = edge_period(core_edges);
+    fabric_period_measured = edge_period(fabric_edges);
+    last_mark = last_taken_count;
+    shown_mark = ar_shown_times.size();
+    ar_mark = ar_taken_times.size();
+    r_mark = r_taken_times.size();
+    crossing = fill ? "fill beat" : "request";
+    probe = sweep_probe++;
+    sweep_probe_block(probe);
+    while (last_taken_count <= last_mark)
+      @(posedge core_clk);
+
+    // Find the write and the take of this transfer
+    if (!fill) begin
+      write_time = last_taken_time + period * real'(sweep_write_cycles);
+      take_time = edge_after(fabric_edges, write_time, 3);
+      anchor = write_time;
+    end else begin
+      while (ar_taken_times.size() <= ar_mark)
+        @(posedge fabric_clk);
+      write_time = ar_taken_times[ar_mark] + fabric_period_measured * real'(sweep_beat_cycles + 1);
+      take_time = edge_after(core_edges, write_time, 3);
+      anchor = edge_after(core_edges, write_time, 0);
+    end
+    start = anchor + period * (real'(offset) + 0.5);
+    done = start > take_time;
+    if (done) begin
+      wait_quiet();
+      return;
+    end
+
+    // Reset in the chosen cycle
+    if (start < $realtime)
+      tb_fail($sformatf("reset_sweep: reset start %0.3f ns already past", start));
+    else
+      #((start - $realtime) * 1ns);
+    open_mark = cmd_open_count;
+    case (kind)
+      SWEEP_CORE: core_reset_pulse(20.0);
+      SWEEP_FABRIC: fabric_reset_pulse(20.0);
+      default: fork
+        core_reset_pulse(20.0);
+        fabric_reset_pulse(20.0);
+      join
+    endcase
+    release_time = $realtime;
+    sweep_steps++;
+    if (fill)
+      outcome = r_taken_times.size() > r_mark ? "beat taken at the port" : "beat dropped before the port";
+    else
+      outcome = ar_shown_times.size() > shown_mark ? "AR shown" : "no AR shown";
+    $display("reset_sweep: %s reset at %t, %0.3f ns from the %s write, take at %0.3f ns, %s", names[kind], start,
+             start - write_time, crossing, take_time - write_time, outcome);
+
+    // A transfer that the reset did not stop must have kept its calibrated cycles
+    if (!fill && ar_shown_times.size() > shown_mark && !same_time(ar_shown_times[shown_mark], take_time))
+      tb_fail($sformatf("reset_sweep: AR shown after the edge at %0.3f ns, not at the calibrated take",
+                        ar_shown_times[shown_mark]));
+    if (fill && r_taken_times.size() > r_mark && !same_time(r_taken_times[r_mark], write_time - fabric_period_measured))
+      tb_fail($sformatf("reset_sweep: first beat taken at %0.3f ns, not at the calibrated edge", r_taken_times[r_mark]));
+
+    // Access in the first cycle after release
+    if (kind == SWEEP_FABRIC) begin
+      send_window_block(1, 16 * (probe % 128), 16 * ((probe / 128) % 15), 0, 0, 0, 0, 0);
+      repeat (FABRIC_OPEN_AFTER) @(posedge fabric_clk);
+      #(1ps);
+      if (axi_rready !== 1'b1)
+        tb_fail("reset_sweep: axi_rready low in the first fabric cycle after release");
+    end else begin
+      while (cmd_open_count <= open_mark)
+        @(posedge core_clk);
+      if (!cmd_open_taken)
+        tb_fail("reset_sweep: held command not taken in the first core cycle after release");
+      open_edges = edges_between(core_edges, release_time, cmd_open_time);
+      if (sweep_core_open_cycles < 0)
+        sweep_core_open_cycles = open_edges;
+      else if (open_edges != sweep_core_open_cycles)
+        tb_fail($sformatf("reset_sweep: cmd_ready rose %0d core edges after release, against %0d before", open_edges,
+                          sweep_core_open_cycles));
+    end
+
+    // Send the probe again after a core reset, which lost it
+    wait_quiet();
+    if (kind != SWEEP_FABRIC) begin
+      sweep_configure();
+      sweep_probe_block(probe);
+      wait_quiet();
+    end
+  endtask
+
+  task automatic reset_sweep();
+    bit done;
+    sweep_configure();
+    wait_quiet();
+    sweep_calibrate();
+    for (int fill = 0; fill < 2; fill++)
+      for (int kind = 0; kind < 3; kind++) begin
+        done = 0;
+        for (int offset = SWEEP_FIRST_OFFSET; !done; offset++)
+          sweep_step(fill[0], kind, offset, done);
+      end
+    $display("reset_sweep: %0d resets, held command taken %0d core edges after the core pin rose", sweep_steps,
+             sweep_core_open_cycles);
+  endtask
+
   // End of run
   task automatic finish_run();
     for (int opcode = 0; opcode < 16; opcode++)
@@ -846,6 +1159,12 @@ module tb_tullow_mc;
         cmd_gap_pct = 20;
       end
       "axi_errors", "directed": check_error_refetch = 1;
+      "reset_sweep": begin
+        axi_latency = 24;
+        axi_jitter = 0;
+        ar_stall_pct = 0;
+        r_stall_pct = 0;
+      end
       default: begin
       end
     endcase
@@ -873,6 +1192,7 @@ module tb_tullow_mc;
       "core_reset": core_resets();
       "fabric_reset": fabric_resets();
       "both_resets": both_resets();
+      "reset_sweep": reset_sweep();
       "workload": workload();
       default: tb_fail({"unknown test ", test_name});
     endcase
