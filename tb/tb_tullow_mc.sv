@@ -1160,6 +1160,7 @@ module tb_tullow_mc;
       end
       "axi_errors", "directed": check_error_refetch = 1;
       "reset_sweep": begin
+        cmd_gap_pct = 0;
         axi_latency = 24;
         axi_jitter = 0;
         ar_stall_pct = 0;
