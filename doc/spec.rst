@@ -607,6 +607,10 @@ apart from a fault of the design. Port checkers run in every run.
    * - ``core_reset``, ``fabric_reset``, ``both_resets``
      - Resets of 20 ns in mid-traffic at shifted phases, an AR held across a core reset, an access in the first cycle
        after release, both pins with random skew
+   * - ``reset_sweep``
+     - A 20 ns reset of either pin or both, started in every cycle of one request's crossing of the request FIFO
+       and of one fill beat's crossing of the fill FIFO, with the ports closed, the output unchanged and an access in
+       the first cycle after release
    * - ``workload``
      - The sustained workload, which prints ``FIGURE interp_samples_per_kcycle`` (at least 4000) and the AXI read
        utilization, and gives the activity for power

@@ -104,6 +104,16 @@ what = "unread_input"
 names = ["axi_rid"]
 reason = "every burst is issued with ARID 0, so data returns in order and RID carries nothing"
 
+# Bench runs beyond the design's twelve
+# The sign-off command takes at most twelve runs in the design's bench, and
+# all twelve are taken. Runs listed here count for coverage and mutants, but
+# not in the bench and gate-level checks, so they are run on the netlists by
+# hand (see the testbench guide).
+[[extra_bench]]
+top = "tb_tullow_mc"
+files = ["tb/tb_pkg.sv", "tb/tb_axi_slave.sv", "tb/tb_protocol.sv", "tb/tb_tullow_mc.sv"]
+plusargs = ["+test=reset_sweep"]
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "mc_l1_ctrl"
