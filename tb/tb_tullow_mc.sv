@@ -856,14 +856,14 @@ module tb_tullow_mc;
   // the write (two synchronizer stages, then the pop), which is the edge after which axi_arvalid rises. Calibration
   // probes at several clock phases keep the one write cycle that fits every probe. The first beat of the first
   // burst is taken at the port a fixed number of fabric cycles after its AR, written into the fill FIFO on the next
-  // fabric edge, and read by the core side on the third core edge after the write. Each reset pin falls in the
-  // middle of a core cycle, one core cycle later than the last, from four cycles before the write to the take, so
-  // that the bridge reset, which asserts three to five cycles after the pin, also lands on the write. A step of one
-  // core period is shorter than the fabric period, so every fabric cycle of the window gets a start too.
+  // fabric edge, and read by the core side on the third core edge after the write. The window runs from four core
+  // cycles before the write, because the bridge reset asserts three to five cycles after its pin, to the take. The
+  // edges of both clocks cut the window into intervals, and step k starts its reset in the middle of interval k of
+  // its own transfer, so that every pair of first core and first fabric edges that can sample the pin is met.
   localparam int SWEEP_CORE = 0;
   localparam int SWEEP_FABRIC = 1;
   localparam int SWEEP_BOTH = 2;
-  localparam int SWEEP_FIRST_OFFSET = -4;
+  localparam int SWEEP_LEAD_CYCLES = 4;
   localparam int SWEEP_MAX_WRITE_CYCLES = 120;
 
   // The AXI port opens after the fifth fabric edge with the pin high (two synchronizer stages, the tree register
@@ -910,6 +910,29 @@ module tb_tullow_mc;
     last = edges[edges.size() - 1];
     steps = int'($floor((at - last) / period + 0.0005 / period)) + 1;
     return last + period * real'(steps + n - 1);
+  endfunction
+
+  // Middle of interval k between the edges of both clocks in a window, or 0 past the last
+  function automatic realtime interval_middle(realtime first, realtime last, int k);
+    realtime points [$];
+    realtime moment;
+    real period;
+    points.push_back(first);
+    period = edge_period(core_edges);
+    for (moment = edge_after(core_edges, first, 1); moment < last + 0.0005; moment += period)
+      points.push_back(moment);
+    period = edge_period(fabric_edges);
+    for (moment = edge_after(fabric_edges, first, 1); moment < last + 0.0005; moment += period)
+      points.push_back(moment);
+    points.sort();
+
+    // Merge edges of the two clocks that fall together
+    for (int i = points.size() - 1; i > 0; i--)
+      if (points[i] - points[i - 1] < 0.002)
+        points.delete(i);
+    if (k + 1 >= points.size())
+      return 0;
+    return (points[k] + points[k + 1]) / 2.0;
   endfunction
 
   task automatic wait_quiet();
@@ -990,8 +1013,8 @@ module tb_tullow_mc;
              sweep_write_cycles, sweep_beat_cycles);
   endtask
 
-  // Start one reset in a chosen cycle of the crossing, and report done once that cycle lies past the take
-  task automatic sweep_step(bit fill, int kind, int offset, output bit done);
+  // Start one reset in a chosen interval of the crossing, and report done once the window has no such interval
+  task automatic sweep_step(bit fill, int kind, int interval, output bit done);
     string names [3] = '{"core", "fabric", "both"};
     string crossing;
     string outcome;
@@ -1002,7 +1025,6 @@ module tb_tullow_mc;
     int r_mark;
     realtime write_time;
     realtime take_time;
-    realtime anchor;
     realtime start;
     realtime release_time;
     real period;
@@ -1011,7 +1033,7 @@ module tb_tullow_mc;
     int open_edges;
 
     wait_quiet();
-    wait_core(1 + kind + 3 * (offset - SWEEP_FIRST_OFFSET));
+    wait_core(1 + kind + 3 * interval);
     period = edge_period(core_edges);
     fabric_period_measured = edge_period(fabric_edges);
     last_mark = last_taken_count;
@@ -1028,16 +1050,14 @@ module tb_tullow_mc;
     if (!fill) begin
       write_time = last_taken_time + period * real'(sweep_write_cycles);
       take_time = edge_after(fabric_edges, write_time, 3);
-      anchor = write_time;
     end else begin
       while (ar_taken_times.size() <= ar_mark)
         @(posedge fabric_clk);
       write_time = ar_taken_times[ar_mark] + fabric_period_measured * real'(sweep_beat_cycles + 1);
       take_time = edge_after(core_edges, write_time, 3);
-      anchor = edge_after(core_edges, write_time, 0);
     end
-    start = anchor + period * (real'(offset) + 0.5);
-    done = start > take_time;
+    start = interval_middle(write_time - period * real'(SWEEP_LEAD_CYCLES), take_time, interval);
+    done = start == 0;
     if (done) begin
       wait_quiet();
       return;
@@ -1110,8 +1130,8 @@ module tb_tullow_mc;
     for (int fill = 0; fill < 2; fill++)
       for (int kind = 0; kind < 3; kind++) begin
         done = 0;
-        for (int offset = SWEEP_FIRST_OFFSET; !done; offset++)
-          sweep_step(fill[0], kind, offset, done);
+        for (int interval = 0; !done; interval++)
+          sweep_step(fill[0], kind, interval, done);
       end
     $display("reset_sweep: %0d resets, held command taken %0d core edges after the core pin rose", sweep_steps,
              sweep_core_open_cycles);
