@@ -33,3 +33,5 @@ top_route_6,tullow_mc,GDS,,,,0,0,9152,61534,commit 24d4c38 with the port pocket;
 top_signoff_4,tullow_mc,sign-off,,,,,0,9152,61534,commit 24d4c38; FAIL: leaf nets named like their buffers (netlist checks in error and parasitics) and port skew 58.9 ps at the pocket
 top_route_7,tullow_mc,GDS,17.6,0,11.6,0,0,9152,61534,commit e512279 (pocket nets renamed); slack from sign-off; flat setup 6.7 ps and hold 5.6 ps
 top_signoff_5,tullow_mc,sign-off,17.6,0,11.6,,0,9152,61534,commit e512279; SIGNOFF OPEN on the throughput goal alone (3286 against 4000); static drop 1.46% VDD and 1.54% VSS
+reset_sweep_interp,mc_interp,gate-level bench,,,,,,,,reset_sweep on the synthesized and routed partition (RTL of 5b15b15); 8 of 8 pass with 78 resets each
+reset_sweep_top,tullow_mc,gate-level bench,,,,,,,,reset_sweep on the synthesized and routed top (RTL of 5b15b15); 8 of 8 pass with 78 resets each
