@@ -11,9 +11,10 @@ reset.
 Cycles covered
 --------------
 
-Every run, on the RTL and on the netlists, printed the same calibration and count::
+Every run, on the RTL and on the netlists, printed the same calibration and count. The netlist runs used the bench of
+c7b45ca, which worded the first line differently and is otherwise the same::
 
-    reset_sweep: request written 18 core cycles after the last command beat, first beat taken 25 fabric cycles after its AR
+    reset_sweep: request written 18 core cycles after the last command beat, beat 25 fabric cycles after AR
     reset_sweep: 78 resets, held command taken 133 core edges after the core pin rose
 
 The fabric side takes the request 2.5 to 3.7 ns after its write, and the core side reads the fill beat 2.2 to 3.3 ns

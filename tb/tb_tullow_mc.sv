@@ -1009,7 +1009,7 @@ module tb_tullow_mc;
       end
     if (found != 1)
       tb_fail($sformatf("reset_sweep: %0d write cycles fit every calibration probe, not one", found));
-    $display("reset_sweep: request written %0d core cycles after the last command beat, first beat taken %0d fabric cycles after its AR",
+    $display("reset_sweep: request written %0d core cycles after the last command beat, beat %0d fabric cycles after AR",
              sweep_write_cycles, sweep_beat_cycles);
   endtask
 
@@ -1091,7 +1091,8 @@ module tb_tullow_mc;
       tb_fail($sformatf("reset_sweep: AR shown after the edge at %0.3f ns, not at the calibrated take",
                         ar_shown_times[shown_mark]));
     if (fill && r_taken_times.size() > r_mark && !same_time(r_taken_times[r_mark], write_time - fabric_period_measured))
-      tb_fail($sformatf("reset_sweep: first beat taken at %0.3f ns, not at the calibrated edge", r_taken_times[r_mark]));
+      tb_fail($sformatf("reset_sweep: first beat taken at %0.3f ns, not at the calibrated edge",
+                        r_taken_times[r_mark]));
 
     // Access in the first cycle after release
     if (kind == SWEEP_FABRIC) begin
