@@ -1072,7 +1072,7 @@ module tb_tullow_mc;
     case (kind)
       SWEEP_CORE: core_reset_pulse(20.0);
       SWEEP_FABRIC: fabric_reset_pulse(20.0);
-      default: fork
+      SWEEP_BOTH: fork
         core_reset_pulse(20.0);
         fabric_reset_pulse(20.0);
       join
@@ -1090,7 +1090,8 @@ module tb_tullow_mc;
     if (!fill && ar_shown_times.size() > shown_mark && !same_time(ar_shown_times[shown_mark], take_time))
       tb_fail($sformatf("reset_sweep: AR shown after the edge at %0.3f ns, not at the calibrated take",
                         ar_shown_times[shown_mark]));
-    if (fill && r_taken_times.size() > r_mark && !same_time(r_taken_times[r_mark], write_time - fabric_period_measured))
+    if (fill && r_taken_times.size() > r_mark
+        && !same_time(r_taken_times[r_mark], write_time - fabric_period_measured))
       tb_fail($sformatf("reset_sweep: first beat taken at %0.3f ns, not at the calibrated edge",
                         r_taken_times[r_mark]));
 
