@@ -66,6 +66,9 @@ times of one run on a shared machine. An earlier version of the run, which stepp
 same eight runs at each level. It was replaced because the phase of the clocks moves between steps, so a step of
 one core period could skip a fabric cycle of the fill crossing.
 
+The sign-off command's design and bench checks pass with the new bench at b0852b6 (14 of 14 and 16 of 16 items),
+so the twelve runs of the design's bench are unchanged, the workload figure among them (3286).
+
 Fault
 -----
 
