@@ -17,7 +17,8 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIS
 # The ORFS make flow runs its OpenROAD scripts in laypnr. The hooks give
 # laypnr's own options to the steps that take them.
 PNR_EXE = $(LAYPNR)
-PNR_HOOKS = PNR_CTS_HOOK=$(CURDIR)/tools/pnr_cts.tcl
+PNR_HOOKS = PNR_CTS_HOOK=$(CURDIR)/tools/pnr_cts.tcl PNR_ESTIMATE_HOOK=$(CURDIR)/tools/pnr_estimates.tcl \
+	PNR_REPAIR_HOOK=$(CURDIR)/tools/pnr_repair.tcl
 
 # Pictures
 # laypnr draws nothing, so the picture comes from OpenROAD's GUI on a DEF.
