@@ -57,6 +57,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pocket_release.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_prepare.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Corners
@@ -76,26 +77,25 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 40
 export CTS_SLEW_LIMIT = 70
 export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 
 # Timing repair
-# Hold keeps 20 ps in hand after the tree, because nothing repairs it after
-# global routing: with 10 ps the tree step left 4.8 ps, and two scan paths
-# of the L2 missed hold by 2.7 ps after routing.
-export HOLD_SLACK_MARGIN = 20
+# The tree step and global routing both repair setup and hold. Hold keeps
+# 10 ps in hand: on estimates from the extraction rules the worst hold ends
+# lost at most 4.2 ps between global and detailed routing, but global
+# routing reads a long port net at about twice its extracted load, and with
+# 5 ps cmd_data[0] missed hold at sign-off by 6.5 ps.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # Routing
 # Signals and clocks route on M2 to M7, over the partitions on M7 only.
-# Repair after global routing is left out: with the L2's read and wait queues
-# it buffered 12,800 nets (15,600 buffers) for slew margin and wire length
-# and overflowed the strips beside the partitions. Placement and the clock
-# tree step have repaired design rules and timing by then.
+# Global routing repairs design rules and timing on the routes.
 export MIN_CLK_ROUTING_LAYER = M4
-export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/estimates.tcl
 
 # Finishing
 # Sign-off analyses the static drop from the power bumps, so the flow's own
