@@ -33,3 +33,10 @@ top_route_6,tullow_mc,GDS,,,,0,0,9152,61534,commit 24d4c38 with the port pocket;
 top_signoff_4,tullow_mc,sign-off,,,,,0,9152,61534,commit 24d4c38; FAIL: leaf nets named like their buffers (netlist checks in error and parasitics) and port skew 58.9 ps at the pocket
 top_route_7,tullow_mc,GDS,17.6,0,11.6,0,0,9152,61534,commit e512279 (pocket nets renamed); slack from sign-off; flat setup 6.7 ps and hold 5.6 ps
 top_signoff_5,tullow_mc,sign-off,17.6,0,11.6,,0,9152,61534,commit e512279; SIGNOFF OPEN on the throughput goal alone (3286 against 4000); static drop 1.46% VDD and 1.54% VSS
+top_grt_4,tullow_mc,global route,-119.8,-3759.7,,0,,9779,,commit 8d40fd4 tree with the stock repair after global routing; 5374 buffers in 5145 nets were crosstalk cures; 2371 hold buffers; slack on the platform's layer values; 1929 tracks over the adjusted capacity
+top_grt_5,tullow_mc,global route,-35.4,,,0,,9270,,crosstalk cures off: design repair added nothing; setup repair chased pred_valid on the layer values; 2088 hold buffers
+top_grt_6,tullow_mc,global route,-0.4,-1.0,,0,,9193,,crosstalk cures off and estimates from the extraction rules at global route only; pred_data[42] left 0.4 ps short by a 20 ps hold margin
+top_route_8,tullow_mc,GDS,23.0,0,9.3,0,0,7904,51078,run4: repair after global routing with rules and no crosstalk cures from the tree on; hold margin 10; slack from sign-off slack and electrical (both pass); flat setup 13.3 ps; pred_valid 577.6 ps and cmd_ready 619.9 ps from the clock pin
+top_route_9,tullow_mc,GDS,,,,0,0,7286,42761,run2: as run4 with rules and no crosstalk cures from placement on; flat timing FAIL on pred_data[42] at 578.6 ps from the clock pin
+top_route_10,tullow_mc,GDS,29.7,,-6.5,0,0,7216,41775,run3: as run2 with a 5 ps hold margin; sign-off slack FAIL on hold from cmd_data[0] (-3.2 ps slow and -6.5 ps fast); electrical passes
+top_route_11,tullow_mc,GDS,26.6,0,7.5,0,0,7319,43223,run5 (committed flow): no crosstalk cures from placement on; rules from the tree on; hold margin 10; sign-off slack and electrical pass (build/signoff/flow_3); flat setup 11.9 ps; pred_valid 570.4 ps and cmd_ready 600.9 ps from the clock pin

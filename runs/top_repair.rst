@@ -1,0 +1,163 @@
+Repair after global routing of the top
+======================================
+
+The top ran no repair after global routing, and its tree step kept 20 ps of
+hold margin instead. After the tree the flow read ``pred_valid`` 16.4 ps over
+its budget from the clock pin and one ``pred_data`` hold 4.3 ps short, and
+both were met only on the routed wires. Every run below starts from the
+layout of commit 8d40fd4, with the partition and the top's netlist unchanged,
+restarts from the stage that changed, and uses 8 threads.
+
+Cause
+-----
+
+With the stock repair turned back on, global routing read the baseline tree
+as follows::
+
+    repair_design -verbose
+    [INFO RSZ-9914] 875 nets meet their limits too narrowly for what routing may add.
+    [INFO RSZ-0037] Found 1912 long wires.
+    [INFO RSZ-9972] Found 5394 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 5374 buffers in 5145 nets.
+    ...
+    repair_timing -setup_margin 0 -hold_margin 20 -repair_tns 100 -verbose
+    [INFO RSZ-0094] Found 515 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 2371 hold buffers.
+    The worst path runs from pred_ready to u_front.u_merge.pred_data[57]$_DFFE_PP_/D, with slack -117.347.
+
+Two causes lie behind this, and neither is a limit of the design.
+
+The router cures crosstalk on its own. Without a sign-off aim it still
+sharpens the edges of nets into and over hardened blocks to about 72 ps, far
+under the 320 ps of the libraries, and the constraints set no slew limit.
+With that cure turned off, the same repair found nothing to do (0 buffers, 0
+cells resized). Every net that it had buffered was a crosstalk cure, so the
+12,800 nets at the frozen RTL most likely were as well (not rerun).
+
+The flow's wire estimates came from the platform's layer values, not from
+the extraction rules that the final parasitics come from. They read the
+clock root net at 24 to 28 fF against 17 fF extracted, which made the port
+pocket's clock 43 to 60 ps late at the slow corner. The ports timed from the
+clock pin carry that delay in full:
+
+=================================== ============ ============ ============
+``pred_valid`` path, slow corner    Tree         Global route Routed
+=================================== ============ ============ ============
+Pocket clock arrival, layer values  465.4        482.3        422.4
+Slack, layer values                 -16.4        -34.4        27.0
+Pocket clock arrival, rules         419.9        419.8
+Slack, rules                        28.8         28.9
+=================================== ============ ============ ============
+
+The hold miss had the same cause. The reference pin of the output delays
+lies on a gated branch whose estimate grew more than the pocket's, and hold
+on ``pred_data`` read -31.9 ps at global route against -1.9 ps on the
+extracted wires with the flow's constraints. With the rules, global route
+read +1.7 ps. Across the worst hold ends the estimate from the rules was
+within -4.2 to +2.9 ps of the extracted result.
+
+Fix
+---
+
+Global routing repairs design rules and timing again. Two settings of the
+router go with it, in ``tools/``:
+
+- The estimates of the tree step and of global routing use the extraction
+  rules (``flow/estimates.tcl``, ``flow/top_cts_prepare.tcl``).
+- The crosstalk cures are off from global placement on
+  (``flow/place_prepare.tcl``). The setting is kept in the database.
+
+The hold margin is back at 10 ps, since global routing now repairs hold on
+estimates that foretell extraction. With 5 ps the layout missed hold at an
+input port at sign-off (see below).
+
+Added cells
+-----------
+
+Synthesis gives 31,566 cells. The table counts every cell but taps, fill and
+macros. A repeater is a buffer on a signal net, whose net tree is put with
+the partitions where it reaches a partition pin and with the memories where
+it reaches a memory pin.
+
+================================== ========== ========== ==========
+Cells                              Baseline   run4       run5
+================================== ========== ========== ==========
+Placed, all                        52,974     52,974     37,611
+Placed repeaters on partition nets 3,984      3,984      1,173
+Placed repeaters on memory nets    5,055      5,055      109
+Placed repeaters in the top        11,737     11,737     2,239
+Routed, all                        61,534     51,078     43,223
+Repeaters on partition nets        3,691      2,553      1,257
+Repeaters on memory nets           6,090      2,349      112
+Repeaters in the top               12,889     7,441      2,905
+Repeaters on port nets             140        136        13
+Hold buffers                       5,513      4,772      4,268
+Clock buffers                      998        914        935
+Port buffers                       290        285        332
+================================== ========== ========== ==========
+
+The repeaters of timing-driven placement were crosstalk cures. With only that
+cure turned off, placement grew the cells by 6.9% of area instead of 28.8%,
+and with only the extraction rules by 27.5%. The partition nets hold a fifth
+of the placed repeaters, and most sat on the top's own nets and on the
+memories' nets. The hold buffers followed the margin: in run4 the tree
+step's repair set 1,857 and global routing 2,916.
+
+Results
+-------
+
+The baseline is the layout of commit 8d40fd4, without repair after global
+routing. run4 repairs after global routing, with the extraction rules and
+without the crosstalk cures from the tree step on, on the baseline's
+placement. run5 also leaves the cures out of placement, and is the flow as
+committed.
+
+=============================================== ============ ============ ============
+Figure                                          Baseline     run4         run5
+=============================================== ============ ============ ============
+Setup and hold WNS after the tree (ps)          -16.4, -4.3  8.6, -7.4    8.4, 5.1
+Setup and hold WNS at global route (ps)         -51.1, -31.9 -3.0, 3.4    -11.1, 4.6
+Global route tracks over adjusted capacity      1,386        1,754        1,200
+Router markers                                  0            0            0
+Sign-off setup and hold slack (ps)              17.6, 11.6   23.0, 9.3    26.6, 7.5
+Sign-off electrical                             pass         pass         pass
+Flat setup, slow corner (ps)                    6.7          13.3         11.9
+``pred_valid`` from the clock pin (ps, 578)     551.0        577.6        570.4
+``cmd_ready`` from the clock pin (ps, 628)      583.6        619.9        600.9
+Flat skew (ps, 100)                             90.9         83.9         93.7
+Cell area (um2)                                 9,152        7,904        7,319
+=============================================== ============ ============ ============
+
+The slacks at global route are the flow's constraints, timed again from the
+saved routes on estimates from the rules, except the baseline's, which used
+the layer values. The repair's own last figures were -1.5 ps (run4) and
+-2.6 ps (run5), on ``pred_valid``. run5's -11.1 ps is an input path from
+``pred_ready`` into a pocket register, which the routed layout meets. No global route
+overflowed the full capacity. The baseline's sign-off figures are those of
+``top_signoff_5`` on the same layout. Each later sign-off ran only the slack
+and electrical checks (``build/signoff/flow_2`` for run4, ``flow_3`` for run5).
+
+The ports timed from the clock pin are now closed by the flow, at the flow's
+budget, so ``pred_valid`` and ``cmd_ready`` come out nearer their budgets than
+before, when the pessimistic estimates left room by accident.
+
+Other runs
+----------
+
+- run2 and run3 estimated placement from the rules too. The routed top had
+  41,775 cells at a hold margin of 5 ps. run2 (margin 10) failed flat timing
+  with ``pred_data[42]`` 0.6 ps over its budget, and run3 (margin 5) failed
+  sign-off hold on ``cmd_data[0]`` into the parser's skid buffer by 3.2 ps at
+  the slow corner and 6.5 ps at the fast one. That port's net runs 113 um from
+  the east pin to its input buffer, and global route read it at 22.7 fF
+  against 12.7 fF extracted, so hold repair saw 26 ps in hand.
+- run1 had the settings of run4 and gave the same layout.
+
+Not checked
+-----------
+
+Only the slack and electrical checks of sign-off ran on these layouts. The
+whole run, the gate-level runs, equivalence, the scan shift check and the
+floorplan check were not repeated. The partition was not rebuilt. The
+estimate of long port nets at global route stays about twice the extracted
+capacitance, so input hold at ports rests on the hold margin.
