@@ -285,7 +285,8 @@ $(BUILD)/tullow_mc/floorplan.stamp: $(TOP_FLOORPLAN_SCRIPTS)
 	rm -f $(TOP_RESULTS)/[2-9]_*
 	touch $@
 
-$(BUILD)/tullow_mc/place.stamp: flow/scan_stitch.tcl flow/port_cells.tcl flow/pocket_place.tcl flow/pocket_release.tcl
+$(BUILD)/tullow_mc/place.stamp: flow/scan_stitch.tcl flow/port_cells.tcl flow/pocket_place.tcl flow/pocket_release.tcl \
+	flow/place_prepare.tcl tools/pnr_repair.tcl
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[3-9]_*
 	touch $@
@@ -312,7 +313,8 @@ timing-top:
 
 # Clock tree, routing and finishing of the top
 TOP_FINAL := $(BUILD)/tullow_mc/final
-$(BUILD)/tullow_mc/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl tools/pnr_cts.tcl
+$(BUILD)/tullow_mc/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl tools/pnr_cts.tcl \
+	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
