@@ -120,10 +120,32 @@ module mc_l2_arb
 
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
-      replay_avail[p] = line_avail[p] || (!line_pending && blocked_avail[p]);
+      replay_avail[p] = line_avail[p] || blocked_avail[p];
       replay_index[p] = line_avail[p] ? line_index[p] : blocked_index[p];
       candidate[p] = port_room[p]
                      && (line_avail[p] || (!line_pending && (blocked_avail[p] || (boundary_valid[p] && free_avail[p]))));
+    end
+  end
+
+  // Form each partition's offer ahead of the grant
+  // A partition without a line replay wins only while no partition has one,
+  // so its offer can ignore the other partitions, and the winner then
+  // selects among four offers alone on the way to the tag arrays.
+  logic [NUM_PARTITIONS-1:0][INDEX_W-1:0]   offer_entry;
+  l2_tile_t [NUM_PARTITIONS-1:0]            offer_tile;
+  logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] offer_id;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      if (replay_avail[p]) begin
+        offer_entry[p] = replay_index[p];
+        offer_tile[p] = entry_tile[p][replay_index[p]];
+        offer_id[p] = entry_id[p][replay_index[p]];
+      end else begin
+        offer_entry[p] = free_index[p];
+        offer_tile[p] = boundary_tile[p];
+        offer_id[p] = boundary_id[p];
+      end
     end
   end
 
@@ -147,17 +169,9 @@ module mc_l2_arb
   assign grant_port = winner;
   assign winner_replay = replay_avail[winner];
 
-  always_comb begin
-    if (winner_replay) begin
-      grant_entry = replay_index[winner];
-      grant_tile = entry_tile[winner][replay_index[winner]];
-      grant_id = entry_id[winner][replay_index[winner]];
-    end else begin
-      grant_entry = free_index[winner];
-      grant_tile = boundary_tile[winner];
-      grant_id = boundary_id[winner];
-    end
-  end
+  assign grant_entry = offer_entry[winner];
+  assign grant_tile = offer_tile[winner];
+  assign grant_id = offer_id[winner];
 
   assign grant_direct = !winner_replay && boundary_fresh[winner];
   assign grant_launch = boundary_launch[winner];
