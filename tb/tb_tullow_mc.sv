@@ -455,6 +455,36 @@ module tb_tullow_mc;
     end
   endtask
 
+  // Record the line of every AR taken
+  bit [33:0] ar_lines [$];
+
+  always @(posedge fabric_clk)
+    if (fabric_rst_n && axi_arvalid === 1'b1 && axi_arready === 1'b1)
+      ar_lines.push_back(axi_araddr[39:6]);
+
+  // Compare the bursts taken since a mark with the lines wanted, in any order
+  function automatic bit bursts_are(int mark, bit [33:0] wanted [$]);
+    bit [33:0] seen [$];
+    for (int i = mark; i < ar_lines.size(); i++)
+      seen.push_back(ar_lines[i]);
+    seen.sort();
+    wanted.sort();
+    if (seen.size() != wanted.size())
+      return 0;
+    foreach (seen[i])
+      if (seen[i] != wanted[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string burst_list(int mark);
+    string text;
+    text = "";
+    for (int i = mark; i < ar_lines.size(); i++)
+      text = {text, $sformatf(" %h", ar_lines[i])};
+    return text;
+  endfunction
+
   // Stream of L2 hits, set collisions and fills met by hits
   task automatic l2_hits();
     int taps [16][8];
@@ -593,6 +623,213 @@ module tb_tullow_mc;
         send_window_block(1, 208 + 64 * (block & 1), 36, 0, 0, 0, 0, 0);
     end
     wait_idle();
+
+    wake_cases();
+  endtask
+
+  // Pictures for the wake register cases
+  // References 0 to 2 are one tile row of 129 samples, so their left and right edge tiles all fall in L2 set 0 and
+  // L1 set 0, and a window beyond either edge reads exactly one line. Reference 3 is a large picture whose aligned
+  // 16x16 windows read eight lines each, for streams of L2 hits.
+  bit [33:0] edge_base;
+
+  task automatic wake_pictures(bit [33:0] base);
+    edge_base = base;
+    for (int index = 0; index < 3; index++)
+      send(ref_packet(index, 129, 4, 17, base + 34'(index) * 34'h100));
+    send(ref_packet(3, 2048, 256, 256, 34'h0040000));
+    wait_idle();
+  endtask
+
+  // Write reference 3 again, which clears both caches
+  task automatic clear_caches();
+    send(ref_packet(3, 2048, 256, 256, 34'h0040000));
+    wait_idle();
+  endtask
+
+  function automatic bit [33:0] edge_line(int index, bit right);
+    return edge_base + 34'(index) * 34'h100 + (right ? 34'd16 : 34'd0);
+  endfunction
+
+  task automatic send_edge_block(int partition, int index, bit right);
+    send_window_block(partition, right ? 128 : -16, 0, 0, 0, 0, index, 0);
+  endtask
+
+  task automatic send_stream_window(int partition, int x, int y);
+    send_window_block(partition, x, y, 0, 0, 0, 3, 0);
+  endtask
+
+  // Six windows of reference 3 off L2 set 0 and L1 set 0, 48 lines
+  task automatic send_stream(int partition);
+    for (int window = 1; window < 7; window++)
+      send_stream_window(partition, 16 * (window & 3), 16 * (window >> 2));
+  endtask
+
+  // Requests answered at the fill from the wake registers, and the requests that must not be
+  task automatic wake_cases();
+    int mark;
+    int evicted_steps;
+    bit [33:0] wanted [$];
+
+    // Partitions 0 and 2 fill the four ways of set 0 and partition 1 asks for a fifth line, so it waits on the
+    // oldest miss entry without wanting its line. It must be replayed and fetch its own line.
+    $display("l2_hits: fifth line of a set with every way pending, alone in its partition");
+    wake_pictures(34'h0060000);
+    axi_latency = 300;
+    mark = ar_lines.size();
+    send_edge_block(0, 0, 0);
+    wait_bursts(1);
+    send_edge_block(0, 1, 0);
+    wait_bursts(1);
+    send_edge_block(2, 2, 0);
+    wait_bursts(1);
+    send_edge_block(2, 0, 1);
+    wait_bursts(1);
+    send_edge_block(1, 1, 1);
+    wait_idle();
+    wanted = '{edge_line(0, 0), edge_line(1, 0), edge_line(2, 0), edge_line(0, 1), edge_line(1, 1)};
+    if (!bursts_are(mark, wanted))
+      tb_fail({"fifth line of a pending set: bursts", burst_list(mark), ", one for each of five lines wanted"});
+
+    // Partitions 0 and 2 hold all 32 miss entries, and partition 1 misses a line of another set meanwhile
+    $display("l2_hits: a miss while all 32 miss entries are busy, alone in its partition");
+    mark = ar_lines.size();
+    wanted.delete();
+    for (int window = 0; window < 2; window++) begin
+      send_stream_window(0, 16 * window, 16);
+      send_stream_window(2, 32 + 16 * window, 16);
+    end
+    for (int tile_y = 4; tile_y < 8; tile_y++)
+      for (int tile_x = 0; tile_x < 8; tile_x++)
+        wanted.push_back(34'h0040000 + 34'(256 * tile_y + tile_x));
+    wait_bursts(32);
+    send_edge_block(1, 2, 1);
+    wanted.push_back(edge_line(2, 1));
+    wait_idle();
+    if (!bursts_are(mark, wanted))
+      tb_fail($sformatf("miss with every miss entry busy: %0d bursts, 33 wanted, one for each line",
+                        ar_lines.size() - mark));
+    axi_latency = 100;
+
+    // Partitions 0 and 1 wait for line A, partitions 2 and 3 fill the other three ways of set 0, and partition 0
+    // asks for a fifth line B, which waits on A's miss entry. Partition 1 streams hits meanwhile, so its read queue
+    // is full when A completes. B is replayed at once and takes A's way, and when partition 1's woken read is still
+    // waiting for room it goes back to a replay and fetches A a second time.
+    // Two lines of reference 3 are put in ways 0 and 2 of set 0 first, so that A fills way 1. Its rows then share
+    // no bank group with the streamed hits, which all sit in way 0, and the stream's reads keep their own spacing
+    // through A's fill. Each step starts the stream one cycle later, which moves those reads against A's
+    // completion, and the woken read finds no room in about half the steps.
+    $display("l2_hits: woken read held by a full read queue while a miss takes its way");
+    evicted_steps = 0;
+    for (int step = 0; step < 4; step++) begin
+      clear_caches();
+      send_stream_window(3, 0, 0);
+      send_stream_window(3, 128, 0);
+      send_stream(3);
+      wait_idle();
+      mark = ar_lines.size();
+      send_edge_block(0, 0, 0);
+      send_edge_block(1, 0, 0);
+      send_edge_block(2, 1, 0);
+      send_edge_block(2, 2, 0);
+      send_edge_block(3, 0, 1);
+      send_edge_block(0, 1, 1);
+      wait_queue(0);
+      wait_core(40 + step);
+      send_stream(1);
+      wait_idle();
+      wanted = '{edge_line(0, 0), edge_line(1, 0), edge_line(2, 0), edge_line(0, 1), edge_line(1, 1)};
+      if (!bursts_are(mark, wanted)) begin
+        wanted.push_back(edge_line(0, 0));
+        if (bursts_are(mark, wanted))
+          evicted_steps++;
+        else
+          tb_fail({"woken read and a miss on its set: bursts", burst_list(mark)});
+      end
+    end
+    $display("l2_hits: line fetched a second time after losing its way in %0d of 4 steps", evicted_steps);
+    if (evicted_steps == 0)
+      tb_fail("no woken read lost its way to a miss, so the return to a replay was not exercised");
+
+    // Four lines fill set 0 in ways 0, 2, 1 and 3. Line A then takes way 0, and hits on the lines of ways 2, 1 and
+    // 3 during its round trip leave pseudo-LRU pointing at way 0. A is answered from its wake register, a later
+    // miss on the set must take another way, and A asked for again from another partition must hit.
+    $display("l2_hits: line answered from its wake register, then a miss on its set");
+    clear_caches();
+    send_edge_block(0, 0, 0);
+    wait_idle();
+    send_edge_block(0, 1, 0);
+    wait_idle();
+    send_edge_block(1, 2, 0);
+    wait_idle();
+    send_edge_block(1, 0, 1);
+    wait_idle();
+    axi_latency = 300;
+    mark = ar_lines.size();
+    send_edge_block(2, 1, 1);
+    wait_bursts(1);
+    send_edge_block(3, 1, 0);
+    wait_queue(0);
+    wait_core(40);
+    send_edge_block(3, 2, 0);
+    wait_queue(0);
+    wait_core(40);
+    send_edge_block(2, 0, 1);
+    wait_idle();
+    axi_latency = 100;
+    send_edge_block(0, 2, 1);
+    wait_idle();
+    send_edge_block(1, 1, 1);
+    wait_idle();
+    wanted = '{edge_line(1, 1), edge_line(2, 1)};
+    if (!bursts_are(mark, wanted))
+      tb_fail({"line answered from its wake register and asked for again: bursts", burst_list(mark),
+               ", one each for the line and the later miss wanted"});
+
+    // One partition can have two requests waiting for one L2 line, because the L1 tag holds the list and the L2
+    // tag does not: the list-0 prediction of a block on partition 0 and the list-1 prediction of a block on
+    // partition 2 read the same tile. Partition 0 streams hits meanwhile, so its read queue is full when the line
+    // completes. One waiter is answered from the wake register and the other by a replay that must wait for room.
+    $display("l2_hits: two waiters of one partition on one line, read queue full at the fill");
+    clear_caches();
+    send_stream(1);
+    wait_idle();
+    mark = ar_lines.size();
+    send_edge_block(0, 0, 0);
+    send_window_block(2, -16, 0, 1, -16, 0, 0, 0);
+    send_stream(0);
+    wait_idle();
+    wanted = '{edge_line(0, 0)};
+    if (!bursts_are(mark, wanted))
+      tb_fail({"two waiters of one partition: bursts", burst_list(mark), ", one wanted"});
+
+    // Partition 0 waits for one new line at a time, tile step + 1 of reference 0, and then asks for tile step + 1
+    // of reference 1, which partition 1 has read. Tile step of both is still in partition 0's L1 from the step
+    // before, so each block sends exactly one request. The request for reference 1 is granted in its first cycle
+    // in the boundary register, so it is a direct hit. Its block is sent 128 cycles after the other one, which
+    // puts the hit in T2 within a cycle of the line's retirement, and every fourth step sends it one cycle later.
+    // The drift of the fabric clock moves each step by a cycle either way, so in some steps the hit reaches T2 in
+    // the completion write cycle and is pushed together with the woken read into an empty queue, where it must
+    // keep its 9-cycle latency.
+    $display("l2_hits: direct hit pushed in the cycle of a woken read");
+    clear_caches();
+    for (int window = 0; window < 9; window++)
+      send_window_block(1, 16 * window, 0, 0, 0, 0, 1, 0);
+    wait_idle();
+    send_edge_block(0, 0, 0);
+    send_edge_block(0, 1, 0);
+    wait_idle();
+    for (int step = 0; step < 12; step++) begin
+      mark = ar_lines.size();
+      send_window_block(0, 8 * step, 0, 0, 0, 0, 0, 0);
+      wait_queue(0);
+      wait_core(128 + step / 4);
+      send_window_block(0, 8 * step, 0, 0, 0, 0, 1, 0);
+      wait_idle();
+      wanted = '{edge_base + 34'(step + 1)};
+      if (!bursts_are(mark, wanted))
+        tb_fail({"direct hit beside a woken read: bursts", burst_list(mark), ", one wanted"});
+    end
   endtask
 
   // One of the eight aligned windows of a 64x32 region, which together read every L1 set once
