@@ -57,7 +57,9 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pocket_release.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+ifeq ($(TOP_ROUTE_REPAIR),1)
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_prepare.tcl
+endif
 export SKIP_REPORT_METRICS = 1
 
 # Corners
@@ -77,25 +79,42 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 40
 export CTS_SLEW_LIMIT = 70
 export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+ifeq ($(TOP_ROUTE_REPAIR),1)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_cts_prepare.tcl
+else
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
+endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 
-# Timing repair
-# The tree step and global routing both repair setup and hold. Hold keeps
-# 10 ps in hand: on estimates from the extraction rules the worst hold ends
-# lost at most 4.2 ps between global and detailed routing, but global
-# routing reads a long port net at about twice its extracted load, and with
-# 5 ps cmd_data[0] missed hold at sign-off by 6.5 ps.
-export HOLD_SLACK_MARGIN = 10
+# Timing repair and routing
+# Signals and clocks route on M2 to M7, over the partitions on M7 only.
+#
+# TOP_ROUTE_REPAIR=1 turns the router's crosstalk buffering off from
+# placement on, estimates wires from the extraction rules from the tree on,
+# and repairs setup and hold again after global routing, with 10 ps of hold
+# in hand: on the estimates from the rules the worst hold lost at most
+# 4.2 ps between global and detailed routing, but global routing reads a
+# long port net at about twice its extracted load, and with 5 ps
+# cmd_data[0] missed hold at sign-off by 6.5 ps. It closed the layout of
+# commit 8d40fd4 with 43,223 cells, but on the RTL with the L2's wake
+# registers the port pocket's branch came out about 85 ps later than its
+# estimate and pred_valid missed its pin budget, so the default keeps the
+# earlier settings (runs/top_repair.rst).
+#
+# By default hold keeps 20 ps in hand after the tree and nothing repairs
+# after global routing: with 10 ps the tree step left 4.8 ps, and two scan
+# paths of the L2 missed hold by 2.7 ps after routing.
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
-
-# Routing
-# Signals and clocks route on M2 to M7, over the partitions on M7 only.
-# Global routing repairs design rules and timing on the routes.
 export MIN_CLK_ROUTING_LAYER = M4
+ifeq ($(TOP_ROUTE_REPAIR),1)
+export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/estimates.tcl
+else
+export HOLD_SLACK_MARGIN = 20
+export SKIP_INCREMENTAL_REPAIR = 1
+endif
 
 # Finishing
 # Sign-off analyses the static drop from the power bumps, so the flow's own
