@@ -498,8 +498,10 @@ fault-handoff:
 # Every level is built to GDS from its RTL, then both levels go through the
 # sign-off command, partition first, and the project's own checks run on
 # the final netlists. Every step runs even after a failure, and the summary
-# names each one that failed.
+# names each one that failed. SIGNOFF_FLAGS=--release holds both levels to
+# the release bars.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory platform
@@ -508,9 +510,10 @@ signoff:
 	@failed=""; \
 	run() { name=$$1; shift; echo "signoff: $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run bumps $(MAKE) --no-print-directory check-bumps; \
-	run sign-off-partition signoff run signoff/mc_interp.toml --out $(SIGNOFF_OUT)/mc_interp; \
-	run sign-off-top signoff run signoff/tullow_mc.toml --out $(SIGNOFF_OUT)/tullow_mc; \
+	run sign-off-partition signoff run signoff/mc_interp.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mc_interp; \
+	run sign-off-top signoff run signoff/tullow_mc.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tullow_mc; \
 	run fourstate bash tests/fourstate/run.sh; \
+	run reset-sweep-netlists bash tests/reset_sweep/netlists.sh; \
 	run scan-partition bash tests/scan/run.sh $(INTERP_FINAL)/mc_interp.v mc_interp; \
 	run scan-top bash tests/scan/run.sh $(TOP_FINAL)/tullow_mc.v tullow_mc $(INTERP_FINAL)/mc_interp.v; \
 	run flat-timing $(MAKE) --no-print-directory flat-timing; \
