@@ -42,3 +42,5 @@ top_route_8,tullow_mc,GDS,23.0,0,9.3,0,0,7904,51078,run4: repair after global ro
 top_route_9,tullow_mc,GDS,,,,0,0,7286,42761,run2: as run4 with rules and no crosstalk cures from placement on; flat timing FAIL on pred_data[42] at 578.6 ps from the clock pin
 top_route_10,tullow_mc,GDS,29.7,,-6.5,0,0,7216,41775,run3: as run2 with a 5 ps hold margin; sign-off slack FAIL on hold from cmd_data[0] (-3.2 ps slow and -6.5 ps fast); electrical passes
 top_route_11,tullow_mc,GDS,26.6,0,7.5,0,0,7319,43223,run5 (committed flow): no crosstalk cures from placement on; rules from the tree on; hold margin 10; sign-off slack and electrical pass (build/signoff/flow_3); flat setup 11.9 ps; pred_valid 570.4 ps and cmd_ready 600.9 ps from the clock pin
+top_route_12,tullow_mc,GDS,4.8,,1.2,0,0,,,commit 73a83d9 (wake registers) with the earlier flow; slack from sign-off slack and electrical (pass); clocks FAIL on clock slew 82.0 ps at 5 pins of one arbiter entry's gated clock (limit 60 at TT); flat setup -8.3 ps on the grant path to the tag arrays' read address; pred_valid 557.9 ps and cmd_ready 595.3 ps from the clock pin; skew 97.3 ps
+top_route_13,tullow_mc,GDS,-19.0,,7.3,0,0,,,commit fde9b9b (offers formed before the grant) with TOP_ROUTE_REPAIR=1; sign-off slack FAIL (pred_ready into a pocket register, 5 endpoints); clocks and electrical pass; flat setup between registers +7.0 ps; pred_valid 662.6 ps and cmd_ready 699.7 ps from the clock pin (pocket branch 470 ps in the top's own timing against its 443 ps target)

@@ -161,3 +161,22 @@ whole run, the gate-level runs, equivalence, the scan shift check and the
 floorplan check were not repeated. The partition was not rebuilt. The
 estimate of long port nets at global route stays about twice the extracted
 capacitance, so input hold at ports rests on the hold margin.
+
+On the RTL with the L2's wake registers
+---------------------------------------
+
+The flow was run again on the final RTL (commit fde9b9b, ``top_route_13`` in the runs table). The tree step chose
+the pocket's tap from ``clknet_leaf_1_core_clk``, 173 um away, for an estimated arrival of 440.6 ps against a target
+of 443.3 ps. After routing, the top's own timing puts the pocket registers at 470 ps, with 111.6 ps in the first
+pocket buffer's long wire, and flat timing reads every level's registers about 80 ps later than on the earlier flow::
+
+    flat: core_clk top, 11303 registers, insertion 507.2 to 547.5 ps
+    flat: pred_valid from the clock pin 662.6 ps: insertion 529.2, clock to output 81.0, wire 52.3 (budget 578)
+    fail setup/func/SS: -0.019031 ns (at least 0), pred_ready to u_front.u_merge.pred_data[55]$_DFFE_PP_/D
+
+The clock check passed on this layout, and the grant path to the tag arrays met with 7.0 ps in flat timing. The same
+RTL with the earlier flow (commit 73a83d9 before the grant change, ``top_route_12``) gave pred_valid 557.9 ps and
+cmd_ready 595.3 ps, but failed the clock slew limit at one arbiter entry's gated clock (82.0 ps against 60 at the
+typical corner). There was no time left to find why the pocket's branch came out late with the rule-based
+estimates, so the flow of this record is kept behind ``TOP_ROUTE_REPAIR=1`` and the release is built with the
+earlier settings. The repair after global routing therefore stays open.
