@@ -1,7 +1,7 @@
 name,figure,value
-mc_interp,bench_axi_read_utilization_pct,69
-mc_interp,bench_cycles,9348
-mc_interp,bench_interp_samples_per_kcycle,3286
+mc_interp,bench_axi_read_utilization_pct,72
+mc_interp,bench_cycles,8636
+mc_interp,bench_interp_samples_per_kcycle,3379
 mc_interp,cell_area_um2,7328.01
 mc_interp,core_area_um2,17847.7
 mc_interp,die_area_um2,18441.4
