@@ -94,6 +94,43 @@ between 3 cycles before and 5 cycles after the retirement, and in the completion
 now send exactly one request each, because the left tile of each window is still in the L1 from the step before.
 The bench cannot see this case at the ports, so the RTL's hit latency assertion judges it.
 
+Shared cold windows
+-------------------
+
+The last case is judged by its time at the ports. The four partitions read the same 15 windows of reference 3 at
+once, each window three tiles by five, so each of the 225 lines is allocated by one request and found pending by
+three. With the wake registers every request costs one lookup. Without them (sign-off mutant 102, ``wake_take``
+stuck at 0) every answer is still right, but each waiter is replayed and looked up a second time.
+
+The AXI latency is set to 8 fabric cycles for the case and put back to 100 after it. The port then needs
+225 x 4 beats x 1.25 ns = 1125 ns, 1013 core cycles, for the lines. The partitions do not reach that rate here,
+and the design takes about 1.6 times the AXI time from the first command beat to the last output beat, the
+mutant about 2.0 times. The run fails above 1800 core cycles, 16/9 of the AXI time, which leaves about 11% above
+the design and 10% below the mutant. It also fails unless each line was fetched exactly once.
+
+The geometry was chosen on a temporary build whose case took its windows and latency from plusargs and ran
+alone after the run's configuration packets, one build with the design's RTL and one with line 247 of
+``mc_l2_arb.sv`` replaced by ``1'b0``:
+
+=========================================== ======= ======= ============= =============
+Windows                                     Lines   Latency Design        Mutant
+=========================================== ======= ======= ============= =============
+16 of 3x5 tiles, each next to the last      240     8       2081          2220
+16 of 3x5 tiles, each next to the last      240     24      2279          2460
+30 aligned windows of 2x4 tiles             240     8       2143          2230
+13 of 3x5 tiles, 19 tiles apart             195     8       1726          1843
+14 of 3x5 tiles, 18 tiles apart             210     8       1699          1924
+15 of 3x5 tiles, 17 tiles apart             225     4       1567          2053
+15 of 3x5 tiles, 17 tiles apart (chosen)    225     8       1603          2010
+The same, seeds 2 and 3                     225     8       1646, 1603    2014, 2010
+=========================================== ======= ======= ============= =============
+
+With neighbouring windows, the case is bound at about 8.7 core cycles a line on both RTLs, so a second lookup per
+waiter changes the time by only 7%. Windows 17 tiles apart share two of their three L2 set columns with the
+window before, so a set takes up to three lines in turn and the lines of one window are spread over more ways.
+This was not probed, but it is the only one of the layouts tried in which the design moved well away from the
+mutant. Neither RTL reaches the AXI rate in any of them.
+
 Faults
 ------
 
@@ -130,6 +167,10 @@ the wake register cases alone.
      - Passes
      - Fails (hit latency assertion)
      - Fails (the same)
+   * - No waiter moves into the wake register (sign-off mutant 102, ``wake_take`` stuck at 0), in Verilator
+     - Not run
+     - Fails (no step fetches A twice, and the shared cold windows take 2021 core cycles, 1800 allowed)
+     - Fails in the shared cold windows alone (2010 core cycles)
 
 Runs
 ----
@@ -139,13 +180,20 @@ or the probe, and run with the plusargs of the bench README. Every run ends with
 run prints::
 
     l2_hits: line fetched a second time after losing its way in 2 of 4 steps
-    outputs: 7241 beats, 25 answers, 451 blocks; AXI: 2354 bursts, 9416 beats, 32 outstanding at most
+    l2_hits: four partitions on the same cold windows
+    l2_hits: 225 bursts, 1596 core cycles from the first command beat to the last output beat, 1800 allowed
+    outputs: 8202 beats, 26 answers, 511 blocks; AXI: 2579 bursts, 10316 beats, 32 outstanding at most
     BENCH PASS
+
+With the shared cold windows added, ``l2_hits`` takes 63 us of simulated time and 9.6 s of CPU time in
+Verilator, against 10.0 s in the sign-off command's bench log of the run before the case (another load on the
+machine, so the two CPU figures only show that the case adds well under a second). The twelve runs take 28.2 s
+of CPU time together, inside the sign-off's 40 s.
 
 ============= ========= ======================================== ===============
 Run           Result    Figures                                  Simulated time
 ============= ========= ======================================== ===============
-``l2_hits``   pass      2354 bursts (1953 on commit ``676474b``) 61 us (42 us)
+``l2_hits``   pass      2579 bursts (1953 on commit ``676474b``) 63 us (42 us)
 ``workload``  pass      3379 samples per kilocycle               13 us
 The other ten pass                                               3 to 19 us
 ============= ========= ======================================== ===============
@@ -159,6 +207,11 @@ monitor shows 1.02 lookups per request over the cases alone.
 
 Not checked
 -----------
+
+The bound of the shared cold windows lies about 11% above the design's time and 10% below the mutant's, so a
+change to the partitions' fetch or the L2's data banks can move either side across it. Neither RTL reaches the
+AXI rate in that case, and the reason (assumed to be the L2 ways that the lines of one window share) was not
+probed. That case was run in Verilator only.
 
 A Verilator build with the monitor and the probe gave the same events in ``l2_hits``: two evicting steps in the
 third case, the reserved place holding the replay in the fifth, and four steps of the last case with the direct hit

@@ -137,6 +137,7 @@ module tb_tullow_mc;
   bit case_run = 0;
   longint core_cycle = 0;
   longint last_output_cycle = 0;
+  longint last_beat_cycle = 0;
   int core_low_edges = 0;
   int beats_out = 0;
   int answers_out = 0;
@@ -222,6 +223,7 @@ module tb_tullow_mc;
     if (core_reset_acted && pred_valid === 1'b1 && pred_ready && core_low_edges < 4) begin
       beat = '{resp: pred_resp, last: pred_last, data: pred_data};
       last_output_cycle = core_cycle;
+      last_beat_cycle = core_cycle;
       beats_out++;
       if (expected.size() == 0) begin
         tb_fail($sformatf("unexpected output beat resp %b last %b data %h", pred_resp, pred_last, pred_data));
@@ -875,6 +877,47 @@ module tb_tullow_mc;
       if (!bursts_are(mark, wanted))
         tb_fail({"direct hit beside a woken read: bursts", burst_list(mark), ", one wanted"});
     end
+
+    shared_cold_windows();
+  endtask
+
+  // Four partitions read the same 15 cold windows of reference 3 at once, so each of the 225 lines has one
+  // allocation and three requests that find it pending. Each window is three tiles by five, and the next one is 17
+  // tiles to the right, so neighbouring windows share L2 sets and their lines spread over the ways. With the AXI
+  // latency at 8 fabric cycles the port needs 225 * 4 beats * 1.25 ns, 1013 core cycles, for the lines. The design
+  // takes about 1600 from the first command beat to the last output beat and the RTL without the wake registers
+  // about 2010, when every waiter costs a second lookup. The case fails above 1800 cycles, 16/9 of the AXI time.
+  task automatic shared_cold_windows();
+    int mark;
+    longint first_cycle;
+    longint cycles;
+    bit [33:0] wanted [$];
+    $display("l2_hits: four partitions on the same cold windows");
+    clear_caches();
+    axi_latency = 8;
+    mark = ar_lines.size();
+    for (int window = 0; window < 15; window++) begin
+      for (int partition = 0; partition < 4; partition++)
+        send_stream_window(partition, 4 + 136 * window, 2);
+      for (int tile_y = 0; tile_y < 5; tile_y++)
+        for (int tile_x = 17 * window; tile_x < 17 * window + 3; tile_x++)
+          wanted.push_back(34'h0040000 + 34'(256 * tile_y + tile_x));
+    end
+
+    // Time the case at the ports
+    while (!(cmd_valid === 1'b1 && cmd_ready === 1'b1))
+      @(posedge core_clk);
+    first_cycle = core_cycle;
+    wait_idle();
+    cycles = last_beat_cycle - first_cycle;
+    axi_latency = 100;
+    $display("l2_hits: %0d bursts, %0d core cycles from the first command beat to the last output beat, 1800 allowed",
+             ar_lines.size() - mark, cycles);
+    if (!bursts_are(mark, wanted))
+      tb_fail($sformatf("four partitions on the same cold windows: %0d bursts, one for each of 225 lines wanted",
+                        ar_lines.size() - mark));
+    if (cycles > 1800)
+      tb_fail($sformatf("four partitions on the same cold windows took %0d core cycles, more than 1800", cycles));
   endtask
 
   // One of the eight aligned windows of a 64x32 region, which together read every L1 set once
