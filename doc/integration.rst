@@ -3,16 +3,18 @@ Tullow-MC integration notes
 
 ``tullow_mc`` is a hard block, and the chip places two instances of it, one beside each decode core. Each instance has
 two asynchronous clocks, two asynchronous resets, a 64-bit command stream and a 64-bit prediction stream on its east
-edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 471.96 x 237.06 um,
-and it holds four copies of the partition ``mc_interp``. The ports and their behaviour are in the interface
-specification, and the design behind them is in the specification.
+edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 474.12 x 238.14 um
+and its core 471.96 x 235.98 um, of which the cells and macros of both levels use 51.8%. It holds four copies of the
+partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
+and the design behind them is in the specification.
 
-The block is not signed off. Its sustained throughput reads 3286 interpolated samples per kilocycle against a target
-of 4000, and every other check of sign-off passes at both levels (section Estimates and open items).
+The block is not signed off. Its sustained throughput read 3286 interpolated samples per kilocycle against a target of
+4000 in the sign-off run ``top_signoff_5`` at commit ``e512279``, where every other check passed at both levels. The
+release run's figures are in the README, and section Estimates and open items lists what stays open.
 
-Figures in these notes come from one build unless a table says otherwise: the routed layouts of commit ``8d40fd4``,
-whose netlists are byte for byte those of the sign-off runs at commit ``e512279``. Each table names the make target that
-gives its figures, so you can refresh it from a new build.
+Figures in these notes come from the release build of commit ``3cfb5bc`` unless a table says otherwise: its routed
+layouts, its hand-off views, and flat timing of its final netlists and parasitics. Each table names the make target or
+script that gives its figures, so you can refresh it from a new build.
 
 Pins
 ----
@@ -20,7 +22,7 @@ Pins
 Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
 centres in um from the block's lower left corner, unmirrored.
 
-.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``8d40fd4``)
+.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``3cfb5bc``)
    :header-rows: 1
 
    * - Interface
@@ -34,32 +36,32 @@ centres in um from the block's lower left corner, unmirrored.
    * - Commands
      - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_last``, ``cmd_ready``
      - East, M4
-     - y = 114.8 to 137.5
+     - y = 113.3 to 132.7
    * - Prediction
      - ``pred_valid``, ``pred_data[63:0]``, ``pred_last``, ``pred_resp``, ``pred_ready``
      - East, M4
-     - y = 113.4 to 124.8
+     - y = 113.2 to 125.6
    * - AXI read channel
      - ``axi_rvalid``, ``axi_rdata[127:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rready``
      - North, M5
-     - x = 181.2 to 208.7
+     - x = 182.3 to 211.7
    * - AXI address channel
      - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
        ``axi_arcache``, ``axi_arprot``, ``axi_arid``
      - North, M5
-     - x = 209.7 and 209.8 (handshake), 291.0 to 301.3 (fields)
+     - x = 212.7 and 212.8 (handshake), 291.1 to 301.8 (fields)
    * - AXI read ID
      - ``axi_rid[3:0]``, unread
      - North, M5
-     - x = 167.8 to 304.0
+     - x = 167.8 to 306.3
    * - Fabric clock and reset
      - ``fabric_clk``, ``fabric_rst_n``
      - North, M5
-     - x = 208.8 and 211.4
+     - x = 209.8 and 209.7
    * - Scan
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - South, M5
-     - x = 167.8 to 304.1
+     - x = 167.8 to 306.3
    * - Supplies
      - ``VDD``, ``VSS``
      - M9 straps over the whole block
@@ -92,7 +94,7 @@ reached earlier than your own registers by that mean arrival, and use it as the 
 The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
 latency of its own for the block.
 
-.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``8d40fd4``)
+.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``3cfb5bc``)
    :header-rows: 1
 
    * - Figure
@@ -100,29 +102,29 @@ latency of its own for the block.
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
-     - 417.4 ps
-     - 312.3 ps
-     - 252.2 ps
+     - 422.9 ps
+     - 317.8 ps
+     - 257.8 ps
    * - ``core_clk`` insertion, top's registers
-     - 421.6 to 512.5 ps
+     - 425.3 to 513.8 ps
      - not run
-     - 256.0 to 295.3 ps
+     - 262.5 to 308.2 ps
    * - ``core_clk`` insertion, partitions' registers
-     - 438.8 to 484.9 ps
+     - 427.5 to 489.2 ps
      - not run
-     - 256.8 to 299.6 ps
+     - 248.3 to 305.5 ps
    * - ``core_clk`` skew over every level
-     - 90.9 ps
+     - 88.4 ps
      - not run
-     - 43.6 ps
+     - 59.8 ps
    * - ``fabric_clk`` mean arrival, latency to assume at chip level
-     - 134.3 ps
-     - 99.4 ps
-     - 79.6 ps
+     - 128.2 ps
+     - 94.6 ps
+     - 75.6 ps
    * - ``fabric_clk`` insertion
-     - 146.2 to 162.1 ps
+     - 132.4 to 166.4 ps
      - not run
-     - 83.2 to 95.6 ps
+     - 73.8 to 95.4 ps
 
 The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
 insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
@@ -179,7 +181,7 @@ Seen from the pins, the Liberty views give the figures below, referred to the cl
 time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
 were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
 
-.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``8d40fd4``)
+.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``3cfb5bc``)
    :header-rows: 1
 
    * - Ports
@@ -188,36 +190,36 @@ were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each ou
      - Fast
    * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
      - Setup, hold
-     - -232.7 to 92.0 ps, 167.5 to 332.8 ps
-     - -154.7 to 23.3 ps, 135.5 to 210.6 ps
+     - -224.2 to 39.7 ps, 276.8 to 342.2 ps
+     - -160.8 to -22.9 ps, 198.6 to 222.8 ps
    * - ``pred_ready``
      - Setup, hold
-     - 50.1 to 64.3 ps, 246.6 to 268.3 ps
-     - -2.0 to 8.2 ps, 165.6 to 180.3 ps
+     - 70.4 to 78.6 ps, 206.1 to 232.6 ps
+     - 3.3 to 13.0 ps, 151.2 to 167.3 ps
    * - ``cmd_ready``
      - Clock to output
-     - 476.3 to 521.2 ps
-     - 291.0 to 313.8 ps
+     - 475.8 to 515.6 ps
+     - 296.2 to 317.0 ps
    * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
      - Clock to output
-     - 459.1 to 489.9 ps
-     - 283.2 to 298.1 ps
+     - 464.2 to 502.6 ps
+     - 289.9 to 308.6 ps
    * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
      - Setup, hold
-     - -28.2 to 265.9 ps, 19.4 to 82.9 ps
-     - -26.4 to 134.2 ps, 22.6 to 55.3 ps
+     - -18.4 to 155.0 ps, 14.2 to 76.3 ps
+     - -21.2 to 72.1 ps, 15.2 to 51.1 ps
    * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
      - Clock to output
-     - 271.3 to 367.9 ps
-     - 148.6 to 198.2 ps
+     - 272.4 to 382.8 ps
+     - 145.3 to 202.1 ps
 
 The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
-beside their pins, on a branch of ``core_clk`` that arrives 85 ps before the latest register of the tree. They are
+beside their pins, on a branch of ``core_clk`` that arrives about 88 ps before the latest register of the tree. They are
 clocked early so that the block also meets a budget referred to the clock pin, for a chip that times the prediction
 port from the pin rather than from the mean arrival. From the edge at the pin, ``pred_*`` must then leave within
 1111 - 500 - 33 = 578 ps and ``cmd_ready`` within 1111 - 450 - 33 = 628 ps.
 
-.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``8d40fd4``)
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``3cfb5bc``)
    :header-rows: 1
 
    * - Output
@@ -227,16 +229,16 @@ port from the pin rather than from the mean arrival. From the edge at the pin, `
      - Total
      - Budget
    * - ``pred_valid``
-     - 422.4 ps
-     - 75.0 ps
-     - 53.6 ps
-     - 551.0 ps
+     - 426.1 ps
+     - 88.3 ps
+     - 50.4 ps
+     - 564.8 ps
      - 578 ps
    * - ``cmd_ready``
-     - 422.4 ps
-     - 69.9 ps
-     - 91.4 ps
-     - 583.6 ps
+     - 426.1 ps
+     - 88.3 ps
+     - 64.0 ps
+     - 578.5 ps
      - 628 ps
 
 The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read about
@@ -274,7 +276,7 @@ constrained and checked, and no capture mode is delivered.
 
 Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
 
-.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``8d40fd4``, SCAN PASS, 54,851 flops)
+.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``3cfb5bc``, SCAN PASS, 54,939 flops)
    :header-rows: 1
 
    * - Chains
@@ -283,8 +285,8 @@ Each scan flop passes its inverted output on, so a chain inverts when its flops 
      - Inverting
    * - 0, 1, 2 (top)
      - ``core_clk``
-     - 3730, 3731, 3731
-     - 1 and 2
+     - 3760
+     - No
    * - 3 (top)
      - ``fabric_clk``
      - 287
@@ -294,12 +296,13 @@ Each scan flop passes its inverted output on, so a chain inverts when its flops 
      - 2710 for the first chain of each partition, 2711 for the other three
      - All but the first of each partition (4, 8, 12, 16)
 
-A full load therefore takes 3731 shift cycles. The chip's shift timing uses the scan-shift views
-(``tullow_mc_scan_shift_*.lib``). They are written from the routed top with ``scan_en`` left free and both resets held
-at 1, because the timer passes no clock through a clock gate whose test enable is held at 1. They carry the same
-``scan_in`` and ``scan_out`` arcs as the functional views, and add the arcs of ``scan_en``.
+A full load therefore takes 3760 shift cycles. The chip's shift timing uses the scan-shift views
+(``tullow_mc_scan_shift_*.lib``), which ``make views-top`` writes beside the functional ones from the routed top, the
+partition's view of the same corner and the shift mode's SDC. In them both resets are held at 1 and ``scan_en`` is left
+free, because the timer passes no clock through a clock gate whose test enable is held at 1. Every other port keeps
+the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the reset pins have none.
 
-.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``8d40fd4``)
+.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``3cfb5bc``)
    :header-rows: 1
 
    * - Ports
@@ -308,34 +311,38 @@ at 1, because the timer passes no clock through a clock gate whose test enable i
      - Fast
    * - ``scan_en`` to ``core_clk``
      - Setup, hold
-     - 1285.0 to 1369.3 ps, 284.3 to 300.7 ps
-     - 622.1 to 623.1 ps, 187.9 to 198.5 ps
+     - 2390.3 to 2506.0 ps, 224.7 to 254.0 ps
+     - 1166.9 to 1170.0 ps, 162.7 to 172.7 ps
+   * - ``scan_en`` to ``fabric_clk``
+     - Setup, hold
+     - 1419.4 to 1434.9 ps, -378.5 to -340.4 ps
+     - 688.0 to 700.5 ps, -170.4 to -160.6 ps
    * - ``scan_in`` of chains on ``core_clk``
      - Setup, hold
-     - -221.6 to 35.0 ps, 80.2 to 327.3 ps
-     - -144.2 to -27.0 ps, 89.7 to 205.0 ps
+     - -252.6 to 47.4 ps, 70.0 to 352.1 ps
+     - -164.0 to -26.1 ps, 88.0 to 221.9 ps
    * - ``scan_out`` of chains on ``core_clk``
      - Clock to output
-     - 644.6 to 869.3 ps
-     - 358.9 to 490.1 ps
+     - 642.7 to 886.7 ps
+     - 353.6 to 497.2 ps
    * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
-     - Setup and hold, clock to output
-     - 99.0 ps and -18.2 ps, 543.0 to 557.4 ps
-     - 35.7 ps and 5.1 ps, 279.7 to 287.2 ps
+     - Setup, hold, clock to output
+     - 275.9 to 287.1 ps, -203.1 to -182.2 ps, 527.0 to 542.0 ps
+     - 121.4 to 121.6 ps, -79.2 to -70.9 ps, 270.9 to 278.3 ps
 
 Power
 -----
 
-The block has one voltage domain with two supplies, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. It has no
-power switches, retention or isolation. Its supply pins are its top-level power mesh: 78 vertical M9 straps of each
-net, 2 um wide on a 6 um pitch, with the two nets interleaved (``VSS`` from x = 2.08 um, ``VDD`` from x = 5.08 um). M8
-carries the same mesh horizontally, and M8 and M9 carry power only.
+The block has one voltage domain with two supplies, ``VDD`` and ``VSS``, at 0.63 V at the slow corner. It has no power
+switches, retention or isolation. Its supply pins are its top-level power mesh: 78 vertical M9 straps of ``VDD`` and 79
+of ``VSS``, 2 um wide on a 6 um pitch, with the two nets interleaved (``VSS`` from x = 2.08 um, ``VDD`` from
+x = 5.08 um). M8 carries the same mesh horizontally, and M8 and M9 carry power only.
 
 Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every M9 strap under a pad fed along its
 length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
 points from the routed grid.
 
-.. list-table:: Bump feed points (``make bumps``, ``signoff/tullow_mc.bumps.toml``, commit ``8d40fd4``)
+.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``3cfb5bc``, written by ``make bumps`` at commit ``fcf8761``)
    :header-rows: 1
 
    * - Net
@@ -351,10 +358,15 @@ points from the routed grid.
      - x = 45.1 um, y = 40.0 um
      - 1280
 
-The static drop may be at most 2.5% of the supply on each rail (15.75 mV), counted from the bumps. The drops of the two
-levels add, so the limit is shared out between them.
+The release build's grid has one more ``VSS`` strap than the grid these feed points were written from, at the east
+edge (centre x = 471.08 um) under the east column of ``VSS`` pads. ``make bumps`` on the release layout gives the same
+pads with 1320 ``VSS`` feed points, so the committed file does not match it and ``make check-bumps`` fails.
 
-.. list-table:: Static drop (sign-off runs ``interp_signoff_3`` at commit ``24d4c38`` and ``top_signoff_5`` at ``e512279``)
+The static drop may be at most 2.5% of the supply on each rail (15.75 mV), counted from the bumps. The drops of the two
+levels add, so the limit is shared out between them. The figures below come from the earlier sign-off runs, and the
+release run's figures are in the README.
+
+.. list-table:: Static drop (sign-off runs ``interp_signoff_3`` at commit ``24d4c38`` and ``top_signoff_5`` at ``e512279``, not the release build)
    :header-rows: 1
 
    * - Level
@@ -487,7 +499,8 @@ Each SPEF is extracted from the routed database in a session of its own, with th
 The platform holds one RC model, so the three corners carry the same wire values. Each Liberty view is written in a
 session of its own with one corner's libraries and parasitics, from a copy of the mode's SDC without its
 ``set_driving_cell`` line, so that no arc counts the driver of a port. The partition's views keep ``scan_en`` free and
-serve both modes, and the top's views are written with the partition's view of the same corner.
+serve both modes. The top has views of each mode, written with the partition's view of the same corner. Its
+functional views hold ``scan_en`` at 0, and its shift views are written as section Scan describes.
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
@@ -509,6 +522,11 @@ views, its sign-off timing and its pin-referenced arcs rest on the partition's a
 (clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
 static drop and the power rest on the assumed memory powers above.
 
-Typical-corner flat timing was not run. Only scan shift is timed and simulated, and scan capture is not delivered.
-The block is not signed off, because the sustained throughput reads 3286 samples per kilocycle against 4000. That
-miss stands in the pending list with its figure and cause.
+The flat run of the release build that gives the figures above does not pass. At the slow corner one path between
+the top's registers misses setup by 23.7 ps, at the write data of the coefficient table's memory
+(``u_front.u_dispatch.u_coef_table.u_macro``). At the fast corner one path into a scan input of the parser
+(``u_front.u_parser``) misses hold by 0.4 ps, in both modes. Typical-corner flat timing was not run.
+
+Only scan shift is timed and simulated, and scan capture is not delivered. The block is not signed off, because the
+sustained throughput misses 4000 samples per kilocycle (3286 in ``top_signoff_5``). That miss stands in the pending
+list with its figure and cause.
