@@ -14,9 +14,9 @@ mc_interp,setup_slack_ns,0.053462
 mc_interp,synth_cells,36162
 mc_interp,timed_endpoints,44573
 mc_interp,wire_length_um,289342
-tullow_mc,bench_axi_read_utilization_pct,69
-tullow_mc,bench_cycles,9348
-tullow_mc,bench_interp_samples_per_kcycle,3286
+tullow_mc,bench_axi_read_utilization_pct,72
+tullow_mc,bench_cycles,8636
+tullow_mc,bench_interp_samples_per_kcycle,3379
 tullow_mc,cell_area_um2,9151.73
 tullow_mc,core_area_um2,71414.3
 tullow_mc,die_area_um2,111883
@@ -27,6 +27,6 @@ tullow_mc,max_delays_ns,1.111
 tullow_mc,period_ns,1.111
 tullow_mc,power_mw,255.329
 tullow_mc,setup_slack_ns,0.017623
-tullow_mc,synth_cells,31566
+tullow_mc,synth_cells,34867
 tullow_mc,timed_endpoints,53374
 tullow_mc,wire_length_um,785153
