@@ -7,91 +7,138 @@ predictions of bi-predicted blocks with weights, and returns four 10-bit samples
 RVT and LVT cells only (no SLVT) for 900 MHz. The top `tullow_mc` holds the parser, dispatcher, coefficient table,
 L2, AXI read master and merge, and four copies of the interpolation partition `mc_interp`.
 
-![Top level after routing: the four partitions at the corners, the L2 banks and the top's logic in the centre strip](doc/images/tullow_mc.png)
+![The top after routing: the four partitions at the corners, the L2's data banks, tag arrays and fill FIFO in the centre strip among the top's cells](doc/images/tullow_mc_small.png)
 
-**Status: not signed off.** Both levels reach GDS with no router or DRC marker. The partition passes its whole
-sign-off run (SIGNOFF PASS, 27 checks). The top's whole run passes every check but the sustained throughput goal,
-which reads 3286 interpolated samples per kilocycle against 4000 (SIGNOFF OPEN, 28 checks pass). Four attempts at the
-throughput are recorded in `runs/throughput.rst`, and the miss stands in `signoff/pending` with its figure and cause.
+**Status of release 1.0: not signed off.** The figures below come from the release run (`runs/release.rst`), a
+clean checkout of commit `3cfb5bc` (tag `v1.0`) built to GDS and signed with `make signoff SIGNOFF_FLAGS=--release`.
+The partition's release run failed only its record check, because `runs/signoff.csv` still held the bench
+figures of the earlier L2. Once the record was renewed, the partition's whole sign-off under the release bars gives
+SIGNOFF PASS on the same build. The top is not signed off: under the release bars it fails the throughput goal
+(3379 interpolated samples per kilocycle against 4000, on the pending list), one setup endpoint 2.2 ps short, 20
+via-spacing markers in its power grid, and its record, and the project's flat timing fails by 23.7 ps of setup
+and 0.4 ps of hold. Every other check of both levels passes.
+
+## Targets and results
+
+SRAM timing rests on typical-only views derated by 10%, the top's on the partition's views, and the drop on assumed
+memory powers, so these figures are estimates.
+
+| Target | Required | Partition | Top | Source |
+|---|---|---|---|---|
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | +53.5 ps | -2.2 ps (1 of 26,741 endpoints); flat -23.7 ps | sign-off, flat timing |
+| Hold, fast corner | >= 0 | +6.4 ps | +1.1 ps; flat -0.4 ps | sign-off, flat timing |
+| Insertion delay, all levels | <= 590 ps | 206 ps | 513.8 ps | sign-off, flat timing |
+| Skew, all levels | <= 100 ps | 29.3 ps | 88.4 ps | sign-off, flat timing |
+| Prediction port from the clock pin | <= 578 ps | | 564.8 ps | flat timing |
+| `cmd_ready` from the clock pin | <= 628 ps | | 578.5 ps | flat timing |
+| Sustained throughput | >= 4000 samples per kilocycle | | 3379 (open) | bench `+test=workload` |
+| Testbench on RTL and netlists | every run passes | 24 of 24 gate-level items | 24 of 24 | sign-off bench and gatesim |
+| Reset sweep on netlists | every run passes | pass | pass | `tests/reset_sweep/netlists.sh` |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 | 30 and 19 | sign-off |
+| SLVT cells | 0 at every level | 0 | 0 | `scripts/check_vt.py` |
+| Static IR drop | partition 0.75%, top 1.75% | 0.37% | 1.55% | sign-off |
+| DRC, LVS, router | clean | clean | 20 V6 spacing markers; LVS and router clean | sign-off |
+| Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
+| Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
+
+## Cell counts
+
+| Level | Planned | Synthesized | Placed and routed |
+|---|---|---|---|
+| `mc_interp` (each of four) | about 27,000 | 36,162 | 42,031 |
+| `tullow_mc` (own cells) | about 17,000 | 34,867 | 64,310 |
+| All levels | about 125,000 | 179,515 | 232,434 |
+
+The synthesized counts lie above the plan for reasons that the specification records. Every flop is a scan flop,
+and synthesis keeps every register (about 5% more cells) so that the sign-off's RTL check can follow them. The
+partition has the two-way L1 and a block queue of eight, and the top has sixteen wait entries and a read queue of
+four for each partition and the L2's wake registers, all added for throughput after the plan
+(`runs/throughput.rst`). Layout adds the clock trees, hold buffers, repeaters on the
+long nets between the partitions and the centre strip, and the port cells (`runs/top_repair.rst` breaks them down).
+
+## Release 1.0
+
+Release 1.0 is commit `v1.0`. Its layouts and the figures above come from the release run at commit `3cfb5bc`;
+the commits after it renew the sign-off record and the bump file, refresh the documents and add a timed case to
+the `l2_hits` run, and change no input of either layout.
+
+| Level | Release run | After the record was renewed |
+|---|---|---|
+| `mc_interp` | SIGNOFF FAIL on `record` alone (28 checks pass) | SIGNOFF PASS under the release bars |
+| `tullow_mc` | SIGNOFF FAIL on `slack`, `drc`, `goals`, `record` and `levels` (25 checks pass) | not run again |
+
+`make handoff` builds the GDS, netlist, per-mode SDC, SPEF at each extraction corner, LEF and Liberty at the slow,
+typical and fast corners of both levels, with the top's scan-shift views and a manifest (`doc/integration.rst`).
+The partition is signed off. The top is not, and its open items follow.
+
+## Open items
+
+- The sustained throughput is 3379 interpolated samples per kilocycle against 4000 after five attempts
+  (`runs/throughput.rst`). The L2 now does 1.21 lookups a request at 57% tag pipeline use. With 4 fabric cycles
+  of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
+  to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
+- The top misses setup by 2.2 ps at one endpoint in sign-off, from the dispatcher's phase register into the
+  coefficient table's write data, and flat timing reads that path 23.7 ps short. Flat timing also reads a scan
+  input of the parser's payload register 0.4 ps short of hold at the fast corner. No ECO was applied.
+- The top's power grid has 20 V6 spacing markers where a core M7 strap crosses an M6 strap in the channel between
+  the east partitions. Earlier layouts, with a die 2.16 um narrower, were clean.
+- The top's static drop of the release run (1.55%) used the feed points of the earlier die (1280 VSS points).
+  The bump file is renewed from the release layout (1320), and the drop check passes with it, but that rerun
+  (`--only power,ir`) counted the partitions' cells at the top's activity rather than at their own 34.19 mW each
+  and read 1.04%, so it is no figure for the release.
+- The flow's repair after global routing (`TOP_ROUTE_REPAIR=1`) closed the layout of commit `8d40fd4` with 43,223
+  cells, but on the final RTL it put the port pocket's clock 85 ps late, so the release keeps the earlier settings
+  with 64,310 cells (`runs/top_repair.rst`).
+- One mutant of the wake register survives in control logic (mutant 102, the wake of one register stuck off), which
+  changes speed only. The timed `l2_hits` case catches the wake register turned off in every partition, not in one.
+- SRAM timing rests on typical-only views derated by 10%, the top's sign-off on the partition's views, and the drop
+  on assumed memory powers.
 
 ## RTL freeze
 
 The RTL was frozen at commit `f26a6b4`. An RTL change after it needs a reason from a report, a review or a failing
-test, recorded in its commit. The two-way L1 came back after the freeze (commits `4dcb879` to `5b15b15`), because the
-throughput goal fails, and it raised the workload figure from 2541 to 3286. The outlines that 54% and 52% give for the
-RTL as it stands (utilization over every level's cells and macros) are:
+test, recorded in its commit. Two changes came after the freeze because the throughput goal fails: the two-way L1
+(commits `4dcb879` to `5b15b15`), which raised the workload figure from 2541 to 3286, and the L2's wake registers
+(commits `73a83d9` and `fde9b9b`, reviewed in the fifth round of `doc/design_review.rst`), which raised it to 3379.
+The outlines that 54% and 52% give for the RTL as it stands (utilization over every level's cells and macros) are:
 
-| Level | Core (um) | Core area (um2) | Die (um) | Die area (um2) | Utilization |
+| Level | Core (um) | Die (um) | Die area (um2) | Specification's range (um2) | Utilization |
 |---|---|---|---|---|---|
-| `mc_interp` (3:2) | 163.620 x 109.080 | 17,848 | 165.780 x 111.240 | 18,441 | 53.8% |
-| `tullow_mc` (2:1) | 469.800 x 234.900 | 110,356 | 471.960 x 237.060 | 111,883 | 52.0% |
+| `mc_interp` (3:2) | 163.620 x 109.080 | 165.780 x 111.240 | 18,441 | 18,200 to 18,550 | 53.8% |
+| `tullow_mc` (2:1) | 471.960 x 235.980 | 474.120 x 238.140 | 112,906 | 110,800 to 114,200 | 51.8% |
 
 The frozen RTL's outlines were 161.244 x 107.460 um (core) for the partition and 465.480 x 232.740 um for the top.
-
-## Targets and results
-
-Sign-off figures come from the whole runs `interp_signoff_3` (commit `24d4c38`) and `top_signoff_5` (commit
-`e512279`, the same partition layout), recorded in `runs/pocket_signoff.rst` and `runs/runs.csv`. The testbench gained
-a run after them (see below). SRAM timing rests on typical-only views derated by 10%, the top's on the partition's
-views, and the drop on assumed memory powers, so these figures are estimates.
-
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | partition +53.5 ps, top +17.6 ps, flat +6.7 ps | sign-off and flat timing, `e512279` |
-| Hold, fast corner | >= 0 | partition +6.4 ps, top +11.6 ps, flat +5.6 ps | sign-off and flat timing, `e512279` |
-| Insertion delay, all levels | <= 590 ps | 512.5 ps | flat timing, `e512279` |
-| Skew, all levels | <= 100 ps | 90.9 ps | flat timing, `e512279` |
-| Prediction port from the clock pin | <= 578 ps | 551.0 ps | flat timing, `e512279` |
-| `cmd_ready` from the clock pin | <= 628 ps | 583.6 ps | flat timing, `e512279` |
-| Sustained throughput | >= 4000 samples per kilocycle | 3286 (open) | bench `+test=workload`, `e512279` |
-| Testbench on RTL | every run passes | 12 of 12 | CI at `3cf02b9` |
-| Testbench on netlists | every run passes | 24 of 24 items at each level with the 12-run bench (22 of 22 in the whole runs) | `--only bench,gatesim` at `ab73b69` |
-| Coverage | 90% of lines and branches | 100% and 100%, with listed exclusions | `top_signoff_5` |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 with the `l1_lru` run (29 and 18 in `top_signoff_5`) | CI at `3cf02b9` |
-| SLVT cells | 0 at every level | 0 | `make check-vt` |
-| Static IR drop | partition 0.75%, top 1.75% | partition 0.37%, top 1.46% VDD and 1.54% VSS | sign-off, `e512279` |
-| DRC, LVS, router | clean | clean at both levels | sign-off, `e512279` |
-| Channels between hard edges | <= 12 um | every gap passes | `make check-floorplan`, `e512279` |
-
-## Open items
-
-- The sustained throughput is 3286 interpolated samples per kilocycle against 4000. The L2 tag pipeline looks up
-  each request 1.93 times and is busy in 87% of the cycles, and 4000 would need 85% of the AXI port
-  (`runs/throughput.rst`).
-- The `l1_lru` run and the second set of `l2_hits` came after the whole sign-off runs, which used the bench of eleven
-  runs. `l1_lru` prints how many lines the L2 lost rather than failing when it lost none, so a change of the L2's
-  replacement policy could leave it checking nothing.
-- The flow's repair stops at the clock tree, where `pred_valid` was 16.4 ps over its clock-pin budget and one
-  `pred_data` output 4.3 ps short of hold. Both are met on the routed wires, not by repair
-  (`doc/design_review.rst`, fourth review).
-- The top's LEF and Liberty views (`make views-top`) time the functional mode only, with `scan_en` held at 0.
 
 ## Running
 
 You need the installed tools: the `signoff` command (the project's sign-off), the synthesis, place and route,
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
-OpenROAD-flow-scripts in `$FLOW_HOME`, and the ASAP7 kit. `make model` also needs Debian's `rumur`.
+OpenROAD-flow-scripts in `$FLOW_HOME`, ImageMagick for the README's picture, and the ASAP7 kit. `make model` also
+needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 17 minutes)
+    make ci          # what continuous integration runs (about 15 to 20 minutes)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
-    make handoff     # GDS, netlist, SPEF, SDC, LEF and Liberty of both levels in build/handoff
+    make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars
+    make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
-command's lock, design, bench, coverage and mutant checks, and its early checks at both levels.
+command's lock, design, bench, coverage and mutant checks, and its early checks at both levels. The hand-off and
+its contents are described in `doc/integration.rst`.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, `common/` (package and wrappers), `interp/` (partition), `top/` |
-| `tb/` | Top-level testbench, and behavioural models of the macros in `tb/macros/` |
+| `tb/` | Top-level testbench, behavioural models of the macros in `tb/macros/`, the L2 lookup monitor in `tb/monitor/` |
 | `model/` | Bit-exact Python reference model and its tests, Murphi models of the L2 in `model/murphi/` |
-| `tests/` | Case files, the four-state and scan shift checks, and their deliberate faults |
+| `tests/` | Case files, the four-state, scan shift and reset sweep checks, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
-| `scripts/` | Technology set-up, floorplan, Vt and flat timing checks |
+| `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off manifest and pin tables |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
