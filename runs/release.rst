@@ -83,5 +83,5 @@ Not done
 --------
 
 The top was not routed again, so its setup miss, its 20 DRC markers and the flat-timing misses stand in the release.
-The V6 markers lie where a core M7 strap crosses an M6 strap in the channel between the east partitions, which the
-earlier layouts, 2.16 um narrower, did not show. No ECO was applied to the release layout.
+The V6 markers lie around (312.9, 114.9) um, in the channel between the east partitions, which the earlier
+layouts, 2.16 um narrower, did not show. No ECO was applied to the release layout.

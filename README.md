@@ -10,7 +10,7 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 ![The top after routing: the four partitions at the corners, the L2's data banks, tag arrays and fill FIFO in the centre strip among the top's cells](doc/images/tullow_mc_small.png)
 
 **Status of release 1.0: not signed off.** The figures below come from the release run (`runs/release.rst`), a
-clean checkout of commit `3cfb5bc` (tag `v1.0`) built to GDS and signed with `make signoff SIGNOFF_FLAGS=--release`.
+clean checkout of commit `3cfb5bc` built to GDS and signed with `make signoff SIGNOFF_FLAGS=--release`.
 The partition's release run failed only its record check, because `runs/signoff.csv` still held the bench
 figures of the earlier L2. Once the record was renewed, the partition's whole sign-off under the release bars gives
 SIGNOFF PASS on the same build. The top is not signed off: under the release bars it fails the throughput goal
@@ -50,7 +50,7 @@ memory powers, so these figures are estimates.
 | `tullow_mc` (own cells) | about 17,000 | 34,867 | 64,310 |
 | All levels | about 125,000 | 179,515 | 232,434 |
 
-The synthesized counts lie above the plan for reasons that the specification records. Every flop is a scan flop,
+The synthesized counts lie above the plan for these reasons. Every flop is a scan flop,
 and synthesis keeps every register (about 5% more cells) so that the sign-off's RTL check can follow them. The
 partition has the two-way L1 and a block queue of eight, and the top has sixteen wait entries and a read queue of
 four for each partition and the L2's wake registers, all added for throughput after the plan
@@ -59,7 +59,7 @@ long nets between the partitions and the centre strip, and the port cells (`runs
 
 ## Release 1.0
 
-Release 1.0 is commit `v1.0`. Its layouts and the figures above come from the release run at commit `3cfb5bc`;
+Release 1.0 is tagged `v1.0`. Its layouts and the figures above come from the release run at commit `3cfb5bc`;
 the commits after it renew the sign-off record and the bump file, refresh the documents and add a timed case to
 the `l2_hits` run, and change no input of either layout.
 
@@ -81,8 +81,8 @@ The partition is signed off. The top is not, and its open items follow.
 - The top misses setup by 2.2 ps at one endpoint in sign-off, from the dispatcher's phase register into the
   coefficient table's write data, and flat timing reads that path 23.7 ps short. Flat timing also reads a scan
   input of the parser's payload register 0.4 ps short of hold at the fast corner. No ECO was applied.
-- The top's power grid has 20 V6 spacing markers where a core M7 strap crosses an M6 strap in the channel between
-  the east partitions. Earlier layouts, with a die 2.16 um narrower, were clean.
+- The top's power grid has 20 V6 spacing markers around (312.9, 114.9) um, in the channel between the east
+  partitions. Earlier layouts, with a die 2.16 um narrower, were clean.
 - The top's static drop of the release run (1.55%) used the feed points of the earlier die (1280 VSS points).
   The bump file is renewed from the release layout (1320), and the drop check passes with it, but that rerun
   (`--only power,ir`) counted the partitions' cells at the top's activity rather than at their own 34.19 mW each
@@ -90,8 +90,10 @@ The partition is signed off. The top is not, and its open items follow.
 - The flow's repair after global routing (`TOP_ROUTE_REPAIR=1`) closed the layout of commit `8d40fd4` with 43,223
   cells, but on the final RTL it put the port pocket's clock 85 ps late, so the release keeps the earlier settings
   with 64,310 cells (`runs/top_repair.rst`).
-- One mutant of the wake register survives in control logic (mutant 102, the wake of one register stuck off), which
-  changes speed only. The timed `l2_hits` case catches the wake register turned off in every partition, not in one.
+- One mutant survives in control logic: mutant 102 holds a value of the arbiter's wake choice at 0, so answers stay
+  right and only the speed changes. The timed `l2_hits` case catches the wake turned off in every partition (2021
+  cycles against its bound of 1800), but the sign-off's mutant passes it, and which bits that mutant holds was not
+  traced.
 - SRAM timing rests on typical-only views derated by 10%, the top's sign-off on the partition's views, and the drop
   on assumed memory powers.
 
