@@ -61,6 +61,7 @@ help:
 	@echo "  cts-top          tullow_mc through the clock tree"
 	@echo "  grt-top          tullow_mc through global routing"
 	@echo "  route-top        tullow_mc routed, filled and streamed, with its hand-off views"
+	@echo "  eco-top          setup ECO of the routed tullow_mc on the sign-off's parasitics (ECO_SPEF), into its hand-off views"
 	@echo "  bumps            power bump feed points of the routed top into signoff/tullow_mc.bumps.toml"
 	@echo "  flat-timing      both levels flat, each mode at slow and fast: boundary paths, insertion, skew, pred_* delay"
 	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
@@ -340,6 +341,39 @@ $(TOP_FINAL)/tullow_mc.def: $(TOP_RESULTS)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/tullow_mc.spef
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
 	python3 scripts/check_vt.py $@
+
+# Timing ECO of the routed top
+# Sizes the paths of 6_final.odb that miss setup on the given parasitics, by
+# default those of the sign-off's slow corner, routes the changes, and
+# finishes them as a flow variant of their own, whose final layout, netlist,
+# parasitics and GDS then stand in for those of route-top. The corner
+# parasitics and views are extracted from the base variant's database, so
+# they are not yet those of the ECO.
+ECO_VARIANT := eco
+ECO_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(ECO_VARIANT)
+ECO_REPORTS := $(BUILD)/tullow_mc/eco
+ECO_SPEF ?= $(BUILD)/signoff/tullow_mc/parasitics/SS.spef
+ECO_SETUP_MARGIN ?= 5
+
+.PHONY: eco-top
+eco-top: $(TOP_RESULTS)/6_final.odb
+	@test -r $(ECO_SPEF) || { echo "eco-top: FAIL no parasitics $(ECO_SPEF)"; exit 1; }
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(ECO_VARIANT) \
+		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(ECO_VARIANT)
+	DATABASE=$< SPEF=$(ECO_SPEF) SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
+		SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORTS=$(ECO_REPORTS) OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call ORFS,tullow_mc) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	@mkdir -p $(TOP_FINAL)
+	cp $(ECO_RESULTS)/6_final.def $(TOP_FINAL)/tullow_mc.def
+	cp $(ECO_RESULTS)/6_final.gds $(TOP_FINAL)/tullow_mc.gds
+	cp $(ECO_RESULTS)/6_final.v $(TOP_FINAL)/tullow_mc.v
+	cp $(ECO_RESULTS)/6_final.spef $(TOP_FINAL)/tullow_mc.spef
+	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
+	python3 scripts/check_vt.py $(TOP_FINAL)/tullow_mc.def
 
 # Parasitics of the top at each extraction corner
 TOP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/corners/tullow_mc_$(corner).spef)
