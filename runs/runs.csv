@@ -47,3 +47,4 @@ top_route_13,tullow_mc,GDS,-19.0,,7.3,0,0,,,commit fde9b9b (offers formed before
 interp_release_1,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run at commit 3cfb5bc with --release; SIGNOFF FAIL on record alone (bench figures of the earlier L2 in runs/signoff.csv); 28 checks pass; drop 0.37%
 top_release_1,tullow_mc,sign-off,-2.2,,1.1,,20,9242,64310,release run at commit 3cfb5bc with --release; SIGNOFF FAIL on slack (one endpoint into the coefficient table's write data), drc (20 V6 spacing markers), goals (throughput 3379 against 4000, pending), record and levels; 25 checks pass; drop 1.55% with the earlier die's feed points; flat setup -23.7 ps and hold -0.4 ps
 interp_release_2,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,the release build signed again with --release at commit 66968ad after the record was renewed; SIGNOFF PASS (28 checks; lock not applicable in that copy)
+top_eco_1,tullow_mc,ECO,13.5,0,1.1,,32,,,make eco-top on the release layout (commit 3cfb5bc) with its sign-off SS parasitics: _39578_ OA332x1 RVT to LVT; sign-off slack electrical clocks routing pass (build/signoff/eco_1); wd_in[61] of the coefficient table -2.2 to 16.9 ps; flat timing FAIL (that path -4.3 ps on the flow SPEF and a release hold of -0.35 ps at the fast corner); drc is the 32 router markers on VSS V6 vias that the release route has too
