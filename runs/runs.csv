@@ -43,8 +43,8 @@ top_route_9,tullow_mc,GDS,,,,0,0,7286,42761,run2: as run4 with rules and no cros
 top_route_10,tullow_mc,GDS,29.7,,-6.5,0,0,7216,41775,run3: as run2 with a 5 ps hold margin; sign-off slack FAIL on hold from cmd_data[0] (-3.2 ps slow and -6.5 ps fast); electrical passes
 top_route_11,tullow_mc,GDS,26.6,0,7.5,0,0,7319,43223,run5 (committed flow): no crosstalk cures from placement on; rules from the tree on; hold margin 10; sign-off slack and electrical pass (build/signoff/flow_3); flat setup 11.9 ps; pred_valid 570.4 ps and cmd_ready 600.9 ps from the clock pin
 top_route_12,tullow_mc,GDS,4.8,,1.2,0,0,,,commit 73a83d9 (wake registers) with the earlier flow; slack from sign-off slack and electrical (pass); clocks FAIL on clock slew 82.0 ps at 5 pins of one arbiter entry's gated clock (limit 60 at TT); flat setup -8.3 ps on the grant path to the tag arrays' read address; pred_valid 557.9 ps and cmd_ready 595.3 ps from the clock pin; skew 97.3 ps
-top_route_13,tullow_mc,GDS,-19.0,,7.3,0,0,,,commit fde9b9b (offers formed before the grant) with TOP_ROUTE_REPAIR=1; sign-off slack FAIL (pred_ready into a pocket register, 5 endpoints); clocks and electrical pass; flat setup between registers +7.0 ps; pred_valid 662.6 ps and cmd_ready 699.7 ps from the clock pin (pocket branch 470 ps in the top's own timing against its 443 ps target)
+top_route_13,tullow_mc,GDS,-19.0,,7.3,0,0,,,"commit fde9b9b (offers formed before the grant) with TOP_ROUTE_REPAIR=1; sign-off slack FAIL (pred_ready into a pocket register, 5 endpoints); clocks and electrical pass; flat setup between registers +7.0 ps; pred_valid 662.6 ps and cmd_ready 699.7 ps from the clock pin (pocket branch 470 ps in the top's own timing against its 443 ps target)"
 interp_release_1,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run at commit 3cfb5bc with --release; SIGNOFF FAIL on record alone (bench figures of the earlier L2 in runs/signoff.csv); 28 checks pass; drop 0.37%
-top_release_1,tullow_mc,sign-off,-2.2,,1.1,,20,9242,64310,release run at commit 3cfb5bc with --release; SIGNOFF FAIL on slack (one endpoint into the coefficient table's write data), drc (20 V6 spacing markers), goals (throughput 3379 against 4000, pending), record and levels; 25 checks pass; drop 1.55% with the earlier die's feed points; flat setup -23.7 ps and hold -0.4 ps
+top_release_1,tullow_mc,sign-off,-2.2,,1.1,,20,9242,64310,"release run at commit 3cfb5bc with --release; SIGNOFF FAIL on slack (one endpoint into the coefficient table's write data), drc (20 V6 spacing markers), goals (throughput 3379 against 4000, pending), record and levels; 25 checks pass; drop 1.55% with the earlier die's feed points; flat setup -23.7 ps and hold -0.4 ps"
 interp_release_2,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,the release build signed again with --release at commit 66968ad after the record was renewed; SIGNOFF PASS (28 checks; lock not applicable in that copy)
 top_eco_1,tullow_mc,ECO,13.5,0,1.1,,32,,,make eco-top on the release layout (commit 3cfb5bc) with its sign-off SS parasitics: _39578_ OA332x1 RVT to LVT; sign-off slack electrical clocks routing pass (build/signoff/eco_1); wd_in[61] of the coefficient table -2.2 to 16.9 ps; flat timing FAIL (that path -4.3 ps on the flow SPEF and a release hold of -0.35 ps at the fast corner); drc is the 32 router markers on VSS V6 vias that the release route has too
