@@ -80,7 +80,10 @@ The partition is signed off. The top is not, and its open items follow.
   to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
 - The top misses setup by 2.2 ps at one endpoint in sign-off, from the dispatcher's phase register into the
   coefficient table's write data, and flat timing reads that path 23.7 ps short. Flat timing also reads a scan
-  input of the parser's payload register 0.4 ps short of hold at the fast corner. No ECO was applied.
+  input of the parser's payload register 0.4 ps short of hold at the fast corner. No ECO was applied to the
+  release. The scripted ECO that came after it (`make eco-top`, `runs/top_eco.rst`) swaps one cell's Vt on the
+  release layout and clears sign-off's miss (+16.9 ps on the path), but flat timing, on the flow's own
+  parasitics, still reads that path 4.3 ps short, and the ECO layout was not signed off whole.
 - The top's power grid has 20 V6 spacing markers around (312.9, 114.9) um, in the channel between the east
   partitions. Earlier layouts, with a die 2.16 um narrower, were clean.
 - The top's static drop of the release run (1.55%) used the feed points of the earlier die (1280 VSS points).
