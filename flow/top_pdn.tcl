@@ -32,7 +32,13 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the partitions' M6 supply pins to the mesh over M7
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mc_interp -halo {0 0 0 0}
+# The grid spans the partitions' supply pins, not their outlines. Over the
+# outline, the mirrored east partitions' straps ran 1.92 um on into the channel
+# between them, and the channel's VSS M6 strap then got a second row of V6
+# cuts 8 nm from the core grid's own (32 cuts, rule V6.S.1-2-3). Over the pins
+# the straps end at the last supply pin, 1.1 um inside the outline, and only
+# those 32 V6 cuts and the M7 to M8 vias past the last pin are left out.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells mc_interp -grid_over_pg_pins
 add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 20.0 -offset 12.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch {0.078 0.078}
