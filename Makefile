@@ -61,7 +61,7 @@ help:
 	@echo "  cts-top          tullow_mc through the clock tree"
 	@echo "  grt-top          tullow_mc through global routing"
 	@echo "  route-top        tullow_mc routed, filled and streamed, with its hand-off views"
-	@echo "  eco-top          setup ECO of the routed tullow_mc on the sign-off's parasitics (ECO_SPEF), into its hand-off views"
+	@echo "  eco-top          the ECO stage of route-top: setup (slow) and hold (fast) rounds on the routed tullow_mc"
 	@echo "  bumps            power bump feed points of the routed top into signoff/tullow_mc.bumps.toml"
 	@echo "  flat-timing      both levels flat, each mode at slow and fast: boundary paths, insertion, skew, pred_* delay"
 	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
@@ -332,48 +332,48 @@ grt-top: $(TOP_STAGES) $(BUILD)/tullow_mc/cts.stamp
 
 route-top: $(TOP_FINAL)/tullow_mc.def
 
-# Hand-off views of the routed top
-$(TOP_FINAL)/tullow_mc.def: $(TOP_RESULTS)/6_final.gds
-	@mkdir -p $(TOP_FINAL)
-	cp $(TOP_RESULTS)/6_final.def $@
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/tullow_mc.gds
-	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/tullow_mc.v
-	cp $(TOP_RESULTS)/6_final.spef $(TOP_FINAL)/tullow_mc.spef
-	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
-	python3 scripts/check_vt.py $@
-
 # Timing ECO of the routed top
-# Sizes the paths of 6_final.odb that miss setup on the given parasitics, by
-# default those of the sign-off's slow corner, routes the changes, and
-# finishes them as a flow variant of their own, whose final layout, netlist,
-# parasitics and GDS then stand in for those of route-top. The corner
-# parasitics and views are extracted from the base variant's database, so
-# they are not yet those of the ECO.
+# Two rounds on the finished layout, each a session with one corner and the
+# flow's layout constraints, on parasitics extracted in the round: setup at
+# the slow corner by sizing, threshold and pin swaps alone, then hold at the
+# fast corner by delay buffers. A round with nothing under its margin keeps
+# the layout. The changed cells are legalized with every other cell locked,
+# and only their nets are routed again. The result is finished as the flow
+# variant eco, whose layout, netlist, parasitics and GDS are the top's final
+# ones.
 ECO_VARIANT := eco
 ECO_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(ECO_VARIANT)
 ECO_REPORTS := $(BUILD)/tullow_mc/eco
-ECO_SPEF ?= $(BUILD)/signoff/tullow_mc/parasitics/SS.spef
 ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 3
+TOP_FINAL_RESULTS := $(ECO_RESULTS)
+eco_round = DATABASE=$(1) OUTPUT=$(2) ECO_CHECK=$(3) ECO_MARGIN=$(4) ECO_SETUP_KEEP=0 DONT_USE='$(DONT_USE)' \
+	SDC=constraints/tullow_mc.flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RC_RULES=$(RC_RULES) REPORTS=$(ECO_REPORTS) \
+	CORNER_LIBS='$(call cells_of,$(5)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(5).lib' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl > $(ECO_REPORTS)/$(3).log 2>&1 \
+	|| { tail -20 $(ECO_REPORTS)/$(3).log; exit 1; }; grep "^eco:" $(ECO_REPORTS)/$(3).log
 
 .PHONY: eco-top
-eco-top: $(TOP_RESULTS)/6_final.odb
-	@test -r $(ECO_SPEF) || { echo "eco-top: FAIL no parasitics $(ECO_SPEF)"; exit 1; }
+eco-top: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/eco.tcl constraints/tullow_mc.flow.sdc
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(ECO_VARIANT) \
 		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(ECO_VARIANT)
-	DATABASE=$< SPEF=$(ECO_SPEF) SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
-		SETUP_MARGIN=$(ECO_SETUP_MARGIN) REPORTS=$(ECO_REPORTS) OUTPUT=$(ECO_RESULTS)/6_1_fill.odb \
-		$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl 2>&1 | tee $(ECO_REPORTS)/eco.log
+	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/*
+	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$(ECO_REPORTS)/setup.odb,setup,$(ECO_SETUP_MARGIN),slow)
+	$(call eco_round,$(ECO_REPORTS)/setup.odb,$(ECO_RESULTS)/6_1_fill.odb,hold,$(ECO_HOLD_MARGIN),fast)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(call ORFS,tullow_mc) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Hand-off views of the routed top
+$(TOP_FINAL)/tullow_mc.def: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(TOP_FINAL)
-	cp $(ECO_RESULTS)/6_final.def $(TOP_FINAL)/tullow_mc.def
+	cp $(ECO_RESULTS)/6_final.def $@
 	cp $(ECO_RESULTS)/6_final.gds $(TOP_FINAL)/tullow_mc.gds
 	cp $(ECO_RESULTS)/6_final.v $(TOP_FINAL)/tullow_mc.v
 	cp $(ECO_RESULTS)/6_final.spef $(TOP_FINAL)/tullow_mc.spef
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(TOP_FINAL)/
-	python3 scripts/check_vt.py $(TOP_FINAL)/tullow_mc.def
+	python3 scripts/check_vt.py $@
 
 # Parasitics of the top at each extraction corner
 TOP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/corners/tullow_mc_$(corner).spef)
@@ -383,7 +383,7 @@ spef-top: $(TOP_CORNER_SPEF)
 
 $(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def scripts/extract_corner.tcl
 	@mkdir -p $(dir $@)
-	$(call extract_corner,$(TOP_RESULTS)/6_final.odb,$*,$@)
+	$(call extract_corner,$(TOP_FINAL_RESULTS)/6_final.odb,$*,$@)
 	@tail -1 $(@:.spef=.log)
 
 # Top views for the chip
@@ -393,7 +393,7 @@ $(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def scripts/extrac
 # hold both resets at 1, so that they carry the scan ports' arcs.
 TOP_ABSTRACT := $(BUILD)/tullow_mc/abstract
 top_view_name = tullow_mc_$(if $(filter scan_shift,$(1)),scan_shift_)$(2)
-write_top_view = LEVEL=tullow_mc DATABASE=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/corners/tullow_mc_$(2).spef \
+write_top_view = LEVEL=tullow_mc DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=$(TOP_FINAL)/corners/tullow_mc_$(2).spef \
 	TREE_BUILT=1 SCAN_FREE=$(if $(filter scan_shift,$(1)),1,0) SDC=constraints/tullow_mc.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	CORNER_LIBS='$(call cells_of,$(2)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(2).lib' \
 	LIBRARY_NAME=$(call top_view_name,$(1),$(2)) VIEW=$(TOP_ABSTRACT)/$(call top_view_name,$(1),$(2)).lib LEF='$(3)' \

@@ -1,20 +1,67 @@
-# Timing ECO of the routed top
+# Timing ECO round of the routed top
+#
+# One round repairs one check at one corner: setup at the slow corner
+# (ECO_CHECK=setup) or hold at the fast corner (ECO_CHECK=hold). Each round is
+# a session of its own, so that only one corner is loaded. A round that finds
+# nothing to repair writes the layout unchanged.
 
-# Load the slow corner and the routed layout
+# Load the corner and the routed layout
 foreach liberty $::env(CORNER_LIBS) {
   read_liberty $liberty
 }
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 
-# Read the constraints and the extracted parasitics
+# Keep the flow's cell choice
+foreach pattern $::env(DONT_USE) {
+  set_dont_use [get_lib_cells $pattern]
+}
+set check $::env(ECO_CHECK)
+if {$check ni {setup hold}} {
+  utl::error FLW 931 "ECO_CHECK must be setup or hold, not $check"
+}
+
+# Read the constraints and extract the layout's parasitics
+# The flow's layout constraints hold every mode's paths (scan_en free) and
+# the prediction port's budget from the clock pin, so the round sees what
+# the flat timing check sees. The parasitics are extracted here, with the
+# flow's rules, from the database itself, so that a second round reads the
+# wires that the first one routed.
 set ::clock_tree_built 1
 source $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(SPEF)
+extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 set_propagated_clock [all_clocks]
-puts [format "eco: before, worst setup slack %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
-report_checks -path_delay max -fields {cap slew fanout} -digits 1 > $::env(REPORTS)/before.rpt
+
+# Leave the ports' hold to sign-off
+# Port budgets count from the mean clock arrival of the layout's registers.
+# Here the partitions are timing views, so the mean is that of the top's own
+# registers, while sign-off takes the mean over every register of the flat
+# layout. The pred_data outputs then read 14 ps short of hold here and
+# +11.6 ps in sign-off, and delay buffers on them would only spend the
+# prediction port's budget from the clock pin. The hold round repairs
+# register-to-register paths alone.
+if {$check eq "hold"} {
+  set_false_path -hold -from [all_inputs -no_clocks]
+  set_false_path -hold -to [all_outputs]
+}
+set margin $::env(ECO_MARGIN)
+set limit [expr {$check eq "setup" ? "-max" : "-min"}]
+proc worst {limit} {
+  return [worst_slack $limit]
+}
+set before [worst $limit]
+puts [format "eco: %s before, worst slack %.1f ps, TNS %.1f ps" $check $before [total_negative_slack $limit]]
+report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
+  > $::env(REPORTS)/${check}_before.rpt
+
+# Keep the layout where nothing misses the margin
+if {$before >= $margin} {
+  puts "eco: $check meets its margin of $margin ps, the layout is kept"
+  write_db $::env(OUTPUT)
+  puts "eco: wrote $::env(OUTPUT)"
+  exit
+}
 
 # Note each cell's master and place
 set masters [dict create]
@@ -35,12 +82,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Size the late paths
-# Only sizing, threshold swaps and pin swaps are allowed, so that no cell is
-# added or removed and the clock tree stays as routed.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -sequence {size vt_swap swap} -skip_last_gasp -verbose
+# Repair
+# Setup may only size, swap thresholds and swap pins, so that no cell is
+# added or removed and the clock tree stays as routed. Hold adds delay
+# buffers on the short paths and may not take setup below its margin.
+if {$check eq "setup"} {
+  repair_timing -setup -setup_margin $margin -sequence {size vt_swap swap} -skip_last_gasp -verbose
+} else {
+  repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_SETUP_KEEP) -verbose
+}
 
-# List the changed cells
+# List the changed and the new cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,7 +100,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "eco: [llength $changed] cells changed"
+puts "eco: [llength $changed] cells changed or added"
 foreach inst $changed {
   set name [$inst getName]
   set old [expr {[dict exists $masters $name] ? [dict get $masters $name] : "new"}]
@@ -95,17 +147,20 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route the changes
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt
+detailed_route -output_drc $::env(REPORTS)/${check}_drc.rpt
 
 # Fill and connect the supplies
 filler_placement $fillers
 global_connect
 check_placement
 
-# Time the new layout on the old parasitics
-puts [format "eco: after, worst setup slack %.1f ps on the parasitics read before" [worst_slack -max]]
-report_checks -path_delay max -fields {cap slew fanout} -digits 1 > $::env(REPORTS)/after.rpt
+# Time the new layout on its own wires
+extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
+set after [worst $limit]
+puts [format "eco: %s after, worst slack %.1f ps, TNS %.1f ps on the new extraction" $check $after [total_negative_slack $limit]]
+report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
+  > $::env(REPORTS)/${check}_after.rpt
 
-# Save the layout for the final report
+# Save the layout for the next round or the final report
 write_db $::env(OUTPUT)
 puts "eco: wrote $::env(OUTPUT)"
