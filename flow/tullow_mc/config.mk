@@ -47,7 +47,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # budgets). The skew room keeps 15 ps of the 100 ps limit in hand.
 export POCKET_PORTS = pred_* cmd_ready
 export POCKET_WIDTH = 16.2
-export POCKET_SKEW_ROOM = 85
+export POCKET_SKEW_ROOM = 78
 export POCKET_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export POCKET_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/pocket_place.tcl
