@@ -1,11 +1,8 @@
-# Timing ECO round of the routed top
-#
-# One round repairs one check at one corner: setup at the slow corner
-# (ECO_CHECK=setup) or hold at the fast corner (ECO_CHECK=hold). Each round is
-# a session of its own, so that only one corner is loaded. A round that finds
-# nothing to repair writes the layout unchanged.
+# Timing ECO of the routed top
 
 # Load the corner and the routed layout
+# A round repairs setup at the slow corner or hold at the fast one, each in a
+# session of its own, so that only one corner is loaded.
 foreach liberty $::env(CORNER_LIBS) {
   read_liberty $liberty
 }
