@@ -48,7 +48,7 @@ lib = { slow = "build/mc_interp/abstract/mc_interp_slow.lib", typical = "build/m
 
 # Port registers clocked early for pin timing
 # The registers of pred_* and cmd_ready and the port enable that gates them
-# stand beside the east pins on their own branch of core_clk, set 85 ps
+# stand beside the east pins on their own branch of core_clk, set 78 ps
 # before the latest register, so that the outputs also meet 578 and 628 ps
 # from the clock pin. They are clocked apart from the other port registers
 # by design, while every register stays within the 100 ps skew limit.

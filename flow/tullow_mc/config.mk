@@ -44,7 +44,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # the east end of the channel between the east partitions, beside their
 # pins, and are clocked as early as the skew limit allows, since their
 # outputs also count from the clock pin (the specification, section Timing
-# budgets). The skew room keeps 15 ps of the 100 ps limit in hand.
+# budgets). The branch is aimed on the placement's estimates, and on the
+# routed layout the latest register came 16.8 ps further from the pocket
+# than aimed at 85 ps (101.8 ps of skew in flat timing), so the aim keeps
+# 22 ps of the 100 ps limit in hand.
 export POCKET_PORTS = pred_* cmd_ready
 export POCKET_WIDTH = 16.2
 export POCKET_SKEW_ROOM = 78
