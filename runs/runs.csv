@@ -48,3 +48,10 @@ interp_release_1,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run at commi
 top_release_1,tullow_mc,sign-off,-2.2,,1.1,,20,9242,64310,"release run at commit 3cfb5bc with --release; SIGNOFF FAIL on slack (one endpoint into the coefficient table's write data), drc (20 V6 spacing markers), goals (throughput 3379 against 4000, pending), record and levels; 25 checks pass; drop 1.55% with the earlier die's feed points; flat setup -23.7 ps and hold -0.4 ps"
 interp_release_2,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,the release build signed again with --release at commit 66968ad after the record was renewed; SIGNOFF PASS (28 checks; lock not applicable in that copy)
 top_eco_1,tullow_mc,ECO,13.5,0,1.1,,32,,,make eco-top on the release layout (commit 3cfb5bc) with its sign-off SS parasitics: _39578_ OA332x1 RVT to LVT; sign-off slack electrical clocks routing pass (build/signoff/eco_1); wd_in[61] of the coefficient table -2.2 to 16.9 ps; flat timing FAIL (that path -4.3 ps on the flow SPEF and a release hold of -0.35 ps at the fast corner); drc is the 32 router markers on VSS V6 vias that the release route has too
+top_route_14,tullow_mc,ECO,,,,0,0,,,"partitions' grid over their supply pins (commit 52fe932) and a first ECO stage: router markers 0 (32 before); its rounds timed no extracted wires and swapped buffers to delay cells that the flow bars, so the script was mended (runs/top_close.rst)"
+top_route_15,tullow_mc,ECO,4.5,0,-14.1,0,0,,,"ECO with its own extraction and the flow's cell choice: the hold round read pred_data outputs 14.1 ps short against the top's own mean arrival and added 686 buffers; port hold left to sign-off since"
+top_route_16,tullow_mc,GDS,6.2,0,9.4,0,0,,,"ECO rounds on registers only, pocket aimed 85 ps: flat timing FAIL on skew 101.8 ps (pocket 423.8 ps, one L2 miss entry 525.6 ps); flat setup 6.2 ps"
+top_route_17,tullow_mc,GDS,7.5,0,8.6,0,0,9506,64998,"pocket aimed 78 ps (commit 4830201): flat timing PASS, setup 7.5 ps, hold 8.0 ps, skew 98.4 ps, pred_valid 558.3 ps and cmd_ready 596.2 ps from the clock pin; repeated from the floorplan with the same DEF"
+interp_signoff_4,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,whole sign-off on the build of top_route_17: SIGNOFF PASS (29 checks)
+top_signoff_6,tullow_mc,sign-off,21.4,,5.2,,0,9506,64998,"whole sign-off on the build of top_route_17: 28 checks pass including drc; FAIL on record (cell area 9506.5 against 9151.7); throughput goal open; drop 1.55%"
+top_route_18,tullow_mc,GDS,26.8,0,10.5,0,0,7632,45894,"as top_route_17 with TOP_ROUTE_REPAIR=1: flat timing PASS, skew 91.6 ps, pred_valid 573.9 ps of 578; sign-off FAIL on clocks (clock slew 65.2 ps at TT on two registers of one merge output FIFO leaf spread over 82 um), setup 43.4 ps and drc pass; not kept"
