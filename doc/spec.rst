@@ -570,10 +570,10 @@ floorplan check measures utilization as above instead.
      - 53.8%
      - ``make check-floorplan`` at commit ``24d4c38``
    * - ``tullow_mc``
-     - 472.0 x 237.1
-     - 469.8 x 234.9
-     - 52.0%
-     - ``make check-floorplan`` at commit ``24d4c38``
+     - 474.1 x 238.1
+     - 472.0 x 236.0
+     - 51.8%
+     - ``make check-floorplan`` at commit ``151848b``
 
 A channel is the space between two facing edges of hard objects (partitions and macros) that holds no standard-cell
 region of its own. Every channel is at most 12 um wide, and a gap that is not a channel is a logic region of at least
