@@ -6,12 +6,16 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
-# Show cells, macros and pins, no wires
+# Show cells, macros and signal wires on M2 to M7
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/M4" visible true
-gui::set_display_controls "Layers/M5" visible true
-gui::set_display_controls "Layers/M6" visible true
+foreach layer {M2 M3 M4 M5 M6 M7} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Pins" visible false
 
 # Save the whole die
