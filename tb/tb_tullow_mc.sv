@@ -879,6 +879,7 @@ module tb_tullow_mc;
     end
 
     shared_cold_windows();
+    high_entry_wake();
   endtask
 
   // Four partitions read the same 15 cold windows of reference 3 at once, so each of the 225 lines has one
@@ -918,6 +919,67 @@ module tb_tullow_mc;
                         ar_lines.size() - mark));
     if (cycles > 1800)
       tb_fail($sformatf("four partitions on the same cold windows took %0d core cycles, more than 1800", cycles));
+  endtask
+
+  // Partition 0 first misses on the eight lines of one window, so its request for line A takes wait entry 8, and
+  // those fills retire well before A. Partitions 2 and 3 fill the other three ways of set 0, and partition 1 asks
+  // for a fifth line B, which waits on A's miss entry. Partition 0 streams hits meanwhile, so its read queue is full
+  // when A completes. The request then waits in the wake register, B is replayed at once and takes A's way, and the
+  // request goes back to a replay and fetches A a second time. A request replayed at the fill instead of woken would
+  // hold B back, because a replay for its own line goes ahead of every other request, and A would be fetched once.
+  // Each step starts the stream one cycle later, which moves the read starts against A's completion.
+  task automatic high_entry_wake();
+    int mark;
+    int evicted_steps;
+    bit [33:0] wanted [$];
+    $display("l2_hits: woken read of wait entry 8 held by a full read queue while a miss takes its way");
+    evicted_steps = 0;
+    for (int step = 0; step < 8; step++) begin
+      clear_caches();
+      send_stream_window(3, 0, 0);
+      send_stream_window(3, 128, 0);
+      send_stream(3);
+      wait_idle();
+
+      // Fill wait entries 0 to 7 of partition 0
+      mark = ar_lines.size();
+      wanted.delete();
+      send_stream_window(0, 64, 0);
+      for (int tile_y = 0; tile_y < 4; tile_y++)
+        for (int tile_x = 8; tile_x < 10; tile_x++)
+          wanted.push_back(34'h0040000 + 34'(256 * tile_y + tile_x));
+      wait_bursts(8);
+      wait_core(40);
+
+      // Fill set 0 and wait on A
+      send_edge_block(0, 0, 0);
+      send_edge_block(2, 1, 0);
+      send_edge_block(2, 2, 0);
+      send_edge_block(3, 0, 1);
+      send_edge_block(1, 1, 1);
+      wait_queue(0);
+      wait_core(40 + step);
+      send_stream(0);
+      wait_idle();
+
+      // Compare the bursts, with A once or twice
+      wanted.push_back(edge_line(0, 0));
+      wanted.push_back(edge_line(1, 0));
+      wanted.push_back(edge_line(2, 0));
+      wanted.push_back(edge_line(0, 1));
+      wanted.push_back(edge_line(1, 1));
+      if (!bursts_are(mark, wanted)) begin
+        wanted.push_back(edge_line(0, 0));
+        if (bursts_are(mark, wanted))
+          evicted_steps++;
+        else
+          tb_fail({"woken read of wait entry 8 and a miss on its set: bursts", burst_list(mark)});
+      end
+    end
+    $display("l2_hits: line of wait entry 8 fetched a second time after losing its way in %0d of 8 steps",
+             evicted_steps);
+    if (evicted_steps == 0)
+      tb_fail("no step fetched A a second time, so the request in wait entry 8 never waited in the wake register");
   endtask
 
   // One of the eight aligned windows of a 64x32 region, which together read every L1 set once
