@@ -97,10 +97,10 @@ The bench cannot see this case at the ports, so the RTL's hit latency assertion 
 Shared cold windows
 -------------------
 
-The last case is judged by its time at the ports. The four partitions read the same 15 windows of reference 3 at
+This case is judged by its time at the ports. The four partitions read the same 15 windows of reference 3 at
 once, each window three tiles by five, so each of the 225 lines is allocated by one request and found pending by
-three. With the wake registers every request costs one lookup. Without them (sign-off mutant 102, ``wake_take``
-stuck at 0) every answer is still right, but each waiter is replayed and looked up a second time.
+three. With the wake registers every request costs one lookup. Without them (``wake_take`` stuck at 0 in every
+partition) every answer is still right, but each waiter is replayed and looked up a second time.
 
 The AXI latency is set to 8 fabric cycles for the case and put back to 100 after it. The port then needs
 225 x 4 beats x 1.25 ns = 1125 ns, 1013 core cycles, for the lines. The partitions do not reach that rate here,
@@ -130,6 +130,59 @@ waiter changes the time by only 7%. Windows 17 tiles apart share two of their th
 window before, so a set takes up to three lines in turn and the lines of one window are spread over more ways.
 This was not probed, but it is the only one of the layouts tried in which the design moved well away from the
 mutant. Neither RTL reaches the AXI rate in any of them.
+
+Wait entry 8 of partition 0
+---------------------------
+
+Sign-off mutant 102 holds at 0 the wake choice of partition 0 as it stands after wait entry 4 (line 247 of
+``mc_l2_arb.sv``, the value after the ``if`` in the loop that runs from entry 15 down to 0). A request of partition 0
+in entries 4 to 15 that waits for the retiring line is then replayed instead of moving into the wake register,
+unless a lower entry of partition 0 waits for the same line. The other partitions and entries 0 to 3 are unchanged.
+Partition 0 reaches entry 4 only with five requests in the L2 at once, and a replay for its own line costs a few
+cycles, so every case above passes on the mutant and the shared cold windows take 1598 core cycles against 1596.
+
+The case added for it repeats the third case with partition 0 as the partition whose read queue is full. Partition 0
+first misses on the eight lines of the window at (64, 0) of reference 3 (tiles 8 and 9 of tile rows 0 to 3, on sets
+that no other line of the case uses), and A is asked for 40 cycles after the eighth of those bursts is taken, so its
+request takes entry 8 and those fills retire about 45 cycles before A. The specification, section Top pipeline,
+fixes the outcome of both paths. A woken read that finds its queue full waits in the wake register, B is granted in
+the next cycle because no replay for a line is pending, and its allocation takes A's way and sends the request back
+to a replay, which fetches A again. A request replayed at the fill instead is a replay for its own line, which goes
+ahead of every other request, so B waits until partition 0 has room and has looked A up, and A is fetched once. The
+case fails when none of eight steps fetches A twice.
+
+======================================================= ========================= ================
+Build                                                   Steps that fetch A twice  ``l2_hits``
+======================================================= ========================= ================
+Design, whole run                                       4 of 8                    pass
+Design, case alone                                      5 of 8                    pass
+Mutant 102 in the sign-off's mutated netlist, whole run 0 of 8                    fail
+Mutant 102 as an RTL copy, whole run and case alone     0 of 8                    fail
+======================================================= ========================= ================
+
+The case was written with a probe bound into a Verilator build, which printed each retirement, each wait entry that
+waited for the retiring line with its wake choice, each push and return of a wake register, each replay grant and
+each allocation. Cycles count from the start of the bench, with the case run alone after the run's configuration
+packets. In an evicting step of the design::
+
+    PROBE 5073 retire mshr 2 set 0 way 1
+    PROBE 5073 line waiter p0 e8 take 1 index 8 woken_valid 0
+    PROBE 5074 replay grant p1 e0
+    PROBE 5075 woken_evict p0
+    PROBE 5075 alloc
+    PROBE 5076 replay grant p0 e8
+
+and in the same step of the RTL copy with the mutant::
+
+    PROBE 5080 retire mshr 2 set 0 way 1
+    PROBE 5080 line waiter p0 e8 take 0 index 8 woken_valid 0
+    PROBE 5083 replay grant p0 e8
+    PROBE 5084 replay grant p1 e0
+    PROBE 5085 alloc
+
+On the mutated netlist the probe showed partition 0's wake choice taken for entries 0 to 3 of the eight misses and
+held at 0 for entries 4 to 7 and for A, and the whole run fails at the same simulated time on the netlist and on
+the RTL copy (76,781 ns).
 
 Faults
 ------
@@ -167,10 +220,14 @@ the wake register cases alone.
      - Passes
      - Fails (hit latency assertion)
      - Fails (the same)
-   * - No waiter moves into the wake register (sign-off mutant 102, ``wake_take`` stuck at 0), in Verilator
+   * - No waiter moves into the wake register (``wake_take`` stuck at 0 in every partition), in Verilator
      - Not run
      - Fails (no step fetches A twice, and the shared cold windows take 2021 core cycles, 1800 allowed)
      - Fails in the shared cold windows alone (2010 core cycles)
+   * - Partition 0's wake choice held at 0 after wait entry 4 (sign-off mutant 102), in Verilator
+     - Not run
+     - Fails in the case of wait entry 8 (no step fetches A twice)
+     - Fails in the case of wait entry 8 alone (the same)
 
 Runs
 ----
@@ -205,6 +262,16 @@ The cases add about 17,400 core cycles to ``l2_hits``, against its 100 us watchd
 them (about 6,000 for the four steps of the third case and 5,500 for the twelve steps of the last). The lookup
 monitor shows 1.02 lookups per request over the cases alone.
 
+The case of wait entry 8 adds about 12,600 core cycles, so ``l2_hits`` ends at 77 us of simulated time. It prints::
+
+    l2_hits: woken read of wait entry 8 held by a full read queue while a miss takes its way
+    l2_hits: line of wait entry 8 fetched a second time after losing its way in 4 of 8 steps
+    outputs: 10770 beats, 34 answers, 671 blocks; AXI: 3199 bursts, 12796 beats, 32 outstanding at most
+    BENCH PASS
+
+In the sign-off command's bench check the run took 6.7 s, and the twelve runs took 18.9 s together, inside the
+sign-off's 40 s. The check on the commit before the case read 6.5 s and 18.0 s.
+
 Not checked
 -----------
 
@@ -219,3 +286,7 @@ and the woken read pushed together into an empty queue. The last case has no che
 timing that moves every step off the completion write cycle would pass unnoticed. The sweep of the third case and
 the delay of the last case were set from these probe runs and would need to be set again after a change to the L2's
 or the partition's pipeline depth. The faults were run in the four-state simulator only.
+
+The case of wait entry 8 judges the mutant by an outcome that depends on the cycle of A's completion against
+partition 0's read starts, which four of its eight steps meet on the design. Like the third case, its sweep would
+need to be set again after a change to the L2's or the partition's pipeline depth.
