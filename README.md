@@ -93,10 +93,10 @@ The partition is signed off. The top is not, and its open items follow.
 - The flow's repair after global routing (`TOP_ROUTE_REPAIR=1`) closed the layout of commit `8d40fd4` with 43,223
   cells, but on the final RTL it put the port pocket's clock 85 ps late, so the release keeps the earlier settings
   with 64,310 cells (`runs/top_repair.rst`).
-- One mutant survives in control logic: mutant 102 holds a value of the arbiter's wake choice at 0, so answers stay
-  right and only the speed changes. The timed `l2_hits` case catches the wake turned off in every partition (2021
-  cycles against its bound of 1800), but the sign-off's mutant passes it, and which bits that mutant holds was not
-  traced.
+- One mutant survived in control logic at the release: mutant 102 holds partition 0's wake choice at 0 for wait
+  entries 4 to 15, so those requests are replayed at their fill, answers stay right and only come a few cycles
+  later. A case of `l2_hits` added after the release (wait entry 8 of partition 0, `runs/l2_wake_cases.rst`)
+  catches it, and the mutant check of that bench catches 30 of 30 and 20 of 20.
 - SRAM timing rests on typical-only views derated by 10%, the top's sign-off on the partition's views, and the drop
   on assumed memory powers.
 
