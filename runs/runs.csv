@@ -55,3 +55,5 @@ top_route_17,tullow_mc,GDS,7.5,0,8.6,0,0,9506,64998,"pocket aimed 78 ps (commit 
 interp_signoff_4,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,whole sign-off on the build of top_route_17: SIGNOFF PASS (29 checks)
 top_signoff_6,tullow_mc,sign-off,21.4,,5.2,,0,9506,64998,"whole sign-off on the build of top_route_17: 28 checks pass including drc; FAIL on record (cell area 9506.5 against 9151.7); throughput goal open; drop 1.55%"
 top_route_18,tullow_mc,GDS,26.8,0,10.5,0,0,7632,45894,"as top_route_17 with TOP_ROUTE_REPAIR=1: flat timing PASS, skew 91.6 ps, pred_valid 573.9 ps of 578; sign-off FAIL on clocks (clock slew 65.2 ps at TT on two registers of one merge output FIFO leaf spread over 82 um), setup 43.4 ps and drc pass; not kept"
+interp_release_3,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run 1.1 from a clean checkout of commit 30810d6: SIGNOFF PASS (29 checks)
+top_release_2,tullow_mc,sign-off,21.4,,5.2,,0,9506,64998,"release run 1.1 from a clean checkout of commit 30810d6: SIGNOFF OPEN (29 checks pass, throughput goal open); flat timing, scan, reset sweep, four-state, floorplan and Vt pass; drop 1.55%"

@@ -7,16 +7,13 @@ predictions of bi-predicted blocks with weights, and returns four 10-bit samples
 RVT and LVT cells only (no SLVT) for 900 MHz. The top `tullow_mc` holds the parser, dispatcher, coefficient table,
 L2, AXI read master and merge, and four copies of the interpolation partition `mc_interp`.
 
-![The top after routing: the four partitions at the corners, the L2's data banks, tag arrays and fill FIFO in the centre strip among the top's cells](doc/images/tullow_mc_small.png)
+![The top after routing: the four partitions at the corners as black boxes, and the top's cells and signal wires on M2 to M7 in the centre strip among the L2's data banks, tag arrays and fill FIFO, and in the east channel to the ports (make pictures)](doc/images/tullow_mc_small.png)
 
-**Status of release 1.0: not signed off.** The figures below come from the release run (`runs/release.rst`), a
-clean checkout of commit `3cfb5bc` built to GDS and signed with `make signoff SIGNOFF_FLAGS=--release`.
-The partition's release run failed only its record check, because `runs/signoff.csv` still held the bench
-figures of the earlier L2. Once the record was renewed, the partition's whole sign-off under the release bars gives
-SIGNOFF PASS on the same build. The top is not signed off: under the release bars it fails the throughput goal
-(3379 interpolated samples per kilocycle against 4000, on the pending list), one setup endpoint 2.2 ps short, 20
-via-spacing markers in its power grid, and its record, and the project's flat timing fails by 23.7 ps of setup
-and 0.4 ps of hold. Every other check of both levels passes.
+**Status: the partition is signed off, the top is not.** The figures below come from the release run
+(`runs/release_1_1.rst`), a clean checkout of commit `30810d6` built from RTL to GDS and signed with
+`make signoff`. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes but the
+throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
+own checks (flat timing, scan shift, reset sweep on the netlists, four-state reset, floorplan and Vt) pass.
 
 ## Targets and results
 
@@ -25,30 +22,33 @@ memory powers, so these figures are estimates.
 
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | +53.5 ps | -2.2 ps (1 of 26,741 endpoints); flat -23.7 ps | sign-off, flat timing |
-| Hold, fast corner | >= 0 | +6.4 ps | +1.1 ps; flat -0.4 ps | sign-off, flat timing |
-| Insertion delay, all levels | <= 590 ps | 206 ps | 513.8 ps | sign-off, flat timing |
-| Skew, all levels | <= 100 ps | 29.3 ps | 88.4 ps | sign-off, flat timing |
-| Prediction port from the clock pin | <= 578 ps | | 564.8 ps | flat timing |
-| `cmd_ready` from the clock pin | <= 628 ps | | 578.5 ps | flat timing |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | +53.5 ps | +21.4 ps; flat +7.5 ps | sign-off, flat timing |
+| Hold, fast corner | >= 0 | +6.4 ps | +5.2 ps; flat +8.0 ps | sign-off, flat timing |
+| Insertion delay, all levels | <= 590 ps | 206 ps | 522.8 ps | sign-off, flat timing |
+| Skew, all levels | <= 100 ps | 29.3 ps | 98.4 ps | sign-off, flat timing |
+| Prediction port from the clock pin | <= 578 ps | | 558.3 ps | flat timing |
+| `cmd_ready` from the clock pin | <= 628 ps | | 596.2 ps | flat timing |
 | Sustained throughput | >= 4000 samples per kilocycle | | 3379 (open) | bench `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 24 of 24 gate-level items | 24 of 24 | sign-off bench and gatesim |
 | Reset sweep on netlists | every run passes | pass | pass | `tests/reset_sweep/netlists.sh` |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 | 30 and 19 | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 | 30 and 20 | sign-off |
 | SLVT cells | 0 at every level | 0 | 0 | `scripts/check_vt.py` |
 | Static IR drop | partition 0.75%, top 1.75% | 0.37% | 1.55% | sign-off |
-| DRC, LVS, router | clean | clean | 20 V6 spacing markers; LVS and router clean | sign-off |
+| DRC, LVS, router | clean | clean | clean | sign-off |
 | Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
 | Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
+
+The flat skew of 98.4 ps includes the port pocket's registers, which are clocked early on purpose (below). Sign-off,
+which holds those 69 registers apart, reads 85.3 ps.
 
 ## Cell counts
 
 | Level | Planned | Synthesized | Placed and routed |
 |---|---|---|---|
 | `mc_interp` (each of four) | about 27,000 | 36,162 | 42,031 |
-| `tullow_mc` (own cells) | about 17,000 | 34,867 | 64,310 |
-| All levels | about 125,000 | 179,515 | 232,434 |
+| `tullow_mc` (own cells) | about 17,000 | 34,867 | 64,998 |
+| All levels | about 125,000 | 179,515 | 233,122 |
 
 The synthesized counts lie above the plan for these reasons. Every flop is a scan flop,
 and synthesis keeps every register (about 5% more cells) so that the sign-off's RTL check can follow them. The
@@ -57,20 +57,23 @@ four for each partition and the L2's wake registers, all added for throughput af
 (`runs/throughput.rst`). Layout adds the clock trees, hold buffers, repeaters on the
 long nets between the partitions and the centre strip, and the port cells (`runs/top_repair.rst` breaks them down).
 
-## Release 1.0
+## Closing the top
 
-Release 1.0 is tagged `v1.0`. Its layouts and the figures above come from the release run at commit `3cfb5bc`;
-the commits after it renew the sign-off record and the bump file, refresh the documents and add a timed case to
-the `l2_hits` run, and change no input of either layout.
+Release 1.0 (tag `v1.0`, `runs/release.rst`) left the top with a setup miss of 2.2 ps, 20 V6 spacing markers in its
+power grid and a flat-timing miss of 23.7 ps. Three changes to the flow closed it, with the RTL, the partition and
+both outlines unchanged (`runs/top_close.rst`):
 
-| Level | Release run | After the record was renewed |
-|---|---|---|
-| `mc_interp` | SIGNOFF FAIL on `record` alone (28 checks pass) | SIGNOFF PASS under the release bars |
-| `tullow_mc` | SIGNOFF FAIL on `slack`, `drc`, `goals`, `record` and `levels` (25 checks pass) | not run again |
+- The partitions' power grid spans their supply pins instead of their outlines. Over the mirrored east outlines its
+  straps ran into the channel between the east partitions, where they left 32 V6 cuts 8 nm from the core grid's.
+- The flow ends with a scripted ECO stage (`flow/eco.tcl`, part of `make route-top`). A setup round at the slow
+  corner may only size cells and swap thresholds or pins, and a hold round at the fast corner adds delay buffers
+  between registers. Each round extracts its own parasitics and keeps the layout when nothing misses its margin.
+- The port pocket's clock branch is aimed 78 ps before the latest register, not 85 ps, since routing moved the latest
+  register 16.8 ps further than the estimate (skew 101.8 ps before the change).
 
-`make handoff` builds the GDS, netlist, per-mode SDC, SPEF at each extraction corner, LEF and Liberty at the slow,
-typical and fast corners of both levels, with the top's scan-shift views and a manifest (`doc/integration.rst`).
-The partition is signed off. The top is not, and its open items follow.
+The last surviving mutant of the top (102, partition 0's wake choice held at 0 from wait entry 4 up) is caught by a
+new `l2_hits` case in which partition 0's request in wait entry 8 is woken while its read queue is full
+(`runs/l2_wake_cases.rst`).
 
 ## Open items
 
@@ -78,25 +81,14 @@ The partition is signed off. The top is not, and its open items follow.
   (`runs/throughput.rst`). The L2 now does 1.21 lookups a request at 57% tag pipeline use. With 4 fabric cycles
   of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
   to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
-- The top misses setup by 2.2 ps at one endpoint in sign-off, from the dispatcher's phase register into the
-  coefficient table's write data, and flat timing reads that path 23.7 ps short. Flat timing also reads a scan
-  input of the parser's payload register 0.4 ps short of hold at the fast corner. No ECO was applied to the
-  release. The scripted ECO that came after it (`make eco-top`, `runs/top_eco.rst`) swaps one cell's Vt on the
-  release layout and clears sign-off's miss (+16.9 ps on the path), but flat timing, on the flow's own
-  parasitics, still reads that path 4.3 ps short, and the ECO layout was not signed off whole.
-- The top's power grid has 20 V6 spacing markers around (312.9, 114.9) um, in the channel between the east
-  partitions. Earlier layouts, with a die 2.16 um narrower, were clean.
-- The top's static drop of the release run (1.55%) used the feed points of the earlier die (1280 VSS points).
-  The bump file is renewed from the release layout (1320), and the drop check passes with it, but that rerun
-  (`--only power,ir`) counted the partitions' cells at the top's activity rather than at their own 34.19 mW each
-  and read 1.04%, so it is no figure for the release.
-- The flow's repair after global routing (`TOP_ROUTE_REPAIR=1`) closed the layout of commit `8d40fd4` with 43,223
-  cells, but on the final RTL it put the port pocket's clock 85 ps late, so the release keeps the earlier settings
-  with 64,310 cells (`runs/top_repair.rst`).
-- One mutant survived in control logic at the release: mutant 102 holds partition 0's wake choice at 0 for wait
-  entries 4 to 15, so those requests are replayed at their fill, answers stay right and only come a few cycles
-  later. A case of `l2_hits` added after the release (wait entry 8 of partition 0, `runs/l2_wake_cases.rst`)
-  catches it, and the mutant check of that bench catches 30 of 30 and 20 of 20.
+- The flow's repair after global routing (`TOP_ROUTE_REPAIR=1`) now passes flat timing with 45,894 cells instead of
+  64,998 and 26.8 ps of setup in hand. Sign-off fails it on clock slew (65.2 ps against 60 at two registers of a
+  merge FIFO leaf whose registers spread over 82 um), and `pred_valid` is left 4.1 ps inside its pin budget, so the
+  default flow keeps no repair after global routing (`runs/top_close.rst`).
+- Margins are small on two figures of flat timing: the skew over every level (98.4 ps of 100) and `pred_valid`
+  from the clock pin (558.3 ps of 578).
+- Sign-off's DRC runs its deck on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The
+  router's own check of every wire reports no marker at either level.
 - SRAM timing rests on typical-only views derated by 10%, the top's sign-off on the partition's views, and the drop
   on assumed memory powers.
 
@@ -124,7 +116,7 @@ needs Debian's `rumur`.
 
     make ci          # what continuous integration runs (about 15 to 20 minutes)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
-    make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars
+    make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
     make help        # every target
 
@@ -147,4 +139,4 @@ its contents are described in `doc/integration.rst`.
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
-| `runs/` | Table of runs and a record of each decisive run |
+| `runs/` | Table of runs and a record of each decisive run (`release_1_1.rst` for the figures above) |
