@@ -8,11 +8,18 @@ and its core 471.96 x 235.98 um, of which the cells and macros of both levels us
 partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
 and the design behind them is in the specification.
 
-The block is not signed off. Its sustained throughput read 3286 interpolated samples per kilocycle against a target of
-4000 in the sign-off run ``top_signoff_5`` at commit ``e512279``, where every other check passed at both levels. The
-release run's figures are in the README, and section Estimates and open items lists what stays open.
+The block is not signed off. In the release build of commit ``30810d6`` the partition's whole sign-off and the top's
+end with these verdicts:
 
-Figures in these notes come from the release build of commit ``3cfb5bc`` unless a table says otherwise: its routed
+.. code-block:: text
+
+   SIGNOFF PASS mc_interp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN tullow_mc (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The one open item of the top is the throughput goal, at 3379 interpolated samples per kilocycle against 4000. Every
+other check of both levels passed. Section Estimates and open items lists what stays open.
+
+Figures in these notes come from the release build of commit ``30810d6`` unless a table says otherwise: its routed
 layouts, its hand-off views, and flat timing of its final netlists and parasitics. Each table names the make target or
 script that gives its figures, so you can refresh it from a new build.
 
@@ -22,7 +29,7 @@ Pins
 Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
 centres in um from the block's lower left corner, unmirrored.
 
-.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``3cfb5bc``)
+.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``30810d6``)
    :header-rows: 1
 
    * - Interface
@@ -94,7 +101,7 @@ reached earlier than your own registers by that mean arrival, and use it as the 
 The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
 latency of its own for the block.
 
-.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``3cfb5bc``)
+.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``30810d6``)
    :header-rows: 1
 
    * - Figure
@@ -102,29 +109,29 @@ latency of its own for the block.
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
-     - 422.9 ps
-     - 317.8 ps
-     - 257.8 ps
+     - 429.7 ps
+     - 325.0 ps
+     - 265.0 ps
    * - ``core_clk`` insertion, top's registers
-     - 425.3 to 513.8 ps
+     - 424.4 to 518.9 ps
      - not run
-     - 262.5 to 308.2 ps
+     - 259.3 to 308.7 ps
    * - ``core_clk`` insertion, partitions' registers
-     - 427.5 to 489.2 ps
+     - 428.2 to 522.8 ps
      - not run
-     - 248.3 to 305.5 ps
+     - 249.4 to 330.7 ps
    * - ``core_clk`` skew over every level
-     - 88.4 ps
+     - 98.4 ps
      - not run
-     - 59.8 ps
+     - 81.3 ps
    * - ``fabric_clk`` mean arrival, latency to assume at chip level
-     - 128.2 ps
-     - 94.6 ps
-     - 75.6 ps
+     - 127.4 ps
+     - 94.7 ps
+     - 76.2 ps
    * - ``fabric_clk`` insertion
-     - 132.4 to 166.4 ps
+     - 133.8 to 167.9 ps
      - not run
-     - 73.8 to 95.4 ps
+     - 77.6 to 97.4 ps
 
 The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
 insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
@@ -181,7 +188,7 @@ Seen from the pins, the Liberty views give the figures below, referred to the cl
 time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
 were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
 
-.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``3cfb5bc``)
+.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``30810d6``)
    :header-rows: 1
 
    * - Ports
@@ -190,36 +197,37 @@ were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each ou
      - Fast
    * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
      - Setup, hold
-     - -224.2 to 39.7 ps, 276.8 to 342.2 ps
-     - -160.8 to -22.9 ps, 198.6 to 222.8 ps
+     - -229.8 to 64.1 ps, 275.9 to 330.0 ps
+     - -161.4 to -3.5 ps, 194.6 to 219.8 ps
    * - ``pred_ready``
      - Setup, hold
-     - 70.4 to 78.6 ps, 206.1 to 232.6 ps
-     - 3.3 to 13.0 ps, 151.2 to 167.3 ps
+     - 61.9 to 63.3 ps, 214.7 to 231.4 ps
+     - -0.1 to 1.5 ps, 151.7 to 166.2 ps
    * - ``cmd_ready``
      - Clock to output
-     - 475.8 to 515.6 ps
-     - 296.2 to 317.0 ps
+     - 476.0 to 532.3 ps
+     - 293.0 to 320.7 ps
    * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
      - Clock to output
-     - 464.2 to 502.6 ps
-     - 289.9 to 308.6 ps
+     - 463.8 to 496.8 ps
+     - 287.3 to 305.1 ps
    * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
      - Setup, hold
-     - -18.4 to 155.0 ps, 14.2 to 76.3 ps
-     - -21.2 to 72.1 ps, 15.2 to 51.1 ps
+     - -14.4 to 217.4 ps, 9.5 to 72.4 ps
+     - -19.7 to 103.9 ps, 18.0 to 50.5 ps
    * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
      - Clock to output
-     - 272.4 to 382.8 ps
-     - 145.3 to 202.1 ps
+     - 265.7 to 391.3 ps
+     - 142.6 to 208.0 ps
 
 The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
-beside their pins, on a branch of ``core_clk`` that arrives about 88 ps before the latest register of the tree. They are
-clocked early so that the block also meets a budget referred to the clock pin, for a chip that times the prediction
-port from the pin rather than from the mean arrival. From the edge at the pin, ``pred_*`` must then leave within
-1111 - 500 - 33 = 578 ps and ``cmd_ready`` within 1111 - 450 - 33 = 628 ps.
+beside their pins, on a branch of ``core_clk`` that is aimed 78 ps before the latest register of the tree on the
+placement's estimates and arrives about 97 ps before it in the routed layout. They are clocked early so that the block
+also meets a budget referred to the clock pin, for a chip that times the prediction port from the pin rather than
+from the mean arrival. From the edge at the pin, ``pred_*`` must then leave within 1111 - 500 - 33 = 578 ps and
+``cmd_ready`` within 1111 - 450 - 33 = 628 ps.
 
-.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``3cfb5bc``)
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``30810d6``)
    :header-rows: 1
 
    * - Output
@@ -229,16 +237,16 @@ port from the pin rather than from the mean arrival. From the edge at the pin, `
      - Total
      - Budget
    * - ``pred_valid``
-     - 426.1 ps
-     - 88.3 ps
-     - 50.4 ps
-     - 564.8 ps
+     - 425.6 ps
+     - 83.3 ps
+     - 49.4 ps
+     - 558.3 ps
      - 578 ps
    * - ``cmd_ready``
-     - 426.1 ps
-     - 88.3 ps
-     - 64.0 ps
-     - 578.5 ps
+     - 425.6 ps
+     - 83.3 ps
+     - 87.3 ps
+     - 596.2 ps
      - 628 ps
 
 The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read about
@@ -276,7 +284,7 @@ constrained and checked, and no capture mode is delivered.
 
 Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
 
-.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``3cfb5bc``, SCAN PASS, 54,939 flops)
+.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``30810d6``, SCAN PASS, 54,939 flops)
    :header-rows: 1
 
    * - Chains
@@ -302,7 +310,7 @@ partition's view of the same corner and the shift mode's SDC. In them both reset
 free, because the timer passes no clock through a clock gate whose test enable is held at 1. Every other port keeps
 the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the reset pins have none.
 
-.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``3cfb5bc``)
+.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``30810d6``)
    :header-rows: 1
 
    * - Ports
@@ -311,24 +319,24 @@ the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the
      - Fast
    * - ``scan_en`` to ``core_clk``
      - Setup, hold
-     - 2390.3 to 2506.0 ps, 224.7 to 254.0 ps
-     - 1166.9 to 1170.0 ps, 162.7 to 172.7 ps
+     - 2007.6 to 2147.7 ps, 316.4 to 338.1 ps
+     - 983.0 to 985.4 ps, 212.8 to 222.3 ps
    * - ``scan_en`` to ``fabric_clk``
      - Setup, hold
-     - 1419.4 to 1434.9 ps, -378.5 to -340.4 ps
-     - 688.0 to 700.5 ps, -170.4 to -160.6 ps
+     - 1517.0 to 1571.3 ps, -289.0 to -251.7 ps
+     - 738.3 to 747.4 ps, -124.3 to -113.7 ps
    * - ``scan_in`` of chains on ``core_clk``
      - Setup, hold
-     - -252.6 to 47.4 ps, 70.0 to 352.1 ps
-     - -164.0 to -26.1 ps, 88.0 to 221.9 ps
+     - -240.5 to 7.6 ps, 105.9 to 343.1 ps
+     - -171.0 to -38.4 ps, 104.3 to 232.6 ps
    * - ``scan_out`` of chains on ``core_clk``
      - Clock to output
-     - 642.7 to 886.7 ps
-     - 353.6 to 497.2 ps
+     - 641.8 to 867.6 ps
+     - 353.7 to 489.1 ps
    * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
      - Setup, hold, clock to output
-     - 275.9 to 287.1 ps, -203.1 to -182.2 ps, 527.0 to 542.0 ps
-     - 121.4 to 121.6 ps, -79.2 to -70.9 ps, 270.9 to 278.3 ps
+     - 101.1 to 116.4 ps, -58.0 to -32.0 ps, 492.4 to 507.8 ps
+     - 41.6 to 44.6 ps, -13.5 to -3.7 ps, 257.2 to 264.9 ps
 
 Power
 -----
@@ -342,7 +350,7 @@ Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every
 length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
 points from the routed grid.
 
-.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``3cfb5bc``, written by ``make bumps`` at commit ``fcf8761``)
+.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``30810d6``, equal to what ``make bumps`` writes from the release layout)
    :header-rows: 1
 
    * - Net
@@ -356,17 +364,15 @@ points from the routed grid.
    * - ``VSS``
      - 55 (11 x 5)
      - x = 45.1 um, y = 40.0 um
-     - 1280
+     - 1320
 
-The release build's grid has one more ``VSS`` strap than the grid these feed points were written from, at the east
-edge (centre x = 471.08 um) under the east column of ``VSS`` pads. ``make bumps`` on the release layout gives the same
-pads with 1320 ``VSS`` feed points, so the committed file does not match it and ``make check-bumps`` fails.
+The committed file matches the release layout's grid, and ``make check-bumps`` passes.
 
 The static drop may be at most 2.5% of the supply on each rail (15.75 mV), counted from the bumps. The drops of the two
-levels add, so the limit is shared out between them. The figures below come from the earlier sign-off runs, and the
-release run's figures are in the README.
+levels add, so the limit is shared out between them. The figures below come from the sign-off runs of the release
+build, with the bump feed points above.
 
-.. list-table:: Static drop (release run, commit ``3cfb5bc``)
+.. list-table:: Static drop (sign-off of the release build, commit ``30810d6``)
    :header-rows: 1
 
    * - Level
@@ -377,7 +383,7 @@ release run's figures are in the README.
      - 0.37% (2.6 mV)
    * - ``tullow_mc``, from the bumps to the partitions' pins and the top's cells
      - 1.75% (11.0 mV)
-     - 1.55% (10.8 mV), with the feed points of the earlier die (1280 on ``VSS`` against the release grid's 1320)
+     - 1.55% (10.8 mV)
    * - Both levels
      - 2.5% (15.75 mV)
      - 1.92% on the worse rail
@@ -522,11 +528,17 @@ views, its sign-off timing and its pin-referenced arcs rest on the partition's a
 (clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
 static drop and the power rest on the assumed memory powers above.
 
-The flat run of the release build that gives the figures above does not pass. At the slow corner one path between
-the top's registers misses setup by 23.7 ps, at the write data of the coefficient table's memory
-(``u_front.u_dispatch.u_coef_table.u_macro``). At the fast corner one path into a scan input of the parser
-(``u_front.u_parser``) misses hold by 0.4 ps, in both modes. Typical-corner flat timing was not run.
+The flat run of the release build passes in both modes at both corners. Between registers it leaves 7.5 ps of setup
+at the slow corner and 8.0 ps of hold at the fast corner. Two of its figures lie close to their limits: the skew over
+every level (98.4 ps of 100) and ``pred_valid`` from the clock pin (558.3 ps of 578). The run prints the port paths
+but does not judge them, because it counts the port budgets from the mean arrival over every level's registers. With
+them it reads one hold path from ``scan_in[17]`` 5.8 ps short at the fast corner. Sign-off judges the port budgets
+and passes them. Typical-corner flat timing was not run.
+
+Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own
+check reports no violation at either level.
 
 Only scan shift is timed and simulated, and scan capture is not delivered. The block is not signed off, because the
-sustained throughput misses 4000 samples per kilocycle (3286 in ``top_signoff_5``). That miss stands in the pending
-list with its figure and cause.
+sustained throughput misses 4000 samples per kilocycle (3379 in the release build). That miss stands in the pending
+list with its figure and cause. With 4 fabric cycles of AXI latency the workload reaches 3943, so the partitions'
+own pipeline holds it below 4000.
