@@ -39,8 +39,8 @@ memory powers, so these figures are estimates.
 | Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
 | Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
 
-The flat skew of 98.4 ps includes the port pocket's registers, which are clocked early on purpose (below). Sign-off,
-which holds those 69 registers apart, reads 85.3 ps.
+The flat skew of 98.4 ps spans every register of both levels, the port pocket's registers included, which are
+clocked early on purpose (below). The sign-off's own clock skew figure, on the partition's views, is 85.3 ps.
 
 ## Cell counts
 
