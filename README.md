@@ -7,7 +7,7 @@ predictions of bi-predicted blocks with weights, and returns four 10-bit samples
 RVT and LVT cells only (no SLVT) for 900 MHz. The top `tullow_mc` holds the parser, dispatcher, coefficient table,
 L2, AXI read master and merge, and four copies of the interpolation partition `mc_interp`.
 
-![The top after routing: the four partitions at the corners as black boxes, and the top's cells and signal wires on M2 to M7 in the centre strip among the L2's data banks, tag arrays and fill FIFO, and in the east channel to the ports (make pictures)](doc/images/tullow_mc_small.png)
+![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
 **Status: the partition is signed off, the top is not.** The figures below come from the release run
 (`runs/release_1_1.rst`), a clean checkout of commit `30810d6` built from RTL to GDS and signed with
