@@ -77,6 +77,8 @@ help:
 	@echo "  spef-top         parasitics of the routed tullow_mc at each extraction corner"
 	@echo "  setup-interp     SLVT-free set-up and view list of mc_interp in build/setup"
 	@echo "  setup-top        SLVT-free set-up and view list of tullow_mc in build/setup"
+	@echo "  sdc-interp       hand-off SDC of mc_interp, resolved on its routed layout and checked"
+	@echo "  sdc-top          hand-off SDC of tullow_mc, resolved on its routed layout and checked"
 	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF, Liberty, set-up and manifest of both levels"
 	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged"
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
@@ -453,6 +455,58 @@ flat-timing:
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
 
+# Hand-off constraints
+# Each mode's SDC is read on the routed layout at the slow corner as sign-off
+# reads it, and a copy is written with the reference register of every
+# at_mean_arrival by name, so that it reads no file. Both are then timed on
+# that layout, and the copy passes only if every port's slack and the worst
+# port paths come out exactly alike and it raises no warning of its own.
+HANDOFF_SDC_CORNER := slow
+INTERP_SDC := $(BUILD)/mc_interp/sdc
+TOP_SDC := $(BUILD)/tullow_mc/sdc
+INTERP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(INTERP_SDC)/mc_interp.$(mode).sdc)
+TOP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(TOP_SDC)/tullow_mc.$(mode).sdc)
+INTERP_SDC_LIBS := $(call cells_of,$(HANDOFF_SDC_CORNER)) $(LIB)/fakeram_256x64.lib
+TOP_SDC_LIBS := $(call cells_of,$(HANDOFF_SDC_CORNER)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) \
+	$(INTERP_ABSTRACT)/mc_interp_$(HANDOFF_SDC_CORNER).lib
+
+# $(call sdc_session,LEVEL,DATABASE,LIBRARIES,SDC,REPORT[,RESOLVED,DEF])
+sdc_session = LEVEL=$(1) DATABASE=$(2) CORNER_LIBS='$(3)' SDC=$(4) REPORT=$(5) RESOLVED=$(6) \
+	$(if $(7),DEF_SHA256=$$(sha256sum $(7) | cut -d' ' -f1) COMMIT=$$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)) \
+	CORNER=$(HANDOFF_SDC_CORNER) SPEF=$(BUILD)/$(1)/final/corners/$(1)_$(HANDOFF_SDC_CORNER).spef \
+	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $(5:.txt=.log) 2>&1 \
+	|| { tail -20 $(5:.txt=.log); exit 1; }
+
+# $(call compare_sdc,RESOLVED_SDC)
+compare_sdc = if ! cmp -s $(1:.sdc=.original.txt) $(1:.sdc=.resolved.txt); then \
+		echo "sdc: FAIL $(notdir $(1)) times the ports unlike the original"; \
+		diff $(1:.sdc=.original.txt) $(1:.sdc=.resolved.txt) | head -20; exit 1; \
+	elif grep -E "WARNING|ERROR" $(1:.sdc=.resolved.log) | grep -vxF -f <(grep -E "WARNING|ERROR" $(1:.sdc=.original.log)); then \
+		echo "sdc: FAIL $(notdir $(1)) raises warnings that the original does not"; exit 1; \
+	else \
+		echo "sdc: $(notdir $(1)) times every port exactly as the original ($$(grep -c '^[^ ]* setup [^ ]* hold ' $(1:.sdc=.resolved.txt)) ports)"; \
+	fi
+
+.PHONY: sdc-interp sdc-top
+sdc-interp: $(INTERP_HANDOFF_SDC)
+sdc-top: $(TOP_HANDOFF_SDC)
+
+$(INTERP_SDC)/mc_interp.%.sdc: constraints/mc_interp.%.sdc $(INTERP_FINAL)/mc_interp.def \
+		$(INTERP_FINAL)/corners/mc_interp_$(HANDOFF_SDC_CORNER).spef scripts/handoff_sdc.tcl
+	@mkdir -p $(INTERP_SDC)
+	$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$(INTERP_SDC_LIBS),$<,$(@:.sdc=.original.txt),$@.new,$(INTERP_FINAL)/mc_interp.def)
+	$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$(INTERP_SDC_LIBS),$@.new,$(@:.sdc=.resolved.txt))
+	@$(call compare_sdc,$@)
+	mv $@.new $@
+
+$(TOP_SDC)/tullow_mc.%.sdc: constraints/tullow_mc.%.sdc $(TOP_FINAL)/tullow_mc.def \
+		$(TOP_FINAL)/corners/tullow_mc_$(HANDOFF_SDC_CORNER).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl
+	@mkdir -p $(TOP_SDC)
+	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_SDC_LIBS),$<,$(@:.sdc=.original.txt),$@.new,$(TOP_FINAL)/tullow_mc.def)
+	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_SDC_LIBS),$@.new,$(@:.sdc=.resolved.txt))
+	@$(call compare_sdc,$@)
+	mv $@.new $@
+
 # Hand-off views
 # GDS, netlist, parasitics, mode constraints, abstract, timing views and the
 # set-up of both levels, in build/handoff, with a manifest that names each
@@ -468,16 +522,16 @@ TOP_HANDOFF_VIEWS := tullow_mc/tullow_mc.lef \
 TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corner).spef)
 
 .PHONY: handoff check-handoff fault-handoff setup-interp setup-top
-handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) \
-		$(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF)
+handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
+		$(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF) $(TOP_HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
 	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_CORNER_SPEF) $(HANDOFF)/mc_interp/
 	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
-	cp constraints/mc_interp.func.sdc constraints/mc_interp.scan_shift.sdc $(HANDOFF)/mc_interp/
+	cp $(INTERP_HANDOFF_SDC) $(HANDOFF)/mc_interp/
 	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_CORNER_SPEF) $(HANDOFF)/tullow_mc/
 	cp $(addprefix $(TOP_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
-	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(HANDOFF)/tullow_mc/
+	cp $(TOP_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
 	cp scripts/setup_level.py scripts/make_platform.py $(HANDOFF)/setup/
 	$(MAKE) --no-print-directory setup-interp setup-top
 	cp $(SETUP)/mc_interp/mc_interp.views.csv $(HANDOFF)/mc_interp/
@@ -487,14 +541,14 @@ handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP
 		--stage views-interp mc_interp/mc_interp.lef \
 		--stage views-interp --mode "func scan_shift" $(filter %.lib,$(INTERP_HANDOFF_VIEWS)) \
 		--stage spef-interp $(INTERP_HANDOFF_SPEF) \
-		--stage constraints mc_interp/mc_interp.func.sdc mc_interp/mc_interp.scan_shift.sdc \
+		--stage sdc-interp mc_interp/mc_interp.func.sdc mc_interp/mc_interp.scan_shift.sdc \
 		--stage setup-interp mc_interp/mc_interp.views.csv \
 		--stage route-top $(TOP_HANDOFF) \
 		--stage views-top tullow_mc/tullow_mc.lef \
 		--stage views-top --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
 		--stage views-top --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
 		--stage spef-top $(TOP_HANDOFF_SPEF) \
-		--stage constraints tullow_mc/tullow_mc.func.sdc tullow_mc/tullow_mc.scan_shift.sdc \
+		--stage sdc-top tullow_mc/tullow_mc.func.sdc tullow_mc/tullow_mc.scan_shift.sdc \
 		--stage setup-top tullow_mc/tullow_mc.views.csv \
 		--stage scripts setup/setup_level.py setup/make_platform.py
 	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
