@@ -80,8 +80,10 @@ help:
 	@echo "  sdc-interp       hand-off SDC of mc_interp, resolved on its routed layout and checked"
 	@echo "  sdc-top          hand-off SDC of tullow_mc, resolved on its routed layout and checked"
 	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF, Liberty, set-up and manifest of both levels"
-	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged"
+	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged,"
+	@echo "                   and no SDC that reads a file"
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
+	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
 	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
@@ -521,7 +523,7 @@ TOP_HANDOFF_VIEWS := tullow_mc/tullow_mc.lef \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,$(mode),$(corner)).lib))
 TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corner).spef)
 
-.PHONY: handoff check-handoff fault-handoff setup-interp setup-top
+.PHONY: handoff check-handoff fault-handoff fault-handoff-sdc setup-interp setup-top
 handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
 		$(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF) $(TOP_HANDOFF_SDC)
 	rm -rf $(HANDOFF)
@@ -581,6 +583,22 @@ fault-handoff:
 	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc_fast.lib .*: empty" $(FAULT_HANDOFF).log; \
 	then echo "fault: PASS (the manifest check failed on an empty Liberty view)"; \
 	else echo "fault: FAIL (the manifest check passed an empty Liberty view)"; exit 1; fi
+
+# Manifest check on a hand-off SDC that reads a file
+# A linked copy of the hand-off with the top's functional constraints, which
+# source the sign-off helper, in place of the resolved copy must fail.
+FAULT_HANDOFF_SDC := $(BUILD)/checks/faults/handoff_sdc
+fault-handoff-sdc:
+	rm -rf $(FAULT_HANDOFF_SDC)
+	@mkdir -p $(dir $(FAULT_HANDOFF_SDC))
+	cp -al $(HANDOFF) $(FAULT_HANDOFF_SDC)
+	rm $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.sdc
+	cp constraints/tullow_mc.func.sdc $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.sdc
+	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF_SDC) > $(FAULT_HANDOFF_SDC).log 2>&1; \
+	status=$$?; cat $(FAULT_HANDOFF_SDC).log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc.func.sdc .*: line [0-9]* reads a file (source" $(FAULT_HANDOFF_SDC).log; \
+	then echo "fault: PASS (the manifest check failed on an SDC that sources a file)"; \
+	else echo "fault: FAIL (the manifest check passed an SDC that sources a file)"; exit 1; fi
 
 # Whole sign-off
 # Every level is built to GDS from its RTL, then both levels go through the

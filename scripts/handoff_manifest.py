@@ -14,6 +14,11 @@ KINDS = {".gds": "gds", ".v": "netlist", ".lef": "lef", ".lib": "liberty", ".spe
 CORNER = re.compile(r"_(slow|typical|fast)\.(lib|spef)$")
 SDC_MODE = re.compile(r"\.(\w+)\.sdc$")
 
+# Commands that read a file, at the start of a command or in brackets
+FILE_COMMAND = re.compile(r"(?:^|[;\[{])\s*(source|read_sdc|include|open|file|exec|glob|load|package)\b")
+PATH_WORD = re.compile(r"(?:^|[\s{\[\"])((?:~|\.{1,2})?/[\w.+-]+(?:/[\w.+-]*)*|[\w.~/+-]+\.(?:tcl|sdc|tm)\b)")
+HELPER = re.compile(r"\b(at_mean_arrival|mean_clock_arrival)\b")
+
 
 def digest(path):
     hasher = hashlib.sha256()
@@ -48,6 +53,22 @@ def write(root, manifest, groups):
     print(f"manifest: {len(rows)} files in {manifest}")
 
 
+def sdc_reads(path):
+    # A delivered SDC must stand alone on the chip team's machine
+    problems = []
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        if line.lstrip().startswith("#"):
+            continue
+        reads = [match.group(1) for match in FILE_COMMAND.finditer(line)]
+        reads += [match.group(1) for match in PATH_WORD.finditer(line) if match.group(1) not in reads]
+        helpers = [match.group(1) for match in HELPER.finditer(line)]
+        if reads:
+            problems.append(f"line {number} reads a file ({', '.join(reads)}): {line.strip()}")
+        if helpers:
+            problems.append(f"line {number} needs the sign-off helper ({', '.join(helpers)}): {line.strip()}")
+    return problems
+
+
 def check(root, manifest):
     if not manifest.is_file():
         print(f"manifest: FAIL no manifest at {manifest}")
@@ -61,19 +82,20 @@ def check(root, manifest):
     for row in rows:
         path = root / row["file"]
         if not path.is_file():
-            problem = "missing"
+            problems = ["missing"]
         elif path.stat().st_size == 0:
-            problem = "empty"
-        elif digest(path) != row["sha256"]:
-            problem = "checksum differs"
+            problems = ["empty"]
         else:
-            continue
-        print(f"FAIL {row['file']} ({row['kind']}, stage {row['stage']}): {problem}")
-        failures += 1
+            problems = ["checksum differs"] if digest(path) != row["sha256"] else []
+            if row["kind"] == "sdc":
+                problems += sdc_reads(path)
+        for problem in problems:
+            print(f"FAIL {row['file']} ({row['kind']}, stage {row['stage']}): {problem}")
+        failures += bool(problems)
     if failures:
         print(f"manifest: FAIL {failures} of {len(rows)} listed files")
         return 1
-    print(f"manifest: PASS {len(rows)} listed files present, non-empty and unchanged")
+    print(f"manifest: PASS {len(rows)} listed files present, non-empty and unchanged, no SDC reads a file")
     return 0
 
 
