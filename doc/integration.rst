@@ -469,8 +469,9 @@ Hand-off views
 ``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff``, one folder a level,
 and writes ``build/handoff/MANIFEST.csv``. The manifest names each file with its level, kind, corner, mode, the make
 target that made it, its size and its SHA-256 checksum. ``make check-handoff`` fails when a listed file is missing,
-empty or changed, and ``make fault-handoff`` shows it failing on a copy with one emptied view. To rerun one view,
-run its target and then ``make handoff``.
+empty or changed, or when a delivered SDC reads a file or calls the sign-off helper. ``make fault-handoff`` shows it
+failing on a copy with one emptied view, and ``make fault-handoff-sdc`` on a copy that holds the top's functional SDC
+from ``constraints/`` in place of the hand-off one. To rerun one view, run its target and then ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +485,9 @@ run its target and then ``make handoff``.
    * - Netlist with scan chains and the clock tree
      - ``LEVEL.v``
      - ``route-interp``, ``route-top``
-   * - SDC of each mode
+   * - SDC of each mode, resolved on the routed layout
      - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
-     - copied from ``constraints/``
+     - ``sdc-interp``, ``sdc-top``
    * - SPEF at each extraction corner
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - ``spef-interp``, ``spef-top``
@@ -507,6 +508,56 @@ session of its own with one corner's libraries and parasitics, from a copy of th
 ``set_driving_cell`` line, so that no arc counts the driver of a port. The partition's views keep ``scan_en`` free and
 serve both modes. The top has views of each mode, written with the partition's view of the same corner. Its
 functional views hold ``scan_en`` at 0, and its shift views are written as section Scan describes.
+
+The SDC files in ``constraints/`` count the port budgets from the mean clock arrival through ``at_mean_arrival``, a
+procedure of the sign-off command's own Tcl file, which they source. The hand-off SDC has the procedure's answer
+written in, so you can read it without that file. Each mode's SDC is read on the routed layout of its own level at the
+slow corner, with the slow libraries, the slow SPEF and the clock tree built, as sign-off reads it. For each clock
+the procedure returns ``-clock CLOCK -reference_pin PIN``, where ``PIN`` is the clock pin of the register whose
+arrival lies nearest the mean, and the hand-off copy puts these words, with the pin named through ``get_pins``, in
+place of every ``{*}$outside`` expansion. The source line and the lines that called the procedure become comments that
+name each register and the mean arrival, and the functional SDC holds ``scan_en`` at 0 without the flow's switch.
+Every other line is the same as in ``constraints/``. A header gives the commit, the SHA-256 checksum of the level's
+DEF and the corner. The top's registers come from the routed top, with the partitions by their Liberty view.
+
+``make sdc-interp`` and ``make sdc-top`` then time the original SDC, read with the procedure, and the hand-off copy
+on the same layout. They fail unless the setup and hold slack of every port and the five worst paths from the inputs
+and to the outputs agree to the last of six decimals, and unless the copy raises no warning that the original does
+not.
+
+.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` on layouts identical to those of the release build, slow corner)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Register
+     - Mean arrival
+   * - ``mc_interp``
+     - ``core_clk``
+     - ``u_vfilter.g_slot[0].g_group[1].stored[0]$_DFF_P_``
+     - 205.6 ps
+   * - ``tullow_mc``
+     - ``core_clk``
+     - ``u_l2.u_ctrl.u_miss.row_data[57]$_DFF_P_``
+     - 468.3 ps
+   * - ``tullow_mc``
+     - ``fabric_clk``
+     - ``u_axi_rd.u_fabric_ctrl.write_data[54]$_DFF_P_``
+     - 135.5 ps
+
+Both modes of a level use the same registers. These means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on
+the clock pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the
+pin (429.7 ps for the top's ``core_clk``).
+
+The registers belong to this layout and this corner, so a new layout needs a new hand-off. Sign-off reads the SDC
+with the procedure again at each corner, on its own extraction, and may pick another register near the mean. A port
+timed from another register moves by a few picoseconds, but a port whose own register shares a branch of the clock
+tree with the reference register also gains the pessimism that the timer removes on the common path. Both ways were
+timed on the release layouts, once with the hand-off SDC and once with the registers that sign-off picked at the slow
+corner. The slacks of the partition's ``ipred_*`` outputs differed by up to 29 ps and those of the top's
+``scan_out[0]`` by up to 17 ps, and every other port moved by at most 2.3 ps. At the fast corner, the registers that
+the procedure picks there moved the ports by up to 9.1 ps in the partition and 5.8 ps in the top. Keep the delivered
+registers at every corner, and allow for port slacks that differ from sign-off's by these amounts.
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 

@@ -135,7 +135,7 @@ its contents are described in `doc/integration.rst`.
 | `tests/` | Case files, the four-state, scan shift and reset sweep checks, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
-| `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off manifest and pin tables |
+| `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off SDC and manifest, pin tables |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
