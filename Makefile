@@ -40,6 +40,21 @@ TOP_SYNTH := $(BUILD)/tullow_mc/synth
 INTERP_NETLIST := $(INTERP_SYNTH)/mc_interp.v
 TOP_NETLIST := $(TOP_SYNTH)/tullow_mc.v
 
+# Content checksums
+# A stage that reads committed files depends on a checksum of their content
+# in build/sums, not on their dates, so a new checkout rebuilds nothing. The
+# checksum rule runs every time, also under make -n, and rewrites its file
+# only when a checksum differs.
+#
+# Where a checksum also covers a build product (a netlist, an outline), a
+# product rebuilt with the same content does not redo the stages after it.
+# make -n cannot know that content in advance, so it lists the product's own
+# rule but not the stages after it.
+SUMS := $(BUILD)/sums
+.PHONY: FORCE
+$(SUMS)/%.sha256: FORCE
+	+@bash scripts/stage_checksum.sh $(patsubst $(CURDIR)/%,%,$@ $(filter-out FORCE,$^))
+
 .PHONY: help platform synth-interp synth-top check-vt
 
 help:
@@ -86,7 +101,8 @@ help:
 # Technology set-up
 platform: $(PLATFORM_STAMP)
 
-$(PLATFORM_STAMP): scripts/make_platform.py
+$(SUMS)/platform.sha256: scripts/make_platform.py
+$(PLATFORM_STAMP): $(SUMS)/platform.sha256
 	python3 scripts/make_platform.py --kit $(FLOW_HOME)/platforms/asap7 --out $(PLATFORM_DIR)
 
 # Synthesis
@@ -95,7 +111,8 @@ synth-top: $(TOP_NETLIST)
 
 $(INTERP_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(INTERP_MACROS),$(LIB)/$(macro).lib)
 $(INTERP_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(INTERP_MACROS),$(LEF)/$(macro).lef)
-$(INTERP_NETLIST): $(INTERP_RTL) constraints/mc_interp.flow.sdc constraints/mc_interp.func.sdc tools/synth.tcl | $(PLATFORM_STAMP)
+$(SUMS)/synth-interp.sha256: $(INTERP_RTL) constraints/mc_interp.flow.sdc constraints/mc_interp.func.sdc tools/synth.tcl
+$(INTERP_NETLIST): $(SUMS)/synth-interp.sha256 | $(PLATFORM_STAMP)
 	@mkdir -p $(INTERP_SYNTH)
 	@echo "synthesis: mc_interp"
 	@$(call synthesize,mc_interp,$(INTERP_RTL),constraints/mc_interp.flow.sdc,$@,$(INTERP_SYNTH),)
@@ -104,7 +121,8 @@ $(INTERP_NETLIST): $(INTERP_RTL) constraints/mc_interp.flow.sdc constraints/mc_i
 
 $(TOP_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
 $(TOP_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
-$(TOP_NETLIST): $(TOP_RTL) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl | $(PLATFORM_STAMP)
+$(SUMS)/synth-top.sha256: $(TOP_RTL) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl
+$(TOP_NETLIST): $(SUMS)/synth-top.sha256 | $(PLATFORM_STAMP)
 	@mkdir -p $(TOP_SYNTH)
 	@echo "synthesis: tullow_mc"
 	@$(call synthesize,tullow_mc,$(TOP_RTL),constraints/tullow_mc.flow.sdc,$@,$(TOP_SYNTH),mc_interp)
@@ -120,13 +138,17 @@ check-vt:
 # Layout flow
 # Each level runs the ORFS stages in build/LEVEL/flow with the router and
 # placer of tools/tools.mk. A stage reruns only when its inputs change, and
-# a new netlist clears every stage after synthesis.
+# a new netlist clears every stage after synthesis. The flow's own make
+# compares the dates of the scripts that it names (pins, macros, grid,
+# estimates), so it takes every flow script as old and leaves that choice to
+# the stage checksums.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1)/flow \
 	PROJECT_ROOT=$(CURDIR) PROJECT_BUILD=$(BUILD) OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)' $(PNR_HOOKS) \
 	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.v \
-	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.sdc
+	-o $(BUILD)/$(1)/flow/results/asap7/$(1)/base/1_2_yosys.sdc \
+	$(foreach script,$(wildcard $(CURDIR)/flow/*.tcl),-o $(script))
 RESULTS = $(BUILD)/$(1)/flow/results/asap7/$(1)/base
 INTERP_RESULTS := $(call RESULTS,mc_interp)
 TOP_RESULTS := $(call RESULTS,tullow_mc)
@@ -136,12 +158,14 @@ TOP_LEF_FILES := $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
 .PHONY: place-interp place-top floorplan-interp timing-interp
 
 # Partition outline from its netlist
-$(BUILD)/mc_interp/floorplan.mk: $(INTERP_NETLIST) flow/size_floorplan.py
+$(SUMS)/outline-interp.sha256: $(INTERP_NETLIST) flow/size_floorplan.py
+$(BUILD)/mc_interp/floorplan.mk: $(SUMS)/outline-interp.sha256
 	python3 flow/size_floorplan.py --netlist $(INTERP_NETLIST) --lef $(INTERP_LEF_FILES) \
 		--utilization 0.54 --aspect 1.5 --out $@
 
 # Hand the netlist to the flow
-$(INTERP_RESULTS)/1_2_yosys.v: $(INTERP_NETLIST) constraints/mc_interp.flow.sdc constraints/mc_interp.func.sdc
+$(SUMS)/handover-interp.sha256: $(INTERP_NETLIST) constraints/mc_interp.flow.sdc constraints/mc_interp.func.sdc
+$(INTERP_RESULTS)/1_2_yosys.v: $(SUMS)/handover-interp.sha256
 	@mkdir -p $(INTERP_RESULTS) $(BUILD)/mc_interp/flow/logs/asap7/mc_interp/base $(BUILD)/mc_interp/flow/reports/asap7/mc_interp/base
 	rm -f $(INTERP_RESULTS)/1_synth.* $(INTERP_RESULTS)/[2-9]_*
 	cp constraints/mc_interp.flow.sdc $(INTERP_RESULTS)/1_2_yosys.sdc
@@ -150,11 +174,13 @@ $(INTERP_RESULTS)/1_2_yosys.v: $(INTERP_NETLIST) constraints/mc_interp.flow.sdc 
 # Restart from the stage whose scripts changed
 INTERP_FLOORPLAN_SCRIPTS := flow/mc_interp/config.mk flow/interp_pins.tcl flow/interp_macros.tcl \
 	flow/keep_out.tcl flow/interp_pdn.tcl flow/scan_swap.tcl $(BUILD)/mc_interp/floorplan.mk
-$(BUILD)/mc_interp/floorplan.stamp: $(INTERP_FLOORPLAN_SCRIPTS)
+$(SUMS)/floorplan-interp.sha256: $(INTERP_FLOORPLAN_SCRIPTS)
+$(BUILD)/mc_interp/floorplan.stamp: $(SUMS)/floorplan-interp.sha256
 	rm -f $(INTERP_RESULTS)/[2-9]_*
 	touch $@
 
-$(BUILD)/mc_interp/place.stamp: flow/scan_stitch.tcl
+$(SUMS)/place-interp.sha256: flow/scan_stitch.tcl
+$(BUILD)/mc_interp/place.stamp: $(SUMS)/place-interp.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(INTERP_RESULTS)/[3-9]_*
 	touch $@
@@ -182,7 +208,8 @@ timing-interp:
 # A stage's own scripts clear it and every stage after it, so the next run
 # starts from the last database that is still valid.
 INTERP_FINAL := $(BUILD)/mc_interp/final
-$(BUILD)/mc_interp/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl tools/pnr_cts.tcl
+$(SUMS)/cts-interp.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl tools/pnr_cts.tcl
+$(BUILD)/mc_interp/cts.stamp: $(SUMS)/cts-interp.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(INTERP_RESULTS)/[4-6]_*
 	touch $@
@@ -228,7 +255,8 @@ INTERP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(INTERP_FINAL)/corners/m
 .PHONY: spef-interp
 spef-interp: $(INTERP_CORNER_SPEF)
 
-$(INTERP_FINAL)/corners/mc_interp_%.spef: $(INTERP_FINAL)/mc_interp.def scripts/extract_corner.tcl
+$(SUMS)/spef-interp.sha256: scripts/extract_corner.tcl
+$(INTERP_FINAL)/corners/mc_interp_%.spef: $(INTERP_FINAL)/mc_interp.def $(SUMS)/spef-interp.sha256
 	@mkdir -p $(dir $@)
 	$(call extract_corner,$(INTERP_RESULTS)/6_final.odb,$*,$@)
 	@tail -1 $(@:.spef=.log)
@@ -260,8 +288,9 @@ write_view = LEVEL=mc_interp DATABASE=$(INTERP_VIEW_DATABASE) SPEF='$(if $(INTER
 .PHONY: abstract-interp views-interp
 abstract-interp views-interp: $(INTERP_ABSTRACT)/mc_interp.lef
 
+$(SUMS)/views-interp.sha256: flow/write_views.tcl constraints/mc_interp.func.sdc
 $(INTERP_ABSTRACT)/mc_interp.lef: $(if $(INTERP_VIEW_SPEF),$(INTERP_FINAL)/mc_interp.def $(INTERP_VIEW_SPEF),$(INTERP_VIEW_DATABASE)) \
-		flow/write_views.tcl constraints/mc_interp.func.sdc
+		$(SUMS)/views-interp.sha256
 	@mkdir -p $(INTERP_ABSTRACT)
 	@echo "views: mc_interp from the $(INTERP_VIEW_STAGE) layout"
 	$(call write_view,slow,$(SLOW_CELLS),$@.new)
@@ -270,11 +299,13 @@ $(INTERP_ABSTRACT)/mc_interp.lef: $(if $(INTERP_VIEW_SPEF),$(INTERP_FINAL)/mc_in
 	mv $@.new $@
 
 # Top outline from every level's contents
-$(BUILD)/tullow_mc/floorplan.mk: $(TOP_NETLIST) $(BUILD)/mc_interp/floorplan.mk flow/size_floorplan.py
+$(SUMS)/outline-top.sha256: $(TOP_NETLIST) flow/size_floorplan.py
+$(BUILD)/tullow_mc/floorplan.mk: $(SUMS)/outline-top.sha256 $(BUILD)/mc_interp/floorplan.mk
 	python3 flow/size_floorplan.py --netlist $(TOP_NETLIST) --lef $(TOP_LEF_FILES) \
 		--block mc_interp $(BUILD)/mc_interp/floorplan.json 4 --utilization 0.52 --aspect 2 --out $@
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc $(INTERP_ABSTRACT)/mc_interp.lef
+$(SUMS)/handover-top.sha256: $(TOP_NETLIST) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc
+$(TOP_RESULTS)/1_2_yosys.v: $(SUMS)/handover-top.sha256 $(INTERP_ABSTRACT)/mc_interp.lef
 	@mkdir -p $(TOP_RESULTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/base $(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/base
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/[2-9]_*
 	cp constraints/tullow_mc.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
@@ -282,12 +313,14 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) constraints/tullow_mc.flow.sdc constr
 
 TOP_FLOORPLAN_SCRIPTS := flow/tullow_mc/config.mk flow/top_pins.tcl flow/top_macros.tcl \
 	flow/keep_out.tcl flow/top_pdn.tcl flow/scan_swap.tcl $(BUILD)/tullow_mc/floorplan.mk
-$(BUILD)/tullow_mc/floorplan.stamp: $(TOP_FLOORPLAN_SCRIPTS)
+$(SUMS)/floorplan-top.sha256: $(TOP_FLOORPLAN_SCRIPTS)
+$(BUILD)/tullow_mc/floorplan.stamp: $(SUMS)/floorplan-top.sha256
 	rm -f $(TOP_RESULTS)/[2-9]_*
 	touch $@
 
-$(BUILD)/tullow_mc/place.stamp: flow/scan_stitch.tcl flow/port_cells.tcl flow/pocket_place.tcl flow/pocket_release.tcl \
+$(SUMS)/place-top.sha256: flow/scan_stitch.tcl flow/port_cells.tcl flow/pocket_place.tcl flow/pocket_release.tcl \
 	flow/place_prepare.tcl tools/pnr_repair.tcl
+$(BUILD)/tullow_mc/place.stamp: $(SUMS)/place-top.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[3-9]_*
 	touch $@
@@ -314,8 +347,9 @@ timing-top:
 
 # Clock tree, routing and finishing of the top
 TOP_FINAL := $(BUILD)/tullow_mc/final
-$(BUILD)/tullow_mc/cts.stamp: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl tools/pnr_cts.tcl \
+$(SUMS)/cts-top.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl tools/pnr_cts.tcl \
 	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl
+$(BUILD)/tullow_mc/cts.stamp: $(SUMS)/cts-top.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
@@ -356,7 +390,8 @@ eco_round = DATABASE=$(1) OUTPUT=$(2) ECO_CHECK=$(3) ECO_MARGIN=$(4) ECO_SETUP_K
 .PHONY: eco-top
 eco-top: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/eco.tcl constraints/tullow_mc.flow.sdc
+$(SUMS)/eco-top.sha256: flow/eco.tcl constraints/tullow_mc.flow.sdc
+$(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(SUMS)/eco-top.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(ECO_VARIANT) \
 		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(ECO_VARIANT)
 	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/*
@@ -381,7 +416,8 @@ TOP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/corners/tullow_
 .PHONY: spef-top
 spef-top: $(TOP_CORNER_SPEF)
 
-$(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def scripts/extract_corner.tcl
+$(SUMS)/spef-top.sha256: scripts/extract_corner.tcl
+$(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def $(SUMS)/spef-top.sha256
 	@mkdir -p $(dir $@)
 	$(call extract_corner,$(TOP_FINAL_RESULTS)/6_final.odb,$*,$@)
 	@tail -1 $(@:.spef=.log)
@@ -403,8 +439,9 @@ write_top_view = LEVEL=tullow_mc DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SPEF=
 .PHONY: views-top
 views-top: $(TOP_ABSTRACT)/tullow_mc.lef
 
+$(SUMS)/views-top.sha256: flow/write_views.tcl constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc
 $(TOP_ABSTRACT)/tullow_mc.lef: $(TOP_FINAL)/tullow_mc.def $(TOP_CORNER_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef \
-		flow/write_views.tcl constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc
+		$(SUMS)/views-top.sha256
 	@mkdir -p $(TOP_ABSTRACT)
 	@echo "views: tullow_mc from the routed layout"
 	$(call write_top_view,func,slow,$@.new)
@@ -426,7 +463,8 @@ check-bumps: $(TOP_FINAL)/power.toml
 	@cmp -s $< signoff/tullow_mc.bumps.toml && echo "check-bumps: PASS" \
 		|| { echo "check-bumps: FAIL signoff/tullow_mc.bumps.toml differs from the routed grid, run make bumps"; exit 1; }
 
-$(TOP_FINAL)/power.toml: $(TOP_FINAL)/tullow_mc.def scripts/power_bumps.py
+$(SUMS)/power-top.sha256: scripts/power_bumps.py
+$(TOP_FINAL)/power.toml: $(TOP_FINAL)/tullow_mc.def $(SUMS)/power-top.sha256
 	python3 scripts/power_bumps.py --def $< --layer M9 --pitch 40 --pad 16 --out $@
 
 # Flat timing across the hierarchy
@@ -616,17 +654,21 @@ $(BUILD)/tullow_mc/placed/tullow_mc.def: $(TOP_RESULTS)/3_place.odb
 .PHONY: pictures
 pictures: doc/images/mc_interp.png doc/images/tullow_mc.png doc/images/tullow_mc_small.png
 
-doc/images/mc_interp.png: $(INTERP_FINAL)/mc_interp.def flow/save_picture.tcl
+$(SUMS)/pictures.sha256: flow/save_picture.tcl
+doc/images/mc_interp.png: $(INTERP_FINAL)/mc_interp.def $(SUMS)/pictures.sha256
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(INTERP_LEF_FILES)' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=900 \
 		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(INTERP_FINAL)/picture.log 2>&1
 	@test -s $@ || { tail -5 $(INTERP_FINAL)/picture.log; exit 1; }
 
 # Shrink the top's picture for the README's opening
-doc/images/tullow_mc_small.png: doc/images/tullow_mc.png
-	magick $< -resize 800x $@
+# Both pictures are committed, so the copy follows the content of the large
+# one and not the order in which a checkout dates them.
+$(SUMS)/picture-small.sha256: doc/images/tullow_mc.png
+doc/images/tullow_mc_small.png: $(SUMS)/picture-small.sha256
+	magick doc/images/tullow_mc.png -resize 800x $@
 
-doc/images/tullow_mc.png: $(TOP_FINAL)/tullow_mc.def flow/save_picture.tcl
+doc/images/tullow_mc.png: $(TOP_FINAL)/tullow_mc.def $(SUMS)/pictures.sha256
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef' DEF=$< PICTURE=$(CURDIR)/$@ PICTURE_WIDTH=2400 \
 		$(PICTURE_EXE) -no_init -gui -exit flow/save_picture.tcl > $(TOP_FINAL)/picture.log 2>&1
