@@ -18,7 +18,7 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIS
 # laypnr's own options to the steps that take them.
 PNR_EXE = $(LAYPNR)
 PNR_HOOKS = PNR_CTS_HOOK=$(CURDIR)/tools/pnr_cts.tcl PNR_ESTIMATE_HOOK=$(CURDIR)/tools/pnr_estimates.tcl \
-	PNR_REPAIR_HOOK=$(CURDIR)/tools/pnr_repair.tcl
+	PNR_REPAIR_HOOK=$(CURDIR)/tools/pnr_repair.tcl PNR_ROUTE_HOOK=$(CURDIR)/tools/pnr_route.tcl
 
 # Pictures
 # laypnr draws nothing, so the picture comes from OpenROAD's GUI on a DEF.
