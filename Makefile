@@ -78,6 +78,7 @@ help:
 	@echo "  route-top        tullow_mc routed, filled and streamed, with its hand-off views"
 	@echo "  eco-top          the ECO stage of route-top: setup (slow) and hold (fast) rounds on the routed tullow_mc"
 	@echo "  bumps            power bump feed points of the routed top into signoff/tullow_mc.bumps.toml"
+	@echo "  report-top       cells that layout added to the top by kind, and its gated clock leaves"
 	@echo "  flat-timing      both levels flat, each mode at slow and fast: boundary paths, insertion, skew, pred_* delay"
 	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
 	@echo "                   (CHECK_LEVELS=\"$(CHECK_LEVELS)\")"
@@ -351,8 +352,8 @@ timing-top:
 
 # Clock tree, routing and finishing of the top
 TOP_FINAL := $(BUILD)/tullow_mc/final
-$(SUMS)/cts-top.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl tools/pnr_cts.tcl \
-	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl
+$(SUMS)/cts-top.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl flow/scan_restitch.tcl tools/pnr_cts.tcl \
+	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl flow/route_finish.tcl tools/pnr_route.tcl
 $(BUILD)/tullow_mc/cts.stamp: $(SUMS)/cts-top.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[4-6]_*
@@ -371,21 +372,36 @@ grt-top: $(TOP_STAGES) $(BUILD)/tullow_mc/cts.stamp
 route-top: $(TOP_FINAL)/tullow_mc.def
 
 # Timing ECO of the routed top
-# Two rounds on the finished layout, each a session with one corner and the
-# flow's layout constraints, on parasitics extracted in the round: setup at
-# the slow corner by sizing, threshold and pin swaps alone, then hold at the
-# fast corner by delay buffers. A round with nothing under its margin keeps
+# Three rounds on the finished layout, each a session with one corner and
+# the flow's layout constraints, on parasitics extracted in the round. The
+# clock round at the slow corner sets the port pocket by the outputs' pin
+# budgets (ECO_PIN_BUDGETS, less ECO_PIN_MARGIN) and brings every other
+# register, memory and partition within ECO_CLOCK_SKEW of it, by resizing
+# tree buffers among CLOCK_TRIM_SIZES; a partition counts at its pin plus
+# CLOCK_TRIM_PARTITION, its latest register behind the pin at the slow
+# corner in flat timing. The setup round at the slow corner then sizes, swaps
+# thresholds and swaps pins alone, and the hold round at the fast corner adds
+# delay buffers. A setup or hold round with nothing under its margin keeps
 # the layout. The changed cells are legalized with every other cell locked,
 # and only their nets are routed again. The result is finished as the flow
 # variant eco, whose layout, netlist, parasitics and GDS are the top's final
-# ones.
+# ones. The ECO's settings are in this file, which is among its inputs.
 ECO_VARIANT := eco
 ECO_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(ECO_VARIANT)
 ECO_REPORTS := $(BUILD)/tullow_mc/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 3
+ECO_CLOCK_SKEW ?= 88
+ECO_CLOCK_TRIES ?= 40
+ECO_PIN_BUDGETS ?= pred_* 578 cmd_ready 628
+ECO_PIN_MARGIN ?= 9
+CLOCK_TRIM_SIZES ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CLOCK_TRIM_PARTITION ?= 236
 TOP_FINAL_RESULTS := $(ECO_RESULTS)
 eco_round = DATABASE=$(1) OUTPUT=$(2) ECO_CHECK=$(3) ECO_MARGIN=$(4) ECO_SETUP_KEEP=0 DONT_USE='$(DONT_USE)' \
+	ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_CLOCK_TRIES=$(ECO_CLOCK_TRIES) ECO_PIN_BUDGETS='$(ECO_PIN_BUDGETS)' \
+	ECO_PIN_MARGIN=$(ECO_PIN_MARGIN) CLOCK_TRIM_SIZES='$(CLOCK_TRIM_SIZES)' CLOCK_TRIM_PARTITION=$(CLOCK_TRIM_PARTITION) \
+	PARTITION_MASTER=mc_interp \
 	SDC=constraints/tullow_mc.flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RC_RULES=$(RC_RULES) REPORTS=$(ECO_REPORTS) \
 	CORNER_LIBS='$(call cells_of,$(5)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(5).lib' \
 	$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl > $(ECO_REPORTS)/$(3).log 2>&1 \
@@ -394,12 +410,13 @@ eco_round = DATABASE=$(1) OUTPUT=$(2) ECO_CHECK=$(3) ECO_MARGIN=$(4) ECO_SETUP_K
 .PHONY: eco-top
 eco-top: $(ECO_RESULTS)/6_final.gds
 
-$(SUMS)/eco-top.sha256: flow/eco.tcl constraints/tullow_mc.flow.sdc
+$(SUMS)/eco-top.sha256: flow/eco.tcl flow/eco_clock.tcl flow/clock_trim.tcl constraints/tullow_mc.flow.sdc Makefile
 $(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(SUMS)/eco-top.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(ECO_VARIANT) \
 		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(ECO_VARIANT)
 	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/*
-	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$(ECO_REPORTS)/setup.odb,setup,$(ECO_SETUP_MARGIN),slow)
+	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$(ECO_REPORTS)/clock.odb,clock,0,slow)
+	$(call eco_round,$(ECO_REPORTS)/clock.odb,$(ECO_REPORTS)/setup.odb,setup,$(ECO_SETUP_MARGIN),slow)
 	$(call eco_round,$(ECO_REPORTS)/setup.odb,$(ECO_RESULTS)/6_1_fill.odb,hold,$(ECO_HOLD_MARGIN),fast)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call ORFS,tullow_mc) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
@@ -455,6 +472,24 @@ $(TOP_ABSTRACT)/tullow_mc.lef: $(TOP_FINAL)/tullow_mc.def $(TOP_CORNER_SPEF) $(I
 	$(call write_top_view,scan_shift,typical,)
 	$(call write_top_view,scan_shift,fast,)
 	mv $@.new $@
+
+# Layout report of the routed top
+# The cells that layout added, by kind, and the gated clock leaves with their
+# worst clock slew at the typical corner and the span of their sinks.
+TOP_LAYOUT_REPORT := $(BUILD)/tullow_mc/report
+.PHONY: report-top
+report-top: $(TOP_FINAL)/tullow_mc.def $(TOP_FINAL)/corners/tullow_mc_typical.spef
+	@mkdir -p $(TOP_LAYOUT_REPORT)
+	DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb $(PNR_EXE) -exit scripts/count_added_cells.tcl \
+		> $(TOP_LAYOUT_REPORT)/cells.log 2>&1 || { tail -5 $(TOP_LAYOUT_REPORT)/cells.log; exit 1; }
+	@grep "^cells:" $(TOP_LAYOUT_REPORT)/cells.log
+	LEVEL=tullow_mc CORNER=typical REPORT=$(TOP_LAYOUT_REPORT)/gated_clocks.csv DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb \
+		SDC=constraints/tullow_mc.func.sdc SPEF=$(TOP_FINAL)/corners/tullow_mc_typical.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+		CORNER_LIBS='$(TYPICAL_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_typical.lib' \
+		$(PNR_EXE) -exit -threads $(THREADS) scripts/report_gated_clocks.tcl > $(TOP_LAYOUT_REPORT)/gated_clocks.log 2>&1 \
+		|| { tail -5 $(TOP_LAYOUT_REPORT)/gated_clocks.log; exit 1; }
+	@grep -E "^(gated:|FAIL)" $(TOP_LAYOUT_REPORT)/gated_clocks.log
+	@head -8 $(TOP_LAYOUT_REPORT)/gated_clocks.csv
 
 # Power bump feed points of the top
 # Sign-off feeds the top from bumps on a 40 um grid for each rail, with a

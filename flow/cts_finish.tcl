@@ -43,6 +43,9 @@ proc net_driver {net} {
 # A buffer beside the pin is driven from the net above the nearest register
 # leaf, so the memory is clocked with the registers. Hung on the leaf itself,
 # its long wire made the memory about 120 ps late and cost 2,500 hold buffers.
+# The builder sized the net's driver without that wire: at the top a BUFx4
+# with ten loads then made two L2 banks, a tag array and every register
+# behind it the latest of the level, so MEMORY_PARENT_BUFFER sizes it up.
 # Leaves behind an odd number of inverters, or driven by an inverter, would
 # clock the memory on the other edge and are passed by.
 set block [ord::get_db_block]
@@ -80,6 +83,13 @@ foreach entry $::memory_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   [$inst findITerm $pin_name] connect $net
+  set upstream [net_driver $parent]
+  if {[info exists ::env(MEMORY_PARENT_BUFFER)] && $upstream ne "NULL"
+      && [string match {BUF*} [[[$upstream getInst] getMaster] getName]]
+      && [[[$upstream getInst] getMaster] getName] ne $::env(MEMORY_PARENT_BUFFER)} {
+    puts "clock tree: [[$upstream getInst] getName] [[[$upstream getInst] getMaster] getName] to $::env(MEMORY_PARENT_BUFFER) for the memory's wire"
+    [$upstream getInst] swapMaster [[ord::get_db] findMaster $::env(MEMORY_PARENT_BUFFER)]
+  }
   $buffer setLocation [expr {$pin_x - ($pin_x % round(0.054 * $dbu))}] [expr {$pin_y - ($pin_y % round(0.270 * $dbu))}]
   $buffer setPlacementStatus PLACED
   puts [format "clock tree: %s/%s behind %s from %s, %.1f um from that leaf" $inst_name $pin_name \
@@ -103,6 +113,12 @@ if {[llength $::pocket_clock_pins] > 0} {
 }
 report_clock_skew
 report_clock_latency -include_internal_latency
+
+# Stitch the level's chains again by clock leaf
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+  estimate_parasitics -placement
+}
 
 # Repair setup and hold against the tree
 repair_timing_helper

@@ -1,8 +1,9 @@
 # Timing ECO of the routed top
 
 # Load the corner and the routed layout
-# A round repairs setup at the slow corner or hold at the fast one, each in a
-# session of its own, so that only one corner is loaded.
+# A round sets the clock tree or repairs setup at the slow corner, or repairs
+# hold at the fast one, each in a session of its own, so that only one corner
+# is loaded.
 foreach liberty $::env(CORNER_LIBS) {
   read_liberty $liberty
 }
@@ -14,8 +15,8 @@ foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells $pattern]
 }
 set check $::env(ECO_CHECK)
-if {$check ni {setup hold}} {
-  utl::error FLW 931 "ECO_CHECK must be setup or hold, not $check"
+if {$check ni {clock setup hold}} {
+  utl::error FLW 931 "ECO_CHECK must be clock, setup or hold, not $check"
 }
 
 # Read the constraints and extract the layout's parasitics
@@ -43,12 +44,26 @@ if {$check eq "hold"} {
   set_false_path -hold -to [all_outputs]
 }
 set margin $::env(ECO_MARGIN)
-set limit [expr {$check eq "setup" ? "-max" : "-min"}]
+set limit [expr {$check eq "hold" ? "-min" : "-max"}]
+
+# The clock round always runs, and keeps the layout only where it changes
+# no cell.
 proc worst {limit} {
+  if {$::check eq "clock"} {
+    return -1.0
+  }
   return [worst_slack $limit]
 }
+if {$check eq "clock"} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+}
 set before [worst $limit]
-puts [format "eco: %s before, worst slack %.1f ps, TNS %.1f ps" $check $before [total_negative_slack $limit]]
+if {$check eq "clock"} {
+  lassign [lateness $aim] latest excess late
+  puts [format "eco: clock before, latest %.1f ps, %d late, %.1f ps beyond the aim in all" $latest [llength $late] $excess]
+} else {
+  puts [format "eco: %s before, worst slack %.1f ps, TNS %.1f ps" $check $before [total_negative_slack $limit]]
+}
 report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
   > $::env(REPORTS)/${check}_before.rpt
 
@@ -83,7 +98,9 @@ global_route -start_incremental
 # Setup may only size, swap thresholds and swap pins, so that no cell is
 # added or removed and the clock tree stays as routed. Hold adds delay
 # buffers on the short paths and may not take setup below its margin.
-if {$check eq "setup"} {
+if {$check eq "clock"} {
+  eco_clock_repair
+} elseif {$check eq "setup"} {
   repair_timing -setup -setup_margin $margin -sequence {size vt_swap swap} -skip_last_gasp -verbose
 } else {
   repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_SETUP_KEEP) -verbose
@@ -154,7 +171,12 @@ check_placement
 # Time the new layout on its own wires
 extract_parasitics -for_timing -ext_model_file $::env(RC_RULES)
 set after [worst $limit]
-puts [format "eco: %s after, worst slack %.1f ps, TNS %.1f ps on the new extraction" $check $after [total_negative_slack $limit]]
+if {$check eq "clock"} {
+  lassign [lateness $aim] latest excess late
+  puts [format "eco: clock after, latest %.1f ps, %d late, %.1f ps beyond the aim on the new extraction" $latest [llength $late] $excess]
+} else {
+  puts [format "eco: %s after, worst slack %.1f ps, TNS %.1f ps on the new extraction" $check $after [total_negative_slack $limit]]
+}
 report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
   > $::env(REPORTS)/${check}_after.rpt
 

@@ -156,7 +156,7 @@ foreach candidate $candidates {
   puts [format "clock tree: pocket branch from %s (%.1f ps, %.1f um away), %d buffers, arrival %.1f ps, target %.1f ps" \
     $source [lindex $candidate 2] [lindex $candidate 3] [llength $buffers] $arrival $target]
   if {$best eq {} || abs($arrival - $target) < [lindex $best 0]} {
-    set best [list [expr {abs($arrival - $target)}] $source]
+    set best [list [expr {abs($arrival - $target)}] $source $step]
   }
   foreach inst $pocket_registers {
     [$inst findITerm CLK] disconnect
@@ -168,7 +168,35 @@ foreach candidate $candidates {
     odb::dbNet_destroy $net
   }
 }
-pocket_branch [lindex $best 1] $pocket_registers $tap_x $tap_y $step
+
+# Tune the chosen branch by its repeater spacing
+# The candidates' arrivals lie 10 to 25 ps apart, so the best source is also
+# tried with the other spacings of POCKET_CLOCK_STEPS.
+if {[info exists ::env(POCKET_CLOCK_STEPS)]} {
+  set source [lindex $best 1]
+  foreach spacing $::env(POCKET_CLOCK_STEPS) {
+    if {$spacing == [lindex $best 2]} {
+      continue
+    }
+    lassign [pocket_branch $source $pocket_registers $tap_x $tap_y $spacing] buffers nets
+    set arrival [pocket_arrival $pocket_registers]
+    puts [format "clock tree: pocket branch from %s with a repeater every %s um, %d buffers, arrival %.1f ps" \
+      $source $spacing [llength $buffers] $arrival]
+    if {abs($arrival - $target) < [lindex $best 0]} {
+      set best [list [expr {abs($arrival - $target)}] $source $spacing]
+    }
+    foreach inst $pocket_registers {
+      [$inst findITerm CLK] disconnect
+    }
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+pocket_branch [lindex $best 1] $pocket_registers $tap_x $tap_y [lindex $best 2]
 puts [format "clock tree: pocket branch from %s, arrival %.1f ps" [lindex $best 1] [pocket_arrival $pocket_registers]]
 detailed_placement
 estimate_parasitics -placement

@@ -36,6 +36,7 @@ export MAX_ROUTING_LAYER = M7
 # Scan
 export SCAN_PLAIN = *rst_sync*
 export SCAN_CHAINS = core_clk {0 1 2} fabric_clk {3}
+export SCAN_RESTITCH = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
@@ -44,13 +45,15 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # the east end of the channel between the east partitions, beside their
 # pins, and are clocked as early as the skew limit allows, since their
 # outputs also count from the clock pin (the specification, section Timing
-# budgets). The branch is aimed on the placement's estimates, and on the
-# routed layout the latest register came 16.8 ps further from the pocket
-# than aimed at 85 ps (101.8 ps of skew in flat timing), so the aim keeps
-# 22 ps of the 100 ps limit in hand.
+# budgets). The tree step aims the branch 78 ps before the latest register on
+# the placement's estimates, trying each source also with the repeater
+# spacings of POCKET_CLOCK_STEPS. The ECO's clock round then sets it on the
+# routed layout by the outputs' pin budgets and brings the rest of the tree
+# within reach of it (the Makefile's ECO settings).
 export POCKET_PORTS = pred_* cmd_ready
 export POCKET_WIDTH = 16.2
 export POCKET_SKEW_ROOM = 78
+export POCKET_CLOCK_STEPS = 40 50 70 80 100
 export POCKET_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export POCKET_LEAF_BUFFER = BUFx8_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/pocket_place.tcl
@@ -60,9 +63,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/pocket_release.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-ifeq ($(TOP_ROUTE_REPAIR),1)
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_prepare.tcl
-endif
 export SKIP_REPORT_METRICS = 1
 
 # Corners
@@ -81,43 +82,35 @@ export LEVEL_SDC = $(PROJECT_ROOT)/constraints/tullow_mc.flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_SKEW_LIMIT = 40
 export CTS_SLEW_LIMIT = 70
+# Leaves span at most 45 um: behind a clock gate the builder otherwise took
+# registers that placement spread over 80 um and more under one leaf, which
+# broke the clock slew limit once routed. The net that a memory's clock
+# buffer hangs on gets a BUFx12, since the builder sized its driver without
+# the memory's wire. The level's own scan chains are stitched again by clock
+# leaf once the tree stands.
 export MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
-ifeq ($(TOP_ROUTE_REPAIR),1)
+export MEMORY_PARENT_BUFFER = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER = 45
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/top_cts_prepare.tcl
-else
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_prepare.tcl
-endif
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 
 # Timing repair and routing
 # Signals and clocks route on M2 to M7, over the partitions on M7 only.
-#
-# TOP_ROUTE_REPAIR=1 turns the router's crosstalk buffering off from
-# placement on, estimates wires from the extraction rules from the tree on,
-# and repairs setup and hold again after global routing, with 10 ps of hold
-# in hand: on the estimates from the rules the worst hold lost at most
-# 4.2 ps between global and detailed routing, but global routing reads a
-# long port net at about twice its extracted load, and with 5 ps
-# cmd_data[0] missed hold at sign-off by 6.5 ps. It closed the layout of
-# commit 8d40fd4 with 43,223 cells, but on the RTL with the L2's wake
-# registers the port pocket's branch came out about 85 ps later than its
-# estimate and pred_valid missed its pin budget, so the default keeps the
-# earlier settings (runs/top_repair.rst).
-#
-# By default hold keeps 20 ps in hand after the tree and nothing repairs
-# after global routing: with 10 ps the tree step left 4.8 ps, and two scan
-# paths of the L2 missed hold by 2.7 ps after routing.
+# The router's crosstalk buffering is off from placement on, wires are
+# estimated from the extraction rules from the tree on, and setup and hold
+# are repaired again after global routing with 10 ps of hold in hand: on the
+# rule estimates the worst hold lost at most 4.2 ps between global and
+# detailed routing, but global routing reads a long port net at about twice
+# its extracted load, and with 5 ps cmd_data[0] missed hold at sign-off by
+# 6.5 ps (runs/top_repair.rst). The route ends by mending the markers that
+# it left, which at the top sit at the east tag array's pins.
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export MIN_CLK_ROUTING_LAYER = M4
-ifeq ($(TOP_ROUTE_REPAIR),1)
 export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/estimates.tcl
-else
-export HOLD_SLACK_MARGIN = 20
-export SKIP_INCREMENTAL_REPAIR = 1
-endif
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_finish.tcl
 
 # Finishing
 # Sign-off analyses the static drop from the power bumps, so the flow's own
