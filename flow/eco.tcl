@@ -52,6 +52,9 @@ proc worst {limit} {
   if {$::check eq "clock"} {
     return -1.0
   }
+  if {$::check eq "setup" && [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+    return -1.0
+  }
   return [worst_slack $limit]
 }
 if {$check eq "clock"} {
@@ -62,7 +65,7 @@ if {$check eq "clock"} {
   lassign [lateness $aim] latest excess late
   puts [format "eco: clock before, latest %.1f ps, %d late, %.1f ps beyond the aim in all" $latest [llength $late] $excess]
 } else {
-  puts [format "eco: %s before, worst slack %.1f ps, TNS %.1f ps" $check $before [total_negative_slack $limit]]
+  puts [format "eco: %s before, worst slack %.1f ps, TNS %.1f ps" $check [worst_slack $limit] [total_negative_slack $limit]]
 }
 report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
   > $::env(REPORTS)/${check}_before.rpt
@@ -95,12 +98,16 @@ remove_fillers
 global_route -start_incremental
 
 # Repair
-# Setup may only size, swap thresholds and swap pins, so that no cell is
-# added or removed and the clock tree stays as routed. Hold adds delay
-# buffers on the short paths and may not take setup below its margin.
+# The setup round first mends slew and load limits on signal nets, which a
+# detour of global routing can break (a register's net of four pins ran
+# 242 um round a crowded area), then may only size, swap thresholds and swap
+# pins, so that the clock tree stays as routed. Hold adds delay buffers on
+# the short paths and may not take setup below its margin.
 if {$check eq "clock"} {
   eco_clock_repair
 } elseif {$check eq "setup"} {
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations"
+  repair_design -verbose
   repair_timing -setup -setup_margin $margin -sequence {size vt_swap swap} -skip_last_gasp -verbose
 } else {
   repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_SETUP_KEEP) -verbose
@@ -175,6 +182,7 @@ if {$check eq "clock"} {
   lassign [lateness $aim] latest excess late
   puts [format "eco: clock after, latest %.1f ps, %d late, %.1f ps beyond the aim on the new extraction" $latest [llength $late] $excess]
 } else {
+  puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load violations after"
   puts [format "eco: %s after, worst slack %.1f ps, TNS %.1f ps on the new extraction" $check $after [total_negative_slack $limit]]
 }
 report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
