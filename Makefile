@@ -372,14 +372,16 @@ grt-top: $(TOP_STAGES) $(BUILD)/tullow_mc/cts.stamp
 route-top: $(TOP_FINAL)/tullow_mc.def
 
 # Timing ECO of the routed top
-# Three rounds on the finished layout, each a session with one corner and
+# Four rounds on the finished layout, each a session with one corner and
 # the flow's layout constraints, on parasitics extracted in the round. The
 # clock round at the slow corner sets the port pocket by the outputs' pin
 # budgets (ECO_PIN_BUDGETS, less ECO_PIN_MARGIN) and brings every other
 # register, memory and partition within ECO_CLOCK_SKEW of it, by resizing
 # tree buffers among CLOCK_TRIM_SIZES; a partition counts at its pin plus
 # CLOCK_TRIM_PARTITION, its latest register behind the pin at the slow
-# corner in flat timing. The setup round at the slow corner then sizes, swaps
+# corner in flat timing. The clock round runs twice, since legalizing its
+# larger cells and routing them again moved the pocket by up to 9 ps. The
+# setup round at the slow corner then sizes, swaps
 # thresholds and swaps pins alone, and the hold round at the fast corner adds
 # delay buffers. A setup or hold round with nothing under its margin keeps
 # the layout. The changed cells are legalized with every other cell locked,
@@ -404,8 +406,8 @@ eco_round = DATABASE=$(1) OUTPUT=$(2) ECO_CHECK=$(3) ECO_MARGIN=$(4) ECO_SETUP_K
 	PARTITION_MASTER=mc_interp \
 	SDC=constraints/tullow_mc.flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) RC_RULES=$(RC_RULES) REPORTS=$(ECO_REPORTS) \
 	CORNER_LIBS='$(call cells_of,$(5)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(5).lib' \
-	$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl > $(ECO_REPORTS)/$(3).log 2>&1 \
-	|| { tail -20 $(ECO_REPORTS)/$(3).log; exit 1; }; grep "^eco:" $(ECO_REPORTS)/$(3).log
+	$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl > $(ECO_REPORTS)/$(6).log 2>&1 \
+	|| { tail -20 $(ECO_REPORTS)/$(6).log; exit 1; }; grep "^eco:" $(ECO_REPORTS)/$(6).log
 
 .PHONY: eco-top
 eco-top: $(ECO_RESULTS)/6_final.gds
@@ -415,9 +417,10 @@ $(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(SUMS)/eco-top.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(ECO_VARIANT) \
 		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(ECO_VARIANT)
 	rm -f $(ECO_RESULTS)/6_* $(ECO_REPORTS)/*
-	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$(ECO_REPORTS)/clock.odb,clock,0,slow)
-	$(call eco_round,$(ECO_REPORTS)/clock.odb,$(ECO_REPORTS)/setup.odb,setup,$(ECO_SETUP_MARGIN),slow)
-	$(call eco_round,$(ECO_REPORTS)/setup.odb,$(ECO_RESULTS)/6_1_fill.odb,hold,$(ECO_HOLD_MARGIN),fast)
+	$(call eco_round,$(TOP_RESULTS)/6_final.odb,$(ECO_REPORTS)/clock.odb,clock,0,slow,clock)
+	$(call eco_round,$(ECO_REPORTS)/clock.odb,$(ECO_REPORTS)/clock_again.odb,clock,0,slow,clock_again)
+	$(call eco_round,$(ECO_REPORTS)/clock_again.odb,$(ECO_REPORTS)/setup.odb,setup,$(ECO_SETUP_MARGIN),slow,setup)
+	$(call eco_round,$(ECO_REPORTS)/setup.odb,$(ECO_RESULTS)/6_1_fill.odb,hold,$(ECO_HOLD_MARGIN),fast,hold)
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(call ORFS,tullow_mc) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

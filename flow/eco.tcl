@@ -15,6 +15,7 @@ foreach pattern $::env(DONT_USE) {
   set_dont_use [get_lib_cells $pattern]
 }
 set check $::env(ECO_CHECK)
+set round_name [file rootname [file tail $::env(OUTPUT)]]
 if {$check ni {clock setup hold}} {
   utl::error FLW 931 "ECO_CHECK must be clock, setup or hold, not $check"
 }
@@ -68,7 +69,7 @@ if {$check eq "clock"} {
   puts [format "eco: %s before, worst slack %.1f ps, TNS %.1f ps" $check [worst_slack $limit] [total_negative_slack $limit]]
 }
 report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
-  > $::env(REPORTS)/${check}_before.rpt
+  > $::env(REPORTS)/${round_name}_before.rpt
 
 # Keep the layout where nothing misses the margin
 if {$before >= $margin} {
@@ -168,7 +169,7 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route the changes
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS)/${check}_drc.rpt
+detailed_route -output_drc $::env(REPORTS)/${round_name}_drc.rpt
 
 # Fill and connect the supplies
 filler_placement $fillers
@@ -186,7 +187,7 @@ if {$check eq "clock"} {
   puts [format "eco: %s after, worst slack %.1f ps, TNS %.1f ps on the new extraction" $check $after [total_negative_slack $limit]]
 }
 report_checks -path_delay [string range $limit 1 end] -group_path_count 20 -fields {cap slew fanout} -digits 1 \
-  > $::env(REPORTS)/${check}_after.rpt
+  > $::env(REPORTS)/${round_name}_after.rpt
 
 # Save the layout for the next round or the final report
 write_db $::env(OUTPUT)

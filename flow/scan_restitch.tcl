@@ -6,8 +6,10 @@
 # 50 ps apart, and hold repair then spent about 3,700 buffers on the shift
 # paths alone. Each clock's flops are now taken leaf by leaf, the leaves in
 # a serpentine over the die and the flops of a leaf in a serpentine of
-# their own, and cut again into equal chains. The ports, the chains' clocks
-# and their lengths stay as they were.
+# their own, and cut again into chains. The ports, the chains' clocks and
+# lengths, and each chain's last flop stay as they were: the way from that
+# flop to its scan output may share a cell with functional logic, so it is
+# not touched.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -48,27 +50,6 @@ proc scan_inputs {net} {
     }
   }
   return $found
-}
-
-# Find the pin that carries a chain's last flop to its scan output
-# That is the port itself, or the input of the first repeater behind the
-# flop on the way to the port.
-proc chain_tail {bterm} {
-  set net [$bterm getNet]
-  set pin $bterm
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [scan_driver $net]
-    if {$driver eq "NULL"} {
-      utl::error FLW 961 "[$bterm getName] has no driver"
-    }
-    set inst [$driver getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      return $pin
-    }
-    set pin [$inst findITerm A]
-    set net [$pin getNet]
-  }
-  utl::error FLW 962 "[$bterm getName] is not driven by a scan flop"
 }
 
 proc scan_output {inst} {
@@ -118,8 +99,8 @@ dict for {clock numbers} $::env(SCAN_CHAINS) {
       set net [[$flop findITerm QN] getNet]
     }
     dict set heads $number $head
-    dict set tails $number [chain_tail [$block findBTerm "scan_out\[$number\]"]]
-    dict lappend chain_flops $clock {*}$members
+    dict set tails $number [lindex $members end]
+    dict lappend chain_flops $clock {*}[lrange $members 0 end-1]
     dict set lengths $number [llength $members]
   }
 }
@@ -151,11 +132,9 @@ dict for {clock numbers} $::env(SCAN_CHAINS) {
   }
   set first 0
   foreach number $numbers {
-    set chain [lrange $ordered $first [expr {$first + [dict get $lengths $number] - 1}]]
-    incr first [dict get $lengths $number]
-    if {[llength $chain] > 1 && [string match *sync.stage1* [[lindex $chain end] getName]]} {
-      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
-    }
+    set count [expr {[dict get $lengths $number] - 1}]
+    set chain [concat [lrange $ordered $first [expr {$first + $count - 1}]] [list [dict get $tails $number]]]
+    incr first $count
     set previous [dict get $heads $number]
     set previous_leaf ""
     foreach flop $chain {
@@ -170,10 +149,7 @@ dict for {clock numbers} $::env(SCAN_CHAINS) {
       set previous_leaf $leaf
       set previous [scan_output $flop]
     }
-    set tail [dict get $tails $number]
-    $tail disconnect
-    $tail connect $previous
-    puts "scan: chain $number on $clock stitched again, [llength $chain] flops"
+    puts "scan: chain $number on $clock stitched again, [llength $chain] flops, last [[lindex $chain end] getName]"
   }
 }
 puts "scan: $shared of $hops hops stay on one clock leaf"
