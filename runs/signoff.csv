@@ -17,16 +17,16 @@ mc_interp,wire_length_um,289342
 tullow_mc,bench_axi_read_utilization_pct,72
 tullow_mc,bench_cycles,8636
 tullow_mc,bench_interp_samples_per_kcycle,3379
-tullow_mc,cell_area_um2,9506.48
+tullow_mc,cell_area_um2,7403.17
 tullow_mc,core_area_um2,72252.4
 tullow_mc,die_area_um2,112907
 tullow_mc,excepted_endpoints,240
 tullow_mc,exceptions,13
-tullow_mc,hold_slack_ns,0.005153
+tullow_mc,hold_slack_ns,0.004717
 tullow_mc,max_delays_ns,1.111
 tullow_mc,period_ns,1.111
-tullow_mc,power_mw,256.185
-tullow_mc,setup_slack_ns,0.021372
+tullow_mc,power_mw,253.939
+tullow_mc,setup_slack_ns,0.056592
 tullow_mc,synth_cells,34867
 tullow_mc,timed_endpoints,53726
-tullow_mc,wire_length_um,789068
+tullow_mc,wire_length_um,746516
