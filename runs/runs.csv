@@ -57,3 +57,17 @@ top_signoff_6,tullow_mc,sign-off,21.4,,5.2,,0,9506,64998,"whole sign-off on the 
 top_route_18,tullow_mc,GDS,26.8,0,10.5,0,0,7632,45894,"as top_route_17 with TOP_ROUTE_REPAIR=1: flat timing PASS, skew 91.6 ps, pred_valid 573.9 ps of 578; sign-off FAIL on clocks (clock slew 65.2 ps at TT on two registers of one merge output FIFO leaf spread over 82 um), setup 43.4 ps and drc pass; not kept"
 interp_release_3,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run 1.1 from a clean checkout of commit 30810d6: SIGNOFF PASS (29 checks)
 top_release_2,tullow_mc,sign-off,21.4,,5.2,,0,9506,64998,"release run 1.1 from a clean checkout of commit 30810d6: SIGNOFF OPEN (29 checks pass, throughput goal open); flat timing, scan, reset sweep, four-state, floorplan and Vt pass; drop 1.55%"
+top_route_19,tullow_mc,GDS,26.8,0,30.1,0,0,7632,45894,"repair after global routing as the default flow (commit 0c20b18's settings before its new steps): reproduces top_route_18; gated leaf clknet_leaf_3__13330_ at 62.7 ps at TT (17 pins over 82 um from the tree step on); flat skew 91.6 ps, pred_valid 573.9 ps (runs/top_lean.rst)"
+top_route_20,tullow_mc,GDS,20.0,0,30.0,0,0,7692,46944,"leaves bounded to 30 um and the clock root buffer moved to the pin: worst gated leaf 47.7 ps at TT; legalization put the root back beside u_interp0 (86 ps at its output as before); pocket 457.6 ps, pred_valid 586.2 ps FAIL, skew 76.9 ps"
+top_route_21,tullow_mc,route,,,,0,27,,,memory clock buffers beside the leaf buffer instead of the macro pin: 27 router markers on M4 at the east tag array's pins; not kept
+top_route_22,tullow_mc,GDS,46.2,0,30.1,0,0,7715,47081,"leaves 45 um and the memories' parent nets driven by BUFx12: L2 banks no longer latest; 4,621 hold buffers (3,681 on scan inputs); flat skew 87.4 ps, pred_valid 579.5 ps FAIL; cells and area over the targets"
+top_route_23,tullow_mc,route,,,,0,15,7393,43168,"top's scan chains stitched again by clock leaf: 1,118 hold buffers (route database); a pocket aim from the pin budgets on the tree step's estimates (222 ps of output path against 129 ps routed) chose the earliest tap, not kept; 15 router markers at the east tag array; scan tails rewired through functional cells, netlist not usable"
+top_route_24,tullow_mc,GDS,8.2,0,30.0,0,0,7425,43514,"CTS_SLEW_LIMIT 55: deeper tree, u_interp3's registers 535 to 573 ps against u_interp0's 478 to 515 ps, flat skew 114.1 ps FAIL, pred_valid 588.6 ps FAIL; not kept; scan tails rewired through functional cells, netlist not usable"
+top_route_25,tullow_mc,route,,,,0,22,,,"partitions' clock pins on repeated branches aimed at the earliest pin arrival: aims missed by up to 40 ps and the trunk took the load; not kept; route markers at the east tag array mended by routing their nets again (the route hook, kept); scan tails rewired through functional cells, netlist not usable"
+top_route_26,tullow_mc,GDS,15.4,0,30.1,0,0,7428,43639,"a buffer beside each partition's clock pin: every partition about 20 ps later, flat skew 97.8 ps, pred_valid 578.3 ps FAIL; not kept; scan tails rewired through functional cells, netlist not usable"
+top_route_27,tullow_mc,ECO,11.7,0,30.1,0,0,7404,43329,"first ECO clock round (fixed aim, pocket path not spared): trunk sized to BUFx16f, latest 509.6 ps, but pocket 413 ps: flat skew 100.4 ps FAIL, prediction outputs' hold -17.5 ps in flat timing; scan tails rewired through functional cells, netlist not usable"
+top_route_28,tullow_mc,ECO,15.4,0,30.1,0,0,7419,43582,"clock round sparing the pocket's path, pocket set by its mean arrival: flat skew 93.1 ps, pred_valid 573.5 ps (flat read the pocket 4 ps later than the round); scan tails rewired through functional cells, netlist not usable"
+top_route_29,tullow_mc,ECO,15.4,0,30.1,0,0,7419,43582,"pocket set by the outputs' arrivals, leaf buffers sized together, last trim from the pocket's first register: flat skew 89.0 ps, pred_valid 572.2 ps; sign-off slack (setup 26.8, hold 6.3), clocks and electrical pass (build/signoff/try1); scan tails rewired through functional cells, netlist not usable"
+top_route_30,tullow_mc,GDS,42.4,0,30.1,0,0,7408,43315,"commit 51c56b3: the builder's default rules, route hook, ECO margin 9 ps and slew repair in the setup round (a 242 um detour of global routing); flat skew 87.5 ps, pred_valid 571.5 ps, cmd_ready 601.9 ps; sign-off slack (setup 51.4, hold 3.5), clocks, electrical and routing pass (build/signoff/try3); the netlist fails the workload (scan tails rewired through functional cells since top_route_23), so not usable"
+top_route_31,tullow_mc,GDS,46.0,0,30.1,0,0,7403,43296,scan restitch keeps each chain's last flop: the workload passes on the final netlist (gatesim on a copy of the configuration) and the scan shift check passes; one clock round: pred_valid 575.6 ps FAIL (the pocket moved 9 ps when its larger leaf buffers were legalized and routed)
+top_route_32,tullow_mc,GDS,46.0,0,30.1,0,0,7403,43296,"commit 15e5cc5: the clock round runs twice; flat timing pass, skew 84.5 ps, pred_valid 570.3 ps, cmd_ready 614.7 ps; worst gated leaf 49.2 ps at TT; scan shift check passes"

@@ -180,3 +180,33 @@ cmd_ready 595.3 ps, but failed the clock slew limit at one arbiter entry's gated
 typical corner). There was no time left to find why the pocket's branch came out late with the rule-based
 estimates, so the flow of this record is kept behind ``TOP_ROUTE_REPAIR=1`` and the release is built with the
 earlier settings. The repair after global routing therefore stays open.
+
+Release 1.2: the only flow
+--------------------------
+
+Repair after global routing became the top's only flow in release 1.2, with the switch removed
+(``runs/top_lean.rst``). The clock slew failure above was traced to the tree builder's leaves, which had
+no bound on their span, and the pin budgets and skew are now set by a clock round in the ECO stage. The
+cells that layout added, counted by ``scripts/count_added_cells.tcl`` (``make report-top``) on the final
+databases of release 1.1, of the first run of the repair flow as default (``top_route_19``) and of the
+release 1.2 flow (``top_route_32``), with cell area in um2:
+
+================================== ==================== ==================== ====================
+Cells                              Release 1.1          ``top_route_19``     ``top_route_32``
+================================== ==================== ==================== ====================
+Logic from synthesis, sized        34,867 (6,661.5)     34,665 (6,655.3)     34,641 (6,652.2)
+Repeaters on partition nets        6,004 (579.6)        2,207 (190.5)        2,119 (173.6)
+Repeaters on memory nets           6,614 (732.4)        344 (27.8)           332 (27.3)
+Repeaters on port nets             260 (21.9)           42 (2.4)             110 (5.8)
+Repeaters on the top's own nets    10,104 (873.8)       3,413 (253.9)        3,340 (242.9)
+Hold buffers                       5,883 (451.3)        3,936 (318.2)        1,098 (86.5)
+Clock buffers                      978 (156.6)          945 (152.7)          1,314 (183.9)
+Port cells                         288 (29.4)           342 (31.3)           342 (31.0)
+All                                64,998 (9,506.5)     45,894 (7,632.1)     43,296 (7,403.2)
+================================== ==================== ==================== ====================
+
+The counts differ in kind from the table above, which split placement from routing and counted the
+logic apart: here a repeater is any buffer or inverter that layout added on a signal net, sorted by what
+its net tree reaches, and every other cell that synthesis gave counts as logic, at its final size.
+The hold buffers fell most, because the top's scan chains are now stitched again by clock leaf once the
+tree stands; the clock buffers rose with the bound on the leaves' span.
