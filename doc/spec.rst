@@ -42,7 +42,7 @@ bound, and the clock pins of the memories are hung on the register tree afterwar
 with the registers around them. Each partition's clock pin sits at the middle of its port edge, and the top's tree
 reaches it earlier than the top's own registers by the partition's internal insertion delay, which the partition's
 timing views give. Insertion delay must stay within 590 ps and skew within 100 ps over the registers of every level,
-which the flat timing script measures across the hierarchy (``make flat-timing``). The 69 output registers of ``pred_*`` and ``cmd_ready`` at the east pins are the one exception to the tree builder's balance. They hang on a repeated branch of their own, built after the tree and aimed 78 ps before the latest register, which keeps them within the 100 ps skew limit but outside the sign-off check of port registers against their mean arrival, where they are listed as clocked apart for pin timing (section Timing budgets).
+which the flat timing script measures across the hierarchy (``make flat-timing``). The 69 output registers of ``pred_*`` and ``cmd_ready`` at the east pins are the one exception to the tree builder's balance. They hang on a repeated branch of their own, built after the tree and set on the routed layout by their pin budgets, with the rest of the tree brought within 88 ps of them, which keeps them within the 100 ps skew limit but outside the sign-off check of port registers against their mean arrival, where they are listed as clocked apart for pin timing (section Timing budgets).
 
 Resets
 ------
@@ -527,8 +527,10 @@ The prediction port has a second bound, for a chip that references it to the clo
 The delay from the clock edge at the pin to ``pred_*`` (insertion delay, clock-to-output and wire) must then stay
 within the same 578 ps, and the delay to ``cmd_ready`` within 1111 - 450 - 33 = 628 ps. The output registers of
 ``pred_*`` and ``cmd_ready`` (69 flops) are therefore placed as LVT flops in a pocket of rows at the east end of the
-east channel, beside their pins, and their clock comes from a branch of its own that leaves the tree early. That
-branch is set to arrive 78 ps before the latest register of the core tree, so the skew over every register stays
+east channel, beside their pins, and their clock comes from a branch of its own that leaves the tree early. The
+tree step aims that branch 78 ps before the latest register of the core tree. On the routed layout the clock round
+of the ECO stage then sets it as late as both pin-referenced bounds allow, less 9 ps, and sizes up the buffers of
+the rest of the tree until every register is clocked within 88 ps of it, so the skew over every register stays
 within 100 ps. The flow's timing repair sees both pin-referenced bounds once the tree is built, and the flat timing
 script reports them for every ``pred_*`` output and for ``cmd_ready``.
 

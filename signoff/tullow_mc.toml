@@ -48,10 +48,11 @@ lib = { slow = "build/mc_interp/abstract/mc_interp_slow.lib", typical = "build/m
 
 # Port registers clocked early for pin timing
 # The registers of pred_* and cmd_ready and the port enable that gates them
-# stand beside the east pins on their own branch of core_clk, set 78 ps
-# before the latest register, so that the outputs also meet 578 and 628 ps
-# from the clock pin. They are clocked apart from the other port registers
-# by design, while every register stays within the 100 ps skew limit.
+# stand beside the east pins on their own branch of core_clk, clocked as
+# late as the outputs' 578 and 628 ps from the clock pin allow, less 9 ps,
+# with the rest of the tree brought within 88 ps of them. They are clocked
+# apart from the other port registers by design, while every register stays
+# within the 100 ps skew limit.
 [[timing.offset]]
 name = ["u_front.u_merge.pred_data*", "u_front.u_merge.pred_valid_q*", "u_front.u_merge.pred_last*", "u_front.u_merge.pred_resp*", "u_front.u_parser.ready_q*", "u_core_rst_sync.port_en_q*"]
 reason = "output registers of the prediction port and cmd_ready, clocked early so that their outputs meet the pin-referenced budgets of the specification, section Timing budgets"
