@@ -71,3 +71,5 @@ top_route_29,tullow_mc,ECO,15.4,0,30.1,0,0,7419,43582,"pocket set by the outputs
 top_route_30,tullow_mc,GDS,42.4,0,30.1,0,0,7408,43315,"commit 51c56b3: the builder's default rules, route hook, ECO margin 9 ps and slew repair in the setup round (a 242 um detour of global routing); flat skew 87.5 ps, pred_valid 571.5 ps, cmd_ready 601.9 ps; sign-off slack (setup 51.4, hold 3.5), clocks, electrical and routing pass (build/signoff/try3); the netlist fails the workload (scan tails rewired through functional cells since top_route_23), so not usable"
 top_route_31,tullow_mc,GDS,46.0,0,30.1,0,0,7403,43296,scan restitch keeps each chain's last flop: the workload passes on the final netlist (gatesim on a copy of the configuration) and the scan shift check passes; one clock round: pred_valid 575.6 ps FAIL (the pocket moved 9 ps when its larger leaf buffers were legalized and routed)
 top_route_32,tullow_mc,GDS,46.0,0,30.1,0,0,7403,43296,"commit 15e5cc5: the clock round runs twice; flat timing pass, skew 84.5 ps, pred_valid 570.3 ps, cmd_ready 614.7 ps; worst gated leaf 49.2 ps at TT; scan shift check passes"
+interp_release_4,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run 1.2 from a clean checkout of commit 0d555b6 with --record: SIGNOFF PASS (28 checks; record written and not compared)
+top_release_3,tullow_mc,sign-off,56.6,,4.7,,0,7403,43296,"release run 1.2 from a clean checkout of commit 0d555b6 with --record: SIGNOFF OPEN (28 checks pass, throughput goal open; record written and not compared); power 253.94 mW with every level; drop 1.55%; flat timing, scan, reset sweep, four-state, floorplan and Vt pass; flat skew 84.5 ps, pred_valid 570.3 ps, cmd_ready 614.7 ps; DEF identical to top_route_32"

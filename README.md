@@ -9,8 +9,8 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
-**Status: the partition is signed off, the top is not.** The figures below come from the release run
-(`runs/release_1_1.rst`), a clean checkout of commit `30810d6` built from RTL to GDS and signed with
+**Status: the partition is signed off, the top is not.** The figures below come from release run 1.2
+(`runs/release_1_2.rst`), a clean checkout of commit `0d555b6` built from RTL to GDS and signed with
 `make signoff`. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes but the
 throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
 own checks (flat timing, scan shift, reset sweep on the netlists, four-state reset, floorplan and Vt) pass.
@@ -22,12 +22,16 @@ memory powers, so these figures are estimates.
 
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | +53.5 ps | +21.4 ps; flat +7.5 ps | sign-off, flat timing |
-| Hold, fast corner | >= 0 | +6.4 ps | +5.2 ps; flat +8.0 ps | sign-off, flat timing |
-| Insertion delay, all levels | <= 590 ps | 206 ps | 522.8 ps | sign-off, flat timing |
-| Skew, all levels | <= 100 ps | 29.3 ps | 98.4 ps | sign-off, flat timing |
-| Prediction port from the clock pin | <= 578 ps | | 558.3 ps | flat timing |
-| `cmd_ready` from the clock pin | <= 628 ps | | 596.2 ps | flat timing |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | +53.5 ps | +56.6 ps; flat +46.0 ps | sign-off, flat timing |
+| Hold, fast corner | >= 0 | +6.4 ps | +4.7 ps; flat +8.0 ps | sign-off, flat timing |
+| Insertion delay, all levels | <= 590 ps | 206 ps | 523.9 ps | sign-off, flat timing |
+| Skew, all levels | <= 100 ps (target 95) | 29.3 ps | 84.5 ps | sign-off, flat timing |
+| Prediction port from the clock pin | <= 578 ps (target 573) | | 570.3 ps | flat timing |
+| `cmd_ready` from the clock pin | <= 628 ps (target 623) | | 614.7 ps | flat timing |
+| Clock slew at registers, typical | <= 60 ps | pass | pass (worst gated leaf 49.2 ps) | sign-off clocks, `make report-top` |
+| Placed and routed cells, top | <= 47,000 | | 43,296 | sign-off |
+| Cell area, top | <= 7,700 um2 | | 7,403.2 um2 | sign-off |
+| Power, whole block, workload | reported | 34.19 mW each | 253.94 mW with every level | sign-off power |
 | Sustained throughput | >= 4000 samples per kilocycle | | 3379 (open) | bench `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 24 of 24 gate-level items | 24 of 24 | sign-off bench and gatesim |
 | Reset sweep on netlists | every run passes | pass | pass | `tests/reset_sweep/netlists.sh` |
@@ -39,41 +43,73 @@ memory powers, so these figures are estimates.
 | Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
 | Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
 
-The flat skew of 98.4 ps spans every register of both levels, the port pocket's registers included, which are
-clocked early on purpose (below). The sign-off's own clock skew figure, on the partition's views, is 85.3 ps.
+The flat skew spans every register of both levels, the port pocket's registers included, which are clocked early
+on purpose (below). The sign-off's own clock skew figure, on the partition's views, is 82.7 ps. The
+targets in brackets are the release's, 5 ps inside the specification's limits. The clock tree takes 9.80 mW
+of the 253.94 mW: 2.58 mW in the top's tree and 1.80 mW in each partition's (3.9%).
 
 ## Cell counts
 
 | Level | Planned | Synthesized | Placed and routed |
 |---|---|---|---|
 | `mc_interp` (each of four) | about 27,000 | 36,162 | 42,031 |
-| `tullow_mc` (own cells) | about 17,000 | 34,867 | 64,998 |
-| All levels | about 125,000 | 179,515 | 233,122 |
+| `tullow_mc` (own cells) | about 17,000 | 34,867 | 43,296 |
+| All levels | about 125,000 | 179,515 | 211,420 |
 
 The synthesized counts lie above the plan for these reasons. Every flop is a scan flop,
 and synthesis keeps every register (about 5% more cells) so that the sign-off's RTL check can follow them. The
 partition has the two-way L1 and a block queue of eight, and the top has sixteen wait entries and a read queue of
 four for each partition and the L2's wake registers, all added for throughput after the plan
 (`runs/throughput.rst`). Layout adds the clock trees, hold buffers, repeaters on the
-long nets between the partitions and the centre strip, and the port cells (`runs/top_repair.rst` breaks them down).
+long nets between the partitions and the centre strip, and the port cells (`runs/top_lean.rst` and
+`runs/top_repair.rst` break them down; `make report-top` counts them on a build).
 
-## Closing the top
+## Releases
 
-Release 1.0 (tag `v1.0`, `runs/release.rst`) left the top with a setup miss of 2.2 ps, 20 V6 spacing markers in its
-power grid and a flat-timing miss of 23.7 ps. Three changes to the flow closed it, with the RTL, the partition and
-both outlines unchanged (`runs/top_close.rst`):
+Each release is named here by the commit that its release run built. The tags `v1.0` and `v1.1` were made in
+the working repository and do not travel with a clone; check out the commit instead.
 
-- The partitions' power grid spans their supply pins instead of their outlines. Over the mirrored east outlines its
-  straps ran into the channel between the east partitions, where they left 32 V6 cuts 8 nm from the core grid's.
-- The flow ends with a scripted ECO stage (`flow/eco.tcl`, part of `make route-top`). A setup round at the slow
-  corner may only size cells and swap thresholds or pins, and a hold round at the fast corner adds delay buffers
-  between registers. Each round extracts its own parasitics and keeps the layout when nothing misses its margin.
-- The port pocket's clock branch is aimed 78 ps before the latest register, not 85 ps, since routing moved the latest
-  register 16.8 ps further than the estimate (skew 101.8 ps before the change).
+| Release | Commit | Record | Partition | Top | Top cells, cell area |
+|---|---|---|---|---|---|
+| 1.2 | `0d555b6` | `runs/release_1_2.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 43,296, 7,403.2 um2 |
+| 1.1 | `30810d6` | `runs/release_1_1.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 64,998, 9,506.5 um2 |
+| 1.0 | `3cfb5bc` | `runs/release.rst` | SIGNOFF FAIL on its record alone, PASS once renewed | SIGNOFF FAIL | 64,310, 9,242 um2 |
 
-The last surviving mutant of the top (102, partition 0's wake choice held at 0 from wait entry 4 up) is caught by a
-new `l2_hits` case in which partition 0's request in wait entry 8 is woken while its read queue is full
-(`runs/l2_wake_cases.rst`).
+An earlier release builds from its own commit with the flow it had then, in a clone of its own:
+
+    git clone REPOSITORY tullow-1.1 && cd tullow-1.1 && git checkout 30810d6
+    make signoff THREADS=8
+
+Release 1.1 repaired nothing after global routing; that flow is not kept on later commits. Its sign-off
+record (`runs/signoff.csv` at that commit) holds its own figures.
+
+### Release 1.2: the lean flow
+
+Release 1.1 routed the top with 64,998 cells, nearly twice its 34,867 synthesized cells, because the router
+buffered nets into and over the hardened blocks against crosstalk that no limit asks for, and the flow repaired
+nothing after global routing. Release 1.2 makes the flow with repair after global routing the top's only flow,
+with the RTL, the partition and both outlines unchanged (`runs/top_lean.rst`):
+
+- The crosstalk cures are off from placement on, wire estimates come from the extraction rules, and setup and hold
+  are repaired again after global routing. The switch `TOP_ROUTE_REPAIR` is gone.
+- The tree builder's leaves span at most 45 um. Behind the merge output FIFO's clock gate it had gathered 17
+  registers over 82 um under one leaf, whose clock slew failed sign-off (65.2 ps against 60). The worst gated
+  leaf now reads 49.2 ps at the typical corner.
+- The top's scan chains are stitched again by clock leaf once the tree stands, each chain keeping its ports,
+  length and last flop: hold buffers fell from 3,936 in the first lean build to 1,098.
+- The ECO stage begins with a clock round, run twice, that clocks the port pocket as late as the prediction port's
+  and `cmd_ready`'s pin budgets allow less 9 ps, and sizes up tree buffers until every other register, memory
+  and partition is clocked within 88 ps of it. Its setup round first mends slew and load limits.
+- The route ends by mending its last markers, at the east tag array's pins, by routing their nets again.
+
+| Top | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Placed and routed cells | 64,998 | 43,296 |
+| Cell area | 9,506.5 um2 | 7,403.2 um2 |
+| Hold buffers | 5,883 | 1,098 |
+| Power, whole block on the workload | 256.19 mW | 253.94 mW |
+| Flat skew, `pred_valid`, `cmd_ready` | 98.4, 558.3, 596.2 ps | 84.5, 570.3, 614.7 ps |
+| Sign-off setup and hold | +21.4, +5.2 ps | +56.6, +4.7 ps |
 
 ## Open items
 
@@ -81,14 +117,18 @@ new `l2_hits` case in which partition 0's request in wait entry 8 is woken while
   (`runs/throughput.rst`). The L2 now does 1.21 lookups a request at 57% tag pipeline use. With 4 fabric cycles
   of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
   to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
-- The flow's repair after global routing (`TOP_ROUTE_REPAIR=1`) now passes flat timing with 45,894 cells instead of
-  64,998 and 26.8 ps of setup in hand. Sign-off fails it on clock slew (65.2 ps against 60 at two registers of a
-  merge FIFO leaf whose registers spread over 82 um), and `pred_valid` is left 4.1 ps inside its pin budget, so the
-  default flow keeps no repair after global routing (`runs/top_close.rst`).
-- Margins are small on two figures of flat timing: the skew over every level (98.4 ps of 100) and `pred_valid`
-  from the clock pin (558.3 ps of 578).
-- Sign-off's DRC runs its deck on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The
-  router's own check of every wire reports no marker at either level.
+- The top's hold margin at sign-off is 4.7 ps, on the input path from `cmd_data[12]` into the parser's skid buffer
+  at the fast corner. Port hold counts from the mean clock arrival, and the ECO's hold round leaves ports to
+  sign-off. The prediction outputs, launched early from the port pocket, pass sign-off's hold with 23.3 ps, while
+  flat timing, which takes the mean over every level, reads them 3.4 ps short at the fast corner; flat timing
+  judges only paths between registers.
+- The ECO's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
+  230 to 236 ps behind the pins, depending on the pins' edges.
+- The hand-off SDC names the register nearest each clock's mean arrival. Near-ties make that register differ
+  between tools and corners, and for some ports the choice moves slack by up to 29 ps
+  (`doc/integration.rst`).
+- Sign-off's DRC runs its deck on a draw of the top's and the partition's windows. The router's own check of every
+  wire reports no marker at either level.
 - SRAM timing rests on typical-only views derated by 10%, the top's sign-off on the partition's views, and the drop
   on assumed memory powers.
 
@@ -118,12 +158,14 @@ needs Debian's `rumur`.
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
+    make report-top  # cells that layout added to the top by kind, and its gated clock leaves
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
 command's lock, design, bench, coverage and mutant checks, and its early checks at both levels. The hand-off and
-its contents are described in `doc/integration.rst`.
+its contents are described in `doc/integration.rst`. A stage is redone when the content of its inputs changes,
+not their dates (`runs/content_stamps.rst`), so a build folder survives a checkout laid anew.
 
 ## Layout of the repository
 
@@ -139,4 +181,4 @@ its contents are described in `doc/integration.rst`.
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
-| `runs/` | Table of runs and a record of each decisive run (`release_1_1.rst` for the figures above) |
+| `runs/` | Table of runs and a record of each decisive run (`release_1_2.rst` for the figures above) |
