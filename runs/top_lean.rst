@@ -26,7 +26,8 @@ after global and detailed routing, so the builder itself had gathered registers 
 Placement pulls the output FIFO's registers towards the pocket at the east end, where the FIFO's data
 leaves, while the gate stands at x = 350. Neither the gate's placement nor a gated net's treatment in the
 builder caused it: the builder fills a leaf up to its fanout and slew aims with no bound on the leaf's span.
-The arbiter entry of ``top_route_12`` had the same cause.
+The arbiter entry's leaf that failed in ``top_route_12`` (82.0 ps) belonged to the earlier flow and was not
+traced again.
 
 The builder now gets ``-sink_clustering_max_diameter 45`` (``CTS_CLUSTER_DIAMETER``, through
 ``tools/pnr_cts.tcl``). A bound of 30 um (``top_route_20``) left the worst gated leaf at 47.7 ps with 872
@@ -85,7 +86,10 @@ latest registers earlier and setting the pocket by its budgets. What was tried, 
 - ``top_route_25`` and ``top_route_26``: balancing the partitions' clock pins. Repeated branches aimed at the
   earliest pin arrival missed their aims by up to 40 ps and loaded the trunk; a buffer beside each pin
   sharpened the pins' edges but made every partition about 20 ps later (flat skew 97.8 ps, ``pred_valid``
-  578.3 ps). Neither was kept; the clock round below balances the partitions with the rest.
+  578.3 ps). Neither was kept; the clock round below balances the partitions with the rest, and their first
+  registers now lie within 13.5 ps of each other (57 ps in release 1.1). A partition tree with less than its
+  206 ps of insertion was not tried, since the partition's registers were no longer the latest once the tree
+  was trimmed, and the partition stays as signed off.
 - ``top_route_27`` to ``top_route_32``: the clock round of the ECO stage (``flow/eco_clock.tcl`` with
   ``flow/clock_trim.tcl``), on the routed layout's own extraction at the slow corner. It reads how far the
   prediction outputs and ``cmd_ready`` arrive from their pin budgets less 9 ps, and from that the earliest the
