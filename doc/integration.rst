@@ -8,18 +8,18 @@ and its core 471.96 x 235.98 um, of which the cells and macros of both levels us
 partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
 and the design behind them is in the specification.
 
-The block is not signed off. In the release build of commit ``30810d6`` the partition's whole sign-off and the top's
+The block is not signed off. In the release build of commit ``0d555b6`` the partition's whole sign-off and the top's
 end with these verdicts:
 
 .. code-block:: text
 
-   SIGNOFF PASS mc_interp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF OPEN tullow_mc (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mc_interp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN tullow_mc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 The one open item of the top is the throughput goal, at 3379 interpolated samples per kilocycle against 4000. Every
 other check of both levels passed. Section Estimates and open items lists what stays open.
 
-Figures in these notes come from the release build of commit ``30810d6`` unless a table says otherwise: its routed
+Figures in these notes come from the release build of commit ``0d555b6`` unless a table says otherwise: its routed
 layouts, its hand-off views, and flat timing of its final netlists and parasitics. Each table names the make target or
 script that gives its figures, so you can refresh it from a new build.
 
@@ -29,7 +29,7 @@ Pins
 Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
 centres in um from the block's lower left corner, unmirrored.
 
-.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``30810d6``)
+.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``0d555b6``)
    :header-rows: 1
 
    * - Interface
