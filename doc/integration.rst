@@ -101,7 +101,7 @@ reached earlier than your own registers by that mean arrival, and use it as the 
 The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
 latency of its own for the block.
 
-.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``30810d6``)
+.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``0d555b6``)
    :header-rows: 1
 
    * - Figure
@@ -109,29 +109,29 @@ latency of its own for the block.
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
-     - 429.7 ps
-     - 325.0 ps
-     - 265.0 ps
+     - 428.7 ps
+     - 324.7 ps
+     - 264.0 ps
    * - ``core_clk`` insertion, top's registers
-     - 424.4 to 518.9 ps
+     - 439.4 to 523.9 ps
      - not run
-     - 259.3 to 308.7 ps
+     - 270.2 to 314.4 ps
    * - ``core_clk`` insertion, partitions' registers
-     - 428.2 to 522.8 ps
+     - 470.7 to 521.8 ps
      - not run
-     - 249.4 to 330.7 ps
+     - 282.0 to 326.0 ps
    * - ``core_clk`` skew over every level
-     - 98.4 ps
+     - 84.5 ps
      - not run
-     - 81.3 ps
+     - 55.8 ps
    * - ``fabric_clk`` mean arrival, latency to assume at chip level
-     - 127.4 ps
-     - 94.7 ps
-     - 76.2 ps
+     - 143.3 ps
+     - 104.7 ps
+     - 82.7 ps
    * - ``fabric_clk`` insertion
-     - 133.8 to 167.9 ps
+     - 168.0 to 181.2 ps
      - not run
-     - 77.6 to 97.4 ps
+     - 92.1 to 101.0 ps
 
 The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
 insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
