@@ -188,7 +188,7 @@ Seen from the pins, the Liberty views give the figures below, referred to the cl
 time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
 were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
 
-.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``30810d6``)
+.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``0d555b6``)
    :header-rows: 1
 
    * - Ports
@@ -197,37 +197,42 @@ were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each ou
      - Fast
    * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
      - Setup, hold
-     - -229.8 to 64.1 ps, 275.9 to 330.0 ps
-     - -161.4 to -3.5 ps, 194.6 to 219.8 ps
+     - -293.4 to -4.8 ps, 314.4 to 396.7 ps
+     - -187.8 to -41.5 ps, 209.6 to 245.8 ps
    * - ``pred_ready``
      - Setup, hold
-     - 61.9 to 63.3 ps, 214.7 to 231.4 ps
-     - -0.1 to 1.5 ps, 151.7 to 166.2 ps
+     - 25.0 to 27.5 ps, 253.7 to 268.3 ps
+     - -16.3 to -13.9 ps, 174.3 to 182.0 ps
    * - ``cmd_ready``
      - Clock to output
-     - 476.0 to 532.3 ps
-     - 293.0 to 320.7 ps
+     - 511.3 to 543.2 ps
+     - 318.3 to 329.9 ps
    * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
      - Clock to output
-     - 463.8 to 496.8 ps
-     - 287.3 to 305.1 ps
+     - 465.8 to 501.5 ps
+     - 293.1 to 313.2 ps
    * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
      - Setup, hold
-     - -14.4 to 217.4 ps, 9.5 to 72.4 ps
-     - -19.7 to 103.9 ps, 18.0 to 50.5 ps
+     - -65.6 to 201.7 ps, 39.3 to 118.9 ps
+     - -39.9 to 93.3 ps, 31.8 to 67.2 ps
    * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
      - Clock to output
-     - 265.7 to 391.3 ps
-     - 142.6 to 208.0 ps
+     - 290.9 to 404.7 ps
+     - 155.1 to 211.8 ps
 
 The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
-beside their pins, on a branch of ``core_clk`` that is aimed 78 ps before the latest register of the tree on the
-placement's estimates and arrives about 97 ps before it in the routed layout. They are clocked early so that the block
-also meets a budget referred to the clock pin, for a chip that times the prediction port from the pin rather than
-from the mean arrival. From the edge at the pin, ``pred_*`` must then leave within 1111 - 500 - 33 = 578 ps and
-``cmd_ready`` within 1111 - 450 - 33 = 628 ps.
+beside their pins, on a branch of ``core_clk`` of their own. They are clocked early so that the block also meets a
+budget referred to the clock pin, for a chip that times the prediction port from the pin rather than from the mean
+arrival. From the edge at the pin, ``pred_*`` must then leave within 1111 - 500 - 33 = 578 ps and ``cmd_ready``
+within 1111 - 450 - 33 = 628 ps.
 
-.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``30810d6``)
+The clock tree step aims the branch 78 ps before the latest register on the placement's estimates. The ECO stage then
+sets it on the routed layout, in a clock round that runs twice. The round resizes the branch's buffers until the
+outputs leave as late as both bounds allow, less 9 ps, and sizes up buffers of the rest of the tree until every
+register, memory and partition is clocked within 88 ps of the pocket. In the routed layout the branch arrives about
+82 ps before the latest register.
+
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``0d555b6``)
    :header-rows: 1
 
    * - Output
@@ -237,20 +242,20 @@ from the mean arrival. From the edge at the pin, ``pred_*`` must then leave with
      - Total
      - Budget
    * - ``pred_valid``
-     - 425.6 ps
-     - 83.3 ps
-     - 49.4 ps
-     - 558.3 ps
+     - 442.4 ps
+     - 79.6 ps
+     - 48.3 ps
+     - 570.3 ps
      - 578 ps
    * - ``cmd_ready``
-     - 425.6 ps
-     - 83.3 ps
-     - 87.3 ps
-     - 596.2 ps
+     - 441.5 ps
+     - 72.3 ps
+     - 100.8 ps
+     - 614.7 ps
      - 628 ps
 
 The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read about
-60 ps above the views' clock-to-output delays at a 20 ps clock slew.
+70 ps above the views' clock-to-output delays at a 20 ps clock slew.
 
 AXI port
 --------
