@@ -289,7 +289,7 @@ constrained and checked, and no capture mode is delivered.
 
 Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
 
-.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``30810d6``, SCAN PASS, 54,939 flops)
+.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``0d555b6``, SCAN PASS, 54,939 flops)
    :header-rows: 1
 
    * - Chains
@@ -315,7 +315,7 @@ partition's view of the same corner and the shift mode's SDC. In them both reset
 free, because the timer passes no clock through a clock gate whose test enable is held at 1. Every other port keeps
 the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the reset pins have none.
 
-.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``30810d6``)
+.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``0d555b6``)
    :header-rows: 1
 
    * - Ports
@@ -324,24 +324,24 @@ the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the
      - Fast
    * - ``scan_en`` to ``core_clk``
      - Setup, hold
-     - 2007.6 to 2147.7 ps, 316.4 to 338.1 ps
-     - 983.0 to 985.4 ps, 212.8 to 222.3 ps
+     - 2238.3 to 2434.1 ps, 290.0 to 327.1 ps
+     - 1094.0 to 1101.6 ps, 199.0 to 209.4 ps
    * - ``scan_en`` to ``fabric_clk``
      - Setup, hold
-     - 1517.0 to 1571.3 ps, -289.0 to -251.7 ps
-     - 738.3 to 747.4 ps, -124.3 to -113.7 ps
+     - 1719.1 to 1845.8 ps, -283.3 to -243.5 ps
+     - 857.6 to 859.9 ps, -121.2 to -112.0 ps
    * - ``scan_in`` of chains on ``core_clk``
      - Setup, hold
-     - -240.5 to 7.6 ps, 105.9 to 343.1 ps
-     - -171.0 to -38.4 ps, 104.3 to 232.6 ps
+     - -257.8 to -5.4 ps, 124.1 to 353.5 ps
+     - -162.9 to -57.1 ps, 127.7 to 220.9 ps
    * - ``scan_out`` of chains on ``core_clk``
      - Clock to output
-     - 641.8 to 867.6 ps
-     - 353.7 to 489.1 ps
+     - 644.9 to 873.3 ps
+     - 370.9 to 499.5 ps
    * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
      - Setup, hold, clock to output
-     - 101.1 to 116.4 ps, -58.0 to -32.0 ps, 492.4 to 507.8 ps
-     - 41.6 to 44.6 ps, -13.5 to -3.7 ps, 257.2 to 264.9 ps
+     - -34.3 to -17.6 ps, 68.9 to 99.8 ps, 414.6 to 457.2 ps
+     - -17.9 to -17.7 ps, 45.3 to 54.5 ps, 218.0 to 226.9 ps
 
 Power
 -----
