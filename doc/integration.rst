@@ -355,7 +355,7 @@ Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every
 length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
 points from the routed grid.
 
-.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``30810d6``, equal to what ``make bumps`` writes from the release layout)
+.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``0d555b6``, equal to what ``make bumps`` writes from the release layout)
    :header-rows: 1
 
    * - Net
@@ -377,7 +377,7 @@ The static drop may be at most 2.5% of the supply on each rail (15.75 mV), count
 levels add, so the limit is shared out between them. The figures below come from the sign-off runs of the release
 build, with the bump feed points above.
 
-.. list-table:: Static drop (sign-off of the release build, commit ``30810d6``)
+.. list-table:: Static drop (sign-off of the release build, commit ``0d555b6``)
    :header-rows: 1
 
    * - Level
