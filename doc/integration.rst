@@ -530,7 +530,7 @@ on the same layout. They fail unless the setup and hold slack of every port and 
 and to the outputs agree to the last of six decimals, and unless the copy raises no warning that the original does
 not.
 
-.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` on layouts identical to those of the release build, slow corner)
+.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` in the release build of commit ``0d555b6``, slow corner)
    :header-rows: 1
 
    * - Level
@@ -543,26 +543,32 @@ not.
      - 205.6 ps
    * - ``tullow_mc``
      - ``core_clk``
-     - ``u_l2.u_ctrl.u_miss.row_data[57]$_DFF_P_``
-     - 468.3 ps
+     - ``u_l2.u_ctrl.queue[29]$_DFFE_PP_``
+     - 474.1 ps
    * - ``tullow_mc``
      - ``fabric_clk``
-     - ``u_axi_rd.u_fabric_ctrl.write_data[54]$_DFF_P_``
-     - 135.5 ps
+     - ``u_axi_rd.u_req_fifo.u_read_pointer_rst.history[2]$_DFF_P_``
+     - 162.6 ps
 
 Both modes of a level use the same registers. These means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on
 the clock pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the
-pin (429.7 ps for the top's ``core_clk``).
+pin (428.7 ps for the top's ``core_clk``).
 
 The registers belong to this layout and this corner, so a new layout needs a new hand-off. Sign-off reads the SDC
 with the procedure again at each corner, on its own extraction, and may pick another register near the mean. A port
 timed from another register moves by a few picoseconds, but a port whose own register shares a branch of the clock
 tree with the reference register also gains the pessimism that the timer removes on the common path. Both ways were
 timed on the release layouts, once with the hand-off SDC and once with the registers that sign-off picked at the slow
-corner. The slacks of the partition's ``ipred_*`` outputs differed by up to 29 ps and those of the top's
-``scan_out[0]`` by up to 17 ps, and every other port moved by at most 2.3 ps. At the fast corner, the registers that
-the procedure picks there moved the ports by up to 9.1 ps in the partition and 5.8 ps in the top. Keep the delivered
-registers at every corner, and allow for port slacks that differ from sign-off's by these amounts.
+corner. The slacks of the partition's ``ipred_*`` outputs differed by up to 29 ps, and every other port of either
+level moved by at most 2.3 ps. At the fast corner, the registers that the procedure picks there moved the ports by up
+to 9.1 ps in the partition and 12.0 ps in the top (the hold of ``scan_out[0]`` to ``scan_out[2]``). Keep the
+delivered registers at every corner, and allow for port slacks that differ from sign-off's by these amounts.
+
+The prediction outputs are the exception, since the pocket clocks their registers early. In the port slacks that
+``make sdc-top`` writes for the hand-off SDC at the slow corner, the hold of every ``pred_data`` bit, ``pred_last``
+and ``pred_resp`` is short, by up to 7.7 ps (``pred_data[33]``), where sign-off reads +32.6 ps for the same output.
+Timed at the fast corner with the fast parasitics, the hand-off SDC leaves the prediction outputs at least 6.8 ps of
+hold but ``cmd_data[49]`` 2.0 ps short, where sign-off, with the register that it picks there, reads +4.8 ps.
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
