@@ -590,12 +590,12 @@ views, its sign-off timing and its pin-referenced arcs rest on the partition's a
 (clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
 static drop and the power rest on the assumed memory powers above.
 
-The flat run of the release build passes in both modes at both corners. Between registers it leaves 7.5 ps of setup
-at the slow corner and 8.0 ps of hold at the fast corner. Two of its figures lie close to their limits: the skew over
-every level (98.4 ps of 100) and ``pred_valid`` from the clock pin (558.3 ps of 578). The run prints the port paths
-but does not judge them, because it counts the port budgets from the mean arrival over every level's registers. With
-them it reads one hold path from ``scan_in[17]`` 5.8 ps short at the fast corner. Sign-off judges the port budgets
-and passes them. Typical-corner flat timing was not run.
+The flat run of the release build passes in both modes at both corners. Between registers it leaves 46.0 ps of setup
+at the slow corner and 8.0 ps of hold at the fast corner. One of its figures lies close to its limit: ``pred_valid``
+from the clock pin (570.3 ps of 578). The run prints the port paths but does not judge them, because it counts the
+port budgets from the mean arrival over every level's registers. With them it reads the hold of the prediction
+outputs short in both modes, by up to 3.4 ps at the fast corner and 2.4 ps at the slow corner (``pred_data[33]``).
+Sign-off judges the port budgets and passes them. Typical-corner flat timing was not run.
 
 Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own
 check reports no violation at either level.
