@@ -8,18 +8,18 @@ and its core 471.96 x 235.98 um, of which the cells and macros of both levels us
 partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
 and the design behind them is in the specification.
 
-The block is not signed off. In the release build of commit ``30810d6`` the partition's whole sign-off and the top's
+The block is not signed off. In the release build of commit ``0d555b6`` the partition's whole sign-off and the top's
 end with these verdicts:
 
 .. code-block:: text
 
-   SIGNOFF PASS mc_interp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   SIGNOFF OPEN tullow_mc (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS mc_interp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN tullow_mc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 
 The one open item of the top is the throughput goal, at 3379 interpolated samples per kilocycle against 4000. Every
 other check of both levels passed. Section Estimates and open items lists what stays open.
 
-Figures in these notes come from the release build of commit ``30810d6`` unless a table says otherwise: its routed
+Figures in these notes come from the release build of commit ``0d555b6`` unless a table says otherwise: its routed
 layouts, its hand-off views, and flat timing of its final netlists and parasitics. Each table names the make target or
 script that gives its figures, so you can refresh it from a new build.
 
@@ -29,7 +29,7 @@ Pins
 Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
 centres in um from the block's lower left corner, unmirrored.
 
-.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``30810d6``)
+.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, commit ``0d555b6``)
    :header-rows: 1
 
    * - Interface
@@ -101,7 +101,7 @@ reached earlier than your own registers by that mean arrival, and use it as the 
 The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
 latency of its own for the block.
 
-.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``30810d6``)
+.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, commit ``0d555b6``)
    :header-rows: 1
 
    * - Figure
@@ -109,29 +109,29 @@ latency of its own for the block.
      - Typical
      - Fast
    * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
-     - 429.7 ps
-     - 325.0 ps
-     - 265.0 ps
+     - 428.7 ps
+     - 324.7 ps
+     - 264.0 ps
    * - ``core_clk`` insertion, top's registers
-     - 424.4 to 518.9 ps
+     - 439.4 to 523.9 ps
      - not run
-     - 259.3 to 308.7 ps
+     - 270.2 to 314.4 ps
    * - ``core_clk`` insertion, partitions' registers
-     - 428.2 to 522.8 ps
+     - 470.7 to 521.8 ps
      - not run
-     - 249.4 to 330.7 ps
+     - 282.0 to 326.0 ps
    * - ``core_clk`` skew over every level
-     - 98.4 ps
+     - 84.5 ps
      - not run
-     - 81.3 ps
+     - 55.8 ps
    * - ``fabric_clk`` mean arrival, latency to assume at chip level
-     - 127.4 ps
-     - 94.7 ps
-     - 76.2 ps
+     - 143.3 ps
+     - 104.7 ps
+     - 82.7 ps
    * - ``fabric_clk`` insertion
-     - 133.8 to 167.9 ps
+     - 168.0 to 181.2 ps
      - not run
-     - 77.6 to 97.4 ps
+     - 92.1 to 101.0 ps
 
 The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
 insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
@@ -188,7 +188,7 @@ Seen from the pins, the Liberty views give the figures below, referred to the cl
 time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
 were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
 
-.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``30810d6``)
+.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, commit ``0d555b6``)
    :header-rows: 1
 
    * - Ports
@@ -197,37 +197,42 @@ were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each ou
      - Fast
    * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
      - Setup, hold
-     - -229.8 to 64.1 ps, 275.9 to 330.0 ps
-     - -161.4 to -3.5 ps, 194.6 to 219.8 ps
+     - -293.4 to -4.8 ps, 314.4 to 396.7 ps
+     - -187.8 to -41.5 ps, 209.6 to 245.8 ps
    * - ``pred_ready``
      - Setup, hold
-     - 61.9 to 63.3 ps, 214.7 to 231.4 ps
-     - -0.1 to 1.5 ps, 151.7 to 166.2 ps
+     - 25.0 to 27.5 ps, 253.7 to 268.3 ps
+     - -16.3 to -13.9 ps, 174.3 to 182.0 ps
    * - ``cmd_ready``
      - Clock to output
-     - 476.0 to 532.3 ps
-     - 293.0 to 320.7 ps
+     - 511.3 to 543.2 ps
+     - 318.3 to 329.9 ps
    * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
      - Clock to output
-     - 463.8 to 496.8 ps
-     - 287.3 to 305.1 ps
+     - 465.8 to 501.5 ps
+     - 293.1 to 313.2 ps
    * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
      - Setup, hold
-     - -14.4 to 217.4 ps, 9.5 to 72.4 ps
-     - -19.7 to 103.9 ps, 18.0 to 50.5 ps
+     - -65.6 to 201.7 ps, 39.3 to 118.9 ps
+     - -39.9 to 93.3 ps, 31.8 to 67.2 ps
    * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
      - Clock to output
-     - 265.7 to 391.3 ps
-     - 142.6 to 208.0 ps
+     - 290.9 to 404.7 ps
+     - 155.1 to 211.8 ps
 
 The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
-beside their pins, on a branch of ``core_clk`` that is aimed 78 ps before the latest register of the tree on the
-placement's estimates and arrives about 97 ps before it in the routed layout. They are clocked early so that the block
-also meets a budget referred to the clock pin, for a chip that times the prediction port from the pin rather than
-from the mean arrival. From the edge at the pin, ``pred_*`` must then leave within 1111 - 500 - 33 = 578 ps and
-``cmd_ready`` within 1111 - 450 - 33 = 628 ps.
+beside their pins, on a branch of ``core_clk`` of their own. They are clocked early so that the block also meets a
+budget referred to the clock pin, for a chip that times the prediction port from the pin rather than from the mean
+arrival. From the edge at the pin, ``pred_*`` must then leave within 1111 - 500 - 33 = 578 ps and ``cmd_ready``
+within 1111 - 450 - 33 = 628 ps.
 
-.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``30810d6``)
+The clock tree step aims the branch 78 ps before the latest register on the placement's estimates. The ECO stage then
+sets it on the routed layout, in a clock round that runs twice. The round resizes the branch's buffers until the
+outputs leave as late as both bounds allow, less 9 ps, and sizes up buffers of the rest of the tree until every
+register, memory and partition is clocked within 88 ps of the pocket. In the routed layout the branch arrives about
+82 ps before the latest register.
+
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, commit ``0d555b6``)
    :header-rows: 1
 
    * - Output
@@ -237,20 +242,20 @@ from the mean arrival. From the edge at the pin, ``pred_*`` must then leave with
      - Total
      - Budget
    * - ``pred_valid``
-     - 425.6 ps
-     - 83.3 ps
-     - 49.4 ps
-     - 558.3 ps
+     - 442.4 ps
+     - 79.6 ps
+     - 48.3 ps
+     - 570.3 ps
      - 578 ps
    * - ``cmd_ready``
-     - 425.6 ps
-     - 83.3 ps
-     - 87.3 ps
-     - 596.2 ps
+     - 441.5 ps
+     - 72.3 ps
+     - 100.8 ps
+     - 614.7 ps
      - 628 ps
 
 The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read about
-60 ps above the views' clock-to-output delays at a 20 ps clock slew.
+70 ps above the views' clock-to-output delays at a 20 ps clock slew.
 
 AXI port
 --------
@@ -284,7 +289,7 @@ constrained and checked, and no capture mode is delivered.
 
 Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
 
-.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``30810d6``, SCAN PASS, 54,939 flops)
+.. list-table:: Chains (``tests/scan/run.sh`` on the hand-off netlists of commit ``0d555b6``, SCAN PASS, 54,939 flops)
    :header-rows: 1
 
    * - Chains
@@ -310,7 +315,7 @@ partition's view of the same corner and the shift mode's SDC. In them both reset
 free, because the timer passes no clock through a clock gate whose test enable is held at 1. Every other port keeps
 the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the reset pins have none.
 
-.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``30810d6``)
+.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, commit ``0d555b6``)
    :header-rows: 1
 
    * - Ports
@@ -319,24 +324,24 @@ the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the
      - Fast
    * - ``scan_en`` to ``core_clk``
      - Setup, hold
-     - 2007.6 to 2147.7 ps, 316.4 to 338.1 ps
-     - 983.0 to 985.4 ps, 212.8 to 222.3 ps
+     - 2238.3 to 2434.1 ps, 290.0 to 327.1 ps
+     - 1094.0 to 1101.6 ps, 199.0 to 209.4 ps
    * - ``scan_en`` to ``fabric_clk``
      - Setup, hold
-     - 1517.0 to 1571.3 ps, -289.0 to -251.7 ps
-     - 738.3 to 747.4 ps, -124.3 to -113.7 ps
+     - 1719.1 to 1845.8 ps, -283.3 to -243.5 ps
+     - 857.6 to 859.9 ps, -121.2 to -112.0 ps
    * - ``scan_in`` of chains on ``core_clk``
      - Setup, hold
-     - -240.5 to 7.6 ps, 105.9 to 343.1 ps
-     - -171.0 to -38.4 ps, 104.3 to 232.6 ps
+     - -257.8 to -5.4 ps, 124.1 to 353.5 ps
+     - -162.9 to -57.1 ps, 127.7 to 220.9 ps
    * - ``scan_out`` of chains on ``core_clk``
      - Clock to output
-     - 641.8 to 867.6 ps
-     - 353.7 to 489.1 ps
+     - 644.9 to 873.3 ps
+     - 370.9 to 499.5 ps
    * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
      - Setup, hold, clock to output
-     - 101.1 to 116.4 ps, -58.0 to -32.0 ps, 492.4 to 507.8 ps
-     - 41.6 to 44.6 ps, -13.5 to -3.7 ps, 257.2 to 264.9 ps
+     - -34.3 to -17.6 ps, 68.9 to 99.8 ps, 414.6 to 457.2 ps
+     - -17.9 to -17.7 ps, 45.3 to 54.5 ps, 218.0 to 226.9 ps
 
 Power
 -----
@@ -350,7 +355,7 @@ Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every
 length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
 points from the routed grid.
 
-.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``30810d6``, equal to what ``make bumps`` writes from the release layout)
+.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml`` at commit ``0d555b6``, equal to what ``make bumps`` writes from the release layout)
    :header-rows: 1
 
    * - Net
@@ -372,7 +377,7 @@ The static drop may be at most 2.5% of the supply on each rail (15.75 mV), count
 levels add, so the limit is shared out between them. The figures below come from the sign-off runs of the release
 build, with the bump feed points above.
 
-.. list-table:: Static drop (sign-off of the release build, commit ``30810d6``)
+.. list-table:: Static drop (sign-off of the release build, commit ``0d555b6``)
    :header-rows: 1
 
    * - Level
@@ -525,7 +530,7 @@ on the same layout. They fail unless the setup and hold slack of every port and 
 and to the outputs agree to the last of six decimals, and unless the copy raises no warning that the original does
 not.
 
-.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` on layouts identical to those of the release build, slow corner)
+.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` in the release build of commit ``0d555b6``, slow corner)
    :header-rows: 1
 
    * - Level
@@ -538,26 +543,32 @@ not.
      - 205.6 ps
    * - ``tullow_mc``
      - ``core_clk``
-     - ``u_l2.u_ctrl.u_miss.row_data[57]$_DFF_P_``
-     - 468.3 ps
+     - ``u_l2.u_ctrl.queue[29]$_DFFE_PP_``
+     - 474.1 ps
    * - ``tullow_mc``
      - ``fabric_clk``
-     - ``u_axi_rd.u_fabric_ctrl.write_data[54]$_DFF_P_``
-     - 135.5 ps
+     - ``u_axi_rd.u_req_fifo.u_read_pointer_rst.history[2]$_DFF_P_``
+     - 162.6 ps
 
 Both modes of a level use the same registers. These means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on
 the clock pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the
-pin (429.7 ps for the top's ``core_clk``).
+pin (428.7 ps for the top's ``core_clk``).
 
 The registers belong to this layout and this corner, so a new layout needs a new hand-off. Sign-off reads the SDC
 with the procedure again at each corner, on its own extraction, and may pick another register near the mean. A port
 timed from another register moves by a few picoseconds, but a port whose own register shares a branch of the clock
 tree with the reference register also gains the pessimism that the timer removes on the common path. Both ways were
 timed on the release layouts, once with the hand-off SDC and once with the registers that sign-off picked at the slow
-corner. The slacks of the partition's ``ipred_*`` outputs differed by up to 29 ps and those of the top's
-``scan_out[0]`` by up to 17 ps, and every other port moved by at most 2.3 ps. At the fast corner, the registers that
-the procedure picks there moved the ports by up to 9.1 ps in the partition and 5.8 ps in the top. Keep the delivered
-registers at every corner, and allow for port slacks that differ from sign-off's by these amounts.
+corner. The slacks of the partition's ``ipred_*`` outputs differed by up to 29 ps, and every other port of either
+level moved by at most 2.3 ps. At the fast corner, the registers that the procedure picks there moved the ports by up
+to 9.1 ps in the partition and 12.0 ps in the top (the hold of ``scan_out[0]`` to ``scan_out[2]``). Keep the
+delivered registers at every corner, and allow for port slacks that differ from sign-off's by these amounts.
+
+The prediction outputs are the exception, since the pocket clocks their registers early. In the port slacks that
+``make sdc-top`` writes for the hand-off SDC at the slow corner, the hold of every ``pred_data`` bit, ``pred_last``
+and ``pred_resp`` is short, by up to 7.7 ps (``pred_data[33]``), where sign-off reads +32.6 ps for the same output.
+Timed at the fast corner with the fast parasitics, the hand-off SDC leaves the prediction outputs at least 6.8 ps of
+hold but ``cmd_data[49]`` 2.0 ps short, where sign-off, with the register that it picks there, reads +4.8 ps.
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
@@ -579,12 +590,12 @@ views, its sign-off timing and its pin-referenced arcs rest on the partition's a
 (clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
 static drop and the power rest on the assumed memory powers above.
 
-The flat run of the release build passes in both modes at both corners. Between registers it leaves 7.5 ps of setup
-at the slow corner and 8.0 ps of hold at the fast corner. Two of its figures lie close to their limits: the skew over
-every level (98.4 ps of 100) and ``pred_valid`` from the clock pin (558.3 ps of 578). The run prints the port paths
-but does not judge them, because it counts the port budgets from the mean arrival over every level's registers. With
-them it reads one hold path from ``scan_in[17]`` 5.8 ps short at the fast corner. Sign-off judges the port budgets
-and passes them. Typical-corner flat timing was not run.
+The flat run of the release build passes in both modes at both corners. Between registers it leaves 46.0 ps of setup
+at the slow corner and 8.0 ps of hold at the fast corner. One of its figures lies close to its limit: ``pred_valid``
+from the clock pin (570.3 ps of 578). The run prints the port paths but does not judge them, because it counts the
+port budgets from the mean arrival over every level's registers. With them it reads the hold of the prediction
+outputs short in both modes, by up to 3.4 ps at the fast corner and 2.4 ps at the slow corner (``pred_data[33]``).
+Sign-off judges the port budgets and passes them. Typical-corner flat timing was not run.
 
 Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own
 check reports no violation at either level.
