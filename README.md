@@ -122,6 +122,10 @@ with the RTL, the partition and both outlines unchanged (`runs/top_lean.rst`):
   sign-off. The prediction outputs, launched early from the port pocket, pass sign-off's hold with 23.3 ps, while
   flat timing, which takes the mean over every level, reads them 3.4 ps short at the fast corner; flat timing
   judges only paths between registers.
+- Timed with the delivered hand-off SDC in the layout tool's own timer (`make sdc-top`), the prediction outputs
+  read hold up to 7.7 ps short at the slow corner (`pred_data[33]`), where sign-off reads +32.6 ps for the same
+  output; release 1.1 read 14.5 ps short the same way. The difference between the two timers was not traced
+  (`doc/integration.rst`).
 - The ECO's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
   230 to 236 ps behind the pins, depending on the pins' edges.
 - The hand-off SDC names the register nearest each clock's mean arrival. Near-ties make that register differ
