@@ -48,9 +48,9 @@ The hand-off SDC fault was shown with::
 Figures
 -------
 
-=============================== ===================== ======================================
+=============================== ===================== =============================================
 Figure                          ``mc_interp``         ``tullow_mc``
-=============================== ===================== ======================================
+=============================== ===================== =============================================
 Setup slack, slow corner        +53.5 ps              +56.6 ps
 Hold slack, fast corner         +6.4 ps               +4.7 ps
 Clock latency, skew             206.0 ps, 29.3 ps     472.2 ps, 82.7 ps (sign-off's own reference)
@@ -64,8 +64,9 @@ Die                             165.78 x 111.24 um    474.12 x 238.14 um (112,90
 DRC, router                     0, 0                  0, 0
 Bench, coverage, mutants        pass, 100%/100%,      pass, 100%/100%, 100% and 100%
                                 93% and 85%
-Workload                        3379 samples per kilocycle, 72% AXI use, 8636 cycles
-=============================== ===================== ======================================
+=============================== ===================== =============================================
+
+The workload gave 3379 samples per kilocycle, 72% AXI use and 8636 cycles at both levels.
 
 The top's power counts each partition with the 34.19 mW of its own sign-off run, and the SRAMs and register
 files at what their Liberty states. The clock trees take 2.58 mW at the top and 1.80 mW in each partition,

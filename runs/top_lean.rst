@@ -35,26 +35,26 @@ gated leaves, and 45 um at 49.4 ps with 814 (``top_route_22``); the looser bound
 and after (``top_route_32``), at the typical corner (span: both extents of the box over the leaf's driver and
 sinks, added):
 
-======================================================== ====== ======== =====
-Before: gate, leaf                                       Slew   Span     Sinks
-======================================================== ====== ======== =====
-``u_merge.u_out_fifo.g_slot[2]``, ``leaf_3__13330``      62.7   106.8    16
-``u_completion_queue.g_slot[11]``, ``0__13344``          51.9   60.6     55
-``u_completion_queue.g_slot[10]``, ``0__13343``          51.1   62.9     55
-``u_dispatch.g_blk[0].u_window_gate``, ``leaf_2__13360`` 50.4   125.4    28
-``u_merge.u_out_fifo.g_slot[3]``, ``leaf_2__13331``      50.2   69.2     28
-``u_dispatch.g_blk[1].u_window_gate``, ``leaf_1__13363`` 39.3   120.6    11
-======================================================== ====== ======== =====
+============================================================== ====== ======== =====
+Before: gate, leaf                                             Slew   Span     Sinks
+============================================================== ====== ======== =====
+``u_merge.u_out_fifo.g_slot[2]``, ``leaf_3__13330``            62.7   106.8    16
+``u_completion_queue.g_slot[11]``, ``0__13344``                51.9   60.6     55
+``u_completion_queue.g_slot[10]``, ``0__13343``                51.1   62.9     55
+``u_dispatch.g_blk[0].u_window_gate``, ``leaf_2__13360``       50.4   125.4    28
+``u_merge.u_out_fifo.g_slot[3]``, ``leaf_2__13331``            50.2   69.2     28
+``u_dispatch.g_blk[1].u_window_gate``, ``leaf_1__13363``       39.3   120.6    11
+============================================================== ====== ======== =====
 
-======================================================== ====== ======== =====
-After: gate, leaf                                        Slew   Span     Sinks
-======================================================== ====== ======== =====
-``u_merge.g_input[3].u_fifo.g_slot[1]``, ``leaf_0__13356`` 49.2 14.0     33
-``u_merge.g_input[3].u_fifo.g_slot[0]``, ``leaf_0__13355`` 48.7 14.2     33
-``u_merge.g_input[0].u_fifo.g_slot[1]``, ``leaf_0__13350`` 48.7 13.1     33
-``u_dispatch.g_blk[0].u_window_gate``, ``leaf_7__13360`` 35.1   79.8     6
-``u_parser.g_payload[5]``, ``leaf_0__13382``             43.9   57.3     20
-======================================================== ====== ======== =====
+============================================================== ====== ======== =====
+After: gate, leaf                                              Slew   Span     Sinks
+============================================================== ====== ======== =====
+``u_merge.g_input[3].u_fifo.g_slot[1]``, ``leaf_0__13356``     49.2   14.0     33
+``u_merge.g_input[3].u_fifo.g_slot[0]``, ``leaf_0__13355``     48.7   14.2     33
+``u_merge.g_input[0].u_fifo.g_slot[1]``, ``leaf_0__13350``     48.7   13.1     33
+``u_dispatch.g_blk[0].u_window_gate``, ``leaf_7__13360``       35.1   79.8     6
+``u_parser.g_payload[5]``, ``leaf_0__13382``                   43.9   57.3     20
+============================================================== ====== ======== =====
 
 Slews are in ps and spans in um. The top has 173 clock gates, with 432 gated leaves before and 814 after.
 No gated leaf is over 55 ps after, against one before. The widest span after is a leaf of six sinks whose
