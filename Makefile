@@ -100,6 +100,10 @@ help:
 	@echo "                   and no SDC that reads a file"
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
+	@echo "  eco-source       the bi-prediction offset patch applied to a copy of rtl, model, tb and tests"
+	@echo "  eco-synth        synthesis of the patched top"
+	@echo "  eco-bipred       the bi-prediction offset ECO on the routed release 1.2 top"
+	@echo "  views-bipred     LEF and Liberty of the ECO top at each corner"
 	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
@@ -518,13 +522,15 @@ FLAT_MODES := func scan_shift
 FLAT_CORNERS := slow fast
 MEMORY_LIBS := $(foreach macro,$(INTERP_MACROS) $(TOP_MACROS),$(LIB)/$(macro).lib)
 flat_libs = $(if $(filter slow,$(1)),$(SLOW_CELLS),$(FAST_CELLS)) $(MEMORY_LIBS)
+FLAT_TOP ?= $(TOP_FINAL)
+FLAT_OUT ?= $(BUILD)/checks/flat
 .PHONY: flat-timing
 flat-timing:
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-		reports=$(BUILD)/checks/flat/$$mode-$$corner; mkdir -p $$reports; \
+		reports=$(FLAT_OUT)/$$mode-$$corner; mkdir -p $$reports; \
 		libs="$(call flat_libs,slow)"; [ $$corner = fast ] && libs="$(call flat_libs,fast)"; \
 		MODE=$$mode CORNER=$$corner REPORTS=$$reports CORNER_LIBS="$$libs" \
-		TOP_NETLIST=$(TOP_FINAL)/tullow_mc.v TOP_SPEF=$(TOP_FINAL)/tullow_mc.spef \
+		TOP_NETLIST=$(FLAT_TOP)/tullow_mc.v TOP_SPEF=$(FLAT_TOP)/tullow_mc.spef \
 		PARTITION_NETLIST=$(INTERP_FINAL)/mc_interp.v PARTITION_SPEF=$(INTERP_FINAL)/mc_interp.spef \
 		SDC=constraints/tullow_mc.$$mode.sdc LATENCY_LIMIT=590 SKEW_LIMIT=100 PRED_BUDGET=578 CMD_BUDGET=628 \
 		$(PNR_EXE) -exit -threads $(THREADS) scripts/flat_timing.tcl > $$reports/flat.log 2>&1; \
@@ -676,6 +682,127 @@ fault-handoff-sdc:
 	then echo "fault: PASS (the manifest check failed on an SDC that sources a file)"; \
 	else echo "fault: FAIL (the manifest check passed an SDC that sources a file)"; exit 1; fi
 
+# Functional ECO: explicit bi-prediction offset
+# Release 1.2 stays as it is. The patch changes the RTL, the model, the
+# testbench and the case files, and is applied to a copy whose top is
+# synthesized as the release's was. The edit compares that netlist with the
+# routed top's, adds the changed cones and the one new register beside their
+# loads with every routed cell locked, removes the cells left without a
+# load, repairs the new cones at the slow corner and routes only the touched
+# nets. A hold round at the fast corner follows, and the layout is finished
+# as the flow variant bipred_offset. The start must be release 1.2's final
+# DEF, byte for byte.
+BIPRED := $(BUILD)/eco/bipred_offset
+BIPRED_PATCH := eco/bipred_offset/bipred_offset.patch
+BIPRED_SOURCE := $(BIPRED)/source
+BIPRED_INPUTS := $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+BIPRED_RTL := $(addprefix $(BIPRED_SOURCE)/,$(TOP_RTL))
+BIPRED_NETLIST := $(BIPRED)/synth/tullow_mc.v
+BIPRED_VARIANT := bipred_offset
+BIPRED_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(BIPRED_VARIANT)
+BIPRED_REPORTS := $(BIPRED)/reports
+BIPRED_FINAL := $(BIPRED)/final
+BIPRED_ABSTRACT := $(BIPRED)/abstract
+BIPRED_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(BIPRED_FINAL)/corners/tullow_mc_$(corner).spef)
+BIPRED_SETUP_MARGIN ?= 5
+
+.PHONY: eco-source eco-synth eco-bipred spef-bipred views-bipred check-eco-start
+eco-source: $(BIPRED_SOURCE)/applied
+eco-synth: $(BIPRED_NETLIST)
+eco-bipred: $(BIPRED_FINAL)/tullow_mc.def
+spef-bipred: $(BIPRED_CORNER_SPEF)
+views-bipred: $(BIPRED_ABSTRACT)/tullow_mc.lef
+
+# Apply the patch to a copy
+$(SUMS)/eco-source.sha256: $(BIPRED_PATCH) $(BIPRED_INPUTS)
+$(BIPRED_SOURCE)/applied: $(SUMS)/eco-source.sha256
+	rm -rf $(BIPRED_SOURCE)
+	@mkdir -p $(BIPRED_SOURCE)
+	cp -r rtl model tb tests $(BIPRED_SOURCE)/
+	patch -d $(BIPRED_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(BIPRED_PATCH)
+	@echo "eco: $(BIPRED_PATCH) applied to $(BIPRED_SOURCE)"
+	touch $@
+
+# Synthesize the patched top
+$(BIPRED_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
+$(BIPRED_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
+$(SUMS)/eco-synth.sha256: $(BIPRED_PATCH) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl
+$(BIPRED_NETLIST): $(BIPRED_SOURCE)/applied $(SUMS)/eco-synth.sha256 | $(PLATFORM_STAMP)
+	@mkdir -p $(BIPRED)/synth
+	@echo "synthesis: tullow_mc with the patch"
+	@$(call synthesize,tullow_mc,$(BIPRED_RTL),constraints/tullow_mc.flow.sdc,$@,$(BIPRED)/synth,mc_interp)
+	@grep -E "^(cells|registers|area)" $(BIPRED)/synth/results.txt
+	python3 scripts/check_vt.py $@
+
+# Release 1.2's final DEF as the start
+check-eco-start: $(TOP_FINAL)/tullow_mc.def
+	@test "$$(sha256sum $< | cut -d' ' -f1)" = "$$(cat eco/bipred_offset/start.sha256)" \
+		&& echo "eco: the start is release 1.2's final DEF, byte for byte" \
+		|| { echo "eco: FAIL $< differs from release 1.2's final DEF (eco/bipred_offset/start.sha256)"; exit 1; }
+
+# Edit the routed top
+bipred_edit = DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb OUTPUT=$(BIPRED_REPORTS)/edit.odb EDIT=$(BIPRED_REPORTS)/patch.tcl \
+	ECO_MARGIN=$(BIPRED_SETUP_MARGIN) DONT_USE='$(DONT_USE)' SDC=constraints/tullow_mc.flow.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	RC_RULES=$(RC_RULES) REPORTS=$(BIPRED_REPORTS) \
+	CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
+	$(PNR_EXE) -exit -threads $(THREADS) eco/bipred_offset/edit.tcl > $(BIPRED_REPORTS)/edit.log 2>&1 \
+	|| { tail -20 $(BIPRED_REPORTS)/edit.log; exit 1; }; grep "^eco:" $(BIPRED_REPORTS)/edit.log
+bipred_hold = DATABASE=$(BIPRED_REPORTS)/edit.odb OUTPUT=$(BIPRED_RESULTS)/6_1_fill.odb ECO_CHECK=hold \
+	ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_KEEP=0 DONT_USE='$(DONT_USE)' SDC=constraints/tullow_mc.flow.sdc \
+	PLATFORM_DIR=$(PLATFORM_DIR) RC_RULES=$(RC_RULES) REPORTS=$(BIPRED_REPORTS) \
+	CORNER_LIBS='$(FAST_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_fast.lib' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/eco.tcl > $(BIPRED_REPORTS)/hold.log 2>&1 \
+	|| { tail -20 $(BIPRED_REPORTS)/hold.log; exit 1; }; grep "^eco:" $(BIPRED_REPORTS)/hold.log
+
+$(SUMS)/eco-bipred.sha256: scripts/eco_patch.py eco/bipred_offset/edit.tcl flow/eco.tcl constraints/tullow_mc.flow.sdc \
+	eco/bipred_offset/start.sha256
+$(BIPRED_RESULTS)/6_final.gds: $(BIPRED_NETLIST) $(TOP_FINAL)/tullow_mc.def $(SUMS)/eco-bipred.sha256
+	@$(MAKE) --no-print-directory check-eco-start
+	rm -rf $(BIPRED_REPORTS) $(BIPRED_RESULTS)
+	@mkdir -p $(BIPRED_REPORTS) $(BIPRED_RESULTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(BIPRED_VARIANT) \
+		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(BIPRED_VARIANT)
+	python3 scripts/eco_patch.py --routed $(TOP_FINAL)/tullow_mc.v --patched $(BIPRED_NETLIST) --liberty $(SLOW_CELLS) \
+		--lef $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef) $(INTERP_ABSTRACT)/mc_interp.lef \
+		--prefix eco_bipred --tcl $(BIPRED_REPORTS)/patch.tcl --report $(BIPRED_REPORTS)/patch.txt
+	$(bipred_edit)
+	$(bipred_hold)
+	cp $(TOP_RESULTS)/6_final.sdc $(BIPRED_RESULTS)/6_1_fill.sdc
+	$(call ORFS,tullow_mc) FLOW_VARIANT=$(BIPRED_VARIANT) do-6_report do-gds
+
+$(BIPRED_FINAL)/tullow_mc.def: $(BIPRED_RESULTS)/6_final.gds
+	@mkdir -p $(BIPRED_FINAL)
+	cp $(BIPRED_RESULTS)/6_final.def $@
+	cp $(BIPRED_RESULTS)/6_final.gds $(BIPRED_FINAL)/tullow_mc.gds
+	cp $(BIPRED_RESULTS)/6_final.v $(BIPRED_FINAL)/tullow_mc.v
+	cp $(BIPRED_RESULTS)/6_final.spef $(BIPRED_FINAL)/tullow_mc.spef
+	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(BIPRED_FINAL)/
+	python3 scripts/check_vt.py $@
+
+# Parasitics and views of the ECO top, as for the release top
+$(BIPRED_FINAL)/corners/tullow_mc_%.spef: $(BIPRED_FINAL)/tullow_mc.def $(SUMS)/spef-top.sha256
+	@mkdir -p $(dir $@)
+	$(call extract_corner,$(BIPRED_RESULTS)/6_final.odb,$*,$@)
+	@tail -1 $(@:.spef=.log)
+
+write_bipred_view = LEVEL=tullow_mc DATABASE=$(BIPRED_RESULTS)/6_final.odb SPEF=$(BIPRED_FINAL)/corners/tullow_mc_$(2).spef \
+	TREE_BUILT=1 SCAN_FREE=$(if $(filter scan_shift,$(1)),1,0) SDC=constraints/tullow_mc.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CORNER_LIBS='$(call cells_of,$(2)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(2).lib' \
+	LIBRARY_NAME=$(call top_view_name,$(1),$(2)) VIEW=$(BIPRED_ABSTRACT)/$(call top_view_name,$(1),$(2)).lib LEF='$(3)' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(BIPRED_ABSTRACT)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(BIPRED_ABSTRACT)/$(1)_$(2).log; exit 1; }
+
+$(BIPRED_ABSTRACT)/tullow_mc.lef: $(BIPRED_FINAL)/tullow_mc.def $(BIPRED_CORNER_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef \
+		$(SUMS)/views-top.sha256
+	@mkdir -p $(BIPRED_ABSTRACT)
+	@echo "views: tullow_mc with the ECO"
+	$(call write_bipred_view,func,slow,$@.new)
+	$(call write_bipred_view,func,typical,)
+	$(call write_bipred_view,func,fast,)
+	$(call write_bipred_view,scan_shift,slow,)
+	$(call write_bipred_view,scan_shift,typical,)
+	$(call write_bipred_view,scan_shift,fast,)
+	mv $@.new $@
+
 # Whole sign-off
 # Every level is built to GDS from its RTL, then both levels go through the
 # sign-off command, partition first, and the project's own checks run on
@@ -689,6 +816,7 @@ signoff:
 	$(MAKE) --no-print-directory platform
 	$(MAKE) --no-print-directory route-interp views-interp
 	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory eco-bipred
 	@failed=""; \
 	run() { name=$$1; shift; echo "signoff: $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run bumps $(MAKE) --no-print-directory check-bumps; \
@@ -701,6 +829,13 @@ signoff:
 	run flat-timing $(MAKE) --no-print-directory flat-timing; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run vt python3 scripts/check_vt.py $(INTERP_FINAL)/mc_interp.v $(TOP_FINAL)/tullow_mc.v $(INTERP_FINAL)/mc_interp.def $(TOP_FINAL)/tullow_mc.def; \
+	run sign-off-eco signoff run signoff/tullow_mc_bipred_offset.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tullow_mc_bipred_offset; \
+	run fourstate-eco bash tests/fourstate/run.sh $(BIPRED_SOURCE)/rtl; \
+	run reset-sweep-eco bash tests/reset_sweep/netlists.sh tullow_mc_bipred_offset; \
+	run scan-eco bash tests/scan/run.sh $(BIPRED_FINAL)/tullow_mc.v tullow_mc $(INTERP_FINAL)/mc_interp.v; \
+	run flat-timing-eco $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BIPRED_FINAL) FLAT_OUT=$(BUILD)/checks/flat_bipred; \
+	run floorplan-eco $(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=tullow_mc CHECK_DATABASE=$(BIPRED_RESULTS)/6_final.odb; \
+	run vt-eco python3 scripts/check_vt.py $(BIPRED_FINAL)/tullow_mc.v $(BIPRED_FINAL)/tullow_mc.def; \
 	if [ -z "$$failed" ]; then echo "signoff: every step passed"; else echo "signoff: FAIL$$failed"; exit 1; fi
 
 # Floorplan and scan check of each placed level
@@ -821,5 +956,7 @@ ci-checks: test-model fourstate
 ci-signoff:
 	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_interp
 	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+	$(MAKE) --no-print-directory eco-source eco-synth
+	signoff run signoff/tullow_mc_bipred_offset.toml --only design,bench --out $(BUILD)/signoff/ci_bipred
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early

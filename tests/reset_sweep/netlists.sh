@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Reset sweep on the netlists of both levels
-# Usage: bash tests/reset_sweep/netlists.sh
+# Usage: bash tests/reset_sweep/netlists.sh [CONFIG...]
 #
 # The sign-off command's gate-level check takes the design's own twelve bench
 # runs, and the reset sweep is a thirteenth. Each level's configuration is
@@ -13,7 +13,9 @@ work=build/checks/reset_sweep
 mkdir -p "$work"
 status=0
 
-for level in mc_interp tullow_mc; do
+levels=("$@")
+[[ ${#levels[@]} -gt 0 ]] || levels=(mc_interp tullow_mc)
+for level in "${levels[@]}"; do
   echo "reset sweep: $level"
 
   # Write the copies
