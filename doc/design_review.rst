@@ -448,3 +448,63 @@ with the T2 set to the victim choice, which feeds the allocation and the tag wri
 with no victim while no miss entry is busy would need a new replay rule. The case costs one more burst and never wrong
 data, and the workload runs count how often it happens (the lookup monitor's ``evicted`` count). The ``l2_hits``
 cases that cover each row are listed in the bench guide.
+
+Review of the explicit bi-prediction offset
+-------------------------------------------
+
+The offset field of release 1.3 was reviewed by a reviewer who was given only the specification, the interface
+description and the change as proposed. The reviewer worked the field's range at both ends against the standards'
+explicit weighted prediction, recomputed the widths of the rounding term and the addend for every D, and checked
+the block packet with bit 5 at 0 against release 1.2. The formulas, the widths and the queue entry were found sound.
+The proposal's addend expression, the documents and the tests were fixed before the ECO was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The proposal wrote the addend as ``26'(({offset[10], offset}) + 1) <<< (s - 1)``. A concatenation is
+       unsigned, so a negative field is zero-extended and the output rises by 2048. Bi, D = 0, w0 = w1 = 1,
+       v0 = v1 = 8000 and an old offset of -1 must give 499 and give 1023.
+     - High
+     - The RTL forms the term as ``$signed({offset[10], offset}) + 12'sd1``, sign-extended into the addend.
+     - ``+test=directed`` (fields -1024 and -1), ``+test=random`` (fields -40 to 40), and the equivalence check of
+       the ECO netlist
+   * - 2
+     - The standards' luma offsets at 10 bits are luma_offset << 2, so o0 + o1 is a multiple of 4 and release 1.2
+       was already exact for them. An odd sum comes only with high-precision offsets, which range from -512 to
+       511, so the field reaches 1022.
+     - Medium
+     - The interface description names both ranges. The field holds -1024 to 1023 and the term is exact for every
+       value.
+     - ``+test=directed`` (fields 1015, 1016 and 1023)
+   * - 3
+     - The specification's formula ``out = clamp(t + offset)``, the sentence on (2 offset + 1) 2^(s-1), the row
+       that limits exactness to even sums and the interface's [15:6] signed 10-bit field would all be stale.
+     - Medium
+     - Both documents give the 11-bit field, the new formula and the release that brought it.
+     - This review
+   * - 4
+     - The reference model and the testbench's scoreboard ignore bit 5, and no run sets it.
+     - Low
+     - The patch changes the model and the scoreboard, adds bi blocks with odd fields at D = 0, 3, 6 and 7 with
+       weights of both signs, uni blocks with bit 5 set, and a block repeated with bits 4:0 set, and the random runs
+       draw the field from -40 to 40.
+     - ``+test=directed``, which fails on release 1.2's RTL from the first odd field, and the random and reset runs
+   * - 5
+     - Signed 8-bit weights cannot hold the standards' weights above 127. At D = 7, a weight of 1.0 is 128: uni
+       with v = 8000 must give 500 and gives 0. This fault predates the change.
+     - Medium
+     - None in release 1.3. Nine-bit weights would change the packet again, so the exactness row of section
+       Arithmetic now states the weight range, and the fault is an open item.
+     - Open
+
+The reviewer also raised a risk that could not be seen from the documents: release 1.2 might lack registers that
+the change needs. It did. Header bit 5 was never read, so synthesis had removed its register, and the ECO adds it as
+a scan flop in the parser's chain. The queue's tag bit 3 registers were kept. The ECO's run record gives the cells
+that it added and removed.

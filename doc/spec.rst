@@ -312,16 +312,18 @@ and height H, and the mode register's D and R:
    v[r][j] = sat16((sum_k cv[k] h[r+k][j] + 32 R) >> 6)          r = 0..7,  j = 0..7
 
 sat16 saturates to the signed 16-bit range. The merge forms each output sample from the list-0 value v0 and, for a
-bi-predicted block, the list-1 value v1, with the block's weights w0 and w1 and offset:
+bi-predicted block, the list-1 value v1, with the block's weights w0 and w1 and its offset field f (o0 + o1 for a
+bi-predicted block, 2 o0 for a uni-predicted one):
 
 .. code-block:: text
 
-   uni:  s = 4 + D,  t = (w0 v0 + 2^(s-1)) >> s
-   bi:   s = 5 + D,  t = (w0 v0 + w1 v1 + 2^(s-1)) >> s
-   out = clamp(t + offset, 0, 1023)
+   uni:  s = 4 + D,  out = clamp((w0 v0 + (f + 1) 2^(s-1)) >> s, 0, 1023)
+   bi:   s = 5 + D,  out = clamp((w0 v0 + w1 v1 + (f + 1) 2^(s-1)) >> s, 0, 1023)
 
-The merge folds the offset into the rounding term as (2 offset + 1) 2^(s-1), which gives exactly the same result
-without an adder after the shift.
+The offset joins the rounding term, so no adder follows the shift. The term is formed from f + 1 in 12 bits, so every
+field value from -1024 to 1023 is exact, and it is at most 23 bits wide (f = 1023, D = 7, bi) in the merge's 26-bit
+addend. Release 1.3 brought this form with the 11-bit field. Up to release 1.2 the packet carried one 10-bit offset,
+(o0 + o1) / 2, and the rounding term was (2 offset + 1) 2^(s-1), which is the same value whenever f is even.
 
 .. list-table::
    :header-rows: 1
@@ -335,8 +337,8 @@ without an adder after the shift.
      - 64
      - 0
      - D = 0, w0 = w1 = 1, offset 0
-     - Bit-exact to the standards' default weighted prediction, to explicit uni-prediction, and to explicit
-       bi-prediction where o0 + o1 is even (offset = (o0 + o1) / 2)
+     - Bit-exact to the standards' default weighted prediction and to explicit uni- and bi-prediction for every
+       offset pair (from release 1.3), for weights from -128 to 127
    * - 7-bit tap sets (such as AV1's)
      - 128
      - 1
