@@ -79,6 +79,8 @@ help:
 	@echo "  eco-top          the ECO stage of route-top: setup (slow) and hold (fast) rounds on the routed tullow_mc"
 	@echo "  bumps            power bump feed points of the routed top into signoff/tullow_mc.bumps.toml"
 	@echo "  report-top       cells that layout added to the top by kind, and its gated clock leaves"
+	@echo "  report-vt        cells, cell area and leakage by Vt of both levels, the clock trees and hold buffers"
+	@echo "                   (VT_TOP_LAYOUT, VT_TOP_SPEF and VT_REPORTS take another layout of the top)"
 	@echo "  flat-timing      both levels flat, each mode at slow and fast: boundary paths, insertion, skew, pred_* delay"
 	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
 	@echo "                   (CHECK_LEVELS=\"$(CHECK_LEVELS)\")"
@@ -493,6 +495,34 @@ report-top: $(TOP_FINAL)/tullow_mc.def $(TOP_FINAL)/corners/tullow_mc_typical.sp
 		|| { tail -5 $(TOP_LAYOUT_REPORT)/gated_clocks.log; exit 1; }
 	@grep -E "^(gated:|FAIL)" $(TOP_LAYOUT_REPORT)/gated_clocks.log
 	@head -8 $(TOP_LAYOUT_REPORT)/gated_clocks.csv
+
+# Vt mix and leakage of both levels
+# Cells, cell area and leakage by Vt, also of the clock tree and the hold
+# buffers, at the slow and the typical corner in functional mode. The top's
+# whole-block figures add four times the partition's report, since the
+# partition's abstract carries no leakage. Another layout, such as an ECO of
+# the top, is given with VT_TOP_LAYOUT (DEF or database), VT_TOP_SPEF (slow,
+# then typical) and a VT_REPORTS folder of its own.
+VT_REPORTS ?= $(BUILD)/vt
+VT_INTERP_LAYOUT ?= $(INTERP_FINAL)/mc_interp.def
+VT_INTERP_SPEF ?= $(foreach corner,slow typical,$(INTERP_FINAL)/corners/mc_interp_$(corner).spef)
+VT_TOP_LAYOUT ?= $(TOP_FINAL)/tullow_mc.def
+VT_TOP_SPEF ?= $(foreach corner,slow typical,$(TOP_FINAL)/corners/tullow_mc_$(corner).spef)
+TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
+
+# $(call report_vt,LEVEL,LAYOUT,SPEF,LEF,SLOW_EXTRA_LIBS,TYPICAL_EXTRA_LIBS,PARTITION_REPORT)
+report_vt = LEVEL=$(1) LAYOUT=$(2) SLOW_SPEF=$(word 1,$(3)) TYPICAL_SPEF=$(word 2,$(3)) LEF_FILES='$(4)' \
+	SLOW_LIBS='$(SLOW_CELLS) $(5)' TYPICAL_LIBS='$(TYPICAL_CELLS) $(6)' SLOW_TEMPERATURE=100 SLOW_VOLTAGE=0.63 \
+	SDC=constraints/$(1).func.sdc PARTITION_MASTER=mc_interp PARTITION_REPORT=$(7) REPORT=$(VT_REPORTS)/$(1).tsv \
+	$(PNR_EXE) -exit -threads $(THREADS) scripts/report_vt.tcl > $(VT_REPORTS)/$(1).log 2>&1 \
+	|| { grep -E "^FAIL|rror" $(VT_REPORTS)/$(1).log || tail -5 $(VT_REPORTS)/$(1).log; exit 1; }; \
+	grep "^vt:" $(VT_REPORTS)/$(1).log
+
+.PHONY: report-vt
+report-vt: $(VT_INTERP_LAYOUT) $(VT_INTERP_SPEF) $(VT_TOP_LAYOUT) $(VT_TOP_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef
+	@mkdir -p $(VT_REPORTS)
+	@$(call report_vt,mc_interp,$(VT_INTERP_LAYOUT),$(VT_INTERP_SPEF),$(INTERP_LEF_FILES),$(LIB)/fakeram_256x64.lib,$(LIB)/fakeram_256x64.lib,)
+	@$(call report_vt,tullow_mc,$(VT_TOP_LAYOUT),$(VT_TOP_SPEF),$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef,$(TOP_MACRO_LIBS) $(INTERP_ABSTRACT)/mc_interp_slow.lib,$(TOP_MACRO_LIBS) $(INTERP_ABSTRACT)/mc_interp_typical.lib,$(VT_REPORTS)/mc_interp.tsv)
 
 # Power bump feed points of the top
 # Sign-off feeds the top from bumps on a 40 um grid for each rail, with a
