@@ -84,6 +84,16 @@ buffers, and the worst gated clock leaf at 49.2 ps at the typical corner (``runs
 The top's final DEF is the same file, byte for byte, as that of the development build ``top_route_32``, so the
 flow repeated exactly at 8 threads.
 
+Vt mix and leakage
+------------------
+
+The Vt mix was reported after the release run, on its layouts, with ``make report-vt`` (``runs/vt_mix.rst``).
+The block holds 29,185 LVT and 182,235 RVT standard cells (3,861.8 and 32,853.4 um2). Every clock tree cell is
+LVT, 704 in each partition and 1,314 in the top, and every hold buffer is RVT, 2,844 in each partition and 1,098
+in the top. The standard cells leak 672.5 uW at the slow corner (SS, 100 C, 0.63 V) and 57.7 uW at the typical
+one, 47% and 55% of it in LVT cells. The 29 memories add 3,738.1 uW at both corners from their typical-only
+Liberty, an estimate.
+
 Before and after
 ----------------
 

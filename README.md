@@ -64,6 +64,24 @@ four for each partition and the L2's wake registers, all added for throughput af
 long nets between the partitions and the centre strip, and the port cells (`runs/top_lean.rst` and
 `runs/top_repair.rst` break them down; `make report-top` counts them on a build).
 
+## Vt mix and leakage
+
+Every level uses LVT and RVT cells only. The table gives the release 1.2 layouts' standard cells by Vt and
+their leakage at the slow corner (SS, 100 C, 0.63 V) and the typical one (TT, 25 C, 0.70 V), in functional
+mode with default state probabilities. Clock gates count with the clock tree. `make report-vt` makes it on a
+build, and `runs/vt_mix.rst` gives the method and the area by Vt.
+
+| Level | LVT cells | RVT cells | LVT share of cell area | Clock tree | Hold buffers | Leakage, slow | Leakage, typical |
+|---|---|---|---|---|---|---|---|
+| `mc_interp` (each) | 4,985 | 37,046 | 9.5% | 704 LVT | 2,844 RVT | 123.9 uW | 10.5 uW |
+| `tullow_mc` (own cells) | 9,245 | 34,051 | 14.5% | 1,314 LVT | 1,098 RVT | 176.9 uW | 15.6 uW |
+| Whole block | 29,185 | 182,235 | 10.5% | 4,130 LVT | 12,474 RVT | 672.5 uW | 57.7 uW |
+| Memories, all 29 | | | | | | 3,738.1 uW (estimate) | 3,738.1 uW |
+
+LVT cells give 47% of the standard cells' leakage at the slow corner. The memories have typical Liberty only
+(25 C), which serves at both corners, so their slow figure is an estimate and understates them. The partitions
+count at their own layout's figures, since their abstract carries no leakage.
+
 ## Releases
 
 Each release is named here by the commit that its release run built. The tags `v1.0` and `v1.1` were made in
@@ -163,6 +181,7 @@ needs Debian's `rumur`.
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
     make report-top  # cells that layout added to the top by kind, and its gated clock leaves
+    make report-vt   # cells, cell area and leakage by Vt of both levels, clock trees and hold buffers
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
