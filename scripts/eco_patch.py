@@ -470,6 +470,7 @@ def main():
         net_name = f"{args.prefix}_net_{len(new_nets)}"
         net_of[net] = ("new", net_name)
         new_nets[net_name] = net
+        new_cells[cell_name] = None
         connections = {}
         for input_pin in cells[master]["inputs"]:
             if input_pin in pins:
