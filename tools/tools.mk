@@ -20,6 +20,10 @@ PNR_EXE = $(LAYPNR)
 PNR_HOOKS = PNR_CTS_HOOK=$(CURDIR)/tools/pnr_cts.tcl PNR_ESTIMATE_HOOK=$(CURDIR)/tools/pnr_estimates.tcl \
 	PNR_REPAIR_HOOK=$(CURDIR)/tools/pnr_repair.tcl PNR_ROUTE_HOOK=$(CURDIR)/tools/pnr_route.tcl
 
+# Timing that is compared with sign-off's
+# The hand-off SDC and its check read laypnr's timer with this hook.
+PNR_TIMING_HOOK = PNR_TIMING_HOOK=$(CURDIR)/tools/pnr_timing.tcl
+
 # Pictures
 # laypnr draws nothing, so the picture comes from OpenROAD's GUI on a DEF.
 PICTURE_EXE = $(OPENROAD)
