@@ -95,8 +95,8 @@ help:
 	@echo "  spef-top         parasitics of the routed tullow_mc at each extraction corner"
 	@echo "  setup-interp     SLVT-free set-up and view list of mc_interp in build/setup"
 	@echo "  setup-top        SLVT-free set-up and view list of tullow_mc in build/setup"
-	@echo "  sdc-interp       hand-off SDC of mc_interp, resolved on its routed layout and checked"
-	@echo "  sdc-top          hand-off SDC of tullow_mc, resolved on its routed layout and checked"
+	@echo "  sdc-interp       hand-off SDC of mc_interp for each mode and corner, resolved on its routed layout"
+	@echo "  sdc-top          hand-off SDC of tullow_mc for each mode and corner, resolved on its routed layout"
 	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF, Liberty, set-up and manifest of both levels"
 	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged,"
 	@echo "                   and no SDC that reads a file"
@@ -570,56 +570,43 @@ flat-timing:
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
 
 # Hand-off constraints
-# Each mode's SDC is read on the routed layout at the slow corner as sign-off
-# reads it, and a copy is written with the reference register of every
-# at_mean_arrival by name, so that it reads no file. Both are then timed on
-# that layout, and the copy passes only if every port's slack and the worst
-# port paths come out exactly alike and it raises no warning of its own.
-HANDOFF_SDC_CORNER := slow
+# Each mode's SDC is read on the routed layout at each corner as sign-off
+# reads it, and a copy is written for that corner alone. Its port delays hold
+# the clock arrival of the register nearest the mean arrival as numbers, the
+# late one in -max and the early one in -min, so that the copy reads no file
+# and every timer counts the budgets from where sign-off does.
+HANDOFF_SDC_CORNERS := slow fast
 INTERP_SDC := $(BUILD)/mc_interp/sdc
 TOP_SDC := $(BUILD)/tullow_mc/sdc
-INTERP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(INTERP_SDC)/mc_interp.$(mode).sdc)
-TOP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(TOP_SDC)/tullow_mc.$(mode).sdc)
-INTERP_SDC_LIBS := $(call cells_of,$(HANDOFF_SDC_CORNER)) $(LIB)/fakeram_256x64.lib
-TOP_SDC_LIBS := $(call cells_of,$(HANDOFF_SDC_CORNER)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) \
-	$(INTERP_ABSTRACT)/mc_interp_$(HANDOFF_SDC_CORNER).lib
+INTERP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(INTERP_SDC)/mc_interp.$(mode).$(corner).sdc))
+TOP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(TOP_SDC)/tullow_mc.$(mode).$(corner).sdc))
+interp_sdc_libs = $(call cells_of,$(1)) $(LIB)/fakeram_256x64.lib
+top_sdc_libs = $(call cells_of,$(1)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib
 
-# $(call sdc_session,LEVEL,DATABASE,LIBRARIES,SDC,REPORT[,RESOLVED,DEF])
-sdc_session = LEVEL=$(1) DATABASE=$(2) CORNER_LIBS='$(3)' SDC=$(4) REPORT=$(5) RESOLVED=$(6) \
-	$(if $(7),DEF_SHA256=$$(sha256sum $(7) | cut -d' ' -f1) COMMIT=$$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)) \
-	CORNER=$(HANDOFF_SDC_CORNER) SPEF=$(BUILD)/$(1)/final/corners/$(1)_$(HANDOFF_SDC_CORNER).spef \
-	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $(5:.txt=.log) 2>&1 \
-	|| { tail -20 $(5:.txt=.log); exit 1; }
-
-# $(call compare_sdc,RESOLVED_SDC)
-compare_sdc = if ! cmp -s $(1:.sdc=.original.txt) $(1:.sdc=.resolved.txt); then \
-		echo "sdc: FAIL $(notdir $(1)) times the ports unlike the original"; \
-		diff $(1:.sdc=.original.txt) $(1:.sdc=.resolved.txt) | head -20; exit 1; \
-	elif grep -E "WARNING|ERROR" $(1:.sdc=.resolved.log) | grep -vxF -f <(grep -E "WARNING|ERROR" $(1:.sdc=.original.log)); then \
-		echo "sdc: FAIL $(notdir $(1)) raises warnings that the original does not"; exit 1; \
-	else \
-		echo "sdc: $(notdir $(1)) times every port exactly as the original ($$(grep -c '^[^ ]* setup [^ ]* hold ' $(1:.sdc=.resolved.txt)) ports)"; \
-	fi
+# $(call sdc_session,LEVEL,DATABASE,LIBRARIES,MODE,CORNER,RESOLVED,DEF[,REFERENCE])
+sdc_session = LEVEL=$(1) DATABASE=$(2) CORNER_LIBS='$(3)' SDC=constraints/$(1).$(4).sdc RESOLVED=$(6).new \
+	DEF_SHA256=$$(sha256sum $(7) | cut -d' ' -f1) COMMIT=$$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown) \
+	CORNER=$(5) SPEF=$(BUILD)/$(1)/final/corners/$(1)_$(5).spef REFERENCE='$(8)' $(PNR_TIMING_HOOK) \
+	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $(6:.sdc=.log) 2>&1 \
+	|| { tail -20 $(6:.sdc=.log); exit 1; }; grep "^sdc: .* counts from" $(6:.sdc=.log); mv $(6).new $(6)
 
 .PHONY: sdc-interp sdc-top
 sdc-interp: $(INTERP_HANDOFF_SDC)
 sdc-top: $(TOP_HANDOFF_SDC)
 
-$(INTERP_SDC)/mc_interp.%.sdc: constraints/mc_interp.%.sdc $(INTERP_FINAL)/mc_interp.def \
-		$(INTERP_FINAL)/corners/mc_interp_$(HANDOFF_SDC_CORNER).spef scripts/handoff_sdc.tcl
+# $(call handoff_sdc_rule,MODE,CORNER)
+define handoff_sdc_rule
+$(INTERP_SDC)/mc_interp.$(1).$(2).sdc: constraints/mc_interp.$(1).sdc $(INTERP_FINAL)/mc_interp.def \
+		$(INTERP_FINAL)/corners/mc_interp_$(2).spef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
 	@mkdir -p $(INTERP_SDC)
-	$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$(INTERP_SDC_LIBS),$<,$(@:.sdc=.original.txt),$@.new,$(INTERP_FINAL)/mc_interp.def)
-	$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$(INTERP_SDC_LIBS),$@.new,$(@:.sdc=.resolved.txt))
-	@$(call compare_sdc,$@)
-	mv $@.new $@
+	$$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$$(call interp_sdc_libs,$(2)),$(1),$(2),$$@,$(INTERP_FINAL)/mc_interp.def)
 
-$(TOP_SDC)/tullow_mc.%.sdc: constraints/tullow_mc.%.sdc $(TOP_FINAL)/tullow_mc.def \
-		$(TOP_FINAL)/corners/tullow_mc_$(HANDOFF_SDC_CORNER).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl
+$(TOP_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(TOP_FINAL)/tullow_mc.def \
+		$(TOP_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
 	@mkdir -p $(TOP_SDC)
-	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_SDC_LIBS),$<,$(@:.sdc=.original.txt),$@.new,$(TOP_FINAL)/tullow_mc.def)
-	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(TOP_SDC_LIBS),$@.new,$(@:.sdc=.resolved.txt))
-	@$(call compare_sdc,$@)
-	mv $@.new $@
+	$$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(TOP_FINAL)/tullow_mc.def)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
 
 # Hand-off views
 # GDS, netlist, parasitics, mode constraints, abstract, timing views and the
@@ -655,14 +642,14 @@ handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP
 		--stage views-interp mc_interp/mc_interp.lef \
 		--stage views-interp --mode "func scan_shift" $(filter %.lib,$(INTERP_HANDOFF_VIEWS)) \
 		--stage spef-interp $(INTERP_HANDOFF_SPEF) \
-		--stage sdc-interp mc_interp/mc_interp.func.sdc mc_interp/mc_interp.scan_shift.sdc \
+		--stage sdc-interp $(addprefix mc_interp/,$(notdir $(INTERP_HANDOFF_SDC))) \
 		--stage setup-interp mc_interp/mc_interp.views.csv \
 		--stage route-top $(TOP_HANDOFF) \
 		--stage views-top tullow_mc/tullow_mc.lef \
 		--stage views-top --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
 		--stage views-top --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
 		--stage spef-top $(TOP_HANDOFF_SPEF) \
-		--stage sdc-top tullow_mc/tullow_mc.func.sdc tullow_mc/tullow_mc.scan_shift.sdc \
+		--stage sdc-top $(addprefix tullow_mc/,$(notdir $(TOP_HANDOFF_SDC))) \
 		--stage setup-top tullow_mc/tullow_mc.views.csv \
 		--stage scripts setup/setup_level.py setup/make_platform.py
 	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
@@ -704,11 +691,11 @@ fault-handoff-sdc:
 	rm -rf $(FAULT_HANDOFF_SDC)
 	@mkdir -p $(dir $(FAULT_HANDOFF_SDC))
 	cp -al $(HANDOFF) $(FAULT_HANDOFF_SDC)
-	rm $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.sdc
-	cp constraints/tullow_mc.func.sdc $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.sdc
+	rm $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.slow.sdc
+	cp constraints/tullow_mc.func.sdc $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.slow.sdc
 	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF_SDC) > $(FAULT_HANDOFF_SDC).log 2>&1; \
 	status=$$?; cat $(FAULT_HANDOFF_SDC).log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc.func.sdc .*: line [0-9]* reads a file (source" $(FAULT_HANDOFF_SDC).log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc.func.slow.sdc .*: line [0-9]* reads a file (source" $(FAULT_HANDOFF_SDC).log; \
 	then echo "fault: PASS (the manifest check failed on an SDC that sources a file)"; \
 	else echo "fault: FAIL (the manifest check passed an SDC that sources a file)"; exit 1; fi
 

@@ -11,8 +11,8 @@ from pathlib import Path
 FIELDS = ["file", "level", "kind", "corner", "mode", "stage", "bytes", "sha256"]
 KINDS = {".gds": "gds", ".v": "netlist", ".lef": "lef", ".lib": "liberty", ".spef": "spef", ".sdc": "sdc",
          ".csv": "views", ".py": "setup_script"}
-CORNER = re.compile(r"_(slow|typical|fast)\.(lib|spef)$")
-SDC_MODE = re.compile(r"\.(\w+)\.sdc$")
+CORNER = re.compile(r"[_.](slow|typical|fast)\.(lib|spef|sdc)$")
+SDC_MODE = re.compile(r"\.(\w+)\.(?:slow|typical|fast)\.sdc$")
 
 # Commands that read a file, at the start of a command or in brackets
 FILE_COMMAND = re.compile(r"(?:^|[;\[{])\s*(source|read_sdc|include|open|file|exec|glob|load|package)\b")
