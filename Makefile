@@ -97,6 +97,10 @@ help:
 	@echo "  setup-top        SLVT-free set-up and view list of tullow_mc in build/setup"
 	@echo "  sdc-interp       hand-off SDC of mc_interp for each mode and corner, resolved on its routed layout"
 	@echo "  sdc-top          hand-off SDC of tullow_mc for each mode and corner, resolved on its routed layout"
+	@echo "  sdc-compare-interp port slack of the hand-off SDC of mc_interp against sign-off's, within 3 ps"
+	@echo "  sdc-compare-top  port slack of the hand-off SDC of tullow_mc against sign-off's, within 3 ps"
+	@echo "                   (LEVEL_COMPARE_LAYOUT, _PARASITICS, _SIGNOFF and _SDC name other inputs)"
+	@echo "  fault-sdc-compare the comparison on a top SDC with a swapped reference register, which must fail"
 	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF, Liberty, set-up and manifest of both levels"
 	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged,"
 	@echo "                   and no SDC that reads a file"
@@ -607,6 +611,54 @@ $(TOP_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(TOP_FINAL)/
 	$$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(TOP_FINAL)/tullow_mc.def)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Hand-off SDC against sign-off
+# Each delivered SDC is timed in the layout tool on a level's layout and
+# parasitics, and every port's setup and hold slack is compared with the
+# port slack of the level's sign-off run. The check fails on a difference
+# over 3 ps, a port that is short, and a missing report, port or line that
+# can't be read. Give another layout, its parasitics (a folder of
+# LEVEL_CORNER.spef, or sign-off's own) and its sign-off out folder through
+# the variables below, for an ECO, say.
+INTERP_COMPARE_LAYOUT ?= $(INTERP_RESULTS)/6_final.odb
+INTERP_COMPARE_SIGNOFF ?= $(BUILD)/signoff/mc_interp
+INTERP_COMPARE_PARASITICS ?= $(INTERP_COMPARE_SIGNOFF)/parasitics
+INTERP_COMPARE_SDC ?= $(INTERP_SDC)
+TOP_COMPARE_LAYOUT ?= $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_COMPARE_SIGNOFF ?= $(BUILD)/signoff/tullow_mc
+TOP_COMPARE_PARASITICS ?= $(TOP_COMPARE_SIGNOFF)/parasitics
+TOP_COMPARE_SDC ?= $(TOP_SDC)
+compare_sdc = CORNER_LIBS_SLOW='$(call $(1)_sdc_libs,slow)' CORNER_LIBS_FAST='$(call $(1)_sdc_libs,fast)' \
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) $(PNR_TIMING_HOOK) bash scripts/compare_sdc.sh
+
+.PHONY: sdc-compare-interp sdc-compare-top fault-sdc-compare
+sdc-compare-interp: $(if $(filter $(INTERP_SDC),$(INTERP_COMPARE_SDC)),$(INTERP_HANDOFF_SDC))
+	$(call compare_sdc,interp) mc_interp $(INTERP_COMPARE_LAYOUT) $(INTERP_COMPARE_PARASITICS) \
+		$(INTERP_COMPARE_SIGNOFF) $(INTERP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/mc_interp
+
+sdc-compare-top: $(if $(filter $(TOP_SDC),$(TOP_COMPARE_SDC)),$(TOP_HANDOFF_SDC))
+	$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) \
+		$(TOP_COMPARE_SIGNOFF) $(TOP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/tullow_mc
+
+# Comparison on a hand-off SDC with a swapped reference register
+# The top's functional SDC of the slow corner is written again with core_clk
+# counted from a register of the prediction port, which the port pocket
+# clocks about 80 ps before the mean, and the comparison must fail on it.
+FAULT_SDC_COMPARE := $(BUILD)/checks/faults/sdc_compare
+FAULT_SDC_REFERENCE := core_clk=u_front.u_merge.pred_data[33]$$_DFFE_PP_/CLK
+fault-sdc-compare: $(TOP_HANDOFF_SDC)
+	rm -rf $(FAULT_SDC_COMPARE)
+	@mkdir -p $(FAULT_SDC_COMPARE)/sdc
+	cp $(TOP_HANDOFF_SDC) $(FAULT_SDC_COMPARE)/sdc/
+	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(call top_sdc_libs,slow),func,slow,$(FAULT_SDC_COMPARE)/sdc/tullow_mc.func.slow.sdc,$(TOP_FINAL)/tullow_mc.def,$(FAULT_SDC_REFERENCE))
+	@$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) $(TOP_COMPARE_SIGNOFF) \
+		$(FAULT_SDC_COMPARE)/sdc $(FAULT_SDC_COMPARE)/reports > $(FAULT_SDC_COMPARE).log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL) [a-z_]+/[a-z]+: |^compare: " $(FAULT_SDC_COMPARE).log; \
+	echo "fault: $$(grep -c '^FAIL func/slow .* sign-off' $(FAULT_SDC_COMPARE).log) port slacks of func/slow differ by more than 3 ps"; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL func/slow: " $(FAULT_SDC_COMPARE).log \
+		&& ! grep -q "^FAIL \(func/fast\|scan_shift/slow\|scan_shift/fast\): " $(FAULT_SDC_COMPARE).log; \
+	then echo "fault: PASS (the comparison failed on the SDC with a swapped reference register, and only there)"; \
+	else echo "fault: FAIL (the comparison did not single out the SDC with a swapped reference register)"; exit 1; fi
 
 # Hand-off views
 # GDS, netlist, parasitics, mode constraints, abstract, timing views and the
