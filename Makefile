@@ -643,7 +643,7 @@ sdc-compare-top: $(if $(filter $(TOP_SDC),$(TOP_COMPARE_SDC)),$(TOP_HANDOFF_SDC)
 # Comparison on a hand-off SDC with a swapped reference register
 # The top's functional SDC of the slow corner is written again with core_clk
 # counted from a register of the prediction port, which the port pocket
-# clocks about 80 ps before the mean, and the comparison must fail on it.
+# clocks about 60 ps before the mean, and the comparison must fail on it.
 FAULT_SDC_COMPARE := $(BUILD)/checks/faults/sdc_compare
 FAULT_SDC_REFERENCE := core_clk=u_front.u_merge.pred_data[33]$$_DFFE_PP_/CLK
 fault-sdc-compare: $(TOP_HANDOFF_SDC)
