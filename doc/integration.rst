@@ -490,8 +490,8 @@ from ``constraints/`` in place of the hand-off one. To rerun one view, run its t
    * - Netlist with scan chains and the clock tree
      - ``LEVEL.v``
      - ``route-interp``, ``route-top``
-   * - SDC of each mode, resolved on the routed layout
-     - ``LEVEL.func.sdc``, ``LEVEL.scan_shift.sdc``
+   * - SDC of each mode at the slow and the fast corner, resolved on the routed layout
+     - ``LEVEL.func.slow.sdc``, ``LEVEL.func.fast.sdc``, ``LEVEL.scan_shift.slow.sdc``, ``LEVEL.scan_shift.fast.sdc``
      - ``sdc-interp``, ``sdc-top``
    * - SPEF at each extraction corner
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
@@ -515,60 +515,144 @@ serve both modes. The top has views of each mode, written with the partition's v
 functional views hold ``scan_en`` at 0, and its shift views are written as section Scan describes.
 
 The SDC files in ``constraints/`` count the port budgets from the mean clock arrival through ``at_mean_arrival``, a
-procedure of the sign-off command's own Tcl file, which they source. The hand-off SDC has the procedure's answer
-written in, so you can read it without that file. Each mode's SDC is read on the routed layout of its own level at the
-slow corner, with the slow libraries, the slow SPEF and the clock tree built, as sign-off reads it. For each clock
-the procedure returns ``-clock CLOCK -reference_pin PIN``, where ``PIN`` is the clock pin of the register whose
-arrival lies nearest the mean, and the hand-off copy puts these words, with the pin named through ``get_pins``, in
-place of every ``{*}$outside`` expansion. The source line and the lines that called the procedure become comments that
-name each register and the mean arrival, and the functional SDC holds ``scan_en`` at 0 without the flow's switch.
-Every other line is the same as in ``constraints/``. A header gives the commit, the SHA-256 checksum of the level's
-DEF and the corner. The top's registers come from the routed top, with the partitions by their Liberty view.
+procedure of the sign-off command's own Tcl file, which they source. The hand-off SDC is written without that file, once
+for each mode at the slow and at the fast corner. Each copy is made on the routed layout of its own level at its
+corner, with that corner's libraries and SPEF and the clock tree built, as sign-off reads the SDC there. For each clock
+the procedure names the register whose arrival lies nearest the mean, and the copy holds that register's clock arrival
+as a number in each port delay, with the clock named and no reference pin:
 
-``make sdc-interp`` and ``make sdc-top`` then time the original SDC, read with the procedure, and the hand-off copy
-on the same layout. They fail unless the setup and hold slack of every port and the five worst paths from the inputs
-and to the outputs agree to the last of six decimals, and unless the copy raises no warning that the original does
-not.
-
-.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` in the release build of commit ``0d555b6``, slow corner)
+.. list-table:: Port delays of the hand-off SDC
    :header-rows: 1
 
-   * - Level
+   * - In ``constraints/``
+     - In the hand-off SDC
+   * - ``set_input_delay -max D``
+     - D plus the register's late arrival
+   * - ``set_input_delay -min D``
+     - D plus the register's early arrival
+   * - ``set_output_delay -max D``
+     - D less the register's late arrival
+   * - ``set_output_delay -min D``
+     - D less the register's early arrival
+
+That is how sign-off reads a reference pin. It takes the register's arrival on the side of the data path, late for
+setup and early for hold, and gives no credit for the clock path that the register shares with the port's own
+register. A timer that reads the reference pin as a capture clock takes the other side at an output and gives that
+credit. On the release top, with sign-off's own register and parasitics, such a reading put the outputs' slack up to
+38 ps below sign-off's. Written as numbers, the budgets read alike in every timer. The source line and the lines that
+called the procedure become comments that name each register with the mean arrival and the register's early and late
+arrival, and the functional SDC holds ``scan_en`` at 0 without the flow's switch. Every other line is the same as in
+``constraints/``. A header gives the commit, the SHA-256 checksum of the level's DEF and the corner. Time each copy at
+its own corner only, with propagated clocks. The numbers belong to the layout, so a new layout needs a new hand-off.
+
+.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` on the release layouts, commit ``82d6aba``)
+   :header-rows: 1
+
+   * - Level, corner
      - Clock
      - Register
-     - Mean arrival
-   * - ``mc_interp``
+     - Mean
+     - Early
+     - Late
+   * - ``mc_interp``, slow
      - ``core_clk``
      - ``u_vfilter.g_slot[0].g_group[1].stored[0]$_DFF_P_``
      - 205.6 ps
-   * - ``tullow_mc``
+     - 188.9 ps
+     - 222.2 ps
+   * - ``mc_interp``, fast
+     - ``core_clk``
+     - ``u_l1_ctrl.g_line[36].tag[0]$_DFF_P_``
+     - 117.4 ps
+     - 108.2 ps
+     - 126.5 ps
+   * - ``tullow_mc``, slow
      - ``core_clk``
      - ``u_l2.u_ctrl.queue[29]$_DFFE_PP_``
      - 474.1 ps
-   * - ``tullow_mc``
+     - 442.8 ps
+     - 505.5 ps
+   * - ``tullow_mc``, slow
      - ``fabric_clk``
      - ``u_axi_rd.u_req_fifo.u_read_pointer_rst.history[2]$_DFF_P_``
      - 162.6 ps
+     - 152.2 ps
+     - 173.6 ps
+   * - ``tullow_mc``, fast
+     - ``core_clk``
+     - ``u_front.u_merge.g_input[2].u_fifo.g_slot[0].slot_word[53]$_DFF_P_``
+     - 279.1 ps
+     - 259.6 ps
+     - 298.6 ps
+   * - ``tullow_mc``, fast
+     - ``fabric_clk``
+     - ``u_fabric_rst_sync.delay1$_DFF_P_``
+     - 90.5 ps
+     - 84.6 ps
+     - 96.5 ps
 
-Both modes of a level use the same registers. These means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on
-the clock pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the
-pin (428.7 ps for the top's ``core_clk``).
+Both modes of a level use the same registers. The means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on the clock
+pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the pin. Sign-off
+picks its own register at each corner on its own extraction, another one in every row above. The copy counts from the
+arrival, not from the register, so the pick moves a port by no more than the two arrivals differ.
 
-The registers belong to this layout and this corner, so a new layout needs a new hand-off. Sign-off reads the SDC
-with the procedure again at each corner, on its own extraction, and may pick another register near the mean. A port
-timed from another register moves by a few picoseconds, but a port whose own register shares a branch of the clock
-tree with the reference register also gains the pessimism that the timer removes on the common path. Both ways were
-timed on the release layouts, once with the hand-off SDC and once with the registers that sign-off picked at the slow
-corner. The slacks of the partition's ``ipred_*`` outputs differed by up to 29 ps, and every other port of either
-level moved by at most 2.3 ps. At the fast corner, the registers that the procedure picks there moved the ports by up
-to 9.1 ps in the partition and 12.0 ps in the top (the hold of ``scan_out[0]`` to ``scan_out[2]``). Keep the
-delivered registers at every corner, and allow for port slacks that differ from sign-off's by these amounts.
+``make sdc-compare-interp`` and ``make sdc-compare-top`` time every hand-off SDC in the layout tool on the level's
+layout and compare each port's setup and hold slack with those of the level's sign-off run in ``build/signoff``. Sign-off
+keeps the worst path to each endpoint, so an output's slack is that of its own path and an input's is the least slack of
+the endpoints whose worst path starts at it. The check reads its own timing the same way. It fails on a port that
+differs by more than 3 ps or is short, and on a missing report, port or line that it can't read. It reads sign-off's
+own parasitics from the sign-off folder unless you give others. For an ECO of the top, give it that layout, its
+parasitics (a folder of ``tullow_mc_slow.spef`` and ``tullow_mc_fast.spef``, or sign-off's own) and its sign-off folder:
 
-The prediction outputs are the exception, since the pocket clocks their registers early. In the port slacks that
-``make sdc-top`` writes for the hand-off SDC at the slow corner, the hold of every ``pred_data`` bit, ``pred_last``
-and ``pred_resp`` is short, by up to 7.7 ps (``pred_data[33]``), where sign-off reads +32.6 ps for the same output.
-Timed at the fast corner with the fast parasitics, the hand-off SDC leaves the prediction outputs at least 6.8 ps of
-hold but ``cmd_data[49]`` 2.0 ps short, where sign-off, with the register that it picks there, reads +4.8 ps.
+.. code-block:: text
+
+   make sdc-compare-top TOP_COMPARE_LAYOUT=ECO.odb TOP_COMPARE_PARASITICS=FOLDER TOP_COMPARE_SIGNOFF=SIGNOFF_FOLDER
+
+``make fault-sdc-compare`` writes the top's functional SDC of the slow corner again with ``core_clk`` counted from
+the register of ``pred_data[33]``, which the port pocket clocks about 60 ps before the mean, and passes only if the
+comparison fails on that copy alone (346 port slacks over 3 ps).
+
+.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-interp sdc-compare-top``, commit ``82d6aba``, sign-off's parasitics)
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Setup
+     - Hold
+   * - ``mc_interp``
+     - slow
+     - -2.4 ps (``ipred_data[22]``)
+     - +1.6 ps (``l2rsp_data[102]``)
+   * - ``mc_interp``
+     - fast
+     - -0.9 ps (``scan_out[3]``)
+     - +0.1 ps (``blk_valid``)
+   * - ``tullow_mc``
+     - slow
+     - -2.7 ps (``cmd_data[58]``)
+     - +2.8 ps (``axi_rdata[83]``)
+   * - ``tullow_mc``
+     - fast
+     - -2.3 ps (``scan_in[1]``)
+     - +1.7 ps (``scan_out[9]``)
+
+Both modes give the same differences, and no port is short. Almost all of what remains is the reference arrival: the
+copy takes it from the level's own SPEF, whose clock tree reads about 2 ps slower at the slow corner than sign-off's
+extraction. Written from sign-off's registers and parasitics, the top's copies agree within 0.4 ps at every port.
+
+Time the block in a timer that takes each input of a gate alone, as sign-off does. The layout tool by default times a
+net that drives several inputs of one gate as switching on all of them together, which moved single ports by up to
+11.5 ps. The tools notes give its setting. The hand-off SPEF is the layout tool's extraction, which reads about 7%
+more wire capacitance than sign-off's with the same rules. Timed on it, the hand-off SDC gives port slacks up to
+14.6 ps from sign-off's in the top and 11.9 ps in the partition (section Estimates and open items). One partition
+input, ``l2rsp_valid``, reads 23.8 ps off at the fast corner there, because on that SPEF the worst path to the
+register that bounds it starts at another input.
+
+The figures that sign-off gives the prediction outputs hold the pocket's early clock against the early arrival of the
+reference register. At the slow corner ``pred_data[33]`` has +32.6 ps of hold in sign-off and in the hand-off SDC.
+Counted from the mean arrival, as the specification states the budget, it has +1.9 ps (+5.8 ps at the fast corner),
+and a timer that reads the reference register as a capture clock finds it 5.0 ps short. Allow for that when you budget
+the receiving side's hold.
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
@@ -596,6 +680,12 @@ from the clock pin (570.3 ps of 578). The run prints the port paths but does not
 port budgets from the mean arrival over every level's registers. With them it reads the hold of the prediction
 outputs short in both modes, by up to 3.4 ps at the fast corner and 2.4 ps at the slow corner (``pred_data[33]``).
 Sign-off judges the port budgets and passes them. Typical-corner flat timing was not run.
+
+The hand-off SPEF files come from the layout tool's extraction, which reads 144.0 pF of wire capacitance on the top
+against 134.2 pF in sign-off's extraction of the same layout, 12% more on the median net. With them the hand-off SDC
+gives port slacks up to 14.6 ps from sign-off's (``cmd_data[36]``, setup, slow corner), against 2.8 ps on sign-off's
+parasitics. Sign-off's reading of the output budgets, which the pending list holds as a fault of the command, gives
+the prediction outputs 30.7 ps more hold at the slow corner than a budget counted from the mean arrival.
 
 Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own
 check reports no violation at either level.

@@ -73,3 +73,4 @@ top_route_31,tullow_mc,GDS,46.0,0,30.1,0,0,7403,43296,scan restitch keeps each c
 top_route_32,tullow_mc,GDS,46.0,0,30.1,0,0,7403,43296,"commit 15e5cc5: the clock round runs twice; flat timing pass, skew 84.5 ps, pred_valid 570.3 ps, cmd_ready 614.7 ps; worst gated leaf 49.2 ps at TT; scan shift check passes"
 interp_release_4,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run 1.2 from a clean checkout of commit 0d555b6 with --record: SIGNOFF PASS (28 checks; record written and not compared)
 top_release_3,tullow_mc,sign-off,56.6,,4.7,,0,7403,43296,"release run 1.2 from a clean checkout of commit 0d555b6 with --record: SIGNOFF OPEN (28 checks pass, throughput goal open; record written and not compared); power 253.94 mW with every level; drop 1.55%; flat timing, scan, reset sweep, four-state, floorplan and Vt pass; flat skew 84.5 ps, pred_valid 570.3 ps, cmd_ready 614.7 ps; DEF identical to top_route_32"
+top_slack_handoff,tullow_mc,sign-off slack,56.6,,4.7,,,7403,43296,"--only slack on the release 1.2 layout for the hand-off SDC comparison (run record Hand-off SDC against sign-off): 36 of 36 items pass, pred_data[33] hold +32.6 ps at the slow corner"

@@ -140,15 +140,16 @@ with the RTL, the partition and both outlines unchanged (`runs/top_lean.rst`):
   sign-off. The prediction outputs, launched early from the port pocket, pass sign-off's hold with 23.3 ps, while
   flat timing, which takes the mean over every level, reads them 3.4 ps short at the fast corner; flat timing
   judges only paths between registers.
-- Timed with the delivered hand-off SDC in the layout tool's own timer (`make sdc-top`), the prediction outputs
-  read hold up to 7.7 ps short at the slow corner (`pred_data[33]`), where sign-off reads +32.6 ps for the same
-  output; release 1.1 read 14.5 ps short the same way. The difference between the two timers was not traced
-  (`doc/integration.rst`).
+- Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for
+  a shared clock path. It gives `pred_data[33]` +32.6 ps of hold at the slow corner, where the budget counted from
+  the mean arrival leaves +1.9 ps and a capture-clock reading leaves it 5.0 ps short. The pending list holds
+  this as a fault of the command. The hand-off SDC, now one per mode and corner, holds sign-off's reading as
+  numbers, and timed in the layout tool on sign-off's parasitics every port lies within 2.8 ps of sign-off's
+  (`make sdc-compare-top`).
+- The hand-off SPEF is the layout tool's extraction, with about 7% more wire capacitance than sign-off's. Timed on
+  it, the hand-off SDC gives port slacks up to 14.6 ps from sign-off's.
 - The ECO's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
   230 to 236 ps behind the pins, depending on the pins' edges.
-- The hand-off SDC names the register nearest each clock's mean arrival. Near-ties make that register differ
-  between tools and corners, and for some ports the choice moves slack by up to 29 ps
-  (`doc/integration.rst`).
 - Sign-off's DRC runs its deck on a draw of the top's and the partition's windows. The router's own check of every
   wire reports no marker at either level.
 - SRAM timing rests on typical-only views derated by 10%, the top's sign-off on the partition's views, and the drop
