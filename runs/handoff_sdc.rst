@@ -40,9 +40,9 @@ The layout tool with the release hand-off SDC, same layout and corner::
 With sign-off's register and sign-off's own parasitics the layout tool still reads -5.0 ps (late arrival 502.9 ps,
 23.8 ps of credit), so the register accounts for little of the 40 ps. At inputs both timers take the data's side and
 give no credit, and there they agree within 0.3 ps. Counted from the mean arrival of 472.2 ps, as the specification
-states the budget, ``pred_data[33]`` has +1.9 ps. Sign-off's reading gives every output the spread between the
-reference register's early and late arrival, 61.4 ps for that register. The pending list holds this as a fault of the
-command, since nothing fails under it.
+states the budget, ``pred_data[33]`` has +1.9 ps. Sign-off's reading credits every output with half the spread
+between the reference register's early and late arrival, 30.7 ps for that register at the slow corner. The pending
+list holds this as a fault of the command, although nothing fails under it.
 
 The second cause is the reference register itself. The release hand-off kept the slow corner's register at the fast
 corner, and sign-off picks another one there. Sign-off at the fast corner, ``cmd_data[49]``, hold::
