@@ -573,184 +573,6 @@ flat-timing:
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "flat-timing: PASS"; else echo "flat-timing: FAIL"; fi; exit $$status
 
-# Hand-off constraints
-# Each mode's SDC is read on the routed layout at each corner as sign-off
-# reads it, and a copy is written for that corner alone. Its port delays hold
-# the clock arrival of the register nearest the mean arrival as numbers, the
-# late one in -max and the early one in -min, so that the copy reads no file
-# and every timer counts the budgets from where sign-off does.
-HANDOFF_SDC_CORNERS := slow fast
-INTERP_SDC := $(BUILD)/mc_interp/sdc
-TOP_SDC := $(BUILD)/tullow_mc/sdc
-INTERP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(INTERP_SDC)/mc_interp.$(mode).$(corner).sdc))
-TOP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(TOP_SDC)/tullow_mc.$(mode).$(corner).sdc))
-interp_sdc_libs = $(call cells_of,$(1)) $(LIB)/fakeram_256x64.lib
-top_sdc_libs = $(call cells_of,$(1)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib
-
-# $(call sdc_session,LEVEL,DATABASE,LIBRARIES,MODE,CORNER,RESOLVED,DEF[,REFERENCE])
-sdc_session = LEVEL=$(1) DATABASE=$(2) CORNER_LIBS='$(3)' SDC=constraints/$(1).$(4).sdc RESOLVED=$(6).new \
-	DEF_SHA256=$$(sha256sum $(7) | cut -d' ' -f1) COMMIT=$$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown) \
-	CORNER=$(5) SPEF=$(BUILD)/$(1)/final/corners/$(1)_$(5).spef REFERENCE='$(8)' $(PNR_TIMING_HOOK) \
-	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $(6:.sdc=.log) 2>&1 \
-	|| { tail -20 $(6:.sdc=.log); exit 1; }; grep "^sdc: .* counts from" $(6:.sdc=.log); mv $(6).new $(6)
-
-.PHONY: sdc-interp sdc-top
-sdc-interp: $(INTERP_HANDOFF_SDC)
-sdc-top: $(TOP_HANDOFF_SDC)
-
-# $(call handoff_sdc_rule,MODE,CORNER)
-define handoff_sdc_rule
-$(INTERP_SDC)/mc_interp.$(1).$(2).sdc: constraints/mc_interp.$(1).sdc $(INTERP_FINAL)/mc_interp.def \
-		$(INTERP_FINAL)/corners/mc_interp_$(2).spef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
-	@mkdir -p $(INTERP_SDC)
-	$$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$$(call interp_sdc_libs,$(2)),$(1),$(2),$$@,$(INTERP_FINAL)/mc_interp.def)
-
-$(TOP_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(TOP_FINAL)/tullow_mc.def \
-		$(TOP_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
-	@mkdir -p $(TOP_SDC)
-	$$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(TOP_FINAL)/tullow_mc.def)
-endef
-$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
-
-# Hand-off SDC against sign-off
-# Each delivered SDC is timed in the layout tool on a level's layout and
-# parasitics, and every port's setup and hold slack is compared with the
-# port slack of the level's sign-off run. The check fails on a difference
-# over 3 ps, a port that is short, and a missing report, port or line that
-# can't be read. Give another layout, its parasitics (a folder of
-# LEVEL_CORNER.spef, or sign-off's own) and its sign-off out folder through
-# the variables below, for an ECO, say.
-INTERP_COMPARE_LAYOUT ?= $(INTERP_RESULTS)/6_final.odb
-INTERP_COMPARE_SIGNOFF ?= $(BUILD)/signoff/mc_interp
-INTERP_COMPARE_PARASITICS ?= $(INTERP_COMPARE_SIGNOFF)/parasitics
-INTERP_COMPARE_SDC ?= $(INTERP_SDC)
-TOP_COMPARE_LAYOUT ?= $(TOP_FINAL_RESULTS)/6_final.odb
-TOP_COMPARE_SIGNOFF ?= $(BUILD)/signoff/tullow_mc
-TOP_COMPARE_PARASITICS ?= $(TOP_COMPARE_SIGNOFF)/parasitics
-TOP_COMPARE_SDC ?= $(TOP_SDC)
-compare_sdc = CORNER_LIBS_SLOW='$(call $(1)_sdc_libs,slow)' CORNER_LIBS_FAST='$(call $(1)_sdc_libs,fast)' \
-	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) $(PNR_TIMING_HOOK) bash scripts/compare_sdc.sh
-
-.PHONY: sdc-compare-interp sdc-compare-top fault-sdc-compare
-sdc-compare-interp: $(if $(filter $(INTERP_SDC),$(INTERP_COMPARE_SDC)),$(INTERP_HANDOFF_SDC))
-	$(call compare_sdc,interp) mc_interp $(INTERP_COMPARE_LAYOUT) $(INTERP_COMPARE_PARASITICS) \
-		$(INTERP_COMPARE_SIGNOFF) $(INTERP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/mc_interp
-
-sdc-compare-top: $(if $(filter $(TOP_SDC),$(TOP_COMPARE_SDC)),$(TOP_HANDOFF_SDC))
-	$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) \
-		$(TOP_COMPARE_SIGNOFF) $(TOP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/tullow_mc
-
-# Comparison on a hand-off SDC with a swapped reference register
-# The top's functional SDC of the slow corner is written again with core_clk
-# counted from a register of the prediction port, which the port pocket
-# clocks about 60 ps before the mean, and the comparison must fail on it.
-FAULT_SDC_COMPARE := $(BUILD)/checks/faults/sdc_compare
-FAULT_SDC_REFERENCE := core_clk=u_front.u_merge.pred_data[33]$$_DFFE_PP_/CLK
-fault-sdc-compare: $(TOP_HANDOFF_SDC)
-	rm -rf $(FAULT_SDC_COMPARE)
-	@mkdir -p $(FAULT_SDC_COMPARE)/sdc
-	cp $(TOP_HANDOFF_SDC) $(FAULT_SDC_COMPARE)/sdc/
-	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(call top_sdc_libs,slow),func,slow,$(FAULT_SDC_COMPARE)/sdc/tullow_mc.func.slow.sdc,$(TOP_FINAL)/tullow_mc.def,$(FAULT_SDC_REFERENCE))
-	@$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) $(TOP_COMPARE_SIGNOFF) \
-		$(FAULT_SDC_COMPARE)/sdc $(FAULT_SDC_COMPARE)/reports > $(FAULT_SDC_COMPARE).log 2>&1; \
-	status=$$?; grep -E "^(PASS|FAIL) [a-z_]+/[a-z]+: |^compare: " $(FAULT_SDC_COMPARE).log; \
-	echo "fault: $$(grep -c '^FAIL func/slow .* sign-off' $(FAULT_SDC_COMPARE).log) port slacks of func/slow differ by more than 3 ps"; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL func/slow: " $(FAULT_SDC_COMPARE).log \
-		&& ! grep -q "^FAIL \(func/fast\|scan_shift/slow\|scan_shift/fast\): " $(FAULT_SDC_COMPARE).log; \
-	then echo "fault: PASS (the comparison failed on the SDC with a swapped reference register, and only there)"; \
-	else echo "fault: FAIL (the comparison did not single out the SDC with a swapped reference register)"; exit 1; fi
-
-# Hand-off views
-# GDS, netlist, parasitics, mode constraints, abstract, timing views and the
-# set-up of both levels, in build/handoff, with a manifest that names each
-# file, the stage that made it and its checksum.
-HANDOFF := $(BUILD)/handoff
-SETUP := $(BUILD)/setup
-INTERP_HANDOFF := mc_interp/mc_interp.gds mc_interp/mc_interp.v
-INTERP_HANDOFF_VIEWS := mc_interp/mc_interp.lef $(foreach corner,$(VIEW_CORNERS),mc_interp/mc_interp_$(corner).lib)
-INTERP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),mc_interp/mc_interp_$(corner).spef)
-TOP_HANDOFF := tullow_mc/tullow_mc.gds tullow_mc/tullow_mc.v
-TOP_HANDOFF_VIEWS := tullow_mc/tullow_mc.lef \
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,$(mode),$(corner)).lib))
-TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corner).spef)
-
-.PHONY: handoff check-handoff fault-handoff fault-handoff-sdc setup-interp setup-top
-handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
-		$(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF) $(TOP_HANDOFF_SDC)
-	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
-	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_CORNER_SPEF) $(HANDOFF)/mc_interp/
-	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
-	cp $(INTERP_HANDOFF_SDC) $(HANDOFF)/mc_interp/
-	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_CORNER_SPEF) $(HANDOFF)/tullow_mc/
-	cp $(addprefix $(TOP_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
-	cp $(TOP_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
-	cp scripts/setup_level.py scripts/make_platform.py $(HANDOFF)/setup/
-	$(MAKE) --no-print-directory setup-interp setup-top
-	cp $(SETUP)/mc_interp/mc_interp.views.csv $(HANDOFF)/mc_interp/
-	cp $(SETUP)/tullow_mc/tullow_mc.views.csv $(HANDOFF)/tullow_mc/
-	python3 scripts/handoff_manifest.py write --root $(HANDOFF) \
-		--stage route-interp $(INTERP_HANDOFF) \
-		--stage views-interp mc_interp/mc_interp.lef \
-		--stage views-interp --mode "func scan_shift" $(filter %.lib,$(INTERP_HANDOFF_VIEWS)) \
-		--stage spef-interp $(INTERP_HANDOFF_SPEF) \
-		--stage sdc-interp $(addprefix mc_interp/,$(notdir $(INTERP_HANDOFF_SDC))) \
-		--stage setup-interp mc_interp/mc_interp.views.csv \
-		--stage route-top $(TOP_HANDOFF) \
-		--stage views-top tullow_mc/tullow_mc.lef \
-		--stage views-top --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
-		--stage views-top --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
-		--stage spef-top $(TOP_HANDOFF_SPEF) \
-		--stage sdc-top $(addprefix tullow_mc/,$(notdir $(TOP_HANDOFF_SDC))) \
-		--stage setup-top tullow_mc/tullow_mc.views.csv \
-		--stage scripts setup/setup_level.py setup/make_platform.py
-	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
-	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
-	@echo "handoff: views of both levels in $(HANDOFF)"
-
-# Set-up of each level
-# The SLVT-free platform copy and the list of views that the level loads.
-# The top's list names the partition's hand-off views.
-setup-interp:
-	python3 scripts/setup_level.py mc_interp --out $(SETUP)/mc_interp --handoff $(HANDOFF)
-
-setup-top:
-	python3 scripts/setup_level.py tullow_mc --out $(SETUP)/tullow_mc --handoff $(HANDOFF)
-
-check-handoff:
-	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
-
-# Manifest check on a broken hand-off
-# A linked copy of the hand-off with one Liberty view emptied must fail.
-FAULT_HANDOFF := $(BUILD)/checks/faults/handoff
-fault-handoff:
-	rm -rf $(FAULT_HANDOFF)
-	@mkdir -p $(dir $(FAULT_HANDOFF))
-	cp -al $(HANDOFF) $(FAULT_HANDOFF)
-	rm $(FAULT_HANDOFF)/tullow_mc/tullow_mc_fast.lib
-	touch $(FAULT_HANDOFF)/tullow_mc/tullow_mc_fast.lib
-	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF) > $(FAULT_HANDOFF).log 2>&1; \
-	status=$$?; cat $(FAULT_HANDOFF).log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc_fast.lib .*: empty" $(FAULT_HANDOFF).log; \
-	then echo "fault: PASS (the manifest check failed on an empty Liberty view)"; \
-	else echo "fault: FAIL (the manifest check passed an empty Liberty view)"; exit 1; fi
-
-# Manifest check on a hand-off SDC that reads a file
-# A linked copy of the hand-off with the top's functional constraints, which
-# source the sign-off helper, in place of the resolved copy must fail.
-FAULT_HANDOFF_SDC := $(BUILD)/checks/faults/handoff_sdc
-fault-handoff-sdc:
-	rm -rf $(FAULT_HANDOFF_SDC)
-	@mkdir -p $(dir $(FAULT_HANDOFF_SDC))
-	cp -al $(HANDOFF) $(FAULT_HANDOFF_SDC)
-	rm $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.slow.sdc
-	cp constraints/tullow_mc.func.sdc $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.slow.sdc
-	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF_SDC) > $(FAULT_HANDOFF_SDC).log 2>&1; \
-	status=$$?; cat $(FAULT_HANDOFF_SDC).log; \
-	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc.func.slow.sdc .*: line [0-9]* reads a file (source" $(FAULT_HANDOFF_SDC).log; \
-	then echo "fault: PASS (the manifest check failed on an SDC that sources a file)"; \
-	else echo "fault: FAIL (the manifest check passed an SDC that sources a file)"; exit 1; fi
-
 # Functional ECO: explicit bi-prediction offset
 # Release 1.2 stays as it is. The patch changes the RTL, the model, the
 # testbench and the case files, and is applied to a copy whose top is
@@ -871,6 +693,201 @@ $(BIPRED_ABSTRACT)/tullow_mc.lef: $(BIPRED_FINAL)/tullow_mc.def $(BIPRED_CORNER_
 	$(call write_bipred_view,scan_shift,typical,)
 	$(call write_bipred_view,scan_shift,fast,)
 	mv $@.new $@
+
+# Hand-off constraints
+# Each mode's SDC is read on the routed layout at each corner as sign-off
+# reads it, and a copy is written for that corner alone. Its port delays hold
+# the clock arrival of the register nearest the mean arrival as numbers, the
+# late one in -max and the early one in -min, so that the copy reads no file
+# and every timer counts the budgets from where sign-off does.
+HANDOFF_SDC_CORNERS := slow fast
+INTERP_SDC := $(BUILD)/mc_interp/sdc
+TOP_SDC := $(BUILD)/tullow_mc/sdc
+INTERP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(INTERP_SDC)/mc_interp.$(mode).$(corner).sdc))
+TOP_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(TOP_SDC)/tullow_mc.$(mode).$(corner).sdc))
+interp_sdc_libs = $(call cells_of,$(1)) $(LIB)/fakeram_256x64.lib
+top_sdc_libs = $(call cells_of,$(1)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib
+
+# $(call sdc_session,LEVEL,DATABASE,LIBRARIES,MODE,CORNER,RESOLVED,DEF[,REFERENCE,SPEF_FOLDER])
+sdc_session = LEVEL=$(1) DATABASE=$(2) CORNER_LIBS='$(3)' SDC=constraints/$(1).$(4).sdc RESOLVED=$(6).new \
+	DEF_SHA256=$$(sha256sum $(7) | cut -d' ' -f1) COMMIT=$$(git describe --always --dirty --abbrev=12 2>/dev/null || echo unknown) \
+	CORNER=$(5) SPEF=$(or $(9),$(BUILD)/$(1)/final/corners)/$(1)_$(5).spef REFERENCE='$(8)' $(PNR_TIMING_HOOK) \
+	$(PNR_EXE) -exit -threads $(THREADS) scripts/handoff_sdc.tcl > $(6:.sdc=.log) 2>&1 \
+	|| { tail -20 $(6:.sdc=.log); exit 1; }; grep "^sdc: .* counts from" $(6:.sdc=.log); mv $(6).new $(6)
+
+.PHONY: sdc-interp sdc-top
+sdc-interp: $(INTERP_HANDOFF_SDC)
+sdc-top: $(TOP_HANDOFF_SDC)
+
+# $(call handoff_sdc_rule,MODE,CORNER)
+define handoff_sdc_rule
+$(INTERP_SDC)/mc_interp.$(1).$(2).sdc: constraints/mc_interp.$(1).sdc $(INTERP_FINAL)/mc_interp.def \
+		$(INTERP_FINAL)/corners/mc_interp_$(2).spef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
+	@mkdir -p $(INTERP_SDC)
+	$$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$$(call interp_sdc_libs,$(2)),$(1),$(2),$$@,$(INTERP_FINAL)/mc_interp.def)
+
+$(TOP_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(TOP_FINAL)/tullow_mc.def \
+		$(TOP_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
+	@mkdir -p $(TOP_SDC)
+	$$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(TOP_FINAL)/tullow_mc.def)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Hand-off constraints of the ECO top, resolved on its own layout
+BIPRED_SDC := $(BIPRED)/sdc
+BIPRED_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(BIPRED_SDC)/tullow_mc.$(mode).$(corner).sdc))
+
+.PHONY: sdc-bipred
+sdc-bipred: $(BIPRED_HANDOFF_SDC)
+
+# $(call bipred_sdc_rule,MODE,CORNER)
+define bipred_sdc_rule
+$(BIPRED_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(BIPRED_FINAL)/tullow_mc.def \
+		$(BIPRED_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
+	@mkdir -p $(BIPRED_SDC)
+	$$(call sdc_session,tullow_mc,$(BIPRED_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(BIPRED_FINAL)/tullow_mc.def,,$(BIPRED_FINAL)/corners)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call bipred_sdc_rule,$(mode),$(corner)))))
+
+# Hand-off SDC against sign-off
+# Each delivered SDC is timed in the layout tool on a level's layout and
+# parasitics, and every port's setup and hold slack is compared with the
+# port slack of the level's sign-off run. The check fails on a difference
+# over 3 ps, a port that is short, and a missing report, port or line that
+# can't be read. Give another layout, its parasitics (a folder of
+# LEVEL_CORNER.spef, or sign-off's own) and its sign-off out folder through
+# the variables below, for an ECO, say.
+INTERP_COMPARE_LAYOUT ?= $(INTERP_RESULTS)/6_final.odb
+INTERP_COMPARE_SIGNOFF ?= $(BUILD)/signoff/mc_interp
+INTERP_COMPARE_PARASITICS ?= $(INTERP_COMPARE_SIGNOFF)/parasitics
+INTERP_COMPARE_SDC ?= $(INTERP_SDC)
+TOP_COMPARE_LAYOUT ?= $(TOP_FINAL_RESULTS)/6_final.odb
+TOP_COMPARE_SIGNOFF ?= $(BUILD)/signoff/tullow_mc
+TOP_COMPARE_PARASITICS ?= $(TOP_COMPARE_SIGNOFF)/parasitics
+TOP_COMPARE_SDC ?= $(TOP_SDC)
+compare_sdc = CORNER_LIBS_SLOW='$(call $(1)_sdc_libs,slow)' CORNER_LIBS_FAST='$(call $(1)_sdc_libs,fast)' \
+	PNR_EXE=$(PNR_EXE) THREADS=$(THREADS) $(PNR_TIMING_HOOK) bash scripts/compare_sdc.sh
+
+.PHONY: sdc-compare-interp sdc-compare-top fault-sdc-compare
+sdc-compare-interp: $(if $(filter $(INTERP_SDC),$(INTERP_COMPARE_SDC)),$(INTERP_HANDOFF_SDC))
+	$(call compare_sdc,interp) mc_interp $(INTERP_COMPARE_LAYOUT) $(INTERP_COMPARE_PARASITICS) \
+		$(INTERP_COMPARE_SIGNOFF) $(INTERP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/mc_interp
+
+sdc-compare-top: $(if $(filter $(TOP_SDC),$(TOP_COMPARE_SDC)),$(TOP_HANDOFF_SDC))
+	$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) \
+		$(TOP_COMPARE_SIGNOFF) $(TOP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/tullow_mc
+
+# Comparison on a hand-off SDC with a swapped reference register
+# The top's functional SDC of the slow corner is written again with core_clk
+# counted from a register of the prediction port, which the port pocket
+# clocks about 60 ps before the mean, and the comparison must fail on it.
+FAULT_SDC_COMPARE := $(BUILD)/checks/faults/sdc_compare
+FAULT_SDC_REFERENCE := core_clk=u_front.u_merge.pred_data[33]$$_DFFE_PP_/CLK
+fault-sdc-compare: $(TOP_HANDOFF_SDC)
+	rm -rf $(FAULT_SDC_COMPARE)
+	@mkdir -p $(FAULT_SDC_COMPARE)/sdc
+	cp $(TOP_HANDOFF_SDC) $(FAULT_SDC_COMPARE)/sdc/
+	$(call sdc_session,tullow_mc,$(TOP_FINAL_RESULTS)/6_final.odb,$(call top_sdc_libs,slow),func,slow,$(FAULT_SDC_COMPARE)/sdc/tullow_mc.func.slow.sdc,$(TOP_FINAL)/tullow_mc.def,$(FAULT_SDC_REFERENCE))
+	@$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) $(TOP_COMPARE_SIGNOFF) \
+		$(FAULT_SDC_COMPARE)/sdc $(FAULT_SDC_COMPARE)/reports > $(FAULT_SDC_COMPARE).log 2>&1; \
+	status=$$?; grep -E "^(PASS|FAIL) [a-z_]+/[a-z]+: |^compare: " $(FAULT_SDC_COMPARE).log; \
+	echo "fault: $$(grep -c '^FAIL func/slow .* sign-off' $(FAULT_SDC_COMPARE).log) port slacks of func/slow differ by more than 3 ps"; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL func/slow: " $(FAULT_SDC_COMPARE).log \
+		&& ! grep -q "^FAIL \(func/fast\|scan_shift/slow\|scan_shift/fast\): " $(FAULT_SDC_COMPARE).log; \
+	then echo "fault: PASS (the comparison failed on the SDC with a swapped reference register, and only there)"; \
+	else echo "fault: FAIL (the comparison did not single out the SDC with a swapped reference register)"; exit 1; fi
+
+# Hand-off views
+# GDS, netlist, parasitics, mode constraints, abstract, timing views and the
+# set-up of both levels, in build/handoff, with a manifest that names each
+# file, the stage that made it and its checksum. The top is the ECO top of
+# release 1.3 beside the partition of release 1.2.
+HANDOFF := $(BUILD)/handoff
+SETUP := $(BUILD)/setup
+INTERP_HANDOFF := mc_interp/mc_interp.gds mc_interp/mc_interp.v
+INTERP_HANDOFF_VIEWS := mc_interp/mc_interp.lef $(foreach corner,$(VIEW_CORNERS),mc_interp/mc_interp_$(corner).lib)
+INTERP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),mc_interp/mc_interp_$(corner).spef)
+TOP_HANDOFF := tullow_mc/tullow_mc.gds tullow_mc/tullow_mc.v
+TOP_HANDOFF_VIEWS := tullow_mc/tullow_mc.lef \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,$(mode),$(corner)).lib))
+TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corner).spef)
+
+.PHONY: handoff check-handoff fault-handoff fault-handoff-sdc setup-interp setup-top
+handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
+		$(BIPRED_FINAL)/tullow_mc.def $(BIPRED_ABSTRACT)/tullow_mc.lef $(BIPRED_CORNER_SPEF) $(BIPRED_HANDOFF_SDC)
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
+	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_CORNER_SPEF) $(HANDOFF)/mc_interp/
+	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
+	cp $(INTERP_HANDOFF_SDC) $(HANDOFF)/mc_interp/
+	cp $(BIPRED_FINAL)/tullow_mc.gds $(BIPRED_FINAL)/tullow_mc.v $(BIPRED_CORNER_SPEF) $(HANDOFF)/tullow_mc/
+	cp $(addprefix $(BIPRED_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
+	cp $(BIPRED_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
+	cp scripts/setup_level.py scripts/make_platform.py $(HANDOFF)/setup/
+	$(MAKE) --no-print-directory setup-interp setup-top
+	cp $(SETUP)/mc_interp/mc_interp.views.csv $(HANDOFF)/mc_interp/
+	cp $(SETUP)/tullow_mc/tullow_mc.views.csv $(HANDOFF)/tullow_mc/
+	python3 scripts/handoff_manifest.py write --root $(HANDOFF) \
+		--stage route-interp $(INTERP_HANDOFF) \
+		--stage views-interp mc_interp/mc_interp.lef \
+		--stage views-interp --mode "func scan_shift" $(filter %.lib,$(INTERP_HANDOFF_VIEWS)) \
+		--stage spef-interp $(INTERP_HANDOFF_SPEF) \
+		--stage sdc-interp $(addprefix mc_interp/,$(notdir $(INTERP_HANDOFF_SDC))) \
+		--stage setup-interp mc_interp/mc_interp.views.csv \
+		--stage eco-bipred $(TOP_HANDOFF) \
+		--stage views-bipred tullow_mc/tullow_mc.lef \
+		--stage views-bipred --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
+		--stage views-bipred --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
+		--stage spef-bipred $(TOP_HANDOFF_SPEF) \
+		--stage sdc-bipred $(addprefix tullow_mc/,$(notdir $(BIPRED_HANDOFF_SDC))) \
+		--stage setup-top tullow_mc/tullow_mc.views.csv \
+		--stage scripts setup/setup_level.py setup/make_platform.py
+	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
+	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+# Set-up of each level
+# The SLVT-free platform copy and the list of views that the level loads.
+# The top's list names the partition's hand-off views.
+setup-interp:
+	python3 scripts/setup_level.py mc_interp --out $(SETUP)/mc_interp --handoff $(HANDOFF)
+
+setup-top:
+	python3 scripts/setup_level.py tullow_mc --out $(SETUP)/tullow_mc --handoff $(HANDOFF)
+
+check-handoff:
+	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
+
+# Manifest check on a broken hand-off
+# A linked copy of the hand-off with one Liberty view emptied must fail.
+FAULT_HANDOFF := $(BUILD)/checks/faults/handoff
+fault-handoff:
+	rm -rf $(FAULT_HANDOFF)
+	@mkdir -p $(dir $(FAULT_HANDOFF))
+	cp -al $(HANDOFF) $(FAULT_HANDOFF)
+	rm $(FAULT_HANDOFF)/tullow_mc/tullow_mc_fast.lib
+	touch $(FAULT_HANDOFF)/tullow_mc/tullow_mc_fast.lib
+	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF) > $(FAULT_HANDOFF).log 2>&1; \
+	status=$$?; cat $(FAULT_HANDOFF).log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc_fast.lib .*: empty" $(FAULT_HANDOFF).log; \
+	then echo "fault: PASS (the manifest check failed on an empty Liberty view)"; \
+	else echo "fault: FAIL (the manifest check passed an empty Liberty view)"; exit 1; fi
+
+# Manifest check on a hand-off SDC that reads a file
+# A linked copy of the hand-off with the top's functional constraints, which
+# source the sign-off helper, in place of the resolved copy must fail.
+FAULT_HANDOFF_SDC := $(BUILD)/checks/faults/handoff_sdc
+fault-handoff-sdc:
+	rm -rf $(FAULT_HANDOFF_SDC)
+	@mkdir -p $(dir $(FAULT_HANDOFF_SDC))
+	cp -al $(HANDOFF) $(FAULT_HANDOFF_SDC)
+	rm $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.slow.sdc
+	cp constraints/tullow_mc.func.sdc $(FAULT_HANDOFF_SDC)/tullow_mc/tullow_mc.func.slow.sdc
+	@python3 scripts/handoff_manifest.py check --root $(FAULT_HANDOFF_SDC) > $(FAULT_HANDOFF_SDC).log 2>&1; \
+	status=$$?; cat $(FAULT_HANDOFF_SDC).log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc.func.slow.sdc .*: line [0-9]* reads a file (source" $(FAULT_HANDOFF_SDC).log; \
+	then echo "fault: PASS (the manifest check failed on an SDC that sources a file)"; \
+	else echo "fault: FAIL (the manifest check passed an SDC that sources a file)"; exit 1; fi
 
 # Whole sign-off
 # Every level is built to GDS from its RTL, then both levels go through the
