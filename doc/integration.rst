@@ -472,7 +472,11 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff``, one folder a level,
-and writes ``build/handoff/MANIFEST.csv``. The manifest names each file with its level, kind, corner, mode, the make
+and writes ``build/handoff/MANIFEST.csv``. From release 1.3 the top's views are those of the ECO top, which carries
+the 11-bit offset field of the interface specification, made on the routed release 1.2 top by ``make eco-bipred``
+(run record ECO: explicit bi-prediction offset). Its ports, pins, outline, placed cells, clock tree and power grid
+are those of release 1.2, with 95 cells added beside their loads and 67 removed, and the partition's views are
+release 1.2's. The ECO top's targets are ``eco-bipred``, ``views-bipred``, ``spef-bipred`` and ``sdc-bipred``. The manifest names each file with its level, kind, corner, mode, the make
 target that made it, its size and its SHA-256 checksum. ``make check-handoff`` fails when a listed file is missing,
 empty or changed, or when a delivered SDC reads a file or calls the sign-off helper. ``make fault-handoff`` shows it
 failing on a copy with one emptied view, and ``make fault-handoff-sdc`` on a copy that holds the top's functional SDC

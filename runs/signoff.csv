@@ -30,3 +30,19 @@ tullow_mc,setup_slack_ns,0.056592
 tullow_mc,synth_cells,34867
 tullow_mc,timed_endpoints,53726
 tullow_mc,wire_length_um,746516
+tullow_mc_bipred_offset,bench_axi_read_utilization_pct,72
+tullow_mc_bipred_offset,bench_cycles,8636
+tullow_mc_bipred_offset,bench_interp_samples_per_kcycle,3379
+tullow_mc_bipred_offset,cell_area_um2,7405.37
+tullow_mc_bipred_offset,core_area_um2,72252.4
+tullow_mc_bipred_offset,die_area_um2,112907
+tullow_mc_bipred_offset,excepted_endpoints,240
+tullow_mc_bipred_offset,exceptions,13
+tullow_mc_bipred_offset,hold_slack_ns,0.002959
+tullow_mc_bipred_offset,max_delays_ns,1.111
+tullow_mc_bipred_offset,period_ns,1.111
+tullow_mc_bipred_offset,power_mw,253.941
+tullow_mc_bipred_offset,setup_slack_ns,0.056592
+tullow_mc_bipred_offset,synth_cells,34730
+tullow_mc_bipred_offset,timed_endpoints,53730
+tullow_mc_bipred_offset,wire_length_um,747212

@@ -15,6 +15,9 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
 own checks (flat timing, scan shift, reset sweep on the netlists, four-state reset, floorplan and Vt) pass.
 
+The ECO of release 1.3, which carries the 11-bit offset field of explicit bi-prediction, is made and signed on the
+development build but not yet released from a clean checkout (section ECO for release 1.3).
+
 ## Targets and results
 
 SRAM timing rests on typical-only views derated by 10%, the top's on the partition's views, and the drop on assumed
@@ -129,6 +132,39 @@ with the RTL, the partition and both outlines unchanged (`runs/top_lean.rst`):
 | Flat skew, `pred_valid`, `cmd_ready` | 98.4, 558.3, 596.2 ps | 84.5, 570.3, 614.7 ps |
 | Sign-off setup and hold | +21.4, +5.2 ps | +56.6, +4.7 ps |
 
+### ECO for release 1.3: explicit bi-prediction offset
+
+The block packet's offset field is now 11 bits at [15:5], o0 + o1 for a bi-predicted block and 2 o0 for a
+uni-predicted one, and the merge rounds with (f + 1) 2^(s-1), so explicit bi-prediction is exact for every offset
+pair (`doc/spec.rst`, section Arithmetic). A packet with bit 5 at 0 gives the samples it gave before. The change was
+reviewed from the specification alone (`doc/design_review.rst`, last section) and made as a functional ECO on the
+routed release 1.2 top, which `make` still rebuilds byte for byte (`runs/eco_bipred_offset.rst`):
+
+- `eco/bipred_offset/bipred_offset.patch` changes the RTL of the dispatcher and the merge, the model, the
+  testbench and the directed case, and `make eco-source` applies it to a copy. The directed run fails on release
+  1.2's RTL from the first odd field and passes on the patched copy.
+- `make eco-bipred` synthesizes the patched top, finds the 40 changed register inputs by comparing the two netlists,
+  copies their cones beside their loads with every routed cell locked, removes the 67 cells left without a load,
+  and routes the 167 touched nets.
+- `signoff/tullow_mc_bipred_offset.toml` signs the result with the top's limits, the patched bench and release
+  1.2's final DEF as the frozen start.
+
+Figures from the development build of commit `49e2686` and the ECO configuration's whole sign-off on it
+(SIGNOFF OPEN, throughput alone open, as the release top):
+
+| Top | Release 1.2 | ECO |
+|---|---|---|
+| Cells added, removed, resized, moved | | 95 (one register), 67, 0, 0 (goals: at most 400 added, none moved) |
+| Placed and routed cells, cell area | 43,296, 7,403.2 um2 | 43,324, 7,405.4 um2 |
+| Sign-off setup and hold | +56.6, +4.7 ps | +56.6, +3.0 ps (same input path, `cmd_data[12]`) |
+| Flat skew, `pred_valid`, `cmd_ready` | 84.5, 570.3, 614.7 ps | 84.4, 570.5, 614.8 ps |
+| Power, whole block on the workload | 253.94 mW | 253.94 mW |
+| Top's own cells by Vt, leakage at SS 100 C | 9,245 LVT, 34,051 RVT, 176.9 uW | 9,245 LVT, 34,079 RVT, 176.9 uW |
+| Hand-off SDC against sign-off, worst port | 2.8 ps | 2.8 ps |
+
+The ECO's project checks pass: flat timing, scan shift, reset sweep on the netlists, four-state reset on the
+patched RTL, floorplan and Vt. The partition's DEF and netlist are release 1.2's.
+
 ## Open items
 
 - The sustained throughput is 3379 interpolated samples per kilocycle against 4000 after five attempts
@@ -148,6 +184,10 @@ with the RTL, the partition and both outlines unchanged (`runs/top_lean.rst`):
   (`make sdc-compare-top`).
 - The hand-off SPEF is the layout tool's extraction, with about 7% more wire capacitance than sign-off's. Timed on
   it, the hand-off SDC gives port slacks up to 14.6 ps from sign-off's.
+- Release 1.3 has not been built from a clean checkout: the ECO's figures above come from the development build
+  of commit `49e2686`, and `make signoff` with the ECO has not yet run whole.
+- Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
+  predates the offset change and that the review of the change found (`doc/design_review.rst`).
 - The ECO's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
   230 to 236 ps behind the pins, depending on the pins' edges.
 - Sign-off's DRC runs its deck on a draw of the top's and the partition's windows. The router's own check of every
