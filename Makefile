@@ -92,7 +92,8 @@ help:
 	@echo "  model            Murphi models of the L2 (outside CI, needs rumur)"
 	@echo "  views-top        LEF and Liberty of the routed tullow_mc at each corner, func and scan_shift"
 	@echo "  spef-interp      parasitics of the routed mc_interp at each extraction corner"
-	@echo "  spef-top         parasitics of the routed tullow_mc at each extraction corner"
+	@echo "  spef-interp-handoff hand-off parasitics of mc_interp, from OpenROAD's extractor"
+	@echo "  spef-top         hand-off parasitics of the routed tullow_mc, from OpenROAD's extractor"
 	@echo "  setup-interp     SLVT-free set-up and view list of mc_interp in build/setup"
 	@echo "  setup-top        SLVT-free set-up and view list of tullow_mc in build/setup"
 	@echo "  sdc-interp       hand-off SDC of mc_interp for each mode and corner, resolved on its routed layout"
@@ -101,6 +102,7 @@ help:
 	@echo "  sdc-compare-top  port slack of the hand-off SDC of tullow_mc against sign-off's, within 3 ps"
 	@echo "                   (LEVEL_COMPARE_LAYOUT, _PARASITICS, _SIGNOFF and _SDC name other inputs)"
 	@echo "  fault-sdc-compare the comparison on a top SDC with a swapped reference register, which must fail"
+	@echo "  sdc-compare-handoff the same for the delivered SDC on the delivered SPEF, from build/handoff"
 	@echo "  handoff          GDS, netlist, SPEF, SDC, LEF, Liberty, set-up and manifest of both levels"
 	@echo "  check-handoff    every file of the hand-off manifest present, non-empty and unchanged,"
 	@echo "                   and no SDC that reads a file"
@@ -274,6 +276,30 @@ $(SUMS)/spef-interp.sha256: scripts/extract_corner.tcl
 $(INTERP_FINAL)/corners/mc_interp_%.spef: $(INTERP_FINAL)/mc_interp.def $(SUMS)/spef-interp.sha256
 	@mkdir -p $(dir $@)
 	$(call extract_corner,$(INTERP_RESULTS)/6_final.odb,$*,$@)
+	@tail -1 $(@:.spef=.log)
+
+# Hand-off parasitics
+# The SPEF that a level hands off, and that its hand-off SDC is resolved on,
+# comes from OpenROAD's extractor on the final DEF. With the same DEF, LEF
+# and rules the layout tool's extractor reads about 7% more wire capacitance,
+# and OpenROAD's is the extraction that sign-off times with. The partition's
+# timing views stay on the layout tool's extraction above, since the top was
+# built and signed off with them; the top's own views and hand-off SDC take
+# the hand-off parasitics (below).
+HANDOFF_EXTRACT_EXE := openroad -no_splash
+extract_handoff = DEF=$(1) LEF_FILES='$(2)' PLATFORM_DIR=$(PLATFORM_DIR) RC_RULES=$(RC_RULES) RC_MODEL=$(RC_MODEL_$(3)) \
+	CORNER=$(3) CORNER_LIBS='$(call cells_of,$(3))' SPEF=$(4) \
+	$(HANDOFF_EXTRACT_EXE) -exit -threads $(THREADS) scripts/extract_handoff.tcl > $(4:.spef=.log) 2>&1 \
+	|| { tail -20 $(4:.spef=.log); exit 1; }
+INTERP_HANDOFF_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(INTERP_FINAL)/handoff/mc_interp_$(corner).spef)
+
+.PHONY: spef-interp-handoff
+spef-interp-handoff: $(INTERP_HANDOFF_CORNER_SPEF)
+
+$(SUMS)/spef-interp-handoff.sha256: scripts/extract_handoff.tcl
+$(INTERP_FINAL)/handoff/mc_interp_%.spef: $(INTERP_FINAL)/mc_interp.def $(SUMS)/spef-interp-handoff.sha256
+	@mkdir -p $(dir $@)
+	$(call extract_handoff,$(INTERP_FINAL)/mc_interp.def,$(INTERP_LEF_FILES),$*,$@)
 	@tail -1 $(@:.spef=.log)
 
 # Partition views for the top
@@ -450,10 +476,10 @@ TOP_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/corners/tullow_
 .PHONY: spef-top
 spef-top: $(TOP_CORNER_SPEF)
 
-$(SUMS)/spef-top.sha256: scripts/extract_corner.tcl
-$(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def $(SUMS)/spef-top.sha256
+$(SUMS)/spef-top.sha256: scripts/extract_handoff.tcl
+$(TOP_FINAL)/corners/tullow_mc_%.spef: $(TOP_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef $(SUMS)/spef-top.sha256
 	@mkdir -p $(dir $@)
-	$(call extract_corner,$(TOP_FINAL_RESULTS)/6_final.odb,$*,$@)
+	$(call extract_handoff,$(TOP_FINAL)/tullow_mc.def,$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef,$*,$@)
 	@tail -1 $(@:.spef=.log)
 
 # Top views for the chip
@@ -670,9 +696,9 @@ $(BIPRED_FINAL)/tullow_mc.def: $(BIPRED_RESULTS)/6_final.gds
 	python3 scripts/check_vt.py $@
 
 # Parasitics and views of the ECO top, as for the release top
-$(BIPRED_FINAL)/corners/tullow_mc_%.spef: $(BIPRED_FINAL)/tullow_mc.def $(SUMS)/spef-top.sha256
+$(BIPRED_FINAL)/corners/tullow_mc_%.spef: $(BIPRED_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef $(SUMS)/spef-top.sha256
 	@mkdir -p $(dir $@)
-	$(call extract_corner,$(BIPRED_RESULTS)/6_final.odb,$*,$@)
+	$(call extract_handoff,$(BIPRED_FINAL)/tullow_mc.def,$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef,$*,$@)
 	@tail -1 $(@:.spef=.log)
 
 write_bipred_view = LEVEL=tullow_mc DATABASE=$(BIPRED_RESULTS)/6_final.odb SPEF=$(BIPRED_FINAL)/corners/tullow_mc_$(2).spef \
@@ -722,9 +748,9 @@ sdc-top: $(TOP_HANDOFF_SDC)
 # $(call handoff_sdc_rule,MODE,CORNER)
 define handoff_sdc_rule
 $(INTERP_SDC)/mc_interp.$(1).$(2).sdc: constraints/mc_interp.$(1).sdc $(INTERP_FINAL)/mc_interp.def \
-		$(INTERP_FINAL)/corners/mc_interp_$(2).spef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
+		$(INTERP_FINAL)/handoff/mc_interp_$(2).spef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
 	@mkdir -p $(INTERP_SDC)
-	$$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$$(call interp_sdc_libs,$(2)),$(1),$(2),$$@,$(INTERP_FINAL)/mc_interp.def)
+	$$(call sdc_session,mc_interp,$(INTERP_RESULTS)/6_final.odb,$$(call interp_sdc_libs,$(2)),$(1),$(2),$$@,$(INTERP_FINAL)/mc_interp.def,,$(INTERP_FINAL)/handoff)
 
 $(TOP_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(TOP_FINAL)/tullow_mc.def \
 		$(TOP_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
@@ -777,6 +803,19 @@ sdc-compare-top: $(if $(filter $(TOP_SDC),$(TOP_COMPARE_SDC)),$(TOP_HANDOFF_SDC)
 	$(call compare_sdc,top) tullow_mc $(TOP_COMPARE_LAYOUT) $(TOP_COMPARE_PARASITICS) \
 		$(TOP_COMPARE_SIGNOFF) $(TOP_COMPARE_SDC) $(BUILD)/checks/sdc_compare/tullow_mc
 
+# Hand-off SDC against sign-off, as the chip team reads it
+# Each level's delivered SDC is timed on the delivered SPEF, both taken from
+# the hand-off folder, on the layout that the hand-off holds (the partition
+# and the ECO top), against that layout's sign-off.
+.PHONY: sdc-compare-handoff
+sdc-compare-handoff:
+	@status=0; \
+	$(call compare_sdc,interp) mc_interp $(INTERP_RESULTS)/6_final.odb $(HANDOFF)/mc_interp $(BUILD)/signoff/mc_interp \
+		$(HANDOFF)/mc_interp $(BUILD)/checks/sdc_compare_handoff/mc_interp || status=1; \
+	$(call compare_sdc,top) tullow_mc $(BIPRED_RESULTS)/6_final.odb $(HANDOFF)/tullow_mc $(BUILD)/signoff/tullow_mc_bipred_offset \
+		$(HANDOFF)/tullow_mc $(BUILD)/checks/sdc_compare_handoff/tullow_mc || status=1; \
+	exit $$status
+
 # Comparison on a hand-off SDC with a swapped reference register
 # The top's functional SDC of the slow corner is written again with core_clk
 # counted from a register of the prediction port, which the port pocket
@@ -813,11 +852,11 @@ TOP_HANDOFF_VIEWS := tullow_mc/tullow_mc.lef \
 TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corner).spef)
 
 .PHONY: handoff check-handoff fault-handoff fault-handoff-sdc setup-interp setup-top
-handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
+handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_HANDOFF_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
 		$(BIPRED_FINAL)/tullow_mc.def $(BIPRED_ABSTRACT)/tullow_mc.lef $(BIPRED_CORNER_SPEF) $(BIPRED_HANDOFF_SDC)
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
-	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_CORNER_SPEF) $(HANDOFF)/mc_interp/
+	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_HANDOFF_CORNER_SPEF) $(HANDOFF)/mc_interp/
 	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
 	cp $(INTERP_HANDOFF_SDC) $(HANDOFF)/mc_interp/
 	cp $(BIPRED_FINAL)/tullow_mc.gds $(BIPRED_FINAL)/tullow_mc.v $(BIPRED_CORNER_SPEF) $(HANDOFF)/tullow_mc/
@@ -831,7 +870,7 @@ handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP
 		--stage route-interp $(INTERP_HANDOFF) \
 		--stage views-interp mc_interp/mc_interp.lef \
 		--stage views-interp --mode "func scan_shift" $(filter %.lib,$(INTERP_HANDOFF_VIEWS)) \
-		--stage spef-interp $(INTERP_HANDOFF_SPEF) \
+		--stage spef-interp-handoff $(INTERP_HANDOFF_SPEF) \
 		--stage sdc-interp $(addprefix mc_interp/,$(notdir $(INTERP_HANDOFF_SDC))) \
 		--stage setup-interp mc_interp/mc_interp.views.csv \
 		--stage eco-bipred $(TOP_HANDOFF) \

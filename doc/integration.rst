@@ -499,7 +499,7 @@ from ``constraints/`` in place of the hand-off one. To rerun one view, run its t
      - ``sdc-interp``, ``sdc-top``
    * - SPEF at each extraction corner
      - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
-     - ``spef-interp``, ``spef-top``
+     - ``spef-interp-handoff``, ``spef-top`` (``spef-bipred`` for the ECO top)
    * - LEF abstract
      - ``LEVEL.lef``
      - ``views-interp``, ``views-top``
@@ -511,8 +511,11 @@ from ``constraints/`` in place of the hand-off one. To rerun one view, run its t
      - ``LEVEL.views.csv``, and ``setup/setup_level.py`` with ``setup/make_platform.py``
      - ``setup-interp``, ``setup-top``
 
-Each SPEF is extracted from the routed database in a session of its own, with the ASAP7 platform's extraction rules.
-The platform holds one RC model, so the three corners carry the same wire values. Each Liberty view is written in a
+Each SPEF is extracted by OpenROAD from the level's final DEF in a session of its own, with the ASAP7 platform's
+extraction rules and via resistances. That is the extraction that sign-off times with, and it gives sign-off's SPEF
+line for line. The platform holds one RC model, so the three corners carry the same wire values. The partition's
+Liberty views were written on the layout tool's own extraction, which reads about 7% more wire capacitance, because
+they are the views that the top was built and signed off with; the top's views are written on the delivered SPEF. Each Liberty view is written in a
 session of its own with one corner's libraries and parasitics, from a copy of the mode's SDC without its
 ``set_driving_cell`` line, so that no arc counts the driver of a port. The partition's views keep ``scan_en`` free and
 serve both modes. The top has views of each mode, written with the partition's view of the same corner. Its
@@ -612,11 +615,15 @@ parasitics (a folder of ``tullow_mc_slow.spef`` and ``tullow_mc_fast.spef``, or 
 
    make sdc-compare-top TOP_COMPARE_LAYOUT=ECO.odb TOP_COMPARE_PARASITICS=FOLDER TOP_COMPARE_SIGNOFF=SIGNOFF_FOLDER
 
+``make sdc-compare-handoff`` runs the same check as a chip team would time the block: each level's delivered SDC on
+its delivered SPEF, both read from ``build/handoff``, on the partition's and the ECO top's layouts, against their
+sign-off folders.
+
 ``make fault-sdc-compare`` writes the top's functional SDC of the slow corner again with ``core_clk`` counted from
 the register of ``pred_data[33]``, which the port pocket clocks about 60 ps before the mean, and passes only if the
 comparison fails on that copy alone (346 port slacks over 3 ps).
 
-.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-interp sdc-compare-top``, commit ``82d6aba``, sign-off's parasitics)
+.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-handoff``, the delivered SDC on the delivered SPEF; development build of the commit that made the hand-off SPEF)
    :header-rows: 1
 
    * - Level
@@ -625,32 +632,29 @@ comparison fails on that copy alone (346 port slacks over 3 ps).
      - Hold
    * - ``mc_interp``
      - slow
-     - -2.4 ps (``ipred_data[22]``)
-     - +1.6 ps (``l2rsp_data[102]``)
+     - -1.5 ps (``ipred_data[22]``)
+     - +1.5 ps (``l2rsp_data[102]``)
    * - ``mc_interp``
      - fast
-     - -0.9 ps (``scan_out[3]``)
+     - -0.1 ps (``scan_out[3]``)
      - +0.1 ps (``blk_valid``)
-   * - ``tullow_mc``
+   * - ``tullow_mc`` (ECO top)
      - slow
-     - -2.7 ps (``cmd_data[58]``)
-     - +2.8 ps (``axi_rdata[83]``)
-   * - ``tullow_mc``
+     - -0.7 ps (``cmd_data[58]``)
+     - +0.8 ps (``scan_out[5]``)
+   * - ``tullow_mc`` (ECO top)
      - fast
-     - -2.3 ps (``scan_in[1]``)
-     - +1.7 ps (``scan_out[9]``)
+     - -0.3 ps (``scan_in[1]``)
+     - +0.3 ps (``scan_out[9]``)
 
-Both modes give the same differences, and no port is short. Almost all of what remains is the reference arrival: the
-copy takes it from the level's own SPEF, whose clock tree reads about 2 ps slower at the slow corner than sign-off's
-extraction. Written from sign-off's registers and parasitics, the top's copies agree within 0.4 ps at every port.
+Both modes give the same differences, and no port is short. Sign-off's own parasitics give the same figures, since
+the files agree. Before the hand-off SPEF came from OpenROAD, the layout tool's extraction put the same SDC up to
+14.0 ps from sign-off's at the top and 11.9 ps in the partition (run record Hand-off SDC against sign-off, section
+Delivered parasitics).
 
 Time the block in a timer that takes each input of a gate alone, as sign-off does. The layout tool by default times a
 net that drives several inputs of one gate as switching on all of them together, which moved single ports by up to
-11.5 ps. The tools notes give its setting. The hand-off SPEF is the layout tool's extraction, which reads about 7%
-more wire capacitance than sign-off's with the same rules. Timed on it, the hand-off SDC gives port slacks up to
-14.6 ps from sign-off's in the top and 11.9 ps in the partition (section Estimates and open items). One partition
-input, ``l2rsp_valid``, reads 23.8 ps off at the fast corner there, because on that SPEF the worst path to the
-register that bounds it starts at another input.
+11.5 ps. The tools notes give its setting.
 
 The figures that sign-off gives the prediction outputs hold the pocket's early clock against the early arrival of the
 reference register. At the slow corner ``pred_data[33]`` has +32.6 ps of hold in sign-off and in the hand-off SDC.
@@ -685,10 +689,7 @@ port budgets from the mean arrival over every level's registers. With them it re
 outputs short in both modes, by up to 3.4 ps at the fast corner and 2.4 ps at the slow corner (``pred_data[33]``).
 Sign-off judges the port budgets and passes them. Typical-corner flat timing was not run.
 
-The hand-off SPEF files come from the layout tool's extraction, which reads 144.0 pF of wire capacitance on the top
-against 134.2 pF in sign-off's extraction of the same layout, 12% more on the median net. With them the hand-off SDC
-gives port slacks up to 14.6 ps from sign-off's (``cmd_data[36]``, setup, slow corner), against 2.8 ps on sign-off's
-parasitics. Sign-off's reading of the output budgets, which the pending list holds as a fault of the command, gives
+Sign-off's reading of the output budgets, which the pending list holds as a fault of the command, gives
 the prediction outputs 30.7 ps more hold at the slow corner than a budget counted from the mean arrival.
 
 Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own

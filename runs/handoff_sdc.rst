@@ -157,10 +157,49 @@ Each make call got ``-o`` with the ECO's ``6_final.gds`` and the partition's LEF
 changed hand-off rules would otherwise have routed the top's ECO again. ``make handoff`` lists 33 files and passes its
 check, and both fault targets pass.
 
+Delivered parasitics
+--------------------
+
+The fourth difference, the extraction, stayed open after the fix above: timed on the delivered SPEF, the ECO top's
+hand-off SDC was 14.0 ps from sign-off's at ``cmd_data[36]`` (setup, slow corner) and failed the comparison on 567
+port slacks, though no port was short. The cause lies in the extractor alone. The ECO top's final DEF, read with the
+platform's LEF files and the same rules file and via resistances, gives in each tool:
+
+============================================== ================= ======================== ==================
+Extraction of the same DEF                     Wire capacitance  ``cmd_data[36]``         Against sign-off's
+============================================== ================= ======================== ==================
+Sign-off's ``parasitics/SS.spef``              134.35 pF         9.42 fF
+OpenROAD, ``scripts/extract_handoff.tcl``      134.35 pF         9.42 fF                  identical but the date line
+The layout tool, the same commands             144.21 pF         11.85 fF                 +7.3% in all, +13.9% median net
+============================================== ================= ======================== ==================
+
+So the hand-off parasitics of both levels now come from OpenROAD's extractor on the level's final DEF
+(``make spef-interp-handoff``, ``make spef-top``, ``make spef-bipred``), and the hand-off SDC is resolved on them.
+The partition's own SPEF gives sign-off's ``parasitics/SS.spef`` line for line as well. The partition's timing views
+stay on the layout tool's extraction, since the top was built and signed off with them; the top's views follow the
+new SPEF. ``make sdc-compare-handoff`` times each level's delivered SDC on its delivered SPEF, both read from
+``build/handoff``, against the sign-off of the layout that the hand-off holds: the release partition and the ECO top.
+
+Largest port slack differences from sign-off in ps, on the development build of the commit that made the change (the
+partition and the ECO top; the release top's sign-off folder there was older than its layout, so the release top
+was not compared). Both modes give the same figures, and no port is short:
+
+============ ====== ============================= ============================ =================================
+Level        Corner Setup                         Hold                         Before, on the delivered SPEF
+============ ====== ============================= ============================ =================================
+mc_interp    slow   -1.5 (``ipred_data[22]``)     +1.5 (``l2rsp_data[102]``)   +11.9 setup, -9.9 hold
+mc_interp    fast   -0.1 (``scan_out[3]``)        +0.1 (``blk_valid``)         +9.9 setup, +23.8 hold
+ECO top      slow   -0.7 (``cmd_data[58]``)       +0.8 (``scan_out[5]``)       -14.0 setup, +10.3 hold
+ECO top      fast   -0.3 (``scan_in[1]``)         +0.3 (``scan_out[9]``)       -7.5 setup, -6.9 hold
+============ ====== ============================= ============================ =================================
+
+The same SDC on sign-off's own parasitics gives the same figures, since the files agree. The comparison had failed
+on the layout tool's SPEF, as listed in the last column, which shows it failing on wrong parasitics.
+
 Not checked
 -----------
 
-The typical corner has no hand-off SDC and was not compared. No ECO layout was compared. The agreement on sign-off's
-parasitics leaves 0.2 ps of the 3 ps at the top's slow corner, so a layout whose clock tree the two extractions read
-further apart can fail the check with no change of the constraints. An input that is not the start of any endpoint's
-worst path has no slack in sign-off's folder, and the check then fails on it as missing.
+The typical corner has no hand-off SDC and was not compared. An input that is not the start of any endpoint's worst
+path has no slack in sign-off's folder, and the check then fails on it as missing. The hand-off extraction depends on
+OpenROAD reading the level's DEF with the platform's LEF files; a DEF that it reads differently from sign-off would
+go unnoticed until the comparison fails.

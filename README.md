@@ -179,11 +179,11 @@ patched RTL, floorplan and Vt. The partition's DEF and netlist are release 1.2's
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for
   a shared clock path. It gives `pred_data[33]` +32.6 ps of hold at the slow corner, where the budget counted from
   the mean arrival leaves +1.9 ps and a capture-clock reading leaves it 5.0 ps short. The pending list holds
-  this as a fault of the command. The hand-off SDC, now one per mode and corner, holds sign-off's reading as
-  numbers, and timed in the layout tool on sign-off's parasitics every port lies within 2.8 ps of sign-off's
-  (`make sdc-compare-top`).
-- The hand-off SPEF is the layout tool's extraction, with about 7% more wire capacitance than sign-off's. Timed on
-  it, the hand-off SDC gives port slacks up to 14.6 ps from sign-off's.
+  this as a fault of the command. The hand-off SDC, one per mode and corner, holds sign-off's reading as
+  numbers. The hand-off SPEF now comes from OpenROAD's extractor, which gives sign-off's parasitics line for line
+  where the layout tool's read 7% more wire capacitance. Timed in the layout tool on the delivered SPEF, every port
+  of the partition and the ECO top lies within 1.5 ps of sign-off's (`make sdc-compare-handoff`, development build;
+  before, up to 14.0 ps).
 - Release 1.3 has not been built from a clean checkout: the ECO's figures above come from the development build
   of commit `49e2686`, and `make signoff` with the ECO has not yet run whole.
 - Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
@@ -214,7 +214,7 @@ The frozen RTL's outlines were 161.244 x 107.460 um (core) for the partition and
 
 You need the installed tools: the `signoff` command (the project's sign-off), the synthesis, place and route,
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
-OpenROAD-flow-scripts in `$FLOW_HOME`, ImageMagick for the README's picture, and the ASAP7 kit. `make model` also
+OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-flow-scripts in `$FLOW_HOME`, ImageMagick for the README's picture, and the ASAP7 kit. `make model` also
 needs Debian's `rumur`.
 
     make ci          # what continuous integration runs (about 15 to 20 minutes)
