@@ -8,20 +8,23 @@ and its core 471.96 x 235.98 um, of which the cells and macros of both levels us
 partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
 and the design behind them is in the specification.
 
-The block is not signed off. In the release build of commit ``0d555b6`` the partition's whole sign-off and the top's
-end with these verdicts:
+The block is not signed off. In release run 1.3, a clean build of commit ``6ad88b0``, the partition's whole sign-off,
+the release 1.2 top's and the ECO top's (the top that release 1.3 delivers) end with these verdicts:
 
 .. code-block:: text
 
    SIGNOFF PASS mc_interp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN tullow_mc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN tullow_mc_bipred_offset (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
 
-The one open item of the top is the throughput goal, at 3379 interpolated samples per kilocycle against 4000. Every
-other check of both levels passed. Section Estimates and open items lists what stays open.
+The one open item of each top is the throughput goal, at 3379 interpolated samples per kilocycle against 4000. Every
+other check passed. Section Estimates and open items lists what stays open.
 
-Figures in these notes come from the release build of commit ``0d555b6`` unless a table says otherwise: its routed
-layouts, its hand-off views, and flat timing of its final netlists and parasitics. Each table names the make target or
-script that gives its figures, so you can refresh it from a new build.
+Figures in these notes come from the release build of commit ``0d555b6`` (release 1.2) unless a table says
+otherwise: its routed layouts, its hand-off views, and flat timing of its final netlists and parasitics. Release run
+1.3 rebuilt that top byte for byte. The ECO top keeps its pins, outline, placement and clock tree; its sign-off hold
+is 3.0 ps where release 1.2's is 4.7 ps, and its flat figures lie within 0.2 ps of release 1.2's (run record Release
+run 1.3). Each table names the make target or script that gives its figures, so you can refresh it from a new build.
 
 Pins
 ----
@@ -623,7 +626,7 @@ sign-off folders.
 the register of ``pred_data[33]``, which the port pocket clocks about 60 ps before the mean, and passes only if the
 comparison fails on that copy alone (346 port slacks over 3 ps).
 
-.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-handoff``, the delivered SDC on the delivered SPEF; development build of the commit that made the hand-off SPEF)
+.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-handoff``, the delivered SDC on the delivered SPEF; release run 1.3, commit ``6ad88b0``)
    :header-rows: 1
 
    * - Level

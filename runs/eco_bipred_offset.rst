@@ -151,8 +151,8 @@ Project checks on the ECO top
 The partition's final DEF and netlist were not rebuilt or edited, and the ECO configuration reads the partition's
 release views.
 
-Not done
---------
+Hand-off SDC
+------------
 
 The hand-off SDC of the ECO top, written for each mode and corner on its own layout, agrees with this sign-off run
 at every port within 2.8 ps (``make sdc-compare-top`` with the ECO's layout, sign-off folder and SDC):
@@ -164,8 +164,12 @@ at every port within 2.8 ps (``make sdc-compare-top`` with the ECO's layout, sig
    PASS scan_shift/slow: 685 port slacks, largest differences setup -2.5 ps (scan_in[3]), hold +2.8 ps (axi_rdata[83])
    PASS scan_shift/fast: 685 port slacks, largest differences setup +1.1 ps (axi_araddr[15]), hold +1.6 ps (scan_in[1])
 
-Not done
---------
+From commit ``6ad88b0`` on, the hand-off SDC is resolved on OpenROAD's extraction, which equals sign-off's, and
+the ECO top's copies lie within 0.8 ps of sign-off at every port (run record Hand-off SDC against sign-off, section
+Delivered parasitics).
 
-The ECO was not built from a clean checkout with ``make signoff``, so release 1.3 is not yet made. The
-partition's whole sign-off and the top's were not run again in this session; their figures are release 1.2's.
+Release
+-------
+
+Release run 1.3 (``runs/release_1_3.rst``) built the ECO from a clean checkout of commit ``6ad88b0`` with ``make
+signoff`` and gave the same final DEF as this development build, byte for byte, and the same sign-off figures.

@@ -76,3 +76,6 @@ top_release_3,tullow_mc,sign-off,56.6,,4.7,,0,7403,43296,"release run 1.2 from a
 top_slack_handoff,tullow_mc,sign-off slack,56.6,,4.7,,,7403,43296,"--only slack on the release 1.2 layout for the hand-off SDC comparison (run record Hand-off SDC against sign-off): 36 of 36 items pass, pred_data[33] hold +32.6 ps at the slow corner"
 eco_bipred_0,tullow_mc,sign-off,,,,,,,43281,"first ECO edit (commit e102dc8): nested cone copies shared names and overwrote each other, 51 of 94 cells placed and 33 pins undriven; sign-off failed in structure, equivalence and every gate-level run; fixed in 49e2686"
 eco_bipred_1,tullow_mc,sign-off,56.6,,3.0,,0,7405,43324,"ECO bipred_offset on the release 1.2 top (commit 49e2686, development build): 95 cells added (one register), 67 removed, 0 moved, 255 nets rerouted; SIGNOFF OPEN (29 checks pass, throughput goal open); flat skew 84.4 ps, pred_valid 570.5 ps, cmd_ready 614.8 ps; power 253.94 mW; hand-off SDC within 2.8 ps of sign-off at every port"
+interp_release_5,mc_interp,sign-off,53.5,,6.4,,0,7328,42031,release run 1.3 from a clean checkout of commit 6ad88b0 with --record: SIGNOFF PASS (28 checks; record written and unchanged); hand-off SDC on the delivered SPEF within 1.5 ps of sign-off at every port
+top_release_4,tullow_mc,sign-off,56.6,,4.7,,0,7403,43296,"release run 1.3 from a clean checkout of commit 6ad88b0 with --record: the release 1.2 top rebuilt byte for byte (final DEF sha256 dcd47638); SIGNOFF OPEN (28 checks pass, throughput goal open; record written and unchanged); flat skew 84.5 ps, pred_valid 570.3 ps, cmd_ready 614.7 ps; hand-off SDC within 2.4 ps of sign-off"
+eco_bipred_release_1,tullow_mc,sign-off,56.6,,3.0,,0,7405,43324,"release run 1.3 from a clean checkout of commit 6ad88b0 with --record: ECO bipred_offset, 95 cells added (one register), 67 removed, 0 resized, 0 moved, 255 nets rerouted; SIGNOFF OPEN (29 checks pass, throughput goal open; record written and unchanged); flat skew 84.4 ps, pred_valid 570.5 ps, cmd_ready 614.8 ps; power 253.94 mW; delivered SDC on the delivered SPEF within 0.8 ps of sign-off; every project check passes"

@@ -9,14 +9,13 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
-**Status: the partition is signed off, the top is not.** The figures below come from release run 1.2
-(`runs/release_1_2.rst`), a clean checkout of commit `0d555b6` built from RTL to GDS and signed with
-`make signoff`. The partition gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check passes but the
-throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
-own checks (flat timing, scan shift, reset sweep on the netlists, four-state reset, floorplan and Vt) pass.
-
-The ECO of release 1.3, which carries the 11-bit offset field of explicit bi-prediction, is made and signed on the
-development build but not yet released from a clean checkout (section ECO for release 1.3).
+**Status: the partition is signed off, the top is not.** The figures below come from release run 1.3
+(`runs/release_1_3.rst`), a clean checkout of commit `6ad88b0` built from RTL to GDS and signed with
+`make signoff`. Release 1.3's top is the release 1.2 top with a functional ECO that carries the 11-bit offset field
+of explicit bi-prediction (section Release 1.3). The partition gives SIGNOFF PASS. The ECO top, like the release
+1.2 top that `make` still rebuilds byte for byte, gives SIGNOFF OPEN: every check passes but the throughput goal,
+which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's own checks
+(flat timing, scan shift, reset sweep on the netlists, four-state reset, floorplan and Vt) pass on both tops.
 
 ## Targets and results
 
@@ -26,14 +25,14 @@ memory powers, so these figures are estimates.
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
 | Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns | +53.5 ps | +56.6 ps; flat +46.0 ps | sign-off, flat timing |
-| Hold, fast corner | >= 0 | +6.4 ps | +4.7 ps; flat +8.0 ps | sign-off, flat timing |
-| Insertion delay, all levels | <= 590 ps | 206 ps | 523.9 ps | sign-off, flat timing |
-| Skew, all levels | <= 100 ps (target 95) | 29.3 ps | 84.5 ps | sign-off, flat timing |
-| Prediction port from the clock pin | <= 578 ps (target 573) | | 570.3 ps | flat timing |
-| `cmd_ready` from the clock pin | <= 628 ps (target 623) | | 614.7 ps | flat timing |
-| Clock slew at registers, typical | <= 60 ps | pass | pass (worst gated leaf 49.2 ps) | sign-off clocks, `make report-top` |
-| Placed and routed cells, top | <= 47,000 | | 43,296 | sign-off |
-| Cell area, top | <= 7,700 um2 | | 7,403.2 um2 | sign-off |
+| Hold, fast corner | >= 0 | +6.4 ps | +3.0 ps; flat +8.0 ps | sign-off, flat timing |
+| Insertion delay, all levels | <= 590 ps | 206 ps | 524.0 ps | sign-off, flat timing |
+| Skew, all levels | <= 100 ps (target 95) | 29.3 ps | 84.4 ps | sign-off, flat timing |
+| Prediction port from the clock pin | <= 578 ps (target 573) | | 570.5 ps | flat timing |
+| `cmd_ready` from the clock pin | <= 628 ps (target 623) | | 614.8 ps | flat timing |
+| Clock slew at registers, typical | <= 60 ps | pass | pass (worst gated leaf 47.4 ps, release 1.2 top) | sign-off clocks, `make report-top` |
+| Placed and routed cells, top | <= 47,000 | | 43,324 | sign-off |
+| Cell area, top | <= 7,700 um2 | | 7,405.4 um2 | sign-off |
 | Power, whole block, workload | reported | 34.19 mW each | 253.94 mW with every level | sign-off power |
 | Sustained throughput | >= 4000 samples per kilocycle | | 3379 (open) | bench `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 24 of 24 gate-level items | 24 of 24 | sign-off bench and gatesim |
@@ -46,8 +45,9 @@ memory powers, so these figures are estimates.
 | Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
 | Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
 
-The flat skew spans every register of both levels, the port pocket's registers included, which are clocked early
-on purpose (below). The sign-off's own clock skew figure, on the partition's views, is 82.7 ps. The
+The top column is the ECO top of release 1.3; the release 1.2 top's figures, where they differ, are in section
+Release 1.3. The flat skew spans every register of both levels, the port pocket's registers included, which are
+clocked early on purpose (below). The sign-off's own clock skew figure, on the partition's views, is 82.6 ps. The
 targets in brackets are the release's, 5 ps inside the specification's limits. The clock tree takes 9.80 mW
 of the 253.94 mW: 2.58 mW in the top's tree and 1.80 mW in each partition's (3.9%).
 
@@ -56,8 +56,8 @@ of the 253.94 mW: 2.58 mW in the top's tree and 1.80 mW in each partition's (3.9
 | Level | Planned | Synthesized | Placed and routed |
 |---|---|---|---|
 | `mc_interp` (each of four) | about 27,000 | 36,162 | 42,031 |
-| `tullow_mc` (own cells) | about 17,000 | 34,867 | 43,296 |
-| All levels | about 125,000 | 179,515 | 211,420 |
+| `tullow_mc` (own cells, ECO top) | about 17,000 | 34,730 | 43,324 |
+| All levels | about 125,000 | 179,378 | 211,448 |
 
 The synthesized counts lie above the plan for these reasons. Every flop is a scan flop,
 and synthesis keeps every register (about 5% more cells) so that the sign-off's RTL check can follow them. The
@@ -69,7 +69,7 @@ long nets between the partitions and the centre strip, and the port cells (`runs
 
 ## Vt mix and leakage
 
-Every level uses LVT and RVT cells only. The table gives the release 1.2 layouts' standard cells by Vt and
+Every level uses LVT and RVT cells only. The table gives the release 1.3 layouts' standard cells by Vt and
 their leakage at the slow corner (SS, 100 C, 0.63 V) and the typical one (TT, 25 C, 0.70 V), in functional
 mode with default state probabilities. Clock gates count with the clock tree. `make report-vt` makes it on a
 build, and `runs/vt_mix.rst` gives the method and the area by Vt.
@@ -77,8 +77,8 @@ build, and `runs/vt_mix.rst` gives the method and the area by Vt.
 | Level | LVT cells | RVT cells | LVT share of cell area | Clock tree | Hold buffers | Leakage, slow | Leakage, typical |
 |---|---|---|---|---|---|---|---|
 | `mc_interp` (each) | 4,985 | 37,046 | 9.5% | 704 LVT | 2,844 RVT | 123.9 uW | 10.5 uW |
-| `tullow_mc` (own cells) | 9,245 | 34,051 | 14.5% | 1,314 LVT | 1,098 RVT | 176.9 uW | 15.6 uW |
-| Whole block | 29,185 | 182,235 | 10.5% | 4,130 LVT | 12,474 RVT | 672.5 uW | 57.7 uW |
+| `tullow_mc` (own cells, ECO top) | 9,245 | 34,079 | 14.4% | 1,314 LVT | 1,098 RVT | 176.9 uW | 15.6 uW |
+| Whole block | 29,185 | 182,263 | 10.5% | 4,130 LVT | 12,474 RVT | 672.5 uW | 57.7 uW |
 | Memories, all 29 | | | | | | 3,738.1 uW (estimate) | 3,738.1 uW |
 
 LVT cells give 47% of the standard cells' leakage at the slow corner. The memories have typical Liberty only
@@ -92,6 +92,7 @@ the working repository and do not travel with a clone; check out the commit inst
 
 | Release | Commit | Record | Partition | Top | Top cells, cell area |
 |---|---|---|---|---|---|
+| 1.3 | `6ad88b0` | `runs/release_1_3.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput), the ECO top and the release 1.2 top | 43,324, 7,405.4 um2 |
 | 1.2 | `0d555b6` | `runs/release_1_2.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 43,296, 7,403.2 um2 |
 | 1.1 | `30810d6` | `runs/release_1_1.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 64,998, 9,506.5 um2 |
 | 1.0 | `3cfb5bc` | `runs/release.rst` | SIGNOFF FAIL on its record alone, PASS once renewed | SIGNOFF FAIL | 64,310, 9,242 um2 |
@@ -132,38 +133,48 @@ with the RTL, the partition and both outlines unchanged (`runs/top_lean.rst`):
 | Flat skew, `pred_valid`, `cmd_ready` | 98.4, 558.3, 596.2 ps | 84.5, 570.3, 614.7 ps |
 | Sign-off setup and hold | +21.4, +5.2 ps | +56.6, +4.7 ps |
 
-### ECO for release 1.3: explicit bi-prediction offset
+### Release 1.3: explicit bi-prediction offset as a functional ECO
 
 The block packet's offset field is now 11 bits at [15:5], o0 + o1 for a bi-predicted block and 2 o0 for a
 uni-predicted one, and the merge rounds with (f + 1) 2^(s-1), so explicit bi-prediction is exact for every offset
 pair (`doc/spec.rst`, section Arithmetic). A packet with bit 5 at 0 gives the samples it gave before. The change was
 reviewed from the specification alone (`doc/design_review.rst`, last section) and made as a functional ECO on the
-routed release 1.2 top, which `make` still rebuilds byte for byte (`runs/eco_bipred_offset.rst`):
+routed release 1.2 top, which `make` still rebuilds byte for byte (`runs/eco_bipred_offset.rst` for the edit,
+`runs/release_1_3.rst` for the release run):
 
 - `eco/bipred_offset/bipred_offset.patch` changes the RTL of the dispatcher and the merge, the model, the
   testbench and the directed case, and `make eco-source` applies it to a copy. The directed run fails on release
   1.2's RTL from the first odd field and passes on the patched copy.
-- `make eco-bipred` synthesizes the patched top, finds the 40 changed register inputs by comparing the two netlists,
-  copies their cones beside their loads with every routed cell locked, removes the 67 cells left without a load,
-  and routes the 167 touched nets.
+- `make eco-bipred` checks that its start is release 1.2's final DEF, synthesizes the patched top, finds the 40
+  changed register inputs by comparing the two netlists, copies their cones beside their loads with every routed
+  cell locked, removes the 67 cells left without a load, and routes the 167 touched nets.
 - `signoff/tullow_mc_bipred_offset.toml` signs the result with the top's limits, the patched bench and release
-  1.2's final DEF as the frozen start.
+  1.2's final DEF as the frozen start (ports, pins, pin order, outline, placement, clock tree and the grid's top
+  layers: no change but the listed ones).
+- `make handoff` delivers the ECO top's views beside the partition's, whose DEF and netlist are release 1.2's.
+- The hand-off SPEF of both levels now comes from OpenROAD's extractor, which gives sign-off's SPEF line for line,
+  and the hand-off SDC is resolved on it (`runs/handoff_sdc.rst`, section Delivered parasitics). The hand-off
+  SDC is one per mode and corner, and the Vt mix is reported (`make report-vt`), both new in this release.
 
-Figures from the development build of commit `49e2686` and the ECO configuration's whole sign-off on it
-(SIGNOFF OPEN, throughput alone open, as the release top):
+Figures from release run 1.3 (commit `6ad88b0`), both tops from the same build:
 
-| Top | Release 1.2 | ECO |
+| Top | Release 1.2 | Release 1.3 (ECO) |
 |---|---|---|
+| Verdict | SIGNOFF OPEN (throughput) | SIGNOFF OPEN (throughput) |
 | Cells added, removed, resized, moved | | 95 (one register), 67, 0, 0 (goals: at most 400 added, none moved) |
+| Nets rerouted (sign-off's count) | | 255 |
 | Placed and routed cells, cell area | 43,296, 7,403.2 um2 | 43,324, 7,405.4 um2 |
 | Sign-off setup and hold | +56.6, +4.7 ps | +56.6, +3.0 ps (same input path, `cmd_data[12]`) |
 | Flat skew, `pred_valid`, `cmd_ready` | 84.5, 570.3, 614.7 ps | 84.4, 570.5, 614.8 ps |
 | Power, whole block on the workload | 253.94 mW | 253.94 mW |
 | Top's own cells by Vt, leakage at SS 100 C | 9,245 LVT, 34,051 RVT, 176.9 uW | 9,245 LVT, 34,079 RVT, 176.9 uW |
-| Hand-off SDC against sign-off, worst port | 2.8 ps | 2.8 ps |
+| Hand-off SDC against sign-off, worst port | 2.4 ps, as this release writes it (release 1.2's own: 47.1 ps) | 0.8 ps (partition 1.5 ps), on the delivered SPEF |
 
 The ECO's project checks pass: flat timing, scan shift, reset sweep on the netlists, four-state reset on the
-patched RTL, floorplan and Vt. The partition's DEF and netlist are release 1.2's.
+patched RTL, floorplan and Vt. The worst new path, from the merge's bi flag through the new increment to
+`stage1_addend[14]`, has 94.1 ps of setup in the layout tool at the slow corner. The hold margin fell by 1.7 ps on
+an input path that the ECO did not touch, because the added register moved the mean clock arrival that port budgets
+count from.
 
 ## Open items
 
@@ -171,9 +182,9 @@ patched RTL, floorplan and Vt. The partition's DEF and netlist are release 1.2's
   (`runs/throughput.rst`). The L2 now does 1.21 lookups a request at 57% tag pipeline use. With 4 fabric cycles
   of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
   to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
-- The top's hold margin at sign-off is 4.7 ps, on the input path from `cmd_data[12]` into the parser's skid buffer
-  at the fast corner. Port hold counts from the mean clock arrival, and the ECO's hold round leaves ports to
-  sign-off. The prediction outputs, launched early from the port pocket, pass sign-off's hold with 23.3 ps, while
+- The top's hold margin at sign-off is 3.0 ps (4.7 ps before the ECO), on the input path from `cmd_data[12]`
+  into the parser's skid buffer at the fast corner. Port hold counts from the mean clock arrival, and the top
+  flow's hold round leaves ports to sign-off. The prediction outputs, launched early from the port pocket, pass sign-off's hold with 23.3 ps, while
   flat timing, which takes the mean over every level, reads them 3.4 ps short at the fast corner; flat timing
   judges only paths between registers.
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for
@@ -182,13 +193,14 @@ patched RTL, floorplan and Vt. The partition's DEF and netlist are release 1.2's
   this as a fault of the command. The hand-off SDC, one per mode and corner, holds sign-off's reading as
   numbers. The hand-off SPEF now comes from OpenROAD's extractor, which gives sign-off's parasitics line for line
   where the layout tool's read 7% more wire capacitance. Timed in the layout tool on the delivered SPEF, every port
-  of the partition and the ECO top lies within 1.5 ps of sign-off's (`make sdc-compare-handoff`, development build;
-  before, up to 14.0 ps).
-- Release 1.3 has not been built from a clean checkout: the ECO's figures above come from the development build
-  of commit `49e2686`, and `make signoff` with the ECO has not yet run whole.
+  of the partition and the ECO top lies within 1.5 ps of sign-off's (`make sdc-compare-handoff`, release run 1.3;
+  before, up to 14.0 ps). The release 1.2 top's SDC lies within 2.4 ps, 0.6 ps inside the 3 ps tolerance, because
+  its copy counts from another register than sign-off picks.
+- The partition's Liberty views were written on the layout tool's extraction, 7% more wire capacitance than the
+  delivered SPEF, since the top was built and signed off with them; they stay as release 1.2 made them.
 - Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
   predates the offset change and that the review of the change found (`doc/design_review.rst`).
-- The ECO's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
+- The top flow's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
   230 to 236 ps behind the pins, depending on the pins' edges.
 - Sign-off's DRC runs its deck on a draw of the top's and the partition's windows. The router's own check of every
   wire reports no marker at either level.
@@ -221,6 +233,7 @@ needs Debian's `rumur`.
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
+    make sdc-compare-handoff   # the delivered SDC on the delivered SPEF against sign-off, every port within 3 ps
     make report-top  # cells that layout added to the top by kind, and its gated clock leaves
     make report-vt   # cells, cell area and leakage by Vt of both levels, clock trees and hold buffers
     make help        # every target
@@ -245,4 +258,4 @@ not their dates (`runs/content_stamps.rst`), so a build folder survives a checko
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
-| `runs/` | Table of runs and a record of each decisive run (`release_1_2.rst` for the figures above) |
+| `runs/` | Table of runs and a record of each decisive run (`release_1_3.rst` for the figures above) |
