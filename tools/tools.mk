@@ -13,6 +13,11 @@ synthesize = SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_NETLIS
 	SYNTH_THREADS='$(THREADS)' $(GATESYN) tools/synth.tcl > $(5)/synth.log 2>&1 \
 	|| { tail -30 $(5)/synth.log; exit 1; }
 
+# Mapping of an ECO's added logic onto spare kinds
+# $(call map_spares,LIBERTY,CELLS,SOURCE,NETLIST,REPORT_DIR)
+map_spares = MAP_LIBERTY='$(1)' MAP_CELLS='$(2)' MAP_SOURCE='$(3)' MAP_NETLIST='$(4)' MAP_REPORTS='$(5)' \
+	$(GATESYN) tools/eco_map.tcl > $(5)/map.log 2>&1 || { tail -30 $(5)/map.log; exit 1; }
+
 # Layout
 # The ORFS make flow runs its OpenROAD scripts in laypnr. The hooks give
 # laypnr's own options to the steps that take them.
