@@ -517,8 +517,19 @@ eco_round = DATABASE=$(1) OUTPUT=$(2) ECO_CHECK=$(3) ECO_MARGIN=$(4) ECO_SETUP_K
 .PHONY: eco-top
 eco-top: $(ECO_RESULTS)/6_final.gds
 
+# The stage's settings, in a file whose content changes only with them
+ECO_SETTINGS := $(BUILD)/tullow_mc/eco_settings.txt
+$(ECO_SETTINGS): FORCE
+	@mkdir -p $(dir $@)
+	@printf '%s\n' "setup $(ECO_SETUP_MARGIN) hold $(ECO_HOLD_MARGIN) port $(ECO_PORT_HOLD_MARGIN)" \
+		"east $(ECO_EAST_HOLD_MARGIN_SLOW) keep $(ECO_HOLD_SETUP_KEEP) skew $(ECO_CLOCK_SKEW) tries $(ECO_CLOCK_TRIES)" \
+		"budgets $(ECO_PIN_BUDGETS) margin $(ECO_PIN_MARGIN) trim $(CLOCK_TRIM_SIZES) partition $(CLOCK_TRIM_PARTITION)" \
+		"leakage floor $(LEAKAGE_SETUP_FLOOR) group $(LEAKAGE_GROUP) hold $(TOP_LEAKAGE_HOLD_MARGIN) keep $(TOP_LEAKAGE_KEEP)" \
+		"dont_use $(DONT_USE)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(SUMS)/eco-top.sha256: flow/eco.tcl flow/eco_clock.tcl flow/clock_trim.tcl flow/extract_timing.tcl tools/pnr_extract.tcl \
-	flow/leakage.tcl constraints/tullow_mc.flow.sdc Makefile
+	flow/leakage.tcl constraints/tullow_mc.flow.sdc $(ECO_SETTINGS)
 $(ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds $(SUMS)/eco-top.sha256
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(ECO_VARIANT) \
 		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(ECO_VARIANT)
@@ -852,6 +863,115 @@ fault-sdc-compare: $(TOP_HANDOFF_SDC)
 	else echo "fault: FAIL (the comparison did not single out the SDC with a swapped reference register)"; exit 1; fi
 
 # Hand-off views
+# Metal-only ECO: clear-on-read error flags and the layout revision
+# Release 2.0 stays as it is. The patch changes the RTL, the model, the
+# testbench and the case files, and is applied to a copy whose top is
+# synthesized as the release's was. The ECO reads the changed cones from
+# that netlist and maps them onto the routed top's spare cells; only the
+# nets it touches are routed, on M1 to M5, with every other wire held.
+SCLR := $(BUILD)/eco/status_clear
+SCLR_PATCH := eco/status_clear/status_clear.patch
+SCLR_SOURCE := $(SCLR)/source
+SCLR_INPUTS := $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+SCLR_RTL := $(addprefix $(SCLR_SOURCE)/,$(TOP_RTL))
+SCLR_NETLIST := $(SCLR)/synth/tullow_mc.v
+
+.PHONY: eco-source eco-synth
+eco-source: $(SCLR_SOURCE)/applied
+eco-synth: $(SCLR_NETLIST)
+
+# Apply the patch to a copy
+$(SUMS)/eco-source.sha256: $(SCLR_PATCH) $(SCLR_INPUTS)
+$(SCLR_SOURCE)/applied: $(SUMS)/eco-source.sha256
+	rm -rf $(SCLR_SOURCE)
+	@mkdir -p $(SCLR_SOURCE)
+	cp -r rtl model tb tests $(SCLR_SOURCE)/
+	patch -d $(SCLR_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(SCLR_PATCH)
+	@echo "eco: $(SCLR_PATCH) applied to $(SCLR_SOURCE)"
+	touch $@
+
+# Synthesize the patched top as the release top was
+$(SCLR_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
+$(SCLR_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
+$(SUMS)/eco-synth.sha256: $(SCLR_PATCH) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl
+$(SCLR_NETLIST): $(SCLR_SOURCE)/applied $(SUMS)/eco-synth.sha256 | $(PLATFORM_STAMP)
+	@mkdir -p $(SCLR)/synth
+	@echo "synthesis: tullow_mc with the patch"
+	@$(call synthesize,tullow_mc,$(SCLR_RTL),constraints/tullow_mc.flow.sdc,$@,$(SCLR)/synth,mc_interp)
+	@grep -E "^(Cells|Registers|Area|WNS|TNS)" $(SCLR)/synth/results.txt || cat $(SCLR)/synth/results.txt
+	python3 scripts/check_vt.py $@
+
+# Map the changed cones onto the spare cells and route what they touch
+# The start must be release 2.0's final DEF, byte for byte. The cones come
+# from comparing the patched netlist with the routed one; a net whose loads
+# all take a new function is rewired once. The added logic is mapped onto
+# the spare kinds alone, each cell goes to the free spare nearest its nets,
+# and the nets that the edit touches are routed on ECO_BOTTOM_LAYER to
+# ECO_TOP_LAYER around every other wire, which stays as drawn.
+SCLR_VARIANT := status_clear
+SCLR_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(SCLR_VARIANT)
+SCLR_REPORTS := $(SCLR)/reports
+SCLR_FINAL := $(SCLR)/final
+SCLR_START := eco/status_clear/start.sha256
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M5
+ECO_SLACK_FLOOR ?= 60
+ECO_SPARE_KINDS = $(shell tail -n +2 $(TOP_SPARES) | cut -d, -f2 | grep -v -e '^TIE' -e '^SDF' | LC_ALL=C sort -u)
+SCLR_LEF_FILES = $(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef
+
+.PHONY: eco-status-clear check-eco-start
+eco-status-clear: $(SCLR_FINAL)/tullow_mc.def
+
+check-eco-start: $(TOP_FINAL)/tullow_mc.def
+	@test "$$(sha256sum $< | cut -d' ' -f1)" = "$$(cat $(SCLR_START))" \
+		&& echo "eco: the start is release 2.0's final DEF, byte for byte" \
+		|| { echo "eco: FAIL $< differs from release 2.0's final DEF ($(SCLR_START))"; exit 1; }
+
+$(SUMS)/eco-status-clear.sha256: scripts/eco_spares.py scripts/eco_spare_assign.py scripts/eco_splice_def.py \
+	flow/eco_spares.tcl flow/eco_database.tcl flow/net_slack.tcl flow/extract_timing.tcl tools/pnr_extract.tcl \
+	tools/eco_map.tcl constraints/tullow_mc.func.sdc $(SCLR_START)
+$(SCLR_RESULTS)/6_final.gds: $(SCLR_NETLIST) $(TOP_FINAL)/tullow_mc.def $(TOP_SPARES) $(SUMS)/eco-status-clear.sha256
+	@$(MAKE) --no-print-directory check-eco-start
+	rm -rf $(SCLR_REPORTS) $(SCLR_RESULTS)
+	@mkdir -p $(SCLR_REPORTS) $(SCLR_RESULTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(SCLR_VARIANT) \
+		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(SCLR_VARIANT)
+	python3 scripts/eco_spares.py --routed $(TOP_FINAL)/tullow_mc.v --patched $(SCLR_NETLIST) --liberty $(SLOW_CELLS) \
+		--lef $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef) $(INTERP_ABSTRACT)/mc_interp.lef \
+		--def $(TOP_FINAL)/tullow_mc.def --tech-lef $(LEF)/asap7_tech_1x_201209.lef --top-layer $(ECO_TOP_LAYER) \
+		--logic $(SCLR_REPORTS)/logic.sv --plan $(SCLR_REPORTS)/plan.json --report $(SCLR_REPORTS)/cones.txt
+	$(call map_spares,$(foreach lib,$(SLOW_CELLS),$(if $(findstring _RVT_,$(lib)),$(lib))),$(ECO_SPARE_KINDS),$(SCLR_REPORTS)/logic.sv,$(SCLR_REPORTS)/logic_mapped.v,$(SCLR_REPORTS))
+	DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+		RC_RULES=$(RC_RULES) REPORTS=$(SCLR_REPORTS) OUTPUT=$(SCLR_REPORTS)/net_slack.tsv \
+		CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
+		$(PNR_EXTRACT_HOOK) $(PNR_EXE) -exit -threads $(THREADS) flow/net_slack.tcl > $(SCLR_REPORTS)/net_slack.log 2>&1 \
+		|| { tail -20 $(SCLR_REPORTS)/net_slack.log; exit 1; }; grep "^slack:" $(SCLR_REPORTS)/net_slack.log
+	python3 scripts/eco_spare_assign.py --plan $(SCLR_REPORTS)/plan.json --mapped $(SCLR_REPORTS)/logic_mapped.v \
+		--slack $(SCLR_REPORTS)/net_slack.tsv --slack-floor $(ECO_SLACK_FLOOR) \
+		--def $(TOP_FINAL)/tullow_mc.def --spares $(TOP_SPARES) --lef $(CELL_LEF) --tcl $(SCLR_REPORTS)/edit.tcl \
+		--nets $(SCLR_REPORTS)/nets.txt --used $(SCLR_REPORTS)/spares_used.csv --report $(SCLR_REPORTS)/spares.txt
+	LEF_FILES='$(SCLR_LEF_FILES)' START_DEF=$(TOP_FINAL)/tullow_mc.def EDIT=$(SCLR_REPORTS)/edit.tcl \
+		NETS=$(SCLR_REPORTS)/nets.txt ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+		SCRATCH_DEF=$(SCLR_REPORTS)/scratch.def REPORTS=$(SCLR_REPORTS) \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/eco_spares.tcl > $(SCLR_REPORTS)/route.log 2>&1 \
+		|| { tail -20 $(SCLR_REPORTS)/route.log; exit 1; }; grep "^eco:" $(SCLR_REPORTS)/route.log
+	python3 scripts/eco_splice_def.py --start $(TOP_FINAL)/tullow_mc.def --scratch $(SCLR_REPORTS)/scratch.def \
+		--nets $(SCLR_REPORTS)/nets.txt --out $(SCLR_REPORTS)/spliced.def
+	LEF_FILES='$(SCLR_LEF_FILES)' DEF=$(SCLR_REPORTS)/spliced.def OUTPUT=$(SCLR_RESULTS)/6_1_fill.odb \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/eco_database.tcl > $(SCLR_REPORTS)/database.log 2>&1 \
+		|| { tail -20 $(SCLR_REPORTS)/database.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(SCLR_RESULTS)/6_1_fill.sdc
+	$(call ORFS,tullow_mc) FLOW_VARIANT=$(SCLR_VARIANT) do-6_report do-gds
+
+$(SCLR_FINAL)/tullow_mc.def: $(SCLR_RESULTS)/6_final.gds
+	@mkdir -p $(SCLR_FINAL)
+	cp $(SCLR_RESULTS)/6_final.def $@
+	cp $(SCLR_RESULTS)/6_final.gds $(SCLR_FINAL)/tullow_mc.gds
+	cp $(SCLR_RESULTS)/6_final.v $(SCLR_FINAL)/tullow_mc.v
+	cp $(SCLR_RESULTS)/6_final.spef $(SCLR_FINAL)/tullow_mc.spef
+	cp $(SCLR_REPORTS)/spares_used.csv $(SCLR_FINAL)/tullow_mc.spares.csv
+	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(SCLR_FINAL)/
+	python3 scripts/check_vt.py $@
+
 # GDS, netlist, parasitics, mode constraints, abstract, timing views and the
 # set-up of both levels, in build/handoff, with a manifest that names each
 # file, the stage that made it and its checksum.
