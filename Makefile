@@ -114,6 +114,8 @@ help:
 	@echo "                   and no SDC that reads a file"
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
+	@echo "  mask-changes     mask change list: every GDS layer of MASK_AFTER against MASK_BEFORE, written to MASK_OUT"
+	@echo "  fault-mask-changes the list on copies of MASK_BEFORE: unchanged and M2-only pass, a moved cell must fail"
 	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
@@ -945,6 +947,50 @@ fault-handoff-sdc:
 	if [ $$status -ne 0 ] && grep -q "^FAIL tullow_mc/tullow_mc.func.slow.sdc .*: line [0-9]* reads a file (source" $(FAULT_HANDOFF_SDC).log; \
 	then echo "fault: PASS (the manifest check failed on an SDC that sources a file)"; \
 	else echo "fault: FAIL (the manifest check passed an SDC that sources a file)"; exit 1; fi
+
+# Mask change list
+# Every GDS layer of the revised top is compared with the release's by an
+# XOR, and the placements of its cells, macros and partitions are compared
+# too. Only M1 to M5 and V1 to V4 may differ. The layer names come from the
+# kit's layer map and the platform's KLayout technology, at run time.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_BEFORE ?= $(TOP_FINAL)/tullow_mc.gds
+MASK_AFTER ?= $(BUILD)/tullow_mc/metal_eco/tullow_mc.gds
+MASK_OUT ?= $(BUILD)/tullow_mc/metal_eco/tullow_mc.mask_changes.rst
+MASK_LAYER_MAPS := $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap \
+	$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+mask_changes = $(KLAYOUT_PYTHON) scripts/mask_changes.py $(1) $(2) --out $(3) --threads $(THREADS) \
+	--layer-map $(MASK_LAYER_MAPS)
+
+.PHONY: mask-changes fault-mask-changes
+mask-changes:
+	@mkdir -p $(dir $(MASK_OUT))
+	$(call mask_changes,$(MASK_BEFORE),$(MASK_AFTER),$(MASK_OUT))
+
+# Mask change list on edited copies of the release top
+# The release top against itself must list no change, and a copy without
+# one M2 wire must pass with M2 counted alone. A copy with one cell moved
+# east by a site must fail on the base layers and on the placements.
+FAULT_MASK := $(BUILD)/checks/faults/mask_changes
+fault-mask-changes:
+	rm -rf $(FAULT_MASK)
+	@mkdir -p $(FAULT_MASK)
+	$(KLAYOUT_PYTHON) tests/faults/mask_edit.py $(MASK_BEFORE) --moved-cell $(FAULT_MASK)/moved_cell.gds \
+		--m2-wire $(FAULT_MASK)/m2_wire.gds
+	@$(call mask_changes,$(MASK_BEFORE),$(MASK_BEFORE),$(FAULT_MASK)/same.rst) > $(FAULT_MASK)/same.log 2>&1; \
+	status=$$?; tail -1 $(FAULT_MASK)/same.log; \
+	if [ $$status -ne 0 ] || ! grep -q "^mask: PASS, 0 changed shapes on 0 layers$$" $(FAULT_MASK)/same.log; \
+	then echo "fault: FAIL (the release top against itself did not pass without changes)"; exit 1; fi
+	@$(call mask_changes,$(MASK_BEFORE),$(FAULT_MASK)/m2_wire.gds,$(FAULT_MASK)/m2_wire.rst) > $(FAULT_MASK)/m2_wire.log 2>&1; \
+	status=$$?; tail -1 $(FAULT_MASK)/m2_wire.log; \
+	if [ $$status -ne 0 ] || ! grep -Eq "^mask: PASS, [1-9][0-9]* changed shapes? on 1 layer \(M2 20/0\)$$" $(FAULT_MASK)/m2_wire.log; \
+	then echo "fault: FAIL (the copy without one M2 wire did not pass with M2 alone counted)"; exit 1; fi
+	@$(call mask_changes,$(MASK_BEFORE),$(FAULT_MASK)/moved_cell.gds,$(FAULT_MASK)/moved_cell.rst) > $(FAULT_MASK)/moved_cell.log 2>&1; \
+	status=$$?; grep "^mask: FAIL" $(FAULT_MASK)/moved_cell.log; \
+	if [ $$status -ne 0 ] && grep -Eq "^mask: FAIL, [1-9][0-9]* layers? that may not change differ, 2 placements found" $(FAULT_MASK)/moved_cell.log \
+		&& grep -q "^Verdict: FAIL" $(FAULT_MASK)/moved_cell.rst; \
+	then echo "fault: PASS (the mask change list failed on a cell moved by a site, and passed the unchanged and M2-only copies)"; \
+	else echo "fault: FAIL (the mask change list passed a cell moved by a site)"; exit 1; fi
 
 # Whole sign-off
 # Every level is built to GDS from its RTL, then both levels go through the
