@@ -116,6 +116,7 @@ help:
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
 	@echo "  mask-changes     mask change list: every GDS layer of MASK_AFTER against MASK_BEFORE, written to MASK_OUT"
 	@echo "  fault-mask-changes the list on copies of MASK_BEFORE: unchanged and M2-only pass, a moved cell must fail"
+	@echo "  picture-spares   the top with its spares, those in SPARES_USED marked, in $(SPARE_PICTURE)"
 	@echo "  signoff          both levels from RTL to GDS, the sign-off command and the project's checks"
 	@echo "  ci               model tests, four-state check, ci-flow, then the sign-off checks of CI"
 
@@ -991,6 +992,27 @@ fault-mask-changes:
 		&& grep -q "^Verdict: FAIL" $(FAULT_MASK)/moved_cell.rst; \
 	then echo "fault: PASS (the mask change list failed on a cell moved by a site, and passed the unchanged and M2-only copies)"; \
 	else echo "fault: FAIL (the mask change list passed a cell moved by a site)"; exit 1; fi
+
+# Spare cell picture
+# The top with its spare groups and the used spares marked. The list of used
+# spares holds one instance name a line.
+SPARES_USED ?= $(BUILD)/tullow_mc/metal_eco/spares_used.txt
+SPARE_PICTURE_DEF ?= $(TOP_FINAL)/tullow_mc.def
+SPARE_PICTURE_MAP ?= $(TOP_SPARES)
+SPARE_PICTURE ?= doc/images/tullow_mc_spares.png
+
+.PHONY: picture-spares
+picture-spares: $(SPARE_PICTURE)
+
+$(SUMS)/picture-spares.sha256: scripts/spare_picture.tcl
+$(SPARE_PICTURE): $(SPARE_PICTURE_DEF) $(SPARE_PICTURE_MAP) $(SPARES_USED) $(SUMS)/picture-spares.sha256
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef' DEF=$(SPARE_PICTURE_DEF) \
+		SPARE_MAP=$(SPARE_PICTURE_MAP) SPARES_USED=$(SPARES_USED) PICTURE=$(abspath $@) PICTURE_WIDTH=2400 \
+		$(PICTURE_EXE) -no_init -gui -exit scripts/spare_picture.tcl > $(@:.png=.log) 2>&1 \
+		|| { tail -5 $(@:.png=.log); exit 1; }
+	@grep "^picture:" $(@:.png=.log)
+	@test -s $@
 
 # Whole sign-off
 # Every level is built to GDS from its RTL, then both levels go through the
