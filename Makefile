@@ -841,7 +841,7 @@ sdc-compare-handoff:
 	@status=0; \
 	$(call compare_sdc,interp) mc_interp $(INTERP_FINAL_RESULTS)/6_final.odb $(HANDOFF)/mc_interp $(BUILD)/signoff/mc_interp \
 		$(HANDOFF)/mc_interp $(BUILD)/checks/sdc_compare_handoff/mc_interp || status=1; \
-	$(call compare_sdc,top) tullow_mc $(TOP_FINAL_RESULTS)/6_final.odb $(HANDOFF)/tullow_mc $(BUILD)/signoff/tullow_mc \
+	$(call compare_sdc,top) tullow_mc $(SCLR_RESULTS)/6_final.odb $(HANDOFF)/tullow_mc $(BUILD)/signoff/tullow_mc_status_clear \
 		$(HANDOFF)/tullow_mc $(BUILD)/checks/sdc_compare_handoff/tullow_mc || status=1; \
 	exit $$status
 
@@ -972,8 +972,88 @@ $(SCLR_FINAL)/tullow_mc.def: $(SCLR_RESULTS)/6_final.gds
 	cp $(SCLR_RESULTS)/6_final.v $(SCLR_FINAL)/tullow_mc.v
 	cp $(SCLR_RESULTS)/6_final.spef $(SCLR_FINAL)/tullow_mc.spef
 	cp $(SCLR_REPORTS)/spares_used.csv $(SCLR_FINAL)/tullow_mc.spares.csv
+	python3 -c "import csv, sys; print(''.join(r['instance'] + '\\n' for r in csv.DictReader(open(sys.argv[1])) if r['used_for']), end='')" \
+		$(SCLR_FINAL)/tullow_mc.spares.csv > $(SCLR_FINAL)/tullow_mc.spares_used.txt
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(SCLR_FINAL)/
 	python3 scripts/check_vt.py $@
+
+# Parasitics, views and constraints of the ECO top, as for the release top
+SCLR_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(SCLR_FINAL)/corners/tullow_mc_$(corner).spef)
+SCLR_ABSTRACT := $(SCLR)/abstract
+SCLR_SDC := $(SCLR)/sdc
+SCLR_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(SCLR_SDC)/tullow_mc.$(mode).$(corner).sdc))
+
+.PHONY: spef-status-clear views-status-clear sdc-status-clear
+spef-status-clear: $(SCLR_CORNER_SPEF)
+views-status-clear: $(SCLR_ABSTRACT)/tullow_mc.lef
+sdc-status-clear: $(SCLR_HANDOFF_SDC)
+
+$(SCLR_FINAL)/corners/tullow_mc_%.spef: $(SCLR_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef $(SUMS)/spef-top.sha256
+	@mkdir -p $(dir $@)
+	$(call extract_handoff,$(SCLR_FINAL)/tullow_mc.def,$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef,$*,$@)
+	@tail -1 $(@:.spef=.log)
+
+write_sclr_view = LEVEL=tullow_mc DATABASE=$(SCLR_RESULTS)/6_final.odb SPEF=$(SCLR_FINAL)/corners/tullow_mc_$(2).spef \
+	TREE_BUILT=1 SCAN_FREE=$(if $(filter scan_shift,$(1)),1,0) SDC=constraints/tullow_mc.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	CORNER_LIBS='$(call cells_of,$(2)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(2).lib' \
+	LIBRARY_NAME=$(call top_view_name,$(1),$(2)) VIEW=$(SCLR_ABSTRACT)/$(call top_view_name,$(1),$(2)).lib LEF='$(3)' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(SCLR_ABSTRACT)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(SCLR_ABSTRACT)/$(1)_$(2).log; exit 1; }
+
+$(SCLR_ABSTRACT)/tullow_mc.lef: $(SCLR_FINAL)/tullow_mc.def $(SCLR_CORNER_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef \
+		$(SUMS)/views-top.sha256
+	@mkdir -p $(SCLR_ABSTRACT)
+	@echo "views: tullow_mc with the ECO, each corner in a session of its own"
+	$(call write_sclr_view,func,slow,$@.new)
+	$(call write_sclr_view,func,typical,)
+	$(call write_sclr_view,func,fast,)
+	$(call write_sclr_view,scan_shift,slow,)
+	$(call write_sclr_view,scan_shift,typical,)
+	$(call write_sclr_view,scan_shift,fast,)
+	mv $@.new $@
+
+# $(call sclr_sdc_rule,MODE,CORNER)
+define sclr_sdc_rule
+$(SCLR_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(SCLR_FINAL)/tullow_mc.def \
+		$(SCLR_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
+	@mkdir -p $(SCLR_SDC)
+	$$(call sdc_session,tullow_mc,$(SCLR_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(SCLR_FINAL)/tullow_mc.def,,$(SCLR_FINAL)/corners)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call sclr_sdc_rule,$(mode),$(corner)))))
+
+# Timing of the paths through the used spares
+# The slack at each used spare's output and at each net that it reads, with
+# setup at the slow corner and hold at the fast one, from the ECO top's own
+# extraction; the project's floor for both is the sign-off's margin.
+SCLR_PATHS := $(SCLR_REPORTS)/paths
+ECO_PATH_SETUP_FLOOR ?= 25
+ECO_PATH_HOLD_FLOOR ?= 5
+sclr_slack = DATABASE=$(SCLR_RESULTS)/6_final.odb SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	RC_RULES=$(RC_RULES) REPORTS=$(SCLR_PATHS) OUTPUT=$(SCLR_PATHS)/net_slack_$(1).tsv \
+	CORNER_LIBS='$(call cells_of,$(1)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib' \
+	$(PNR_EXTRACT_HOOK) $(PNR_EXE) -exit -threads $(THREADS) flow/net_slack.tcl > $(SCLR_PATHS)/net_slack_$(1).log 2>&1 \
+	|| { tail -20 $(SCLR_PATHS)/net_slack_$(1).log; exit 1; }
+
+.PHONY: eco-paths
+eco-paths: $(SCLR_FINAL)/tullow_mc.def
+	@mkdir -p $(SCLR_PATHS)
+	$(call sclr_slack,slow)
+	$(call sclr_slack,fast)
+	python3 scripts/eco_paths.py --edit $(SCLR_REPORTS)/edit.tcl --slow $(SCLR_PATHS)/net_slack_slow.tsv \
+		--fast $(SCLR_PATHS)/net_slack_fast.tsv --setup-floor $(ECO_PATH_SETUP_FLOOR) --hold-floor $(ECO_PATH_HOLD_FLOOR) \
+		--out $(SCLR_PATHS)/paths.txt
+
+# The path check with a setup floor above every new path's slack must fail
+.PHONY: fault-eco-paths
+fault-eco-paths:
+	@mkdir -p $(BUILD)/checks/faults
+	@python3 scripts/eco_paths.py --edit $(SCLR_REPORTS)/edit.tcl --slow $(SCLR_PATHS)/net_slack_slow.tsv \
+		--fast $(SCLR_PATHS)/net_slack_fast.tsv --setup-floor 2000 --hold-floor $(ECO_PATH_HOLD_FLOOR) \
+		--out $(BUILD)/checks/faults/eco_paths.txt > $(BUILD)/checks/faults/eco_paths.log 2>&1; status=$$?; \
+	tail -1 $(BUILD)/checks/faults/eco_paths.log; \
+	if [ $$status -ne 0 ] && grep -q "^eco-paths: FAIL" $(BUILD)/checks/faults/eco_paths.log; \
+	then echo "fault: PASS (the path check failed under a setup floor of 2000 ps)"; \
+	else echo "fault: FAIL (the path check passed under a setup floor of 2000 ps)"; exit 1; fi
 
 # GDS, netlist, parasitics, mode constraints, abstract, timing views and the
 # set-up of both levels, in build/handoff, with a manifest that names each
@@ -990,17 +1070,18 @@ TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corne
 
 .PHONY: handoff check-handoff fault-handoff fault-handoff-sdc setup-interp setup-top
 handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_HANDOFF_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
-		$(INTERP_SPARES) $(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF) $(TOP_HANDOFF_SDC) $(TOP_SPARES)
+		$(INTERP_SPARES) $(SCLR_FINAL)/tullow_mc.def $(SCLR_ABSTRACT)/tullow_mc.lef $(SCLR_CORNER_SPEF) $(SCLR_HANDOFF_SDC) \
+		$(MASK_OUT)
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
 	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_HANDOFF_CORNER_SPEF) $(HANDOFF)/mc_interp/
 	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
 	cp $(INTERP_HANDOFF_SDC) $(HANDOFF)/mc_interp/
 	cp $(INTERP_SPARES) $(HANDOFF)/mc_interp/
-	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_CORNER_SPEF) $(HANDOFF)/tullow_mc/
-	cp $(addprefix $(TOP_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
-	cp $(TOP_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
-	cp $(TOP_SPARES) $(HANDOFF)/tullow_mc/
+	cp $(SCLR_FINAL)/tullow_mc.gds $(SCLR_FINAL)/tullow_mc.v $(SCLR_CORNER_SPEF) $(HANDOFF)/tullow_mc/
+	cp $(addprefix $(SCLR_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
+	cp $(SCLR_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
+	cp $(SCLR_FINAL)/tullow_mc.spares.csv $(MASK_OUT) $(HANDOFF)/tullow_mc/
 	cp scripts/setup_level.py scripts/make_platform.py $(HANDOFF)/setup/
 	$(MAKE) --no-print-directory setup-interp setup-top
 	cp $(SETUP)/mc_interp/mc_interp.views.csv $(HANDOFF)/mc_interp/
@@ -1013,14 +1094,15 @@ handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP
 		--stage sdc-interp $(addprefix mc_interp/,$(notdir $(INTERP_HANDOFF_SDC))) \
 		--stage setup-interp mc_interp/mc_interp.views.csv \
 		--stage spares-interp mc_interp/mc_interp.spares.csv \
-		--stage route-top $(TOP_HANDOFF) \
-		--stage views-top tullow_mc/tullow_mc.lef \
-		--stage views-top --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
-		--stage views-top --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
-		--stage spef-top $(TOP_HANDOFF_SPEF) \
-		--stage sdc-top $(addprefix tullow_mc/,$(notdir $(TOP_HANDOFF_SDC))) \
+		--stage eco-status-clear $(TOP_HANDOFF) \
+		--stage views-status-clear tullow_mc/tullow_mc.lef \
+		--stage views-status-clear --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
+		--stage views-status-clear --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
+		--stage spef-status-clear $(TOP_HANDOFF_SPEF) \
+		--stage sdc-status-clear $(addprefix tullow_mc/,$(notdir $(SCLR_HANDOFF_SDC))) \
 		--stage setup-top tullow_mc/tullow_mc.views.csv \
-		--stage spares-top tullow_mc/tullow_mc.spares.csv \
+		--stage eco-status-clear tullow_mc/tullow_mc.spares.csv \
+		--stage mask-changes tullow_mc/$(notdir $(MASK_OUT)) \
 		--stage scripts setup/setup_level.py setup/make_platform.py
 	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
 	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
@@ -1076,17 +1158,21 @@ fault-handoff-sdc:
 # kit's layer map and the platform's KLayout technology, at run time.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_BEFORE ?= $(TOP_FINAL)/tullow_mc.gds
-MASK_AFTER ?= $(BUILD)/tullow_mc/metal_eco/tullow_mc.gds
-MASK_OUT ?= $(BUILD)/tullow_mc/metal_eco/tullow_mc.mask_changes.rst
+MASK_AFTER ?= $(SCLR_FINAL)/tullow_mc.gds
+MASK_OUT ?= $(SCLR_FINAL)/tullow_mc.mask_changes.rst
 MASK_LAYER_MAPS := $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap \
 	$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 mask_changes = $(KLAYOUT_PYTHON) scripts/mask_changes.py $(1) $(2) --out $(3) --threads $(THREADS) \
 	--layer-map $(MASK_LAYER_MAPS)
 
 .PHONY: mask-changes fault-mask-changes
-mask-changes:
+mask-changes: $(MASK_OUT)
+
+$(SUMS)/mask-changes.sha256: scripts/mask_changes.py
+$(MASK_OUT): $(MASK_BEFORE) $(MASK_AFTER) $(SUMS)/mask-changes.sha256
 	@mkdir -p $(dir $(MASK_OUT))
-	$(call mask_changes,$(MASK_BEFORE),$(MASK_AFTER),$(MASK_OUT))
+	$(call mask_changes,$(MASK_BEFORE),$(MASK_AFTER),$(MASK_OUT).new) || { rm -f $(MASK_OUT).new; exit 1; }
+	mv $(MASK_OUT).new $(MASK_OUT)
 
 # Mask change list on edited copies of the release top
 # The release top against itself must list no change, and a copy without
@@ -1116,9 +1202,9 @@ fault-mask-changes:
 # Spare cell picture
 # The top with its spare groups and the used spares marked. The list of used
 # spares holds one instance name a line.
-SPARES_USED ?= $(BUILD)/tullow_mc/metal_eco/spares_used.txt
-SPARE_PICTURE_DEF ?= $(TOP_FINAL)/tullow_mc.def
-SPARE_PICTURE_MAP ?= $(TOP_SPARES)
+SPARES_USED ?= $(SCLR_FINAL)/tullow_mc.spares_used.txt
+SPARE_PICTURE_DEF ?= $(SCLR_FINAL)/tullow_mc.def
+SPARE_PICTURE_MAP ?= $(SCLR_FINAL)/tullow_mc.spares.csv
 SPARE_PICTURE ?= doc/images/tullow_mc_spares.png
 
 .PHONY: picture-spares
@@ -1129,17 +1215,20 @@ $(SPARE_PICTURE): $(SPARE_PICTURE_DEF) $(SPARE_PICTURE_MAP) $(SPARES_USED) $(SUM
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef' DEF=$(SPARE_PICTURE_DEF) \
 		SPARE_MAP=$(SPARE_PICTURE_MAP) SPARES_USED=$(SPARES_USED) PICTURE=$(abspath $@) PICTURE_WIDTH=2400 \
-		$(PICTURE_EXE) -no_init -gui -exit scripts/spare_picture.tcl > $(@:.png=.log) 2>&1 \
-		|| { tail -5 $(@:.png=.log); exit 1; }
-	@grep "^picture:" $(@:.png=.log)
+		$(PICTURE_EXE) -no_init -gui -exit scripts/spare_picture.tcl > $(SCLR)/spares_picture.log 2>&1 \
+		|| { tail -5 $(SCLR)/spares_picture.log; exit 1; }
+	@grep "^picture:" $(SCLR)/spares_picture.log
 	@test -s $@
 
 # Whole sign-off
-# Every level is built to GDS from its RTL, then both levels go through the
-# sign-off command, partition first, and the project's own checks run on
-# the final netlists. Every step runs even after a failure, and the summary
-# names each one that failed. SIGNOFF_FLAGS=--release holds both levels to
-# the release bars.
+# Every level is built to GDS from its RTL, and the ECO top from the release
+# top; the hand-off constraints are written before any sign-off run, so that
+# they name the commit before SIGNOFF_FLAGS=--record changes the sign-off
+# record. Then both levels and the ECO top go through the sign-off command,
+# partition first, and the project's own checks run on the final netlists.
+# Every step runs even after a failure, and the summary names each one that
+# failed. SIGNOFF_FLAGS=--release holds every configuration to the release
+# bars.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -1147,6 +1236,8 @@ signoff:
 	$(MAKE) --no-print-directory platform
 	$(MAKE) --no-print-directory route-interp views-interp
 	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory eco-status-clear views-status-clear
+	$(MAKE) --no-print-directory sdc-interp sdc-top sdc-status-clear
 	@failed=""; \
 	run() { name=$$1; shift; echo "signoff: $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run bumps $(MAKE) --no-print-directory check-bumps; \
@@ -1159,6 +1250,14 @@ signoff:
 	run flat-timing $(MAKE) --no-print-directory flat-timing; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run vt python3 scripts/check_vt.py $(INTERP_FINAL)/mc_interp.v $(TOP_FINAL)/tullow_mc.v $(INTERP_FINAL)/mc_interp.def $(TOP_FINAL)/tullow_mc.def; \
+	run sign-off-eco signoff run signoff/tullow_mc_status_clear.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tullow_mc_status_clear; \
+	run eco-paths $(MAKE) --no-print-directory eco-paths; \
+	run eco-mask-changes $(MAKE) --no-print-directory mask-changes; \
+	run eco-fourstate bash tests/fourstate/run.sh $(SCLR_SOURCE)/rtl; \
+	run eco-reset-sweep-netlist bash tests/reset_sweep/netlists.sh tullow_mc_status_clear; \
+	run eco-scan bash tests/scan/run.sh $(SCLR_FINAL)/tullow_mc.v tullow_mc $(INTERP_FINAL)/mc_interp.v; \
+	run eco-flat-timing $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(SCLR_FINAL) FLAT_OUT=$(BUILD)/checks/flat_status_clear; \
+	run eco-vt python3 scripts/check_vt.py $(SCLR_FINAL)/tullow_mc.v $(SCLR_FINAL)/tullow_mc.def; \
 	if [ -z "$$failed" ]; then echo "signoff: every step passed"; else echo "signoff: FAIL$$failed"; exit 1; fi
 
 # Floorplan and scan check of each placed level

@@ -30,7 +30,12 @@ def digest(path):
 
 def describe(root, name, stage, mode):
     path = root / name
-    kind = "spare_map" if path.name.endswith(".spares.csv") else KINDS.get(path.suffix, path.suffix.lstrip("."))
+    if path.name.endswith(".spares.csv"):
+        kind = "spare_map"
+    elif path.name.endswith(".mask_changes.rst"):
+        kind = "mask_change_list"
+    else:
+        kind = KINDS.get(path.suffix, path.suffix.lstrip("."))
     level = Path(name).parts[0] if len(Path(name).parts) > 1 and kind != "setup_script" else "both"
     corner = CORNER.search(path.name)
     sdc_mode = SDC_MODE.search(path.name) if kind == "sdc" else None
