@@ -86,3 +86,11 @@ interp_leakage_1,mc_interp,sign-off slack,31.9,,4.4,,,7371,42489,"development bu
 top_port_hold_5,tullow_mc,sign-off slack,31.4,,9.9,,,,,"development build of commit 7c53151: east outputs mended at the slow corner alone to 12 ps, pocket 8 ps inside the pin budgets, setup round at 25 ps without the east outputs; signoff --only slack,electrical passes; flat timing passes every port: east output hold +31.4 ps slow, +15.9 ps fast, input hold +16.0 ps fast, pred_* 569.5 ps and cmd_ready 607.7 ps from the clock pin, setup between registers +31.2 ps; leakage 133.1 uW at the top (run records Port hold at the top, Leakage recovery)"
 interp_release_6,mc_interp,sign-off,31.9,,4.4,,0,7371,42489,"release run 2.0 from a clean checkout of commit d1afa88 with --record: SIGNOFF PASS (28 checks); 288 spare cells; leakage 106.5 uW at SS after the stage (117.5 before); hand-off SDC on the delivered SPEF within 0.8 ps of sign-off at every port"
 top_release_5,tullow_mc,sign-off,31.4,,9.9,,0,7425,43285,"release run 2.0 from a clean checkout of commit d1afa88 with --record: SIGNOFF OPEN (28 checks pass, throughput goal open); 340 spare cells; whole-block leakage 559.2 uW at SS (638.0 before the stage, 672.5 in release 1.3); port hold from the mean arrival +31.4/+15.9 ps (pred_valid), inputs +9.9 ps at FF in sign-off's reading; flat skew 86.8 ps, pred_* 569.5 ps and cmd_ready 607.7 ps from the clock pin; power 254.42 mW (release 1.3 253.94 mW); hand-off SDC within 1.8 ps of sign-off; every project check passes"
+interp_power_13,mc_interp,sign-off power,,,,,,7328,42031,"release 1.3's partition rebuilt from commit 6ad88b0: signoff --only power 34.188 mW; clock buffers and gates 1.801, registers 4.174, hold buffers 0.064, other logic 1.866, memories 26.272, leakage 0.012 mW; tree 497 buffers in 5 levels, free part 76 buffers 1.308 mW (run record Power rise of release 2.0)"
+interp_power_20,mc_interp,sign-off power,,,,,,7371,42489,"release run 2.0's partition (commit d1afa88): signoff --only power 34.246 mW; clock 1.872, registers 4.173, hold 0.058, other logic 1.840, spares 0.020, memories 26.274, leakage 0.010 mW; tree 648 buffers in 6 levels, free part 146 buffers 1.385 mW"
+interp_power_nospare,mc_interp,sign-off power,,,,,,7328,42031,"flow of d1afa88 with POST_GLOBAL_PLACE_TCL= (no spares): layout ahead of the leakage stage equals release 1.3's byte for byte; 34.161 mW, clock 1.800 mW"
+interp_power_noleakage,mc_interp,sign-off power,,,,,,7371,42489,"release run 2.0's layout ahead of the leakage stage: 34.263 mW, clock 1.872 mW; the spares ahead of the tree give +0.075 mW, the stage -0.018 mW"
+interp_power_tied,mc_interp,sign-off power,,,,,,,,"flow of d1afa88 with the spare flops' clock pins tied: tree 516 buffers in 6 levels, 34.253 mW, clock 1.894 mW, free part 98 buffers 1.404 mW"
+interp_power_after_tree,mc_interp,sign-off power,,,,,,,,"flow of d1afa88 with the spares added after the tree, each spare flop on the nearest free leaf: release 1.3's tree, 34.197 mW, clock 1.818 mW; timing not signed off (stage hold 1.6 ps)"
+interp_power_density_nospare,mc_interp,sign-off power,,,,,,,,"eight builds without spares at PLACE_DENSITY 0.60 to 0.64, read ahead of the leakage stage: 34.127 to 34.332 mW, clock group 1.786 to 1.956 mW (mean 1.868)"
+interp_power_density_spare,mc_interp,sign-off power,,,,,,,,"the same eight densities with spares: 34.164 to 34.356 mW, clock group 1.802 to 1.973 mW (mean 1.890); spares add 0.022 mW of clock power on average, with 0.075 mW of spread between pairs"
