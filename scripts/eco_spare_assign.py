@@ -314,6 +314,27 @@ def main():
     Path(args.tcl).write_text("\n".join(lines) + "\n")
     Path(args.nets).write_text("\n".join(sorted(touched)) + "\n")
 
+    # The endpoints that each spare serves
+    serves = {}
+    for index in range(len(gates)):
+        seen = set()
+        stack = [index]
+        ports = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for pin, signal in gates[current][2].items():
+                signal = signal.lstrip("\\")
+                if pin != output_pin:
+                    continue
+                if signal in outputs:
+                    ports.add(signal)
+                stack.extend(readers[signal])
+        names = sorted({outputs[port]["mends"][0].split("/")[0].rsplit(".", 1)[-1] if len(outputs[port]["mends"]) == 1
+                        else f"{len(outputs[port]['mends'])} endpoints of {outputs[port]['net']}" for port in ports})
+        serves[index] = ", ".join(names)
     used = {spare: (name, reach) for spare, _, name, reach in rows}
     with open(args.used, "w", newline="") as handle:
         writer = csv.writer(handle)
@@ -328,9 +349,10 @@ def main():
             counts[kind_of[master]] += 1
         for kind in sorted(counts):
             out.write(f"  {kind} {counts[kind]}\n")
-        for spare, master, name, reach in rows:
+        for index, (spare, master, name, reach) in enumerate(rows):
             row = next(r for r in spares if r["instance"] == spare)
-            out.write(f"  {spare} {master} group {row['group']} for {name}, farthest pin {reach:.1f} um\n")
+            out.write(f"  {spare} {master} group {row['group']}, farthest pin {reach:.1f} um, "
+                      f"serves {serves[index]}\n")
         out.write(f"routed nets read {len(reads)}\n")
         for spare, pin, net, value in reads:
             figure = "no slack" if value is None else f"setup slack {value:.1f} ps"
