@@ -272,13 +272,40 @@ Up to 32 bursts are outstanding, counted from the cycle their address is present
 its address until accepted, and is withdrawn only by ``fabric_rst_n``. ``axi_rready`` is normally 1 and falls only when
 the block's 64-beat fill FIFO is nearly full. The block counts bursts by ``axi_rlast`` and lines by beats, so every
 burst must return exactly four beats with ``axi_rlast`` on the fourth. Any response other than OKAY marks the line as
-unreadable, and the blocks that read it are answered with an error. The line is not fetched again until a reference
-write or a core reset.
+unreadable, and the blocks that read it are answered with an error. The line is not fetched again while the L2
+holds it, which ends at a reference write, at a core reset, or when the L2 replaces the line.
 
 The sustained workload of the testbench reads 3.02 bytes of reference data per interpolated sample, so four samples a
 cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (specification, section
 Throughput). At that rate 32 outstanding bursts cover a round trip of up to about 168 core cycles, and a longer one
 lowers the throughput.
+
+Status word
+-----------
+
+Read bits 19:16 of the status word once after each core reset, with the first status read. They hold the layout
+revision, 1 from release 2.1 on and 0 in release 2.0 and earlier. The revision tells your driver how the two error
+flags behave.
+
+From release 2.1, bit 0 (read error) and bit 1 (bad packet) clear on read. Each status read reports the errors since
+the read before it, and every error is reported by exactly one read. A status read waits until every block ahead of
+it has been answered, so a read sent behind the last block of a frame reports that frame's errors, and errors of
+later blocks go to the next read. That makes per-frame counts possible, and tells a transient fault (a bit that is
+set in one frame) from a lasting one (set frame after frame). Note these points:
+
+- Every status read clears the flags, whoever sends it. If more than one agent reads status, one of them must read
+  it and pass the flags on, or the others lose errors.
+- Bit 0 counts fetches with an error response, not blocks. A block that reads an error line still held in the L2 is
+  answered with status 5 but raises no flag. To count the blocks that had a read error, count the answers with
+  status 5 on the prediction stream.
+- The error line stays in the L2 until a reference write, a core reset, or until the L2 replaces it. After that the
+  line is fetched again, so a lasting fault sets bit 0 again in a later frame that reads the line, for example after
+  the reference writes of the next frame.
+
+In release 2.0 and earlier (revision 0), both flags stay set until a core reset, and a core reset also loses the
+coefficient table, the modes and the references. A driver for those releases can only learn that an error has
+happened since reset. It counts read errors from the status 5 answers and bad packets from the status 1 and 2
+answers.
 
 Scan
 ----

@@ -200,14 +200,39 @@ samples. The status word of a status read has these bits, and all others are 0:
 
    * - Bits
      - Field
+     - Release 2.1
+     - Release 2.0 and earlier
    * - 0
-     - Read error seen: a fill beat had an error response since core reset
+     - Read error seen
+     - A fill beat had an error response since the last status read. Clears on read
+     - A fill beat had an error response since core reset
    * - 1
-     - Bad packet seen: a packet was answered with status 1 or 2 since core reset
+     - Bad packet seen
+     - A packet was answered with status 1 or 2 since the last status read. Clears on read
+     - A packet was answered with status 1 or 2 since core reset
    * - 11:4
      - Filter set s loaded in bit 4 + s
+     - Unchanged
+     - Unchanged
    * - 15:12
      - Reference r loaded in bit 12 + r
+     - Unchanged
+     - Unchanged
+   * - 19:16
+     - Layout revision
+     - 1
+     - 0
+
+Release 2.1 brings the clear-on-read flags and the revision field. A status read reports each error event exactly
+once, and a core reset clears both flags:
+
+- Bit 1 follows command order. A packet answered with status 1 or 2 ahead of a status read is reported by that read,
+  and one behind it by the next read. A status read of the wrong length is such a packet.
+- Bit 0 is raised by each fetch whose burst has an error response, not by each block answered with status 5. Because
+  a status read waits for every earlier block, the fetches for the blocks ahead of it are reported by that read, and
+  those for the blocks behind it by the next read. A block that reads an error line still held in the L2 is answered
+  with status 5 and raises no flag, since nothing is fetched. The cycle in which a read samples bit 0, and the fate of
+  a fill beat in the cycles around it, are given in the specification, section Status word.
 
 AXI read port
 -------------
@@ -221,8 +246,9 @@ interconnect must return exactly four beats with ``axi_rlast`` on the fourth, be
 ``axi_arvalid`` stays 1 with its address until ``axi_arready`` takes it. A burst counts as outstanding from the
 cycle its address is presented, and no address is presented while 32 are outstanding. ``axi_rready`` stays 1 until
 the fill FIFO holds 62 of its 64 beats, as seen from the fabric side. A burst with any response other than OKAY on any
-beat (SLVERR, DECERR, and EXOKAY, which a normal read never gets) marks its line as an error line, which is never
-fetched again until a reference write or a core reset.
+beat (SLVERR, DECERR, and EXOKAY, which a normal read never gets) marks its line as an error line, which is not
+fetched again while the L2 holds it. A reference write or a core reset clears the L2, and the L2 may also replace
+an error line like any other line.
 
 ``fabric_rst_n`` must be asserted together with a reset of the attached interconnect port that drops all bursts
 outstanding on this port. This is an integration rule, because every burst uses ID 0 and old beats could not be told
@@ -256,7 +282,7 @@ requests meet on one address or resource are resolved as follows.
        the L2 clears its tags.
    * - A status read
      - Answers with the status after every earlier packet has taken effect. Errors of blocks behind it are not
-       included.
+       included. From release 2.1 it clears bits 0 and 1, so those errors are reported by the next status read.
    * - Bursts complete out of order with their requests
      - Cannot occur: every burst uses ID 0.
 

@@ -177,7 +177,7 @@ A reference write waits until the completion queue is empty, the merge is idle a
 every earlier block has been answered. It then loads the reference registers, starts the L2's tag sweep (128 cycles),
 sends an invalidate command to every partition, and answers when the sweep has ended and every partition has taken
 its invalidate. A status read waits in the same way for every earlier block to leave the merge, because a read error
-is recorded only when its fill arrives.
+is recorded only when its fill arrives (section Status word).
 
 The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundary register, and ``l2req_ready`` is 1
 exactly while that register is empty. Each partition has its own 16 wait entries (``WAIT_ENTRIES`` of
@@ -246,7 +246,7 @@ address while 32 are outstanding. R beats are registered and written into the fi
 only when the fabric side sees 62 or more of its 64 beats held, which leaves room for the beats already on their way.
 The core side reads a beat every cycle while one is held, so it drains a beat every 1.11 ns against one arriving every
 1.25 ns, and the fill writer has priority at the L2 banks. A burst with an error response sets the line's error bit
-and the sticky read error bit, and is not fetched again.
+and raises the read error flag of the status word, and the line is not fetched again while the L2 holds it.
 
 The merge (``mc_merge``) holds two beats of each partition's ``ipred_*`` in a register FIFO, pops the completion
 queue in order, and takes the 16 beats of each prediction, or its single error beat. It applies weighted prediction
@@ -255,6 +255,50 @@ and writes the result into a 4-entry output queue, in which each beat in flight 
 prediction of a block starts with its error beat, the merge drains the other prediction to its last beat and sends
 one answer with status 5. Configuration answers take their turn in the same order. The ``pred_*`` port registers load
 from the output queue.
+
+Status word
+-----------
+
+A status read answers with the status word, whose fields are in the interface specification. Two of its bits are
+error flags, kept in the dispatcher: the read error flag (bit 0) and the bad packet flag (bit 1). From release 2.1
+both clear on read, and bits 19:16 hold the layout revision, 1 in release 2.1. In release 2.0 and earlier, bits
+19:16 read 0 and both flags stay set until a core reset. A core reset clears both flags in every release.
+
+A status read samples both flags in the cycle in which the dispatcher takes it, called the sample cycle S below.
+That is the first cycle in which the read is the dispatcher's next packet, the completion queue is empty and the
+merge is idle. The answer carries the flags as they stand in S, and both flags are cleared at the end of S.
+
+The bad packet flag is set by the dispatcher when it takes a packet that the parser answers with status 1 or 2.
+The dispatcher takes at most one packet a cycle, in command order, so a bad packet ahead of a status read is reported by that
+read, and one behind it by the next read. A status read of the wrong length is itself a bad packet. It is answered
+with status 2, sets the flag, and neither samples nor clears anything.
+
+The read error flag rises from fills, which are not ordered with packets. The L2's miss unit sends the dispatcher a
+one-cycle pulse for every fill beat with an error response that the fill writer takes, one cycle after the take, and
+the dispatcher registers the pulse into the flag one cycle later. A beat taken in cycle T therefore sets the flag
+from cycle T + 2 on, and a pulse that arrives in a sample cycle sets the flag again after the clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error beat taken in
+     - Reported by
+   * - S' - 1 to S - 2, where S' is the sample cycle of the read before
+     - The read that samples in S
+   * - S - 1 or later
+     - The next status read
+
+No beat is lost and none is reported twice. At the ports the rule follows command order, as for the bad packet flag.
+Every block ahead of a status read has left the merge by S, and a block starts only when every line of its window has
+been filled, so every error beat of those blocks is taken well before S - 2. Blocks behind the read are dispatched
+after S, so their beats come later. In the release 2.1 testbench runs on RTL, the nearest error beat was taken 37
+cycles before a sample cycle and 91 cycles after one. The cycles next to S are therefore reached only by the
+dispatcher's own check (section Verification).
+
+The flag counts fetches, not blocks. A line whose burst had an error response stays in the L2 with its error bit, and
+a block that reads it there is answered with status 5 without a new fetch, so it raises no flag. The line is fetched
+again, and the flag raised again, only after the L2 has replaced it, or after a reference write or a core reset has
+cleared the L2.
 
 Partition pipeline
 ------------------
@@ -743,6 +787,15 @@ apart from a fault of the design. Port checkers run in every run.
      - The sustained workload, which prints ``FIGURE interp_samples_per_kcycle`` (at least 4000) and the AXI read
        utilization, and gives the activity for power
 
+Release 2.1's testbench, which the ECO's patch brings with its RTL, checks the status word of that release. The
+``directed`` run ends with status reads among bad packets and blocks on error lines, and with status reads swept
+across the fetch of an error line. The ``random`` runs add error lines and status reads. Every run checks every status
+word against the models (bit 0 aside in the ``random`` runs, whose traffic can make the L2 replace an error line), and
+bit 0 also at the ports, where each error beat on the R channel must be reported by the read that follows its blocks
+in command order. The status read sampling check
+(``tests/status_sample/run.sh`` in the patched copy) drives the dispatcher alone, with an error beat in each cycle
+from four cycles before a read's sample cycle to three after it.
+
 The Murphi models (``make model``) check ownership, data, order and deadlock of the L2's miss, fill and replay rules,
 and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
 levels at X and shows that no control output is unknown once reset has taken effect. The scan shift check
@@ -758,6 +811,8 @@ The following are not verified:
 * The 9-cycle and 7-cycle latencies are checked by RTL assertions only, and the 7-cycle one only for a read that finds
   the H filter idle.
 * An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
+* The cycles around a status read's sample cycle are reached by the dispatcher's own check alone. No command stream
+  brings an error beat near them (section Status word).
 * The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
 * Scan capture is not constrained or simulated. Only shift is.
 * The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
