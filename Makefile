@@ -1395,5 +1395,7 @@ ci-checks: test-model fourstate
 ci-signoff:
 	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_interp
 	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/tullow_mc_status_clear.toml --only design,bench --out $(BUILD)/signoff/ci_status_clear
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early
