@@ -114,6 +114,13 @@ help:
 	@echo "                   and no SDC that reads a file"
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
+	@echo "  eco-source       copy of rtl, model, tb and tests with eco/status_clear/status_clear.patch applied"
+	@echo "  eco-synth        synthesis of the patched top"
+	@echo "  eco-status-clear the metal-only ECO on release 2.0's routed top: changed cones onto its spare cells,"
+	@echo "                   touched nets routed on ECO_BOTTOM_LAYER to ECO_TOP_LAYER, every other wire held"
+	@echo "  spef-status-clear, views-status-clear, sdc-status-clear  hand-off parasitics, views and SDC of the ECO top"
+	@echo "  eco-paths        slack at every used spare and at each net it reads (fault-eco-paths must fail)"
+	@echo "  test-model-eco, status-sample, fault-status-sample  the patched copy's model tests and sampling check"
 	@echo "  mask-changes     mask change list: every GDS layer of MASK_AFTER against MASK_BEFORE, written to MASK_OUT"
 	@echo "  fault-mask-changes the list on copies of MASK_BEFORE: unchanged and M2-only pass, a moved cell must fail"
 	@echo "  picture-spares   the top with its spares, those in SPARES_USED marked, in $(SPARE_PICTURE)"
@@ -1254,6 +1261,8 @@ signoff:
 	run eco-paths $(MAKE) --no-print-directory eco-paths; \
 	run eco-mask-changes $(MAKE) --no-print-directory mask-changes; \
 	run eco-fourstate bash tests/fourstate/run.sh $(SCLR_SOURCE)/rtl; \
+	run eco-model-tests $(MAKE) --no-print-directory test-model-eco; \
+	run eco-status-sample $(MAKE) --no-print-directory status-sample; \
 	run eco-reset-sweep-netlist bash tests/reset_sweep/netlists.sh tullow_mc_status_clear; \
 	run eco-scan bash tests/scan/run.sh $(SCLR_FINAL)/tullow_mc.v tullow_mc $(INTERP_FINAL)/mc_interp.v; \
 	run eco-flat-timing $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(SCLR_FINAL) FLAT_OUT=$(BUILD)/checks/flat_status_clear; \
@@ -1378,6 +1387,17 @@ ci-flow: platform
 test-model:
 	/usr/bin/python3 -m pytest -q model/tests
 
+# The patched copy's model tests, status sampling check and its fault
+.PHONY: test-model-eco status-sample fault-status-sample
+test-model-eco: $(SCLR_SOURCE)/applied
+	cd $(SCLR_SOURCE) && /usr/bin/python3 -m pytest -q -p no:cacheprovider model/tests
+
+status-sample: $(SCLR_SOURCE)/applied
+	bash $(SCLR_SOURCE)/tests/status_sample/run.sh $(SCLR_SOURCE)/rtl
+
+fault-status-sample: $(SCLR_SOURCE)/applied
+	bash $(SCLR_SOURCE)/tests/faults/status_sample_late_clear.sh $(SCLR_SOURCE)/rtl
+
 fourstate:
 	bash tests/fourstate/run.sh
 
@@ -1395,7 +1415,7 @@ ci-checks: test-model fourstate
 ci-signoff:
 	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_interp
 	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-	$(MAKE) --no-print-directory eco-source
+	$(MAKE) --no-print-directory eco-source test-model-eco status-sample fault-status-sample
 	signoff run signoff/tullow_mc_status_clear.toml --only design,bench --out $(BUILD)/signoff/ci_status_clear
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early
