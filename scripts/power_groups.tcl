@@ -138,92 +138,107 @@ puts [format "power: memories %d %.4f" [dict get $count memories] $signoff(macro
 puts [format "power: leakage %.4f" $leakage_mw]
 puts [format "power: total %.4f mW, sign-off %.4f mW" $total_mw $signoff(power_mw)]
 
-# Walk the clock tree from the clock port
+# Walk each clock tree from its port
 # Each net gets the level of its driver, the port's net being 0, and counts
 # as gated below a clock gate. A clock cell's power holds the switching of
 # the net that it drives.
+set clock_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$bterm getIoType] eq "INPUT"} {
+    lappend clock_ports [$bterm getName]
+  }
+}
+set clock_ports [lsort $clock_ports]
 set levels {}
 set parts {}
 set masters {}
-set frontier [list [[$block findBTerm core_clk] getNet] 0]
-set level 0
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach {net gated} $frontier {
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+foreach port $clock_ports {
+  set frontier [list [[$block findBTerm $port] getNet] 0]
+  set level 0
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach {net gated} $frontier {
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        set driven [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$driven ne "NULL" && [$driven getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
+          set master [[$inst getMaster] getName]
+          set gate [string match ICG* $master]
+          lappend next $driven [expr {$gated || $gate}]
+          dict incr cells $port,$level,[regsub {_ASAP7_75t_.*$} $master ""]
+          set part [expr {$gate ? "gates" : ($gated ? "gated" : "free")}]
+          lassign [dict get $clock_power [string map {\\ {}} [$inst getName]]] internal switching leakage
+          add parts [list $port $part cells] 1
+          add parts [list $port $part internal] $internal
+          add parts [list $port $part switching] $switching
+          add parts [list $port $part power] [expr {$internal + $switching + $leakage}]
+          add masters [list $port $part [regsub {_ASAP7_75t_.*$} $master ""]] 1
+        } else {
+          incr sinks
+        }
       }
-      set inst [$iterm getInst]
-      set output [$inst getFirstOutput]
-      set driven [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
-      if {$driven ne "NULL" && [$driven getSigType] eq "CLOCK" && ![[$inst getMaster] isBlock]} {
-        set master [[$inst getMaster] getName]
-        set gate [string match ICG* $master]
-        lappend next $driven [expr {$gated || $gate}]
-        dict incr cells $level,[regsub {_ASAP7_75t_.*$} $master ""]
-        set part [expr {$gate ? "gates" : ($gated ? "gated" : "free")}]
-        lassign [dict get $clock_power [string map {\\ {}} [$inst getName]]] internal switching leakage
-        add parts [list $part cells] 1
-        add parts [list $part internal] $internal
-        add parts [list $part switching] $switching
-        add parts [list $part power] [expr {$internal + $switching + $leakage}]
-        add masters [list $part [regsub {_ASAP7_75t_.*$} $master ""]] 1
-      } else {
-        incr sinks
+      set sta_net [sta::find_net [$net getName]]
+      set pin_cap [expr {[$sta_net pin_capacitance [sta::cmd_scene] max] * 1e15}]
+      set wire_cap [expr {[$sta_net wire_capacitance [sta::cmd_scene] max] * 1e15}]
+      set part [expr {$gated ? "gated" : "free"}]
+      foreach {key value} [list nets 1 sinks $sinks pin_cap $pin_cap wire_cap $wire_cap] {
+        add levels [list $port $level $key] $value
+        add parts [list $port $part $key] $value
       }
     }
-    set sta_net [sta::find_net [$net getName]]
-    set pin_cap [expr {[$sta_net pin_capacitance [sta::cmd_scene] max] * 1e15}]
-    set wire_cap [expr {[$sta_net wire_capacitance [sta::cmd_scene] max] * 1e15}]
-    foreach {key value} [list nets 1 sinks $sinks pin_cap $pin_cap wire_cap $wire_cap] {
-      add levels [list $level $key] $value
-    }
-    set part [expr {$gated ? "gated" : "free"}]
-    foreach {key value} [list nets 1 sinks $sinks pin_cap $pin_cap wire_cap $wire_cap] {
-      add parts [list $part $key] $value
-    }
+    set frontier $next
+    incr level
   }
-  set frontier $next
-  incr level
 }
 set reached 0
-foreach part {free gates gated} {
-  if {[dict exists $parts $part cells]} {
-    incr reached [dict get $parts $part cells]
+dict for {port figures} $parts {
+  foreach part {free gates gated} {
+    if {[dict exists $figures $part cells]} {
+      incr reached [dict get $figures $part cells]
+    }
   }
 }
 if {$reached != [dict get $count clock]} {
-  puts "FAIL the walk from core_clk reached $reached clock cells of [dict get $count clock]"
+  puts "FAIL the walk from [join $clock_ports {, }] reached $reached clock cells of [dict get $count clock]"
   exit 1
 }
 
-# Report each level of the tree
-puts "tree: level nets sinks pin_ff wire_ff cells_driving_the_next_level"
-dict for {level figures} $levels {
-  set kinds {}
-  foreach key [lsort -dictionary [dict keys $cells $level,*]] {
-    lappend kinds "[lindex [split $key ,] 1] [dict get $cells $key]"
+# Report each level of each tree
+puts "tree: clock level nets sinks pin_ff wire_ff cells_driving_the_next_level"
+dict for {port port_levels} $levels {
+  dict for {level figures} $port_levels {
+    set kinds {}
+    foreach key [lsort -dictionary [dict keys $cells $port,$level,*]] {
+      lappend kinds "[lindex [split $key ,] 2] [dict get $cells $key]"
+    }
+    puts [format "tree: %s %d %d %d %.1f %.1f %s" $port $level [dict get $figures nets] [dict get $figures sinks] \
+      [dict get $figures pin_cap] [dict get $figures wire_cap] [join $kinds ", "]]
   }
-  puts [format "tree: %d %d %d %.1f %.1f %s" $level [dict get $figures nets] [dict get $figures sinks] \
-    [dict get $figures pin_cap] [dict get $figures wire_cap] [join $kinds ", "]]
 }
 
-# Report the free and gated parts of the tree
+# Report the free and gated parts of each tree
 # Free nets switch every cycle, gated ones only when their gate is enabled.
-puts "part: part nets sinks pin_ff wire_ff cells internal_mw switching_mw power_mw cells_by_kind"
-foreach part {free gates gated} {
-  set figures [expr {[dict exists $parts $part] ? [dict get $parts $part] : {}}]
-  set values {}
-  foreach key {nets sinks pin_cap wire_cap cells internal switching power} {
-    lappend values [expr {[dict exists $figures $key] ? [dict get $figures $key] : 0}]
-  }
-  set kinds {}
-  if {[dict exists $masters $part]} {
-    dict for {base number} [dict get $masters $part] {
-      lappend kinds "$base $number"
+puts "part: clock part nets sinks pin_ff wire_ff cells internal_mw switching_mw power_mw cells_by_kind"
+foreach port $clock_ports {
+  foreach part {free gates gated} {
+    set figures [expr {[dict exists $parts $port $part] ? [dict get $parts $port $part] : {}}]
+    set values {}
+    foreach key {nets sinks pin_cap wire_cap cells internal switching power} {
+      lappend values [expr {[dict exists $figures $key] ? [dict get $figures $key] : 0}]
     }
+    set kinds {}
+    if {[dict exists $masters $port $part]} {
+      dict for {base number} [dict get $masters $port $part] {
+        lappend kinds "$base $number"
+      }
+    }
+    puts [format "part: %s %s %d %d %.1f %.1f %d %.4f %.4f %.4f %s" $port $part {*}$values \
+      [join [lsort -dictionary $kinds] ", "]]
   }
-  puts [format "part: %s %d %d %.1f %.1f %d %.4f %.4f %.4f %s" $part {*}$values [join [lsort -dictionary $kinds] ", "]]
 }
