@@ -94,3 +94,12 @@ interp_power_tied,mc_interp,sign-off power,,,,,,,,"flow of d1afa88 with the spar
 interp_power_after_tree,mc_interp,sign-off power,,,,,,,,"flow of d1afa88 with the spares added after the tree, each spare flop on the nearest free leaf: release 1.3's tree, 34.197 mW, clock 1.818 mW; timing not signed off (stage hold 1.6 ps)"
 interp_power_density_nospare,mc_interp,sign-off power,,,,,,,,"eight builds without spares at PLACE_DENSITY 0.60 to 0.64, read ahead of the leakage stage: 34.127 to 34.332 mW, clock group 1.786 to 1.956 mW (mean 1.868)"
 interp_power_density_spare,mc_interp,sign-off power,,,,,,,,"the same eight densities with spares: 34.164 to 34.356 mW, clock group 1.802 to 1.973 mW (mean 1.890); spares add 0.022 mW of clock power on average, with 0.075 mW of spread between pairs"
+top_power_13,tullow_mc,sign-off power,,,,,,,,"release 1.3's ECO top rebuilt from commit 6ad88b0 (its release 1.2 top equal to release 1.2's final DEF); signoff --only power with the partitions at their Liberty's power: 117.189 mW; clock 2.581, registers 4.467, hold 0.092, other logic 3.635, memories and their outputs 106.397, leakage 0.017 mW; core_clk free part 153 buffers 1.977 mW (run record Power rise of release 2.0)"
+top_power_20,tullow_mc,sign-off power,,,,,,,,"release run 2.0's top (commit d1afa88), read the same way: 117.434 mW, 0.244 above release 1.3; clock 2.693, registers 4.506, hold 0.135 (1316 buffers against 1098), other logic 3.626, spares 0.037, memories and their outputs 106.425, leakage 0.012 mW; core_clk free part 168 buffers 2.075 mW"
+top_power_nospare,tullow_mc,sign-off power,,,,,,,,"flow of d1afa88 without the spare step in flow/pocket_release.tcl: 117.209 mW, 0.019 above release 1.3 and 0.225 below release 2.0; clock 2.631 mW, hold 1098 buffers 0.071 mW"
+top_power_noleakage,tullow_mc,sign-off power,,,,,,,,"flow of d1afa88 without the top's leakage rounds; routed top ahead of the ECO stage equal to release 2.0's: 117.465 mW, so the stage saves 0.031 mW"
+top_power_eco13,tullow_mc,sign-off power,,,,,,,,"flow of d1afa88 with release 1.3's ECO margins (ECO_SETUP_MARGIN=5 ECO_PIN_MARGIN=9): setup round kept the layout; 117.440 mW, 0.006 above release 2.0"
+top_power_rtl12,tullow_mc,sign-off power,,,,,,,,"flow of d1afa88 on release 1.2's RTL, synthesized to release 1.2's netlist byte for byte: 117.445 mW, 0.257 above release 1.2's top (117.187 mW)"
+top_power_rtl12_nospare,tullow_mc,sign-off power,,,,,,,,"the same without the spare step: 117.287 mW, so the spares give 0.158 mW on release 1.2's netlist, 0.105 mW of it in the clock group"
+top_power_density_nospare,tullow_mc,sign-off power,,,,,,,,"tops without spares at PLACE_DENSITY 0.58 (read without the leakage stage), 0.60, 0.62 and 0.64, and on release 1.2's netlist: 117.200 to 117.354 mW (mean 117.27, standard deviation 0.06)"
+top_power_density_spare,tullow_mc,sign-off power,,,,,,,,"the same five with spares: 117.151 to 117.445 mW (mean 117.34, standard deviation 0.12); spares add 0.073 mW on average (0.037 mW in the spare flops' clock pins), -0.204 to +0.225 mW between pairs; the 0.58 build with spares stopped in the leakage stage at -6.1 ps of hold and was rebuilt without it; timing of these builds not signed off"

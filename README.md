@@ -242,17 +242,20 @@ count from.
   of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
   to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
 - Power on the workload is 254.42 mW, 0.48 mW (0.19%) above release 1.3's 253.94 mW, which release 2.0 was not to
-  exceed. Each partition gives 34.25 mW against 34.19 mW, and the clock trees give 0.42 mW of the rise. In the
-  partition the cause is the spare cells, which are placed after global placement and so ahead of the clock tree
-  (`runs/power_rise.rst`). Without them the release 2.0 flow builds release 1.3's partition exactly up to the leakage
-  stage, which then saves 0.02 mW, and the tree settings are unchanged. The spare flops' clock pins cost about 0.02 mW.
-  The rest is the tree builder's answer to the placement that the spare groups moved: the part of the tree ahead of
-  the clock gates, which switches every cycle, grew from 76 to 146 buffers and took 0.077 mW more. Builds at
-  placement densities of 0.60 to 0.64 spread the partition's clock power over 1.79 to 1.97 mW with and without
-  spares, and release 1.3's tree is among the smallest of them. A partition with the spares added after the tree,
-  each spare flop on the nearest free leaf, read 34.20 mW. That fix changes the base layers, so it waits for the next
-  base revision. The top's part of the rise (0.25 mW) was not traced, and its spares are also placed ahead of its
-  tree.
+  exceed. At both levels the cause is the spare cells, which are placed after global placement and so ahead of the
+  clock tree (`runs/power_rise.rst`). Each partition gives 34.25 mW against 34.19 mW, and without the spares the
+  release 2.0 flow builds release 1.3's partition exactly up to the leakage stage, which then saves 0.02 mW. Of the
+  partition's +0.058 mW, the spare flops' clock pins cost about 0.02 mW and the rest is the tree builder's answer to
+  the placement that the spare groups moved: the part of the tree ahead of the clock gates, which switches every
+  cycle, grew from 76 to 146 buffers and took 0.077 mW more. The top's own cells and nets give 117.43 mW against
+  117.19 mW, and without its spares the same flow reads 117.21 mW. Over five pairs of tops built with and without
+  spares (placement densities 0.58 to 0.64, and release 1.2's netlist) the spares add 0.073 mW on average, 0.037 mW
+  of it in the spare flops' clock pins, but -0.20 to +0.23 mW from pair to pair, through the tree and the hold
+  repair. Release 2.0's top is the second highest of those ten builds. The leakage stage (-0.03 mW at the top),
+  release 1.3's ECO margins and the RTL change move the top by no more than a few hundredths of a mW. A partition
+  with the spares added after the tree, each spare flop on the nearest free leaf, read 34.20 mW. That fix changes
+  the base layers, so it waits for the next base revision, and at the top it can only be judged over several
+  placements.
 - The partition's sign-off hold is +4.4 ps and flat hold between registers +7.8 ps at the fast corner, the
   release's thinnest margins.
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
