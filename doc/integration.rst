@@ -297,7 +297,8 @@ set in one frame) from a lasting one (set frame after frame). Note these points:
   it and pass the flags on, or the others lose errors.
 - Bit 0 counts fetches with an error response, not blocks. A block that reads an error line still held in the L2 is
   answered with status 5 but raises no flag. To count the blocks that had a read error, count the answers with
-  status 5 on the prediction stream.
+  status 5 on the prediction stream. A picture that is loaded as two references is held twice in the L2, so its
+  error line is fetched, and sets bit 0, once through each reference.
 - The error line stays in the L2 until a reference write, a core reset, or until the L2 replaces it. After that the
   line is fetched again, so a lasting fault sets bit 0 again in a later frame that reads the line, for example after
   the reference writes of the next frame.

@@ -231,7 +231,8 @@ once, and a core reset clears both flags:
 - Bit 0 is raised by each fetch whose burst has an error response, not by each block answered with status 5. Because
   a status read waits for every earlier block, the fetches for the blocks ahead of it are reported by that read, and
   those for the blocks behind it by the next read. A block that reads an error line still held in the L2 is answered
-  with status 5 and raises no flag, since nothing is fetched. The cycle in which a read samples bit 0, and the fate of
+  with status 5 and raises no flag, since nothing is fetched. The L2 tags its lines by reference, so a picture loaded
+  as two references is fetched, and raises bit 0, once for each reference that reads an error line. The cycle in which a read samples bit 0, and the fate of
   a fill beat in the cycles around it, are given in the specification, section Status word.
 
 AXI read port

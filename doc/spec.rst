@@ -265,8 +265,8 @@ both clear on read, and bits 19:16 hold the layout revision, 1 in release 2.1. I
 19:16 read 0 and both flags stay set until a core reset. A core reset clears both flags in every release.
 
 A status read samples both flags in the cycle in which the dispatcher takes it, called the sample cycle S below.
-That is the first cycle in which the read is the dispatcher's next packet, the completion queue is empty and the
-merge is idle. The answer carries the flags as they stand in S, and both flags are cleared at the end of S.
+That is the first cycle in which the dispatcher is idle, the read is its next packet, the completion queue is empty
+and the merge is idle. The answer carries the flags as they stand in S, and both flags are cleared at the end of S.
 
 The bad packet flag is set by the dispatcher when it takes a packet that the parser answers with status 1 or 2.
 The dispatcher takes at most one packet a cycle, in command order, so a bad packet ahead of a status read is reported by that
@@ -276,27 +276,19 @@ with status 2, sets the flag, and neither samples nor clears anything.
 The read error flag rises from fills, which are not ordered with packets. The L2's miss unit sends the dispatcher a
 one-cycle pulse for every fill beat with an error response that the fill writer takes, one cycle after the take, and
 the dispatcher registers the pulse into the flag one cycle later. A beat taken in cycle T therefore sets the flag
-from cycle T + 2 on, and a pulse that arrives in a sample cycle sets the flag again after the clear:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Error beat taken in
-     - Reported by
-   * - S' - 1 to S - 2, where S' is the sample cycle of the read before
-     - The read that samples in S
-   * - S - 1 or later
-     - The next status read
-
-No beat is lost and none is reported twice. At the ports the rule follows command order, as for the bad packet flag.
+from cycle T + 2 on, and a pulse that arrives in a sample cycle sets the flag again after the clear. A beat taken in
+cycle T is reported by the first status read whose sample cycle is T + 2 or later, so no beat is lost and none is
+reported twice. A core reset clears the flag together with the pulse in flight. At the ports the rule follows command order, as for the bad packet flag.
 Every block ahead of a status read has left the merge by S, and a block starts only when every line of its window has
 been filled, so every error beat of those blocks is taken well before S - 2. Blocks behind the read are dispatched
 after S, so their beats come later. In the release 2.1 testbench runs on RTL, the nearest error beat was taken 37
 cycles before a sample cycle and 91 cycles after one. The cycles next to S are therefore reached only by the
 dispatcher's own check (section Verification).
 
-The flag counts fetches, not blocks. A line whose burst had an error response stays in the L2 with its error bit, and
-a block that reads it there is answered with status 5 without a new fetch, so it raises no flag. The line is fetched
+The flag counts fetches of L2 lines, not blocks. An L2 line is tagged by reference and tile (section Data layout),
+so a picture that is loaded as two references fetches each of its error lines once for each reference. A line whose
+burst had an error response stays in the L2 with its error bit, and a block that reads it there on the same reference
+is answered with status 5 without a new fetch, so it raises no flag. The line is fetched
 again, and the flag raised again, only after the L2 has replaced it, or after a reference write or a core reset has
 cleared the L2.
 
@@ -794,7 +786,8 @@ word against the models (bit 0 aside in the ``random`` runs, whose traffic can m
 bit 0 also at the ports, where each error beat on the R channel must be reported by the read that follows its blocks
 in command order. The status read sampling check
 (``tests/status_sample/run.sh`` in the patched copy) drives the dispatcher alone, with an error beat in each cycle
-from four cycles before a read's sample cycle to three after it.
+from four cycles before a read's sample cycle to three after it, and drives the L2's miss unit alone to show that its
+pulse follows each error beat by exactly one cycle.
 
 The Murphi models (``make model``) check ownership, data, order and deadlock of the L2's miss, fill and replay rules,
 and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
@@ -811,8 +804,8 @@ The following are not verified:
 * The 9-cycle and 7-cycle latencies are checked by RTL assertions only, and the 7-cycle one only for a read that finds
   the H filter idle.
 * An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
-* The cycles around a status read's sample cycle are reached by the dispatcher's own check alone. No command stream
-  brings an error beat near them (section Status word).
+* The cycles around a status read's sample cycle are reached by the sampling check alone, on the dispatcher and the
+  miss unit one at a time. No command stream brings an error beat near them (section Status word).
 * The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
 * Scan capture is not constrained or simulated. Only shift is.
 * The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
