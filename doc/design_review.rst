@@ -508,3 +508,84 @@ The reviewer also raised a risk that could not be seen from the documents: relea
 the change needs. It did. Header bit 5 was never read, so synthesis had removed its register, and the ECO adds it as
 a scan flop in the parser's chain. The queue's tag bit 3 registers were kept. The ECO's run record gives the cells
 that it added and removed.
+
+Review of the clear-on-read status flags
+----------------------------------------
+
+The status word change of release 2.1 (clear-on-read error flags and the layout revision) was reviewed by a reviewer
+who was given only the specification and the change, that is the RTL, the reference model, the testbench and the case
+files as one patch. The reviewer worked cases by hand through the patch and the specification's text and ran nothing.
+The flag and pulse registers, the clear of the bad packet flag, the wait of a status read behind earlier blocks, the
+position of the revision field and the reset of both flags were found sound. Every finding below is fixed in the
+patch or the specification, and no fix changes the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The one-beat reference write in the status flag blocks kept ``last`` at 0, so the two-beat status read behind
+       it joined it in one three-beat packet. A status read of the wrong length was never sent there, and an RTL
+       whose status read ignored the packet status would have cleared the flags on it unseen
+     - Medium
+     - The short write ends with ``last``, the case files are regenerated, and the model test requires a reference
+       write and a status read each answered with status 2, then a read, among the status flag blocks' answers
+     - ``+test=directed``, the model test of the directed case (fails on the merged packet)
+   * - 2
+     - The L2 tags a line by reference and tile, but both models kept the fetched error lines by address. One picture
+       loaded as references 0 and 1 makes the RTL fetch its error line once for each reference and report both,
+       where the models expected the second read to report nothing
+     - Medium
+     - Both models key the fetched error lines by reference and line, the AXI slave allows one fetch of an error line
+       for each reference that reads it, and section Status word says that the flag counts fetches of L2 lines
+     - ``+test=directed`` (one picture on references 0 and 1, both reads report bit 0), a model test
+   * - 3
+     - The bench gave an error beat to every block in flight that read its line, so a beat could be reported by
+       either of two reads, or by both, and still pass
+     - Low
+     - A beat goes to the oldest block in flight that reads its line and is owed to exactly one read, which must
+       report it. A read that reports bit 0 with nothing owed fails
+     - Every run of the testbench, ``+test=random`` above all
+   * - 4
+     - The reporting table of section Status word gave a beat taken in the sample cycle of the first of two reads in a
+       row to the third read by one row and to the second by the other, and had no start after a core reset
+     - Low
+     - One rule: a beat taken in cycle T is reported by the first status read whose sample cycle is T + 2 or later,
+       and a core reset clears the flag together with the pulse in flight
+     - Status read sampling check
+   * - 5
+     - The definition of the sample cycle left out the dispatcher's idle state, so it placed a read behind a
+       reference write in the first cycle of the tag sweep
+     - Low
+     - The sample cycle is the first cycle in which the dispatcher is idle, the read is its next packet, the
+       completion queue is empty and the merge is idle
+     - Section Status word (text only, the flags come out the same)
+   * - 6
+     - The last step of the sampling check drove two beats from two processes on one edge, and the second beat set
+       the flag whatever became of the first, so the step could not fail on a clear that wins over a pulse
+     - Low
+     - The step takes one beat in the first read's sample cycle, whose pulse meets the second read, and expects
+       the reads to report 0, 0 and 1
+     - Status read sampling check, which now fails at this step on the fault of the next row
+   * - 7
+     - The fault script passed whenever the sampling check failed, also when it could not run
+     - Low
+     - The fault passes only when the check fails at the beat taken one cycle before the sample cycle and at the two
+       reads in a row, with exactly two errors, while the miss unit's bench passes
+     - ``tests/faults/status_sample_late_clear.sh``, seen to fail when run where the check cannot find the simulator
+   * - 8
+     - Nothing checked that the miss unit pulses exactly one cycle after each error beat, so a second register stage
+       or a stretched pulse would have passed every run
+     - Low
+     - The sampling check gains a bench of the miss unit alone that compares the pulse in every cycle with the error
+       beat taken one cycle before (an assertion in the miss unit would have changed the RTL of the ECO)
+     - Status read sampling check, which fails on the release 2.0 miss unit and on one with a delayed pulse
+
+Two points were outside what the reviewer saw. The interface description gives the status word's fields for both
+releases, and ``make status-sample`` and ``make fault-status-sample`` run the sampling check and its fault on the
+patched copy in CI and in ``make signoff``.
