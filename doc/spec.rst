@@ -278,19 +278,19 @@ one-cycle pulse for every fill beat with an error response that the fill writer 
 the dispatcher registers the pulse into the flag one cycle later. A beat taken in cycle T therefore sets the flag
 from cycle T + 2 on, and a pulse that arrives in a sample cycle sets the flag again after the clear. A beat taken in
 cycle T is reported by the first status read whose sample cycle is T + 2 or later, so no beat is lost and none is
-reported twice. A core reset clears the flag together with the pulse in flight. At the ports the rule follows command order, as for the bad packet flag.
-Every block ahead of a status read has left the merge by S, and a block starts only when every line of its window has
-been filled, so every error beat of those blocks is taken well before S - 2. Blocks behind the read are dispatched
-after S, so their beats come later. In the release 2.1 testbench runs on RTL, the nearest error beat was taken 37
-cycles before a sample cycle and 91 cycles after one. The cycles next to S are therefore reached only by the
-dispatcher's own check (section Verification).
+reported twice. A core reset clears the flag together with the pulse in flight.
+
+At the ports the rule follows command order, as for the bad packet flag. Every block ahead of a status read has left
+the merge by S, and a block starts only when every line of its window has been filled, so every error beat of those
+blocks is taken well before S - 2. Blocks behind the read are dispatched after S, so their beats come later. In the
+release 2.1 testbench runs on RTL, the nearest error beat was taken 37 cycles before a sample cycle and 91 cycles
+after one. The cycles next to S are therefore reached only by the sampling check (section Verification).
 
 The flag counts fetches of L2 lines, not blocks. An L2 line is tagged by reference and tile (section Data layout),
 so a picture that is loaded as two references fetches each of its error lines once for each reference. A line whose
 burst had an error response stays in the L2 with its error bit, and a block that reads it there on the same reference
-is answered with status 5 without a new fetch, so it raises no flag. The line is fetched
-again, and the flag raised again, only after the L2 has replaced it, or after a reference write or a core reset has
-cleared the L2.
+is answered with status 5 without a new fetch, so it raises no flag. The line is fetched again, and the flag raised
+again, only after the L2 has replaced it, or after a reference write or a core reset has cleared the L2.
 
 Partition pipeline
 ------------------
