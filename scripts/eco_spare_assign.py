@@ -75,7 +75,10 @@ def main():
     parser.add_argument("--slack-floor", type=float, default=60.0,
                         help="setup slack in ps below which a net is read only where no other serves")
     parser.add_argument("--slow-weight", type=float, default=10.0,
-                        help="weight of the wire to a net below the slack floor, against 1 for other wires")
+                        help="weight of the wire to a net below the slack floor or with a weak driver, "
+                             "against 1 for other wires")
+    parser.add_argument("--weak-drivers", default=r"xp\d+_",
+                        help="pattern of the cells whose output nets are read only where no other serves")
     parser.add_argument("--prefix", default="eco_sc")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--nets", required=True, help="nets the edit touches, one a line")
@@ -85,11 +88,14 @@ def main():
 
     plan = json.loads(Path(args.plan).read_text())
     sizes = {}
+    outputs_of = {}
     for lef in args.lef:
         for match in MACRO.finditer(Path(lef).read_text(errors="replace")):
             size = SIZE.search(match.group(2))
             if size:
                 sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+            outputs_of[match.group(1)] = set(re.findall(r"^\s*PIN\s+(\S+)\s*$(?:(?!^\s*END\s).)*?DIRECTION\s+OUTPUT",
+                                                        match.group(2), re.S | re.M))
     places, ports, members = read_def(args.def_file)
 
     def centre(name):
@@ -145,10 +151,21 @@ def main():
             for row in csv.DictReader(handle, delimiter="\t"):
                 slack[row["net"].replace("\\", "")] = float(row["setup_ps"])
     alternatives = plan.get("alternatives", {})
+    weak = re.compile(args.weak_drivers)
+
+    def weakly_driven(net):
+        for instance, pin in members.get(net, []):
+            if instance != "PIN" and instance in places:
+                master = places[instance][0]
+                if pin in outputs_of.get(master, set()):
+                    return bool(weak.search(master))
+        return False
+
     choices = {}
     for signal, net in inputs.items():
         nets = alternatives.get(signal, [net])
-        choices[signal] = [(other, net_points(other), slack.get(other, float("inf")) < args.slack_floor)
+        choices[signal] = [(other, net_points(other),
+                            slack.get(other, float("inf")) < args.slack_floor or weakly_driven(other))
                            for other in nets]
 
     anchors = defaultdict(list)
