@@ -10,7 +10,7 @@ only that top's spare cells: no cell is added, removed, resized or moved, and on
 ``make eco-status-clear`` applies ``eco/status_clear/status_clear.patch`` to a copy of ``rtl``, ``model``, ``tb``
 and ``tests``, synthesizes the patched top with the release's synthesis script, and edits the routed top. The start
 must be release 2.0's final DEF byte for byte (``eco/status_clear/start.sha256``). The figures below are those of
-the development build of commit ``878893d``; release run 2.1 (``runs/release_2_1.rst``) repeats them from a clean
+the development build of commit ``759afba``; release run 2.1 (``runs/release_2_1.rst``) repeats them from a clean
 checkout.
 
 How the change is read
@@ -60,18 +60,18 @@ the scan chains keep their lengths and the scan shift check runs on the ECO netl
 
 .. code-block:: text
 
-   spare_15_aoi_0 AOI21x1_ASAP7_75t_R group 15, farthest pin 34.4 um, serves bad_seen, read_error_q
-   spare_15_nand2_0 NAND2x1_ASAP7_75t_R group 15, farthest pin 20.6 um, serves bad_seen
-   spare_15_inverter_0 INVx1_ASAP7_75t_R group 15, farthest pin 20.5 um, serves bad_seen
+   spare_16_aoi_0 AOI21x1_ASAP7_75t_R group 16, farthest pin 33.4 um, serves bad_seen, read_error_q
+   spare_16_nand2_0 NAND2x1_ASAP7_75t_R group 16, farthest pin 18.7 um, serves bad_seen
+   spare_16_inverter_0 INVx1_ASAP7_75t_R group 16, farthest pin 17.8 um, serves bad_seen
    spare_09_nand2_0 NAND2x1_ASAP7_75t_R group 09, farthest pin 13.1 um, serves read_error_seen
    spare_09_inverter_0 INVx1_ASAP7_75t_R group 09, farthest pin 10.9 um, serves read_error_seen
    spare_09_nor2_0 NOR2x1_ASAP7_75t_R group 09, farthest pin 9.9 um, serves read_error_q
-   spare_14_aoi_0 AOI21x1_ASAP7_75t_R group 14, farthest pin 37.1 um, serves read_error_q
+   spare_15_aoi_0 AOI21x1_ASAP7_75t_R group 15, farthest pin 66.2 um, serves read_error_q
    spare_09_inverter_1 INVx1_ASAP7_75t_R group 09, farthest pin 33.1 um, serves read_error_q
-   spare_10_nand2_0 NAND2x1_ASAP7_75t_R group 10, farthest pin 33.1 um, serves read_error_q
-   spare_16_inverter_0 INVx1_ASAP7_75t_R group 16, farthest pin 55.1 um, serves 16 endpoints of _23618_
-   spare_16_aoi_0 AOI21x1_ASAP7_75t_R group 16, farthest pin 64.9 um, serves 16 endpoints of _23618_
-   spare_11_inverter_1 INVx1_ASAP7_75t_R group 11, farthest pin 64.9 um, serves 16 endpoints of _23618_
+   spare_10_nand2_0 NAND2x1_ASAP7_75t_R group 10, farthest pin 66.2 um, serves read_error_q
+   spare_11_inverter_0 INVx1_ASAP7_75t_R group 11, farthest pin 67.1 um, serves 16 endpoints of _23618_
+   spare_11_aoi_0 AOI21x1_ASAP7_75t_R group 11, farthest pin 49.2 um, serves 16 endpoints of _23618_
+   spare_11_inverter_1 INVx1_ASAP7_75t_R group 11, farthest pin 19.2 um, serves 16 endpoints of _23618_
 
 By kind: 5 inverters, 3 NAND2, 3 AOI21 and 1 NOR2 of the top's 340 spares; no buffer, OAI22 or flop. The farthest
 pin is the longest Manhattan distance from the spare to a pin of a net it drives or reads, the 16 queue slots
@@ -81,11 +81,11 @@ spares marked.
 Routing only the touched nets
 -----------------------------
 
-The edit touches 36 nets: 12 new ones, the 4 rewired nets, the routed nets that the spares read, and the tie nets
+The edit touches 35 nets: 12 new ones, the 4 rewired nets, the routed nets that the spares read, and the tie nets
 that the used spares' inputs leave. ``flow/eco_spares.tcl`` reads release 2.0's DEF, applies the edit, removes the
 touched nets' wires and turns every other routed net into a special net whose segments and vias are special boxes,
 so that the router takes them as fixed shapes. It then routes the touched nets on M2 to M5 alone; detailed routing
-ended with no violation and check_antennas found none. ``scripts/eco_splice_def.py`` puts those 36 nets into the
+ended with no violation and check_antennas found none. ``scripts/eco_splice_def.py`` puts those 35 nets into the
 release DEF and checks that every other net kept its pins and was not routed. No clock net or supply wire is among
 the touched nets (the edit stops on one). The layers held on the first attempt: no widening was needed.
 
@@ -95,7 +95,7 @@ The mask change list (``make mask-changes``, delivered by ``make handoff``) comp
 .. code-block:: text
 
    mask: 217922 placements compared, 0 found in only one layout
-   mask: PASS, 2372 changed shapes on 8 layers (M2 20/0, V1 21/0, V2 25/0, M3 30/0, V3 35/0, M4 40/0, V4 45/0, M5 50/0)
+   mask: PASS, 2434 changed shapes on 8 layers (M2 20/0, V1 21/0, V2 25/0, M3 30/0, V3 35/0, M4 40/0, V4 45/0, M5 50/0)
 
 Every base layer, M1 and every layer from V5 up are unchanged. ``make fault-mask-changes`` shows the list failing on
 a copy of the release top with one cell moved by a site.
@@ -103,7 +103,7 @@ a copy of the release top with one cell moved by a site.
 Timing
 ------
 
-Three attempts preceded the layout recorded here, each judged by sign-off's ``--only frozen,equiv,slack``:
+Four attempts preceded the layout recorded here, each judged by sign-off's ``--only`` runs of frozen, equiv and slack (and electrical for the fourth):
 
 1. Rewiring points chosen by random simulation alone, and the touched nets' old wires removed whatever their layers:
    equivalence failed on the 16 queue slots (a rare condition that no pattern reached), the frozen check failed on
@@ -117,10 +117,14 @@ Three attempts preceded the layout recorded here, each judged by sign-off's ``--
    old function with one net, and of two nets of its own cone, followed; the L2's read error now takes the AND of
    two nets beside its register.
 
-Sign-off on the fourth layout: setup +31.4 ps and hold +9.9 ps, the release top's own worst paths (from
+4. Timing met, but sign-off's electrical check found 0.50 ns of slew (limit 0.32 ns) at an INVxp33 whose output a
+   spare read from 34 um. Nets driven by the weakest sizes now count as slow, so their wire weighs ten times; the
+   spare that reads it now stands 4 um from it.
+
+Sign-off on the fifth layout: setup +31.4 ps and hold +9.9 ps, the release top's own worst paths (from
 ``u_front.u_merge.entry[36]`` to ``ipred_ready[1]``, and at ``axi_rdata[77]``'s register); the ECO's paths are not
 among the worst. ``make eco-paths`` reads the slack at every used spare's output and at every net that a spare
-reads, with the layout tool's timer on the ECO top's own extraction: the worst is +59.6 ps of setup at the slow
+reads, with the layout tool's timer on the ECO top's own extraction: the worst is +48.3 ps of setup at the slow
 corner and +34.9 ps of hold at the fast corner, against floors of 25 and 5 ps (``make fault-eco-paths`` shows the
 check failing under a floor of 2,000 ps). No hold repair was needed, so no spare buffer is used.
 
