@@ -984,6 +984,13 @@ $(SCLR_FINAL)/tullow_mc.def: $(SCLR_RESULTS)/6_final.gds
 	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(SCLR_FINAL)/
 	python3 scripts/check_vt.py $@
 
+# The mask change list's inputs and output, named here since the hand-off
+# rule below lists the output among its prerequisites
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+MASK_BEFORE ?= $(TOP_FINAL)/tullow_mc.gds
+MASK_AFTER ?= $(SCLR_FINAL)/tullow_mc.gds
+MASK_OUT ?= $(SCLR_FINAL)/tullow_mc.mask_changes.rst
+
 # Parasitics, views and constraints of the ECO top, as for the release top
 SCLR_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(SCLR_FINAL)/corners/tullow_mc_$(corner).spef)
 SCLR_ABSTRACT := $(SCLR)/abstract
@@ -1163,10 +1170,6 @@ fault-handoff-sdc:
 # XOR, and the placements of its cells, macros and partitions are compared
 # too. Only M1 to M5 and V1 to V4 may differ. The layer names come from the
 # kit's layer map and the platform's KLayout technology, at run time.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-MASK_BEFORE ?= $(TOP_FINAL)/tullow_mc.gds
-MASK_AFTER ?= $(SCLR_FINAL)/tullow_mc.gds
-MASK_OUT ?= $(SCLR_FINAL)/tullow_mc.mask_changes.rst
 MASK_LAYER_MAPS := $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap \
 	$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 mask_changes = $(KLAYOUT_PYTHON) scripts/mask_changes.py $(1) $(2) --out $(3) --threads $(THREADS) \
