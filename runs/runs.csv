@@ -103,3 +103,11 @@ top_power_rtl12,tullow_mc,sign-off power,,,,,,,,"flow of d1afa88 on release 1.2'
 top_power_rtl12_nospare,tullow_mc,sign-off power,,,,,,,,"the same without the spare step: 117.287 mW, so the spares give 0.158 mW on release 1.2's netlist, 0.105 mW of it in the clock group"
 top_power_density_nospare,tullow_mc,sign-off power,,,,,,,,"tops without spares at PLACE_DENSITY 0.58 (read without the leakage stage), 0.60, 0.62 and 0.64, and on release 1.2's netlist: 117.200 to 117.354 mW (mean 117.27, standard deviation 0.06)"
 top_power_density_spare,tullow_mc,sign-off power,,,,,,,,"the same five with spares: 117.151 to 117.445 mW (mean 117.34, standard deviation 0.12); spares add 0.073 mW on average (0.037 mW in the spare flops' clock pins), -0.204 to +0.225 mW between pairs; the 0.58 build with spares stopped in the leakage stage at -6.1 ps of hold and was rebuilt without it; timing of these builds not signed off"
+eco_status_clear_1,tullow_mc,ECO sign-off --only,-188,,9.9,,,7425.4,43285,"status-clear ECO first layout (random simulation only, old wires of touched nets removed): equiv failed on 16 queue slots, frozen failed on M6 V5 M7 V6, setup -188 ps at bad_seen"
+eco_status_clear_2,tullow_mc,ECO sign-off --only,2.1,,9.9,,,7425.4,43285,"solver proofs, nets above M5 avoided: equiv and frozen pass; a spare read the reset register's output (16 fF)"
+eco_status_clear_3,tullow_mc,ECO sign-off --only,16.6,,9.9,,,7425.4,43285,"nearest copy of each input function, slow nets last; the L2's logic read a NOR2x1 output on a path to the L2 banks"
+eco_status_clear_4,tullow_mc,ECO sign-off --only,31.4,,9.9,,,7425.4,43285,"joins with the old function and with nets of the old cone; electrical failed on 0.50 ns of slew at an INVxp33 output"
+eco_status_clear_5,tullow_mc,ECO sign-off --only,31.4,,9.9,,,7425.4,43285,"commit 759afba: weak drivers count as slow; 12 spares, 35 nets, masks M2-M5 V1-V4 (2434 shapes), new paths +48.3/+34.9 ps"
+release_2_1_interp,mc_interp,release sign-off,31.9,0,4.4,,0,7370.8,42489,"commit 8875724, SIGNOFF PASS"
+release_2_1_top,tullow_mc,release sign-off,31.4,0,9.9,,0,7425.4,43285,"commit 8875724, release 2.0's top rebuilt byte for byte, SIGNOFF OPEN (throughput), power 254.42 mW"
+release_2_1_eco,tullow_mc,release sign-off,31.4,0,9.9,,0,7425.4,43285,"commit 8875724, ECO top, SIGNOFF OPEN (throughput), 0 cells added removed resized moved, 35 nets rerouted, power 254.45 mW"

@@ -46,3 +46,19 @@ tullow_mc_bipred_offset,setup_slack_ns,0.056592
 tullow_mc_bipred_offset,synth_cells,34730
 tullow_mc_bipred_offset,timed_endpoints,53730
 tullow_mc_bipred_offset,wire_length_um,747212
+tullow_mc_status_clear,bench_axi_read_utilization_pct,72
+tullow_mc_status_clear,bench_cycles,8636
+tullow_mc_status_clear,bench_interp_samples_per_kcycle,3379
+tullow_mc_status_clear,cell_area_um2,7425.38
+tullow_mc_status_clear,core_area_um2,72252.4
+tullow_mc_status_clear,die_area_um2,112907
+tullow_mc_status_clear,excepted_endpoints,240
+tullow_mc_status_clear,exceptions,13
+tullow_mc_status_clear,hold_slack_ns,0.00995
+tullow_mc_status_clear,max_delays_ns,1.111
+tullow_mc_status_clear,period_ns,1.111
+tullow_mc_status_clear,power_mw,254.45
+tullow_mc_status_clear,setup_slack_ns,0.031375
+tullow_mc_status_clear,synth_cells,34956
+tullow_mc_status_clear,timed_endpoints,53730
+tullow_mc_status_clear,wire_length_um,741367

@@ -9,20 +9,24 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
-**Status: the partition is signed off, the top is not.** The figures below come from release run 2.0
-(`runs/release_2_0.rst`), a clean checkout of commit `d1afa88` built from RTL to GDS and signed with
-`make signoff`. Release 2.0 is a new base revision: the 11-bit offset field of explicit bi-prediction, which release
-1.3 carried as a functional ECO, is in the RTL, both levels carry spare cells for metal-only fixes, and a stage
-after routing swaps LVT cells to RVT where timing allows. The partition gives SIGNOFF PASS. The top gives SIGNOFF
-OPEN: every check passes but the throughput goal, which is on the pending list at 3379 interpolated samples per
-kilocycle against 4000. The project's own checks (flat timing with every port judged, scan shift, reset sweep on the
-netlists, four-state reset, floorplan with the spares' reach, and Vt) pass. Power on the workload is 0.48 mW above
-release 1.3's (section Open items).
+**Status: the partition is signed off, the top is not.** The figures below come from release run 2.1
+(`runs/release_2_1.rst`), a clean checkout of commit `8875724` built from RTL to GDS and signed with
+`make signoff`. Release 2.1 is a metal-only revision of release 2.0: the status word's two error flags clear on
+read and bits 19:16 give the layout revision, 1 (specification, section Status word). The change is made on release
+2.0's routed top with 12 of its spare cells, rewired on M2 to M5 and V1 to V4 alone; no cell is added, removed,
+resized or moved, and the partition is release 2.0's (`runs/eco_status_clear.rst`). The partition gives SIGNOFF
+PASS. Release 2.0's top, rebuilt byte for byte, and the ECO top give SIGNOFF OPEN: every check passes but the
+throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
+own checks (flat timing with every port judged, scan shift, reset sweep on the netlists, four-state reset, the
+status sampling check, the ECO's new paths, the mask change list, floorplan with the spares' reach, and Vt) pass.
+Power on the workload is 0.48 mW above release 1.3's, caused by the spare cells placed ahead of the clock trees
+(section Open items).
 
 ## Targets and results
 
 SRAM timing rests on typical-only views derated by 10%, the top's on the partition's views, and the drop on assumed
-memory powers, so these figures are estimates.
+memory powers, so these figures are estimates. The Top column is release 2.1's ECO top; the section Release 2.1 sets
+it beside release 2.0's top.
 
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
@@ -30,32 +34,36 @@ memory powers, so these figures are estimates.
 | Hold, fast corner | >= 0 | +4.4 ps | +9.9 ps; flat +7.8 ps | sign-off, flat timing |
 | Port hold, inputs at the fast corner | >= +5 ps | | +9.9 ps (`axi_rdata[77]`) | hand-off SDC, within 1 ps of sign-off |
 | Port hold, `pred_*` and `cmd_ready`, from the mean arrival | >= +5 ps at both corners and modes | | +31.4 ps slow, +15.9 ps fast (`pred_valid`) | flat timing |
-| Insertion delay, all levels | <= 590 ps | | 498.6 ps | flat timing |
-| Skew, all levels | <= 100 ps (target 95) | | 86.8 ps | flat timing |
+| Insertion delay, all levels | <= 590 ps | | 498.8 ps | flat timing |
+| Skew, all levels | <= 100 ps (target 95) | | 87.0 ps | flat timing |
 | Prediction port from the clock pin | <= 578 ps (target 573) | | 569.5 ps | flat timing |
 | `cmd_ready` from the clock pin | <= 628 ps (target 623) | | 607.7 ps | flat timing |
 | Clock slew at registers, typical | <= 60 ps | pass | pass (worst gated leaf 51.6 ps) | sign-off clocks, `make report-top` |
 | Placed and routed cells, top | <= 47,000 | | 43,285 | sign-off |
 | Cell area, top | <= 7,700 um2 | | 7,425.4 um2 | sign-off |
 | Spare cells | 0.5 to 1% of cells, every cell within 40 um of a group | 288 (0.68%), 32.4 um | 340 (0.79%), 33.0 um | `make check-floorplan` |
+| ECO: cells added, removed, resized, moved | 0 each | | 0, 0, 0, 0 (12 spares used) | sign-off frozen and goals |
+| ECO: nets rerouted | <= 100 | | 35 | sign-off goals |
+| ECO: masks changed | M1 to M5 and V1 to V4 only | | M2 to M5 and V1 to V4 (2,434 shapes) | `make mask-changes` |
+| ECO: new paths | setup >= +25 ps, hold >= +5 ps | | +48.3, +34.9 ps | `make eco-paths` |
 | Standard-cell leakage, whole block, SS 100 C | <= 570 uW | 106.5 uW each | 559.2 uW with every level | `make report-vt` |
-| Power, whole block, workload | no higher than release 1.3 (253.94 mW) | 34.25 mW each | 254.42 mW with every level (missed) | sign-off power |
+| Power, whole block, workload | no higher than release 1.3 (253.94 mW); the ECO within 0.1 mW of release 2.0's 254.42 mW | 34.25 mW each | 254.45 mW with every level (1.3's bound missed) | sign-off power |
 | Sustained throughput | >= 4000 samples per kilocycle | | 3379 (open) | bench `+test=workload` |
 | Testbench on RTL and netlists | every run passes | 24 of 24 gate-level items | 24 of 24 | sign-off bench and gatesim |
 | Reset sweep on netlists | every run passes | pass | pass | `tests/reset_sweep/netlists.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 | 30 and 20 | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched copy) | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 | 30 and 20 (patched copy) | sign-off |
 | SLVT cells | 0 at every level | 0 | 0 | `scripts/check_vt.py` |
 | Static IR drop | partition 0.75%, top 1.75% | 0.37% | 1.55% | sign-off |
 | DRC, LVS, router | clean | clean | clean | sign-off |
 | Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
 | Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
-| Hand-off SDC against sign-off | within 3 ps at every port | 0.8 ps | 1.8 ps | `make sdc-compare-handoff` |
+| Hand-off SDC against sign-off | within 3 ps at every port | 0.8 ps | 1.2 ps | `make sdc-compare-handoff` |
 
 The flat skew spans every register of both levels, the port pocket's registers included, which are clocked early on
 purpose. Port hold from the mean arrival counts from the mean clock arrival over the top's registers (468.9 ps at the
 slow and 277.7 ps at the fast corner), as the specification states the budgets. The targets in brackets are the
-release's, 5 ps inside the specification's limits. The clock trees take 10.19 mW of the 254.42 mW: 2.70 mW in the
+release's, 5 ps inside the specification's limits. The clock trees take 10.19 mW of release 2.0's 254.42 mW: 2.70 mW in the
 top's tree and 1.87 mW in each partition's.
 
 ## Cell counts
@@ -80,7 +88,9 @@ Each level carries groups of RVT spare cells on a grid over its standard-cell ar
 or in a keep-out, with every standard cell within 40 um of a group (specification, section Floorplan). A group holds
 inverters, NAND2, NOR2, AOI21, OAI22, a buffer and a scan flop, with inputs tied through tie cells and outputs open.
 The spare flops are clocked by `core_clk` and stay off the scan chains. `make spares-interp` and `make spares-top`
-write each level's spare map, and `make handoff` delivers it (integration notes, section Spare cells).
+write each level's spare map, and `make handoff` delivers it (integration notes, section Spare cells). Release
+2.1's ECO uses 12 of the top's spares (5 inverters, 3 NAND2, 3 AOI21, 1 NOR2, no flop); the delivered map marks
+them, and `doc/images/tullow_mc_spares.png` shows them.
 
 | Level | Groups | Cells | Cell area | Share of routed cells | Farthest cell from a group |
 |---|---|---|---|---|---|
@@ -95,7 +105,8 @@ delay; clock trees, clock gates, the port pocket's registers and the spares stay
 (`runs/leakage_recovery.rst`). The table gives the release 2.0 layouts' standard cells by Vt and their leakage at
 the slow corner (SS, 100 C, 0.63 V) and the typical one (TT, 25 C, 0.70 V), in functional mode with default state
 probabilities, after the stage and, in brackets, before it. Clock gates count with the clock tree. `make report-vt`
-and `make report-vt-before` make it on a build, and `runs/release_2_0.rst` gives every class.
+and `make report-vt-before` make it on a build, and `runs/release_2_0.rst` gives every class. Release 2.1's ECO
+swaps no cell and uses RVT spares already counted here, so the table holds for its top too.
 
 | Level | LVT cells | RVT cells | Clock tree | Hold buffers | Spares | Leakage, slow | Leakage, typical |
 |---|---|---|---|---|---|---|---|
@@ -116,6 +127,7 @@ the working repository and do not travel with a clone; check out the commit inst
 
 | Release | Commit | Record | Partition | Top | Top cells, cell area |
 |---|---|---|---|---|---|
+| 2.1 | `8875724` | `runs/release_2_1.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput), the ECO top and the release 2.0 top | 43,285, 7,425.4 um2 |
 | 2.0 | `d1afa88` | `runs/release_2_0.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 43,285, 7,425.4 um2 |
 | 1.3 | `6ad88b0` | `runs/release_1_3.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput), the ECO top and the release 1.2 top | 43,324, 7,405.4 um2 |
 | 1.2 | `0d555b6` | `runs/release_1_2.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 43,296, 7,403.2 um2 |
@@ -133,6 +145,49 @@ offset field is in the RTL, and the ECO's stages, patch and sign-off configurati
 
 Release 1.1 repaired nothing after global routing; that flow is not kept on later commits. Its sign-off
 record (`runs/signoff.csv` at that commit) holds its own figures.
+
+### Release 2.1: clear-on-read error flags and the layout revision, as a metal-only ECO
+
+Release 2.1 changes the status word (specification, section Status word; interface specification): a status read
+reports both error flags and clears what it reported, each error beat or bad packet is reported by exactly one
+read, and bits 19:16 read 1. A driver reads the revision to know that the flags clear on read (integration notes,
+section Status word). The change lies in the top alone, and was reviewed from the specification and the change
+alone (`doc/design_review.rst`, last section: eight findings, all fixed in the testbench, the model, the case files
+and the text). It is made on release 2.0's routed top, which `make` rebuilds byte for byte:
+
+- `eco/status_clear/status_clear.patch` changes the RTL of the dispatcher and the L2 miss unit, the model, the
+  testbench and the case files, and `make eco-source` applies it to a copy, so the mainline and the lock stay at
+  release 2.0. The directed run fails on release 2.0's RTL and passes on the patched copy, and the random runs check
+  at the ports that each error beat is reported by exactly one read. `make status-sample` checks the dispatcher and
+  the miss unit cycle by cycle around a read's sample cycle, which no command stream reaches.
+- `make eco-status-clear` checks that its start is release 2.0's final DEF, finds the 19 changed register inputs
+  by comparing the patched netlist with the routed one and proves every rewiring with an SMT solver, maps the new
+  logic onto the spare kinds, gives each cell the free spare nearest its nets, and routes the 35 touched nets on M2
+  to M5 around every other wire, held as it is. No spare flop is used, so the scan chains keep their lengths.
+- `signoff/tullow_mc_status_clear.toml` signs the result with the top's limits, the resynthesized patched netlist,
+  the patched bench and a `[frozen]` table from release 2.0's routed top (ports, pins, pin order, outline, placement,
+  base layers, clock tree, and every layer above V4), with goals of no cell added, removed, resized or moved and at
+  most 100 nets rerouted.
+- `make handoff` delivers the ECO top's views with release 2.0's partition, the spare map with the used spares
+  marked, and the mask change list (`make mask-changes`); `make fault-mask-changes` shows the list failing on a moved
+  cell. `doc/images/tullow_mc_spares.png` shows the spare groups and the used spares.
+- The delivered SDC names the release commit: `make signoff` writes the hand-off constraints before any sign-off run
+  with `--record` changes `runs/signoff.csv`.
+
+Figures from release run 2.1 (commit `8875724`), both tops from the same build:
+
+| Top | Release 2.0 | Release 2.1 (ECO) |
+|---|---|---|
+| Verdict | SIGNOFF OPEN (throughput) | SIGNOFF OPEN (throughput) |
+| Spares used | | 12: 5 inverters, 3 NAND2, 3 AOI21, 1 NOR2; no buffer, OAI22 or flop |
+| Cells added, removed, resized, moved | | 0, 0, 0, 0 |
+| Nets rerouted (sign-off's count) | | 35 |
+| Layers changed (mask change list) | | M2, M3, M4, M5, V1, V2, V3, V4 (2,434 shapes); every base layer, M1 and V5 up unchanged |
+| Sign-off setup and hold | +31.4, +9.9 ps | +31.4, +9.9 ps |
+| New paths through the spares (layout tool, slow setup, fast hold) | | +48.3, +34.9 ps |
+| Worst port hold from the mean arrival, slow and fast | +31.4, +15.9 ps (`pred_valid`) | +31.4, +15.9 ps (`pred_valid`) |
+| Flat skew, `pred_valid`/`pred_*`, `cmd_ready` from the clock pin | 86.8, 569.5, 607.7 ps | 87.0, 569.5, 607.7 ps |
+| Power, whole block on the workload | 254.42 mW | 254.45 mW |
 
 ### Release 2.0: the offset change in the RTL, spare cells and leakage recovery
 
@@ -256,20 +311,31 @@ count from.
   with the spares added after the tree, each spare flop on the nearest free leaf, read 34.20 mW. That fix changes
   the base layers, so it waits for the next base revision, and at the top it can only be judged over several
   placements.
-- The partition's sign-off hold is +4.4 ps and flat hold between registers +7.8 ps at the fast corner, the
-  release's thinnest margins.
+- The partition's sign-off hold is +4.4 ps, from the input `l2rsp_data[99]` to `u_l1_banks.fill_data[99]` at the
+  fast corner, and flat hold between registers +7.8 ps at the fast corner, into the scan input of
+  `u_interp2/u_hfilter.hout_vtaps[32]`: the release's thinnest margins. Release 2.1 changes neither, since the ECO
+  leaves the partition as it is.
+- No command stream puts a read-error beat in or next to the cycle in which a status read samples: a read waits for
+  every earlier block to leave the merge, and the nearest beat seen in the bench runs was 37 cycles away. The
+  before, in and after cases of that cycle are checked on the dispatcher and the miss unit alone, on RTL
+  (`make status-sample`), and the port-level check of the bench runs on RTL and netlists. That check gives each
+  error beat to the oldest block in flight that reads its line, which rests on no run holding `pred_ready` low for a
+  whole AXI round trip, and the AXI model's refetch allowance counts every reference that has read a line.
+- The ECO's new paths are judged by the layout tool's timer on the ECO top's own extraction (`make eco-paths`);
+  sign-off's worst paths on the ECO top are release 2.0's own, so its reports do not list them.
+- Continuous integration took 27 minutes on a loaded machine against an aim of 20: the patched testbench's C++
+  takes about 14 minutes to compile (one initial block becomes a 128,000-line coroutine), where the mainline's takes
+  under a minute. The bench runs themselves take under a minute.
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
   shared clock path. It gives `pred_valid` +61.9 ps of hold at the slow corner, where the budget counted from the
   mean arrival, as the specification states it, leaves +31.4 ps. The pending list holds this as a fault of the
-  command. The hand-off SDC, one per mode and corner, holds sign-off's reading as numbers, and lies within 1.8 ps of
+  command. The hand-off SDC, one per mode and corner, holds sign-off's reading as numbers, and lies within 1.2 ps of
   sign-off at every port on the delivered SPEF.
 - The spare flops are not scan-tested, since they stay off the chains, so a fix that uses one gets an untested flop.
 - Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
   predates the offset change and that the review of the change found (`doc/design_review.rst`).
 - The top flow's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
   230 to 236 ps behind the pins, depending on the pins' edges.
-- The ECO stage of the top counts the whole `Makefile` among its inputs, since its settings live there, so any edit
-  of the `Makefile` runs it again (with the same result).
 - `runs/signoff.csv` still holds the rows of the retired ECO configuration of release 1.3, since only the sign-off
   command writes it.
 - Sign-off's DRC runs its deck on a draw of the top's and the partition's windows. The router's own check of every
@@ -296,10 +362,11 @@ The frozen RTL's outlines were 161.244 x 107.460 um (core) for the partition and
 
 You need the installed tools: the `signoff` command (the project's sign-off), the synthesis, place and route,
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
-OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-flow-scripts in `$FLOW_HOME`, ImageMagick for the README's picture, and the ASAP7 kit. `make model` also
-needs Debian's `rumur`.
+OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-flow-scripts in `$FLOW_HOME`,
+ImageMagick for the README's picture, KLayout's Python module (`$PYTHON_EXE`, for the mask change list), the Z3
+SMT solver (Debian's `z3`, for the ECO's proofs) and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 15 to 20 minutes)
+    make ci          # what continuous integration runs (about 20 to 30 minutes)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
@@ -308,11 +375,16 @@ needs Debian's `rumur`.
     make report-vt   # cells, cell area and leakage by Vt of both levels, clock trees, hold buffers and spares
     make report-vt-before   # the same on the layouts ahead of the leakage recovery stage
     make spares-interp spares-top   # spare maps of both routed levels
+    make eco-status-clear   # release 2.1's metal-only ECO on the routed release 2.0 top
+    make mask-changes       # the ECO top's GDS against release 2.0's, layer by layer
+    make eco-paths status-sample   # slack of the ECO's new paths; the status read sampling check
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
-command's lock, design, bench, coverage and mutant checks of both levels, and its early checks at both levels. The hand-off and
+command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, and on
+the patched copy of release 2.1 the model's tests, the status sampling check with its fault, and the ECO
+configuration's design and bench checks. The hand-off and
 its contents are described in `doc/integration.rst`. A stage is redone when the content of its inputs changes,
 not their dates (`runs/content_stamps.rst`), so a build folder survives a checkout laid anew.
 
@@ -325,9 +397,10 @@ not their dates (`runs/content_stamps.rst`), so a build folder survives a checko
 | `model/` | Bit-exact Python reference model and its tests, Murphi models of the L2 in `model/murphi/` |
 | `tests/` | Case files, the four-state, scan shift and reset sweep checks, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
+| `eco/` | Release 2.1's patch of the RTL, model, testbench and case files, its generator and the checksum of its start |
 | `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
-| `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off SDC and manifest, pin tables |
+| `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off SDC and manifest, pin tables, the metal-only ECO (cones, spares, splice, new paths) and the mask change list |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
-| `runs/` | Table of runs and a record of each decisive run (`release_2_0.rst` for the figures above) |
+| `runs/` | Table of runs and a record of each decisive run (`release_2_1.rst` for the figures above) |
