@@ -19,8 +19,8 @@ PASS. Release 2.0's top, rebuilt byte for byte, and the ECO top give SIGNOFF OPE
 throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
 own checks (flat timing with every port judged, scan shift, reset sweep on the netlists, four-state reset, the
 status sampling check, the ECO's new paths, the mask change list, floorplan with the spares' reach, and Vt) pass.
-Power on the workload is 0.48 mW above release 1.3's, caused by the spare cells placed ahead of the clock trees
-(section Open items).
+Power on the workload is 254.45 mW, 0.03 mW above release 2.0's and 0.51 mW above release 1.3's, caused by the
+spare cells placed ahead of the clock trees (section Open items).
 
 ## Targets and results
 
@@ -296,8 +296,8 @@ count from.
   (`runs/throughput.rst`). The L2 now does 1.21 lookups a request at 57% tag pipeline use. With 4 fabric cycles
   of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
   to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
-- Power on the workload is 254.42 mW, 0.48 mW (0.19%) above release 1.3's 253.94 mW, which release 2.0 was not to
-  exceed. At both levels the cause is the spare cells, which are placed after global placement and so ahead of the
+- Power on the workload is 254.42 mW in release 2.0 and 254.45 mW in release 2.1 (its ECO adds 0.03 mW), 0.48 mW
+  (0.19%) above release 1.3's 253.94 mW, which release 2.0 was not to exceed. At both levels the cause is the spare cells, which are placed after global placement and so ahead of the
   clock tree (`runs/power_rise.rst`). Each partition gives 34.25 mW against 34.19 mW, and without the spares the
   release 2.0 flow builds release 1.3's partition exactly up to the leakage stage, which then saves 0.02 mW. Of the
   partition's +0.058 mW, the spare flops' clock pins cost about 0.02 mW and the rest is the tree builder's answer to
