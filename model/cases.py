@@ -54,7 +54,7 @@ def random_vector(rng, limit):
 def directed(rng):
     base = 0x0100000
     error_tile = base + 5 * 16 + 9
-    case = Case({error_tile: ref.RESP_SLVERR})
+    case = Case({error_tile: ref.RESP_SLVERR, **FLAG_ERROR_LINES})
 
     # Answers from an empty engine
     case.send(status_packet())
@@ -124,6 +124,7 @@ def directed(rng):
     case.send(status_packet())
     case.send(block_packet(0, 0, (0, 0), w0=2))
     explicit_offsets(case, rng)
+    status_flags(case, rng)
     return case
 
 
@@ -152,6 +153,81 @@ def explicit_offsets(case, rng):
     beats = block_packet(7, 3, (21, -13), (-8, 30), ref0=1, ref1=1, w0=3, w1=-1, offset=-333)
     case.send(beats)
     case.send([(beats[0][0] | 0x1F, 0), beats[1]])
+
+
+# Error lines of the status flag blocks, tiles (3, 4), (10, 5), (6, 1) and (12, 2) of a picture at FLAG_BASE
+FLAG_BASE = 0x0140000
+FLAG_STRIDE = 16
+FLAG_ERROR_LINES = {
+    FLAG_BASE + 4 * FLAG_STRIDE + 3: ref.RESP_SLVERR,
+    FLAG_BASE + 5 * FLAG_STRIDE + 10: ref.RESP_DECERR,
+    FLAG_BASE + 1 * FLAG_STRIDE + 6: ref.RESP_SLVERR,
+    FLAG_BASE + 2 * FLAG_STRIDE + 12: ref.RESP_DECERR,
+}
+
+
+# Clear-on-read error flags around status reads, and the layout revision in every status word
+def status_flags(case, rng):
+    unknown = [((rng.choice([0, 6, 9, 15]) << 60), 1)]
+    short_ref = [(ref_packet(2, 17, 9, 3, 0x0108000)[0][0], 1)]
+    long_status = [(ref.OP_STATUS << 60, 0), (0, 1)]
+
+    # Clear the caches and both flags
+    case.send(ref_packet(0, 128, 64, FLAG_STRIDE, FLAG_BASE))
+    case.send(status_packet())
+
+    # Bad packets before, behind and instead of a read
+    case.send(unknown)
+    case.send(status_packet())
+    case.send(status_packet())
+    case.send(short_ref)
+    case.send(long_status)
+    case.send(status_packet())
+    case.send(status_packet())
+    case.send(unknown)
+
+    # SLVERR line before a read, then read again
+    case.send(status_packet())
+    case.send(block_packet(3, 2, (0, 0)))
+    case.send(status_packet())
+    case.send(status_packet())
+
+    # The line stays cached with its error, so a second block is answered with status 5 and fetches nothing
+    case.send(block_packet(3, 2, (16, 8)))
+    case.send(status_packet())
+
+    # DECERR line straight behind a read, so the next read reports it
+    case.send(block_packet(0, 0, (0, 0), w0=2))
+    case.send(status_packet())
+    case.send(block_packet(9, 2, (20, 10), w0=2))
+    case.send(status_packet())
+
+    # Both kinds before one read, in both predictions of a bi block and behind it
+    case.send(block_packet(5, 0, (-4, 12), (880, 4), ref0=0, ref1=0, w0=1, w1=1))
+    case.send(unknown)
+    case.send(status_packet())
+    case.send(status_packet())
+
+    # Error and bad packet on either side of a read
+    case.send(block_packet(3, 2, (0, 0)))
+    case.send(ref_packet(0, 128, 64, FLAG_STRIDE, FLAG_BASE))
+    case.send(block_packet(3, 2, (0, 0)))
+    case.send(status_packet())
+    case.send(unknown)
+    case.send(block_packet(9, 2, (20, 10)))
+    case.send(status_packet())
+
+    # One picture as references 0 and 1, whose L2 lines differ in their tags, so the error line is fetched for each
+    case.send(ref_packet(1, 128, 64, FLAG_STRIDE, FLAG_BASE))
+    case.send(block_packet(3, 2, (0, 0)))
+    case.send(status_packet())
+    case.send(block_packet(3, 2, (0, 0), ref0=1))
+    case.send(status_packet())
+
+    # Reads with no error behind clean blocks, and the flags cleared
+    case.send(block_packet(12, 6, (-7, 3), w0=2))
+    case.send(status_packet())
+    case.send(status_packet())
 
 
 # Windows at every edge and corner, wholly outside, odd sizes

@@ -15,6 +15,8 @@ ST_NO_SET = 3
 ST_NO_REF = 4
 ST_READ_ERROR = 5
 
+LAYOUT_REVISION = 1
+
 RESP_OKAY = 0
 RESP_SLVERR = 2
 RESP_DECERR = 3
@@ -158,11 +160,20 @@ class Engine:
         self.sets_loaded = 0
         self.read_error_seen = 0
         self.bad_packet_seen = 0
+        self.fetched_error_lines = set()
         self.pending = []
 
     def status_word(self):
         refs_loaded = sum(1 << r for r in range(4) if self.references[r] is not None)
-        return self.read_error_seen | (self.bad_packet_seen << 1) | (self.sets_loaded << 4) | (refs_loaded << 12)
+        return (self.read_error_seen | (self.bad_packet_seen << 1) | (self.sets_loaded << 4) | (refs_loaded << 12)
+                | (LAYOUT_REVISION << 16))
+
+    # Status read, which clears the error flags it reports
+    def status_read(self):
+        word = self.status_word()
+        self.read_error_seen = 0
+        self.bad_packet_seen = 0
+        return word
 
     # Split a beat stream into packets
     def push(self, data, last):
@@ -205,16 +216,25 @@ class Engine:
                 stride=field(beats[0], 27, 17),
                 base=field(beats[1], 39, 6),
             )
+            self.fetched_error_lines.clear()
         else:
-            return [answer(opcode, ST_OK, self.status_word())]
+            return [answer(opcode, ST_OK, self.status_read())]
         return [answer(opcode, ST_OK)]
 
-    def prediction(self, reference, bx, by, mvx, mvy, filter_set):
+    def prediction(self, index, bx, by, mvx, mvy, filter_set):
+        reference = self.references[index]
         x0 = 8 * bx + (mvx >> 4) - 3
         y0 = 8 * by + (mvy >> 4) - 3
         htaps = self.coef[filter_set][mvx & 15]
         vtaps = self.coef[filter_set][mvy & 15]
-        error = any(line in self.error_lines for line in reference.window_lines(x0, y0))
+        errors = {(index, line) for line in reference.window_lines(x0, y0) if line in self.error_lines}
+
+        # The L2 tags a line by reference and tile, so an error line is fetched once per reference until a reference
+        # write, and only that fetch raises the read error flag
+        if errors - self.fetched_error_lines:
+            self.read_error_seen = 1
+        self.fetched_error_lines |= errors
+        error = bool(errors)
         return interpolate(reference, x0, y0, htaps, vtaps, self.round_mode), error
 
     def block(self, beats):
@@ -237,13 +257,12 @@ class Engine:
         mv0y = signed(field(vectors, 47, 32), 16)
         mv1x = signed(field(vectors, 31, 16), 16)
         mv1y = signed(field(vectors, 15, 0), 16)
-        v0, error = self.prediction(self.references[ref0], bx, by, mv0x, mv0y, filter_set)
+        v0, error = self.prediction(ref0, bx, by, mv0x, mv0y, filter_set)
         v1 = None
         if bi:
-            v1, error1 = self.prediction(self.references[ref1], bx, by, mv1x, mv1y, filter_set)
+            v1, error1 = self.prediction(ref1, bx, by, mv1x, mv1y, filter_set)
             error = error or error1
         if error:
-            self.read_error_seen = 1
             return [answer(OP_BLOCK, ST_READ_ERROR, info)]
         return block_beats(merge(v0, v1, w0, w1, offset, self.denominator))
 

@@ -38,13 +38,16 @@ module tb_axi_slave
   bit previous_waiting = 0;
   int core_low_edges = 0;
   int discard_edges = 0;
-  bit fetched [bit [33:0]];
+  int fetched [bit [33:0]];
 
   // Figures for the workload
   longint r_beats = 0;
   longint ar_count = 0;
   int max_outstanding = 0;
   longint rready_low_edges = 0;
+
+  // Lines of the error beats taken at the port, less those that a core reset discards
+  bit [33:0] error_beat_lines [$];
 
   function automatic int old_remaining();
     int count;
@@ -120,9 +123,11 @@ module tb_axi_slave
             tb_fail($sformatf("second burst for line %h while its first is outstanding", line));
         if (!known_lines.exists(line))
           tb_fail($sformatf("AR to line %h that no accepted block reads", line));
-        if (check_error_refetch && error_lines.exists(line) && fetched.exists(line))
+        // An error line is fetched at most once for each reference that reads it, because the L2 tags by reference
+        if (check_error_refetch && error_lines.exists(line) && fetched.exists(line)
+            && fetched[line] >= $countones(error_line_references[line]))
           tb_fail($sformatf("error line %h fetched again", line));
-        fetched[line] = 1'b1;
+        fetched[line] = fetched.exists(line) ? fetched[line] + 1 : 1;
         bursts.push_back('{line: line, due: cycle + longint'(axi_latency) + longint'($urandom_range(axi_jitter)),
                            old: held_old || (core_low_edges >= 1 && core_low_edges <= 6)});
         held_old = 0;
@@ -148,6 +153,8 @@ module tb_axi_slave
       // Retire an R beat
       if (r_done) begin
         r_beats++;
+        if (axi_rresp != 2'b00 && !bursts[0].old)
+          error_beat_lines.push_back(bursts[0].line);
         if (beat == 3) begin
           void'(bursts.pop_front());
           beat = 0;

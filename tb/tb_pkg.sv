@@ -38,6 +38,9 @@ package tb_pkg;
   localparam int ST_NO_REF = 4;
   localparam int ST_READ_ERROR = 5;
 
+  // Layout revision in status bits 19:16
+  localparam int LAYOUT_REVISION = 1;
+
   // AXI slave settings, changed by the tests
   int axi_latency = 100;
   int axi_jitter = 16;
@@ -52,6 +55,9 @@ package tb_pkg;
 
   // Lines that some accepted block reads
   bit known_lines [bit [33:0]];
+
+  // References whose blocks have read each error line since the run began
+  bit [3:0] error_line_references [bit [33:0]];
 
   // Error count and first messages
   int error_count = 0;
@@ -204,9 +210,16 @@ package tb_pkg;
     bit [7:0] sets_loaded;
     bit read_error_seen;
     bit bad_packet_seen;
+    bit fetched_error_lines [bit [35:0]];
     bit [63:0] pending [$];
     int blocks;
     int predictions;
+
+    // Last packet taken, for the bench's read error accounting
+    // Every packet with the block opcode ends in a block's beats or in one answer with that opcode, bad ones too.
+    bit last_was_block;
+    bit last_was_status_read;
+    bit block_lines [bit [33:0]];
 
     function new();
       reset();
@@ -219,11 +232,21 @@ package tb_pkg;
       sets_loaded = '0;
       read_error_seen = 0;
       bad_packet_seen = 0;
+      fetched_error_lines.delete();
       pending.delete();
     endfunction
 
     function bit [55:0] status_word();
-      return {40'd0, refs_loaded, sets_loaded, 2'd0, bad_packet_seen, read_error_seen};
+      return {36'd0, 4'(LAYOUT_REVISION), refs_loaded, sets_loaded, 2'd0, bad_packet_seen, read_error_seen};
+    endfunction
+
+    // A status read clears the error flags it reports
+    function bit [55:0] status_read();
+      bit [55:0] word;
+      word = status_word();
+      read_error_seen = 0;
+      bad_packet_seen = 0;
+      return word;
     endfunction
 
     function out_beat_t answer(int opcode, int status, bit [55:0] info);
@@ -234,6 +257,9 @@ package tb_pkg;
     function void push(bit [63:0] data, bit last, ref out_beat_t expected [$]);
       pending.push_back(data);
       if (last) begin
+        last_was_block = 0;
+        last_was_status_read = 0;
+        block_lines.delete();
         packet(expected);
         pending.delete();
       end
@@ -254,6 +280,7 @@ package tb_pkg;
       int opcode;
       int index;
       opcode = int'(pending[0][63:60]);
+      last_was_block = opcode == OP_BLOCK;
       if (packet_length(opcode) == 0) begin
         bad_packet_seen = 1;
         expected.push_back(answer(opcode, ST_BAD_OPCODE, '0));
@@ -285,20 +312,26 @@ package tb_pkg;
           pictures[index].stride = int'(pending[0][27:17]);
           pictures[index].base = pending[1][39:6];
           refs_loaded[index] = 1'b1;
+          fetched_error_lines.delete();
           expected.push_back(answer(opcode, ST_OK, '0));
         end
-        default: expected.push_back(answer(opcode, ST_OK, status_word()));
+        default: begin
+          last_was_status_read = 1;
+          expected.push_back(answer(opcode, ST_OK, status_read()));
+        end
       endcase
     endfunction
 
     // H then V filter of one prediction
-    function bit predict(picture_t picture, int bx, int by, int mvx, int mvy, int filter_set, output int v [8][8]);
+    function bit predict(int index, int bx, int by, int mvx, int mvy, int filter_set, output int v [8][8]);
+      picture_t picture;
       int x0;
       int y0;
       int h [15][8];
       int row [15];
       int total;
       bit error;
+      picture = pictures[index];
       x0 = 8 * bx + (mvx >>> 4) - 3;
       y0 = 8 * by + (mvy >>> 4) - 3;
       error = 0;
@@ -308,8 +341,16 @@ package tb_pkg;
           row[c] = sample_at(picture, x0 + c, y0 + i);
           line = line_of(picture, clamp(x0 + c, 0, picture.width - 1), clamp(y0 + i, 0, picture.height - 1));
           known_lines[line] = 1'b1;
-          if (error_lines.exists(line))
+          block_lines[line] = 1'b1;
+          if (error_lines.exists(line)) begin
             error = 1;
+            // The L2 tags a line by reference and tile, so an error line is fetched once per reference until a
+            // reference write, and only that fetch raises the flag
+            if (!fetched_error_lines.exists({2'(index), line}))
+              read_error_seen = 1;
+            fetched_error_lines[{2'(index), line}] = 1'b1;
+            error_line_references[line][index] = 1'b1;
+          end
         end
         for (int j = 0; j < 8; j++) begin
           total = 0;
@@ -367,13 +408,12 @@ package tb_pkg;
         expected.push_back(answer(OP_BLOCK, ST_NO_REF, info));
         return;
       end
-      error = predict(pictures[ref0], bx, by, int'($signed(pending[1][63:48])), int'($signed(pending[1][47:32])),
+      error = predict(ref0, bx, by, int'($signed(pending[1][63:48])), int'($signed(pending[1][47:32])),
                       filter_set, v0);
       if (bi)
-        error |= predict(pictures[ref1], bx, by, int'($signed(pending[1][31:16])), int'($signed(pending[1][15:0])),
+        error |= predict(ref1, bx, by, int'($signed(pending[1][31:16])), int'($signed(pending[1][15:0])),
                          filter_set, v1);
       if (error) begin
-        read_error_seen = 1;
         expected.push_back(answer(OP_BLOCK, ST_READ_ERROR, info));
         return;
       end

@@ -127,6 +127,7 @@ module tb_tullow_mc;
   int seed = 1;
   int cmd_gap_pct = 10;
   int pred_stall_pct = 10;
+  int status_read_pct = 0;
   real limit_us = 100.0;
 
   // Scoreboard
@@ -155,6 +156,33 @@ module tb_tullow_mc;
   realtime window_end_time = 0;
   longint window_end_beats = 0;
   bit block_is_bi [$];
+
+  // Read error flag accounting at the ports
+  // Every error beat taken on R belongs to the oldest block in flight whose window holds its line. A block between
+  // two status reads in command order is fetched after the first read samples and is answered before the second one
+  // samples, so its error beats must be reported by the second read and by no other. A younger block behind a read
+  // can fetch the line again only after the older block has left the merge, and the older one leaves the port within
+  // a few cycles of that unless pred_ready is held low for a whole AXI round trip, which no run does.
+  class flight_block;
+    int window;
+    bit lines [bit [33:0]];
+  endclass
+
+  typedef struct {
+    bit [33:0] line;
+    int read;
+  } error_event_t;
+
+  flight_block flight [$];
+  error_event_t error_events [$];
+  int status_reads_taken = 0;
+  int status_reads_out = 0;
+  int flag_reports = 0;
+  int error_beats = 0;
+
+  // Bit 0 of a status word comes from the model only where every error line is fetched once per reference and
+  // reference write
+  bit read_error_from_model = 1;
 
   // Generate the clocks
   initial begin
@@ -190,7 +218,13 @@ module tb_tullow_mc;
     if (taken) begin
       model.push(cmd_data, cmd_last, expected);
       void'(cmd_queue.pop_front());
+      if (cmd_last)
+        note_packet();
     end
+
+    // Take the error beats of the AXI port into the accounting
+    while (u_slave.error_beat_lines.size() > 0)
+      note_error_beat(u_slave.error_beat_lines.pop_front());
 
     // Lose every packet in flight once the core reset has closed the ports
     // Outputs before the first reset has acted come from the power-up state
@@ -198,6 +232,10 @@ module tb_tullow_mc;
     if (core_low_edges == 4) begin
       core_reset_acted = 1'b1;
       model.reset();
+      flight.delete();
+      error_events.delete();
+      status_reads_taken = 0;
+      status_reads_out = 0;
       expected.delete();
       file_expected.delete();
       cmd_queue.delete();
@@ -229,6 +267,8 @@ module tb_tullow_mc;
         tb_fail($sformatf("unexpected output beat resp %b last %b data %h", pred_resp, pred_last, pred_data));
       end else begin
         want = expected.pop_front();
+        if (!read_error_from_model && want.resp && want.data[63:56] == {4'(OP_STATUS), 4'(ST_OK)})
+          want.data[0] = pred_data[0];
         if (case_run) begin
           if (file_expected.size() == 0) begin
             tb_fail("testbench scoreboard gives more beats than the case file");
@@ -242,10 +282,12 @@ module tb_tullow_mc;
           tb_fail($sformatf("output beat %0d: got resp %b last %b data %h, expected resp %b last %b data %h",
                             beats_out, beat.resp, beat.last, beat.data, want.resp, want.last, want.data));
       end
+      if (pred_resp && pred_data[63:56] == {4'(OP_STATUS), 4'(ST_OK)})
+        judge_read_error_flag(pred_data[0]);
       if (pred_resp) begin
         answers_out++;
         status_seen[pred_data[63:60]][pred_data[59:56]]++;
-        if (pred_data[63:60] == 4'(OP_REF))
+        if (pred_data[63:56] == {4'(OP_REF), 4'(ST_OK)})
           u_slave.clear_fetched();
       end
       if (pred_last && !pred_resp || pred_resp && pred_data[63:60] == 4'(OP_BLOCK))
@@ -258,6 +300,8 @@ module tb_tullow_mc;
   function automatic void end_of_block();
     bit bi;
     blocks_out++;
+    if (flight.size() > 0)
+      void'(flight.pop_front());
     if (block_is_bi.size() == 0)
       return;
     bi = block_is_bi.pop_front();
@@ -271,6 +315,52 @@ module tb_tullow_mc;
       window_end_time = $realtime;
       window_end_beats = u_slave.r_beats;
     end
+  endfunction
+
+  // Record each packet's place among the status reads
+  function automatic void note_packet();
+    flight_block block;
+    if (model.last_was_block) begin
+      block = new();
+      block.window = status_reads_taken;
+      block.lines = model.block_lines;
+      flight.push_back(block);
+    end
+    if (model.last_was_status_read)
+      status_reads_taken++;
+  endfunction
+
+  // Give an error beat the read that must report it
+  function automatic void note_error_beat(bit [33:0] line);
+    error_beats++;
+    foreach (flight[i])
+      if (flight[i].lines.exists(line)) begin
+        error_events.push_back('{line: line, read: flight[i].window});
+        return;
+      end
+    tb_fail($sformatf("error beat of line %h, which no block in flight reads", line));
+  endfunction
+
+  // Judge bit 0 of a status read against the error beats that it must report
+  function automatic void judge_read_error_flag(bit flag);
+    int read;
+    bit owed;
+    read = status_reads_out++;
+    owed = 0;
+    for (int i = error_events.size() - 1; i >= 0; i--)
+      if (error_events[i].read <= read) begin
+        if (error_events[i].read < read)
+          tb_fail($sformatf("error beat of line %h was owed to status read %0d and is still open at read %0d",
+                            error_events[i].line, error_events[i].read, read));
+        owed = 1;
+        error_events.delete(i);
+      end
+    if (flag && !owed)
+      tb_fail($sformatf("status read %0d reports a read error, but no error beat is owed to it", read));
+    if (!flag && owed)
+      tb_fail($sformatf("status read %0d reports no read error, but an error beat is owed to it", read));
+    if (flag)
+      flag_reports++;
   endfunction
 
   // Stop a run that makes no progress
@@ -439,14 +529,43 @@ module tb_tullow_mc;
         send_block(random_between(0, 40), random_between(0, 31), 5, 5, 0, 0, 0, random_between(3, 7), 0, 0, 1, 1,
                    0);
       end
+      if (status_read_pct > 0 && int'($urandom_range(99)) < status_read_pct)
+        send(status_packet());
     end
   endtask
+
+  // Error lines among the tiles that random blocks read, on references 0 and 1 of the configuration
+  task automatic random_error_lines(int count);
+    bit [33:0] line;
+    for (int n = 0; n < count; n++) begin
+      if (n % 2 == 0)
+        line = 34'h0010000 + 34'(40 * random_between(0, 47) + random_between(0, 39));
+      else
+        line = 34'h0020000 + 34'(26 * random_between(0, 29) + random_between(0, 25));
+      error_lines[line] = (n % 3 == 0) ? 2'b11 : 2'b10;
+    end
+  endtask
+
+  // Case files lie in tests/cases beside the bench's folder, so that a patched copy of tb and tests reads its own
+  function automatic string case_folder();
+    string file;
+    int slashes;
+    file = `__FILE__;
+    slashes = 0;
+    for (int i = file.len() - 1; i >= 0; i--)
+      if (file[i] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {file.substr(0, i), "tests/cases/"};
+      end
+    return "tests/cases/";
+  endfunction
 
   // Case file from the reference model
   task automatic run_case(string name);
     logic [71:0] words [0:8191];
     string path;
-    path = {"tests/cases/", name, ".hex"};
+    path = {case_folder(), name, ".hex"};
     for (int i = 0; i < 8192; i++)
       words[i] = '0;
     $readmemh(path, words);
@@ -466,7 +585,7 @@ module tb_tullow_mc;
         default: tb_fail($sformatf("case file %s word %0d has kind %0d", path, i, words[i][71:68]));
       endcase
     end
-    $display("case %s loaded, %0d beats expected from the model", name, file_expected.size());
+    $display("case %s loaded, %0d beats expected from the model", path, file_expected.size());
   endtask
 
   // Resets
@@ -1492,6 +1611,62 @@ module tb_tullow_mc;
              sweep_core_open_cycles);
   endtask
 
+  // Status reads swept across the fetch of an error line
+  // Step n sends a status read 3n core cycles after a block whose window holds an error line, and a block on another
+  // error line straight behind the read, then two more reads. Whatever the read's arrival against the first block's
+  // fetch, it must report that error alone, the second read the other one, and the third none. The AXI slave
+  // answers after 24 fabric cycles without stalls, so the first block takes about 140 cycles to its answer and the
+  // last steps find the design idle.
+  localparam int SWEEP_READ_STEPS = 64;
+  localparam int SWEEP_READ_STRIDE = 3;
+
+  task automatic status_sweep();
+    bit [33:0] base;
+    bit [33:0] first_line;
+    bit [33:0] second_line;
+    int reports;
+    base = 34'h0160000;
+    first_line = base + 34'(16 * 2 + 3);
+    second_line = base + 34'(16 * 5 + 10);
+    wait_idle();
+    if (file_expected.size() != 0)
+      tb_fail($sformatf("%0d beats of the case file never came", file_expected.size()));
+    case_run = 0;
+    cmd_gap_pct = 0;
+    pred_stall_pct = 0;
+    axi_latency = 24;
+    axi_jitter = 0;
+    ar_stall_pct = 0;
+    r_stall_pct = 0;
+    reports = flag_reports;
+    $display("status sweep: reads sent 0 to %0d core cycles after a block on an error line",
+             (SWEEP_READ_STEPS - 1) * SWEEP_READ_STRIDE);
+    for (int step = 0; step < SWEEP_READ_STEPS; step++) begin
+      error_lines[first_line] = (step % 2 == 0) ? 2'b10 : 2'b11;
+      error_lines[second_line] = (step % 2 == 0) ? 2'b11 : 2'b10;
+
+      // Clear the caches, so that both lines are fetched again
+      send(ref_packet(0, 128, 64, 16, base));
+      wait_idle();
+
+      // Tiles 2..4 and 1..4 hold the first line, tiles 8..10 and 3..6 the second
+      send_block(3, 1, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+      wait_queue(0);
+      while (cmd_valid)
+        @(posedge core_clk);
+      wait_core(step * SWEEP_READ_STRIDE);
+      send(status_packet());
+      send_block(9, 2, 20, 10, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+      send(status_packet());
+      send(status_packet());
+      wait_idle();
+    end
+    $display("status sweep: %0d steps, %0d reads reported an error", SWEEP_READ_STEPS, flag_reports - reports);
+    if (flag_reports - reports != 2 * SWEEP_READ_STEPS)
+      tb_fail($sformatf("status sweep: %0d reads reported an error, %0d expected", flag_reports - reports,
+                        2 * SWEEP_READ_STEPS));
+  endtask
+
   // End of run
   task automatic finish_run();
     for (int opcode = 0; opcode < 16; opcode++)
@@ -1502,6 +1677,10 @@ module tb_tullow_mc;
              beats_out, answers_out, blocks_out, u_slave.ar_count, u_slave.r_beats, u_slave.max_outstanding);
     $display("reset checks: %0d core and %0d fabric edges with closed ports", u_protocol.core_closed_edges,
              u_protocol.fabric_closed_edges);
+    $display("read error flag: %0d error beats, %0d status reads, %0d report an error", error_beats, status_reads_out,
+             flag_reports);
+    if (error_events.size() > 0)
+      tb_fail($sformatf("%0d error beats after the last status read, never reported", error_events.size()));
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1532,6 +1711,8 @@ module tb_tullow_mc;
       "random": begin
         pred_stall_pct = 30;
         cmd_gap_pct = 20;
+        status_read_pct = 6;
+        read_error_from_model = 0;
       end
       "axi_errors", "directed": check_error_refetch = 1;
       "reset_sweep": begin
@@ -1557,10 +1738,16 @@ module tb_tullow_mc;
     $display("reset released, first status read answered at cycle %0d", core_cycle);
 
     case (test_name)
-      "directed", "edges", "axi_errors": run_case(test_name);
+      "directed": begin
+        run_case(test_name);
+        status_sweep();
+      end
+      "edges", "axi_errors": run_case(test_name);
       "random": begin
+        random_error_lines(24);
         configure();
         random_traffic(200, 160, 1);
+        send(status_packet());
       end
       "l2_hits": l2_hits();
       "l1_lru": l1_lru();

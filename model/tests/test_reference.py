@@ -8,6 +8,7 @@ from model import reference as ref
 from model.reference import Engine, block_packet, coef_packet, mode_packet, ref_packet, status_packet
 
 IDENTITY = [[0, 0, 0, 64, 0, 0, 0, 0]] * 16
+REVISION = 1 << 16
 HALF = [-1, 4, -11, 40, 40, -11, 4, -1]
 
 
@@ -231,7 +232,7 @@ def test_bad_opcode(opcode):
     engine = Engine()
     out = engine.run([(opcode << 60 | 0x123, 0), (0, 1)])
     assert [decode_answer(beat) for beat in out] == [(opcode, ref.ST_BAD_OPCODE, 0)]
-    assert engine.status_word() == 2
+    assert engine.status_word() == REVISION | 2
 
 
 @pytest.mark.parametrize("opcode,length", [(1, 1), (1, 3), (2, 16), (2, 18), (3, 2), (4, 1), (4, 3), (5, 2)])
@@ -241,7 +242,7 @@ def test_bad_length_takes_no_effect(opcode, length):
     beats[-1] = (beats[-1][0], 1)
     out = engine.run(beats)
     assert [decode_answer(beat) for beat in out] == [(opcode, ref.ST_BAD_LENGTH, 0)]
-    assert engine.status_word() == 2
+    assert engine.status_word() == REVISION | 2
     assert engine.denominator == 0
 
 
@@ -259,13 +260,13 @@ def test_unloaded_set_and_reference():
 
 def test_status_read_fields():
     engine = Engine()
-    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, 0)
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, REVISION)
     engine.run(coef_packet(6, IDENTITY))
     engine.run(ref_packet(2, 8, 8, 1, 0))
     engine.run([(0xF << 60, 1)])
-    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, (1 << 14) | (1 << 10) | 2)
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, REVISION | (1 << 14) | (1 << 10) | 2)
     engine.reset()
-    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, 0)
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, REVISION)
 
 
 def test_config_answers():
@@ -277,7 +278,11 @@ def test_config_answers():
     assert engine.references[3].base == (1 << 34) - 1
 
 
-def test_read_error_answer_and_sticky_bit():
+def status_flags(engine):
+    return decode_answer(engine.run(status_packet())[0])[2] & 3
+
+
+def test_read_error_answer_and_flag():
     base = 0x1000
     tile = base + 1 * 8 + 2
     engine = configured(base=base, errors={tile: ref.RESP_SLVERR})
@@ -286,7 +291,59 @@ def test_read_error_answer_and_sticky_bit():
     assert decode_answer(out[0]) == (1, ref.ST_READ_ERROR, (2 << 42) | (1 << 32))
     assert len(engine.run(block_packet(2, 1, (0, 0)))) == 1
     assert len(engine.run(block_packet(6, 1, (0, 0)))) == 16
-    assert decode_answer(engine.run(status_packet())[0])[2] & 1 == 1
+    assert status_flags(engine) == 1
+
+
+def test_flags_clear_on_read():
+    engine = configured(errors={0x1000 + 8 + 2: ref.RESP_DECERR})
+    engine.run(block_packet(2, 1, (0, 0)))
+    engine.run([(0x7 << 60, 1)])
+    assert status_flags(engine) == 3
+    assert status_flags(engine) == 0
+    engine.run(mode_packet(1, 0)[:1] + [(0, 1)])
+    assert status_flags(engine) == 2
+    assert status_flags(engine) == 0
+
+
+def test_error_line_raises_flag_once_until_reference_write():
+    tile = 0x1000 + 8 + 2
+    engine = configured(errors={tile: ref.RESP_SLVERR})
+    engine.run(block_packet(2, 1, (0, 0)))
+    assert status_flags(engine) == 1
+
+    # The line stays cached with its error, so the block is answered with status 5 and nothing is fetched
+    assert decode_answer(engine.run(block_packet(2, 1, (0, 0)))[0])[1] == ref.ST_READ_ERROR
+    assert status_flags(engine) == 0
+
+    # A reference write clears the caches and the line is fetched again
+    engine.run(ref_packet(1, 64, 32, 8, 0x11000))
+    engine.run(block_packet(3, 1, (-16, 0)))
+    assert status_flags(engine) == 1
+
+
+def test_error_line_raises_flag_once_per_reference():
+    tile = 0x1000 + 8 + 2
+    engine = configured(errors={tile: ref.RESP_SLVERR})
+    engine.run(ref_packet(1, 64, 32, 8, 0x1000))
+    engine.run(block_packet(2, 1, (0, 0)))
+    assert status_flags(engine) == 1
+    engine.run(block_packet(2, 1, (0, 0)))
+    assert status_flags(engine) == 0
+
+    # The same line on reference 1 is another L2 line, fetched again
+    engine.run(block_packet(2, 1, (0, 0), ref0=1))
+    assert status_flags(engine) == 1
+    engine.run(block_packet(2, 1, (0, 0), ref0=1))
+    assert status_flags(engine) == 0
+
+
+def test_status_word_after_reset_and_revision():
+    engine = configured(errors={0x1000: ref.RESP_SLVERR})
+    engine.run(block_packet(0, 0, (0, 0)))
+    engine.run([(0 << 60, 1)])
+    engine.reset()
+    assert decode_answer(engine.run(status_packet())[0]) == (5, 0, REVISION)
+    assert ref.field(engine.status_word(), 19, 16) == 1
 
 
 def test_read_error_in_second_prediction():
@@ -327,3 +384,26 @@ def test_directed_case_holds_explicit_offsets():
         assert len({d for bi, f, d, _ in seen if bi and f == offset}) >= 4
     assert {mixed for bi, f, _, mixed in seen if bi and f & 1} == {False, True}
     assert any(not bi and f & 1 for bi, f, _, _ in seen)
+
+
+def test_directed_case_holds_status_flag_reads(monkeypatch):
+    from model import cases
+
+    # Answers of the status flag blocks alone, which close the directed case
+    def answers(case):
+        return [(ref.field(data, 63, 60), ref.field(data, 59, 56), ref.field(data, 55, 0))
+                for kind, resp, _, data in case.words if kind == cases.KIND_EXPECT and resp == 1]
+    full = answers(cases.directed(random.Random("directed-1")))
+    monkeypatch.setattr(cases, "status_flags", lambda case, rng: None)
+    blocks = full[len(answers(cases.directed(random.Random("directed-1")))):]
+
+    words = [info for opcode, status, info in blocks if (opcode, status) == (ref.OP_STATUS, ref.ST_OK)]
+    assert all(ref.field(word, 19, 16) == 1 for word in words)
+    flags = [word & 3 for word in words]
+    pairs = set(zip(flags, flags[1:]))
+    assert {(1, 0), (2, 0), (3, 0), (0, 0), (0, 1), (0, 2), (2, 1), (1, 1)} <= pairs
+
+    # A reference write of one beat, then a status read of two, each answered on its own with status 2
+    codes = [(opcode, status) for opcode, status, _ in blocks]
+    short_then_long = [(ref.OP_REF, ref.ST_BAD_LENGTH), (ref.OP_STATUS, ref.ST_BAD_LENGTH), (ref.OP_STATUS, ref.ST_OK)]
+    assert any(codes[i:i + 3] == short_then_long for i in range(len(codes)))

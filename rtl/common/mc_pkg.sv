@@ -31,6 +31,9 @@ package mc_pkg;
   localparam logic [3:0] ST_NO_REF = 4'd4;
   localparam logic [3:0] ST_READ_ERROR = 4'd5;
 
+  // Layout revision in status bits 19:16
+  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+
   // Picture geometry
   localparam int COORD_W = 15;
   localparam int DIM_W = 13;

@@ -127,6 +127,11 @@ module mc_dispatch
   assign ref_missing = !ref_loaded[ref0] | (bi & !ref_loaded[ref1]);
   assign block_status = set_missing ? ST_NO_SET : ST_NO_REF;
 
+  // Status read taken this cycle
+  // It samples both error flags now and clears what it reports. A read
+  // error pulse that arrives in the same cycle sets the flag again.
+  logic status_read;
+
   // L2 status, registered at this end of the long wires from the L2
   logic busy_q;
   logic read_error_q;
@@ -137,7 +142,7 @@ module mc_dispatch
       read_error_q <= 1'b0;
     end else begin
       busy_q <= l2_busy;
-      read_error_q <= read_error_seen;
+      read_error_q <= read_error_seen | (read_error_q & !status_read);
     end
   end
 
@@ -150,7 +155,7 @@ module mc_dispatch
   logic [QUEUE_W-1:0]  answer_entry;
   logic [QUEUE_W-1:0]  block_entry;
 
-  assign status_info = {10'd0, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_q};
+  assign status_info = {6'd0, LAYOUT_REVISION, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_q};
   assign answer_entry = {1'b1, opcode, ST_OK, 20'd0, 26'd0};
   assign block_entry = {1'b0, bi, mode_shift, packet_header[5], 3'd0, bx, by, packet_header[31:6]};
 
@@ -168,6 +173,8 @@ module mc_dispatch
   logic status_settled;
 
   assign status_settled = queue_count == 5'd0 && merge_idle;
+  assign status_read = state == IDLE && packet_valid && !queue_full && packet_status == ST_OK
+    && opcode == OP_STATUS && status_settled;
 
   always_comb begin
     packet_taken = 1'b0;
@@ -327,6 +334,11 @@ module mc_dispatch
           state <= IDLE;
         end
       endcase
+
+      // A status read clears the flag that it reports
+      if (status_read) begin
+        bad_seen <= 1'b0;
+      end
     end
   end
 

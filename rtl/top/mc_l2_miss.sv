@@ -318,12 +318,13 @@ module mc_l2_miss
     end
   end
 
-  // Keep the read error sticky
+  // Read error, one pulse for each error beat taken
+  // The dispatcher keeps the flag, so that a status read can clear it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_error_seen <= 1'b0;
-    end else if (beat_take && fill_err) begin
-      read_error_seen <= 1'b1;
+    end else begin
+      read_error_seen <= beat_take && fill_err;
     end
   end
 
