@@ -114,13 +114,14 @@ help:
 	@echo "                   and no SDC that reads a file"
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
-	@echo "  eco-source       copy of rtl, model, tb and tests with eco/status_clear/status_clear.patch applied"
-	@echo "  eco-synth        synthesis of the patched top"
-	@echo "  eco-status-clear the metal-only ECO on release 2.0's routed top: changed cones onto its spare cells,"
+	@echo "  status-sample    error beats around a status read's sample cycle (fault-status-sample must fail)"
+	@echo "  metal-eco-source copy of rtl, model, tb and tests with METAL_ECO_PATCH applied (metal-only ECO kit)"
+	@echo "  metal-eco-synth  synthesis of the patched top"
+	@echo "  metal-eco        the metal-only ECO on the routed top: changed cones onto its spare cells,"
 	@echo "                   touched nets routed on ECO_BOTTOM_LAYER to ECO_TOP_LAYER, every other wire held"
-	@echo "  spef-status-clear, views-status-clear, sdc-status-clear  hand-off parasitics, views and SDC of the ECO top"
-	@echo "  eco-paths        slack at every used spare and at each net it reads (fault-eco-paths must fail)"
-	@echo "  test-model-eco, status-sample, fault-status-sample  the patched copy's model tests and sampling check"
+	@echo "  spef-metal-eco, views-metal-eco, sdc-metal-eco  hand-off parasitics, views and SDC of the ECO top"
+	@echo "  eco-paths        slack at every used spare and at each net it reads"
+	@echo "  fault-eco-paths  the path check on a small edit with one path below its floor, which must fail"
 	@echo "  mask-changes     mask change list: every GDS layer of MASK_AFTER against MASK_BEFORE, written to MASK_OUT"
 	@echo "  fault-mask-changes the list on copies of MASK_BEFORE: unchanged and M2-only pass, a moved cell must fail"
 	@echo "  picture-spares   the top with its spares, those in SPARES_USED marked, in $(SPARE_PICTURE)"
@@ -848,7 +849,7 @@ sdc-compare-handoff:
 	@status=0; \
 	$(call compare_sdc,interp) mc_interp $(INTERP_FINAL_RESULTS)/6_final.odb $(HANDOFF)/mc_interp $(BUILD)/signoff/mc_interp \
 		$(HANDOFF)/mc_interp $(BUILD)/checks/sdc_compare_handoff/mc_interp || status=1; \
-	$(call compare_sdc,top) tullow_mc $(SCLR_RESULTS)/6_final.odb $(HANDOFF)/tullow_mc $(BUILD)/signoff/tullow_mc_status_clear \
+	$(call compare_sdc,top) tullow_mc $(TOP_FINAL_RESULTS)/6_final.odb $(HANDOFF)/tullow_mc $(BUILD)/signoff/tullow_mc \
 		$(HANDOFF)/tullow_mc $(BUILD)/checks/sdc_compare_handoff/tullow_mc || status=1; \
 	exit $$status
 
@@ -872,151 +873,158 @@ fault-sdc-compare: $(TOP_HANDOFF_SDC)
 	then echo "fault: PASS (the comparison failed on the SDC with a swapped reference register, and only there)"; \
 	else echo "fault: FAIL (the comparison did not single out the SDC with a swapped reference register)"; exit 1; fi
 
-# Hand-off views
-# Metal-only ECO: clear-on-read error flags and the layout revision
-# Release 2.0 stays as it is. The patch changes the RTL, the model, the
-# testbench and the case files, and is applied to a copy whose top is
-# synthesized as the release's was. The ECO reads the changed cones from
+# Metal-only ECO kit
+# A released top is revised on its spare cells alone. METAL_ECO_PATCH holds
+# the change to rtl, model, tb and tests, and is applied to a copy whose top
+# is synthesized as the release's was. The ECO reads the changed cones from
 # that netlist and maps them onto the routed top's spare cells; only the
-# nets it touches are routed, on M1 to M5, with every other wire held.
-SCLR := $(BUILD)/eco/status_clear
-SCLR_PATCH := eco/status_clear/status_clear.patch
-SCLR_SOURCE := $(SCLR)/source
-SCLR_INPUTS := $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
-SCLR_RTL := $(addprefix $(SCLR_SOURCE)/,$(TOP_RTL))
-SCLR_NETLIST := $(SCLR)/synth/tullow_mc.v
+# nets it touches are routed, with every other wire held. METAL_ECO_START
+# holds the checksum of the release's final DEF, which the ECO must start
+# from. Release 2.1 was made this way (its commit holds its patch).
+METAL_ECO_NAME ?= metal_fix
+METAL_ECO_PATCH ?=
+METAL_ECO_START ?=
+METAL_ECO := $(BUILD)/eco/$(METAL_ECO_NAME)
+METAL_ECO_SOURCE := $(METAL_ECO)/source
+METAL_ECO_INPUTS := $(shell find rtl model tb tests -type f -not -path '*/__pycache__/*' | LC_ALL=C sort)
+METAL_ECO_RTL := $(addprefix $(METAL_ECO_SOURCE)/,$(TOP_RTL))
+METAL_ECO_NETLIST := $(METAL_ECO)/synth/tullow_mc.v
 
-.PHONY: eco-source eco-synth
-eco-source: $(SCLR_SOURCE)/applied
-eco-synth: $(SCLR_NETLIST)
+.PHONY: metal-eco-source metal-eco-synth check-metal-eco-inputs
+metal-eco-source: $(METAL_ECO_SOURCE)/applied
+metal-eco-synth: $(METAL_ECO_NETLIST)
+
+check-metal-eco-inputs:
+	@test -n "$(METAL_ECO_PATCH)" -a -f "$(METAL_ECO_PATCH)" -a -n "$(METAL_ECO_START)" -a -f "$(METAL_ECO_START)" \
+		|| { echo "eco: FAIL METAL_ECO_PATCH and METAL_ECO_START must name a patch and a DEF checksum"; exit 1; }
 
 # Apply the patch to a copy
-$(SUMS)/eco-source.sha256: $(SCLR_PATCH) $(SCLR_INPUTS)
-$(SCLR_SOURCE)/applied: $(SUMS)/eco-source.sha256
-	rm -rf $(SCLR_SOURCE)
-	@mkdir -p $(SCLR_SOURCE)
-	cp -r rtl model tb tests $(SCLR_SOURCE)/
-	patch -d $(SCLR_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(SCLR_PATCH)
-	@echo "eco: $(SCLR_PATCH) applied to $(SCLR_SOURCE)"
+$(SUMS)/metal-eco-source.sha256: $(METAL_ECO_PATCH) $(METAL_ECO_INPUTS)
+$(METAL_ECO_SOURCE)/applied: $(SUMS)/metal-eco-source.sha256
+	@$(MAKE) --no-print-directory check-metal-eco-inputs
+	rm -rf $(METAL_ECO_SOURCE)
+	@mkdir -p $(METAL_ECO_SOURCE)
+	cp -r rtl model tb tests $(METAL_ECO_SOURCE)/
+	patch -d $(METAL_ECO_SOURCE) -p1 --fuzz=0 --no-backup-if-mismatch --batch < $(METAL_ECO_PATCH)
+	@echo "eco: $(METAL_ECO_PATCH) applied to $(METAL_ECO_SOURCE)"
 	touch $@
 
 # Synthesize the patched top as the release top was
-$(SCLR_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
-$(SCLR_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
-$(SUMS)/eco-synth.sha256: $(SCLR_PATCH) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl
-$(SCLR_NETLIST): $(SCLR_SOURCE)/applied $(SUMS)/eco-synth.sha256 | $(PLATFORM_STAMP)
-	@mkdir -p $(SCLR)/synth
+$(METAL_ECO_NETLIST): SYNTH_LIBERTY = $(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib)
+$(METAL_ECO_NETLIST): SYNTH_LEF = $(CELL_LEF) $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef)
+$(SUMS)/metal-eco-synth.sha256: $(METAL_ECO_PATCH) constraints/tullow_mc.flow.sdc constraints/tullow_mc.func.sdc tools/synth.tcl
+$(METAL_ECO_NETLIST): $(METAL_ECO_SOURCE)/applied $(SUMS)/metal-eco-synth.sha256 | $(PLATFORM_STAMP)
+	@mkdir -p $(METAL_ECO)/synth
 	@echo "synthesis: tullow_mc with the patch"
-	@$(call synthesize,tullow_mc,$(SCLR_RTL),constraints/tullow_mc.flow.sdc,$@,$(SCLR)/synth,mc_interp)
-	@grep -E "^(Cells|Registers|Area|WNS|TNS)" $(SCLR)/synth/results.txt || cat $(SCLR)/synth/results.txt
+	@$(call synthesize,tullow_mc,$(METAL_ECO_RTL),constraints/tullow_mc.flow.sdc,$@,$(METAL_ECO)/synth,mc_interp)
+	@grep -E "^(Cells|Registers|Area|WNS|TNS)" $(METAL_ECO)/synth/results.txt || cat $(METAL_ECO)/synth/results.txt
 	python3 scripts/check_vt.py $@
 
 # Map the changed cones onto the spare cells and route what they touch
-# The start must be release 2.0's final DEF, byte for byte. The cones come
+# The start must be the release's final DEF, byte for byte. The cones come
 # from comparing the patched netlist with the routed one; a net whose loads
 # all take a new function is rewired once. The added logic is mapped onto
 # the spare kinds alone, each cell goes to the free spare nearest its nets,
 # and the nets that the edit touches are routed on ECO_BOTTOM_LAYER to
 # ECO_TOP_LAYER around every other wire, which stays as drawn.
-SCLR_VARIANT := status_clear
-SCLR_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(SCLR_VARIANT)
-SCLR_REPORTS := $(SCLR)/reports
-SCLR_FINAL := $(SCLR)/final
-SCLR_START := eco/status_clear/start.sha256
+METAL_ECO_VARIANT := $(METAL_ECO_NAME)
+METAL_ECO_RESULTS := $(BUILD)/tullow_mc/flow/results/asap7/tullow_mc/$(METAL_ECO_VARIANT)
+METAL_ECO_REPORTS := $(METAL_ECO)/reports
+METAL_ECO_FINAL := $(METAL_ECO)/final
 ECO_BOTTOM_LAYER ?= M2
 ECO_TOP_LAYER ?= M5
 ECO_SLACK_FLOOR ?= 60
 ECO_SPARE_KINDS = $(shell tail -n +2 $(TOP_SPARES) | cut -d, -f2 | grep -v -e '^TIE' -e '^SDF' | LC_ALL=C sort -u)
-SCLR_LEF_FILES = $(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef
+METAL_ECO_LEF_FILES = $(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef
 
-.PHONY: eco-status-clear check-eco-start
-eco-status-clear: $(SCLR_FINAL)/tullow_mc.def
+.PHONY: metal-eco check-eco-start
+metal-eco: $(METAL_ECO_FINAL)/tullow_mc.def
 
 check-eco-start: $(TOP_FINAL)/tullow_mc.def
-	@test "$$(sha256sum $< | cut -d' ' -f1)" = "$$(cat $(SCLR_START))" \
-		&& echo "eco: the start is release 2.0's final DEF, byte for byte" \
-		|| { echo "eco: FAIL $< differs from release 2.0's final DEF ($(SCLR_START))"; exit 1; }
+	@$(MAKE) --no-print-directory check-metal-eco-inputs
+	@test "$$(sha256sum $< | cut -d' ' -f1)" = "$$(cat $(METAL_ECO_START))" \
+		&& echo "eco: the start is the release's final DEF, byte for byte" \
+		|| { echo "eco: FAIL $< differs from the release's final DEF ($(METAL_ECO_START))"; exit 1; }
 
-$(SUMS)/eco-status-clear.sha256: scripts/eco_spares.py scripts/eco_spare_assign.py scripts/eco_splice_def.py \
+$(SUMS)/metal-eco.sha256: scripts/eco_spares.py scripts/eco_spare_assign.py scripts/eco_splice_def.py \
 	flow/eco_spares.tcl flow/eco_database.tcl flow/net_slack.tcl flow/extract_timing.tcl tools/pnr_extract.tcl \
-	tools/eco_map.tcl constraints/tullow_mc.func.sdc $(SCLR_START)
-$(SCLR_RESULTS)/6_final.gds: $(SCLR_NETLIST) $(TOP_FINAL)/tullow_mc.def $(TOP_SPARES) $(SUMS)/eco-status-clear.sha256
+	tools/eco_map.tcl constraints/tullow_mc.func.sdc $(METAL_ECO_START)
+$(METAL_ECO_RESULTS)/6_final.gds: $(METAL_ECO_NETLIST) $(TOP_FINAL)/tullow_mc.def $(TOP_SPARES) $(SUMS)/metal-eco.sha256
 	@$(MAKE) --no-print-directory check-eco-start
-	rm -rf $(SCLR_REPORTS) $(SCLR_RESULTS)
-	@mkdir -p $(SCLR_REPORTS) $(SCLR_RESULTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(SCLR_VARIANT) \
-		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(SCLR_VARIANT)
-	python3 scripts/eco_spares.py --routed $(TOP_FINAL)/tullow_mc.v --patched $(SCLR_NETLIST) --liberty $(SLOW_CELLS) \
+	rm -rf $(METAL_ECO_REPORTS) $(METAL_ECO_RESULTS)
+	@mkdir -p $(METAL_ECO_REPORTS) $(METAL_ECO_RESULTS) $(BUILD)/tullow_mc/flow/logs/asap7/tullow_mc/$(METAL_ECO_VARIANT) \
+		$(BUILD)/tullow_mc/flow/reports/asap7/tullow_mc/$(METAL_ECO_VARIANT)
+	python3 scripts/eco_spares.py --routed $(TOP_FINAL)/tullow_mc.v --patched $(METAL_ECO_NETLIST) --liberty $(SLOW_CELLS) \
 		--lef $(foreach macro,$(TOP_MACROS),$(LEF)/$(macro).lef) $(INTERP_ABSTRACT)/mc_interp.lef \
 		--def $(TOP_FINAL)/tullow_mc.def --tech-lef $(LEF)/asap7_tech_1x_201209.lef --top-layer $(ECO_TOP_LAYER) \
-		--logic $(SCLR_REPORTS)/logic.sv --plan $(SCLR_REPORTS)/plan.json --report $(SCLR_REPORTS)/cones.txt
-	$(call map_spares,$(foreach lib,$(SLOW_CELLS),$(if $(findstring _RVT_,$(lib)),$(lib))),$(ECO_SPARE_KINDS),$(SCLR_REPORTS)/logic.sv,$(SCLR_REPORTS)/logic_mapped.v,$(SCLR_REPORTS))
+		--logic $(METAL_ECO_REPORTS)/logic.sv --plan $(METAL_ECO_REPORTS)/plan.json --report $(METAL_ECO_REPORTS)/cones.txt
+	$(call map_spares,$(foreach lib,$(SLOW_CELLS),$(if $(findstring _RVT_,$(lib)),$(lib))),$(ECO_SPARE_KINDS),$(METAL_ECO_REPORTS)/logic.sv,$(METAL_ECO_REPORTS)/logic_mapped.v,$(METAL_ECO_REPORTS))
 	DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-		RC_RULES=$(RC_RULES) REPORTS=$(SCLR_REPORTS) OUTPUT=$(SCLR_REPORTS)/net_slack.tsv \
+		RC_RULES=$(RC_RULES) REPORTS=$(METAL_ECO_REPORTS) OUTPUT=$(METAL_ECO_REPORTS)/net_slack.tsv \
 		CORNER_LIBS='$(SLOW_CELLS) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_slow.lib' \
-		$(PNR_EXTRACT_HOOK) $(PNR_EXE) -exit -threads $(THREADS) flow/net_slack.tcl > $(SCLR_REPORTS)/net_slack.log 2>&1 \
-		|| { tail -20 $(SCLR_REPORTS)/net_slack.log; exit 1; }; grep "^slack:" $(SCLR_REPORTS)/net_slack.log
-	python3 scripts/eco_spare_assign.py --plan $(SCLR_REPORTS)/plan.json --mapped $(SCLR_REPORTS)/logic_mapped.v \
-		--slack $(SCLR_REPORTS)/net_slack.tsv --slack-floor $(ECO_SLACK_FLOOR) \
-		--def $(TOP_FINAL)/tullow_mc.def --spares $(TOP_SPARES) --lef $(CELL_LEF) --tcl $(SCLR_REPORTS)/edit.tcl \
-		--nets $(SCLR_REPORTS)/nets.txt --used $(SCLR_REPORTS)/spares_used.csv --report $(SCLR_REPORTS)/spares.txt
-	LEF_FILES='$(SCLR_LEF_FILES)' START_DEF=$(TOP_FINAL)/tullow_mc.def EDIT=$(SCLR_REPORTS)/edit.tcl \
-		NETS=$(SCLR_REPORTS)/nets.txt ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-		SCRATCH_DEF=$(SCLR_REPORTS)/scratch.def REPORTS=$(SCLR_REPORTS) \
-		$(PNR_EXE) -exit -threads $(THREADS) flow/eco_spares.tcl > $(SCLR_REPORTS)/route.log 2>&1 \
-		|| { tail -20 $(SCLR_REPORTS)/route.log; exit 1; }; grep "^eco:" $(SCLR_REPORTS)/route.log
-	python3 scripts/eco_splice_def.py --start $(TOP_FINAL)/tullow_mc.def --scratch $(SCLR_REPORTS)/scratch.def \
-		--nets $(SCLR_REPORTS)/nets.txt --out $(SCLR_REPORTS)/spliced.def
-	LEF_FILES='$(SCLR_LEF_FILES)' DEF=$(SCLR_REPORTS)/spliced.def OUTPUT=$(SCLR_RESULTS)/6_1_fill.odb \
-		$(PNR_EXE) -exit -threads $(THREADS) flow/eco_database.tcl > $(SCLR_REPORTS)/database.log 2>&1 \
-		|| { tail -20 $(SCLR_REPORTS)/database.log; exit 1; }
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(SCLR_RESULTS)/6_1_fill.sdc
-	$(call ORFS,tullow_mc) FLOW_VARIANT=$(SCLR_VARIANT) do-6_report do-gds
+		$(PNR_EXTRACT_HOOK) $(PNR_EXE) -exit -threads $(THREADS) flow/net_slack.tcl > $(METAL_ECO_REPORTS)/net_slack.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_REPORTS)/net_slack.log; exit 1; }; grep "^slack:" $(METAL_ECO_REPORTS)/net_slack.log
+	python3 scripts/eco_spare_assign.py --plan $(METAL_ECO_REPORTS)/plan.json --mapped $(METAL_ECO_REPORTS)/logic_mapped.v \
+		--slack $(METAL_ECO_REPORTS)/net_slack.tsv --slack-floor $(ECO_SLACK_FLOOR) \
+		--def $(TOP_FINAL)/tullow_mc.def --spares $(TOP_SPARES) --lef $(CELL_LEF) --tcl $(METAL_ECO_REPORTS)/edit.tcl \
+		--nets $(METAL_ECO_REPORTS)/nets.txt --used $(METAL_ECO_REPORTS)/spares_used.csv --report $(METAL_ECO_REPORTS)/spares.txt
+	LEF_FILES='$(METAL_ECO_LEF_FILES)' START_DEF=$(TOP_FINAL)/tullow_mc.def EDIT=$(METAL_ECO_REPORTS)/edit.tcl \
+		NETS=$(METAL_ECO_REPORTS)/nets.txt ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+		SCRATCH_DEF=$(METAL_ECO_REPORTS)/scratch.def REPORTS=$(METAL_ECO_REPORTS) \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/eco_spares.tcl > $(METAL_ECO_REPORTS)/route.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_REPORTS)/route.log; exit 1; }; grep "^eco:" $(METAL_ECO_REPORTS)/route.log
+	python3 scripts/eco_splice_def.py --start $(TOP_FINAL)/tullow_mc.def --scratch $(METAL_ECO_REPORTS)/scratch.def \
+		--nets $(METAL_ECO_REPORTS)/nets.txt --out $(METAL_ECO_REPORTS)/spliced.def
+	LEF_FILES='$(METAL_ECO_LEF_FILES)' DEF=$(METAL_ECO_REPORTS)/spliced.def OUTPUT=$(METAL_ECO_RESULTS)/6_1_fill.odb \
+		$(PNR_EXE) -exit -threads $(THREADS) flow/eco_database.tcl > $(METAL_ECO_REPORTS)/database.log 2>&1 \
+		|| { tail -20 $(METAL_ECO_REPORTS)/database.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(METAL_ECO_RESULTS)/6_1_fill.sdc
+	$(call ORFS,tullow_mc) FLOW_VARIANT=$(METAL_ECO_VARIANT) do-6_report do-gds
 
-$(SCLR_FINAL)/tullow_mc.def: $(SCLR_RESULTS)/6_final.gds
-	@mkdir -p $(SCLR_FINAL)
-	cp $(SCLR_RESULTS)/6_final.def $@
-	cp $(SCLR_RESULTS)/6_final.gds $(SCLR_FINAL)/tullow_mc.gds
-	cp $(SCLR_RESULTS)/6_final.v $(SCLR_FINAL)/tullow_mc.v
-	cp $(SCLR_RESULTS)/6_final.spef $(SCLR_FINAL)/tullow_mc.spef
-	cp $(SCLR_REPORTS)/spares_used.csv $(SCLR_FINAL)/tullow_mc.spares.csv
+$(METAL_ECO_FINAL)/tullow_mc.def: $(METAL_ECO_RESULTS)/6_final.gds
+	@mkdir -p $(METAL_ECO_FINAL)
+	cp $(METAL_ECO_RESULTS)/6_final.def $@
+	cp $(METAL_ECO_RESULTS)/6_final.gds $(METAL_ECO_FINAL)/tullow_mc.gds
+	cp $(METAL_ECO_RESULTS)/6_final.v $(METAL_ECO_FINAL)/tullow_mc.v
+	cp $(METAL_ECO_RESULTS)/6_final.spef $(METAL_ECO_FINAL)/tullow_mc.spef
+	cp $(METAL_ECO_REPORTS)/spares_used.csv $(METAL_ECO_FINAL)/tullow_mc.spares.csv
 	python3 -c "import csv, sys; print(''.join(r['instance'] + '\\n' for r in csv.DictReader(open(sys.argv[1])) if r['used_for']), end='')" \
-		$(SCLR_FINAL)/tullow_mc.spares.csv > $(SCLR_FINAL)/tullow_mc.spares_used.txt
-	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(SCLR_FINAL)/
+		$(METAL_ECO_FINAL)/tullow_mc.spares.csv > $(METAL_ECO_FINAL)/tullow_mc.spares_used.txt
+	cp constraints/tullow_mc.func.sdc constraints/tullow_mc.scan_shift.sdc $(METAL_ECO_FINAL)/
 	python3 scripts/check_vt.py $@
 
-# The mask change list's inputs and output, named here since the hand-off
-# rule below lists the output among its prerequisites
+# The mask change list's inputs and output
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 MASK_BEFORE ?= $(TOP_FINAL)/tullow_mc.gds
-MASK_AFTER ?= $(SCLR_FINAL)/tullow_mc.gds
-MASK_OUT ?= $(SCLR_FINAL)/tullow_mc.mask_changes.rst
+MASK_AFTER ?= $(METAL_ECO_FINAL)/tullow_mc.gds
+MASK_OUT ?= $(METAL_ECO_FINAL)/tullow_mc.mask_changes.rst
 
 # Parasitics, views and constraints of the ECO top, as for the release top
-SCLR_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(SCLR_FINAL)/corners/tullow_mc_$(corner).spef)
-SCLR_ABSTRACT := $(SCLR)/abstract
-SCLR_SDC := $(SCLR)/sdc
-SCLR_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(SCLR_SDC)/tullow_mc.$(mode).$(corner).sdc))
+METAL_ECO_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(METAL_ECO_FINAL)/corners/tullow_mc_$(corner).spef)
+METAL_ECO_ABSTRACT := $(METAL_ECO)/abstract
+METAL_ECO_SDC := $(METAL_ECO)/sdc
+METAL_ECO_HANDOFF_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(METAL_ECO_SDC)/tullow_mc.$(mode).$(corner).sdc))
 
-.PHONY: spef-status-clear views-status-clear sdc-status-clear
-spef-status-clear: $(SCLR_CORNER_SPEF)
-views-status-clear: $(SCLR_ABSTRACT)/tullow_mc.lef
-sdc-status-clear: $(SCLR_HANDOFF_SDC)
+.PHONY: spef-metal-eco views-metal-eco sdc-metal-eco
+spef-metal-eco: $(METAL_ECO_CORNER_SPEF)
+views-metal-eco: $(METAL_ECO_ABSTRACT)/tullow_mc.lef
+sdc-metal-eco: $(METAL_ECO_HANDOFF_SDC)
 
-$(SCLR_FINAL)/corners/tullow_mc_%.spef: $(SCLR_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef $(SUMS)/spef-top.sha256
+$(METAL_ECO_FINAL)/corners/tullow_mc_%.spef: $(METAL_ECO_FINAL)/tullow_mc.def $(INTERP_ABSTRACT)/mc_interp.lef $(SUMS)/spef-top.sha256
 	@mkdir -p $(dir $@)
-	$(call extract_handoff,$(SCLR_FINAL)/tullow_mc.def,$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef,$*,$@)
+	$(call extract_handoff,$(METAL_ECO_FINAL)/tullow_mc.def,$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef,$*,$@)
 	@tail -1 $(@:.spef=.log)
 
-write_sclr_view = LEVEL=tullow_mc DATABASE=$(SCLR_RESULTS)/6_final.odb SPEF=$(SCLR_FINAL)/corners/tullow_mc_$(2).spef \
+write_sclr_view = LEVEL=tullow_mc DATABASE=$(METAL_ECO_RESULTS)/6_final.odb SPEF=$(METAL_ECO_FINAL)/corners/tullow_mc_$(2).spef \
 	TREE_BUILT=1 SCAN_FREE=$(if $(filter scan_shift,$(1)),1,0) SDC=constraints/tullow_mc.$(1).sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	CORNER_LIBS='$(call cells_of,$(2)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(2).lib' \
-	LIBRARY_NAME=$(call top_view_name,$(1),$(2)) VIEW=$(SCLR_ABSTRACT)/$(call top_view_name,$(1),$(2)).lib LEF='$(3)' \
-	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(SCLR_ABSTRACT)/$(1)_$(2).log 2>&1 \
-	|| { tail -20 $(SCLR_ABSTRACT)/$(1)_$(2).log; exit 1; }
+	LIBRARY_NAME=$(call top_view_name,$(1),$(2)) VIEW=$(METAL_ECO_ABSTRACT)/$(call top_view_name,$(1),$(2)).lib LEF='$(3)' \
+	$(PNR_EXE) -exit -threads $(THREADS) flow/write_views.tcl > $(METAL_ECO_ABSTRACT)/$(1)_$(2).log 2>&1 \
+	|| { tail -20 $(METAL_ECO_ABSTRACT)/$(1)_$(2).log; exit 1; }
 
-$(SCLR_ABSTRACT)/tullow_mc.lef: $(SCLR_FINAL)/tullow_mc.def $(SCLR_CORNER_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef \
+$(METAL_ECO_ABSTRACT)/tullow_mc.lef: $(METAL_ECO_FINAL)/tullow_mc.def $(METAL_ECO_CORNER_SPEF) $(INTERP_ABSTRACT)/mc_interp.lef \
 		$(SUMS)/views-top.sha256
-	@mkdir -p $(SCLR_ABSTRACT)
+	@mkdir -p $(METAL_ECO_ABSTRACT)
 	@echo "views: tullow_mc with the ECO, each corner in a session of its own"
 	$(call write_sclr_view,func,slow,$@.new)
 	$(call write_sclr_view,func,typical,)
@@ -1028,10 +1036,10 @@ $(SCLR_ABSTRACT)/tullow_mc.lef: $(SCLR_FINAL)/tullow_mc.def $(SCLR_CORNER_SPEF) 
 
 # $(call sclr_sdc_rule,MODE,CORNER)
 define sclr_sdc_rule
-$(SCLR_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(SCLR_FINAL)/tullow_mc.def \
-		$(SCLR_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
-	@mkdir -p $(SCLR_SDC)
-	$$(call sdc_session,tullow_mc,$(SCLR_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(SCLR_FINAL)/tullow_mc.def,,$(SCLR_FINAL)/corners)
+$(METAL_ECO_SDC)/tullow_mc.$(1).$(2).sdc: constraints/tullow_mc.$(1).sdc $(METAL_ECO_FINAL)/tullow_mc.def \
+		$(METAL_ECO_FINAL)/corners/tullow_mc_$(2).spef $(INTERP_ABSTRACT)/mc_interp.lef scripts/handoff_sdc.tcl tools/pnr_timing.tcl
+	@mkdir -p $(METAL_ECO_SDC)
+	$$(call sdc_session,tullow_mc,$(METAL_ECO_RESULTS)/6_final.odb,$$(call top_sdc_libs,$(2)),$(1),$(2),$$@,$(METAL_ECO_FINAL)/tullow_mc.def,,$(METAL_ECO_FINAL)/corners)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call sclr_sdc_rule,$(mode),$(corner)))))
 
@@ -1039,35 +1047,43 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(ca
 # The slack at each used spare's output and at each net that it reads, with
 # setup at the slow corner and hold at the fast one, from the ECO top's own
 # extraction; the project's floor for both is the sign-off's margin.
-SCLR_PATHS := $(SCLR_REPORTS)/paths
+METAL_ECO_PATHS := $(METAL_ECO_REPORTS)/paths
 ECO_PATH_SETUP_FLOOR ?= 25
 ECO_PATH_HOLD_FLOOR ?= 5
-sclr_slack = DATABASE=$(SCLR_RESULTS)/6_final.odb SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	RC_RULES=$(RC_RULES) REPORTS=$(SCLR_PATHS) OUTPUT=$(SCLR_PATHS)/net_slack_$(1).tsv \
+sclr_slack = DATABASE=$(METAL_ECO_RESULTS)/6_final.odb SDC=constraints/tullow_mc.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	RC_RULES=$(RC_RULES) REPORTS=$(METAL_ECO_PATHS) OUTPUT=$(METAL_ECO_PATHS)/net_slack_$(1).tsv \
 	CORNER_LIBS='$(call cells_of,$(1)) $(foreach macro,$(TOP_MACROS),$(LIB)/$(macro).lib) $(INTERP_ABSTRACT)/mc_interp_$(1).lib' \
-	$(PNR_EXTRACT_HOOK) $(PNR_EXE) -exit -threads $(THREADS) flow/net_slack.tcl > $(SCLR_PATHS)/net_slack_$(1).log 2>&1 \
-	|| { tail -20 $(SCLR_PATHS)/net_slack_$(1).log; exit 1; }
+	$(PNR_EXTRACT_HOOK) $(PNR_EXE) -exit -threads $(THREADS) flow/net_slack.tcl > $(METAL_ECO_PATHS)/net_slack_$(1).log 2>&1 \
+	|| { tail -20 $(METAL_ECO_PATHS)/net_slack_$(1).log; exit 1; }
 
 .PHONY: eco-paths
-eco-paths: $(SCLR_FINAL)/tullow_mc.def
-	@mkdir -p $(SCLR_PATHS)
+eco-paths: $(METAL_ECO_FINAL)/tullow_mc.def
+	@mkdir -p $(METAL_ECO_PATHS)
 	$(call sclr_slack,slow)
 	$(call sclr_slack,fast)
-	python3 scripts/eco_paths.py --edit $(SCLR_REPORTS)/edit.tcl --slow $(SCLR_PATHS)/net_slack_slow.tsv \
-		--fast $(SCLR_PATHS)/net_slack_fast.tsv --setup-floor $(ECO_PATH_SETUP_FLOOR) --hold-floor $(ECO_PATH_HOLD_FLOOR) \
-		--out $(SCLR_PATHS)/paths.txt
+	python3 scripts/eco_paths.py --edit $(METAL_ECO_REPORTS)/edit.tcl --slow $(METAL_ECO_PATHS)/net_slack_slow.tsv \
+		--fast $(METAL_ECO_PATHS)/net_slack_fast.tsv --setup-floor $(ECO_PATH_SETUP_FLOOR) --hold-floor $(ECO_PATH_HOLD_FLOOR) \
+		--out $(METAL_ECO_PATHS)/paths.txt
 
-# The path check with a setup floor above every new path's slack must fail
+# Path check on a small edit
+# Two spares on five nets, with 3.1 ps of hold at the inverter's output in
+# tests/eco_paths. The check must pass with a hold floor of 3 ps and fail
+# on that output alone with the project's floor of 5 ps.
+FAULT_ECO_PATHS := $(BUILD)/checks/faults/eco_paths
+eco_paths_fixture = python3 scripts/eco_paths.py --edit tests/eco_paths/edit.tcl --slow tests/eco_paths/slow.tsv \
+	--fast tests/eco_paths/fast.tsv --setup-floor $(ECO_PATH_SETUP_FLOOR) --hold-floor $(1) --out $(FAULT_ECO_PATHS)/$(2).txt \
+	> $(FAULT_ECO_PATHS)/$(2).log 2>&1
+
 .PHONY: fault-eco-paths
 fault-eco-paths:
-	@mkdir -p $(BUILD)/checks/faults
-	@python3 scripts/eco_paths.py --edit $(SCLR_REPORTS)/edit.tcl --slow $(SCLR_PATHS)/net_slack_slow.tsv \
-		--fast $(SCLR_PATHS)/net_slack_fast.tsv --setup-floor 2000 --hold-floor $(ECO_PATH_HOLD_FLOOR) \
-		--out $(BUILD)/checks/faults/eco_paths.txt > $(BUILD)/checks/faults/eco_paths.log 2>&1; status=$$?; \
-	tail -1 $(BUILD)/checks/faults/eco_paths.log; \
-	if [ $$status -ne 0 ] && grep -q "^eco-paths: FAIL" $(BUILD)/checks/faults/eco_paths.log; \
-	then echo "fault: PASS (the path check failed under a setup floor of 2000 ps)"; \
-	else echo "fault: FAIL (the path check passed under a setup floor of 2000 ps)"; exit 1; fi
+	@mkdir -p $(FAULT_ECO_PATHS)
+	@$(call eco_paths_fixture,3,floor3); status=$$?; tail -1 $(FAULT_ECO_PATHS)/floor3.log; \
+	if [ $$status -ne 0 ]; then echo "fault: FAIL (the path check failed the small edit under a hold floor of 3 ps)"; exit 1; fi
+	@$(call eco_paths_fixture,$(ECO_PATH_HOLD_FLOOR),floor5); status=$$?; tail -1 $(FAULT_ECO_PATHS)/floor5.log; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c '^FAIL' $(FAULT_ECO_PATHS)/floor5.log)" = 1 ] \
+		&& grep -q "^FAIL spare_g03_inverter_1/Y drives u_front.flag_clear: .* hold 3.1 ps" $(FAULT_ECO_PATHS)/floor5.log; \
+	then echo "fault: PASS (the path check failed on the output with 3.1 ps of hold, and only there)"; \
+	else echo "fault: FAIL (the path check did not single out the output with 3.1 ps of hold)"; exit 1; fi
 
 # GDS, netlist, parasitics, mode constraints, abstract, timing views and the
 # set-up of both levels, in build/handoff, with a manifest that names each
@@ -1084,18 +1100,17 @@ TOP_HANDOFF_SPEF := $(foreach corner,$(VIEW_CORNERS),tullow_mc/tullow_mc_$(corne
 
 .PHONY: handoff check-handoff fault-handoff fault-handoff-sdc setup-interp setup-top
 handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP_HANDOFF_CORNER_SPEF) $(INTERP_HANDOFF_SDC) \
-		$(INTERP_SPARES) $(SCLR_FINAL)/tullow_mc.def $(SCLR_ABSTRACT)/tullow_mc.lef $(SCLR_CORNER_SPEF) $(SCLR_HANDOFF_SDC) \
-		$(MASK_OUT)
+		$(INTERP_SPARES) $(TOP_FINAL)/tullow_mc.def $(TOP_ABSTRACT)/tullow_mc.lef $(TOP_CORNER_SPEF) $(TOP_HANDOFF_SDC) $(TOP_SPARES)
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/mc_interp $(HANDOFF)/tullow_mc $(HANDOFF)/setup
 	cp $(INTERP_FINAL)/mc_interp.gds $(INTERP_FINAL)/mc_interp.v $(INTERP_HANDOFF_CORNER_SPEF) $(HANDOFF)/mc_interp/
 	cp $(addprefix $(INTERP_ABSTRACT)/,$(notdir $(INTERP_HANDOFF_VIEWS))) $(HANDOFF)/mc_interp/
 	cp $(INTERP_HANDOFF_SDC) $(HANDOFF)/mc_interp/
 	cp $(INTERP_SPARES) $(HANDOFF)/mc_interp/
-	cp $(SCLR_FINAL)/tullow_mc.gds $(SCLR_FINAL)/tullow_mc.v $(SCLR_CORNER_SPEF) $(HANDOFF)/tullow_mc/
-	cp $(addprefix $(SCLR_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
-	cp $(SCLR_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
-	cp $(SCLR_FINAL)/tullow_mc.spares.csv $(MASK_OUT) $(HANDOFF)/tullow_mc/
+	cp $(TOP_FINAL)/tullow_mc.gds $(TOP_FINAL)/tullow_mc.v $(TOP_CORNER_SPEF) $(HANDOFF)/tullow_mc/
+	cp $(addprefix $(TOP_ABSTRACT)/,$(notdir $(TOP_HANDOFF_VIEWS))) $(HANDOFF)/tullow_mc/
+	cp $(TOP_HANDOFF_SDC) $(HANDOFF)/tullow_mc/
+	cp $(TOP_SPARES) $(HANDOFF)/tullow_mc/
 	cp scripts/setup_level.py scripts/make_platform.py $(HANDOFF)/setup/
 	$(MAKE) --no-print-directory setup-interp setup-top
 	cp $(SETUP)/mc_interp/mc_interp.views.csv $(HANDOFF)/mc_interp/
@@ -1108,15 +1123,14 @@ handoff: $(INTERP_FINAL)/mc_interp.def $(INTERP_ABSTRACT)/mc_interp.lef $(INTERP
 		--stage sdc-interp $(addprefix mc_interp/,$(notdir $(INTERP_HANDOFF_SDC))) \
 		--stage setup-interp mc_interp/mc_interp.views.csv \
 		--stage spares-interp mc_interp/mc_interp.spares.csv \
-		--stage eco-status-clear $(TOP_HANDOFF) \
-		--stage views-status-clear tullow_mc/tullow_mc.lef \
-		--stage views-status-clear --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
-		--stage views-status-clear --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
-		--stage spef-status-clear $(TOP_HANDOFF_SPEF) \
-		--stage sdc-status-clear $(addprefix tullow_mc/,$(notdir $(SCLR_HANDOFF_SDC))) \
+		--stage route-top $(TOP_HANDOFF) \
+		--stage views-top tullow_mc/tullow_mc.lef \
+		--stage views-top --mode func $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,func,$(corner)).lib) \
+		--stage views-top --mode scan_shift $(foreach corner,$(VIEW_CORNERS),tullow_mc/$(call top_view_name,scan_shift,$(corner)).lib) \
+		--stage spef-top $(TOP_HANDOFF_SPEF) \
+		--stage sdc-top $(addprefix tullow_mc/,$(notdir $(TOP_HANDOFF_SDC))) \
 		--stage setup-top tullow_mc/tullow_mc.views.csv \
-		--stage eco-status-clear tullow_mc/tullow_mc.spares.csv \
-		--stage mask-changes tullow_mc/$(notdir $(MASK_OUT)) \
+		--stage spares-top tullow_mc/tullow_mc.spares.csv \
 		--stage scripts setup/setup_level.py setup/make_platform.py
 	python3 scripts/check_vt.py $(HANDOFF)/mc_interp/mc_interp.v $(HANDOFF)/tullow_mc/tullow_mc.v
 	python3 scripts/handoff_manifest.py check --root $(HANDOFF)
@@ -1212,9 +1226,9 @@ fault-mask-changes:
 # Spare cell picture
 # The top with its spare groups and the used spares marked. The list of used
 # spares holds one instance name a line.
-SPARES_USED ?= $(SCLR_FINAL)/tullow_mc.spares_used.txt
-SPARE_PICTURE_DEF ?= $(SCLR_FINAL)/tullow_mc.def
-SPARE_PICTURE_MAP ?= $(SCLR_FINAL)/tullow_mc.spares.csv
+SPARES_USED ?=
+SPARE_PICTURE_DEF ?= $(TOP_FINAL)/tullow_mc.def
+SPARE_PICTURE_MAP ?= $(TOP_SPARES)
 SPARE_PICTURE ?= doc/images/tullow_mc_spares.png
 
 .PHONY: picture-spares
@@ -1225,17 +1239,17 @@ $(SPARE_PICTURE): $(SPARE_PICTURE_DEF) $(SPARE_PICTURE_MAP) $(SPARES_USED) $(SUM
 	@mkdir -p $(dir $@)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEF_FILES) $(INTERP_ABSTRACT)/mc_interp.lef' DEF=$(SPARE_PICTURE_DEF) \
 		SPARE_MAP=$(SPARE_PICTURE_MAP) SPARES_USED=$(SPARES_USED) PICTURE=$(abspath $@) PICTURE_WIDTH=2400 \
-		$(PICTURE_EXE) -no_init -gui -exit scripts/spare_picture.tcl > $(SCLR)/spares_picture.log 2>&1 \
-		|| { tail -5 $(SCLR)/spares_picture.log; exit 1; }
-	@grep "^picture:" $(SCLR)/spares_picture.log
+		$(PICTURE_EXE) -no_init -gui -exit scripts/spare_picture.tcl > $(BUILD)/tullow_mc/spares_picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/tullow_mc/spares_picture.log; exit 1; }
+	@grep "^picture:" $(BUILD)/tullow_mc/spares_picture.log
 	@test -s $@
 
 # Whole sign-off
-# Every level is built to GDS from its RTL, and the ECO top from the release
-# top; the hand-off constraints are written before any sign-off run, so that
-# they name the commit before SIGNOFF_FLAGS=--record changes the sign-off
-# record. Then both levels and the ECO top go through the sign-off command,
-# partition first, and the project's own checks run on the final netlists.
+# Both levels are built to GDS from their RTL, and the hand-off constraints
+# are written before any sign-off run, so that they name the commit before
+# SIGNOFF_FLAGS=--record changes the sign-off record. Then both levels go
+# through the sign-off command, partition first, and the project's own
+# checks run on the final netlists and layouts.
 # Every step runs even after a failure, and the summary names each one that
 # failed. SIGNOFF_FLAGS=--release holds every configuration to the release
 # bars.
@@ -1246,8 +1260,8 @@ signoff:
 	$(MAKE) --no-print-directory platform
 	$(MAKE) --no-print-directory route-interp views-interp
 	$(MAKE) --no-print-directory route-top
-	$(MAKE) --no-print-directory eco-status-clear views-status-clear
-	$(MAKE) --no-print-directory sdc-interp sdc-top sdc-status-clear
+	$(MAKE) --no-print-directory views-top
+	$(MAKE) --no-print-directory sdc-interp sdc-top
 	@failed=""; \
 	run() { name=$$1; shift; echo "signoff: $$name"; "$$@" || failed="$$failed $$name"; }; \
 	run bumps $(MAKE) --no-print-directory check-bumps; \
@@ -1260,16 +1274,9 @@ signoff:
 	run flat-timing $(MAKE) --no-print-directory flat-timing; \
 	run floorplan $(MAKE) --no-print-directory check-floorplan; \
 	run vt python3 scripts/check_vt.py $(INTERP_FINAL)/mc_interp.v $(TOP_FINAL)/tullow_mc.v $(INTERP_FINAL)/mc_interp.def $(TOP_FINAL)/tullow_mc.def; \
-	run sign-off-eco signoff run signoff/tullow_mc_status_clear.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tullow_mc_status_clear; \
-	run eco-paths $(MAKE) --no-print-directory eco-paths; \
-	run eco-mask-changes $(MAKE) --no-print-directory mask-changes; \
-	run eco-fourstate bash tests/fourstate/run.sh $(SCLR_SOURCE)/rtl; \
-	run eco-model-tests $(MAKE) --no-print-directory test-model-eco; \
-	run eco-status-sample $(MAKE) --no-print-directory status-sample; \
-	run eco-reset-sweep-netlist bash tests/reset_sweep/netlists.sh tullow_mc_status_clear; \
-	run eco-scan bash tests/scan/run.sh $(SCLR_FINAL)/tullow_mc.v tullow_mc $(INTERP_FINAL)/mc_interp.v; \
-	run eco-flat-timing $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(SCLR_FINAL) FLAT_OUT=$(BUILD)/checks/flat_status_clear; \
-	run eco-vt python3 scripts/check_vt.py $(SCLR_FINAL)/tullow_mc.v $(SCLR_FINAL)/tullow_mc.def; \
+	run sdc-compare $(MAKE) --no-print-directory sdc-compare-interp sdc-compare-top; \
+	run model-tests $(MAKE) --no-print-directory test-model; \
+	run status-sample $(MAKE) --no-print-directory status-sample; \
 	if [ -z "$$failed" ]; then echo "signoff: every step passed"; else echo "signoff: FAIL$$failed"; exit 1; fi
 
 # Floorplan and scan check of each placed level
@@ -1390,16 +1397,14 @@ ci-flow: platform
 test-model:
 	/usr/bin/python3 -m pytest -q model/tests
 
-# The patched copy's model tests, status sampling check and its fault
-.PHONY: test-model-eco status-sample fault-status-sample
-test-model-eco: $(SCLR_SOURCE)/applied
-	cd $(SCLR_SOURCE) && /usr/bin/python3 -m pytest -q -p no:cacheprovider model/tests
+# Error beats around a status read's sample cycle, and the check on a
+# dispatcher that clears its flags a cycle late
+.PHONY: status-sample fault-status-sample
+status-sample:
+	bash tests/status_sample/run.sh rtl
 
-status-sample: $(SCLR_SOURCE)/applied
-	bash $(SCLR_SOURCE)/tests/status_sample/run.sh $(SCLR_SOURCE)/rtl
-
-fault-status-sample: $(SCLR_SOURCE)/applied
-	bash $(SCLR_SOURCE)/tests/faults/status_sample_late_clear.sh $(SCLR_SOURCE)/rtl
+fault-status-sample:
+	bash tests/faults/status_sample_late_clear.sh rtl
 
 fourstate:
 	bash tests/fourstate/run.sh
@@ -1418,7 +1423,6 @@ ci-checks: test-model fourstate
 ci-signoff:
 	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_interp
 	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-	$(MAKE) --no-print-directory eco-source test-model-eco status-sample fault-status-sample
-	signoff run signoff/tullow_mc_status_clear.toml --only design,bench --out $(BUILD)/signoff/ci_status_clear
+	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early

@@ -219,8 +219,9 @@ samples. The status word of a status read has these bits, and all others are 0:
      - Unchanged
      - Unchanged
    * - 19:16
-     - Layout revision
-     - 1
+     - Status revision: the revision of the status word's behaviour, which changes only when what a driver sees at
+       the ports changes
+     - 1 (release 2.1 and release 3.0)
      - 0
 
 Release 2.1 brings the clear-on-read flags and the revision field. A status read reports each error event exactly

@@ -261,8 +261,13 @@ Status word
 
 A status read answers with the status word, whose fields are in the interface specification. Two of its bits are
 error flags, kept in the dispatcher: the read error flag (bit 0) and the bad packet flag (bit 1). From release 2.1
-both clear on read, and bits 19:16 hold the layout revision, 1 in release 2.1. In release 2.0 and earlier, bits
-19:16 read 0 and both flags stay set until a core reset. A core reset clears both flags in every release.
+both clear on read. In release 2.0 and earlier both flags stay set until a core reset. A core reset clears both
+flags in every release.
+
+Bits 19:16 hold the status revision, the revision of the status word's behaviour, which a driver reads to know how
+the flags behave. It changes only when what a driver sees at the ports changes, not with the layout or the RTL
+behind them. It reads 0 for the sticky flags of release 2.0 and earlier, and 1 for the clear-on-read flags from
+release 2.1 on, release 3.0 included.
 
 A status read samples both flags in the cycle in which the dispatcher takes it, called the sample cycle S below.
 That is the first cycle in which the dispatcher is idle, the read is its next packet, the completion queue is empty
@@ -779,13 +784,13 @@ apart from a fault of the design. Port checkers run in every run.
      - The sustained workload, which prints ``FIGURE interp_samples_per_kcycle`` (at least 4000) and the AXI read
        utilization, and gives the activity for power
 
-Release 2.1's testbench, which the ECO's patch brings with its RTL, checks the status word of that release. The
+The testbench checks the status word of release 2.1 and later. The
 ``directed`` run ends with status reads among bad packets and blocks on error lines, and with status reads swept
 across the fetch of an error line. The ``random`` runs add error lines and status reads. Every run checks every status
 word against the models (bit 0 aside in the ``random`` runs, whose traffic can make the L2 replace an error line), and
 bit 0 also at the ports, where each error beat on the R channel must be reported by the read that follows its blocks
 in command order. The status read sampling check
-(``tests/status_sample/run.sh`` in the patched copy) drives the dispatcher alone, with an error beat in each cycle
+(``tests/status_sample/run.sh``) drives the dispatcher alone, with an error beat in each cycle
 from four cycles before a read's sample cycle to three after it, and drives the L2's miss unit alone to show that its
 pulse follows each error beat by exactly one cycle.
 

@@ -166,7 +166,7 @@ FLAG_ERROR_LINES = {
 }
 
 
-# Clear-on-read error flags around status reads, and the layout revision in every status word
+# Clear-on-read error flags around status reads, and the status revision in every status word
 def status_flags(case, rng):
     unknown = [((rng.choice([0, 6, 9, 15]) << 60), 1)]
     short_ref = [(ref_packet(2, 17, 9, 3, 0x0108000)[0][0], 1)]

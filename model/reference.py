@@ -15,7 +15,7 @@ ST_NO_SET = 3
 ST_NO_REF = 4
 ST_READ_ERROR = 5
 
-LAYOUT_REVISION = 1
+STATUS_REVISION = 1
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
@@ -166,7 +166,7 @@ class Engine:
     def status_word(self):
         refs_loaded = sum(1 << r for r in range(4) if self.references[r] is not None)
         return (self.read_error_seen | (self.bad_packet_seen << 1) | (self.sets_loaded << 4) | (refs_loaded << 12)
-                | (LAYOUT_REVISION << 16))
+                | (STATUS_REVISION << 16))
 
     # Status read, which clears the error flags it reports
     def status_read(self):

@@ -31,8 +31,8 @@ package mc_pkg;
   localparam logic [3:0] ST_NO_REF = 4'd4;
   localparam logic [3:0] ST_READ_ERROR = 4'd5;
 
-  // Layout revision in status bits 19:16
-  localparam logic [3:0] LAYOUT_REVISION = 4'd1;
+  // Status revision in bits 19:16
+  localparam logic [3:0] STATUS_REVISION = 4'd1;
 
   // Picture geometry
   localparam int COORD_W = 15;

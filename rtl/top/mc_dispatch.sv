@@ -155,7 +155,7 @@ module mc_dispatch
   logic [QUEUE_W-1:0]  answer_entry;
   logic [QUEUE_W-1:0]  block_entry;
 
-  assign status_info = {6'd0, LAYOUT_REVISION, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_q};
+  assign status_info = {6'd0, STATUS_REVISION, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_q};
   assign answer_entry = {1'b1, opcode, ST_OK, 20'd0, 26'd0};
   assign block_entry = {1'b0, bi, mode_shift, packet_header[5], 3'd0, bx, by, packet_header[31:6]};
 

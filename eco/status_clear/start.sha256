@@ -1,1 +1,0 @@
-d0faea555c7a157bb1d7fad99c5d7baaab48a67c1d5cd581b2eb78742b593227

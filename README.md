@@ -9,10 +9,12 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
-**Status: the partition is signed off, the top is not.** The figures below come from release run 2.1
+**Status: the partition is signed off, the top is not.** The mainline now holds release 2.1's status word change in
+its RTL, testbench and case files, and release 2.1's ECO is retired from it; release 2.1 builds from commit
+`8875724`. The mainline has not been laid out since, so the figures below come from release run 2.1
 (`runs/release_2_1.rst`), a clean checkout of commit `8875724` built from RTL to GDS and signed with
 `make signoff`. Release 2.1 is a metal-only revision of release 2.0: the status word's two error flags clear on
-read and bits 19:16 give the layout revision, 1 (specification, section Status word). The change is made on release
+read and bits 19:16 give the status revision, 1 (specification, section Status word). The change is made on release
 2.0's routed top with 12 of its spare cells, rewired on M2 to M5 and V1 to V4 alone; no cell is added, removed,
 resized or moved, and the partition is release 2.0's (`runs/eco_status_clear.rst`). The partition gives SIGNOFF
 PASS. Release 2.0's top, rebuilt byte for byte, and the ECO top give SIGNOFF OPEN: every check passes but the
@@ -142,6 +144,11 @@ An earlier release builds from its own commit with the flow it had then, in a cl
 Release 1.3 builds the same way from commit `6ad88b0`: there `make signoff` rebuilds the release 1.2 top, makes the
 offset ECO on it (`make eco-bipred`) and signs both, and `make handoff` delivers the ECO top. From release 2.0 the
 offset field is in the RTL, and the ECO's stages, patch and sign-off configuration are gone from the mainline.
+Release 2.1 builds likewise from commit `8875724` (`make signoff`, then `make handoff` for the ECO top). After it the
+status word change is in the RTL, the testbench and the case files, and its patch, sign-off configuration and make
+targets are gone from the mainline. The scripts of its metal-only ECO that serve any such change stay as the ECO kit
+(`make metal-eco`, `eco-paths`, `mask-changes`, `picture-spares`), with the faults of the path check and of the mask
+change list.
 
 Release 1.1 repaired nothing after global routing; that flow is not kept on later commits. Its sign-off
 record (`runs/signoff.csv` at that commit) holds its own figures.
@@ -364,7 +371,7 @@ You need the installed tools: the `signoff` command (the project's sign-off), th
 simulation and equivalence tools that `tools/README.rst` lists with their versions and steps, Verilator,
 OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-flow-scripts in `$FLOW_HOME`,
 ImageMagick for the README's picture, KLayout's Python module (`$PYTHON_EXE`, for the mask change list), the Z3
-SMT solver (Debian's `z3`, for the ECO's proofs) and the ASAP7 kit. `make model` also needs Debian's `rumur`.
+SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
     make ci          # what continuous integration runs (about 20 to 30 minutes)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
@@ -375,16 +382,15 @@ SMT solver (Debian's `z3`, for the ECO's proofs) and the ASAP7 kit. `make model`
     make report-vt   # cells, cell area and leakage by Vt of both levels, clock trees, hold buffers and spares
     make report-vt-before   # the same on the layouts ahead of the leakage recovery stage
     make spares-interp spares-top   # spare maps of both routed levels
-    make eco-status-clear   # release 2.1's metal-only ECO on the routed release 2.0 top
-    make mask-changes       # the ECO top's GDS against release 2.0's, layer by layer
-    make eco-paths status-sample   # slack of the ECO's new paths; the status read sampling check
+    make status-sample      # error beats around a status read's sample cycle, on the RTL
+    make metal-eco METAL_ECO_PATCH=... METAL_ECO_START=...   # a metal-only ECO on the routed top's spare cells
+    make mask-changes eco-paths    # its GDS against the release's, layer by layer; slack of its new paths
     make help        # every target
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
-command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, and on
-the patched copy of release 2.1 the model's tests, the status sampling check with its fault, and the ECO
-configuration's design and bench checks. The hand-off and
+command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, the
+status sampling check with its fault, and the fault of the ECO kit's path check. The hand-off and
 its contents are described in `doc/integration.rst`. A stage is redone when the content of its inputs changes,
 not their dates (`runs/content_stamps.rst`), so a build folder survives a checkout laid anew.
 
@@ -397,7 +403,6 @@ not their dates (`runs/content_stamps.rst`), so a build folder survives a checko
 | `model/` | Bit-exact Python reference model and its tests, Murphi models of the L2 in `model/murphi/` |
 | `tests/` | Case files, the four-state, scan shift and reset sweep checks, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
-| `eco/` | Release 2.1's patch of the RTL, model, testbench and case files, its generator and the checksum of its start |
 | `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
 | `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off SDC and manifest, pin tables, the metal-only ECO (cones, spares, splice, new paths) and the mask change list |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
