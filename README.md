@@ -335,9 +335,11 @@ count from.
   under a minute. The bench runs themselves take under a minute.
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
   shared clock path. It gives `pred_valid` +61.9 ps of hold at the slow corner, where the budget counted from the
-  mean arrival, as the specification states it, leaves +31.4 ps. The pending list holds this as a fault of the
-  command. The hand-off SDC, one per mode and corner, holds sign-off's reading as numbers, and lies within 1.2 ps of
-  sign-off at every port on the delivered SPEF.
+  mean arrival, as the specification states it, leaves +31.4 ps. Nothing fails under that reading (the sign-off
+  command says so of the pending row that held it, in release run 2.1), so the row is removed and flat timing
+  (`make flat-timing`), which judges every port from the mean arrival, is the project's check of the
+  specification's reading. The hand-off SDC, one per mode and corner, holds sign-off's reading as numbers, and lies
+  within 1.2 ps of sign-off at every port on the delivered SPEF.
 - The spare flops are not scan-tested, since they stay off the chains, so a fix that uses one gets an untested flop.
 - Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
   predates the offset change and that the review of the change found (`doc/design_review.rst`).
