@@ -1413,16 +1413,28 @@ model:
 	$(MAKE) --no-print-directory -C model/murphi model
 
 # Continuous integration
-# The early sign-off runs read the placed partition and the top's netlist,
-# with the partition's abstract from the flow above.
-.PHONY: ci ci-checks ci-signoff
-ci: ci-checks ci-flow ci-signoff
+# The sign-off command's function checks build the top testbench once for
+# each check, and its C++ takes about 15 minutes, so the checks of both
+# levels run beside the flow checks. The early sign-off runs read the placed
+# partition and the top's netlist, with the partition's abstract from the
+# flow, and so follow it. Each line of a parallel step carries its name.
+.PHONY: ci ci-checks ci-flow-early ci-function-interp ci-function-top
+ci: ci-checks
+	$(MAKE) --no-print-directory -j3 ci-flow-early ci-function-interp ci-function-top
+	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths
 
 ci-checks: test-model fourstate
 
-ci-signoff:
-	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_interp
-	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top
-	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths
+ci-function-interp:
+	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_interp 2>&1 \
+		| sed -u 's/^/mc_interp function: /'
+
+ci-function-top:
+	signoff run signoff/tullow_mc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top 2>&1 \
+		| sed -u 's/^/tullow_mc function: /'
+
+ci-flow-early:
+	$(MAKE) --no-print-directory ci-flow 2>&1 | sed -u 's/^/flow: /'
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early
+
