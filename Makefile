@@ -1418,6 +1418,8 @@ model:
 # levels run beside the flow checks. The early sign-off runs read the placed
 # partition and the top's netlist, with the partition's abstract from the
 # flow, and so follow it. Each line of a parallel step carries its name.
+# The flow's own make runs one job at a time, since its stages of one level
+# must not overlap.
 .PHONY: ci ci-checks ci-flow-early ci-function-interp ci-function-top
 ci: ci-checks
 	$(MAKE) --no-print-directory -j3 ci-flow-early ci-function-interp ci-function-top
@@ -1434,7 +1436,7 @@ ci-function-top:
 		| sed -u 's/^/tullow_mc function: /'
 
 ci-flow-early:
-	$(MAKE) --no-print-directory ci-flow 2>&1 | sed -u 's/^/flow: /'
+	$(MAKE) --no-print-directory -j1 ci-flow 2>&1 | sed -u 's/^/flow: /'
 	signoff run signoff/mc_interp.toml --early build/mc_interp/placed/mc_interp.def --out $(BUILD)/signoff/ci_interp_early
 	signoff run signoff/tullow_mc.toml --early build/tullow_mc/synth/tullow_mc.v --out $(BUILD)/signoff/ci_top_early
 
