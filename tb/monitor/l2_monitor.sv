@@ -8,6 +8,8 @@
 module l2_monitor;
 
   // Count lookups, requests and their outcomes
+  // Miss entries in use are counted by allocation and retirement, so the
+  // count holds for any number of entries.
   longint cycles;
   longint lookups;
   longint fresh;
@@ -22,6 +24,7 @@ module l2_monitor;
   longint woken_pushed;
   longint woken_evicted;
   longint completions;
+  longint miss_entries;
   longint miss_entry_sum;
   longint miss_full_cycles;
   longint first_lookup = -1;
@@ -64,8 +67,9 @@ module l2_monitor;
       woken_pushed <= woken_pushed + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.woken_push);
       woken_evicted <= woken_evicted + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.woken_evict);
 `endif
-      miss_entry_sum <= miss_entry_sum + longint'(6'(tb_tullow_mc.dut.u_l2.u_ctrl.u_miss.tail
-                                                      - tb_tullow_mc.dut.u_l2.u_ctrl.u_miss.head));
+      miss_entries <= miss_entries + longint'(tb_tullow_mc.dut.u_l2.u_ctrl.alloc_valid)
+                      - longint'(tb_tullow_mc.dut.u_l2.u_ctrl.retire_valid);
+      miss_entry_sum <= miss_entry_sum + miss_entries;
       if (tb_tullow_mc.dut.u_l2.u_ctrl.mshr_full) begin
         miss_full_cycles <= miss_full_cycles + 1;
       end
@@ -91,6 +95,7 @@ module l2_monitor;
       woken_evicted <= 0;
       completions <= 0;
       first_lookup <= -1;
+      miss_entries <= 0;
       miss_entry_sum <= 0;
       miss_full_cycles <= 0;
     end
@@ -98,7 +103,7 @@ module l2_monitor;
 
   // Print the counts at the end of the run
   final begin
-    $display("L2MON miss entries busy %0.1f on average, all 32 in %0d cycles", real'(miss_entry_sum) / real'(cycles),
+    $display("L2MON miss entries busy %0.1f on average, all in %0d cycles", real'(miss_entry_sum) / real'(cycles),
              miss_full_cycles);
     $display("L2MON cycles %0d lookups %0d fresh %0d replays %0d", cycles, lookups, fresh, replays);
     $display("L2MON hits %0d waits_line %0d waits_oldest %0d replay_retire %0d replay_complete %0d",

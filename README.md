@@ -393,9 +393,9 @@ not their dates (`runs/content_stamps.rst`), so a build folder survives a checko
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, `common/` (package and wrappers), `interp/` (partition), `top/` |
-| `tb/` | Top-level testbench, behavioural models of the macros in `tb/macros/`, the L2 lookup monitor in `tb/monitor/` |
+| `tb/` | Top-level testbench, behavioural models of the macros in `tb/macros/`, the L2 lookup and throughput monitors in `tb/monitor/` |
 | `model/` | Bit-exact Python reference model and its tests, Murphi models of the L2 in `model/murphi/` |
-| `tests/` | Case files, the four-state, scan shift and reset sweep checks, and their deliberate faults |
+| `tests/` | Case files, the four-state, scan shift and reset sweep checks, the workload throughput accounting, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
 | `eco/` | Release 2.1's patch of the RTL, model, testbench and case files, its generator and the checksum of its start |
 | `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
