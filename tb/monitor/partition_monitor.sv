@@ -2,7 +2,7 @@
 
 module partition_monitor #(
   parameter int INDEX = 0,
-  parameter int WAIT_ENTRIES = 16,
+  parameter int WAIT_ENTRIES = 32,
   parameter int REQUEST_DEPTH = 8
 ) (
   input logic                          clk,
@@ -18,6 +18,7 @@ module partition_monitor #(
   input logic                          second_phase,
   input logic [1:0]                    rows_held,
   input logic                          fill_active,
+  input logic                          window_wait,
 
   // Fetch and line state
   input logic [3:0]                    read_ptr,
@@ -37,6 +38,7 @@ module partition_monitor #(
   input logic [6:0]                    l2req_id,
 
   // The partition's requests inside the L2
+  // The ports take up to 32 wait entries, and fewer are connected zero-extended.
   input logic                          boundary_valid,
   input logic [6:0]                    boundary_id,
   input logic [WAIT_ENTRIES-1:0]       entry_valid,
@@ -56,6 +58,7 @@ module partition_monitor #(
     OUTPUT_OTHER_PARTITION,
     OUTPUT_PARTNER,
     OUTPUT_MERGE,
+    ROTATOR_WINDOW,
     ROTATOR_FILL,
     ROTATOR_START,
     NONE_ARRIVING,
@@ -81,6 +84,7 @@ module partition_monitor #(
     "output_other_partition",
     "output_partner",
     "output_merge",
+    "rotator_window",
     "rotator_fill",
     "rotator_start",
     "none_arriving",
@@ -204,6 +208,8 @@ module partition_monitor #(
         2'd2: category = OUTPUT_PARTNER;
         default: category = OUTPUT_MERGE;
       endcase
+    end else if (window_wait) begin
+      category = ROTATOR_WINDOW;
     end else if (read_state != READ_IDLE || rows_held != 2'd0) begin
       category = fill_delayed ? ROTATOR_FILL : ROTATOR_START;
     end else if (read_ptr == tail) begin

@@ -16,6 +16,7 @@ PARTITION = [
     ("output_other_partition", "output held, merge on another block"),
     ("output_partner", "output held, merge waits for the partner"),
     ("output_merge", "output held, merge on this block"),
+    ("rotator_window", "rotator waits for the whole window"),
     ("rotator_fill", "rotator held by an L1 fill beat"),
     ("rotator_start", "rotator starting a block"),
     ("none_arriving", "no block queued, one arriving"),
