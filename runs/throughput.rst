@@ -325,3 +325,59 @@ drains faster than it fills.
 
 This is the fifth attempt, and the target is not met. The pending row keeps the best figure, 3379, with the remaining
 limits above.
+
+Cycle accounting
+~~~~~~~~~~~~~~~~
+
+The throughput monitors (``tb/monitor/throughput_monitor.sv`` and ``partition_monitor.sv``) place every core cycle
+of every partition in one category, in the priority order of the tests guide (section Throughput accounting), and
+count the merge, the dispatcher, the miss entries and the AXI port over the figure's window. The figures below come
+from commit 1e916a4, whose RTL is that of the wake registers (the bursts per line from the commit that added their
+count, on the same RTL), with::
+
+    bash tests/throughput/run.sh --ctus 8
+
+Mean of the four partitions and of seeds 1 to 6 at 8 CTUs, in % of the window's core cycles (categories of 0.0 at
+every latency are left out):
+
+========================================== ======= ======= ======= =======
+Latency (fabric cycles)                    4       50      100     150
+========================================== ======= ======= ======= =======
+Mean figure of six seeds                   3903    3622    3260    2732
+H filter busy                              86.1    80.0    72.0    60.6
+Output held, merge on another block        2.5     2.1     1.8     2.2
+Output held, merge draining the partition  1.6     1.5     1.2     1.6
+Rotator held by a fill beat                1.5     1.3     1.1     0.8
+Rotator starting a block                   1.8     2.5     3.3     3.6
+No block queued (no command)               0.4     0.5     0.4     0.3
+Window line in the partition's queue       0.2     0.0     0.0     0.0
+Window line, burst in flight               1.8     5.5     11.9    22.8
+Window line, replay or lookup              0.5     0.9     0.9     0.8
+Window line past the wait entries          3.3     5.0     6.3     6.2
+Window present, start check                0.4     0.7     1.0     1.1
+========================================== ======= ======= ======= =======
+
+Four samples a cycle need the H filter busy in 93.75% of the cycles. At the workload's latency the next block waits
+for a line of its window in 20% of the cycles, 12 points of it for a burst still in flight and 6 for the L2-to-L1
+leg (read queue, response spacing and hit path), and the rotator's start after such a wait costs 3 more. The fetch
+never holds the next block up (0.0 in every run), and no next block waits for a miss entry. The full miss entries,
+all 32 busy in 12% of the cycles, hold back the lines of later blocks instead.
+
+=================================================== ======= ======= ======= =======
+Latency (fabric cycles)                             4       50      100     150
+=================================================== ======= ======= ======= =======
+Miss entries in use (mean)                          12.4    19.4    24.2    26.8
+Cycles with all 32 busy (%)                         0.7     4.4     12.4    21.6
+Dispatcher stopped by a full completion queue (%)   73.0    74.0    76.3    79.8
+Merge waiting while another partition has beats (%) 31.8    31.2    31.4    34.7
+AXI R beats (% of fabric cycles)                    84.9    80.2    73.4    60.6
+Bursts outstanding (mean)                           9.9     17.0    22.0    25.0
+Cycles at 32 bursts outstanding (%)                 0.0     0.1     1.8     4.4
+Bursts per distinct line (whole run)                1.02    1.02    1.02    1.02
+=================================================== ======= ======= ======= =======
+
+The AXI master never stops at its limit with a request waiting, and ARREADY and RREADY never stall. The merge waits
+for a partition in half of its cycles, but the partitions' 16-beat output FIFOs hide most of it (about 4 points at
+4 fabric cycles, 3 at 100). The AXI slave fetched each line of the workload about once (bursts per distinct line,
+counted over the whole run), so the 3.0 to 3.2 bytes a sample are the workload's own, and four samples a cycle need
+86% to 90% of the port.

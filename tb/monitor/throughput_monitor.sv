@@ -499,6 +499,8 @@ module throughput_monitor;
       for (int c = 0; c < R_CATEGORIES; c++)
         $display("THRU axi_r %s %0d", R_NAMES[c],
                  fabric_snap[1][1 + AR_CATEGORIES + c] - fabric_snap[0][1 + AR_CATEGORIES + c]);
+      $display("THRU run bursts %0d", tb_tullow_mc.u_slave.ar_count);
+      $display("THRU run distinct_lines %0d", tb_tullow_mc.u_slave.fetched.num());
       for (int k = 0; k < HISTOGRAM; k++)
         $display("THRU outstanding_histogram %0d %0d", k,
                  fabric_snap[1][1 + AR_CATEGORIES + R_CATEGORIES + k]

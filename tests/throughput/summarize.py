@@ -101,6 +101,8 @@ def check_run(path, run):
         if cycles != core:
             raise AccountingError(f"{path.name}: {group} counted {cycles} cycles, not {core}")
         check_sum(path, group, counts, [name for name, _ in PARTITION], core)
+    if "bursts" not in thru["run"] or "distinct_lines" not in thru["run"]:
+        raise AccountingError(f"{path.name}: no burst and line counts of the run")
     check_sum(path, "merge", thru["merge"], MERGE, core)
     check_sum(path, "dispatch", thru["dispatch"], DISPATCH, core)
     histogram = {str(k): v for k, v in thru["mshr_histogram"].items()}
@@ -150,6 +152,7 @@ def run_figures(run):
     for low in (16, 24):
         figures[f"outstanding_{low}"] = share(sum(v for k, v in outstanding.items() if k >= low), fabric)
     figures["tag_busy"] = run["l2mon"].get("tag_busy", float("nan"))
+    figures["bursts_per_line"] = thru["run"]["bursts"] / max(1, thru["run"]["distinct_lines"])
     return figures
 
 
@@ -231,7 +234,8 @@ def main():
         + [("outstanding_mean", "bursts outstanding (mean)"),
            ("outstanding_16", "% cycles with 16 or more"),
            ("outstanding_24", "% cycles with 24 or more"),
-           ("outstanding_32", "% cycles at 32 or more")]))
+           ("outstanding_32", "% cycles at 32 or more")])
+        + rows([("bursts_per_line", "bursts per distinct line (whole run)")], "{:.2f}"))
     print()
     print("summary: PASS")
     return 0
