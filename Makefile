@@ -115,6 +115,7 @@ help:
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
 	@echo "  status-sample    error beats around a status read's sample cycle (fault-status-sample must fail)"
+	@echo "  throughput       workload figure and cycle accounting, seed 1 at the bench's latency (fault-throughput)"
 	@echo "  metal-eco-source copy of rtl, model, tb and tests with METAL_ECO_PATCH applied (metal-only ECO kit)"
 	@echo "  metal-eco-synth  synthesis of the patched top"
 	@echo "  metal-eco        the metal-only ECO on the routed top: changed cones onto its spare cells,"
@@ -1406,6 +1407,15 @@ status-sample:
 fault-status-sample:
 	bash tests/faults/status_sample_late_clear.sh rtl
 
+# Workload throughput with the cycle accounting, seed 1 at the bench's
+# latency, and the summary's check on a log with one cycle counted twice
+.PHONY: throughput fault-throughput
+throughput:
+	bash tests/throughput/run.sh --seeds 1 --latencies 100
+
+fault-throughput: throughput
+	bash tests/faults/throughput_sum.sh
+
 fourstate:
 	bash tests/fourstate/run.sh
 
@@ -1423,7 +1433,7 @@ model:
 .PHONY: ci ci-checks ci-flow-early ci-function-interp ci-function-top
 ci: ci-checks
 	$(MAKE) --no-print-directory -j3 ci-flow-early ci-function-interp ci-function-top
-	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths
+	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths fault-throughput
 
 ci-checks: test-model fourstate
 

@@ -385,6 +385,7 @@ SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `ma
     make report-vt-before   # the same on the layouts ahead of the leakage recovery stage
     make spares-interp spares-top   # spare maps of both routed levels
     make status-sample      # error beats around a status read's sample cycle, on the RTL
+    make throughput         # workload figure with the cycle accounting (tests/throughput/run.sh takes seeds and latencies)
     make metal-eco METAL_ECO_PATCH=... METAL_ECO_START=...   # a metal-only ECO on the routed top's spare cells
     make mask-changes eco-paths    # its GDS against the release's, layer by layer; slack of its new paths
     make help        # every target
@@ -392,7 +393,8 @@ SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `ma
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
 command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, the
-status sampling check with its fault, and the fault of the ECO kit's path check. The hand-off and
+status sampling check with its fault, the fault of the ECO kit's path check, and the workload's cycle accounting
+with its fault. The hand-off and
 its contents are described in `doc/integration.rst`. A stage is redone when the content of its inputs changes,
 not their dates (`runs/content_stamps.rst`), so a build folder survives a checkout laid anew.
 
