@@ -136,7 +136,7 @@ outside the picture reads one edge sample for every lane.
      - 32 KB, 512 lines
      - 128 sets of four ways, pseudo-LRU among ways with no fill pending
      - {tile y[2:0], tile x[3:0]}
-     - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error and miss entry number (24 of the 32 bits a way)
+     - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error and miss entry number (25 of the 32 bits a way)
    * - L1
      - 8 KB, 128 lines
      - 64 sets of two ways, tags in flip-flops, least recently used among ways that no queued block uses
@@ -182,7 +182,7 @@ is recorded only when its fill arrives (section Status word).
 The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundary register, and ``l2req_ready`` is 1
 exactly while that register is empty. Each partition has its own 16 wait entries (``WAIT_ENTRIES`` of
 ``mc_l2_ctrl``), and a granted request keeps its entry until it is answered. The arbiter grants one lookup a cycle,
-round-robin across the partitions, and grants a partition only while its own read queue of four hits
+round-robin across the partitions, and grants a partition only while its own read queue of eight hits
 (``PORT_QUEUE_DEPTH``) has room for one more, counting the read held in its wake register (see below), so that
 read waits for one read start at most. A T2 hit and a woken read can enter one queue in the same cycle, the hit
 first. Replayed requests go ahead of every other request, because otherwise a
@@ -191,7 +191,8 @@ tag arrays, T2 compares and allocates with a masked write, and T3 starts the rea
 write (allocation in T2, and fill completion from a one-entry queue that holds the write port for a cycle) is
 forwarded to the lookups in T1 and T2.
 
-A miss takes one of 32 miss entries, which are allocated and retired in order, because bursts return in issue order.
+A miss takes one of 48 miss entries (``NUM_MSHRS``), which are allocated and retired in order, because bursts return
+in issue order.
 The entry's line address, in 64-byte lines, is ref_base + tile_y * stride + tile_x of its reference, formed in a
 three-stage issue pipeline. A request that allocates a line, or finds it already pending, waits on that line's entry.
 When the entry retires, the lowest such wait entry of each partition moves into the partition's wake register (if
@@ -242,7 +243,7 @@ invalidation sweep, and check deadlock as reachability of the answer, not under 
 
 The AXI read master (``mc_axi_rd``) takes misses through the request FIFO into the fabric domain and issues one
 4-beat burst per line. It counts a burst as outstanding from the cycle its address is presented and presents no
-address while 32 are outstanding. R beats are registered and written into the fill FIFO, and ``axi_rready`` falls
+address while 48 are outstanding, one for each miss entry. R beats are registered and written into the fill FIFO, and ``axi_rready`` falls
 only when the fabric side sees 62 or more of its 64 beats held, which leaves room for the beats already on their way.
 The core side reads a beat every cycle while one is held, so it drains a beat every 1.11 ns against one arriving every
 1.25 ns, and the fill writer has priority at the L2 banks. A burst with an error response sets the line's error bit
@@ -286,8 +287,8 @@ cycle T is reported by the first status read whose sample cycle is T + 2 or late
 reported twice. A core reset clears the flag together with the pulse in flight.
 
 At the ports the rule follows command order, as for the bad packet flag. Every block ahead of a status read has left
-the merge by S, and a block starts only when every line of its window has been filled, so every error beat of those
-blocks is taken well before S - 2. Blocks behind the read are dispatched after S, so their beats come later. In the
+the merge by S, and a block gives its first output beat, or its error token, only when every line of its window has
+been filled, so every error beat of those blocks is taken well before S - 2. Blocks behind the read are dispatched after S, so their beats come later. In the
 release 2.1 testbench runs on RTL, the nearest error beat was taken 37 cycles before a sample cycle and 91 cycles
 after one. The cycles next to S are therefore reached only by the sampling check (section Verification).
 
@@ -304,8 +305,9 @@ Partition pipeline
    ``mc_interp``).
    ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
    full.
-2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles, so it runs
-   up to seven blocks ahead of the filter. In the first cycle it reads the state of both ways of the tile's set and
+2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles. It walks at
+   most four blocks ahead of the next block to read (``WALK_AHEAD``), because the lines of blocks further ahead take
+   miss entries and AXI slots ahead of the lines that the next blocks wait for. In the first cycle it reads the state of both ways of the tile's set and
    chooses a victim, and in the second it compares the tags. Every tile raises its line's use count, whether it hits
    (on a valid or a pending line) or allocates a line. A window raises each of its lines once, so the four-bit count
    reaches at most eight. The count falls for the block being read one cycle after the rotator's last read of each
@@ -317,8 +319,13 @@ Partition pipeline
    ``mc_l1_ctrl``) behind the ``l2req_*`` register.
 3. The L1 (``mc_l1_banks``) has four 256x64 banks. Each response beat is registered and written in the next cycle,
    and a row read waits while a beat is written, because every beat writes all four banks.
-4. A block starts only when every line of its window is present (valid, not pending), and its error flag is then the
-   OR of those lines' error bits. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at
+4. A block starts when every line of its head is present (valid, not pending). The head is the tile rows that window
+   rows 0 to 6 touch. Those rows fill the V filter's buffer and give no output beat. The rotator holds window row 7
+   until every line of the window is present, and the block's error flag is then the OR of those lines' error bits
+   (lines of tile rows already released left out). A block with an error line among its head sends one error token
+   instead of rows. A block whose error line lies below its head sends its rows 0 to 6, then one error token in place
+   of row 7. Those rows only fill the V filter's buffer, which the next block writes over, so either way the block
+   answers with one error token and no output beat. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at
    most two cycles, taking each word's line from the way kept for its tile, and selects each lane's sample, which
    aligns the row and extends the picture edge. It holds one row ahead of the H filter. An errored block sends one
    error token instead of rows. The way of a word is selected by its tile column (0 to 2), and the unused code 3
@@ -397,19 +404,23 @@ each partition gives 64/60 samples a cycle and four partitions 4.27, against the
 count once per prediction, so a bi-predicted block counts 128.
 
 The plan estimated 2.25 bytes of new reference data per interpolated sample. The sustained workload of the testbench
-reads 3.02 (run record of the workload throughput), because half of its units are bi-predicted and a list-1 unit, or a
-unit on the second reference of its list, brings a window of its own. Four samples a cycle then need 12.1 bytes per core
-cycle, 85% of the AXI port's 14.2 (16 bytes at 800 MHz over 900 MHz), and 0.19 lines a cycle. At about 125 core cycles
-of round trip about 24 lines are in flight, which the 32 miss entries and 32 outstanding bursts cover with 8 to spare.
-The fill FIFO takes per-beat flow control, so it never reserves whole bursts.
+reads 3.0 to 3.2, and each line about once (run record of the workload throughput), because half of its units are
+bi-predicted and a list-1 unit, or a unit on the second reference of its list, brings a window of its own. Four
+samples a cycle then need about 12.1 bytes per core cycle, 86% to 90% of the AXI port's 14.2 (16 bytes at 800 MHz
+over 900 MHz), or 0.19 lines a cycle. At about 130 core cycles from allocation to retirement about 25 lines are in
+flight on average, and the misses come in bursts as the four partitions start the windows of one unit together, so
+the L2 has 48 miss entries and the AXI master 48 outstanding bursts. The workload never had more than 42 in use. The
+fill FIFO takes per-beat flow control, so it never reserves whole bursts.
 
 The L2 tag pipeline does one lookup a cycle. A prediction makes about 9.8 L2 requests, because a partition's windows
-lie 16 samples apart and its L1 hits only about a fifth of their tiles, and a request that misses or finds its line
-pending is looked up again after the fill, 1.93 lookups per request on the workload. At four samples a cycle the
-partitions start 62.5 predictions per kilocycle, or 0.61 requests and 1.18 lookups a cycle. The tag pipeline therefore
-cannot carry the target with this design, whatever the fetch does. A fill that answers its waiting requests without a
-second lookup, or a second lookup a cycle, is needed, and both change rules that the L2's models check. The measured
-figure and this limit stand in the pending list.
+lie 16 samples apart and its L1 hits only about a fifth of their tiles. The wake registers answer most waiting
+requests without a second lookup, so the workload makes about 1.2 lookups per request and keeps the tag pipeline busy
+in less than two thirds of the cycles.
+
+Each partition must filter in 93.75% of the cycles for four samples a cycle. The fetch walks ahead and the head rule
+of the partition pipeline lets a block start before its last lines arrive, but a line still costs its whole round
+trip when it is fetched late, and at the workload's AXI latency the figure stays below the target. The measured
+figure and what limits it stand in the pending list.
 
 Memories
 --------
@@ -473,7 +484,7 @@ then. Its enable is the register's load condition ORed with the inverted local r
    * - ``mc_l2_arb``
      - Each wait entry
    * - ``mc_l2_miss``
-     - Each miss entry (32), the fill row register
+     - Each miss entry (48), the fill row register
    * - ``mc_l2_xbar``
      - Both bank output stages, each partition's response register
    * - ``mc_axi_req_fifo``, ``mc_axi_fabric_ctrl``, ``mc_axi_fill_fifo``
