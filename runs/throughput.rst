@@ -381,3 +381,81 @@ for a partition in half of its cycles, but the partitions' 16-beat output FIFOs 
 4 fabric cycles, 3 at 100). The AXI slave fetched each line of the workload about once (bursts per distinct line,
 counted over the whole run), so the 3.0 to 3.2 bytes a sample are the workload's own, and four samples a cycle need
 86% to 90% of the port.
+
+Sixth attempt: deeper L2 queues, a bounded walk and the head rule
+-----------------------------------------------------------------
+
+The accounting above shows the next block waiting for a window line in 20% of the cycles at the workload's latency,
+12 points of it for a burst in flight and 6 for the L2-to-L1 leg. Every candidate that the accounting points at was
+tried on its own, on the bench runs of seed 1 (5 CTUs) and the mean of seeds 1 to 6 (8 CTUs), at 100 and at 4 fabric
+cycles of latency, each from an export of its own commit with ``tests/throughput/run.sh``:
+
+=================================================================== ============= ============= ===============
+Trial                                                               100: seed 1,  4: seed 1,    Bench
+                                                                    mean of six   mean of six
+=================================================================== ============= ============= ===============
+Wake registers (the fifth attempt, baseline)                        3379, 3260    3943, 3903    passes
+64 miss entries and 64 outstanding bursts                           3485, 3283    3943, 3902    passes
+48 miss entries and 48 outstanding bursts (at most 42 in use)       3485, 3283    3943, 3902    passes
+Merge input FIFOs of 18 beats                                       3271, 3265    4030, 3881    passes
+Completion queue of 32                                              3159, 3218    3781, 3802    passes
+Block starts on its head (window rows 0 to 6)                       3456, 3364    3980, 3911    passes
+Responses to a partition 3 cycles apart                             3313, 3283    4084, 3975    fails l2_hits
+L2 read queue of eight per partition                                3463, 3390    4075, 3846    passes
+Fetch walks at most four blocks ahead                               3522, 3286    3907, 3849    passes
+24 wait entries per partition                                       3263, 3213    3954, 3851    not run
+=================================================================== ============= ============= ===============
+
+A deeper completion queue or more wait entries let the fetch run further ahead, and the figure falls: the lines of
+later blocks then take miss entries and AXI slots ahead of the lines that the next blocks wait for, since both serve
+in order. The merge input FIFOs cost 1,618 um2 of the top, which takes its die past the locked range. Closer response
+spacing helps at low latency but takes away the bench's only way to reach a woken read that loses its way, so the
+``l2_hits`` run fails on its own coverage check.
+
+The change keeps the four that help and fit, as one design: 48 miss entries with the AXI master's limit of 48, a
+read queue of eight hits per partition, a fetch that walks at most four blocks ahead of the next block to read, and a
+block that starts once the lines of its head are present, with its rotator holding window row 7 until the whole window
+is (specification, sections Top pipeline, Partition pipeline and Throughput). The L2's miss, wake and replay rules
+are unchanged: the entries, outstanding bursts and read queue only grow in number, so the Murphi models, which have
+two entries, were not changed or run again.
+
+======================== ==================== ==================== ===================== =====================
+Latency (fabric cycles)  Seed 1, before       Seed 1, after        Mean of six, before   Mean of six, after
+======================== ==================== ==================== ===================== =====================
+4                        3943                 4060                 3903                  4000
+50                       3776                 3772                 3622                  3792
+100 (the workload's)     3379                 3761                 3260                  3509
+150                      2771                 3037                 2732                  2922
+======================== ==================== ==================== ===================== =====================
+
+Accounting of the change at the workload's latency, mean of the partitions and seeds 1 to 6 at 8 CTUs, against the
+accounting above (``bash tests/throughput/run.sh --ctus 8`` on the change's RTL)::
+
+    H filter busy                        72.0 -> 77.5
+    rotator waits for the whole window    0.0 ->  7.2
+    window line, burst in flight         11.9 ->  5.8
+    window line, L2 read or response      6.3 ->  1.4
+    rotator starting a block              3.3 ->  2.0
+    miss entries in use (mean, most)     24.2, 32 -> 26.3, 41.8
+    AXI R beats                          73.4 -> 78.5 % of fabric cycles
+
+What limits the figure now
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target is met at 4 fabric cycles of latency (4060 and 4000) and missed at the workload's (3761 and 3509). The
+partitions now wait mostly for the last lines of the window they are reading (7.2 points) and for bursts still in
+flight (5.8), and the AXI port carries 78.5% of its beats where four samples a cycle need 86% to 90%. No miss entry
+runs out (at most 42 of 48 in use), the AXI master never stops at its limit, and the fetch never holds a block up.
+Variations on the change (a walk of three or five blocks, a read queue of 16, 24 wait entries) give 3420 to 3550 as
+the mean of six. Fetching further ahead leaves the figure flat or lower, because the in-order miss entries and AXI
+bursts serve the lines of later blocks ahead of the urgent ones. The next step would give the lines that the next
+block waits for priority over lines fetched ahead, which needs a second request class at the partition port, or more
+buffering than the fixed L1 and L2 geometry gives. These are the sixth attempt's findings; the pending row keeps
+3761 with them.
+
+Cost, from synthesis of both levels with ``make synth-interp synth-top THREADS=4`` on the change's export: the
+partition grows by 211 cells and 60.5 um2 (utilization 54.16% of its frozen core, within half a point of 54%), and
+the top by 2,343 cells and 421.9 um2 (52.46%, and a die of 113,936 um2 when derived again at 52%, inside the locked
+range). Lint with every warning enabled gives no new warning, all thirteen bench runs pass on Verilator, and the
+four-state reset check passes. The sign-off command's function checks, the layout and timing were not run at this
+point.

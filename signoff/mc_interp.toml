@@ -74,10 +74,5 @@ reason = "read_state takes only the six codes of its type, from reset and from e
 
 [[coverage.exclude]]
 module = "mc_rotator"
-text = ["if (token_fire) begin"]
-reason = "a block starts only when at most one row is held, and READ_SETUP adds none, so the error token fires in its first READ_TOKEN cycle and the wait arm is never taken"
-
-[[coverage.exclude]]
-module = "mc_rotator"
 text = ["row_ways <= tile_row < 3'd4"]
 reason = "the 15 rows of a window and the row after its last span at most five tile rows, so a row crosses into a new tile row at most four times and tile_row is at most 3 at each crossing"

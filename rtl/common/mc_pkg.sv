@@ -7,7 +7,8 @@ package mc_pkg;
   localparam int NUM_PARTITIONS = 4;
   localparam int NUM_REFS = 4;
   localparam int NUM_SETS = 8;
-  localparam int NUM_MSHRS = 32;
+  localparam int NUM_MSHRS = 48;
+  localparam int MSHR_W = $clog2(NUM_MSHRS);
 
   // Command opcodes
   localparam logic [3:0] OP_BLOCK = 4'd1;

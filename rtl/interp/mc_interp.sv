@@ -95,6 +95,8 @@ module mc_interp
   logic [SLOT_W-1:0]    start_index;
   logic                 start_err;
   logic [4:0][2:0]      start_ways;
+  logic                 window_present;
+  logic                 window_err;
   logic                 start_take;
   logic                 finish;
   logic                 release_valid;
@@ -123,6 +125,8 @@ module mc_interp
     .start_index(start_index),
     .start_err(start_err),
     .start_ways(start_ways),
+    .window_present(window_present),
+    .window_err(window_err),
     .start_take(start_take),
     .finish(finish),
     .release_valid(release_valid),
@@ -178,6 +182,8 @@ module mc_interp
     .start_vtaps(entries[start_index].vtaps),
     .start_round(entries[start_index].round_mode),
     .start_err(start_err),
+    .window_present(window_present),
+    .window_err(window_err),
     .start_take(start_take),
     .finish(finish),
     .release_valid(release_valid),

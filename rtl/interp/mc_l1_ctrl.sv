@@ -33,6 +33,8 @@ module mc_l1_ctrl
   output logic [SLOT_W-1:0]     start_index,
   output logic                  start_err,
   output logic [4:0][2:0]       start_ways,
+  output logic                  window_present,
+  output logic                  window_err,
   input  logic                  start_take,
   input  logic                  finish,
   input  logic                  release_valid,
@@ -63,6 +65,11 @@ module mc_l1_ctrl
   localparam int REQUEST_DEPTH = 8;
   localparam int REQUEST_INDEX_W = $clog2(REQUEST_DEPTH);
 
+  // Walk at most four blocks ahead of the next block to read
+  // Lines of blocks further ahead take miss entries and AXI slots ahead of
+  // the lines that the next blocks wait for, and they are evicted sooner.
+  localparam int WALK_AHEAD = 4;
+
   typedef enum logic [2:0] {
     WALK_IDLE,
     WALK_RANGE,
@@ -81,6 +88,7 @@ module mc_l1_ctrl
   logic [7:0]  y_mask [BLOCKS];
   logic [2:0]  window_x_low [BLOCKS];
   logic [2:0]  window_y_low [BLOCKS];
+  logic [1:0]  head_rows [BLOCKS];
   logic [4:0][2:0] block_ways [BLOCKS];
 
   logic        walk_list;
@@ -94,6 +102,7 @@ module mc_l1_ctrl
   logic [TILE_X_W-1:0] tile_x_high;
   logic [TILE_Y_W-1:0] tile_y_low;
   logic [TILE_Y_W-1:0] tile_y_high;
+  logic [TILE_Y_W-1:0] tile_y_head;
   logic [TILE_X_W-1:0] tile_x;
   logic [TILE_Y_W-1:0] tile_y;
   logic [1:0]          tile_column;
@@ -183,7 +192,7 @@ module mc_l1_ctrl
         WALK_IDLE: begin
           if (invalidate_now) begin
             walk_ptr <= walk_ptr + 1'b1;
-          end else if (walk_ptr != tail && !walk_invalidate) begin
+          end else if (walk_ptr != tail && !walk_invalidate && (walk_ptr - read_ptr) < (SLOT_W+1)'(WALK_AHEAD)) begin
             walk_state <= WALK_RANGE;
           end
         end
@@ -231,6 +240,7 @@ module mc_l1_ctrl
     logic [DIM_W-1:0] x_high;
     logic [DIM_W-1:0] y_low;
     logic [DIM_W-1:0] y_high;
+    logic [DIM_W-1:0] y_head;
     if (walk_state == WALK_RANGE) begin
       x_start = (COORD_W+1)'(walk_x0);
       y_start = (COORD_W+1)'(walk_y0);
@@ -238,10 +248,12 @@ module mc_l1_ctrl
       x_high = clamp_coord(x_start + 16'sd14, walk_last_x);
       y_low = clamp_coord(y_start, walk_last_y);
       y_high = clamp_coord(y_start + 16'sd14, walk_last_y);
+      y_head = clamp_coord(y_start + 16'sd6, walk_last_y);
       tile_x_low <= TILE_X_W'(x_low >> 3);
       tile_x_high <= TILE_X_W'(x_high >> 3);
       tile_y_low <= TILE_Y_W'(y_low >> 2);
       tile_y_high <= TILE_Y_W'(y_high >> 2);
+      tile_y_head <= TILE_Y_W'(y_head >> 2);
     end
   end
 
@@ -296,6 +308,7 @@ module mc_l1_ctrl
       y_mask[walk_ptr[SLOT_W-1:0]] <= y_bits;
       window_x_low[walk_ptr[SLOT_W-1:0]] <= tile_x_low[2:0];
       window_y_low[walk_ptr[SLOT_W-1:0]] <= tile_y_low[2:0];
+      head_rows[walk_ptr[SLOT_W-1:0]] <= 2'(tile_y_head - tile_y_low);
     end
   end
 
@@ -415,8 +428,10 @@ module mc_l1_ctrl
 
   // Find the lines of the next block to read
   // The window is registered, so it and the fetched flag lag the read pointer
-  // by a cycle.
+  // by a cycle. The head holds the tile rows of window rows 0 to 6, which
+  // give no output beat, so the block may start once they are present.
   logic [LINES-1:0] read_window;
+  logic [LINES-1:0] head_window;
   logic             read_fetched;
   logic             read_moved;
   logic [LINES-1:0] block_window;
@@ -435,6 +450,8 @@ module mc_l1_ctrl
         for (int w = 0; w < 2; w++) begin
           read_window[16 * y + 8 * w + x] <= y_mask[slot][y] && x_mask[slot][x] &&
                                              column <= 3'd2 && row_ways[column[1:0]] == w[0];
+          head_window[16 * y + 8 * w + x] <= y_mask[slot][y] && x_mask[slot][x] && row <= 3'(head_rows[slot]) &&
+                                             column <= 3'd2 && row_ways[column[1:0]] == w[0];
         end
       end
     end
@@ -449,7 +466,7 @@ module mc_l1_ctrl
     end
   end
 
-  // Offer the block when every window line is present
+  // Offer the block when every line of its head is present
   // The check reads the state of the previous cycle, so it is dropped for the
   // cycle after a take or pop, and for one more after a take, when the
   // registered window still belongs to the previous block.
@@ -458,12 +475,12 @@ module mc_l1_ctrl
       start_valid <= 1'b0;
     end else begin
       start_valid <= (read_ptr != tail) && read_fetched && !start_take && !pop && !read_moved &&
-                     &(~read_window | (line_valid & ~line_pending));
+                     &(~head_window | (line_valid & ~line_pending));
     end
   end
 
   always_ff @(posedge clk) begin
-    start_err <= |(read_window & line_error);
+    start_err <= |(head_window & line_error);
   end
 
   assign start_index = read_ptr[SLOT_W-1:0];
@@ -498,6 +515,30 @@ module mc_l1_ctrl
     end else if (release_valid) begin
       released[release_slot] <= 1'b1;
     end
+  end
+
+  // Report the whole window of the block being read
+  // The rotator reads window row 7 or sends an error token only once every
+  // line is present, so a block never finishes with a line pending. Tile
+  // rows already released may hold newer lines, so they are left out.
+  logic [LINES-1:0] released_lines;
+
+  always_comb begin
+    for (int l = 0; l < LINES; l++) begin
+      released_lines[l] = released[l / 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_present <= 1'b0;
+    end else begin
+      window_present <= !start_take && &(~block_window | released_lines | (line_valid & ~line_pending));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_err <= |(block_window & ~released_lines & line_error);
   end
 
   // Update line state

@@ -18,6 +18,8 @@ module mc_rotator
   input  logic [63:0]           start_vtaps,
   input  logic                  start_round,
   input  logic                  start_err,
+  input  logic                  window_present,
+  input  logic                  window_err,
   output logic                  start_take,
   output logic                  finish,
   output logic                  release_valid,
@@ -107,6 +109,8 @@ module mc_rotator
 
   logic fire_first;
   logic fire_second;
+  logic window_wait;
+  logic window_abort;
   logic last_part;
   logic token_fire;
   logic drained;
@@ -193,6 +197,8 @@ module mc_rotator
         READ_ROWS: begin
           if (last_part && row_number == 4'd14) begin
             read_state <= READ_IDLE;
+          end else if (window_abort) begin
+            read_state <= READ_TOKEN;
           end
         end
         READ_TOKEN: begin
@@ -286,10 +292,18 @@ module mc_rotator
   // {tile y bits, way, tile x bits}, with the way the fetch recorded for the
   // word's tile; the extra word lies in the window's third tile column.
   assign row_parity = row_y[0];
-  assign fire_first = (read_state == READ_ROWS) && !second_phase && !fill_active && rows_held <= 2'd1;
+  assign fire_first = (read_state == READ_ROWS) && !second_phase && !fill_active && rows_held <= 2'd1 && !window_wait;
   assign fire_second = (read_state == READ_ROWS) && second_phase && !fill_active;
   assign last_part = fire_second || (fire_first && !two_cycle);
-  assign token_fire = (read_state == READ_TOKEN) && rows_held <= 2'd1;
+  assign token_fire = (read_state == READ_TOKEN) && rows_held <= 2'd1 && window_present;
+
+  // Hold window row 7 until the whole window is present
+  // Rows 0 to 6 give no output beat, so a block whose later lines turn out
+  // to carry an error still answers with one error token.
+  assign window_wait = (read_state == READ_ROWS) && !second_phase && row_number >= 4'd7
+                       && !(window_present && !window_err);
+  assign window_abort = (read_state == READ_ROWS) && !second_phase && row_number == 4'd7
+                        && window_present && window_err;
 
   always_comb begin
     logic [1:0] extra_bank;

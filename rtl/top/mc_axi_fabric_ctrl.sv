@@ -1,6 +1,8 @@
 // AXI read address and data control
 
-module mc_axi_fabric_ctrl (
+module mc_axi_fabric_ctrl
+  import mc_pkg::*;
+(
   input  logic         fabric_clk,
   input  logic         fabric_rst_n,
   input  logic         fabric_bridge_rst_n,
@@ -38,7 +40,7 @@ module mc_axi_fabric_ctrl (
   output logic         axi_rready
 );
 
-  localparam int MAX_OUTSTANDING = 32;
+  localparam int MAX_OUTSTANDING = NUM_MSHRS;
   localparam int COUNT_W = $clog2(MAX_OUTSTANDING + 1);
 
   logic               address_valid;

@@ -34,11 +34,11 @@ module mc_l2_arb
   input  logic                                 outcome_done,
   input  logic                                 outcome_replay,
   input  logic                                 outcome_line,
-  input  logic [4:0]                           outcome_mshr,
+  input  logic [MSHR_W-1:0]                    outcome_mshr,
 
   // Miss entry retiring
   input  logic                                 wake_valid,
-  input  logic [4:0]                           wake_mshr,
+  input  logic [MSHR_W-1:0]                    wake_mshr,
   input  logic [6:0]                           wake_set,
   input  logic [1:0]                           wake_way,
   input  logic                                 wake_err,
@@ -68,7 +68,7 @@ module mc_l2_arb
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_waiting;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_ready;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0]        entry_line;
-  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][4:0]   entry_mshr;
+  logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][MSHR_W-1:0] entry_mshr;
   l2_tile_t [NUM_PARTITIONS-1:0][ENTRIES-1:0]    entry_tile;
   logic [NUM_PARTITIONS-1:0][ENTRIES-1:0][L1_LINE_W-1:0] entry_id;
 

@@ -68,17 +68,19 @@ module mc_l2_ctrl
 
   localparam int WAIT_ENTRIES = 16;
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
-  localparam int PORT_QUEUE_DEPTH = 4;
+  localparam int PORT_QUEUE_DEPTH = 8;
   localparam int PORT_QUEUE_W = $clog2(PORT_QUEUE_DEPTH);
 
-  // Tag word of one way, in the low 24 of its 32 bits
+  // Tag word of one way, in the low bits of its 32
   typedef struct packed {
-    logic [4:0]  mshr;
+    logic [MSHR_W-1:0] mshr;
     logic        err;
     logic        pending;
     logic        valid;
     logic [15:0] tag;
   } tag_word_t;
+
+  localparam int TAG_WORD_W = $bits(tag_word_t);
 
   // Lookup in T2
   logic                    t2_valid;
@@ -134,9 +136,9 @@ module mc_l2_ctrl
   logic                    outcome_done;
   logic                    outcome_replay;
   logic                    outcome_line;
-  logic [4:0]              outcome_mshr;
+  logic [MSHR_W-1:0]       outcome_mshr;
   logic                    retire_valid;
-  logic [4:0]              retire_mshr;
+  logic [MSHR_W-1:0]       retire_mshr;
   logic [6:0]              retire_set;
   logic [1:0]              retire_way;
   logic                    retire_err;
@@ -192,10 +194,10 @@ module mc_l2_ctrl
   // Miss entries and fill writer
   logic        alloc_valid;
   logic [1:0]  alloc_way;
-  logic [4:0]  alloc_mshr;
+  logic [MSHR_W-1:0] alloc_mshr;
   logic        mshr_full;
   logic        mshr_empty;
-  logic [4:0]  oldest_mshr;
+  logic [MSHR_W-1:0] oldest_mshr;
   logic        write_next;
   logic [1:0]  write_next_pair;
   logic        complete_valid;
@@ -245,7 +247,7 @@ module mc_l2_ctrl
     .complete_err(complete_err)
   );
 
-  assign complete_word = '{mshr: 5'd0, err: complete_err, pending: 1'b0, valid: 1'b1, tag: complete_tag};
+  assign complete_word = '{mshr: '0, err: complete_err, pending: 1'b0, valid: 1'b1, tag: complete_tag};
 
   assign grant_enable = !sweep_active;
 
@@ -337,10 +339,10 @@ module mc_l2_ctrl
   logic [1:0]      match_way;
 
   always_comb begin
-    way_word[0] = tag_rdata_low[23:0];
-    way_word[1] = tag_rdata_low[55:32];
-    way_word[2] = tag_rdata_high[23:0];
-    way_word[3] = tag_rdata_high[55:32];
+    way_word[0] = tag_rdata_low[TAG_WORD_W-1:0];
+    way_word[1] = tag_rdata_low[32 +: TAG_WORD_W];
+    way_word[2] = tag_rdata_high[TAG_WORD_W-1:0];
+    way_word[3] = tag_rdata_high[32 +: TAG_WORD_W];
     for (int w = 0; w < 4; w++) begin
       if (last_write_valid && (last_write_set == t2_set) && (last_write_way == 2'(w))) begin
         way_word[w] = last_write_word;
@@ -397,7 +399,7 @@ module mc_l2_ctrl
   // allocate in that cycle is replayed instead.
   logic       t2_miss;
   logic       alloc_possible;
-  logic [4:0] wait_mshr;
+  logic [MSHR_W-1:0] wait_mshr;
 
   assign t2_miss = t2_valid && !any_hit && !any_pending;
   assign alloc_possible = t2_miss && victim_found && !mshr_full;
@@ -475,7 +477,7 @@ module mc_l2_ctrl
 
   assign tag_wen_low = sweep_active || (tag_write && !tag_write_way[1]);
   assign tag_wen_high = sweep_active || (tag_write && tag_write_way[1]);
-  assign tag_wdata = sweep_active ? 64'd0 : {8'd0, tag_write_word, 8'd0, tag_write_word};
+  assign tag_wdata = sweep_active ? 64'd0 : {(32-TAG_WORD_W)'(0), tag_write_word, (32-TAG_WORD_W)'(0), tag_write_word};
   assign tag_wmask = sweep_active ? {64{1'b1}} : (tag_write_way[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
   always_ff @(posedge clk) begin

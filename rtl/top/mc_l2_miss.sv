@@ -17,10 +17,10 @@ module mc_l2_miss
   input  logic [6:0]                           alloc_set,
   input  logic [1:0]                           alloc_way,
   input  logic [15:0]                          alloc_tag,
-  output logic [4:0]                           alloc_mshr,
+  output logic [MSHR_W-1:0]                    alloc_mshr,
   output logic                                 mshr_full,
   output logic                                 mshr_empty,
-  output logic [4:0]                           oldest_mshr,
+  output logic [MSHR_W-1:0]                    oldest_mshr,
 
   // Misses to the AXI read master
   output logic                                 miss_valid,
@@ -43,7 +43,7 @@ module mc_l2_miss
 
   // Retirement and tag completion
   output logic                                 retire_valid,
-  output logic [4:0]                           retire_mshr,
+  output logic [MSHR_W-1:0]                    retire_mshr,
   output logic [6:0]                           retire_set,
   output logic [1:0]                           retire_way,
   output logic                                 retire_err,
@@ -72,20 +72,28 @@ module mc_l2_miss
   // Miss entries in allocation order
   // Bursts return in issue order and issue follows allocation, so entries
   // retire in allocation order and a circular queue serves as the free list.
-  logic [31:0][6:0]  entry_set;
-  logic [31:0][1:0]  entry_way;
-  logic [31:0][15:0] entry_tag;
-  logic [5:0]        tail;
-  logic [5:0]        head;
-  logic [5:0]        issue_ptr;
-  logic [5:0]        fill_ptr;
+  // A pointer is {lap, entry}, and the entry wraps at NUM_MSHRS.
+  logic [NUM_MSHRS-1:0][6:0]  entry_set;
+  logic [NUM_MSHRS-1:0][1:0]  entry_way;
+  logic [NUM_MSHRS-1:0][15:0] entry_tag;
+  logic [MSHR_W:0]            tail;
+  logic [MSHR_W:0]            head;
+  logic [MSHR_W:0]            issue_ptr;
+  logic [MSHR_W:0]            fill_ptr;
 
-  assign alloc_mshr = tail[4:0];
-  assign oldest_mshr = head[4:0];
-  assign mshr_full = (tail[4:0] == head[4:0]) && (tail[5] != head[5]);
+  function automatic logic [MSHR_W:0] next_entry(input logic [MSHR_W:0] pointer);
+    if (pointer[MSHR_W-1:0] == MSHR_W'(NUM_MSHRS - 1)) begin
+      return {~pointer[MSHR_W], MSHR_W'(0)};
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  assign alloc_mshr = tail[MSHR_W-1:0];
+  assign oldest_mshr = head[MSHR_W-1:0];
+  assign mshr_full = (tail[MSHR_W-1:0] == head[MSHR_W-1:0]) && (tail[MSHR_W] != head[MSHR_W]);
   assign mshr_empty = (tail == head);
 
-  for (genvar m = 0; m < 32; m++) begin : g_entry
+  for (genvar m = 0; m < NUM_MSHRS; m++) begin : g_entry
     logic entry_clk;
     logic [6:0]  set_q;
     logic [1:0]  way_q;
@@ -93,7 +101,7 @@ module mc_l2_miss
 
     mc_clock_gate u_entry_gate (
       .clk(clk),
-      .enable((alloc_valid && (tail[4:0] == 5'(m))) | ~rst_n),
+      .enable((alloc_valid && (tail[MSHR_W-1:0] == MSHR_W'(m))) | ~rst_n),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
@@ -113,7 +121,7 @@ module mc_l2_miss
     if (!rst_n) begin
       tail <= '0;
     end else if (alloc_valid) begin
-      tail <= tail + 6'd1;
+      tail <= next_entry(tail);
     end
   end
 
@@ -155,7 +163,7 @@ module mc_l2_miss
       miss_valid <= 1'b0;
     end else begin
       if (issue_start) begin
-        issue_ptr <= issue_ptr + 6'd1;
+        issue_ptr <= next_entry(issue_ptr);
       end
       if (issue_take) begin
         issue_valid <= issue_start;
@@ -172,9 +180,9 @@ module mc_l2_miss
   // Split the entry back into reference and tile
   always_ff @(posedge clk) begin
     if (issue_start) begin
-      issue_ref <= entry_tag[issue_ptr[4:0]][15:14];
-      issue_tile_y <= {entry_tag[issue_ptr[4:0]][13:6], entry_set[issue_ptr[4:0]][6:4]};
-      issue_tile_x <= {entry_tag[issue_ptr[4:0]][5:0], entry_set[issue_ptr[4:0]][3:0]};
+      issue_ref <= entry_tag[issue_ptr[MSHR_W-1:0]][15:14];
+      issue_tile_y <= {entry_tag[issue_ptr[MSHR_W-1:0]][13:6], entry_set[issue_ptr[MSHR_W-1:0]][6:4]};
+      issue_tile_x <= {entry_tag[issue_ptr[MSHR_W-1:0]][5:0], entry_set[issue_ptr[MSHR_W-1:0]][3:0]};
     end
   end
 
@@ -211,7 +219,7 @@ module mc_l2_miss
     end else if (beat_take) begin
       beat_count <= beat_count + 2'd1;
       if (beat_count == 2'd3) begin
-        fill_ptr <= fill_ptr + 6'd1;
+        fill_ptr <= next_entry(fill_ptr);
       end
     end
   end
@@ -228,7 +236,7 @@ module mc_l2_miss
   // that a fill would meet.
   logic         row_valid;
   logic [1:0]   row_index;
-  logic [4:0]   row_mshr;
+  logic [MSHR_W-1:0] row_mshr;
   logic [6:0]   row_set;
   logic [1:0]   row_way;
   logic         row_err;
@@ -245,9 +253,9 @@ module mc_l2_miss
 
   always_ff @(posedge clk) begin
     row_index <= beat_count;
-    row_mshr <= fill_ptr[4:0];
-    row_set <= entry_set[fill_ptr[4:0]];
-    row_way <= entry_way[fill_ptr[4:0]];
+    row_mshr <= fill_ptr[MSHR_W-1:0];
+    row_set <= entry_set[fill_ptr[MSHR_W-1:0]];
+    row_way <= entry_way[fill_ptr[MSHR_W-1:0]];
     row_err <= fill_err;
   end
 
@@ -266,7 +274,7 @@ module mc_l2_miss
   assign write_now = row_valid;
   assign write_now_bank = {row_way[0], row_index};
   assign write_next = beat_take;
-  assign write_next_pair = {entry_way[fill_ptr[4:0]][0], beat_count[1]};
+  assign write_next_pair = {entry_way[fill_ptr[MSHR_W-1:0]][0], beat_count[1]};
   assign write_addr = {row_way[1], row_set};
   assign write_data = row_data;
 
@@ -290,13 +298,13 @@ module mc_l2_miss
     if (!rst_n) begin
       head <= '0;
     end else if (retire_valid) begin
-      head <= head + 6'd1;
+      head <= next_entry(head);
     end
   end
 
   always_ff @(posedge clk) begin
     if (checks_on && retire_valid) begin
-      assert (row_mshr == head[4:0]) else $error("L2 miss entry retired out of order");
+      assert (row_mshr == head[MSHR_W-1:0]) else $error("L2 miss entry retired out of order");
     end
   end
 

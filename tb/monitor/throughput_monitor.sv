@@ -68,7 +68,7 @@ module throughput_monitor;
     .second_phase(tb_tullow_mc.dut.u_interp``index.u_rotator.second_phase), \
     .rows_held(tb_tullow_mc.dut.u_interp``index.u_rotator.rows_held), \
     .fill_active(tb_tullow_mc.dut.u_interp``index.fill_valid), \
-    .window_wait(1'b0), \
+    .window_wait(tb_tullow_mc.dut.u_interp``index.u_rotator.window_wait), \
     .read_ptr(tb_tullow_mc.dut.u_interp``index.u_l1_ctrl.read_ptr), \
     .tail(tb_tullow_mc.dut.u_interp``index.u_l1_ctrl.tail), \
     .read_fetched(tb_tullow_mc.dut.u_interp``index.u_l1_ctrl.read_fetched), \
