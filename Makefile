@@ -89,7 +89,8 @@ help:
 	@echo "  fault-flat-ports flat timing with a tightened hold budget at cmd_ready, which must fail there alone"
 	@echo "  spares-interp    spare cell map of the routed mc_interp (instance, cell, location, group)"
 	@echo "  spares-top       spare cell map of the routed tullow_mc"
-	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, chains, layers, Vt"
+	@echo "  check-floorplan  utilization, keep-outs, pins, macros, channels, spares, chains, layers, Vt,"
+	@echo "                   on each level's layout after its clock tree"
 	@echo "                   (CHECK_LEVELS=\"$(CHECK_LEVELS)\")"
 	@echo "  placed-def       placed layouts as DEF in build/LEVEL/placed"
 	@echo "  pictures         pictures of the routed levels in doc/images"
@@ -208,7 +209,7 @@ $(BUILD)/mc_interp/floorplan.stamp: $(SUMS)/floorplan-interp.sha256
 	rm -f $(INTERP_RESULTS)/[2-9]_*
 	touch $@
 
-$(SUMS)/place-interp.sha256: flow/scan_stitch.tcl flow/spare_cells.tcl
+$(SUMS)/place-interp.sha256: flow/scan_stitch.tcl
 $(BUILD)/mc_interp/place.stamp: $(SUMS)/place-interp.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(INTERP_RESULTS)/[3-9]_*
@@ -237,11 +238,14 @@ timing-interp:
 # A stage's own scripts clear it and every stage after it, so the next run
 # starts from the last database that is still valid.
 INTERP_FINAL := $(BUILD)/mc_interp/final
-$(SUMS)/cts-interp.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl tools/pnr_cts.tcl
+$(SUMS)/cts-interp.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/spare_cells.tcl tools/pnr_cts.tcl
 $(BUILD)/mc_interp/cts.stamp: $(SUMS)/cts-interp.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(INTERP_RESULTS)/[4-6]_*
 	touch $@
+
+$(INTERP_RESULTS)/4_cts.odb: $(INTERP_RESULTS)/3_place.odb $(BUILD)/mc_interp/cts.stamp
+	$(call ORFS,mc_interp) cts
 
 $(INTERP_RESULTS)/6_final.gds: $(INTERP_RESULTS)/3_place.odb $(BUILD)/mc_interp/cts.stamp
 	$(call ORFS,mc_interp) finish
@@ -423,7 +427,7 @@ $(BUILD)/tullow_mc/floorplan.stamp: $(SUMS)/floorplan-top.sha256
 	touch $@
 
 $(SUMS)/place-top.sha256: flow/scan_stitch.tcl flow/port_cells.tcl flow/pocket_place.tcl flow/pocket_release.tcl \
-	flow/place_prepare.tcl flow/spare_cells.tcl tools/pnr_repair.tcl
+	flow/place_prepare.tcl tools/pnr_repair.tcl
 $(BUILD)/tullow_mc/place.stamp: $(SUMS)/place-top.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[3-9]_*
@@ -451,12 +455,15 @@ timing-top:
 
 # Clock tree, routing and finishing of the top
 TOP_FINAL := $(BUILD)/tullow_mc/final
-$(SUMS)/cts-top.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/pocket_clock.tcl flow/scan_restitch.tcl tools/pnr_cts.tcl \
+$(SUMS)/cts-top.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/spare_cells.tcl flow/pocket_clock.tcl flow/scan_restitch.tcl tools/pnr_cts.tcl \
 	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl flow/route_finish.tcl tools/pnr_route.tcl
 $(BUILD)/tullow_mc/cts.stamp: $(SUMS)/cts-top.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[4-6]_*
 	touch $@
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(BUILD)/tullow_mc/cts.stamp
+	$(call ORFS,tullow_mc) cts
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/3_place.odb $(BUILD)/tullow_mc/cts.stamp
 	$(call ORFS,tullow_mc) finish
@@ -1273,6 +1280,8 @@ signoff:
 	if [ -z "$$failed" ]; then echo "signoff: every step passed"; else echo "signoff: FAIL$$failed"; exit 1; fi
 
 # Floorplan and scan check of each placed level
+# The check reads the layout after the clock tree, the first that holds the
+# spare cells.
 CHECK_LEVELS ?= mc_interp tullow_mc
 .PHONY: check-floorplan
 check-floorplan:
@@ -1284,7 +1293,7 @@ check-floorplan:
 		content=$$(python3 -c "import json,sys; f=json.load(open(sys.argv[1])); print(f['cell_area'] + f['macro_area'])" $(BUILD)/mc_interp/floorplan.json); \
 		layer=$$( [ $$level = mc_interp ] && echo M6 || echo M7 ); \
 		halo=$$(sed -n 's/^export MACRO_PLACE_HALO = //p' flow/$$level/config.mk); \
-		DATABASE=$(or $(CHECK_DATABASE),$(BUILD)/$$level/flow/results/asap7/$$level/base/3_place.odb) \
+		DATABASE=$(or $(CHECK_DATABASE),$(BUILD)/$$level/flow/results/asap7/$$level/base/4_cts.odb) \
 		SIZED_UTILIZATION=$$sized PARTITION_CONTENT="mc_interp $$content" \
 		MAX_ROUTING_LAYER=$$layer SCAN_PLAIN='*rst_sync*' SPARE_HALO="$$halo" \
 		$(PNR_EXE) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|check:|  |[0-9]+ passed|Error|ERROR)" || status=1; \
@@ -1295,28 +1304,28 @@ check-floorplan:
 # keep-out verdict, while the east port channel may hold the port cells.
 FAULT_FLOORPLAN := $(BUILD)/checks/faults/floorplan
 .PHONY: fault-floorplan
-fault-floorplan: $(TOP_RESULTS)/3_place.odb
+fault-floorplan: $(TOP_RESULTS)/4_cts.odb
 	@mkdir -p $(FAULT_FLOORPLAN)
-	DATABASE=$< BROKEN=$(FAULT_FLOORPLAN)/3_place.odb $(PNR_EXE) -exit tests/faults/floorplan_channel_cell.tcl \
+	DATABASE=$< BROKEN=$(FAULT_FLOORPLAN)/4_cts.odb $(PNR_EXE) -exit tests/faults/floorplan_channel_cell.tcl \
 		> $(FAULT_FLOORPLAN)/move.log 2>&1 || { tail -5 $(FAULT_FLOORPLAN)/move.log; exit 1; }
 	@grep "^fault:" $(FAULT_FLOORPLAN)/move.log
-	@$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=tullow_mc CHECK_DATABASE=$(FAULT_FLOORPLAN)/3_place.odb \
+	@$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=tullow_mc CHECK_DATABASE=$(FAULT_FLOORPLAN)/4_cts.odb \
 		> $(FAULT_FLOORPLAN)/check.log 2>&1; \
 	grep -E "^FAIL [1-9][0-9]* cells in channels" $(FAULT_FLOORPLAN)/check.log \
 		&& echo "fault: PASS (the floorplan check failed on a cell in the west channel)" \
 		|| { echo "fault: FAIL (the floorplan check passed a cell in the west channel)"; exit 1; }
 
 # Spare check on a level without spares
-# The placed partition with every spare cell removed must fail the reach
-# verdict.
+# The partition after its clock tree, with every spare cell removed, must
+# fail the reach verdict.
 FAULT_SPARES := $(BUILD)/checks/faults/spares
 .PHONY: fault-spares
-fault-spares: $(INTERP_RESULTS)/3_place.odb
+fault-spares: $(INTERP_RESULTS)/4_cts.odb
 	@mkdir -p $(FAULT_SPARES)
-	DATABASE=$< BROKEN=$(FAULT_SPARES)/3_place.odb $(PNR_EXE) -exit tests/faults/spares_removed.tcl \
+	DATABASE=$< BROKEN=$(FAULT_SPARES)/4_cts.odb $(PNR_EXE) -exit tests/faults/spares_removed.tcl \
 		> $(FAULT_SPARES)/remove.log 2>&1 || { tail -5 $(FAULT_SPARES)/remove.log; exit 1; }
 	@grep "^fault:" $(FAULT_SPARES)/remove.log
-	@$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp CHECK_DATABASE=$(FAULT_SPARES)/3_place.odb \
+	@$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp CHECK_DATABASE=$(FAULT_SPARES)/4_cts.odb \
 		> $(FAULT_SPARES)/check.log 2>&1; \
 	grep -E "^FAIL [1-9][0-9]* cells beyond [0-9]+ um of 0 spare groups" $(FAULT_SPARES)/check.log \
 		&& echo "fault: PASS (the floorplan check failed on a partition without spares)" \
@@ -1374,11 +1383,13 @@ doc/images/tullow_mc.png: $(TOP_FINAL)/tullow_mc.def $(SUMS)/pictures.sha256
 # The partition goes through global placement, where its timing report fails
 # on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an open supply, and its placed netlist is proved equal to the RTL.
+# The floorplan check follows the clock tree, which adds the spare cells.
 .PHONY: ci-flow
 ci-flow: platform
 	$(MAKE) --no-print-directory synth-interp synth-top
 	$(MAKE) --no-print-directory place-interp
 	$(MAKE) --no-print-directory equivalence-interp
+	$(MAKE) --no-print-directory cts-interp
 	$(MAKE) --no-print-directory check-floorplan CHECK_LEVELS=mc_interp
 	$(MAKE) --no-print-directory check-vt $(BUILD)/mc_interp/placed/mc_interp.def
 	$(MAKE) --no-print-directory abstract-interp INTERP_VIEW_STAGE=placed

@@ -97,6 +97,13 @@ foreach entry $::memory_clock_pins {
   incr count
 }
 global_connect
+
+# Add the spare cells
+# They come only now, so that the tree is built for the logic alone, and
+# their flops join the leaves that it made.
+if {[info exists ::env(SPARE_GROUP)]} {
+  source $::env(PROJECT_ROOT)/flow/spare_cells.tcl
+}
 detailed_placement
 
 # Count port budgets from the built tree

@@ -13,7 +13,3 @@ foreach name [concat {*}[lrange [port_cells $::env(POCKET_PORTS)] 0 1]] {
   }
 }
 puts "pocket: $released cells released for legalization"
-
-# Add the spare cells
-# They take the pocket's hook, which runs right after global placement.
-source $::env(PROJECT_ROOT)/flow/spare_cells.tcl

@@ -6,10 +6,10 @@ set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set reach [expr {$::env(SPARE_REACH) * $dbu}]
 
 # Pick a master for each kind
-# Each kind takes the RVT size that the level already uses most, of either
-# Vt, or the smallest allowed size where the level uses none. The scan flop
-# is the one that the scan swap puts in, which the dont-use list keeps only
-# from synthesis and repair.
+# Each kind takes the RVT size that the level's logic already uses most, of
+# either Vt, or the smallest allowed size where it uses none. Clock tree
+# cells are not counted. The scan flop is the one that the scan swap puts
+# in, which the dont-use list keeps only from synthesis and repair.
 set families {
   inverter {^INVx[0-9]+_}
   nand2 {^NAND2x[0-9p]+_}
@@ -21,6 +21,10 @@ set families {
 }
 set used {}
 foreach inst [$block getInsts] {
+  set output [$inst getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
   dict incr used [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
 }
 set allowed {}
@@ -67,21 +71,18 @@ dict for {kind pattern} $families {
 set tie_high [$db findMaster TIEHIx1_ASAP7_75t_R]
 set tie_low [$db findMaster TIELOx1_ASAP7_75t_R]
 
-# Measure a group
-set group_rows 4
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set group_width 0
-dict for {kind count} $::env(SPARE_GROUP) {
-  incr group_width [expr {$count * [[dict get $kinds $kind] getWidth]}]
-}
-incr group_width [expr {[$tie_high getWidth] + [$tie_low getWidth]}]
-set group_width [expr {$group_width / $group_rows + [[dict get $kinds flop] getWidth]}]
-set group_height [expr {$group_rows * $row_height}]
-
 # Collect rows and keep-outs
 # A keep-out is a placement blockage or a macro grown by its halo. The
 # halo comes as SPARE_HALO, since the flow drops the macro placer's own
 # setting after the floorplan.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+set row_info {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  dict set row_info [$box yMin] [list [lindex [$row getOrigin] 0] [$row getSpacing] [$row getOrient]]
+}
 lassign $::env(SPARE_HALO) halo_x halo_y
 set halo_x [expr {round($halo_x * $dbu)}]
 set halo_y [expr {round($halo_y * $dbu)}]
@@ -97,88 +98,77 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
   }
 }
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set layout [dict create rows $rows keep_outs $keep_outs row_bottoms [lsort -integer [dict keys $rows]] \
-  group_rows $group_rows row_height $row_height group_width $group_width group_height $group_height]
 
-# Find the free spans of a group whose bottom row starts at y
-# The spans are the stretches that every row of the group covers, less the
-# keep-outs, with room for the group's width.
-proc group_spans {layout y} {
-  dict with layout {}
-  set spans {}
-  for {set index 0} {$index < $group_rows} {incr index} {
-    set bottom [expr {$y + $index * $row_height}]
-    if {![dict exists $rows $bottom]} {
-      return {}
-    }
-    set pieces [dict get $rows $bottom]
-    if {$index == 0} {
-      set spans $pieces
-      continue
-    }
-    set common {}
-    foreach span $spans {
-      foreach piece $pieces {
-        set left [expr {max([lindex $span 0], [lindex $piece 0])}]
-        set right [expr {min([lindex $span 1], [lindex $piece 1])}]
-        if {$right > $left} {
-          lappend common [list $left $right]
-        }
-      }
-    }
-    set spans $common
+# Mark what every row already holds
+set taken {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
   }
-  foreach area $keep_outs {
-    lassign $area x1 y1 x2 y2
-    if {$y2 <= $y || $y1 >= $y + $group_height} {
-      continue
+  set box [$inst getBBox]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    dict lappend taken $y [list [$box xMin] [$box xMax]]
+  }
+}
+foreach area $keep_outs {
+  lassign $area x1 y1 x2 y2
+  foreach bottom [dict keys $rows] {
+    if {$bottom < $y2 && $bottom + $row_height > $y1} {
+      dict lappend taken $bottom [list $x1 $x2]
     }
-    set cut {}
-    foreach span $spans {
-      lassign $span left right
-      if {$x2 <= $left || $x1 >= $right} {
-        lappend cut $span
+  }
+}
+
+# Find the free spans of every row
+set free {}
+dict for {bottom pieces} $rows {
+  set blocked [expr {[dict exists $taken $bottom] ? [lsort -integer -index 0 [dict get $taken $bottom]] : {}}]
+  set spans {}
+  foreach piece $pieces {
+    lassign $piece left right
+    set start $left
+    foreach interval $blocked {
+      lassign $interval x1 x2
+      if {$x2 <= $start || $x1 >= $right} {
         continue
       }
-      if {$x1 > $left} {
-        lappend cut [list $left [expr {min($right, $x1)}]]
+      if {$x1 > $start} {
+        lappend spans [list $start $x1]
       }
-      if {$x2 < $right} {
-        lappend cut [list [expr {max($left, $x2)}] $right]
-      }
+      set start [expr {max($start, $x2)}]
     }
-    set spans $cut
-  }
-  set wide {}
-  foreach span $spans {
-    if {[lindex $span 1] - [lindex $span 0] >= $group_width} {
-      lappend wide $span
+    if {$start < $right} {
+      lappend spans [list $start $right]
     }
   }
-  return $wide
+  dict set free $bottom $spans
 }
+set row_bottoms [lsort -integer [dict keys $free]]
+set layout [dict create row_bottoms $row_bottoms row_info $row_info row_height $row_height]
 
-# Find the free group position nearest a point
-# The result is the group's lower-left corner, or nothing within limit.
-proc nearest_site {layout x y limit} {
+# Find the free site nearest a point for a cell of a given width
+# The result is the cell's lower-left corner on the site grid, or nothing
+# within limit.
+proc nearest_spot {layout free x y width limit} {
   dict with layout {}
   set best {}
   set best_distance $limit
   foreach bottom $row_bottoms {
-    set dy [expr {abs($bottom + $group_height / 2 - $y)}]
+    set dy [expr {abs($bottom + $row_height / 2 - $y)}]
     if {$dy >= $best_distance} {
       continue
     }
-    foreach span [group_spans $layout $bottom] {
+    lassign [dict get $row_info $bottom] origin site
+    foreach span [dict get $free $bottom] {
       lassign $span left right
-      set wanted [expr {$x - $group_width / 2}]
-      set left_x [expr {round(min(max($wanted, $left), $right - $group_width))}]
-      set distance [expr {$dy + abs($left_x - $wanted)}]
+      set low [expr {$origin + int(ceil(($left - $origin) / double($site))) * $site}]
+      set high [expr {$origin + int(floor(($right - $width - $origin) / double($site))) * $site}]
+      if {$high < $low} {
+        continue
+      }
+      set wanted [expr {$origin + round(($x - $width / 2.0 - $origin) / double($site)) * $site}]
+      set left_x [expr {min(max($wanted, $low), $high)}]
+      set distance [expr {$dy + abs($left_x + $width / 2.0 - $x)}]
       if {$distance < $best_distance} {
         set best [list $left_x $bottom]
         set best_distance $distance
@@ -186,6 +176,26 @@ proc nearest_site {layout x y limit} {
     }
   }
   return $best
+}
+
+# Take a cell's sites out of its row's free spans
+proc take_spot {free left bottom width} {
+  set spans {}
+  foreach span [dict get $free $bottom] {
+    lassign $span x1 x2
+    if {$left >= $x2 || $left + $width <= $x1} {
+      lappend spans $span
+      continue
+    }
+    if {$left > $x1} {
+      lappend spans [list $x1 $left]
+    }
+    if {$left + $width < $x2} {
+      lappend spans [list [expr {$left + $width}] $x2]
+    }
+  }
+  dict set free $bottom $spans
+  return $free
 }
 
 # Lay out the grid over the core
@@ -212,17 +222,20 @@ set pitch_y [expr {$height / double($grid_height)}]
 puts [format "spares: grid %d x %d, pitch %.2f x %.2f um, reach %.1f um" \
   $grid_columns $grid_height [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] $::env(SPARE_REACH)]
 
-# Place a group at each grid point that has free rows nearby
-# A point under a macro or in a keep-out gets no group of its own. The
-# cells around it are covered by the fill below.
+# Put a group at each grid point that has free sites nearby
+# A group centres on the free site for its flop nearest the point. A point
+# under a macro or in a keep-out with no free site within a quarter of the
+# smaller pitch gets no group of its own, and the cells around it are
+# covered by the fill below.
+set flop_width [[dict get $kinds flop] getWidth]
 set centres {}
 for {set row 0} {$row < $grid_height} {incr row} {
   for {set column 0} {$column < $grid_columns} {incr column} {
     set x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
     set y [expr {[$core yMin] + ($row + 0.5) * $pitch_y}]
-    set site [nearest_site $layout $x $y [expr {min($pitch_x, $pitch_y) / 4.0}]]
-    if {$site ne {}} {
-      lappend centres $site
+    set spot [nearest_spot $layout $free $x $y $flop_width [expr {min($pitch_x, $pitch_y) / 4.0}]]
+    if {$spot ne {}} {
+      lappend centres [list [expr {[lindex $spot 0] + $flop_width / 2}] [expr {[lindex $spot 1] + $row_height / 2}]]
     }
   }
 }
@@ -230,7 +243,7 @@ set grid_groups [llength $centres]
 
 # Fill in groups where cells are out of reach
 # Each round takes the cell farthest from every group and puts a group at
-# the free position nearest it.
+# the free site nearest it.
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -240,14 +253,14 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc farthest_cell {cells centres group_width group_height} {
+proc farthest_cell {cells centres} {
   set worst -1
   set worst_cell {}
   foreach cell $cells {
     lassign $cell x y
     set nearest inf
     foreach centre $centres {
-      set distance [expr {abs([lindex $centre 0] + $group_width / 2 - $x) + abs([lindex $centre 1] + $group_height / 2 - $y)}]
+      set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
       if {$distance < $nearest} {
         set nearest $distance
       }
@@ -261,31 +274,31 @@ proc farthest_cell {cells centres group_width group_height} {
 }
 set fill_groups 0
 while {1} {
-  lassign [farthest_cell $cells $centres $group_width $group_height] worst cell
+  lassign [farthest_cell $cells $centres] worst cell
   if {$worst <= $reach} {
     break
   }
-  set site [nearest_site $layout {*}$cell $reach]
-  if {$site eq {} || $fill_groups >= 100} {
+  set spot [nearest_spot $layout $free {*}$cell $flop_width $reach]
+  if {$spot eq {} || $fill_groups >= 100} {
     utl::error FLW 942 [format "no free place for a spare group within %.1f um of a cell at %.1f %.1f um" \
       $::env(SPARE_REACH) [expr {[lindex $cell 0] / $dbu}] [expr {[lindex $cell 1] / $dbu}]]
   }
-  lappend centres $site
+  lappend centres [list [expr {[lindex $spot 0] + $flop_width / 2}] [expr {[lindex $spot 1] + $row_height / 2}]]
   incr fill_groups
 }
 puts [format "spares: %d groups on the grid, %d filled in, farthest cell %.1f um from a group" \
   $grid_groups $fill_groups [expr {$worst / $dbu}]]
 
 # Add the groups
-# Gates and tie cells are dont_touch. Flops are left free, since a
-# dont_touch sink stops the tree builder, and their clock pins join the
-# level's clock net now, so a metal-only fix needs no new clock route.
-set clock [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+# Gates and tie cells are dont_touch. The flop is left free like every
+# other register, so that later repair and clock steps treat it as a sink.
 set number 0
 set added 0
 set area 0
+set spread 0
+set flops {}
 foreach centre $centres {
-  lassign $centre left bottom
+  lassign $centre centre_x centre_y
   set group [format %02d $number]
   incr number
 
@@ -302,45 +315,101 @@ foreach centre $centres {
   }
 
   # Gates and flops
+  # Every input but the flop's clock goes to a tie net, so the flop's D, SI
+  # and SE are low and it stays off the scan chains.
   dict for {kind count} $::env(SPARE_GROUP) {
     set master [dict get $kinds $kind]
     set net [expr {$kind in {nand2 aoi} ? $high_net : $low_net}]
     for {set index 0} {$index < $count} {incr index} {
       set inst [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
       foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK"} {
-          $iterm connect $clock
-        } else {
+        if {[$iterm isInputSignal] && !($kind eq "flop" && [[$iterm getMTerm] getName] eq "CLK")} {
           $iterm connect $net
         }
       }
-      lappend members $inst
+      if {$kind eq "flop"} {
+        lappend flops $inst
+        set members [linsert $members 0 $inst]
+      } else {
+        lappend members $inst
+      }
     }
   }
 
-  # Pack the group into its rows
-  # The detailed placer legalizes it with the other cells.
-  set offsets [lrepeat $group_rows 0]
-  set index 0
+  # Place the group in the free sites nearest its centre
+  # The flop goes first, on the site that the centre was taken from.
   foreach inst $members {
-    set row [expr {$index % $group_rows}]
-    $inst setLocation [expr {$left + [lindex $offsets $row]}] [expr {$bottom + $row * $row_height}]
+    set master [$inst getMaster]
+    set spot [nearest_spot $layout $free $centre_x $centre_y [$master getWidth] $reach]
+    if {$spot eq {}} {
+      utl::error FLW 943 "no free site for [$inst getName] within $::env(SPARE_REACH) um of its group"
+    }
+    lassign $spot left bottom
+    set free [take_spot $free $left $bottom [$master getWidth]]
+    $inst setOrient [lindex [dict get $row_info $bottom] 2]
+    $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
-    lset offsets $row [expr {[lindex $offsets $row] + [[$inst getMaster] getWidth]}]
-    if {![string match spare_*_flop* [$inst getName]]} {
+    if {[lsearch -exact $flops $inst] < 0} {
       $inst setDoNotTouch 1
     }
-    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+    set distance [expr {abs($left + [$master getWidth] / 2.0 - $centre_x) + abs($bottom + $row_height / 2.0 - $centre_y)}]
+    set spread [expr {max($spread, $distance)}]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     incr added
-    incr index
   }
   $high_net setDoNotTouch 1
   $low_net setDoNotTouch 1
 }
+puts [format "spares: %d cells in %d groups, %.2f um2, each within %.1f um of its group's centre" \
+  $added $number [expr {$area / $dbu / $dbu}] [expr {$spread / $dbu}]]
+
+# Clock each spare flop from the nearest free leaf
+# A free leaf is a net of the built tree, ahead of every clock gate, that
+# clocks registers, is driven by a buffer and lies behind an even number of
+# inverters. The flop joins the leaf whose nearest register is closest, so
+# the tree keeps the shape that it was built with for the logic alone. The
+# leaf search is the clock tree step's own (leaf_clock_nets, net_driver).
+set sinks {}
+foreach item [leaf_clock_nets [[$block findBTerm $::env(SPARE_CLOCK)] getNet]] {
+  lassign $item leaf inversions
+  set driver [net_driver $leaf]
+  if {$inversions % 2 || $driver eq "NULL" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    set name [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && ([string match {SDF*} $name] || [string match {DFF*} $name])} {
+      set box [$inst getBBox]
+      lappend sinks [list $leaf [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+if {[llength $sinks] == 0} {
+  utl::error FLW 944 "no free leaf of $::env(SPARE_CLOCK) clocks a register"
+}
+set farthest 0
+foreach flop $flops {
+  set box [$flop getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  set best_distance inf
+  foreach sink $sinks {
+    lassign $sink leaf sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  [$flop findITerm CLK] connect $best
+  set farthest [expr {max($farthest, $best_distance)}]
+  puts [format "spares: %s on leaf %s, %.1f um from its nearest register" [$flop getName] [$best getName] \
+    [expr {$best_distance / $dbu}]]
+}
+puts [format "spares: %d flops on free leaves of %s, the farthest %.1f um from a register of its leaf" \
+  [llength $flops] $::env(SPARE_CLOCK) [expr {$farthest / $dbu}]]
 
 # Connect the new cells to the supplies
 global_connect
-puts [format "spares: %d cells in %d groups, %.2f um2" $added $number [expr {$area / $dbu / $dbu}]]

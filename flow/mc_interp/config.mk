@@ -41,13 +41,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
 # Spare cells
-# Groups are added after global placement, on a grid whose every point lies
-# within SPARE_REACH um of the cells it serves, and legalized with the rest.
+# The clock tree step adds the groups once the tree is built, in free sites
+# on a grid whose every point lies within SPARE_REACH um of the cells it
+# serves. Each spare flop is clocked from the nearest leaf of SPARE_CLOCK
+# ahead of the clock gates.
 export SPARE_CLOCK = core_clk
 export SPARE_REACH = 34
 export SPARE_HALO = $(MACRO_PLACE_HALO)
 export SPARE_GROUP = inverter 3 nand2 2 nor2 2 aoi 2 oai 2 buffer 2 flop 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 
 # Corners
 # Repair sees the slow and the fast corner, each with the L1 banks' view.

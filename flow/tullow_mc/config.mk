@@ -67,8 +67,9 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_prepare.tcl
 export SKIP_REPORT_METRICS = 1
 
 # Spare cells
-# The pocket's release adds them once global placement is done, on a grid
-# over the core whose groups reach every cell of the top's own rows. The
+# The clock tree step adds them once the tree is built, as at the partition,
+# on a grid over the core whose groups reach every cell of the top's own
+# rows. The
 # top's cells lie in narrow strips between the partitions and memories, so
 # it needs about twice the partition's groups for about as many cells, and
 # each group holds one of every kind but the inverter, to stay within 1% of
