@@ -386,8 +386,8 @@ the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the
 Spare cells
 -----------
 
-Both levels hold groups of spare cells, placed and legalized with the logic, so that a late logic fix can be made
-in the metal layers alone. ``make spares-interp`` and ``make spares-top`` list them from each level's final DEF,
+Both levels hold groups of spare cells, placed in free sites once the clock tree is built, so that a late logic fix
+can be made in the metal layers alone. ``make spares-interp`` and ``make spares-top`` list them from each level's final DEF,
 and ``make handoff`` delivers the lists as ``mc_interp.spares.csv`` and ``tullow_mc.spares.csv``. Each row gives the
 instance, its cell, its kind, its group, the placement origin in um and the orientation. The grid and the contents
 of a group are given in the specification, section Floorplan.
@@ -399,7 +399,8 @@ output it uses is connected, since every spare output is left open. Leave the un
 gates, the tie cells and the tie nets are dont_touch in the layout database, so clear that mark on the cells and
 tie nets that you change.
 
-A spare flop is already clocked by ``core_clk`` as a sink of the clock tree, with D, SI and SE tied low. A fix
+A spare flop is already clocked by ``core_clk`` from the nearest leaf of the tree ahead of the clock gates, with D, SI
+and SE tied low. A fix
 moves D to its data and connects QN. The flop is on no scan chain, so the fix leaves the chains as delivered and the
 flop that it takes into use is not scan-tested.
 

@@ -642,9 +642,8 @@ Spare cells
 Both levels carry groups of spare cells for metal-only fixes, and every standard cell must lie within 40 um
 (Manhattan) of a group's centre. The groups are placed on a grid over the core. A grid point at the centre of a
 grid cell of pitch p\ :sub:`x` by p\ :sub:`y` reaches the whole cell within (p\ :sub:`x` + p\ :sub:`y`) / 2. The
-grid is held to 34 um, which leaves 6 um for the group's own extent (about 3 by 1 um) and for its move in
-legalization, so each level takes the fewest columns n and rows m with (W / n + H / m) / 2 <= 34 um over its core of
-W by H.
+grid is held to 34 um, which leaves 6 um for the group's own extent (its cells lie within 2 um of its centre), so
+each level takes the fewest columns n and rows m with (W / n + H / m) / 2 <= 34 um over its core of W by H.
 
 .. list-table::
    :header-rows: 1
@@ -665,10 +664,11 @@ W by H.
      - 33.7 x 33.7
      - 33.7
 
-Each group goes to the free place nearest its grid point, on rows outside every macro with its 2 um halo, every
-placement blockage and every channel. A grid point with no such place within a quarter of the smaller pitch gets no
-group. Where that leaves cells beyond 34 um, a group is added at the free place nearest the farthest of them, until
-every cell is within reach. The top's cells lie in strips between the partitions and memories, so most of its grid
+The groups are added once the clock tree is built, so that the tree is built for the logic alone. Each group
+centres on the free site for its flop nearest its grid point, on rows outside every macro with its 2 um halo and
+every placement blockage, and each of its cells takes the free site nearest that centre, so no placed cell moves for
+it. A grid point with no free site within a quarter of the smaller pitch gets no group. Where that leaves cells
+beyond 34 um, a group is added at the free site nearest the farthest of them, until every cell is within reach. The top's cells lie in strips between the partitions and memories, so most of its grid
 points fall on hard objects and its groups follow the strips. Each group holds the kinds that a fix of this logic
 needs, each in the RVT size that the level uses most, and a TIEHI and a TIELO cell:
 
@@ -729,9 +729,12 @@ needs, each in the RVT size that the level uses most, and a TIEHI and a TIELO ce
 The routed cells count every standard cell but fill and tap cells.
 
 The inputs of the NAND and AOI cells are tied high and all others low, so every group holds a constant of each
-polarity, and every output is left open. The gates and tie cells are dont_touch. The spare flop is not, because the
-tree builder stops on a dont_touch sink. Its clock pin is on ``core_clk`` from placement on, so it is a sink of the
-clock tree and a fix needs no new clock route. Its D, SI and SE pins are tied low, and it is on no scan chain. A
+polarity, and every output is left open. The gates and tie cells are dont_touch, and the spare flop is left free
+like every other register. Its clock pin joins the nearest leaf of the ``core_clk`` tree ahead of the clock gates, a
+net that clocks registers and runs every cycle, so a fix needs no new clock route and the tree keeps the shape that it
+was built with. Where that leaf's nearest register lies more than 20 um from the flop, a ``BUFx4_ASAP7_75t_L`` beside
+the leaf's buffer, fed from the same net, drives the flop (``spare_clock_buffer_N``), so that the leaf carries no long
+wire and the flop's clock slew stays within the limit. Its D, SI and SE pins are tied low, and it is on no scan chain. A
 chain through the spares would be restitched by every fix that uses one, and the chain lengths that the hand-off
 states would change with it. The scan checks know the spares by their names (``spare_GROUP_KIND_N``) and leave them
 off the chains. A spare flop that a fix takes into use is therefore not scan-tested.

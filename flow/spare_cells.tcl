@@ -290,8 +290,8 @@ puts [format "spares: %d groups on the grid, %d filled in, farthest cell %.1f um
   $grid_groups $fill_groups [expr {$worst / $dbu}]]
 
 # Add the groups
-# Gates and tie cells are dont_touch. The flop is left free like every
-# other register, so that later repair and clock steps treat it as a sink.
+# Gates and tie cells are dont_touch, and the flop is left free like every
+# other register.
 set number 0
 set added 0
 set area 0
@@ -388,7 +388,16 @@ foreach item [leaf_clock_nets [[$block findBTerm $::env(SPARE_CLOCK)] getNet]] {
 if {[llength $sinks] == 0} {
   utl::error FLW 944 "no free leaf of $::env(SPARE_CLOCK) clocks a register"
 }
-set farthest 0
+
+# Give a far flop a branch of its own
+# Where the leaf's nearest register lies beyond SPARE_CLOCK_SPAN, a wire
+# from the leaf itself took the flop's clock slew to 59.6 ps at the typical
+# corner, against the limit of 60. A SPARE_CLOCK_BUFFER beside the leaf's
+# buffer, fed from the same net, drives the flop instead, so it is clocked
+# about as late as the leaf's registers and the leaf carries no long wire.
+set span [expr {$::env(SPARE_CLOCK_SPAN) * $dbu}]
+set branch_master [$db findMaster $::env(SPARE_CLOCK_BUFFER)]
+set branches 0
 foreach flop $flops {
   set box [$flop getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -403,13 +412,36 @@ foreach flop $flops {
       set best_distance $distance
     }
   }
-  [$flop findITerm CLK] connect $best
-  set farthest [expr {max($farthest, $best_distance)}]
-  puts [format "spares: %s on leaf %s, %.1f um from its nearest register" [$flop getName] [$best getName] \
-    [expr {$best_distance / $dbu}]]
+  if {$best_distance <= $span} {
+    [$flop findITerm CLK] connect $best
+    puts [format "spares: %s on leaf %s, %.1f um from its nearest register" [$flop getName] [$best getName] \
+      [expr {$best_distance / $dbu}]]
+    continue
+  }
+  set leaf_buffer [[net_driver $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  lassign [$leaf_buffer getLocation] buffer_x buffer_y
+  set spot [nearest_spot $layout $free $buffer_x $buffer_y [$branch_master getWidth] $reach]
+  if {$spot eq {}} {
+    utl::error FLW 945 "no free site for the clock buffer of [$flop getName] near [$leaf_buffer getName]"
+  }
+  lassign $spot left bottom
+  set free [take_spot $free $left $bottom [$branch_master getWidth]]
+  set buffer [odb::dbInst_create $block $branch_master spare_clock_buffer_$branches]
+  set net [odb::dbNet_create $block spare_clock_$branches]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$flop findITerm CLK] connect $net
+  $buffer setOrient [lindex [dict get $row_info $bottom] 2]
+  $buffer setLocation $left $bottom
+  $buffer setPlacementStatus PLACED
+  incr branches
+  puts [format "spares: %s behind %s from %s, beside %s, %.1f um from the leaf's nearest register" [$flop getName] \
+    [$buffer getName] [$feed getName] [$leaf_buffer getName] [expr {$best_distance / $dbu}]]
 }
-puts [format "spares: %d flops on free leaves of %s, the farthest %.1f um from a register of its leaf" \
-  [llength $flops] $::env(SPARE_CLOCK) [expr {$farthest / $dbu}]]
+puts [format "spares: %d flops on free leaves of %s, %d of them behind a buffer of their own" \
+  [llength $flops] $::env(SPARE_CLOCK) $branches]
 
 # Connect the new cells to the supplies
 global_connect

@@ -44,8 +44,11 @@ export SKIP_REPORT_METRICS = 1
 # The clock tree step adds the groups once the tree is built, in free sites
 # on a grid whose every point lies within SPARE_REACH um of the cells it
 # serves. Each spare flop is clocked from the nearest leaf of SPARE_CLOCK
-# ahead of the clock gates.
+# ahead of the clock gates, or through a SPARE_CLOCK_BUFFER of its own where
+# that leaf's nearest register lies beyond SPARE_CLOCK_SPAN um.
 export SPARE_CLOCK = core_clk
+export SPARE_CLOCK_SPAN = 20
+export SPARE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SPARE_REACH = 34
 export SPARE_HALO = $(MACRO_PLACE_HALO)
 export SPARE_GROUP = inverter 3 nand2 2 nor2 2 aoi 2 oai 2 buffer 2 flop 1

@@ -69,12 +69,13 @@ export SKIP_REPORT_METRICS = 1
 # Spare cells
 # The clock tree step adds them once the tree is built, as at the partition,
 # on a grid over the core whose groups reach every cell of the top's own
-# rows. The
-# top's cells lie in narrow strips between the partitions and memories, so
-# it needs about twice the partition's groups for about as many cells, and
-# each group holds one of every kind but the inverter, to stay within 1% of
-# the level's cells.
+# rows. The top's cells lie in narrow strips between the partitions and
+# memories, so it needs about twice the partition's groups for about as many
+# cells, and each group holds one of every kind but the inverter, to stay
+# within 1% of the level's cells.
 export SPARE_CLOCK = core_clk
+export SPARE_CLOCK_SPAN = 20
+export SPARE_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export SPARE_REACH = 34
 export SPARE_HALO = $(MACRO_PLACE_HALO)
 export SPARE_GROUP = inverter 2 nand2 1 nor2 1 aoi 1 oai 1 buffer 1 flop 1
