@@ -704,7 +704,7 @@ needs, each in the RVT size that the level uses most, and a TIEHI and a TIELO ce
      - 1 each
      - 1 each
 
-.. list-table:: Spares of the routed levels (``make route-interp route-top spares-interp spares-top check-floorplan``, commit ``dd1a750``)
+.. list-table:: Spares of the routed levels (``make route-interp route-top check-floorplan``, commit ``c3724a7``)
    :header-rows: 1
 
    * - Level
@@ -716,15 +716,15 @@ needs, each in the RVT size that the level uses most, and a TIEHI and a TIELO ce
    * - ``mc_interp``
      - 18
      - 288
-     - 0.68% of 42,489
+     - 0.67% of 42,951
      - 28.87
-     - 32.4
+     - 32.5
    * - ``tullow_mc``
-     - 34
-     - 340
-     - 0.78% of 43,601
-     - 36.19
-     - 32.8
+     - 35
+     - 350
+     - 0.80% of 44,019
+     - 37.25
+     - 33.9
 
 The routed cells count every standard cell but fill and tap cells.
 

@@ -111,3 +111,9 @@ eco_status_clear_5,tullow_mc,ECO sign-off --only,31.4,,9.9,,,7425.4,43285,"commi
 release_2_1_interp,mc_interp,release sign-off,31.9,0,4.4,,0,7370.8,42489,"commit 8875724, SIGNOFF PASS"
 release_2_1_top,tullow_mc,release sign-off,31.4,0,9.9,,0,7425.4,43285,"commit 8875724, release 2.0's top rebuilt byte for byte, SIGNOFF OPEN (throughput), power 254.42 mW"
 release_2_1_eco,tullow_mc,release sign-off,31.4,0,9.9,,0,7425.4,43285,"commit 8875724, ECO top, SIGNOFF OPEN (throughput), 0 cells added removed resized moved, 35 nets rerouted, power 254.45 mW"
+spares_tree_before_interp,mc_interp,sign-off --only,31.9,0,4.4,,,,42489,"commit 8d2a9c9 at 4 threads, DEF equal to release 2.1's; 34.2451 mW, 146 buffers in the tree's free part"
+spares_tree_first_interp,mc_interp,sign-off --only,32.8,0,7.6,,,,42362,"commit e43822e, spares after the tree; 34.2009 mW, 76 free-part buffers; clock slew 59.6 ps at spare_11_flop_0"
+port_hold_margin_interp,mc_interp,sign-off --only,34.2,0,7.6,,,,42856,"e43822e with the 15 ps boundary-input hold margin; 34.2126 mW, worst boundary input +17.0 ps"
+spares_tree_final_interp,mc_interp,sign-off --only,34.1,0,7.8,,,,42951,"commit c3724a7; 34.2251 mW, worst boundary input +21.5 ps, clock slew 52.8 ps"
+spares_tree_before_top,tullow_mc,sign-off --only,25.4,0,8.0,,,,44221,"commit 8d2a9c9 at 4 threads; 117.4322 mW with the partitions at their views"
+spares_tree_final_top,tullow_mc,sign-off --only,20.3,0,10.4,,,,44019,"commit c3724a7; 117.3237 mW; setup under the +25 ps release bar (pred_ready into the pocket); flat timing passes, pred_* fast hold +5.2 ps"
