@@ -116,6 +116,7 @@ help:
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
 	@echo "  status-sample    error beats around a status read's sample cycle (fault-status-sample must fail)"
+	@echo "  power-per-sample standard-cell power of the whole block per sample, against release 2.1 (fault-power-per-sample)"
 	@echo "  throughput       workload figure and cycle accounting, seed 1 at the bench's latency (fault-throughput)"
 	@echo "  metal-eco-source copy of rtl, model, tb and tests with METAL_ECO_PATCH applied (metal-only ECO kit)"
 	@echo "  metal-eco-synth  synthesis of the patched top"
@@ -1285,7 +1286,28 @@ signoff:
 	run sdc-compare $(MAKE) --no-print-directory sdc-compare-interp sdc-compare-top; \
 	run model-tests $(MAKE) --no-print-directory test-model; \
 	run status-sample $(MAKE) --no-print-directory status-sample; \
+	run power-per-sample $(MAKE) --no-print-directory power-per-sample; \
 	if [ -z "$$failed" ]; then echo "signoff: every step passed"; else echo "signoff: FAIL$$failed"; exit 1; fi
+
+# Standard-cell power per interpolated sample
+# Sign-off's workload power of the whole block less the memories' share, per
+# sample of the workload figure, held to release 2.1's 14.107 pJ (release run
+# 2.1, commit 8875724, both levels' sign-off reports).
+POWER_PER_SAMPLE_BOUND ?= 14.107
+power_per_sample = python3 scripts/power_per_sample.py --top $(1)/tullow_mc/report.json \
+	--partition $(1)/mc_interp/report.json --at-most $(2)
+
+.PHONY: power-per-sample fault-power-per-sample
+power-per-sample:
+	$(call power_per_sample,$(SIGNOFF_OUT),$(POWER_PER_SAMPLE_BOUND))
+
+# The same figures held to a bound a tenth of release 2.1's must fail
+fault-power-per-sample:
+	@$(call power_per_sample,$(SIGNOFF_OUT),1.4107) > $(BUILD)/checks/power_per_sample_fault.log 2>&1; status=$$?; \
+	tail -1 $(BUILD)/checks/power_per_sample_fault.log; \
+	if [ $$status -ne 0 ] && grep -q "^power-per-sample: FAIL .* against at most 1.4107 pJ" $(BUILD)/checks/power_per_sample_fault.log; \
+	then echo "fault: PASS (the power check failed under a bound of 1.4107 pJ)"; \
+	else echo "fault: FAIL (the power check passed under a bound of 1.4107 pJ)"; exit 1; fi
 
 # Floorplan and scan check of each placed level
 # The check reads the layout after the clock tree, the first that holds the
