@@ -98,9 +98,16 @@ def main():
         print(f"size: {count} x {master} add {share:.0f} um2")
 
     # Size the core, snapped to rows and sites
+    # Of the row pairs on either side of the exact height, take the one whose
+    # outline comes nearest the target utilization. Snapping up alone can
+    # overshoot by a whole row pair, half a point of utilization.
     core_area = content / args.utilization
-    core_height = snap(math.sqrt(core_area / args.aspect), 2 * ROW_HEIGHT)
-    core_width = snap(core_height * args.aspect, 2 * SITE_WIDTH)
+    exact_height = math.sqrt(core_area / args.aspect)
+    outlines = []
+    for height in (snap(exact_height, 2 * ROW_HEIGHT), snap(exact_height - 2 * ROW_HEIGHT, 2 * ROW_HEIGHT)):
+        width = snap(height * args.aspect, 2 * SITE_WIDTH)
+        outlines.append((abs(content / (width * height) - args.utilization), height, width))
+    _, core_height, core_width = min(outlines)
     margin = args.margin
     die_width = round(core_width + 2 * margin, 3)
     die_height = round(core_height + 2 * margin, 3)
