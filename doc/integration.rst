@@ -274,7 +274,7 @@ your interconnect should see them as 0. Every request is one burst of four 16-by
 non-cacheable, bufferable) and ``axi_arprot`` 0. Every burst uses ID 0, so the interconnect returns the bursts in
 order.
 
-Up to 32 bursts are outstanding, counted from the cycle their address is presented. ``axi_arvalid`` stays high with
+Up to 48 bursts are outstanding, counted from the cycle their address is presented. ``axi_arvalid`` stays high with
 its address until accepted, and is withdrawn only by ``fabric_rst_n``. ``axi_rready`` is normally 1 and falls only when
 the block's 64-beat fill FIFO is nearly full. The block counts bursts by ``axi_rlast`` and lines by beats, so every
 burst must return exactly four beats with ``axi_rlast`` on the fourth. Any response other than OKAY marks the line as
@@ -283,7 +283,7 @@ holds it, which ends at a reference write, at a core reset, or when the L2 repla
 
 The sustained workload of the testbench reads 3.02 bytes of reference data per interpolated sample, so four samples a
 cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (specification, section
-Throughput). At that rate 32 outstanding bursts cover a round trip of up to about 168 core cycles, and a longer one
+Throughput). At that rate 48 outstanding bursts cover a round trip of up to about 250 core cycles, and a longer one
 lowers the throughput.
 
 Status word

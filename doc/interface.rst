@@ -246,7 +246,7 @@ interconnect must return exactly four beats with ``axi_rlast`` on the fourth, be
 ``axi_rlast`` and lines by beats. ``axi_rid`` must be 0 and is not read otherwise.
 
 ``axi_arvalid`` stays 1 with its address until ``axi_arready`` takes it. A burst counts as outstanding from the
-cycle its address is presented, and no address is presented while 32 are outstanding. ``axi_rready`` stays 1 until
+cycle its address is presented, and no address is presented while 48 are outstanding. ``axi_rready`` stays 1 until
 the fill FIFO holds 62 of its 64 beats, as seen from the fabric side. A burst with any response other than OKAY on any
 beat (SLVERR, DECERR, and EXOKAY, which a normal read never gets) marks its line as an error line, which is not
 fetched again while the L2 holds it. A reference write or a core reset clears the L2, and the L2 may also replace

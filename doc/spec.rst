@@ -182,10 +182,16 @@ is recorded only when its fill arrives (section Status word).
 The L2 controller (``mc_l2_ctrl``) takes each partition's request into a boundary register, and ``l2req_ready`` is 1
 exactly while that register is empty. Each partition has its own 16 wait entries (``WAIT_ENTRIES`` of
 ``mc_l2_ctrl``), and a granted request keeps its entry until it is answered. The arbiter grants one lookup a cycle,
-round-robin across the partitions, and grants a partition only while its own read queue of eight hits
+round-robin across the partitions, and grants a partition only while its own read queue of four hits
 (``PORT_QUEUE_DEPTH``) has room for one more, counting the read held in its wake register (see below), so that
 read waits for one read start at most. A T2 hit and a woken read can enter one queue in the same cycle, the hit
-first. Replayed requests go ahead of every other request, because otherwise a
+first. A queued read holds only its set and way, and nothing keeps that way from being allocated again while it
+waits, so the read must start before the new line's first row is written. In a queue of four a read has at most three
+ahead of it, started four cycles apart, about 12 cycles, more only while fill rows hold the banks it needs. A miss
+takes about 15 core cycles plus the AXI latency from its allocation to its first row write (the issue pipeline, both
+clock crossings and the fill writer). A queue of eight would let a read wait 28 cycles or more, past that round trip
+at an AXI latency of a few fabric cycles, so the queues stay at four, and a deeper queue needs its ways kept out of
+the victim choice. No proof of the order that counts the fill rows' delays has been made. Replayed requests go ahead of every other request, because otherwise a
 set with more active lines than ways can evict a freshly filled line before its requester looks again. T1 reads both
 tag arrays, T2 compares and allocates with a masked write, and T3 starts the read of two data banks a beat. Every tag
 write (allocation in T2, and fill completion from a one-entry queue that holds the write port for a cycle) is
@@ -306,8 +312,8 @@ Partition pipeline
    ``blk_ready`` is computed without ``blk_valid``, so it can fall for a cycle before the queue is
    full.
 2. The fetch (``mc_l1_ctrl``) walks the tiles of each queued window, x inner, one tile every two cycles. It walks at
-   most four blocks ahead of the next block to read (``WALK_AHEAD``), because the lines of blocks further ahead take
-   miss entries and AXI slots ahead of the lines that the next blocks wait for. In the first cycle it reads the state of both ways of the tile's set and
+   most four blocks (``WALK_AHEAD``), the next block to read and the three behind it, because the lines of blocks
+   further ahead take miss entries and AXI slots ahead of the lines that the next blocks wait for. In the first cycle it reads the state of both ways of the tile's set and
    chooses a victim, and in the second it compares the tags. Every tile raises its line's use count, whether it hits
    (on a valid or a pending line) or allocates a line. A window raises each of its lines once, so the four-bit count
    reaches at most eight. The count falls for the block being read one cycle after the rotator's last read of each
@@ -323,7 +329,8 @@ Partition pipeline
    rows 0 to 6 touch. Those rows fill the V filter's buffer and give no output beat. The rotator holds window row 7
    until every line of the window is present, and the block's error flag is then the OR of those lines' error bits
    (lines of tile rows already released left out). A block with an error line among its head sends one error token
-   instead of rows. A block whose error line lies below its head sends its rows 0 to 6, then one error token in place
+   instead of rows, and that token too waits until every line of the window is present, so a block never finishes
+   with a line pending. A block whose error line lies below its head sends its rows 0 to 6, then one error token in place
    of row 7. Those rows only fill the V filter's buffer, which the next block writes over, so either way the block
    answers with one error token and no output beat. The row fetch and rotator (``mc_rotator``) reads each of the 15 window rows in at
    most two cycles, taking each word's line from the way kept for its tile, and selects each lane's sample, which
@@ -409,13 +416,14 @@ bi-predicted and a list-1 unit, or a unit on the second reference of its list, b
 samples a cycle then need about 12.1 bytes per core cycle, 86% to 90% of the AXI port's 14.2 (16 bytes at 800 MHz
 over 900 MHz), or 0.19 lines a cycle. At about 130 core cycles from allocation to retirement about 25 lines are in
 flight on average, and the misses come in bursts as the four partitions start the windows of one unit together, so
-the L2 has 48 miss entries and the AXI master 48 outstanding bursts. The workload never had more than 42 in use. The
+the L2 has 48 miss entries and the AXI master 48 outstanding bursts. The workload runs of the sixth attempt never
+had more than 42 in use (run record of the workload throughput). The
 fill FIFO takes per-beat flow control, so it never reserves whole bursts.
 
 The L2 tag pipeline does one lookup a cycle. A prediction makes about 9.8 L2 requests, because a partition's windows
 lie 16 samples apart and its L1 hits only about a fifth of their tiles. The wake registers answer most waiting
 requests without a second lookup, so the workload makes about 1.2 lookups per request and keeps the tag pipeline busy
-in less than two thirds of the cycles.
+in less than two thirds of the cycles (run record of the workload throughput, fifth and sixth attempts).
 
 Each partition must filter in 93.75% of the cycles for four samples a cycle. The fetch walks ahead and the head rule
 of the partition pipeline lets a block start before its last lines arrive, but a line still costs its whole round

@@ -68,7 +68,7 @@ module mc_l2_ctrl
 
   localparam int WAIT_ENTRIES = 16;
   localparam int WAIT_INDEX_W = $clog2(WAIT_ENTRIES);
-  localparam int PORT_QUEUE_DEPTH = 8;
+  localparam int PORT_QUEUE_DEPTH = 4;
   localparam int PORT_QUEUE_W = $clog2(PORT_QUEUE_DEPTH);
 
   // Tag word of one way, in the low bits of its 32
