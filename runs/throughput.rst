@@ -412,50 +412,69 @@ in order. The merge input FIFOs cost 1,618 um2 of the top, which takes its die p
 spacing helps at low latency but takes away the bench's only way to reach a woken read that loses its way, so the
 ``l2_hits`` run fails on its own coverage check.
 
-The change keeps the four that help and fit, as one design: 48 miss entries with the AXI master's limit of 48, a
-read queue of eight hits per partition, a fetch that walks at most four blocks ahead of the next block to read, and a
-block that starts once the lines of its head are present, with its rotator holding window row 7 until the whole window
-is (specification, sections Top pipeline, Partition pipeline and Throughput). The L2's miss, wake and replay rules
-are unchanged: the entries, outstanding bursts and read queue only grow in number, so the Murphi models, which have
-two entries, were not changed or run again.
+The change first kept the four that help and fit, as one design: 48 miss entries with the AXI master's limit of 48,
+a read queue of eight hits per partition, a fetch that walks at most four blocks (the next block to read and three
+behind it), and a block that starts once the lines of its head are present, with its rotator holding window row 7
+until the whole window is. That design gave 3761 on the bench run and 3509 as the mean of six at the workload's
+latency (commit 6567a31). The design review of the change then found that a read queued eight deep can wait 28 cycles
+or more, long enough for a fast AXI fill to write a new line into its way before it starts (doc/design_review.rst,
+review of release 3.0). The read queues went back to four (commit 9382b8f), which costs about 300 on the bench run,
+and the change kept three parts (specification, sections Top pipeline, Partition pipeline and Throughput). The L2's
+miss, wake and replay rules are unchanged: the entries and outstanding bursts only grow in number, so the Murphi
+models, which have two entries, were not changed or run again.
 
 ======================== ==================== ==================== ===================== =====================
 Latency (fabric cycles)  Seed 1, before       Seed 1, after        Mean of six, before   Mean of six, after
 ======================== ==================== ==================== ===================== =====================
-4                        3943                 4060                 3903                  4000
-50                       3776                 3772                 3622                  3792
-100 (the workload's)     3379                 3761                 3260                  3509
-150                      2771                 3037                 2732                  2922
+4                        3943                 3963                 3903                  3894
+50                       3776                 3667                 3622                  3609
+100 (the workload's)     3379                 3444                 3260                  3324
+150                      2771                 3105                 2732                  2882
 ======================== ==================== ==================== ===================== =====================
 
 Accounting of the change at the workload's latency, mean of the partitions and seeds 1 to 6 at 8 CTUs, against the
-accounting above (``bash tests/throughput/run.sh --ctus 8`` on the change's RTL)::
+accounting above (``bash tests/throughput/run.sh --ctus 8`` on the RTL of commit 9382b8f)::
 
-    H filter busy                        72.0 -> 77.5
-    rotator waits for the whole window    0.0 ->  7.2
-    window line, burst in flight         11.9 ->  5.8
-    window line, L2 read or response      6.3 ->  1.4
+    H filter busy                        72.0 -> 73.5
+    rotator waits for the whole window    0.0 -> 10.1
+    window line, burst in flight         11.9 ->  7.0
+    window line, L2 read or response      6.3 ->  0.7
     rotator starting a block              3.3 ->  2.0
-    miss entries in use (mean, most)     24.2, 32 -> 26.3, 41.8
-    AXI R beats                          73.4 -> 78.5 % of fabric cycles
+    miss entries in use (mean, most)     24.2, 32 -> 26.0, 43.3
+    AXI R beats                          73.4 -> 76.8 % of fabric cycles
 
 What limits the figure now
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The target is met at 4 fabric cycles of latency (4060 and 4000) and missed at the workload's (3761 and 3509). The
-partitions now wait mostly for the last lines of the window they are reading (7.2 points) and for bursts still in
-flight (5.8), and the AXI port carries 78.5% of its beats where four samples a cycle need 86% to 90%. No miss entry
-runs out (at most 42 of 48 in use), the AXI master never stops at its limit, and the fetch never holds a block up.
-Variations on the change (a walk of three or five blocks, a read queue of 16, 24 wait entries) give 3420 to 3550 as
-the mean of six. Fetching further ahead leaves the figure flat or lower, because the in-order miss entries and AXI
-bursts serve the lines of later blocks ahead of the urgent ones. The next step would give the lines that the next
-block waits for priority over lines fetched ahead, which needs a second request class at the partition port, or more
-buffering than the fixed L1 and L2 geometry gives. These are the sixth attempt's findings; the pending row keeps
-3761 with them.
+The target is missed at every latency, narrowly at 4 fabric cycles (3963 and 3894) and by a sixth at the workload's
+(3444 and 3324). The head rule moves the wait from the start of a block to its row 7, and the partitions now wait mostly
+for the last lines of the window they are reading (10.1 points) and for bursts still in flight (7.0). The AXI port
+carries 76.8% of its beats where four samples a cycle need 86% to 90%. No miss entry runs out (at most 44 of 48 in
+use), the AXI master never stops at its limit, and the fetch never holds a block up. Variations on the first design
+(a walk of three or five blocks, a read queue of 16, 24 wait entries) gave 3420 to 3550 as the mean of six. Fetching
+further ahead leaves the figure flat or lower, because the in-order miss entries and AXI bursts serve the lines of
+later blocks ahead of the urgent ones. The next steps would keep queued reads' ways out of the victim choice, so that
+the read queues can grow again (worth about 300 on the bench run), and give the lines that the next block waits for
+priority over lines fetched ahead, which needs a second request class at the partition port. These are the sixth
+attempt's findings, and the pending row keeps 3444 with them.
 
-Cost, from synthesis of both levels with ``make synth-interp synth-top THREADS=4`` on the change's export: the
-partition grows by 211 cells and 60.5 um2 (utilization 54.16% of its frozen core, within half a point of 54%), and
-the top by 2,343 cells and 421.9 um2 (52.46%, and a die of 113,936 um2 when derived again at 52%, inside the locked
-range). Lint with every warning enabled gives no new warning, all thirteen bench runs pass on Verilator, and the
-four-state reset check passes. The sign-off command's function checks, the layout and timing were not run at this
-point.
+Cost, from the synthesized netlists of the change (commit 9382b8f, ``make synth-interp synth-top``) against those of
+the RTL before it, by unit (``python3 scripts/cells_by_unit.py``, hierarchy depth 1 at the partition and 3 at the
+top; cells that synthesis names by number after flattening are counted as the level's own):
+
+============================ ================ ===================
+Unit                         Cells added      Cell area added
+============================ ================ ===================
+Partition, ``u_l1_ctrl``     148              43.1 um2
+Partition, its own cells     63               17.4 um2
+Partition, each copy         211              60.5 um2
+Top, ``u_l2.u_ctrl.u_miss``  421              122.3 um2
+Top, ``u_l2.u_ctrl.u_arb``   64               18.7 um2
+Top, ``u_l2.u_ctrl``         1                0.3 um2
+Top, its own cells           338              79.4 um2
+Top                          824              220.7 um2
+============================ ================ ===================
+
+The partition's outline at 54% stays 163.62 x 109.08 um (core) at 54.16%, and the top's die becomes 475.20 x 238.68
+um (113,421 um2, 52.02%), inside the specification's range. Lint with every warning enabled gives no new warning, all
+thirteen bench runs passed on Verilator for the first design, and the four-state reset check passes.
