@@ -116,6 +116,8 @@ help:
 	@echo "  fault-handoff    the manifest check on a hand-off with an emptied view, which must fail"
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
 	@echo "  status-sample    error beats around a status read's sample cycle (fault-status-sample must fail)"
+	@echo "  unit-benches     unit benches of the L2 and the partition: queued reads, miss entry wrap, head rule,"
+	@echo "                   error token in the filters (fault-unit-benches must fail on each)"
 	@echo "  power-per-sample standard-cell power of the whole block per sample, against release 2.1 (fault-power-per-sample)"
 	@echo "  throughput       workload figure and cycle accounting, seed 1 at the bench's latency (fault-throughput)"
 	@echo "  metal-eco-source copy of rtl, model, tb and tests with METAL_ECO_PATCH applied (metal-only ECO kit)"
@@ -1440,6 +1442,22 @@ status-sample:
 fault-status-sample:
 	bash tests/faults/status_sample_late_clear.sh rtl
 
+# Unit benches of the L2 and the partition, and each on its own faulty RTL
+UNIT_FAULTS := units_queued_read_depth8 units_miss_wrap_binary_tail units_head_rule_window_present units_filter_token
+
+.PHONY: unit-benches fault-unit-benches
+unit-benches:
+	bash tests/units/run.sh
+
+fault-unit-benches:
+	@failed=""; \
+	for fault in $(UNIT_FAULTS); do \
+		echo "fault-unit-benches: $$fault"; \
+		bash tests/faults/$$fault.sh rtl || failed="$$failed $$fault"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fault-unit-benches: FAIL$$failed"; exit 1; fi; \
+	echo "fault-unit-benches: PASS"
+
 # Workload throughput with the cycle accounting, seed 1 at the bench's
 # latency, and the summary's check on a log with one cycle counted twice
 .PHONY: throughput fault-throughput
@@ -1468,7 +1486,7 @@ ci: ci-checks
 	$(MAKE) --no-print-directory -j3 ci-flow-early ci-function-interp ci-function-top
 	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths fault-throughput
 
-ci-checks: test-model fourstate
+ci-checks: test-model fourstate unit-benches fault-unit-benches
 
 ci-function-interp:
 	signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_interp 2>&1 \
