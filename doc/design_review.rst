@@ -589,3 +589,123 @@ patch or the specification, and no fix changes the RTL.
 Two points were outside what the reviewer saw. The interface description gives the status word's fields for both
 releases, and ``make status-sample`` and ``make fault-status-sample`` run the sampling check and its fault on the
 patched copy in CI and in ``make signoff``.
+
+Review of the throughput change of release 3.0
+----------------------------------------------
+
+The throughput change of release 3.0 (48 miss entries and 48 outstanding bursts, read queues of eight hits, a fetch
+that walks at most four blocks ahead of the next block to read, and a block that starts once its head is present) was
+reviewed by a reviewer who was given only the specification, the interface specification and the change, that is the
+specification's change, the RTL's change and the changed RTL files. The filters, the output FIFO, the merge, the AXI
+FIFOs and the testbench were not in that material. The reviewer worked five cases through the change: the miss entries
+and the AXI limit across the pointer wrap, the head rule at the fetch and the rotator, the resets, the sample cycle of
+a status read, and the verification of the new rules. For three of them the reviewer wrote unit benches of the changed
+units and ran each on the change and on a fault that it must catch. Findings 2, 5, 6 and 9 were fixed in the text at
+commit ``9382b8f``, which also brought the read queues back to four for finding 1. The benches now stand in the
+repository with a fourth for finding 3 (test guide, section Unit benches). Bench figures below come from commit
+``aa56d4b`` with ``bash tests/units/run.sh`` and the options named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A queued read holds only its set and way, and the victim choice skips only ways with a fill pending. Line A
+       of set 0 is queued for partition 1 behind five hits, the other three ways of the set are pending, and
+       partition 2 then misses on line E of set 0, which takes A's way. With queues of eight, A's read starts 26
+       cycles after its push, and when E's first row is written 23 cycles or less after E's allocation it lands in
+       A's way first, so partition 1 gets E's rows as A's. The L2's assertion on a fill over a queued line fires
+     - High
+     - Fixed at commit ``9382b8f`` by keeping the read queues at four. A then waits 18 cycles behind three reads, and
+       the case holds from 17 cycles of allocation to first row write. The whole design takes 15 cycles when the
+       first R beat follows its AR by one fabric cycle, 16 at two, 17 at three and 20 at five, so with queues of four
+       the case still fails behind an interconnect that answers within two fabric cycles. That part is open: the
+       interface specification sets no minimum read latency, and no way with a queued read is kept out of the victim
+       choice
+     - ``queued_read`` bench at 17, 20, 30 and 60 cycles, which fails at 15 and 16. Its fault with queues of eight
+       fails at 17 and 20. ``tests/units/round_trip.sh`` for the design's shortest round trip
+   * - 2
+     - The interface specification, section AXI read port, said that no address is presented while 32 bursts are
+       outstanding, where the specification and the RTL give 48. A port checker written from it would fail on the
+       33rd burst
+     - Medium
+     - Fixed in the text at commit ``9382b8f`` (48)
+     - ``fifo_full``, which reaches 48 outstanding bursts. The testbench's AXI slave counts them but holds them to no
+       bound, so a 49th would pass (open)
+   * - 3
+     - An error line below the head makes the rotator send rows 0 to 6 and then an error token (row 14). Before the
+       change a token only ever came first, and the H filter, V filter and output FIFO were not in the material, so
+       it was open whether the block answers with exactly one error beat, the filters return to idle and the next
+       block comes out unchanged
+     - Medium
+     - No fault. The filters give one error beat (last, data 0) and no data beat, return to idle with every credit
+       back, and the next clean block gives the beats of the same block alone, which match the specification's
+       arithmetic, also when it follows straight behind the token
+     - ``filter_token`` bench, with and without stalls, and its fault (a token charged two credits, or sent through
+       all four column groups)
+   * - 4
+     - The Verification section named no case for the new arms: an error line below the head only (the window abort),
+       an error in the head with later lines pending (the token waiting for the whole window), both, and row 7 held
+       for late lines. ``axi_errors`` places error lines without regard to the head, so reaching these arms was left
+       to chance
+     - Medium
+     - The sign-off coverage of the partition on the change's RTL (commit ``6567a31``, workload figure 3761, with
+       ``signoff run signoff/mc_interp.toml --only lock,design,bench,coverage,mutants``) covers 763 of 763 lines and
+       278 of 278 branches, so the testbench reaches the new arms. The partition's RTL has not changed since. The
+       Verification section lists the unit benches' cases
+     - Sign-off coverage of the partition, ``head_rule`` bench
+   * - 5
+     - The fetch walks blocks ``read_ptr`` to ``read_ptr + 3``, where "at most four blocks ahead of the next block to
+       read" reads as ``read_ptr + 4``, and a check needs the exact count
+     - Low
+     - Fixed in the text at commit ``9382b8f`` (the next block to read and the three behind it)
+     - ``head_rule`` bench, which checks in every cycle that the walk stays within four blocks of the next block
+       to read
+   * - 6
+     - The specification said that a block with an error line in its head sends one error token, but not that the
+       token waits for the whole window, on which the status word's argument and the use counts rest
+     - Low
+     - Fixed in the text at commit ``9382b8f``
+     - ``head_rule`` bench, whose blocks with an error in the head wait for lines answered 150 or 400 cycles late
+   * - 7
+     - ``window_present`` and ``window_err`` are unknown after reset, because ``block_window`` has no reset, until
+       the first block has started. Every use is gated by the rotator's state, which is reset
+     - Low
+     - Open, no reset added. The four-state reset check (``bash tests/fourstate/run.sh``, 4 of 4 runs pass at commit
+       ``aa56d4b``) looks at outputs only and sends no block. In four states the ``head_rule`` bench sees both
+       signals unknown until two cycles after the first block starts, and no control output of the fetch or the
+       rotator unknown after reset
+     - Four-state reset check, ``head_rule`` bench
+   * - 8
+     - The new rules have no assertions: no window line pending when a block finishes, no read of row 7 or later
+       before the window is present without error, the window abort only at row 7, the walk within four blocks of
+       the next block to read, and every miss entry pointer below entry 48
+     - Low
+     - Open in the RTL. The unit benches check four of the five rules from outside: the ``head_rule`` bench checks
+       the pending lines at each finish, the walk distance, and every read from row 7 on against the lines its L2
+       model has filled, and the ``miss_wrap`` bench checks every pointer's entry in every cycle. The window abort
+       only at row 7 holds by its own definition and is not checked
+     - ``head_rule`` and ``miss_wrap`` benches
+   * - 9
+     - The section Throughput gave the most miss entries in use and the lookups per request without the run that
+       made them
+     - Low
+     - Fixed in the text at commit ``9382b8f``
+     - None
+
+The other cases held. All 48 miss entries were allocated, issued, reissued after a fabric reset with every entry in
+use and again after one in mid burst across the wrap, and drained in order. The pointers compare whole, with their
+lap bits, so the full and empty flags and the reissue from the fill pointer hold across the wrap. A block with an
+error below its head sends rows 0 to 6 and one token, a block with an error in its head sends its token only after
+its late lines have come, and every use count returns to zero. A released line can be taken again no earlier than
+two cycles after its tile row is released, so a newer pending line in a released row never holds a window. Every new
+register of the partition is reset or is used only behind one that is, and a core reset clears the 48 entries' pointers,
+the read queues, the wake registers, the rotator's hold and the walk. For the status read, an error beat of a block
+ahead of the read still comes well before the sample cycle, because row 7 and the token wait for the whole window.
+The 37 cycles between the nearest error beat and a sample cycle in section Status word come from release 2.1's runs
+and were not measured again for release 3.0.

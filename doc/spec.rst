@@ -816,6 +816,17 @@ in command order. The status read sampling check
 from four cycles before a read's sample cycle to three after it, and drives the L2's miss unit alone to show that its
 pulse follows each error beat by exactly one cycle.
 
+Unit benches (``tests/units/run.sh``, ``make unit-benches``) drive single units where no command stream can place a
+case cycle by cycle:
+
+* a queued L2 hit whose way a later miss of its set takes, with the new line's first row written 17 to 60 cycles
+  after its allocation (``queued_read``);
+* all 48 miss entries across the pointer wrap, with a fabric reset while every entry is in use and one in mid burst
+  (``miss_wrap``);
+* error lines below the head, in the head and in both, with the lower tile rows filled late (``head_rule``);
+* an error token behind window rows 0 to 6 in the filters and the output FIFO, followed by a clean block
+  (``filter_token``).
+
 The Murphi models (``make model``) check ownership, data, order and deadlock of the L2's miss, fill and replay rules,
 and fail on each rule taken out. The four-state reset check (``tests/fourstate/run.sh``) starts every register of both
 levels at X and shows that no control output is unknown once reset has taken effect. The scan shift check
