@@ -624,9 +624,10 @@ repository with a fourth for finding 3 (test guide, section Unit benches). Bench
      - Fixed at commit ``9382b8f`` by keeping the read queues at four. A then waits 18 cycles behind three reads, and
        the case holds from 17 cycles of allocation to first row write. The whole design takes 15 cycles when the
        first R beat follows its AR by one fabric cycle, 16 at two, 17 at three and 20 at five, so with queues of four
-       the case still fails behind an interconnect that answers within two fabric cycles. That part is open: the
-       interface specification sets no minimum read latency, and no way with a queued read is kept out of the victim
-       choice
+       the case still fails behind an interconnect that answers within two fabric cycles. The interface
+       specification now requires at least 3 fabric cycles from an address's acceptance to its first R beat (section
+       AXI read port). Keeping the ways of queued reads out of the victim choice, which would lift that requirement
+       and let the queues grow again, is open
      - ``queued_read`` bench at 17, 20, 30 and 60 cycles, which fails at 15 and 16. Its fault with queues of eight
        fails at 17 and 20. ``tests/units/round_trip.sh`` for the design's shortest round trip
    * - 2

@@ -186,12 +186,14 @@ round-robin across the partitions, and grants a partition only while its own rea
 (``PORT_QUEUE_DEPTH``) has room for one more, counting the read held in its wake register (see below), so that
 read waits for one read start at most. A T2 hit and a woken read can enter one queue in the same cycle, the hit
 first. A queued read holds only its set and way, and nothing keeps that way from being allocated again while it
-waits, so the read must start before the new line's first row is written. In a queue of four a read has at most three
-ahead of it, started four cycles apart, about 12 cycles, more only while fill rows hold the banks it needs. A miss
-takes about 15 core cycles plus the AXI latency from its allocation to its first row write (the issue pipeline, both
-clock crossings and the fill writer). A queue of eight would let a read wait 28 cycles or more, past that round trip
-at an AXI latency of a few fabric cycles, so the queues stay at four, and a deeper queue needs its ways kept out of
-the victim choice. No proof of the order that counts the fill rows' delays has been made. Replayed requests go ahead of every other request, because otherwise a
+waits, so the read must start at least two cycles before the new line's first row is written (a read that meets a
+fill row of its bank group waits behind the whole fill). In a queue of four a read has at most three ahead of it,
+started four cycles apart. From a miss's allocation to its first row write the design takes 15 to 20 core cycles
+when the first R beat follows its address by 1 to 5 fabric cycles (``tests/units/round_trip.sh``), and the queued
+read bench (``tests/units``) shows a read three places back losing its line at 16 cycles and keeping it from 17 on.
+The interface therefore requires at least 3 fabric cycles from an address's acceptance to its first R beat. A queue
+of eight would need 24 cycles, so the queues stay at four, and a deeper queue, or no such requirement, needs the ways
+of queued reads kept out of the victim choice. Replayed requests go ahead of every other request, because otherwise a
 set with more active lines than ways can evict a freshly filled line before its requester looks again. T1 reads both
 tag arrays, T2 compares and allocates with a masked write, and T3 starts the read of two data banks a beat. Every tag
 write (allocation in T2, and fill completion from a one-entry queue that holds the write port for a cycle) is
