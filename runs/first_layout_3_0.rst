@@ -1,0 +1,94 @@
+First layout of the release 3.0 design
+======================================
+
+Both levels were laid out for the first time with the RTL of the sixth throughput attempt (read queues of four) and
+the flow that places the spare cells after the clock tree (``runs/spares_after_tree.rst``) and gives the partition's
+boundary inputs 15 ps of extra hold margin (``runs/partition_port_hold.rst``). The build ran in the working build
+folder, not from a clean checkout, at commit ``9382b8f`` (whose RTL, constraints and flow are unchanged up to
+``01dd4f5``), with::
+
+    make route-interp views-interp route-top views-top THREADS=8
+    signoff run signoff/mc_interp.toml --out build/signoff/mc_interp
+    signoff run signoff/tullow_mc.toml --out build/signoff/tullow_mc
+
+followed by ``make flat-timing check-floorplan report-vt``, the scan shift check of both netlists, the Vt check and
+the four-state reset check. The sign-off runs were made without ``--record``, so this is not a release run.
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   SIGNOFF FAIL mc_interp (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tullow_mc (not signed off): 25 passed; failed: mutants, gatesim, levels, record; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check compares the figures with the last recorded release run, and ``levels`` wants a partition run
+that is recorded, so both fail on any run without ``--record``. The top's mutant check stopped with an error while
+building its bench (``make exited with 2`` in the C++ compile), in the minutes when the build disk was full; it was
+started again on its own. Two checks are real misses and are open:
+
+* Gate-level simulation of the top's synthesized netlist fails one run of 24: ``random`` with seed 2, from all four
+  starts (three random and all ones), on the partition's assertion that a lone L1 read gives its first filtered
+  samples within seven cycles (``mc_interp.sv``, in ``u_interp1`` at 14,432 ns). The same run passes on the routed
+  netlist and on the RTL (also with Verilator's random initial values, seeds 1 to 3), the top's equivalence check
+  passes, and the partition's own 24 gate-level runs pass. The cause was not found in this session.
+* Standard-cell leakage and the power per sample miss their bounds (below).
+
+Timing
+------
+
+========================================== ================ ================
+Figure                                     Partition        Top
+========================================== ================ ================
+Sign-off setup, slow corner                +35.1 ps         +32.9 ps
+Sign-off hold, fast corner                 +9.5 ps          +12.8 ps
+Flat setup / hold (every level)            \-               +34.6 / +9.4 ps
+Flat skew, insertion delay                 \-               82.7 ps, 518.9 ps
+``pred_*``, ``cmd_ready`` from the clock   \-               570.6 ps, 613.4 ps
+Worst port hold from the reference         \-               +9.4 ps (``pred_data[41]``, fast)
+========================================== ================ ================
+
+Worst paths from sign-off's timing tables (``timing/func/SS`` and ``FF``, ``sta.tsv``)::
+
+    mc_interp setup  +35.1  u_vfilter.product[1][7][0] -> u_vfilter.partial[1][1][24]
+    mc_interp hold    +9.5  u_rotator.row_vtaps[38] -> u_blk_queue.g_entry[3].entry[97] (scan input)
+    tullow_mc setup  +32.9  pred_ready -> u_front.u_merge.pred_data[35]
+    tullow_mc hold   +12.8  u_front.u_completion_queue.g_slot[11].slot_word[42] -> g_slot[4].slot_word[46] (scan input)
+
+The partition's boundary inputs, whose +4.4 ps at ``l2rsp_data[99]`` was release 2.1's thinnest margin, no longer
+lead the hold list. Every timing target of release 3.0 holds at both levels.
+
+Area, spares and checks
+-----------------------
+
+The partition keeps its outline (163.62 x 109.08 um core, 54.2%) and the top's die is 475.20 x 238.68 um (113,421
+um2, 52.0%), both inside the specification's ranges. The partition has 288 spares in 18 groups (0.68%, farthest
+cell 32.4 um) and the top 360 in 36 groups (farthest 33.7 um). The floorplan checks (25 and 66 items), the scan
+shift of both netlists (4 and 20 chains), the Vt check, flat timing and the four-state reset check pass. The reset
+sweep on the netlists, the hand-off SDC comparison and the hand-off were not run.
+
+Leakage
+-------
+
+``make report-vt`` gives 587.9 uW of standard-cell leakage for the whole block at the slow corner, against 570 uW
+(release 2.1: 559.2 uW). Each partition gives 111.7 uW (release 2.1: 106.5) and the top's own cells 141.1 uW (133.1).
+The partition grew by about 2.5 uW with the spares after the tree and 1.0 uW with the boundary hold margin and the
+spare flops' clock buffers (``runs/spares_after_tree.rst``), and by 1.7 uW with the RTL change. Before its leakage
+stage the partition leaks 128.3 uW, and the stage swaps 2,624 of 5,077 LVT cells to RVT. A trial with the stage's
+setup floor at 27 ps instead of 30 saved only 0.1 uW at the partition, so the floor is not what holds the figure.
+The clock trees stay LVT as the specification sets them (104.0 uW of the 587.9).
+
+Power
+-----
+
+Sign-off's workload power is 34.54 mW for each partition (26.27 mW of it in the L1 banks) and 117.63 mW for the
+top's own cells and memories, 255.78 mW in all. The standard cells take 44.30 mW, 14.292 pJ per interpolated sample
+at 3444 samples per kilocycle, against release 2.1's 14.107 pJ (``scripts/power_per_sample.py``; release 2.1's
+figure from its release run's sign-off reports). Each partition's cells take 8.264 mW against 7.972 mW, 3.7% more
+for 1.9% more samples.
+
+Throughput
+----------
+
+Both sign-off runs give 3444 interpolated samples per kilocycle on the workload, with the AXI port at 75%, as the
+bench run of the run record of the workload throughput.

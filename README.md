@@ -9,20 +9,21 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
-**Status: the partition is signed off, the top is not.** The mainline now holds release 2.1's status word change in
-its RTL, testbench and case files, and release 2.1's ECO is retired from it; release 2.1 builds from commit
-`8875724`. The mainline has not been laid out since, so the figures below come from release run 2.1
-(`runs/release_2_1.rst`), a clean checkout of commit `8875724` built from RTL to GDS and signed with
-`make signoff`. Release 2.1 is a metal-only revision of release 2.0: the status word's two error flags clear on
-read and bits 19:16 give the status revision, 1 (specification, section Status word). The change is made on release
-2.0's routed top with 12 of its spare cells, rewired on M2 to M5 and V1 to V4 alone; no cell is added, removed,
-resized or moved, and the partition is release 2.0's (`runs/eco_status_clear.rst`). The partition gives SIGNOFF
-PASS. Release 2.0's top, rebuilt byte for byte, and the ECO top give SIGNOFF OPEN: every check passes but the
-throughput goal, which is on the pending list at 3379 interpolated samples per kilocycle against 4000. The project's
-own checks (flat timing with every port judged, scan shift, reset sweep on the netlists, four-state reset, the
-status sampling check, the ECO's new paths, the mask change list, floorplan with the spares' reach, and Vt) pass.
-Power on the workload is 254.45 mW, 0.03 mW above release 2.0's and 0.51 mW above release 1.3's, caused by the
-spare cells placed ahead of the clock trees (section Open items).
+**Status: the released block is release 2.1, whose partition is signed off and whose top is not. Release 3.0 is
+in progress on the mainline and not yet made.** Release 2.1 (commit `8875724`, `runs/release_2_1.rst`) is a
+metal-only revision of release 2.0: the status word's two error flags clear on read and bits 19:16 give the status
+revision, 1 (specification, section Status word). Its partition gives SIGNOFF PASS and its top SIGNOFF OPEN on the
+throughput goal alone, at 3379 interpolated samples per kilocycle against 4000. The tables below hold release 2.1's
+figures unless a row says otherwise.
+
+The mainline holds release 2.1's status word in its RTL, testbench and case files, with release 2.1's ECO retired,
+and the sixth throughput attempt: 48 miss entries and AXI bursts, a fetch that walks four blocks, and blocks that
+start once the first seven rows of their window are present (`runs/throughput.rst`). The workload gives 3444 (mean of
+six seeds 3324). Its flow places the spare cells after the clock trees. The first layout of both levels
+(`runs/first_layout_3_0.rst`, a working build of commit `9382b8f`, not a release run) meets every timing target:
+sign-off setup +35.1 and +32.9 ps, hold +9.5 and +12.8 ps, flat skew 82.7 ps. Three checks miss: the top's
+gate-level run `random` seed 2 on its synthesized netlist, standard-cell leakage at 587.9 uW against 570, and
+standard-cell power per sample at 14.292 pJ against release 2.1's 14.107 (section Release 3.0, in progress).
 
 ## Targets and results
 
@@ -152,6 +153,35 @@ change list.
 
 Release 1.1 repaired nothing after global routing; that flow is not kept on later commits. Its sign-off
 record (`runs/signoff.csv` at that commit) holds its own figures.
+
+### Release 3.0, in progress: the sixth throughput attempt as a new base revision
+
+Release 3.0 is not made. Its design is on the mainline, and its first layout is a working build of commit `9382b8f`
+(`runs/first_layout_3_0.rst`), with sign-off run without `--record`. Against release 2.1:
+
+| Figure | Release 2.1 | Mainline build of `9382b8f` |
+|---|---|---|
+| Throughput, bench run (seed 1), mean of six seeds | 3379, 3260 | 3444, 3324 |
+| Cells and cell area, partition (each) | 42,489, 7,370.8 um2 | 42,547, 7,421.7 um2 |
+| Cells and cell area, top | 43,285, 7,425.4 um2 | 44,913, 7,723.4 um2 |
+| Utilization at sizing, partition and top | 53.8%, 51.8% | 54.2%, 52.0% |
+| Spares, partition and top | 288, 340 | 288, 360 |
+| Sign-off setup, partition and top | +31.9, +31.4 ps | +35.1, +32.9 ps |
+| Sign-off hold, partition and top | +4.4, +9.9 ps | +9.5, +12.8 ps |
+| Flat skew, insertion delay | 87.0, 498.8 ps | 82.7, 518.9 ps |
+| `pred_valid`, `cmd_ready` from the clock pin | 569.5, 607.7 ps | 570.6, 613.4 ps |
+| Worst port hold from the reference | +15.9 ps | +9.4 ps |
+| Standard-cell leakage, SS 100 C (bound 570 uW) | 559.2 uW | 587.9 uW (missed) |
+| Power, whole block, workload | 254.45 mW | 255.78 mW |
+| Standard-cell power per sample (bound: release 2.1's) | 14.107 pJ | 14.292 pJ (missed) |
+| Partition verdict | SIGNOFF PASS | 28 passed, `record` alone failed (no `--record`) |
+| Top verdict | SIGNOFF OPEN (throughput) | gate-level run failed, mutant run stopped by a full disk, throughput open |
+
+Release 2.1's partition cell figures are those of release 2.0's partition. The cells and area by unit that the
+change adds are in `runs/throughput.rst` (211 cells and 60.5 um2 a partition, 824 cells and 220.7 um2 at the top).
+To make the release, the gate-level miss must be understood and fixed, leakage must lose 18 uW and the standard
+cells' power per sample 1.3%, and then `make signoff SIGNOFF_FLAGS=--record` and `make handoff` run from one clean
+checkout.
 
 ### Release 2.1: clear-on-read error flags and the layout revision, as a metal-only ECO
 
@@ -299,40 +329,48 @@ count from.
 
 ## Open items
 
-- The sustained throughput is 3379 interpolated samples per kilocycle against 4000 after five attempts
-  (`runs/throughput.rst`). The L2 now does 1.21 lookups a request at 57% tag pipeline use. With 4 fabric cycles
-  of AXI latency the figure is 3943, so the partitions themselves hold it under 4000, and at the workload's 100
-  to 108 cycles the 32 miss entries are all busy in 11% of the cycles.
-- Power on the workload is 254.42 mW in release 2.0 and 254.45 mW in release 2.1 (its ECO adds 0.03 mW), 0.48 mW
-  (0.19%) above release 1.3's 253.94 mW, which release 2.0 was not to exceed. At both levels the cause is the spare cells, which are placed after global placement and so ahead of the
-  clock tree (`runs/power_rise.rst`). Each partition gives 34.25 mW against 34.19 mW, and without the spares the
-  release 2.0 flow builds release 1.3's partition exactly up to the leakage stage, which then saves 0.02 mW. Of the
-  partition's +0.058 mW, the spare flops' clock pins cost about 0.02 mW and the rest is the tree builder's answer to
-  the placement that the spare groups moved: the part of the tree ahead of the clock gates, which switches every
-  cycle, grew from 76 to 146 buffers and took 0.077 mW more. The top's own cells and nets give 117.43 mW against
-  117.19 mW, and without its spares the same flow reads 117.21 mW. Over five pairs of tops built with and without
-  spares (placement densities 0.58 to 0.64, and release 1.2's netlist) the spares add 0.073 mW on average, 0.037 mW
-  of it in the spare flops' clock pins, but -0.20 to +0.23 mW from pair to pair, through the tree and the hold
-  repair. Release 2.0's top is the second highest of those ten builds. The leakage stage (-0.03 mW at the top),
-  release 1.3's ECO margins and the RTL change move the top by no more than a few hundredths of a mW. A partition
-  with the spares added after the tree, each spare flop on the nearest free leaf, read 34.20 mW. That fix changes
-  the base layers, so it waits for the next base revision, and at the top it can only be judged over several
-  placements.
-- The partition's sign-off hold is +4.4 ps, from the input `l2rsp_data[99]` to `u_l1_banks.fill_data[99]` at the
-  fast corner, and flat hold between registers +7.8 ps at the fast corner, into the scan input of
-  `u_interp2/u_hfilter.hout_vtaps[32]`: the release's thinnest margins. Release 2.1 changes neither, since the ECO
-  leaves the partition as it is.
+- The sustained throughput is 3444 interpolated samples per kilocycle against 4000 after six attempts, 3324 as the
+  mean of six seeds, and 3963 and 3894 with 4 fabric cycles of AXI latency (`runs/throughput.rst`, sixth attempt).
+  The sixth attempt's cycle accounting places the loss in the partitions' waits for the last lines of their windows
+  and for bursts in flight, and the AXI port carries 76.8% of its beats where 4000 needs 86% to 90%. The in-order
+  miss entries and bursts serve lines fetched ahead before the urgent ones, so fetching further ahead does not help.
+  Read queues of eight gave 3761 (mean 3509), but the design review showed that a queued read can then lose its line
+  to a fast fill, so they stay at four. Keeping queued reads' ways out of the victim choice (a change to the L2's
+  allocation rule, which the Murphi models would need to cover with the read queues) and a priority class for the
+  next block's lines at the partition port are the next steps.
+- The first layout of release 3.0's design misses three checks (`runs/first_layout_3_0.rst`). Gate-level simulation
+  of the top's synthesized netlist fails the `random` run with seed 2 from every start, on the partition's assertion
+  that a lone L1 read gives filtered samples within seven cycles, while the routed netlist and the RTL pass; the
+  cause is not found. Standard-cell leakage is 587.9 uW against 570 uW: each partition leaks 111.7 uW (release 2.1:
+  106.5), of which about 2.5 uW came with the spares after the tree, 1.0 uW with the boundary hold margin and the
+  spare flops' clock buffers, and 1.7 uW with the RTL; a lower setup floor for the leakage stage saved only 0.1 uW.
+  Standard-cell power per sample is 14.292 pJ against release 2.1's 14.107 pJ: each partition's cells take 3.7%
+  more power for 1.9% more samples.
+- Power on the workload was 254.45 mW in release 2.1, 0.51 mW above release 1.3's 253.94 mW, because the spare
+  cells were placed ahead of the clock tree (`runs/power_rise.rst`). The mainline's flow places them after the tree,
+  each spare flop on the nearest leaf (`runs/spares_after_tree.rst`): on the release 2.1 RTL the partition went
+  from 34.2451 to 34.2251 mW and its free-running tree from 146 to 80 buffers, and the top from 117.43 to 117.32 mW.
+  The first layout of release 3.0's RTL gives 255.78 mW, with 1.9% more samples.
+- The L2's read order needs at least 3 fabric cycles from an AXI address's acceptance to its first R beat (interface
+  specification, section AXI read port). The design has always needed it: with two cycles or less a read queued
+  three deep can return a new line's rows as the old line's (`tests/units`, queued read bench, and
+  `tests/units/round_trip.sh`). The testbench's AXI slave answers after 100 cycles or more, or 4 and more with
+  `+axi_latency`, and checks neither this bound nor the limit of 48 outstanding bursts.
+- From the design review of release 3.0 (`doc/design_review.rst`, last section): `window_present` and `window_err`
+  are unknown in a four-state simulation until the first block starts (every use is gated by a reset state, and the
+  four-state check passes), and the head rule has no RTL assertion, only the unit benches' checks.
+- The leakage stage now lets a hold loss under 0.5 ps pass (it took 0.05 ps before), because swapped registers move
+  their leaves' clock arrivals slightly; no fault test shows the new tolerance failing (`runs/spares_after_tree.rst`).
 - No command stream puts a read-error beat in or next to the cycle in which a status read samples: a read waits for
   every earlier block to leave the merge, and the nearest beat seen in the bench runs was 37 cycles away. The
   before, in and after cases of that cycle are checked on the dispatcher and the miss unit alone, on RTL
   (`make status-sample`), and the port-level check of the bench runs on RTL and netlists. That check gives each
   error beat to the oldest block in flight that reads its line, which rests on no run holding `pred_ready` low for a
   whole AXI round trip, and the AXI model's refetch allowance counts every reference that has read a line.
-- The ECO's new paths are judged by the layout tool's timer on the ECO top's own extraction (`make eco-paths`);
-  sign-off's worst paths on the ECO top are release 2.0's own, so its reports do not list them.
-- Continuous integration took 27 minutes on a loaded machine against an aim of 20: the patched testbench's C++
-  takes about 14 minutes to compile (one initial block becomes a 128,000-line coroutine), where the mainline's takes
-  under a minute. The bench runs themselves take under a minute.
+- The sign-off command builds the top testbench once for each of its function checks (bench, coverage, both mutant
+  draws and gate-level runs), and its C++ takes about 15 minutes (one initial block of the locked bench becomes a
+  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks to stay
+  near 20 minutes (section Running).
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
   shared clock path. It gives `pred_valid` +61.9 ps of hold at the slow corner, where the budget counted from the
   mean arrival, as the specification states it, leaves +31.4 ps. Nothing fails under that reading (the sign-off
@@ -358,12 +396,15 @@ The RTL was frozen at commit `f26a6b4`. An RTL change after it needs a reason fr
 test, recorded in its commit. Two changes came after the freeze because the throughput goal fails: the two-way L1
 (commits `4dcb879` to `5b15b15`), which raised the workload figure from 2541 to 3286, and the L2's wake registers
 (commits `73a83d9` and `fde9b9b`, reviewed in the fifth round of `doc/design_review.rst`), which raised it to 3379.
-The outlines that 54% and 52% give for the RTL as it stands (utilization over every level's cells and macros) are:
+Release 2.1's status word change came into the RTL at commit `8d2a9c9`, and the sixth throughput attempt (commits
+`6567a31` and `9382b8f`, reviewed in the last section of `doc/design_review.rst`) raised the figure to 3444.
+The outlines that 54% and 52% give for the RTL as it stands (utilization over every level's cells and macros, the
+row pair nearest the target, run of `runs/first_layout_3_0.rst`) are:
 
 | Level | Core (um) | Die (um) | Die area (um2) | Specification's range (um2) | Utilization |
 |---|---|---|---|---|---|
-| `mc_interp` (3:2) | 163.620 x 109.080 | 165.780 x 111.240 | 18,441 | 18,200 to 18,550 | 53.8% |
-| `tullow_mc` (2:1) | 471.960 x 235.980 | 474.120 x 238.140 | 112,906 | 110,800 to 114,200 | 51.8% |
+| `mc_interp` (3:2) | 163.620 x 109.080 | 165.780 x 111.240 | 18,441 | 18,200 to 18,550 | 54.2% |
+| `tullow_mc` (2:1) | 473.040 x 236.520 | 475.200 x 238.680 | 113,421 | 110,800 to 114,200 | 52.0% |
 
 The frozen RTL's outlines were 161.244 x 107.460 um (core) for the partition and 465.480 x 232.740 um for the top.
 
