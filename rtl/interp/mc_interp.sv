@@ -286,8 +286,9 @@ module mc_interp
 
   // Check the L1 read latency
   // A row read with nothing held ahead of it, while the horizontal filter is
-  // idle, must give its first filtered samples within seven cycles of the
-  // address cycle.
+  // idle and ready, must give its first filtered samples within seven cycles
+  // of the address cycle. A filter that is idle but not ready waits for room
+  // in the output FIFO, which is contention.
   logic       latency_armed;
   logic [3:0] latency_cycles;
 
@@ -295,7 +296,7 @@ module mc_interp
     if (!rst_n_local) begin
       latency_armed <= 1'b0;
       latency_cycles <= '0;
-    end else if (lone_read && hfilter_idle && !latency_armed) begin
+    end else if (lone_read && hfilter_idle && row_ready && !latency_armed) begin
       latency_armed <= 1'b1;
       latency_cycles <= 4'd1;
     end else if (latency_armed && hout_valid && hout_first) begin
