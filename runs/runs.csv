@@ -118,4 +118,4 @@ spares_tree_final_interp,mc_interp,sign-off --only,34.1,0,7.8,,,,42951,"commit c
 spares_tree_before_top,tullow_mc,sign-off --only,25.4,0,8.0,,,,44221,"commit 8d2a9c9 at 4 threads; 117.4322 mW with the partitions at their views"
 spares_tree_final_top,tullow_mc,sign-off --only,20.3,0,10.4,,,,44019,"commit c3724a7; 117.3237 mW; setup under the +25 ps release bar (pred_ready into the pocket); flat timing passes, pred_* fast hold +5.2 ps"
 first_layout_3_0_interp,mc_interp,sign-off,35.1,0,9.5,,clean,7421.7,42547,"commit 9382b8f, sixth attempt's RTL, spares after the tree; 34.54 mW; leakage 111.7 uW; fails record alone (no --record)"
-first_layout_3_0_top,tullow_mc,sign-off,32.9,0,12.8,,clean,7723.4,44913,"commit 9382b8f; 117.63 mW own, 255.78 mW with the partitions; gatesim fails random seed 2 on the synthesized netlist; leakage 587.9 uW whole block"
+first_layout_3_0_top,tullow_mc,sign-off,32.9,0,12.8,,clean,7723.4,44913,"commit 9382b8f; 117.63 mW own, 255.78 mW with the partitions; gatesim failed random seed 2 on the synthesized netlist until the assertion fix of e32cbf1, 24 of 24 after; leakage 587.9 uW whole block"

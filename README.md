@@ -21,9 +21,10 @@ and the sixth throughput attempt: 48 miss entries and AXI bursts, a fetch that w
 start once the first seven rows of their window are present (`runs/throughput.rst`). The workload gives 3444 (mean of
 six seeds 3324). Its flow places the spare cells after the clock trees. The first layout of both levels
 (`runs/first_layout_3_0.rst`, a working build of commit `9382b8f`, not a release run) meets every timing target:
-sign-off setup +35.1 and +32.9 ps, hold +9.5 and +12.8 ps, flat skew 82.7 ps. Three checks miss: the top's
-gate-level run `random` seed 2 on its synthesized netlist, standard-cell leakage at 587.9 uW against 570, and
-standard-cell power per sample at 14.292 pJ against release 2.1's 14.107 (section Release 3.0, in progress).
+sign-off setup +35.1 and +32.9 ps, hold +9.5 and +12.8 ps, flat skew 82.7 ps. Every sign-off check passes but the
+throughput goal and the two that need a recorded release run, after a gate-level miss was traced to an assertion
+armed too widely and fixed. Two targets miss: standard-cell leakage at 587.9 uW against 570, and standard-cell power
+per sample at 14.292 pJ against release 2.1's 14.107 (section Release 3.0, in progress).
 
 ## Targets and results
 
@@ -175,13 +176,15 @@ Release 3.0 is not made. Its design is on the mainline, and its first layout is 
 | Power, whole block, workload | 254.45 mW | 255.78 mW |
 | Standard-cell power per sample (bound: release 2.1's) | 14.107 pJ | 14.292 pJ (missed) |
 | Partition verdict | SIGNOFF PASS | 28 passed, `record` alone failed (no `--record`) |
-| Top verdict | SIGNOFF OPEN (throughput) | gate-level run failed, mutant run stopped by a full disk, throughput open |
+| Top verdict | SIGNOFF OPEN (throughput) | every check passed on its own but `record` and `levels` (no `--record`), throughput open |
 
 Release 2.1's partition cell figures are those of release 2.0's partition. The cells and area by unit that the
 change adds are in `runs/throughput.rst` (211 cells and 60.5 um2 a partition, 824 cells and 220.7 um2 at the top).
-To make the release, the gate-level miss must be understood and fixed, leakage must lose 18 uW and the standard
-cells' power per sample 1.3%, and then `make signoff SIGNOFF_FLAGS=--record` and `make handoff` run from one clean
-checkout.
+The top's gate-level check first failed one run on its synthesized netlist; the partition's L1 read latency
+assertion armed while the output FIFO had no room, and it now arms only when the H filter is ready (commit `e32cbf1`,
+netlists unchanged), after which the check passes 24 of 24. To make the release, leakage must lose 18 uW and the
+standard cells' power per sample 1.3%, and then `make signoff SIGNOFF_FLAGS=--record` and `make handoff` run from one
+clean checkout.
 
 ### Release 2.1: clear-on-read error flags and the layout revision, as a metal-only ECO
 
@@ -338,10 +341,8 @@ count from.
   to a fast fill, so they stay at four. Keeping queued reads' ways out of the victim choice (a change to the L2's
   allocation rule, which the Murphi models would need to cover with the read queues) and a priority class for the
   next block's lines at the partition port are the next steps.
-- The first layout of release 3.0's design misses three checks (`runs/first_layout_3_0.rst`). Gate-level simulation
-  of the top's synthesized netlist fails the `random` run with seed 2 from every start, on the partition's assertion
-  that a lone L1 read gives filtered samples within seven cycles, while the routed netlist and the RTL pass; the
-  cause is not found. Standard-cell leakage is 587.9 uW against 570 uW: each partition leaks 111.7 uW (release 2.1:
+- The first layout of release 3.0's design misses two targets (`runs/first_layout_3_0.rst`). Standard-cell leakage
+  is 587.9 uW against 570 uW: each partition leaks 111.7 uW (release 2.1:
   106.5), of which about 2.5 uW came with the spares after the tree, 1.0 uW with the boundary hold margin and the
   spare flops' clock buffers, and 1.7 uW with the RTL; a lower setup floor for the leakage stage saved only 0.1 uW.
   Standard-cell power per sample is 14.292 pJ against release 2.1's 14.107 pJ: each partition's cells take 3.7%
@@ -369,8 +370,11 @@ count from.
   whole AXI round trip, and the AXI model's refetch allowance counts every reference that has read a line.
 - The sign-off command builds the top testbench once for each of its function checks (bench, coverage, both mutant
   draws and gate-level runs), and its C++ takes about 15 minutes (one initial block of the locked bench becomes a
-  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks to stay
-  near 20 minutes (section Running).
+  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks, and a
+  clean clone of commit `f75701c` took 38 minutes (09:27 to 10:05 UTC) while layout and sign-off runs shared the
+  machine, against an aim of 20; the top's mutant check, about 20 minutes of it, sets the time.
+- The top's mutant check leaves one survivor in its control draw (95.0%, above the bar): `woken_valid[0]` stuck at 0
+  in the wake register's index logic of `mc_l2_arb` (`runs/first_layout_3_0.rst`). No test yet kills it.
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
   shared clock path. It gives `pred_valid` +61.9 ps of hold at the slow corner, where the budget counted from the
   mean arrival, as the specification states it, leaves +31.4 ps. Nothing fails under that reading (the sign-off
@@ -416,7 +420,7 @@ OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-fl
 ImageMagick for the README's picture, KLayout's Python module (`$PYTHON_EXE`, for the mask change list), the Z3
 SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (about 20 to 30 minutes)
+    make ci          # what continuous integration runs (38 minutes on a loaded machine at commit f75701c)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
