@@ -114,6 +114,8 @@ After commit ``e32cbf1``, with the same layouts::
 The gate-level check passes all 24 items. The mutant check, run again after the full disk and on the RTL of commit
 ``7d4cfa0`` (before the assertion's change, which no mutant draw touches), passes: 100.0% of the main draw and 95.0%
 of the control draw are caught by the design's own bench. Its one survivor, ``woken_valid[0]`` stuck at 0 in
-``mc_l2_arb``'s wake register index, has no test that kills it yet. The partition's coverage check passes with no
+``mc_l2_arb``'s wake register index, looks equivalent by reading the RTL: it changes ``wake_index`` only while
+``woken_valid`` is 1, when ``wake_take`` is 0, and ``wake_index`` is read only under ``wake_take``. No proof of
+that was run, and no test kills it. The partition's coverage check passes with no
 line or branch uncovered. With these, every sign-off check of both levels passes except ``record`` and ``levels``,
 which need a recorded release run, and the throughput goal, which stays open.

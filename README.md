@@ -374,7 +374,9 @@ count from.
   clean clone of commit `f75701c` took 38 minutes (09:27 to 10:05 UTC) while layout and sign-off runs shared the
   machine, against an aim of 20; the top's mutant check, about 20 minutes of it, sets the time.
 - The top's mutant check leaves one survivor in its control draw (95.0%, above the bar): `woken_valid[0]` stuck at 0
-  in the wake register's index logic of `mc_l2_arb` (`runs/first_layout_3_0.rst`). No test yet kills it.
+  in the wake register's index logic of `mc_l2_arb` (`runs/first_layout_3_0.rst`). By reading the RTL it looks
+  equivalent, so no test can kill it: the stuck-at changes `wake_index` only while `woken_valid` is 1, when
+  `wake_take` is 0, and `wake_index` is read only under `wake_take`. No proof of that was run.
 - Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
   shared clock path. It gives `pred_valid` +61.9 ps of hold at the slow corner, where the budget counted from the
   mean arrival, as the specification states it, leaves +31.4 ps. Nothing fails under that reading (the sign-off
