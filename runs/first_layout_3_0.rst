@@ -87,6 +87,24 @@ stage the partition leaks 128.3 uW, and the stage swaps 2,624 of 5,077 LVT cells
 setup floor at 27 ps instead of 30 saved only 0.1 uW at the partition, so the floor is not what holds the figure.
 The clock trees stay LVT as the specification sets them (104.0 uW of the 587.9).
 
+The same report on release 2.1's layouts (release run 2.1's build, ``make report-vt`` with ``VT_INTERP_LAYOUT``,
+``VT_TOP_LAYOUT``, their SPEF and ``VT_REPORTS`` pointed at it) places the difference:
+
+================================ ======================== ========================
+Partition cells (each)           Release 2.1              This layout
+================================ ======================== ========================
+Logic, LVT                       1,640, 13.5 uW           2,453, 19.0 uW
+Logic, RVT                       36,739, 71.4 uW          36,443, 71.4 uW
+Clock tree, LVT                  855, 18.1 uW             736, 18.2 uW
+Hold buffers, RVT                2,967, 3.2 uW            2,627, 2.9 uW
+================================ ======================== ========================
+
+Each partition keeps 813 more LVT logic cells after the leakage stage (5.5 uW, 22 uW over four copies), and its
+stage starts from 5,077 LVT candidates against release 2.1's 3,106. The layout flow's repairs therefore leave about
+2,000 more LVT cells in the partition than before, which is more than the whole miss. At the top the LVT logic adds
+3.7 uW, the RVT logic 3.4 uW (the larger L2) and the clock tree 1.4 uW. Which repair step takes the extra LVT cells
+in the partition was not found in this session.
+
 Power
 -----
 
