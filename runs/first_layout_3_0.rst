@@ -102,8 +102,11 @@ Hold buffers, RVT                2,967, 3.2 uW            2,627, 2.9 uW
 Each partition keeps 813 more LVT logic cells after the leakage stage (5.5 uW, 22 uW over four copies), and its
 stage starts from 5,077 LVT candidates against release 2.1's 3,106. The layout flow's repairs therefore leave about
 2,000 more LVT cells in the partition than before, which is more than the whole miss. At the top the LVT logic adds
-3.7 uW, the RVT logic 3.4 uW (the larger L2) and the clock tree 1.4 uW. Which repair step takes the extra LVT cells
-in the partition was not found in this session.
+3.7 uW, the RVT logic 3.4 uW (the larger L2) and the clock tree 1.4 uW. The partition's setup repair in the clock tree step resized 10,492 cells and
+inserted 901 buffers, against 9,019 and 581 in release run 2.1, and its worst endpoint moved to the rotator's way
+registers (``u_rotator.row_ways[2]``), which the head rule's window reductions feed. Whether the extra LVT cells come
+from those reductions, from the spares placed in that step or from the boundary hold margin was not separated in this
+session.
 
 Power
 -----
