@@ -373,8 +373,9 @@ count from.
 - The sign-off command builds the top testbench once for each of its function checks (bench, coverage, both mutant
   draws and gate-level runs), and its C++ takes about 15 minutes (one initial block of the locked bench becomes a
   128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks, and a
-  clean clone of commit `f75701c` took 38 minutes (09:27 to 10:05 UTC) while layout and sign-off runs shared the
-  machine, against an aim of 20; the top's mutant check, about 20 minutes of it, sets the time.
+  clean clone of commit `f20c982` took 30 minutes on an otherwise idle machine (10:14 to 10:44 UTC), against an aim
+  of 20. The top's mutant check sets the time (1,738 s, its two draws each building the bench); the bench builds of
+  the other checks took about 13 minutes each.
 - The top's mutant check leaves one survivor in its control draw (95.0%, above the bar): `woken_valid[0]` stuck at 0
   in the wake register's index logic of `mc_l2_arb` (`runs/first_layout_3_0.rst`). By reading the RTL it looks
   equivalent, so no test can kill it: the stuck-at changes `wake_index` only while `woken_valid` is 1, when
@@ -424,7 +425,7 @@ OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-fl
 ImageMagick for the README's picture, KLayout's Python module (`$PYTHON_EXE`, for the mask change list), the Z3
 SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (38 minutes on a loaded machine at commit f75701c)
+    make ci          # what continuous integration runs (30 minutes from a clean clone of commit f20c982)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
