@@ -104,9 +104,11 @@ stage starts from 5,077 LVT candidates against release 2.1's 3,106. The layout f
 2,000 more LVT cells in the partition than before, which is more than the whole miss. At the top the LVT logic adds
 3.7 uW, the RVT logic 3.4 uW (the larger L2) and the clock tree 1.4 uW. The partition's setup repair in the clock tree step resized 10,492 cells and
 inserted 901 buffers, against 9,019 and 581 in release run 2.1, and its worst endpoint moved to the rotator's way
-registers (``u_rotator.row_ways[2]``), which the head rule's window reductions feed. Whether the extra LVT cells come
-from those reductions, from the spares placed in that step or from the boundary hold margin was not separated in this
-session.
+registers (``u_rotator.row_ways[2]``), which the head rule's window reductions feed. A partition built from the same commit without the
+boundary inputs' hold margin in its flow constraints (``make route-interp THREADS=8`` in a separate checkout) starts
+its leakage stage with 4,736 LVT candidates and ends at 109.6 uW, so the margin costs 2.1 uW a partition (8.5 uW for
+the block). The other 3.1 uW a partition against release 2.1, from the head rule's window reductions or from the
+spares placed in the tree step, were not separated in this session.
 
 Power
 -----
