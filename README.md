@@ -346,7 +346,8 @@ count from.
   106.5), of which about 2.5 uW came with the spares after the tree, 1.0 uW with the boundary hold margin and the
   spare flops' clock buffers, and 1.7 uW with the RTL; a lower setup floor for the leakage stage saved only 0.1 uW.
   Against release 2.1's layout each partition keeps 813 more LVT logic cells (5.5 uW, 22 uW for four), because the
-  flow's repairs leave about 2,000 more LVT cells before the leakage stage; which step takes them is not found.
+  flow's repairs leave about 2,000 more LVT cells before the leakage stage. The boundary inputs' hold margin accounts
+  for 2.1 uW a partition (a build without it leaks 109.6 uW); the rest is not yet separated.
   Standard-cell power per sample is 14.292 pJ against release 2.1's 14.107 pJ: each partition's cells take 3.7%
   more power for 1.9% more samples.
 - Power on the workload was 254.45 mW in release 2.1, 0.51 mW above release 1.3's 253.94 mW, because the spare
