@@ -502,7 +502,7 @@ then. Its enable is the register's load condition ORed with the inverted local r
    * - ``mc_blk_queue``, ``mc_out_fifo``
      - Each entry, and the ``ipred_*`` register
    * - ``mc_l1_ctrl``
-     - Each L1 line's tag (128)
+     - Each L1 line's tag (128), each entry of the miss request queue (8), the window of the block being read
    * - ``mc_l1_banks``, ``mc_rotator``
      - The response beat, the block's parameters, the bank words, the row held for the filter
    * - ``mc_hfilter``, ``mc_vfilter``

@@ -398,10 +398,21 @@ module mc_l1_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_issue) begin
-      request_tile[request_tail[REQUEST_INDEX_W-1:0]] <= {walk_ref, tile_y, tile_x};
-      request_id[request_tail[REQUEST_INDEX_W-1:0]] <= walk_line;
+  // Each queue entry has a clock gate of its own, open when a miss is
+  // written to it and while the domain is in reset.
+  for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request
+    logic entry_clk;
+
+    mc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable((request_issue && request_tail[REQUEST_INDEX_W-1:0] == REQUEST_INDEX_W'(e)) | ~rst_n),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      request_tile[e] <= {walk_ref, tile_y, tile_x};
+      request_id[e] <= walk_line;
     end
   end
 
@@ -487,10 +498,19 @@ module mc_l1_ctrl
   assign start_ways = block_ways[read_ptr[SLOT_W-1:0]];
 
   // Keep the lines of the block being read
-  always_ff @(posedge clk) begin
-    if (start_take) begin
-      block_window <= read_window;
-    end
+  // The register's clock gate opens when a block starts and while the domain
+  // is in reset.
+  logic block_clk;
+
+  mc_clock_gate u_block_gate (
+    .clk(clk),
+    .enable(start_take | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_window <= read_window;
   end
 
   // Advance the read pointer
