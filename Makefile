@@ -208,7 +208,8 @@ $(INTERP_RESULTS)/1_2_yosys.v: $(SUMS)/handover-interp.sha256
 
 # Restart from the stage whose scripts changed
 INTERP_FLOORPLAN_SCRIPTS := flow/mc_interp/config.mk flow/interp_pins.tcl flow/interp_macros.tcl \
-	flow/keep_out.tcl flow/interp_pdn.tcl flow/scan_swap.tcl $(BUILD)/mc_interp/floorplan.mk
+	flow/keep_out.tcl flow/interp_pdn.tcl flow/floorplan_finish.tcl flow/scan_swap.tcl flow/clock_gate_vt.tcl \
+	$(BUILD)/mc_interp/floorplan.mk
 $(SUMS)/floorplan-interp.sha256: $(INTERP_FLOORPLAN_SCRIPTS)
 $(BUILD)/mc_interp/floorplan.stamp: $(SUMS)/floorplan-interp.sha256
 	rm -f $(INTERP_RESULTS)/[2-9]_*
@@ -425,7 +426,8 @@ $(TOP_RESULTS)/1_2_yosys.v: $(SUMS)/handover-top.sha256 $(INTERP_ABSTRACT)/mc_in
 	cp $(TOP_NETLIST) $@
 
 TOP_FLOORPLAN_SCRIPTS := flow/tullow_mc/config.mk flow/top_pins.tcl flow/top_macros.tcl \
-	flow/keep_out.tcl flow/top_pdn.tcl flow/scan_swap.tcl $(BUILD)/tullow_mc/floorplan.mk
+	flow/keep_out.tcl flow/top_pdn.tcl flow/floorplan_finish.tcl flow/scan_swap.tcl flow/clock_gate_vt.tcl \
+	$(BUILD)/tullow_mc/floorplan.mk
 $(SUMS)/floorplan-top.sha256: $(TOP_FLOORPLAN_SCRIPTS)
 $(BUILD)/tullow_mc/floorplan.stamp: $(SUMS)/floorplan-top.sha256
 	rm -f $(TOP_RESULTS)/[2-9]_*

@@ -476,7 +476,10 @@ Clock gating
 Every clock gate is the kit's ``ICGx1`` cell behind ``mc_clock_gate``, and gates registers that are loaded now and
 then. Its enable is the register's load condition ORed with the inverted local reset, and its test enable is
 ``scan_en``. A gate is therefore open while its domain is in reset, so the registers behind it take their reset value
-(or simply load), and it is open throughout scan shift.
+(or simply load), and it is open throughout scan shift. The RTL names the LVT gate. The layout flow gives every gate
+the RVT master of the same footprint in its floorplan step, before placement and the clock tree, so that every later
+step times the gate as it stays and the tree builder balances the gated branches with it. The RVT gate leaks about a
+sixth of the LVT gate's power at the slow corner, and the leakage recovery stage leaves gates as it finds them.
 
 .. list-table::
    :header-rows: 1

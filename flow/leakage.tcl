@@ -153,9 +153,10 @@ if {$check eq "setup"} {
   set keep $::env(LEAKAGE_KEEP)
 
   # Sort the standard cells and pick the candidates
-  # Clock tree cells and clock gates keep LVT, so that insertion delay and
-  # skew stay as built, and so do the port registers that LEAKAGE_KEEP names,
-  # whose outputs are timed from the clock pin, and the spare cells.
+  # Clock tree cells keep LVT and clock gates keep the master that the
+  # floorplan step gave them, so that insertion delay and skew stay as built,
+  # and so do the port registers that LEAKAGE_KEEP names, whose outputs are
+  # timed from the clock pin, and the spare cells.
   set cells {}
   set candidates {}
   foreach inst [$block getInsts] {

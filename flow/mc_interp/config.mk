@@ -31,8 +31,13 @@ export MAX_ROUTING_LAYER = M6
 # Scan
 export SCAN_PLAIN = *rst_sync*
 export SCAN_CHAINS = core_clk {0 1 2 3}
-export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_finish.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Clock gates
+# The floorplan step gives every clock gate the RVT master, before placement
+# and the tree. An LVT gate leaks about six times as much at the slow corner.
+export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 
 # Placement
 export PLACE_DENSITY = 0.62

@@ -56,12 +56,14 @@ for netlist in "${verilog[@]}"; do
   arguments+=(--netlist "$netlist")
 done
 python3 tests/scan/scan_bench.py "${arguments[@]}" --top "$top" --out "$work" \
-  --kit-models "$kit_models" --exclude-cell ICGx1_ASAP7_75t_L || fail "chains not traced"
+  --kit-models "$kit_models" --exclude-cell ICGx1_ASAP7_75t_L --exclude-cell ICGx1_ASAP7_75t_R \
+  || fail "chains not traced"
 
 # Shift through every chain
 {
   echo "$work/cells.v"
   ls tb/macros/*.sv
+  echo tests/scan/clock_gate_rvt.sv
   printf "%s\n" "${verilog[@]}"
   echo "$work/tb_scan.sv"
 } > "$work/files.f"
