@@ -376,8 +376,8 @@ module mc_l1_ctrl
   // head pointer.
   logic                   request_issue;
   logic                   request_load;
-  logic [L2_TILE_W-1:0]   request_tile [REQUEST_DEPTH];
-  logic [L1_LINE_W-1:0]   request_id [REQUEST_DEPTH];
+  logic [REQUEST_DEPTH-1:0][L2_TILE_W-1:0] request_tile;
+  logic [REQUEST_DEPTH-1:0][L1_LINE_W-1:0] request_id;
 
   assign request_issue = walk_advance && walk_alloc;
   assign request_load = l2req_ready || !l2req_valid;
@@ -401,7 +401,9 @@ module mc_l1_ctrl
   // Each queue entry has a clock gate of its own, open when a miss is
   // written to it and while the domain is in reset.
   for (genvar e = 0; e < REQUEST_DEPTH; e++) begin : g_request
-    logic entry_clk;
+    logic                 entry_clk;
+    logic [L2_TILE_W-1:0] tile;
+    logic [L1_LINE_W-1:0] id;
 
     mc_clock_gate u_entry_gate (
       .clk(clk),
@@ -411,9 +413,12 @@ module mc_l1_ctrl
     );
 
     always_ff @(posedge entry_clk) begin
-      request_tile[e] <= {walk_ref, tile_y, tile_x};
-      request_id[e] <= walk_line;
+      tile <= {walk_ref, tile_y, tile_x};
+      id <= walk_line;
     end
+
+    assign request_tile[e] = tile;
+    assign request_id[e] = id;
   end
 
   // Send a miss to the L2
