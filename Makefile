@@ -117,7 +117,7 @@ help:
 	@echo "  fault-handoff-sdc the manifest check on a hand-off whose SDC sources a file, which must fail"
 	@echo "  status-sample    error beats around a status read's sample cycle (fault-status-sample must fail)"
 	@echo "  unit-benches     unit benches of the L2 and the partition: queued reads, miss entry wrap, head rule,"
-	@echo "                   error token in the filters (fault-unit-benches must fail on each)"
+	@echo "                   error token in the filters, L1 hits of repeated blocks (fault-unit-benches must fail on each)"
 	@echo "  power-per-sample standard-cell power of the whole block per sample, against release 2.1 (fault-power-per-sample)"
 	@echo "  throughput       workload figure and cycle accounting, seed 1 at the bench's latency (fault-throughput)"
 	@echo "  metal-eco-source copy of rtl, model, tb and tests with METAL_ECO_PATCH applied (metal-only ECO kit)"
@@ -1445,7 +1445,8 @@ fault-status-sample:
 	bash tests/faults/status_sample_late_clear.sh rtl
 
 # Unit benches of the L2 and the partition, and each on its own faulty RTL
-UNIT_FAULTS := units_queued_read_depth8 units_miss_wrap_binary_tail units_head_rule_window_present units_filter_token
+UNIT_FAULTS := units_queued_read_depth8 units_miss_wrap_binary_tail units_head_rule_window_present units_filter_token \
+	units_l1_hits_list_bit
 
 .PHONY: unit-benches fault-unit-benches
 unit-benches:

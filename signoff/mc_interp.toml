@@ -54,6 +54,21 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 
+# More benches for the mutant and coverage checks
+# The L1 hit bench sends every block twice on the partition alone and fails
+# if the repeat sends a request to the L2 or gives other beats: the workload
+# bench checks the samples, not whether the L1 kept its lines. One more seed
+# of the random test follows the head rule's timing further.
+[[extra_bench]]
+top = "tb_l1_hits"
+files = ["tests/l1_hits/tb_l1_hits.sv"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "tb_tullow_mc"
+files = ["rtl/top/mc_axi_fabric_ctrl.sv", "rtl/top/mc_axi_fill_fifo.sv", "rtl/top/mc_axi_rd.sv", "rtl/top/mc_axi_req_fifo.sv", "rtl/top/mc_axi_reset_delay.sv", "rtl/top/mc_dispatch.sv", "rtl/top/mc_front.sv", "rtl/top/mc_front_fifo.sv", "rtl/top/mc_l2.sv", "rtl/top/mc_l2_arb.sv", "rtl/top/mc_l2_ctrl.sv", "rtl/top/mc_l2_miss.sv", "rtl/top/mc_l2_xbar.sv", "rtl/top/mc_merge.sv", "rtl/top/mc_parser.sv", "rtl/top/tullow_mc.sv", "tb/tb_pkg.sv", "tb/tb_axi_slave.sv", "tb/tb_protocol.sv", "tb/tb_tullow_mc.sv"]
+plusargs = ["+test=random +seed=5"]
+
 # Scan is stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

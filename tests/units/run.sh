@@ -18,7 +18,7 @@ while [[ $# -gt 0 ]]; do
     *) benches+=("$1"); shift ;;
   esac
 done
-[[ ${#benches[@]} -gt 0 ]] || benches=(queued_read miss_wrap head_rule filter_token)
+[[ ${#benches[@]} -gt 0 ]] || benches=(queued_read miss_wrap head_rule filter_token l1_hits)
 time_limit=120
 if [[ ! -x tools/simulate.sh ]]; then
   echo "units: no tools/simulate.sh here, run from the project root"
@@ -101,6 +101,16 @@ for bench in "${benches[@]}"; do
         || { failed=$((failed + 1)); continue; }
       run_bench filter_token tb_filter_token "FILTER TOKEN PASS" 1 "+stall=0"
       run_bench filter_token_stalls tb_filter_token "FILTER TOKEN PASS" 2 "+stall=1"
+      ;;
+    l1_hits)
+      # Every block twice on the whole partition: the repeat hits in the L1 and gives the same beats
+      list_files tb_l1_hits "$rtl/common/mc_pkg.sv" "$rtl/common/mc_check_arm.sv" "$rtl/common/mc_clock_gate.sv" \
+        "$rtl/common/mc_sram_256x64.sv" "$rtl/interp/mc_blk_queue.sv" "$rtl/interp/mc_hfilter.sv" \
+        "$rtl/interp/mc_interp.sv" "$rtl/interp/mc_l1_banks.sv" "$rtl/interp/mc_l1_ctrl.sv" "$rtl/interp/mc_out_fifo.sv" \
+        "$rtl/interp/mc_rotator.sv" "$rtl/interp/mc_vfilter.sv" "$source_root/tb/macros/ICGx1_ASAP7_75t_L.sv" \
+        "$source_root/tb/macros/fakeram_256x64.sv" "$source_root/tests/l1_hits/tb_l1_hits.sv" \
+        || { failed=$((failed + 1)); continue; }
+      run_bench l1_hits tb_l1_hits "BENCH PASS" 1 "+seed=1" "^l1_hits: "
       ;;
     *)
       echo "units: no bench named $bench"
