@@ -33,7 +33,7 @@ module partition_monitor #(
   input logic                          request_room,
   input logic [3:0]                    request_head,
   input logic [3:0]                    request_tail,
-  input logic [6:0]                    request_id [REQUEST_DEPTH],
+  input logic [REQUEST_DEPTH-1:0][6:0] request_id,
   input logic                          l2req_valid,
   input logic [6:0]                    l2req_id,
 
