@@ -114,3 +114,82 @@ The changes
 * Flow: the floorplan step gives every clock gate the RVT master of its footprint (``flow/clock_gate_vt.tcl``,
   ``CLOCK_GATE_CELL``), before placement, so that placement, the tree builder and every repair time the gate as it
   stays. The specification's section Clock gating says so.
+
+The layout that carries them
+----------------------------
+
+Both levels were laid out again in the working build folder with the changes (``make leakage-interp``, then
+``make eco-top``, at 8 threads), and then twice more at the top alone as its ECO settings changed (below). These are
+development builds, not a release run; release run 3.0 (``runs/release_3_0.rst``) gives the figures of record.
+
+.. list-table:: One partition after its leakage stage, slow corner, working build of commit ``9c3aaaa``
+   :header-rows: 1
+
+   * - Cells
+     - First layout (``9382b8f``)
+     - With the changes
+   * - Clock gates
+     - 203 LVT, 5.21 uW
+     - 212 RVT, 0.79 uW
+   * - LVT logic
+     - 2,170, 15.73 uW
+     - 1,978, 14.21 uW
+   * - LVT repair buffers
+     - 208, 1.31 uW
+     - 94, 0.57 uW
+   * - RVT hold buffers
+     - 2,627, 2.86 uW
+     - 3,602, 3.97 uW
+   * - All standard cells
+     - 111.7 uW
+     - 106.5 uW
+
+The stage started from 126.0 uW and 4,915 LVT candidates (first layout: 128.3 uW and 5,077). The top's own cells
+came to 135.5 uW after their stage (141.1 uW on the first layout), its 189 clock gates to 0.76 uW (5.22 uW). Each
+partition holds 975 more hold buffers than on the first layout, 1.1 uW of them; which change of the tree they
+follow was not traced. The partition's workload power falls from 34.54 mW to 34.03 mW, its cells' share from
+8.264 mW to 7.755 mW, and the standard cells' power per sample, with the top's cells at 11.339 mW (sign-off's power
+check on the first of these top builds), comes to about 13.67 pJ against the bound of 14.107 pJ.
+
+Two findings on the way
+^^^^^^^^^^^^^^^^^^^^^^^
+
+* The first form of the request queue's gates wrote each entry of the unpacked array ``request_tile`` from its own
+  process. Sign-off's ``rtl`` check then read the array as a memory with eight write ports and stopped
+  (``$mem_v2``, no Liberty cell). The entries are now registers of their own generate blocks, read through a packed
+  array (commit ``6ec03e3``). The function is the same; the unit benches and the four-state check pass on both forms.
+* The RTL change moved the partition's mutant draw, and continuous integration's mutant check of the partition failed
+  at 24 of 30 (the bar is 26). Of the six survivors, three are answered by tests: the L1 hit bench
+  (``tests/l1_hits``) catches a tag gate's clock held low and the tag's list bit taken from the neighbouring queue
+  slot, which change which lines hit but not the samples, and random seed 5 of the workload bench catches a head
+  window column bit inverted. Sign-off runs both as extra benches of the partition. More runs of the workload bench on
+  continuous integration's mutant build (random seeds 3 to 40; directed, edges, axi_errors, l1_lru, l2_hits,
+  workload and fifo_full at AXI latencies 3, 4, 60 and 150; the three reset tests, l1_lru, l2_hits, edges and
+  directed at seeds 2 to 4) caught none of
+  the other three: an L1 bank's chip enable held on, an extra bank read enable held on, and a filter gate's
+  reset term held off. In the partition's next sign-off run the first two were set aside as reads that no output
+  uses and the third was proved equivalent, as the mutant check provides, and their replacements were caught: 100%
+  of the main draw. The control draw stayed at 85% (17 of 20, bar 14); its three survivors are a use count bit, a
+  use count decrement and the rotator's block gate's reset term.
+
+The top's ECO settings
+^^^^^^^^^^^^^^^^^^^^^^
+
+The first top built on the new partition missed two targets, and its ECO stage's settings changed (commit
+``7c4dc58``), each from what its reports showed:
+
+* Sign-off setup read +23.4 ps, on the merge path from ``u_front.u_merge.entry[36]`` to ``ipred_ready[0]``, which
+  the ECO's own extraction read at 32.7 ps. The setup round's margin went from 25 to 40 ps, so that the round repairs
+  that path on its own reading. It reached 34.1 ps there, and sign-off then read +25.5 ps on the same path.
+* Flat skew read 99.2 ps against the release's 95. The clock round counts each partition at its pin plus a fixed
+  figure for its latest register, 236 ps since the lean flow; flat timing now read the partitions' latest registers
+  255 to 260 ps behind their pins (the partition alone, from its pin: 232.8 ps against release 2.1's 227.1 ps). The
+  figure went to 256 ps, and flat skew read 87.8 ps.
+* ``pred_valid`` then read 573.6 ps from the clock pin in flat timing against the release's 573. The pin margin of
+  the clock round went from 8 to 10 ps, and flat timing read 572.2 ps with skew 83.7 ps.
+
+With these, the working build read sign-off setup +32.9 ps and hold +8.6 ps at the partition (its full sign-off,
+without ``--record``, failed only the ``record`` check), +25.5 ps and +11.1 ps at the top (slack check alone), and
+flat setup +25.2 ps, hold +6.4 ps, insertion delay 516.3 ps and ``cmd_ready`` 614.3 ps. The top's setup margin is
+0.5 ps over its target; the flow's and sign-off's readings of the merge path differ by about 9 ps, which no setting
+of the round removes.

@@ -119,3 +119,7 @@ spares_tree_before_top,tullow_mc,sign-off --only,25.4,0,8.0,,,,44221,"commit 8d2
 spares_tree_final_top,tullow_mc,sign-off --only,20.3,0,10.4,,,,44019,"commit c3724a7; 117.3237 mW; setup under the +25 ps release bar (pred_ready into the pocket); flat timing passes, pred_* fast hold +5.2 ps"
 first_layout_3_0_interp,mc_interp,sign-off,35.1,0,9.5,,clean,7421.7,42547,"commit 9382b8f, sixth attempt's RTL, spares after the tree; 34.54 mW; leakage 111.7 uW; fails record alone (no --record)"
 first_layout_3_0_top,tullow_mc,sign-off,32.9,0,12.8,,clean,7723.4,44913,"commit 9382b8f; 117.63 mW own, 255.78 mW with the partitions; gatesim failed random seed 2 on the synthesized netlist until the assertion fix of e32cbf1, 24 of 24 after; leakage 587.9 uW whole block"
+power_recovery_top_first,tullow_mc,sign-off --only,36.6,0,12.1,,,,45013,"commit 1080b61 working build, RVT clock gates and the first form of the L1 controller's gates; top leakage 141.3 uW after its stage"
+power_recovery_top_margin25,tullow_mc,sign-off --only,23.4,0,11.4,,,,,"commit 9c3aaaa working build; merge path to ipred_ready[0] read 32.7 ps by the flow's extraction; flat skew 99.2 ps with the partition figure at 236 ps"
+release_3_0_interp,mc_interp,sign-off,32.9,0,8.6,,clean,7487.1,43277,"release run 3.0, commit 7c4dc58; SIGNOFF PASS; 34.03 mW; leakage 106.5 uW; mutants 100% and 85% with the extra benches"
+release_3_0_top,tullow_mc,sign-off,25.5,0,11.1,,clean,7706.5,44563,"release run 3.0, commit 7c4dc58; SIGNOFF OPEN on throughput (3444); 253.98 mW with the partitions; 561.5 uW leakage and 13.671 pJ a sample for the whole block"

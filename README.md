@@ -9,79 +9,72 @@ L2, AXI read master and merge, and four copies of the interpolation partition `m
 
 ![The top after routing (make pictures): the four partitions at the corners in dark green, the L2's eight data banks in yellow and numbered, its two tag arrays in cyan, the coefficient table in magenta and the fill FIFO in red, with the top's cells and dimmed signal wires in the centre strip and the east channel to the ports, and a colour legend below](doc/images/tullow_mc_small.png)
 
-**Status: the released block is release 2.1, whose partition is signed off and whose top is not. Release 3.0 is
-in progress on the mainline and not yet made.** Release 2.1 (commit `8875724`, `runs/release_2_1.rst`) is a
-metal-only revision of release 2.0: the status word's two error flags clear on read and bits 19:16 give the status
-revision, 1 (specification, section Status word). Its partition gives SIGNOFF PASS and its top SIGNOFF OPEN on the
-throughput goal alone, at 3379 interpolated samples per kilocycle against 4000. The tables below hold release 2.1's
-figures unless a row says otherwise.
-
-The mainline holds release 2.1's status word in its RTL, testbench and case files, with release 2.1's ECO retired,
-and the sixth throughput attempt: 48 miss entries and AXI bursts, a fetch that walks four blocks, and blocks that
-start once the first seven rows of their window are present (`runs/throughput.rst`). The workload gives 3444 (mean of
-six seeds 3324). Its flow places the spare cells after the clock trees. The first layout of both levels
-(`runs/first_layout_3_0.rst`, a working build of commit `9382b8f`, not a release run) meets every timing target:
-sign-off setup +35.1 and +32.9 ps, hold +9.5 and +12.8 ps, flat skew 82.7 ps. Every sign-off check passes but the
-throughput goal and the two that need a recorded release run, after a gate-level miss was traced to an assertion
-armed too widely and fixed. Two targets miss: standard-cell leakage at 587.9 uW against 570, and standard-cell power
-per sample at 14.292 pJ against release 2.1's 14.107 (section Release 3.0, in progress).
+**Status: the released block is release 3.0 (commit `7c4dc58`, `runs/release_3_0.rst`), whose partition is signed
+off and whose top is not.** Its partition gives SIGNOFF PASS and its top SIGNOFF OPEN on the throughput goal alone,
+at 3444 interpolated samples per kilocycle (mean of six seeds 3324) against 4000. Release 3.0 is a new base revision:
+release 2.1's status word in the RTL; the sixth throughput attempt, with 48 miss entries and AXI bursts, a fetch
+that walks four blocks and blocks that start once the first seven rows of their window are present
+(`runs/throughput.rst`); clock gates for two registers of the L1 controller and RVT clock gates
+(`runs/power_recovery_3_0.rst`); and the spare cells placed after the clock trees. It meets every target of the
+release but the throughput: sign-off setup +32.9 and +25.5 ps, hold +8.6 and +11.1 ps, flat skew 83.7 ps,
+standard-cell leakage 561.5 uW (bound 570) and 13.671 pJ of standard-cell power per sample (release 2.1: 14.107).
+The top's cell area, 7,706.5 um2, lies 6.5 um2 over the lean flow's target of 7,700 um2. The tables below hold
+release 3.0's figures unless a row says otherwise.
 
 ## Targets and results
 
 SRAM timing rests on typical-only views derated by 10%, the top's on the partition's views, and the drop on assumed
-memory powers, so these figures are estimates. The Top column is release 2.1's ECO top; the section Release 2.1 sets
-it beside release 2.0's top.
+memory powers, so these figures are estimates. The figures are release run 3.0's (commit `7c4dc58`); release 2.1's
+metal-only ECO and its own targets are in the section Release 2.1.
 
 | Target | Required | Partition | Top | Source |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns, >= +25 ps after leakage recovery | +31.9 ps | +31.4 ps; flat +31.2 ps (floor +20) | sign-off, flat timing |
-| Hold, fast corner | >= 0 | +4.4 ps | +9.9 ps; flat +7.8 ps | sign-off, flat timing |
-| Port hold, inputs at the fast corner | >= +5 ps | | +9.9 ps (`axi_rdata[77]`) | hand-off SDC, within 1 ps of sign-off |
-| Port hold, `pred_*` and `cmd_ready`, from the mean arrival | >= +5 ps at both corners and modes | | +31.4 ps slow, +15.9 ps fast (`pred_valid`) | flat timing |
-| Insertion delay, all levels | <= 590 ps | | 498.8 ps | flat timing |
-| Skew, all levels | <= 100 ps (target 95) | | 87.0 ps | flat timing |
-| Prediction port from the clock pin | <= 578 ps (target 573) | | 569.5 ps | flat timing |
-| `cmd_ready` from the clock pin | <= 628 ps (target 623) | | 607.7 ps | flat timing |
-| Clock slew at registers, typical | <= 60 ps | pass | pass (worst gated leaf 51.6 ps) | sign-off clocks, `make report-top` |
-| Placed and routed cells, top | <= 47,000 | | 43,285 | sign-off |
-| Cell area, top | <= 7,700 um2 | | 7,425.4 um2 | sign-off |
-| Spare cells | 0.5 to 1% of cells, every cell within 40 um of a group | 288 (0.68%), 32.4 um | 340 (0.79%), 33.0 um | `make check-floorplan` |
-| ECO: cells added, removed, resized, moved | 0 each | | 0, 0, 0, 0 (12 spares used) | sign-off frozen and goals |
-| ECO: nets rerouted | <= 100 | | 35 | sign-off goals |
-| ECO: masks changed | M1 to M5 and V1 to V4 only | | M2 to M5 and V1 to V4 (2,434 shapes) | `make mask-changes` |
-| ECO: new paths | setup >= +25 ps, hold >= +5 ps | | +48.3, +34.9 ps | `make eco-paths` |
-| Standard-cell leakage, whole block, SS 100 C | <= 570 uW | 106.5 uW each | 559.2 uW with every level | `make report-vt` |
-| Power, whole block, workload | no higher than release 1.3 (253.94 mW); the ECO within 0.1 mW of release 2.0's 254.42 mW | 34.25 mW each | 254.45 mW with every level (1.3's bound missed) | sign-off power |
-| Sustained throughput | >= 4000 samples per kilocycle | | 3379 (open) | bench `+test=workload` |
+| Core clock, slow corner with 5% OCV | setup slack >= 0 at 1.111 ns, >= +25 ps after leakage recovery | +32.9 ps | +25.5 ps; flat +25.2 ps (floor +20) | sign-off, flat timing |
+| Hold, fast corner | >= +5 ps | +8.6 ps | +11.1 ps; flat +6.4 ps | sign-off, flat timing |
+| Port hold, inputs at the fast corner | >= +5 ps | | +17.8 ps (`axi_rdata[64]`) | flat timing; the hand-off SDC within 1.8 ps of sign-off |
+| Port hold, `pred_*` and `cmd_ready`, from the mean arrival | >= +5 ps at both corners and modes | | +15.4 ps slow, +6.4 ps fast (`pred_data[2]`) | flat timing |
+| Insertion delay, all levels | <= 590 ps | | 516.3 ps | flat timing |
+| Skew, all levels | <= 100 ps (target 95) | | 83.7 ps | flat timing |
+| Prediction port from the clock pin | <= 578 ps (target 573) | | 572.2 ps | flat timing |
+| `cmd_ready` from the clock pin | <= 628 ps (target 623) | | 614.3 ps | flat timing |
+| Clock slew at registers, typical | <= 60 ps | pass (54.0 ps) | pass (worst gated leaf 48.3 ps) | sign-off clocks, `make report-top` |
+| Placed and routed cells, top | <= 47,000 | | 44,563 | sign-off |
+| Cell area, top | <= 7,700 um2 | | 7,706.5 um2 (missed by 6.5 um2) | sign-off |
+| Spare cells | 0.5 to 1% of cells, every cell within 40 um of a group | 288 (0.67%), 32.2 um | 340 (0.76%), 33.8 um | `make check-floorplan` |
+| Standard-cell leakage, whole block, SS 100 C | <= 570 uW | 106.5 uW each | 561.5 uW with every level | `make report-vt` |
+| Standard-cell power per interpolated sample, workload | <= release 2.1's 14.107 pJ | 7.755 mW of cells each | 13.671 pJ (42.374 mW of cells) | `make power-per-sample` |
+| Power, whole block, workload | (release 1.3: 253.94 mW, release 2.1: 254.45 mW) | 34.03 mW each | 253.98 mW with every level | sign-off power |
+| Sustained throughput | >= 4000 samples per kilocycle | | 3444, mean of six seeds 3324 (open) | bench `+test=workload`, `tests/throughput/run.sh` |
 | Testbench on RTL and netlists | every run passes | 24 of 24 gate-level items | 24 of 24 | sign-off bench and gatesim |
 | Reset sweep on netlists | every run passes | pass | pass | `tests/reset_sweep/netlists.sh` |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% (patched copy) | sign-off |
-| Mutants | 26 of 30, 14 of 20 in control | 28 and 17 | 30 and 20 (patched copy) | sign-off |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 30 and 17 | 30 and 19 | sign-off |
 | SLVT cells | 0 at every level | 0 | 0 | `scripts/check_vt.py` |
-| Static IR drop | partition 0.75%, top 1.75% | 0.37% | 1.55% | sign-off |
+| Static IR drop | partition 0.75%, top 1.75% | 0.37% | 1.54% | sign-off |
 | DRC, LVS, router | clean | clean | clean | sign-off |
-| Outline | the specification's range | 18,441 um2 | 112,907 um2 | sign-off goals |
+| Outline | the specification's range | 18,441 um2 | 113,421 um2 | sign-off goals |
 | Channels between hard edges | <= 12 um | pass | pass (11.88 um) | `make check-floorplan` |
-| Hand-off SDC against sign-off | within 3 ps at every port | 0.8 ps | 1.2 ps | `make sdc-compare-handoff` |
+| Hand-off SDC against sign-off | within 3 ps at every port | 0.4 ps | 1.8 ps | `make sdc-compare-handoff` |
 
 The flat skew spans every register of both levels, the port pocket's registers included, which are clocked early on
-purpose. Port hold from the mean arrival counts from the mean clock arrival over the top's registers (468.9 ps at the
-slow and 277.7 ps at the fast corner), as the specification states the budgets. The targets in brackets are the
-release's, 5 ps inside the specification's limits. The clock trees take 10.19 mW of release 2.0's 254.42 mW: 2.70 mW in the
-top's tree and 1.87 mW in each partition's.
+purpose. Port hold from the mean arrival counts from the mean clock arrival over the top's registers (460.8 ps at the
+slow and 279.7 ps at the fast corner), as the specification states the budgets. The targets in brackets are the
+release's, 5 ps inside the specification's limits. The clock trees take 9.84 mW of the 253.98 mW: 2.72 mW in the
+top's tree and 1.78 mW in each partition's. The top's cell-count and cell-area targets are the lean flow's (release
+1.2); release 3.0's throughput change added 220.7 um2 of cells at the top (`runs/throughput.rst`).
 
 ## Cell counts
 
 | Level | Planned | Synthesized | Placed and routed | Spares among them |
 |---|---|---|---|---|
-| `mc_interp` (each of four) | about 27,000 | 36,162 | 42,489 | 288 |
-| `tullow_mc` (own cells) | about 17,000 | 34,730 | 43,285 | 340 |
-| All levels | about 125,000 | 179,378 | 213,241 | 1,492 |
+| `mc_interp` (each of four) | about 27,000 | 35,998 | 43,277 | 288 |
+| `tullow_mc` (own cells) | about 17,000 | 35,780 | 44,563 | 340 |
+| All levels | about 125,000 | 179,772 | 217,671 | 1,492 |
 
 The synthesized counts lie above the plan for these reasons. Every flop is a scan flop,
 and synthesis keeps every register (about 5% more cells) so that the sign-off's RTL check can follow them. The
 partition has the two-way L1 and a block queue of eight, and the top has sixteen wait entries and a read queue of
-four for each partition and the L2's wake registers, all added for throughput after the plan
+four for each partition, the L2's wake registers and 48 miss entries, all added for throughput after the plan
 (`runs/throughput.rst`). Layout adds the clock trees, hold buffers, repeaters on the
 long nets between the partitions and the centre strip, the port cells and the spare cells (`runs/top_lean.rst` and
 `runs/top_repair.rst` break them down; `make report-top` counts them on a build).
@@ -91,38 +84,40 @@ long nets between the partitions and the centre strip, the port cells and the sp
 Each level carries groups of RVT spare cells on a grid over its standard-cell area, none under a macro, in a halo
 or in a keep-out, with every standard cell within 40 um of a group (specification, section Floorplan). A group holds
 inverters, NAND2, NOR2, AOI21, OAI22, a buffer and a scan flop, with inputs tied through tie cells and outputs open.
-The spare flops are clocked by `core_clk` and stay off the scan chains. `make spares-interp` and `make spares-top`
-write each level's spare map, and `make handoff` delivers it (integration notes, section Spare cells). Release
-2.1's ECO uses 12 of the top's spares (5 inverters, 3 NAND2, 3 AOI21, 1 NOR2, no flop); the delivered map marks
-them, and `doc/images/tullow_mc_spares.png` shows them.
+The clock tree step places them once the tree is built, and each spare flop joins the nearest leaf of `core_clk`
+ahead of the clock gates, through a buffer of its own where that leaf's registers lie more than 20 um away. The
+spare flops stay off the scan chains. `make spares-interp` and `make spares-top` write each level's spare map, and
+`make handoff` delivers it (integration notes, section Spare cells). Release 3.0 uses none;
+`doc/images/tullow_mc_spares.png` shows the top's.
 
 | Level | Groups | Cells | Cell area | Share of routed cells | Farthest cell from a group |
 |---|---|---|---|---|---|
-| `mc_interp` (each) | 18 | 288 | 28.9 um2 | 0.68% | 32.4 um |
-| `tullow_mc` | 34 | 340 | 36.2 um2 | 0.79% | 33.0 um |
+| `mc_interp` (each) | 18 | 288 | 28.9 um2 | 0.67% | 32.2 um |
+| `tullow_mc` | 34 | 340 | 36.2 um2 | 0.76% | 33.8 um |
 
 ## Vt mix and leakage
 
-Every level uses LVT and RVT cells only. After routing, the leakage recovery stage swaps LVT cells to the RVT cell of
-the same footprint wherever every path through them keeps 30 ps of setup, ranked by leakage saved per ps of added
-delay; clock trees, clock gates, the port pocket's registers and the spares stay as they are
-(`runs/leakage_recovery.rst`). The table gives the release 2.0 layouts' standard cells by Vt and their leakage at
-the slow corner (SS, 100 C, 0.63 V) and the typical one (TT, 25 C, 0.70 V), in functional mode with default state
-probabilities, after the stage and, in brackets, before it. Clock gates count with the clock tree. `make report-vt`
-and `make report-vt-before` make it on a build, and `runs/release_2_0.rst` gives every class. Release 2.1's ECO
-swaps no cell and uses RVT spares already counted here, so the table holds for its top too.
+Every level uses LVT and RVT cells only. The floorplan step gives every clock gate the RVT master, before placement
+and the tree (`runs/power_recovery_3_0.rst`). After routing, the leakage recovery stage swaps LVT cells to the RVT
+cell of the same footprint wherever every path through them keeps 30 ps of setup, ranked by leakage saved per ps of
+added delay; clock trees, clock gates, the port pocket's registers and the spares stay as they are
+(`runs/leakage_recovery.rst`). The table gives release 3.0's standard cells by Vt and their leakage at the slow
+corner (SS, 100 C, 0.63 V) and the typical one (TT, 25 C, 0.70 V), in functional mode with default state
+probabilities, after the stage and, in brackets, before it. Clock gates count with the clock tree, whose buffers are
+LVT and whose gates RVT. `make report-vt` and `make report-vt-before` make it on a build (here the working build of
+commit `7c4dc58`, whose final DEFs equal the release run's), and `runs/release_3_0.rst` gives every class.
 
 | Level | LVT cells | RVT cells | Clock tree | Hold buffers | Spares | Leakage, slow | Leakage, typical |
 |---|---|---|---|---|---|---|---|
-| `mc_interp` (each) | 2,495 (3,961) | 39,994 | 855 LVT | 2,967 RVT | 288 RVT | 106.5 uW (117.5) | 8.6 uW (9.8) |
-| `tullow_mc` (own cells) | 3,608 (8,125) | 39,677 | 1,100 LVT | 1,316, 5 of them LVT | 340 RVT | 133.1 uW (168.1) | 11.0 uW (14.8) |
-| Whole block | 13,588 (23,969) | 199,653 | 4,520 LVT | 13,179 RVT, 5 LVT | 1,492 RVT | 559.2 uW (638.0) | 45.5 uW (54.0) |
+| `mc_interp` (each) | 2,659 (5,449) | 40,618 | 534 LVT, 212 RVT | 3,602 RVT | 288 RVT | 106.5 uW (126.0) | 8.5 uW (10.6) |
+| `tullow_mc` (own cells) | 3,667 (9,074) | 40,896 | 957 LVT, 189 RVT | 1,076 RVT | 340 RVT | 135.5 uW (178.0) | 11.1 uW (15.7) |
+| Whole block | 14,303 (30,870) | 203,368 | 3,093 LVT, 1,037 RVT | 15,484 RVT | 1,492 RVT | 561.5 uW (681.9) | 45.2 uW (58.2) |
 | Memories, all 29 | | | | | | 3,738.1 uW (estimate) | 3,738.1 uW |
 
-Release 1.3's standard cells leaked 672.5 uW at the slow corner and 57.7 uW at the typical one. The clock trees, all
-LVT, now give 102.1 uW of the 559.2 uW. The memories have typical Liberty only (25 C), which serves at both corners,
-so their slow figure is an estimate and understates them. The partitions count at their own layout's figures, since
-their abstract carries no leakage.
+Release 2.1's standard cells leaked 559.2 uW at the slow corner, and the first layout of release 3.0's RTL 587.9 uW.
+The clock trees now give 83.8 uW of the 561.5 uW (79.9 uW in LVT buffers, 3.9 uW in RVT gates). The memories have
+typical Liberty only (25 C), which serves at both corners, so their slow figure is an estimate and understates them.
+The partitions count at their own layout's figures, since their abstract carries no leakage.
 
 ## Releases
 
@@ -131,6 +126,7 @@ the working repository and do not travel with a clone; check out the commit inst
 
 | Release | Commit | Record | Partition | Top | Top cells, cell area |
 |---|---|---|---|---|---|
+| 3.0 | `7c4dc58` | `runs/release_3_0.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 44,563, 7,706.5 um2 |
 | 2.1 | `8875724` | `runs/release_2_1.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput), the ECO top and the release 2.0 top | 43,285, 7,425.4 um2 |
 | 2.0 | `d1afa88` | `runs/release_2_0.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput) | 43,285, 7,425.4 um2 |
 | 1.3 | `6ad88b0` | `runs/release_1_3.rst` | SIGNOFF PASS | SIGNOFF OPEN (throughput), the ECO top and the release 1.2 top | 43,324, 7,405.4 um2 |
@@ -155,36 +151,49 @@ change list.
 Release 1.1 repaired nothing after global routing; that flow is not kept on later commits. Its sign-off
 record (`runs/signoff.csv` at that commit) holds its own figures.
 
-### Release 3.0, in progress: the sixth throughput attempt as a new base revision
+### Release 3.0: the sixth throughput attempt as a new base revision
 
-Release 3.0 is not made. Its design is on the mainline, and its first layout is a working build of commit `9382b8f`
-(`runs/first_layout_3_0.rst`), with sign-off run without `--record`. Against release 2.1:
+Release 3.0 builds from commit `7c4dc58` (`runs/release_3_0.rst`): `make signoff SIGNOFF_FLAGS=--record`, then
+`make handoff`, from one clean checkout, as for release 2.0. It takes release 2.1's status word into the RTL, with
+bits 19:16 naming the status revision (1, as in release 2.1), and lays both levels out again with the spare cells
+after the clock trees. Its changes against release 2.1:
 
-| Figure | Release 2.1 | Mainline build of `9382b8f` |
+- Throughput (sixth attempt, `runs/throughput.rst`): 48 miss entries and AXI bursts in flight, a fetch that walks
+  four blocks, and blocks that start once window rows 0 to 6 are present. The workload gives 3444 against 3379 (mean
+  of six seeds 3324 against 3260), short of 4000; the pending row holds the figure and what limits it. Cost: 211
+  cells and 60.5 um2 a partition, 824 cells and 220.7 um2 at the top, from the synthesized netlists.
+- Power (`runs/power_recovery_3_0.rst`): clock gates for the L1 controller's block window and its eight miss request
+  entries (375 cells and 30.0 um2 fewer a partition, 0.51 mW less a partition on the workload), and every clock gate
+  RVT from the floorplan step on (each gate leaks a sixth of the LVT gate's power).
+- Flow: the spare cells come after the clock tree, each spare flop on its nearest leaf
+  (`runs/spares_after_tree.rst`); the partition's boundary inputs get 15 ps of hold margin in the flow
+  (`runs/partition_port_hold.rst`); the top's ECO setup round aims at 40 ps, its clock round counts a partition's
+  latest register at 256 ps behind its pin, and its pin margin is 10 ps (`runs/power_recovery_3_0.rst`).
+- Tests: the L1 hit bench (`tests/l1_hits`) and a fifth random seed run as extra benches of the partition's sign-off,
+  and the unit benches of the design review (`tests/units`).
+
+| Figure | Release 2.1 | Release 3.0 |
 |---|---|---|
 | Throughput, bench run (seed 1), mean of six seeds | 3379, 3260 | 3444, 3324 |
-| Cells and cell area, partition (each) | 42,489, 7,370.8 um2 | 42,547, 7,421.7 um2 |
-| Cells and cell area, top | 43,285, 7,425.4 um2 | 44,913, 7,723.4 um2 |
-| Utilization at sizing, partition and top | 53.8%, 51.8% | 54.2%, 52.0% |
-| Spares, partition and top | 288, 340 | 288, 360 |
-| Sign-off setup, partition and top | +31.9, +31.4 ps | +35.1, +32.9 ps |
-| Sign-off hold, partition and top | +4.4, +9.9 ps | +9.5, +12.8 ps |
-| Flat skew, insertion delay | 87.0, 498.8 ps | 82.7, 518.9 ps |
-| `pred_valid`, `cmd_ready` from the clock pin | 569.5, 607.7 ps | 570.6, 613.4 ps |
-| Worst port hold from the reference | +15.9 ps | +9.4 ps |
-| Standard-cell leakage, SS 100 C (bound 570 uW) | 559.2 uW | 587.9 uW (missed) |
-| Power, whole block, workload | 254.45 mW | 255.78 mW |
-| Standard-cell power per sample (bound: release 2.1's) | 14.107 pJ | 14.292 pJ (missed) |
-| Partition verdict | SIGNOFF PASS | 28 passed, `record` alone failed (no `--record`) |
-| Top verdict | SIGNOFF OPEN (throughput) | every check passed on its own but `record` and `levels` (no `--record`), throughput open |
+| Cells and cell area, partition (each) | 42,489, 7,370.8 um2 | 43,277, 7,487.1 um2 |
+| Cells and cell area, top | 43,285, 7,425.4 um2 | 44,563, 7,706.5 um2 |
+| Utilization at sizing, partition and top | 53.8%, 51.8% | 54.0%, 51.9% |
+| Spares, partition and top | 288, 340 | 288, 340 |
+| Sign-off setup, partition and top | +31.9, +31.4 ps | +32.9, +25.5 ps |
+| Sign-off hold, partition and top | +4.4, +9.9 ps | +8.6, +11.1 ps |
+| Flat skew, insertion delay | 87.0, 498.8 ps | 83.7, 516.3 ps |
+| `pred_valid`, `cmd_ready` from the clock pin | 569.5, 607.7 ps | 572.2, 614.3 ps |
+| Worst port hold from the reference (flat, fast corner) | +15.9 ps | +6.4 ps |
+| Standard-cell leakage, SS 100 C (bound 570 uW) | 559.2 uW | 561.5 uW |
+| Power, whole block, workload | 254.45 mW | 253.98 mW |
+| Standard-cell power per sample (bound: release 2.1's) | 14.107 pJ | 13.671 pJ |
+| Partition verdict | SIGNOFF PASS | SIGNOFF PASS |
+| Top verdict | SIGNOFF OPEN (throughput) | SIGNOFF OPEN (throughput) |
 
-Release 2.1's partition cell figures are those of release 2.0's partition. The cells and area by unit that the
-change adds are in `runs/throughput.rst` (211 cells and 60.5 um2 a partition, 824 cells and 220.7 um2 at the top).
-The top's gate-level check first failed one run on its synthesized netlist; the partition's L1 read latency
-assertion armed while the output FIFO had no room, and it now arms only when the H filter is ready (commit `e32cbf1`,
-netlists unchanged), after which the check passes 24 of 24. To make the release, leakage must lose 18 uW and the
-standard cells' power per sample 1.3%, and then `make signoff SIGNOFF_FLAGS=--record` and `make handoff` run from one
-clean checkout.
+Release 2.1's partition cell figures are those of release 2.0's partition, and its throughput figures those of its
+bench. Release 2.1's power per sample comes from its release run's sign-off reports, computed as
+`scripts/power_per_sample.py` computes release 3.0's. The sign-off runs used the everyday bars; `--release` was not
+run, since the top's throughput goal is open and fails the release bars by definition.
 
 ### Release 2.1: clear-on-read error flags and the layout revision, as a metal-only ECO
 
@@ -341,20 +350,23 @@ count from.
   to a fast fill, so they stay at four. Keeping queued reads' ways out of the victim choice (a change to the L2's
   allocation rule, which the Murphi models would need to cover with the read queues) and a priority class for the
   next block's lines at the partition port are the next steps.
-- The first layout of release 3.0's design misses two targets (`runs/first_layout_3_0.rst`). Standard-cell leakage
-  is 587.9 uW against 570 uW: each partition leaks 111.7 uW (release 2.1:
-  106.5), of which about 2.5 uW came with the spares after the tree, 1.0 uW with the boundary hold margin and the
-  spare flops' clock buffers, and 1.7 uW with the RTL; a lower setup floor for the leakage stage saved only 0.1 uW.
-  Against release 2.1's layout each partition keeps 813 more LVT logic cells (5.5 uW, 22 uW for four), because the
-  flow's repairs leave about 2,000 more LVT cells before the leakage stage. The boundary inputs' hold margin accounts
-  for 2.1 uW a partition (a build without it leaks 109.6 uW); the rest is not yet separated.
-  Standard-cell power per sample is 14.292 pJ against release 2.1's 14.107 pJ: each partition's cells take 3.7%
-  more power for 1.9% more samples.
-- Power on the workload was 254.45 mW in release 2.1, 0.51 mW above release 1.3's 253.94 mW, because the spare
-  cells were placed ahead of the clock tree (`runs/power_rise.rst`). The mainline's flow places them after the tree,
-  each spare flop on the nearest leaf (`runs/spares_after_tree.rst`): on the release 2.1 RTL the partition went
-  from 34.2451 to 34.2251 mW and its free-running tree from 146 to 80 buffers, and the top from 117.43 to 117.32 mW.
-  The first layout of release 3.0's RTL gives 255.78 mW, with 1.9% more samples.
+- Release 3.0's top meets its setup target by 0.5 ps (+25.5 ps on the merge path from `u_front.u_merge.entry[36]`
+  to `ipred_ready[0]`). The layout flow's extraction reads that path about 9 ps better than sign-off, and the top's
+  ECO setup round, aiming at 40 ps on its own reading, brings it to 34.1 ps there and no further
+  (`runs/power_recovery_3_0.rst`). `pred_valid` lies 0.8 ps inside its 573 ps target, and the fast-corner hold of
+  `pred_data[2]` 1.4 ps over its 5 ps target (flat timing).
+- The top's cell area, 7,706.5 um2, is 6.5 um2 over the lean flow's target of 7,700 um2 (release 1.2); the
+  throughput change added 220.7 um2 at the top.
+- Each partition holds 975 more hold buffers than on the first layout of release 3.0's RTL (3,602), about 1.1 uW of
+  its leakage; which change of the clock tree they follow (the RVT clock gates, or the gates of the L1 controller) was
+  not traced.
+- The partition's mutant check needs two extra benches of its sign-off configuration, the L1 hit bench and random
+  seed 5 of the workload bench (`runs/power_recovery_3_0.rst`): with the RTL change of release 3.0 the draw moved, and
+  the workload bench alone caught 24 of 30. Sign-off counts extra benches at the everyday bars only, not under
+  `--release`. Three mutants of the control draw survive (a use count bit and a use count decrement of the L1 lines,
+  and the reset term of the rotator's block gate), 17 of 20 against a bar of 14.
+- Power on the workload is 253.98 mW in release 3.0, 0.04 mW above release 1.3's 253.94 mW, a bound of release 2.0;
+  release 2.1 gave 254.45 mW with the spare cells placed ahead of the clock trees (`runs/power_rise.rst`).
 - The L2's read order needs at least 3 fabric cycles from an AXI address's acceptance to its first R beat (interface
   specification, section AXI read port). The design has always needed it: with two cycles or less a read queued
   three deep can return a new line's rows as the old line's (`tests/units`, queued read bench, and
@@ -391,8 +403,9 @@ count from.
 - The spare flops are not scan-tested, since they stay off the chains, so a fix that uses one gets an untested flop.
 - Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
   predates the offset change and that the review of the change found (`doc/design_review.rst`).
-- The top flow's clock round counts each partition at its pin plus 236 ps, one figure for all four; flat timing reads
-  230 to 236 ps behind the pins, depending on the pins' edges.
+- The top flow's clock round counts each partition at its pin plus 256 ps, one figure for all four; flat timing read
+  255 to 260 ps behind the pins on the first top built with release 3.0's partition (236 ps before its RVT clock
+  gates).
 - `runs/signoff.csv` still holds the rows of the retired ECO configuration of release 1.3, since only the sign-off
   command writes it.
 - Sign-off's DRC runs its deck on a draw of the top's and the partition's windows. The router's own check of every
@@ -407,14 +420,17 @@ test, recorded in its commit. Two changes came after the freeze because the thro
 (commits `4dcb879` to `5b15b15`), which raised the workload figure from 2541 to 3286, and the L2's wake registers
 (commits `73a83d9` and `fde9b9b`, reviewed in the fifth round of `doc/design_review.rst`), which raised it to 3379.
 Release 2.1's status word change came into the RTL at commit `8d2a9c9`, and the sixth throughput attempt (commits
-`6567a31` and `9382b8f`, reviewed in the last section of `doc/design_review.rst`) raised the figure to 3444.
+`6567a31` and `9382b8f`, reviewed in the last section of `doc/design_review.rst`) raised the figure to 3444. Clock
+gates for the L1 controller's block window and miss request queue (commits `a44c96c` and `6ec03e3`) came for the
+standard cells' power per sample, from the power by register in `runs/power_recovery_3_0.rst`; they change no
+function and take 375 cells and 30.0 um2 off each partition's synthesized netlist.
 The outlines that 54% and 52% give for the RTL as it stands (utilization over every level's cells and macros, the
-row pair nearest the target, run of `runs/first_layout_3_0.rst`) are:
+row pair nearest the target, release run 3.0) are:
 
 | Level | Core (um) | Die (um) | Die area (um2) | Specification's range (um2) | Utilization |
 |---|---|---|---|---|---|
-| `mc_interp` (3:2) | 163.620 x 109.080 | 165.780 x 111.240 | 18,441 | 18,200 to 18,550 | 54.2% |
-| `tullow_mc` (2:1) | 473.040 x 236.520 | 475.200 x 238.680 | 113,421 | 110,800 to 114,200 | 52.0% |
+| `mc_interp` (3:2) | 163.620 x 109.080 | 165.780 x 111.240 | 18,441 | 18,200 to 18,550 | 54.0% |
+| `tullow_mc` (2:1) | 473.040 x 236.520 | 475.200 x 238.680 | 113,421 | 110,800 to 114,200 | 51.9% |
 
 The frozen RTL's outlines were 161.244 x 107.460 um (core) for the partition and 465.480 x 232.740 um for the top.
 
@@ -456,11 +472,11 @@ not their dates (`runs/content_stamps.rst`), so a build folder survives a checko
 | `rtl/` | SystemVerilog, `common/` (package and wrappers), `interp/` (partition), `top/` |
 | `tb/` | Top-level testbench, behavioural models of the macros in `tb/macros/`, the L2 lookup and throughput monitors in `tb/monitor/` |
 | `model/` | Bit-exact Python reference model and its tests, Murphi models of the L2 in `model/murphi/` |
-| `tests/` | Case files, the four-state, scan shift and reset sweep checks, the workload throughput accounting, and their deliberate faults |
+| `tests/` | Case files, the four-state, scan shift and reset sweep checks, the unit benches and the L1 hit bench, the workload throughput accounting, and their deliberate faults |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Flow settings, floorplan, pins, power grid, clock tree, scan and report scripts |
 | `scripts/` | Technology and level set-up, floorplan, Vt, flat timing, hand-off SDC and manifest, pin tables, the metal-only ECO (cones, spares, splice, new paths) and the mask change list |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification (`spec.rst`), interface, integration notes, design review |
-| `runs/` | Table of runs and a record of each decisive run (`release_2_1.rst` for the figures above) |
+| `runs/` | Table of runs and a record of each decisive run (`release_3_0.rst` for the figures above) |
