@@ -385,10 +385,11 @@ count from.
   whole AXI round trip, and the AXI model's refetch allowance counts every reference that has read a line.
 - The sign-off command builds the top testbench once for each of its function checks (bench, coverage, both mutant
   draws and gate-level runs), and its C++ takes about 15 minutes (one initial block of the locked bench becomes a
-  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks, and a
-  clean clone of commit `f20c982` took 30 minutes on an otherwise idle machine (10:14 to 10:44 UTC), against an aim
-  of 20. The top's mutant check sets the time (1,738 s, its two draws each building the bench); the bench builds of
-  the other checks took about 13 minutes each.
+  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks. A clean
+  clone of commit `2961eb0` took 36 minutes (15:59 to 16:35 UTC), its first 18 minutes beside the end of release run
+  3.0; commit `f20c982` took 30 minutes on an otherwise idle machine. The aim is 20. The mutant checks set the time
+  (the top's 2,097 s and the partition's 1,945 s, each of their two draws building the bench), and the partition's
+  now also runs its two extra benches.
 - The top's mutant check leaves one survivor in its control draw (95.0%, above the bar): `woken_valid[0]` stuck at 0
   in the wake register's index logic of `mc_l2_arb` (`runs/first_layout_3_0.rst`). By reading the RTL it looks
   equivalent, so no test can kill it: the stuck-at changes `wake_index` only while `woken_valid` is 1, when
@@ -442,7 +443,7 @@ OpenROAD (`openroad`, for the hand-off parasitics and the pictures), OpenROAD-fl
 ImageMagick for the README's picture, KLayout's Python module (`$PYTHON_EXE`, for the mask change list), the Z3
 SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `make model` also needs Debian's `rumur`.
 
-    make ci          # what continuous integration runs (30 minutes from a clean clone of commit f20c982)
+    make ci          # what continuous integration runs (36 minutes from a clean clone of commit 2961eb0)
     make signoff     # every level from a clean checkout to GDS, the sign-off command and the project's scripts
     make signoff SIGNOFF_FLAGS=--release   # the same, held to the release bars (the top's open goal fails them)
     make handoff     # hand-off views of both levels in build/handoff, with MANIFEST.csv
@@ -459,9 +460,9 @@ SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `ma
 
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
-command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, the
-status sampling check with its fault, the fault of the ECO kit's path check, and the workload's cycle accounting
-with its fault. The hand-off and
+command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, the unit
+benches and the L1 hit bench with their faults, the status sampling check with its fault, the fault of the ECO kit's
+path check, and the workload's cycle accounting with its fault. The hand-off and
 its contents are described in `doc/integration.rst`. A stage is redone when the content of its inputs changes,
 not their dates (`runs/content_stamps.rst`), so a build folder survives a checkout laid anew.
 
