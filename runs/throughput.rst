@@ -478,3 +478,9 @@ Top                          824              220.7 um2
 The partition's outline at 54% stays 163.62 x 109.08 um (core) at 54.16%, and the top's die becomes 475.20 x 238.68
 um (113,421 um2, 52.02%), inside the specification's range. Lint with every warning enabled gives no new warning, all
 thirteen bench runs passed on Verilator for the first design, and the four-state reset check passes.
+
+Release 3.0 (commit ``7c4dc58``) added clock gates to two registers of the L1 controller for power
+(``runs/power_recovery_3_0.rst``), which change no cycle. The accounting run on commit ``2961eb0`` (``bash
+tests/throughput/run.sh --ctus 8 --seeds "1 2 3 4 5 6" --latencies "4 50 100 150"``) gives the means above again:
+3894, 3609, 3324 and 2882 at 4, 50, 100 and 150 fabric cycles, and the bench run gives 3444 in both sign-off runs
+of release run 3.0.
