@@ -193,7 +193,9 @@ after the clock trees. Its changes against release 2.1:
 Release 2.1's partition cell figures are those of release 2.0's partition, and its throughput figures those of its
 bench. Release 2.1's power per sample comes from its release run's sign-off reports, computed as
 `scripts/power_per_sample.py` computes release 3.0's. The sign-off runs used the everyday bars; `--release` was not
-run, since the top's throughput goal is open and fails the release bars by definition.
+run, since the top's throughput goal is open and fails the release bars by definition. At commit `7c4dc58`,
+`make throughput` does not build its bench, whose monitor still read the L1 controller's request queue as an
+unpacked array; commit `2961eb0` mends the monitor alone, and the figures above come from it.
 
 ### Release 2.1: clear-on-read error flags and the layout revision, as a metal-only ECO
 
