@@ -28,10 +28,12 @@ module tb_protocol
   input  logic         axi_rready
 );
 
-  // Ports close by the fourth edge after a pin falls. The fabric port enable rises five edges after the pin
-  // rises (two synchronizer stages, the tree register and two port enable stages), and the core ports stay closed
-  // while the L2 tags are cleared. The fabric reset tree acts on the fifth edge with the pin low, so the AR
-  // address register holds its reset value from the seventh on, whichever side of the edge it is sampled.
+  // ARVALID is low at every fabric edge while fabric_rst_n is low, because AXI4 asks a master for that during
+  // reset and the interconnect port is reset with the pin. The other ports close by the fourth edge after a pin
+  // falls. The fabric port enable rises five edges after the pin rises (two synchronizer stages, the tree register
+  // and two port enable stages), and the core ports stay closed while the L2 tags are cleared. The fabric reset
+  // tree acts on the fifth edge with the pin low, so the AR address register holds its reset value from the
+  // seventh on, whichever side of the edge it is sampled.
   localparam int CLOSED_BY_EDGE = 4;
   localparam int FABRIC_OPEN_EDGE = 6;
   localparam int CORE_OPEN_EDGE = 129;
@@ -111,6 +113,10 @@ module tb_protocol
     end
     if (fabric_low_edges >= CLOSED_BY_EDGE)
       fabric_started = 1;
+
+    // Check ARVALID low throughout the fabric reset, power-up included
+    if (!fabric_rst_n && axi_arvalid !== 1'b0)
+      tb_fail($sformatf("axi_arvalid is %b at fabric edge %0d of the fabric reset", axi_arvalid, fabric_low_edges));
 
     // Check closed ports during and after reset
     if (fabric_low_edges >= CLOSED_BY_EDGE
