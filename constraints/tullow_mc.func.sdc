@@ -74,6 +74,12 @@ set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 
+# Time the fabric pin's gate on ARVALID as a port path
+# The pin also closes axi_arvalid through logic alone, so that the port is
+# low at every edge of a reset. That path keeps the pin's input delay and the
+# port's output budget within one fabric_clk period, not the bound above.
+set_max_delay 1250 -from [get_ports fabric_rst_n] -to [get_ports axi_arvalid]
+
 # Bound the clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every crossing passes a two-stage
 # synchronizer or a Gray-coded FIFO pointer, so each path is bounded to one

@@ -159,8 +159,10 @@ finishes and discards its outstanding bursts itself. After a core reset the coef
 references must be written again, and ``cmd_ready`` rises about 132 ``core_clk`` cycles after the pin rises.
 
 Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
-the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. In scan shift both pins are held
-at 1.
+the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. ``fabric_rst_n`` also gates
+``axi_arvalid`` through logic alone, so that the port is 0 at every edge of a reset, power-up included. That path is
+timed like any other within one ``fabric_clk`` period, from the pin's input delay to the port's output budget, and the
+views carry it as a combinational arc. In scan shift both pins are held at 1.
 
 Port timing
 -----------

@@ -294,7 +294,8 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
-pin falls.
+pin falls. ``axi_arvalid`` is the exception: ``fabric_rst_n`` gates it directly, so it is 0 at every ``fabric_clk``
+edge while the pin is low, power-up included.
 Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification,
 section Resets, derives that length.
 
@@ -310,8 +311,8 @@ section Resets, derives that length.
        The coefficient table, modes and references must be loaded again. The fabric side finishes every burst
        already presented on AR, with ``axi_rready`` high and its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
-     - ``axi_arvalid`` and ``axi_rready`` fall by the fourth ``fabric_clk`` edge after the pin falls, and may rise from
-       the fifth edge after it rises. Every miss whose fill was incomplete is issued again after the reset. The
+     - ``axi_arvalid`` falls with the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after it. Both may
+       rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the reset. The
        output is unchanged, only later.
    * - Both together
      - As ``core_rst_n``, with nothing outstanding on AXI afterwards.

@@ -68,7 +68,11 @@ inside its setup window. From the synchronized signal the synchronizer derives t
      - Root of the reset tree
 
 The port therefore closes before any logic behind it takes reset, and opens after the logic behind it is released,
-so no port completes a transfer while the logic behind it is in reset. The top's units take the tree root directly.
+so no port completes a transfer while the logic behind it is in reset. ``axi_arvalid`` is also ANDed with the
+``fabric_rst_n`` pin itself, because AXI4 asks a master for ARVALID low at every edge of a reset, power-up included,
+and ``port_en`` falls only on the third edge. The pin reaches that port alone and no register. An address taken
+inside the block during the reset is issued again, like every miss whose fill was incomplete. The top's units take
+the tree root directly.
 Each partition gets it through one register at the top and registers it once more inside, so the partition's logic
 enters and leaves reset two cycles after the top's. All other flip-flops use a synchronous reset, so every one of them
 can become a scan flop. Every clock gate is held open while its domain is in reset (section Clock gating), so gated

@@ -1280,6 +1280,7 @@ module tb_tullow_mc;
   endtask
 
   task automatic fabric_resets();
+    int stall_pct;
     configure();
     for (int repetition = 0; repetition < 8; repetition++) begin
       random_traffic(16, 128, 0);
@@ -1294,6 +1295,28 @@ module tb_tullow_mc;
       fabric_reset_pulse(20.0);
       send_block(repetition, 3, 8, 8, 1, 24, -8, 0, 1, 2, 1, 1, 0);
     end
+
+    // Reset while an address waits
+    // ARREADY is high in about 15% of cycles, so that an address often waits. The pin falls at a different
+    // point of the cycle each time, and the protocol checker wants ARVALID low at every edge of the reset.
+    stall_pct = ar_stall_pct;
+    ar_stall_pct = 85;
+    for (int repetition = 0; repetition < 6; repetition++) begin
+      int cycles;
+      random_traffic(12, 128, 0);
+      cycles = 0;
+      do begin
+        @(posedge fabric_clk);
+        #(0.05ns);
+        cycles++;
+        if (cycles == 4000)
+          tb_fail("no address waited on AR within 4000 fabric cycles");
+      end while (!(axi_arvalid && !axi_arready) && cycles < 4000);
+      #(0.19 * repetition * 1ns);
+      $display("fabric_reset with a waiting address %0d at %t", repetition, $realtime);
+      fabric_reset_pulse(20.0 + 2.0 * repetition);
+    end
+    ar_stall_pct = stall_pct;
     random_traffic(20, 128, 1);
     wait_idle();
   endtask

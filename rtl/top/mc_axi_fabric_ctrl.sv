@@ -7,6 +7,7 @@ module mc_axi_fabric_ctrl
   input  logic         fabric_rst_n,
   input  logic         fabric_bridge_rst_n,
   input  logic         fabric_port_en,
+  input  logic         fabric_pin_n,
   input  logic         scan_en,
 
   // Request FIFO
@@ -44,6 +45,7 @@ module mc_axi_fabric_ctrl
   localparam int COUNT_W = $clog2(MAX_OUTSTANDING + 1);
 
   logic               address_valid;
+  logic               address_offered;
   logic [33:0]        address;
   logic               ready;
   logic               discard;
@@ -58,10 +60,17 @@ module mc_axi_fabric_ctrl
   logic               beat_clk;
 
   // Gate the handshakes at the port
-  assign axi_arvalid = address_valid & fabric_port_en;
+  assign address_offered = address_valid & fabric_port_en;
   assign axi_rready = ready & fabric_port_en;
 
-  assign address_accepted = axi_arvalid & axi_arready;
+  // Close ARVALID with the reset pin itself
+  // AXI4 wants ARVALID low at every edge of a reset, power-up included, and the
+  // synchronized enable falls only on the third edge. The pin reaches the port
+  // alone and no register: an address taken internally during the reset is
+  // issued again once the bridge reset has rewound the miss entries.
+  assign axi_arvalid = address_offered & fabric_pin_n;
+
+  assign address_accepted = address_offered & axi_arready;
   assign beat_accepted = axi_rvalid & axi_rready;
   assign last_accepted = beat_accepted & axi_rlast;
 

@@ -9,6 +9,7 @@ module mc_axi_rd (
   input  logic         fabric_rst_n,
   input  logic         fabric_bridge_rst_n,
   input  logic         fabric_port_en,
+  input  logic         fabric_pin_n,
   input  logic         scan_en,
 
   // Misses from the L2
@@ -76,6 +77,7 @@ module mc_axi_rd (
     .fabric_rst_n(fabric_rst_n),
     .fabric_bridge_rst_n(fabric_bridge_rst_n),
     .fabric_port_en(fabric_port_en),
+    .fabric_pin_n(fabric_pin_n),
     .scan_en(scan_en),
     .request_valid(request_valid),
     .request_pop(request_pop),

@@ -197,6 +197,7 @@ module tullow_mc
     .fabric_rst_n(fabric_rst_tree_n),
     .fabric_bridge_rst_n(bridge_fabric_rst_n),
     .fabric_port_en(fabric_port_en),
+    .fabric_pin_n(fabric_rst_n),
     .scan_en(scan_en),
     .miss_valid(miss_valid),
     .miss_ready(miss_ready),
