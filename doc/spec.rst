@@ -166,7 +166,9 @@ wrong length leaves the table untouched.
 
 The dispatcher (``mc_dispatch``) takes one packet at a time in command order. A block spends one cycle in the idle
 state, then three cycles per prediction: the table read of the H phase, the table read of the V phase, and the load of
-the partition's block register. A uni-predicted block therefore takes 4 cycles and a bi-predicted one 7. A block at
+the partition's block register. The parser holds one checked packet and takes the next packet's beats only from the
+cycle in which the dispatcher takes the current one, so back to back a uni-predicted block is taken every 5 cycles
+and a bi-predicted one every 8. A block at
 (bx, by) goes to partition 2 by[0] + bx[0], and the list-1 prediction of a bi-predicted block to the partition two
 further on, so the two never share a partition and the merge visits the partitions in rotation. A prediction waits
 while the block register of its partition is still full. Each block and each answer is pushed into the 16-entry
