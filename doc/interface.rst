@@ -35,7 +35,7 @@ then.
      - in
      - 1
      -
-     - AXI clock, 800 MHz, asynchronous to ``core_clk``
+     - AXI clock, asynchronous to ``core_clk``, 515 to 800 MHz (each clock's period below 1.75 times the other's)
    * - ``fabric_rst_n``
      - in
      - 1
@@ -295,7 +295,7 @@ Resets
 
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
 pin falls.
-Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification,
+Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification,
 section Resets, derives that length.
 
 .. list-table::

@@ -31,10 +31,11 @@ Clocks
      - 1.25 ns
      - AXI read master, write side of the fill FIFO, read side of the request FIFO
 
-The clocks are asynchronous. Only two structures cross between them, the request FIFO (core to fabric, eight entries
-in flip-flops) and the fill FIFO (fabric to core, 64 beats in two 64x64 two-clock register files). Their pointers
-cross in Gray code through two-stage synchronizers (``mc_sync``). In scan shift mode both clocks run at 100 MHz,
-``scan_en`` is 1 and both reset pins are held inactive.
+The clocks are asynchronous. ``fabric_clk`` may run from 515 to 800 MHz with ``core_clk`` at 900 MHz, because the
+bridge reset needs each clock's period below 1.75 times the other's (section Resets). Only two structures cross
+between them, the request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core,
+64 beats in two 64x64 two-clock register files). Their pointers cross in Gray code through two-stage synchronizers
+(``mc_sync``). In scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
 
 The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition lie
 a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a skew
@@ -93,6 +94,7 @@ its pointers on the fourth. The handshake sets three conditions:
    * - Each side stops before the other side's reset pointer reaches it through two synchronizer stages
      - 6 T(own) before 7 T(other) + 2 T(own)
      - Fabric stops by 7.5 ns, against 10.28 ns. Core stops by 6.67 ns, against 10.97 ns. Holds for any length
+       while each period is below 1.75 times the other's
    * - The pointer reset takes place (bridge reset low for four cycles)
      - (5 - 2) T + 4 T = 7 T
      - 8.75 ns (fabric), 7.78 ns (core)
@@ -100,9 +102,9 @@ its pointers on the fourth. The handshake sets three conditions:
      - 9 T(late side) - 3 T(early side)
      - 7.92 ns (core released first), 6.25 ns (fabric released first)
 
-The handshake therefore needs at least 8.75 ns. The minimum is set at 16 ``fabric_clk`` cycles (20 ns) for each pin,
-alone or together, more than twice that. After the core reset ends, the L2 clears its tag arrays for 128 cycles,
-during which ``cmd_ready`` and ``pred_valid`` stay low.
+The handshake therefore needs at least 8.75 ns, and 14.2 ns with ``fabric_clk`` at 515 MHz. The minimum is set at
+20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. After the core reset ends,
+the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
 
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
 ``axi_rready`` high, discards the beats of every burst already presented on AR (including an AR that is presented
