@@ -164,7 +164,8 @@ An answer is one beat with ``pred_resp`` = 1 and ``pred_last`` = 1:
    * - 59:56
      - Status
    * - 55:0
-     - Information (status word, or ``bx`` in 51:42 and ``by`` in 41:32 for a block, otherwise 0)
+     - Information: ``bx`` in 51:42 and ``by`` in 41:32 for a block answered with status 3, 4 or 5, the status word
+       for a status read answered with status 0, otherwise 0
 
 .. list-table::
    :header-rows: 1
