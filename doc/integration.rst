@@ -158,7 +158,8 @@ The interconnect port of an instance must be reset together with that instance's
 must drop every burst outstanding on the port. Every burst uses ID 0, so the block cannot tell old read data from new
 after a reset of its AXI side alone. A core reset alone needs nothing from the interconnect, because the block
 finishes and discards its outstanding bursts itself. After a core reset the coefficient sets, the mode and the
-references must be written again, and ``cmd_ready`` rises about 132 ``core_clk`` cycles after the pin rises.
+references must be written again. ``cmd_ready`` rises on the 132nd ``core_clk`` edge after the pin rises (the 133rd
+when a synchronizer's first stage resolves late), so the first beat can be taken on the next edge.
 
 Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
 the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. In scan shift both pins are held

@@ -306,8 +306,9 @@ section Resets, derives that length.
      - Outcome at the ports
    * - ``core_rst_n`` alone
      - Every packet, block and answer in flight is lost. ``cmd_ready`` and ``pred_valid`` fall by the fourth
-       ``core_clk`` edge after the pin falls. ``cmd_ready`` rises again about 132 cycles after the pin rises, once the
-       L2 has cleared its tags for 128 cycles.
+       ``core_clk`` edge after the pin falls. ``cmd_ready`` rises again on the 132nd ``core_clk`` edge after the pin
+       rises (the 133rd when a synchronizer's first stage resolves late), once the L2 has cleared its tags for 128
+       cycles.
        The coefficient table, modes and references must be loaded again. The fabric side finishes every burst
        already presented on AR, with ``axi_rready`` high and its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
