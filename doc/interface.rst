@@ -309,8 +309,10 @@ section Resets, derives that length.
        ``core_clk`` edge after the pin falls. ``cmd_ready`` rises again on the 132nd ``core_clk`` edge after the pin
        rises (the 133rd when a synchronizer's first stage resolves late), once the L2 has cleared its tags for 128
        cycles.
-       The coefficient table, modes and references must be loaded again. The fabric side finishes every burst
-       already presented on AR, with ``axi_rready`` high and its beats discarded, before it presents a new AR.
+       The coefficient table, modes and references must be loaded again. Requests queued before the core side stops
+       may still be presented on AR up to the fourth ``fabric_clk`` edge after the pin falls (the fifth when a first
+       stage resolves late). The fabric side then finishes every burst presented on AR, with ``axi_rready`` high and
+       its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
      - ``axi_arvalid`` and ``axi_rready`` fall by the fourth ``fabric_clk`` edge after the pin falls, and may rise from
        the fifth edge after it rises. Every miss whose fill was incomplete is issued again after the reset. The

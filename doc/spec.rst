@@ -109,7 +109,9 @@ the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pr
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
 ``axi_rready`` high, discards the beats of every burst already presented on AR (including an AR that is presented
 but not yet accepted, which it holds with its address, because AXI forbids withdrawing it), and presents no new AR
-until its count of outstanding bursts is zero.
+until its count of outstanding bursts is zero. Until its bridge reset asserts, it still takes requests from the
+request FIFO, so a request queued before the core side stops may still be presented up to the fourth ``fabric_clk``
+edge after the pin falls (the fifth when a first stage resolves late). Its beats are discarded like the others.
 
 A fabric reset alone clears the AXI side and both FIFOs. The interconnect port is reset with it. Every L2 miss entry
 whose fill was incomplete then issues its request again, and rows already written into the L2 are written again, so
