@@ -239,7 +239,7 @@ within 1111 - 450 - 33 = 628 ps.
 
 The clock tree step aims the branch 78 ps before the latest register on the placement's estimates. The ECO stage then
 sets it on the routed layout, in a clock round that runs twice. The round resizes the branch's buffers until the
-outputs leave as late as both bounds allow, less 8 ps, and sizes up buffers of the rest of the tree until every
+outputs leave as late as both bounds allow, less 10 ps, and sizes up buffers of the rest of the tree until every
 register, memory and partition is clocked within 88 ps of the pocket. In the routed layout the branch arrives about
 84 ps before the latest register.
 

@@ -602,7 +602,7 @@ within the same 578 ps, and the delay to ``cmd_ready`` within 1111 - 450 - 33 = 
 ``pred_*`` and ``cmd_ready`` (69 flops) are therefore placed as LVT flops in a pocket of rows at the east end of the
 east channel, beside their pins, and their clock comes from a branch of its own that leaves the tree early. The
 tree step aims that branch 78 ps before the latest register of the core tree. On the routed layout the clock round
-of the ECO stage then sets it as late as both pin-referenced bounds allow, less 8 ps, and sizes up the buffers of
+of the ECO stage then sets it as late as both pin-referenced bounds allow, less 10 ps, and sizes up the buffers of
 the rest of the tree until every register is clocked within 88 ps of it, so the skew over every register stays
 within 100 ps. The flow's timing repair sees both pin-referenced bounds once the tree is built, and the flat timing
 script checks them for every ``pred_*`` output and for ``cmd_ready``.

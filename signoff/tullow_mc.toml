@@ -49,7 +49,7 @@ lib = { slow = "build/mc_interp/abstract/mc_interp_slow.lib", typical = "build/m
 # Port registers clocked early for pin timing
 # The registers of pred_* and cmd_ready and the port enable that gates them
 # stand beside the east pins on their own branch of core_clk, clocked as
-# late as the outputs' 578 and 628 ps from the clock pin allow, less 9 ps,
+# late as the outputs' 578 and 628 ps from the clock pin allow, less 10 ps,
 # with the rest of the tree brought within 88 ps of them. They are clocked
 # apart from the other port registers by design, while every register stays
 # within the 100 ps skew limit.
