@@ -296,8 +296,8 @@ Resets
 
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
 pin falls.
-Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification,
-section Resets, derives that length.
+Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The
+specification, section Resets, derives that length.
 
 .. list-table::
    :header-rows: 1
