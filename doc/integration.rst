@@ -3,80 +3,62 @@ Tullow-MC integration notes
 
 ``tullow_mc`` is a hard block, and the chip places two instances of it, one beside each decode core. Each instance has
 two asynchronous clocks, two asynchronous resets, a 64-bit command stream and a 64-bit prediction stream on its east
-edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 474.12 x 238.14 um
-and its core 471.96 x 235.98 um, of which the cells and macros of both levels use 51.8%. It holds four copies of the
+edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 475.20 x 238.68 um
+and its core 473.04 x 236.52 um, of which the cells and macros of both levels use 51.9%. It holds four copies of the
 partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
 and the design behind them is in the specification.
 
-The block is not signed off. In release run 2.1, a clean build of commit ``8875724``, the whole sign-off of each
-configuration ends with these verdicts:
+``make handoff`` delivers release 3.0, built from commit ``7c4dc58`` (run record Release run 3.0). The block is not
+signed off. The release run's sign-off of each level ends with these verdicts:
 
 .. code-block:: text
 
    SIGNOFF PASS mc_interp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN tullow_mc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF OPEN tullow_mc_status_clear (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
 
-The second is release 2.0's top, rebuilt byte for byte; the third is release 2.1's top, the one delivered: release
-2.0's top with the status word change made on its spare cells in the lower metal layers alone (section Hand-off
-views). The one open item of both tops is the throughput goal, at 3379 interpolated samples per kilocycle against
-4000. Every other check passed, and so did the project's own checks (four-state, reset sweep, scan shift, flat
-timing, floorplan, Vt, the status sampling check, the ECO's new paths and the mask change list). Section Estimates
-and open items lists what stays open.
+The one open item is the throughput goal, at 3444 interpolated samples per kilocycle against 4000. Every other check
+passed, and so did the project's own checks (four-state, reset sweep, scan shift, flat timing, floorplan, Vt, the
+status sampling check, power per sample and the hand-off SDC comparison). Section Estimates and open items lists
+what stays open.
 
-Both levels are built from the RTL, which carries the 11-bit offset field of the interface specification. Figures in
-these notes come from release run 2.0 unless a table says otherwise: its routed layouts, its hand-off views, and flat
-timing of its final netlists and parasitics. Release 2.1 moved no cell, pin or clock-tree cell and changed no wire
-above M5, and release run 2.1 gave the same flat figures within 0.2 ps (skew 87.0 ps, insertion 498.8 ps) and its
-delivered SDC lies within 1.2 ps of sign-off at every port of the top. The release 2.0 tables are kept, and each
-names the make target or script that gives its figures, so you can refresh it from a new build.
+The figures in these notes come from release run 3.0, commit ``7c4dc58``: its routed layouts, its hand-off views and
+flat timing of its final netlists and parasitics. Each names the make target or script that gives it, so you can
+refresh it from a new build. Where the release run did not record a figure, the notes name the target that prints it.
 
 Pins
 ----
 
-Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
-centres in um from the block's lower left corner, unmirrored.
+Every signal pin sits on an edge of the outline, on M4 or M6 on the east edge and on M5 or M7 on the north and south
+edges. Positions are in um from the block's lower left corner, unmirrored. The pin placement step places each
+interface within its region, and the pin map script lists where each pin landed.
 
-.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, release run 2.0, commit ``d1afa88``)
+.. list-table:: Pin map (regions of the pin placement step on the die of release 3.0; ``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef`` lists every pin centre)
    :header-rows: 1
 
    * - Interface
      - Pins
-     - Edge, layer
-     - Position
+     - Edge
+     - Region
    * - Core clock and reset
      - ``core_clk``, ``core_rst_n``
-     - South, M5
-     - x = 3.948 and 3.852, the southwest corner
+     - South
+     - x = 1.0 to 4.0, the southwest corner
    * - Commands
      - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_last``, ``cmd_ready``
-     - East, M4
-     - y = 119.8 to 139.0
+     - East
+     - y = 99.3 to 139.3, around mid height
    * - Prediction
      - ``pred_valid``, ``pred_data[63:0]``, ``pred_last``, ``pred_resp``, ``pred_ready``
-     - East, M4
-     - y = 115.0 to 126.4
-   * - AXI read channel
-     - ``axi_rvalid``, ``axi_rdata[127:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rready``
-     - North, M5
-     - x = 181.5 to 209.9 (data and response), 259.2 to 259.6 (``axi_rvalid``, ``axi_rready``, ``axi_rlast``)
-   * - AXI address channel
-     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
-       ``axi_arcache``, ``axi_arprot``, ``axi_arid``
-     - North, M5
-     - x = 260.6 and 260.5 (handshake), 267.1 to 301.5 (fields)
-   * - AXI read ID
-     - ``axi_rid[3:0]``, unread
-     - North, M5
-     - x = 167.8 to 306.3
-   * - Fabric clock and reset
-     - ``fabric_clk``, ``fabric_rst_n``
-     - North, M5
-     - x = 225.2 and 256.7
+     - East
+     - y = 99.3 to 139.3, around mid height
+   * - AXI read and address channels, fabric clock and reset
+     - ``axi_*`` (``axi_rid[3:0]`` unread), ``fabric_clk``, ``fabric_rst_n``
+     - North
+     - x = 167.8 to 307.4, over the centre strip
    * - Scan
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - South, M5
-     - x = 167.8 to 306.3
+     - South
+     - x = 167.8 to 307.4, over the centre strip
    * - Supplies
      - ``VDD``, ``VSS``
      - M9 straps over the whole block
@@ -105,46 +87,28 @@ divided or gated outside the block. With ``core_clk`` at 900 MHz, ``fabric_clk``
 
 The ``core_clk`` tree starts at the pin in the southwest corner and reaches the farthest partition and the L2 banks a
 diagonal away. Inside the block every ``core_clk`` register must be reached within 590 ps of the pin, with at most
-100 ps of skew over the top and its four partitions (the specification's limits). The port budgets of the SDC count from
-the mean clock arrival at the top's registers, not from the pin. Balance your tree so that the ``core_clk`` pin is
-reached earlier than your own registers by that mean arrival, and use it as the latency of the block at chip level.
-The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
-latency of its own for the block.
+100 ps of skew over the top and its four partitions (the specification's limits). The port budgets of the SDC count
+from the mean clock arrival at the top's registers, not from the pin, and that mean arrival is the one latency of
+the block to assume at chip level. Balance your tree so that the ``core_clk`` pin is reached earlier than your own
+registers by it. The Liberty views already carry each internal clock path in their arcs, so a chip timing run with
+the views needs no latency of its own for the block.
 
-.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, release run 2.0, commit ``d1afa88``)
+.. list-table:: ``core_clk`` latency to assume at chip level (``make flat-timing``, line ``flat: core_clk reference``, release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
-   * - Figure
+   * - Corner
      - Slow
-     - Typical
      - Fast
-   * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
-     - 394.3 ps
-     - 300.4 ps
-     - 246.1 ps
-   * - ``core_clk`` insertion, top's registers
-     - 411.8 to 498.6 ps
-     - not run
-     - 256.0 to 311.1 ps
-   * - ``core_clk`` insertion, partitions' registers
-     - 440.5 to 488.8 ps
-     - not run
-     - 252.1 to 301.2 ps
-   * - ``core_clk`` skew over every level
-     - 86.8 ps
-     - not run
-     - 58.9 ps
-   * - ``fabric_clk`` mean arrival, latency to assume at chip level
-     - 112.4 ps
-     - 84.6 ps
-     - 68.4 ps
-   * - ``fabric_clk`` insertion
-     - 163.6 to 176.6 ps
-     - not run
-     - 88.6 to 97.0 ps
+   * - Mean arrival over the top's registers
+     - 460.8 ps
+     - 279.7 ps
 
-The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
-insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
+The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. It counts
+from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that the SDC sets as the driver of the clock pin, and the
+hand-off SDC counts its port budgets from the same arrival (section Hand-off views). In the same run flat timing reads
+at most 516.3 ps of ``core_clk`` insertion and 83.7 ps of skew over every register of both levels, the worst of both
+corners, with the late arrival taken as the insertion. ``make flat-timing`` prints the ``fabric_clk`` reference in the
+same way, and the comments of the delivered SDC give it too. Release run 3.0 did not record it.
 
 Resets
 ------
@@ -195,41 +159,11 @@ are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to carry 10 fF. Ev
      - 450 ps in, 500 ps out
      - 4000 ps
 
-Seen from the pins, the Liberty views give the figures below, referred to the clock edge at the pin. A negative setup
-time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
-were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
-
-.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Ports
-     - Arc
-     - Slow
-     - Fast
-   * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
-     - Setup, hold
-     - -217.5 to 126.8 ps, 240.0 to 318.3 ps
-     - -147.5 to 15.3 ps, 165.9 to 204.4 ps
-   * - ``pred_ready``
-     - Setup, hold
-     - 109.2 to 113.6 ps, 166.4 to 180.9 ps
-     - 19.1 to 19.8 ps, 126.7 to 139.2 ps
-   * - ``cmd_ready``
-     - Clock to output
-     - 519.1 to 541.3 ps
-     - 313.5 to 328.0 ps
-   * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
-     - Clock to output
-     - 461.3 to 507.7 ps
-     - 286.3 to 312.7 ps
-   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
-     - Setup, hold
-     - -6.9 to 258.8 ps, -17.5 to 60.7 ps
-     - -13.8 to 115.7 ps, 5.8 to 45.3 ps
-   * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
-     - Clock to output
-     - 263.1 to 395.0 ps
-     - 141.0 to 206.9 ps
+Seen from the pins, the Liberty views give each input's setup and hold and each output's clock-to-output delay,
+referred to the clock edge at the pin. A negative setup time means that the data may arrive after the edge at the
+pin, because the registers are clocked later. ``python3 scripts/pin_budgets.py`` lists these arcs for every port from
+the ``func`` views of ``make handoff``, at the slow and the fast corner, with a 20 ps slew on the clock and data pins
+and 10 fF on each output. Release run 3.0 did not record its figures.
 
 The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
 beside their pins, on a branch of ``core_clk`` of their own. They are clocked early so that the block also meets a
@@ -240,33 +174,23 @@ within 1111 - 450 - 33 = 628 ps.
 The clock tree step aims the branch 78 ps before the latest register on the placement's estimates. The ECO stage then
 sets it on the routed layout, in a clock round that runs twice. The round resizes the branch's buffers until the
 outputs leave as late as both bounds allow, less 10 ps, and sizes up buffers of the rest of the tree until every
-register, memory and partition is clocked within 88 ps of the pocket. In the routed layout the branch arrives about
-84 ps before the latest register.
+register, memory and partition is clocked within 88 ps of the pocket.
 
-.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, release run 2.0, commit ``d1afa88``)
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, ``func``, release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
    * - Output
-     - Insertion
-     - Clock to output
-     - Wire
-     - Total
+     - From the clock pin
      - Budget
-   * - ``pred_resp``, the latest of ``pred_*``
-     - 414.7 ps
-     - 75.1 ps
-     - 79.8 ps
-     - 569.5 ps
+   * - ``pred_valid``, the latest of ``pred_*``
+     - 572.2 ps
      - 578 ps
    * - ``cmd_ready``
-     - 414.7 ps
-     - 77.7 ps
-     - 115.3 ps
-     - 607.7 ps
+     - 614.3 ps
      - 628 ps
 
-The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read 60 to
-70 ps above the views' clock-to-output delays at a 20 ps clock slew.
+The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin. The flat
+timing log splits each total into insertion, clock to output and wire.
 
 AXI port
 --------
