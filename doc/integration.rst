@@ -115,7 +115,7 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. You may assert and release each one at any time,
 in any order and with any overlap, because the block synchronizes both edges of each pin in its own domain. Each pin
-must stay low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification, section Resets,
+must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification, section Resets,
 derives that length.
 
 The interconnect port of an instance must be reset together with that instance's ``fabric_rst_n``, and the reset
@@ -211,8 +211,8 @@ unreadable, and the blocks that read it are answered with an error. The line is 
 holds it, which ends at a reference write, at a core reset, or when the L2 replaces the line.
 
 The sustained workload of the testbench reads 3.02 bytes of reference data per interpolated sample, so four samples a
-cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (specification, section
-Throughput). At that rate 48 outstanding bursts cover a round trip of up to about 250 core cycles, and a longer one
+cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (run record of the workload
+throughput, ``make throughput``; specification, section Throughput). At that rate 48 outstanding bursts cover a round trip of up to about 250 core cycles, and a longer one
 lowers the throughput.
 
 Status word
@@ -255,63 +255,31 @@ constrained and checked, and no capture mode is delivered.
 
 Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
 
-.. list-table:: Chains (``tests/scan/run.sh`` on the final netlists of release run 2.0, commit ``d1afa88``, SCAN PASS, 54,940 flops)
+.. list-table:: Chains
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each
-     - Inverting
-   * - 0, 1 (top)
+     - Flops
+   * - 0, 1, 2 (top)
      - ``core_clk``
-     - 3760
-     - No
-   * - 2 (top)
-     - ``core_clk``
-     - 3761
-     - Yes
+     - The top's own ``core_clk`` flops, a third each
    * - 3 (top)
      - ``fabric_clk``
-     - 287
-     - Yes
+     - The top's ``fabric_clk`` flops
    * - 4 to 19 (partition p holds chains 4p + 4 to 4p + 7)
      - ``core_clk``
-     - 2710 for the first chain of each partition, 2711 for the other three
-     - All but the first of each partition (4, 8, 12, 16)
+     - The partition's flops, a quarter each
 
-A full load therefore takes 3761 shift cycles. The chip's shift timing uses the scan-shift views
-(``tullow_mc_scan_shift_*.lib``), which ``make views-top`` writes beside the functional ones from the routed top, the
-partition's view of the same corner and the shift mode's SDC. In them both resets are held at 1 and ``scan_en`` is left
-free, because the timer passes no clock through a clock gate whose test enable is held at 1. Every other port keeps
-the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the reset pins have none.
-
-.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Ports
-     - Arc
-     - Slow
-     - Fast
-   * - ``scan_en`` to ``core_clk``
-     - Setup, hold
-     - 2624.5 to 2936.8 ps, 231.5 to 268.9 ps
-     - 1280.0 to 1290.1 ps, 177.4 to 187.2 ps
-   * - ``scan_en`` to ``fabric_clk``
-     - Setup, hold
-     - 2827.0 to 3108.3 ps, -423.8 to -358.7 ps
-     - 1401.7 to 1403.6 ps, -178.8 to -170.0 ps
-   * - ``scan_in`` of chains on ``core_clk``
-     - Setup, hold
-     - -230.7 to 54.9 ps, 63.4 to 325.5 ps
-     - -143.7 to -18.1 ps, 89.5 to 201.9 ps
-   * - ``scan_out`` of chains on ``core_clk``
-     - Clock to output
-     - 536.1 to 874.9 ps
-     - 309.2 to 480.0 ps
-   * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
-     - Setup, hold, clock to output
-     - 10.9 to 16.1 ps, 32.5 to 51.0 ps, 382.4 to 394.3 ps
-     - 10.4 to 13.9 ps, 16.5 to 22.1 ps, 205.9 to 213.5 ps
+``tests/scan/run.sh`` prints each chain's length and whether it inverts, on a level's final netlist. In release run
+3.0 it passed on the four chains of the partition and the 20 of the top, with every spare flop off the chains, and
+its lengths were not recorded. A full load takes as many shift cycles as the longest chain holds flops. The chip's
+shift timing uses the scan-shift views (``tullow_mc_scan_shift_*.lib``), which ``make views-top`` writes beside the
+functional ones from the routed top, the partition's view of the same corner and the shift mode's SDC. In them both
+resets are held at 1 and ``scan_en`` is left free, because the timer passes no clock through a clock gate whose test
+enable is held at 1. Every other port keeps the arcs of the functional views, ``scan_en`` gains arcs to both clocks,
+and the reset pins have none. ``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views lists these arcs at the
+slow and the fast corner. Release run 3.0 did not record them.
 
 Spare cells
 -----------
@@ -334,9 +302,8 @@ and SE tied low. A fix
 moves D to its data and connects QN. The flop is on no scan chain, so the fix leaves the chains as delivered and the
 flop that it takes into use is not scan-tested.
 
-Release 2.1's ECO takes 12 of the top's 340 spares (5 inverters, 3 NAND2, 3 AOI21, 1 NOR2, in groups 9, 10, 11,
-15 and 16) and no spare flop, so the chains keep their lengths. The delivered ``tullow_mc.spares.csv`` marks them;
-take the next fix's cells from those left free.
+Release 3.0 uses no spare cell. Each partition holds 288 spares and the top 340 (``make check-floorplan``, release
+run 3.0), and every one of them is free.
 
 Power
 -----
@@ -350,7 +317,7 @@ Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every
 length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
 points from the routed grid.
 
-.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml``, release run 2.0, commit ``d1afa88``, equal to what ``make bumps`` writes from its layout)
+.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml``, which ``make check-bumps`` found equal to the grid of release run 3.0)
    :header-rows: 1
 
    * - Net
@@ -366,13 +333,14 @@ points from the routed grid.
      - x = 45.1 um, y = 40.0 um
      - 1320
 
-The committed file matches the grid of the release 2.0 layout, and ``make check-bumps`` passes on it.
+The committed file matches the grid of the release 3.0 layout, because ``make check-bumps`` passed on it in the
+release run.
 
 The static drop may be at most 2.5% of the supply on each rail (15.75 mV), counted from the bumps. The drops of the two
 levels add, so the limit is shared out between them. The figures below come from the sign-off runs of the release
 build, with the bump feed points above.
 
-.. list-table:: Static drop (sign-off of release run 2.0, commit ``d1afa88``)
+.. list-table:: Static drop (sign-off of release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
    * - Level
@@ -383,13 +351,13 @@ build, with the bump feed points above.
      - 0.37% (2.6 mV)
    * - ``tullow_mc``, from the bumps to the partitions' pins and the top's cells
      - 1.75% (11.0 mV)
-     - 1.55% (10.9 mV)
+     - 1.54% (10.8 mV)
    * - Both levels
      - 2.5% (15.75 mV)
-     - 1.92% on the worse rail
+     - 1.91% (13.4 mV)
 
 Sign-off gives each drop as a share of 0.7 V, the kit's nominal supply, while the millivolt limits above count from
-0.63 V. Counted from 0.63 V, the drops are 0.41%, 1.72% and 2.13%, still within each share. The drop from the chip's
+0.63 V. Counted from 0.63 V, the drops are 0.41%, 1.71% and 2.12%, still within each share. The drop from the chip's
 supply to the bumps is not part of these figures. The memories' powers below are assumed, not
 measured, and the drop rests on them.
 
