@@ -105,18 +105,19 @@ the views needs no latency of its own for the block.
 
 The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. It counts
 from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that the SDC sets as the driver of the clock pin, and the
-hand-off SDC counts its port budgets from the same arrival (section Hand-off views). In the same run flat timing reads
-at most 516.3 ps of ``core_clk`` insertion and 83.7 ps of skew over every register of both levels, the worst of both
-corners, with the late arrival taken as the insertion. ``make flat-timing`` prints the ``fabric_clk`` reference in the
-same way, and the comments of the delivered SDC give it too. Release run 3.0 did not record it.
+hand-off SDC counts its port budgets from the register whose arrival lies nearest it (section Hand-off views). In the
+same run flat timing reads at most 516.3 ps of ``core_clk`` insertion and 83.7 ps of skew over every register of both
+levels, the worst of both corners, with the late arrival taken as the insertion. ``make flat-timing`` prints the
+``fabric_clk`` reference in the same way, and the comments of the delivered SDC give it too. Release run 3.0 did not
+record it.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. You may assert and release each one at any time,
 in any order and with any overlap, because the block synchronizes both edges of each pin in its own domain. Each pin
-must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification, section Resets,
-derives that length.
+must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification, section
+Resets, derives that length.
 
 The interconnect port of an instance must be reset together with that instance's ``fabric_rst_n``, and the reset
 must drop every burst outstanding on the port. Every burst uses ID 0, so the block cannot tell old read data from new
@@ -212,8 +213,8 @@ holds it, which ends at a reference write, at a core reset, or when the L2 repla
 
 The sustained workload of the testbench reads 3.02 bytes of reference data per interpolated sample, so four samples a
 cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (run record of the workload
-throughput, ``make throughput``; specification, section Throughput). At that rate 48 outstanding bursts cover a round trip of up to about 250 core cycles, and a longer one
-lowers the throughput.
+throughput, ``make throughput``; specification, section Throughput). At that rate 48 outstanding bursts cover a round
+trip of up to about 250 core cycles, and a longer one lowers the throughput.
 
 Status word
 -----------
@@ -475,12 +476,9 @@ from ``constraints/`` in place of the hand-off one. To rerun one view, run its t
      - ``LEVEL.spares.csv``
      - ``spares-interp``, ``spares-top``
 
-Release 2.1's top is release 2.0's routed top with the status word change on its spare cells
-(``runs/eco_status_clear.rst``), and its hand-off, with the spare map that marks the used spares and the mask change
-list against release 2.0, builds from commit ``8875724``. The mainline holds that change in the RTL and builds both levels
-from it, so its hand-off takes the top from ``route-top``, ``spef-top``, ``sdc-top`` and ``views-top``. The scripts
-of the metal-only ECO stay in the repository for the next metal fix (``make metal-eco`` with ``METAL_ECO_PATCH`` and
-``METAL_ECO_START``, ``make eco-paths``, ``make mask-changes``).
+Both levels are built from the RTL, and the hand-off takes the top from ``route-top``, ``spef-top``, ``sdc-top`` and
+``views-top``. The scripts of a metal-only ECO on the routed top's spare cells stay in the repository for a late fix
+(``make metal-eco`` with ``METAL_ECO_PATCH`` and ``METAL_ECO_START``, ``make eco-paths``, ``make mask-changes``).
 
 Each SPEF is extracted by OpenROAD from the level's final DEF in a session of its own, with the ASAP7 platform's
 extraction rules and via resistances. That is the extraction that sign-off times with, and it gives sign-off's SPEF
@@ -516,64 +514,18 @@ as a number in each port delay, with the clock named and no reference pin:
 That is how sign-off reads a reference pin. It takes the register's arrival on the side of the data path, late for
 setup and early for hold, and gives no credit for the clock path that the register shares with the port's own
 register. A timer that reads the reference pin as a capture clock takes the other side at an output and gives that
-credit. On the release 1.2 top, with sign-off's own register and parasitics, such a reading put the outputs' slack up to
-38 ps below sign-off's. Written as numbers, the budgets read alike in every timer. The source line and the lines that
-called the procedure become comments that name each register with the mean arrival and the register's early and late
-arrival, and the functional SDC holds ``scan_en`` at 0 without the flow's switch. Every other line is the same as in
-``constraints/``. A header gives the commit, the SHA-256 checksum of the level's DEF and the corner. Time each copy at
-its own corner only, with propagated clocks. The numbers belong to the layout, so a new layout needs a new hand-off.
+credit, and so reads the outputs' slack below sign-off's (run record Hand-off SDC against sign-off). Written as
+numbers, the budgets read alike in every timer. The source line and the lines that called the procedure become
+comments that name each register with the mean arrival and the register's early and late arrival, and the functional
+SDC holds ``scan_en`` at 0 without the flow's switch. Every other line is the same as in ``constraints/``. A header
+gives the commit, the SHA-256 checksum of the level's DEF and the corner. Time each copy at its own corner only, with
+propagated clocks. The numbers belong to the layout, so a new layout needs a new hand-off.
 
-.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` on the layouts of release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Level, corner
-     - Clock
-     - Register
-     - Mean
-     - Early
-     - Late
-   * - ``mc_interp``, slow
-     - ``core_clk``
-     - ``u_vfilter.product[1][5][1]$_DFF_P_``
-     - 217.6 ps
-     - 199.6 ps
-     - 235.6 ps
-   * - ``mc_interp``, fast
-     - ``core_clk``
-     - ``u_blk_queue.g_entry[3].entry[97]$_DFF_P_``
-     - 125.0 ps
-     - 114.4 ps
-     - 135.7 ps
-   * - ``tullow_mc``, slow
-     - ``core_clk``
-     - ``u_l2.u_ctrl.u_arb.g_port[1].g_entry[7].id_q[6]$_DFF_P_``
-     - 433.3 ps
-     - 404.2 ps
-     - 462.5 ps
-   * - ``tullow_mc``, slow
-     - ``fabric_clk``
-     - ``u_axi_rd.u_fabric_ctrl.write_data[2]$_DFF_P_``
-     - 156.1 ps
-     - 144.1 ps
-     - 167.9 ps
-   * - ``tullow_mc``, fast
-     - ``core_clk``
-     - ``u_l2.u_ctrl.u_miss.g_entry[0].tag_q[11]$_DFF_P_``
-     - 259.7 ps
-     - 241.8 ps
-     - 277.6 ps
-   * - ``tullow_mc``, fast
-     - ``fabric_clk``
-     - ``u_axi_rd.u_fabric_ctrl.write_data[13]$_DFF_P_``
-     - 84.9 ps
-     - 78.8 ps
-     - 91.0 ps
-
-Both modes of a level use the same registers. The means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on the clock
-pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the pin. Sign-off
-picks its own register at each corner on its own extraction. For ``fabric_clk`` it picks the registers above, and
-for ``core_clk`` other ones. The copy counts from the arrival, not from the register, so the pick moves a port by no
-more than the two arrivals differ.
+Both modes of a level use the same registers. Their arrivals include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on
+the clock pins, as the latency of section Clocks does. ``make sdc-interp sdc-top`` writes the copies, and the comments
+of each name its registers with their arrivals. The record of release run 3.0 does not list them. Sign-off
+picks its own register at each corner on its own extraction, which may be another one. The copy counts from the
+arrival, not from the register, so the pick moves a port by no more than the two arrivals differ.
 
 ``make sdc-compare-interp`` and ``make sdc-compare-top`` time every hand-off SDC in the layout tool on the level's
 layout and compare each port's setup and hold slack with those of the level's sign-off run in ``build/signoff``. Sign-off
@@ -592,59 +544,34 @@ sign-off folder:
 its delivered SPEF, both read from ``build/handoff``, on each level's final layout, against its sign-off folder.
 
 ``make fault-sdc-compare`` writes the top's functional SDC of the slow corner again with ``core_clk`` counted from
-the register of ``pred_data[33]``, which the port pocket clocks about 45 ps before the mean, and passes only if the
-comparison fails on that copy alone (346 port slacks over 3 ps).
+the register of ``pred_data[33]``, which the port pocket clocks early, and passes only if the comparison fails on that
+copy alone. In release run 3.0 it failed on 346 port slacks over 3 ps, and only there.
 
-.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-handoff``, the delivered SDC on the delivered SPEF, release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Level
-     - Corner
-     - Setup
-     - Hold
-   * - ``mc_interp``
-     - slow
-     - -0.3 ps (``scan_out[2]``)
-     - +0.2 ps (``l2rsp_data[66]``)
-   * - ``mc_interp``
-     - fast
-     - -0.8 ps (``l2rsp_data[22]``)
-     - -0.8 ps (``l2rsp_data[22]``)
-   * - ``tullow_mc``
-     - slow
-     - -1.8 ps (``scan_out[12]``)
-     - +1.4 ps (``scan_in[16]``)
-   * - ``tullow_mc``
-     - fast
-     - -0.9 ps (``scan_in[8]``)
-     - +1.0 ps (``scan_out[9]``)
-
-Both modes give the same differences, and no port is short. Sign-off's own parasitics give the same figures, since
-the files agree. Before the hand-off SPEF came from OpenROAD, the layout tool's extraction put the same SDC up to
-14.0 ps from sign-off's at the top and 11.9 ps in the partition (run record Hand-off SDC against sign-off, section
-Delivered parasitics).
+In release run 3.0, ``make sdc-compare-handoff`` found every port of the delivered SDC on the delivered SPEF within
+0.4 ps of sign-off in the partition and 1.8 ps at the top, in both modes at both corners, and no port short.
+Sign-off's own parasitics give the same figures, since the files agree.
 
 Time the block in a timer that takes each input of a gate alone, as sign-off does. The layout tool by default times a
 net that drives several inputs of one gate as switching on all of them together, which moved single ports by up to
-11.5 ps. The tools notes give its setting.
+11.5 ps (run record Hand-off SDC against sign-off). The tools notes give its setting.
 
 Every ``pred_*`` output and ``cmd_ready`` keeps at least 5 ps of hold counted from the mean arrival over the top's
 registers, which is the reference of the specification's budgets, at both corners in both modes. You can therefore
-budget the receiving side's hold from the hand-off SDC as it stands. Flat timing of release run 2.0 judges every port
-against that reference and gives these worst hold slacks, alike in both modes:
+budget the receiving side's hold from the hand-off SDC as it stands. Flat timing of release run 3.0 judges every port
+against that reference and gives these worst hold slacks:
 
-.. list-table:: Worst port hold from the mean arrival (``make flat-timing``, release run 2.0, commit ``d1afa88``)
+.. list-table:: Worst port hold from the mean arrival (``make flat-timing``, release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
    * - Ports
      - Slow
      - Fast
    * - ``pred_*`` and ``cmd_ready``
-     - +31.4 ps (``pred_valid``)
-     - +15.9 ps (``pred_valid``)
+     - +15.4 ps
+     - +6.4 ps (``pred_data[2]``)
    * - Inputs
-     - +50.9 ps (``axi_rdata[19]``)
-     - +16.0 ps (``axi_rdata[77]``)
+     - not recorded
+     - +17.8 ps (``axi_rdata[64]``)
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
@@ -666,19 +593,23 @@ views, its sign-off timing and its pin-referenced arcs rest on the partition's a
 (clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
 static drop and the power rest on the assumed memory powers above.
 
-The flat run of release 2.0 passes in both modes at both corners. Between registers it leaves 31.2 ps of setup at
-the slow corner and 7.8 ps of hold at the fast corner. It judges every port against the budgets of the SDC, counted
-from the mean arrival over the top's registers (433.3 ps for ``core_clk`` at the slow corner and 259.7 ps at the
-fast corner), and every port passes (section Hand-off views). One figure lies close to its limit: ``pred_resp``
-leaves 569.5 ps after the edge at the clock pin, against 578 ps. Typical-corner flat timing was not run.
+Flat timing of release run 3.0 (``make flat-timing``) passes in both modes at both corners. It leaves +25.2 ps of
+setup and +6.4 ps of hold, ports included. It judges every port against the budgets of the SDC, counted from the
+mean arrival over the top's registers (section Clocks), and every port passes (section Hand-off views). Two figures
+lie close to their targets: ``pred_valid`` leaves 572.2 ps after the edge at the clock pin, against the release's aim
+of 573 ps and the limit of 578 ps, and ``pred_data[2]`` keeps +6.4 ps of hold at the fast corner, against 5 ps.
+Typical-corner flat timing was not run.
 
-Sign-off's reading of the output budgets stays on the pending list as a fault of the command. At the slow corner it
-gives ``pred_valid`` +61.9 ps of hold, 30.5 ps more than the budget counted from the mean arrival.
+Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
+shared clock path, so its reading of the east outputs' hold differs from the budget counted from the mean arrival.
+Flat timing judges every port from the mean arrival, as the specification states the budgets, and is the project's
+check of them.
 
-Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own
-check reports no violation at either level.
+Sign-off's DRC deck runs on a draw of each level's windows. The router's own check of every wire reports no violation
+at either level.
 
 Only scan shift is timed and simulated, and scan capture is not delivered. The block is not signed off, because the
-sustained throughput misses 4000 samples per kilocycle (3379 in the release build). That miss stands in the pending
-list with its figure and cause. With 4 fabric cycles of AXI latency the workload reaches 3943, so the partitions'
-own pipeline holds it below 4000.
+sustained throughput misses 4000 samples per kilocycle (3444 in release run 3.0, the sign-off bench's
+``+test=workload``). That miss stands in the pending list with its figure and cause. With 4 fabric cycles of AXI
+latency the workload reaches 3963 (``make throughput``, run record of the workload throughput), so the partitions' own
+pipeline holds it below 4000.
