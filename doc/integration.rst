@@ -3,80 +3,62 @@ Tullow-MC integration notes
 
 ``tullow_mc`` is a hard block, and the chip places two instances of it, one beside each decode core. Each instance has
 two asynchronous clocks, two asynchronous resets, a 64-bit command stream and a 64-bit prediction stream on its east
-edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 474.12 x 238.14 um
-and its core 471.96 x 235.98 um, of which the cells and macros of both levels use 51.8%. It holds four copies of the
+edge, a read-only AXI4 master on its north edge and 20 scan chains on its south edge. Its die is 475.20 x 238.68 um
+and its core 473.04 x 236.52 um, of which the cells and macros of both levels use 51.9%. It holds four copies of the
 partition ``mc_interp``, each 165.78 x 111.24 um. The ports and their behaviour are in the interface specification,
 and the design behind them is in the specification.
 
-The block is not signed off. In release run 2.1, a clean build of commit ``8875724``, the whole sign-off of each
-configuration ends with these verdicts:
+``make handoff`` delivers release 3.0, built from commit ``7c4dc58`` (run record Release run 3.0). The block is not
+signed off. The release run's sign-off of each level ends with these verdicts:
 
 .. code-block:: text
 
    SIGNOFF PASS mc_interp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN tullow_mc (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
-   SIGNOFF OPEN tullow_mc_status_clear (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
 
-The second is release 2.0's top, rebuilt byte for byte; the third is release 2.1's top, the one delivered: release
-2.0's top with the status word change made on its spare cells in the lower metal layers alone (section Hand-off
-views). The one open item of both tops is the throughput goal, at 3379 interpolated samples per kilocycle against
-4000. Every other check passed, and so did the project's own checks (four-state, reset sweep, scan shift, flat
-timing, floorplan, Vt, the status sampling check, the ECO's new paths and the mask change list). Section Estimates
-and open items lists what stays open.
+The one open item is the throughput goal, at 3444 interpolated samples per kilocycle against 4000. Every other check
+passed, and so did the project's own checks (four-state, reset sweep, scan shift, flat timing, floorplan, Vt, the
+status sampling check, power per sample and the hand-off SDC comparison). Section Estimates and open items lists
+what stays open.
 
-Both levels are built from the RTL, which carries the 11-bit offset field of the interface specification. Figures in
-these notes come from release run 2.0 unless a table says otherwise: its routed layouts, its hand-off views, and flat
-timing of its final netlists and parasitics. Release 2.1 moved no cell, pin or clock-tree cell and changed no wire
-above M5, and release run 2.1 gave the same flat figures within 0.2 ps (skew 87.0 ps, insertion 498.8 ps) and its
-delivered SDC lies within 1.2 ps of sign-off at every port of the top. The release 2.0 tables are kept, and each
-names the make target or script that gives its figures, so you can refresh it from a new build.
+The figures in these notes come from release run 3.0, commit ``7c4dc58``: its routed layouts, its hand-off views and
+flat timing of its final netlists and parasitics. Each names the make target or script that gives it, so you can
+refresh it from a new build. Where the release run did not record a figure, the notes name the target that prints it.
 
 Pins
 ----
 
-Every signal pin sits on an edge of the outline, on M4 (east edge) or M5 (north and south edges). Positions are pin
-centres in um from the block's lower left corner, unmirrored.
+Every signal pin sits on an edge of the outline, on M4 or M6 on the east edge and on M5 or M7 on the north and south
+edges. Positions are in um from the block's lower left corner, unmirrored. The pin placement step places each
+interface within its region, and the pin map script lists where each pin landed.
 
-.. list-table:: Pin map (``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef``, release run 2.0, commit ``d1afa88``)
+.. list-table:: Pin map (regions of the pin placement step on the die of release 3.0; ``python3 scripts/pin_map.py build/handoff/tullow_mc/tullow_mc.lef`` lists every pin centre)
    :header-rows: 1
 
    * - Interface
      - Pins
-     - Edge, layer
-     - Position
+     - Edge
+     - Region
    * - Core clock and reset
      - ``core_clk``, ``core_rst_n``
-     - South, M5
-     - x = 3.948 and 3.852, the southwest corner
+     - South
+     - x = 1.0 to 4.0, the southwest corner
    * - Commands
      - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_last``, ``cmd_ready``
-     - East, M4
-     - y = 119.8 to 139.0
+     - East
+     - y = 99.3 to 139.3, around mid height
    * - Prediction
      - ``pred_valid``, ``pred_data[63:0]``, ``pred_last``, ``pred_resp``, ``pred_ready``
-     - East, M4
-     - y = 115.0 to 126.4
-   * - AXI read channel
-     - ``axi_rvalid``, ``axi_rdata[127:0]``, ``axi_rresp[1:0]``, ``axi_rlast``, ``axi_rready``
-     - North, M5
-     - x = 181.5 to 209.9 (data and response), 259.2 to 259.6 (``axi_rvalid``, ``axi_rready``, ``axi_rlast``)
-   * - AXI address channel
-     - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[39:0]``, ``axi_arlen``, ``axi_arsize``, ``axi_arburst``,
-       ``axi_arcache``, ``axi_arprot``, ``axi_arid``
-     - North, M5
-     - x = 260.6 and 260.5 (handshake), 267.1 to 301.5 (fields)
-   * - AXI read ID
-     - ``axi_rid[3:0]``, unread
-     - North, M5
-     - x = 167.8 to 306.3
-   * - Fabric clock and reset
-     - ``fabric_clk``, ``fabric_rst_n``
-     - North, M5
-     - x = 225.2 and 256.7
+     - East
+     - y = 99.3 to 139.3, around mid height
+   * - AXI read and address channels, fabric clock and reset
+     - ``axi_*`` (``axi_rid[3:0]`` unread), ``fabric_clk``, ``fabric_rst_n``
+     - North
+     - x = 167.8 to 307.4, over the centre strip
    * - Scan
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
-     - South, M5
-     - x = 167.8 to 306.3
+     - South
+     - x = 167.8 to 307.4, over the centre strip
    * - Supplies
      - ``VDD``, ``VSS``
      - M9 straps over the whole block
@@ -95,68 +77,54 @@ Clocks
      - 900 MHz (1.111 ns), 100 MHz in scan shift
      - The drop of the decode core's clock spine at the block's southwest corner
    * - ``fabric_clk``
-     - 800 MHz (1.25 ns), 100 MHz in scan shift
+     - 800 MHz (1.25 ns), down to 515 MHz, 100 MHz in scan shift
      - The clock of the interconnect port that the AXI master uses
 
 The two clocks are asynchronous to each other, and the block needs no phase relation between them. Neither may be
-divided or gated outside the block.
+divided or gated outside the block. With ``core_clk`` at 900 MHz, ``fabric_clk`` may run at any frequency from 515 to
+800 MHz, because the reset of the clock-crossing FIFOs needs each clock's period below 1.75 times the other's
+(specification, section Resets).
 
 The ``core_clk`` tree starts at the pin in the southwest corner and reaches the farthest partition and the L2 banks a
 diagonal away. Inside the block every ``core_clk`` register must be reached within 590 ps of the pin, with at most
-100 ps of skew over the top and its four partitions (the specification's limits). The port budgets of the SDC count from
-the mean clock arrival at the top's registers, not from the pin. Balance your tree so that the ``core_clk`` pin is
-reached earlier than your own registers by that mean arrival, and use it as the latency of the block at chip level.
-The Liberty views already carry each internal clock path in their arcs, so a chip timing run with the views needs no
-latency of its own for the block.
+100 ps of skew over the top and its four partitions (the specification's limits). The port budgets of the SDC count
+from the mean clock arrival at the top's registers, not from the pin, and that mean arrival is the one latency of
+the block to assume at chip level. Balance your tree so that the ``core_clk`` pin is reached earlier than your own
+registers by it. The Liberty views already carry each internal clock path in their arcs, so a chip timing run with
+the views needs no latency of its own for the block.
 
-.. list-table:: Clock arrival inside the block (``make flat-timing`` and the logs of ``make views-top``, release run 2.0, commit ``d1afa88``)
+.. list-table:: ``core_clk`` latency to assume at chip level (``make flat-timing``, line ``flat: core_clk reference``, release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
-   * - Figure
+   * - Corner
      - Slow
-     - Typical
      - Fast
-   * - ``core_clk`` mean arrival at the top's registers, latency to assume at chip level
-     - 394.3 ps
-     - 300.4 ps
-     - 246.1 ps
-   * - ``core_clk`` insertion, top's registers
-     - 411.8 to 498.6 ps
-     - not run
-     - 256.0 to 311.1 ps
-   * - ``core_clk`` insertion, partitions' registers
-     - 440.5 to 488.8 ps
-     - not run
-     - 252.1 to 301.2 ps
-   * - ``core_clk`` skew over every level
-     - 86.8 ps
-     - not run
-     - 58.9 ps
-   * - ``fabric_clk`` mean arrival, latency to assume at chip level
-     - 112.4 ps
-     - 84.6 ps
-     - 68.4 ps
-   * - ``fabric_clk`` insertion
-     - 163.6 to 176.6 ps
-     - not run
-     - 88.6 to 97.0 ps
+   * - Mean arrival over the top's registers
+     - 460.8 ps
+     - 279.7 ps
 
-The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. The flat
-insertion is the late arrival, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the clock pin.
+The mean arrival lies midway between the early and late arrival of each register, as sign-off counts it. It counts
+from an ideal edge at the input of the ``BUFx4_ASAP7_75t_R`` that the SDC sets as the driver of the clock pin, and the
+hand-off SDC counts its port budgets from the register whose arrival lies nearest it (section Hand-off views). In the
+same run flat timing reads at most 516.3 ps of ``core_clk`` insertion and 83.7 ps of skew over every register of both
+levels, the worst of both corners, with the late arrival taken as the insertion. ``make flat-timing`` prints the
+``fabric_clk`` reference in the same way, and the comments of the delivered SDC give it too. Release run 3.0 did not
+record it.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. You may assert and release each one at any time,
 in any order and with any overlap, because the block synchronizes both edges of each pin in its own domain. Each pin
-must stay low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification, section Resets,
-derives that length.
+must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification, section
+Resets, derives that length.
 
 The interconnect port of an instance must be reset together with that instance's ``fabric_rst_n``, and the reset
 must drop every burst outstanding on the port. Every burst uses ID 0, so the block cannot tell old read data from new
 after a reset of its AXI side alone. A core reset alone needs nothing from the interconnect, because the block
 finishes and discards its outstanding bursts itself. After a core reset the coefficient sets, the mode and the
-references must be written again, and ``cmd_ready`` rises about 132 ``core_clk`` cycles after the pin rises.
+references must be written again. ``cmd_ready`` rises on the 132nd ``core_clk`` edge after the pin rises (the 133rd
+when a synchronizer's first stage resolves late), so the first beat can be taken on the next edge.
 
 Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
 the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. ``fabric_rst_n`` also gates
@@ -194,41 +162,11 @@ are assumed to be driven by ``BUFx4_ASAP7_75t_R`` and outputs to carry 10 fF. Ev
      - 450 ps in, 500 ps out
      - 4000 ps
 
-Seen from the pins, the Liberty views give the figures below, referred to the clock edge at the pin. A negative setup
-time means that the data may arrive after the edge at the pin, because the registers are clocked later. The views
-were evaluated with a 20 ps slew on the clock and data pins and 10 fF on each output.
-
-.. list-table:: Pin-referenced timing (``python3 scripts/pin_budgets.py`` on the ``func`` views of ``make handoff``, release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Ports
-     - Arc
-     - Slow
-     - Fast
-   * - ``cmd_data``, ``cmd_valid``, ``cmd_last``
-     - Setup, hold
-     - -217.5 to 126.8 ps, 240.0 to 318.3 ps
-     - -147.5 to 15.3 ps, 165.9 to 204.4 ps
-   * - ``pred_ready``
-     - Setup, hold
-     - 109.2 to 113.6 ps, 166.4 to 180.9 ps
-     - 19.1 to 19.8 ps, 126.7 to 139.2 ps
-   * - ``cmd_ready``
-     - Clock to output
-     - 519.1 to 541.3 ps
-     - 313.5 to 328.0 ps
-   * - ``pred_valid``, ``pred_data``, ``pred_last``, ``pred_resp``
-     - Clock to output
-     - 461.3 to 507.7 ps
-     - 286.3 to 312.7 ps
-   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rlast``, ``axi_arready``
-     - Setup, hold
-     - -6.9 to 258.8 ps, -17.5 to 60.7 ps
-     - -13.8 to 115.7 ps, 5.8 to 45.3 ps
-   * - ``axi_araddr``, ``axi_arvalid``, ``axi_rready``
-     - Clock to output
-     - 263.1 to 395.0 ps
-     - 141.0 to 206.9 ps
+Seen from the pins, the Liberty views give each input's setup and hold and each output's clock-to-output delay,
+referred to the clock edge at the pin. A negative setup time means that the data may arrive after the edge at the
+pin, because the registers are clocked later. ``python3 scripts/pin_budgets.py`` lists these arcs for every port from
+the ``func`` views of ``make handoff``, at the slow and the fast corner, with a 20 ps slew on the clock and data pins
+and 10 fF on each output. Release run 3.0 did not record its figures.
 
 The 69 output registers of ``pred_*`` and ``cmd_ready`` stand in a pocket of rows at the east end of the east channel,
 beside their pins, on a branch of ``core_clk`` of their own. They are clocked early so that the block also meets a
@@ -238,34 +176,24 @@ within 1111 - 450 - 33 = 628 ps.
 
 The clock tree step aims the branch 78 ps before the latest register on the placement's estimates. The ECO stage then
 sets it on the routed layout, in a clock round that runs twice. The round resizes the branch's buffers until the
-outputs leave as late as both bounds allow, less 8 ps, and sizes up buffers of the rest of the tree until every
-register, memory and partition is clocked within 88 ps of the pocket. In the routed layout the branch arrives about
-84 ps before the latest register.
+outputs leave as late as both bounds allow, less 10 ps, and sizes up buffers of the rest of the tree until every
+register, memory and partition is clocked within 88 ps of the pocket.
 
-.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, slow corner, release run 2.0, commit ``d1afa88``)
+.. list-table:: Pin-referenced bound of the east outputs (``make flat-timing``, ``func``, release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
    * - Output
-     - Insertion
-     - Clock to output
-     - Wire
-     - Total
+     - From the clock pin
      - Budget
-   * - ``pred_resp``, the latest of ``pred_*``
-     - 414.7 ps
-     - 75.1 ps
-     - 79.8 ps
-     - 569.5 ps
+   * - ``pred_valid``, the latest of ``pred_*``
+     - 572.2 ps
      - 578 ps
    * - ``cmd_ready``
-     - 414.7 ps
-     - 77.7 ps
-     - 115.3 ps
-     - 607.7 ps
+     - 614.3 ps
      - 628 ps
 
-The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin, and read 60 to
-70 ps above the views' clock-to-output delays at a 20 ps clock slew.
+The flat figures are taken under the SDC's conditions, with ``BUFx4_ASAP7_75t_R`` driving the clock pin. The flat
+timing log splits each total into insertion, clock to output and wire.
 
 AXI port
 --------
@@ -286,9 +214,9 @@ unreadable, and the blocks that read it are answered with an error. The line is 
 holds it, which ends at a reference write, at a core reset, or when the L2 replaces the line.
 
 The sustained workload of the testbench reads 3.02 bytes of reference data per interpolated sample, so four samples a
-cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (specification, section
-Throughput). At that rate 48 outstanding bursts cover a round trip of up to about 250 core cycles, and a longer one
-lowers the throughput.
+cycle would need 85% of the port's 14.2 bytes per core cycle, or 0.19 lines a cycle (run record of the workload
+throughput, ``make throughput``; specification, section Throughput). At that rate 48 outstanding bursts cover a round
+trip of up to about 250 core cycles, and a longer one lowers the throughput.
 
 Status word
 -----------
@@ -330,63 +258,31 @@ constrained and checked, and no capture mode is delivered.
 
 Each scan flop passes its inverted output on, so a chain inverts when its flops and inverters add up to an odd number.
 
-.. list-table:: Chains (``tests/scan/run.sh`` on the final netlists of release run 2.0, commit ``d1afa88``, SCAN PASS, 54,940 flops)
+.. list-table:: Chains
    :header-rows: 1
 
    * - Chains
      - Clock
-     - Flops each
-     - Inverting
-   * - 0, 1 (top)
+     - Flops
+   * - 0, 1, 2 (top)
      - ``core_clk``
-     - 3760
-     - No
-   * - 2 (top)
-     - ``core_clk``
-     - 3761
-     - Yes
+     - The top's own ``core_clk`` flops, a third each
    * - 3 (top)
      - ``fabric_clk``
-     - 287
-     - Yes
+     - The top's ``fabric_clk`` flops
    * - 4 to 19 (partition p holds chains 4p + 4 to 4p + 7)
      - ``core_clk``
-     - 2710 for the first chain of each partition, 2711 for the other three
-     - All but the first of each partition (4, 8, 12, 16)
+     - The partition's flops, a quarter each
 
-A full load therefore takes 3761 shift cycles. The chip's shift timing uses the scan-shift views
-(``tullow_mc_scan_shift_*.lib``), which ``make views-top`` writes beside the functional ones from the routed top, the
-partition's view of the same corner and the shift mode's SDC. In them both resets are held at 1 and ``scan_en`` is left
-free, because the timer passes no clock through a clock gate whose test enable is held at 1. Every other port keeps
-the arcs of the functional views, ``scan_en`` gains arcs to both clocks, and the reset pins have none.
-
-.. list-table:: Shift arcs at the pins (``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views, release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Ports
-     - Arc
-     - Slow
-     - Fast
-   * - ``scan_en`` to ``core_clk``
-     - Setup, hold
-     - 2624.5 to 2936.8 ps, 231.5 to 268.9 ps
-     - 1280.0 to 1290.1 ps, 177.4 to 187.2 ps
-   * - ``scan_en`` to ``fabric_clk``
-     - Setup, hold
-     - 2827.0 to 3108.3 ps, -423.8 to -358.7 ps
-     - 1401.7 to 1403.6 ps, -178.8 to -170.0 ps
-   * - ``scan_in`` of chains on ``core_clk``
-     - Setup, hold
-     - -230.7 to 54.9 ps, 63.4 to 325.5 ps
-     - -143.7 to -18.1 ps, 89.5 to 201.9 ps
-   * - ``scan_out`` of chains on ``core_clk``
-     - Clock to output
-     - 536.1 to 874.9 ps
-     - 309.2 to 480.0 ps
-   * - ``scan_in[3]``, ``scan_out[3]`` on ``fabric_clk``
-     - Setup, hold, clock to output
-     - 10.9 to 16.1 ps, 32.5 to 51.0 ps, 382.4 to 394.3 ps
-     - 10.4 to 13.9 ps, 16.5 to 22.1 ps, 205.9 to 213.5 ps
+``tests/scan/run.sh`` prints each chain's length and whether it inverts, on a level's final netlist. In release run
+3.0 it passed on the four chains of the partition and the 20 of the top, with every spare flop off the chains, and
+its lengths were not recorded. A full load takes as many shift cycles as the longest chain holds flops. The chip's
+shift timing uses the scan-shift views (``tullow_mc_scan_shift_*.lib``), which ``make views-top`` writes beside the
+functional ones from the routed top, the partition's view of the same corner and the shift mode's SDC. In them both
+resets are held at 1 and ``scan_en`` is left free, because the timer passes no clock through a clock gate whose test
+enable is held at 1. Every other port keeps the arcs of the functional views, ``scan_en`` gains arcs to both clocks,
+and the reset pins have none. ``python3 scripts/pin_budgets.py`` on the ``scan_shift`` views lists these arcs at the
+slow and the fast corner. Release run 3.0 did not record them.
 
 Spare cells
 -----------
@@ -409,9 +305,8 @@ and SE tied low. A fix
 moves D to its data and connects QN. The flop is on no scan chain, so the fix leaves the chains as delivered and the
 flop that it takes into use is not scan-tested.
 
-Release 2.1's ECO takes 12 of the top's 340 spares (5 inverters, 3 NAND2, 3 AOI21, 1 NOR2, in groups 9, 10, 11,
-15 and 16) and no spare flop, so the chains keep their lengths. The delivered ``tullow_mc.spares.csv`` marks them;
-take the next fix's cells from those left free.
+Release 3.0 uses no spare cell. Each partition holds 288 spares and the top 340 (``make check-floorplan``, release
+run 3.0), and every one of them is free.
 
 Power
 -----
@@ -425,7 +320,7 @@ Sign-off feeds each net from 16 um bumps on a grid of 42 um by 40 um, with every
 length. The two nets' grids are offset by half a pitch, so their pads never touch. ``make bumps`` writes the feed
 points from the routed grid.
 
-.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml``, release run 2.0, commit ``d1afa88``, equal to what ``make bumps`` writes from its layout)
+.. list-table:: Bump feed points (``signoff/tullow_mc.bumps.toml``, which ``make check-bumps`` found equal to the grid of release run 3.0)
    :header-rows: 1
 
    * - Net
@@ -441,13 +336,14 @@ points from the routed grid.
      - x = 45.1 um, y = 40.0 um
      - 1320
 
-The committed file matches the grid of the release 2.0 layout, and ``make check-bumps`` passes on it.
+The committed file matches the grid of the release 3.0 layout, because ``make check-bumps`` passed on it in the
+release run.
 
 The static drop may be at most 2.5% of the supply on each rail (15.75 mV), counted from the bumps. The drops of the two
 levels add, so the limit is shared out between them. The figures below come from the sign-off runs of the release
 build, with the bump feed points above.
 
-.. list-table:: Static drop (sign-off of release run 2.0, commit ``d1afa88``)
+.. list-table:: Static drop (sign-off of release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
    * - Level
@@ -458,13 +354,13 @@ build, with the bump feed points above.
      - 0.37% (2.6 mV)
    * - ``tullow_mc``, from the bumps to the partitions' pins and the top's cells
      - 1.75% (11.0 mV)
-     - 1.55% (10.9 mV)
+     - 1.54% (10.8 mV)
    * - Both levels
      - 2.5% (15.75 mV)
-     - 1.92% on the worse rail
+     - 1.91% (13.4 mV)
 
 Sign-off gives each drop as a share of 0.7 V, the kit's nominal supply, while the millivolt limits above count from
-0.63 V. Counted from 0.63 V, the drops are 0.41%, 1.72% and 2.13%, still within each share. The drop from the chip's
+0.63 V. Counted from 0.63 V, the drops are 0.41%, 1.71% and 2.12%, still within each share. The drop from the chip's
 supply to the bumps is not part of these figures. The memories' powers below are assumed, not
 measured, and the drop rests on them.
 
@@ -582,12 +478,9 @@ from ``constraints/`` in place of the hand-off one. To rerun one view, run its t
      - ``LEVEL.spares.csv``
      - ``spares-interp``, ``spares-top``
 
-Release 2.1's top is release 2.0's routed top with the status word change on its spare cells
-(``runs/eco_status_clear.rst``), and its hand-off, with the spare map that marks the used spares and the mask change
-list against release 2.0, builds from commit ``8875724``. The mainline holds that change in the RTL and builds both levels
-from it, so its hand-off takes the top from ``route-top``, ``spef-top``, ``sdc-top`` and ``views-top``. The scripts
-of the metal-only ECO stay in the repository for the next metal fix (``make metal-eco`` with ``METAL_ECO_PATCH`` and
-``METAL_ECO_START``, ``make eco-paths``, ``make mask-changes``).
+Both levels are built from the RTL, and the hand-off takes the top from ``route-top``, ``spef-top``, ``sdc-top`` and
+``views-top``. The scripts of a metal-only ECO on the routed top's spare cells stay in the repository for a late fix
+(``make metal-eco`` with ``METAL_ECO_PATCH`` and ``METAL_ECO_START``, ``make eco-paths``, ``make mask-changes``).
 
 Each SPEF is extracted by OpenROAD from the level's final DEF in a session of its own, with the ASAP7 platform's
 extraction rules and via resistances. That is the extraction that sign-off times with, and it gives sign-off's SPEF
@@ -623,64 +516,18 @@ as a number in each port delay, with the clock named and no reference pin:
 That is how sign-off reads a reference pin. It takes the register's arrival on the side of the data path, late for
 setup and early for hold, and gives no credit for the clock path that the register shares with the port's own
 register. A timer that reads the reference pin as a capture clock takes the other side at an output and gives that
-credit. On the release 1.2 top, with sign-off's own register and parasitics, such a reading put the outputs' slack up to
-38 ps below sign-off's. Written as numbers, the budgets read alike in every timer. The source line and the lines that
-called the procedure become comments that name each register with the mean arrival and the register's early and late
-arrival, and the functional SDC holds ``scan_en`` at 0 without the flow's switch. Every other line is the same as in
-``constraints/``. A header gives the commit, the SHA-256 checksum of the level's DEF and the corner. Time each copy at
-its own corner only, with propagated clocks. The numbers belong to the layout, so a new layout needs a new hand-off.
+credit, and so reads the outputs' slack below sign-off's (run record Hand-off SDC against sign-off). Written as
+numbers, the budgets read alike in every timer. The source line and the lines that called the procedure become
+comments that name each register with the mean arrival and the register's early and late arrival, and the functional
+SDC holds ``scan_en`` at 0 without the flow's switch. Every other line is the same as in ``constraints/``. A header
+gives the commit, the SHA-256 checksum of the level's DEF and the corner. Time each copy at its own corner only, with
+propagated clocks. The numbers belong to the layout, so a new layout needs a new hand-off.
 
-.. list-table:: Reference registers of the hand-off SDC (``make sdc-interp sdc-top`` on the layouts of release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Level, corner
-     - Clock
-     - Register
-     - Mean
-     - Early
-     - Late
-   * - ``mc_interp``, slow
-     - ``core_clk``
-     - ``u_vfilter.product[1][5][1]$_DFF_P_``
-     - 217.6 ps
-     - 199.6 ps
-     - 235.6 ps
-   * - ``mc_interp``, fast
-     - ``core_clk``
-     - ``u_blk_queue.g_entry[3].entry[97]$_DFF_P_``
-     - 125.0 ps
-     - 114.4 ps
-     - 135.7 ps
-   * - ``tullow_mc``, slow
-     - ``core_clk``
-     - ``u_l2.u_ctrl.u_arb.g_port[1].g_entry[7].id_q[6]$_DFF_P_``
-     - 433.3 ps
-     - 404.2 ps
-     - 462.5 ps
-   * - ``tullow_mc``, slow
-     - ``fabric_clk``
-     - ``u_axi_rd.u_fabric_ctrl.write_data[2]$_DFF_P_``
-     - 156.1 ps
-     - 144.1 ps
-     - 167.9 ps
-   * - ``tullow_mc``, fast
-     - ``core_clk``
-     - ``u_l2.u_ctrl.u_miss.g_entry[0].tag_q[11]$_DFF_P_``
-     - 259.7 ps
-     - 241.8 ps
-     - 277.6 ps
-   * - ``tullow_mc``, fast
-     - ``fabric_clk``
-     - ``u_axi_rd.u_fabric_ctrl.write_data[13]$_DFF_P_``
-     - 84.9 ps
-     - 78.8 ps
-     - 91.0 ps
-
-Both modes of a level use the same registers. The means include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on the clock
-pins, so they lie above the latencies of section Clocks, which the views count from an ideal edge at the pin. Sign-off
-picks its own register at each corner on its own extraction. For ``fabric_clk`` it picks the registers above, and
-for ``core_clk`` other ones. The copy counts from the arrival, not from the register, so the pick moves a port by no
-more than the two arrivals differ.
+Both modes of a level use the same registers. Their arrivals include the ``BUFx4_ASAP7_75t_R`` that the SDC sets on
+the clock pins, as the latency of section Clocks does. ``make sdc-interp sdc-top`` writes the copies, and the comments
+of each name its registers with their arrivals. The record of release run 3.0 does not list them. Sign-off
+picks its own register at each corner on its own extraction, which may be another one. The copy counts from the
+arrival, not from the register, so the pick moves a port by no more than the two arrivals differ.
 
 ``make sdc-compare-interp`` and ``make sdc-compare-top`` time every hand-off SDC in the layout tool on the level's
 layout and compare each port's setup and hold slack with those of the level's sign-off run in ``build/signoff``. Sign-off
@@ -699,59 +546,34 @@ sign-off folder:
 its delivered SPEF, both read from ``build/handoff``, on each level's final layout, against its sign-off folder.
 
 ``make fault-sdc-compare`` writes the top's functional SDC of the slow corner again with ``core_clk`` counted from
-the register of ``pred_data[33]``, which the port pocket clocks about 45 ps before the mean, and passes only if the
-comparison fails on that copy alone (346 port slacks over 3 ps).
+the register of ``pred_data[33]``, which the port pocket clocks early, and passes only if the comparison fails on that
+copy alone. In release run 3.0 it failed on 346 port slacks over 3 ps, and only there.
 
-.. list-table:: Largest port slack differences from sign-off (``make sdc-compare-handoff``, the delivered SDC on the delivered SPEF, release run 2.0, commit ``d1afa88``)
-   :header-rows: 1
-
-   * - Level
-     - Corner
-     - Setup
-     - Hold
-   * - ``mc_interp``
-     - slow
-     - -0.3 ps (``scan_out[2]``)
-     - +0.2 ps (``l2rsp_data[66]``)
-   * - ``mc_interp``
-     - fast
-     - -0.8 ps (``l2rsp_data[22]``)
-     - -0.8 ps (``l2rsp_data[22]``)
-   * - ``tullow_mc``
-     - slow
-     - -1.8 ps (``scan_out[12]``)
-     - +1.4 ps (``scan_in[16]``)
-   * - ``tullow_mc``
-     - fast
-     - -0.9 ps (``scan_in[8]``)
-     - +1.0 ps (``scan_out[9]``)
-
-Both modes give the same differences, and no port is short. Sign-off's own parasitics give the same figures, since
-the files agree. Before the hand-off SPEF came from OpenROAD, the layout tool's extraction put the same SDC up to
-14.0 ps from sign-off's at the top and 11.9 ps in the partition (run record Hand-off SDC against sign-off, section
-Delivered parasitics).
+In release run 3.0, ``make sdc-compare-handoff`` found every port of the delivered SDC on the delivered SPEF within
+0.4 ps of sign-off in the partition and 1.8 ps at the top, in both modes at both corners, and no port short.
+Sign-off's own parasitics give the same figures, since the files agree.
 
 Time the block in a timer that takes each input of a gate alone, as sign-off does. The layout tool by default times a
 net that drives several inputs of one gate as switching on all of them together, which moved single ports by up to
-11.5 ps. The tools notes give its setting.
+11.5 ps (run record Hand-off SDC against sign-off). The tools notes give its setting.
 
 Every ``pred_*`` output and ``cmd_ready`` keeps at least 5 ps of hold counted from the mean arrival over the top's
 registers, which is the reference of the specification's budgets, at both corners in both modes. You can therefore
-budget the receiving side's hold from the hand-off SDC as it stands. Flat timing of release run 2.0 judges every port
-against that reference and gives these worst hold slacks, alike in both modes:
+budget the receiving side's hold from the hand-off SDC as it stands. Flat timing of release run 3.0 judges every port
+against that reference and gives these worst hold slacks:
 
-.. list-table:: Worst port hold from the mean arrival (``make flat-timing``, release run 2.0, commit ``d1afa88``)
+.. list-table:: Worst port hold from the mean arrival (``make flat-timing``, release run 3.0, commit ``7c4dc58``)
    :header-rows: 1
 
    * - Ports
      - Slow
      - Fast
    * - ``pred_*`` and ``cmd_ready``
-     - +31.4 ps (``pred_valid``)
-     - +15.9 ps (``pred_valid``)
+     - +15.4 ps
+     - +6.4 ps (``pred_data[2]``)
    * - Inputs
-     - +50.9 ps (``axi_rdata[19]``)
-     - +16.0 ps (``axi_rdata[77]``)
+     - not recorded
+     - +17.8 ps (``axi_rdata[64]``)
 
 The set-up script builds the ASAP7 set-up without SLVT from the installed kit and lists the views that a level loads:
 
@@ -773,19 +595,23 @@ views, its sign-off timing and its pin-referenced arcs rest on the partition's a
 (clock arrival, skew and the east outputs) time both levels' netlists with their parasitics, without the abstract. The
 static drop and the power rest on the assumed memory powers above.
 
-The flat run of release 2.0 passes in both modes at both corners. Between registers it leaves 31.2 ps of setup at
-the slow corner and 7.8 ps of hold at the fast corner. It judges every port against the budgets of the SDC, counted
-from the mean arrival over the top's registers (433.3 ps for ``core_clk`` at the slow corner and 259.7 ps at the
-fast corner), and every port passes (section Hand-off views). One figure lies close to its limit: ``pred_resp``
-leaves 569.5 ps after the edge at the clock pin, against 578 ps. Typical-corner flat timing was not run.
+Flat timing of release run 3.0 (``make flat-timing``) passes in both modes at both corners. It leaves +25.2 ps of
+setup and +6.4 ps of hold, ports included. It judges every port against the budgets of the SDC, counted from the
+mean arrival over the top's registers (section Clocks), and every port passes (section Hand-off views). Two figures
+lie close to their targets: ``pred_valid`` leaves 572.2 ps after the edge at the clock pin, against the release's aim
+of 573 ps and the limit of 578 ps, and ``pred_data[2]`` keeps +6.4 ps of hold at the fast corner, against 5 ps.
+Typical-corner flat timing was not run.
 
-Sign-off's reading of the output budgets stays on the pending list as a fault of the command. At the slow corner it
-gives ``pred_valid`` +61.9 ps of hold, 30.5 ps more than the budget counted from the mean arrival.
+Sign-off reads a port budget's reference register on the data's own side, early for hold, with no credit for a
+shared clock path, so its reading of the east outputs' hold differs from the budget counted from the mean arrival.
+Flat timing judges every port from the mean arrival, as the specification states the budgets, and is the project's
+check of them.
 
-Sign-off's DRC deck ran on a draw of 231 of the top's 1,152 windows and 41 of the partition's 204. The router's own
-check reports no violation at either level.
+Sign-off's DRC deck runs on a draw of each level's windows. The router's own check of every wire reports no violation
+at either level.
 
 Only scan shift is timed and simulated, and scan capture is not delivered. The block is not signed off, because the
-sustained throughput misses 4000 samples per kilocycle (3379 in the release build). That miss stands in the pending
-list with its figure and cause. With 4 fabric cycles of AXI latency the workload reaches 3943, so the partitions'
-own pipeline holds it below 4000.
+sustained throughput misses 4000 samples per kilocycle (3444 in release run 3.0, the sign-off bench's
+``+test=workload``). That miss stands in the pending list with its figure and cause. With 4 fabric cycles of AXI
+latency the workload reaches 3963 (``make throughput``, run record of the workload throughput), so the partitions' own
+pipeline holds it below 4000.

@@ -35,7 +35,7 @@ then.
      - in
      - 1
      -
-     - AXI clock, 800 MHz, asynchronous to ``core_clk``
+     - AXI clock, asynchronous to ``core_clk``, 515 to 800 MHz (each clock's period below 1.75 times the other's)
    * - ``fabric_rst_n``
      - in
      - 1
@@ -164,7 +164,8 @@ An answer is one beat with ``pred_resp`` = 1 and ``pred_last`` = 1:
    * - 59:56
      - Status
    * - 55:0
-     - Information (status word, or ``bx`` in 51:42 and ``by`` in 41:32 for a block, otherwise 0)
+     - Information: ``bx`` in 51:42 and ``by`` in 41:32 for a block answered with status 3, 4 or 5, the status word
+       for a status read answered with status 0, otherwise 0
 
 .. list-table::
    :header-rows: 1
@@ -296,8 +297,8 @@ Resets
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
 pin falls. ``axi_arvalid`` is the exception: ``fabric_rst_n`` gates it directly, so it is 0 at every ``fabric_clk``
 edge while the pin is low, power-up included.
-Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles), alone or together. The specification,
-section Resets, derives that length.
+Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The
+specification, section Resets, derives that length.
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +307,17 @@ section Resets, derives that length.
      - Outcome at the ports
    * - ``core_rst_n`` alone
      - Every packet, block and answer in flight is lost. ``cmd_ready`` and ``pred_valid`` fall by the fourth
-       ``core_clk`` edge after the pin falls. ``cmd_ready`` rises again about 132 cycles after the pin rises, once the
-       L2 has cleared its tags for 128 cycles.
-       The coefficient table, modes and references must be loaded again. The fabric side finishes every burst
-       already presented on AR, with ``axi_rready`` high and its beats discarded, before it presents a new AR.
+       ``core_clk`` edge after the pin falls. ``cmd_ready`` rises again on the 132nd ``core_clk`` edge after the pin
+       rises (the 133rd when a synchronizer's first stage resolves late), once the L2 has cleared its tags for 128
+       cycles.
+       The coefficient table, modes and references must be loaded again. Requests queued before the core side stops
+       may still be presented on AR up to the fourth ``fabric_clk`` edge after the pin falls (the fifth when a first
+       stage resolves late). The fabric side then finishes every burst presented on AR, with ``axi_rready`` high and
+       its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
      - ``axi_arvalid`` falls with the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after it. Both may
-       rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the reset. The
-       output is unchanged, only later.
+       rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the
+       reset. The output is unchanged, only later.
    * - Both together
      - As ``core_rst_n``, with nothing outstanding on AXI afterwards.
 

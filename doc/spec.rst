@@ -31,10 +31,11 @@ Clocks
      - 1.25 ns
      - AXI read master, write side of the fill FIFO, read side of the request FIFO
 
-The clocks are asynchronous. Only two structures cross between them, the request FIFO (core to fabric, eight entries
-in flip-flops) and the fill FIFO (fabric to core, 64 beats in two 64x64 two-clock register files). Their pointers
-cross in Gray code through two-stage synchronizers (``mc_sync``). In scan shift mode both clocks run at 100 MHz,
-``scan_en`` is 1 and both reset pins are held inactive.
+The clocks are asynchronous. ``fabric_clk`` may run from 515 to 800 MHz with ``core_clk`` at 900 MHz, because the
+bridge reset needs each clock's period below 1.75 times the other's (section Resets). Only two structures cross
+between them, the request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core,
+64 beats in two 64x64 two-clock register files). Their pointers cross in Gray code through two-stage synchronizers
+(``mc_sync``). In scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
 
 The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition lie
 a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a skew
@@ -97,6 +98,7 @@ its pointers on the fourth. The handshake sets three conditions:
    * - Each side stops before the other side's reset pointer reaches it through two synchronizer stages
      - 6 T(own) before 7 T(other) + 2 T(own)
      - Fabric stops by 7.5 ns, against 10.28 ns. Core stops by 6.67 ns, against 10.97 ns. Holds for any length
+       while each period is below 1.75 times the other's
    * - The pointer reset takes place (bridge reset low for four cycles)
      - (5 - 2) T + 4 T = 7 T
      - 8.75 ns (fabric), 7.78 ns (core)
@@ -104,14 +106,16 @@ its pointers on the fourth. The handshake sets three conditions:
      - 9 T(late side) - 3 T(early side)
      - 7.92 ns (core released first), 6.25 ns (fabric released first)
 
-The handshake therefore needs at least 8.75 ns. The minimum is set at 16 ``fabric_clk`` cycles (20 ns) for each pin,
-alone or together, more than twice that. After the core reset ends, the L2 clears its tag arrays for 128 cycles,
-during which ``cmd_ready`` and ``pred_valid`` stay low.
+The handshake therefore needs at least 8.75 ns, and 14.2 ns with ``fabric_clk`` at 515 MHz. The minimum is set at
+20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. After the core reset ends,
+the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
 
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
 ``axi_rready`` high, discards the beats of every burst already presented on AR (including an AR that is presented
 but not yet accepted, which it holds with its address, because AXI forbids withdrawing it), and presents no new AR
-until its count of outstanding bursts is zero.
+until its count of outstanding bursts is zero. Until its bridge reset asserts, it still takes requests from the
+request FIFO, so a request queued before the core side stops may still be presented up to the fourth ``fabric_clk``
+edge after the pin falls (the fifth when a first stage resolves late). Its beats are discarded like the others.
 
 A fabric reset alone clears the AXI side and both FIFOs. The interconnect port is reset with it. Every L2 miss entry
 whose fill was incomplete then issues its request again, and rows already written into the L2 are written again, so
@@ -170,7 +174,9 @@ wrong length leaves the table untouched.
 
 The dispatcher (``mc_dispatch``) takes one packet at a time in command order. A block spends one cycle in the idle
 state, then three cycles per prediction: the table read of the H phase, the table read of the V phase, and the load of
-the partition's block register. A uni-predicted block therefore takes 4 cycles and a bi-predicted one 7. A block at
+the partition's block register. The parser holds one checked packet and takes the next packet's beats only from the
+cycle in which the dispatcher takes the current one, so back to back a uni-predicted block is taken every 5 cycles
+and a bi-predicted one every 8. A block at
 (bx, by) goes to partition 2 by[0] + bx[0], and the list-1 prediction of a bi-predicted block to the partition two
 further on, so the two never share a partition and the merge visits the partitions in rotation. A prediction waits
 while the block register of its partition is still full. Each block and each answer is pushed into the 16-entry
@@ -600,7 +606,7 @@ within the same 578 ps, and the delay to ``cmd_ready`` within 1111 - 450 - 33 = 
 ``pred_*`` and ``cmd_ready`` (69 flops) are therefore placed as LVT flops in a pocket of rows at the east end of the
 east channel, beside their pins, and their clock comes from a branch of its own that leaves the tree early. The
 tree step aims that branch 78 ps before the latest register of the core tree. On the routed layout the clock round
-of the ECO stage then sets it as late as both pin-referenced bounds allow, less 8 ps, and sizes up the buffers of
+of the ECO stage then sets it as late as both pin-referenced bounds allow, less 10 ps, and sizes up the buffers of
 the rest of the tree until every register is clocked within 88 ps of it, so the skew over every register stays
 within 100 ps. The flow's timing repair sees both pin-referenced bounds once the tree is built, and the flat timing
 script checks them for every ``pred_*`` output and for ``cmd_ready``.
