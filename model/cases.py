@@ -95,9 +95,9 @@ def directed(rng):
     for denominator, round_mode in [(0, 0), (0, 1), (3, 0), (7, 1)]:
         case.send(mode_packet(denominator, round_mode))
         weight = 1 << denominator
-        case.send(block_packet(4, 3, (21, -35), filter_set=0, w0=min(weight, 127), offset=-18))
+        case.send(block_packet(4, 3, (21, -35), filter_set=0, w0=weight, offset=-18))
         case.send(block_packet(5, 3, (-16, 40), (7, 9), filter_set=7, ref0=1, ref1=2,
-                               w0=min(weight, 127), w1=min(weight, 127), offset=26))
+                               w0=weight, w1=weight, offset=26))
         case.send(block_packet(6, 4, (3, 3), (-3, -100), filter_set=1, ref0=3, ref1=0,
                                w0=rng.randint(-128, 127), w1=rng.randint(-128, 127), offset=2 * rng.randint(-512, 511)))
 
@@ -128,12 +128,12 @@ def directed(rng):
     return case
 
 
-# Odd offset sums, both ends of the offset field and bit 5 on uni blocks, at four denominators
+# Odd offset sums, both ends of the offset field and odd fields on uni blocks, at four denominators
 def explicit_offsets(case, rng):
     for denominator in (0, 3, 6, 7):
         case.send(mode_packet(denominator, 0))
-        unit = min(1 << denominator, 127)
-        double = min(2 << denominator, 127)
+        unit = 1 << denominator
+        double = min(2 << denominator, 255)
         blocks = [(-1024, unit, unit), (1016, unit, unit), (1023, -unit, double), (-1, double, -unit),
                   (1015, -unit, -unit),
                   (2 * rng.randint(-512, 507) + 1, rng.randint(-double, double), rng.randint(-double, double))]
@@ -143,16 +143,16 @@ def explicit_offsets(case, rng):
             case.send(block_packet(number, denominator & 1, mv0, mv1, filter_set=rng.choice([0, 7]), ref0=1,
                                    ref1=rng.choice([1, 2]), w0=w0, w1=w1, offset=offset))
 
-        # Uni blocks with bit 5 set
+        # Uni blocks with an odd field
         for offset in (2 * rng.randint(-512, 507) + 1, -1):
             case.send(block_packet(6, 2, (rng.randint(-60, 60), rng.randint(-60, 60)), filter_set=0, ref0=1,
                                    w0=unit, offset=offset))
 
-    # Bits 4:0 of the header are ignored
+    # Bits 2:0 of the header are ignored
     case.send(mode_packet(0, 0))
     beats = block_packet(7, 3, (21, -13), (-8, 30), ref0=1, ref1=1, w0=3, w1=-1, offset=-333)
     case.send(beats)
-    case.send([(beats[0][0] | 0x1F, 0), beats[1]])
+    case.send([(beats[0][0] | 0x7, 0), beats[1]])
 
 
 # Error lines of the status flag blocks, tiles (3, 4), (10, 5), (6, 1) and (12, 2) of a picture at FLAG_BASE
@@ -322,7 +322,89 @@ def axi_errors(rng):
     return case
 
 
-GENERATORS = {"directed": directed, "edges": edges, "axi_errors": axi_errors}
+# Single taps at phases 0 to 3, whose gains reach both ends of the signed 16-bit intermediate range and small values
+GAIN_PHASES = [[0, 0, 0, tap, 0, 0, 0, 0] for tap in (127, -128, 64, 1)] + ref.LUMA_PHASES[4:]
+
+
+# The standards' weights (1 << D) + delta at every denominator, both ends of the range and 127 and 128, uni and bi
+def weights(rng):
+    base = 0x0400000
+    stride = 16
+    case = Case()
+    case.send(coef_packet(0, ref.LUMA_PHASES))
+    case.send(coef_packet(3, GAIN_PHASES))
+    case.send(ref_packet(0, 128, 64, stride, base))
+    case.send(ref_packet(1, 128, 64, stride, base + 0x4000))
+
+    def gain_vector(phase_x, phase_y):
+        return (16 * rng.randint(-3, 3) + phase_x, 16 * rng.randint(-3, 3) + phase_y)
+
+    # Styles: luma filter, gain taps, both lists on one prediction (at the largest gain for peak), or on predictions
+    # of opposite sign
+    def send(w0, w1, style, bi=True, offset=None):
+        ref0 = rng.randint(0, 1)
+        ref1 = rng.randint(0, 1)
+        if style == "luma":
+            mv0 = (rng.randint(-60, 60), rng.randint(-60, 60))
+            mv1 = (rng.randint(-60, 60), rng.randint(-60, 60))
+        elif style == "gain":
+            mv0 = gain_vector(rng.randint(0, 3), rng.randint(0, 3))
+            mv1 = gain_vector(rng.randint(0, 3), rng.randint(0, 3))
+        elif style == "same":
+            mv0 = gain_vector(rng.randint(0, 3), rng.randint(0, 3))
+            mv1 = mv0
+            ref1 = ref0
+        elif style == "peak":
+            mv0 = gain_vector(0, 0)
+            mv1 = mv0
+            ref1 = ref0
+        else:
+            mv0 = gain_vector(0, 0)
+            mv1 = (mv0[0], mv0[1] + 1)
+            ref1 = ref0
+        if offset is None:
+            offset = rng.randint(-64, 64)
+        case.send(block_packet(rng.randint(0, 15), rng.randint(0, 7), mv0, mv1 if bi else None,
+                               filter_set=0 if style == "luma" else 3, ref0=ref0, ref1=ref1, w0=w0, w1=w1,
+                               offset=offset))
+
+    for denominator in range(8):
+        case.send(mode_packet(denominator, rng.randint(0, 1)))
+        unity = 1 << denominator
+        low = unity - 128
+        high = unity + 127
+        lower = rng.randint(low + 1, unity - 1)
+        upper = rng.randint(unity + 1, high - 1)
+
+        # Uni blocks, with w1 at the other end of the range, which must be ignored
+        for w0, style in [(low, "gain"), (high, "gain"), (127, "gain"), (128, "gain"), (lower, "luma"),
+                          (upper, "luma")]:
+            send(w0, high if w0 < unity else low, style, bi=False)
+
+        # Bi blocks with the ends, 127 and 128 in both lists
+        # Predictions of opposite sign cancel to a small sum, so products of up to 24 bits give unclipped samples.
+        send(low, high, "same")
+        send(high, low, "same")
+        send(low, low, "gain")
+        send(high, high, "opposite", offset=rng.randint(64, 512))
+        send(127, 128, "opposite", offset=rng.randint(64, 512))
+        send(128, 127, "luma")
+        send(lower, upper, "same")
+        send(upper, lower, "luma")
+
+    # Ends of the weight field beyond the standards' range, with the largest sums of the merge
+    for denominator in (0, 7):
+        case.send(mode_packet(denominator, 0))
+        send(-255, 255, "gain", bi=False)
+        send(255, -255, "gain", bi=False)
+        send(-255, 255, "same")
+        send(255, 255, "opposite", offset=rng.randint(64, 512))
+        send(255, 255, "peak", offset=1023)
+        send(-255, -255, "peak", offset=-1024)
+    return case
+
+
+GENERATORS = {"directed": directed, "edges": edges, "axi_errors": axi_errors, "weights": weights}
 
 
 def main(argv=None):

@@ -15,7 +15,7 @@ ST_NO_SET = 3
 ST_NO_REF = 4
 ST_READ_ERROR = 5
 
-STATUS_REVISION = 1
+STATUS_REVISION = 2
 
 RESP_OKAY = 0
 RESP_SLVERR = 2
@@ -245,9 +245,9 @@ class Engine:
         ref1 = field(header, 53, 52)
         bx = field(header, 51, 42)
         by = field(header, 41, 32)
-        w0 = signed(field(header, 31, 24), 8)
-        w1 = signed(field(header, 23, 16), 8)
-        offset = signed(field(header, 15, 5), 11)
+        w0 = signed(field(header, 31, 23), 9)
+        w1 = signed(field(header, 22, 14), 9)
+        offset = signed(field(header, 13, 3), 11)
         info = (bx << 42) | (by << 32)
         if not (self.sets_loaded >> filter_set) & 1:
             return [answer(OP_BLOCK, ST_NO_SET, info)]
@@ -272,7 +272,7 @@ def block_packet(bx, by, mv0, mv1=None, filter_set=0, ref0=0, ref1=0, w0=1, w1=1
     bi = 1 if mv1 is not None else 0
     mv1 = mv1 if mv1 is not None else (0, 0)
     header = ((OP_BLOCK << 60) | (bi << 59) | (filter_set << 56) | (ref0 << 54) | (ref1 << 52)
-              | (bx << 42) | (by << 32) | ((w0 & 0xFF) << 24) | ((w1 & 0xFF) << 16) | ((offset & 0x7FF) << 5))
+              | (bx << 42) | (by << 32) | ((w0 & 0x1FF) << 23) | ((w1 & 0x1FF) << 14) | ((offset & 0x7FF) << 3))
     vectors = ((mv0[0] & 0xFFFF) << 48) | ((mv0[1] & 0xFFFF) << 32) | ((mv1[0] & 0xFFFF) << 16) | (mv1[1] & 0xFFFF)
     return [(header, 0), (vectors, 1)]
 

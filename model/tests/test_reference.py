@@ -8,7 +8,7 @@ from model import reference as ref
 from model.reference import Engine, block_packet, coef_packet, mode_packet, ref_packet, status_packet
 
 IDENTITY = [[0, 0, 0, 64, 0, 0, 0, 0]] * 16
-REVISION = 1 << 16
+REVISION = 2 << 16
 HALF = [-1, 4, -11, 40, 40, -11, 4, -1]
 
 
@@ -125,6 +125,28 @@ def test_merge_uni_and_bi():
     assert ref.merge(v0, v1, 127, 127, 1022, 0)[0][0] == 1023
 
 
+def test_merge_weights_above_127():
+    v = [[8000] * 8 for _ in range(8)]
+    # A weight of 1.0 at D = 7 is 128, and a fade above it
+    assert ref.merge(v, None, 128, 0, 0, 7)[0][0] == 500
+    assert ref.merge(v, None, 154, 0, 0, 7)[0][0] == (154 * 8000 + 1024) >> 11
+    assert ref.merge(v, v, 128, 128, 0, 7)[0][0] == 500
+    assert ref.merge(v, v, 255, 1, 0, 7)[0][0] == 500
+    assert ref.merge(v, v, 255, 255, 0, 0)[0][0] == 1023
+
+
+def test_merge_widths():
+    # The merge's products are 24 bits and its sum 26 bits for every weight from -255 to 255
+    for denominator in range(8):
+        shift = 5 + denominator
+        for weight in (-255, 255):
+            for value in (-32768, 32767):
+                assert -(1 << 23) <= weight * value < 1 << 23
+                for offset in (-1024, 1023):
+                    total = 2 * weight * value + ((offset + 1) << (shift - 1))
+                    assert -(1 << 25) <= total < 1 << 25
+
+
 def test_merge_odd_offset_sum():
     v0 = [[16 * 100] * 8 for _ in range(8)]
     v1 = [[16 * 302] * 8 for _ in range(8)]
@@ -151,8 +173,8 @@ def test_merge_equals_explicit_weighted_prediction():
     rng = random.Random(5)
     for _ in range(4000):
         denominator = rng.randint(0, 7)
-        w0 = rng.randint(-128, 127)
-        w1 = rng.randint(-128, 127)
+        w0 = (1 << denominator) + rng.randint(-128, 127)
+        w1 = (1 << denominator) + rng.randint(-128, 127)
         o0 = rng.randint(-512, 508)
         o1 = rng.randint(-512, 508)
         a = rng.randint(-32768, 32767)
@@ -182,17 +204,35 @@ def test_even_field_gives_release_1_2_offset():
 @pytest.mark.parametrize("offset,bits", [(-1024, 0x400), (1016, 0x3F8), (1023, 0x3FF), (-1, 0x7FF), (-333, 0x6B3)])
 def test_offset_field_in_header(offset, bits):
     header = block_packet(0, 0, (0, 0), (0, 0), offset=offset)[0][0]
-    assert ref.field(header, 15, 5) == bits
-    assert ref.field(header, 4, 0) == 0
+    assert ref.field(header, 13, 3) == bits
+    assert ref.field(header, 2, 0) == 0
 
 
-def test_header_bits_4_to_0_ignored():
+@pytest.mark.parametrize("weight,bits", [(255, 0x0FF), (128, 0x080), (-127, 0x181), (-255, 0x101), (-1, 0x1FF)])
+def test_weight_fields_in_header(weight, bits):
+    header = block_packet(0, 0, (0, 0), (0, 0), w0=weight, w1=-weight, offset=-1)[0][0]
+    assert ref.field(header, 31, 23) == bits
+    assert ref.signed(ref.field(header, 22, 14), 9) == -weight
+    assert ref.field(header, 13, 3) == 0x7FF
+
+
+def test_header_bits_2_to_0_ignored():
     engine = configured()
     engine.run(mode_packet(2, 0))
     beats = block_packet(3, 1, (7, -9), (20, 5), ref1=1, w0=5, w1=-2, offset=-333)
     plain = engine.run(beats)
-    assert engine.run([(beats[0][0] | 0x1F, 0), beats[1]]) == plain
-    assert engine.run([(beats[0][0] ^ 0x20, 0), beats[1]]) != plain
+    assert engine.run([(beats[0][0] | 0x7, 0), beats[1]]) == plain
+    assert engine.run([(beats[0][0] ^ 0x8, 0), beats[1]]) != plain
+
+
+def test_weight_above_127_in_block():
+    engine = configured()
+    engine.run(mode_packet(7, 0))
+    picture = engine.references[0]
+    rows = samples_of(engine.run(block_packet(2, 1, mv0=(0, 0), w0=154, w1=-100)))
+    for r in range(8):
+        for j in range(8):
+            assert rows[r][j] == ref.clamp((154 * 16 * picture.sample(16 + j, 8 + r) + 1024) >> 11, 0, 1023)
 
 
 def test_block_beat_layout():
@@ -343,7 +383,7 @@ def test_status_word_after_reset_and_revision():
     engine.run([(0 << 60, 1)])
     engine.reset()
     assert decode_answer(engine.run(status_packet())[0]) == (5, 0, REVISION)
-    assert ref.field(engine.status_word(), 19, 16) == 1
+    assert ref.field(engine.status_word(), 19, 16) == 2
 
 
 def test_read_error_in_second_prediction():
@@ -378,8 +418,8 @@ def test_directed_case_holds_explicit_offsets():
         if ref.field(header, 63, 60) == ref.OP_MODE:
             denominator = ref.field(header, 2, 0)
         elif ref.field(header, 63, 60) == ref.OP_BLOCK:
-            weights_mixed = ref.field(header, 31, 31) != ref.field(header, 23, 23)
-            seen.add((ref.field(header, 59, 59), ref.signed(ref.field(header, 15, 5), 11), denominator, weights_mixed))
+            weights_mixed = ref.field(header, 31, 31) != ref.field(header, 22, 22)
+            seen.add((ref.field(header, 59, 59), ref.signed(ref.field(header, 13, 3), 11), denominator, weights_mixed))
     for offset in (-1024, 1016, 1023, -1):
         assert len({d for bi, f, d, _ in seen if bi and f == offset}) >= 4
     assert {mixed for bi, f, _, mixed in seen if bi and f & 1} == {False, True}
@@ -398,7 +438,7 @@ def test_directed_case_holds_status_flag_reads(monkeypatch):
     blocks = full[len(answers(cases.directed(random.Random("directed-1")))):]
 
     words = [info for opcode, status, info in blocks if (opcode, status) == (ref.OP_STATUS, ref.ST_OK)]
-    assert all(ref.field(word, 19, 16) == 1 for word in words)
+    assert all(ref.field(word, 19, 16) == 2 for word in words)
     flags = [word & 3 for word in words]
     pairs = set(zip(flags, flags[1:]))
     assert {(1, 0), (2, 0), (3, 0), (0, 0), (0, 1), (0, 2), (2, 1), (1, 1)} <= pairs
@@ -407,3 +447,36 @@ def test_directed_case_holds_status_flag_reads(monkeypatch):
     codes = [(opcode, status) for opcode, status, _ in blocks]
     short_then_long = [(ref.OP_REF, ref.ST_BAD_LENGTH), (ref.OP_STATUS, ref.ST_BAD_LENGTH), (ref.OP_STATUS, ref.ST_OK)]
     assert any(codes[i:i + 3] == short_then_long for i in range(len(codes)))
+
+
+def test_weights_case_covers_every_denominator():
+    from model import cases
+    case = cases.weights(random.Random("weights-1"))
+    denominator = 0
+    seen = {}
+    pending = []
+    for kind, _, last, data in case.words:
+        if kind != cases.KIND_COMMAND:
+            continue
+        pending.append(data)
+        if not last:
+            continue
+        header, pending = pending[0], []
+        if ref.field(header, 63, 60) == ref.OP_MODE:
+            denominator = ref.field(header, 2, 0)
+        elif ref.field(header, 63, 60) == ref.OP_BLOCK:
+            bi = ref.field(header, 59, 59)
+            w0 = ref.signed(ref.field(header, 31, 23), 9)
+            w1 = ref.signed(ref.field(header, 22, 14), 9)
+            seen.setdefault((denominator, bi, 0), set()).add(w0)
+            if bi:
+                seen.setdefault((denominator, bi, 1), set()).add(w1)
+    for denominator in range(8):
+        low = (1 << denominator) - 128
+        high = (1 << denominator) + 127
+        for bi, weight in [(0, 0), (1, 0), (1, 1)]:
+            weights = {w for w in seen[(denominator, bi, weight)] if low <= w <= high}
+            assert seen[(denominator, bi, weight)] - weights <= {-255, 255}
+            assert {low, high, 127, 128} <= weights
+            assert any(low < w < 1 << denominator for w in weights)
+            assert any(1 << denominator < w < high for w in weights)
