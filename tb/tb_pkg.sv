@@ -39,7 +39,7 @@ package tb_pkg;
   localparam int ST_READ_ERROR = 5;
 
   // Layout revision in status bits 19:16
-  localparam int LAYOUT_REVISION = 1;
+  localparam int LAYOUT_REVISION = 2;
 
   // AXI slave settings, changed by the tests
   int axi_latency = 100;
@@ -129,9 +129,9 @@ package tb_pkg;
     header[53:52] = 2'(ref1);
     header[51:42] = 10'(bx);
     header[41:32] = 10'(by);
-    header[31:24] = 8'(w0);
-    header[23:16] = 8'(w1);
-    header[15:5] = 11'(offset);
+    header[31:23] = 9'(w0);
+    header[22:14] = 9'(w1);
+    header[13:3] = 11'(offset);
     vectors = {16'(mv0x), 16'(mv0y), 16'(mv1x), 16'(mv1y)};
     packet.push_back('{last: 1'b0, data: header});
     packet.push_back('{last: 1'b1, data: vectors});
@@ -393,9 +393,9 @@ package tb_pkg;
       ref1 = int'(pending[0][53:52]);
       bx = int'(pending[0][51:42]);
       by = int'(pending[0][41:32]);
-      w0 = int'($signed(pending[0][31:24]));
-      w1 = int'($signed(pending[0][23:16]));
-      offset = int'($signed(pending[0][15:5]));
+      w0 = int'($signed(pending[0][31:23]));
+      w1 = int'($signed(pending[0][22:14]));
+      offset = int'($signed(pending[0][13:3]));
       info = '0;
       info[51:42] = pending[0][51:42];
       info[41:32] = pending[0][41:32];

@@ -485,19 +485,24 @@ module tb_tullow_mc;
     send(mode_packet(1, 1));
   endtask
 
+  // Weights of one block in ten from the standards' whole range at the mode's D, (1 << D) - 128 to (1 << D) + 127
   task automatic random_block(int max_vector);
     bit bi;
-    int denominator;
-    int weight;
+    int unity;
+    int w0;
+    int w1;
     bi = $urandom_range(1);
-    denominator = model.denominator;
-    weight = (1 << denominator) > 127 ? 127 : (1 << denominator);
-    if ($urandom_range(9) == 0)
-      weight = random_between(-128, 127);
+    unity = 1 << model.denominator;
+    w0 = unity;
+    w1 = unity;
+    if ($urandom_range(9) == 0) begin
+      w0 = random_between(unity - 128, unity + 127);
+      w1 = random_between(unity - 128, unity + 127);
+    end
     send_block(random_between(0, 40), random_between(0, 31), random_between(-max_vector, max_vector),
                random_between(-max_vector, max_vector), bi, random_between(-max_vector, max_vector),
                random_between(-max_vector, max_vector), random_between(0, 2), random_between(0, 3),
-               random_between(0, 3), weight, weight, random_between(-40, 40));
+               random_between(0, 3), w0, w1, random_between(-40, 40));
   endtask
 
   task automatic random_traffic(int packets, int max_vector, bit with_config);
@@ -1741,8 +1746,9 @@ module tb_tullow_mc;
       "directed": begin
         run_case(test_name);
         status_sweep();
+        run_case("weights");
       end
-      "edges", "axi_errors": run_case(test_name);
+      "edges", "axi_errors", "weights": run_case(test_name);
       "random": begin
         random_error_lines(24);
         configure();

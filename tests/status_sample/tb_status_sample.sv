@@ -57,7 +57,7 @@ module tb_status_sample;
     if (rst_n && queue_push && queue_data[54] && queue_data[53:50] == 4'(OP_STATUS)) begin
       read_cycle.push_back(cycle);
       read_flag.push_back(queue_data[0]);
-      if (queue_data[19:16] != 4'd1) begin
+      if (queue_data[19:16] != 4'd2) begin
         errors++;
         $display("FAIL: status word %h has revision %0d", queue_data[25:0], queue_data[19:16]);
       end
