@@ -33,7 +33,7 @@ package mc_pkg;
   localparam logic [3:0] ST_READ_ERROR = 4'd5;
 
   // Status revision in bits 19:16
-  localparam logic [3:0] STATUS_REVISION = 4'd1;
+  localparam logic [3:0] STATUS_REVISION = 4'd2;
 
   // Picture geometry
   localparam int COORD_W = 15;

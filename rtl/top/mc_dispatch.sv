@@ -149,15 +149,15 @@ module mc_dispatch
   // Queue entries
   // An entry is {answer, tag, position, low}. An answer keeps {opcode, status}
   // in tag and the nonzero info bits in position ([51:32]) and low ([25:0]).
-  // A block keeps {bi, D, offset bit 0} in tag, {bx, by} in position and
-  // {w0, w1, offset bits 10:1} in low.
+  // A block keeps {bi, D, 0, offset bits 2:0} in tag, {bx, by} in position
+  // and {w0, w1, offset bits 10:3} in low.
   logic [25:0]         status_info;
   logic [QUEUE_W-1:0]  answer_entry;
   logic [QUEUE_W-1:0]  block_entry;
 
   assign status_info = {6'd0, STATUS_REVISION, ref_loaded, set_loaded, 2'b00, bad_seen, read_error_q};
   assign answer_entry = {1'b1, opcode, ST_OK, 20'd0, 26'd0};
-  assign block_entry = {1'b0, bi, mode_shift, packet_header[5], 3'd0, bx, by, packet_header[31:6]};
+  assign block_entry = {1'b0, bi, mode_shift, 1'b0, packet_header[5:3], bx, by, packet_header[31:6]};
 
   // Sequencer
   logic queue_full;

@@ -115,8 +115,8 @@ module mc_merge
   logic [7:0]        entry_tag;
   logic [19:0]       entry_position;
   logic [25:0]       entry_low;
-  logic signed [7:0] weight0;
-  logic signed [7:0] weight1;
+  logic signed [8:0] weight0;
+  logic signed [8:0] weight1;
   logic       [10:0] offset;
   logic        [2:0] shift;
 
@@ -126,9 +126,9 @@ module mc_merge
   assign entry_low = entry[25:0];
   assign entry_bi = entry_tag[7];
   assign shift = entry_tag[6:4];
-  assign weight0 = entry_low[25:18];
-  assign weight1 = entry_low[17:10];
-  assign offset = {entry_low[9:0], entry_tag[3]};
+  assign weight0 = entry_low[25:17];
+  assign weight1 = entry_low[16:8];
+  assign offset = {entry_low[7:0], entry_tag[2:0]};
 
   // List 0 at {by[0], bx[0]}, list 1 two partitions further on
   assign entry_first = {entry_position[0], entry_position[10]};
@@ -249,8 +249,8 @@ module mc_merge
   logic        [3:0]  amount;
   logic signed [15:0] stage1_sample0 [4];
   logic signed [15:0] stage1_sample1 [4];
-  logic signed [7:0]  stage1_weight0;
-  logic signed [7:0]  stage1_weight1;
+  logic signed [8:0]  stage1_weight0;
+  logic signed [8:0]  stage1_weight1;
   logic signed [25:0] stage1_addend;
   logic        [8:0]  stage1_select;
   logic               stage1_last;
@@ -271,13 +271,15 @@ module mc_merge
       stage1_sample1[j] <= entry_bi ? second_data[16*j +: 16] : 16'sd0;
     end
     stage1_weight0 <= weight0;
-    stage1_weight1 <= entry_bi ? weight1 : 8'sd0;
+    stage1_weight1 <= entry_bi ? weight1 : 9'sd0;
     stage1_addend <= 26'($signed({offset[10], offset}) + 12'sd1) <<< (amount - 4'd1);
     stage1_select <= 9'd1 << (amount - 4'd4);
     stage1_last <= (beat == 4'd15);
   end
 
   // Stage 2, products
+  // A 24-bit product holds every weight from -255 to 255 times any sample.
+  // The interface excludes -256, whose product with -32768 would wrap.
   logic signed [23:0] stage2_product0 [4];
   logic signed [23:0] stage2_product1 [4];
   logic signed [25:0] stage2_addend;
