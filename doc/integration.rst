@@ -292,9 +292,10 @@ Status word
 -----------
 
 Read bits 19:16 of the status word once after each core reset, with the first status read. They hold the status
-revision, 1 from release 2.1 on (release 3.0 included) and 0 in release 2.0 and earlier. The revision tells your
-driver how the two error flags behave, and it changes only when what your driver sees at the ports changes, so a new
-layout or RTL revision with the same behaviour keeps it.
+revision, 2 with the 9-bit weights of the block packet, 1 in release 2.1 and release 3.0, and 0 in release 2.0 and
+earlier. The revision tells your driver how the two error flags behave and where the block packet's weights and
+offset lie (interface specification, section Command packets). It changes only when what your driver sees at the
+ports changes, so a new layout or RTL revision with the same behaviour keeps it.
 
 From release 2.1, bit 0 (read error) and bit 1 (bad packet) clear on read. Each status read reports the errors since
 the read before it, and every error is reported by exactly one read. A status read waits until every block ahead of

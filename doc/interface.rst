@@ -115,7 +115,7 @@ the first beat. Fields not listed must be 0 and are ignored.
      - Block
      - 2
      - Beat 0: [59] bi, [58:56] filter set, [55:54] ref0, [53:52] ref1, [51:42] ``bx``, [41:32] ``by``,
-       [31:24] ``w0``, [23:16] ``w1``, [15:5] ``offset``. Beat 1: [63:48] ``mv0x``, [47:32] ``mv0y``,
+       [31:23] ``w0``, [22:14] ``w1``, [13:3] ``offset``. Beat 1: [63:48] ``mv0x``, [47:32] ``mv0y``,
        [31:16] ``mv1x``, [15:0] ``mv1y``
    * - 2
      - Coefficient write
@@ -135,12 +135,12 @@ the first beat. Fields not listed must be 0 and are ignored.
      - 1
      - None
 
-``bx`` and ``by`` give the block's position in units of 8 samples. ``w0``, ``w1`` and the taps are signed 8-bit
-values, and each motion vector component is a signed 16-bit value in units of 1/16 sample. ``offset`` is a signed
-11-bit value that holds o0 + o1 for a bi-predicted block and 2 o0 for a uni-predicted one, where o0 and o1 are the
-standards' luma offsets at 10 bits (-512 to 508, or -512 to 511 with high-precision offsets). The field came with
-release 1.3. Up to release 1.2, bits 15:6 held a 10-bit offset, (o0 + o1) / 2, and bit 5 had to be 0, so a packet
-written for release 1.2 gives the same samples from release 1.3. ``mv1x``, ``mv1y``, ``ref1`` and ``w1`` are ignored when ``bi`` is 0. The mode register resets to
+``bx`` and ``by`` give the block's position in units of 8 samples. ``w0`` and ``w1`` are signed 9-bit weights from
+-255 to 255, which hold the standards' luma weights (1 << D) + delta with delta from -128 to 127, -127 to 255 in all.
+The weight -256 must not be sent. The taps are signed 8-bit values, and each motion vector component is a signed
+16-bit value in units of 1/16 sample. ``offset`` is a signed 11-bit value that holds o0 + o1 for a bi-predicted block
+and 2 o0 for a uni-predicted one, where o0 and o1 are the standards' luma offsets at 10 bits (-512 to 508, or -512 to
+511 with high-precision offsets). ``mv1x``, ``mv1y``, ``ref1`` and ``w1`` are ignored when ``bi`` is 0. The mode register resets to
 ``D`` = 0 and ``R`` = 0. A reference picture is stored as 8x4-sample tiles of 64 bytes (tile rows in raster order,
 16-bit containers), and tile (tx, ty) lies at base + 64 * (ty * stride + tx), modulo 2^40. Only bits 9:0 of each
 container are read, and bits 15:10 are ignored. Width and height range from 1 to 8192 samples.
@@ -200,7 +200,7 @@ samples. The status word of a status read has these bits, and all others are 0:
 
    * - Bits
      - Field
-     - Release 2.1
+     - Release 2.1 and later
      - Release 2.0 and earlier
    * - 0
      - Read error seen
@@ -221,7 +221,7 @@ samples. The status word of a status read has these bits, and all others are 0:
    * - 19:16
      - Status revision: the revision of the status word's behaviour, which changes only when what a driver sees at
        the ports changes
-     - 1 (release 2.1 and release 3.0)
+     - 2 with the 9-bit weights of the block packet, 1 with 8-bit weights (release 2.1 and release 3.0)
      - 0
 
 Release 2.1 brings the clear-on-read flags and the revision field. A status read reports each error event exactly

@@ -275,8 +275,8 @@ flags in every release.
 
 Bits 19:16 hold the status revision, the revision of the status word's behaviour, which a driver reads to know how
 the flags behave. It changes only when what a driver sees at the ports changes, not with the layout or the RTL
-behind them. It reads 0 for the sticky flags of release 2.0 and earlier, and 1 for the clear-on-read flags from
-release 2.1 on, release 3.0 included.
+behind them. It reads 0 for the sticky flags of release 2.0 and earlier, 1 for the clear-on-read flags of release 2.1
+and release 3.0, and 2 for the same flags with the 9-bit weights of the block packet.
 
 A status read samples both flags in the cycle in which the dispatcher takes it, called the sample cycle S below.
 That is the first cycle in which the dispatcher is idle, the read is its next packet, the completion queue is empty
@@ -382,6 +382,40 @@ field value from -1024 to 1023 is exact, and it is at most 23 bits wide (f = 102
 addend. Release 1.3 brought this form with the 11-bit field. Up to release 1.2 the packet carried one 10-bit offset,
 (o0 + o1) / 2, and the rounding term was (2 offset + 1) 2^(s-1), which is the same value whenever f is even.
 
+The standards' luma weights are (1 << D) + delta with delta from -128 to 127, so they range from (1 << D) - 128 to
+(1 << D) + 127 at each D, and from -127 to 255 over all D. The weights are held as signed 9-bit values, which the
+block accepts from -255 to 255. The merge's widths follow from weights of at most 255 in magnitude and the signed
+16-bit samples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Largest magnitude
+     - Width in the merge
+   * - w0, w1
+     - 255
+     - 9 bits
+   * - v0, v1
+     - 2^15
+     - 16 bits
+   * - w v
+     - 255 x 2^15 < 2^23
+     - 24 bits
+   * - (f + 1) 2^(s-1)
+     - 1024 x 2^11 = 2^21
+     - 26 bits (addend)
+   * - w0 v0 + w1 v1 + (f + 1) 2^(s-1)
+     - 2 x 255 x 2^15 + 2^21 < 2^25
+     - 26 bits
+   * - The sum shifted right by s
+     - 2^(25-s), s at least 4
+     - 22 bits, of which bits 21:10 select the clip to 1023
+
+The sum exceeds 2^24 (w0 = w1 = 255, v0 = v1 = 32767, f = 1023, D = 7), so it needs all 26 bits. A weight of -256
+would need a 25-bit product for v = -32768, one more bit for a value that no standard uses, so the interface
+excludes it.
+
 .. list-table::
    :header-rows: 1
 
@@ -395,7 +429,7 @@ addend. Release 1.3 brought this form with the 11-bit field. Up to release 1.2 t
      - 0
      - D = 0, w0 = w1 = 1, offset 0
      - Bit-exact to the standards' default weighted prediction and to explicit uni- and bi-prediction for every
-       offset pair (from release 1.3), for weights from -128 to 127
+       weight and offset pair that they allow
    * - 7-bit tap sets (such as AV1's)
      - 128
      - 1
