@@ -500,9 +500,10 @@ The proposal's addend expression, the documents and the tests were fixed before 
      - Signed 8-bit weights cannot hold the standards' weights above 127. At D = 7, a weight of 1.0 is 128: uni
        with v = 8000 must give 500 and gives 0. This fault predates the change.
      - Medium
-     - None in release 1.3. Nine-bit weights would change the packet again, so the exactness row of section
-       Arithmetic now states the weight range, and the fault is an open item.
-     - Open
+     - The block packet carries signed 9-bit weights in bits 31:23 and 22:14, with the offset in 13:3, and the
+       completion queue and the merge's multipliers hold 9 bits. The merge's products stay 24 bits for weights from
+       -255 to 255, and the status revision is 2.
+     - ``+test=weights``, played at the end of ``+test=directed``, and ``+test=random``
 
 The reviewer also raised a risk that could not be seen from the documents: release 1.2 might lack registers that
 the change needs. It did. Header bit 5 was never read, so synthesis had removed its register, and the ECO adds it as

@@ -404,8 +404,9 @@ count from.
   specification's reading. The hand-off SDC, one per mode and corner, holds sign-off's reading as numbers, and lies
   within 1.2 ps of sign-off at every port on the delivered SPEF.
 - The spare flops are not scan-tested, since they stay off the chains, so a fix that uses one gets an untested flop.
-- Signed 8-bit weights cannot hold the standards' weights above 127 (a weight of 1.0 at D = 7 is 128), a fault that
-  predates the offset change and that the review of the change found (`doc/design_review.rst`).
+- The RTL carries the standards' weights up to 255 as signed 9-bit fields (status revision 2, interface
+  specification, section Command packets), but release 3.0's layouts and the figures above are of the RTL with
+  8-bit weights, and no level has been laid out or signed off again with the new RTL.
 - The top flow's clock round counts each partition at its pin plus 256 ps, one figure for all four; flat timing read
   255 to 260 ps behind the pins on the first top built with release 3.0's partition (236 ps before its RVT clock
   gates).
