@@ -123,3 +123,5 @@ power_recovery_top_first,tullow_mc,sign-off --only,36.6,0,12.1,,,,45013,"commit 
 power_recovery_top_margin25,tullow_mc,sign-off --only,23.4,0,11.4,,,,,"commit 9c3aaaa working build; merge path to ipred_ready[0] read 32.7 ps by the flow's extraction; flat skew 99.2 ps with the partition figure at 236 ps"
 release_3_0_interp,mc_interp,sign-off,32.9,0,8.6,,clean,7487.1,43277,"release run 3.0, commit 7c4dc58; SIGNOFF PASS; 34.03 mW; leakage 106.5 uW; mutants 100% and 85% with the extra benches"
 release_3_0_top,tullow_mc,sign-off,25.5,0,11.1,,clean,7706.5,44563,"release run 3.0, commit 7c4dc58; SIGNOFF OPEN on throughput (3444); 253.98 mW with the partitions; 561.5 uW leakage and 13.671 pJ a sample for the whole block"
+weights_synth_8bit,tullow_mc,synthesis,-19,,,,,18394.6,35797,"commit 615e356, weights of 8 bits; slack is the synthesis estimate of the layout, latest path in the merge (stage2_addend to the output queue)"
+weights_synth_9bit,tullow_mc,synthesis,-8,,,,,18430.1,36137,"weights of 9 bits (runs/weights_9bit.rst); slack is the synthesis estimate, latest path at the partition's scan port; merge +1.0 ps at the products"
