@@ -463,7 +463,8 @@ timing-top:
 # Clock tree, routing and finishing of the top
 TOP_FINAL := $(BUILD)/tullow_mc/final
 $(SUMS)/cts-top.sha256: flow/cts_prepare.tcl flow/cts_finish.tcl flow/spare_cells.tcl flow/pocket_clock.tcl flow/scan_restitch.tcl tools/pnr_cts.tcl \
-	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl flow/route_finish.tcl tools/pnr_route.tcl
+	flow/top_cts_prepare.tcl flow/estimates.tcl tools/pnr_estimates.tcl flow/route_finish.tcl tools/pnr_route.tcl \
+	flow/top_route_prepare.tcl flow/port_buffers_keep.tcl flow/port_buffers_release.tcl
 $(BUILD)/tullow_mc/cts.stamp: $(SUMS)/cts-top.sha256
 	@mkdir -p $(dir $@)
 	rm -f $(TOP_RESULTS)/[4-6]_*

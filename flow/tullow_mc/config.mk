@@ -124,11 +124,13 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/cts_finish.tcl
 # its extracted load, and with 5 ps cmd_data[0] missed hold at sign-off by
 # 6.5 ps (runs/top_repair.rst). The route ends by mending the markers that
 # it left, which at the top sit at the east tag array's pins.
+# Repair after global routing leaves the port buffers as they are.
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export MIN_CLK_ROUTING_LAYER = M4
 export HOLD_SLACK_MARGIN = 10
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/estimates.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/port_buffers_release.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_finish.tcl
 
 # Finishing

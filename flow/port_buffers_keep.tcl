@@ -1,0 +1,24 @@
+# Port buffers through repair
+
+# Hold every port's buffer as it is
+# Repair after global routing may fold a port's buffer into the logic
+# behind it (pred_ready once drove an AND2 of the merge directly), and every
+# port must meet a buffer before any logic. The buffers are released again
+# once global routing ends.
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match {BUF*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend port_buffers $inst
+    }
+  }
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+puts "port buffers: [llength $port_buffers] held through repair"
