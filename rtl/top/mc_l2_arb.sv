@@ -49,8 +49,7 @@ module mc_l2_arb
   output logic [NUM_PARTITIONS-1:0][1:0]           woken_way,
   output logic [NUM_PARTITIONS-1:0]                woken_err,
   output logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] woken_id,
-  input  logic [NUM_PARTITIONS-1:0]                woken_push,
-  input  logic [NUM_PARTITIONS-1:0]                woken_evict
+  input  logic [NUM_PARTITIONS-1:0]                woken_push
 );
 
   localparam int INDEX_W = $clog2(ENTRIES);
@@ -258,7 +257,7 @@ module mc_l2_arb
         woken_valid[p] <= 1'b0;
       end else if (wake_take[p]) begin
         woken_valid[p] <= 1'b1;
-      end else if (woken_push[p] || woken_evict[p]) begin
+      end else if (woken_push[p]) begin
         woken_valid[p] <= 1'b0;
       end
     end
@@ -322,9 +321,6 @@ module mc_l2_arb
           entry_ready[p][e] <= !(wake_take[p] && (wake_index[p] == INDEX_W'(e)));
         end else if (woken_valid[p] && (woken_entry[p] == INDEX_W'(e)) && woken_push[p]) begin
           entry_valid[p][e] <= 1'b0;
-        end else if (woken_valid[p] && (woken_entry[p] == INDEX_W'(e)) && woken_evict[p]) begin
-          entry_ready[p][e] <= 1'b1;
-          entry_line[p][e] <= 1'b1;
         end
       end
     end

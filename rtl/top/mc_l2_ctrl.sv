@@ -148,7 +148,6 @@ module mc_l2_ctrl
   logic [NUM_PARTITIONS-1:0]                woken_err;
   logic [NUM_PARTITIONS-1:0][L1_LINE_W-1:0] woken_id;
   logic [NUM_PARTITIONS-1:0]                woken_push;
-  logic [NUM_PARTITIONS-1:0]                woken_evict;
 
   mc_l2_arb #(
     .ENTRIES(WAIT_ENTRIES)
@@ -187,8 +186,7 @@ module mc_l2_ctrl
     .woken_way(woken_way),
     .woken_err(woken_err),
     .woken_id(woken_id),
-    .woken_push(woken_push),
-    .woken_evict(woken_evict)
+    .woken_push(woken_push)
   );
 
   // Miss entries and fill writer
@@ -364,7 +362,54 @@ module mc_l2_ctrl
     any_pending = |way_pending;
   end
 
-  // Choose a victim by pseudo-LRU among ways without a fill
+  // Read queues, one a partition
+  typedef struct packed {
+    logic [6:0]           set;
+    logic [1:0]           way;
+    logic [L1_LINE_W-1:0] id;
+    logic                 err;
+    logic [3:0]           launch;
+  } read_entry_t;
+
+  read_entry_t [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0] queue;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0]        queue_direct;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W-1:0]            queue_head;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W-1:0]            queue_tail;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_count;
+  logic [NUM_PARTITIONS-1:0]                              queue_push;
+  logic [NUM_PARTITIONS-1:0]                              queue_pop;
+  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_lookups;
+  read_entry_t                                            push_entry;
+  read_entry_t                                            head_entry;
+  logic                                                   read_start;
+  logic [1:0]                                             read_port;
+
+  // Mark the ways that a queued or woken read has yet to read
+  // A read's way may take a fill only once the read has started, because a
+  // burst can return within a few cycles of its address while a read can
+  // wait behind three others in its queue.
+  logic [3:0] way_held;
+  logic [3:0] way_taken;
+  logic       read_held;
+
+  always_comb begin
+    way_held = 4'd0;
+    for (int p = 0; p < NUM_PARTITIONS; p++) begin
+      for (int q = 0; q < PORT_QUEUE_DEPTH; q++) begin
+        if (((PORT_QUEUE_W+1)'(PORT_QUEUE_W'(PORT_QUEUE_W'(q) - queue_head[p])) < queue_count[p])
+            && (queue[p][q].set == t2_set)) begin
+          way_held[queue[p][q].way] = 1'b1;
+        end
+      end
+      if (woken_valid[p] && (woken_set[p] == t2_set)) begin
+        way_held[woken_way[p]] = 1'b1;
+      end
+    end
+    way_taken = way_busy | way_held;
+    read_held = |(way_held & ~way_busy);
+  end
+
+  // Choose a victim by pseudo-LRU among ways without a fill or a read
   logic [127:0][2:0] lru;
   logic [2:0]        lru_bits;
   logic              left_free;
@@ -375,8 +420,8 @@ module mc_l2_ctrl
 
   always_comb begin
     lru_bits = lru[t2_set];
-    left_free = !way_busy[0] || !way_busy[1];
-    right_free = !way_busy[2] || !way_busy[3];
+    left_free = !way_taken[0] || !way_taken[1];
+    right_free = !way_taken[2] || !way_taken[3];
     victim_found = left_free || right_free;
     if (!left_free) begin
       victim_half = 1'b1;
@@ -386,9 +431,9 @@ module mc_l2_ctrl
       victim_half = lru_bits[0];
     end
     if (victim_half) begin
-      victim_low = way_busy[2] ? 1'b1 : (way_busy[3] ? 1'b0 : lru_bits[2]);
+      victim_low = way_taken[2] ? 1'b1 : (way_taken[3] ? 1'b0 : lru_bits[2]);
     end else begin
-      victim_low = way_busy[0] ? 1'b1 : (way_busy[1] ? 1'b0 : lru_bits[1]);
+      victim_low = way_taken[0] ? 1'b1 : (way_taken[1] ? 1'b0 : lru_bits[1]);
     end
   end
 
@@ -419,8 +464,12 @@ module mc_l2_ctrl
   end
 
   // Replay a lookup whose miss entry retires in this cycle
+  // A miss that finds no way free while a read holds one is replayed too,
+  // since that read starts within a few cycles and no miss entry need be
+  // busy to wake it.
   assign outcome_mshr = wait_mshr;
   assign outcome_replay = (alloc_possible && complete_valid)
+                          || (t2_miss && !victim_found && read_held)
                           || (!any_hit && retire_valid && (retire_mshr == wait_mshr));
 
   // Update pseudo-LRU on a completion, a hit or an allocation
@@ -494,27 +543,6 @@ module mc_l2_ctrl
   end
 
   // T2 hits enter the read queue of their partition
-  typedef struct packed {
-    logic [6:0]           set;
-    logic [1:0]           way;
-    logic [L1_LINE_W-1:0] id;
-    logic                 err;
-    logic [3:0]           launch;
-  } read_entry_t;
-
-  read_entry_t [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0] queue;
-  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_DEPTH-1:0]        queue_direct;
-  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W-1:0]            queue_head;
-  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W-1:0]            queue_tail;
-  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_count;
-  logic [NUM_PARTITIONS-1:0]                              queue_push;
-  logic [NUM_PARTITIONS-1:0]                              queue_pop;
-  logic [NUM_PARTITIONS-1:0][PORT_QUEUE_W:0]              queue_lookups;
-  read_entry_t                                            push_entry;
-  read_entry_t                                            head_entry;
-  logic                                                   read_start;
-  logic [1:0]                                             read_port;
-
   assign push_entry = '{set: t2_set, way: match_way, id: t2_id, err: way_word[match_way].err, launch: t2_launch};
 
   // Admit a lookup only with room for its hit
@@ -529,15 +557,9 @@ module mc_l2_ctrl
   end
 
   // Push a woken read behind any hit of the same cycle
-  // An allocation that takes the woken line's way before its read is queued
-  // sends the request back to a replay. A push in the cycle of such an
-  // allocation stands, since its read still comes a whole miss round trip
-  // before the new line's fill.
   always_comb begin
     for (int p = 0; p < NUM_PARTITIONS; p++) begin
       woken_push[p] = woken_valid[p] && (queue_lookups[p] < (PORT_QUEUE_W+1)'(PORT_QUEUE_DEPTH));
-      woken_evict[p] = woken_valid[p] && !woken_push[p] && alloc_valid
-                       && (t2_set == woken_set[p]) && (alloc_way == woken_way[p]);
     end
   end
 
@@ -669,7 +691,7 @@ module mc_l2_ctrl
     end
   end
 
-  // Check that a fill never overwrites a line still queued for reading
+  // Check that a fill never overwrites a line still to be read
   always_ff @(posedge clk) begin
     if (checks_on && fill_write) begin
       for (int p = 0; p < NUM_PARTITIONS; p++) begin
@@ -678,6 +700,10 @@ module mc_l2_ctrl
             assert (!({queue[p][q].way[1], queue[p][q].set} == fill_addr && queue[p][q].way[0] == fill_bank[2]))
               else $error("L2 fill overwrites a line queued for reading");
           end
+        end
+        if (woken_valid[p]) begin
+          assert (!({woken_way[p][1], woken_set[p]} == fill_addr && woken_way[p][0] == fill_bank[2]))
+            else $error("L2 fill overwrites a line held in a wake register");
         end
       end
     end
