@@ -421,8 +421,10 @@ module tb_tullow_mc;
       void'(fabric_edges.pop_front());
   end
 
+  // Follow the limit that the test sets at time zero
   initial begin
-    #(limit_us * 1us);
+    while ($realtime < limit_us * 1us)
+      #1us;
     tb_fail($sformatf("watchdog: run longer than %0.0f us", limit_us));
     finish_run();
   end
@@ -791,6 +793,7 @@ module tb_tullow_mc;
     wait_idle();
 
     wake_cases();
+    queued_read();
   endtask
 
   // Pictures for the wake register cases
@@ -834,7 +837,6 @@ module tb_tullow_mc;
   // Requests answered at the fill from the wake registers, and the requests that must not be
   task automatic wake_cases();
     int mark;
-    int evicted_steps;
     bit [33:0] wanted [$];
 
     // Partitions 0 and 2 fill the four ways of set 0 and partition 1 asks for a fifth line, so it waits on the
@@ -879,14 +881,13 @@ module tb_tullow_mc;
 
     // Partitions 0 and 1 wait for line A, partitions 2 and 3 fill the other three ways of set 0, and partition 0
     // asks for a fifth line B, which waits on A's miss entry. Partition 1 streams hits meanwhile, so its read queue
-    // is full when A completes. B is replayed at once and takes A's way, and when partition 1's woken read is still
-    // waiting for room it goes back to a replay and fetches A a second time.
+    // is full when A completes, and its woken read may wait for room. B is replayed at A's retirement and must not
+    // take A's way while a woken or queued read of A is still to start, so A is fetched once.
     // Two lines of reference 3 are put in ways 0 and 2 of set 0 first, so that A fills way 1. Its rows then share
     // no bank group with the streamed hits, which all sit in way 0, and the stream's reads keep their own spacing
     // through A's fill. Each step starts the stream one cycle later, which moves those reads against A's
     // completion, and the woken read finds no room in about half the steps.
-    $display("l2_hits: woken read held by a full read queue while a miss takes its way");
-    evicted_steps = 0;
+    $display("l2_hits: woken read held by a full read queue while a miss on its set looks for a way");
     for (int step = 0; step < 4; step++) begin
       clear_caches();
       send_stream_window(3, 0, 0);
@@ -905,17 +906,9 @@ module tb_tullow_mc;
       send_stream(1);
       wait_idle();
       wanted = '{edge_line(0, 0), edge_line(1, 0), edge_line(2, 0), edge_line(0, 1), edge_line(1, 1)};
-      if (!bursts_are(mark, wanted)) begin
-        wanted.push_back(edge_line(0, 0));
-        if (bursts_are(mark, wanted))
-          evicted_steps++;
-        else
-          tb_fail({"woken read and a miss on its set: bursts", burst_list(mark)});
-      end
+      if (!bursts_are(mark, wanted))
+        tb_fail({"woken read and a miss on its set: bursts", burst_list(mark), ", one for each of five lines wanted"});
     end
-    $display("l2_hits: line fetched a second time after losing its way in %0d of 4 steps", evicted_steps);
-    if (evicted_steps == 0)
-      tb_fail("no woken read lost its way to a miss, so the return to a replay was not exercised");
 
     // Four lines fill set 0 in ways 0, 2, 1 and 3. Line A then takes way 0, and hits on the lines of ways 2, 1 and
     // 3 during its round trip leave pseudo-LRU pointing at way 0. A is answered from its wake register, a later
@@ -1043,16 +1036,13 @@ module tb_tullow_mc;
   // Partition 0 first misses on the eight lines of one window, so its request for line A takes wait entry 8, and
   // those fills retire well before A. Partitions 2 and 3 fill the other three ways of set 0, and partition 1 asks
   // for a fifth line B, which waits on A's miss entry. Partition 0 streams hits meanwhile, so its read queue is full
-  // when A completes. The request then waits in the wake register, B is replayed at once and takes A's way, and the
-  // request goes back to a replay and fetches A a second time. A request replayed at the fill instead of woken would
-  // hold B back, because a replay for its own line goes ahead of every other request, and A would be fetched once.
-  // Each step starts the stream one cycle later, which moves the read starts against A's completion.
+  // when A completes, and the request may wait in the wake register. B is replayed at A's retirement and must not
+  // take A's way before A's read starts, so A is fetched once. Each step starts the stream one cycle later, which
+  // moves the read starts against A's completion.
   task automatic high_entry_wake();
     int mark;
-    int evicted_steps;
     bit [33:0] wanted [$];
-    $display("l2_hits: woken read of wait entry 8 held by a full read queue while a miss takes its way");
-    evicted_steps = 0;
+    $display("l2_hits: woken read of wait entry 8 held by a full read queue while a miss on its set looks for a way");
     for (int step = 0; step < 8; step++) begin
       clear_caches();
       send_stream_window(3, 0, 0);
@@ -1081,24 +1071,118 @@ module tb_tullow_mc;
       send_stream(0);
       wait_idle();
 
-      // Compare the bursts, with A once or twice
+      // Compare the bursts, with A once
       wanted.push_back(edge_line(0, 0));
       wanted.push_back(edge_line(1, 0));
       wanted.push_back(edge_line(2, 0));
       wanted.push_back(edge_line(0, 1));
       wanted.push_back(edge_line(1, 1));
-      if (!bursts_are(mark, wanted)) begin
-        wanted.push_back(edge_line(0, 0));
-        if (bursts_are(mark, wanted))
-          evicted_steps++;
-        else
-          tb_fail({"woken read of wait entry 8 and a miss on its set: bursts", burst_list(mark)});
-      end
+      if (!bursts_are(mark, wanted))
+        tb_fail({"woken read of wait entry 8 and a miss on its set: bursts", burst_list(mark),
+                 ", one for each of the lines wanted"});
     end
-    $display("l2_hits: line of wait entry 8 fetched a second time after losing its way in %0d of 8 steps",
-             evicted_steps);
-    if (evicted_steps == 0)
-      tb_fail("no step fetched A a second time, so the request in wait entry 8 never waited in the wake register");
+  endtask
+
+  // A fill one fabric cycle behind its address against a queued L2 read of the way that it fills. References 0 to 3
+  // are 129x33 samples at a stride of 17 tiles, so their corner tiles (16, 8) and tile (0, 0) of reference 0 all
+  // fall in L2 set 0. Partition 0 fills a 3x5 tile window of reference 0, whose last tile is line A, and three
+  // corner misses take the other ways of set 0 while the slave holds R. Partition 1 then reads the same window,
+  // all hits, so its read queue is full when A is pushed. Partition 0 misses on line E, tile (0, 0), whose only
+  // way without a pending fill is A's, and R opens a few cycles later. E's burst then comes one fabric cycle
+  // after its address, behind the three held ones. The two delays sweep E's fill across A's queued read at each
+  // core cycle, at 900 and 800 MHz.
+  task automatic queued_read();
+    int taps [16][8];
+    int mark;
+    int steps;
+    int refetch_steps;
+    real periods [2];
+    real saved_period;
+    int saved_latency;
+    int saved_jitter;
+    int saved_gap;
+    int saved_stalls [2];
+    bit [33:0] wanted [$];
+    bit [33:0] base [4];
+    $display("queued_read: fills one fabric cycle behind their address against a queued L2 read of their way");
+    luma_taps(taps);
+    send(coef_packet(0, taps));
+    send(mode_packet(0, 0));
+    for (int index = 0; index < 4; index++) begin
+      base[index] = 34'h0070000 + 34'(index) * 34'h400;
+      send(ref_packet(index, 129, 33, 17, base[index]));
+    end
+    wait_idle();
+    saved_period = core_period;
+    saved_latency = axi_latency;
+    saved_jitter = axi_jitter;
+    saved_gap = cmd_gap_pct;
+    saved_stalls = '{ar_stall_pct, r_stall_pct};
+    axi_latency = 0;
+    axi_jitter = 0;
+    ar_stall_pct = 0;
+    r_stall_pct = 0;
+    cmd_gap_pct = 0;
+    periods = '{1.111, 1.25};
+    steps = 0;
+    refetch_steps = 0;
+    foreach (periods[k]) begin
+      core_period = periods[k];
+      wait_core(4);
+      for (int hit_delay = 41; hit_delay <= 44; hit_delay++) begin
+        for (int release_delay = 2; release_delay <= 8; release_delay++) begin
+          // Fill the window of reference 0 from empty caches
+          send(ref_packet(0, 129, 33, 17, base[0]));
+          wait_idle();
+          mark = ar_lines.size();
+          wanted.delete();
+          send_block(14, 2, 120, 88, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+          for (int tile_y = 4; tile_y <= 8; tile_y++)
+            for (int tile_x = 14; tile_x <= 16; tile_x++)
+              wanted.push_back(base[0] + 34'(17 * tile_y + tile_x));
+          wait_idle();
+
+          // Leave the other three ways of set 0 pending
+          rvalid_hold_low = 1;
+          for (int index = 1; index < 4; index++) begin
+            send_block(99 + index, 101, 0, 0, 0, 0, 0, 0, index, 0, 1, 1, 0);
+            wanted.push_back(base[index] + 34'(17 * 8 + 16));
+          end
+          wait_queue(0);
+          wait_core(40);
+
+          // Queue partition 1's hits with line A last, then miss on line E
+          send_block(15, 2, -8, 88, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+          wait_queue(0);
+          wait_core(hit_delay);
+          send_block(0, 0, -640, -640, 0, 0, 0, 0, 0, 0, 1, 1, 0);
+          wanted.push_back(base[0]);
+          wait_queue(0);
+          wait_core(release_delay);
+          rvalid_hold_low = 0;
+          wait_idle();
+          // A is fetched again when E takes its way before partition 1's lookup of A
+          if (!bursts_are(mark, wanted)) begin
+            wanted.push_back(base[0] + 34'(17 * 8 + 16));
+            if (bursts_are(mark, wanted))
+              refetch_steps++;
+            else
+              tb_fail($sformatf("queued_read at %0.3f ns, delays %0d and %0d: bursts%s, 19 lines wanted, A up to twice",
+                                core_period, hit_delay, release_delay, burst_list(mark)));
+          end
+          steps++;
+        end
+      end
+      $display("queued_read: %0d steps done at a core period of %0.3f ns, A fetched again in %0d", steps, core_period,
+               refetch_steps);
+    end
+    core_period = saved_period;
+    axi_latency = saved_latency;
+    axi_jitter = saved_jitter;
+    cmd_gap_pct = saved_gap;
+    ar_stall_pct = saved_stalls[0];
+    r_stall_pct = saved_stalls[1];
+    wait_core(4);
   endtask
 
   // One of the eight aligned windows of a 64x32 region, which together read every L1 set once
@@ -1704,9 +1788,10 @@ module tb_tullow_mc;
         r_stall_pct = 0;
         axi_jitter = 8;
       end
-      "l2_hits", "l1_lru": begin
+      "l2_hits", "l1_lru", "queued_read": begin
         pred_stall_pct = 0;
         cmd_gap_pct = 5;
+        limit_us = 200.0;
       end
       "random": begin
         pred_stall_pct = 30;
@@ -1751,6 +1836,7 @@ module tb_tullow_mc;
       end
       "l2_hits": l2_hits();
       "l1_lru": l1_lru();
+      "queued_read": queued_read();
       "fifo_full": fifo_full();
       "core_reset": core_resets();
       "fabric_reset": fabric_resets();
