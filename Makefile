@@ -1445,7 +1445,7 @@ fault-status-sample:
 	bash tests/faults/status_sample_late_clear.sh rtl
 
 # Unit benches of the L2 and the partition, and each on its own faulty RTL
-UNIT_FAULTS := units_queued_read_depth8 units_miss_wrap_binary_tail units_head_rule_window_present units_filter_token \
+UNIT_FAULTS := units_queued_read_victim units_miss_wrap_binary_tail units_head_rule_window_present units_filter_token \
 	units_l1_hits_list_bit
 
 .PHONY: unit-benches fault-unit-benches

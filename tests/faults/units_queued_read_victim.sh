@@ -1,10 +1,10 @@
-# Deliberate test bug: read queues of eight hits, as release 3.0's change had them, and the queued read bench must fail.
-# Usage: bash PATH/tests/faults/units_queued_read_depth8.sh [RTL_DIR], from the project root
+# Deliberate test bug: the victim is chosen among the ways without a pending fill alone, and the queued read bench must fail.
+# Usage: bash PATH/tests/faults/units_queued_read_victim.sh [RTL_DIR], from the project root
 set -uo pipefail
 
 source_root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-rtl}
-work=build/checks/faults/queued_read_depth8
+work=build/checks/faults/queued_read_victim
 rm -rf "$work"
 mkdir -p "$work"
 if [[ ! -f $rtl/top/mc_l2_ctrl.sv ]]; then
@@ -14,20 +14,20 @@ if [[ ! -f $rtl/top/mc_l2_ctrl.sv ]]; then
 fi
 cp -r "$rtl" "$work/rtl"
 
-# Deepen the read queues
+# Let the victim take a way that a read still holds
 target=$work/rtl/top/mc_l2_ctrl.sv
-line="localparam int PORT_QUEUE_DEPTH = 4;"
+line="way_taken = way_busy | way_held;"
 count=$(grep -c "$line" "$target")
 if [[ $count -ne 1 ]]; then
-  echo "fault: expected one PORT_QUEUE_DEPTH of 4 in mc_l2_ctrl.sv, found $count"
+  echo "fault: expected one way_taken from the held ways in mc_l2_ctrl.sv, found $count"
   echo "fault: FAIL (not applied)"
   exit 1
 fi
-sed -i "s/$line/localparam int PORT_QUEUE_DEPTH = 8;/" "$target"
-echo "fault: read queues of eight in $target"
+sed -i "s/$line/way_taken = way_busy;/" "$target"
+echo "fault: victim chosen among the ways without a pending fill in $target"
 
-# Run the bench at the two shortest delays of the design's own runs, which must both fail
-delays="17 20"
+# Run the bench at the two delays that put line E's fill ahead of line A's read, which must both fail
+delays="2 4"
 bash "$source_root/tests/units/run.sh" --rtl "$work/rtl" --work "$work/check" --delays "$delays" queued_read
 status=$?
 

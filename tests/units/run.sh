@@ -1,13 +1,13 @@
 #!/bin/bash
 # Unit benches of the L2 and the partition
-# Usage: bash PATH/tests/units/run.sh [--rtl DIR] [--work DIR] [--delays "17 20"] [BENCH...], from the project root
+# Usage: bash PATH/tests/units/run.sh [--rtl DIR] [--work DIR] [--delays "0 4"] [BENCH...], from the project root
 set -uo pipefail
 
 # Benches and memory models from the tree that holds this script, hooks and build folder from the project root
 source_root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=rtl
 work=build/checks/units
-delays="17 20 30 60"
+delays="0 1 2 4 8 30"
 benches=()
 while [[ $# -gt 0 ]]; do
   case $1 in
@@ -66,13 +66,13 @@ list_files() {
 for bench in "${benches[@]}"; do
   case $bench in
     queued_read)
-      # Queued hit against a new fill of its way, at each delay from allocation to the first row write
+      # Queued hit against a miss on its set, with the pending bursts returned at each delay after the miss
       list_files tb_queued_read "$rtl/common/mc_pkg.sv" "$rtl/common/mc_clock_gate.sv" \
         "$rtl/common/mc_rf2p_128x64.sv" "$rtl/top/mc_l2_miss.sv" "$rtl/top/mc_l2_arb.sv" "$rtl/top/mc_l2_ctrl.sv" \
         "$source_root/tb/macros/ICGx1_ASAP7_75t_L.sv" "$source_root/tb/macros/fakeregfile_128x64.sv" \
         "$source_root/tests/units/tb_queued_read.sv" || { failed=$((failed + 1)); continue; }
       for delay in $delays; do
-        run_bench "queued_read_$delay" tb_queued_read "QUEUED READ PASS" 1 "+write_delay=$delay"
+        run_bench "queued_read_$delay" tb_queued_read "QUEUED READ PASS" 1 "+release_delay=$delay"
       done
       ;;
     miss_wrap)

@@ -74,7 +74,7 @@ module tb_queued_read;
     .cycle_count()
   );
 
-  int     write_delay = 17;
+  int     release_delay = 0;
   int     errors = 0;
   longint now = 0;
 
@@ -129,7 +129,10 @@ module tb_queued_read;
   bit         a_written = 1'b0;
   longint     a_push_cycle;
   longint     a_read_cycle;
+  longint     e_request_cycle = -1;
+  longint     e_lookup_cycle = -1;
   longint     e_alloc_cycle = -1;
+  int         e_lookups = 0;
   longint     e_write_cycle;
 
   always @(posedge clk) begin
@@ -147,20 +150,21 @@ module tb_queued_read;
         a_read_cycle = now;
         $display("queued_read: cycle %0d, line A's read starts %0d cycles after its push", now, now - a_push_cycle);
       end
+      if (dut.t2_valid && dut.t2_port == 2'd2 && dut.t2_set == 7'd0 && e_alloc_cycle < 0) begin
+        e_lookups++;
+        if (e_lookup_cycle < 0)
+          e_lookup_cycle = now;
+      end
       if (dut.alloc_valid && dut.t2_port == 2'd2 && e_alloc_cycle < 0) begin
         e_alloc_cycle = now;
-        $display("queued_read: cycle %0d, line E takes way %0d of set 0", now, dut.alloc_way);
+        $display("queued_read: cycle %0d, line E takes way %0d of set 0 at its lookup %0d, %0d cycles after its first",
+                 now, dut.alloc_way, e_lookups, now - e_lookup_cycle);
       end
       if (a_queued && fill_write && fill_addr == {a_way[1], 7'd0} && fill_bank[2] == a_way[0] && !a_written) begin
         a_written = 1'b1;
         e_write_cycle = now;
-        $display("queued_read: cycle %0d, line E's row %0d written into way %0d, %0d cycles after its allocation",
-                 now, fill_bank[1:0], a_way, now - e_alloc_cycle);
-        if (now - e_alloc_cycle != write_delay) begin
-          errors++;
-          $display("FAIL: line E's first row written %0d cycles after its allocation, not %0d", now - e_alloc_cycle,
-                   write_delay);
-        end
+        $display("queued_read: cycle %0d, row %0d written into way %0d, %0d cycles after line E's request", now,
+                 fill_bank[1:0], a_way, now - e_request_cycle);
         if (!a_read) begin
           errors++;
           $display("FAIL: line E written into line A's way before A's queued read");
@@ -170,8 +174,8 @@ module tb_queued_read;
   end
 
   initial begin
-    void'($value$plusargs("write_delay=%d", write_delay));
-    $display("queued_read: line E's first row written %0d cycles after its allocation", write_delay);
+    void'($value$plusargs("release_delay=%d", release_delay));
+    $display("queued_read: pending bursts returned from %0d cycles after line E's request on", release_delay);
     repeat (20) @(negedge clk);
     rst_n = 1'b1;
     wait (!busy);
@@ -201,31 +205,25 @@ module tb_queued_read;
 
     // Miss on line E of set 0 from partition 2
     requests[2].push_back(tile(80));
-    wait (e_alloc_cycle >= 0);
-    @(negedge clk);
+    e_request_cycle = now;
 
-    // Return the three pending bursts, then line E's
-    // A beat presented at this edge is taken at the next rising edge and
-    // written one cycle later, so the burst waits three cycles less.
-    fork
-      return_bursts(3);
-      repeat (write_delay - 3) @(negedge clk);
-    join
-    return_bursts(1);
+    // Return the three pending bursts, then line E's as soon as it is issued
+    repeat (release_delay) @(negedge clk);
+    return_bursts(4);
     repeat (60) @(negedge clk);
 
     if (!a_read) begin
       errors++;
       $display("FAIL: line A's queued read never started");
-    end else if (!a_written) begin
+    end else if (e_alloc_cycle < 0) begin
       errors++;
-      $display("FAIL: line E's fill never reached line A's way");
-    end else begin
+      $display("FAIL: line E never took a way");
+    end else if (a_written) begin
       if (e_write_cycle > a_read_cycle)
-        $display("queued_read: line A's read starts %0d cycles before line E's first row write",
+        $display("queued_read: line A's read starts %0d cycles before the first row written into its way",
                  e_write_cycle - a_read_cycle);
       else
-        $display("queued_read: line A's read starts %0d cycles after line E's first row write",
+        $display("queued_read: line A's read starts %0d cycles after the first row written into its way",
                  a_read_cycle - e_write_cycle);
     end
     if (errors == 0)
