@@ -621,15 +621,12 @@ repository with a fourth for finding 3 (test guide, section Unit benches). Bench
        cycles after its push, and when E's first row is written 23 cycles or less after E's allocation it lands in
        A's way first, so partition 1 gets E's rows as A's. The L2's assertion on a fill over a queued line fires
      - High
-     - Fixed at commit ``9382b8f`` by keeping the read queues at four. A then waits 18 cycles behind three reads, and
-       the case holds from 17 cycles of allocation to first row write. The whole design takes 15 cycles when the
-       first R beat follows its AR by one fabric cycle, 16 at two, 17 at three and 20 at five, so with queues of four
-       the case still fails behind an interconnect that answers within two fabric cycles. The interface
-       specification now requires at least 3 fabric cycles from an address's acceptance to its first R beat (section
-       AXI read port). Keeping the ways of queued reads out of the victim choice, which would lift that requirement
-       and let the queues grow again, is open
-     - ``queued_read`` bench at 17, 20, 30 and 60 cycles, which fails at 15 and 16. Its fault with queues of eight
-       fails at 17 and 20. ``tests/units/round_trip.sh`` for the design's shortest round trip
+     - Fixed by keeping out of the victim choice every way that a queued read or a wake register has yet to read,
+       with a replay for a miss that finds no other way, so the order holds for every AXI response time
+       (specification, section Top pipeline). The queues are four deep
+     - ``queued_read`` unit bench with the pending fills returned 0 to 30 cycles after E's miss, whose fault with the
+       old victim rule fails at 2 and 4. The ``queued_read`` sweep of the ``l2_hits`` run at the ports, with the
+       first R beat one fabric cycle after its address. The Murphi models' victim faults
    * - 2
      - The interface specification, section AXI read port, said that no address is presented while 32 bursts are
        outstanding, where the specification and the RTL give 48. A port checker written from it would fail on the

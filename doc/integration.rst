@@ -274,9 +274,9 @@ your interconnect should see them as 0. Every request is one burst of four 16-by
 non-cacheable, bufferable) and ``axi_arprot`` 0. Every burst uses ID 0, so the interconnect returns the bursts in
 order.
 
-Up to 48 bursts are outstanding, counted from the cycle their address is presented. The first R beat of a burst
-must come at least 3 fabric cycles after its address was taken; any interconnect with a memory behind it is slower,
-but a model or a cache that answers within 2 cycles breaks the L2's order of reads and fills. ``axi_arvalid`` stays high with
+Up to 48 bursts are outstanding, counted from the cycle their address is presented. The first R beat of a burst can
+come on the fabric edge after its address was taken, so a model or a cache in front of the block may answer at once.
+``axi_arvalid`` stays high with
 its address until accepted, and is withdrawn only by ``fabric_rst_n``. ``axi_rready`` is normally 1 and falls only when
 the block's 64-beat fill FIFO is nearly full. The block counts bursts by ``axi_rlast`` and lines by beats, so every
 burst must return exactly four beats with ``axi_rlast`` on the fourth. Any response other than OKAY marks the line as

@@ -243,9 +243,8 @@ The port is a read-only AXI4 master with no write channels. Each L2 miss is one 
 address (64-byte aligned), ``axi_arlen`` = 3, ``axi_arsize`` = 4, ``axi_arburst`` = INCR, ``axi_arcache`` = 0011,
 ``axi_arprot`` = 0 and ``axi_arid`` = 0, so data return in order. Beat i of a burst holds tile row i, and the
 interconnect must return exactly four beats with ``axi_rlast`` on the fourth, because the master counts bursts by
-``axi_rlast`` and lines by beats. ``axi_rid`` must be 0 and is not read otherwise. The first R beat of a burst must come at least 3 fabric cycles
-after the cycle in which ``axi_arready`` took its address, because a read queued in the L2 must start before a fast
-fill can write a new line into its way (specification, section Top pipeline).
+``axi_rlast`` and lines by beats. ``axi_rid`` must be 0 and is not read otherwise. The first R beat of a burst may
+come on the fabric edge after the one that took its address, or at any later edge.
 
 ``axi_arvalid`` stays 1 with its address until ``axi_arready`` takes it. A burst counts as outstanding from the
 cycle its address is presented, and no address is presented while 48 are outstanding. ``axi_rready`` stays 1 until

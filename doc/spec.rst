@@ -185,15 +185,14 @@ exactly while that register is empty. Each partition has its own 16 wait entries
 round-robin across the partitions, and grants a partition only while its own read queue of four hits
 (``PORT_QUEUE_DEPTH``) has room for one more, counting the read held in its wake register (see below), so that
 read waits for one read start at most. A T2 hit and a woken read can enter one queue in the same cycle, the hit
-first. A queued read holds only its set and way, and nothing keeps that way from being allocated again while it
-waits, so the read must start at least two cycles before the new line's first row is written (a read that meets a
-fill row of its bank group waits behind the whole fill). In a queue of four a read has at most three ahead of it,
-started four cycles apart. From a miss's allocation to its first row write the design takes 15 to 20 core cycles
-when the first R beat follows its address by 1 to 5 fabric cycles (``tests/units/round_trip.sh``), and the queued
-read bench (``tests/units``) shows a read three places back losing its line at 16 cycles and keeping it from 17 on.
-The interface therefore requires at least 3 fabric cycles from an address's acceptance to its first R beat. A queue
-of eight would need 24 cycles, so the queues stay at four, and a deeper queue, or no such requirement, needs the ways
-of queued reads kept out of the victim choice. Replayed requests go ahead of every other request, because otherwise a
+first. A queued read holds its set and way, and a woken read the set and way of its wake register. T2 compares its
+set with every read queue entry and every valid wake register, all registers, and chooses the victim by pseudo-LRU
+among the ways that have neither a pending fill nor such a read. A way becomes a candidate again in the cycle after
+its read starts, and the read takes its second beat one cycle after the first, while a new line's first row is
+written many cycles after its allocation, behind the miss issue pipeline and both clock crossings. The order of reads and fills therefore holds for every AXI
+response time, the first R beat on the fabric edge after its address included. A miss that finds no candidate while
+a read holds one of the ways is replayed, because that read starts within a few cycles and no miss entry needs to be
+busy to wake the request. Replayed requests go ahead of every other request, because otherwise a
 set with more active lines than ways can evict a freshly filled line before its requester looks again. T1 reads both
 tag arrays, T2 compares and allocates with a masked write, and T3 starts the read of two data banks a beat. Every tag
 write (allocation in T2, and fill completion from a one-entry queue that holds the write port for a cycle) is
@@ -206,8 +205,7 @@ three-stage issue pipeline. A request that allocates a line, or finds it already
 When the entry retires, the lowest such wait entry of each partition moves into the partition's wake register (if
 it is empty) with the set, the way and the burst's error bit, and its read is queued from the next cycle on without
 a second lookup. Every other request waiting on that entry is replayed, including one that waits on the oldest entry
-because its set or the miss entries were full. An allocation that takes the way held in a wake register before its
-read is queued clears the register and replays the request.
+because its set or the miss entries were full.
 
 The fill writer registers each beat and writes it one cycle later, one row a cycle, so the read scheduler knows both
 cycles' writes ahead and starts the read of a queued hit only when neither of its beats meets a fill. The fill writer
@@ -231,13 +229,15 @@ The models settled these rules:
 * A T2 lookup that would wait on the miss entry retiring in that cycle is replayed, for a pending line and for a
   set whose ways are all pending alike. In the cycle the completion queue writes, a T2 miss does not allocate and
   is replayed instead.
-* A miss that finds every way pending, or no free miss entry, waits on the oldest busy entry and is replayed when
-  it retires, never woken, because it does not want that entry's line.
+* The victim is never a way with a pending fill, a way that a queued read has yet to read, or the way of a valid
+  wake register. An allocation decides from the reads as they stand at the start of its cycle, so a read that starts
+  or a woken read that is queued in that cycle still holds its way.
+* A miss that finds no such way while a read holds one is replayed. A miss that finds every way pending, or no
+  free miss entry, waits on the oldest busy entry and is replayed when it retires, never woken, because it does not
+  want that entry's line.
 * Each partition has one wake register. At the retire, it takes the lowest wait entry of the partition that waits
   for the retiring entry's own line, and only if it is empty in that cycle. Every other waiter is replayed.
 * The woken read is queued no earlier than the completion write cycle and reads the recorded way.
-* An allocation that takes the way of a valid wake register clears it and replays its request. A woken read
-  queued in the cycle of that allocation is made, because it is ordered ahead of the new line's fill.
 * Pseudo-LRU marks a completed line as most recently used in its completion write cycle, so neither a woken nor a
   replayed request's line is the next victim of its set.
 * A line whose burst had an error response is valid with its error bit, answers with the error, and is not
@@ -246,7 +246,8 @@ The models settled these rules:
   incomplete miss entry, and issues those entries again in their original order.
 
 The models have two requesters, one set of two ways and two miss entries, with a partition each or both in one
-partition. They leave out the grant and response spacing, the read queues, the crossbar, core reset and the
+partition. A hit and a woken read wait in the read queue for any number of cycles before the read starts. The
+models leave out the grant and response spacing, the depth of the read queues, the crossbar, core reset and the
 invalidation sweep, and check deadlock as reachability of the answer, not under fairness. Their counterexamples are cases of the ``l2_hits`` and ``fabric_reset`` runs.
 
 The AXI read master (``mc_axi_rd``) takes misses through the request FIFO into the fabric domain and issues one
@@ -791,7 +792,9 @@ apart from a fault of the design. Port checkers run in every run.
      - Random blocks and configuration packets with ``pred_ready``, command and AXI stalls
    * - ``l2_hits``
      - Hit streams to one partition, one L2 set from several lines, two partitions on one cold line, a request swept
-       across a fill, a fifth line on a set of pending ways (the Murphi counterexamples)
+       across a fill, a fifth line on a set of pending ways (the Murphi counterexamples), and the ``queued_read``
+       sweep (also ``+test=queued_read`` alone): fills one fabric cycle behind their address against a queued read
+       of their way, 56 steps at 900 and 800 MHz
    * - ``l1_lru``
      - Four regions on every L1 set of two partitions at a time, and the third read again after the L2 has lost it,
        which must cost no burst
@@ -824,8 +827,8 @@ pulse follows each error beat by exactly one cycle.
 Unit benches (``tests/units/run.sh``, ``make unit-benches``) drive single units where no command stream can place a
 case cycle by cycle:
 
-* a queued L2 hit whose way a later miss of its set takes, with the new line's first row written 17 to 60 cycles
-  after its allocation (``queued_read``);
+* a queued L2 hit on the only way of its set without a pending fill while a later miss of the set looks for a
+  victim, with the pending fills returned 0 to 30 cycles after the miss (``queued_read``);
 * all 48 miss entries across the pointer wrap, with a fabric reset while every entry is in use and one in mid burst
   (``miss_wrap``);
 * error lines below the head, in the head and in both, with the lower tile rows filled late (``head_rule``);

@@ -348,10 +348,9 @@ count from.
   The sixth attempt's cycle accounting places the loss in the partitions' waits for the last lines of their windows
   and for bursts in flight, and the AXI port carries 76.8% of its beats where 4000 needs 86% to 90%. The in-order
   miss entries and bursts serve lines fetched ahead before the urgent ones, so fetching further ahead does not help.
-  Read queues of eight gave 3761 (mean 3509), but the design review showed that a queued read can then lose its line
-  to a fast fill, so they stay at four. Keeping queued reads' ways out of the victim choice (a change to the L2's
-  allocation rule, which the Murphi models would need to cover with the read queues) and a priority class for the
-  next block's lines at the partition port are the next steps.
+  Read queues of eight gave 3761 (mean 3509) when a queued read could still lose its line to a fast fill. The victim
+  choice now keeps out the ways of queued and woken reads, so deeper queues and a priority class for the next block's
+  lines at the partition port are the next steps.
 - Release 3.0's top meets its setup target by 0.5 ps (+25.5 ps on the merge path from `u_front.u_merge.entry[36]`
   to `ipred_ready[0]`). The layout flow's extraction reads that path about 9 ps better than sign-off, and the top's
   ECO setup round, aiming at 40 ps on its own reading, brings it to 34.1 ps there and no further
@@ -369,11 +368,8 @@ count from.
   and the reset term of the rotator's block gate), 17 of 20 against a bar of 14.
 - Power on the workload is 253.98 mW in release 3.0, 0.04 mW above release 1.3's 253.94 mW, a bound of release 2.0;
   release 2.1 gave 254.45 mW with the spare cells placed ahead of the clock trees (`runs/power_rise.rst`).
-- The L2's read order needs at least 3 fabric cycles from an AXI address's acceptance to its first R beat (interface
-  specification, section AXI read port). The design has always needed it: with two cycles or less a read queued
-  three deep can return a new line's rows as the old line's (`tests/units`, queued read bench, and
-  `tests/units/round_trip.sh`). The testbench's AXI slave answers after 100 cycles or more, or 4 and more with
-  `+axi_latency`, and checks neither this bound nor the limit of 48 outstanding bursts.
+- The testbench's AXI slave answers after 100 cycles or more, or from 1 fabric cycle on with `+axi_latency` and in the
+  `queued_read` sweep of `l2_hits`, and does not check the limit of 48 outstanding bursts.
 - From the design review of release 3.0 (`doc/design_review.rst`, last section): `window_present` and `window_err`
   are unknown in a four-state simulation until the first block starts (every use is gated by a reset state, and the
   four-state check passes), and the head rule has no RTL assertion, only the unit benches' checks.
