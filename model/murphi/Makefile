@@ -25,10 +25,10 @@ SET_pipeline_shared = PARTITIONS=1
 
 # Faulty variants that must fail with the given message
 MUTANTS = messages_no_replay messages_no_forward messages_keep_beats \
-          messages_no_demote messages_wake_any messages_wake_every \
+          messages_victim_queued messages_victim_woken messages_wake_any messages_wake_every \
           pipeline_no_replay pipeline_no_t1_forward pipeline_no_t2_forward \
-          pipeline_one_way_no_replay \
-          pipeline_no_demote pipeline_wake_any pipeline_wake_every
+          pipeline_one_way_no_replay pipeline_one_way_no_held_replay \
+          pipeline_victim_queued pipeline_victim_woken pipeline_wake_any pipeline_wake_every
 
 SOURCE_messages_no_replay = l2_messages.m
 SET_messages_no_replay = OMIT_REPLAY=true
@@ -42,9 +42,13 @@ SOURCE_messages_keep_beats = l2_messages.m
 SET_messages_keep_beats = KEEP_BEATS_ON_RESET=true
 EXPECT_messages_keep_beats = fill beat with no burst outstanding
 
-SOURCE_messages_no_demote = l2_messages.m
-SET_messages_no_demote = OMIT_WAKE_DEMOTE=true
-EXPECT_messages_no_demote = a woken request's way holds its line's data
+SOURCE_messages_victim_queued = l2_messages.m
+SET_messages_victim_queued = VICTIM_TAKES_QUEUED=true
+EXPECT_messages_victim_queued = a queued read's way holds its line's data
+
+SOURCE_messages_victim_woken = l2_messages.m
+SET_messages_victim_woken = VICTIM_TAKES_WOKEN=true
+EXPECT_messages_victim_woken = a woken request's way holds its line's data
 
 SOURCE_messages_wake_any = l2_messages.m
 SET_messages_wake_any = WAKE_ANY_WAITER=true
@@ -70,9 +74,18 @@ SOURCE_pipeline_one_way_no_replay = l2_pipeline.m
 SET_pipeline_one_way_no_replay = WAYS=1 OMIT_REPLAY=true
 EXPECT_pipeline_one_way_no_replay = a waiting request waits on a busy MSHR
 
-SOURCE_pipeline_no_demote = l2_pipeline.m
-SET_pipeline_no_demote = OMIT_WAKE_DEMOTE=true
-EXPECT_pipeline_no_demote = a woken request's way holds its line's data
+SOURCE_pipeline_one_way_no_held_replay = l2_pipeline.m
+SET_pipeline_one_way_no_held_replay = WAYS=1 OMIT_HELD_REPLAY=true
+EXPECT_pipeline_one_way_no_held_replay = a waiting request waits on a busy MSHR
+
+# A woken read pushed in the cycle of the allocation fails the queued read's check instead
+SOURCE_pipeline_victim_queued = l2_pipeline.m
+SET_pipeline_victim_queued = VICTIM_TAKES_QUEUED=true
+EXPECT_pipeline_victim_queued = a queued read's way holds its line's data
+
+SOURCE_pipeline_victim_woken = l2_pipeline.m
+SET_pipeline_victim_woken = VICTIM_TAKES_WOKEN=true
+EXPECT_pipeline_victim_woken = way holds its line's data
 
 SOURCE_pipeline_wake_any = l2_pipeline.m
 SET_pipeline_wake_any = WAYS=1 WAKE_ANY_WAITER=true

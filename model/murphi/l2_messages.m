@@ -15,7 +15,8 @@ const
   OMIT_REPLAY: false;
   OMIT_FORWARD: false;
   KEEP_BEATS_ON_RESET: false;
-  OMIT_WAKE_DEMOTE: false;
+  VICTIM_TAKES_QUEUED: false;
+  VICTIM_TAKES_WOKEN: false;
   WAKE_EVERY_WAITER: false;
   WAKE_ANY_WAITER: false;
 
@@ -73,7 +74,7 @@ type
     error_bit: boolean;
   end;
 
-  RequestState: enum { Idle, Requested, Looked, Waiting, Woken, Answered };
+  RequestState: enum { Idle, Requested, Looked, Waiting, Woken, Queued, Answered };
   Seen: enum { SeeHit, SeePending, SeeMiss };
   RequestEntry: record
     state: RequestState;
@@ -128,14 +129,21 @@ begin
   return r % PARTITIONS;
 end;
 
-function all_pending(): boolean;
+-- A queued read or a wake register still has to read the way
+function held(w: Way): boolean;
 begin
-  for w: Way do
-    if tags[w].state != Pending then
-      return false;
-    end;
-  end;
-  return true;
+  return (!VICTIM_TAKES_QUEUED & exists r: Requester do requests[r].state = Queued & requests[r].way = w end)
+         | (!VICTIM_TAKES_WOKEN & exists p: Partition do wake[p].valid & wake[p].way = w end);
+end;
+
+function way_free(): boolean;
+begin
+  return exists w: Way do tags[w].state != Pending & !held(w) end;
+end;
+
+function read_held(): boolean;
+begin
+  return exists w: Way do tags[w].state != Pending & held(w) end;
 end;
 
 function free_mshr_exists(): boolean;
@@ -277,16 +285,6 @@ begin
   if !OMIT_FORWARD then
     forward_allocation(v, requests[r].line, m);
   end;
-
-  -- A woken read whose way is taken is looked up again
-  if !OMIT_WAKE_DEMOTE then
-    for p: Partition do
-      if wake[p].valid & wake[p].way = v then
-        retry(wake[p].requester);
-        clear_wake(p);
-      end;
-    end;
-  end;
   wait_on(r, m, true);
 end;
 
@@ -372,11 +370,8 @@ ruleset r: Requester do
     if tags[w].state != Valid | tags[w].tag != requests[r].line then
       error "hit on a way that no longer holds the line";
     end;
-    requests[r].state := Answered;
-    requests[r].answer_error := tags[w].error_bit;
-    requests[r].answer_good := data_is(w, requests[r].line);
+    requests[r].state := Queued;
     undefine requests[r].seen;
-    undefine requests[r].way;
   end;
 
   rule "pending"
@@ -391,23 +386,36 @@ ruleset r: Requester do
     end;
   end;
 
-  rule "miss, every way pending"
+  rule "miss, no way free"
     requests[r].state = Looked & requests[r].seen = SeeMiss
-    & (all_pending() | !free_mshr_exists())
+    & (!way_free() | !free_mshr_exists())
   ==>
   begin
-    if issue_count > 0 then
-      wait_on(r, issue_order[0], false);
-    else
+    -- A read that holds a way starts soon, and no MSHR need be busy
+    if (!way_free() & read_held()) | issue_count = 0 then
       retry(r);
+    else
+      wait_on(r, issue_order[0], false);
     end;
+  end;
+
+  rule "queued read"
+    requests[r].state = Queued
+  ==>
+  var w: Way;
+  begin
+    w := requests[r].way;
+    requests[r].state := Answered;
+    requests[r].answer_error := tags[w].error_bit;
+    requests[r].answer_good := data_is(w, requests[r].line);
+    undefine requests[r].way;
   end;
 end;
 
 ruleset r: Requester; v: Way do
   rule "miss, allocate"
     requests[r].state = Looked & requests[r].seen = SeeMiss
-    & !all_pending() & free_mshr_exists() & tags[v].state != Pending
+    & way_free() & free_mshr_exists() & tags[v].state != Pending & !held(v)
   ==>
   begin
     allocate(r, v);
@@ -662,6 +670,11 @@ invariant "a valid line holds its own data or its error bit"
 invariant "a woken request's way holds its line's data"
   forall p: Partition do
     (wake[p].valid & !wake[p].error_bit) -> data_is(wake[p].way, requests[wake[p].requester].line)
+  end;
+
+invariant "a queued read's way holds its line's data"
+  forall r: Requester do
+    (requests[r].state = Queued & !tags[requests[r].way].error_bit) -> data_is(requests[r].way, requests[r].line)
   end;
 
 -- Deadlock

@@ -14,14 +14,16 @@ const
   OMIT_REPLAY: false;
   OMIT_T1_FORWARD: false;
   OMIT_T2_FORWARD: false;
-  OMIT_WAKE_DEMOTE: false;
+  VICTIM_TAKES_QUEUED: false;
+  VICTIM_TAKES_WOKEN: false;
+  OMIT_HELD_REPLAY: false;
   WAKE_EVERY_WAITER: false;
   WAKE_ANY_WAITER: false;
 
 type
   Requester: 0..REQUESTERS-1;
+  ReaderChoice: 0..REQUESTERS+PARTITIONS;
   Partition: 0..PARTITIONS-1;
-  PartitionChoice: 0..PARTITIONS;
   Way: 0..WAYS-1;
   Mshr: 0..MSHRS-1;
   Line: 0..LINES-1;
@@ -66,14 +68,6 @@ type
     read: TagSet;
   end;
 
-  DataStage: record
-    valid: boolean;
-    requester: Requester;
-    line: Line;
-    way: Way;
-    error_bit: boolean;
-  end;
-
   WakeRegister: record
     valid: boolean;
     requester: Requester;
@@ -81,13 +75,15 @@ type
     error_bit: boolean;
   end;
 
-  RequestState: enum { Idle, Ready, Busy, Waiting, Woken };
+  RequestState: enum { Idle, Ready, Busy, Waiting, Woken, Queued };
   RequestEntry: record
     state: RequestState;
     line: Line;
     left: 0..REQUESTS_EACH;
     mshr: Mshr;
     own_line: boolean;
+    way: Way;
+    error_bit: boolean;
   end;
 
   FillInput: enum { NoBeat, GoodBeat, BadBeat };
@@ -103,7 +99,6 @@ var
   fabric_count: MshrCount;
   completion: Completion;
   t2: CompareStage;
-  t3: DataStage;
   requests: array [Requester] of RequestEntry;
   wake: array [Partition] of WakeRegister;
   fabric_resets: 0..FABRIC_RESETS;
@@ -123,6 +118,13 @@ end;
 function partition_of(r: Requester): Partition;
 begin
   return r % PARTITIONS;
+end;
+
+-- A queued read or a wake register still has to read the way
+function held(w: Way): boolean;
+begin
+  return (!VICTIM_TAKES_QUEUED & exists r: Requester do requests[r].state = Queued & requests[r].way = w end)
+         | (!VICTIM_TAKES_WOKEN & exists p: Partition do wake[p].valid & wake[p].way = w end);
 end;
 
 function any_ready(): boolean;
@@ -161,7 +163,8 @@ end;
 
 function t2_outcome(fill: FillInput): Outcome;
 var view: TagSet;
-var all_pending: boolean;
+var way_free: boolean;
+var read_held: boolean;
 begin
   if !t2.valid then
     return Empty;
@@ -187,13 +190,17 @@ begin
     return Replay;
   end;
 
-  all_pending := forall w: Way do view[w].state = Pending end;
-  if all_pending | !free_mshr_exists() then
-    if issue_count = 0 then
+  way_free := exists w: Way do view[w].state != Pending & !held(w) end;
+  read_held := exists w: Way do view[w].state != Pending & held(w) end;
+  if !way_free | !free_mshr_exists() then
+    -- A read that holds a way starts within a few cycles, and no MSHR need be busy
+    if !way_free & read_held & !OMIT_HELD_REPLAY then
       return Replay;
     end;
-    if retiring_mshr(fill, issue_order[0]) & !OMIT_REPLAY then
-      return Replay;
+    if issue_count > 0 then
+      if retiring_mshr(fill, issue_order[0]) & !OMIT_REPLAY then
+        return Replay;
+      end;
     end;
     return Wait;
   end;
@@ -206,6 +213,10 @@ begin
     if view[w].state = Pending & view[w].tag = t2.line then
       return view[w].mshr;
     end;
+  end;
+  -- With no MSHR busy the RTL waits on its head entry, a free one
+  if issue_count = 0 then
+    return 0;
   end;
   return issue_order[0];
 end;
@@ -232,7 +243,7 @@ begin
     return v = 0;
   end;
   view := t2_view();
-  return view[v].state != Pending;
+  return view[v].state != Pending & !held(v);
 end;
 
 function data_is(w: Way; line: Line): boolean;
@@ -280,10 +291,12 @@ end;
 -- One clock cycle
 
 ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; victim: Way; reset: boolean;
-        woken: PartitionChoice do
+        reader: ReaderChoice do
   rule "clock"
     (requests[grant].state = Ready | (grant = 0 & !any_ready()))
-    & (woken = PARTITIONS | wake[woken].valid)
+    & (reader = REQUESTERS + PARTITIONS
+       | (reader < REQUESTERS & requests[reader].state = Queued)
+       | (reader >= REQUESTERS & wake[reader - REQUESTERS].valid))
     & (new0 = LINES | (requests[0].state = Idle & requests[0].left > 0))
     & (new1 = LINES | (requests[1].state = Idle & requests[1].left > 0))
     & (fill = NoBeat | (fabric_count > 0 & !reset))
@@ -306,6 +319,8 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
   var line: Line;
   var old_completion: Completion;
   var r: Requester;
+  var start: Requester;
+  var woken: Partition;
   begin
     outcome := t2_outcome(fill);
     if outcome = Wait then
@@ -323,34 +338,34 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
       wake_empty[p] := !wake[p].valid;
     end;
 
-    -- T3 reads the data and answers
-    if t3.valid then
-      if !t3.error_bit then
+    -- A queued read starts, takes the data and answers
+    if reader < REQUESTERS then
+      start := reader;
+      if !requests[start].error_bit then
         for b: Beat do
-          if isundefined(data[t3.way][b]) then
+          if isundefined(data[requests[start].way][b]) then
             error "answer carries unwritten data";
-          elsif data[t3.way][b] != t3.line then
+          elsif data[requests[start].way][b] != requests[start].line then
             error "answer carries data of another line";
           end;
         end;
       end;
-      requests[t3.requester].state := Idle;
-      undefine requests[t3.requester].line;
-      undefine t3;
-      t3.valid := false;
+      requests[start].state := Idle;
+      undefine requests[start].line;
+      undefine requests[start].way;
+      undefine requests[start].error_bit;
     end;
 
-    -- Woken read answers from the recorded way, queued ahead of this cycle's allocation
-    if woken != PARTITIONS then
+    -- Woken read joins its read queue with the recorded way
+    if reader >= REQUESTERS & reader < REQUESTERS + PARTITIONS then
+      woken := reader - REQUESTERS;
       r := wake[woken].requester;
       if requests[r].state != Woken then
         error "woken read for a request that is not woken";
       end;
-      if !wake[woken].error_bit & !data_is(wake[woken].way, requests[r].line) then
-        error "woken read carries data of another line";
-      end;
-      requests[r].state := Idle;
-      undefine requests[r].line;
+      requests[r].state := Queued;
+      requests[r].way := wake[woken].way;
+      requests[r].error_bit := wake[woken].error_bit;
       clear_wake(woken);
     end;
 
@@ -389,11 +404,9 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
     -- T2 acts on its compare
     switch outcome
     case Hit:
-      t3.valid := true;
-      t3.requester := t2.requester;
-      t3.line := t2.line;
-      t3.way := hit;
-      t3.error_bit := view[hit].error_bit;
+      requests[t2.requester].state := Queued;
+      requests[t2.requester].way := hit;
+      requests[t2.requester].error_bit := view[hit].error_bit;
     case Wait:
       requests[t2.requester].state := Waiting;
       requests[t2.requester].mshr := waited;
@@ -416,16 +429,6 @@ ruleset grant: Requester; new0: LineChoice; new1: LineChoice; fill: FillInput; v
       requests[t2.requester].state := Waiting;
       requests[t2.requester].mshr := allocated;
       requests[t2.requester].own_line := true;
-
-      -- A wake register whose way is taken replays its request
-      if !OMIT_WAKE_DEMOTE then
-        for p: Partition do
-          if wake[p].valid & wake[p].way = victim then
-            requests[wake[p].requester].state := Ready;
-            clear_wake(p);
-          end;
-        end;
-      end;
     case Empty:
     end;
 
@@ -573,14 +576,14 @@ begin
   completion.full := false;
   undefine t2;
   t2.valid := false;
-  undefine t3;
-  t3.valid := false;
   for r: Requester do
     requests[r].state := Idle;
     undefine requests[r].line;
     requests[r].left := REQUESTS_EACH;
     undefine requests[r].mshr;
     undefine requests[r].own_line;
+    undefine requests[r].way;
+    undefine requests[r].error_bit;
   end;
   for p: Partition do
     clear_wake(p);
@@ -641,6 +644,11 @@ invariant "a valid line holds its own data or its error bit"
 invariant "a woken request's way holds its line's data"
   forall p: Partition do
     (wake[p].valid & !wake[p].error_bit) -> data_is(wake[p].way, requests[wake[p].requester].line)
+  end;
+
+invariant "a queued read's way holds its line's data"
+  forall r: Requester do
+    (requests[r].state = Queued & !requests[r].error_bit) -> data_is(requests[r].way, requests[r].line)
   end;
 
 -- Deadlock
