@@ -22,7 +22,7 @@ module l2_monitor;
   longint replay_complete;
   longint woken;
   longint woken_pushed;
-  longint woken_evicted;
+  longint replay_held;
   longint completions;
   longint miss_entries;
   longint miss_entry_sum;
@@ -47,6 +47,9 @@ module l2_monitor;
         end else if (tb_tullow_mc.dut.u_l2.u_ctrl.outcome_replay) begin
           if (tb_tullow_mc.dut.u_l2.u_ctrl.complete_valid && tb_tullow_mc.dut.u_l2.u_ctrl.alloc_possible) begin
             replay_complete <= replay_complete + 1;
+          end else if (tb_tullow_mc.dut.u_l2.u_ctrl.t2_miss && !tb_tullow_mc.dut.u_l2.u_ctrl.victim_found
+                       && tb_tullow_mc.dut.u_l2.u_ctrl.read_held) begin
+            replay_held <= replay_held + 1;
           end else begin
             replay_retire <= replay_retire + 1;
           end
@@ -65,7 +68,6 @@ module l2_monitor;
 `ifndef L2_MONITOR_NO_WAKE
       woken <= woken + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.u_arb.wake_take);
       woken_pushed <= woken_pushed + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.woken_push);
-      woken_evicted <= woken_evicted + $countones(tb_tullow_mc.dut.u_l2.u_ctrl.woken_evict);
 `endif
       miss_entries <= miss_entries + longint'(tb_tullow_mc.dut.u_l2.u_ctrl.alloc_valid)
                       - longint'(tb_tullow_mc.dut.u_l2.u_ctrl.retire_valid);
@@ -92,7 +94,7 @@ module l2_monitor;
       replay_complete <= 0;
       woken <= 0;
       woken_pushed <= 0;
-      woken_evicted <= 0;
+      replay_held <= 0;
       completions <= 0;
       first_lookup <= -1;
       miss_entries <= 0;
@@ -106,10 +108,10 @@ module l2_monitor;
     $display("L2MON miss entries busy %0.1f on average, all in %0d cycles", real'(miss_entry_sum) / real'(cycles),
              miss_full_cycles);
     $display("L2MON cycles %0d lookups %0d fresh %0d replays %0d", cycles, lookups, fresh, replays);
-    $display("L2MON hits %0d waits_line %0d waits_oldest %0d replay_retire %0d replay_complete %0d",
-             hits, waits_line, waits_oldest, replay_retire, replay_complete);
-    $display("L2MON allocations %0d completions %0d woken %0d pushed %0d evicted %0d",
-             allocations, completions, woken, woken_pushed, woken_evicted);
+    $display("L2MON hits %0d waits_line %0d waits_oldest %0d replay_retire %0d replay_complete %0d replay_held %0d",
+             hits, waits_line, waits_oldest, replay_retire, replay_complete, replay_held);
+    $display("L2MON allocations %0d completions %0d woken %0d pushed %0d",
+             allocations, completions, woken, woken_pushed);
     if (fresh > 0 && cycles > 0) begin
       $display("L2MON lookups_per_request %0.3f tag_busy_pct %0.1f (of %0d cycles from the first lookup to the last)",
                real'(lookups) / real'(fresh), 100.0 * real'(lookups) / real'(last_lookup - first_lookup + 1),
