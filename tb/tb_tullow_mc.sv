@@ -1161,7 +1161,8 @@ module tb_tullow_mc;
           wait_core(release_delay);
           rvalid_hold_low = 0;
           wait_idle();
-          // A is fetched again when E takes its way before partition 1's lookup of A
+
+          // Check the bursts, with A fetched again when E takes its way before partition 1's lookup of A
           if (!bursts_are(mark, wanted)) begin
             wanted.push_back(base[0] + 34'(17 * 8 + 16));
             if (bursts_are(mark, wanted))
