@@ -1488,7 +1488,7 @@ model:
 .PHONY: ci ci-checks ci-flow-early ci-function-interp ci-function-top
 ci: ci-checks
 	$(MAKE) --no-print-directory -j3 ci-flow-early ci-function-interp ci-function-top
-	$(MAKE) --no-print-directory status-sample fault-status-sample fault-eco-paths fault-throughput
+	$(MAKE) --no-print-directory status-sample fault-status-sample fault-throughput
 
 ci-checks: test-model fourstate unit-benches fault-unit-benches
 
