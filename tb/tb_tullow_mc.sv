@@ -199,6 +199,9 @@ module tb_tullow_mc;
   end
 
   initial begin
+    real period;
+    if ($value$plusargs("fabric_period_ns=%f", period))
+      fabric_period = period;
     #(fabric_phase * 1ns);
     forever begin
       #(fabric_period / 2.0 * 1ns) fabric_clk = ~fabric_clk;
