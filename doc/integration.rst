@@ -77,13 +77,15 @@ Clocks
      - 900 MHz (1.111 ns), 100 MHz in scan shift
      - The drop of the decode core's clock spine at the block's southwest corner
    * - ``fabric_clk``
-     - 800 MHz (1.25 ns), down to 515 MHz, 100 MHz in scan shift
+     - 800 MHz (1.25 ns), down to 525 MHz, 100 MHz in scan shift
      - The clock of the interconnect port that the AXI master uses
 
 The two clocks are asynchronous to each other, and the block needs no phase relation between them. Neither may be
-divided or gated outside the block. With ``core_clk`` at 900 MHz, ``fabric_clk`` may run at any frequency from 515 to
-800 MHz, because the reset of the clock-crossing FIFOs needs each clock's period below 1.75 times the other's
-(specification, section Resets).
+divided or gated outside the block. With ``core_clk`` at 900 MHz, ``fabric_clk`` may run at any frequency from 525 to
+800 MHz. The reset of the clock-crossing FIFOs needs each clock's period below 1.75 times the other's
+(specification, section Resets), which holds down to 514 MHz, and the limit of 525 MHz leaves 2% of that condition
+for clock jitter and spread-spectrum down-spread. Below about 700 MHz the AXI port cannot carry the reference data
+for four samples a cycle, so the throughput falls with ``fabric_clk`` (specification, section Throughput).
 
 The ``core_clk`` tree starts at the pin in the southwest corner and reaches the farthest partition and the L2 banks a
 diagonal away. Inside the block every ``core_clk`` register must be reached within 590 ps of the pin, with at most

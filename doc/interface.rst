@@ -35,7 +35,8 @@ then.
      - in
      - 1
      -
-     - AXI clock, asynchronous to ``core_clk``, 515 to 800 MHz (each clock's period below 1.75 times the other's)
+     - AXI clock, asynchronous to ``core_clk``, 525 to 800 MHz (each clock's period below 1.75 times the other's,
+       with 2% for jitter and spread). Below about 700 MHz the throughput falls with it
    * - ``fabric_rst_n``
      - in
      - 1

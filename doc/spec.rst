@@ -31,9 +31,10 @@ Clocks
      - 1.25 ns
      - AXI read master, write side of the fill FIFO, read side of the request FIFO
 
-The clocks are asynchronous. ``fabric_clk`` may run from 515 to 800 MHz with ``core_clk`` at 900 MHz, because the
-bridge reset needs each clock's period below 1.75 times the other's (section Resets). Only two structures cross
-between them, the request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core,
+The clocks are asynchronous. ``fabric_clk`` may run from 525 to 800 MHz with ``core_clk`` at 900 MHz. The bridge
+reset needs each clock's period below 1.75 times the other's (section Resets), which holds down to 514 MHz, and the
+limit of 525 MHz leaves 159 ps of that condition (2%) for jitter and spread-spectrum down-spread. Below about
+700 MHz the AXI port bounds the throughput (section Throughput). Only two structures cross between them, the request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core,
 64 beats in two 64x64 two-clock register files). Their pointers cross in Gray code through two-stage synchronizers
 (``mc_sync``). In scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
 
@@ -106,7 +107,7 @@ its pointers on the fourth. The handshake sets three conditions:
      - 9 T(late side) - 3 T(early side)
      - 7.92 ns (core released first), 6.25 ns (fabric released first)
 
-The handshake therefore needs at least 8.75 ns, and 14.2 ns with ``fabric_clk`` at 515 MHz. The minimum is set at
+The handshake therefore needs at least 8.75 ns, and 13.8 ns with ``fabric_clk`` at 525 MHz. The minimum is set at
 20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. After the core reset ends,
 the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
 
@@ -466,6 +467,11 @@ flight on average, and the misses come in bursts as the four partitions start th
 the L2 has 48 miss entries and the AXI master 48 outstanding bursts. The workload runs of the sixth attempt never
 had more than 42 in use (run record of the workload throughput). The
 fill FIFO takes per-beat flow control, so it never reserves whole bursts.
+
+These figures hold with ``fabric_clk`` at 800 MHz. At f MHz the port gives 16 f / 900 bytes per core cycle, so the
+12.1 bytes need 681 MHz with a beat in every fabric cycle. Below about 700 MHz the port bounds the throughput, which
+then falls with ``fabric_clk``. At 525 MHz the port gives 9.3 bytes per core cycle, enough for about 3,090 samples
+per kilocycle.
 
 The L2 tag pipeline does one lookup a cycle. A prediction makes about 9.8 L2 requests, because a partition's windows
 lie 16 samples apart and its L1 hits only about a fifth of their tiles. The wake registers answer most waiting
@@ -897,6 +903,8 @@ The following are not verified:
 * The cycles around a status read's sample cycle are reached by the sampling check alone, on the dispatcher and the
   miss unit one at a time. No command stream brings an error beat near them (section Status word).
 * The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
+* Every run has ``fabric_clk`` at 800 MHz. The lower end of its range, the resets there included, rests on the
+  derivation in section Resets.
 * Scan capture is not constrained or simulated. Only shift is.
 * The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
   flat timing the routed layouts of that commit meet setup, hold, insertion delay (512.5 ps), skew (90.9 ps) and
