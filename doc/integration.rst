@@ -118,8 +118,11 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. You may assert and release each one at any time,
 in any order and with any overlap, because the block synchronizes both edges of each pin in its own domain. Each pin
-must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification, section
-Resets, derives that length.
+must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together, and both clocks must run
+throughout, because either pin resets the clock-crossing FIFOs on both sides. The specification, section Resets,
+derives that length. At power-up, with the pins low, ``cmd_ready`` and ``pred_valid`` are undefined at the first
+three ``core_clk`` edges, so hold ``cmd_valid`` and ``pred_ready`` low until the fourth. ``axi_rready`` is undefined
+at the first three ``fabric_clk`` edges in the same way, while the interconnect port is in reset with the pin.
 
 The interconnect port of an instance must be reset together with that instance's ``fabric_rst_n``, and the reset
 must drop every burst outstanding on the port. Every burst uses ID 0, so the block cannot tell old read data from new
@@ -131,8 +134,10 @@ when a synchronizer's first stage resolves late), so the first beat can be taken
 Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
 the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. ``fabric_rst_n`` also gates
 ``axi_arvalid`` through logic alone, so that the port is 0 at every edge of a reset, power-up included. That path is
-timed like any other within one ``fabric_clk`` period, from the pin's input delay to the port's output budget, and the
-views carry it as a combinational arc. In scan shift both pins are held at 1.
+timed within one ``fabric_clk`` period, from the pin's 450 ps input delay to the port's 650 ps output budget, which
+leaves it at most 150 ps inside the block, and the views carry it as a combinational arc. The pin is placed on the
+north edge with the AXI pins. Drive it from a ``fabric_clk`` register within its input delay, so that ARVALID is 0
+from the first edge after the pin falls. In scan shift both pins are held at 1.
 
 Port timing
 -----------

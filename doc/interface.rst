@@ -295,10 +295,16 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
-pin falls. ``axi_arvalid`` is the exception: ``fabric_rst_n`` gates it directly, so it is 0 at every ``fabric_clk``
-edge while the pin is low, power-up included.
-Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The
-specification, section Resets, derives that length.
+pin falls. ``axi_arvalid`` is the exception. ``fabric_rst_n`` gates it through logic alone, so it falls
+asynchronously, at most 150 ps after the pin inside the block (the specification, section Timing budgets). With the
+pin driven within its 450 ps input delay of a ``fabric_clk`` edge, ``axi_arvalid`` is 0 at every later edge while
+the pin is low, power-up included.
+Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together, with both
+clocks running throughout. The specification, section Resets, derives that length.
+
+At power-up ``cmd_ready``, ``pred_valid`` and ``axi_rready`` are undefined at the first three edges of their clock
+and 0 from the fourth, with the pin low. Until then you must hold ``cmd_valid`` and ``pred_ready`` low, or the block
+may take a command beat and lose it, or send a beat of random data.
 
 .. list-table::
    :header-rows: 1
@@ -315,14 +321,14 @@ specification, section Resets, derives that length.
        stage resolves late). The fabric side then finishes every burst presented on AR, with ``axi_rready`` high and
        its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
-     - ``axi_arvalid`` falls with the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after it. Both may
-       rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the
+     - ``axi_arvalid`` falls within 150 ps of the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after
+       it. Both may rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the
        reset. The output is unchanged, only later.
    * - Both together
      - As ``core_rst_n``, with nothing outstanding on AXI afterwards.
 
-No port completes a transfer while the logic behind it is in reset. After release, ``cmd_ready`` may accept a packet
-in the first cycle that it is 1.
+No port completes a transfer while the logic behind it is in reset, once the first three edges after power-up have
+passed. After release, ``cmd_ready`` may accept a packet in the first cycle that it is 1.
 
 Partition ports
 ---------------

@@ -70,10 +70,14 @@ inside its setup window. From the synchronized signal the synchronizer derives t
      - Root of the reset tree
 
 The port therefore closes before any logic behind it takes reset, and opens after the logic behind it is released,
-so no port completes a transfer while the logic behind it is in reset. ``axi_arvalid`` is also ANDed with the
-``fabric_rst_n`` pin itself, because AXI4 asks a master for ARVALID low at every edge of a reset, power-up included,
-and ``port_en`` falls only on the third edge. The pin reaches that port alone and no register. An address taken
-inside the block during the reset is issued again, like every miss whose fill was incomplete. The top's units take
+so no port completes a transfer while the logic behind it is in reset. The synchronizer has no reset of its own, so
+at power-up ``port_en`` is unknown until the third edge with the pin low. ``cmd_ready``, ``pred_valid`` and
+``axi_rready`` are therefore undefined at the first three edges of their clock and 0 from the fourth, and the
+neighbours must hold ``cmd_valid`` and ``pred_ready`` low until then (interface specification, section Resets).
+``axi_arvalid`` is also ANDed with the ``fabric_rst_n`` pin itself, because AXI4 asks a master for ARVALID low at
+every edge of a reset, power-up included, and ``port_en`` falls only on the third edge. The pin's own path to that
+port passes no register and is timed as a port path (section Timing budgets). An address taken inside the block
+during the reset is issued again, like every miss whose fill was incomplete. The top's units take
 the tree root directly.
 Each partition gets it through one register at the top and registers it once more inside, so the partition's logic
 enters and leaves reset two cycles after the top's. All other flip-flops use a synchronous reset, so every one of them
@@ -108,7 +112,9 @@ its pointers on the fourth. The handshake sets three conditions:
      - 7.92 ns (core released first), 6.25 ns (fabric released first)
 
 The handshake therefore needs at least 8.75 ns, and 13.8 ns with ``fabric_clk`` at 525 MHz. The minimum is set at
-20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. After the core reset ends,
+20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. Both clocks must run
+throughout every reset pulse, whichever pin it is on, because the synchronizers, the synchronous resets and the
+pointer reset act only on clock edges, and either pin resets both halves of the bridge. After the core reset ends,
 the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
 
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
@@ -631,7 +637,8 @@ outputs carry 10 fF. The setup uncertainty is 33 ps and the hold uncertainty 8 p
      - 4000 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - own clock
-     - 450 ps from the clock edge, within 1111 ps to the synchronizers
+     - 450 ps from the clock edge, within 1111 ps to the synchronizers, and ``fabric_rst_n`` within 1250 ps to
+       ``axi_arvalid``
      - held at 1
 
 Every functional partition port is registered on both sides of the boundary, so a crossing runs from a register in
@@ -669,14 +676,19 @@ reset pins take the same bound to their synchronizers, counted from the clock ed
 pointer moves by one Gray step at a time, and the bound is no longer than the source clock's period, so a
 synchronizer never sees two bits of one pointer change on different edges.
 
+The path from ``fabric_rst_n`` through logic alone to ``axi_arvalid`` is timed within one ``fabric_clk`` period
+(1250 ps), from the pin's 450 ps input delay to the port's 650 ps output budget. That leaves the path at most 150 ps
+inside the block (1250 - 450 - 650), the most by which ARVALID lags the pin. ``fabric_rst_n`` is placed on the north
+edge with the AXI pins, so the path stays short.
+
 Floorplan
 ---------
 
 The partitions sit at the four corners of the top with their port edges facing the centre strip, the west ones in R0 and
 the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the fill
-FIFO halves and the coefficient table between them. The AXI pins lie at the north end of the strip, and the command and
-prediction pins on the east edge at mid height, reached through the channel between the two east partitions. The top's
-own logic is placed in the logic regions of the strip by the placer. The channel between the two east partitions keeps its rows, so that the port cells, their repeaters and the pocket of port registers can stand there. The channel between the two west partitions holds no cells. Inside a partition the data flows from west to
+FIFO halves and the coefficient table between them. The AXI pins, with ``fabric_clk`` and ``fabric_rst_n``, lie at
+the north end of the strip, and the command and prediction pins on the east edge at mid height, reached through the
+channel between the two east partitions. The top's own logic is placed in the logic regions of the strip by the placer. The channel between the two east partitions keeps its rows, so that the port cells, their repeaters and the pocket of port registers can stand there. The channel between the two west partitions holds no cells. Inside a partition the data flows from west to
 east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then the rotator,
 the H filter, the V filter and the output FIFO toward the port edge on the east.
 
@@ -826,7 +838,9 @@ The specification and the bit-exact Python reference model (``model/reference.py
 came before the RTL. The self-checking top-level testbench (``tb/``) drives ``tullow_mc`` from its ports only and
 compares every output beat with a scoreboard built from this specification. In the case runs each beat is also
 compared with the reference model's output in ``tests/cases``, so a disagreement between the two models is told
-apart from a fault of the design. Port checkers run in every run.
+apart from a fault of the design. Port checkers run in every run. Among them, ``axi_arvalid`` must be 0 at every
+``fabric_clk`` edge while ``fabric_rst_n`` is low, from the first edge after power-up, and the other ports closed from
+the fourth edge of each reset.
 
 .. list-table::
    :header-rows: 1
