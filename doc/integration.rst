@@ -228,11 +228,15 @@ trip of up to about 250 core cycles, and a longer one lowers the throughput.
 Status word
 -----------
 
-Read bits 19:16 of the status word once after each core reset, with the first status read. They hold the status
-revision, 2 with the 9-bit weights of the block packet, 1 in release 2.1 and release 3.0, and 0 in release 2.0 and
-earlier. The revision tells your driver how the two error flags behave and where the block packet's weights and
-offset lie (interface specification, section Command packets). It changes only when what your driver sees at the
-ports changes, so a new layout or RTL revision with the same behaviour keeps it.
+Read bits 19:16 of the status word once after each core reset, with the first status read and before the first
+block. They hold the status revision, 2 from the first release after release 3.0, 1 in release 2.1 and release 3.0,
+and 0 in release 2.0 and earlier. The revision tells your driver how the two error flags behave and where the block
+packet's weights and offset lie (interface specification, section Command packets). It changes whenever what your
+driver sends or sees at the ports changes, so a new layout or RTL revision with the same behaviour keeps it.
+
+Revision 2 is not compatible with a driver for revisions 0 and 1. Its block packet carries 9-bit weights in new bit
+positions, and the block takes an old packet without an error answer and predicts with the wrong weights and
+offset. A driver must check for revision 2 before it sends a block.
 
 From release 2.1, bit 0 (read error) and bit 1 (bad packet) clear on read. Each status read reports the errors since
 the read before it, and every error is reported by exactly one read. A status read waits until every block ahead of

@@ -146,6 +146,12 @@ and 2 o0 for a uni-predicted one, where o0 and o1 are the standards' luma offset
 16-bit containers), and tile (tx, ty) lies at base + 64 * (ty * stride + tx), modulo 2^40. Only bits 9:0 of each
 container are read, and bits 15:10 are ignored. Width and height range from 1 to 8192 samples.
 
+This block packet belongs to status revision 2 and is not compatible with revisions 0 and 1, whose packet held
+``w0`` in [31:24], ``w1`` in [23:16] and ``offset`` in [15:5]. The block cannot tell the two apart and computes an
+old packet with the wrong weights and offset, without an error answer. The default weights of 1 read as
+``w0`` = 2 and ``w1`` = 4, and an offset field of 2 as 8. Read the status revision (section Output stream) before
+you send blocks, and send revision 2 packets only.
+
 Output stream
 -------------
 
@@ -221,9 +227,10 @@ samples. The status word of a status read has these bits, and all others are 0:
      - Unchanged
      - Unchanged
    * - 19:16
-     - Status revision: the revision of the status word's behaviour, which changes only when what a driver sees at
-       the ports changes
-     - 2 with the 9-bit weights of the block packet, 1 with 8-bit weights (release 2.1 and release 3.0)
+     - Status revision: the revision of the packets that a driver sends and of the status word that it reads, which
+       changes whenever either changes at the ports
+     - 2 from the first release after release 3.0, with the 9-bit weights of the block packet, 1 with 8-bit weights
+       (release 2.1 and release 3.0)
      - 0
 
 Release 2.1 brings the clear-on-read flags and the revision field. A status read reports each error event exactly

@@ -291,10 +291,12 @@ error flags, kept in the dispatcher: the read error flag (bit 0) and the bad pac
 both clear on read. In release 2.0 and earlier both flags stay set until a core reset. A core reset clears both
 flags in every release.
 
-Bits 19:16 hold the status revision, the revision of the status word's behaviour, which a driver reads to know how
-the flags behave. It changes only when what a driver sees at the ports changes, not with the layout or the RTL
-behind them. It reads 0 for the sticky flags of release 2.0 and earlier, 1 for the clear-on-read flags of release 2.1
-and release 3.0, and 2 for the same flags with the 9-bit weights of the block packet.
+Bits 19:16 hold the status revision, which a driver reads to know how the flags behave and which packet formats
+the block takes. It changes whenever what a driver sends or sees at the ports changes, and not with the layout or
+the RTL behind them. It reads 0 for the sticky flags of release 2.0 and earlier, 1 for the clear-on-read flags of
+release 2.1 and release 3.0, and 2 from the first release after release 3.0, with the same flags and the 9-bit
+weights of the block packet. Revision 2 block packets are not compatible with those of revisions 0 and 1
+(interface specification, section Command packets).
 
 A status read samples both flags in the cycle in which the dispatcher takes it, called the sample cycle S below.
 That is the first cycle in which the dispatcher is idle, the read is its next packet, the completion queue is empty
@@ -397,8 +399,7 @@ bi-predicted block, 2 o0 for a uni-predicted one):
 
 The offset joins the rounding term, so no adder follows the shift. The term is formed from f + 1 in 12 bits, so every
 field value from -1024 to 1023 is exact, and it is at most 23 bits wide (f = 1023, D = 7, bi) in the merge's 26-bit
-addend. Release 1.3 brought this form with the 11-bit field. Up to release 1.2 the packet carried one 10-bit offset,
-(o0 + o1) / 2, and the rounding term was (2 offset + 1) 2^(s-1), which is the same value whenever f is even.
+addend. Release 1.3 brought this form with the 11-bit field.
 
 The standards' luma weights are (1 << D) + delta with delta from -128 to 127, so they range from (1 << D) - 128 to
 (1 << D) + 127 at each D, and from -127 to 255 over all D. The weights are held as signed 9-bit values, which the
