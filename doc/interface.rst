@@ -279,6 +279,7 @@ requests meet on one address or resource are resolved as follows.
      - Outcome
    * - Two partitions miss on one L2 line
      - One burst. The second request waits on the first one's miss entry and is answered from the filled line.
+       A waiter that is replayed rather than woken can find the line replaced and fetch it again, one more burst.
        Both partitions get identical data.
    * - An L2 hit on a line being filled
      - Waits until the fill completes, then is answered from the line. A request that finds its line pending on the

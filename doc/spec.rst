@@ -149,7 +149,7 @@ outside the picture reads one edge sample for every lane.
      - Tag
    * - L2
      - 32 KB, 512 lines
-     - 128 sets of four ways, pseudo-LRU among ways with no fill pending
+     - 128 sets of four ways, pseudo-LRU among ways with no fill pending and no queued or woken read
      - {tile y[2:0], tile x[3:0]}
      - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error and miss entry number (25 of the 32 bits a way)
    * - L1
@@ -255,8 +255,10 @@ The models settled these rules:
 * Each partition has one wake register. At the retire, it takes the lowest wait entry of the partition that waits
   for the retiring entry's own line, and only if it is empty in that cycle. Every other waiter is replayed.
 * The woken read is queued no earlier than the completion write cycle and reads the recorded way.
-* Pseudo-LRU marks a completed line as most recently used in its completion write cycle, so neither a woken nor a
-  replayed request's line is the next victim of its set.
+* Pseudo-LRU marks a completed line as most recently used in its completion write cycle. A woken read keeps its way
+  through its wake register, but a replayed request's line is kept only by that mark, so it is the next victim of
+  its set when every other way is pending or held by a read. The replayed request then misses and fetches the line
+  again, which costs one burst and leaves the output unchanged.
 * A line whose burst had an error response is valid with its error bit, answers with the error, and is not
   fetched again.
 * A fabric reset drops every beat in flight and in the fill FIFO, clears the beat count and error bit of every
@@ -858,8 +860,9 @@ the fourth edge of each reset.
    * - ``l2_hits``
      - Hit streams to one partition, one L2 set from several lines, two partitions on one cold line, a request swept
        across a fill, a fifth line on a set of pending ways (the Murphi counterexamples), and the ``queued_read``
-       sweep (also ``+test=queued_read`` alone): fills one fabric cycle behind their address against a queued read
-       of their way, 56 steps at 900 and 800 MHz
+       sweep (also ``+test=queued_read`` alone): a miss on a set whose only way without a pending fill holds a queued
+       read, which must not take that way before the read starts, with its fill one fabric cycle behind its address,
+       in 28 steps with ``core_clk`` at 900 MHz and 28 at 800 MHz
    * - ``l1_lru``
      - Four regions on every L1 set of two partitions at a time, and the third read again after the L2 has lost it,
        which must cost no burst
@@ -917,7 +920,8 @@ The following are not verified:
 * An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
 * The cycles around a status read's sample cycle are reached by the sampling check alone, on the dispatcher and the
   miss unit one at a time. No command stream brings an error beat near them (section Status word).
-* The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
+* The Murphi models leave out the grant and response spacing, the depth of the read queues, the crossbar, core reset
+  and the invalidation sweep.
 * Every run has ``fabric_clk`` at 800 MHz. The lower end of its range, the resets there included, rests on the
   derivation in section Resets.
 * Scan capture is not constrained or simulated. Only shift is.
