@@ -34,9 +34,10 @@ Clocks
 The clocks are asynchronous. ``fabric_clk`` may run from 525 to 800 MHz with ``core_clk`` at 900 MHz. The bridge
 reset needs each clock's period below 1.75 times the other's (section Resets), which holds down to 514 MHz, and the
 limit of 525 MHz leaves 159 ps of that condition (2%) for jitter and spread-spectrum down-spread. Below about
-700 MHz the AXI port bounds the throughput (section Throughput). Only two structures cross between them, the request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core,
-64 beats in two 64x64 two-clock register files). Their pointers cross in Gray code through two-stage synchronizers
-(``mc_sync``). In scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
+700 MHz the AXI port bounds the throughput (section Throughput). Only two structures cross between them, the
+request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core, 64 beats in two 64x64
+two-clock register files). Their pointers cross in Gray code through two-stage synchronizers (``mc_sync``). In scan shift
+mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
 
 The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition lie
 a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a skew
