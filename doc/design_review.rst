@@ -708,3 +708,126 @@ the read queues, the wake registers, the rotator's hold and the walk. For the st
 ahead of the read still comes well before the sample cycle, because row 7 and the token wait for the whole window.
 The 37 cycles between the nearest error beat and a sample cycle in section Status word come from release 2.1's runs
 and were not measured again for release 3.0.
+
+Review of the victim rule, the ARVALID gate and the 9-bit weights
+-----------------------------------------------------------------
+
+The three RTL repairs that followed release 3.0 were reviewed by a reviewer who was given only the requirements, the
+specification, the interface specification and their change: the L2's victim rule, which keeps out every way that a
+queued or woken read has yet to read, with the first R beat allowed on the fabric edge after its address (commit
+``86359ae``); ``axi_arvalid`` gated by the ``fabric_rst_n`` pin (commit ``ae26398``); and signed 9-bit weights with
+status revision 2 (commit ``afcd033``). The reviewer worked cases by hand and ran nothing. No finding is of high
+severity. Every fix is in the documents, checked against the RTL, the functional constraints and the pin placement,
+none of which changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The path from ``fabric_rst_n`` to ``axi_arvalid`` had no budget in the documents. With the pin 450 ps after
+       the ``fabric_clk`` edge and 650 ps for the AXI outputs, 1250 - 450 - 650 - 33 = 117 ps are left for the
+       input buffer, the gate, the output buffer and the wire. No document said where the pin sits, and ARVALID is 0
+       at an edge only when the pin fell at least that delay before it
+     - Medium
+     - The functional constraints already time the path within one ``fabric_clk`` period from the pin's input delay
+       to the port's output budget, and the pin placement puts ``fabric_rst_n`` in the AXI group on the north edge.
+       The specification (sections Resets, Timing budgets and Floorplan), the interface specification and the
+       integration notes (sections Resets) now give the bound, at most 150 ps inside the block, and say that ARVALID
+       falls asynchronously within it
+     - The path's bound in the functional constraints. No layout of this RTL has been timed yet
+   * - 2
+     - At power-up the reset synchronizers, which have no reset, start in any state. With ``core_rst_n`` low from
+       power-up, ``cmd_ready`` can be 1 at the first three ``core_clk`` edges and take a beat that is then lost, and
+       ``pred_valid`` can be 1 with random data, although no port may complete a transfer while the logic behind it
+       is in reset. This predates the change
+     - Medium
+     - The specification, the interface specification and the integration notes (sections Resets) say that
+       ``cmd_ready``, ``pred_valid`` and ``axi_rready`` are undefined at the first three edges after power-up and
+       that the neighbours hold ``cmd_valid`` and ``pred_ready`` low until the fourth. The RTL is not changed,
+       because this round repairs ARVALID alone, whose rule AXI4 states, and the other ports keep their
+       synchronized fall
+     - Every run of the top, whose protocol checker holds those ports closed from the fourth edge. The testbench holds
+       ``cmd_valid`` and ``pred_ready`` low from power-up, and the first three edges are not checked
+   * - 3
+     - At 515 MHz the AXI port gives 16 x 515 / 900 = 9.16 bytes per core cycle against the 12.1 that four samples a
+       cycle need, which take 681 MHz even with a beat in every fabric cycle. The section Throughput gave 800 MHz
+       only
+     - Medium
+     - The section Throughput and every statement of the range say that below about 700 MHz the port bounds the
+       throughput, which falls with ``fabric_clk``, to about 3,090 samples per kilocycle at 525 MHz
+     - None. No run has ``fabric_clk`` below 800 MHz
+   * - 4
+     - The 515 MHz limit left about 11 ps on the bridge reset's condition 4 T(fabric) < 7 T(core), 7.767 ns against
+       7.778 ns. 514 MHz fails, a 0.5% down-spread reaches 512.4 MHz, and jitter over 4 and 7 periods is of the
+       same order
+     - Low
+     - The lower limit is 525 MHz, which leaves 159 ps (2%) for jitter and spread, in the specification (sections
+       Clocks and Resets, where the handshake needs 13.8 ns against the 20 ns minimum), the interface's port table
+       and the integration notes (section Clocks)
+     - The derivation in the specification, section Resets. No run at 525 MHz (row 7)
+   * - 5
+     - The new block packet misreads packets of revision 1 drivers. The default weights (D = 0, w0 = w1 = 1, offset
+       0) set bits 24 and 16, which now read as w0 = 2 and w1 = 4, so a uni block with v = 4000 gives 500 instead
+       of 250 and a bi block 750, and an old offset of 2 reads as 8. Both documents defined the status revision by
+       the status word alone, and the section Arithmetic still told how release 1.2 packets stayed compatible
+     - Medium
+     - The packet format changes and no second encoding is added. The interface specification (section Command
+       packets) and the integration notes (section Status word) state that revision 2 packets are incompatible with
+       revision 0 and 1 drivers, the status revision covers the packets that a driver sends as well as the status
+       word that it reads, and the release 1.2 paragraph of Arithmetic is gone
+     - ``+test=weights`` (also at the end of ``directed``), ``random``, and the revision in every status word
+   * - 6
+     - The rule that neither a woken nor a replayed request's line is the next victim of its set fails under the new
+       victim rule. In set S, way 0 holds line L pending on the oldest entry, ways 1 and 2 are pending, and way 3
+       holds a queued read. Partition 0 waits twice on L (list 0 and list 1 of one tile), and partition 1's miss B
+       on S is being replayed. L retires in cycle r, one waiter is woken and the other replayed. In r + 2 B's replay
+       takes way 0, its only candidate, and the replayed waiter misses and fetches L a second time. The output is
+       unchanged
+     - Low
+     - The specification (section Top pipeline) states the limit: the mark keeps a replayed request's line only
+       while another way of the set is a candidate. The interface's outcome of two misses on one line allows the
+       second burst. The RTL keeps its rule, because the case costs one burst and never wrong data
+     - None. The testbench refuses a second burst only while the first is outstanding, so such a burst passes every
+       run. The sequence itself is not run
+   * - 7
+     - No run covers the resets at the low end of the ``fabric_clk`` range. The documents did not say that ARVALID
+       is checked at 0 at every edge with the pin low, power-up included. The ``l2_hits`` entry described fills
+       against a queued read of their way, which the new rule makes impossible
+     - Medium
+     - The specification (section Verification) and the bench guide say that the protocol checker of every run
+       checks ``axi_arvalid`` at every fabric edge with ``fabric_rst_n`` low, from the first edge after power-up,
+       and describe the ``queued_read`` sweep as a miss that must not take a queued read's way. The resets at the
+       low end are open: ``fabric_reset``, ``reset_sweep`` and ``both_resets`` have not been run there, and the
+       specification lists it among what is not verified
+     - Every run of the top for the ARVALID check. None yet for the low end
+   * - 8
+     - Out of date: the Data layout table's "pseudo-LRU among ways with no fill pending", the list of what is not
+       verified without the depth of the read queues that the models leave out, no release named for status
+       revision 2, and "the pin reaches that port alone and no register", which passes over the synchronizer
+     - Low
+     - The table leaves out queued and woken reads, the list names the read queue depth, revision 2 comes with the
+       first release after release 3.0, and the specification says that the pin's own path to the port passes no
+       register
+     - None
+   * - 9
+     - No document said that both clocks must run during a reset pulse. If ``fabric_clk`` starts only when the pin
+       rises, the port enable and the AR register are random, and ARVALID can rise right after release with a
+       random address
+     - Low
+     - The specification, the interface specification and the integration notes (sections Resets) state that both
+       clocks run throughout every reset pulse, because the synchronizers, the synchronous resets and the pointer
+       reset act only on clock edges
+     - Every run, which has both clocks running from power-up and through every reset. A reset with a stopped clock
+       is not run
+
+The reviewer found these sound: the order of reads and fills with one-cycle AXI responses, no deadlock with every
+way held by reads, three pending and one held, or full queues, no lasting livelock, the outstanding count, the
+62-of-64 ready threshold and the drain at 515 MHz, ARVALID rising no earlier than the fifth edge after release, an
+AR taken inside the block during the first edges of a reset being issued again, scan shift, the reset lengths at
+800 and 515 MHz, and the widths of the 9-bit weight arithmetic.
