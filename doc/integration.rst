@@ -77,13 +77,15 @@ Clocks
      - 900 MHz (1.111 ns), 100 MHz in scan shift
      - The drop of the decode core's clock spine at the block's southwest corner
    * - ``fabric_clk``
-     - 800 MHz (1.25 ns), down to 515 MHz, 100 MHz in scan shift
+     - 800 MHz (1.25 ns), down to 525 MHz, 100 MHz in scan shift
      - The clock of the interconnect port that the AXI master uses
 
 The two clocks are asynchronous to each other, and the block needs no phase relation between them. Neither may be
-divided or gated outside the block. With ``core_clk`` at 900 MHz, ``fabric_clk`` may run at any frequency from 515 to
-800 MHz, because the reset of the clock-crossing FIFOs needs each clock's period below 1.75 times the other's
-(specification, section Resets).
+divided or gated outside the block. With ``core_clk`` at 900 MHz, ``fabric_clk`` may run at any frequency from 525 to
+800 MHz. The reset of the clock-crossing FIFOs needs each clock's period below 1.75 times the other's
+(specification, section Resets), which holds down to 514 MHz, and the limit of 525 MHz leaves 2% of that condition
+for clock jitter and spread-spectrum down-spread. Below about 700 MHz the AXI port cannot carry the reference data
+for four samples a cycle, so the throughput falls with ``fabric_clk`` (specification, section Throughput).
 
 The ``core_clk`` tree starts at the pin in the southwest corner and reaches the farthest partition and the L2 banks a
 diagonal away. Inside the block every ``core_clk`` register must be reached within 590 ps of the pin, with at most
@@ -116,8 +118,11 @@ Resets
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and asynchronous. You may assert and release each one at any time,
 in any order and with any overlap, because the block synchronizes both edges of each pin in its own domain. Each pin
-must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The specification, section
-Resets, derives that length.
+must stay low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together, and both clocks must run
+throughout, because either pin resets the clock-crossing FIFOs on both sides. The specification, section Resets,
+derives that length. At power-up, with the pins low, ``cmd_ready`` and ``pred_valid`` are undefined at the first
+three ``core_clk`` edges, so hold ``cmd_valid`` and ``pred_ready`` low until the fourth. ``axi_rready`` is undefined
+at the first three ``fabric_clk`` edges in the same way, while the interconnect port is in reset with the pin.
 
 The interconnect port of an instance must be reset together with that instance's ``fabric_rst_n``, and the reset
 must drop every burst outstanding on the port. Every burst uses ID 0, so the block cannot tell old read data from new
@@ -129,8 +134,10 @@ when a synchronizer's first stage resolves late), so the first beat can be taken
 Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
 the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. ``fabric_rst_n`` also gates
 ``axi_arvalid`` through logic alone, so that the port is 0 at every edge of a reset, power-up included. That path is
-timed like any other within one ``fabric_clk`` period, from the pin's input delay to the port's output budget, and the
-views carry it as a combinational arc. In scan shift both pins are held at 1.
+timed within one ``fabric_clk`` period, from the pin's 450 ps input delay to the port's 650 ps output budget, which
+leaves it at most 150 ps inside the block, and the views carry it as a combinational arc. The pin is placed on the
+north edge with the AXI pins. Drive it from a ``fabric_clk`` register within its input delay, so that ARVALID is 0
+from the first edge after the pin falls. In scan shift both pins are held at 1.
 
 Port timing
 -----------
@@ -221,11 +228,15 @@ trip of up to about 250 core cycles, and a longer one lowers the throughput.
 Status word
 -----------
 
-Read bits 19:16 of the status word once after each core reset, with the first status read. They hold the status
-revision, 2 with the 9-bit weights of the block packet, 1 in release 2.1 and release 3.0, and 0 in release 2.0 and
-earlier. The revision tells your driver how the two error flags behave and where the block packet's weights and
-offset lie (interface specification, section Command packets). It changes only when what your driver sees at the
-ports changes, so a new layout or RTL revision with the same behaviour keeps it.
+Read bits 19:16 of the status word once after each core reset, with the first status read and before the first
+block. They hold the status revision, 2 from the first release after release 3.0, 1 in release 2.1 and release 3.0,
+and 0 in release 2.0 and earlier. The revision tells your driver how the two error flags behave and where the block
+packet's weights and offset lie (interface specification, section Command packets). It changes whenever what your
+driver sends or sees at the ports changes, so a new layout or RTL revision with the same behaviour keeps it.
+
+Revision 2 is not compatible with a driver for revisions 0 and 1. Its block packet carries 9-bit weights in new bit
+positions, and the block takes an old packet without an error answer and predicts with the wrong weights and
+offset. A driver must check for revision 2 before it sends a block.
 
 From release 2.1, bit 0 (read error) and bit 1 (bad packet) clear on read. Each status read reports the errors since
 the read before it, and every error is reported by exactly one read. A status read waits until every block ahead of

@@ -35,7 +35,8 @@ then.
      - in
      - 1
      -
-     - AXI clock, asynchronous to ``core_clk``, 515 to 800 MHz (each clock's period below 1.75 times the other's)
+     - AXI clock, asynchronous to ``core_clk``, 525 to 800 MHz (each clock's period below 1.75 times the other's,
+       with 2% for jitter and spread). Below about 700 MHz the throughput falls with it
    * - ``fabric_rst_n``
      - in
      - 1
@@ -145,6 +146,12 @@ and 2 o0 for a uni-predicted one, where o0 and o1 are the standards' luma offset
 16-bit containers), and tile (tx, ty) lies at base + 64 * (ty * stride + tx), modulo 2^40. Only bits 9:0 of each
 container are read, and bits 15:10 are ignored. Width and height range from 1 to 8192 samples.
 
+This block packet belongs to status revision 2 and is not compatible with revisions 0 and 1, whose packet held
+``w0`` in [31:24], ``w1`` in [23:16] and ``offset`` in [15:5]. The block cannot tell the two apart and computes an
+old packet with the wrong weights and offset, without an error answer. The default weights of 1 read as
+``w0`` = 2 and ``w1`` = 4, and an offset field of 2 as 8. Read the status revision (section Output stream) before
+you send blocks, and send revision 2 packets only.
+
 Output stream
 -------------
 
@@ -220,9 +227,10 @@ samples. The status word of a status read has these bits, and all others are 0:
      - Unchanged
      - Unchanged
    * - 19:16
-     - Status revision: the revision of the status word's behaviour, which changes only when what a driver sees at
-       the ports changes
-     - 2 with the 9-bit weights of the block packet, 1 with 8-bit weights (release 2.1 and release 3.0)
+     - Status revision: the revision of the packets that a driver sends and of the status word that it reads, which
+       changes whenever either changes at the ports
+     - 2 from the first release after release 3.0, with the 9-bit weights of the block packet, 1 with 8-bit weights
+       (release 2.1 and release 3.0)
      - 0
 
 Release 2.1 brings the clear-on-read flags and the revision field. A status read reports each error event exactly
@@ -271,6 +279,7 @@ requests meet on one address or resource are resolved as follows.
      - Outcome
    * - Two partitions miss on one L2 line
      - One burst. The second request waits on the first one's miss entry and is answered from the filled line.
+       A waiter that is replayed rather than woken can find the line replaced and fetch it again, one more burst.
        Both partitions get identical data.
    * - An L2 hit on a line being filled
      - Waits until the fill completes, then is answered from the line. A request that finds its line pending on the
@@ -294,10 +303,16 @@ Resets
 ------
 
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
-pin falls. ``axi_arvalid`` is the exception: ``fabric_rst_n`` gates it directly, so it is 0 at every ``fabric_clk``
-edge while the pin is low, power-up included.
-Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together. The
-specification, section Resets, derives that length.
+pin falls. ``axi_arvalid`` is the exception. ``fabric_rst_n`` gates it through logic alone, so it falls
+asynchronously, at most 150 ps after the pin inside the block (the specification, section Timing budgets). With the
+pin driven within its 450 ps input delay of a ``fabric_clk`` edge, ``axi_arvalid`` is 0 at every later edge while
+the pin is low, power-up included.
+Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together, with both
+clocks running throughout. The specification, section Resets, derives that length.
+
+At power-up ``cmd_ready``, ``pred_valid`` and ``axi_rready`` are undefined at the first three edges of their clock
+and 0 from the fourth, with the pin low. Until then you must hold ``cmd_valid`` and ``pred_ready`` low, or the block
+may take a command beat and lose it, or send a beat of random data.
 
 .. list-table::
    :header-rows: 1
@@ -314,14 +329,14 @@ specification, section Resets, derives that length.
        stage resolves late). The fabric side then finishes every burst presented on AR, with ``axi_rready`` high and
        its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
-     - ``axi_arvalid`` falls with the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after it. Both may
-       rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the
+     - ``axi_arvalid`` falls within 150 ps of the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after
+       it. Both may rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the
        reset. The output is unchanged, only later.
    * - Both together
      - As ``core_rst_n``, with nothing outstanding on AXI afterwards.
 
-No port completes a transfer while the logic behind it is in reset. After release, ``cmd_ready`` may accept a packet
-in the first cycle that it is 1.
+No port completes a transfer while the logic behind it is in reset, once the first three edges after power-up have
+passed. After release, ``cmd_ready`` may accept a packet in the first cycle that it is 1.
 
 Partition ports
 ---------------

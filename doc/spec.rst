@@ -31,11 +31,13 @@ Clocks
      - 1.25 ns
      - AXI read master, write side of the fill FIFO, read side of the request FIFO
 
-The clocks are asynchronous. ``fabric_clk`` may run from 515 to 800 MHz with ``core_clk`` at 900 MHz, because the
-bridge reset needs each clock's period below 1.75 times the other's (section Resets). Only two structures cross
-between them, the request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core,
-64 beats in two 64x64 two-clock register files). Their pointers cross in Gray code through two-stage synchronizers
-(``mc_sync``). In scan shift mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
+The clocks are asynchronous. ``fabric_clk`` may run from 525 to 800 MHz with ``core_clk`` at 900 MHz. The bridge
+reset needs each clock's period below 1.75 times the other's (section Resets), which holds down to 514 MHz, and the
+limit of 525 MHz leaves 159 ps of that condition (2%) for jitter and spread-spectrum down-spread. Below about
+700 MHz the AXI port bounds the throughput (section Throughput). Only two structures cross between them, the
+request FIFO (core to fabric, eight entries in flip-flops) and the fill FIFO (fabric to core, 64 beats in two 64x64
+two-clock register files). Their pointers cross in Gray code through two-stage synchronizers (``mc_sync``). In scan shift
+mode both clocks run at 100 MHz, ``scan_en`` is 1 and both reset pins are held inactive.
 
 The ``core_clk`` pin is the chip spine's drop at the southwest corner, while the L2 banks and the farthest partition lie
 a diagonal away. The clock tree of each level is built by the layout flow's tree builder from LVT buffers under a skew
@@ -69,10 +71,14 @@ inside its setup window. From the synchronized signal the synchronizer derives t
      - Root of the reset tree
 
 The port therefore closes before any logic behind it takes reset, and opens after the logic behind it is released,
-so no port completes a transfer while the logic behind it is in reset. ``axi_arvalid`` is also ANDed with the
-``fabric_rst_n`` pin itself, because AXI4 asks a master for ARVALID low at every edge of a reset, power-up included,
-and ``port_en`` falls only on the third edge. The pin reaches that port alone and no register. An address taken
-inside the block during the reset is issued again, like every miss whose fill was incomplete. The top's units take
+so no port completes a transfer while the logic behind it is in reset. The synchronizer has no reset of its own, so
+at power-up ``port_en`` is unknown until the third edge with the pin low. ``cmd_ready``, ``pred_valid`` and
+``axi_rready`` are therefore undefined at the first three edges of their clock and 0 from the fourth, and the
+neighbours must hold ``cmd_valid`` and ``pred_ready`` low until then (interface specification, section Resets).
+``axi_arvalid`` is also ANDed with the ``fabric_rst_n`` pin itself, because AXI4 asks a master for ARVALID low at
+every edge of a reset, power-up included, and ``port_en`` falls only on the third edge. The pin's own path to that
+port passes no register and is timed as a port path (section Timing budgets). An address taken inside the block
+during the reset is issued again, like every miss whose fill was incomplete. The top's units take
 the tree root directly.
 Each partition gets it through one register at the top and registers it once more inside, so the partition's logic
 enters and leaves reset two cycles after the top's. All other flip-flops use a synchronous reset, so every one of them
@@ -106,8 +112,10 @@ its pointers on the fourth. The handshake sets three conditions:
      - 9 T(late side) - 3 T(early side)
      - 7.92 ns (core released first), 6.25 ns (fabric released first)
 
-The handshake therefore needs at least 8.75 ns, and 14.2 ns with ``fabric_clk`` at 515 MHz. The minimum is set at
-20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. After the core reset ends,
+The handshake therefore needs at least 8.75 ns, and 13.8 ns with ``fabric_clk`` at 525 MHz. The minimum is set at
+20 ns (16 ``fabric_clk`` cycles at 800 MHz) for each pin, alone or together, above both. Both clocks must run
+throughout every reset pulse, whichever pin it is on, because the synchronizers, the synchronous resets and the
+pointer reset act only on clock edges, and either pin resets both halves of the bridge. After the core reset ends,
 the L2 clears its tag arrays for 128 cycles, during which ``cmd_ready`` and ``pred_valid`` stay low.
 
 A core reset alone loses everything in flight on the core side. The fabric side is not reset. It keeps
@@ -142,7 +150,7 @@ outside the picture reads one edge sample for every lane.
      - Tag
    * - L2
      - 32 KB, 512 lines
-     - 128 sets of four ways, pseudo-LRU among ways with no fill pending
+     - 128 sets of four ways, pseudo-LRU among ways with no fill pending and no queued or woken read
      - {tile y[2:0], tile x[3:0]}
      - {reference, tile y[10:3], tile x[9:4]}, valid, pending, error and miss entry number (25 of the 32 bits a way)
    * - L1
@@ -248,8 +256,10 @@ The models settled these rules:
 * Each partition has one wake register. At the retire, it takes the lowest wait entry of the partition that waits
   for the retiring entry's own line, and only if it is empty in that cycle. Every other waiter is replayed.
 * The woken read is queued no earlier than the completion write cycle and reads the recorded way.
-* Pseudo-LRU marks a completed line as most recently used in its completion write cycle, so neither a woken nor a
-  replayed request's line is the next victim of its set.
+* Pseudo-LRU marks a completed line as most recently used in its completion write cycle. A woken read keeps its way
+  through its wake register, but a replayed request's line is kept only by that mark, so it is the next victim of
+  its set when every other way is pending or held by a read. The replayed request then misses and fetches the line
+  again, which costs one burst and leaves the output unchanged.
 * A line whose burst had an error response is valid with its error bit, answers with the error, and is not
   fetched again.
 * A fabric reset drops every beat in flight and in the fill FIFO, clears the beat count and error bit of every
@@ -284,10 +294,12 @@ error flags, kept in the dispatcher: the read error flag (bit 0) and the bad pac
 both clear on read. In release 2.0 and earlier both flags stay set until a core reset. A core reset clears both
 flags in every release.
 
-Bits 19:16 hold the status revision, the revision of the status word's behaviour, which a driver reads to know how
-the flags behave. It changes only when what a driver sees at the ports changes, not with the layout or the RTL
-behind them. It reads 0 for the sticky flags of release 2.0 and earlier, 1 for the clear-on-read flags of release 2.1
-and release 3.0, and 2 for the same flags with the 9-bit weights of the block packet.
+Bits 19:16 hold the status revision, which a driver reads to know how the flags behave and which packet formats
+the block takes. It changes whenever what a driver sends or sees at the ports changes, and not with the layout or
+the RTL behind them. It reads 0 for the sticky flags of release 2.0 and earlier, 1 for the clear-on-read flags of
+release 2.1 and release 3.0, and 2 from the first release after release 3.0, with the same flags and the 9-bit
+weights of the block packet. Revision 2 block packets are not compatible with those of revisions 0 and 1
+(interface specification, section Command packets).
 
 A status read samples both flags in the cycle in which the dispatcher takes it, called the sample cycle S below.
 That is the first cycle in which the dispatcher is idle, the read is its next packet, the completion queue is empty
@@ -390,8 +402,7 @@ bi-predicted block, 2 o0 for a uni-predicted one):
 
 The offset joins the rounding term, so no adder follows the shift. The term is formed from f + 1 in 12 bits, so every
 field value from -1024 to 1023 is exact, and it is at most 23 bits wide (f = 1023, D = 7, bi) in the merge's 26-bit
-addend. Release 1.3 brought this form with the 11-bit field. Up to release 1.2 the packet carried one 10-bit offset,
-(o0 + o1) / 2, and the rounding term was (2 offset + 1) 2^(s-1), which is the same value whenever f is even.
+addend. Release 1.3 brought this form with the 11-bit field.
 
 The standards' luma weights are (1 << D) + delta with delta from -128 to 127, so they range from (1 << D) - 128 to
 (1 << D) + 127 at each D, and from -127 to 255 over all D. The weights are held as signed 9-bit values, which the
@@ -466,6 +477,11 @@ flight on average, and the misses come in bursts as the four partitions start th
 the L2 has 48 miss entries and the AXI master 48 outstanding bursts. The workload runs of the sixth attempt never
 had more than 42 in use (run record of the workload throughput). The
 fill FIFO takes per-beat flow control, so it never reserves whole bursts.
+
+These figures hold with ``fabric_clk`` at 800 MHz. At f MHz the port gives 16 f / 900 bytes per core cycle, so the
+12.1 bytes need 681 MHz with a beat in every fabric cycle. Below about 700 MHz the port bounds the throughput, which
+then falls with ``fabric_clk``. At 525 MHz the port gives 9.3 bytes per core cycle, enough for about 3,090 samples
+per kilocycle.
 
 The L2 tag pipeline does one lookup a cycle. A prediction makes about 9.8 L2 requests, because a partition's windows
 lie 16 samples apart and its L1 hits only about a fifth of their tiles. The wake registers answer most waiting
@@ -625,7 +641,8 @@ outputs carry 10 fF. The setup uncertainty is 33 ps and the hold uncertainty 8 p
      - 4000 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - own clock
-     - 450 ps from the clock edge, within 1111 ps to the synchronizers
+     - 450 ps from the clock edge, within 1111 ps to the synchronizers, and ``fabric_rst_n`` within 1250 ps to
+       ``axi_arvalid``
      - held at 1
 
 Every functional partition port is registered on both sides of the boundary, so a crossing runs from a register in
@@ -663,14 +680,19 @@ reset pins take the same bound to their synchronizers, counted from the clock ed
 pointer moves by one Gray step at a time, and the bound is no longer than the source clock's period, so a
 synchronizer never sees two bits of one pointer change on different edges.
 
+The path from ``fabric_rst_n`` through logic alone to ``axi_arvalid`` is timed within one ``fabric_clk`` period
+(1250 ps), from the pin's 450 ps input delay to the port's 650 ps output budget. That leaves the path at most 150 ps
+inside the block (1250 - 450 - 650), the most by which ARVALID lags the pin. ``fabric_rst_n`` is placed on the north
+edge with the AXI pins, so the path stays short.
+
 Floorplan
 ---------
 
 The partitions sit at the four corners of the top with their port edges facing the centre strip, the west ones in R0 and
 the east ones mirrored. The L2 data banks lie in the centre strip in two rows of four, with the tag arrays, the fill
-FIFO halves and the coefficient table between them. The AXI pins lie at the north end of the strip, and the command and
-prediction pins on the east edge at mid height, reached through the channel between the two east partitions. The top's
-own logic is placed in the logic regions of the strip by the placer. The channel between the two east partitions keeps its rows, so that the port cells, their repeaters and the pocket of port registers can stand there. The channel between the two west partitions holds no cells. Inside a partition the data flows from west to
+FIFO halves and the coefficient table between them. The AXI pins, with ``fabric_clk`` and ``fabric_rst_n``, lie at
+the north end of the strip, and the command and prediction pins on the east edge at mid height, reached through the
+channel between the two east partitions. The top's own logic is placed in the logic regions of the strip by the placer. The channel between the two east partitions keeps its rows, so that the port cells, their repeaters and the pocket of port registers can stand there. The channel between the two west partitions holds no cells. Inside a partition the data flows from west to
 east: the four L1 banks sit at the west end in two back-to-back pairs along the north and south edges, then the rotator,
 the H filter, the V filter and the output FIFO toward the port edge on the east.
 
@@ -820,7 +842,9 @@ The specification and the bit-exact Python reference model (``model/reference.py
 came before the RTL. The self-checking top-level testbench (``tb/``) drives ``tullow_mc`` from its ports only and
 compares every output beat with a scoreboard built from this specification. In the case runs each beat is also
 compared with the reference model's output in ``tests/cases``, so a disagreement between the two models is told
-apart from a fault of the design. Port checkers run in every run.
+apart from a fault of the design. Port checkers run in every run. Among them, ``axi_arvalid`` must be 0 at every
+``fabric_clk`` edge while ``fabric_rst_n`` is low, from the first edge after power-up, and the other ports closed from
+the fourth edge of each reset.
 
 .. list-table::
    :header-rows: 1
@@ -837,8 +861,9 @@ apart from a fault of the design. Port checkers run in every run.
    * - ``l2_hits``
      - Hit streams to one partition, one L2 set from several lines, two partitions on one cold line, a request swept
        across a fill, a fifth line on a set of pending ways (the Murphi counterexamples), and the ``queued_read``
-       sweep (also ``+test=queued_read`` alone): fills one fabric cycle behind their address against a queued read
-       of their way, 56 steps at 900 and 800 MHz
+       sweep (also ``+test=queued_read`` alone): a miss on a set whose only way without a pending fill holds a queued
+       read, which must not take that way before the read starts, with its fill one fabric cycle behind its address,
+       in 28 steps with ``core_clk`` at 900 MHz and 28 at 800 MHz
    * - ``l1_lru``
      - Four regions on every L1 set of two partitions at a time, and the third read again after the L2 has lost it,
        which must cost no burst
@@ -896,7 +921,10 @@ The following are not verified:
 * An error beat dropped by a fabric reset is not run, because its effect cannot be seen at the ports.
 * The cycles around a status read's sample cycle are reached by the sampling check alone, on the dispatcher and the
   miss unit one at a time. No command stream brings an error beat near them (section Status word).
-* The Murphi models leave out the grant and response spacing, the crossbar, core reset and the invalidation sweep.
+* The Murphi models leave out the grant and response spacing, the depth of the read queues, the crossbar, core reset
+  and the invalidation sweep.
+* Every run has ``fabric_clk`` at 800 MHz. The lower end of its range, the resets there included, rests on the
+  derivation in section Resets.
 * Scan capture is not constrained or simulated. Only shift is.
 * The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
   flat timing the routed layouts of that commit meet setup, hold, insertion delay (512.5 ps), skew (90.9 ps) and
