@@ -219,6 +219,31 @@ if {$check eq "clock"} {
   repair_timing -hold -hold_margin $margin -setup_margin $::env(ECO_SETUP_KEEP) -verbose
 }
 
+# Lengthen the scan inputs that hold repair leaves short
+# Where the chain passes from the early port pocket's leaf to a later one,
+# hold repair stopped short on a flop's scan input (pred_data[17] to an
+# output FIFO slot's SI, 5.3 ps short at the fast corner) and gained nothing
+# in 30 passes. A scan input is read only in shift, at 100 MHz, so buffers
+# right at the pin cost no functional path. Each pin takes up to four.
+if {$check eq "hold"} {
+  set lengthened 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$margin - 0.05}]] {
+    set pin [get_property $path endpoint]
+    if {![string match */SI [get_full_name $pin]]} {
+      continue
+    }
+    for {set step 0} {$step < 4} {incr step} {
+      if {[get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack] >= $margin} {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name scan_hold -net_name scan_hold
+      incr lengthened
+    }
+    puts [format "eco: scan input %s at %.1f ps" [get_full_name $pin] [get_property [lindex [find_timing_paths -to $pin -path_delay min] 0] slack]]
+  }
+  puts "eco: $lengthened buffers ahead of scan inputs"
+}
+
 # List the changed and the new cells
 set changed {}
 foreach inst [$block getInsts] {
