@@ -992,6 +992,7 @@ module tb_tullow_mc;
 
     shared_cold_windows();
     high_entry_wake();
+    high_entry_latency();
   endtask
 
   // Four partitions read the same 15 cold windows of reference 3 at once, so each of the 225 lines has one
@@ -1184,6 +1185,56 @@ module tb_tullow_mc;
     ar_stall_pct = saved_stalls[0];
     r_stall_pct = saved_stalls[1];
     wait_core(4);
+  endtask
+
+  // Core cycles from the last R beat of line A, the one burst outstanding, to the first beat of the last block
+  task automatic wake_latency(output int cycles);
+    longint fill_cycle;
+    while (u_slave.bursts.size() == 0)
+      @(posedge core_clk);
+    while (u_slave.bursts.size() > 0)
+      @(posedge core_clk);
+    fill_cycle = core_cycle;
+    while (expected.size() >= 16)
+      @(posedge core_clk);
+    cycles = int'(core_cycle - fill_cycle);
+  endtask
+
+  // Partition 0 waits for line A alone, once from wait entry 0 and once from wait entry 8 behind eight misses of its
+  // own whose fills retire long before A's. Both requests are woken at A's fill and answered alike, while a request
+  // replayed at the fill instead costs a lookup. Each step moves the fill by one cycle against the fabric clock, and
+  // the quickest answer from wait entry 8 must be as quick as the quickest from wait entry 0.
+  task automatic high_entry_latency();
+    int cycles;
+    int quickest [2];
+    $display("l2_hits: line A answered from wait entry 0 and from wait entry 8");
+    quickest = '{1000, 1000};
+    for (int step = 0; step < 4; step++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        clear_caches();
+        send_stream_window(3, 0, 0);
+        wait_idle();
+        wait_core(step);
+        if (entry == 1) begin
+          send_stream_window(0, 64, 0);
+          wait_bursts(8);
+          wait_core(40);
+        end
+        axi_latency = 600;
+        send_edge_block(0, 0, 0);
+        wait_bursts(1);
+        axi_latency = 100;
+        wake_latency(cycles);
+        wait_idle();
+        $display("l2_hits: step %0d, wait entry %0d, %0d cycles from A's last R beat to the block's first beat", step,
+                 8 * entry, cycles);
+        if (cycles < quickest[entry])
+          quickest[entry] = cycles;
+      end
+    end
+    if (quickest[1] > quickest[0])
+      tb_fail($sformatf("line A answered in %0d cycles at best from wait entry 8 and in %0d from wait entry 0",
+                        quickest[1], quickest[0]));
   endtask
 
   // One of the eight aligned windows of a 64x32 region, which together read every L1 set once
