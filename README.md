@@ -460,8 +460,8 @@ SMT solver (Debian's `z3`, for a metal-only ECO's proofs) and the ASAP7 kit. `ma
 `make ci` runs the reference model's tests, the four-state reset check, synthesis of both levels, the partition
 through global placement with its timing report and equivalence check, the floorplan and Vt checks, the sign-off
 command's lock, design, bench, coverage and mutant checks of both levels, its early checks at both levels, the unit
-benches and the L1 hit bench with their faults, the status sampling check with its fault, the fault of the ECO kit's
-path check, and the workload's cycle accounting with its fault. The hand-off and
+benches and the L1 hit bench with their faults, the status sampling check with its fault, and the workload's cycle
+accounting with its fault. The hand-off and
 its contents are described in `doc/integration.rst`. A stage is redone when the content of its inputs changes,
 not their dates (`runs/content_stamps.rst`), so a build folder survives a checkout laid anew.
 
