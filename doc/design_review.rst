@@ -811,8 +811,8 @@ none of which changed.
        verified without the depth of the read queues that the models leave out, no release named for status
        revision 2, and "the pin reaches that port alone and no register", which passes over the synchronizer
      - Low
-     - The table leaves out queued and woken reads, the list names the read queue depth, revision 2 comes with the
-       first release after release 3.0, and the specification says that the pin's own path to the port passes no
+     - The table leaves out queued and woken reads, the list names the read queue depth, revision 2 comes with
+       release 4.0, and the specification says that the pin's own path to the port passes no
        register
      - None
    * - 9

@@ -229,7 +229,7 @@ Status word
 -----------
 
 Read bits 19:16 of the status word once after each core reset, with the first status read and before the first
-block. They hold the status revision, 2 from the first release after release 3.0, 1 in release 2.1 and release 3.0,
+block. They hold the status revision, 2 from release 4.0, 1 in release 2.1 and release 3.0,
 and 0 in release 2.0 and earlier. The revision tells your driver how the two error flags behave and where the block
 packet's weights and offset lie (interface specification, section Command packets). It changes whenever what your
 driver sends or sees at the ports changes, so a new layout or RTL revision with the same behaviour keeps it.

@@ -229,7 +229,7 @@ samples. The status word of a status read has these bits, and all others are 0:
    * - 19:16
      - Status revision: the revision of the packets that a driver sends and of the status word that it reads, which
        changes whenever either changes at the ports
-     - 2 from the first release after release 3.0, with the 9-bit weights of the block packet, 1 with 8-bit weights
+     - 2 from release 4.0, with the 9-bit weights of the block packet, 1 with 8-bit weights
        (release 2.1 and release 3.0)
      - 0
 

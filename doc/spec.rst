@@ -297,7 +297,7 @@ flags in every release.
 Bits 19:16 hold the status revision, which a driver reads to know how the flags behave and which packet formats
 the block takes. It changes whenever what a driver sends or sees at the ports changes, and not with the layout or
 the RTL behind them. It reads 0 for the sticky flags of release 2.0 and earlier, 1 for the clear-on-read flags of
-release 2.1 and release 3.0, and 2 from the first release after release 3.0, with the same flags and the 9-bit
+release 2.1 and release 3.0, and 2 from release 4.0, with the same flags and the 9-bit
 weights of the block packet. Revision 2 block packets are not compatible with those of revisions 0 and 1
 (interface specification, section Command packets).
 
@@ -923,8 +923,9 @@ The following are not verified:
   miss unit one at a time. No command stream brings an error beat near them (section Status word).
 * The Murphi models leave out the grant and response spacing, the depth of the read queues, the crossbar, core reset
   and the invalidation sweep.
-* Every run has ``fabric_clk`` at 800 MHz. The lower end of its range, the resets there included, rests on the
-  derivation in section Resets.
+* The sign-off bench runs with ``fabric_clk`` at 800 MHz. At the lower end of its range (525 MHz,
+  ``+fabric_period_ns=1.905``) the reset runs and ``queued_read`` were run once, with seed 1, outside sign-off, and
+  passed. Below the range, at 200 MHz, ``core_reset`` fails as section Resets predicts.
 * Scan capture is not constrained or simulated. Only shift is.
 * The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
   flat timing the routed layouts of that commit meet setup, hold, insertion delay (512.5 ps), skew (90.9 ps) and
