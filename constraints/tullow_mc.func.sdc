@@ -67,18 +67,16 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports scan_out[3]]
 # meaningless on an asynchronous input. The input delay counts from the clock
 # edge at the pin, not from the mean arrival, because the bound ignores clock
 # latency and a reference pin would add the tree's insertion delay to it.
+# fabric_rst_n also closes axi_arvalid through logic, so that the port is low
+# at every edge of a reset. The same bound holds that path, less the port's
+# 650 ps output budget, so the fabric pin gets 200 ps of input delay and not
+# 450, which would leave the path no time.
 set_input_delay -clock core_clk -max 450 [get_ports core_rst_n]
 set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
-set_input_delay -clock fabric_clk -max 450 [get_ports fabric_rst_n]
+set_input_delay -clock fabric_clk -max 200 [get_ports fabric_rst_n]
 set_input_delay -clock fabric_clk -min 0 [get_ports fabric_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
-
-# Time the fabric pin's gate on ARVALID as a port path
-# The pin also closes axi_arvalid through logic alone, so that the port is
-# low at every edge of a reset. That path keeps the pin's input delay and the
-# port's output budget within one fabric_clk period, not the bound above.
-set_max_delay 1250 -from [get_ports fabric_rst_n] -to [get_ports axi_arvalid]
 
 # Bound the clock domain crossings
 # core_clk and fabric_clk are asynchronous. Every crossing passes a two-stage

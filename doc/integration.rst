@@ -131,13 +131,13 @@ finishes and discards its outstanding bursts itself. After a core reset the coef
 references must be written again. ``cmd_ready`` rises on the 132nd ``core_clk`` edge after the pin rises (the 133rd
 when a synchronizer's first stage resolves late), so the first beat can be taken on the next edge.
 
-Both reset pins are timed as asynchronous inputs. Each gets 450 ps of input delay from its clock's edge at the pin, and
-the path from the pin to the synchronizers is bounded to 1111 ps, with no hold check. ``fabric_rst_n`` also gates
-``axi_arvalid`` through logic alone, so that the port is 0 at every edge of a reset, power-up included. That path is
-timed within one ``fabric_clk`` period, from the pin's 450 ps input delay to the port's 650 ps output budget, which
-leaves it at most 150 ps inside the block, and the views carry it as a combinational arc. The pin is placed on the
-north edge with the AXI pins. Drive it from a ``fabric_clk`` register within its input delay, so that ARVALID is 0
-from the first edge after the pin falls. In scan shift both pins are held at 1.
+Both reset pins are timed as asynchronous inputs, ``core_rst_n`` with 450 ps and ``fabric_rst_n`` with 200 ps of
+input delay from its clock's edge at the pin, and every path from a pin is bounded to 1111 ps, with no hold check.
+``fabric_rst_n`` also gates ``axi_arvalid`` through logic alone, so that the port is 0 at every edge of a reset,
+power-up included. That path falls under the same bound, less the port's 650 ps output budget, which leaves it
+228 ps inside the block, and the views carry it as a combinational arc. The pin is placed on the north edge with the
+AXI pins. Drive it from a ``fabric_clk`` register within its input delay, so that ARVALID is 0 from the first edge
+after the pin falls. In scan shift both pins are held at 1.
 
 Port timing
 -----------

@@ -304,8 +304,8 @@ Resets
 
 Each reset pin is synchronized in its own domain, so the ports of that domain close by the fourth clock edge after the
 pin falls. ``axi_arvalid`` is the exception. ``fabric_rst_n`` gates it through logic alone, so it falls
-asynchronously, at most 150 ps after the pin inside the block (the specification, section Timing budgets). With the
-pin driven within its 450 ps input delay of a ``fabric_clk`` edge, ``axi_arvalid`` is 0 at every later edge while
+asynchronously, at most 228 ps after the pin inside the block (the specification, section Timing budgets). With the
+pin driven within its 200 ps input delay of a ``fabric_clk`` edge, ``axi_arvalid`` is 0 at every later edge while
 the pin is low, power-up included.
 Both pins must be held low for at least 20 ns (16 ``fabric_clk`` cycles at 800 MHz), alone or together, with both
 clocks running throughout. The specification, section Resets, derives that length.
@@ -329,7 +329,7 @@ may take a command beat and lose it, or send a beat of random data.
        stage resolves late). The fabric side then finishes every burst presented on AR, with ``axi_rready`` high and
        its beats discarded, before it presents a new AR.
    * - ``fabric_rst_n`` alone
-     - ``axi_arvalid`` falls within 150 ps of the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after
+     - ``axi_arvalid`` falls within 228 ps of the pin and ``axi_rready`` by the fourth ``fabric_clk`` edge after
        it. Both may rise from the fifth edge after the pin rises. Every miss whose fill was incomplete is issued again after the
        reset. The output is unchanged, only later.
    * - Both together

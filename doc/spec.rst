@@ -641,8 +641,8 @@ outputs carry 10 fF. The setup uncertainty is 33 ps and the hold uncertainty 8 p
      - 4000 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - own clock
-     - 450 ps from the clock edge, within 1111 ps to the synchronizers, and ``fabric_rst_n`` within 1250 ps to
-       ``axi_arvalid``
+     - 450 ps (``core_rst_n``) and 200 ps (``fabric_rst_n``) from the clock edge, within 1111 ps to the
+       synchronizers and to ``axi_arvalid``
      - held at 1
 
 Every functional partition port is registered on both sides of the boundary, so a crossing runs from a register in
@@ -680,10 +680,10 @@ reset pins take the same bound to their synchronizers, counted from the clock ed
 pointer moves by one Gray step at a time, and the bound is no longer than the source clock's period, so a
 synchronizer never sees two bits of one pointer change on different edges.
 
-The path from ``fabric_rst_n`` through logic alone to ``axi_arvalid`` is timed within one ``fabric_clk`` period
-(1250 ps), from the pin's 450 ps input delay to the port's 650 ps output budget. That leaves the path at most 150 ps
-inside the block (1250 - 450 - 650), the most by which ARVALID lags the pin. ``fabric_rst_n`` is placed on the north
-edge with the AXI pins, so the path stays short.
+The path from ``fabric_rst_n`` through logic alone to ``axi_arvalid`` falls under the pin's bound of 1111 ps, less
+the port's 650 ps output budget and the 33 ps uncertainty. The pin therefore gets 200 ps of input delay and not 450,
+which leaves the path 228 ps inside the block (1111 - 200 - 650 - 33), the most by which ARVALID lags the pin.
+``fabric_rst_n`` is placed on the north edge with the AXI pins, so the path stays short.
 
 Floorplan
 ---------
