@@ -717,8 +717,9 @@ specification, the interface specification and their change: the L2's victim rul
 queued or woken read has yet to read, with the first R beat allowed on the fabric edge after its address (commit
 ``86359ae``); ``axi_arvalid`` gated by the ``fabric_rst_n`` pin (commit ``ae26398``); and signed 9-bit weights with
 status revision 2 (commit ``afcd033``). The reviewer worked cases by hand and ran nothing. No finding is of high
-severity. Every fix is in the documents, checked against the RTL, the functional constraints and the pin placement,
-none of which changed.
+severity. Every fix is in the documents, checked against the RTL, the functional constraints and the pin placement.
+The RTL did not change. The constraints of finding 1 changed afterwards (commit ``9ae6c67``), because sign-off's
+constraint check refused a bound longer than the core period on the feed-through.
 
 .. list-table::
    :header-rows: 1
@@ -735,12 +736,12 @@ none of which changed.
        input buffer, the gate, the output buffer and the wire. No document said where the pin sits, and ARVALID is 0
        at an edge only when the pin fell at least that delay before it
      - Medium
-     - The functional constraints already time the path within one ``fabric_clk`` period from the pin's input delay
-       to the port's output budget, and the pin placement puts ``fabric_rst_n`` in the AXI group on the north edge.
-       The specification (sections Resets, Timing budgets and Floorplan), the interface specification and the
-       integration notes (sections Resets) now give the bound, at most 150 ps inside the block, and say that ARVALID
-       falls asynchronously within it
-     - The path's bound in the functional constraints. No layout of this RTL has been timed yet
+     - The pin placement puts ``fabric_rst_n`` in the AXI group on the north edge. The functional constraints bound
+       every path from the reset pins to 1111 ps, the feed-through included, and give ``fabric_rst_n`` 200 ps of
+       input delay, which leaves the path 1111 - 200 - 650 - 33 = 228 ps inside the block. The specification
+       (sections Resets, Timing budgets and Floorplan), the interface specification and the integration notes
+       (sections Resets) give the bound and say that ARVALID falls asynchronously within it
+     - Sign-off's slack check of release 4.0 (``output_setup``, ``fabric_rst_n`` to ``axi_arvalid``)
    * - 2
      - At power-up the reset synchronizers, which have no reset, start in any state. With ``core_rst_n`` low from
        power-up, ``cmd_ready`` can be 1 at the first three ``core_clk`` edges and take a beat that is then lost, and
