@@ -6,6 +6,16 @@
 set ::scan_enable_free 1
 source constraints/tullow_mc.func.sdc
 
+# Hold the fabric pin's gate on ARVALID tighter than sign-off
+# The flow keeps the pin's 450 ps input delay and bounds its path to
+# axi_arvalid by one fabric_clk period, about 35 ps of slack, where sign-off
+# leaves it over 100 ps. With sign-off's looser bound, placement weighted its
+# nets otherwise and the centre strip came out congested (6,104 tracks over
+# at global routing, the parser's clock gate enables 970 ps late after
+# routing); with this one the top routes as before.
+set_input_delay -clock fabric_clk -max 450 [get_ports fabric_rst_n]
+set_max_delay 1250 -from [get_ports fabric_rst_n] -to [get_ports axi_arvalid]
+
 # Time scan_en at the shift clock
 # In sign-off scan_en is constant in func and has the 10 ns shift clock in
 # scan_shift, so the flow gives its paths nine core_clk cycles, about that
