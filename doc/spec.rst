@@ -714,13 +714,13 @@ floorplan check measures utilization as above instead.
    * - ``mc_interp``
      - 165.8 x 111.2
      - 163.6 x 109.1
-     - 53.8%
-     - ``make check-floorplan`` at commit ``24d4c38``
+     - 54.0%
+     - ``make check-floorplan``, release run 4.0
    * - ``tullow_mc``
-     - 474.1 x 238.1
-     - 472.0 x 236.0
-     - 51.8%
-     - ``make check-floorplan`` at commit ``151848b``
+     - 475.2 x 238.7
+     - 473.0 x 236.5
+     - 51.9%
+     - ``make check-floorplan``, release run 4.0
 
 A channel is the space between two facing edges of hard objects (partitions and macros) that holds no standard-cell
 region of its own. Every channel is at most 12 um wide, and a gap that is not a channel is a logic region of at least
@@ -800,7 +800,7 @@ needs, each in the RVT size that the level uses most, and a TIEHI and a TIELO ce
      - 1 each
      - 1 each
 
-.. list-table:: Spares of the routed levels (``make route-interp route-top check-floorplan``, commit ``c3724a7``)
+.. list-table:: Spares of the routed levels (``make check-floorplan``, release run 4.0, commit ``0dc74e7``)
    :header-rows: 1
 
    * - Level
@@ -812,15 +812,15 @@ needs, each in the RVT size that the level uses most, and a TIEHI and a TIELO ce
    * - ``mc_interp``
      - 18
      - 288
-     - 0.67% of 42,951
+     - 0.67% of 43,277
      - 28.87
-     - 32.5
+     - 32.2
    * - ``tullow_mc``
-     - 35
-     - 350
-     - 0.80% of 44,019
-     - 37.25
-     - 33.9
+     - 37
+     - 370
+     - 0.82% of 44,921
+     - 39.4
+     - 34.0
 
 The routed cells count every standard cell but fill and tap cells.
 
@@ -927,7 +927,7 @@ The following are not verified:
   ``+fabric_period_ns=1.905``) the reset runs and ``queued_read`` were run once, with seed 1, outside sign-off, and
   passed. Below the range, at 200 MHz, ``core_reset`` fails as section Resets predicts.
 * Scan capture is not constrained or simulated. Only shift is.
-* The top has not passed sign-off, and the partition passes it (commit ``24d4c38``, run ``interp_signoff_3``). In
-  flat timing the routed layouts of that commit meet setup, hold, insertion delay (512.5 ps), skew (90.9 ps) and
-  both pin-referenced figures. Their timing rests on typical-only SRAM views derated by 10%, and the top's also on
+* The top has not passed sign-off, and the partition passes it (release run 4.0, commit ``0dc74e7``). In flat timing
+  the routed layouts of that run meet setup, hold, insertion delay (521.7 ps), skew (91.9 ps) and both
+  pin-referenced figures. Their timing rests on typical-only SRAM views derated by 10%, and the top's also on
   the partition's timing views, so these figures are estimates.

@@ -17,19 +17,19 @@ mc_interp,wire_length_um,298378
 tullow_mc,bench_axi_read_utilization_pct,75
 tullow_mc,bench_cycles,8621
 tullow_mc,bench_interp_samples_per_kcycle,3444
-tullow_mc,cell_area_um2,7706.49
+tullow_mc,cell_area_um2,7753.56
 tullow_mc,core_area_um2,72673.1
 tullow_mc,die_area_um2,113421
-tullow_mc,excepted_endpoints,240
+tullow_mc,excepted_endpoints,242
 tullow_mc,exceptions,13
-tullow_mc,hold_slack_ns,0.011096
+tullow_mc,hold_slack_ns,0.007848
 tullow_mc,max_delays_ns,1.111
 tullow_mc,period_ns,1.111
-tullow_mc,power_mw,253.982
-tullow_mc,setup_slack_ns,0.025541
-tullow_mc,synth_cells,35780
-tullow_mc,timed_endpoints,55650
-tullow_mc,wire_length_um,770841
+tullow_mc,power_mw,253.94
+tullow_mc,setup_slack_ns,0.036197
+tullow_mc,synth_cells,35901
+tullow_mc,timed_endpoints,55662
+tullow_mc,wire_length_um,765633
 tullow_mc_bipred_offset,bench_axi_read_utilization_pct,72
 tullow_mc_bipred_offset,bench_cycles,8636
 tullow_mc_bipred_offset,bench_interp_samples_per_kcycle,3379
