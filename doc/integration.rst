@@ -16,10 +16,11 @@ signed off. The release run's sign-off of each level ends with these verdicts:
    SIGNOFF PASS mc_interp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF OPEN tullow_mc (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-The one open item is the throughput goal, at 3444 interpolated samples per kilocycle against 4000. Every other check
-passed, and so did the project's own checks (four-state, reset sweep, scan shift, flat timing, floorplan, Vt, the
-status sampling check, power per sample and the hand-off SDC comparison). Section Estimates and open items lists
-what stays open.
+The one open item of sign-off is the throughput goal, at 3444 interpolated samples per kilocycle against 4000. Every
+other check passed. Of the project's own checks, four-state, scan shift, flat timing, floorplan, Vt, the status
+sampling check, power per sample and the partition's reset sweep passed, and the comparison of the hand-off SDC with
+sign-off fails on one path of the top, from ``fabric_rst_n`` to ``axi_arvalid`` (section Hand-off views). Section
+Estimates and open items lists what stays open.
 
 The figures in these notes come from release run 4.0, commit ``0dc74e7``: its routed layouts, its hand-off views and
 flat timing of its final netlists and parasitics. Each names the make target or script that gives it, so you can
