@@ -9,9 +9,9 @@ by definition. ``--record`` wrote both configurations' figures to ``runs/signoff
 session, the project's checks that ``make signoff`` runs after the two sign-off runs were started beside the top's
 sign-off, on the same build folder with the commands of ``make signoff``, and ``make signoff`` was stopped once the
 top's sign-off had ended. ``make power-per-sample``, ``make sdc-compare-interp`` and ``make sdc-compare-top``, which
-read the sign-off reports, ran after it. ``make handoff``, the fault targets and ``make pictures`` were not run in
-this release run: release run 3.0 ran them on the same flow and scripts, and the pictures in ``doc/images`` are still release 3.0's
-layout.
+read the sign-off reports, ran after it, and ``make pictures`` drew the top's pictures in ``doc/images`` from the run's
+layout. ``make handoff``, the fault targets and ``make picture-spares`` were not run in this release run; release run
+3.0 ran them on the same flow and scripts.
 
 Both final DEFs equal those of the working build byte for byte (partition ``ebf98bda``, release 3.0's own, and top
 ``a0ea32bf``, sha256).
