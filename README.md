@@ -447,7 +447,7 @@ count from.
   whole AXI round trip, and the AXI model's refetch allowance counts every reference that has read a line.
 - The sign-off command builds the top testbench once for each of its function checks (bench, coverage, both mutant
   draws and gate-level runs), and its C++ takes about 15 minutes (one initial block of the locked bench becomes a
-  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks. A clean clone of commit `9ae6c67` took 48 minutes (03:58 to 04:46 UTC), all of it beside release run 4.0's layout and the partition's sign-off, with the bench build alone at 23 minutes; release 3.0's commit `f20c982` took 30 minutes on an otherwise idle machine.
+  128,000-line coroutine). Continuous integration runs both levels' function checks beside the flow checks. A clean clone of commit `9ae6c67` took 48 minutes (03:58 to 04:46 UTC), all of it beside a release attempt and the layout of release run 4.0, with the bench step alone at 23 minutes; release 3.0's commit `f20c982` took 30 minutes on an otherwise idle machine.
   The aim is 20. The mutant checks set the time, each of their two draws building the bench, and the partition's
   also runs its two extra benches.
 - The top's mutant check catches 30 of 30 and 20 of 20 in release 4.0 (two control mutants proved equivalent).
