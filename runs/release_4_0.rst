@@ -142,7 +142,7 @@ What missed or went unchecked
 - The run's clone lay outside the folder that holds the locked limits, so both sign-off runs report the lock check
   as not applicable. ``signoff lock`` in the working tree passed ("LOCK PASS", 0 of 10 locked files missing or
   changed).
-- Continuous integration of commit ``9ae6c67`` took 48 minutes beside this run's layout and partition sign-off
+- Continuous integration of commit ``9ae6c67`` took 48 minutes beside an earlier release attempt and this run's layout
   (aim 20).
 - The reset runs at the low end of the ``fabric_clk`` range (525 MHz) ran once outside sign-off, with seed 1.
 - ``runs/signoff.csv`` still holds the rows of the retired ECO configurations of releases 1.3 and 2.1.
