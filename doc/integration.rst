@@ -18,7 +18,7 @@ signed off. The release run's sign-off of each level ends with these verdicts:
 
 The one open item of sign-off is the throughput goal, at 3444 interpolated samples per kilocycle against 4000. Every
 other check passed. Of the project's own checks, four-state, scan shift, flat timing, floorplan, Vt, the status
-sampling check, power per sample and the partition's reset sweep passed, and the comparison of the hand-off SDC with
+sampling check, power per sample and the reset sweep on both netlists passed, and the comparison of the hand-off SDC with
 sign-off fails on one path of the top, from ``fabric_rst_n`` to ``axi_arvalid`` (section Hand-off views). Section
 Estimates and open items lists what stays open.
 

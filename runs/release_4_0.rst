@@ -28,7 +28,7 @@ Sign-off of ``mc_interp``       SIGNOFF PASS mc_interp: 27 passed; not applicabl
 Sign-off of ``tullow_mc``       SIGNOFF OPEN tullow_mc (not signed off): 27 passed; open: goals; not applicable: lock, frozen,
                                 antenna, rebuilt, faults, record
 Four-state reset check          PASS (4 runs)
-Reset sweep on the netlists     PASS for ``mc_interp``; the top's run had not ended when this record was written
+Reset sweep on the netlists     PASS at both levels
 Scan shift                      PASS, 4 chains of the partition and 20 of the top (18 and 37 spare flops left off the chains)
 Flat timing                     PASS in both modes at both corners: setup +27.1 ps, hold +7.2 ps, skew 91.9 ps, insertion 521.7 ps
 Floorplan check                 PASS, 25 of 25 (partition), 66 of 66 (top)
@@ -131,7 +131,6 @@ What missed or went unchecked
   with more slack than sign-off (``axi_arvalid`` +30.8 ps slow, +107.0 ps fast; ``fabric_rst_n`` +184.0 ps slow and
   +107.0 ps fast). Every other port lies within 1.8 ps. ``make signoff`` would stop its run of project checks there
   with a failure. The cause was not traced.
-- The reset sweep on the top's netlist had not ended when this record was written, so its result is not recorded.
 - The throughput goal stays open at 3444 against 4000 (mean of six seeds 3324, ``bash tests/throughput/run.sh --ctus 8
   --seeds "1 2 3 4 5 6"``, the same figures as release 3.0 at every latency).
 - The top's cell area, 7,753.6 um2, lies 53.6 um2 over the lean flow's target of 7,700 um2 (release 1.2); the repairs
